@@ -1,0 +1,653 @@
+Hit readout engine interface
+============================
+
+The hit readout engine (``hre_top``) samples the strip levels of four RPC
+layers, tags each hit with its crossing number and fine time, keeps it for the
+trigger latency, and on each accept sends one CRC-protected event frame on the
+readout stream. Each layer is handled by one copy of the lane ``hre_lane``.
+This document specifies what is seen at the ports and registers of both
+levels. Where two requests can meet on one address or resource, the outcome is
+given, or the order is stated to be free.
+
+Clocks and timing references
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk_lhc``
+     - port
+     - 8.3167 ns (120.24 MHz)
+     - lanes and top core logic
+   * - ``clk_cfg``
+     - divide by 2 of ``clk_lhc`` inside the block, forwarded on ``clk_cfg_out``
+     - 16.6334 ns
+     - AXI4-Lite slave
+   * - ``clk_ro``
+     - port, asynchronous to the others
+     - 10.0 ns
+     - readout side of the derandomizer, ``ro_*``
+   * - ``clk_scan``
+     - port
+     - 40.0 ns
+     - every flop, scan shift only
+
+A crossing lasts three ``clk_lhc`` cycles, called phases 0, 1 and 2. Let E0 be
+the ``clk_lhc`` rising edge at which ``acc_bcr`` is sampled high at the block
+pins. Crossing *n* (0 to 3563) of that orbit then consists of the cycles that
+begin at the edges E(n,p) = E0 + 1 + 3n + p, for phase p = 0, 1, 2. The count
+wraps from 3563 to 0 and continues until the next counter reset.
+
+Every strip is sampled on both edges of ``clk_lhc``. The level at edge E(n,p)
+is bin 2p of crossing *n*, and the level at the falling edge that follows is
+bin 2p+1, so bins 0 to 5 are the fine time within the crossing (4.16 ns
+each). The sampling reference is the block's ``clk_lhc`` pin; a strip
+transition closer than the setup and hold window to a sampling edge may fall
+into either bin.
+
+Block ports
+-----------
+
+Every input is driven by ``sg13g2_buf_4`` and every output is loaded with
+20 fF. Budgets are given against the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``strip0`` .. ``strip3``
+     - in
+     - ``STRIPS`` each
+     - asynchronous
+     - south, under lanes 0 to 3
+     - strip discriminator levels, active high
+   * - ``coin_data``
+     - in
+     - 32
+     - ``clk_lhc``, 3.7 ns input delay
+     - north
+     - coincidence result of one crossing
+   * - ``coin_valid``
+     - in
+     - 1
+     - ``clk_lhc``, 3.7 ns
+     - north
+     - ``coin_data`` is valid in this cycle
+   * - ``acc_strobe``
+     - in
+     - 1
+     - ``clk_lhc``, 3.3 ns
+     - north
+     - accept, one cycle per accepted crossing
+   * - ``acc_bcid``
+     - in
+     - 12
+     - ``clk_lhc``, 3.3 ns
+     - north
+     - crossing number of the accepted crossing, with ``acc_strobe``
+   * - ``acc_bcr``
+     - in
+     - 1
+     - ``clk_lhc``, 3.3 ns
+     - north
+     - counter reset, one cycle
+   * - ``clk_lhc``, ``rst_lhc_n``, ``stop_lhc_req``, ``stop_lane_req[3:0]``
+     - in
+     -
+     -
+     - north
+     - core clock, its reset and stop requests
+   * - ``ro_data``
+     - out
+     - 32
+     - ``clk_ro``, 5.0 ns output delay
+     - east
+     - readout stream word
+   * - ``ro_valid``
+     - out
+     - 1
+     - ``clk_ro``, 5.0 ns
+     - east
+     - ``ro_data`` holds a word
+   * - ``ro_ready``
+     - in
+     - 1
+     - ``clk_ro``, 4.5 ns input delay
+     - east
+     - the receiver takes the word
+   * - ``clk_ro``, ``rst_ro_n``, ``stop_ro_req``
+     - in
+     -
+     -
+     - east
+     - readout clock, its reset and stop request
+   * - ``s_axi_*``
+     - in/out
+     -
+     - ``clk_cfg``, 6.6 ns in and out
+     - west
+     - AXI4-Lite slave, 16-bit address, 32-bit data
+   * - ``clk_cfg_out``
+     - out
+     - 1
+     -
+     - west
+     - forwarded ``clk_cfg`` for the AXI master
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     -
+     - west
+     - reset of the AXI slave
+   * - ``clk_scan``, ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     -
+     - west
+     - scan clock, shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12 each
+     - ``clk_scan``, 10 ns
+     - west
+     - chains 0 to 3 are the top's, chain 4+2i+k is chain k of lane i
+
+The AXI4-Lite signals are ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_awaddr[15:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[15:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. AWPROT and ARPROT are not
+present and are ignored by the slave's function anyway.
+
+Inputs on ``clk_lhc`` are sampled on every rising edge. ``acc_strobe`` is
+asserted at most once per crossing, and ``coin_valid`` at most once per
+crossing. ``scan_mode`` and ``scan_en`` are 0 in functional operation.
+
+Hit function
+------------
+
+For each strip *s* of lane *i* the bins are scanned in time order.
+
+- A leading edge is a bin with level 1 whose previous bin has level 0, seen
+  while the strip is neither masked nor dead.
+- The width of a hit is the number of consecutive level-1 bins from its
+  leading edge, saturating at 6 (one crossing). Widths 1 to 6 are reported.
+- The strip is dead from the leading edge to the first level-0 bin after it,
+  or to the bin in which the width saturates if that comes first, and then
+  for ``DEAD_TIME`` further bins. A leading edge in a dead bin is ignored and
+  not counted.
+- Every leading edge that is not ignored increments the strip's rate counter.
+
+A crossing's hits are the leading edges in its six bins. Up to three of them
+are recorded, in increasing strip order. When a crossing has more than three,
+the others are dropped, the crossing's third record carries the overflow flag,
+and the lane's ``HIT_OVERFLOW`` counter increments by one.
+
+Hit record
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - valid
+     - 1 in every record sent in a frame
+   * - 30
+     - overflow
+     - hits of this crossing were dropped
+   * - 29:18
+     - bcid
+     - crossing number of the hit
+   * - 17:11
+     - strip
+     - strip index within the lane
+   * - 10:8
+     - fine
+     - bin of the leading edge, 0 to 5
+   * - 7:5
+     - width
+     - width in bins, 1 to 6
+   * - 4:0
+     -
+     - zero
+
+Strip-to-write latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane writes its ring at a fixed delay after sampling. The first record of
+crossing *n* is written at the lane clock edge 11 cycles after E(n,0), and the
+second and third at the next two edges. A strip that rises just after the
+falling edge of phase 2 of crossing *n*-1 is sampled in bin 0 of crossing *n*,
+so its record is written 11.5 cycles (95.6 ns) after the transition. The
+specification's bound is 12 cycles (99.8 ns).
+
+Accepts and windows
+-------------------
+
+An accept sampled with ``acc_strobe`` in crossing *a* asks for the event of
+crossing B = ``acc_bcid``. Each lane copies its records of crossings S to
+S+L-1, with S = (B + ``WINDOW.offset``) mod 3564 and L = ``WINDOW.length``.
+
+The lane reads its ring as a stream, one slot per cycle, 509 cycles after the
+slot was written. A window is complete when (a - S) mod 3564 is at most 168
+crossings. It is late, with the late flag set and the records of crossings
+that the stream has already passed missing, when (a - S) mod 3564 is from 172
+to 1781. The outcome for 169 to 171 is either of these. With ``WINDOW.offset``
+at -8 this allows a trigger latency of 160 crossings (4.0 us).
+
+A window's first crossing S must be at or after the lane's history mark. When
+it is not, the lane sends no records for the accept and sets its absent flag.
+
+Admission
+~~~~~~~~~
+
+The top admits an accept only when every joined lane can take it. A lane holds
+up to 8 admitted accepts whose fragments have not yet been read by the top;
+each has a window, a descriptor and 24 words of the lane's 256-word record
+store reserved. An accept that is not admitted is counted in ``LOST_COUNT``
+and in the lost-event count of the next frame header, and its event number is
+used up. The top also does not admit accepts while ``stop_lhc_req`` is
+asserted or the top is in reset. An accept and a counter reset in one cycle
+are both taken: the accept's ``acc_bcid`` is used as given, and the counter
+reset applies to the following cycles.
+
+Each admitted accept carries a lane participation mask: the lanes that were
+joined when it was admitted. When a lane stops, its bit is cleared in every
+accept that is queued and whose fragment has not been read.
+
+Coincidence results
+~~~~~~~~~~~~~~~~~~~
+
+A coincidence result sampled with ``coin_valid`` in crossing *m* belongs to
+crossing (m - ``COIN_LATENCY``) mod 3564. It is stored in the 256-entry
+coincidence pipeline at that crossing's number modulo 256, in phase 0 of
+crossing m+1. An accept sampled in crossing *a* for crossing B reads it when
+d = (a - B) mod 3564 lies from ``COIN_LATENCY`` to 200, B is at or after the
+top's history mark, and a result for B was sampled. Otherwise the frame's
+coincidence word is 0 and its coincidence-invalid flag is set.
+
+History marks
+~~~~~~~~~~~~~
+
+The top and each lane keep a history mark. It is cleared by ``rst_lhc_n``, by
+a ``clk_lhc`` stop request, and, for a lane, by a lane stop. It is set at the
+first counter reset after that, to crossing 0. Reads that reach before the
+mark are flagged and never sent as data. A frame is flagged unaligned while
+the top's mark is clear.
+
+Event frame
+-----------
+
+Frames are sent on ``ro_*`` back to back, one word per ``clk_ro`` cycle while
+``ro_ready`` is high. ``ro_valid``, once high, stays high with ``ro_data``
+unchanged until ``ro_ready`` is sampled high. The receiver finds frame
+boundaries from the word count in the first word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:28
+     - 4'hA
+   * -
+     - 27:16
+     - crossing number B of the accept
+   * -
+     - 15:8
+     - lost-event count since the previous frame, saturating at 255
+   * -
+     - 7
+     - partial: the frame was closed early by a ``clk_lhc`` stop request
+   * -
+     - 6:0
+     - word count N of the frame, this word and the trailer included
+   * - 1
+     - 31:20
+     - event number, the count of accepts sampled since ``rst_lhc_n`` modulo 4096, this one excluded
+   * -
+     - 19:16
+     - lane absent, one bit per lane
+   * -
+     - 15:12
+     - lane late, one bit per lane
+   * -
+     - 11:8
+     - lane overflow: some record of the lane's fragment has the overflow flag
+   * -
+     - 7
+     - coincidence invalid
+   * -
+     - 6
+     - unaligned: the top's history mark was clear
+   * -
+     - 5:0
+     - zero
+   * - 2
+     - 19:0
+     - record counts of lanes 3 to 0, five bits each, lane 0 in bits 4:0
+   * - 3
+     - 31:0
+     - coincidence word of crossing B
+   * - 4 to N-2
+     -
+     - the records of lane 0, then lanes 1, 2 and 3, each lane in stream order
+   * - N-1
+     -
+     - CRC-32
+
+A frame holds 5 words and up to 24 records per lane, so N is at most 101. A
+lane that is absent sends no records and its count is 0.
+
+The CRC uses the polynomial 0x04C11DB7, starts from 0xFFFFFFFF, shifts each
+word in from bit 31 down to bit 0, and is sent without reflection or final
+inversion. It covers words 1 to N-2 in order and then word 0.
+
+A partial frame has the partial flag set, holds the words written before the
+close, and ends with a trailer over those words. Its word 2 keeps the counts
+that the lanes declared, so the records present are fewer than word 2 says.
+
+Registers
+---------
+
+Addresses are byte addresses on ``s_axi_*``. Bits 1:0 of an address are
+ignored. A write with ``s_axi_wstrb`` other than 4'hF, or an access to an
+address that is not listed, or to a lane that is stopped, gets SLVERR and has
+no effect; such a read returns 0. Every other access gets OKAY. Reserved bits
+read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x48524531
+     - identification
+   * - 0x0004
+     - ``CONFIG``
+     - RO
+     - ``STRIPS``, 4 lanes
+     - 7:0 strips per lane, 11:8 lanes
+   * - 0x0008
+     - ``COIN_LATENCY``
+     - RW
+     - 0
+     - 5:0 crossings from a crossing to its coincidence result at ``coin_*``
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     -
+     - 3:0 lane joined, 4 top history mark set, 5 derandomizer running
+   * - 0x0010
+     - ``EVENT_COUNT``
+     - RO
+     - 0
+     - accepts sampled since ``rst_lhc_n``, modulo 2^32
+   * - 0x0014
+     - ``LOST_COUNT``
+     - RO
+     - 0
+     - accepts not delivered since ``rst_lhc_n``, saturating
+   * - 0x1000 + 0x400 i + 4 k
+     - ``MASK[k]`` of lane i
+     - RW
+     - 0
+     - strip 32k+j is masked when bit j is 1; k below ``MASK_WORDS``
+   * - 0x1010 + 0x400 i
+     - ``DEAD_TIME``
+     - RW
+     - 0
+     - 3:0 dead bins after a hit
+   * - 0x1014 + 0x400 i
+     - ``WINDOW``
+     - RW
+     - 0
+     - 3:0 offset in crossings, two's complement; 6:4 length minus one
+   * - 0x1018 + 0x400 i
+     - ``LANE_STATUS``
+     - RO
+     -
+     - 0 lane history mark set
+   * - 0x101C + 0x400 i
+     - ``HIT_OVERFLOW``
+     - RO, write clears
+     - 0
+     - 15:0 crossings with dropped hits, saturating
+   * - 0x1100 + 0x400 i + 4 s
+     - ``RATE[s]``
+     - RO, write clears
+     - 0
+     - 15:0 leading edges on strip s, saturating at 0xFFFF
+
+Access order
+~~~~~~~~~~~~
+
+- A write and a read accepted in the same cycle: the read is performed first
+  and returns the value before the write. Each transaction gets its own
+  response.
+- A rate counter increment and a read of that counter in one cycle: the read
+  returns the value before the increment.
+- A rate counter increment and a clear in one cycle: the counter holds 1 after
+  the cycle. ``HIT_OVERFLOW`` behaves the same.
+- A counter reset and an accept in one cycle: both are taken, see Admission.
+- The ring write and the stream read of one slot never fall in one cycle,
+  because the stream reads the slot 509 cycles after it was written and the
+  ring has 510 slots.
+- An accept when a lane's window table is full is not admitted and is counted
+  lost. An accept never reaches a lane whose window table is full.
+- A frame is started only when all of its words fit in the derandomizer, so a
+  commit never finds it full.
+- A lane stop during a fragment read: the lane's clock gate closes only after
+  the read ends and no register access to that lane is in progress.
+- A register access to a stopped lane gets SLVERR.
+- A stop request against a reset: the reset wins. The request is sampled anew
+  after the reset ends; a lane whose stop request is high then is stopped
+  before it joins.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+the block. The clock of the domain must run during the last cycles given
+below while its reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_lhc_n``
+     - 16 ``clk_lhc`` cycles
+     - Clears the lanes, the accept queue, the coincidence pipeline marks,
+       the builder, the write side of the derandomizer and every register.
+       The lane clock gates are open during the reset. Frames already
+       committed are sent to the end of the frame in progress on ``ro_*``;
+       the rest are discarded. The write side starts again once the read
+       side has cleared its pointers. ``s_axi_*`` accepts no request while
+       the reset or its release is in progress.
+   * - ``rst_cfg_n``
+     - 8 ``clk_cfg`` cycles
+     - Clears the AXI slave. An access whose response has not been given is
+       dropped; the registers keep their values. The clock divider is reset
+       only while ``rst_lhc_n`` is asserted too.
+   * - ``rst_ro_n``
+     - 16 ``clk_ro`` cycles
+     - Clears the read side of the derandomizer and ``ro_*`` at once
+       (``ro_valid`` low), so a frame in progress is cut and not resent. The
+       write side discards the frames not yet sent, counts them in the next
+       frame header, and starts again at a frame boundary once the read side
+       is out of reset.
+
+Stop and restart
+----------------
+
+The chip's reset controller raises a stop request before it stops a clock and
+lowers it after the clock runs again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Request to stop
+     - Restart to release
+     - Behaviour
+   * - ``stop_lhc_req``
+     - at least 64 ``clk_lhc`` cycles
+     - at least 4 ``clk_lhc`` cycles
+     - The frame in progress is closed with the partial flag, its trailer and
+       its word count, and committed. No accept is admitted until the request
+       falls. Frames are flagged unaligned until the next counter reset.
+   * - ``stop_ro_req``
+     - at least 16 ``clk_ro`` cycles
+     - at least 4 ``clk_ro`` cycles
+     - The read side starts no new frame; the frame in progress goes on while
+       ``ro_ready`` allows. Frames and fragments are held and new accepts are
+       admitted while room remains.
+   * - ``stop_lane_req[i]``
+     - none (the block gates the lane clock itself)
+     - none
+     - The lane's clock gate closes after the current fragment read and
+       register access. The lane is absent from every frame after that. When
+       the request falls the gate opens, the lane's windows, fragments and
+       record store are cleared, and the lane joins at the first counter
+       reset sampled at least 8 cycles after the gate opened.
+
+Lane ports
+----------
+
+Each lane port is registered inside the lane and on the top side, except the
+clock and reset. Signals from the top to a lane are driven by flops on
+``clk_lhc``; those from a lane are registered in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_lhc``
+     - in
+     - 1
+     - the lane's gated clock, or ``clk_scan`` in shift
+   * - ``rst_lhc_n``
+     - in
+     - 1
+     - reset from the lane's release flop in the top
+   * - ``strip``
+     - in
+     - ``STRIPS``
+     - strip levels
+   * - ``acc_valid``
+     - in
+     - 1
+     - an admitted accept, one cycle
+   * - ``acc_bcid``
+     - in
+     - 12
+     - its crossing number
+   * - ``acc_bcr``
+     - in
+     - 1
+     - counter reset, one cycle, 2 cycles after the block pins
+   * - ``acc_clear``
+     - in
+     - 1
+     - level: clear windows, descriptors and record store, and hold the history mark clear
+   * - ``cfg_req``
+     - in
+     - 1
+     - register access, one cycle
+   * - ``cfg_write``
+     - in
+     - 1
+     - the access is a write
+   * - ``cfg_addr``
+     - in
+     - 8
+     - word address within the lane (byte address bits 9:2)
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - access done, one cycle, 2 to 4 cycles after ``cfg_req``
+   * - ``cfg_error``
+     - out
+     - 1
+     - with ``cfg_ack``: the address is not a lane register
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, with ``cfg_ack``
+   * - ``frag_ready``
+     - out
+     - 1
+     - the oldest fragment is complete
+   * - ``frag_count``
+     - out
+     - 5
+     - its record count, with ``frag_ready``
+   * - ``frag_flags``
+     - out
+     - 3
+     - its absent, late and overflow flags (bits 2, 1, 0), with ``frag_ready``
+   * - ``frag_take``
+     - in
+     - 1
+     - one cycle: read the oldest fragment and free it
+   * - ``frag_valid``
+     - out
+     - 1
+     - a record of the fragment being read
+   * - ``frag_data``
+     - out
+     - 32
+     - the record
+   * - ``stat_aligned``
+     - out
+     - 1
+     - the lane's history mark is set
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - the lane's scan chains
+
+After ``frag_take`` the lane sends the fragment's records with ``frag_valid``
+on consecutive cycles, starting 2 to 4 cycles after it registers the take.
+``frag_ready`` falls in the cycle after the lane registers the take and
+stays low until the last record has been sent, so the top ignores
+``frag_ready`` for one cycle after each take. ``frag_take`` is asserted only
+while ``frag_ready`` is high.
+
+The lane registers ``acc_bcr`` two cycles after E0 and aligns its crossing
+and phase count so that its records carry the crossing numbers defined at the
+block pins.

@@ -1,0 +1,29 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[timing]
+max_delay_ns = 8.0
+
+[[timing.clock]]
+name = ["clk_lhc"]
+modes = ["func"]
+period_ns = 8.3167
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk_scan"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.5]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
