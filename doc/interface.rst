@@ -47,7 +47,9 @@ is bin 2p of crossing *n*, and the level at the falling edge that follows is
 bin 2p+1, so bins 0 to 5 are the fine time within the crossing (4.16 ns
 each). The sampling reference is the block's ``clk_lhc`` pin; a strip
 transition closer than the setup and hold window to a sampling edge may fall
-into either bin.
+into either bin. In the layout every strip is sampled later than the pin edge
+by the clock insertion delay less the strip's input delay; only the spread of
+that difference within a lane is specified (0.4 ns).
 
 Block ports
 -----------
@@ -188,7 +190,10 @@ For each strip *s* of lane *i* the bins are scanned in time order.
   not counted.
 - Every leading edge that is not ignored increments the strip's rate counter.
 
-A crossing's hits are the leading edges in its six bins. Up to three of them
+A strip gives at most one hit per crossing, its first leading edge in the
+crossing's six bins; a later leading edge of the same strip in that crossing
+is counted by the rate counter but not recorded. Up to three hits of a
+crossing
 are recorded, in increasing strip order. When a crossing has more than three,
 the others are dropped, the crossing's third record carries the overflow flag,
 and the lane's ``HIT_OVERFLOW`` counter increments by one.
@@ -246,9 +251,13 @@ slot was written. A window is complete when (a - S) mod 3564 is at most 168
 crossings. It is late, with the late flag set and the records of crossings
 that the stream has already passed missing, when (a - S) mod 3564 is from 172
 to 1781. The outcome for 169 to 171 is either of these. With ``WINDOW.offset``
-at -8 this allows a trigger latency of 160 crossings (4.0 us).
+at -8 this allows a trigger latency of 160 crossings (4.0 us). A window that
+starts after the accept, (S - a) mod 3564 from 1 to 16, is complete and
+closes once the stream has read its last crossing. A window that starts more
+than 16 crossings after the accept is absent.
 
-A window's first crossing S must be at or after the lane's history mark. When
+A window's first crossing S must be at or after the lane's history mark, that
+is (a - S) mod 3564 must not exceed the crossings elapsed since the mark. When
 it is not, the lane sends no records for the accept and sets its absent flag.
 
 Admission
@@ -284,9 +293,17 @@ History marks
 
 The top and each lane keep a history mark. It is cleared by ``rst_lhc_n``, by
 a ``clk_lhc`` stop request, and, for a lane, by a lane stop. It is set at the
-first counter reset after that, to crossing 0. Reads that reach before the
-mark are flagged and never sent as data. A frame is flagged unaligned while
-the top's mark is clear.
+first counter reset after that, to crossing 0. A counter reset that arrives
+while the mark is set, in a cycle where the count would not have wrapped to
+crossing 0 anyway, sets the mark anew at crossing 0. Reads that reach before
+the mark are flagged and never sent as data. A frame is flagged unaligned
+while the top's mark is clear.
+
+After ``rst_lhc_n`` every lane is joined, with its mark clear until the first
+counter reset. A ``clk_lhc`` stop request takes every lane out as a lane stop
+does (its bit is cleared in every queued accept and its windows, fragments
+and record store are cleared), without closing the gates, and the lanes
+rejoin at the first counter reset after the request falls.
 
 Event frame
 -----------
@@ -339,6 +356,9 @@ boundaries from the word count in the first word.
      - 5:0
      - zero
    * - 2
+     - 31:20
+     - zero
+   * -
      - 19:0
      - record counts of lanes 3 to 0, five bits each, lane 0 in bits 4:0
    * - 3
@@ -398,7 +418,8 @@ read 0.
      - ``STATUS``
      - RO
      -
-     - 3:0 lane joined, 4 top history mark set, 5 derandomizer running
+     - 3:0 lane joined, 4 top history mark set, 5 derandomizer write side
+       running (out of reset and its reset handshake done)
    * - 0x0010
      - ``EVENT_COUNT``
      - RO
@@ -460,7 +481,8 @@ Access order
   commit never finds it full.
 - A lane stop during a fragment read: the lane's clock gate closes only after
   the read ends and no register access to that lane is in progress.
-- A register access to a stopped lane gets SLVERR.
+- A register access to a stopped lane, from the cycle its gate closes until
+  the cycle it opens again, gets SLVERR.
 - A stop request against a reset: the reset wins. The request is sampled anew
   after the reset ends; a lane whose stop request is high then is stopped
   before it joins.
@@ -482,23 +504,27 @@ below while its reset is asserted.
      - 16 ``clk_lhc`` cycles
      - Clears the lanes, the accept queue, the coincidence pipeline marks,
        the builder, the write side of the derandomizer and every register.
-       The lane clock gates are open during the reset. Frames already
-       committed are sent to the end of the frame in progress on ``ro_*``;
-       the rest are discarded. The write side starts again once the read
+       The lane clock gates are open during the reset. The frame in progress
+       on ``ro_*`` is sent to its end; the other committed frames are
+       discarded. The write side starts again once the read
        side has cleared its pointers. ``s_axi_*`` accepts no request while
        the reset or its release is in progress.
    * - ``rst_cfg_n``
      - 8 ``clk_cfg`` cycles
      - Clears the AXI slave. An access whose response has not been given is
-       dropped; the registers keep their values. The clock divider is reset
-       only while ``rst_lhc_n`` is asserted too.
+       dropped without a response; a write that has already been passed to
+       the ``clk_lhc`` side takes effect. The registers keep their values.
+       The clock divider is held only while ``rst_lhc_n`` is asserted too,
+       and ``clk_cfg_out`` is then low; ``clk_cfg`` runs whenever either reset
+       is released, so the synchronizer of ``rst_cfg_n`` releases on its
+       edges.
    * - ``rst_ro_n``
      - 16 ``clk_ro`` cycles
      - Clears the read side of the derandomizer and ``ro_*`` at once
        (``ro_valid`` low), so a frame in progress is cut and not resent. The
-       write side discards the frames not yet sent, counts them in the next
-       frame header, and starts again at a frame boundary once the read side
-       is out of reset.
+       write side discards every committed frame not sent whole, the cut one
+       included, counts them in the next frame header, and starts again at a
+       frame boundary once the read side is out of reset.
 
 Stop and restart
 ----------------
@@ -526,7 +552,8 @@ lowers it after the clock runs again.
        ``ro_ready`` allows. Frames and fragments are held and new accepts are
        admitted while room remains.
    * - ``stop_lane_req[i]``
-     - none (the block gates the lane clock itself)
+     - none (the block gates the lane clock itself); a request or release
+       lasts at least 4 ``clk_lhc`` cycles
      - none
      - The lane's clock gate closes after the current fragment read and
        register access. The lane is absent from every frame after that. When

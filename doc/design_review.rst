@@ -1,0 +1,192 @@
+Hit readout engine design review
+================================
+
+The table records the faults found in Hit readout engine implementation plan
+before design work began. They were found by working concrete cases through
+the plan: ordinary traffic, limits, errors and mode changes, and its budgets
+recomputed across boundaries and corners. DR9 to DR14 come from a second pass
+over the corrected plan. Each row gives the failing case, its severity, the
+fix now in the plan and in Hit readout engine interface, and the test or run
+that covers it. Testbench runs are named by their ``+test`` argument and the
+project's own checks by their make target. A row whose test is not yet in the
+repository is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 32 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR1
+     - A commit moved the committed word pointer by a whole frame in one
+       cycle, so several bits of its Gray code changed at once. A commit from
+       word 33 to 64 changes bits 6, 4 and 0. A ``clk_ro`` edge that catches
+       bit 6 new and the others old reads 94, and 30 unwritten words are
+       sent. Other mixes read a pointer behind the read pointer and send
+       stale words.
+     - high
+     - The write side crosses a Gray count of committed frames, which steps by
+       one per frame, and writes each frame's word 0, with its word count,
+       last. The read side crosses back its word pointer, which steps by one
+       per word.
+     - ``+test=workload``, the Gray step assertion in the derandomizer, the
+       sign-off crossing check, a workload with a random extra synchronizer
+       cycle
+     - open
+   * - DR2
+     - With the read pointer at 500, the write pointer at 810 and 790 words
+       committed, ``rst_ro_n`` alone set the read pointer to 0 and sent words
+       0 to 499 again from mid-frame. ``rst_lhc_n`` alone set the write
+       pointer to 0 while the read side saw 1,548 words available.
+     - high
+     - A reset of either side clears both sides' pointers and synchronizers.
+       Each side leaves reset through its own synchronizer, the write side
+       starts again at a frame boundary once the read side is out of reset,
+       and the events lost are counted in the next header.
+     - ``+test=resets`` (each reset alone at its minimum length with frames
+       held and ``ro_*`` mid-frame, in each cycle of a pointer transfer),
+       ``+test=reset_all``
+     - open
+   * - DR3
+     - With ``clk_ro`` stopped through a whole ``clk_lhc`` stop, or a
+       ``clk_lhc`` stop shorter than the derandomizer's drain time, the read
+       side never sent the partial trailer. The write side could not tell
+       whether to rewind, losing the event without a flag, or to continue,
+       merging two events under a failing CRC.
+     - high
+     - On the synchronized ``stop_lhc_req`` the builder closes the frame in
+       progress with the partial flag, its trailer and word count, and
+       commits it. The minimum time from request to stop covers this. The
+       read side sends only committed frames.
+     - ``make stop-restart`` (a ``clk_ro`` stop spanning a ``clk_lhc`` stop,
+       and a ``clk_lhc`` stop shorter than the drain time), ``+test=stops``
+     - open
+   * - DR4
+     - At 4.0 us latency a ring slot is rewritten about 40 cycles after the
+       accept for its crossing. Reading 24 slots per accept, an accept three
+       crossings behind another with offset -7 read its oldest crossing on
+       the edge that rewrites it, and the read delay changed from accept to
+       accept. The fallback of two cycles per slot took 48 cycles per accept
+       and lost the newest crossings even at offset 0. A deeper ring in a 2P
+       1024x32 does not meet the cycle.
+     - high
+     - The window selector reads port B as a stream, one slot a cycle, 509
+       cycles behind the write, and matches each slot against every open
+       window. A record is written once into the record store, and each
+       fragment is a range in a descriptor FIFO, so overlapping windows cost
+       nothing. The read stays single-cycle, with its margin judged after the
+       clock tree.
+     - ``+test=dr4``, the ring assertion that no slot is read more than 509
+       cycles after its write, the ring read slack after the clock tree in
+       the run record
+     - open
+   * - DR5
+     - A lane whose gate opened three crossings before a counter reset
+       cleared its absent flag, and an accept ten crossings later reached back
+       about 150 crossings to slots written before the stop, so old hits went
+       out as current. After ``rst_lhc_n`` an accept in the first cycle read
+       ring and coincidence entries from before the reset.
+     - medium
+     - Each lane and the top keep a history mark. A read that reaches before
+       it is flagged and never sent as data. After a ``clk_lhc`` restart every
+       frame is flagged unaligned until the next counter reset.
+     - ``+test=stops`` (counter reset soon after the gate opens, then accepts
+       for 200 crossings), ``+test=history`` (accept in the first cycle after
+       ``rst_lhc_n`` at its minimum length), ``make reset-check``
+     - open
+   * - DR6
+     - The first record of a crossing could be written only in the phase
+       whose slot offset is 0, which an 11-cycle chain reaches at cycle 12. A
+       strip rising 4.0 ns before the phase-0 edge was written 103.8 ns
+       (12.48 cycles) after its transition, against 99.8 ns allowed.
+     - medium
+     - The write phase runs one cycle ahead of the sampling phase, which gives
+       11.5 cycles in the worst case. The latency is measured from the strip
+       transition to the port-A write edge of the crossing's first record.
+     - ``+test=latency`` (strip rising 0.1 ns after a sampling edge), ``make
+       latency`` on RTL and netlist, the ring's 11-cycle assertion
+     - open
+   * - DR7
+     - The lane of 820 x 1,020 um gives 56% as standard cells over the core
+       less macros and halos, but 66.6% on the figure that the placer and the
+       sign-off command print, which counts the macros. Reading 56% on that
+       figure needs about 19% more lane area.
+     - medium
+     - Utilization is defined as the standard-cell area after global
+       placement of the scan netlist, before the clock tree and repair, over
+       the core area less the macros and their halos. The floorplan check
+       prints both figures and the flop share, and the first synthesis's flop
+       count sizes the lane.
+     - ``make check-floorplan`` on the lane's first global placement
+     - open
+   * - DR8
+     - The lane's ``clk_lhc`` pin was on the south edge with the strips. From
+       there the top's tree and the lane's tree reach about 4.5 to 4.8 ns of
+       insertion against 5.1 ns. A north-edge pin saves about 1.5 ns.
+     - medium
+     - The lane's clock pin is at the centre of its north edge.
+     - ``make clock-check`` on the flat layout, ``make check-floorplan``
+       (pin sides)
+     - open
+   * - DR9
+     - A lane that ran out of record store dropped an accept that the other
+       lanes kept. Every later frame then joined fragments of different events.
+     - high
+     - Only the top admits accepts, and only when every joined lane can hold
+       one more. A lane holds at most 8 admitted accepts, each with a window,
+       a descriptor and 24 reserved words of its 256. An accept that is not
+       admitted is counted lost.
+     - ``+test=buffers`` (``clk_ro`` stopped, lane 0 with 24 hits per event and
+       the others nearly empty)
+     - open
+   * - DR10
+     - The history mark was set at the clock restart. After a restart with a
+       wrong crossing count, accepts for crossings before the realigning
+       counter reset matched hits of the next orbit and sent them unflagged.
+     - medium
+     - The mark is set at the first counter reset after a reset or restart. A
+       window that starts before the mark completes at once with the absent
+       flag, and slots written before the mark are never matched.
+     - ``+test=history`` (restart with a wrong count, counter reset 1,000
+       crossings later, accepts for crossings before it)
+     - open
+   * - DR11
+     - ``rst_lhc_n`` alone cut the frame being sent on the running readout
+       link, and the receiver lost its framing.
+     - high
+     - The read side finishes the committed frame that it is sending, then
+       clears. The write side waits for it before starting again.
+     - ``+test=resets`` (``rst_lhc_n`` alone with ``ro_*`` mid-frame)
+     - open
+   * - DR12
+     - A lane that rejoined while older accepts were queued gave its
+       fragments to the wrong events.
+     - medium
+     - Each queued accept carries a lane participation mask. A lane's bit is
+       cleared in every queued accept when it stops, and its windows,
+       fragments and record store are cleared before it rejoins.
+     - ``+test=stops`` (lane stop with events queued behind readout
+       backpressure, rejoin, lane data of every later event checked)
+     - open
+   * - DR13
+     - The coincidence result was stored at the crossing in which it arrived,
+       without the matrix block's latency, so each frame carried the result
+       of a later crossing.
+     - high
+     - Register ``COIN_LATENCY``. A result sampled in crossing *m* belongs to
+       crossing *m* - ``COIN_LATENCY``.
+     - ``+test=registers`` (``COIN_LATENCY`` non-zero, coincidence word
+       checked against the model)
+     - open
+   * - DR14
+     - A register access to a stopped lane had no defined end and could hang
+       the AXI4-Lite slave.
+     - medium
+     - The lane's clock gate closes only when no register access to the lane
+       is in progress, and an access to a stopped lane gets SLVERR.
+     - ``+test=registers`` (accesses with a lane stopped)
+     - open

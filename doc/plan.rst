@@ -1,0 +1,798 @@
+Hit readout engine implementation plan
+======================================
+
+The hit readout engine samples the strip levels of four RPC chamber layers,
+tags each hit with its crossing number and fine time, holds it for the trigger
+latency, and sends one CRC-protected event frame for each accept. It is built
+in IHP SG13G2 at 120.24 MHz as two levels. The lane ``hre_lane`` serves one
+layer and is hardened once and placed four times. The block ``hre_top``
+contains the four lanes, the common logic and three SRAMs. What is seen at the
+ports and registers is specified in Hit readout engine interface, and this
+plan does not repeat it. Sizes and margins given here are derived from the
+PDK's data and the specification's limits. Where a figure can only come from a
+run, the table says so.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Block top
+   * - Module
+     - ``hre_lane``, instances ``u_lane0`` to ``u_lane3``
+     - ``hre_top``
+   * - SRAMs
+     - ring 2P 512x32, record store 2P 256x32
+     - coincidence pipeline 1P 256x32, derandomizer 2 x 2P 512x32
+   * - Cells, plan estimate
+     - 15,000
+     - 13,000 (top logic only)
+   * - Cells and flops after first synthesis
+     - see the run record
+     - see the run record
+   * - ``STRIPS``
+     - 64 planned, 48 to 80 accepted, value after first synthesis: see the
+       run record
+     -
+   * - Outline, plan estimate
+     - 820 x 1,020 um
+     - 3,450 x 1,360 um
+   * - Sign-off configuration
+     - ``hre_lane``
+     - ``hre_top``
+
+The block is planned at about 73,000 placed cells and 11 SRAMs. ``STRIPS`` in
+the package ``hre_pkg`` is the sizing parameter, and the lane is instantiated
+with no parameter override. At the first synthesis the cells are counted and
+``STRIPS`` is set to bring the block nearest 73,000 placed cells.
+
+The SRAMs are the PDK's ``RM_IHPSG13_2P_512x32_c2_bm_bist``,
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``.
+Each sits behind a wrapper (``hre_sram_*``) that ties ``A_DLY`` and ``B_DLY``
+to 1 and the BIST inputs off. Clock gates, clock muxes and synchronizers are
+also instantiated only through wrappers (``hre_clock_gate``,
+``hre_clock_mux``, ``hre_sync``, ``hre_gray_sync``, ``hre_reset_sync``).
+
+Clocks and modes
+----------------
+
+Periods and sources are given in Hit readout engine interface, section Clocks
+and timing references. Every clock root passes a clock mux (``hre_clock_mux``
+around ``sg13g2_mux2_2``) that selects ``clk_scan`` when ``scan_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root in the top
+     - Loads
+   * - ``clk_lhc``
+     - port ``clk_lhc``, then its mux
+     - top core registers, and each lane through its clock gate
+   * - lane clock *i*
+     - ``hre_clock_gate`` (``sg13g2_slgcp_1``) on the muxed ``clk_lhc``, test
+       enable tied to ``scan_mode``
+     - pin ``clk_lhc`` of lane *i*
+   * - ``clk_cfg``
+     - divide-by-2 flop on ``clk_lhc``, then its own mux, with the generated
+       clock defined at the mux output
+     - AXI4-Lite slave, and port ``clk_cfg_out`` as a generated clock on the
+       port
+   * - ``clk_ro``
+     - port ``clk_ro``, then its mux
+     - derandomizer read side and readout
+   * - ``clk_scan``
+     - port ``clk_scan``, selected by every mux in shift
+     - every flop
+
+The modes are ``func`` (``scan_mode`` and ``scan_en`` at 0) and ``shift``
+(both at 1), each with its own constraints. The lane has one clock pin, which
+carries its gated ``clk_lhc`` in ``func`` and ``clk_scan`` in ``shift``.
+``clk_cfg`` leaves the block on ``clk_cfg_out`` so that the AXI master runs on
+the same edges as the slave. ``clk_lhc`` and ``clk_cfg`` are timed together as
+related clocks, and ``clk_ro`` is asynchronous to both. Synthesis may add clock
+gates (``sg13g2_slgcp_1``) to register banks with enables.
+
+The PDK has no falling-edge flop. Every falling-edge stage is a rising-edge
+scan flop on the inverted clock, and the inverter is part of the clock tree.
+
+Resets and stop requests
+------------------------
+
+Each of ``rst_lhc_n``, ``rst_cfg_n`` and ``rst_ro_n`` is asserted
+asynchronously and released through a two-flop ``hre_reset_sync`` in the top
+on its own clock. The ``clk_lhc`` release then passes one retiming flop for
+each of five regions (the top and the four lanes). Each retiming flop is
+cleared at once by the raw reset, and the one for lane *i* drives that lane's
+``rst_lhc_n`` pin. Recovery from the retiming flops to every flop of their
+region is timed in one cycle, so every ``clk_lhc`` flop leaves reset on the
+same edge.
+
+The clock divider is reset only while both ``rst_lhc_n`` and ``rst_cfg_n``
+are asserted, so that neither reset alone can cut a ``clk_cfg`` pulse. The
+configuration registers are in the ``clk_lhc`` domain, so ``rst_cfg_n`` alone
+clears only the bus interface. The lane clock gates are forced open while
+``rst_lhc_n`` is asserted, so that the lanes are clocked through their reset.
+In ``scan_mode`` every internal reset is held inactive, so that shift is never
+disturbed. The outcome of each reset at the ports is given in Hit readout
+engine interface, section Resets.
+
+``stop_lhc_req`` and every ``stop_lane_req[i]`` are synchronized on the muxed
+``clk_lhc`` ahead of the lane gates, and ``stop_ro_req`` on ``clk_ro``. The
+synchronized ``stop_lhc_req`` stops admission, clears the top's history mark,
+and makes the builder close the frame in progress as described under
+Derandomizer crossing. The chip stops and restarts ``clk_lhc`` and ``clk_ro``
+itself. The lane clocks are stopped by the block, through a state machine for
+each lane in ``top_accept``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane state
+     - Clock gate
+     - ``acc_clear``
+     - Credits
+     - Next state when
+   * - joined
+     - open
+     - low
+     - up to 8
+     - the stop request is high, no fragment read of the lane is in progress
+       and no register access to the lane is in progress. The lane's bit is
+       then cleared in every queued accept.
+   * - stopped
+     - closed
+     - high
+     - 0
+     - the stop request falls
+   * - rejoining
+     - open
+     - high
+     - 0
+     - a counter reset is sampled at least 8 cycles after the gate opened.
+       The credits return to 8.
+
+While ``acc_clear`` is high the lane clears its windows, descriptors and
+record store pointers and holds its history mark clear. The lane sets its mark
+at a counter reset that it receives with ``acc_clear`` low. The top lowers
+``acc_clear`` together with the counter reset that joins the lane, so that
+this counter reset also sets the lane's mark. The top keeps its own mark,
+cleared by ``rst_lhc_n`` and by the synchronized ``stop_lhc_req`` and set at
+the next counter reset.
+
+Lane pipeline
+-------------
+
+A crossing is three core cycles, phases 0 to 2. The lane keeps its own
+crossing and phase counters and aligns them on ``acc_bcr``, which it registers
+2 cycles after the block pins, so that its records carry the crossing numbers
+defined at the block pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``lane_sampler``
+     - For each strip a first stage on each clock edge, then a second stage on
+       the rising edge. Each first stage drives only its second stage, which
+       is placed beside it.
+   * - ``lane_strip``
+     - For each strip, two bins a cycle: mask, leading edge and its fine time,
+       width saturating at six bins, dead time and the 16-bit rate counter.
+   * - ``lane_selector``
+     - Find-and-clear over the ``STRIPS``-bit hit map of one crossing, lowest
+       strip first, one hit a cycle and three a crossing. Further hits are
+       dropped and counted, and the third record carries the overflow flag.
+   * - ``lane_ring``
+     - 2P 512x32 ring of 170 crossings of three slots, written every cycle at
+       slot (ring index x 3 + write phase). The ring index runs free and the
+       counter reset never moves it. An empty slot is written with valid at 0
+       and its crossing number.
+   * - ``lane_window``
+     - Reads port B of the ring as a stream and matches each slot against
+       every open window (up to 8), as described under Window selection.
+   * - ``lane_buffer``
+     - 2P 256x32 record store. A record inside any open window is written
+       once, and each fragment is a range (start and count) in a descriptor
+       FIFO. Port B serves the ``frag_*`` read.
+   * - ``lane_regs``
+     - Lane registers on the ``cfg_*`` bus, with the rate counter readback
+       pipelined.
+
+The find-and-clear stays a single-cycle step, because three hits must leave
+the selector in the three cycles of a crossing.
+
+The chain from the phase-0 edge of crossing *n* to the port-A write of its
+first record is fixed at 11 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - sampler (first and second stage)
+     - 2
+   * - bin assembly
+     - 3
+   * - width to saturation
+     - 3
+   * - hit map load
+     - 1
+   * - select
+     - 1
+   * - ring write
+     - 1
+   * - total, phase-0 edge to first record written
+     - 11
+
+The width stage takes bins of the next crossing for a hit in bin 5, which its
+3 cycles allow. The write phase runs one cycle ahead of the sampling phase, so
+the first slot of a crossing is written on the eleventh edge and does not wait
+for the next phase-0 slot.
+
+Strip-to-write latency is measured from the strip transition at the block pin
+to the port-A write edge of the crossing's first record. The worst case is a
+transition just after the falling edge that ends the previous crossing, which
+waits half a cycle for bin 0. The latency is then 11.5 cycles against the
+specification's 12. It is fixed rather than bounded, because the window
+selector reads each crossing at a fixed delay after its write. An assertion in
+the ring holds the first write of every crossing to exactly 11 cycles after
+its phase-0 edge.
+
+Window selection
+----------------
+
+The ring uses 510 slots, the largest multiple of three in the 512-word macro,
+so it holds 170 crossings. At 24.95 ns a crossing this is 4.24 us against the
+specification's 4.0 us trigger latency. Port B reads slot (write slot + 1)
+modulo 510, which is the slot that port A rewrites on the next edge. Each slot
+is therefore read exactly 509 cycles after its write. The write and the read
+of one slot never meet on one edge, which matters because the macro does not
+arbitrate between its ports.
+
+The stream passes every slot once and compares it with every open window,
+so any number of open windows costs one read a cycle. The comparison uses the
+distance *d* from the window's first crossing *S* to the slot's crossing,
+modulo 3564. The slot is inside the window when *d* is below the window
+length, past it when *d* is from the length to 1,781, and ahead of it
+otherwise. A valid record inside any window is written once into the record
+store, and windows that overlap share it. A window closes when the stream
+reads the first slot after its range.
+
+The latency budget follows from the stream. The first slot of crossing *S* is
+written 11 cycles after E(S,0) and read 520 cycles after it. At the
+specification's 4.0 us latency (160 crossings) and a window offset of -8, the
+accept comes in crossing S+168, at the latest 506 cycles after E(S,0). Its
+window must therefore be open in every lane within 14 cycles of the edge that
+sampled the accept. A later accept makes the window late as specified in Hit
+readout engine interface, section Accepts and windows.
+
+The read must stay a single-cycle access. The writes take one slot each cycle,
+and a stream that needed two cycles per slot would fall behind them. A deeper
+ring in a 2P 1024x32 macro would buy latency but does not fit the cycle (see
+Timing budgets).
+
+The lane counts cycles since its history mark and matches a slot only when it
+was written at or after the mark. A window that starts before the mark
+completes at once with the absent flag.
+
+Top pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``top_clocks``
+     - Clock muxes, divider, lane clock gates, reset synchronizers and
+       release retiming flops, stop request synchronizers.
+   * - ``top_accept``
+     - ``acc_*`` input registers, crossing and phase counters, event
+       counters, admission, the accept queue of 8 with a lane participation
+       mask in each entry, the lane state machines, the top history mark,
+       ``LOST_COUNT``, and the flops that drive ``acc_*`` to the lanes.
+   * - ``top_coin``
+     - 1P 256x32 coincidence pipeline with a 256-entry valid array, written in
+       phase 0 of every crossing and read for accepts in phases 1 and 2.
+   * - ``top_builder``
+     - For each event: header, coincidence word, the fragments of lanes 0 to
+       3, trailer with CRC-32. Word 0 is written last, and the frame is then
+       committed.
+   * - ``top_derand``
+     - Two 2P 512x32 as one 1,024-word FIFO, written on ``clk_lhc`` and read
+       on ``clk_ro``.
+   * - ``top_readout``
+     - ``clk_ro`` frame sequencer and the ``ro_*`` stream, with a small output
+       FIFO so that the read latency never breaks the valid and ready rule.
+   * - ``top_axi``
+     - AXI4-Lite slave on ``clk_cfg``, bridged to the ``clk_lhc`` register bus
+       by a four-phase level handshake. It holds the top registers and
+       forwards lane addresses to ``cfg_*``.
+
+An accept is registered at the block pins, admitted or counted lost, and
+driven to the joined lanes from top flops. The counter reset reaches each lane
+on the same path (top input register, top output flop, lane input register),
+2 cycles after E0.
+
+Each lane has 8 credits in ``top_accept``. An accept is admitted only when
+every joined lane has a credit. It then takes a credit from each and enters
+the queue with the mask of those lanes. A credit returns when the builder takes
+that lane's fragment. A credit stands for one window, one descriptor and 24
+reserved words of the record store (8 x 24 = 192 of 256), so a lane never
+refuses an admitted accept and every lane keeps the same events.
+
+The coincidence result sampled in crossing *m* is written in phase 0 of
+crossing *m*\ +1 at entry ((m - ``COIN_LATENCY``) mod 3564) mod 256. An entry
+is written in every crossing, with its valid bit set only when a result was
+sampled, so that it never shows an older crossing's result. Entries are reused
+after 256 crossings, and after 236 at the orbit wrap (3,564 - 13 x 256). A
+read that reaches back at most 200 crossings therefore always finds its own
+crossing.
+
+Derandomizer crossing
+---------------------
+
+The two macros form one FIFO of 1,024 words. Address bit 9 selects the macro,
+and the read data goes straight into a flop. The builder writes a frame at the
+write pointer plus an offset, only when the whole frame fits, and writes word
+0, which holds the word count, last. The commit then advances the write
+pointer and steps a Gray count of committed frames by one. The read side reads
+word 0 first to learn the frame's length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossed value
+     - From
+     - To
+     - Step
+     - Use
+   * - committed-frame count
+     - ``clk_lhc``
+     - ``clk_ro``
+     - one per frame
+     - the read side starts a frame only when a committed frame waits
+   * - read word pointer
+     - ``clk_ro``
+     - ``clk_lhc``
+     - one per word
+     - the write side computes the free words
+   * - finished-frame count
+     - ``clk_ro``
+     - ``clk_lhc``
+     - one per frame
+     - the write side counts the frames discarded at a read-side reset
+
+Every crossed value is a Gray code that changes by one bit per step, and an
+assertion in the source domain holds it to that. The only exception is the
+return to zero during the reset handshake, while the receiving side ignores
+the value. The word pointer is never
+crossed from the write side, because a commit moves it by a whole frame and a
+multi-bit Gray change can be caught half old and half new. Each crossed count
+passes three flops, one more than the reset synchronizers, so that the other
+side's reset is always seen no later than a count change. Each crossing is a
+flop-to-flop path with no logic before the first synchronizer stage, and no
+data word crosses except through the SRAM.
+
+A reset of either side clears both sides' pointers and synchronizers, and each
+side leaves reset through its own synchronizer. A side ignores the crossed
+counts while it sees the other side in reset.
+
+- After ``rst_lhc_n`` alone the read side finishes the frame it is sending,
+  which is committed and whole in the SRAM, then clears its pointers and
+  discards the rest. The write side waits for this before it starts again, so
+  the link keeps its framing.
+- After ``rst_ro_n`` alone the read side clears at once. The write side
+  finishes the frame it is building, discards it with every unsent committed
+  frame, counts them for the next header, and starts again at a frame
+  boundary once the read side is out of reset.
+
+On the synchronized ``stop_lhc_req`` the builder stops reading lanes, writes
+the trailer over the words written so far, writes word 0 with the partial flag
+and the actual count, and commits. The read side sends only committed frames,
+so after a ``clk_lhc`` stop it drains whole frames and the partial one. The
+specification's minimum time from the request to the stop covers the
+synchronizer and this close.
+
+Data rates
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - accept rate
+     - 1.002 MHz
+     - one accept per 120 cycles of 120.24 MHz
+   * - frame of 24 hits
+     - 29 words
+     - 5 fixed words and 24 records
+   * - write load
+     - 0.24 words per core cycle
+     - 29 / 120
+   * - link load
+     - 29.1 Mword/s, 29% of 100 Mword/s
+     - 29 x 1.002 MHz
+   * - derandomizer depth
+     - about 35 frames of 29 words, 10 of the largest (101 words)
+     - 1,024 / 29 and 1,024 / 101
+   * - derandomizer drain time
+     - 10.2 us
+     - 1,024 words at 100 Mword/s
+   * - record store reserved
+     - at most 192 of 256 words
+     - 8 accepts x 24 words
+
+Floorplan
+---------
+
+The block is a rectangle of about 3,450 x 1,360 um (2.5:1). The four lanes
+stand in a row along the south edge, lanes 0 to 3 from west to east, with
+channels of at most 30 um between them. The top band, about 280 um tall, runs
+along the north edge. The outlines are derived below from the macro sizes,
+and the first synthesis's flop count resizes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Level
+     - Orientation
+   * - ring, 2P 512x32
+     - 685.49 x 219.77 um
+     - lane
+     - R0, pins facing south
+   * - record store, 2P 256x32
+     - 702.83 x 136.97 um
+     - lane
+     - MX, pins facing north
+   * - coincidence pipeline, 1P 256x32
+     - 416.64 x 118.78 um
+     - top
+     - R0, pins facing south
+   * - derandomizer, 2P 512x32, two
+     - 685.49 x 219.77 um each
+     - top
+     - R0, pins facing south
+
+Lane
+~~~~
+
+The lane is about 820 x 1,020 um and is arranged from south to north along its
+data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - Contents
+   * - south edge
+     - ``strip[*]`` pins in strip order across the lane width
+   * - sampler row
+     - first and second sampling stages beside their strip pins
+   * - per-strip logic
+     - ``lane_strip`` in strip order
+   * - centre
+     - ``lane_selector`` and ``lane_window``
+   * - ring
+     - R0, pins facing south toward the centre
+   * - record store
+     - MX, pins facing north toward the fragment reader
+   * - fragment reader
+     - port B logic of ``lane_buffer``
+   * - north edge
+     - ``clk_lhc`` at the centre, then ``rst_lhc_n``, ``acc_*``, ``cfg_*``,
+       ``frag_*``, ``stat_*`` and ``scan_*`` grouped by interface
+
+Both macros are almost as wide as the lane, so all vertical traffic between
+the south band and the north edge runs in the side channels beside them.
+
+- Width. The record store, 702.83 um, is the widest macro. With a 10 um halo
+  on each side it takes 722.83 um, which leaves two side channels of about
+  48.6 um in an 820 um lane.
+- Side channel tracks. 48.6 um at the 0.48 um pitch of Metal2 and Metal4 is
+  about 100 vertical tracks per layer and side, about 400 in all. The nets
+  that must cross are about 160: about 100 north-edge port signals other than
+  ``frag_*``, the record store's write port, and the descriptor hand-off to
+  the fragment reader.
+- Height. The two macros with their halos take 239.77 + 156.97 = 396.74 um,
+  which leaves about 623 um of full-width rows in a 1,020 um lane.
+- Area. The outline is 836,400 um\ :sup:`2`. The macros with their halos take
+  282,618 um\ :sup:`2`, which leaves 553,782 um\ :sup:`2` for cells. At 56%
+  this holds 310,118 um\ :sup:`2` of standard cells, about 20.7 um\ :sup:`2`
+  for each of 15,000 estimated cells.
+
+Lane utilization is the standard-cell area after global placement of the scan
+netlist, before the clock tree and repair, over the core area less the macros
+and their halos. The lane is sized for 56% on this basis. The placer's figure,
+which counts the macros, is then (310,118 + 246,917) / 836,400 = 66.6%. The
+floorplan check prints both figures and the flop share.
+
+Block
+~~~~~
+
+- Width. Four lanes and three 30 um channels take 4 x 820 + 3 x 30 = 3,370 um,
+  which leaves 40 um at each end in a 3,450 um block.
+- Height. A lane and the top band take 1,020 + 280 = 1,300 um, which leaves
+  60 um for the block's edges and the gap between the lanes' north pins and
+  the top band in a 1,360 um block. 3,450 / 1,360 is 2.54.
+- Top band. The derandomizer macros with 10 um halos are 239.77 um tall, which
+  sets the band at about 280 um with rows under their south-facing pins. The
+  band holds about 567,000 um\ :sup:`2` outside the macros and halos, about
+  twice the area of 13,000 cells at the lane's average cell size.
+
+The top band holds the coincidence SRAM at the north centre near ``coin_*``,
+the two derandomizer macros side by side at the east end near ``ro_*``, the
+AXI slave at the west end, and the builder in the middle above the lanes'
+north pins. The block pins are on the edges given in Hit readout engine
+interface, section Block ports. The block's strip pins for each lane are
+placed under that lane, each aligned with the lane's own strip pin.
+
+Power grid
+----------
+
+The lane grid is on Metal5 and TopMetal1, with its supply pins on TopMetal1.
+Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``
+and ``VSS!``). The lane routes signals on Metal1 to Metal5.
+
+The top routes signals on Metal1 to TopMetal1, and TopMetal2 carries power
+only. The top grid joins each lane's TopMetal1 supply pins from TopMetal2 and
+the top SRAMs' Metal4 pins by Metal5 straps. TopMetal2 shapes wider than 5 um
+keep 5 um from a neighbour over any run longer than 50 um (the PDK's TM2.bR),
+in straps and rings too.
+
+The specification's 3% static drop on each rail is divided between the levels,
+because their drops add. The lane and the top each have 1.5%.
+
+Timing budgets
+--------------
+
+Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates on cells and
+nets, and hold at the slow and fast (1.32 V, -40 C) corners. The PDK's SRAM
+fast model is at -55 C, the nearest it has. SRAM access times below are read
+from the PDK's slow Liberty at light load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - ring port B read, 2P 512x32 on ``clk_lhc``
+     - access 6.56 to 6.62 ns, about 0.6 to 0.8 ns margin
+     - 8.32 - 1.05 x 6.62 - 0.25 = 1.12 ns before the capture flop's setup,
+       which is 0.3 to 0.5 ns for the scan flop at the slow corner
+   * - record store read, 2P 256x32 on ``clk_lhc``
+     - access 5.25 ns
+     - 8.32 - 1.05 x 5.25 - 0.25 = 2.55 ns before setup
+   * - coincidence read, 1P 256x32 on ``clk_lhc``
+     - access 5.13 ns
+     - 8.32 - 1.05 x 5.13 - 0.25 = 2.68 ns before setup
+   * - derandomizer read, 2P 512x32 on ``clk_ro``
+     - access 6.62 ns
+     - 10.0 - 1.05 x 6.62 - 0.3 = 2.75 ns before setup
+   * - 2P 1024x32, not used
+     - 7.85 ns with derate
+     - 8.32 - 7.85 - 0.25 = 0.21 ns, less than any flop's setup
+   * - SRAM write inputs
+     - hold of 0.45 to 1.2 ns at the slow corner on ``A_DIN``
+     - hold repair adds delay cells on every write input
+   * - falling-edge first stage to second stage
+     - half cycle, 4.16 ns
+     - less 0.25 ns uncertainty, second stage placed beside the first
+   * - reset release
+     - one cycle from each region's retiming flop, half a cycle to the
+       falling-edge first stages
+     - recovery across five regions, see Lane port budgets
+   * - ``clk_lhc`` and ``clk_ro`` crossings
+     - ``set_max_delay`` 8.0 ns with ``-ignore_clock_latency``, hold false
+       path in each named direction
+     - Gray counts and synchronized levels only
+   * - ``clk_lhc`` tree
+     - insertion at most 5.1 ns from the block pin, skew 0.7 ns across lanes
+       and top
+     - the top's tree allows for the lanes' own latency
+   * - ``clk_ro`` tree
+     - insertion at most 2.7 ns, skew 0.5 ns
+     -
+   * - sampling spread within a lane
+     - 0.4 ns
+     - strip pin to sampler, with the clock's arrival on both edges
+
+Every SRAM read goes straight into a flop at the macro pins. The ring read is
+the tightest path. Its margin comes from placement and from clocking the macro
+early or its capture flops late, and it is judged after the clock tree,
+because setup reads worse at placement.
+
+Lane port budgets
+-----------------
+
+Every lane port except the clock and reset is registered inside the lane and
+again on the top side (Hit readout engine interface, section Lane ports). A
+path between the two registers has one launching flop, the wire and buffers on
+both sides of the lane pin, and one capturing flop. The 8.3167 ns period is
+split into a lane share and a top share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Lane constraint
+     - Lane share
+     - Top share
+   * - top to lane (``acc_*``, ``cfg_*`` inputs, ``frag_take``)
+     - input delay 40%, 3.33 ns
+     - 60%, 4.99 ns from the pin to the lane's input register, less 0.25 ns
+       uncertainty and setup
+     - 40%, 3.33 ns for the top flop's clock to output, the wire through the
+       channel and the skew between the two flops
+   * - lane to top (``cfg_*`` outputs, ``frag_*``, ``stat_aligned``)
+     - output delay 40%, 3.33 ns
+     - 60%, 4.99 ns from the lane's output flop to the pin
+     - 40%, 3.33 ns for the wire, the top register's setup and the skew
+   * - ``rst_lhc_n`` from the top's retiming flop
+     - input delay 20%, 1.66 ns
+     - 80%, 6.65 ns to the rising-edge flops, and 30%, 2.50 ns, to the
+       falling-edge first stages, which check recovery half a cycle later
+     - 20%, 1.66 ns
+   * - ``strip[*]``
+     - ``set_max_delay`` 1.5 ns from the pin to the first stages
+     - sampling spread 0.4 ns
+     - a short wire from the block's strip pin directly below
+
+0.4 x 8.3167 = 3.33 ns, 0.6 x 8.3167 = 4.99 ns, 0.2 x 8.3167 = 1.66 ns and
+0.3 x 8.3167 = 2.50 ns. The lane side of each path
+is one flop and the buffers to its pin, so it needs much less than its share.
+The top side is short too, because the lanes' north pins face the top band
+across a gap of less than 60 um. As for the block's ports, the budgets count
+from the mean clock arrival at the port registers. The top is timed against
+the lane's Liberty model, which holds the lane's real pin timing, so the split
+is a planning figure and the full paths are checked by ``make flat-timing``.
+
+Scan
+----
+
+Every flop is a mux-D scan flop. The lane has 2 chains and the top has 4. The
+chains are stitched by location after the first global placement, and the scan
+ports are declared in the RTL. The lane chains pass through the top to block
+ports ``scan_in`` and ``scan_out`` 4 to 11, chain 4 + 2i + k being chain *k*
+of lane *i*, and the top's own chains use ports 0 to 3.
+
+- Falling-edge flops head their chains, so that a chain changes clock edge
+  only once, from falling to rising, and shifts one bit a cycle.
+- A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) joins a chain
+  wherever it passes from one clock tree to another.
+- No chain ends on a synchronizer's first stage.
+- ``clk_scan`` has a 40 ns period (25 MHz), and every port budget in
+  ``shift`` is 10 ns.
+
+Chain lengths: see the run record. A shift simulation flushes every chain.
+
+Verification
+------------
+
+A reference model and a self-checking testbench of ``hre_top`` are written from
+Hit readout engine interface alone. The sign-off command runs the testbench on
+the RTL and on the netlists, once for each run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench run
+     - Cases
+   * - ``+test=workload``
+     - One accept per 120 core cycles, 24 hits per event across the four lanes,
+       4.0 us latency, at least 150 events, all lanes and the readout busy. It
+       prints ``FIGURE event_interval_cycles`` (at most 120),
+       ``FIGURE hits_per_event`` (at least 24) and ``FIGURE events_lost``
+       (0), and gives the activity for power.
+   * - ``+test=resets``
+     - Each reset alone at its minimum length in mid-traffic, an access in the
+       first cycle after it, ``rst_lhc_n`` alone with ``ro_*`` mid-frame, and
+       each reset in each cycle of a pointer transfer.
+   * - ``+test=reset_all``
+     - All resets together at their minimum lengths from a random state.
+   * - ``+test=buffers``
+     - More than three hits in a crossing, and full buffers with unequal lane
+       occupancy until accepts are lost and counted.
+   * - ``+test=dr4``
+     - Accepts in three consecutive crossings at 4.0 us latency, offset -7,
+       three hits in every crossing of every lane.
+   * - ``+test=latency``
+     - A strip rising 0.1 ns after a rising and after a falling sampling edge.
+   * - ``+test=registers``
+     - Reset values, write and read back, the effects of ``MASK``,
+       ``DEAD_TIME``, ``WINDOW`` and a non-zero ``COIN_LATENCY``, rate counter
+       read and clear against increments, a write and a read in one cycle,
+       and every SLVERR case, a stopped lane included.
+   * - ``+test=history``
+     - A counter reset and an accept in one cycle, accepts before the first
+       counter reset, an accept in the first cycle after ``rst_lhc_n``, and a
+       restart with a wrong count realigned 1,000 crossings later.
+   * - ``+test=stops``
+     - Lane stop and rejoin with a counter reset soon after the gate opens and
+       accepts for 200 crossings after it, a lane stop with events queued
+       behind readout backpressure, a ``clk_ro`` stop, and a ``clk_lhc`` stop
+       with its partial frame.
+
+The project's own checks cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``make stop-restart``
+     - Stops and restarts each clock domain and each lane five times at random
+       phases within 50,000 core cycles with traffic running, and fails on any
+       event lost or corrupted beyond those flagged. Runs on the RTL and the
+       netlist.
+   * - ``make scan-shift``
+     - Shift simulation through every chain.
+   * - ``make reset-check``
+     - Short four-state simulation, in which no control output may be unknown
+       after reset.
+   * - ``make flat-timing``
+     - Timing of the top with the four lanes' netlists and parasitics, both
+       corners.
+   * - ``make clock-check``
+     - ``clk_lhc`` insertion and skew across lanes and top, ``clk_ro``
+       insertion and skew.
+   * - ``make sampling-spread``
+     - Strip pin to sampler spread within each lane.
+   * - ``make latency``
+     - Strip-to-write latency at most 12 cycles, on the RTL and the netlist.
+   * - ``make check-floorplan``
+     - Utilization on both bases, halos, channel widths, pin sides, macro
+       orientations, routing layers, scan chains. Runs in continuous
+       integration on the lane's placement.
+   * - ``make tm2-spacing``
+     - TopMetal2 spacing (TM2.bR) on the final layout.
+   * - ``make clock-slew``
+     - Clock-path slew at every clock pin, corner and mode, only if the
+       constraints limit it.
+
+Continuous integration runs the sign-off command on the lock, design and bench
+groups, the lane flow through global placement with its checks, the
+equivalence check of that netlist against the RTL, the sign-off command's
+early checks on every level, and ``make check-floorplan``. ``make signoff``
+rebuilds every level from a clean checkout and runs the sign-off command and
+the checks above. Every check that the project writes must be seen to fail
+once on a bad input, which is kept under ``tests/cases/``.
+
+Open points
+-----------
+
+- Queued accepts at a ``clk_lhc`` stop. Apart from a reset, the lanes'
+  history marks can only be cleared through ``acc_clear``, which also clears
+  their windows and fragments. Accepts still queued at the stop would then
+  wait for fragments that never come, unless their lane bits are cleared as
+  at a lane stop. The outcome for those events is not yet specified.
+- Two leading edges of one strip in one crossing. With ``DEAD_TIME`` below 4
+  a strip can have two or three leading edges in one crossing, but the hit
+  map holds one bit per strip. Which edge is recorded, and whether the others
+  are flagged, is not yet specified.
+- Bin boundaries at the strip pins. Bins are referred to the block's
+  ``clk_lhc`` pin, but the samplers see the clock after its insertion delay
+  and the strips after their own input path. The offset between the two moves
+  every bin boundary at the strip pins. ``make sampling-spread`` is to
+  report this offset with the spread.
+- Accepts for future crossings. A window whose first crossing lies up to
+  about 1,600 crossings after its accept is held open until the stream
+  reaches it, up to about 1,780 crossings (44.5 us). Fragments leave a lane
+  in accept order, so every later accept waits behind it and those beyond
+  the 8 credits are lost.
+
+RTL status
+----------
+
+The RTL is not frozen. At freeze the lane and block outlines join the locked
+limits, and coverage joins the continuous integration runs.
