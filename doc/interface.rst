@@ -274,8 +274,10 @@ are both taken: the accept's ``acc_bcid`` is used as given, and the counter
 reset applies to the following cycles.
 
 Each admitted accept carries a lane participation mask: the lanes that were
-joined when it was admitted. When a lane stops, its bit is cleared in every
-accept that is queued and whose fragment has not been read.
+joined when it was admitted. When a lane's stop request is seen, its bit is
+cleared in every queued accept except the oldest, which keeps the lane; the
+lane's clock gate closes after that accept has read its fragment of the lane
+and no register access to the lane is in progress.
 
 Coincidence results
 ~~~~~~~~~~~~~~~~~~~
@@ -299,11 +301,14 @@ crossing 0 anyway, sets the mark anew at crossing 0. Reads that reach before
 the mark are flagged and never sent as data. A frame is flagged unaligned
 while the top's mark is clear.
 
-After ``rst_lhc_n`` every lane is joined, with its mark clear until the first
-counter reset. A ``clk_lhc`` stop request takes every lane out as a lane stop
-does (its bit is cleared in every queued accept and its windows, fragments
-and record store are cleared), without closing the gates, and the lanes
-rejoin at the first counter reset after the request falls.
+After ``rst_lhc_n`` the lanes join at the first counter reset sampled at
+least 8 cycles after the reset is released; frames before that show every
+lane absent. A ``clk_lhc`` stop request stops every lane as a lane stop
+request does, and the lanes rejoin at the first counter reset sampled at
+least 8 cycles after the request falls. A coincidence result sampled in a
+crossing that a counter reset ends before its phase 2 is not stored. The
+unaligned flag and the coincidence validity of a frame are decided when its
+accept is admitted.
 
 Event frame
 -----------
@@ -378,9 +383,16 @@ The CRC uses the polynomial 0x04C11DB7, starts from 0xFFFFFFFF, shifts each
 word in from bit 31 down to bit 0, and is sent without reflection or final
 inversion. It covers words 1 to N-2 in order and then word 0.
 
-A partial frame has the partial flag set, holds the words written before the
-close, and ends with a trailer over those words. Its word 2 keeps the counts
-that the lanes declared, so the records present are fewer than word 2 says.
+A partial frame has the partial flag set, holds words 1 to 3 and the records
+written before the close, and ends with a trailer over those words, so N is
+at least 5. Its word 2 keeps the counts that the lanes declared, so the
+records present are fewer than word 2 says. The partial flag is set only when
+records are missing. Lane fragments that the partial frame does not hold are
+read and dropped, so the next frame stays aligned.
+
+The lost-event count of a frame holds the accepts lost and the frames
+discarded up to the cycle in which its word 0 is formed, two cycles before
+word 0 is written.
 
 Registers
 ---------
@@ -388,8 +400,10 @@ Registers
 Addresses are byte addresses on ``s_axi_*``. Bits 1:0 of an address are
 ignored. A write with ``s_axi_wstrb`` other than 4'hF, or an access to an
 address that is not listed, or to a lane that is stopped, gets SLVERR and has
-no effect; such a read returns 0. Every other access gets OKAY. Reserved bits
-read 0.
+no effect; such a read returns 0. An access cut short by ``rst_lhc_n`` gets
+SLVERR and reads 0. A write to a read-only register gets OKAY and has no
+effect, except where the register is cleared by a write. Every other access
+gets OKAY. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +443,8 @@ read 0.
      - ``LOST_COUNT``
      - RO
      - 0
-     - accepts not delivered since ``rst_lhc_n``, saturating
+     - accepts not admitted and frames discarded by ``rst_ro_n``, since
+       ``rst_lhc_n``, saturating
    * - 0x1000 + 0x400 i + 4 k
      - ``MASK[k]`` of lane i
      - RW
@@ -481,8 +496,8 @@ Access order
   commit never finds it full.
 - A lane stop during a fragment read: the lane's clock gate closes only after
   the read ends and no register access to that lane is in progress.
-- A register access to a stopped lane, from the cycle its gate closes until
-  the cycle it opens again, gets SLVERR.
+- A register access to a stopped lane, from the cycle its stop request is seen
+  until the cycle its gate opens again, gets SLVERR.
 - A stop request against a reset: the reset wins. The request is sampled anew
   after the reset ends; a lane whose stop request is high then is stopped
   before it joins.
@@ -515,9 +530,9 @@ below while its reset is asserted.
        dropped without a response; a write that has already been passed to
        the ``clk_lhc`` side takes effect. The registers keep their values.
        The clock divider is held only while ``rst_lhc_n`` is asserted too,
-       and ``clk_cfg_out`` is then low; ``clk_cfg`` runs whenever either reset
-       is released, so the synchronizer of ``rst_cfg_n`` releases on its
-       edges.
+       and ``clk_cfg_out`` is then low; the divider restarts 2 ``clk_lhc``
+       cycles after the first of the two resets is released, so the
+       synchronizer of ``rst_cfg_n`` releases on its edges.
    * - ``rst_ro_n``
      - 16 ``clk_ro`` cycles
      - Clears the read side of the derandomizer and ``ro_*`` at once
@@ -555,8 +570,8 @@ lowers it after the clock runs again.
      - none (the block gates the lane clock itself); a request or release
        lasts at least 4 ``clk_lhc`` cycles
      - none
-     - The lane's clock gate closes after the current fragment read and
-       register access. The lane is absent from every frame after that. When
+     - The lane's clock gate closes after the oldest queued accept has read
+       the lane's fragment and no register access to the lane is in progress. The lane is absent from every frame after that. When
        the request falls the gate opens, the lane's windows, fragments and
        record store are cleared, and the lane joins at the first counter
        reset sampled at least 8 cycles after the gate opened.
