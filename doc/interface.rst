@@ -190,11 +190,11 @@ For each strip *s* of lane *i* the bins are scanned in time order.
   not counted.
 - Every leading edge that is not ignored increments the strip's rate counter.
 
-A strip gives at most one hit per crossing, its first leading edge in the
-crossing's six bins; a later leading edge of the same strip in that crossing
-is counted by the rate counter but not recorded. Up to three hits of a
+A crossing's hits are the leading edges in its six bins; with a short
+``DEAD_TIME`` one strip can give up to three of them. Up to three hits of a
 crossing
-are recorded, in increasing strip order. When a crossing has more than three,
+are recorded, in increasing strip order, and the hits of one strip in the
+order of their bins. When a crossing has more than three,
 the others are dropped, the crossing's third record carries the overflow flag,
 and the lane's ``HIT_OVERFLOW`` counter increments by one.
 
@@ -689,6 +689,10 @@ on consecutive cycles, starting 2 to 4 cycles after it registers the take.
 stays low until the last record has been sent, so the top ignores
 ``frag_ready`` for one cycle after each take. ``frag_take`` is asserted only
 while ``frag_ready`` is high.
+
+The lane registers an admitted accept on ``acc_valid`` 2 to 11 cycles after
+``acc_strobe`` was sampled at the block pins; the complete and late bands of
+the windows hold inside that range.
 
 The lane registers ``acc_bcr`` two cycles after E0 and aligns its crossing
 and phase count so that its records carry the crossing numbers defined at the

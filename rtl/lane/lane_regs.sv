@@ -1,0 +1,182 @@
+module lane_regs
+  import hre_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    cfg_req,
+  input  logic                    cfg_write,
+  input  logic [7:0]              cfg_addr,
+  input  logic [31:0]             cfg_wdata,
+  output logic                    cfg_ack,
+  output logic                    cfg_error,
+  output logic [31:0]             cfg_rdata,
+  output logic [STRIPS-1:0]       mask,
+  output logic [3:0]              dead_time,
+  output logic [3:0]              window_offset,
+  output logic [2:0]              window_last,
+  input  logic                    aligned,
+  input  logic                    overflow_crossing,
+  input  logic [STRIPS-1:0][15:0] rate,
+  output logic [STRIPS-1:0]       rate_clear
+);
+
+  localparam logic [7:0] DEAD_TIME_WORD = 8'd4;
+  localparam logic [7:0] WINDOW_WORD = 8'd5;
+  localparam logic [7:0] STATUS_WORD = 8'd6;
+  localparam logic [7:0] OVERFLOW_WORD = 8'd7;
+  localparam logic [7:0] RATE_WORD = 8'd64;
+  localparam int GROUP_SIZE = 8;
+  localparam int GROUPS = (STRIPS + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int MASK_BITS = MASK_WORDS * 32;
+  localparam logic [MASK_BITS-1:0] MASK_USED = {MASK_BITS{1'b1}} >> (MASK_BITS - STRIPS);
+
+  // decode
+  logic       mask_hit;
+  logic       rate_hit;
+  logic       mapped;
+  logic [7:0] rate_index;
+  logic       write;
+
+  assign rate_index = cfg_addr - RATE_WORD;
+  assign mask_hit   = cfg_addr < 8'(MASK_WORDS);
+  assign rate_hit   = cfg_addr >= RATE_WORD && rate_index < 8'(STRIPS);
+  assign mapped     = mask_hit || rate_hit || cfg_addr == DEAD_TIME_WORD || cfg_addr == WINDOW_WORD
+                   || cfg_addr == STATUS_WORD || cfg_addr == OVERFLOW_WORD;
+  assign write      = cfg_req && cfg_write;
+
+  // rate clears are broadcast from flops, one cycle after the write
+  logic                  clear_valid;
+  logic [STRIP_BITS-1:0] clear_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+      clear_index <= '0;
+    end else begin
+      clear_valid <= write && rate_hit;
+      clear_index <= rate_index[STRIP_BITS-1:0];
+    end
+  end
+
+  for (genvar s = 0; s < STRIPS; s++) begin : g_clear
+    assign rate_clear[s] = clear_valid && clear_index == STRIP_BITS'(s);
+  end
+
+  // configuration
+  logic [MASK_BITS-1:0] mask_words;
+  logic [15:0]          hit_overflow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_words    <= '0;
+      dead_time     <= '0;
+      window_offset <= '0;
+      window_last   <= '0;
+    end else if (write) begin
+      for (int k = 0; k < MASK_WORDS; k++) begin
+        if (cfg_addr == 8'(k)) begin
+          mask_words[32*k +: 32] <= cfg_wdata & MASK_USED[32*k +: 32];
+        end
+      end
+      if (cfg_addr == DEAD_TIME_WORD) begin
+        dead_time <= cfg_wdata[3:0];
+      end
+      if (cfg_addr == WINDOW_WORD) begin
+        window_offset <= cfg_wdata[3:0];
+        window_last   <= cfg_wdata[6:4];
+      end
+    end
+  end
+
+  assign mask = mask_words[STRIPS-1:0];
+
+  // crossings with dropped hits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_overflow <= '0;
+    end else if (write && cfg_addr == OVERFLOW_WORD) begin
+      hit_overflow <= {15'd0, overflow_crossing};
+    end else if (overflow_crossing && hit_overflow != 16'hFFFF) begin
+      hit_overflow <= hit_overflow + 16'd1;
+    end
+  end
+
+  // read, first stage
+  logic [GROUPS*GROUP_SIZE-1:0][15:0] rate_padded;
+  logic [GROUPS-1:0][15:0]            rate_group;
+  logic [31:0]                        small_data;
+  logic                               first_valid;
+  logic                               first_write;
+  logic                               first_error;
+  logic                               first_rate;
+  logic [GROUP_BITS-1:0]              first_group;
+  logic [31:0]                        first_data;
+
+  always_comb begin
+    rate_padded = '0;
+    for (int s = 0; s < STRIPS; s++) begin
+      rate_padded[s] = rate[s];
+    end
+  end
+
+  always_comb begin
+    small_data = '0;
+    for (int k = 0; k < MASK_WORDS; k++) begin
+      if (cfg_addr == 8'(k)) begin
+        small_data = mask_words[32*k +: 32];
+      end
+    end
+    case (cfg_addr)
+      DEAD_TIME_WORD: small_data = {28'd0, dead_time};
+      WINDOW_WORD:    small_data = {25'd0, window_last, window_offset};
+      STATUS_WORD:    small_data = {31'd0, aligned};
+      OVERFLOW_WORD:  small_data = {16'd0, hit_overflow};
+      default:        ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+      first_write <= 1'b0;
+      first_error <= 1'b0;
+      first_rate  <= 1'b0;
+      first_group <= '0;
+      first_data  <= '0;
+      rate_group  <= '0;
+    end else begin
+      first_valid <= cfg_req;
+      first_write <= cfg_write;
+      first_error <= !mapped;
+      first_rate  <= rate_hit;
+      first_group <= GROUP_BITS'(rate_index[7:3]);
+      first_data  <= small_data;
+      if (cfg_req) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          rate_group[g] <= rate_padded[GROUP_SIZE*g + 32'(rate_index[2:0])];
+        end
+      end
+    end
+  end
+
+  // read, second stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ack   <= 1'b0;
+      cfg_error <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_ack   <= first_valid;
+      cfg_error <= first_valid && first_error;
+      if (!first_valid || first_write || first_error) begin
+        cfg_rdata <= '0;
+      end else if (first_rate) begin
+        cfg_rdata <= {16'd0, rate_group[first_group]};
+      end else begin
+        cfg_rdata <= first_data;
+      end
+    end
+  end
+
+endmodule

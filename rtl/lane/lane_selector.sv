@@ -1,0 +1,168 @@
+module lane_selector
+  import hre_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [1:0]             phase,
+  input  logic [STRIPS-1:0][2:0] hit,
+  input  logic [STRIPS-1:0][2:0] hit_odd,
+  input  logic [STRIPS-1:0][8:0] hit_width,
+  output record_t                record,
+  output logic                   overflow_crossing
+);
+
+  // hit map of one crossing, loaded at the end of sampling phase 0
+  logic [STRIPS-1:0][2:0] map_hit;
+  logic [STRIPS-1:0][2:0] map_odd;
+  logic [STRIPS-1:0][8:0] map_width;
+
+  // first hit of each strip
+  logic [STRIPS-1:0]      pending;
+  logic [STRIPS-1:0]      several;
+  logic [STRIPS-1:0][2:0] first;
+  logic [STRIPS-1:0][5:0] first_data;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      pending[s] = |map_hit[s];
+      several[s] = (map_hit[s][0] & map_hit[s][1]) | (map_hit[s][0] & map_hit[s][2])
+                 | (map_hit[s][1] & map_hit[s][2]);
+      if (map_hit[s][0]) begin
+        first[s]      = 3'b001;
+        first_data[s] = {2'd0, map_odd[s][0], map_width[s][2:0]};
+      end else if (map_hit[s][1]) begin
+        first[s]      = 3'b010;
+        first_data[s] = {2'd1, map_odd[s][1], map_width[s][5:3]};
+      end else begin
+        first[s]      = {map_hit[s][2], 2'b00};
+        first_data[s] = {2'd2, map_odd[s][2], map_width[s][8:6]};
+      end
+    end
+  end
+
+  // lowest pending strip, first within groups of eight, then among groups
+  localparam int GROUP = 8;
+  localparam int GROUPS = (STRIPS + GROUP - 1) / GROUP;
+  localparam int PADDED = GROUPS * GROUP;
+  localparam int GROUP_BITS = STRIP_BITS - 3;
+
+  logic [PADDED-1:0]              pending_all;
+  logic [PADDED-1:0][5:0]         data_all;
+  logic [GROUPS-1:0][GROUP-1:0]   local_grant;
+  logic [GROUPS-1:0][2:0]         local_index;
+  logic [GROUPS-1:0][5:0]         local_data;
+  logic [GROUPS-1:0]              group_pending;
+  logic [GROUPS-1:0]              group_several;
+  logic [GROUPS-1:0]              group_earlier;
+  logic [GROUPS-1:0]              group_grant;
+  logic                           group_any;
+  logic [STRIPS-1:0]              grant;
+
+  always_comb begin
+    pending_all = '0;
+    data_all    = '0;
+    for (int s = 0; s < STRIPS; s++) begin
+      pending_all[s] = pending[s];
+      data_all[s]    = first_data[s];
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [GROUP-1:0] members;
+      logic [GROUP-1:0] seen;
+      logic             any;
+      members = pending_all[GROUP*g +: GROUP];
+      any     = 1'b0;
+      for (int i = 0; i < GROUP; i++) begin
+        seen[i] = any;
+        any     = any | members[i];
+      end
+      local_grant[g]   = members & ~seen;
+      group_pending[g] = |members;
+      group_several[g] = |(members & seen);
+      local_index[g]   = '0;
+      local_data[g]    = '0;
+      for (int i = 0; i < GROUP; i++) begin
+        local_index[g] = local_index[g] | ({3{local_grant[g][i]}} & 3'(i));
+        local_data[g]  = local_data[g] | ({6{local_grant[g][i]}} & data_all[GROUP*g + i]);
+      end
+    end
+
+    group_any = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_earlier[g] = group_any;
+      group_any        = group_any | group_pending[g];
+    end
+    group_grant = group_pending & ~group_earlier;
+
+    for (int s = 0; s < STRIPS; s++) begin
+      grant[s] = group_grant[s / GROUP] & local_grant[s / GROUP][s % GROUP];
+    end
+  end
+
+  // index and data of the granted strip
+  logic [STRIP_BITS-1:0] index;
+  logic [5:0]            data;
+  logic                  found;
+  logic                  more;
+
+  always_comb begin
+    index = '0;
+    data  = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      index = index | ({STRIP_BITS{group_grant[g]}} & {GROUP_BITS'(g), local_index[g]});
+      data  = data | ({6{group_grant[g]}} & local_data[g]);
+    end
+  end
+
+  // a fourth hit behind the third pick is an overflow
+  assign found = |group_pending;
+  assign more  = (|several) | (|group_several) | (|(group_pending & group_earlier));
+
+  // selected hit and record
+  logic                  select_valid;
+  logic                  select_overflow;
+  logic [STRIP_BITS-1:0] select_strip;
+  logic [5:0]            select_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_hit           <= '0;
+      map_odd           <= '0;
+      map_width         <= '0;
+      select_valid      <= 1'b0;
+      select_overflow   <= 1'b0;
+      select_strip      <= '0;
+      select_data       <= '0;
+      record            <= '0;
+      overflow_crossing <= 1'b0;
+    end else begin
+      if (phase == 2'd0) begin
+        map_hit   <= hit;
+        map_odd   <= hit_odd;
+        map_width <= hit_width;
+      end else begin
+        for (int s = 0; s < STRIPS; s++) begin
+          map_hit[s] <= map_hit[s] & ~({3{grant[s]}} & first[s]);
+        end
+      end
+
+      // third pick in phase 0: a hit left behind it is dropped
+      select_valid    <= found;
+      select_overflow <= (phase == 2'd0) && found && more;
+      select_strip    <= index;
+      select_data     <= data;
+
+      record.valid      <= select_valid;
+      record.overflow   <= select_overflow;
+      record.bcid       <= '0;
+      record.strip      <= select_strip;
+      record.fine       <= select_data[5:3];
+      record.width      <= select_data[2:0];
+      record.reserved   <= '0;
+      overflow_crossing <= select_overflow;
+    end
+  end
+
+endmodule

@@ -1,0 +1,344 @@
+module lane_window
+  import hre_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 acc_valid,
+  input  logic [BCID_BITS-1:0] acc_bcid,
+  input  logic                 acc_bcr,
+  input  logic                 acc_clear,
+  input  logic [3:0]           window_offset,
+  input  logic [2:0]           window_last,
+  input  logic [BCID_BITS-1:0] sample_crossing,
+  input  logic [1:0]           sample_phase,
+  input  record_t              stream,
+  input  logic                 frag_take,
+  input  logic                 read_busy,
+  output logic                 store_write,
+  output logic [7:0]           store_addr,
+  output record_t              store_data,
+  output logic [7:0]           read_start,
+  output logic [4:0]           read_count,
+  output logic                 frag_ready,
+  output logic [4:0]           frag_count,
+  output logic [2:0]           frag_flags,
+  output logic                 aligned
+);
+
+  localparam int ORBIT = BCID_LAST + 1;
+  localparam int HALF_ORBIT = ORBIT / 2;
+  localparam int INDEX_BITS = $clog2(WINDOWS);
+  localparam int MARK_CROSSINGS_MAX = 2047;
+  localparam logic signed [BCID_BITS:0] ORBIT_WIDE = (BCID_BITS+1)'(ORBIT);
+
+  // The first slot of crossing 0 is written 9 cycles after the mark is set
+  // and reaches the stream RING_READ_DELAY + 1 cycles later.
+  localparam int STREAM_LAG = 9 + RING_READ_DELAY + 1;
+
+  typedef enum logic [1:0] {
+    FREE,
+    PENDING,
+    OPEN,
+    CLOSED
+  } state_t;
+
+  function automatic logic [BCID_BITS-1:0] distance(input logic [BCID_BITS-1:0] to,
+                                                   input logic [BCID_BITS-1:0] from);
+    logic [BCID_BITS:0] difference;
+    difference = {1'b0, to} - {1'b0, from};
+    if (difference[BCID_BITS]) begin
+      return difference[BCID_BITS-1:0] + BCID_BITS'(ORBIT);
+    end
+    return difference[BCID_BITS-1:0];
+  endfunction
+
+  // history mark
+  logic        stream_enable;
+  logic [9:0]  mark_cycles;
+  logic [10:0] mark_crossings;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned        <= 1'b0;
+      mark_cycles    <= '0;
+      mark_crossings <= '0;
+    end else if (acc_clear) begin
+      aligned        <= 1'b0;
+      mark_cycles    <= '0;
+      mark_crossings <= '0;
+    end else begin
+      if (acc_bcr) begin
+        aligned <= 1'b1;
+      end
+      if (!aligned) begin
+        mark_cycles    <= '0;
+        mark_crossings <= '0;
+      end else begin
+        if (mark_cycles != 10'(STREAM_LAG)) begin
+          mark_cycles <= mark_cycles + 10'd1;
+        end
+        if (sample_phase == 2'd2 && !acc_bcr && mark_crossings != 11'(MARK_CROSSINGS_MAX)) begin
+          mark_crossings <= mark_crossings + 11'd1;
+        end
+      end
+    end
+  end
+
+  assign stream_enable = aligned && (mark_cycles == 10'(STREAM_LAG));
+
+  // accept pipeline
+  // The offset is added with the orbit wrap chosen ahead from the crossing
+  // alone, so the start needs a single adder.
+  logic signed [BCID_BITS:0] crossing_wide;
+  logic signed [BCID_BITS:0] offset_wide;
+  logic [BCID_BITS-1:0]      offset_addend;
+  logic [BCID_BITS-1:0]      first_crossing;
+
+  assign crossing_wide = $signed({1'b0, acc_bcid});
+  assign offset_wide   = $signed({{(BCID_BITS-3){window_offset[3]}}, window_offset});
+
+  always_comb begin
+    if (crossing_wide < -offset_wide) begin
+      offset_addend = BCID_BITS'(offset_wide + ORBIT_WIDE);
+    end else if (crossing_wide >= ORBIT_WIDE - offset_wide) begin
+      offset_addend = BCID_BITS'(offset_wide - ORBIT_WIDE);
+    end else begin
+      offset_addend = BCID_BITS'(offset_wide);
+    end
+  end
+
+  assign first_crossing = acc_bcid + offset_addend;
+
+  logic                 start_valid;
+  logic [BCID_BITS-1:0] start_crossing;
+  logic [2:0]           start_last;
+  logic                 age_valid;
+  logic [BCID_BITS-1:0] age_crossing;
+  logic [2:0]           age_last;
+  logic [BCID_BITS-1:0] age;
+  logic [10:0]          age_mark;
+  logic                 aligned_at_age;
+  logic                 check_absent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_valid    <= 1'b0;
+      start_crossing <= '0;
+      start_last     <= '0;
+      age_valid      <= 1'b0;
+      age_crossing   <= '0;
+      age_last       <= '0;
+      age            <= '0;
+      age_mark       <= '0;
+      aligned_at_age <= 1'b0;
+    end else if (acc_clear) begin
+      start_valid <= 1'b0;
+      age_valid   <= 1'b0;
+    end else begin
+      start_valid    <= acc_valid;
+      start_crossing <= first_crossing;
+      start_last     <= window_last;
+      age_valid      <= start_valid;
+      age_crossing   <= start_crossing;
+      age_last       <= start_last;
+      age            <= distance(sample_crossing, start_crossing);
+      age_mark       <= mark_crossings;
+      aligned_at_age <= aligned;
+    end
+  end
+
+  // a start that lies before the mark, within half an orbit back, is absent
+  assign check_absent = !aligned_at_age
+                     || (age < BCID_BITS'(HALF_ORBIT) && age > {1'b0, age_mark});
+
+  // window table
+  state_t [WINDOWS-1:0]                window_state;
+  logic   [WINDOWS-1:0][BCID_BITS-1:0] window_crossing;
+  logic   [WINDOWS-1:0][2:0]           window_span;
+  logic   [WINDOWS-1:0][7:0]           window_first;
+  logic   [WINDOWS-1:0][4:0]           window_count;
+  logic   [WINDOWS-1:0]                window_absent;
+  logic   [WINDOWS-1:0]                window_late;
+  logic   [WINDOWS-1:0]                window_overflow;
+  logic   [INDEX_BITS-1:0]             head;
+  logic   [INDEX_BITS-1:0]             tail;
+  logic   [7:0]                        write_pointer;
+
+  // stream match, first stage
+  logic [WINDOWS-1:0] in_range;
+  logic [WINDOWS-1:0] past;
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      logic [BCID_BITS-1:0] position;
+      position    = distance(stream.bcid, window_crossing[w]);
+      in_range[w] = position <= BCID_BITS'(window_span[w]);
+      past[w]     = !in_range[w] && position < BCID_BITS'(HALF_ORBIT);
+    end
+  end
+
+  record_t            stage_record;
+  logic               stage_enable;
+  logic [WINDOWS-1:0] stage_in_range;
+  logic [WINDOWS-1:0] stage_past;
+  logic [WINDOWS-1:0] stage_open;
+  logic [WINDOWS-1:0] stage_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_record   <= '0;
+      stage_enable   <= 1'b0;
+      stage_in_range <= '0;
+      stage_past     <= '0;
+      stage_open     <= '0;
+      stage_pending  <= '0;
+    end else if (acc_clear) begin
+      stage_enable  <= 1'b0;
+      stage_open    <= '0;
+      stage_pending <= '0;
+    end else begin
+      stage_record   <= stream;
+      stage_enable   <= stream_enable;
+      stage_in_range <= in_range;
+      stage_past     <= past;
+      for (int w = 0; w < WINDOWS; w++) begin
+        stage_open[w]    <= window_state[w] == OPEN;
+        stage_pending[w] <= window_state[w] == PENDING;
+      end
+    end
+  end
+
+  // stream match, second stage
+  // A window still pending when the slot was classified only learns from it
+  // whether the stream had already reached its range. A full fragment takes
+  // no more records, which only a counter reset that repeats crossings in the
+  // stream can offer.
+  logic [WINDOWS-1:0] match;
+  logic [WINDOWS-1:0] close;
+  logic [WINDOWS-1:0] passed;
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      match[w]  = stage_enable && stage_record.valid && stage_open[w] && stage_in_range[w]
+               && window_state[w] == OPEN && window_count[w] != 5'(FRAGMENT_WORDS_MAX);
+      close[w]  = stage_enable && stage_open[w] && stage_past[w] && window_state[w] == OPEN;
+      passed[w] = stage_enable && stage_pending[w] && (stage_in_range[w] || stage_past[w]);
+    end
+  end
+
+  assign store_write = |match;
+  assign store_addr  = write_pointer;
+  assign store_data  = stage_record;
+
+  // table update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_state    <= {WINDOWS{FREE}};
+      window_crossing <= '0;
+      window_span     <= '0;
+      window_first    <= '0;
+      window_count    <= '0;
+      window_absent   <= '0;
+      window_late     <= '0;
+      window_overflow <= '0;
+      head            <= '0;
+      tail            <= '0;
+      write_pointer   <= '0;
+    end else if (acc_clear) begin
+      window_state  <= {WINDOWS{FREE}};
+      head          <= '0;
+      tail          <= '0;
+      write_pointer <= '0;
+    end else begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (match[w]) begin
+          window_count[w] <= window_count[w] + 5'd1;
+          if (window_count[w] == 5'd0) begin
+            window_first[w] <= write_pointer;
+          end
+          if (stage_record.overflow) begin
+            window_overflow[w] <= 1'b1;
+          end
+        end
+        if (close[w]) begin
+          window_state[w] <= CLOSED;
+        end
+        if (passed[w]) begin
+          window_late[w] <= 1'b1;
+        end
+        if (window_state[w] == PENDING) begin
+          window_state[w] <= OPEN;
+        end
+      end
+
+      // an absent window closes at once with no records
+      if (age_valid) begin
+        window_state[tail]    <= check_absent ? CLOSED : PENDING;
+        window_crossing[tail] <= age_crossing;
+        window_span[tail]     <= age_last;
+        window_count[tail]    <= 5'd0;
+        window_absent[tail]   <= check_absent;
+        window_late[tail]     <= 1'b0;
+        window_overflow[tail] <= 1'b0;
+        tail                  <= tail + 1'b1;
+      end
+
+      if (frag_take) begin
+        window_state[head] <= FREE;
+        head               <= head + 1'b1;
+      end
+
+      if (store_write) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+    end
+  end
+
+  // oldest fragment
+  assign read_start = window_first[head];
+  assign read_count = window_count[head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frag_ready <= 1'b0;
+      frag_count <= '0;
+      frag_flags <= '0;
+    end else if (acc_clear) begin
+      frag_ready <= 1'b0;
+    end else begin
+      frag_ready <= !frag_take && window_state[head] == CLOSED && !read_busy;
+      frag_count <= window_count[head];
+      frag_flags <= {window_absent[head], window_late[head], window_overflow[head]};
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // store and table checks
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_check
+    assert property (@(posedge clk) disable iff (!checking || acc_clear)
+      store_write && window_state[w] != FREE && window_count[w] != 5'd0
+      |-> write_pointer != window_first[w])
+      else $error("record store write at %0d overtakes the fragment of window %0d",
+                  write_pointer, w);
+  end
+
+  assert property (@(posedge clk) disable iff (!checking || acc_clear)
+    age_valid |-> window_state[tail] == FREE)
+    else $error("accept reached a full window table");
+
+  assert property (@(posedge clk) disable iff (!checking || acc_clear)
+    frag_take |-> window_state[head] == CLOSED)
+    else $error("fragment taken before it was complete");
+`endif
+
+endmodule
