@@ -1,25 +1,80 @@
 {
   "top": "hre_lane",
-  "files": ["rtl/hre_pkg.sv",
-            "rtl/common/*.sv",
-            "rtl/lane/*.sv"],
+  "files": [
+    "rtl/hre_pkg.sv",
+    "rtl/common/hre_clock_gate.sv",
+    "rtl/common/hre_clock_mux.sv",
+    "rtl/common/hre_dual_edge_sync.sv",
+    "rtl/common/hre_gray_sync.sv",
+    "rtl/common/hre_reset_sync.sv",
+    "rtl/common/hre_sram_1p_256x32.sv",
+    "rtl/common/hre_sram_2p_256x32.sv",
+    "rtl/common/hre_sram_2p_512x32.sv",
+    "rtl/common/hre_sync.sv",
+    "rtl/lane/hre_lane.sv",
+    "rtl/lane/lane_buffer.sv",
+    "rtl/lane/lane_regs.sv",
+    "rtl/lane/lane_ring.sv",
+    "rtl/lane/lane_sampler.sv",
+    "rtl/lane/lane_selector.sv",
+    "rtl/lane/lane_strip.sv",
+    "rtl/lane/lane_window.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk_lhc", "period_ns": 8.3167, "target_ns": 8.3167}],
-  "reset": {"port": "rst_lhc_n", "active": "low", "sync": false},
-  "bench": {"top": "hre_tb",
-            "files": ["rtl/top/*.sv", "tb/hre_model.sv", "tb/hre_tb.sv"],
-            "inc": [],
-            "data": [],
-            "seconds": 40,
-            "timescale": "1ns/1ps",
-            "instance": "dut.u_lane0",
-            "plusargs": ["+test=workload"]},
+  "clocks": [
+    {
+      "port": "clk_lhc",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    }
+  ],
+  "reset": {
+    "port": "rst_lhc_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "hre_tb",
+    "files": [
+      "rtl/top/hre_top.sv",
+      "rtl/top/top_accept.sv",
+      "rtl/top/top_axi.sv",
+      "rtl/top/top_builder.sv",
+      "rtl/top/top_clocks.sv",
+      "rtl/top/top_coin.sv",
+      "rtl/top/top_derand.sv",
+      "rtl/top/top_readout.sv",
+      "tb/hre_model.sv",
+      "tb/hre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "tb/hre_model.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist",
-             "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/hre_lane_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hre_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,7 +1,7 @@
 package hre_pkg;
 
   // sizing
-  localparam int STRIPS = 64;
+  localparam int STRIPS = 48;
   localparam int LANES = 4;
   localparam int STRIP_BITS = 7;
   localparam int MASK_WORDS = (STRIPS + 31) / 32;

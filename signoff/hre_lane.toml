@@ -14,6 +14,30 @@ sdc = ["constraints/hre_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/hre_lane_shift.sdc"]
 
+# lane port budgets: every north-edge port is a flop on both sides; the top
+# side takes 40% of the period, the release of rst_lhc_n 20% (see the plan)
+[[timing.port]]
+name = ["rst_lhc_n"]
+modes = ["func"]
+input_ns = [0.0, 1.663]
+
+[[timing.port]]
+name = ["acc_*", "cfg_*", "frag_*", "stat_*", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 3.327]
+output_ns = [0.0, 3.327]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -14,6 +14,13 @@ sdc = ["constraints/hre_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/hre_top_shift.sdc"]
 
+# scan ports carry no function in func mode; they keep the lane share
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 3.327]
+output_ns = [0.0, 3.327]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -25,9 +32,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "hre_lane"
-lef = "build/hre_lane/views/hre_lane.lef"
+lef = "build/hre_lane/hre_lane.lef"
 gds = "build/hre_lane/final.gds"
-lib = { slow = "build/hre_lane/views/hre_lane_slow.lib", typical = "build/hre_lane/views/hre_lane_typ.lib", fast = "build/hre_lane/views/hre_lane_fast.lib" }
+lib = { slow = "build/hre_lane/hre_lane_slow.lib", typical = "build/hre_lane/hre_lane_typ.lib", fast = "build/hre_lane/hre_lane_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"

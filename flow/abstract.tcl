@@ -1,0 +1,17 @@
+source flow/common.tcl
+
+# one corner a session, so that no view takes another corner's delays
+set corner $::env(CORNER)
+read_views $corner
+read_db $build_dir/place.odb
+
+# the driving cell stays out of the views, or it is counted into every arc
+set ::timing_views 1
+read_sdc constraints/${level}_func.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}

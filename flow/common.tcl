@@ -1,0 +1,138 @@
+set level $::env(LEVEL)
+set build_dir build/$level
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# the flow platform's technology and cell views, which sign-off reads the layout with
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+
+# the kit's corner names; the SRAM fast view is characterized at -55 C
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+source flow/$level.tcl
+
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+
+# kept out of repair: the clock gates are instantiated by hand, the others serve other uses
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc read_views {corner} {
+  global kit_dir tech_lef cell_lef cell_corner sram_corner macros partitions
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macros {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+  }
+  foreach block $partitions {
+    read_lef build/$block/$block.lef
+  }
+  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach master $macros {
+    read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  }
+  foreach block $partitions {
+    read_liberty build/$block/${block}_$corner.lib
+  }
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  if {$found eq {}} {
+    error "no instance of $master_name in the design"
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+proc blocked_area {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set left 0
+    set bottom 0
+    set right 0
+    set top 0
+    if {$halo ne "NULL"} {
+      set left [$halo xMin]
+      set bottom [$halo yMin]
+      set right [$halo xMax]
+      set top [$halo yMax]
+    }
+    lappend boxes [list \
+      [expr {max([$box xMin] - $left, [$core xMin])}] [expr {max([$box yMin] - $bottom, [$core yMin])}] \
+      [expr {min([$box xMax] + $right, [$core xMax])}] [expr {min([$box yMax] + $top, [$core yMax])}]]
+  }
+  # union of the boxes on the grid of their edges
+  set xs [lsort -integer -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+  set ys [lsort -integer -unique [concat {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set x [lindex $xs $i]
+      set y [lindex $ys $j]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set area [expr {$area + ([lindex $xs $i+1] - $x) * double([lindex $ys $j+1] - $y)}]
+          break
+        }
+      }
+    }
+  }
+  return [expr {$area / $dbu / $dbu}]
+}
+
+proc cell_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  return [expr {$area / $dbu / $dbu}]
+}
+
+proc write_figures {file figures} {
+  set channel [open $file w]
+  foreach {key value} $figures {
+    puts $channel "$key $value"
+    puts [format "%-26s %s" $key $value]
+  }
+  close $channel
+}

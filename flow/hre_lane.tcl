@@ -1,0 +1,58 @@
+# views
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set partitions {}
+
+# floorplan: outline
+set target_utilization 0.56
+set site_width 0.48
+set row_height 3.78
+# the width that makes the block 2.5:1 around four lanes sized for the first synthesis
+# (442,845 um2 of scan cells at 56% beside 275,763 um2 of macros and halos); the height follows the netlist
+set core_sites 1895
+set core_margin_x 4.8
+set core_margin_y 3.78
+
+# floorplan: macros
+set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set ring_orientation R0
+set store_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set store_orientation MX
+set macro_halo 10.0
+set ring_store_gap 10.0
+set north_band 80.0
+set sampler_fill 0.5
+
+# floorplan: pins
+set pin_layer Metal4
+set pin_pitch 3.84
+set south_pins {strip}
+set north_pins {
+  rst_lhc_n acc_valid acc_bcid acc_bcr acc_clear cfg_req cfg_write cfg_addr cfg_wdata
+  clk_lhc
+  cfg_ack cfg_error cfg_rdata frag_ready frag_count frag_flags frag_take frag_valid frag_data
+  stat_aligned scan_en scan_mode scan_in scan_out
+}
+set centre_pin clk_lhc
+
+# floorplan: routing
+set signal_layers Metal2-Metal5
+set scan_chains 2
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 3.2
+set strap_spacing 6.8
+set strap_pitch 60.0
+set strap_offset 20.0
+set sram_grid_halo 2.0
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_spacing 2.0
+set macro_strap_pitch 16.0
+set macro_strap_offset 4.0
+set supply_pin_layers {TopMetal1}
+
+# placement
+set place_density 0.66
+set unbuffered_nets {}

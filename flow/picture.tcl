@@ -1,0 +1,23 @@
+source flow/common.tcl
+
+set stage $::env(STAGE)
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macros {
+  read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+}
+foreach block $partitions {
+  read_lef build/$block/$block.lef
+}
+read_def $build_dir/$stage.def
+
+# cells and macros over the rows, without the grid that would hide them
+set image [file normalize $build_dir/$stage.png]
+gui::show [join [list \
+  {gui::set_display_controls "Layers/*" visible true} \
+  {gui::set_display_controls "Instances/*" visible true} \
+  {gui::set_display_controls "Nets/Power" visible false} \
+  {gui::set_display_controls "Nets/Ground" visible false} \
+  {gui::set_display_controls "Misc/Instances/*" visible false} \
+  {gui::set_display_controls "Misc/Scale bar" visible true} \
+  "save_image -width 720 $image"] \n] false

@@ -1,0 +1,118 @@
+source flow/common.tcl
+
+read_views slow
+read_db $build_dir/pdn.odb
+read_sdc constraints/${level}_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# global placement; the netlist is left as it is, so that its area is that of the scan netlist
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+
+# utilization of the scan netlist after global placement
+set cells 0
+set flops 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cells
+  }
+}
+foreach inst [all_registers -edge_triggered -cells] {
+  if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+    incr flops
+  }
+}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set free_area [expr {$core_area - [blocked_area]}]
+set placed_area [cell_area]
+write_figures $report_dir/place_utilization.txt [list \
+  cells $cells \
+  flops $flops \
+  flop_share_cells [expr {double($flops) / $cells}] \
+  cell_area_um2 $placed_area \
+  core_area_um2 $core_area \
+  macro_area_um2 $macro_area \
+  free_area_um2 $free_area \
+  utilization_free [expr {$placed_area / $free_area}] \
+  utilization_core [expr {($placed_area + $macro_area) / $core_area}]]
+
+source flow/scan_stitch.tcl
+
+# electrical repair and legal placement
+estimate_parasitics -placement
+if {$unbuffered_nets ne {}} {
+  set_dont_touch [get_nets $unbuffered_nets]
+}
+buffer_ports
+# the functional mode holds the scan controls at 0, and a held net would keep all its loads
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+improve_placement
+check_placement -verbose
+
+save_stage place
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report_dir/place_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+set summary {}
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set worst 1e30
+  set total 0.0
+  foreach path $paths {
+    set end_clock [$path target_clk]
+    if {$end_clock eq "NULL" || [get_name $end_clock] ne $name} {
+      continue
+    }
+    set slack [$path slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  if {$worst == 1e30} {
+    lappend summary wns_${name}_ns none tns_${name}_ns none
+  } else {
+    lappend summary wns_${name}_ns [format %.3f [expr {$worst * 1e9}]] tns_${name}_ns [format %.3f [expr {$total * 1e9}]]
+  }
+}
+
+# congestion estimate from a global route, which is not kept
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# the router writes its report only where congestion remains
+file delete $report_dir/place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
+set congested 0
+set overflow 0
+if {[file exists $report_dir/place_congestion.rpt]} {
+  set congestion [open $report_dir/place_congestion.rpt]
+  foreach line [split [read $congestion] \n] {
+    if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+      incr congested
+      incr overflow $tracks
+    }
+  }
+  close $congestion
+}
+lappend summary congested_gcell_edges $congested overflow_tracks $overflow
+write_figures $report_dir/place_timing_summary.txt $summary

@@ -1,0 +1,2 @@
+# a placed lane whose record store faces south must fail the floorplan check
+sed 's/\(RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( [0-9]* [0-9]* )\) FS /\1 N /' build/hre_lane/place.def > build/hre_lane/case_store_r0.def && python3 scripts/check_floorplan.py --def build/hre_lane/case_store_r0.def > build/hre_lane/case_floorplan_layout.out; test $? -eq 1 && grep -q '^FAIL  .*: orientation R0 is MX' build/hre_lane/case_floorplan_layout.out

@@ -1,0 +1,1 @@
+set store_orientation R0
