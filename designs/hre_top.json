@@ -74,7 +74,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2",
+      "+test=overflow",
+      "+test=fine",
+      "+test=registers",
+      "+test=marks",
+      "+test=stops",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
