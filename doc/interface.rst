@@ -297,8 +297,11 @@ The top and each lane keep a history mark. It is cleared by ``rst_lhc_n``, by
 a ``clk_lhc`` stop request, and, for a lane, by a lane stop. It is set at the
 first counter reset after that, to crossing 0. A counter reset that arrives
 while the mark is set, in a cycle where the count would not have wrapped to
-crossing 0 anyway, sets the mark anew at crossing 0. Reads that reach before
-the mark are flagged and never sent as data. A frame is flagged unaligned
+crossing 0 anyway, sets the mark anew at crossing 0. A window opened before
+such a counter reset still takes its records from the slots written before
+it; the records of a window whose crossings span the counter reset are not
+specified. Reads that reach before the mark are flagged and never sent as
+data. A frame is flagged unaligned
 while the top's mark is clear.
 
 After ``rst_lhc_n`` the lanes join at the first counter reset sampled at

@@ -53,9 +53,17 @@ module lane_window
   endfunction
 
   // history mark
+  // A counter reset that finds the count elsewhere than phase 1 of crossing 0
+  // renumbers the crossings, so the history starts again from it. Windows
+  // opened before that keep reading the older slots; later ones take only
+  // slots written after the mark.
   logic        stream_enable;
+  logic        stream_fresh;
+  logic        renumber;
   logic [9:0]  mark_cycles;
   logic [10:0] mark_crossings;
+
+  assign renumber = acc_bcr && !(sample_crossing == '0 && sample_phase == 2'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,7 +78,7 @@ module lane_window
       if (acc_bcr) begin
         aligned <= 1'b1;
       end
-      if (!aligned) begin
+      if (!aligned || renumber) begin
         mark_cycles    <= '0;
         mark_crossings <= '0;
       end else begin
@@ -84,7 +92,8 @@ module lane_window
     end
   end
 
-  assign stream_enable = aligned && (mark_cycles == 10'(STREAM_LAG));
+  assign stream_fresh  = mark_cycles == 10'(STREAM_LAG);
+  assign stream_enable = aligned;
 
   // accept pipeline
   // The offset is added with the orbit wrap chosen ahead from the crossing
@@ -119,6 +128,14 @@ module lane_window
   logic [10:0]          age_mark;
   logic                 aligned_at_age;
   logic                 check_absent;
+  logic [BCID_BITS-1:0] start_now;
+  logic [10:0]          start_mark;
+  logic                 start_fresh;
+  logic                 start_aligned;
+  logic                 age_fresh;
+
+  // The count, mark and stream state are taken in the cycle that sees the
+  // accept, before a counter reset of that same cycle renumbers them.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,6 +148,11 @@ module lane_window
       age            <= '0;
       age_mark       <= '0;
       aligned_at_age <= 1'b0;
+      start_now      <= '0;
+      start_mark     <= '0;
+      start_fresh    <= 1'b0;
+      start_aligned  <= 1'b0;
+      age_fresh      <= 1'b0;
     end else if (acc_clear) begin
       start_valid <= 1'b0;
       age_valid   <= 1'b0;
@@ -138,12 +160,17 @@ module lane_window
       start_valid    <= acc_valid;
       start_crossing <= first_crossing;
       start_last     <= window_last;
+      start_now      <= sample_crossing;
+      start_mark     <= mark_crossings;
+      start_fresh    <= stream_fresh;
+      start_aligned  <= aligned;
       age_valid      <= start_valid;
       age_crossing   <= start_crossing;
       age_last       <= start_last;
-      age            <= distance(sample_crossing, start_crossing);
-      age_mark       <= mark_crossings;
-      aligned_at_age <= aligned;
+      age            <= distance(start_now, start_crossing);
+      age_mark       <= start_mark;
+      aligned_at_age <= start_aligned;
+      age_fresh      <= start_fresh;
     end
   end
 
@@ -159,6 +186,7 @@ module lane_window
   logic   [WINDOWS-1:0][4:0]           window_count;
   logic   [WINDOWS-1:0]                window_absent;
   logic   [WINDOWS-1:0]                window_late;
+  logic   [WINDOWS-1:0]                window_fresh;
   logic   [WINDOWS-1:0]                window_overflow;
   logic   [INDEX_BITS-1:0]             head;
   logic   [INDEX_BITS-1:0]             tail;
@@ -179,6 +207,7 @@ module lane_window
 
   record_t            stage_record;
   logic               stage_enable;
+  logic               stage_fresh;
   logic [WINDOWS-1:0] stage_in_range;
   logic [WINDOWS-1:0] stage_past;
   logic [WINDOWS-1:0] stage_open;
@@ -188,17 +217,20 @@ module lane_window
     if (!rst_n) begin
       stage_record   <= '0;
       stage_enable   <= 1'b0;
+      stage_fresh    <= 1'b0;
       stage_in_range <= '0;
       stage_past     <= '0;
       stage_open     <= '0;
       stage_pending  <= '0;
     end else if (acc_clear) begin
       stage_enable  <= 1'b0;
+      stage_fresh   <= 1'b0;
       stage_open    <= '0;
       stage_pending <= '0;
     end else begin
       stage_record   <= stream;
       stage_enable   <= stream_enable;
+      stage_fresh    <= stream_fresh;
       stage_in_range <= in_range;
       stage_past     <= past;
       for (int w = 0; w < WINDOWS; w++) begin
@@ -219,10 +251,10 @@ module lane_window
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      match[w]  = stage_enable && stage_record.valid && stage_open[w] && stage_in_range[w]
+      match[w]  = stage_enable && (stage_fresh || !window_fresh[w]) && stage_record.valid && stage_open[w] && stage_in_range[w]
                && window_state[w] == OPEN && window_count[w] != 5'(FRAGMENT_WORDS_MAX);
-      close[w]  = stage_enable && stage_open[w] && stage_past[w] && window_state[w] == OPEN;
-      passed[w] = stage_enable && stage_pending[w] && (stage_in_range[w] || stage_past[w]);
+      close[w]  = stage_enable && (stage_fresh || !window_fresh[w]) && stage_open[w] && stage_past[w] && window_state[w] == OPEN;
+      passed[w] = stage_enable && (stage_fresh || !window_fresh[w]) && stage_pending[w] && (stage_in_range[w] || stage_past[w]);
     end
   end
 
@@ -240,6 +272,7 @@ module lane_window
       window_count    <= '0;
       window_absent   <= '0;
       window_late     <= '0;
+      window_fresh    <= '0;
       window_overflow <= '0;
       head            <= '0;
       tail            <= '0;
@@ -279,6 +312,7 @@ module lane_window
         window_count[tail]    <= 5'd0;
         window_absent[tail]   <= check_absent;
         window_late[tail]     <= 1'b0;
+        window_fresh[tail]    <= !age_fresh;
         window_overflow[tail] <= 1'b0;
         tail                  <= tail + 1'b1;
       end
