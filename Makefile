@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early equiv \
+.PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart equiv \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
 
@@ -124,6 +124,11 @@ ci-cases: | $(LANE)
 
 $(LANE) $(TOP):
 	mkdir -p $@
+
+# stop and restart of each domain and lane, on the RTL
+STOP_SEEDS ?= 1 2 3 4 5
+stop-restart:
+	SEEDS="$(STOP_SEEDS)" BUILD=$(BUILD)/stop_restart tests/stop_restart/run.sh
 
 # sign-off on the sources and bench, and the early checks of each level's constraints
 SIGNOFF_CORES ?= 8

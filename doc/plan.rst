@@ -30,24 +30,40 @@ Levels and sizes
    * - Cells, plan estimate
      - 15,000
      - 13,000 (top logic only)
-   * - Cells and flops after first synthesis
-     - see the run record
-     - see the run record
+   * - Cells after synthesis at ``STRIPS`` = 48, SRAMs included
+     - 17,976, of which 3,774 flops
+     - 11,484, of which 2,767 flops (lanes as blocks)
+   * - Cells after placement at ``STRIPS`` = 48
+     - 20,197
+     - 14,243 (lanes as blocks)
    * - ``STRIPS``
-     - 64 planned, 48 to 80 accepted, value after first synthesis: see the
-       run record
+     - 48 (64 planned, 48 to 80 accepted)
      -
    * - Outline, plan estimate
      - 820 x 1,020 um
      - 3,450 x 1,360 um
+   * - Outline, as placed
+     - 866.40 x 1,099.98 um
+     - 3,635.52 x 1,459.08 um
    * - Sign-off configuration
      - ``hre_lane``
      - ``hre_top``
 
 The block is planned at about 73,000 placed cells and 11 SRAMs. ``STRIPS`` in
 the package ``hre_pkg`` is the sizing parameter, and the lane is instantiated
-with no parameter override. At the first synthesis the cells are counted and
-``STRIPS`` is set to bring the block nearest 73,000 placed cells.
+with no parameter override. At the first synthesis the cells were counted and
+``STRIPS`` was set to bring the block nearest 73,000 placed cells.
+
+A lane costs about 274 cells per strip on top of about 4,600 fixed cells
+(22,176 cells at 64 strips and 17,795 at 48 in the lane's own synthesis
+runs), against the plan's 15,000 for the whole lane. At 64 strips the block
+would synthesize to about 100,000 cells. The nearest accepted value is the
+lowest, 48, which gives 4 x 17,976 + 11,484 = 83,388 cells after synthesis and
+4 x 20,197 + 14,243 = 95,031 after placement, 30% over the plan's 73,000. The
+remaining excess is in the function itself (per-strip rate counters, dead
+time and width logic, and the record and window pipelines), so the count is
+recorded as it stands. The figures come from the run record of the first
+synthesis and placement.
 
 The SRAMs are the PDK's ``RM_IHPSG13_2P_512x32_c2_bm_bist``,
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``.
@@ -437,7 +453,12 @@ The block is a rectangle of about 3,450 x 1,360 um (2.5:1). The four lanes
 stand in a row along the south edge, lanes 0 to 3 from west to east, with
 channels of at most 30 um between them. The top band, about 280 um tall, runs
 along the north edge. The outlines are derived below from the macro sizes,
-and the first synthesis's flop count resizes them.
+and the first synthesis's cell area resizes them: as placed, the lane is
+866.40 x 1,099.98 um (1,785 sites wide, its height set by the netlist at 56%),
+the channels are 29.76 um (62 sites), the top band is 340 um, and the block is
+3,635.52 x 1,459.08 um, 2.49:1. The top band grew from 280 to 340 um because
+the corridor under the derandomizers, which carries the north pins of lanes 2
+and 3 westwards, overflowed in global routing at 46 um.
 
 .. list-table::
    :header-rows: 1

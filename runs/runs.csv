@@ -1,0 +1,10 @@
+run,commit,level,stage,strips,cells,wns_clk_lhc_ns,tns_clk_lhc_ns,wns_clk_ro_ns,wns_clk_cfg_ns,hold_ns,overflow_edges,drc,std_cell_area_um2,outline_um,note
+R001,74e46cf,hre_lane,synthesis,64,22176,,,,,,,,,,lane synthesis sweep; 48 strips gave 17795 cells
+R002,83bddc3,hre_lane,placement,48,18070,0.783,0.000,,,,0,,367672,919.20x1035.72,block 3846.72x1394.82 (2.76:1)
+R002,83bddc3,hre_top,placement,48,11473,0.346,0.000,1.704,3.487,,0,,253328,3846.72x1394.82,
+R003,0199ca0,hre_lane,placement,48,18070,0.638,0.000,,,,19,,367672,866.40x1096.20,lane width rederived for 2.5:1
+R003,0199ca0,hre_top,placement,48,11493,1.115,0.000,1.673,3.190,,0,,253328,3635.52x1455.30,
+R004,0199ca0,hre_top,bench,48,,,,,,,,,,,10 of 11 runs pass; marks fails
+R005,2f432b1,hre_lane,placement,48,17974,0.609,0.000,,,,0,,368764,866.40x1099.98,
+R005,2f432b1,hre_top,placement,48,11477,0.694,0.000,1.259,3.375,,4,,,3635.52x1459.08,
+R005,2f432b1,hre_top,bench,48,,,,,,,,,,,11 of 11 runs pass
