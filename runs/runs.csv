@@ -8,3 +8,4 @@ R004,0199ca0,hre_top,bench,48,,,,,,,,,,,10 of 11 runs pass; marks fails
 R005,2f432b1,hre_lane,placement,48,17974,0.609,0.000,,,,0,,368764,866.40x1099.98,
 R005,2f432b1,hre_top,placement,48,11477,0.694,0.000,1.259,3.375,,4,,,3635.52x1459.08,
 R005,2f432b1,hre_top,bench,48,,,,,,,,,,,11 of 11 runs pass
+R006,d95aced,hre_top,mutants,48,,,,,,,,,,,24 of 30 caught (85% needed); control 15 of 20
