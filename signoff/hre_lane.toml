@@ -44,6 +44,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the bench runs the lane where it stands in the block, beside the top's memory
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["strip"]
