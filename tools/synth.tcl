@@ -57,8 +57,8 @@ if {$level eq "hre_top"} {
 }
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
-file mkdir $out/synth $out/eqcheck/in
-synthesize -stages $out/eqcheck/in/stages
+file mkdir $out/synth $out/equiv/in
+synthesize -stages $out/equiv/in/stages
 write_netlist $out/synth.v
 
 # reports
@@ -71,4 +71,4 @@ report_self_check > $out/synth/self_check.txt
 write_register_record $out/synth/registers.tsv
 
 # equivalence reference
-write_reference -findings $out/eqcheck/in/ref.v.found $out/eqcheck/in/ref.v
+write_reference -findings $out/equiv/in/ref.v.found $out/equiv/in/ref.v

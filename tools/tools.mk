@@ -51,3 +51,8 @@ equivalence = cd $$(realpath $(dir $(1))) && $(EQCHECK) --config $(notdir $(1))
 # log lines that summarize a run
 SYNTH_SUMMARY := FLOW-040\|PROOF-001
 EQUIV_VERDICT := Verdict
+
+# four-state simulation from x: $(call simulate,FILE_LIST,TOP,ARGUMENTS[,SEED])
+# a netlist runs on the PDK's cell models without their timing
+simulate = $(SIMULATOR) sim --threads 1 --seed $(or $(4),1) +define+FUNCTIONAL -f $(1) --top $(2) $(3)
+simulate_netlist = $(SIMULATOR) sim --threads 1 --seed $(or $(4),1) +define+FUNCTIONAL -nospecify -f $(1) --top $(2) $(3)
