@@ -3,13 +3,13 @@ source flow/common.tcl
 # one corner a session, so that no view takes another corner's delays
 set corner $::env(CORNER)
 read_views $corner
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # the driving cell stays out of the views, or it is counted into every arc
 set ::timing_views 1
+set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 
 if {$corner eq "slow"} {

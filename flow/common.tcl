@@ -40,6 +40,63 @@ proc read_views {corner} {
   }
 }
 
+# several corners in one session, for repair at the slow and fast corners together
+proc read_corners {corners} {
+  global kit_dir tech_lef cell_lef cell_corner sram_corner macros partitions
+  define_corners {*}$corners
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macros {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+  }
+  foreach block $partitions {
+    read_lef build/$block/$block.lef
+  }
+  foreach corner $corners {
+    read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    foreach master $macros {
+      read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+    }
+    foreach block $partitions {
+      read_liberty -corner $corner build/$block/${block}_$corner.lib
+    }
+  }
+}
+
+# both modes after the tree, each at every corner; the shift scenes are named shift_CORNER
+proc read_modes {corners} {
+  global level kit_dir cell_corner sram_corner macros partitions
+  set_mode func
+  set_mode shift
+  foreach corner $corners {
+    set libraries [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+    foreach master $macros {
+      lappend libraries $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+    }
+    foreach block $partitions {
+      lappend libraries build/$block/${block}_$corner.lib
+    }
+    define_scene shift_$corner -mode shift -liberty $libraries
+  }
+  set_mode func
+  read_sdc -mode func constraints/${level}_func.sdc
+  read_sdc -mode shift constraints/${level}_shift.sdc
+}
+
+# each mode holds the scan controls constant, and repair would leave a held net unbuffered however long it is
+proc repair_design_scan_free {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  set_mode func
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_mode shift
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  set_mode func
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

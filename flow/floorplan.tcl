@@ -92,9 +92,9 @@ switch $level {
     set die_height [snap_up [expr {$lane_south_margin + $lane_height + $band_height}] 0.42]
     initialize_floorplan -site CoreSite \
       -die_area [list 0 0 $die_width $die_height] \
-      -core_area [list $core_margin_x $lane_south_margin [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+      -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
     set core_width [expr {$die_width - 2 * $core_margin_x}]
-    set core_height [expr {$die_height - $lane_south_margin - $core_margin_y}]
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
     puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, lane %.2f x %.2f um" $die_width $die_height $core_width $core_height $lane_width $lane_height]
 
     # lanes in a row along the south edge, in index order from the west

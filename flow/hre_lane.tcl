@@ -6,9 +6,9 @@ set partitions {}
 set target_utilization 0.56
 set site_width 0.48
 set row_height 3.78
-# the width that makes the block 2.5:1 around four lanes sized for the first synthesis
-# (442,845 um2 of scan cells at 56% beside 275,763 um2 of macros and halos); the height follows the netlist
-set core_sites 1895
+# the width that makes the block 2.5:1 around four lanes sized for the synthesis at 48 strips
+# (367,672 um2 of scan cells at 56% beside 275,763 um2 of macros and halos); the height follows the netlist
+set core_sites 1785
 set core_margin_x 4.8
 set core_margin_y 3.78
 
@@ -56,3 +56,22 @@ set supply_pin_layers {TopMetal1}
 # placement
 set place_density 0.66
 set unbuffered_nets {}
+
+# clock tree and repair
+set repair_corners {slow fast}
+set clocks {clk_lhc}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set scan_clock ""
+set divided_clocks {}
+set setup_margin 0.0
+# the SRAM write inputs need hold margin beyond that of the flops
+set hold_margin 0.1
+
+# routing
+set route_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -9,7 +9,8 @@ set core_margin_y 3.78
 # 62 sites: the widest channel of whole sites that stays within 30 um
 set lane_channel 29.76
 set lane_side_margin 40.32
-set lane_south_margin 18.9
+# three rows under the lanes, clear of their halo, hold the buffers of the strip pins
+set lane_south_margin 30.24
 # the corridor under the derandomizers carries the north pins of lanes 2 and 3 westwards;
 # at 280 um it was 46 um high and its global route overflowed on 1,148 gcell edges
 set band_height 340.0
@@ -64,5 +65,28 @@ set supply_pin_layers {TopMetal2}
 
 # placement
 set place_density 0.60
-# the strips run straight from the block's pins into the lanes, whose own buffers sit at their pins
-set unbuffered_nets {strip0* strip1* strip2* strip3*}
+set unbuffered_nets {}
+
+# clock tree and repair
+set repair_corners {slow fast}
+set clocks {clk_lhc clk_cfg clk_ro}
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set scan_clock clk_scan
+set shift_delay_cell sg13g2_dlygate4sd1_1
+set shift_balance_rounds 20
+set shift_balance_tolerance 0.1
+set divided_clocks {clk_cfg clk_lhc}
+set divider_scan_delay sg13g2_dlygate4sd3_1
+set divider_tap_reach 200
+set setup_margin 0.0
+# the SRAM write inputs need hold margin beyond that of the flops
+set hold_margin 0.1
+
+# routing
+set route_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,9 +3,13 @@ PLATFORM_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 LANE_VIEWS := $(LANE)/hre_lane.lef $(LANE)/hre_lane_slow.lib $(LANE)/hre_lane_typ.lib $(LANE)/hre_lane_fast.lib
 VIEWS_hre_lane :=
 VIEWS_hre_top := $(LANE_VIEWS)
+GDS_PARTS_hre_lane :=
+GDS_PARTS_hre_top := $(LANE)/final.gds
 
 .PHONY: lane-floorplan lane-pdn lane-place lane-abstract lane-picture \
-  top-floorplan top-pdn top-place top-picture check-floorplan
+  top-floorplan top-pdn top-place top-picture check-floorplan \
+  lane-cts lane-route lane-final lane-views lane-final-picture \
+  top-cts top-route top-final top-final-picture
 
 # $(call layout_stage,LEVEL,STAGE)
 layout_stage = $(call layout,$(1),flow/$(2).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -42,13 +46,49 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/picture.stamp
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=place $(VIEWER) -no_init -exit flow/picture.tcl \
 	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -10 $(BUILD)/$(1)/picture.log; exit 1; }
 	test -s $$@
+
+$(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/place.odb
+	@$(STAMP) $$@ flow/cts.tcl flow/common.tcl flow/figures.tcl flow/$(1).tcl \
+	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/place.stamp "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$(call layout_stage,$(1),cts)
+	cat $(BUILD)/$(1)/reports/cts_figures.txt
+
+$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb
+	@$(STAMP) $$@ flow/route.tcl flow/common.tcl flow/figures.tcl flow/$(1).tcl \
+	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/cts.stamp "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	$(call layout_stage,$(1),route)
+	cat $(BUILD)/$(1)/reports/global_route_figures.txt $(BUILD)/$(1)/reports/route_checks.txt \
+	  $(BUILD)/$(1)/reports/route_figures.txt
+
+# final database, netlist, parasitics and gds; a partition's gds goes into its parent's
+$(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/route.odb $(GDS_PARTS_$(1))
+	@$(STAMP) $$@ flow/finish.tcl flow/merge_gds.py flow/common.tcl flow/figures.tcl flow/$(1).tcl \
+	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/route.stamp $(GDS_PARTS_$(1)) \
+	  "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
+  $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.stamp
+	$(call layout_stage,$(1),finish)
+	cat $(BUILD)/$(1)/reports/final_checks.txt $(BUILD)/$(1)/reports/final_figures.txt
+
+$(BUILD)/$(1)/final_picture.stamp: FORCE $(BUILD)/$(1)/final.def
+	@$(STAMP) $$@ flow/picture.tcl flow/common.tcl flow/$(1).tcl $(BUILD)/$(1)/final.stamp
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final_picture.stamp
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=final $(VIEWER) -no_init -exit flow/picture.tcl \
+	  > $(BUILD)/$(1)/final_picture.log 2>&1 || { tail -10 $(BUILD)/$(1)/final_picture.log; exit 1; }
+	test -s $$@
 endef
 $(foreach level,hre_lane hre_top,$(eval $(call layout_level,$(level))))
 
-# abstract of the placed lane, one corner a session
-$(LANE)/abstract.stamp: FORCE $(LANE)/place.odb
+# views of the routed lane, one corner a session
+$(LANE)/abstract.stamp: FORCE $(LANE)/final.odb
 	@$(STAMP) $@ flow/abstract.tcl flow/common.tcl flow/hre_lane.tcl constraints/hre_lane_func.sdc \
-	  $(PLATFORM_RC) $(LANE)/place.stamp "=$(TOOL_VERSIONS)"
+	  $(LANE)/final.stamp "=$(TOOL_VERSIONS)"
 
 $(LANE_VIEWS) &: $(LANE)/abstract.stamp
 	for corner in slow typ fast; do \
@@ -59,12 +99,20 @@ $(LANE_VIEWS) &: $(LANE)/abstract.stamp
 lane-floorplan: $(LANE)/floorplan.odb
 lane-pdn: $(LANE)/pdn.odb
 lane-place: $(LANE)/place.odb
-lane-abstract: $(LANE_VIEWS)
+lane-abstract lane-views: $(LANE_VIEWS)
 lane-picture: $(LANE)/place.png
+lane-cts: $(LANE)/cts.odb
+lane-route: $(LANE)/route.odb
+lane-final: $(LANE)/final.gds
+lane-final-picture: $(LANE)/final.png
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.gds
+top-final-picture: $(TOP)/final.png
 
 # the placed lane against its floorplan
 check-floorplan: $(LANE)/place.odb

@@ -12,12 +12,18 @@ foreach block $partitions {
 read_def $build_dir/$stage.def
 
 # cells and macros over the rows, without the grid and pin shapes that would hide them
+set controls {
+  {gui::set_display_controls "Layers/*" visible false}
+  {gui::set_display_controls "Instances/*" visible true}
+  {gui::set_display_controls "Nets/Power" visible false}
+  {gui::set_display_controls "Nets/Ground" visible false}
+  {gui::set_display_controls "Misc/Instances/*" visible false}
+  {gui::set_display_controls "Misc/Scale bar" visible true}
+}
+# a routed stage shows its signal wires, and no fill
+if {$stage eq "final"} {
+  lappend controls {gui::set_display_controls "Layers/*" visible true} \
+    {gui::set_display_controls "Instances/Physical/*" visible false}
+}
 set image [file normalize $build_dir/$stage.png]
-gui::show [join [list \
-  {gui::set_display_controls "Layers/*" visible false} \
-  {gui::set_display_controls "Instances/*" visible true} \
-  {gui::set_display_controls "Nets/Power" visible false} \
-  {gui::set_display_controls "Nets/Ground" visible false} \
-  {gui::set_display_controls "Misc/Instances/*" visible false} \
-  {gui::set_display_controls "Misc/Scale bar" visible true} \
-  "save_image -width 1400 $image"] \n] false
+gui::show [join [concat $controls [list "save_image -width 1400 $image"]] \n] false
