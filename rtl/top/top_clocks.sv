@@ -56,6 +56,7 @@ module top_clocks
   // The divider is cleared only while both resets are low, and its release is
   // retimed to clk_lhc so that a reset alone never cuts a clk_cfg pulse.
   logic divider_rst_n;
+  logic divider_release_n;
   logic divider_q;
 
   hre_reset_sync #(.STAGES(2)) u_divider_reset (
@@ -64,8 +65,11 @@ module top_clocks
     .rst_sync_n (divider_rst_n)
   );
 
-  always_ff @(posedge lhc_clk or negedge divider_rst_n) begin
-    if (!divider_rst_n) begin
+  // the synchronizer's own flops shift in test mode, so its output is held off there too
+  assign divider_release_n = divider_rst_n | scan_mode;
+
+  always_ff @(posedge lhc_clk or negedge divider_release_n) begin
+    if (!divider_release_n) begin
       divider_q <= 1'b0;
     end else begin
       divider_q <= ~divider_q;
