@@ -145,5 +145,166 @@ ci: ci-signoff ci-flow
 	$(MAKE) ci-early
 	$(MAKE) ci-cases
 
+# own checks of the layout and the netlists; LAYOUT_STAGE names the stage, such as place before the routing
+LAYOUT_STAGE ?= final
+CHECKS := $(BUILD)/checks/$(LAYOUT_STAGE)
+RTL_CHECKS := $(BUILD)/checks/rtl
+# sed scripts that put a fault into copies of the netlists, the parasitics or the RTL, for the tests;
+# the runs with a fault keep their results apart
+LANE_EDIT ?=
+TOP_EDIT ?=
+SPEF_EDIT ?=
+RTL_EDIT ?=
+FAULT := $(if $(LANE_EDIT)$(TOP_EDIT)$(SPEF_EDIT)$(RTL_EDIT),/fault)
+RESULTS := $(CHECKS)$(FAULT)
+RTL_RESULTS := $(RTL_CHECKS)$(FAULT)
+LANE_NETLIST := $(if $(LANE_EDIT),$(RESULTS)/hre_lane.v,$(LANE)/$(LAYOUT_STAGE).v)
+TOP_NETLIST := $(if $(TOP_EDIT),$(RESULTS)/hre_top.v,$(TOP)/$(LAYOUT_STAGE).v)
+NETLISTS := $(LANE_NETLIST) $(TOP_NETLIST)
+PARASITICS := $(if $(SPEF_EDIT),$(RESULTS),$(CHECKS))
+# a session or simulation that has not ended by then fails
+CHECK_TIMEOUT ?= 1800
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
+.PHONY: own-checks flat-timing clock-check sampling-spread check-channels tm2-spacing reset-check \
+  reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist scan-shift stop-restart-netlist
+
+own-checks: flat-timing clock-check sampling-spread check-channels tm2-spacing reset-check latency \
+  scan-shift stop-restart-netlist
+
+$(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
+	mkdir -p $@
+
+# parasitics of each level: extracted once it is routed, else estimated from the placement
+$(CHECKS)/%.spef: $(BUILD)/%/$(LAYOUT_STAGE).odb scripts/parasitics.tcl | $(CHECKS)
+	STAGE=$(LAYOUT_STAGE) SPEF=$@ timeout $(CHECK_TIMEOUT) env $(call layout,$*,scripts/parasitics.tcl) \
+	  > $(CHECKS)/parasitics_$*.log 2>&1 || { tail -20 $(CHECKS)/parasitics_$*.log; exit 1; }
+
+# copies with a fault
+edited_copy = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "FAIL $(1) changes nothing in $(2)"; exit 1; }
+ifneq ($(FAULT),)
+$(RESULTS)/hre_lane.v: $(LANE)/$(LAYOUT_STAGE).v FORCE | $(RESULTS)
+	@$(call edited_copy,$(LANE_EDIT),$<,$@)
+$(RESULTS)/hre_top.v: $(TOP)/$(LAYOUT_STAGE).v FORCE | $(RESULTS)
+	@$(call edited_copy,$(TOP_EDIT),$<,$@)
+$(RESULTS)/%.spef: $(CHECKS)/%.spef FORCE | $(RESULTS)
+	@sed -f $(SPEF_EDIT) $< > $@
+endif
+
+# $(call flat_sessions,SCRIPT,NAME,MODES,CORNERS): one session a mode and corner, every one run, then judged
+define flat_sessions
+	@misses=0; \
+	for mode in $(3); do for corner in $(4); do \
+	  run=$(RESULTS)/$(2)_$${mode}_$$corner; \
+	  rm -f $$run.txt; \
+	  STAGE=$(LAYOUT_STAGE) MODE=$$mode CORNER=$$corner PARASITICS=$(PARASITICS) SUMMARY=$$run.txt REPORT=$$run.rpt \
+	    LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	    timeout $(CHECK_TIMEOUT) env $(call layout,hre_top,$(1)) > $$run.log 2>&1; \
+	  status=$$?; \
+	  [ -s $$run.txt ] && cat $$run.txt || tail -5 $$run.log; \
+	  [ $$status -eq 0 ] || { echo "FAIL $(2) $$mode $$corner: exit $$status, see $$run.log"; misses=$$((misses + 1)); }; \
+	done; done; \
+	[ $$misses -eq 0 ]
+endef
+
+FLAT_INPUTS := $(NETLISTS) $(PARASITICS)/hre_lane.spef $(PARASITICS)/hre_top.spef scripts/flat_design.tcl | $(RESULTS)
+
+flat-timing: $(FLAT_INPUTS)
+	$(call flat_sessions,scripts/flat_timing.tcl,flat_timing,func shift,slow fast)
+
+clock-check: $(FLAT_INPUTS)
+	$(call flat_sessions,scripts/clock_check.tcl,clock_check,func,slow fast)
+
+sampling-spread: $(FLAT_INPUTS)
+	$(call flat_sessions,scripts/sampling_spread.tcl,sampling_spread,func,slow fast)
+
+# lane utilization at placement, and the channels between the lanes in the top's layout
+check-channels: $(LANE)/place.odb $(TOP)/$(LAYOUT_STAGE).odb
+	python3 scripts/check_channels.py --top-def $(TOP)/$(LAYOUT_STAGE).def
+
+# the top's GDS once it is final, else its DEF
+TM2_LAYOUT := $(if $(filter final,$(LAYOUT_STAGE)),$(TOP)/final.gds,$(TOP)/$(LAYOUT_STAGE).def)
+tm2-spacing: $(TOP)/$(LAYOUT_STAGE).odb $(filter %.gds,$(TM2_LAYOUT))
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(TM2_LAYOUT)
+
+# $(call simulation_files,LIST,FILES): the file list of a simulation, with the RTL edited where RTL_EDIT asks
+define simulation_files
+	{ $(if $(RTL_EDIT),scripts/edit_copies.sh $(RTL_EDIT) $(dir $(1))rtl $(filter rtl/%,$(2)),printf '%s\n' $(filter rtl/%,$(2))) \
+	  && printf '%s\n' $(filter-out rtl/%,$(2)); } > $(1)
+endef
+
+# $(call simulation_run,COMMAND,LOG,PASS_LINE,SHOWN): passes with exit 0 and the testbench's own pass line
+define simulation_run
+	timeout $(CHECK_TIMEOUT) $(1) > $(2) 2>&1; status=$$?; \
+	grep -h '$(4)' $(2); \
+	[ $$status -eq 0 ] && grep -q '^$(3)$$' $(2) || { echo "FAIL (simulation exit $$status), see $(2)"; exit 1; }
+endef
+
+RESET_SHOWN := ^UNKNOWN\|^RESET CHECK\|^resets released\|^ID \|^WINDOW\|^LANE_STATUS\|words seen
+
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl: | $(RTL_RESULTS)
+	@echo "reset check on the RTL"
+	@$(call simulation_files,$(RTL_RESULTS)/reset_check.f,$(RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) \
+	  tests/reset_check/reset_check_tb.sv)
+	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/reset_check.f,reset_check_tb),$(RTL_RESULTS)/reset_check.log,RESET CHECK PASS,$(RESET_SHOWN))
+
+reset-check-netlist: $(NETLISTS) | $(RESULTS)
+	@echo "reset check on the $(LAYOUT_STAGE) netlists"
+	@$(call simulation_files,$(RESULTS)/reset_check.f,$(CELL_MODELS) $(SRAM_MODELS) $(NETLISTS) \
+	  tests/reset_check/reset_check_tb.sv)
+	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/reset_check.f,reset_check_tb),$(RESULTS)/reset_check.log,RESET CHECK PASS,$(RESET_SHOWN))
+
+latency: latency-rtl latency-netlist
+
+latency-rtl: | $(RTL_RESULTS)
+	@echo "strip-to-write latency on the RTL"
+	@$(call simulation_files,$(RTL_RESULTS)/latency.f,$(RTL_hre_lane) $(SRAM_MODELS) $(RTL_MODELS) \
+	  tests/latency/latency_tb.sv)
+	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/latency.f,latency_tb),$(RTL_RESULTS)/latency.log,LATENCY PASS,^LATENCY)
+
+latency-netlist: $(LANE_NETLIST) | $(RESULTS)
+	@echo "strip-to-write latency on the $(LAYOUT_STAGE) lane netlist"
+	@$(call simulation_files,$(RESULTS)/latency.f,$(CELL_MODELS) $(SRAM_MODELS) $(LANE_NETLIST) \
+	  tests/latency/latency_tb.sv)
+	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/latency.f,latency_tb),$(RESULTS)/latency.log,LATENCY PASS,^LATENCY)
+
+# every chain of both levels, through the block's scan ports
+scan-shift: $(NETLISTS) $(LANE)/place.odb $(TOP)/place.odb | $(RESULTS)
+	@echo "scan shift on the $(LAYOUT_STAGE) netlists"
+	@$(call simulation_files,$(RESULTS)/scan_shift.f,$(CELL_MODELS) $(SRAM_MODELS) $(NETLISTS) \
+	  tests/scan_shift/scan_shift_tb.sv)
+	@cycles=$$(python3 scripts/scan_shift.py) || { echo "$$cycles"; exit 1; }; \
+	timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(RESULTS)/scan_shift.f,scan_shift_tb,+cycles=$$cycles) \
+	  > $(RESULTS)/scan_shift.log 2>&1; \
+	status=$$?; python3 scripts/scan_shift.py --log $(RESULTS)/scan_shift.log && [ $$status -eq 0 ] \
+	  || { echo "FAIL scan shift (simulation exit $$status), see $(RESULTS)/scan_shift.log"; exit 1; }
+
+# the stop-restart run of the testbench on the netlists, seed by seed
+stop-restart-netlist: $(NETLISTS) | $(RESULTS)
+	@echo "stop and restart on the $(LAYOUT_STAGE) netlists"
+	@$(call simulation_files,$(RESULTS)/stop_restart.f,$(CELL_MODELS) $(SRAM_MODELS) $(NETLISTS) rtl/hre_pkg.sv \
+	  tb/hre_model.sv tb/hre_tb.sv)
+	@misses=0; \
+	for seed in $(STOP_SEEDS); do \
+	  log=$(RESULTS)/stop_restart_$$seed.log; \
+	  timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(RESULTS)/stop_restart.f,hre_tb, \
+	    +test=stop_restart +seed=$$seed +period_ns=8.3167,$$seed) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && scripts/stop_restart_verdict.sh $$log; then \
+	    echo "seed $$seed: pass, $$(grep -h '^stop-restart: .* beyond those flagged' $$log)"; \
+	    grep -h '^stop-restart:' $$log | grep -v 'beyond those flagged'; \
+	  else \
+	    echo "seed $$seed: FAIL (exit $$status) $$(grep -h '^stop-restart: .* beyond those flagged' $$log), see $$log"; \
+	    misses=$$((misses + 1)); \
+	  fi; \
+	done; \
+	echo "$$misses of $(words $(STOP_SEEDS)) seeds failed on the $(LAYOUT_STAGE) netlists"; [ $$misses -eq 0 ]
+
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -58,3 +58,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane's test-mode input is part of its port list for the block's scan plan; the lane has no clock gate or test logic of its own that reads it"

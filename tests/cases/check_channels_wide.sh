@@ -1,0 +1,1 @@
+make -s build/hre_top/final.def && mkdir -p build/checks/final/fault && awk '$2 == "u_lane3" && $3 == "hre_lane" { $7 += 20000 } { print }' build/hre_top/final.def > build/checks/final/fault/wide_channel.def && python3 scripts/check_channels.py --top-def build/checks/final/fault/wide_channel.def | grep -q '^FAIL  channel u_lane2 to u_lane3 49.76 um'

@@ -1,0 +1,1 @@
+s/^\( *\)entry_valid <= '0;/\1entry_valid <= entry_valid;/
