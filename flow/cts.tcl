@@ -90,6 +90,11 @@ foreach {clock master divider root} $dividers {
       -location [list [expr {$divider_x / $dbu}] [expr {$divider_y / $dbu}]]
   }
 
+  # a buffer of its own beside the divider, so that a tap on a long trunk keeps a sharp edge at its clock pin
+  insert_buffer -buffer_cell $divider_clock_buffer -load_pins [get_pins [$divider getName]/CLK] \
+    -location [list [expr {$divider_x / $dbu}] [expr {$divider_y / $dbu}]]
+  set clock_pin [[[[$clock_pin getNet] getFirstOutput] getInst] findITerm A]
+
   foreach pass {1 2} {
     estimate_parasitics -placement
     set offset [expr {[mean [dict values [sink_arrivals $clock slow]]] - [mean [dict values [sink_arrivals $master slow]]]}]

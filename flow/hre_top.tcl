@@ -79,6 +79,7 @@ set shift_balance_tolerance 0.1
 set divided_clocks {clk_cfg clk_lhc}
 set divider_scan_delay sg13g2_dlygate4sd3_1
 set divider_tap_reach 200
+set divider_clock_buffer sg13g2_buf_4
 set setup_margin 0.0
 # the SRAM write inputs need hold margin beyond that of the flops
 set hold_margin 0.1

@@ -37,9 +37,9 @@ gds = "build/hre_lane/final.gds"
 lib = { slow = "build/hre_lane/hre_lane_slow.lib", typical = "build/hre_lane/hre_lane_typ.lib", fast = "build/hre_lane/hre_lane_fast.lib" }
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["strip0", "strip1", "strip2", "strip3"]
-reason = "strip levels from the receiver are asynchronous; each bit is sampled on both edges and retimed in its lane"
+reason = "strip levels from the receiver are asynchronous and pass through a buffer straight to the lane's pins; the lane's own run checks their dual-edge synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -51,3 +51,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_derand.commit_gray", "u_derand.done_gray", "u_derand.rd_ptr_gray", "u_derand.rd_armed", "u_derand.rd_live", "u_derand.wr_req"]
+reason = "derandomizer pointer crossing: Gray counts that step by one bit per source cycle, and the reset handshake levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_lhc_n"]
+to = ["u_clocks.u_lhc_reset.stage", "u_clocks.u_divider_reset.stage", "u_clocks.top_release_q", "u_clocks.lane_release_q"]
+reason = "rst_lhc_n is asserted at once and released through its synchronizer and one retiming flop for each region"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clocks.u_cfg_reset.stage", "u_clocks.u_divider_reset.stage"]
+reason = "rst_cfg_n is asserted at once and released through its synchronizer; the divider is held only with rst_lhc_n as well"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ro_n"]
+to = ["u_clocks.u_ro_reset.stage"]
+reason = "rst_ro_n is asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_readout.entry_data"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives scan_out, which carries data in shift mode only"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "bits 1:0 of a register address are ignored, as the interface specification states"
+
+[[retimed]]
+registers = ["u_accept.entry_coin_invalid", "u_accept.entry_ready", "u_accept.entry_unaligned", "u_builder.crc"]
+reason = "the register-by-register comparison reports next-state differences on these queue flags and leaves the CRC's XOR network undecided, while the sequential proof from reset (make top-equiv-synth) finds the synthesized netlist equal to the RTL, which points to states not reached from reset"
