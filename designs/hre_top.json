@@ -79,6 +79,7 @@
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
       "+test=overflow",
+      "+test=buffers",
       "+test=fine",
       "+test=registers",
       "+test=marks",

@@ -335,6 +335,7 @@ package hre_model;
                          bit coin_valid, logic [31:0] coin_data, bit [STRIPS-1:0] level [LANES]);
       accept_info accept;
       int target;
+      bit renumbers;
       locate(cycle);
 
       if (strobe) begin
@@ -374,13 +375,18 @@ package hre_model;
       for (int i = 0; i < LANES; i++) lanes[i].sample(2 * cycle, level[i], crossing, number, 2 * phase);
 
       if (bcr) begin
+        // a counter reset that renumbers the crossings sets every set mark anew
+        renumbers = !numbered || number != BCID_LAST || phase != PHASES - 1;
         numbered = 1;
         bcr_cycle = cycle;
         if (top_mark_pending) begin
           top_mark = int'(cycle + 1);
           top_mark_pending = 0;
+        end else if (renumbers && top_mark >= 0) begin
+          top_mark = int'(cycle + 1);
         end
         for (int i = 0; i < LANES; i++) begin
+          if (renumbers && !lane_mark_pending[i] && lane_mark[i] >= 0) lane_mark[i] = int'(cycle + 1);
           if (lane_mark_pending[i] && cycle >= lane_armed[i] + JOIN_SURE) begin
             lane_mark[i] = int'(cycle + 1);
             lane_mark_pending[i] = 0;

@@ -271,6 +271,7 @@ module hre_tb;
   int accepts_planned = 0;
   longint accepts_until = 64'h7FFF_FFFF_FFFF;
   int want_hits [longint];
+  int lane_hits [LANES] = '{default: -1};
 
   function automatic int crossing_number(longint start);
     return int'(((start - grid_base - 1) / PHASES) % ORBIT);
@@ -343,7 +344,7 @@ module hre_tb;
       distance = orbit_mod(number - orbit_mod(bcid + model.lanes[lane].window_offset));
       if (distance > LATE_LAST) distance -= ORBIT;
       foreach (counts[j]) counts[j] = 0;
-      for (int h = 0; h < hits; h++) begin
+      for (int h = 0; h < ((lane_hits[lane] < 0) ? hits : lane_hits[lane]); h++) begin
         free_slots = 0;
         for (int j = 0; j < length; j++) if (counts[j] < per_crossing) free_slots++;
         if (free_slots == 0) break;
@@ -802,6 +803,7 @@ module hre_tb;
   int unflagged = 0;
   bit lost_saturated = 1'b0;
   bit keep_frames = 1'b0;
+  logic [31:0] last_header;
   logic [31:0] kept_frames [int][$];
 
   function automatic string lane_text(lane_outcome outcome);
@@ -990,6 +992,7 @@ module hre_tb;
     end
     frame_words.push_back(word);
     if (frame_words.size() == frame_words[0][6:0]) begin
+      last_header = frame_words[0];
       check_frame(frame_words, header_time);
       frame_words = {};
     end
@@ -1308,6 +1311,38 @@ module hre_tb;
     #(real'($urandom_range(9000)) / 1000.0);
   endtask
 
+  // a frame of at least min_words words with exactly taken of them received
+  task automatic wait_frame_word(int taken, int min_words);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk_ro);
+      #(1.5);
+      if (frame_words.size() == taken && frame_words[0][6:0] >= min_words) break;
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("no frame of %0d words or more was seen with %0d words received", min_words, taken));
+        break;
+      end
+    end
+  endtask
+
+  // the frame that was on ro_* must be the next to end, whole and correct
+  task automatic expect_frame_end(logic [31:0] header, int frames_before, int bad_before);
+    int waited;
+    waited = 0;
+    while (frames_total == frames_before && waited < 3000) begin
+      @(posedge clk_ro);
+      waited++;
+    end
+    if (frames_total == frames_before)
+      fail($sformatf("frame %h, on ro_* when rst_lhc_n was asserted, did not end", header));
+    else if (last_header !== header)
+      fail($sformatf("frame %h, on ro_* when rst_lhc_n was asserted, was followed by header %h", header, last_header));
+    else if (frames_bad != bad_before)
+      fail($sformatf("frame %h, on ro_* when rst_lhc_n was asserted, ended with wrong words", header));
+  endtask
+
   task automatic build_backlog(int cycles);
     ready_low = 1'b1;
     wait_cycles(cycles);
@@ -1319,6 +1354,9 @@ module hre_tb;
   task automatic test_resets();
     logic [31:0] value;
     logic [1:0] response;
+    logic [31:0] in_flight;
+    int frames_before;
+    int bad_before;
     bring_up();
     restart_traffic();
     wait_cycles(1500);
@@ -1376,10 +1414,15 @@ module hre_tb;
     resume_lanes();
     wait_cycles(800);
 
-    // rst_lhc_n with frames held, a frame on ro_*, a read waiting and a lane stop request held through it
+    // rst_lhc_n with frames held, 10 words of a long frame on ro_*, a read waiting and a lane stop request held through it
     stop_lane(3);
     build_backlog(1000);
-    wait_mid_frame();
+    wait_frame_word(10, 20);
+    in_flight = frame_words[0];
+    $display("rst_lhc_n asserted at %0.3f ns with %0d of the %0d words of frame %h received", $realtime,
+             frame_words.size(), in_flight[6:0], in_flight);
+    frames_before = frames_total;
+    bad_before = frames_bad;
     fork
       pulse_resets(1'b1, 1'b0, 1'b0, 1'b1);
       begin
@@ -1387,6 +1430,7 @@ module hre_tb;
         read_expect(COIN_LATENCY_ADDRESS, 0, '1);
       end
     join
+    expect_frame_end(in_flight, frames_before, bad_before);
     model.lane_stop(3);
     settle_after_lhc_reset();
     check_reset_values(4'b1000);
@@ -1559,10 +1603,50 @@ module hre_tb;
       if (!found) fail($sformatf("lane %0d strip %0d: no record of crossing %0d bin %0d width %0d", hit.lane, hit.strip,
                                  hit.number, hit.fine, hit.width));
     end
+
+    dead_time_edges();
+    check_overflow_counts();
+  endtask
+
+  // On every strip a pulse is followed by a leading edge exactly after the dead time (kind 0) or in its last bin
+  // (kind 1), starting in even and odd bins, for two DEAD_TIME settings. The rate counters are read after each
+  // kind, so that an edge wrongly ignored and one wrongly counted cannot cancel.
+  task automatic dead_time_edges();
+    int dead_sets [2][LANES] = '{'{2, 1, 3, 2}, '{5, 4, 15, 3}};
+    int widths [5] = '{1, 2, 3, 5, 6};
+    longint base;
+    longint first;
+    longint last_dead;
+    longint second_rise;
+    int dead;
+    int width;
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int lane = 0; lane < LANES; lane++) set_dead_time(lane, dead_sets[pass % 2][lane]);
+      base = 2 * (cycle + 20);
+      for (int lane = 0; lane < LANES; lane++) begin
+        dead = dead_sets[pass % 2][lane];
+        for (int strip = 0; strip < STRIPS; strip++) begin
+          for (int k = 0; k < 2 * $size(widths); k++) begin
+            width = widths[(k / 2 + strip) % $size(widths)];
+            first = base + 48 * k + (k % 2) + 2 * (strip % 3);
+            last_dead = first + ((width >= WIDTH_MAX) ? WIDTH_MAX - 1 : width) + dead;
+            second_rise = (pass < 2) ? last_dead + 1 : last_dead;
+            if (second_rise - 1 < first + width) continue;
+            schedule_pulse(lane, strip, first, width, 1'b0, 1'b0);
+            schedule_pulse(lane, strip, second_rise, 1 + k % 2, 1'b0, 1'b0);
+          end
+        end
+      end
+      wait_until(base / 2 + 24 * 2 * $size(widths) + 40);
+      if (pass % 2 == 1) for (int lane = 0; lane < LANES; lane++) check_rates(lane, 0, STRIPS);
+    end
+    $display("dead-time edges: %0d, %0d, %0d and %0d ignored in a dead bin", model.lanes[0].ignored_dead,
+             model.lanes[1].ignored_dead, model.lanes[2].ignored_dead, model.lanes[3].ignored_dead);
   endtask
 
   // registers over AXI
   task automatic test_registers();
+    int refused;
     logic [31:0] value;
     logic [31:0] old_value;
     logic [1:0] write_response;
@@ -1593,6 +1677,21 @@ module hre_tb;
       read_expect(lane_address(lane, MASK_OFFSET + 4), (32'h0F0F_F0F0 + lane) & mask_bits(1), '1);
       read_expect(lane_address(lane, DEAD_TIME_OFFSET), lane + 4, '1);
       read_expect(lane_address(lane, WINDOW_OFFSET), lane * 16 + 9, '1);
+    end
+
+    // back to back accesses to other lanes and registers, each value rewritten and read twice
+    for (int lane = LANES - 1; lane >= 0; lane--) write_ok(lane_address(lane, DEAD_TIME_OFFSET), lane + 4);
+    for (int lane = LANES - 1; lane >= 0; lane--) write_ok(lane_address(lane, MASK_OFFSET + 4), 32'h0F0F_F0F0 + lane);
+    for (int lane = LANES - 1; lane >= 0; lane--) write_ok(lane_address(lane, WINDOW_OFFSET), 32'hFFFF_FF80 | (lane * 16 + 9));
+    for (int lane = LANES - 1; lane >= 0; lane--) write_ok(lane_address(lane, MASK_OFFSET), 32'hA5A5_5A5A ^ lane);
+    for (int round = 0; round < 2; round++) begin
+      for (int step = 0; step < LANES; step++) begin
+        read_expect(lane_address((step + round) % LANES, DEAD_TIME_OFFSET), (step + round) % LANES + 4, '1);
+        read_expect(lane_address((step + 1) % LANES, WINDOW_OFFSET), ((step + 1) % LANES) * 16 + 9, '1);
+        read_expect(lane_address((step + 2) % LANES, MASK_OFFSET), (32'hA5A5_5A5A ^ ((step + 2) % LANES)) & mask_bits(0), '1);
+        read_expect(lane_address((step + 3) % LANES, MASK_OFFSET + 4), (32'h0F0F_F0F0 + (step + 3) % LANES) & mask_bits(1), '1);
+        read_expect(lane_address(step, DEAD_TIME_OFFSET), step + 4, '1);
+      end
     end
 
     // address bits 1:0 are ignored
@@ -1660,10 +1759,54 @@ module hre_tb;
     expect_error_write(lane_address(2, WINDOW_OFFSET), 32'h12, 4'hF);
     expect_error_read(lane_address(2, RATE_OFFSET));
     read_expect(STATUS_ADDRESS, 0, 32'h0000_0004);
+
+    // the other lanes stay reachable between accesses to the stopped one
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == 2) continue;
+      read_expect(lane_address(lane, DEAD_TIME_OFFSET), lane + 4, '1);
+      expect_error_write(lane_address(2, DEAD_TIME_OFFSET), 32'h3, 4'hF);
+      write_ok(lane_address(lane, DEAD_TIME_OFFSET), lane + 9);
+      expect_error_read(lane_address(2, MASK_OFFSET));
+      read_expect(lane_address(lane, DEAD_TIME_OFFSET), lane + 9, '1);
+      write_ok(lane_address(lane, DEAD_TIME_OFFSET), lane + 4);
+      expect_error_read(lane_address(2, DEAD_TIME_OFFSET));
+      read_expect(lane_address(lane, MASK_OFFSET), (32'hA5A5_5A5A ^ lane) & mask_bits(0), '1);
+    end
+    read_expect(STATUS_ADDRESS, 0, 32'h0000_0004);
     stop_lane_req[2] = 1'b0;
     model.lane_arm(2, cycle);
     wait_cycles(40);
     read_expect(lane_address(2, WINDOW_OFFSET), 32'h31, '1);
+
+    // a read of lane 2 as its gate opens again, with the release swept over 16 cycles: SLVERR and 0, or the
+    // register's own value, never that of the lane's previous access
+    refused = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      read_expect(lane_address(2, WINDOW_OFFSET), 32'h31, '1);
+      stop_lane_req[2] = 1'b1;
+      model.lane_stop(2);
+      wait_cycles(30);
+      fork
+        begin
+          axi_read(lane_address(2, DEAD_TIME_OFFSET), value, read_response);
+          if (read_response === SLVERR) refused++;
+          if (!((read_response === OKAY && value === 32'd6) || (read_response === SLVERR && value === '0)))
+            fail($sformatf("read of lane 2 DEAD_TIME as its gate opens, %0d cycles after the read was taken: response %b data %h",
+                           delay, read_response, value));
+        end
+        begin
+          while (!(s_axi_arvalid && s_axi_arready === 1'b1)) @(posedge clk_cfg_out);
+          repeat (delay) @(posedge clk_lhc);
+          #(1.0);
+          stop_lane_req[2] = 1'b0;
+          model.lane_arm(2, cycle);
+        end
+      join
+      wait_cycles(20);
+    end
+    $display("reads as the gate of lane 2 opens: %0d of 16 refused", refused);
+    if (refused == 0 || refused == 16) fail("the release sweep did not cross the moment the gate of lane 2 opens");
+    read_expect(lane_address(2, DEAD_TIME_OFFSET), 6, '1);
 
     // settings for the traffic below
     set_coin_latency(7);
@@ -1708,6 +1851,27 @@ module hre_tb;
       coin_plan[place + 2] = 32'hC0DE_0007;
     end
     wait_until(crossing_start(320 + 30 * 16 + 30));
+
+    // a second COIN_LATENCY, changed while no result is sampled; every B lies after the change
+    coin_per_mille = 0;
+    drop_plans_after(cycle, 1'b0, 1'b1, 1'b0);
+    wait_cycles(10);
+    set_coin_latency(45);
+    wait_cycles(10);
+    coin_per_mille = 800;
+    begin
+      int distances [$];
+      longint place;
+      distances = '{44, 45, 46, 47, 120, 199, 200, 201};
+      place = crossing_start(crossing_number(cycle) + 215);
+      foreach (distances[k]) begin
+        plan_accept_at(place, k % PHASES, distances[k], 4, 3);
+        place += PHASES * 30;
+      end
+      plan_accept_at(place, 2, 45, 4, 3);
+      coin_plan[place] = 32'hC0DE_0045;
+      wait_until(place + PHASES * 30);
+    end
     quiet_lanes();
     drain(8000);
     if (model.lanes[0].ignored_masked == 0 || model.lanes[1].ignored_masked == 0)
@@ -1777,9 +1941,70 @@ module hre_tb;
     account_epoch(1'b1);
   endtask
 
+  // one accept every 12 to 18 crossings builds a backlog, one every 40 to 60 lets it drain
+  function automatic void backlog_accepts(bit dense);
+    accept_gap_min = dense ? 12 : 40;
+    accept_gap_max = dense ? 18 : 60;
+  endfunction
+
+  // full buffers with lane 0 far busier than the others, until accepts are lost and counted
+  task automatic test_buffers();
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    bring_up();
+    set_coin_latency(4);
+    configure_all(-8, 8, 0);
+    background_per_mille = 0;
+    coin_per_mille = 900;
+    width_min = 1;
+    width_max = 4;
+    guard_bins = 0;
+    latency_min = 150;
+    latency_max = 160;
+    accept_phase = -1;
+    window_hits = 24;
+    hits_per_crossing = 3;
+    lane_hits = '{24, 1, 0, 2};
+    ready_per_mille = 950;
+    start_numbering(20);
+    next_accept = crossing_start(180);
+    accepts_on = 1'b1;
+    backlog_accepts(1'b0);
+    wait_cycles(1000);
+
+    // ro_ready held low
+    read_value(LOST_COUNT_ADDRESS, lost_before);
+    backlog_accepts(1'b1);
+    ready_low = 1'b1;
+    wait_cycles(3000);
+    read_value(LOST_COUNT_ADDRESS, lost_after);
+    if (lost_after == lost_before) fail("ro_ready held low for 3,000 cycles and no accept was lost");
+    ready_low = 1'b0;
+    backlog_accepts(1'b0);
+    wait_cycles(2000);
+
+    // clk_ro stopped under stop_ro_req
+    read_value(LOST_COUNT_ADDRESS, lost_before);
+    backlog_accepts(1'b1);
+    stop_readout(3000, 1'b0);
+    read_value(LOST_COUNT_ADDRESS, lost_after);
+    if (lost_after == lost_before) fail("clk_ro stopped for 3,000 cycles and no accept was lost");
+    backlog_accepts(1'b0);
+    wait_cycles(2000);
+
+    accepts_on = 1'b0;
+    cancel_accepts_after(cycle);
+    wait_cycles(700);
+    quiet_lanes();
+    drain(30000);
+    account_epoch(1'b1);
+    $display("buffers: %0d accepts, %0d frames, %0d counted lost", model.accepts.size(), frames_good, lost_total);
+  endtask
+
   // history marks and a counter reset together with an accept
   task automatic test_marks();
     longint base;
+    int number;
     int after [$];
     int target [$];
     bring_up();
@@ -1823,9 +2048,41 @@ module hre_tb;
     accept_plan[crossing_start(150) + 2] = 142;
     accept_plan[crossing_start(200) + 1] = 190;
     wait_until(crossing_start(230));
+
+    // a counter reset far from crossing 3563 while windows opened before it are still open
+    quiet_lanes();
+    configure_all(-8, 8, 0);
+    resume_lanes();
+    base = crossing_start(crossing_number(cycle) + 260) - 1;
+    for (int k = 0; k < 3; k++) plan_accept_at(base + 1 - PHASES * (24 - 8 * k), k % PHASES, 150 + 4 * k, 6, 3);
+    wait_until(base - 30);
+    anchor(base, 1'b1);
+    accepts_across_mark();
+    wait_until(crossing_start(600));
+
+    // clk_lhc stop; the count runs on until a counter reset about 1,000 crossings after the restart
+    stop_core(2000.0, cycle + 10);
+    for (int k = 0; k < 10; k++) plan_accept_at(crossing_start(crossing_number(cycle) + 60 + 90 * k), k % PHASES, 160, 0, 3);
+    wait_cycles(PHASES * 1000);
+    number = crossing_number(cycle + 120);
+    if (number < 200 || number > BCID_LAST - 200)
+      fail($sformatf("the realigning counter reset finds crossing %0d, which is not far from 3563", number));
+    realign(30);
+    $display("realigning counter reset at cycle %0d, which found crossing %0d", grid_base, number);
+    accepts_across_mark();
+    wait_until(crossing_start(600));
     quiet_lanes();
     drain(8000);
     account_epoch(1'b1);
+  endtask
+
+  // Ten accepts in the 150 crossings after a counter reset ask for crossings 150 to 168 back, before the reset, so
+  // they must come absent and take no window. The twelve that follow have windows after the reset and must all be
+  // admitted with their hits.
+  task automatic accepts_across_mark();
+    int after [10] = '{2, 3, 5, 40, 60, 80, 100, 120, 140, 149};
+    foreach (after[k]) accept_plan[crossing_start(after[k]) + (k % PHASES)] = orbit_mod(after[k] - 150 - 2 * k);
+    for (int k = 0; k < 12; k++) plan_accept_at(crossing_start(200 + 30 * k), k % PHASES, 160, 6, 3);
   endtask
 
   // stop and restart of a lane, clk_ro and clk_lhc
@@ -1862,13 +2119,15 @@ module hre_tb;
     if (verbose) $display("lane %0d stop request released at cycle %0d", lane, cycle);
   endtask
 
-  task automatic stop_readout(int cycles);
+  task automatic stop_readout(int cycles, bit lossy = 1'b1);
     #(real'($urandom_range(9000)) / 1000.0);
     stop_ro_req = 1'b1;
     ro_stop_cycle = ro_cycle;
     readout_stops++;
-    loss_windows++;
-    model.may_lose = 1'b1;
+    if (lossy) begin
+      loss_windows++;
+      model.may_lose = 1'b1;
+    end
     repeat (RO_STOP_LEAD + $urandom_range(8)) @(posedge clk_ro);
     @(negedge clk_ro);
     ro_running = 1'b0;
@@ -1878,13 +2137,15 @@ module hre_tb;
     #(real'($urandom_range(9000)) / 1000.0);
     stop_ro_req = 1'b0;
     ro_stop_cycle = -1;
-    fork
-      begin
-        wait_cycles(1500);
-        loss_windows--;
-        model.may_lose = (loss_windows > 0);
-      end
-    join_none
+    if (lossy) begin
+      fork
+        begin
+          wait_cycles(1500);
+          loss_windows--;
+          model.may_lose = (loss_windows > 0);
+        end
+      join_none
+    end
   endtask
 
   // the clock is held low from a falling edge
@@ -1978,6 +2239,7 @@ module hre_tb;
 
   task automatic test_stops();
     longint orbit_bcr;
+    longint backlog_start;
     logic [31:0] value;
     logic [1:0] response;
     bring_up();
@@ -2060,6 +2322,40 @@ module hre_tb;
     wait_cycles(300);
     restart_lane(2);
     wait_cycles(1500);
+
+    // lane 1 stopped while readout backpressure holds events in the queue, rejoined at the orbit counter reset
+    orbit_bcr = next_orbit_bcr;
+    if (orbit_bcr < cycle + 4500) orbit_bcr += ORBIT_CYCLES;
+    window_hits = 6;
+    accept_gap_min = 10;
+    accept_gap_max = 16;
+    loss_windows++;
+    model.may_lose = 1'b1;
+    ready_low = 1'b1;
+    backlog_start = cycle;
+    wait_cycles(3000);
+    stop_lane(1);
+    $display("lane 1 stop request at cycle %0d, ro_ready low since cycle %0d", cycle - SYNC_MARGIN, backlog_start);
+    wait_cycles(400);
+    ready_low = 1'b0;
+    ready_per_mille = 700;
+    read_expect(STATUS_ADDRESS, 32'h0000_0030, 32'h0000_0032);
+    wait_until(orbit_bcr - 40);
+    restart_lane(1);
+    wait_until(orbit_bcr + 2);
+    lane_quiet[1] = 1'b0;
+    accept_gap_min = 30;
+    accept_gap_max = 50;
+    wait_cycles(30);
+    read_expect(STATUS_ADDRESS, 32'h0000_003F, '1);
+    fork
+      begin
+        wait_cycles(1500);
+        loss_windows--;
+        model.may_lose = (loss_windows > 0);
+      end
+    join_none
+    wait_cycles(PHASES * 250);
 
     accepts_on = 1'b0;
     cancel_accepts_after(cycle);
@@ -2215,10 +2511,13 @@ module hre_tb;
       "stops": test_stops();
       "stop_restart": test_stop_restart();
       "random": test_random();
+      "buffers": test_buffers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     foreach (model.faults[k]) fail(model.faults[k]);
+    if (frame_words.size() != 0)
+      fail($sformatf("the run ended with %0d words of frame %h received and the rest missing", frame_words.size(), frame_words[0]));
     $display("frames %0d matching %0d wrong %0d partial %0d, accepts %0d, counted lost %0d, errors %0d",
              frames_total, frames_good, frames_bad, frames_partial, model.accepts.size(), lost_total, errors);
     if (errors == 0) $display("BENCH PASS");

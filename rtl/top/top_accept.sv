@@ -107,6 +107,12 @@ module top_accept
   end
 
   // history mark
+  // A counter reset that finds the count elsewhere than the end of crossing
+  // 3563 renumbers the crossings, so the history starts again from it.
+  logic renumber;
+
+  assign renumber = bcr_q && !(phase == 2'd2 && crossing == BCID_BITS'(BCID_LAST));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark       <= 1'b0;
@@ -114,7 +120,7 @@ module top_accept
     end else if (stop_lhc) begin
       mark       <= 1'b0;
       since_mark <= '0;
-    end else if (!mark) begin
+    end else if (!mark || renumber) begin
       mark       <= bcr_q;
       since_mark <= '0;
     end else if (crossing_last && since_mark != 8'hff) begin
