@@ -83,12 +83,12 @@ lassign [congestion $report_dir/repair_congestion.rpt] edges tracks
 # the incremental route can leave an edge or two over capacity, which a whole route clears
 if {$edges > 0} {
   puts "global route after repair: $tracks tracks over capacity on $edges gcell edges, routed again"
+  # without -allow_congestion the whole route stops with an error if any overflow is left; its report is
+  # not read here, since a route that stores no marker leaves the earlier route's markers in it
   file delete $report_dir/repair_congestion.rpt
-  global_route -congestion_report_file $report_dir/repair_congestion.rpt -allow_congestion
-  lassign [congestion $report_dir/repair_congestion.rpt] edges tracks
-  if {$edges > 0} {
-    error "global route after repair: $tracks tracks over capacity on $edges gcell edges"
-  }
+  global_route -congestion_report_file $report_dir/repair_congestion.rpt
+  set edges 0
+  set tracks 0
 }
 
 # antennas on the global routes
