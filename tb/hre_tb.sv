@@ -1414,7 +1414,7 @@ module hre_tb;
     resume_lanes();
     wait_cycles(800);
 
-    // rst_lhc_n with frames held, 10 words of a long frame on ro_*, a read waiting and a lane stop request held through it
+    // rst_lhc_n with frames held, 10 words of a long frame sent, a read waiting and a lane stop request held through it
     stop_lane(3);
     build_backlog(1000);
     wait_frame_word(10, 20);
@@ -1608,9 +1608,10 @@ module hre_tb;
     check_overflow_counts();
   endtask
 
-  // On every strip a pulse is followed by a leading edge exactly after the dead time (kind 0) or in its last bin
-  // (kind 1), starting in even and odd bins, for two DEAD_TIME settings. The rate counters are read after each
-  // kind, so that an edge wrongly ignored and one wrongly counted cannot cancel.
+  // dead-time boundaries on every strip
+  // a pulse is followed by a leading edge in the first bin after its dead time (passes 0 and 1) or in the last
+  // dead bin (passes 2 and 3). The rate counters are read after each kind, so that an edge wrongly ignored and
+  // one wrongly counted cannot cancel.
   task automatic dead_time_edges();
     int dead_sets [2][LANES] = '{'{2, 1, 3, 2}, '{5, 4, 15, 3}};
     int widths [5] = '{1, 2, 3, 5, 6};
@@ -1679,7 +1680,7 @@ module hre_tb;
       read_expect(lane_address(lane, WINDOW_OFFSET), lane * 16 + 9, '1);
     end
 
-    // back to back accesses to other lanes and registers, each value rewritten and read twice
+    // back to back accesses across lanes and registers, each value rewritten and read twice
     for (int lane = LANES - 1; lane >= 0; lane--) write_ok(lane_address(lane, DEAD_TIME_OFFSET), lane + 4);
     for (int lane = LANES - 1; lane >= 0; lane--) write_ok(lane_address(lane, MASK_OFFSET + 4), 32'h0F0F_F0F0 + lane);
     for (int lane = LANES - 1; lane >= 0; lane--) write_ok(lane_address(lane, WINDOW_OFFSET), 32'hFFFF_FF80 | (lane * 16 + 9));
@@ -1778,8 +1779,8 @@ module hre_tb;
     wait_cycles(40);
     read_expect(lane_address(2, WINDOW_OFFSET), 32'h31, '1);
 
-    // a read of lane 2 as its gate opens again, with the release swept over 16 cycles: SLVERR and 0, or the
-    // register's own value, never that of the lane's previous access
+    // a read of lane 2 as its gate opens again, the release swept over 16 cycles
+    // either SLVERR with 0 or the register's own value is right, never the register of the previous access.
     refused = 0;
     for (int delay = 0; delay < 16; delay++) begin
       read_expect(lane_address(2, WINDOW_OFFSET), 32'h31, '1);
@@ -1852,7 +1853,8 @@ module hre_tb;
     end
     wait_until(crossing_start(320 + 30 * 16 + 30));
 
-    // a second COIN_LATENCY, changed while no result is sampled; every B lies after the change
+    // a second COIN_LATENCY
+    // it is changed while no result is sampled, and every accept below asks for a crossing after the change.
     coin_per_mille = 0;
     drop_plans_after(cycle, 1'b0, 1'b1, 1'b0);
     wait_cycles(10);
@@ -2076,9 +2078,9 @@ module hre_tb;
     account_epoch(1'b1);
   endtask
 
-  // Ten accepts in the 150 crossings after a counter reset ask for crossings 150 to 168 back, before the reset, so
-  // they must come absent and take no window. The twelve that follow have windows after the reset and must all be
-  // admitted with their hits.
+  // accepts on both sides of a new mark
+  // the first ten ask for crossings 150 to 168 back, before the counter reset, so they must come absent and hold
+  // no window. The twelve that follow have windows after it and must all be admitted.
   task automatic accepts_across_mark();
     int after [10] = '{2, 3, 5, 40, 60, 80, 100, 120, 140, 149};
     foreach (after[k]) accept_plan[crossing_start(after[k]) + (k % PHASES)] = orbit_mod(after[k] - 150 - 2 * k);
@@ -2323,7 +2325,7 @@ module hre_tb;
     restart_lane(2);
     wait_cycles(1500);
 
-    // lane 1 stopped while readout backpressure holds events in the queue, rejoined at the orbit counter reset
+    // lane 1 stopped with events queued behind readout backpressure, rejoined at the orbit counter reset
     orbit_bcr = next_orbit_bcr;
     if (orbit_bcr < cycle + 4500) orbit_bcr += ORBIT_CYCLES;
     window_hits = 6;
