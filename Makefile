@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart equiv \
+.PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart signoff signoff-lane signoff-top equiv \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
 
@@ -132,10 +132,24 @@ stop-restart:
 
 # sign-off on the sources and bench, and the early checks of each level's constraints
 SIGNOFF_CORES ?= 8
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run signoff/hre_top.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
-	signoff run signoff/hre_lane.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+
+# the whole sign-off: every level from its sources to GDS, the command at each level, then the own checks
+signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
+	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_lane
+
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_top
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 ci-early: $(LANE)/place.def $(TOP)/synth.v
 	signoff run signoff/hre_lane.toml --early $(LANE)/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane_early

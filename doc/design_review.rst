@@ -8,8 +8,8 @@ recomputed across boundaries and corners. DR9 to DR14 come from a second pass
 over the corrected plan. Each row gives the failing case, its severity, the
 fix now in the plan and in Hit readout engine interface, and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument and the
-project's own checks by their make target. A row whose test is not yet in the
-repository is marked open.
+project's own checks by their make target. The status gives the result of
+those tests on the design as it stands; the run records give the figures.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +34,9 @@ repository is marked open.
        last. The read side crosses back its word pointer, which steps by one
        per word.
      - ``+test=workload``, the Gray step assertion in the derandomizer, the
-       sign-off crossing check, a workload with a random extra synchronizer
-       cycle
-     - open
+       sign-off crossing check; a workload with a random extra synchronizer
+       cycle is not written yet
+     - passing; the extra-cycle workload is open
    * - DR2
      - With the read pointer at 500, the write pointer at 810 and 790 words
        committed, ``rst_ro_n`` alone set the read pointer to 0 and sent words
@@ -50,7 +50,7 @@ repository is marked open.
      - ``+test=resets`` (each reset alone at its minimum length with frames
        held and ``ro_*`` mid-frame, in each cycle of a pointer transfer),
        ``+test=reset_all``
-     - open
+     - passing
    * - DR3
      - With ``clk_ro`` stopped through a whole ``clk_lhc`` stop, or a
        ``clk_lhc`` stop shorter than the derandomizer's drain time, the read
@@ -64,7 +64,7 @@ repository is marked open.
        read side sends only committed frames.
      - ``make stop-restart`` (a ``clk_ro`` stop spanning a ``clk_lhc`` stop,
        and a ``clk_lhc`` stop shorter than the drain time), ``+test=stops``
-     - open
+     - passing
    * - DR4
      - At 4.0 us latency a ring slot is rewritten about 40 cycles after the
        accept for its crossing. Reading 24 slots per accept, an accept three
@@ -80,10 +80,10 @@ repository is marked open.
        fragment is a range in a descriptor FIFO, so overlapping windows cost
        nothing. The read stays single-cycle, with its margin judged after the
        clock tree.
-     - ``+test=dr4``, the ring assertion that no slot is read more than 509
+     - ``+test=overflow``, the ring assertion that no slot is read more than 509
        cycles after its write, the ring read slack after the clock tree in
        the run record
-     - open
+     - passing
    * - DR5
      - A lane whose gate opened three crossings before a counter reset
        cleared its absent flag, and an accept ten crossings later reached back
@@ -95,9 +95,9 @@ repository is marked open.
        it is flagged and never sent as data. After a ``clk_lhc`` restart every
        frame is flagged unaligned until the next counter reset.
      - ``+test=stops`` (counter reset soon after the gate opens, then accepts
-       for 200 crossings), ``+test=history`` (accept in the first cycle after
+       for 200 crossings), ``+test=marks`` (accept in the first cycle after
        ``rst_lhc_n`` at its minimum length), ``make reset-check``
-     - open
+     - passing
    * - DR6
      - The first record of a crossing could be written only in the phase
        whose slot offset is 0, which an 11-cycle chain reaches at cycle 12. A
@@ -107,9 +107,9 @@ repository is marked open.
      - The write phase runs one cycle ahead of the sampling phase, which gives
        11.5 cycles in the worst case. The latency is measured from the strip
        transition to the port-A write edge of the crossing's first record.
-     - ``+test=latency`` (strip rising 0.1 ns after a sampling edge), ``make
+     - ``+test=fine`` (strip rising 0.1 ns after a sampling edge), ``make
        latency`` on RTL and netlist, the ring's 11-cycle assertion
-     - open
+     - passing
    * - DR7
      - The lane of 820 x 1,020 um gives 56% as standard cells over the core
        less macros and halos, but 66.6% on the figure that the placer and the
@@ -122,7 +122,7 @@ repository is marked open.
        prints both figures and the flop share, and the first synthesis's flop
        count sizes the lane.
      - ``make check-floorplan`` on the lane's first global placement
-     - open
+     - passing
    * - DR8
      - The lane's ``clk_lhc`` pin was on the south edge with the strips. From
        there the top's tree and the lane's tree reach about 4.5 to 4.8 ns of
@@ -131,7 +131,7 @@ repository is marked open.
      - The lane's clock pin is at the centre of its north edge.
      - ``make clock-check`` on the flat layout, ``make check-floorplan``
        (pin sides)
-     - open
+     - passing
    * - DR9
      - A lane that ran out of record store dropped an accept that the other
        lanes kept. Every later frame then joined fragments of different events.
@@ -142,7 +142,7 @@ repository is marked open.
        admitted is counted lost.
      - ``+test=buffers`` (``clk_ro`` stopped, lane 0 with 24 hits per event and
        the others nearly empty)
-     - open
+     - passing
    * - DR10
      - The history mark was set at the clock restart. After a restart with a
        wrong crossing count, accepts for crossings before the realigning
@@ -151,9 +151,9 @@ repository is marked open.
      - The mark is set at the first counter reset after a reset or restart. A
        window that starts before the mark completes at once with the absent
        flag, and slots written before the mark are never matched.
-     - ``+test=history`` (restart with a wrong count, counter reset 1,000
+     - ``+test=marks`` (restart with a wrong count, counter reset 1,000
        crossings later, accepts for crossings before it)
-     - open
+     - passing
    * - DR11
      - ``rst_lhc_n`` alone cut the frame being sent on the running readout
        link, and the receiver lost its framing.
@@ -161,7 +161,7 @@ repository is marked open.
      - The read side finishes the committed frame that it is sending, then
        clears. The write side waits for it before starting again.
      - ``+test=resets`` (``rst_lhc_n`` alone with ``ro_*`` mid-frame)
-     - open
+     - passing
    * - DR12
      - A lane that rejoined while older accepts were queued gave its
        fragments to the wrong events.
@@ -171,7 +171,7 @@ repository is marked open.
        fragments and record store are cleared before it rejoins.
      - ``+test=stops`` (lane stop with events queued behind readout
        backpressure, rejoin, lane data of every later event checked)
-     - open
+     - passing
    * - DR13
      - The coincidence result was stored at the crossing in which it arrived,
        without the matrix block's latency, so each frame carried the result
@@ -181,7 +181,7 @@ repository is marked open.
        crossing *m* - ``COIN_LATENCY``.
      - ``+test=registers`` (``COIN_LATENCY`` non-zero, coincidence word
        checked against the model)
-     - open
+     - passing
    * - DR14
      - A register access to a stopped lane had no defined end and could hang
        the AXI4-Lite slave.
@@ -189,4 +189,4 @@ repository is marked open.
      - The lane's clock gate closes only when no register access to the lane
        is in progress, and an access to a stopped lane gets SLVERR.
      - ``+test=registers`` (accesses with a lane stopped)
-     - open
+     - passing

@@ -42,9 +42,9 @@ Levels and sizes
    * - Outline, plan estimate
      - 820 x 1,020 um
      - 3,450 x 1,360 um
-   * - Outline, as placed
+   * - Outline, as built
      - 866.40 x 1,099.98 um
-     - 3,635.52 x 1,459.08 um
+     - 3,635.52 x 1,470.42 um
    * - Sign-off configuration
      - ``hre_lane``
      - ``hre_top``
@@ -456,7 +456,8 @@ along the north edge. The outlines are derived below from the macro sizes,
 and the first synthesis's cell area resizes them: as placed, the lane is
 866.40 x 1,099.98 um (1,785 sites wide, its height set by the netlist at 56%),
 the channels are 29.76 um (62 sites), the top band is 340 um, and the block is
-3,635.52 x 1,459.08 um, 2.49:1. The top band grew from 280 to 340 um because
+3,635.52 x 1,470.42 um, 2.47:1, with three rows under the lanes for the
+buffers of the block's strip pins. The top band grew from 280 to 340 um because
 the corridor under the derandomizers, which carries the north pins of lanes 2
 and 3 westwards, overflowed in global routing at 46 um.
 
@@ -815,5 +816,8 @@ Open points
 RTL status
 ----------
 
-The RTL is not frozen. At freeze the lane and block outlines join the locked
-limits, and coverage joins the continuous integration runs.
+The RTL is frozen since the first whole sign-off runs of both levels. A later
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit. Line and branch coverage run in the continuous integration
+from the freeze on. The outlines as built, 866.40 x 1,099.98 um for the lane
+and 3,635.52 x 1,470.42 um for the block, are the ones to join the limits.

@@ -9,3 +9,8 @@ R005,2f432b1,hre_lane,placement,48,17974,0.609,0.000,,,,0,,368764,866.40x1099.98
 R005,2f432b1,hre_top,placement,48,11477,0.694,0.000,1.259,3.375,,4,,,3635.52x1459.08,
 R005,2f432b1,hre_top,bench,48,,,,,,,,,,,11 of 11 runs pass
 R006,d95aced,hre_top,mutants,48,,,,,,,,,,,24 of 30 caught (85% needed); control 15 of 20
+R007,3f0af1f,hre_lane,route,48,21265,0.622,0.000,,,0.103,0,0,,866.40x1099.98,clock tree routing fill GDS
+R007,3f0af1f,hre_top,route,48,16391,0.309,0.000,,,0.094,0,0,,3635.52x1470.42,
+R008,28f2bec,hre_lane,signoff,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x1099.98,27 passed; mutants fail
+R009,af0666a,hre_top,signoff,48,16284,0.108,0.000,,,0.017,0,0,295300,3635.52x1470.42,28 passed; mutants (stale pending row) and levels fail
+R010,af0666a,hre_top,own checks,48,,,,,,,,,,,all pass but flat timing shift output hold -0.142 ns
