@@ -26,4 +26,9 @@ if {$stage eq "final"} {
     {gui::set_display_controls "Instances/Physical/*" visible false}
 }
 set image [file normalize $build_dir/$stage.png]
-gui::show [join [concat $controls [list "save_image -width 1400 $image"]] \n] false
+# the block's top cells need about 1400 pixels to be drawn at all; a smaller width suits a lane
+set width 1400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+gui::show [join [concat $controls [list "save_image -width $width $image"]] \n] false
