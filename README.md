@@ -12,7 +12,8 @@ lane (`hre_lane`) under a block top (`hre_top`) with 11 SRAMs.
 *The routed block (run R009): the four lanes, as hardened blocks, along the
 south edge with their strip pins; the top band along the north edge with the
 coincidence SRAM at the centre and the derandomizer pair at the east end.
-Only the top's own wires are drawn.*
+Only the top's own wires are drawn. The routed lane is in
+`doc/images/hre_lane_final.png`.*
 
 ## Status
 
@@ -116,7 +117,8 @@ folder.
 | `make signoff` | rebuilds both levels, runs the whole sign-off of the lane, then of the top, then the own checks |
 | `make ci` | everything CI runs |
 
-The test command is `make ci` (run by `.ci/run`). It runs the sign-off
+The test command is `make ci` (run by `.ci/run`); from a clean checkout it
+took 21 minutes on 15 cores at commit c7a053f. It runs the sign-off
 checks on the sources, testbench, coverage and mutants of both levels, the
 lane's flow through global placement with its own checks, the equivalence of
 that netlist with the RTL, the early sign-off of both levels, and every
