@@ -53,7 +53,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2",
+      "+test=overflow",
+      "+test=buffers",
+      "+test=fine",
+      "+test=registers",
+      "+test=marks",
+      "+test=stops",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

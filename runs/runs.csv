@@ -14,3 +14,4 @@ R007,3f0af1f,hre_top,route,48,16391,0.309,0.000,,,0.094,0,0,,3635.52x1470.42,
 R008,28f2bec,hre_lane,signoff,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x1099.98,27 passed; mutants fail
 R009,af0666a,hre_top,signoff,48,16284,0.108,0.000,,,0.017,0,0,295300,3635.52x1470.42,28 passed; mutants (stale pending row) and levels fail
 R010,af0666a,hre_top,own checks,48,,,,,,,,,,,all pass but flat timing shift output hold -0.142 ns
+R011,,hre_lane,mutants,48,,,,,,,,,,,24 of 30 caught (85% needed); control 17 of 20

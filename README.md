@@ -43,8 +43,8 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The lane's mutant draw: 17 of 30 caught (26 needed) and 11 of 20 in
-  control logic (14 needed). Every other check of the lane's whole run
+- The lane's mutant draw: 24 of 30 caught (26 needed); control logic meets
+  its bar with 17 of 20 (R011). Every other check of the lane's whole run
   passes (R008).
 - The block's `levels` check, which waits for the lane's run to pass (R009).
 - Flat timing in shift mode: output hold at the block's ports misses by
@@ -79,7 +79,7 @@ from run R010 on the same layouts.
 | TopMetal2 spacing (TM2.bR) | 5 um | no fault | R010 |
 | DRC and LVS | clean | clean at both levels | R008, R009 |
 | Coverage | 90% of lines and branches | met at both levels | R008, R009 |
-| Mutants | 85% of 30, 70% of 20 in control | block met; lane 57% and 55% | R008, R009 |
+| Mutants | 85% of 30, 70% of 20 in control | block met; lane 80% and 85% | R009, R011 |
 | Placed cells | about 73,000 | 95,031 at `STRIPS` = 48 | R005 |
 
 The runs are recorded in `runs/` with the commit of each; the main
