@@ -1,7 +1,7 @@
 R011: the lane's mutant draw with every bench run
 =================================================
 
-Commit of this record, ``signoff run signoff/hre_lane.toml --only
+The commit that adds this record, ``signoff run signoff/hre_lane.toml --only
 bench,mutants -j 12``, 213 s. The lane's configuration had run only the
 workload run of the block bench, so the directed runs (dead-time boundaries,
 overflow, registers) did not count for the lane's draw. Its bench now lists
