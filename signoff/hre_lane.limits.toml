@@ -21,6 +21,10 @@ uncertainty_ns = [0.05, 0.5]
 name = ["*"]
 uncertainty_ns = [0.05, 0.5]
 
+[[goal]]
+figure = "die_area_um2"
+max = 953100
+
 [limits]
 ir_drop_pct = 1.5
 

@@ -78,6 +78,10 @@ min = 24
 figure = "bench_events_lost"
 max = 0
 
+[[goal]]
+figure = "die_area_um2"
+max = 5346000
+
 [limits]
 ir_drop_pct = 1.5
 
