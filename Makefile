@@ -54,6 +54,10 @@ $(BUILD)/%/equiv/synth.pass: $(BUILD)/%/equiv/synth.yaml
 # layout stages
 -include flow/layout.mk
 
+# hand-off views and layout reports
+-include flow/handoff.mk
+-include scripts/reports.mk
+
 # the top is synthesized against the lane's slow view once the layout makes one, else with a black box
 LANE_VIEW := $(filter %_slow.lib,$(LANE_VIEWS))
 $(TOP)/synth.stamp: $(LANE_VIEW)
