@@ -162,6 +162,7 @@ ci-early: $(LANE)/place.def $(TOP)/synth.v
 ci: ci-signoff ci-flow
 	$(MAKE) ci-early
 	$(MAKE) ci-cases
+	$(MAKE) sync-delay
 
 # own checks of the layout and the netlists; LAYOUT_STAGE names the stage, such as place before the routing
 LAYOUT_STAGE ?= final
@@ -189,7 +190,7 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
 .PHONY: own-checks flat-timing clock-check sampling-spread check-channels tm2-spacing reset-check \
-  reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist scan-shift stop-restart-netlist
+  reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist scan-shift stop-restart-netlist sync-delay
 
 own-checks: flat-timing clock-check sampling-spread check-channels tm2-spacing reset-check latency \
   scan-shift stop-restart-netlist
@@ -323,6 +324,31 @@ stop-restart-netlist: $(NETLISTS) | $(RESULTS)
 	  fi; \
 	done; \
 	echo "$$misses of $(words $(STOP_SEEDS)) seeds failed on the $(LAYOUT_STAGE) netlists"; [ $$misses -eq 0 ]
+
+# the workload with each synchronizer bit arriving a cycle late at random (review row DR1); the run fails
+# unless the derandomizer's crossings saw late bits
+SYNC_SEEDS ?= 1 2 3
+SYNC_EVENTS ?= 1000
+SYNC_MODEL ?= tests/sync_delay/hre_sync.sv
+sync-delay: | $(RTL_RESULTS)
+	@echo "workload with late synchronizer bits on the RTL"
+	@$(call simulation_files,$(RTL_RESULTS)/sync_delay.f,$(filter-out rtl/common/hre_sync.sv,$(RTL_hre_top)) \
+	  $(SYNC_MODEL) $(SRAM_MODELS) $(RTL_MODELS) tb/hre_model.sv tb/hre_tb.sv)
+	@misses=0; \
+	for seed in $(SYNC_SEEDS); do \
+	  log=$(RTL_RESULTS)/sync_delay_$$seed.log; \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,$(RTL_RESULTS)/sync_delay.f,hre_tb, \
+	    +test=workload +events=$(SYNC_EVENTS) +seed=$$seed +period_ns=8.3167,$$seed) > $$log 2>&1; \
+	  status=$$?; \
+	  late=$$(grep -h '^SYNC LATE .*u_derand' $$log | awk '{n += $$3} END {print n + 0}'); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && [ $$late -gt 0 ]; then \
+	    echo "seed $$seed: pass, $$late late bits on the derandomizer's crossings, $$(grep -h '^FIGURE events_lost' $$log)"; \
+	  else \
+	    echo "seed $$seed: FAIL (exit $$status, $$late late bits on the derandomizer's crossings), see $$log"; \
+	    misses=$$((misses + 1)); \
+	  fi; \
+	done; \
+	echo "$$misses of $(words $(SYNC_SEEDS)) seeds failed"; [ $$misses -eq 0 ]
 
 clean:
 	rm -rf $(LANE) $(TOP)
