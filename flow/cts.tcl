@@ -133,91 +133,18 @@ read_modes $repair_corners
 estimate_parasitics -placement
 
 # shift clock
-# in shift every tree hangs from the scan clock through its own mux. Delay cells go in front of the muxes' scan
-# inputs until each tree's registers are clocked with those of the latest tree, or the shift paths between
-# the trees would need hold cells that also slow the functional mode.
-proc tree_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {$nets ne {}} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set output [$inst getFirstOutput]
-      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      } else {
-        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-  return $sinks
-}
-
-proc shift_arrival {pins clock corner} {
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [pin_arrival $pin $clock $corner]
-    if {$arrival eq ""} {
-      continue
-    }
-    set cell [[ord::get_db_block] findInst [file dirname $pin]]
-    if {$cell ne "NULL" && [[$cell getMaster] isBlock] && [file exists build/[[$cell getMaster] getName]]} {
-      set arrival [expr {$arrival + [mean [block_latency [[$cell getMaster] getName] [string map {shift_ ""} $corner] \
-        [get_property [get_pins $pin] slew_max_rise]]]}]
-    }
-    lappend arrivals $arrival
-  }
-  mean $arrivals
-}
-
 if {$scan_clock ne ""} {
-  set muxes {}
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm A1] getNet]
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$net ne "NULL" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $scan_clock} {
-      dict set muxes [$inst getName] [tree_sinks [[$inst findITerm X] getNet]]
-    }
-  }
-  if {[dict size $muxes] == 0} {
-    error "no clock mux takes $scan_clock"
-  }
-  set balanced 0
+  source flow/shift_clock.tcl
+  set muxes [scan_muxes $scan_clock]
   for {set round 1} {$round <= $shift_balance_rounds} {incr round} {
-    set latest -1e30
-    set means [dict create]
-    dict for {mux sinks} $muxes {
-      dict set means $mux [shift_arrival $sinks $scan_clock shift_slow]
-      set latest [expr {max($latest, [dict get $means $mux])}]
-    }
-    puts "shift clock, round $round: [join [lmap {mux mean} $means {format "%s %.3f ns" $mux $mean}] {, }]"
-    set added 0
-    dict for {mux mean} $means {
-      if {$latest - $mean > $shift_balance_tolerance} {
-        insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins $mux/A1]
-        incr added
-      }
-    }
-    if {!$added} {
-      set balanced 1
+    lassign [shift_step $muxes $scan_clock shift_slow $shift_delay_cell $shift_delay_step $shift_balance_tolerance] \
+      means added removed
+    if {$added + $removed == 0} {
       break
     }
     estimate_parasitics -placement
   }
-  if {!$balanced} {
+  if {$round > $shift_balance_rounds} {
     error "the trees under $scan_clock are still apart after $shift_balance_rounds rounds"
   }
   set figures {}

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/figures.tcl
 
 read_corners $repair_corners
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_modes $repair_corners
 source $platform_dir/setRC.tcl

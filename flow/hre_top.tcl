@@ -74,6 +74,8 @@ set cts_cluster_size 8
 set cts_max_skew 0.3
 set scan_clock clk_scan
 set shift_delay_cell sg13g2_dlygate4sd1_1
+# the delay of one such cell at the slow corner, about 0.19 ns
+set shift_delay_step 0.19
 set shift_balance_rounds 20
 set shift_balance_tolerance 0.1
 set divided_clocks {clk_cfg clk_lhc}
@@ -88,6 +90,11 @@ set hold_margin 0.1
 set route_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
+
+# eco on the routed database
+set eco_rounds 3
+# half a delay cell
+set eco_shift_tolerance 0.1
 
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

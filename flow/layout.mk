@@ -8,8 +8,8 @@ GDS_PARTS_hre_top := $(LANE)/final.gds
 
 .PHONY: lane-floorplan lane-pdn lane-place lane-abstract lane-picture \
   top-floorplan top-pdn top-place top-picture check-floorplan \
-  lane-cts lane-route lane-final lane-views lane-final-picture \
-  top-cts top-route top-final top-final-picture
+  lane-cts lane-route lane-eco lane-final lane-views lane-final-picture \
+  top-cts top-route top-eco top-final top-final-picture
 
 # $(call layout_stage,LEVEL,STAGE)
 layout_stage = $(call layout,$(1),flow/$(2).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -48,7 +48,7 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/picture.stamp
 	test -s $$@
 
 $(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/place.odb
-	@$(STAMP) $$@ flow/cts.tcl flow/common.tcl flow/figures.tcl flow/$(1).tcl \
+	@$(STAMP) $$@ flow/cts.tcl flow/shift_clock.tcl flow/common.tcl flow/figures.tcl flow/$(1).tcl \
 	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/place.stamp "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
@@ -64,10 +64,20 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	cat $(BUILD)/$(1)/reports/global_route_figures.txt $(BUILD)/$(1)/reports/route_checks.txt \
 	  $(BUILD)/$(1)/reports/route_figures.txt
 
+# eco on the routed database
+$(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.odb
+	@$(STAMP) $$@ flow/eco.tcl flow/shift_clock.tcl flow/common.tcl flow/figures.tcl flow/$(1).tcl \
+	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/route.stamp $(VIEWS_$(1)) \
+	  "=$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	$(call layout_stage,$(1),eco)
+	cat $(BUILD)/$(1)/reports/eco_checks.txt $(BUILD)/$(1)/reports/eco_figures.txt
+
 # final database, netlist, parasitics and gds; a partition's gds goes into its parent's
-$(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/route.odb $(GDS_PARTS_$(1))
+$(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/eco.odb $(GDS_PARTS_$(1))
 	@$(STAMP) $$@ flow/finish.tcl flow/merge_gds.py flow/common.tcl flow/figures.tcl flow/$(1).tcl \
-	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/route.stamp $(GDS_PARTS_$(1)) \
+	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/eco.stamp $(GDS_PARTS_$(1)) \
 	  "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
@@ -103,6 +113,7 @@ lane-abstract lane-views: $(LANE_VIEWS)
 lane-picture: $(LANE)/place.png
 lane-cts: $(LANE)/cts.odb
 lane-route: $(LANE)/route.odb
+lane-eco: $(LANE)/eco.odb
 lane-final: $(LANE)/final.gds
 lane-final-picture: $(LANE)/final.png
 top-floorplan: $(TOP)/floorplan.odb
@@ -111,6 +122,7 @@ top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.gds
 top-final-picture: $(TOP)/final.png
 
