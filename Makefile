@@ -189,11 +189,11 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
   RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
-.PHONY: own-checks flat-timing clock-check sampling-spread check-channels tm2-spacing reset-check \
+.PHONY: own-checks flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist scan-shift stop-restart-netlist sync-delay
 
-own-checks: flat-timing clock-check sampling-spread check-channels tm2-spacing reset-check latency \
-  scan-shift stop-restart-netlist
+own-checks: flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check latency \
+  scan-shift stop-restart stop-restart-netlist sync-delay
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
 	mkdir -p $@
@@ -240,6 +240,10 @@ clock-check: $(FLAT_INPUTS)
 
 sampling-spread: $(FLAT_INPUTS)
 	$(call flat_sessions,scripts/sampling_spread.tcl,sampling_spread,func,slow fast)
+
+# recovery and removal from each region's reset release flop, which must reach all its registers and no others
+reset-release: $(FLAT_INPUTS)
+	$(call flat_sessions,scripts/reset_release.tcl,reset_release,func,slow fast)
 
 # lane utilization at placement, and the channels between the lanes in the top's layout
 check-channels: $(LANE)/place.odb $(TOP)/$(LAYOUT_STAGE).odb
