@@ -34,9 +34,11 @@ those tests on the design as it stands; the run records give the figures.
        last. The read side crosses back its word pointer, which steps by one
        per word.
      - ``+test=workload``, the Gray step assertion in the derandomizer, the
-       sign-off crossing check; a workload with a random extra synchronizer
-       cycle is not written yet
-     - passing; the extra-cycle workload is open
+       sign-off crossing check, and ``make sync-delay``: the workload of
+       1,000 events with each synchronizer bit a cycle late at random
+       (three seeds, about 15,000 late bits each on the derandomizer's
+       crossings, every frame checked against the model and its CRC)
+     - passing (R014)
    * - DR2
      - With the read pointer at 500, the write pointer at 810 and 790 words
        committed, ``rst_ro_n`` alone set the read pointer to 0 and sent words
