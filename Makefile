@@ -230,7 +230,8 @@ define flat_sessions
 	[ $$misses -eq 0 ]
 endef
 
-FLAT_INPUTS := $(NETLISTS) $(PARASITICS)/hre_lane.spef $(PARASITICS)/hre_top.spef scripts/flat_design.tcl | $(RESULTS)
+FLAT_INPUTS := $(NETLISTS) $(PARASITICS)/hre_lane.spef $(PARASITICS)/hre_top.spef scripts/flat_design.tcl \
+  flow/corners.tcl flow/scale_spef.py | $(RESULTS)
 
 flat-timing: $(FLAT_INPUTS)
 	$(call flat_sessions,scripts/flat_timing.tcl,flat_timing,func shift,slow fast)

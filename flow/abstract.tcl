@@ -9,7 +9,8 @@ read_db $build_dir/final.odb
 set ::timing_views 1
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
-read_spef $build_dir/final.spef
+exec python3 flow/scale_spef.py $build_dir/final.spef $build_dir/final_view_$corner.spef $rc_factor($corner)
+read_spef $build_dir/final_view_$corner.spef
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 
 if {$corner eq "slow"} {

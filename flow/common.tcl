@@ -9,9 +9,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 
-# the kit's corner names; the SRAM fast view is characterized at -55 C
-array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+source flow/corners.tcl
 
 source flow/$level.tcl
 
@@ -192,4 +190,16 @@ proc write_figures {file figures} {
     puts [format "%-26s %s" $key $value]
   }
   close $channel
+}
+
+# extracted wires, at each corner's factor, for both modes
+proc read_extracted {name} {
+  global platform_dir build_dir repair_corners rc_factor
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner $repair_corners {
+    exec python3 flow/scale_spef.py $build_dir/$name.spef $build_dir/${name}_$corner.spef $rc_factor($corner)
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+    read_spef -corner shift_$corner $build_dir/${name}_$corner.spef
+  }
 }

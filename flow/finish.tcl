@@ -36,9 +36,7 @@ drt::check_drc -output_file $report_dir/final_drc.rpt
 set antenna_violations [check_antennas -report_file $report_dir/final_antenna.rpt]
 
 # parasitics for the views and the figures
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_extracted final
 write_figures $report_dir/final_checks.txt [list drc_violations [violations $report_dir/final_drc.rpt] \
   antenna_violations $antenna_violations \
   fill_cells [llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill_*" *]]]

@@ -73,5 +73,9 @@ set route_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 
+# eco on the routed database
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
+
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -18,7 +18,7 @@ layout_stage = $(call layout,$(1),flow/$(2).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 \
 # stages of one level; each stamp holds the content of the stage's inputs
 define layout_level
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(VIEWS_$(1))
-	@$(STAMP) $$@ flow/floorplan.tcl flow/common.tcl flow/$(1).tcl flow/scan_swap.tcl \
+	@$(STAMP) $$@ flow/floorplan.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl flow/scan_swap.tcl \
 	  $(BUILD)/$(1)/synth.v $(VIEWS_$(1)) "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
@@ -26,13 +26,13 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	grep -h '^outline\|^utilization' $(BUILD)/$(1)/floorplan.log
 
 $(BUILD)/$(1)/pdn.stamp: FORCE $(BUILD)/$(1)/floorplan.odb
-	@$(STAMP) $$@ flow/pdn.tcl flow/common.tcl flow/$(1).tcl $(BUILD)/$(1)/floorplan.stamp "=$(TOOL_VERSIONS)"
+	@$(STAMP) $$@ flow/pdn.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl $(BUILD)/$(1)/floorplan.stamp "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
 	$(call layout_stage,$(1),pdn)
 
 $(BUILD)/$(1)/place.stamp: FORCE $(BUILD)/$(1)/pdn.odb
-	@$(STAMP) $$@ flow/place.tcl flow/common.tcl flow/$(1).tcl flow/scan_stitch.tcl \
+	@$(STAMP) $$@ flow/place.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl flow/scan_stitch.tcl \
 	  constraints/$(1)_func.sdc $(PLATFORM_RC) $(BUILD)/$(1)/pdn.stamp "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
@@ -40,7 +40,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	cat $(BUILD)/$(1)/reports/place_utilization.txt $(BUILD)/$(1)/reports/place_timing_summary.txt
 
 $(BUILD)/$(1)/picture.stamp: FORCE $(BUILD)/$(1)/place.odb
-	@$(STAMP) $$@ flow/picture.tcl flow/common.tcl flow/$(1).tcl $(BUILD)/$(1)/place.stamp
+	@$(STAMP) $$@ flow/picture.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl $(BUILD)/$(1)/place.stamp
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/picture.stamp
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=place $(VIEWER) -no_init -exit flow/picture.tcl \
@@ -48,7 +48,7 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/picture.stamp
 	test -s $$@
 
 $(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/place.odb
-	@$(STAMP) $$@ flow/cts.tcl flow/shift_clock.tcl flow/common.tcl flow/figures.tcl flow/$(1).tcl \
+	@$(STAMP) $$@ flow/cts.tcl flow/shift_clock.tcl flow/common.tcl flow/corners.tcl flow/figures.tcl flow/$(1).tcl \
 	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/place.stamp "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
@@ -56,7 +56,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	cat $(BUILD)/$(1)/reports/cts_figures.txt
 
 $(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb
-	@$(STAMP) $$@ flow/route.tcl flow/common.tcl flow/figures.tcl flow/$(1).tcl \
+	@$(STAMP) $$@ flow/route.tcl flow/common.tcl flow/corners.tcl flow/figures.tcl flow/$(1).tcl \
 	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/cts.stamp "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
@@ -66,7 +66,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 
 # eco on the routed database
 $(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.odb
-	@$(STAMP) $$@ flow/eco.tcl flow/shift_clock.tcl flow/common.tcl flow/figures.tcl flow/$(1).tcl \
+	@$(STAMP) $$@ flow/eco.tcl flow/shift_clock.tcl flow/scale_spef.py flow/common.tcl flow/corners.tcl flow/figures.tcl flow/$(1).tcl \
 	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/route.stamp $(VIEWS_$(1)) \
 	  "=$(TOOL_VERSIONS)"
 
@@ -76,7 +76,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 
 # final database, netlist, parasitics and gds; a partition's gds goes into its parent's
 $(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/eco.odb $(GDS_PARTS_$(1))
-	@$(STAMP) $$@ flow/finish.tcl flow/merge_gds.py flow/common.tcl flow/figures.tcl flow/$(1).tcl \
+	@$(STAMP) $$@ flow/finish.tcl flow/merge_gds.py flow/scale_spef.py flow/common.tcl flow/corners.tcl flow/figures.tcl flow/$(1).tcl \
 	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PLATFORM_RC) $(BUILD)/$(1)/eco.stamp $(GDS_PARTS_$(1)) \
 	  "=$(TOOL_VERSIONS)"
 
@@ -86,7 +86,7 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 	cat $(BUILD)/$(1)/reports/final_checks.txt $(BUILD)/$(1)/reports/final_figures.txt
 
 $(BUILD)/$(1)/final_picture.stamp: FORCE $(BUILD)/$(1)/final.def
-	@$(STAMP) $$@ flow/picture.tcl flow/common.tcl flow/$(1).tcl $(BUILD)/$(1)/final.stamp
+	@$(STAMP) $$@ flow/picture.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl $(BUILD)/$(1)/final.stamp
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final_picture.stamp
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=final $(VIEWER) -no_init -exit flow/picture.tcl \
@@ -97,7 +97,7 @@ $(foreach level,hre_lane hre_top,$(eval $(call layout_level,$(level))))
 
 # views of the routed lane, one corner a session
 $(LANE)/abstract.stamp: FORCE $(LANE)/final.odb
-	@$(STAMP) $@ flow/abstract.tcl flow/common.tcl flow/hre_lane.tcl constraints/hre_lane_func.sdc \
+	@$(STAMP) $@ flow/abstract.tcl flow/scale_spef.py flow/common.tcl flow/corners.tcl flow/hre_lane.tcl constraints/hre_lane_func.sdc \
 	  $(LANE)/final.stamp "=$(TOOL_VERSIONS)"
 
 $(LANE_VIEWS) &: $(LANE)/abstract.stamp

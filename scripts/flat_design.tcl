@@ -7,8 +7,7 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+source flow/corners.tcl
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
@@ -31,17 +30,19 @@ foreach netlist [list $::env(LANE_NETLIST) $::env(TOP_NETLIST)] {
 }
 link_design -hier hre_top
 
-# parasitics before and after the constraints, so that the loads and the mean clock arrival see them
-proc read_parasitics {} {
-  global parasitics lanes
-  foreach file [list $parasitics/hre_top.spef $parasitics/hre_lane.spef] {
-    if {![file exists $file]} {
-      error "no parasitics $file"
-    }
+# parasitics at the corner's factor, read before and after the constraints, so that the loads and the mean
+# clock arrival see them
+foreach level {hre_top hre_lane} {
+  if {![file exists $parasitics/$level.spef]} {
+    error "no parasitics $parasitics/$level.spef"
   }
-  read_spef $parasitics/hre_top.spef
+  exec python3 flow/scale_spef.py $parasitics/$level.spef $parasitics/${level}_$corner.spef $rc_factor($corner)
+}
+proc read_parasitics {} {
+  global parasitics lanes corner
+  read_spef $parasitics/hre_top_$corner.spef
   foreach lane $lanes {
-    read_spef -path $lane $parasitics/hre_lane.spef
+    read_spef -path $lane $parasitics/hre_lane_$corner.spef
   }
 }
 read_parasitics
