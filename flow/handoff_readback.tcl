@@ -1,0 +1,689 @@
+source flow/common.tcl
+
+set part $::env(PART)
+set handoff_dir $::env(HANDOFF)/$level
+set failures 0
+set notes {}
+
+proc outcome {view passed detail} {
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $::level/$view: $detail"
+  if {!$passed} { incr ::failures }
+}
+
+proc some {items {count 4}} {
+  set shown [join [lrange $items 0 [expr {$count - 1}]] ", "]
+  expr {[llength $items] > $count ? "$shown and [expr {[llength $items] - $count}] more" : $shown}
+}
+
+proc base_name {port} {
+  regsub {\[[0-9]+\]$} $port "" base
+  return $base
+}
+
+# die, ports and instance count of the final database
+proc final_def {} {
+  global build_dir
+  set facts [dict create units 0 components 0 ports {} supplies {}]
+  set channel [open $build_dir/final.def r]
+  set in_pins 0
+  while {[gets $channel line] >= 0} {
+    if {$in_pins} {
+      if {[string match "END PINS*" $line]} break
+      if {[regexp {^\s+- (\S+) .*\+ USE (\S+)} $line -> name use]} {
+        if {$use in {POWER GROUND}} {
+          dict set facts supplies $name $use
+        } else {
+          dict lappend facts ports $name
+        }
+      }
+    } elseif {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> units]} {
+      dict set facts units $units
+    } elseif {[regexp {^DIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> x0 y0 x1 y1]} {
+      dict set facts die [list $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^COMPONENTS ([0-9]+)} $line -> count]} {
+      dict set facts components $count
+    } elseif {[string match "PINS *" $line]} {
+      set in_pins 1
+    }
+  }
+  close $channel
+  if {![dict exists $facts die] || [dict get $facts units] == 0 || [dict get $facts ports] eq {}} {
+    error "$build_dir/final.def gives no die, units or pins"
+  }
+  return $facts
+}
+
+# the views that the level links against, at one corner
+proc read_linked_views {corner} {
+  global kit_dir tech_lef cell_lef cell_corner sram_corner macros partitions
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macros {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+  }
+  foreach block $partitions {
+    read_lef $::env(HANDOFF)/$block/$block.lef
+  }
+  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach master $macros {
+    read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  }
+  foreach block $partitions {
+    read_liberty $::env(HANDOFF)/$block/${block}_$corner.lib
+  }
+}
+
+proc link_netlist {view} {
+  global handoff_dir level
+  if {[catch {read_linked_views typ} message]} {
+    return "the views to link with could not be read: $message"
+  }
+  if {[catch {read_verilog $handoff_dir/$view} message]} {
+    return "read_verilog refused it: $message"
+  }
+  if {[catch {link_design $level} message]} {
+    return "link_design $level failed: $message"
+  }
+  return ""
+}
+
+# the timer only warns of a name that matches nothing, so every query is made to refuse one
+proc strict_queries {} {
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
+    rename ::$query ::lenient_$query
+    proc ::$query {args} [format {each_matched %s $args} $query]
+  }
+}
+
+proc each_matched {query words} {
+  set options {}
+  set patterns {}
+  set lenient 0
+  for {set index 0} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    switch -glob -- $word {
+      -quiet {
+        set lenient 1
+      }
+      -of_objects {
+        set lenient 1
+        lappend options $word [lindex $words [incr index]]
+      }
+      -filter - -hsc {
+        lappend options $word [lindex $words [incr index]]
+      }
+      -* {
+        lappend options $word
+      }
+      default {
+        lappend patterns {*}$word
+      }
+    }
+  }
+  if {$lenient || $patterns eq {}} {
+    return [::lenient_$query {*}$words]
+  }
+  set found {}
+  foreach pattern $patterns {
+    set objects [::lenient_$query {*}$options $pattern]
+    if {$objects eq {}} {
+      error "$query $pattern matches nothing"
+    }
+    lappend found {*}$objects
+  }
+  return $found
+}
+
+# the timer's own warnings are kept as notes; any other line that is neither a count nor a listed name
+# counts as a gap, so that a report that cannot be read never passes
+proc warning_count {report} {
+  set count 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) } $line -> number]} {
+      incr count $number
+    } elseif {[regexp {^\[WARNING [^]]+\] (.*)$} $line -> text]} {
+      lappend ::notes $text
+    } elseif {[string trim $line] ne "" && ![string match " *" $line]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set def [final_def]
+set dbu [dict get $def units]
+lassign [dict get $def die] die_x0 die_y0 die_x1 die_y1
+set die_width [expr {($die_x1 - $die_x0) / double($dbu)}]
+set die_height [expr {($die_y1 - $die_y0) / double($dbu)}]
+set def_ports [lsort [dict get $def ports]]
+set def_supplies [dict get $def supplies]
+
+switch $part {
+  lef {
+    set view $level.lef
+    read_lef $tech_lef
+    if {[catch {read_lef $handoff_dir/$view} message]} {
+      outcome $view 0 "read_lef refused it: $message"
+      exit 1
+    }
+    set tech [ord::get_db_tech]
+    set lef_dbu [$tech getDbUnitsPerMicron]
+
+    set masters {}
+    foreach library [[ord::get_db] getLibs] {
+      lappend masters {*}[$library getMasters]
+    }
+    if {[llength $masters] != 1 || [[lindex $masters 0] getName] ne $level} {
+      outcome $view 0 "[llength $masters] macros ([some [lmap master $masters {$master getName}]]), not one $level"
+      exit 1
+    }
+    set master [lindex $masters 0]
+    set width [expr {[$master getWidth] / double($lef_dbu)}]
+    set height [expr {[$master getHeight] / double($lef_dbu)}]
+    set faults {}
+    if {abs($width - $die_width) > 1e-3 || abs($height - $die_height) > 1e-3} {
+      lappend faults "size $width x $height um against the die of $die_width x $die_height um"
+    }
+
+    # the edge, layer and stretch that the floorplan gives each signal pin
+    set expected {}
+    switch $level {
+      hre_lane {
+        foreach {edge names} [list bottom $south_pins top $north_pins] {
+          foreach name $names {
+            dict set expected $name [list $edge $pin_layer 0 [expr {$edge in {top bottom} ? $die_width : $die_height}]]
+          }
+        }
+      }
+      hre_top {
+        # the strips lie under their lanes, by the floorplan's own placement
+        foreach index {0 1 2 3} {
+          dict set expected strip$index [list bottom $pin_layer 0 $die_width]
+        }
+        foreach region $pin_regions {
+          lassign $region edge from to names
+          if {$from eq "band"} {
+            set from [expr {$die_height - $band_height}]
+            set to [expr {$die_height - $core_margin_y}]
+          } elseif {$edge in {top bottom}} {
+            set from [expr {$from * $die_width}]
+            set to [expr {$to * $die_width}]
+          }
+          set layer [expr {$edge in {top bottom} ? $pin_layer : $pin_layer_horizontal}]
+          foreach name $names {
+            dict set expected $name [list $edge $layer $from $to]
+          }
+        }
+      }
+    }
+
+    set lef_ports {}
+    set lef_supplies {}
+    set sides {}
+    set supply_layers {}
+    foreach mterm [$master getMTerms] {
+      set name [$mterm getName]
+      set boxes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes $box
+        }
+      }
+      if {$boxes eq {}} {
+        lappend faults "$name has no shape"
+        continue
+      }
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        lappend lef_supplies $name
+        foreach box $boxes {
+          set layer [[$box getTechLayer] getName]
+          if {$layer ni $supply_pin_layers} {
+            lappend faults "supply pin $name has a shape on $layer"
+          }
+          dict set supply_layers $layer 1
+        }
+        if {![dict exists $def_supplies $name] || [dict get $def_supplies $name] ne [$mterm getSigType]} {
+          lappend faults "supply pin $name is no [$mterm getSigType] pin of the final database"
+        }
+        continue
+      }
+      lappend lef_ports $name
+      set base [base_name $name]
+      if {![dict exists $expected $base]} {
+        lappend faults "$name has no side in the floorplan"
+        continue
+      }
+      lassign [dict get $expected $base] edge layer from to
+      foreach box $boxes {
+        set x0 [expr {[$box xMin] / double($lef_dbu)}]
+        set y0 [expr {[$box yMin] / double($lef_dbu)}]
+        set x1 [expr {[$box xMax] / double($lef_dbu)}]
+        set y1 [expr {[$box yMax] / double($lef_dbu)}]
+        set found [expr {abs($y0) < 1e-3 ? "bottom" : abs($y1 - $height) < 1e-3 ? "top" \
+          : abs($x0) < 1e-3 ? "left" : abs($x1 - $width) < 1e-3 ? "right" : "inside"}]
+        set along [expr {$edge in {top bottom} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+        set box_layer [[$box getTechLayer] getName]
+        if {$found ne $edge} {
+          lappend faults "$name lies on the $found edge, not the $edge"
+        } elseif {$box_layer ne $layer} {
+          lappend faults "$name is on $box_layer, not $layer"
+        } elseif {$along < $from - 1e-3 || $along > $to + 1e-3} {
+          lappend faults [format "%s at %.2f um is outside %.2f-%.2f um of the %s edge" $name $along $from $to $edge]
+        } else {
+          dict incr sides "$edge $layer"
+        }
+      }
+    }
+    set missing {}
+    foreach port $def_ports {
+      if {$port ni $lef_ports} { lappend missing $port }
+    }
+    foreach port $lef_ports {
+      if {$port ni $def_ports} { lappend faults "$port is no port of the final database" }
+    }
+    if {$missing ne {}} {
+      lappend faults "[llength $missing] ports of the final database have no pin, such as [some $missing]"
+    }
+    if {[lsort $lef_supplies] ne [lsort [dict keys $def_supplies]]} {
+      lappend faults "supply pins [some $lef_supplies] against [some [dict keys $def_supplies]] in the final database"
+    }
+
+    # every routing layer up to the supply layer is blocked
+    set top_level 0
+    foreach layer $supply_pin_layers {
+      set top_level [expr {max($top_level, [[$tech findLayer $layer] getRoutingLevel])}]
+    }
+    set blocked {}
+    foreach box [$master getObstructions] {
+      dict set blocked [[$box getTechLayer] getName] 1
+    }
+    set unblocked {}
+    foreach layer [$tech getLayers] {
+      set routing_level [$layer getRoutingLevel]
+      if {$routing_level > 0 && $routing_level <= $top_level && ![dict exists $blocked [$layer getName]]} {
+        lappend unblocked [$layer getName]
+      }
+    }
+    if {$unblocked ne {}} {
+      lappend faults "no obstruction on [join $unblocked {, }]"
+    }
+
+    set placed [join [lmap {key count} $sides {format "%d %s" $count $key}] ", "]
+    outcome $view [expr {$faults eq {}}] [expr {$faults eq {} \
+      ? [format "1 macro %s, %.2f x %.2f um as the die, %d signal pins on the floorplan's edges and stretches (%s),\
+supply pins %s on %s, obstructions on %d layers (%s); not checked: antenna values, pin shapes against the GDS" \
+        $level $width $height [llength $lef_ports] $placed [join [lsort $lef_supplies] ", "] \
+        [join [dict keys $supply_layers] ", "] [dict size $blocked] [join [dict keys $blocked] ", "]] \
+      : [some $faults 6]}]
+  }
+
+  liberty {
+    # all three corners in one session, so that their delays can be compared
+    set insertion {}
+    foreach corner {slow typ fast} {
+      set view ${level}_$corner.lib
+      set file $handoff_dir/$view
+      if {[catch {read_liberty $file} message]} {
+        outcome $view 0 "read_liberty refused it: $message"
+        continue
+      }
+      set faults {}
+      unset -nocomplain nom_voltage nom_temperature
+      set cells [get_lib_cells -quiet ${level}_$corner/*]
+      if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne $level} {
+        outcome $view 0 "[llength $cells] cells ([some [lmap cell $cells {get_name $cell}]]), not one $level"
+        continue
+      }
+      set cell [lindex $cells 0]
+
+      set channel [open $file r]
+      set text [read $channel]
+      close $channel
+
+      # the library's conditions against the kit's name of the corner
+      regexp {_([0-9]+)p([0-9]+)V_(m?)([0-9]+)C$} $cell_corner($corner) -> volts decimals minus degrees
+      set voltage [expr {double("$volts.$decimals")}]
+      set temperature [expr {($minus eq "m" ? -1 : 1) * $degrees}]
+      if {![regexp {nom_voltage : ([-0-9.]+)} $text -> nom_voltage] || abs($nom_voltage - $voltage) > 1e-6} {
+        lappend faults "nominal voltage [expr {[info exists nom_voltage] ? $nom_voltage : "missing"}], not $voltage"
+      }
+      if {![regexp {nom_temperature : ([-0-9.]+)} $text -> nom_temperature] || abs($nom_temperature - $temperature) > 1e-6} {
+        lappend faults "nominal temperature [expr {[info exists nom_temperature] ? $nom_temperature : "missing"}], not $temperature"
+      }
+
+      set pins {}
+      foreach pin [get_lib_pins -quiet ${level}_$corner/$level/*] {
+        lappend pins [get_name $pin]
+      }
+      set pins [lsort $pins]
+      if {$pins ne $def_ports} {
+        set missing {}
+        foreach port $def_ports {
+          if {$port ni $pins} { lappend missing $port }
+        }
+        set extra {}
+        foreach pin $pins {
+          if {$pin ni $def_ports} { lappend extra $pin }
+        }
+        lappend faults "pins differ from the final database's ports: missing [some $missing], extra [some $extra]"
+      }
+
+      # arcs by role and pin
+      set timed {}
+      set roles {}
+      set tree {}
+      foreach arc_set [$cell timing_arc_sets] {
+        set role [$arc_set role]
+        set from [[$arc_set from] name]
+        set to [[$arc_set to] name]
+        dict incr roles $role
+        dict set timed $from 1
+        dict set timed $to 1
+        if {$role in {"min clock tree path" "max clock tree path"}} {
+          dict set tree $to [lindex $role 0] 1
+        }
+      }
+
+      # each input clock needs both insertion delays; the numbers come from the file, at the first slew
+      set clock_pins {}
+      foreach pin [get_lib_pins -quiet ${level}_$corner/$level/*] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+          lappend clock_pins [get_name $pin]
+        }
+      }
+      set delays {}
+      foreach pin $clock_pins {
+        if {![dict exists $tree $pin min] || ![dict exists $tree $pin max]} {
+          lappend faults "clock pin $pin lacks a min or max clock tree path"
+          continue
+        }
+        set start [string first "pin(\"$pin\")" $text]
+        set end [string first "\n    pin(" $text [expr {$start + 1}]]
+        set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+        set values {min {} max {}}
+        foreach {-> side first} [regexp -all -inline \
+          {timing_type : (min|max)_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)} $group] {
+          dict lappend values $side $first
+        }
+        if {[dict get $values min] eq {} || [dict get $values max] eq {}} {
+          lappend faults "no insertion delay table under $pin"
+          continue
+        }
+        set low [tcl::mathfunc::min {*}[dict get $values min]]
+        set high [tcl::mathfunc::max {*}[dict get $values max]]
+        dict set insertion $corner $pin $high
+        lappend delays [format "%s %.3f-%.3f ns" $pin $low $high]
+      }
+      if {$clock_pins eq {}} {
+        lappend faults "no input clock pin"
+      }
+
+      # the func mode holds the scan controls, leaves out the scan data and times no scan clock, and the
+      # forwarded clock is a clock source, which the model gives no arc; the AXI slave takes word addresses,
+      # so the two low address bits of each channel reach nothing
+      set untimed_in_func {scan_en scan_mode scan_in clk_scan clk_cfg_out
+        s_axi_araddr[0] s_axi_araddr[1] s_axi_awaddr[0] s_axi_awaddr[1]}
+      set untimed {}
+      set unexpected {}
+      foreach pin $pins {
+        if {[dict exists $timed $pin]} continue
+        lappend untimed $pin
+        if {[base_name $pin] ni $untimed_in_func && $pin ni $untimed_in_func} {
+          lappend unexpected $pin
+        }
+      }
+      if {$unexpected ne {}} {
+        lappend faults "[llength $unexpected] pins without any arc, such as [some $unexpected]"
+      }
+
+      # a corner's view must not carry the delays of a slower one
+      set slower [expr {$corner eq "typ" ? "slow" : $corner eq "fast" ? "typ" : ""}]
+      if {$slower ne "" && [dict exists $insertion $slower] && [dict exists $insertion $corner]} {
+        dict for {pin delay} [dict get $insertion $corner] {
+          if {[dict exists $insertion $slower $pin] && $delay >= [dict get $insertion $slower $pin]} {
+            lappend faults [format "%s insertion %.3f ns is not below the %s view's %.3f ns" \
+              $pin $delay $slower [dict get $insertion $slower $pin]]
+          }
+        }
+      } elseif {$slower ne ""} {
+        lappend faults "no $slower insertion delay to compare with"
+      }
+
+      set counted [join [lmap {role count} $roles {format "%d %s" $count $role}] ", "]
+      outcome $view [expr {$faults eq {}}] [expr {$faults eq {} \
+        ? "cell $level, [llength $pins] pins, ${nom_voltage} V ${nom_temperature} C, insertion (min-max clock tree path at\
+the first slew) [join $delays {, }][expr {$slower eq "" ? "" : ", below the $slower view's"}]; arc sets: $counted;\
+without arcs in the func mode: [some $untimed 9]; not checked: the delay values against a timing run" \
+        : [some $faults 6]}]
+    }
+  }
+
+  netlist {
+    set view $level.v
+    set refused [link_netlist $view]
+    if {$refused ne ""} {
+      outcome $view 0 $refused
+      exit 1
+    }
+
+    set faults {}
+    set instances [get_cells *]
+    set unmodelled {}
+    set blocks {}
+    foreach instance $instances {
+      if {[$instance liberty_cell] eq "NULL"} {
+        lappend unmodelled [get_full_name $instance]
+      }
+      set master [get_property $instance ref_name]
+      if {$master in [concat $macros $partitions]} {
+        dict incr blocks $master
+      }
+    }
+    if {[llength $instances] != [dict get $def components]} {
+      lappend faults "[llength $instances] instances against [dict get $def components] in the final database"
+    }
+    if {$unmodelled ne {}} {
+      lappend faults "[llength $unmodelled] instances without a timing model, such as [some $unmodelled]"
+    }
+    set ports [lsort [lmap port [get_ports *] {get_name $port}]]
+    if {$ports ne $def_ports} {
+      lappend faults "[llength $ports] ports against [llength $def_ports] in the final database"
+    }
+    set counted [join [lmap {master count} $blocks {format "%d %s" $count $master}] ", "]
+    outcome $view [expr {$faults eq {}}] [expr {$faults eq {} \
+      ? "linked at typ with the kit's views[expr {$partitions eq {} ? "" : " and the handed-over [join $partitions {, }]"}],\
+[llength $instances] instances as in the final database, each with a timing model ($counted), [llength $ports] ports;\
+not checked: function, timing" \
+      : [some $faults 6]}]
+  }
+
+  spef {
+    # each corner is the one extraction scaled by its factor, so the totals are compared with the typ file's
+    set corner $::env(CORNER)
+    set view ${level}_$corner.spef
+    set refused [link_netlist $level.v]
+    if {$refused ne ""} {
+      outcome $view 0 "not read, $refused"
+      exit 1
+    }
+    if {[catch {read_spef $handoff_dir/$view} message]} {
+      outcome $view 0 "read_spef refused it: $message"
+      exit 1
+    }
+    set totals {}
+    foreach file [list $view ${level}_typ.spef] {
+      set channel [open $handoff_dir/$file r]
+      set nets 0
+      set total 0.0
+      foreach {-> value} [regexp -all -inline -line {^\*D_NET \S+ ([-0-9.eE+]+)} [read $channel]] {
+        incr nets
+        set total [expr {$total + $value}]
+      }
+      close $channel
+      lappend totals $nets $total
+    }
+    lassign $totals nets total typ_nets typ_total
+    set ratio [expr {$typ_total > 0 ? $total / $typ_total : 0}]
+    set expected [expr {double($rc_factor($corner)) / $rc_factor(typ)}]
+
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated] \
+      || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+      outcome $view 0 "report_parasitic_annotation gave no counts: [string range $annotation 0 200]"
+      exit 1
+    }
+
+    # a driver whose net has no load has no wire, so the extraction rightly leaves it out
+    set loaded {}
+    set dangling 0
+    foreach line [split $annotation "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Found *" $name]} continue
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {$net eq {}} {
+        set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+      }
+      set pins [llength [get_pins -quiet -of_objects $net]]
+      set ports [llength [get_ports -quiet -of_objects $net]]
+      if {$net ne {} && $pins + $ports <= 1} {
+        incr dangling
+      } else {
+        lappend loaded $name
+      }
+    }
+    set faults {}
+    if {$loaded ne {} || $partial > 0} {
+      lappend faults "[llength $loaded] drivers with a load unannotated (such as [some $loaded]), $partial in part"
+    }
+    if {$nets == 0 || $nets != $typ_nets} {
+      lappend faults "$nets nets against $typ_nets in the typ file"
+    }
+    if {abs($ratio - $expected) > 1e-3 * $expected} {
+      lappend faults [format "total capacitance %.4g times the typ file's, not %.4g" $ratio $expected]
+    }
+    outcome $view [expr {$faults eq {}}] [expr {$faults eq {} \
+      ? [format "%d nets read on the linked netlist, no driver with a load unannotated, none in part (%d drivers\
+without a load have no wire and no entry); total capacitance %.4f pF, %.4g times the typ file's as the factor\
+of the corner gives; not checked: the extraction against another extractor" $nets $dangling $total $ratio] \
+      : [some $faults 6]}]
+  }
+
+  sdc {
+    set mode $::env(MODE)
+    set view ${level}_$mode.sdc
+    set refused [link_netlist $level.v]
+    if {$refused ne ""} {
+      outcome $view 0 "not read, $refused"
+      exit 1
+    }
+    strict_queries
+    if {[catch {read_sdc $handoff_dir/$view} message]} {
+      outcome $view 0 "read_sdc stopped: $message"
+      exit 1
+    }
+
+    # check_setup also lists ends that only a set_max_delay bounds and unused inputs, so an end with
+    # a finite slack is taken as bounded, an input that drives nothing as no end, and a clock's port as no end
+    with_output_to_variable gaps {
+      check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+    }
+    with_output_to_variable ends {
+      check_setup -verbose -unconstrained_endpoints
+    }
+    set clock_sources {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+      }
+    }
+    set bounded 0
+    set unused {}
+    set unconstrained {}
+    foreach line [split $ends "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Warning:*" $name] || $name in $clock_sources} continue
+      set port [lenient_get_ports -quiet $name]
+      if {$port ne {} && [get_property $port direction] eq "input"
+        && [lenient_get_pins -quiet -of_objects [lenient_get_nets -quiet -of_objects $port]] eq {}} {
+        lappend unused $name
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && [get_property $pin slack_max] < 1e29} {
+        incr bounded
+        continue
+      }
+      lappend unconstrained $name
+    }
+    with_output_to_variable budgets {
+      check_setup -verbose -no_input_delay -no_output_delay
+    }
+    set unbudgeted {}
+    foreach line [split $budgets "\n"] {
+      set name [string trim $line]
+      if {$name ne "" && ![string match "Warning:*" $name]} {
+        lappend unbudgeted $name
+      }
+    }
+    set other [warning_count $gaps]
+    set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+    set clean [expr {$other == 0 && $unconstrained eq {} && $clocks ne {}}]
+    outcome $view $clean [expr {$clean \
+      ? "read at typ on the linked netlist, every name matches, clocks [join $clocks {, }], no unconstrained end\
+($bounded ends bounded by set_max_delay alone[expr {$unused eq {} ? "" : ", inputs that drive nothing: [some $unused 6]"}]),\
+check_setup finds no other gap; not judged: [llength $unbudgeted] ports without an input or output delay\
+([some $unbudgeted 3]), slack[expr {$notes eq {} ? "" : ", the timer's notes: [join $notes {; }]"}]" \
+      : "$other other gaps from check_setup[expr {$other ? " ([some [split [string trim $gaps] "\n"] 2])" : ""}],\
+[llength $unconstrained] unconstrained ends[expr {$unconstrained eq {} ? "" : ", such as [some $unconstrained]"}]"}]
+  }
+
+  pg {
+    set view ${level}_pg.v
+    set refused [link_netlist $view]
+    if {$refused ne ""} {
+      outcome $view 0 $refused
+      exit 1
+    }
+    set faults {}
+    set block [ord::get_db_block]
+    set instances [$block getInsts]
+    if {[llength $instances] != [dict get $def components]} {
+      lappend faults "[llength $instances] instances against [dict get $def components] in the final database"
+    }
+    set supply_pins 0
+    set open {}
+    foreach instance $instances {
+      foreach iterm [$instance getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        incr supply_pins
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $def_supplies [$net getName]] || [dict get $def_supplies [$net getName]] ne $kind} {
+          lappend open "[$instance getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    if {$open ne {}} {
+      lappend faults "[llength $open] supply pins off their supply, such as [some $open]"
+    }
+    foreach supply [dict keys $def_supplies] {
+      if {[get_ports -quiet $supply] eq {}} {
+        lappend faults "no port $supply"
+      }
+    }
+    if {$supply_pins == 0} {
+      lappend faults "no supply pin connected"
+    }
+    outcome $view [expr {$faults eq {}}] [expr {$faults eq {} \
+      ? "linked at typ, [llength $instances] instances as in the final database, all $supply_pins supply pins on\
+[join [dict keys $def_supplies] { or }] by their kind, supply ports [join [dict keys $def_supplies] {, }]; not checked: LVS\
+against the GDS" \
+      : [some $faults 6]}]
+  }
+
+  default {
+    error "unknown part $part"
+  }
+}
+
+exit [expr {$failures ? 1 : 0}]
