@@ -1,0 +1,39 @@
+REPORTS := $(BUILD)/reports
+REPORT_LEVELS := hre_lane hre_top
+# the eco stage is there where the flow has one
+BREAKDOWN_STAGES := pdn place cts route $(if $(wildcard flow/eco.tcl),eco) final
+
+.PHONY: cell-breakdown worst-paths
+
+$(REPORTS):
+	mkdir -p $@
+
+# the reports read the layouts on disk and start no stage. They name no layout target, because such a
+# prerequisite would rebuild a level whenever a flow file had changed since its last run.
+
+# cells added at each stage against the stage before, from the netlists of the saved databases
+cell-breakdown: | $(REPORTS)
+	@for level in $(REPORT_LEVELS); do \
+	  earlier=; \
+	  for stage in $(BREAKDOWN_STAGES); do \
+	    log=$(REPORTS)/$${level}_$${stage}_breakdown.log; \
+	    STAGE=$$stage EARLIER=$$earlier REPORTS=$(REPORTS) $(call layout,$$level,scripts/cell_breakdown.tcl) > $$log 2>&1 \
+	      || { tail -20 $$log; echo "FAIL cell breakdown of $$level at $$stage, see $$log"; exit 1; }; \
+	    [ -z "$$earlier" ] || cat $(REPORTS)/$${level}_$${stage}_breakdown.txt; \
+	    earlier=$$stage; \
+	  done; \
+	done
+
+# worst setup paths at the slow corner and worst hold paths at both, one session a mode and corner
+worst-paths: | $(REPORTS)
+	@misses=0; \
+	for level in $(REPORT_LEVELS); do for mode in func shift; do for corner in slow fast; do \
+	  run=$(REPORTS)/$${level}_paths_$${mode}_$$corner; \
+	  rm -f $$run.txt $$run.rpt; \
+	  MODE=$$mode CORNER=$$corner REPORTS=$(REPORTS) $(call layout,$$level,scripts/worst_paths.tcl) > $$run.log 2>&1; \
+	  status=$$?; \
+	  [ $$status -eq 0 ] && cat $$run.txt \
+	    || { tail -10 $$run.log; echo "FAIL worst paths of $$level, $$mode, $$corner: exit $$status, see $$run.log"; \
+	         misses=$$((misses + 1)); }; \
+	done; done; done; \
+	[ $$misses -eq 0 ]
