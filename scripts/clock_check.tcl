@@ -69,7 +69,9 @@ proc region {name} {
 }
 
 say [format "%-8s %-7s %7s %9s %9s %9s" clock region sinks min_ns max_ns spread_ns]
-foreach clock {clk_lhc clk_ro clk_cfg} {
+# in shift every tree hangs from the scan clock
+set checked [expr {$mode eq "shift" ? {clk_scan} : {clk_lhc clk_ro clk_cfg}}]
+foreach clock $checked {
   set sinks [latencies $clock]
   if {$sinks eq {}} {
     say "FAIL $clock reaches no register"
@@ -109,6 +111,18 @@ foreach clock {clk_lhc clk_ro clk_cfg} {
     }
   } else {
     say [format "note %s: insertion %.3f ns, skew %.3f ns, no limit" $clock $insertion $skew]
+  }
+}
+
+# the forwarded clock leaves on its own port; the AXI master's budgets count from that edge
+if {$mode eq "func"} {
+  set port [get_ports clk_cfg_out]
+  set arrival [get_property $port arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    say "FAIL no arrival at clk_cfg_out"
+    incr failures
+  } else {
+    say [format "note clk_cfg_out: rising edge at the port %.3f ns after clk_lhc's at its pin" $arrival]
   }
 }
 
