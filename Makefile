@@ -237,7 +237,7 @@ flat-timing: $(FLAT_INPUTS)
 	$(call flat_sessions,scripts/flat_timing.tcl,flat_timing,func shift,slow fast)
 
 clock-check: $(FLAT_INPUTS)
-	$(call flat_sessions,scripts/clock_check.tcl,clock_check,func,slow fast)
+	$(call flat_sessions,scripts/clock_check.tcl,clock_check,func shift,slow typ fast)
 
 sampling-spread: $(FLAT_INPUTS)
 	$(call flat_sessions,scripts/sampling_spread.tcl,sampling_spread,func,slow fast)
