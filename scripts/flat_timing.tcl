@@ -30,6 +30,22 @@ if {$missing ne {}} {
   incr failures
 }
 
+# in shift the functional data checks are left out, which holds only while every scan flop takes its scan data
+if {$mode eq "shift"} {
+  set enables [get_pins -hierarchical */SCE]
+  set loose {}
+  foreach pin $enables {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} {
+      lappend loose [get_full_name $pin]
+    }
+  }
+  say [format "%-34s %d of %d" "scan enables not held high" [llength $loose] [llength $enables]]
+  if {$loose ne {} || $enables eq {}} {
+    say "FAIL [llength $loose] scan enables are not held high in shift, such as [join [lrange $loose 0 4] {, }]"
+    incr failures
+  }
+}
+
 # worst and total slack by path group
 array set worst {}
 array set total {}
