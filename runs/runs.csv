@@ -15,3 +15,10 @@ R008,28f2bec,hre_lane,signoff,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x109
 R009,af0666a,hre_top,signoff,48,16284,0.108,0.000,,,0.017,0,0,295300,3635.52x1470.42,28 passed; mutants (stale pending row) and levels fail
 R010,af0666a,hre_top,own checks,48,,,,,,,,,,,all pass but flat timing shift output hold -0.142 ns
 R011,,hre_lane,mutants,48,,,,,,,,,,,24 of 30 caught (85% needed); control 17 of 20
+R012,6b6a559,both,cell breakdown,48,,,,,,,,,,,lane +822 cells at the tree stage (197 hold cells all at SRAM inputs); top +1245 of which 208 hold cells mostly for D pins timed in shift
+R013,6b6a559,both,worst paths,48,,0.401,,,,0.102,,,,,top setup through the corridor on 4 of 10 paths; lane 0.616 setup
+R014,b75fd71,hre_top,late synchronizer bits,48,,,,,,,,,,,3 seeds x 1000 events; 0 lost; about 15000 late bits each
+R015,caae26b,hre_top,eco,48,16240,-0.144,,,,0.090,0,0,,3635.52x1470.42,scan clock balance on routed wires; flat shift output hold +0.197/+0.005; sign-off setup miss on AXI read-back
+R015,6b6a559,hre_top,eco,48,16005,0.449,0.000,,,0.104,0,0,,3635.52x1470.42,wires scaled by corner; eco repair; sign-off slack check
+R015,6545fc4,hre_top,eco,48,15812,0.338,0.000,,,0.106,0,0,,3635.52x1470.42,shift D checks left out; 262 hold cells; flat shift output hold +0.556/+0.254
+R015,6545fc4,hre_lane,eco,48,21265,0.659,0.000,,,0.101,0,0,,866.40x1099.98,sign-off slack check
