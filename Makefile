@@ -142,11 +142,13 @@ ci-signoff:
 	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
 # the whole sign-off: every level from its sources to GDS, the command at each level, then the own checks
+# each whole run writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_lane
+	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_top
+	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top
 
 signoff:
 	status=0; \
