@@ -96,6 +96,15 @@ put the AXI tree 0.30 ns late and the readout tree 0.34 ns early, the opposite
 of the extraction, so the eco stage had to move them back, and the top ended
 with 312 hold cells instead of 263.
 
+Also tried and taken back: taking every hold cell of the earlier stages out
+in the eco stage and letting its repair put back what the routed wires need.
+At a margin of 0.02 ns the top lost 93 cells net (229 out, 136 in) with
++0.029 ns of hold left at the fast corner. At 0.05 ns the lane gained 22
+cells (197 out, 219 in), and the rebuilt top ended with 15,880 cells and a
+slew miss of 0.14 ns at an SRAM data pin, which no repair followed up. The
+margin that the area gain needs leaves too little against sign-off, so the
+stage keeps the earlier cells.
+
 Not done: 41 hold cells that the routing stage put on the shift paths to the
 readout ports, while that tree was still early, keep 0.261 ns of hold slack
 once the eco stage has lined the trees up (``make cell-breakdown``). No step
