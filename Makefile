@@ -80,8 +80,9 @@ define placed_checks
 	done
 endef
 
-# equivalence of a placed level with the RTL; the chains drive scan_out, which the RTL ties low,
-# so the port leaves both sides. EQUIV_EDIT is a sed script that puts in a fault for the tests.
+# equivalence of a placed level with the RTL
+# the chains drive scan_out, which the RTL ties low, so the port is taken off both sides. EQUIV_EDIT is a sed
+# script that puts in a fault for the tests.
 EQUIV_EDIT ?=
 define placed_equivalence
 	rm -rf $(BUILD)/$(1)/equiv_place
@@ -134,7 +135,7 @@ STOP_SEEDS ?= 1 2 3 4 5
 stop-restart:
 	SEEDS="$(STOP_SEEDS)" BUILD=$(BUILD)/stop_restart tests/stop_restart/run.sh
 
-# sign-off on the sources and bench, and the early checks of each level's constraints
+# sign-off on the sources, bench, coverage and mutants of both levels
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 ci-signoff:
@@ -170,7 +171,7 @@ ci: ci-signoff ci-flow
 LAYOUT_STAGE ?= final
 CHECKS := $(BUILD)/checks/$(LAYOUT_STAGE)
 RTL_CHECKS := $(BUILD)/checks/rtl
-# sed scripts that put a fault into copies of the netlists, the parasitics or the RTL, for the tests;
+# sed scripts that put a fault into copies of the netlists, the parasitics or the RTL, for the tests, and
 # the runs with a fault keep their results apart
 LANE_EDIT ?=
 TOP_EDIT ?=
@@ -332,8 +333,8 @@ stop-restart-netlist: $(NETLISTS) | $(RESULTS)
 	done; \
 	echo "$$misses of $(words $(STOP_SEEDS)) seeds failed on the $(LAYOUT_STAGE) netlists"; [ $$misses -eq 0 ]
 
-# the workload with each synchronizer bit arriving a cycle late at random (review row DR1); the run fails
-# unless the derandomizer's crossings saw late bits
+# the workload with each synchronizer bit arriving a cycle late at random
+# a seed fails unless the derandomizer's crossings saw late bits
 SYNC_SEEDS ?= 1 2 3
 SYNC_EVENTS ?= 1000
 SYNC_MODEL ?= tests/sync_delay/hre_sync.sv

@@ -6,10 +6,11 @@ before design work began. They were found by working concrete cases through
 the plan: ordinary traffic, limits, errors and mode changes, and its budgets
 recomputed across boundaries and corners. DR9 to DR14 come from a second pass
 over the corrected plan. Each row gives the failing case, its severity, the
-fix now in the plan and in Hit readout engine interface, and the test or run
-that covers it. Testbench runs are named by their ``+test`` argument and the
-project's own checks by their make target. The status gives the result of
-those tests on the design as it stands; the run records give the figures.
+fix now in the plan and in Hit readout engine interface, and the tests or
+runs that exercise it. Testbench runs are named by their ``+test`` argument
+and the project's own checks by their make target. The status gives the
+result of those tests on the design as it stands, and the run records give
+the figures.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ those tests on the design as it stands; the run records give the figures.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Tests
      - Status
    * - DR1
      - A commit moved the committed word pointer by a whole frame in one
@@ -34,10 +35,11 @@ those tests on the design as it stands; the run records give the figures.
        last. The read side crosses back its word pointer, which steps by one
        per word.
      - ``+test=workload``, the Gray step assertion in the derandomizer, the
-       sign-off crossing check, and ``make sync-delay``: the workload of
-       1,000 events with each synchronizer bit a cycle late at random
-       (three seeds, about 15,000 late bits each on the derandomizer's
-       crossings, every frame checked against the model and its CRC)
+       sign-off crossing check, and ``make sync-delay``, which runs the
+       workload of 1,000 events with each synchronizer bit a cycle late at
+       random (three seeds, about 15,000 late bits each on the
+       derandomizer's crossings, every frame checked against the model and
+       its CRC)
      - passing (R014)
    * - DR2
      - With the read pointer at 500, the write pointer at 810 and 790 words
@@ -82,9 +84,9 @@ those tests on the design as it stands; the run records give the figures.
        fragment is a range in a descriptor FIFO, so overlapping windows cost
        nothing. The read stays single-cycle, with its margin judged after the
        clock tree.
-     - ``+test=overflow``, the ring assertion that no slot is read more than 509
-       cycles after its write, the ring read slack after the clock tree in
-       the run record
+     - ``+test=overflow``, the ring assertion that no slot is read more than
+       509 cycles after its write, and the lane's setup slack after the clock
+       tree, which bounds the ring read (runs R008 and R013)
      - passing
    * - DR5
      - A lane whose gate opened three crossings before a counter reset
@@ -104,7 +106,8 @@ those tests on the design as it stands; the run records give the figures.
      - The first record of a crossing could be written only in the phase
        whose slot offset is 0, which an 11-cycle chain reaches at cycle 12. A
        strip rising 4.0 ns before the phase-0 edge was written 103.8 ns
-       (12.48 cycles) after its transition, against 99.8 ns allowed.
+       (12.48 cycles) after its transition, against the specification's
+       99.8 ns.
      - medium
      - The write phase runs one cycle ahead of the sampling phase, which gives
        11.5 cycles in the worst case. The latency is measured from the strip
@@ -128,7 +131,8 @@ those tests on the design as it stands; the run records give the figures.
    * - DR8
      - The lane's ``clk_lhc`` pin was on the south edge with the strips. From
        there the top's tree and the lane's tree reach about 4.5 to 4.8 ns of
-       insertion against 5.1 ns. A north-edge pin saves about 1.5 ns.
+       insertion against the specification's 5.1 ns. A north-edge pin saves
+       about 1.5 ns.
      - medium
      - The lane's clock pin is at the centre of its north edge.
      - ``make clock-check`` on the flat layout, ``make check-floorplan``

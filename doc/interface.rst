@@ -45,10 +45,10 @@ wraps from 3563 to 0 and continues until the next counter reset.
 Every strip is sampled on both edges of ``clk_lhc``. The level at edge E(n,p)
 is bin 2p of crossing *n*, and the level at the falling edge that follows is
 bin 2p+1, so bins 0 to 5 are the fine time within the crossing (4.16 ns
-each). The sampling reference is the block's ``clk_lhc`` pin; a strip
+each). The sampling reference is the block's ``clk_lhc`` pin, and a strip
 transition closer than the setup and hold window to a sampling edge may fall
 into either bin. In the layout every strip is sampled later than the pin edge
-by the clock insertion delay less the strip's input delay; only the spread of
+by the clock insertion delay less the strip's input delay. Only the spread of
 that difference within a lane is specified (0.4 ns).
 
 Block ports
@@ -169,7 +169,7 @@ The AXI4-Lite signals are ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
 ``s_axi_araddr[15:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
 ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. AWPROT and ARPROT are not
-present and are ignored by the slave's function anyway.
+present.
 
 Inputs on ``clk_lhc`` are sampled on every rising edge. ``acc_strobe`` is
 asserted at most once per crossing, and ``coin_valid`` at most once per
@@ -190,13 +190,12 @@ For each strip *s* of lane *i* the bins are scanned in time order.
   not counted.
 - Every leading edge that is not ignored increments the strip's rate counter.
 
-A crossing's hits are the leading edges in its six bins; with a short
+A crossing's hits are the leading edges in its six bins, and with a short
 ``DEAD_TIME`` one strip can give up to three of them. Up to three hits of a
-crossing
-are recorded, in increasing strip order, and the hits of one strip in the
-order of their bins. When a crossing has more than three,
-the others are dropped, the crossing's third record carries the overflow flag,
-and the lane's ``HIT_OVERFLOW`` counter increments by one.
+crossing are recorded, in increasing strip order, and the hits of one strip in
+the order of their bins. When a crossing has more than three, the others are
+dropped, the crossing's third record carries the overflow flag, and the lane's
+``HIT_OVERFLOW`` counter increments by one.
 
 Hit record
 ~~~~~~~~~~
@@ -264,20 +263,20 @@ Admission
 ~~~~~~~~~
 
 The top admits an accept only when every joined lane can take it. A lane holds
-up to 8 admitted accepts whose fragments have not yet been read by the top;
-each has a window, a descriptor and 24 words of the lane's 256-word record
+up to 8 admitted accepts whose fragments have not yet been read by the top.
+Each has a window, a descriptor and 24 words of the lane's 256-word record
 store reserved. An accept that is not admitted is counted in ``LOST_COUNT``
 and in the lost-event count of the next frame header, and its event number is
 used up. The top also does not admit accepts while ``stop_lhc_req`` is
 asserted or the top is in reset. An accept and a counter reset in one cycle
-are both taken: the accept's ``acc_bcid`` is used as given, and the counter
+are both taken. The accept's ``acc_bcid`` is used as given, and the counter
 reset applies to the following cycles.
 
-Each admitted accept carries a lane participation mask: the lanes that were
-joined when it was admitted. When a lane's stop request is seen, its bit is
-cleared in every queued accept except the oldest, which keeps the lane; the
-lane's clock gate closes after that accept has read its fragment of the lane
-and no register access to the lane is in progress.
+Each admitted accept carries a lane participation mask, which holds the lanes
+that were joined when it was admitted. When a lane's stop request is seen, its
+bit is cleared in every queued accept except the oldest, which keeps the lane.
+The lane's clock gate closes after that accept has read its fragment of the
+lane and no register access to the lane is in progress.
 
 Coincidence results
 ~~~~~~~~~~~~~~~~~~~
@@ -299,14 +298,13 @@ first counter reset after that, to crossing 0. A counter reset that arrives
 while the mark is set, in a cycle where the count would not have wrapped to
 crossing 0 anyway, sets the mark anew at crossing 0. A window opened before
 such a counter reset still takes its records from the slots written before
-it; the records of a window whose crossings span the counter reset are not
+it. The records of a window whose crossings span the counter reset are not
 specified. Reads that reach before the mark are flagged and never sent as
-data. A frame is flagged unaligned
-while the top's mark is clear.
+data. A frame is flagged unaligned while the top's mark is clear.
 
 After ``rst_lhc_n`` the lanes join at the first counter reset sampled at
-least 8 cycles after the reset is released; frames before that show every
-lane absent. A ``clk_lhc`` stop request stops every lane as a lane stop
+least 8 cycles after the reset is released, and frames before that show
+every lane absent. A ``clk_lhc`` stop request stops every lane as a lane stop
 request does, and the lanes rejoin at the first counter reset sampled at
 least 8 cycles after the request falls. A coincidence result sampled in a
 crossing that a counter reset ends before its phase 2 is not stored. The
@@ -403,7 +401,7 @@ Registers
 Addresses are byte addresses on ``s_axi_*``. Bits 1:0 of an address are
 ignored. A write with ``s_axi_wstrb`` other than 4'hF, or an access to an
 address that is not listed, or to a lane that is stopped, gets SLVERR and has
-no effect; such a read returns 0. An access cut short by ``rst_lhc_n`` gets
+no effect, and such a read returns 0. An access cut short by ``rst_lhc_n`` gets
 SLVERR and reads 0. A write to a read-only register gets OKAY and has no
 effect, except where the register is cleared by a write. Every other access
 gets OKAY. Reserved bits read 0.
@@ -502,7 +500,7 @@ Access order
 - A register access to a stopped lane, from the cycle its stop request is seen
   until the cycle its gate opens again, gets SLVERR.
 - A stop request against a reset: the reset wins. The request is sampled anew
-  after the reset ends; a lane whose stop request is high then is stopped
+  after the reset ends, and a lane whose stop request is high then is stopped
   before it joins.
 
 Resets
@@ -523,17 +521,17 @@ below while its reset is asserted.
      - Clears the lanes, the accept queue, the coincidence pipeline marks,
        the builder, the write side of the derandomizer and every register.
        The lane clock gates are open during the reset. The frame in progress
-       on ``ro_*`` is sent to its end; the other committed frames are
-       discarded. The write side starts again once the read
-       side has cleared its pointers. ``s_axi_*`` accepts no request while
+       on ``ro_*`` is sent to its end, and the other committed frames are
+       discarded. The write side starts again once the read side has cleared
+       its pointers. ``s_axi_*`` accepts no request while
        the reset or its release is in progress.
    * - ``rst_cfg_n``
      - 8 ``clk_cfg`` cycles
      - Clears the AXI slave. An access whose response has not been given is
-       dropped without a response; a write that has already been passed to
-       the ``clk_lhc`` side takes effect. The registers keep their values.
+       dropped without a response, but a write that has already been passed
+       to the ``clk_lhc`` side takes effect. The registers keep their values.
        The clock divider is held only while ``rst_lhc_n`` is asserted too,
-       and ``clk_cfg_out`` is then low; the divider restarts 2 ``clk_lhc``
+       and ``clk_cfg_out`` is then low. The divider restarts 2 ``clk_lhc``
        cycles after the first of the two resets is released, so the
        synchronizer of ``rst_cfg_n`` releases on its edges.
    * - ``rst_ro_n``
@@ -566,25 +564,26 @@ lowers it after the clock runs again.
    * - ``stop_ro_req``
      - at least 16 ``clk_ro`` cycles
      - at least 4 ``clk_ro`` cycles
-     - The read side starts no new frame; the frame in progress goes on while
-       ``ro_ready`` allows. Frames and fragments are held and new accepts are
+     - The read side starts no new frame, and the frame in progress goes on
+       while ``ro_ready`` allows. Frames and fragments are held and new accepts are
        admitted while room remains.
    * - ``stop_lane_req[i]``
-     - none (the block gates the lane clock itself); a request or release
-       lasts at least 4 ``clk_lhc`` cycles
+     - none, because the block gates the lane clock itself. A request or
+       release lasts at least 4 ``clk_lhc`` cycles.
      - none
      - The lane's clock gate closes after the oldest queued accept has read
-       the lane's fragment and no register access to the lane is in progress. The lane is absent from every frame after that. When
-       the request falls the gate opens, the lane's windows, fragments and
-       record store are cleared, and the lane joins at the first counter
-       reset sampled at least 8 cycles after the gate opened.
+       the lane's fragment and no register access to the lane is in
+       progress. The lane is absent from every frame after that. When the
+       request falls the gate opens, the lane's windows, fragments and record
+       store are cleared, and the lane joins at the first counter reset
+       sampled at least 8 cycles after the gate opened.
 
 Lane ports
 ----------
 
 Each lane port is registered inside the lane and on the top side, except the
 clock and reset. Signals from the top to a lane are driven by flops on
-``clk_lhc``; those from a lane are registered in the top.
+``clk_lhc``, and those from a lane are registered in the top.
 
 .. list-table::
    :header-rows: 1
@@ -694,8 +693,8 @@ stays low until the last record has been sent, so the top ignores
 while ``frag_ready`` is high.
 
 The lane registers an admitted accept on ``acc_valid`` 2 to 11 cycles after
-``acc_strobe`` was sampled at the block pins; the complete and late bands of
-the windows hold inside that range.
+``acc_strobe`` was sampled at the block pins, and the complete and late bands
+of the windows hold inside that range.
 
 The lane registers ``acc_bcr`` two cycles after E0 and aligns its crossing
 and phase count so that its records carry the crossing numbers defined at the

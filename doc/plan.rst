@@ -45,7 +45,7 @@ Levels and sizes
    * - Outline, plan estimate
      - 820 x 1,020 um
      - 3,450 x 1,360 um
-   * - Outline, as built
+   * - Outline, as built (run R007)
      - 866.40 x 1,099.98 um
      - 3,635.52 x 1,470.42 um
    * - Sign-off configuration
@@ -59,8 +59,8 @@ cells were counted and ``STRIPS`` was set to bring the block nearest the
 estimate.
 
 A lane costs about 274 cells per strip on top of about 4,600 fixed cells
-(22,176 cells at 64 strips and 17,795 at 48 in the lane's own synthesis
-runs). At 64 strips the block would synthesize to about 100,000 cells. The
+(22,176 cells at 64 strips and 17,795 at 48 in the lane's own synthesis runs
+of R001). At 64 strips the block would synthesize to about 100,000 cells. The
 nearest accepted value is the lowest, 48, which gives 4 x 17,976 + 11,484 =
 83,388 cells after synthesis and 4 x 20,197 + 14,243 = 95,031 after
 placement. The block is planned at this measured size, 30% over the
@@ -205,9 +205,10 @@ defined at the block pins.
      - For each strip, two bins a cycle: mask, leading edge and its fine time,
        width saturating at six bins, dead time and the 16-bit rate counter.
    * - ``lane_selector``
-     - Find-and-clear over the ``STRIPS``-bit hit map of one crossing, lowest
-       strip first, one hit a cycle and three a crossing. Further hits are
-       dropped and counted, and the third record carries the overflow flag.
+     - Find-and-clear over the hit map of one crossing (a bit for each strip
+       and phase), lowest strip first, one hit a cycle and three a crossing.
+       Further hits are dropped and counted, and the third record carries the
+       overflow flag.
    * - ``lane_ring``
      - 2P 512x32 ring of 170 crossings of three slots, written every cycle at
        slot (ring index x 3 + write phase). The ring index runs free and the
@@ -457,14 +458,15 @@ Floorplan
 The block is a rectangle of about 3,450 x 1,360 um (2.5:1). The four lanes
 stand in a row along the south edge, lanes 0 to 3 from west to east, with
 channels of at most 30 um between them. The top band, about 280 um tall, runs
-along the north edge. The outlines are derived below from the macro sizes,
-and the first synthesis's cell area resizes them: as placed, the lane is
-866.40 x 1,099.98 um (1,785 sites wide, its height set by the netlist at 56%),
-the channels are 29.76 um (62 sites), the top band is 340 um, and the block is
-3,635.52 x 1,470.42 um, 2.47:1, with three rows under the lanes for the
-buffers of the block's strip pins. The top band grew from 280 to 340 um because
-the corridor under the derandomizers, which carries the north pins of lanes 2
-and 3 westwards, overflowed in global routing at 46 um.
+along the north edge. The outlines are derived below from the macro sizes
+and were then resized from the first synthesis's cell area. As built (run
+R007), the lane is 866.40 x 1,099.98 um (1,785 sites wide, its height set by
+the netlist at 56%), the channels are 29.76 um (62 sites), the top band is
+340 um, and the block is 3,635.52 x 1,470.42 um (2.47:1), with three rows
+under the lanes for the buffers of the block's strip pins. The top band grew
+from 280 to 340 um because the corridor under the derandomizers, which
+carries the north pins of lanes 2 and 3 westwards, overflowed in global
+routing at 46 um.
 
 .. list-table::
    :header-rows: 1
@@ -583,9 +585,12 @@ Timing budgets
 --------------
 
 Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates on cells and
-nets, and hold at the slow and fast (1.32 V, -40 C) corners. The PDK's SRAM
-fast model is at -55 C, the nearest it has. SRAM access times below are read
-from the PDK's slow Liberty at light load.
+nets, and hold at the slow and fast (1.32 V, -40 C) corners. Extracted wires
+are timed 11% over nominal at the slow corner and 11% under it at the fast
+corner, as the sign-off command times them (run R015), with the factors set in
+``flow/corners.tcl``. The PDK's SRAM fast model is at -55 C, the nearest it
+has. SRAM access times below are read from the PDK's slow Liberty at light
+load.
 
 .. list-table::
    :header-rows: 1
@@ -701,14 +706,17 @@ of lane *i*, and the top's own chains use ports 0 to 3.
 - ``clk_scan`` has a 40 ns period (25 MHz), and every port budget in
   ``shift`` is 10 ns.
 
-Chain lengths: see the run record. A shift simulation flushes every chain.
+The placement stage lists every chain with its flops in
+``build/LEVEL/scan_chains.txt``, and ``make scan-shift`` flushes every chain
+in simulation.
 
 Verification
 ------------
 
 A reference model and a self-checking testbench of ``hre_top`` are written from
 Hit readout engine interface alone. The sign-off command runs the testbench on
-the RTL and on the netlists, once for each run below.
+the RTL and on the netlists, once for each run below, and ``reset_all`` and
+``random`` with two seeds each.
 
 .. list-table::
    :header-rows: 1
@@ -727,20 +735,24 @@ the RTL and on the netlists, once for each run below.
        each reset in each cycle of a pointer transfer.
    * - ``+test=reset_all``
      - All resets together at their minimum lengths from a random state.
+   * - ``+test=overflow``
+     - More than three hits in a crossing, accepts in three consecutive
+       crossings at 4.0 us latency with offset -7 and three hits in every
+       crossing of every lane, and full buffers with the readout held until
+       accepts are lost and counted.
    * - ``+test=buffers``
-     - More than three hits in a crossing, and full buffers with unequal lane
-       occupancy until accepts are lost and counted.
-   * - ``+test=dr4``
-     - Accepts in three consecutive crossings at 4.0 us latency, offset -7,
-       three hits in every crossing of every lane.
-   * - ``+test=latency``
-     - A strip rising 0.1 ns after a rising and after a falling sampling edge.
+     - Full buffers with lane 0 far busier than the others, once with
+       ``ro_ready`` held low and once with ``clk_ro`` stopped, until accepts
+       are lost and counted.
+   * - ``+test=fine``
+     - A strip rising 0.1 ns after a rising and after a falling sampling edge,
+       and leading edges at the dead-time boundary of every strip.
    * - ``+test=registers``
      - Reset values, write and read back, the effects of ``MASK``,
        ``DEAD_TIME``, ``WINDOW`` and a non-zero ``COIN_LATENCY``, rate counter
        read and clear against increments, a write and a read in one cycle,
        and every SLVERR case, a stopped lane included.
-   * - ``+test=history``
+   * - ``+test=marks``
      - A counter reset and an accept in one cycle, accepts before the first
        counter reset, an accept in the first cycle after ``rst_lhc_n``, and a
        restart with a wrong count realigned 1,000 crossings later.
@@ -749,69 +761,77 @@ the RTL and on the netlists, once for each run below.
        accepts for 200 crossings after it, a lane stop with events queued
        behind readout backpressure, a ``clk_ro`` stop, and a ``clk_lhc`` stop
        with its partial frame.
+   * - ``+test=random``
+     - Random settings of every lane and random traffic, accept spacing and
+       readout backpressure.
 
 The project's own checks cover what the sign-off command does not measure.
+``make own-checks`` runs them all on the final layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Check
-   * - ``make stop-restart``
+   * - ``make stop-restart``, ``make stop-restart-netlist``
      - Stops and restarts each clock domain and each lane five times at random
        phases within 50,000 core cycles with traffic running, and fails on any
-       event lost or corrupted beyond those flagged. Runs on the RTL and the
-       netlist.
+       event lost or corrupted beyond those flagged. The first target runs on
+       the RTL, the second on the netlists, five seeds each.
+   * - ``make sync-delay``
+     - The workload on the RTL with each synchronizer bit arriving a cycle late
+       at random, three seeds of 1,000 events. A seed fails unless the
+       derandomizer's crossings saw late bits.
    * - ``make scan-shift``
      - Shift simulation through every chain.
    * - ``make reset-check``
      - Short four-state simulation, in which no control output may be unknown
-       after reset.
+       after reset, on the RTL and the netlists.
    * - ``make flat-timing``
      - Timing of the top with the four lanes' netlists and parasitics, both
-       corners.
+       modes, slow and fast corners.
    * - ``make clock-check``
      - ``clk_lhc`` insertion and skew across lanes and top, ``clk_ro``
-       insertion and skew.
+       insertion and skew, both modes, slow, typical and fast corners.
    * - ``make sampling-spread``
      - Strip pin to sampler spread within each lane.
+   * - ``make reset-release``
+     - Recovery and removal from each region's release flop, which must reach
+       every register of its region and no other.
    * - ``make latency``
      - Strip-to-write latency at most 12 cycles, on the RTL and the netlist.
    * - ``make check-floorplan``
      - Utilization on both bases, halos, channel widths, pin sides, macro
        orientations, routing layers, scan chains. Runs in continuous
        integration on the lane's placement.
+   * - ``make check-channels``
+     - Lane utilization at placement and the channels between the lanes in the
+       top's layout.
    * - ``make tm2-spacing``
      - TopMetal2 spacing (TM2.bR) on the final layout.
-   * - ``make clock-slew``
-     - Clock-path slew at every clock pin, corner and mode, only if the
-       constraints limit it.
 
-Continuous integration runs the sign-off command on the lock, design and bench
-groups, the lane flow through global placement with its checks, the
-equivalence check of that netlist against the RTL, the sign-off command's
-early checks on every level, and ``make check-floorplan``. ``make signoff``
-rebuilds every level from a clean checkout and runs the sign-off command and
-the checks above. Every check that the project writes must be seen to fail
+Clock-path slew at the clock pins is judged by the sign-off command's clock
+check, so the project has no check of its own for it.
+
+Continuous integration (``make ci``) runs the sign-off command's lock,
+design, bench, coverage and mutants checks on both levels, the lane's
+synthesis with its equivalence check, the lane flow through placement with
+its checks and ``make check-floorplan``, the equivalence check of the placed
+netlist against the RTL, the sign-off command's early checks on the lane's
+placement and the top's synthesized netlist, every bad-input case
+(``make ci-cases``) and ``make sync-delay``. ``make signoff`` builds both
+levels to GDS, runs the whole sign-off of the lane and then of the top, and
+then the own checks. Every check that the project writes must be seen to fail
 once on a bad input, which is kept under ``tests/cases/``.
 
 Open points
 -----------
 
-- Queued accepts at a ``clk_lhc`` stop. Apart from a reset, the lanes'
-  history marks can only be cleared through ``acc_clear``, which also clears
-  their windows and fragments. Accepts still queued at the stop would then
-  wait for fragments that never come, unless their lane bits are cleared as
-  at a lane stop. The outcome for those events is not yet specified.
-- Two leading edges of one strip in one crossing. With ``DEAD_TIME`` below 4
-  a strip can have two or three leading edges in one crossing, but the hit
-  map holds one bit per strip. Which edge is recorded, and whether the others
-  are flagged, is not yet specified.
 - Bin boundaries at the strip pins. Bins are referred to the block's
   ``clk_lhc`` pin, but the samplers see the clock after its insertion delay
   and the strips after their own input path. The offset between the two moves
-  every bin boundary at the strip pins. ``make sampling-spread`` is to
-  report this offset with the spread.
+  every bin boundary at the strip pins. ``make sampling-spread`` reports this
+  offset with the spread.
 - Accepts for future crossings. A window whose first crossing lies up to
   about 1,600 crossings after its accept is held open until the stream
   reaches it, up to about 1,780 crossings (44.5 us). Fragments leave a lane
@@ -825,4 +845,5 @@ The RTL is frozen since the first whole sign-off runs of both levels. A later
 RTL change needs a reason from a report, a review or a failing test, written
 in its commit. Line and branch coverage run in the continuous integration
 from the freeze on. The outlines as built, 866.40 x 1,099.98 um for the lane
-and 3,635.52 x 1,470.42 um for the block, are the ones to join the limits.
+and 3,635.52 x 1,470.42 um for the block, bound the die area in the sign-off
+limits of each level.

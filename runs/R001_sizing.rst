@@ -26,10 +26,11 @@ own synthesis runs) and then by the flow at 48 (commit 83bddc3).
      - about 83,000
 
 The top synthesized to 11,628 cells with the lanes as blocks. The lane costs
-about 274 cells per strip over about 4,600 fixed cells, against the plan's
-15,000 for a whole lane, so no accepted value reaches 73,000. ``STRIPS`` was
-set to 48, the value nearest the plan. The per-strip cost is in the function
+about 274 cells per strip over about 4,600 fixed cells, against the
+specification's estimate of 15,000 for a whole lane, so no accepted value
+reaches its 73,000 for the block. ``STRIPS`` was set to 48, the value nearest
+that estimate. The per-strip cost is in the function
 the specification asks for (rate counter, dead time, width line and the
 per-phase hit map), so nothing was cut.
 
-Not checked here: timing after layout, which later runs measure.
+Timing after layout was not checked here. Later runs measure it.

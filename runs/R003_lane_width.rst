@@ -24,9 +24,10 @@ follows the netlist.
      - 19
 
 The 19 congested edges lie in the east side channel beside the macros, at
-y = 914 to 1,015 um, on nets of ``u_window`` and ``u_ring.stream``: the window
-selector sits between the ring's south-facing pins and the record store's
-north-facing pins, and its traffic uses the side channel as the plan expects.
+y = 914 to 1,015 um, on nets of ``u_window`` and ``u_ring.stream``. The
+window selector sits between the ring's south-facing pins and the record
+store's north-facing pins, and its traffic uses the side channel as Hit
+readout engine implementation plan, section Floorplan, expects.
 They are an estimate at placement and are watched at global routing.
 
 The bench (commit 0199ca0) passed 10 of its 11 runs. ``+test=marks`` failed:

@@ -9,12 +9,13 @@ Commit 2f432b1. The failing run of R003 was::
 A counter reset in mid-orbit renumbers the crossings, but the lane kept its
 history mark, so windows opened after it were compared with slots written
 under the old numbering and judged late. The first fix restarted the mark at
-such a reset; it then broke a window opened before the reset (event 13, 4
+such a reset, which then broke a window opened before the reset (event 13, 4
 records for 3) and an accept taken in the same cycle as the reset (event 14,
 new-numbered records). The final fix takes the count, the mark and the stream
 state of the cycle that sees the accept, and only windows opened after the
-mark wait for slots written after it. The interface states that a window
-spanning such a reset has no specified record set.
+mark wait for slots written after it. Hit readout engine interface, section
+History marks, states that a window spanning such a reset has no specified
+record set.
 
 .. list-table::
    :header-rows: 1

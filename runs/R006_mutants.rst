@@ -26,8 +26,8 @@ Survivors of the first draw:
 
 - Two in the dead-time logic of single strips (lane 1 strip 47, lane 3 strip
   44). The runs set a dead time on some lanes only and drive few edges at its
-  boundary, so an off-by-one in one strip goes unseen. Answer: dead time on
-  every strip of every lane with edges exactly at the boundary.
+  boundary, so an off-by-one in one strip goes unseen. The answer is a dead
+  time on every strip of every lane, with edges exactly at the boundary.
 - Three resets of state that a reset in mid-traffic leaves unobserved (a
   window stage flag, a stage of the derandomizer's finished-frame
   synchronizer, the first stage of the ``clk_ro`` reset synchronizer).
@@ -39,5 +39,5 @@ Survivors of the control draw: the lane 3 DEAD_TIME write condition, the AXI
 bridge's lane address load, a window stage enable stuck on, and two lost
 resets. The control bar is met.
 
-The bench is being extended for these; until the bar is met the item stands
-in the pending list with these figures.
+Until the bar was met the item stood in the pending list with these
+figures. The block's draw met both bars in R009.

@@ -2,11 +2,11 @@ R007: clock trees, routing and GDS of both levels
 =================================================
 
 Commit 3f0af1f, ``make lane-final lane-views top-final`` with 8 threads. The
-lane's tree runs from its north-edge clock pin with clusters of 8 and a
-skew bound of 0.15 ns; the top's tree is balanced against the lanes'
-latency from their views, the divided clock is tapped from the
-``clk_lhc`` tree, and the scan clock reaches the three trees through delay
-cells that line up their mean arrivals.
+lane's tree runs from its north-edge clock pin with clusters of 8 and a skew
+bound of 0.15 ns. The top's tree is balanced against the lanes' latency from
+their views, the divided clock is tapped from the ``clk_lhc`` tree, and the
+scan clock reaches the three trees through delay cells that line up their
+mean arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -41,5 +41,5 @@ hold at the top (-1.48 ns, the scan clock reached the ``clk_cfg`` and
 192 strip ports of the top, which had no buffer (three rows under the lanes
 now hold them, which makes the block 1,470.42 um tall).
 
-Not run here: DRC and LVS decks, IR drop, the own checks; runs R008 and R009
-cover them.
+The DRC and LVS decks, IR drop and the own checks were not run here. Runs
+R008 and R009 ran the decks and IR drop, and R010 the own checks.

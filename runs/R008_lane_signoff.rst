@@ -1,7 +1,7 @@
 R008: whole sign-off of the lane
 ================================
 
-Commit 28f2bec for the layout, with the bench as committed in af0666a;
+Commit 28f2bec for the layout, with the bench as committed in af0666a, and
 ``signoff run signoff/hre_lane.toml -j 6 --record``, 921 s.
 
 ::
@@ -33,14 +33,14 @@ parasitics, slack, clocks, electrical, constraints and exceptions.
    * - Power (workload)
      - 35.46 mW
    * - Static IR drop
-     - 0.04% (0.52 mV), limit 1.5%
+     - 0.04% (0.52 mV), against the lane's 1.5% share of the specification's 3%
    * - DRC markers
      - 0
 
 The first whole run (commit a2d1ea5) also failed ``design`` (the top's
 memory missing from the lane's macro list, which its bench needs) and
-``structure`` (the lane's unread ``scan_mode``); both were mended in the
+``structure`` (the lane's unread ``scan_mode``), and both were mended in the
 configuration. The survivors of the lane's draw are in per-strip edge,
 width and dead-time logic, the rate counter's load after a clear, the
-``DEAD_TIME`` address decode, and resets of sampler and strip state; the
-bench is being extended for them.
+``DEAD_TIME`` address decode, and resets of sampler and strip state. R011
+records the lane's draw with every bench run.

@@ -19,10 +19,10 @@ bad input under ``tests/cases`` (``make ci-cases``, 16 cases).
      - output hold -0.142 ns on 31 ports (slow), -0.118 ns on 33 ports (fast)
    * - clock skew and insertion, clk_lhc
      - pass
-     - 2.848 ns and 0.234 ns (slow), 1.231 ns and 0.101 ns (fast); limits 5.1 and 0.7
+     - 2.848 ns and 0.234 ns (slow), 1.231 ns and 0.101 ns (fast), against the specification's 5.1 and 0.7
    * - clock skew and insertion, clk_ro
      - pass
-     - 0.945 ns and 0.044 ns (slow); limits 2.7 and 0.5
+     - 0.945 ns and 0.044 ns (slow), against the specification's 2.7 and 0.5
    * - sampling spread
      - pass
      - every lane within 0.4 ns at both corners
@@ -40,20 +40,21 @@ bad input under ``tests/cases`` (``make ci-cases``, 16 cases).
      - 12 chains
    * - strip-to-write latency
      - pass
-     - worst 95.534 ns (11.49 cycles) on RTL and final netlist, bound 99.8 ns
+     - worst 95.534 ns (11.49 cycles) on RTL and final netlist, against the specification's 99.8 ns
    * - stop-restart on the final netlists
      - pass
      - 5 seeds, 0 events lost or corrupted beyond those flagged
 
 The shift-mode miss is seen only flat. The SDC counts port budgets from the
-mean clock arrival at the registers; flat, that mean takes in the lanes'
+mean clock arrival at the registers. Flat, that mean takes in the lanes'
 registers, which in shift are clocked about 0.8 ns later than the top's
 (reference pin inside ``u_lane1``), so the top's output flops, clocked at
 3.64 ns, miss a 0 ns hold against a 4.42 ns reference. The block-level run
 counts from the top's own registers and passes. A tighter output hold in the
 shift SDC was tried and taken back, because the flat check reads the same
-SDC and moves with it; the next step is hold margin on the block's output
-ports in the top's hold repair.
+SDC and moves with it. The next step planned then was hold margin on the
+block's output ports in the top's hold repair, and R015 records the fix that
+was made instead.
 
 The first scan shift run (commit a2d1ea5) locked chain 0: the divider's
 reset synchronizer shifted with the chain and cleared the divider, which fed

@@ -28,5 +28,5 @@ Survivors of the first draw: two terms of the selector's overflow detection
 a clear on one strip, and three lost resets (a strip's ``pair_even``, two
 sampler first stages) whose inputs are held at their reset values while the
 reset lasts. A bench extension that aims at the first three was written but
-not run; its build took about 20 minutes, which every sign-off run would pay,
+not run. Its build took about 20 minutes, which every sign-off run would pay,
 so it is not in the bench.

@@ -42,5 +42,5 @@ the write side's free count is taken a cycle late, so a transient wrong value
 did not reach a frame in these runs. A crossing that is not a Gray code is
 caught by the assertions ``a_commit_gray``, ``a_rd_ptr_gray`` and
 ``a_done_gray``, which fail at the first step that changes more than one bit.
-The late-bit run shows that the Gray crossings tolerate the skew; it is not a
-test of a non-Gray crossing.
+The late-bit run shows that the Gray crossings tolerate the skew, but it is
+not a test of a non-Gray crossing.

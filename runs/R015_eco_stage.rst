@@ -6,14 +6,14 @@ top-final`` and judged with ``make flat-timing`` and ``signoff run
 signoff/NAME.toml --only slack,electrical`` (at 6545fc4 also sdc,
 constrained and exceptions) under their own output folders.
 
-Three causes were behind the figures that R009 and R010 left open. In shift,
-every tree of the top hangs from ``clk_scan`` through its own mux, and the
+Three causes were behind the figures that R009 and R010 left open. First, in
+shift, every tree of the top hangs from ``clk_scan`` through its own mux, and the
 clock tree stage lines up the trees' mean arrivals with delay cells on
 estimated wires. Once routed, the readout tree was clocked 0.29 ns before the
 core tree and the AXI tree 0.26 ns after it, so the readout ports missed
 output hold against the flat mean arrival (R010). Second, the flow extracted
 its wires once, at nominal, while sign-off times the slow corner with wires
-about 11% over nominal and the fast corner 11% under; the top's AXI read-back
+about 11% over nominal and the fast corner 11% under. The top's AXI read-back
 path read +0.354 ns in the flow and -0.144 ns at sign-off after the rebuild
 at caae26b. Third, the shift constraints timed the scan flops' functional data
 pins, which take no part in shift, and the hold repair added cells for them

@@ -7,10 +7,9 @@ import subprocess
 import sys
 
 TARGET_UTILIZATION = 0.56
-# the outline is snapped to whole rows (under 0.5 points) and is sized from
-# the first synthesis; later netlists may grow or shrink by about 3% of cell
-# area before the outline must be derived again, which moves the figure by
-# 1.7 points
+# the outline is snapped to whole rows (under 0.5 points) and sized from the
+# first synthesis, and a later netlist may grow or shrink by about 3% of cell
+# area (1.7 points) before the outline must be derived again
 UTILIZATION_TOLERANCE = 0.02
 RING_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 STORE_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"

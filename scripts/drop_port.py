@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a flat Verilog netlist with some output ports turned into inner wires."""
 import re
 import sys
 

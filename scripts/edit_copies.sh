@@ -1,12 +1,13 @@
 #!/bin/sh
 # usage: edit_copies.sh SED_SCRIPT FOLDER FILE...
-# Prints the files in order, each one that the sed script changes replaced by its edited copy in FOLDER.
 set -eu
 script=$1
 folder=$2
 shift 2
 mkdir -p "$folder"
 changed=0
+
+# each file in order, or its edited copy where the script changes it
 for file in "$@"; do
   copy=$folder/$(printf '%s' "$file" | tr / _)
   sed -f "$script" "$file" > "$copy"

@@ -1,7 +1,5 @@
 #!/bin/sh
 # usage: stamp.sh STAMP INPUT..., an input being a file or =TEXT
-# The stamp is rewritten only when the content of the inputs changes, so that make
-# redoes a stage for new content and not for a new date.
 set -eu
 stamp=$1
 shift
@@ -19,6 +17,7 @@ digest=$(
     esac
   done | sha256sum | cut -d' ' -f1
 )
+# rewritten only when the content changes, so that make redoes a stage for new content and not for a new date
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
   mkdir -p "$(dirname "$stamp")"
   printf '%s\n' "$digest" > "$stamp"

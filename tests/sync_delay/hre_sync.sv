@@ -1,5 +1,3 @@
-// simulation model of the synchronizer wrapper: a new level reaches the first stage one cycle late at random,
-// as a first stage that resolves late would, so that the bits of a crossed count arrive skewed
 module hre_sync #(
   parameter int STAGES = 2,
   parameter bit RESET_VALUE = 1'b0
@@ -20,6 +18,8 @@ module hre_sync #(
       last_d <= RESET_VALUE;
     end else begin
       last_d <= d;
+      // a new level reaches the first stage a cycle late at random, as a first stage that resolves late would,
+      // so that the bits of a crossed count arrive skewed
       if (d != last_d && $urandom_range(1) == 1) begin
         stage      <= {stage[STAGES-2:0], last_d};
         late_count <= late_count + 1;
