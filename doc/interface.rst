@@ -251,9 +251,15 @@ crossings. It is late, with the late flag set and the records of crossings
 that the stream has already passed missing, when (a - S) mod 3564 is from 172
 to 1781. The outcome for 169 to 171 is either of these. With ``WINDOW.offset``
 at -8 this allows a trigger latency of 160 crossings (4.0 us). A window that
-starts after the accept, (S - a) mod 3564 from 1 to 16, is complete and
-closes once the stream has read its last crossing. A window that starts more
-than 16 crossings after the accept is absent.
+starts after the accept, (S - a) mod 3564 from 1 to 1,607, is held open until
+the stream has read its last crossing, and is then complete. From 1,617 to
+1,782 the stream is taken to have passed it already, and the window is late
+with no records. The outcome for 1,608 to 1,616 is either of these.
+Fragments leave a lane in accept order, so the accepts after a window that is
+held open wait behind it. Within the ``WINDOW.offset`` range a window starts
+at most 7 crossings after its crossing B, so one that starts further ahead
+comes only from an accept whose ``acc_bcid`` lies in the future, and it can
+hold the lane's later fragments for up to about 1,780 crossings (44.5 us).
 
 A window's first crossing S must be at or after the lane's history mark, that
 is (a - S) mod 3564 must not exceed the crossings elapsed since the mark. When
