@@ -54,13 +54,13 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets,lhc_reset",
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
-      "+test=overflow",
+      "+test=overflow,crowded",
       "+test=buffers",
-      "+test=fine",
-      "+test=registers",
+      "+test=fine,dead_times",
+      "+test=registers,rate_clears",
       "+test=marks",
       "+test=stops",
       "+test=random +seed=1",

@@ -75,13 +75,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets,lhc_reset",
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
-      "+test=overflow",
+      "+test=overflow,crowded",
       "+test=buffers",
-      "+test=fine",
-      "+test=registers",
+      "+test=fine,dead_times",
+      "+test=registers,rate_clears",
       "+test=marks",
       "+test=stops",
       "+test=random +seed=1",

@@ -210,6 +210,9 @@ package hre_model;
     bit may_partial;
     bit optional;
     bit received;
+    bit seen_partial;
+    bit seen_absent [LANES];
+    bit seen_wrong;
   endclass
 
   class hre_ref;

@@ -198,6 +198,13 @@ module hre_tb;
   int rise_plan [longint][$];
   int fall_plan [longint][$];
   bit clear_levels = 1'b0;
+  bit [STRIPS-1:0] held_levels [LANES] = '{default: '0};
+
+  // burst strips are high in every even bin from burst_first to burst_last and low in every odd one
+  bit [STRIPS-1:0] burst_levels [LANES] = '{default: '0};
+  bit burst_on = 1'b0;
+  longint burst_first;
+  longint burst_last;
   longint last_start [LANES][STRIPS];
   longint last_end [LANES][STRIPS];
 
@@ -232,8 +239,15 @@ module hre_tb;
       if (!fast) fall_plan.delete(bin);
     end
     if (clear_levels && !fast) begin
-      foreach (strip_level[i]) strip_level[i] = '0;
+      foreach (strip_level[i]) strip_level[i] = held_levels[i];
       clear_levels = 1'b0;
+    end
+    if (burst_on && !fast) begin
+      foreach (strip_level[i]) begin
+        if (bin[0] == 1'b0 && bin >= burst_first && bin <= burst_last) strip_level[i] = strip_level[i] | burst_levels[i];
+        else strip_level[i] = strip_level[i] & ~burst_levels[i];
+      end
+      if (bin > burst_last) burst_on = 1'b0;
     end
   endtask
 
@@ -320,6 +334,9 @@ module hre_tb;
     bit coin_planned;
     coin_planned = coin_plan.exists(start) || coin_plan.exists(start + 1) || coin_plan.exists(start + 2);
     if (!coin_planned && $urandom_range(999) < coin_per_mille) coin_plan[start + $urandom_range(PHASES - 1)] = $urandom;
+    // Loops that plan pulses or accepts are kept rolled, because the simulator otherwise copies their bodies, and
+    // every function called there, once for each pass.
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_quiet[lane]) continue;
       if (want_hits.exists(start)) count = (want_hits[start] >> (8 * lane)) & 8'hFF;
@@ -339,6 +356,7 @@ module hre_tb;
     longint place;
     int number;
     number = crossing_number(accept_start);
+    /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
       length = model.lanes[lane].window_length;
       distance = orbit_mod(number - orbit_mod(bcid + model.lanes[lane].window_offset));
@@ -571,6 +589,8 @@ module hre_tb;
   longint axi_w_cycle;
   longint axi_ar_cycle;
   longint axi_taken_lhc;
+  longint axi_write_lhc;
+  longint axi_read_lhc;
 
   task automatic axi_claim(bit immediate);
     while (axi_busy) @(posedge clk_cfg_out);
@@ -637,9 +657,11 @@ module hre_tb;
       if ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1)
           || (s_axi_arvalid && s_axi_arready === 1'b1))
         axi_taken_lhc = cycle;
+      if ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1)) axi_write_lhc = cycle;
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         read_done = 1'b1;
         axi_ar_cycle = cfg_cycle;
+        axi_read_lhc = cycle;
       end
       if (s_axi_bready && s_axi_bvalid === 1'b1) begin
         write_response_done = 1'b1;
@@ -980,6 +1002,9 @@ module hre_tb;
       frames_bad++;
       unflagged++;
     end
+    accept.seen_partial = partial;
+    accept.seen_wrong = (wrong != 0);
+    if (flags_known) foreach (accept.seen_absent[lane]) accept.seen_absent[lane] = words[1][16 + lane];
     if (keep_frames) kept_frames[index] = words;
   endtask
 
@@ -1515,6 +1540,7 @@ module hre_tb;
     for (int round = 0; round < 3; round++) begin
       start = hit_cursor + PHASES * (200 + 60 * round);
       for (int j = -175; j < 10; j++) want_hits[start + PHASES * j] = 32'h0303_0303;
+      /*verilator unroll_disable*/
       for (int k = 0; k < 3; k++) plan_accept_at(start + PHASES * k, (round + k) % PHASES, 160, 0, 3);
     end
     wait_cycles(PHASES * (200 + 180) + 800);
@@ -1569,6 +1595,7 @@ module hre_tb;
     start_numbering(20);
     keep_frames = 1'b1;
     wait_cycles(10);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 6; k++) begin
       number = 300 + 10 * k;
       start = crossing_start(number);
@@ -1624,9 +1651,12 @@ module hre_tb;
     for (int pass = 0; pass < 4; pass++) begin
       for (int lane = 0; lane < LANES; lane++) set_dead_time(lane, dead_sets[pass % 2][lane]);
       base = 2 * (cycle + 20);
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < LANES; lane++) begin
         dead = dead_sets[pass % 2][lane];
+        /*verilator unroll_disable*/
         for (int strip = 0; strip < STRIPS; strip++) begin
+          /*verilator unroll_disable*/
           for (int k = 0; k < 2 * $size(widths); k++) begin
             width = widths[(k / 2 + strip) % $size(widths)];
             first = base + 48 * k + (k % 2) + 2 * (strip % 3);
@@ -1842,6 +1872,7 @@ module hre_tb;
       longint place;
       distances = '{2, 6, 7, 8, 100, 200, 201, 300, 169, 170, 171, 172, 173, 150, 12};
       place = crossing_start(320);
+      /*verilator unroll_disable*/
       foreach (distances[k]) begin
         plan_accept_at(place, k % PHASES, distances[k], 4, 3);
         place += PHASES * 30;
@@ -1866,6 +1897,7 @@ module hre_tb;
       longint place;
       distances = '{44, 45, 46, 47, 120, 199, 200, 201};
       place = crossing_start(crossing_number(cycle) + 215);
+      /*verilator unroll_disable*/
       foreach (distances[k]) begin
         plan_accept_at(place, k % PHASES, distances[k], 4, 3);
         place += PHASES * 30;
@@ -2056,6 +2088,7 @@ module hre_tb;
     configure_all(-8, 8, 0);
     resume_lanes();
     base = crossing_start(crossing_number(cycle) + 260) - 1;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 3; k++) plan_accept_at(base + 1 - PHASES * (24 - 8 * k), k % PHASES, 150 + 4 * k, 6, 3);
     wait_until(base - 30);
     anchor(base, 1'b1);
@@ -2064,6 +2097,7 @@ module hre_tb;
 
     // clk_lhc stop; the count runs on until a counter reset about 1,000 crossings after the restart
     stop_core(2000.0, cycle + 10);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 10; k++) plan_accept_at(crossing_start(crossing_number(cycle) + 60 + 90 * k), k % PHASES, 160, 0, 3);
     wait_cycles(PHASES * 1000);
     number = crossing_number(cycle + 120);
@@ -2084,7 +2118,99 @@ module hre_tb;
   task automatic accepts_across_mark();
     int after [10] = '{2, 3, 5, 40, 60, 80, 100, 120, 140, 149};
     foreach (after[k]) accept_plan[crossing_start(after[k]) + (k % PHASES)] = orbit_mod(after[k] - 150 - 2 * k);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 12; k++) plan_accept_at(crossing_start(200 + 30 * k), k % PHASES, 160, 6, 3);
+  endtask
+
+  int core_stops = 0;
+  int readout_stops = 0;
+  int lane_stops [LANES] = '{default: 0};
+
+  // stop records
+  // A clock domain is stopped while its clock is held, a lane from its stop request to the release. A stop covers the
+  // events not yet sent when it was requested, those sampled until its release, and the later ones that still show it
+  // (the lane not yet rejoined, or the top's history mark not yet set again).
+  typedef struct {
+    string domain;
+    int lane;
+    realtime stopped;
+    realtime restarted;
+    int epoch;
+    int first;
+    int sampled;
+  } stop_record_t;
+
+  stop_record_t stop_records [$];
+  int lane_record [LANES];
+
+  function automatic int open_stop(string domain, int lane);
+    stop_record_t record;
+    record.domain = domain;
+    record.lane = lane;
+    record.stopped = $realtime;
+    record.restarted = -1.0;
+    record.epoch = model.epoch;
+    record.first = model.accepts.size();
+    record.sampled = -1;
+    for (int k = model.accepts.size() - 1; k >= 0 && !model.accepts[k].received; k--) record.first = k;
+    stop_records.push_back(record);
+    return stop_records.size() - 1;
+  endfunction
+
+  function automatic void close_stop(int record);
+    stop_records[record].restarted = $realtime;
+    stop_records[record].sampled = model.accepts.size();
+  endfunction
+
+  function automatic bit stop_shows(accept_info accept, stop_record_t record);
+    if (record.lane >= 0) return !accept.lane_joined[record.lane] || accept.lane_either[record.lane];
+    return record.domain == "clk_lhc" && accept.top_mark < 0;
+  endfunction
+
+  // a clk_ro stop flags no frame itself, because it can only lose events
+  function automatic bit stop_flagged(accept_info accept, stop_record_t record);
+    bit absent;
+    absent = 1'b0;
+    if (record.domain == "clk_ro") return accept.seen_partial;
+    foreach (accept.seen_absent[lane]) if (record.lane < 0 || record.lane == lane) absent |= accept.seen_absent[lane];
+    return accept.seen_partial || absent;
+  endfunction
+
+  // an event lost where the model allowed it was counted in a frame header
+  task automatic report_stops();
+    stop_record_t record;
+    accept_info accept;
+    int last;
+    int sent;
+    int flagged;
+    int lost;
+    int unexpected;
+    foreach (stop_records[r]) begin
+      record = stop_records[r];
+      if (record.epoch != model.epoch || record.sampled < 0 || record.restarted < 0) begin
+        $display("stop-restart: %s stopped %0.1f ns, not restarted in this run's last epoch, events not counted",
+                 record.domain, record.stopped);
+        continue;
+      end
+      last = record.sampled - 1;
+      while (last + 1 < model.accepts.size() && stop_shows(model.accepts[last + 1], record)) last++;
+      sent = 0;
+      flagged = 0;
+      lost = 0;
+      unexpected = 0;
+      for (int k = record.first; k <= last; k++) begin
+        accept = model.accepts[k];
+        if (!accept.received || accept.seen_wrong) begin
+          lost++;
+          if (accept.seen_wrong || !accept.may_lose) unexpected++;
+        end else begin
+          sent++;
+          if (stop_flagged(accept, record)) flagged++;
+        end
+      end
+      $display("stop-restart: %s stopped %0.1f ns, restarted %0.1f ns, events %0d to %0d: %0d sent, %0d flagged partial or absent, %0d lost or corrupted, %0d of them unflagged",
+               record.domain, record.stopped, record.restarted, record.first, last, sent, flagged, lost, unexpected);
+    end
   endtask
 
   // stop and restart of a lane, clk_ro and clk_lhc
@@ -2096,6 +2222,7 @@ module hre_tb;
     end
     stop_lane_req[lane] = 1'b1;
     lane_stops[lane]++;
+    lane_record[lane] = open_stop($sformatf("lane %0d", lane), lane);
     if (verbose) $display("lane %0d stop request at cycle %0d", lane, cycle);
     model.lane_either[lane] = 1'b1;
     mark_open(1'b0, 1'b0, 1'b0, lane);
@@ -2118,12 +2245,15 @@ module hre_tb;
     #(real'($urandom_range(8000)) / 1000.0);
     stop_lane_req[lane] = 1'b0;
     model.lane_arm(lane, cycle);
+    close_stop(lane_record[lane]);
     if (verbose) $display("lane %0d stop request released at cycle %0d", lane, cycle);
   endtask
 
   task automatic stop_readout(int cycles, bit lossy = 1'b1);
+    int record;
     #(real'($urandom_range(9000)) / 1000.0);
     stop_ro_req = 1'b1;
+    record = open_stop("clk_ro", -1);
     ro_stop_cycle = ro_cycle;
     readout_stops++;
     if (lossy) begin
@@ -2133,8 +2263,10 @@ module hre_tb;
     repeat (RO_STOP_LEAD + $urandom_range(8)) @(posedge clk_ro);
     @(negedge clk_ro);
     ro_running = 1'b0;
+    stop_records[record].stopped = $realtime;
     #(cycles * period_ns);
     ro_running = 1'b1;
+    stop_records[record].restarted = $realtime;
     repeat (RO_STOP_TRAIL + $urandom_range(4)) @(posedge clk_ro);
     #(real'($urandom_range(9000)) / 1000.0);
     stop_ro_req = 1'b0;
@@ -2145,8 +2277,11 @@ module hre_tb;
           wait_cycles(1500);
           loss_windows--;
           model.may_lose = (loss_windows > 0);
+          stop_records[record].sampled = model.accepts.size();
         end
       join_none
+    end else begin
+      stop_records[record].sampled = model.accepts.size();
     end
   endtask
 
@@ -2178,12 +2313,9 @@ module hre_tb;
   endfunction
 
   // accepts are kept away from both edges of the request, where admission is not defined
-  int core_stops = 0;
-  int readout_stops = 0;
-  int lane_stops [LANES] = '{default: 0};
-
   task automatic stop_core(real stopped_ns, longint at = 0);
     longint boundary;
+    int record;
     boundary = (at > cycle + 6) ? at : cycle + 6;
     core_stops++;
     if (verbose) $display("stop_lhc_req planned for cycle %0d (now %0d, next accept %0d)", boundary, cycle, next_accept_after(cycle));
@@ -2191,6 +2323,7 @@ module hre_tb;
     wait_until(boundary);
     #(real'($urandom_range(7000)) / 1000.0 + 0.5);
     stop_lhc_req = 1'b1;
+    record = open_stop("clk_lhc", -1);
     orbit_on = 1'b0;
     drop_plans_after(cycle, 1'b0, 1'b0, 1'b1);
     loss_windows++;
@@ -2203,8 +2336,10 @@ module hre_tb;
     wait_cycles(LHC_STOP_LEAD + $urandom_range(30));
     @(negedge clk_lhc);
     lhc_running = 1'b0;
+    stop_records[record].stopped = $realtime;
     #(stopped_ns);
     lhc_running = 1'b1;
+    stop_records[record].restarted = $realtime;
     boundary = cycle + LHC_STOP_TRAIL + 2 + $urandom_range(4);
     clear_accepts(boundary - 3, boundary + SYNC_MARGIN + 1);
     wait_until(boundary);
@@ -2213,6 +2348,7 @@ module hre_tb;
     model.admission = 2;
     wait_cycles(SYNC_MARGIN);
     model.admission = 0;
+    stop_records[record].sampled = model.accepts.size();
     fork
       begin
         wait_cycles(600);
@@ -2432,6 +2568,7 @@ module hre_tb;
     quiet_lanes();
     drain(40000);
     account_epoch(1'b1);
+    report_stops();
     $display("stop-restart: %0d clk_lhc stops, %0d clk_ro stops, lane stops %0d %0d %0d %0d in %0d cycles",
              core_stops, readout_stops, lane_stops[0], lane_stops[1], lane_stops[2], lane_stops[3], cycle);
     $display("stop-restart: %0d accepts, %0d frames whole, %0d partial, %0d counted lost, %0d wrong",
@@ -2478,7 +2615,350 @@ module hre_tb;
     check_rates($urandom_range(LANES - 1), 0, 16);
   endtask
 
-  realtime watchdog_ns = 3_000_000.0;
+  // rst_lhc_n alone in traffic
+  // Three strips of each lane are held high from before the reset until the lanes have rejoined. The specification
+  // does not say whether such a strip counts a leading edge at the release, so its count may be the model's or one
+  // less.
+  int held_strips [LANES][3] = '{'{0, 38, 47}, '{11, 39, 44}, '{16, 26, 40}, '{1, 24, 46}};
+
+  int held_counted = 0;
+
+  task automatic check_rates_held(int lane);
+    logic [31:0] value;
+    bit held;
+    for (int s = 0; s < STRIPS; s++) begin
+      held = 1'b0;
+      for (int k = 0; k < $size(held_strips, 2); k++) if (held_strips[lane][k] == s) held = 1'b1;
+      if (!held) begin
+        read_expect(lane_address(lane, RATE_OFFSET + 16'(4 * s)), model.rate(lane, s), '1);
+        continue;
+      end
+      read_value(lane_address(lane, RATE_OFFSET + 16'(4 * s)), value);
+      if (value == model.rate(lane, s)) held_counted++;
+      if (value != model.rate(lane, s) && value + 1 != model.rate(lane, s))
+        fail($sformatf("lane %0d strip %0d, high across the reset: RATE %0d, expected %0d or one less", lane, s, value,
+                       model.rate(lane, s)));
+      model.lanes[lane].rate[s] = value;
+    end
+  endtask
+
+  task automatic test_lhc_reset();
+    longint fall;
+    longint start;
+    int strip;
+    bring_up();
+    restart_traffic();
+    wait_cycles(1200);
+
+    // strips held high
+    foreach (held_strips[lane, k]) begin
+      last_start[lane][held_strips[lane][k]] = 64'h3FFF_FFFF_FFFF;
+      last_end[lane][held_strips[lane][k]] = 64'h3FFF_FFFF_FFFF;
+    end
+    wait_cycles(HIT_LEAD + 20);
+    @(posedge clk_lhc);
+    #(period_ns / 4.0 + 0.5);
+    foreach (held_strips[lane, k]) begin
+      held_levels[lane][held_strips[lane][k]] = 1'b1;
+      strip_level[lane][held_strips[lane][k]] = 1'b1;
+    end
+    wait_cycles(40);
+
+    // the reset, with pulses in progress
+    start = 2 * (cycle + 4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      schedule_pulse(lane, 5, start, 12, 1'b0, 1'b0);
+      schedule_pulse(lane, 30, start + 3, 9, 1'b0, 1'b0);
+    end
+    wait_until(start / 2 + 3);
+    #(real'($urandom_range(7000)) / 1000.0 + 0.5);
+    $display("rst_lhc_n asserted at %0.3f ns with %0d strips held high", $realtime, 3 * LANES);
+    pulse_resets(1'b1, 1'b0, 1'b0, 1'b0);
+    settle_after_lhc_reset();
+
+    // rejoin, then the first windows and the held strips released
+    set_coin_latency(2);
+    configure_all(-8, 8, 2);
+    moderate_traffic();
+    resume_lanes();
+    start_numbering(20);
+    next_accept = crossing_start(200);
+    accepts_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) plan_accept_at(crossing_start(148 + 8 * j), j % PHASES, 140, 6, 3);
+    /*verilator unroll_disable*/
+    foreach (held_strips[lane, k]) begin
+      strip = held_strips[lane][k];
+      fall = 2 * crossing_start(1 + k) + (lane + k) % BINS;
+      fall_plan[fall].push_back(pulse_code(lane, strip, 0, 1'b0, 1'b0));
+      last_start[lane][strip] = fall - BINS;
+      last_end[lane][strip] = fall;
+      schedule_pulse(lane, strip, 2 * crossing_start(6 + 4 * k + lane) + (strip % BINS), 1 + strip % WIDTH_MAX, 1'b0, 1'b0);
+    end
+    foreach (held_levels[lane]) held_levels[lane] = '0;
+    wait_cycles(60);
+    read_expect(STATUS_ADDRESS, 32'h0000_003F, '1);
+    wait_until(crossing_start(600));
+
+    accepts_on = 1'b0;
+    cancel_accepts_after(cycle);
+    wait_cycles(700);
+    quiet_lanes();
+    drain(20000);
+    account_epoch(1'b1);
+    check_overflow_counts();
+    for (int lane = 0; lane < LANES; lane++) check_rates_held(lane);
+    $display("strips high across the release of rst_lhc_n: %0d of %0d counted a leading edge", held_counted, 3 * LANES);
+  endtask
+
+  // crowded crossings
+  // Each has three to six leading edges of width one on a target strip and the two strips before it in the map
+  // (strips 46 and 47 before strip 0), the same on every lane. The combinations leave each pair of the target's hits,
+  // and all three, for the third pick. Crowded crossings alternate with empty ones, so that no strip has edges in
+  // adjacent bins.
+  localparam int CROWD_COMBINATIONS = 7;
+
+  int crowd_target_phases [CROWD_COMBINATIONS] = '{3'b011, 3'b101, 3'b110, 3'b111, 3'b111, 3'b111, 3'b101};
+  int crowd_below_phases [CROWD_COMBINATIONS][2] = '{'{3'b001, 3'b100}, '{3'b010, 3'b001}, '{3'b100, 3'b010},
+                                                     '{3'b000, 3'b010}, '{3'b001, 3'b100}, '{3'b000, 3'b111},
+                                                     '{3'b000, 3'b010}};
+  int crowd_targets [$] = '{0, 1, 2, 22, 23, 42, 43, 44, 46, 47};
+
+  // hits in the given phases, in even bins, odd bins, or the first even and the rest odd
+  function automatic int crowd_strip(longint start, int strip, int phases, int variant);
+    int count;
+    int bin;
+    count = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PHASES; p++) begin
+      if (!phases[p]) continue;
+      bin = 2 * p + ((variant == 1 || (variant == 2 && count > 0)) ? 1 : 0);
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) schedule_pulse(lane, strip, 2 * start + bin, 1, 1'b0, 1'b0);
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int crowd_crossing(longint start, int target, int combination);
+    int count;
+    count = crowd_strip(start, (target + STRIPS - 2) % STRIPS, crowd_below_phases[combination][0], 0);
+    count += crowd_strip(start, (target + STRIPS - 1) % STRIPS, crowd_below_phases[combination][1], 1);
+    count += crowd_strip(start, target, crowd_target_phases[combination], (target + combination) % 3);
+    return count;
+  endfunction
+
+  task automatic test_crowded();
+    int targets [$];
+    int combinations [$];
+    int first;
+    int number;
+    int crowded;
+    int expected;
+    bring_up();
+    set_coin_latency(0);
+    configure_all(0, 8, 0);
+    background_per_mille = 0;
+    coin_per_mille = 0;
+    ready_per_mille = 1000;
+    start_numbering(20);
+
+    // every strip with each pair of phases, and the ends and middle of the map with every combination
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STRIPS; s++) begin
+      for (int c = 0; c < 3; c++) begin
+        targets.push_back(s);
+        combinations.push_back(c);
+      end
+    end
+    foreach (crowd_targets[k]) begin
+      for (int c = 3; c < CROWD_COMBINATIONS; c++) begin
+        targets.push_back(crowd_targets[k]);
+        combinations.push_back(c);
+      end
+    end
+
+    // four crowded crossings in each window of eight, one window every 40 crossings
+    first = 40;
+    expected = 0;
+    foreach (targets[k]) begin
+      number = first + 40 * (k / 4) + 2 * (k % 4);
+      crowded = crowd_crossing(crossing_start(number), targets[k], combinations[k]);
+      if (crowded > HITS_PER_CROSSING) expected++;
+      if (k % 4 == 0) plan_accept_at(crossing_start(number + 150), (k / 4) % PHASES, 150, 0, 0);
+    end
+    wait_until(crossing_start(first + 40 * ((targets.size() + 3) / 4) + 170));
+    quiet_lanes();
+    drain(10000);
+    account_epoch(1'b1);
+    foreach (model.accepts[k]) if (!model.accepts[k].received) fail($sformatf("event %0d of the crowded crossings was lost", k));
+    check_overflow_counts();
+    $display("crowded crossings: %0d, %0d of them with hits dropped", targets.size(), expected);
+    for (int lane = 0; lane < LANES; lane++)
+      if (model.hit_overflow(lane) != expected)
+        fail($sformatf("the model counted %0d crossings with hits dropped on lane %0d, the test made %0d", model.hit_overflow(lane),
+                       lane, expected));
+  endtask
+
+  // rate clears
+  // Every strip has a leading edge in every cycle while each access clears one counter and reads the one cleared
+  // before it. A counter cleared in cycle c and read in cycle q then holds q - c, one for the edge of cycle c and one
+  // for each cycle before q. The same clears and reads follow with the strips quiet.
+  localparam int RATE_LAG = 16;
+
+  task automatic test_rate_clears();
+    longint write_taken [$];
+    longint read_taken [$];
+    longint done [$];
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    longint low;
+    longint high;
+    int count;
+    bring_up();
+    configure_all(0, 1, 0);
+    count = LANES * STRIPS;
+
+    foreach (burst_levels[i]) burst_levels[i] = '1;
+    burst_first = 2 * (cycle + 4);
+    burst_last = 64'h3FFF_FFFF_FFFF;
+    burst_on = 1'b1;
+    wait_until(burst_first / 2 + RATE_LAG + 4);
+    for (int k = 0; k <= count; k++) begin
+      clear_and_read(k, count, {16'(k), 8'hA5, 8'h5A}, write_response, value, read_response);
+      write_taken.push_back(axi_write_lhc);
+      read_taken.push_back(axi_read_lhc);
+      done.push_back(cycle);
+      if (k == 0) continue;
+      low = read_taken[k] - done[k - 1];
+      high = done[k] - write_taken[k - 1];
+      if (verbose) $display("lane %0d strip %0d: RATE %0d among its edges, %0d to %0d allowed", (k - 1) / STRIPS, (k - 1) % STRIPS,
+                            value, low, high);
+      if (read_response !== OKAY || value < low || value > high)
+        fail($sformatf("lane %0d strip %0d read among its edges after a clear: response %b, %0d, expected %0d to %0d",
+                       (k - 1) / STRIPS, (k - 1) % STRIPS, read_response, value, low, high));
+    end
+    burst_last = 2 * (cycle + 2);
+    wait_until(burst_last / 2 + RATE_LAG + 10);
+    foreach (burst_levels[i]) burst_levels[i] = '0;
+
+    for (int k = 0; k <= count; k++) begin
+      clear_and_read(k, count, '1, write_response, value, read_response);
+      if (k > 0 && (read_response !== OKAY || value !== 0))
+        fail($sformatf("lane %0d strip %0d read after its clear: response %b, %0d", (k - 1) / STRIPS, (k - 1) % STRIPS,
+                       read_response, value));
+    end
+    foreach (model.lanes[i]) foreach (model.lanes[i].rate[s]) model.lanes[i].rate[s] = 0;
+  endtask
+
+  // clear of counter k, the lane's strips in turn, and read of counter k - 1, each when there is one
+  task automatic clear_and_read(int k, int count, logic [31:0] data, output logic [1:0] write_response,
+                                output logic [31:0] value, output logic [1:0] read_response);
+    axi_access(k < count, lane_address(k / STRIPS, RATE_OFFSET + 16'(4 * (k % STRIPS))), data, 4'hF, k > 0,
+               lane_address((k - 1) / STRIPS, RATE_OFFSET + 16'(4 * ((k + STRIPS - 1) % STRIPS))), 1'b0, write_response,
+               value, read_response);
+    if (k < count && write_response !== OKAY)
+      fail($sformatf("clear of lane %0d strip %0d: response %b", k / STRIPS, k % STRIPS, write_response));
+  endtask
+
+  // every DEAD_TIME value
+  // In round r lane i has 4r + i. On each strip three pulses are each followed by a leading edge in the last dead
+  // bin, which must be ignored, or in the first bin after it. A wrong outcome can only add an edge in the first kind
+  // and only lose one in the second, so each strip keeps its kind for two rounds before the counters are read.
+  int dead_widths [8] = '{1, 2, 3, 4, 5, 6, 7, 9};
+
+  task automatic test_dead_times();
+    longint base;
+    longint first;
+    longint second_rise;
+    longint last_dead;
+    int dead;
+    int width;
+    bring_up();
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < LANES; lane++) set_dead_time(lane, 4 * round + lane);
+      for (int lane = 0; lane < LANES; lane++) read_expect(lane_address(lane, DEAD_TIME_OFFSET), 4 * round + lane, '1);
+      base = 2 * (cycle + 20);
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        dead = 4 * round + lane;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < STRIPS; s++) begin
+          /*verilator unroll_disable*/
+          for (int t = 0; t < 3; t++) begin
+            width = dead_widths[(s + t + round) % $size(dead_widths)];
+            first = base + 48 * t + 2 * (s % 3) + t % 2;
+            last_dead = first + ((width >= WIDTH_MAX) ? WIDTH_MAX - 1 : width) + dead;
+            second_rise = ((s + round / 2) % 2 == 0) ? last_dead : last_dead + 1;
+            schedule_pulse(lane, s, first, width, 1'b0, 1'b0);
+            if (second_rise - 1 >= first + width) schedule_pulse(lane, s, second_rise, 1 + (s + t) % 3, 1'b0, 1'b0);
+          end
+        end
+      end
+      wait_until(base / 2 + 24 * 3 + 20);
+      if (round % 2 == 1) for (int lane = 0; lane < LANES; lane++) check_rates(lane, 0, STRIPS);
+    end
+    $display("dead times: %0d, %0d, %0d and %0d leading edges ignored in a dead bin", model.lanes[0].ignored_dead,
+             model.lanes[1].ignored_dead, model.lanes[2].ignored_dead, model.lanes[3].ignored_dead);
+  endtask
+
+  realtime watchdog_ns = 0.0;
+  string test_names [$];
+
+  // a run may name several tests, separated by commas, each starting from its own bring-up
+  function automatic void split_names(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        test_names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // settings that a test may leave behind, back to their first values for the next test of a run
+  task automatic clear_run_state();
+    loss_windows = 0;
+    lane_hits = '{default: -1};
+    keep_frames = 1'b0;
+    ready_low = 1'b0;
+    ready_per_mille = 1000;
+    accepts_planned = 0;
+    accepts_limit = 1 << 30;
+    accepts_until = 64'h7FFF_FFFF_FFFF;
+    orbit_on = 1'b1;
+    hold_restarts = 1'b0;
+    burst_on = 1'b0;
+    foreach (held_levels[lane]) begin
+      held_levels[lane] = '0;
+      burst_levels[lane] = '0;
+    end
+  endtask
+
+  // Each test runs as a process of its own, so that the simulator compiles it as a function of its own. With every
+  // test in one function, that function took about ten minutes to compile.
+  task automatic run_test(string name);
+    case (name)
+      "workload": fork test_workload(); join
+      "resets": fork test_resets(); join
+      "reset_all": fork test_reset_all(); join
+      "overflow": fork test_overflow(); join
+      "fine": fork test_fine(); join
+      "registers": fork test_registers(); join
+      "marks": fork test_marks(); join
+      "stops": fork test_stops(); join
+      "stop_restart": fork test_stop_restart(); join
+      "random": fork test_random(); join
+      "buffers": fork test_buffers(); join
+      "lhc_reset": fork test_lhc_reset(); join
+      "crowded": fork test_crowded(); join
+      "rate_clears": fork test_rate_clears(); join
+      "dead_times": fork test_dead_times(); join
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2487,7 +2967,8 @@ module hre_tb;
     void'($value$plusargs("events=%d", workload_events));
     verbose = $test$plusargs("verbose");
     model = new();
-    if (test_name == "stop_restart") watchdog_ns = 8_000_000.0;
+    split_names(test_name);
+    foreach (test_names[k]) watchdog_ns += (test_names[k] == "stop_restart") ? 8_000_000.0 : 3_000_000.0;
     fork
       run_lhc_clock();
       run_ro_clock();
@@ -2502,20 +2983,10 @@ module hre_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "resets": test_resets();
-      "reset_all": test_reset_all();
-      "overflow": test_overflow();
-      "fine": test_fine();
-      "registers": test_registers();
-      "marks": test_marks();
-      "stops": test_stops();
-      "stop_restart": test_stop_restart();
-      "random": test_random();
-      "buffers": test_buffers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[k]) begin
+      if (k > 0) clear_run_state();
+      run_test(test_names[k]);
+    end
 
     foreach (model.faults[k]) fail(model.faults[k]);
     if (frame_words.size() != 0)

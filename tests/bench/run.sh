@@ -18,6 +18,7 @@ else
 fi
 
 mkdir -p "$BUILD"
+build_start=$(date +%s)
 "$VERILATOR" --binary --timing --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$JOBS" -DFUNCTIONAL \
   --x-initial unique --x-assign unique --top-module hre_tb -Mdir "$BUILD/obj" \
   rtl/hre_pkg.sv rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv \
@@ -29,6 +30,7 @@ mkdir -p "$BUILD"
   tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v \
   tb/hre_model.sv tb/hre_tb.sv > "$BUILD/build.log" 2>&1 \
   || { echo "build failed, see $BUILD/build.log"; exit 1; }
+echo "build $(( $(date +%s) - build_start )) s"
 
 # a run passes only when its last line is BENCH PASS and nothing failed before it
 run_one() {
