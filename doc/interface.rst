@@ -190,6 +190,14 @@ For each strip *s* of lane *i* the bins are scanned in time order.
   not counted.
 - Every leading edge that is not ignored increments the strip's rate counter.
 
+After ``rst_lhc_n`` the lane takes every strip as 0 in the bin before the
+first one that it samples, so a strip that is high when the lane leaves reset
+gives one leading edge, which its rate counter counts. The first bin sampled
+depends on the phase of the release at the lane, so a strip that changes in
+the first cycle after the release may count one leading edge more or fewer.
+Before a lane joins, the grouping of its bins into crossings, and so the
+``HIT_OVERFLOW`` count of that time, are not specified.
+
 A crossing's hits are the leading edges in its six bins, and with a short
 ``DEAD_TIME`` one strip can give up to three of them. Up to three hits of a
 crossing are recorded, in increasing strip order, and the hits of one strip in
@@ -492,7 +500,10 @@ Access order
 - A rate counter increment and a read of that counter in one cycle: the read
   returns the value before the increment.
 - A rate counter increment and a clear in one cycle: the counter holds 1 after
-  the cycle. ``HIT_OVERFLOW`` behaves the same.
+  the cycle. ``HIT_OVERFLOW`` behaves the same. Seen from the block's pins,
+  the clear takes effect in a ``clk_lhc`` cycle between the acceptance of the
+  write on ``s_axi_*`` and its response, so the edges of those cycles may or
+  may not be counted.
 - A counter reset and an accept in one cycle: both are taken, see Admission.
 - The ring write and the stream read of one slot never fall in one cycle,
   because the stream reads the slot 509 cycles after it was written and the
