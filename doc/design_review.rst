@@ -40,7 +40,7 @@ the figures.
        random (three seeds, about 15,000 late bits each on the
        derandomizer's crossings, every frame checked against the model and
        its CRC)
-     - passing (R014)
+     - passing (R014, R018)
    * - DR2
      - With the read pointer at 500, the write pointer at 810 and 790 words
        committed, ``rst_ro_n`` alone set the read pointer to 0 and sent words
@@ -54,7 +54,7 @@ the figures.
      - ``+test=resets`` (each reset alone at its minimum length with frames
        held and ``ro_*`` mid-frame, in each cycle of a pointer transfer),
        ``+test=reset_all``
-     - passing
+     - passing (R018)
    * - DR3
      - With ``clk_ro`` stopped through a whole ``clk_lhc`` stop, or a
        ``clk_lhc`` stop shorter than the derandomizer's drain time, the read
@@ -68,7 +68,7 @@ the figures.
        read side sends only committed frames.
      - ``make stop-restart`` (a ``clk_ro`` stop spanning a ``clk_lhc`` stop,
        and a ``clk_lhc`` stop shorter than the drain time), ``+test=stops``
-     - passing
+     - passing (R018)
    * - DR4
      - At 4.0 us latency a ring slot is rewritten about 40 cycles after the
        accept for its crossing. Reading 24 slots per accept, an accept three
@@ -87,7 +87,7 @@ the figures.
      - ``+test=overflow``, the ring assertion that no slot is read more than
        509 cycles after its write, and the lane's setup slack after the clock
        tree, which bounds the ring read (runs R008 and R013)
-     - passing
+     - passing (R018)
    * - DR5
      - A lane whose gate opened three crossings before a counter reset
        cleared its absent flag, and an accept ten crossings later reached back
@@ -101,7 +101,7 @@ the figures.
      - ``+test=stops`` (counter reset soon after the gate opens, then accepts
        for 200 crossings), ``+test=marks`` (accept in the first cycle after
        ``rst_lhc_n`` at its minimum length), ``make reset-check``
-     - passing
+     - passing (R018)
    * - DR6
      - The first record of a crossing could be written only in the phase
        whose slot offset is 0, which an 11-cycle chain reaches at cycle 12. A
@@ -114,7 +114,7 @@ the figures.
        transition to the port-A write edge of the crossing's first record.
      - ``+test=fine`` (strip rising 0.1 ns after a sampling edge), ``make
        latency`` on RTL and netlist, the ring's 11-cycle assertion
-     - passing
+     - passing (R018)
    * - DR7
      - The lane of 820 x 1,020 um gives 56% as standard cells over the core
        less macros and halos, but 66.6% on the figure that the placer and the
@@ -127,7 +127,7 @@ the figures.
        prints both figures and the flop share, and the first synthesis's flop
        count sizes the lane.
      - ``make check-floorplan`` on the lane's first global placement
-     - passing
+     - passing (R018)
    * - DR8
      - The lane's ``clk_lhc`` pin was on the south edge with the strips. From
        there the top's tree and the lane's tree reach about 4.5 to 4.8 ns of
@@ -137,7 +137,7 @@ the figures.
      - The lane's clock pin is at the centre of its north edge.
      - ``make clock-check`` on the flat layout, ``make check-floorplan``
        (pin sides)
-     - passing
+     - passing (R018)
    * - DR9
      - A lane that ran out of record store dropped an accept that the other
        lanes kept. Every later frame then joined fragments of different events.
@@ -148,7 +148,7 @@ the figures.
        admitted is counted lost.
      - ``+test=buffers`` (``clk_ro`` stopped, lane 0 with 24 hits per event and
        the others nearly empty)
-     - passing
+     - passing (R018)
    * - DR10
      - The history mark was set at the clock restart. After a restart with a
        wrong crossing count, accepts for crossings before the realigning
@@ -159,7 +159,7 @@ the figures.
        flag, and slots written before the mark are never matched.
      - ``+test=marks`` (restart with a wrong count, counter reset 1,000
        crossings later, accepts for crossings before it)
-     - passing
+     - passing (R018)
    * - DR11
      - ``rst_lhc_n`` alone cut the frame being sent on the running readout
        link, and the receiver lost its framing.
@@ -167,7 +167,7 @@ the figures.
      - The read side finishes the committed frame that it is sending, then
        clears. The write side waits for it before starting again.
      - ``+test=resets`` (``rst_lhc_n`` alone with ``ro_*`` mid-frame)
-     - passing
+     - passing (R018)
    * - DR12
      - A lane that rejoined while older accepts were queued gave its
        fragments to the wrong events.
@@ -177,7 +177,7 @@ the figures.
        fragments and record store are cleared before it rejoins.
      - ``+test=stops`` (lane stop with events queued behind readout
        backpressure, rejoin, lane data of every later event checked)
-     - passing
+     - passing (R018)
    * - DR13
      - The coincidence result was stored at the crossing in which it arrived,
        without the matrix block's latency, so each frame carried the result
@@ -187,7 +187,7 @@ the figures.
        crossing *m* - ``COIN_LATENCY``.
      - ``+test=registers`` (``COIN_LATENCY`` non-zero, coincidence word
        checked against the model)
-     - passing
+     - passing (R018)
    * - DR14
      - A register access to a stopped lane had no defined end and could hang
        the AXI4-Lite slave.
@@ -195,4 +195,4 @@ the figures.
      - The lane's clock gate closes only when no register access to the lane
        is in progress, and an access to a stopped lane gets SLVERR.
      - ``+test=registers`` (accesses with a lane stopped)
-     - passing
+     - passing (R018)

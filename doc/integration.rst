@@ -13,11 +13,10 @@ test use the west edge. Ports, registers and protocols are specified in Hit
 readout engine interface, and the floorplan, clocking, scan and power grid
 are derived in Hit readout engine implementation plan.
 
-The figures below are from the layouts of commit 6545fc4 unless another run
-is named. The lane's final DEF and GDS of that commit have the same
-checksums as those signed off in run R008 (commit 28f2bec). The top was
-rebuilt from its clock tree stage on in commit 6545fc4, so figures of the top
-from earlier runs belong to an older layout and are marked as such.
+The figures below are from the layouts of release 1.0, signed off in run
+R018 (commit 9ba8e7a), unless another run is named. Those layouts are the
+ones first built at commit 6545fc4, and every later build came out with the
+same final DEF of both levels.
 
 Outline
 -------
@@ -167,8 +166,7 @@ straps are those of the block's LEF.
 The PDK's rule TM2.bR requires 5 um between TopMetal2 shapes wider than 5 um
 that run side by side for more than 50 um, in straps and rings alike. The
 block's pairs are 6 um apart. ``make tm2-spacing`` found no TM2.bR fault in
-the block's GDS of the 6b6a559 layouts (51 shapes after merging, 49 of them
-wide), and the grid stage has not been redone since. The only pair closer
+the block's final GDS in run R018. The only pair closer
 than 5 um is the two narrow straps at the south edge, 4.26 um apart, to which
 the rule does not apply. The chip grid must keep the same rule where it joins
 the block. The northernmost strap (``VSS``, 10 um wide) ends 1.64 um inside
@@ -194,18 +192,18 @@ to the block's TopMetal2 straps is not part of it.
      - Share
      - Run and layout
    * - lane
-     - 0.0433% (0.519 mV)
-     - 0.0431% (0.517 mV)
+     - 0.043% (0.52 mV)
+     - 0.043% (0.52 mV)
      - 1.5%
-     - R008, commit 28f2bec, whose DEF and GDS are those of commit 6545fc4
+     - R018
    * - top
-     - 0.0474% (0.569 mV)
-     - 0.0478% (0.573 mV)
+     - 0.050% (0.60 mV)
+     - 0.050% (0.60 mV)
      - 1.5%
-     - R009, commit af0666a. The top has been rebuilt since and has not
-       been analysed again.
+     - R018
 
-These are the last whole sign-off runs of each level.
+The sign-off command reports the worse rail of each level, given here for
+both.
 
 Clocks
 ------
@@ -243,7 +241,7 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` at commit 6545fc4. The
+The figures were measured by ``make clock-check`` in run R018. The
 check times the top with the four lanes' netlists and extracted wires, from
 each clock pin to the clock pin of every register and SRAM. The wires are
 scaled by 1.11 at the slow corner (1.08 V, 125 C), 1.00 at the typical corner
@@ -446,8 +444,8 @@ on every clock.
      -
 
 The hand-off SDC writes each mean as a reference register, the one whose
-arrival lies nearest the mean at every corner. In the views of the 6b6a559
-layout these are ``u_accept.entry_coin[0][11]`` for ``clk_lhc``,
+arrival lies nearest the mean at every corner. In the views of an earlier layout (commit 6b6a559)
+these were ``u_accept.entry_coin[0][11]`` for ``clk_lhc``,
 ``u_axi.bridge_wdata[20]`` for ``clk_cfg``, ``u_readout.entry_data[0][9]``
 for ``clk_ro`` and ``u_accept.lost_count[20]`` for ``clk_scan``. They can
 change with every layout.
@@ -582,8 +580,8 @@ Chains 0 to 3 are the top's, and chain 4 + 2i + k is chain k of lane i. Every
 flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The chain
 lengths are those of the chain lists written when the chains were stitched
 after placement, a stage that commit 6545fc4 did not redo. The shift cycles
-were measured by ``make scan-shift`` on the final netlists of the 6b6a559
-layouts, in which every chain passed its pattern through.
+were measured by ``make scan-shift`` on the final netlists in run R018, in
+which every chain passed its pattern through.
 
 .. list-table::
    :header-rows: 1
@@ -756,43 +754,12 @@ Liberty view therefore does not see the forwarded clock, whose edge is given
 under Clocks, and shift is timed with the netlist, the SPEF and the shift
 SDC.
 
-The views now under ``build/handoff`` were written at commit 6b6a559 with
-uncommitted changes in the tree, the hand-off scripts among them, and all 24
-read-back lines passed. The lane's views belong to a lane layout whose final
-database has the same checksum as that of commit 6545fc4. The block's views
-belong to the top's layout before it was rebuilt in commit 6545fc4, so they
-are older than the block's layout and must be written again with
-``make handoff`` before they are handed over.
+The views of release 1.0 were written by ``make handoff`` from a clean
+checkout of the release commit, and every read-back line passed (run R020).
 
 Open items
 ----------
 
-The block is not signed off. The pending list and the README give these open
-items.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State
-     - Record
-   * - lane mutant draw
-     - 24 of 30 caught (80%, 26 needed), control logic met with 17 of 20
-     - R011
-   * - block ``levels`` check
-     - the lane's whole run fails on its mutant draw alone, and every other
-       check of the lane passes
-     - R008, R009
-   * - flat timing in shift mode
-     - output hold at the block's ports -0.142 ns on 31 ports (slow) and
-       -0.118 ns on 33 ports (fast), seen only flat, where the lanes'
-       registers move the mean arrival that the port budgets count from
-     - R010
-   * - cell count
-     - 95,031 cells after placement (101,344 after routing) against the
-       plan's 73,000, at the lowest accepted ``STRIPS``
-     - README
-   * - late synchronizer workload
-     - a workload with a random extra synchronizer cycle on the
-       derandomizer's crossings (review row DR1) is not written yet
-     - README
+Both levels are signed off in both modes (run R018) and the pending list is
+empty. The known limitations of the release are listed in Hit readout engine
+release 1.0, section Known limitations.

@@ -22,3 +22,9 @@ R015,caae26b,hre_top,eco,48,16240,-0.144,,,,0.090,0,0,,3635.52x1470.42,scan cloc
 R015,6b6a559,hre_top,eco,48,16005,0.449,0.000,,,0.104,0,0,,3635.52x1470.42,wires scaled by corner; eco repair; sign-off slack check
 R015,6545fc4,hre_top,eco,48,15812,0.338,0.000,,,0.106,0,0,,3635.52x1470.42,shift D checks left out; 262 hold cells; flat shift output hold +0.556/+0.254
 R015,6545fc4,hre_lane,eco,48,21265,0.659,0.000,,,0.101,0,0,,866.40x1099.98,sign-off slack check
+R016,db422e2,hre_lane,signoff,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x1099.98,SIGNOFF OPEN (mutants 24 of 30 on the pending list)
+R016,db422e2,hre_top,signoff,48,15812,0.338,0.000,,,0.106,0,0,292851,3635.52x1470.42,SIGNOFF OPEN (levels on the pending list); every own check passes
+R017,6de40e6,hre_lane,mutants,48,,,,,,,,,,,27 of 30 caught (90%); control 18 of 20
+R018,9ba8e7a,hre_lane,signoff,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x1099.98,SIGNOFF PASS
+R018,9ba8e7a,hre_top,signoff,48,15812,0.338,0.000,,,0.106,0,0,292851,3635.52x1470.42,SIGNOFF PASS; every own check passes
+R019,9ba8e7a,hre_top,stop-restart,48,,,,,,,,,,,5 seeds on RTL and on final netlists; 0 events lost or corrupted beyond those flagged

@@ -1,0 +1,99 @@
+Hit readout engine release 1.0
+==============================
+
+Release 1.0 of the hit readout engine is the commit that brings this
+document. It holds the block ``hre_top`` and its hardened lane ``hre_lane`` in
+IHP SG13G2 at 120.24 MHz, from RTL to GDS, with the flow that rebuilds both
+levels and the checks that sign them off. The commit that follows it records
+the runs made at the release commit (R020) and changes no file that the build
+or the sign-off reads.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, 25 modules and a package, ``STRIPS`` = 48
+     - ``rtl/``
+   * - testbench of ``hre_top`` and its reference model, 12 runs
+     - ``tb/``
+   * - constraints of the func and shift modes for both levels
+     - ``constraints/``
+   * - synthesis, scan swap and stitch, floorplan, power grid, placement,
+       clock trees, routing, ECO, fill and GDS, lane views, hand-off views
+     - ``tools/``, ``flow/``, ``Makefile``
+   * - own checks and their bad-input cases
+     - ``scripts/``, ``tests/``
+   * - sign-off configurations and locked limits
+     - ``signoff/``
+   * - specification, interface, review table, integration notes
+     - ``doc/``
+   * - run table, run records and recorded sign-off figures
+     - ``runs/``
+
+Sign-off
+--------
+
+Both levels are signed off in both modes, and every own check passes. The
+whole sign-off (``make signoff`` from a clean checkout, run R018, commit
+9ba8e7a) gave:
+
+::
+
+    SIGNOFF PASS hre_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hre_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+At the release commit ``make signoff`` was run again from a clean checkout,
+followed by ``signoff run signoff/NAME.toml --release`` for each level. Run
+R020 records their verdict lines. The commits between 9ba8e7a and the release
+change only documents, run records and the recorded sign-off figures.
+
+Hand-off views
+--------------
+
+``make handoff`` writes, from the final databases, for each level: the GDS
+with fill, the LEF abstract, Liberty at the slow, typical and fast corners,
+the final netlist and one with supply connections, SPEF at each corner and
+the SDC of each mode, with ``MANIFEST.txt`` listing what each view was built
+from and ``READBACK.txt`` the result of reading each view back. The views are
+not committed. The views of release 1.0 were written from a clean checkout of the release
+commit, and every read-back line passed (R020). Hit readout engine integration notes, section
+Hand-off views, says what the read-back checks and what it does not.
+
+Known limitations
+-----------------
+
+- The block has 95,032 cells after placement and 100,872 after routing at
+  ``STRIPS`` = 48, the lowest accepted value, against the specification's
+  estimate of about 73,000. The excess is function (Hit readout engine
+  implementation plan, section Levels and sizes).
+- A window that starts after its accept is held open until the lane's stream
+  reaches it, so an accept whose ``acc_bcid`` lies in the future can hold a
+  lane's later fragments for up to about 1,780 crossings (Hit readout engine
+  interface, section Accepts and windows). No run sends such an accept, and
+  the reference model takes windows 1,617 to 1,782 crossings ahead as
+  complete, where the interface gives them late.
+- The rate count of a strip whose level changes in the first cycle after the
+  release of ``rst_lhc_n`` may differ by one, and a rate counter clear takes
+  effect at a cycle between the write's acceptance and its response. Three
+  lost-reset mutants of the lane survive for these reasons (R017).
+- The SRAMs' BIST inputs are tied off and the SRAMs are in no scan chain, so
+  they cannot be tested from the block's pins. Scan capture is not timed.
+- The Liberty views model the func mode alone and give ``clk_cfg_out`` no arc.
+  The SPEF corners scale one extraction, since the PDK's extraction rules hold
+  one process corner.
+- 41 hold cells that the routing stage put on the shift paths to the readout
+  ports keep 0.261 ns of hold slack after the ECO stage lines up the scan
+  clock trees, and the flow has no step that takes them out (R015).
+- No formal proof of the derandomizer's crossings was run. Its Gray crossings
+  are checked by assertions, by the sign-off crossing check and by the
+  late-synchronizer workload (R014).
+
+Open items
+----------
+
+None. The pending list is empty. The limitations above are known properties of
+the released design, not misses of a target.

@@ -9,81 +9,76 @@ lane (`hre_lane`) under a block top (`hre_top`) with 11 SRAMs.
 
 ![hre_top after routing](doc/images/hre_top_final.png)
 
-*The routed block (run R009): the four lanes, as hardened blocks, along the
-south edge with their strip pins; the top band along the north edge with the
-coincidence SRAM at the centre and the derandomizer pair at the east end.
-Only the top's own wires are drawn. The routed lane is in
+*The routed block of release 1.0 (run R018): the four lanes, as hardened
+blocks, along the south edge with their strip pins; the top band along the
+north edge with the coincidence SRAM at the centre and the derandomizer pair
+at the east end. Only the top's own wires are drawn. The routed lane is in
 `doc/images/hre_lane_final.png`.*
 
 ## Status
 
-The design is **not signed off**. Both levels are built to GDS and have had a
-whole sign-off run in both modes (`func`, `shift`) at the slow and fast
-corners. RTL freeze is declared with the commit that brings this README: later RTL
-changes need a reason from a report, a review or a failing test, written in
-the commit.
+Release 1.0 is **signed off**. `make signoff` from a clean checkout (run
+R018, commit 9ba8e7a) gives `SIGNOFF PASS` for `hre_lane` and for `hre_top`
+in both modes (`func`, `shift`) at the slow, typical and fast corners, and
+every own check passes. The pending list (`signoff/pending`) is empty. The
+release notes are in `doc/release.rst`; the release runs at the release
+commit are recorded in run R020.
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table
-  (`doc/design_review.rst`) and integration notes.
-- RTL of every unit at full size, with `STRIPS` = 48 (the plan, section
-  Levels and sizes, gives the cell counts behind the choice).
-- Reference model and self-checking testbench of `hre_top`: 12 runs, all
-  passing on the RTL and on the synthesized and final netlists; line and
-  branch coverage above 90% at both levels; the block's mutant draw meets
-  both bars.
-- Synthesis, scan, floorplan, power grid, placement, clock trees, routing,
-  fill, GDS and lane views of both levels, driven by make.
-- Every sign-off check of the lane but its mutant draw, and every sign-off
-  check of the top that the run below lists as passing.
-- The project's own checks (flat timing, clock skew and insertion, sampling
-  spread, channels, TopMetal2 spacing, four-state reset, scan shift,
-  strip-to-write latency, stop-restart on RTL and netlist).
+  (`doc/design_review.rst`, every row with its test and its status on the
+  released design) and integration notes (`doc/integration.rst`).
+- RTL of every unit at full size with `STRIPS` = 48, frozen since c7a053f.
+- Reference model and self-checking testbench of `hre_top`: 12 bench entries,
+  all passing on the RTL and on the synthesized and final netlists of both
+  levels; coverage 99.6% of lines and 99.4% of branches in the lane, 98.7% and 98.2% in
+  the block; mutant draws of 27 of 30 (lane) and 26 of 30 (block).
+- Synthesis, scan, floorplan, power grid, placement, clock trees, routing, an
+  ECO stage on the routed database, fill, GDS, lane views and hand-off views
+  of both levels, driven by make.
+- The project's own checks: flat timing in both modes, clock insertion and
+  skew, sampling spread, reset release, channels and utilization, TopMetal2
+  spacing, four-state reset, scan shift, strip-to-write latency, stop-restart
+  on the RTL and the final netlists, and the workload with late synchronizer
+  bits.
 
-Open (each with its figure in `signoff/pending`):
+Open: nothing is open against a target.
 
-- The lane's mutant draw: 24 of 30 caught (26 needed); control logic meets
-  its bar with 17 of 20 (R011). Every other check of the lane's whole run
-  passes (R008).
-- The block's `levels` check, which waits for the lane's run to pass (R009).
-- Flat timing in shift mode: output hold at the block's ports misses by
-  0.142 ns, seen only flat, where the lanes' later clocks move the mean
-  arrival that the port budgets count from (R010).
-- The block has 95,031 cells after placement (101,344 after routing) against
-  the plan's 73,000, at the lowest accepted `STRIPS`.
-- A workload with a random extra synchronizer cycle on the derandomizer's
-  crossings (review row DR1) is not written yet.
+Known limitations are listed in `doc/release.rst`.
 
 ## Targets and measured results
 
-Layout figures are from the whole sign-off runs R008 (lane) and R009 (top),
-with parasitics extracted by the sign-off command; the own checks' figures are
-from run R010 on the same layouts.
+Every figure is from the layouts of release 1.0: the whole sign-off of
+both levels and the own checks in run R018 (commit 9ba8e7a, `make signoff` from a clean
+checkout, parasitics extracted by the sign-off command or, for the own checks,
+by the flow and scaled by corner), and the stop-restart results in run R019.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained accept rate | one accept per 120 core cycles, 24 hits per event | 120 cycles, 24 hits, 0 events lost | bench `+test=workload`, R009 |
-| Stop and restart, 5 times each domain and lane | 0 events lost or corrupted beyond those flagged | 0 on RTL (5 seeds) and on the final netlists (5 seeds) | R005, R010 |
-| Strip to pipeline write | at most 12 core cycles (99.8 ns) | 95.534 ns (11.49 cycles), RTL and final lane netlist | R010 |
-| Setup, slow corner, 5% OCV, both modes | slack >= 0 | lane +0.659 ns, block +0.108 ns, flat +0.562 ns | R008, R009, R010 |
-| Hold, slow and fast corners, both modes | slack >= 0 | lane +0.101 ns, block +0.017 ns; flat: func +0.165 ns, shift ports -0.142 ns | R008, R009, R010 |
-| Recovery and removal | slack >= 0 at both corners | met (in the sign-off slack check) | R008, R009 |
-| clk_lhc insertion and skew, lanes and top | at most 5.1 ns and 0.7 ns | 2.848 ns and 0.234 ns (slow) | R010 |
-| clk_ro insertion and skew | at most 2.7 ns and 0.5 ns | 0.945 ns and 0.044 ns (slow) | R010 |
-| Sampling spread within a lane | at most 0.4 ns | within 0.4 ns at both corners | R010 |
-| Static IR drop | 1.5% per level (3% in all) | lane 0.04%, block 0.05% | R008, R009 |
-| Lane utilization | 56% of the core less macros and halos | 55.8% (65.8% with macros) | R010 |
-| Channels between lanes | at most 30 um | 29.76 um | R010 |
-| Block outline | about 2.5:1 | 3,635.52 x 1,470.42 um (2.47:1) | R009 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no fault | R010 |
-| DRC and LVS | clean | clean at both levels | R008, R009 |
-| Coverage | 90% of lines and branches | met at both levels | R008, R009 |
-| Mutants | 85% of 30, 70% of 20 in control | block met; lane 80% and 85% | R009, R011 |
-| Placed cells | about 73,000 | 95,031 at `STRIPS` = 48 | R005 |
+| Sustained accept rate | one accept per 120 core cycles, 24 hits per event | 120 cycles, 24 hits, 0 events lost | bench `+test=workload`, R018 |
+| Stop and restart, 5 times each domain and lane, 50,000 core cycles | 0 events lost or corrupted beyond those flagged | 0 on the RTL and on the final netlists, 5 seeds each | R019 |
+| Strip to pipeline write | at most 12 core cycles (99.8 ns) | 95.534 ns (11.49 cycles), RTL and final lane netlist | R018 |
+| Setup, slow corner, 5% OCV, both modes | slack >= 0 | lane +0.659 ns, block +0.338 ns, flat +0.283 ns | R018 |
+| Hold, slow and fast corners, both modes | slack >= 0 | lane +0.101 ns, block +0.106 ns, flat +0.097 ns; flat shift output hold +0.254 ns | R018 |
+| Recovery and removal, slow corner | slack >= 0 | lane +0.751 / +1.069 ns, block +2.651 / +0.823 ns, flat +1.032 / +0.804 ns | R018 |
+| Recovery and removal, fast corner | slack >= 0 | lane +1.602 / +0.435 ns, block +3.486 / +0.277 ns, flat +2.791 / +0.266 ns | R018 |
+| Reset release on one edge in every region | each domain's release reaches all its flops in one cycle | 8 release flops, each reaching only its own region and all its registers; worst flat recovery +1.032 ns (slow, lane 0), removal +0.266 ns (fast, `clk_cfg`); `make reset-release` | R018 |
+| `clk_lhc` insertion and skew, lanes and top | at most 5.1 ns and 0.7 ns | 2.800 and 0.265 ns (slow), 1.716 and 0.145 ns (typical), 1.092 and 0.073 ns (fast) | R018 |
+| `clk_ro` insertion and skew | at most 2.7 ns and 0.5 ns | 0.945 and 0.027 ns (slow), 0.377 and 0.013 ns (fast) | R018 |
+| Sampling spread within a lane | at most 0.4 ns | lanes 0 to 3: 0.154, 0.156, 0.156, 0.153 ns (slow); 0.061, 0.060, 0.060, 0.059 ns (fast) | R018 |
+| Static IR drop | 1.5% per level (3% in all) | lane 0.043%, block 0.050% | R018 |
+| Lane utilization | 56% of the core less macros and halos | 55.8% (65.8% with macros) | R018 |
+| Channels between lanes | at most 30 um | 29.76 um | R018 |
+| Outline | about 2.5:1; die area goals 953,100 um2 (lane), 5,346,000 um2 (block) | 3,635.52 x 1,470.42 um (2.47:1); 953,023 and 5,345,741 um2 | R018 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no fault | R018 |
+| DRC and LVS | clean | clean at both levels | R018 |
+| Coverage | 90% of lines and branches | lane 99.6% and 99.4%, block 98.7% and 98.2% | R018 |
+| Mutants | 85% of 30, 70% of 20 in control logic | lane 90% and 90%, block 86.7% and 85% | R018 |
+| Placed cells | about 73,000 (the specification's estimate) | 95,032 after placement, 100,872 after routing, at `STRIPS` = 48 | R012, R018 |
 
-The runs are recorded in `runs/` with the commit of each; the main
-sign-off figures of each level are in `runs/signoff.csv`.
+The runs are recorded in `runs/` with the commit of each; the sign-off
+figures of each level are in `runs/signoff.csv`.
 
 ## Repository
 
@@ -91,14 +86,14 @@ sign-off figures of each level are in `runs/signoff.csv`.
 |---|---|
 | `rtl/` | SystemVerilog RTL: `hre_pkg`, wrappers (`common/`), lane units (`lane/`), top units (`top/`) |
 | `tb/` | self-checking testbench of `hre_top` and its reference model |
-| `tests/` | own test inputs (`cases/`), testbenches of the own checks, cell stand-ins, the stop-restart simulation |
+| `tests/` | own test inputs (`cases/`), testbenches of the own checks, cell stand-ins, the stop-restart and late-synchronizer runs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts, one per stage, and per-level settings |
+| `flow/` | layout scripts, one per stage, per-level settings, corner factors, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and layout reports |
 | `signoff/` | sign-off configurations, locked limits, the pending list |
 | `designs/` | design descriptions read by sign-off |
-| `doc/` | specification (`plan.rst`), interface, review table, integration notes |
+| `doc/` | specification (`plan.rst`), interface, review table, integration notes, release notes |
 | `runs/` | run table, run records and the recorded sign-off figures |
 
 ## Building and testing
@@ -111,15 +106,18 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make lane-final`, `make top-final` | synthesis through routing, fill, GDS and (for the lane) the views the top reads |
+| `make lane-final`, `make top-final` | synthesis through routing, ECO, fill, GDS and (for the lane) the views the top reads |
 | `make own-checks` | the project's own checks on the final layouts |
-| `make stop-restart` | the stop-restart simulation on the RTL |
+| `make stop-restart`, `make stop-restart-netlist` | the stop-restart simulation on the RTL and on the final netlists |
+| `make handoff` | the hand-off views of both levels, read back once |
+| `make cell-breakdown`, `make worst-paths` | cells added by each layout stage, and the worst paths of each level |
 | `make signoff` | rebuilds both levels, runs the whole sign-off of the lane, then of the top, then the own checks |
 | `make ci` | everything CI runs |
 
-The test command is `make ci` (run by `.ci/run`); from a clean checkout it
-took 21 minutes on 15 cores at commit c7a053f. It runs the sign-off
-checks on the sources, testbench, coverage and mutants of both levels, the
-lane's flow through global placement with its own checks, the equivalence of
-that netlist with the RTL, the early sign-off of both levels, and every
-bad-input case of the own checks.
+The test command is `make ci`, which `.ci/run` calls. From a clean checkout
+it took 21 minutes on 15 cores at commit c7a053f. It runs the
+sign-off checks on the sources, testbench, coverage and mutants of both
+levels, the lane's flow through global placement with its own checks, the
+equivalence of that netlist with the RTL, the early sign-off of both levels,
+every bad-input case of the own checks, and the workload with late
+synchronizer bits.
