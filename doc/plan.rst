@@ -33,12 +33,15 @@ Levels and sizes
    * - Cells, planned: about 274 per strip and 4,600 fixed per lane
      - 4,600 + 48 x 274 = 17,750
      - 11,500 (lanes as blocks)
-   * - Cells after synthesis at ``STRIPS`` = 48, SRAMs included
-     - 17,976, of which 3,774 flops
-     - 11,484, of which 2,767 flops (lanes as blocks)
-   * - Cells after placement at ``STRIPS`` = 48
-     - 20,197
-     - 14,243 (lanes as blocks)
+   * - Cells after synthesis at ``STRIPS`` = 48, SRAMs included (R018)
+     - 17,974, of which 3,774 flops
+     - 11,507, of which 2,767 flops (lanes as blocks)
+   * - Cells after placement at ``STRIPS`` = 48 (R012)
+     - 20,195
+     - 14,252 (lanes as blocks)
+   * - Cells after routing (R018)
+     - 21,265
+     - 15,812 (lanes as blocks)
    * - ``STRIPS``
      - 48 (64 planned, 48 to 80 accepted)
      -
@@ -61,14 +64,15 @@ estimate.
 A lane costs about 274 cells per strip on top of about 4,600 fixed cells
 (22,176 cells at 64 strips and 17,795 at 48 in the lane's own synthesis runs
 of R001). At 64 strips the block would synthesize to about 100,000 cells. The
-nearest accepted value is the lowest, 48, which gives 4 x 17,976 + 11,484 =
-83,388 cells after synthesis and 4 x 20,197 + 14,243 = 95,031 after
-placement. The block is planned at this measured size, 30% over the
+nearest accepted value is the lowest, 48, which gives 4 x 17,974 + 11,507 =
+83,403 cells after synthesis and 4 x 20,195 + 14,252 = 95,032 after
+placement in the released layouts. The block is planned at this measured size, 30% over the
 specification's estimate. The per-strip cost is the function that the
 specification asks for (per-strip rate counters, dead time and width logic,
 and the per-phase hit map), and the fixed part is the record and window
-pipelines, so no function is cut and none is added. The figures come from the
-run record of the first synthesis and placement.
+pipelines, so no function is cut and none is added. The synthesis counts are
+those of sign-off's size check in R018, and the placement counts those of the
+cell breakdown in R012, on the same layouts.
 
 The SRAMs are the PDK's ``RM_IHPSG13_2P_512x32_c2_bm_bist``,
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``.

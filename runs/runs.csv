@@ -28,3 +28,5 @@ R017,6de40e6,hre_lane,mutants,48,,,,,,,,,,,27 of 30 caught (90%); control 18 of 
 R018,9ba8e7a,hre_lane,signoff,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x1099.98,SIGNOFF PASS
 R018,9ba8e7a,hre_top,signoff,48,15812,0.338,0.000,,,0.106,0,0,292851,3635.52x1470.42,SIGNOFF PASS; every own check passes
 R019,9ba8e7a,hre_top,stop-restart,48,,,,,,,,,,,5 seeds on RTL and on final netlists; 0 events lost or corrupted beyond those flagged
+R020,daa1584,hre_lane,release,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x1099.98,make signoff PASS and --release PASS
+R020,daa1584,hre_top,release,48,15812,0.338,0.000,,,0.106,0,0,292851,3635.52x1470.42,make signoff PASS and --release PASS; make handoff 24 read-back lines pass

@@ -17,12 +17,13 @@ at the east end. Only the top's own wires are drawn. The routed lane is in
 
 ## Status
 
-Release 1.0 is **signed off**. `make signoff` from a clean checkout (run
-R018, commit 9ba8e7a) gives `SIGNOFF PASS` for `hre_lane` and for `hre_top`
-in both modes (`func`, `shift`) at the slow, typical and fast corners, and
-every own check passes. The pending list (`signoff/pending`) is empty. The
-release notes are in `doc/release.rst`; the release runs at the release
-commit are recorded in run R020.
+Release 1.0 (commit daa1584) is **signed off**. `make signoff` from a clean
+checkout gives `SIGNOFF PASS` for `hre_lane` and for `hre_top` in both modes
+(`func`, `shift`) at the slow, typical and fast corners, and every own check
+passes: run R018 at commit 9ba8e7a, and again at the release commit in run
+R020, where `signoff run signoff/NAME.toml --release` also passes for both
+levels and `make handoff` reads every view back. The pending list
+(`signoff/pending`) is empty. The release notes are in `doc/release.rst`.
 
 Closed:
 
