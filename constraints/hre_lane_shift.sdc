@@ -15,11 +15,6 @@ set_case_analysis 1 [get_ports scan_en]
 # shift mode: test mode is on
 set_case_analysis 1 [get_ports scan_mode]
 
-# functional data
-# scan_en is held high in this mode, so every scan flop takes its scan data and the functional data pins take
-# no part; their checks are left out (flat timing fails if a scan flop's enable is not held high)
-set_disable_timing -from CLK -to D [get_lib_cells */sg13g2_sdfrbp*]
-
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
