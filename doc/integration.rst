@@ -755,7 +755,7 @@ under Clocks, and shift is timed with the netlist, the SPEF and the shift
 SDC.
 
 The views of release 1.0 were written by ``make handoff`` from a clean
-checkout of the release commit, and every read-back line passed (run R020).
+checkout of the release commit, and every read-back line passed (run R021).
 
 Open items
 ----------

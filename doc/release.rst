@@ -1,12 +1,11 @@
 Hit readout engine release 1.0
 ==============================
 
-Release 1.0 of the hit readout engine is the commit that brings this
-document. It holds the block ``hre_top`` and its hardened lane ``hre_lane`` in
-IHP SG13G2 at 120.24 MHz, from RTL to GDS, with the flow that rebuilds both
-levels and the checks that sign them off. The commit that follows it records
-the runs made at the release commit (R020) and changes no file that the build
-or the sign-off reads.
+Release 1.0 of the hit readout engine is commit a56cec0. It holds the block
+``hre_top`` and its hardened lane ``hre_lane`` in IHP SG13G2 at 120.24 MHz,
+from RTL to GDS, with the flow that rebuilds both levels and the checks that
+sign them off. The commits after it record the runs made at the release
+commit (R021) and change no file that the build or the sign-off reads.
 
 Contents
 --------
@@ -47,9 +46,11 @@ whole sign-off (``make signoff`` from a clean checkout, run R018, commit
     SIGNOFF PASS hre_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 At the release commit ``make signoff`` was run again from a clean checkout,
-followed by ``signoff run signoff/NAME.toml --release`` for each level. Run
-R020 records their verdict lines. The commits between 9ba8e7a and the release
-change only documents, run records and the recorded sign-off figures.
+followed by ``make handoff`` and ``signoff run signoff/NAME.toml --release``
+for each level. Run R021 records their verdict lines. Between 9ba8e7a and the
+release, the lane's shift SDC lost the exception on the scan flops' data pins
+that the top keeps (R021), and the other commits changed only documents, run
+records and the recorded sign-off figures.
 
 Hand-off views
 --------------
@@ -59,9 +60,10 @@ with fill, the LEF abstract, Liberty at the slow, typical and fast corners,
 the final netlist and one with supply connections, SPEF at each corner and
 the SDC of each mode, with ``MANIFEST.txt`` listing what each view was built
 from and ``READBACK.txt`` the result of reading each view back. The views are
-not committed. The views of release 1.0 were written from a clean checkout of the release
-commit, and every read-back line passed (R020). Hit readout engine integration notes, section
-Hand-off views, says what the read-back checks and what it does not.
+not committed. The views of release 1.0 were written from a clean checkout
+of the release commit, and every read-back line passed (R021). Hit readout
+engine integration notes, section Hand-off views, says what the read-back
+checks and what it does not.
 
 Known limitations
 -----------------

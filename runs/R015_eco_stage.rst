@@ -32,7 +32,10 @@ Fixes, one commit each:
   (margins 0.05 ns and 0.02 ns), routing only the nets that changed.
 - 6545fc4: the shift SDC disables the clock to D arc of the scan flops, the
   counterpart of the func SDC's clock to SCD arc. Flat timing fails unless
-  every one of the 17,867 scan enables is held high in shift.
+  every one of the 17,867 scan enables is held high in shift. The lane's shift SDC
+  lost the exception again at a56cec0, because the lane's early check needs
+  the strips' data paths timed (R021); the lane's layout is the same with and
+  without it.
 
 .. list-table::
    :header-rows: 1

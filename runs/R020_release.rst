@@ -40,3 +40,6 @@ level's figures with those recorded in ``runs/signoff.csv``, and passed it.
 
 Not checked here: the hand-off views against a chip-level flow, which Hit
 readout engine integration notes, section Hand-off views, describes.
+
+CI failed on the commit that followed, in the lane's early check, and the
+release was made again at a56cec0 (R021).

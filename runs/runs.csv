@@ -30,3 +30,5 @@ R018,9ba8e7a,hre_top,signoff,48,15812,0.338,0.000,,,0.106,0,0,292851,3635.52x147
 R019,9ba8e7a,hre_top,stop-restart,48,,,,,,,,,,,5 seeds on RTL and on final netlists; 0 events lost or corrupted beyond those flagged
 R020,daa1584,hre_lane,release,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x1099.98,make signoff PASS and --release PASS
 R020,daa1584,hre_top,release,48,15812,0.338,0.000,,,0.106,0,0,292851,3635.52x1470.42,make signoff PASS and --release PASS; make handoff 24 read-back lines pass
+R021,a56cec0,hre_lane,release,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x1099.98,lane shift SDC keeps the D checks; make signoff PASS and --release PASS
+R021,a56cec0,hre_top,release,48,15812,0.338,0.000,,,0.106,0,0,292851,3635.52x1470.42,make signoff PASS and --release PASS; make handoff 24 read-back lines pass; CI 16 min

@@ -5,15 +5,15 @@ hre_lane,bench_hits_per_event,24
 hre_lane,cell_area_um2,397600
 hre_lane,core_area_um2,935985
 hre_lane,die_area_um2,953023
-hre_lane,excepted_endpoints,384
-hre_lane,exceptions,10
+hre_lane,excepted_endpoints,576
+hre_lane,exceptions,9
 hre_lane,hold_slack_ns,0.100765
 hre_lane,max_delays_ns,1.5
 hre_lane,period_ns,8.3167
 hre_lane,power_mw,35.4624
 hre_lane,setup_slack_ns,0.658853
 hre_lane,synth_cells,17974
-hre_lane,timed_endpoints,15555
+hre_lane,timed_endpoints,19322
 hre_lane,wire_length_um,994982
 hre_top,bench_event_interval_cycles,120
 hre_top,bench_events_lost,0

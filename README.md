@@ -17,11 +17,11 @@ at the east end. Only the top's own wires are drawn. The routed lane is in
 
 ## Status
 
-Release 1.0 (commit daa1584) is **signed off**. `make signoff` from a clean
+Release 1.0 (commit a56cec0) is **signed off**. `make signoff` from a clean
 checkout gives `SIGNOFF PASS` for `hre_lane` and for `hre_top` in both modes
 (`func`, `shift`) at the slow, typical and fast corners, and every own check
 passes: run R018 at commit 9ba8e7a, and again at the release commit in run
-R020, where `signoff run signoff/NAME.toml --release` also passes for both
+R021, where `signoff run signoff/NAME.toml --release` also passes for both
 levels and `make handoff` reads every view back. The pending list
 (`signoff/pending`) is empty. The release notes are in `doc/release.rst`.
 
@@ -116,7 +116,7 @@ folder.
 | `make ci` | everything CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. From a clean checkout
-it took 21 minutes on 15 cores at commit c7a053f. It runs the
+it took 16 minutes on 15 cores at commit a56cec0, with an empty `HOME`. It runs the
 sign-off checks on the sources, testbench, coverage and mutants of both
 levels, the lane's flow through global placement with its own checks, the
 equivalence of that netlist with the RTL, the early sign-off of both levels,
