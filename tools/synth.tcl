@@ -58,7 +58,7 @@ if {$level eq "hre_top"} {
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
 file mkdir $out/synth $out/equiv/in
-synthesize -stages $out/equiv/in/stages
+synthesize -effort high -unknowns keep -stages $out/equiv/in/stages
 write_netlist $out/synth.v
 
 # reports
