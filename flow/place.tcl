@@ -48,6 +48,64 @@ write_figures $report_dir/place_utilization.txt [list \
 
 source flow/scan_stitch.tcl
 
+# constant pins of the SRAMs: one tie cell for each group of up to eight neighbouring pins of one macro,
+# in place of the one tie net that synthesis gives and the tie cell a pin that repair would make of it
+set tie_group 8
+set tie_span [expr {round(40.0 * $dbu)}]
+set tie_cells 0
+set tied_pins 0
+foreach tie [$block getInsts] {
+  set master [$tie getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} continue
+  set net [[$tie getFirstOutput] getNet]
+  if {$net eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list [[$iterm getInst] getName] $x $y $iterm]
+    }
+  }
+  set groups {}
+  set group {}
+  foreach pin [lsort -index 0 [lsort -integer -index 1 $pins]] {
+    if {$group ne {} && ([llength $group] == $tie_group || [lindex $pin 0] ne [lindex $group 0 0]
+                         || [lindex $pin 1] - [lindex $group 0 1] > $tie_span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $pin
+  }
+  if {$group ne {}} {
+    lappend groups $group
+  }
+  foreach group $groups {
+    set group_net [odb::dbNet_create $block [$tie getName]_net_$tie_cells]
+    set group_tie [odb::dbInst_create $block $master [$tie getName]_$tie_cells]
+    [$group_tie getFirstOutput] connect $group_net
+    set x 0
+    set y 0
+    foreach pin $group {
+      set iterm [lindex $pin 3]
+      $iterm disconnect
+      $iterm connect $group_net
+      incr x [lindex $pin 1]
+      incr y [lindex $pin 2]
+    }
+    $group_tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $group_tie setPlacementStatus PLACED
+    # repair would otherwise give each pin of a block a tie cell of its own again
+    $group_net setDoNotTouch 1
+    incr tie_cells
+    incr tied_pins [llength $group]
+  }
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "tie cells: $tie_cells for $tied_pins constant pins of the SRAMs"
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 if {$unbuffered_nets ne {}} {
