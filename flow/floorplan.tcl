@@ -106,19 +106,21 @@ switch $level {
     }
 
     # coincidence pipeline at the north centre, derandomizer pair at the east end
-    set band_top [expr {$die_height - $core_margin_y - $macro_halo}]
+    # flush with the core's north and east edges, with their halos beyond them
+    set core [$block getCoreArea]
+    set band_top [expr {[$core yMax] / double($dbu)}]
     set coin [lindex [instances_of $coin_master] 0]
     set coin_width [expr {[[$coin getMaster] getWidth] / double($dbu)}]
     set coin_height [expr {[[$coin getMaster] getHeight] / double($dbu)}]
     set x [snap [expr {($die_width - $coin_width) / 2}] $site_width]
-    set y [snap [expr {$band_top - $coin_height}] 0.42]
+    set y [expr {floor(($band_top - $coin_height) / 0.42) * 0.42}]
     place_macro -macro_name [$coin getName] -location [list $x $y] -orientation $top_macro_orientation -exact
-    set x [expr {$die_width - $core_margin_x - $macro_halo}]
+    set x [expr {[$core xMax] / double($dbu)}]
     foreach derand [lreverse [instances_of $derand_master]] {
       set width [expr {[[$derand getMaster] getWidth] / double($dbu)}]
       set height [expr {[[$derand getMaster] getHeight] / double($dbu)}]
-      set x [snap [expr {$x - $width}] $site_width]
-      place_macro -macro_name [$derand getName] -location [list $x [snap [expr {$band_top - $height}] 0.42]] -orientation $top_macro_orientation -exact
+      set x [expr {floor(($x - $width) / $site_width) * $site_width}]
+      place_macro -macro_name [$derand getName] -location [list $x [expr {floor(($band_top - $height) / 0.42) * 0.42}]] -orientation $top_macro_orientation -exact
       set x [expr {$x - $derand_gap}]
     }
   }

@@ -8,12 +8,12 @@ set core_margin_x 4.8
 set core_margin_y 3.78
 # 62 sites: the widest channel of whole sites that stays within 30 um
 set lane_channel 29.76
-set lane_side_margin 40.32
-# three rows under the lanes, clear of their halo, hold the buffers of the strip pins
-set lane_south_margin 30.24
-# the corridor under the derandomizers carries the north pins of lanes 2 and 3 westwards;
-# at 280 um it was 46 um high and its global route overflowed on 1,148 gcell edges
-set band_height 340.0
+# the lanes stand on the core's edges, so that their halos hold no rows
+set lane_side_margin 4.8
+set lane_south_margin 3.78
+# the derandomizers' height and a corridor under them for the north pins of lanes 2 and 3 and their own
+# ports; at 300 um its global route overflowed on 2 gcell edges at their south edge
+set band_height 310.0
 
 # floorplan: macros
 set coin_master RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -59,13 +59,15 @@ set sram_grid_halo 2.0
 set macro_strap_layer Metal5
 set macro_strap_width 2.0
 set macro_strap_spacing 2.0
-set macro_strap_pitch 16.0
+# the top's signals cross the derandomizers on Metal5 between these straps
+set macro_strap_pitch 48.0
 set macro_strap_offset 4.0
 set supply_pin_layers {TopMetal2}
 
 # placement
 set place_density 0.60
-set unbuffered_nets {}
+# the strip pins lead straight up to the lanes' own input buffers
+set unbuffered_nets {strip*}
 
 # clock tree and repair
 set repair_corners {slow fast}
