@@ -122,7 +122,8 @@ proc shift_step {muxes scan_clock corner delay_cell step tolerance} {
   set added 0
   set removed 0
   dict for {mux mean} $means {
-    set cells [expr {round(($reference - $mean) / $step)}]
+    # a tree that lies between two cell counts is moved only past 0.6 of a step, or it would swing between them
+    set cells [expr {int(($reference - $mean) / $step + ($reference > $mean ? 0.4 : -0.4))}]
     if {abs($reference - $mean) <= $tolerance || $cells == 0} {
       continue
     }
