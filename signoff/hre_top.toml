@@ -21,6 +21,17 @@ modes = ["func"]
 input_ns = [0.0, 3.327]
 output_ns = [0.0, 3.327]
 
+# release 1.1: the block's die area and outline, inside the ceilings of the limits
+[[goal]]
+figure = "die_area_um2"
+max = 5000000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.4
+max = 2.6
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
