@@ -140,7 +140,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 at the PDK's pitch of 3.28 um, width and space 1.64 um
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers
 
@@ -224,6 +225,9 @@ switch $level {
       if {$from eq "band"} {
         set from [expr {$die_height - $band_height}]
         set to [expr {$die_height - $core_margin_y}]
+      } elseif {$from eq "corridor"} {
+        set from [expr {$die_height - $band_height}]
+        set to [expr {$from + $corridor_pin_span}]
       } elseif {$edge in {top bottom}} {
         set from [expr {$from * $die_width}]
         set to [expr {$to * $die_width}]

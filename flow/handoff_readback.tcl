@@ -205,6 +205,9 @@ switch $part {
           if {$from eq "band"} {
             set from [expr {$die_height - $band_height}]
             set to [expr {$die_height - $core_margin_y}]
+          } elseif {$from eq "corridor"} {
+            set from [expr {$die_height - $band_height}]
+            set to [expr {$from + $corridor_pin_span}]
           } elseif {$edge in {top bottom}} {
             set from [expr {$from * $die_width}]
             set to [expr {$to * $die_width}]

@@ -28,10 +28,12 @@ set pin_layer Metal4
 set pin_layer_horizontal Metal3
 set pin_min_distance 0.84
 set pin_corner_avoidance 20
+# the readout pins face the corridor under the derandomizers, not the macros, which block Metal1 to Metal4
+set corridor_pin_span 60.0
 set pin_regions {
   {top 0.42 0.58 {coin_data coin_valid}}
   {top 0.20 0.40 {acc_strobe acc_bcid acc_bcr clk_lhc rst_lhc_n stop_lhc_req stop_lane_req}}
-  {right band band {ro_data ro_valid ro_ready clk_ro rst_ro_n stop_ro_req}}
+  {right corridor corridor {ro_data ro_valid ro_ready clk_ro rst_ro_n stop_ro_req}}
   {left band band {s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
                    s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr
                    s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp
