@@ -459,18 +459,17 @@ Data rates
 Floorplan
 ---------
 
-The block is a rectangle of about 3,450 x 1,360 um (2.5:1). The four lanes
-stand in a row along the south edge, lanes 0 to 3 from west to east, with
-channels of at most 30 um between them. The top band, about 280 um tall, runs
-along the north edge. The outlines are derived below from the macro sizes
-and were then resized from the first synthesis's cell area. As built (run
-R007), the lane is 866.40 x 1,099.98 um (1,785 sites wide, its height set by
-the netlist at 56%), the channels are 29.76 um (62 sites), the top band is
-340 um, and the block is 3,635.52 x 1,470.42 um (2.47:1), with three rows
-under the lanes for the buffers of the block's strip pins. The top band grew
-from 280 to 340 um because the corridor under the derandomizers, which
-carries the north pins of lanes 2 and 3 westwards, overflowed in global
-routing at 46 um.
+The block is a rectangle of 3,516.48 x 1,414.14 um (2.49:1, 4,972,795
+um\ :sup:`2`). The four lanes stand in a row along the south edge, lanes 0 to
+3 from west to east, with 29.76 um channels (62 sites) between them. Lane 0
+and lane 3 stand on the core's west and east edges and every lane on its
+south edge, so the lanes' halos fall in the core margin and no rows lie beside
+or below a lane. The top band, 310 um tall, runs along the north edge. The
+sizes below are derived from the macro sizes and the synthesized cell area,
+and the band height from the routing demand measured at placement (run R022).
+Release 1.0 had a 340 um band, 40.32 um margins beside the lanes and three
+rows under them for port buffers of the strip pins, and a 1,785-site lane; its
+block was 3,635.52 x 1,470.42 um (5,345,741 um\ :sup:`2`).
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +498,7 @@ routing at 46 um.
 Lane
 ~~~~
 
-The lane is about 820 x 1,020 um and is arranged from south to north along its
+The lane is 854.40 x 1,099.98 um and is arranged from south to north along its
 data flow.
 
 .. list-table::
@@ -529,45 +528,110 @@ Both macros are almost as wide as the lane, so all vertical traffic between
 the south band and the north edge runs in the side channels beside them.
 
 - Width. The record store, 702.83 um, is the widest macro. With a 10 um halo
-  on each side it takes 722.83 um, which leaves two side channels of about
-  48.6 um in an 820 um lane.
-- Side channel tracks. 48.6 um at the 0.48 um pitch of Metal2 and Metal4 is
-  about 100 vertical tracks per layer and side, about 400 in all. The nets
-  that must cross are about 160: about 100 north-edge port signals other than
+  on each side it takes 722.83 um. The lane is 1,760 sites wide (844.80 um of
+  core), which leaves two side channels of 61.0 um. The width is the one that
+  makes the block about 2.5:1 with the band below, and the height then follows from
+  the netlist.
+- Side channel tracks. 61.0 um at the 0.48 um pitch of Metal2 and Metal4 is
+  127 vertical tracks per layer and side, about 500 in all. The nets that must
+  cross are about 160: about 100 north-edge port signals other than
   ``frag_*``, the record store's write port, and the descriptor hand-off to
   the fragment reader.
-- Height. The two macros with their halos take 239.77 + 156.97 = 396.74 um,
-  which leaves about 623 um of full-width rows in a 1,020 um lane.
-- Area. The outline is 836,400 um\ :sup:`2`. The macros with their halos take
-  282,618 um\ :sup:`2`, which leaves 553,782 um\ :sup:`2` for cells. At 56%
-  this holds 310,118 um\ :sup:`2` of standard cells, about 20.7 um\ :sup:`2`
-  for each of 15,000 estimated cells.
+- Height. The core height is the number of whole rows that holds the scan
+  netlist's cell area at 56% beside the macros and their halos. At 360,948
+  um\ :sup:`2` of cells and 275,541 um\ :sup:`2` of macros and halos this is
+  289 rows, 1,092.42 um of core and 1,099.98 um of die.
+- Area. The outline is 939,823 um\ :sup:`2`, against 953,023 um\ :sup:`2` in
+  release 1.0. The cell area fell by 7,816 um\ :sup:`2` (2.1%) because
+  synthesis now maps at its higher effort, which gives 16,937 cells in place of
+  17,974 from the same RTL (run R022).
 
 Lane utilization is the standard-cell area after global placement of the scan
 netlist, before the clock tree and repair, over the core area less the macros
 and their halos. The lane is sized for 56% on this basis. The placer's figure,
-which counts the macros, is then (310,118 + 246,917) / 836,400 = 66.6%. The
+which counts the macros, is then (360,948 + 246,917) / 922,876 = 65.9%. The
 floorplan check prints both figures and the flop share.
 
 Block
 ~~~~~
 
-- Width. Four lanes and three 30 um channels take 4 x 820 + 3 x 30 = 3,370 um,
-  which leaves 40 um at each end in a 3,450 um block.
-- Height. A lane and the top band take 1,020 + 280 = 1,300 um, which leaves
-  60 um for the block's edges and the gap between the lanes' north pins and
-  the top band in a 1,360 um block. 3,450 / 1,360 is 2.54.
-- Top band. The derandomizer macros with 10 um halos are 239.77 um tall, which
-  sets the band at about 280 um with rows under their south-facing pins. The
-  band holds about 567,000 um\ :sup:`2` outside the macros and halos, about
-  twice the area of 13,000 cells at the lane's average cell size.
+- Width. Four lanes and three channels take 4 x 854.40 + 3 x 29.76 =
+  3,506.88 um, and the core margins 4.80 um at each end, so the block is
+  3,516.48 um wide.
+- Height. The core margin of 3.78 um, a lane of 1,099.98 um and the band of
+  310 um give 1,413.76 um, 1,414.14 um on the 0.42 um grid. 3,516.48 /
+  1,414.14 is 2.49.
+- Band contents. The top's scan netlist has 252,309 um\ :sup:`2` of cells.
+  The band's core is 3,506.88 x 291.6 um above the lanes' halos, less the
+  macros and their halos (the derandomizers 1,405.98 x 234.77 um with their
+  south halo, the coincidence SRAM 446.64 x 133.78 um), which leaves about
+  625,000 um\ :sup:`2` of rows, so the band starts at about 40%. The clock
+  tree and repair add about 15% (release 1.0: 253,457 to 292,851
+  um\ :sup:`2`), to about 47%.
+- Macros. The derandomizer pair stands flush with the core's north-east corner,
+  20 um apart, pins facing south. The coincidence SRAM stands flush with the
+  north edge at the centre, under the ``coin_*`` pins. Their halos beyond the
+  core edge cost no rows.
+- Corridor. Between the lanes' north edge (y 1,103.76 um) and the
+  derandomizers' south edge (y 1,190.28 um) lies a corridor of 86.52 um, east
+  of x 2,120 um. All of lane 3's 141 signal pins and 104 of lane 2's lie under
+  the derandomizers, and each derandomizer spreads its data pins over the
+  macro's width. In a placed block (run R022, row G) 294 signal nets cross the
+  line x = 2,130 um at the derandomizers' west end, 398 cross x = 1,000 um
+  over the open band and 121 cross x = 3,300 um.
+- Corridor tracks. 86.52 um holds 206 horizontal tracks on each of Metal3 and
+  Metal5. The corridor's 15 rows have 16 rails, and at each crossing of a
+  TopMetal1 strap a rail's via stack takes three tracks of each layer, which
+  leaves about 161 through-tracks a layer, and about 258 on both after the
+  router's reserve (0.25 on Metal3, 0.15 on Metal5). The rest, at least 36
+  nets at the cut, must cross over the derandomizers on Metal5.
+- Over the derandomizers. The SRAMs block Metal1 to Metal3 over their whole
+  area, and Metal4 with obstructions and their supply pins. Metal5, 523
+  tracks over a macro's height, is free but for the supply straps, which stand
+  48 um apart instead of 16 (ten straps take about 70 tracks). A net reaches
+  it on TopMetal1, at the PDK's pitch of 3.28 um (about 209 tracks over one
+  macro's width, less the grid's straps), or on Metal4 in the 20 um gap
+  between the macros and past their west end.
+- Band height. The band is the derandomizer height, 219.77 um, the core margin
+  and the corridor. It was chosen from global routes of the placed block
+  (run R022): at 280 and 290 um the placement's route overflowed on 1,742 and
+  442 tracks with the wider strap pitch, at 300 um on 59, and the route stage
+  then still left 2 tracks over at the derandomizers' south edge. At 310 um
+  the placement's route left 5 tracks over and the route stage none, and
+  detailed routing finished without a violation. These routes counted
+  TopMetal1 at a pitch of 2.28 um, which overstates its tracks by half; the
+  layouts of release 1.1 are built at 3.28 um.
 
 The top band holds the coincidence SRAM at the north centre near ``coin_*``,
 the two derandomizer macros side by side at the east end near ``ro_*``, the
-AXI slave at the west end, and the builder in the middle above the lanes'
-north pins. The block pins are on the edges given in Hit readout engine
-interface, section Block ports. The block's strip pins for each lane are
-placed under that lane, each aligned with the lane's own strip pin.
+AXI slave at the west end, and the accept, coincidence and frame logic between
+the AXI slave and the derandomizers, above lanes 0 to 2. The block pins are on
+the edges given in Hit readout engine interface, section Block ports. The
+block's strip pins for each lane are placed under that lane, each aligned with
+the lane's own strip pin, and each leads straight up to it without a buffer of
+the top's, because the lane buffers its own inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Extent
+   * - north
+     - 54: ``coin_*`` (33) over 0.42 to 0.58 of the width, ``acc_*`` (14),
+       ``clk_lhc``, ``rst_lhc_n``, ``stop_lhc_req`` and ``stop_lane_req`` (7)
+       over 0.20 to 0.40
+     - 563 and 703 um
+   * - east
+     - 37: ``ro_*``, ``clk_ro``, ``rst_ro_n``, ``stop_ro_req``
+     - 60 um facing the corridor, not the derandomizers
+   * - west
+     - 143: ``s_axi_*`` (114), ``clk_cfg_out``, ``rst_cfg_n`` and the scan
+       ports (29)
+     - the band, 306 um
+   * - south
+     - 192 strips, 48 under each lane
+     - the lanes' strip pitch
 
 Power grid
 ----------
@@ -672,7 +736,8 @@ split into a lane share and a top share.
        channel and the skew between the two flops
    * - lane to top (``cfg_*`` outputs, ``frag_*``, ``stat_aligned``)
      - output delay 40%, 3.33 ns
-     - 60%, 4.99 ns from the lane's output flop to the pin
+     - 60%, 4.99 ns from the lane's output flop to the pin, less 0.25 ns
+       uncertainty, so 4.74 ns
      - 40%, 3.33 ns for the wire, the top register's setup and the skew
    * - ``rst_lhc_n`` from the top's retiming flop
      - input delay 20%, 1.66 ns
@@ -687,8 +752,10 @@ split into a lane share and a top share.
 0.4 x 8.3167 = 3.33 ns, 0.6 x 8.3167 = 4.99 ns, 0.2 x 8.3167 = 1.66 ns and
 0.3 x 8.3167 = 2.50 ns. The lane side of each path
 is one flop and the buffers to its pin, so it needs much less than its share.
-The top side is short too, because the lanes' north pins face the top band
-across a gap of less than 60 um. As for the block's ports, the budgets count
+The top side is longest for lane 3, whose pins lie under the derandomizers:
+from its easternmost pin (x 3,384 um) to the frame and register logic above
+lanes 0 to 2 is up to about 2.5 mm of buffered wire, about 1.3 ns of the 3.33
+ns at the slow corner. As for the block's ports, the budgets count
 from the mean clock arrival at the port registers. The top is timed against
 the lane's Liberty model, which holds the lane's real pin timing, so the split
 is a planning figure and the full paths are checked by ``make flat-timing``.
