@@ -134,7 +134,18 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+set first_row [lindex [$block getRows] 0]
+set row_site [$first_row getSite]
+set row_origin [$first_row getOrigin]
+set row_sites [$first_row getSiteCount]
+set row_orientation [$first_row getOrient]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# the cut also takes the bottom row under the lanes, which holds the buffers of the strip pins
+if {$partitions ne {}} {
+  odb::dbRow_create $block strip_buffers $row_site {*}$row_origin $row_orientation HORIZONTAL $row_sites \
+    [$row_site getWidth]
+}
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -6,10 +6,10 @@ set partitions {}
 set target_utilization 0.56
 set site_width 0.48
 set row_height 3.78
-# the width that makes the block 2.5:1 with the 310 um band, around four lanes sized for the synthesis at
-# 48 strips (360,948 um2 of scan cells at 56% beside 275,541 um2 of macros and halos); the height follows
-# the netlist
-set core_sites 1760
+# the width that makes the block 2.5:1 with the 310 um band and the row of strip buffers, around four lanes
+# sized for the synthesis at 48 strips (360,948 um2 of scan cells at 56% beside 275,541 um2 of macros and
+# halos); the height follows the netlist
+set core_sites 1800
 set core_margin_x 4.8
 set core_margin_y 3.78
 

@@ -6,11 +6,13 @@ set partitions {hre_lane}
 set site_width 0.48
 set core_margin_x 4.8
 set core_margin_y 3.78
-# 62 sites: the widest channel of whole sites that stays within 30 um
-set lane_channel 29.76
-# the lanes stand on the core's edges, so that their halos hold no rows
+# 31 sites between the lanes, which hold no rows; at 20 and 26 sites the power grid could not reach the rails
+# of the band's first rows above the lanes (PDN-0179)
+set lane_channel 14.88
+# the lanes stand on the core's west and east edges, so that their halos hold no rows; under them one row,
+# clear of their halo, holds the buffers of the strip pins
 set lane_side_margin 4.8
-set lane_south_margin 3.78
+set lane_south_margin 22.68
 # the derandomizers' height and a corridor under them for the north pins of lanes 2 and 3 and their own
 # ports; at 300 um its global route overflowed on 2 gcell edges at their south edge
 set band_height 310.0
@@ -58,6 +60,8 @@ set top_strap_spacing 6.0
 set top_strap_pitch 60.0
 set top_strap_offset 20.0
 set sram_grid_halo 2.0
+# the core grid's straps reach down past the lanes to the row of strip buffers under them
+set partition_grid_halo 2.0
 set macro_strap_layer Metal5
 set macro_strap_width 2.0
 set macro_strap_spacing 2.0
@@ -68,8 +72,7 @@ set supply_pin_layers {TopMetal2}
 
 # placement
 set place_density 0.60
-# the strip pins lead straight up to the lanes' own input buffers
-set unbuffered_nets {strip*}
+set unbuffered_nets {}
 
 # clock tree and repair
 set repair_corners {slow fast}

@@ -36,7 +36,8 @@ foreach master $macros {
 
 # partitions: their supply pins join the top straps
 foreach partition $partitions {
-  define_pdn_grid -name block_$partition -macro -cells $partition -grid_over_boundary
+  define_pdn_grid -name block_$partition -macro -cells $partition -grid_over_boundary \
+    -halo $partition_grid_halo
   add_pdn_connect -grid block_$partition -layers [list $strap_layer $top_strap_layer]
 }
 
