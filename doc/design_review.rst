@@ -5,7 +5,11 @@ The table records the faults found in Hit readout engine implementation plan
 before design work began. They were found by working concrete cases through
 the plan: ordinary traffic, limits, errors and mode changes, and its budgets
 recomputed across boundaries and corners. DR9 to DR14 come from a second pass
-over the corrected plan. Each row gives the failing case, its severity, the
+over the corrected plan. DR15 to DR21 come from the review of the smaller
+floorplan of release 1.1 (Hit readout engine implementation plan, section
+Floorplan), in which the band contents, the routing demand across the band,
+the pins of each edge, the lane-to-top budget and the clock insertion to the
+far lane were worked through. Each row gives the failing case, its severity, the
 fix now in the plan and in Hit readout engine interface, and the tests or
 runs that exercise it. Testbench runs are named by their ``+test`` argument
 and the project's own checks by their make target. The status gives the
@@ -196,3 +200,70 @@ the figures.
        is in progress, and an access to a stopped lane gets SLVERR.
      - ``+test=registers`` (accesses with a lane stopped)
      - passing (R018)
+   * - DR15
+     - The plan gave a 300 um band and a 3,516.48 x 1,404.06 um block, while
+       the flow built 310 um and 1,414.14 um, and the corridor figures and
+       the run behind them were for 300 um.
+     - medium
+     - One height, 310 um, in the plan and the flow, with the corridor, band
+       and outline derived for it, and the run record of the heights tried.
+     - R022; the block's die area and aspect goals of the sign-off
+     - passing (R023)
+   * - DR16
+     - The corridor's 206 tracks a layer counted the tracks that the rails'
+       via stacks to the TopMetal1 straps block: 16 rails take three tracks
+       of each layer at every strap, so 258 tracks after the router's
+       reserve remain, not 284, against 294 nets at x = 2,130 um.
+     - medium
+     - The plan counts the corridor net of the via stacks and states how many
+       nets must cross over the derandomizers on Metal5 (at least 29 in the
+       final floorplan). The band height rests on global routes of the placed
+       block, not on the count.
+     - route stage's global route (no overflow) and detailed routing (no
+       violation) of the top
+     - passing (R023)
+   * - DR17
+     - TopMetal1, the only way up over the SRAMs, had tracks at 2.28 um, while
+       its width and space of 1.64 um need 3.28 um. The global router counted
+       300 tracks over a derandomizer where 150 are usable, so the band
+       heights were judged on too many tracks.
+     - medium
+     - TopMetal1 tracks at the PDK's pitch of 3.28 um and offset of 1.64 um.
+       The top at 310 um was built again on them.
+     - route stage's global route and detailed routing of the top
+     - passing (R023)
+   * - DR18
+     - The area and aspect targets of release 1.1 were held by no check: the
+       limits allow the release 1.0 outlines, so a block of 3,516.48 x
+       1,443.96 um (5,077,695 um\ :sup:`2`) would have passed.
+     - medium
+     - Goals in the block's sign-off configuration: die area at most
+       5,000,000 um\ :sup:`2` and width over height between 2.4 and 2.6.
+     - the sign-off's goals check of ``hre_top``
+     - passing (R023)
+   * - DR19
+     - The readout pins could be placed anywhere on the east edge of the
+       band, 218 um of which faces a derandomizer 5.23 um from the die edge,
+       where only about 13 tracks lead to the corridor.
+     - low
+     - The readout pins lie on the 60 um of the east edge that faces the
+       corridor.
+     - ``make handoff`` (the read-back checks each pin against its region);
+       routing of the top with no violation
+     - passing (R023)
+   * - DR20
+     - The lane-to-top row gave the lane 4.99 ns from its output flop to its
+       pin; with the 0.25 ns uncertainty it has 4.74 ns, and 4.99 + 3.33 +
+       0.25 ns exceeds the period.
+     - low
+     - The plan states 4.74 ns for the lane's share.
+     - the lane's sign-off timing, which holds the lane to 4.74 ns
+     - passing (R023)
+   * - DR21
+     - The plan put about half of lane 2's pins under the derandomizers (104
+       of 141 are) and gave lane 3's farthest top path about 1 ns of wire
+       (about 2.5 mm, 1.3 ns at the slow corner).
+     - low
+     - Figures corrected in the plan.
+     - flat timing in both modes
+     - passing (R023)

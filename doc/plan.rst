@@ -459,17 +459,18 @@ Data rates
 Floorplan
 ---------
 
-The block is a rectangle of 3,516.48 x 1,414.14 um (2.49:1, 4,972,795
+The block is a rectangle of 3,548.64 x 1,406.58 um (2.52:1, 4,991,446
 um\ :sup:`2`). The four lanes stand in a row along the south edge, lanes 0 to
-3 from west to east, with 29.76 um channels (62 sites) between them. Lane 0
-and lane 3 stand on the core's west and east edges and every lane on its
-south edge, so the lanes' halos fall in the core margin and no rows lie beside
-or below a lane. The top band, 310 um tall, runs along the north edge. The
-sizes below are derived from the macro sizes and the synthesized cell area,
-and the band height from the routing demand measured at placement (run R022).
-Release 1.0 had a 340 um band, 40.32 um margins beside the lanes and three
-rows under them for port buffers of the strip pins, and a 1,785-site lane; its
-block was 3,635.52 x 1,470.42 um (5,345,741 um\ :sup:`2`).
+3 from west to east, with 14.88 um channels (31 sites) between them. Lane 0
+and lane 3 stand on the core's west and east edges, so that no rows lie beside
+the lanes. Under the lanes one row holds the port buffers of the strip pins,
+below the lanes' 15 um halo. The top band, 310 um tall, runs along the north
+edge. The sizes below are derived from the macro sizes and the synthesized
+cell area, and the band height from the routing demand measured at placement
+and global routing (runs R022 and R023). Release 1.0 had a 340 um band,
+29.76 um channels, 40.32 um margins beside the lanes and three rows under
+them, and a 1,785-site lane; its block was 3,635.52 x 1,470.42 um
+(5,345,741 um\ :sup:`2`).
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +499,7 @@ block was 3,635.52 x 1,470.42 um (5,345,741 um\ :sup:`2`).
 Lane
 ~~~~
 
-The lane is 854.40 x 1,099.98 um and is arranged from south to north along its
+The lane is 873.60 x 1,073.52 um and is arranged from south to north along its
 data flow.
 
 .. list-table::
@@ -528,20 +529,20 @@ Both macros are almost as wide as the lane, so all vertical traffic between
 the south band and the north edge runs in the side channels beside them.
 
 - Width. The record store, 702.83 um, is the widest macro. With a 10 um halo
-  on each side it takes 722.83 um. The lane is 1,760 sites wide (844.80 um of
-  core), which leaves two side channels of 61.0 um. The width is the one that
-  makes the block about 2.5:1 with the band below, and the height then follows from
-  the netlist.
-- Side channel tracks. 61.0 um at the 0.48 um pitch of Metal2 and Metal4 is
-  127 vertical tracks per layer and side, about 500 in all. The nets that must
+  on each side it takes 722.83 um. The lane is 1,800 sites wide (864.00 um of
+  core), which leaves two side channels of 70.6 um. The width is the one that
+  makes the block about 2.5:1 with the band below, and the height then
+  follows from the netlist.
+- Side channel tracks. 70.6 um at the 0.48 um pitch of Metal2 and Metal4 is
+  147 vertical tracks per layer and side, about 590 in all. The nets that must
   cross are about 160: about 100 north-edge port signals other than
   ``frag_*``, the record store's write port, and the descriptor hand-off to
   the fragment reader.
 - Height. The core height is the number of whole rows that holds the scan
   netlist's cell area at 56% beside the macros and their halos. At 360,948
   um\ :sup:`2` of cells and 275,541 um\ :sup:`2` of macros and halos this is
-  289 rows, 1,092.42 um of core and 1,099.98 um of die.
-- Area. The outline is 939,823 um\ :sup:`2`, against 953,023 um\ :sup:`2` in
+  282 rows, 1,065.96 um of core and 1,073.52 um of die.
+- Area. The outline is 937,827 um\ :sup:`2`, against 953,023 um\ :sup:`2` in
   release 1.0. The cell area fell by 7,816 um\ :sup:`2` (2.1%) because
   synthesis now maps at its higher effort, which gives 16,937 cells in place of
   17,974 from the same RTL (run R022).
@@ -549,41 +550,46 @@ the south band and the north edge runs in the side channels beside them.
 Lane utilization is the standard-cell area after global placement of the scan
 netlist, before the clock tree and repair, over the core area less the macros
 and their halos. The lane is sized for 56% on this basis. The placer's figure,
-which counts the macros, is then (360,948 + 246,917) / 922,876 = 65.9%. The
+which counts the macros, is then (360,948 + 246,917) / 920,989 = 66.0%. The
 floorplan check prints both figures and the flop share.
 
 Block
 ~~~~~
 
-- Width. Four lanes and three channels take 4 x 854.40 + 3 x 29.76 =
-  3,506.88 um, and the core margins 4.80 um at each end, so the block is
-  3,516.48 um wide.
-- Height. The core margin of 3.78 um, a lane of 1,099.98 um and the band of
-  310 um give 1,413.76 um, 1,414.14 um on the 0.42 um grid. 3,516.48 /
-  1,414.14 is 2.49.
-- Band contents. The top's scan netlist has 252,309 um\ :sup:`2` of cells.
-  The band's core is 3,506.88 x 291.6 um above the lanes' halos, less the
-  macros and their halos (the derandomizers 1,405.98 x 234.77 um with their
-  south halo, the coincidence SRAM 446.64 x 133.78 um), which leaves about
-  625,000 um\ :sup:`2` of rows, so the band starts at about 40%. The clock
-  tree and repair add about 15% (release 1.0: 253,457 to 292,851
-  um\ :sup:`2`), to about 47%.
+- Width. Four lanes and three channels take 4 x 873.60 + 3 x 14.88 =
+  3,539.04 um, and the core margins 4.80 um at each end, so the block is
+  3,548.64 um wide. The channels hold no rows. At 9.60 and 12.48 um the power
+  grid could not reach the rails of the band's first rows above the lanes
+  (PDN-0179), at 14.88 um it can.
+- Height. The core margin of 3.78 um, the row of strip buffers (3.78 um), the
+  lanes' halo (15 um), a lane of 1,073.52 um and the band of 310 um give
+  1,406.20 um, 1,406.58 um on the 0.42 um grid. 3,548.64 / 1,406.58 is 2.52.
+  The sign-off's port buffer check wants a buffer between each strip pin and
+  the lane, and the buffer belongs beside the pin. The grid reaches that row
+  past the lanes because the lanes' own grid keeps a halo of 2 um, not 15.
+- Band contents. The top's scan netlist has 252,314 um\ :sup:`2` of
+  cells. The band's core is 3,539.04 x about 291 um above the lanes' halos,
+  less the macros and their halos (the derandomizers 1,405.98 x 234.77 um
+  with their south halo, the coincidence SRAM 446.64 x 133.78 um), which
+  leaves 653,868 um\ :sup:`2` of rows with the strip buffers' row, so the
+  band starts at 38.6%.
+  The clock tree and repair add about 15%.
 - Macros. The derandomizer pair stands flush with the core's north-east corner,
   20 um apart, pins facing south. The coincidence SRAM stands flush with the
   north edge at the centre, under the ``coin_*`` pins. Their halos beyond the
   core edge cost no rows.
-- Corridor. Between the lanes' north edge (y 1,103.76 um) and the
-  derandomizers' south edge (y 1,190.28 um) lies a corridor of 86.52 um, east
-  of x 2,120 um. All of lane 3's 141 signal pins and 104 of lane 2's lie under
-  the derandomizers, and each derandomizer spreads its data pins over the
-  macro's width. In a placed block (run R022, row G) 294 signal nets cross the
-  line x = 2,130 um at the derandomizers' west end, 398 cross x = 1,000 um
-  over the open band and 121 cross x = 3,300 um.
-- Corridor tracks. 86.52 um holds 206 horizontal tracks on each of Metal3 and
-  Metal5. The corridor's 15 rows have 16 rails, and at each crossing of a
+- Corridor. Between the lanes' north edge (y 1,096.20 um) and the
+  derandomizers' south edge (y 1,182.30 um) lies a corridor of 86.10 um, east
+  of x 2,152 um. All of lane 3's 142 north signal pins and 101 of lane 2's lie
+  under the derandomizers, and each derandomizer spreads its data pins over
+  the macro's width. In the placed block 285 signal nets cross the line x =
+  2,160 um at the derandomizers' west end, 359 cross x = 1,000 um over the
+  open band and 148 cross x = 3,300 um.
+- Corridor tracks. 86.10 um holds 205 horizontal tracks on each of Metal3 and
+  Metal5. The corridor's 14 rows have 15 rails, and at each crossing of a
   TopMetal1 strap a rail's via stack takes three tracks of each layer, which
-  leaves about 161 through-tracks a layer, and about 258 on both after the
-  router's reserve (0.25 on Metal3, 0.15 on Metal5). The rest, at least 36
+  leaves about 160 through-tracks a layer, and about 256 on both after the
+  router's reserve (0.25 on Metal3, 0.15 on Metal5). The rest, at least 29
   nets at the cut, must cross over the derandomizers on Metal5.
 - Over the derandomizers. The SRAMs block Metal1 to Metal3 over their whole
   area, and Metal4 with obstructions and their supply pins. Metal5, 523
@@ -593,14 +599,15 @@ Block
   macro's width, less the grid's straps), or on Metal4 in the 20 um gap
   between the macros and past their west end.
 - Band height. The band is the derandomizer height, 219.77 um, the core margin
-  and the corridor. It was chosen from global routes of the placed block
-  (run R022): at 280 and 290 um the placement's route overflowed on 1,742 and
-  442 tracks with the wider strap pitch, at 300 um on 59, and the route stage
-  then still left 2 tracks over at the derandomizers' south edge. At 310 um
-  the placement's route left 5 tracks over and the route stage none, and
-  detailed routing finished without a violation. These routes counted
-  TopMetal1 at a pitch of 2.28 um, which overstates its tracks by half; the
-  layouts of release 1.1 are built at 3.28 um.
+  and the corridor. It was chosen from global routes of the placed block (run
+  R022): at 280 and 290 um the placement's route overflowed on 1,742 and 442
+  tracks with the wider strap pitch, at 300 um on 59, and the route stage then
+  still left 2 tracks over at the derandomizers' south edge. At 310 um the
+  placement's route left 5 tracks over and the route stage none. Those routes
+  counted TopMetal1 at a pitch of 2.28 um, which overstates its tracks by half.
+  At the PDK's 3.28 um and in the final floorplan the placement's route
+  leaves 6 tracks over and the route stage none, and detailed routing ends
+  without a violation (R023).
 
 The top band holds the coincidence SRAM at the north centre near ``coin_*``,
 the two derandomizer macros side by side at the east end near ``ro_*``, the
@@ -608,8 +615,8 @@ AXI slave at the west end, and the accept, coincidence and frame logic between
 the AXI slave and the derandomizers, above lanes 0 to 2. The block pins are on
 the edges given in Hit readout engine interface, section Block ports. The
 block's strip pins for each lane are placed under that lane, each aligned with
-the lane's own strip pin, and each leads straight up to it without a buffer of
-the top's, because the lane buffers its own inputs.
+the lane's own strip pin, and each passes a port buffer in the row under the
+lanes.
 
 .. list-table::
    :header-rows: 1

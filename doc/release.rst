@@ -1,5 +1,67 @@
-Hit readout engine release 1.0
-==============================
+Hit readout engine releases
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the same design as release 1.0 in a smaller block. The RTL,
+the testbench and its reference model, the constraints, ``STRIPS`` = 48 and
+every unit and macro are those of release 1.0. The block is 3,548.64 x
+1,406.58 um (4,991,446 um\ :sup:`2`, 2.52:1) against 3,635.52 x 1,470.42 um
+(5,345,741 um\ :sup:`2`, 2.47:1), 6.6% less die area. The lane is 873.60 x
+1,073.52 um (937,827 um\ :sup:`2`) against 866.40 x 1,099.98 um (953,023
+um\ :sup:`2`).
+
+What changed, with its gain on the block's area taken in this order (runs
+R022 and R023):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Block area
+     - Reason
+   * - the lane row: lanes on the core's west and east edges, 14.88 um
+       channels instead of 29.76 um, one row of strip buffers under the lanes
+       instead of three
+     - -196,708 um\ :sup:`2`
+     - the margins beside the lanes and the channels held no cells, and the
+       192 strip buffers fit in one row
+   * - top band of 310 um instead of 340 um
+     - -105,820 um\ :sup:`2`
+     - the SRAM supply straps on Metal5 stand 48 um apart instead of 16 over
+       the top's SRAMs, so the top's wires cross the derandomizers on Metal5,
+       and the derandomizers and the coincidence SRAM stand flush with the
+       core's edges; the corridor under the derandomizers then routes with
+       no overflow
+   * - lane of 1,800 sites and 282 rows instead of 1,785 sites and 289 rows
+     - -51,767 um\ :sup:`2`
+     - synthesis at its higher effort gives the lane 2.1% less cell area from
+       the same RTL, so the lane is sized again at 56%, with the width that
+       brings the block to about 2.5:1
+
+Other changes: the SRAMs' constant pins share one tie cell per group of up
+to eight neighbouring pins (about 80 tie cells in a lane instead of 512),
+TopMetal1 tracks follow the PDK's 3.28 um pitch, the readout pins face the
+corridor rather than a derandomizer, the lanes' power grid keeps a 2 um halo
+so that the core grid reaches the strip buffers' row, and the scan clock
+balance no longer swings a tree between two delay-cell counts. The sign-off
+configuration of the block holds the new area and aspect goals. The review
+of the new floorplan is DR15 to DR21 in Hit readout engine design review.
+
+Not changed: function, registers and interface; the bench runs and their
+results on the RTL; coverage and mutant draws on the RTL; the lane's pin
+order and the block's pin edges; every target of release 1.0.
+
+Release 1.0 stays buildable at its commit:
+
+::
+
+    git checkout a56cec0
+    make signoff
+
+Release 1.0
+-----------
 
 Release 1.0 of the hit readout engine is commit a56cec0. It holds the block
 ``hre_top`` and its hardened lane ``hre_lane`` in IHP SG13G2 at 120.24 MHz,
@@ -8,7 +70,7 @@ sign them off. The commits after it record the runs made at the release
 commit (R021) and change no file that the build or the sign-off reads.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +96,7 @@ Contents
      - ``runs/``
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels are signed off in both modes, and every own check passes. The
 whole sign-off (``make signoff`` from a clean checkout, run R018, commit
@@ -53,7 +115,7 @@ that the top keeps (R021), and the other commits changed only documents, run
 records and the recorded sign-off figures.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes, from the final databases, for each level: the GDS
 with fill, the LEF abstract, Liberty at the slow, typical and fast corners,
@@ -66,7 +128,7 @@ engine integration notes, section Hand-off views, says what the read-back
 checks and what it does not.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The block has 95,032 cells after placement and 100,872 after routing at
   ``STRIPS`` = 48, the lowest accepted value, against the specification's
@@ -95,7 +157,7 @@ Known limitations
   late-synchronizer workload (R014).
 
 Open items
-----------
+~~~~~~~~~~
 
 None. The pending list is empty. The limitations above are known properties of
 the released design, not misses of a target.

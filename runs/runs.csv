@@ -32,3 +32,12 @@ R020,daa1584,hre_lane,release,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x109
 R020,daa1584,hre_top,release,48,15812,0.338,0.000,,,0.106,0,0,292851,3635.52x1470.42,make signoff PASS and --release PASS; make handoff 24 read-back lines pass
 R021,a56cec0,hre_lane,release,48,21265,0.659,0.000,,,0.101,0,0,397600,866.40x1099.98,lane shift SDC keeps the D checks; make signoff PASS and --release PASS
 R021,a56cec0,hre_top,release,48,15812,0.338,0.000,,,0.106,0,0,292851,3635.52x1470.42,make signoff PASS and --release PASS; make handoff 24 read-back lines pass; CI 16 min
+R022,a60d531+,hre_lane,final,48,19931,0.395,0.000,,,0.079,0,0,,854.40x1099.98,worktree: synthesis at high effort; tie groups; 1760 sites; 82 tie cells
+R022,a60d531+,hre_top,placement,48,,-0.182,,,,,835,,,3564.48x1383.90,row A: band 280; strap pitch 16; 1.0 lane
+R022,a60d531+,hre_top,placement,48,,-0.316,,,,,284,,,3564.48x1404.06,row B: band 300; strap pitch 16
+R022,a60d531+,hre_top,placement,48,,-0.321,,,,,44,,,3564.48x1404.06,row C: band 300; strap pitch 48
+R022,a60d531+,hre_top,placement,48,,-0.282,,,,,623,,,3564.48x1404.06,row D: band 300; port registers above each lane; dropped
+R022,a60d531+,hre_top,placement,48,,-0.245,,,,,814,,,3564.48x1383.90,row E: band 280; strap pitch 48
+R022,a60d531+,hre_top,placement,48,,-0.549,,,,,299,,,3564.48x1393.98,row F: band 290; strap pitch 48
+R022,a60d531+,hre_top,route,48,,,,,,,2,,,3516.48x1404.06,row G: band 300; 1.1 lane; placement 53 edges; route stage 2 edges over; stopped
+R022,a60d531+,hre_top,final,48,15306,0.420,0.000,,,0.101,0,0,,3516.48x1414.14,row H: band 310; 1.1 lane; TopMetal1 tracks at 2.28
