@@ -33,24 +33,28 @@ Levels and sizes
    * - Cells, planned: about 274 per strip and 4,600 fixed per lane
      - 4,600 + 48 x 274 = 17,750
      - 11,500 (lanes as blocks)
-   * - Cells after synthesis at ``STRIPS`` = 48, SRAMs included (R018)
+   * - Cells after synthesis at ``STRIPS`` = 48, SRAMs included, release
+       1.0 (R018)
      - 17,974, of which 3,774 flops
      - 11,507, of which 2,767 flops (lanes as blocks)
-   * - Cells after placement at ``STRIPS`` = 48 (R012)
-     - 20,195
-     - 14,252 (lanes as blocks)
-   * - Cells after routing (R018)
-     - 21,265
-     - 15,812 (lanes as blocks)
+   * - Cells after synthesis, release 1.1 (R023)
+     - 16,939, of which 3,774 flops
+     - 11,409, of which 2,767 flops (lanes as blocks)
+   * - Cells after routing, release 1.0 (R018) and 1.1 (R023)
+     - 21,265 and 20,142
+     - 15,812 and 15,710 (lanes as blocks)
    * - ``STRIPS``
      - 48 (64 planned, 48 to 80 accepted)
      -
    * - Outline, plan estimate
      - 820 x 1,020 um
      - 3,450 x 1,360 um
-   * - Outline, as built (run R007)
+   * - Outline, release 1.0 (R018)
      - 866.40 x 1,099.98 um
      - 3,635.52 x 1,470.42 um
+   * - Outline, release 1.1 (R023)
+     - 873.60 x 1,073.52 um
+     - 3,548.64 x 1,406.58 um
    * - Sign-off configuration
      - ``hre_lane``
      - ``hre_top``
@@ -66,7 +70,10 @@ A lane costs about 274 cells per strip on top of about 4,600 fixed cells
 of R001). At 64 strips the block would synthesize to about 100,000 cells. The
 nearest accepted value is the lowest, 48, which gives 4 x 17,974 + 11,507 =
 83,403 cells after synthesis and 4 x 20,195 + 14,252 = 95,032 after
-placement in the released layouts. The block is planned at this measured size, 30% over the
+placement in the layouts of release 1.0. Release 1.1 synthesizes at a higher
+effort, which gives 4 x 16,939 + 11,409 = 79,165 cells after synthesis and
+4 x 20,142 + 15,710 = 96,278 after routing (R023), against 100,872 in
+release 1.0. The block is planned at this measured size, about 30% over the
 specification's estimate. The per-strip cost is the function that the
 specification asks for (per-strip rate counters, dead time and width logic,
 and the per-phase hit map), and the fixed part is the record and window
@@ -922,6 +929,7 @@ RTL status
 The RTL is frozen since the first whole sign-off runs of both levels. A later
 RTL change needs a reason from a report, a review or a failing test, written
 in its commit. Line and branch coverage run in the continuous integration
-from the freeze on. The outlines as built, 866.40 x 1,099.98 um for the lane
-and 3,635.52 x 1,470.42 um for the block, bound the die area in the sign-off
-limits of each level.
+from the freeze on. The die area limits of each level hold the outlines of
+release 1.0, and the block's sign-off configuration adds the goals of
+release 1.1: at most 5,000,000 um\ :sup:`2` and an outline between 2.4:1 and
+2.6:1. Release 1.1 changed no RTL.

@@ -41,3 +41,6 @@ R022,a60d531+,hre_top,placement,48,,-0.245,,,,,814,,,3564.48x1383.90,row E: band
 R022,a60d531+,hre_top,placement,48,,-0.549,,,,,299,,,3564.48x1393.98,row F: band 290; strap pitch 48
 R022,a60d531+,hre_top,route,48,,,,,,,2,,,3516.48x1404.06,row G: band 300; 1.1 lane; placement 53 edges; route stage 2 edges over; stopped
 R022,a60d531+,hre_top,final,48,15306,0.420,0.000,,,0.101,0,0,,3516.48x1414.14,row H: band 310; 1.1 lane; TopMetal1 tracks at 2.28
+R023,4917b9f,hre_top,signoff,48,15301,0.588,0.000,,,0.087,0,0,287287,3516.48x1414.14,SIGNOFF FAIL: electrical port_buffers on the 192 unbuffered strip ports; lane SIGNOFF PASS
+R023,156b5aa,hre_lane,signoff,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x1073.52,SIGNOFF PASS from a clean checkout; lock not applicable in that clone
+R023,156b5aa,hre_top,signoff,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,SIGNOFF PASS; every own check passes; 4991446 um2; 2.52:1
