@@ -3,20 +3,24 @@ Hit readout engine integration notes
 
 The hit readout engine ``hre_top`` is a hard block of the trigger ASIC in IHP
 SG13G2, clocked at 120.24 MHz. Four copies of the hardened lane ``hre_lane``
-stand in a row along its south edge, lanes 0 to 3 from west to east with
-29.76 um channels between them, and each takes the strips of one RPC layer
-from the block's south pins. The top band along the north edge holds the
-accept logic, the event builder, the derandomizer and the AXI4-Lite slave,
-with three of the block's 11 SRAMs. Coincidence results and accepts enter on
-the north edge, event frames leave on the east edge, and configuration and
-test use the west edge. Ports, registers and protocols are specified in Hit
-readout engine interface, and the floorplan, clocking, scan and power grid
-are derived in Hit readout engine implementation plan.
+stand in a row along its south edge, lanes 0 to 3 from west to east, with
+14.88 um channels between them and lanes 0 and 3 on the core's west and east
+edges. Each lane takes the strips of one RPC layer from the block's south
+pins, through a row of port buffers under the lanes. The top band, 310 um
+tall, runs along the north edge and holds the accept logic, the event
+builder, the derandomizer and the AXI4-Lite slave, with three of the block's
+11 SRAMs. Coincidence results and accepts enter on the north edge, event
+frames leave on the east edge, and configuration and test use the west
+edge. Ports, registers and protocols are specified in Hit readout engine
+interface, and the floorplan, clocking, scan and power grid are derived in
+Hit readout engine implementation plan.
 
-The figures below are from the layouts of release 1.0, signed off in run
-R018 (commit 9ba8e7a), unless another run is named. Those layouts are the
-ones first built at commit 6545fc4, and every later build came out with the
-same final DEF of both levels.
+The figures below are from the layouts of release 1.1, built and signed off
+from a clean checkout of commit 156b5aa in run R023, unless another run is
+named. Release 1.1 is the design of release 1.0 in a smaller floorplan. The
+commits from 156b5aa to b0f91e7, at which run R024 writes the hand-off
+views, change only documents, run records and a report script that the build
+does not read.
 
 Outline
 -------
@@ -31,27 +35,30 @@ Outline
      - Supply pins
    * - lane
      - ``hre_lane``, ``u_lane0`` to ``u_lane3``
-     - 866.40 x 1,099.98 um
+     - 873.60 x 1,073.52 um
      - 191, on Metal4 (143 north, 48 south)
      - ``VDD``, ``VSS`` on TopMetal1
    * - block
      - ``hre_top``
-     - 3,635.52 x 1,470.42 um (2.47:1)
+     - 3,548.64 x 1,406.58 um (2.52:1)
      - 426, on Metal3 and Metal4
      - ``VDD``, ``VSS`` on TopMetal2
 
-The outlines are those of the final DEF of both levels at commit 6545fc4, and
-the ``make handoff`` read-back finds the same sizes in both LEF views. The
-lane's pins are reached only through the top and are listed here for
-reference.
+The outlines and pin counts are those of the final DEF of both levels in run
+R023. The lane's LEF view of that run, against which the top was built, has
+the same size and the same 191 signal pins. The block's LEF is written in run
+R024 and was not read for these figures. The lane's pins are reached only
+through the top and are listed here for reference.
 
 Pins
 ----
 
-The counts below were taken from the PINS section of the block's final DEF at
-commit 6545fc4 and agree with the read-back of the block's LEF. Positions are
-pin centres in um from the block's south-west corner, along the edge (x on
-the north and south edges, y on the west and east edges).
+The counts and positions below were taken from the PINS section of the
+block's final DEF in run R023. The sign-off's LVS of that run compared 428
+ports, the 426 signal pins and the two supplies. Positions are pin centres in
+um from the block's south-west corner, along the edge (x on the north and
+south edges, y on the west and east edges). Bit 0 of every bus lies at its
+west or south end.
 
 .. list-table::
    :header-rows: 1
@@ -65,57 +72,70 @@ the north and south edges, y on the west and east edges).
      - Metal4
      - 54
      - ``rst_lhc_n``
-     - 727.20
+     - 709.92
    * -
      -
      -
-     - ``acc_bcr``, ``stop_lane_req[3:0]``, ``acc_strobe``, ``acc_bcid[11:0]``,
-       ``clk_lhc``, ``stop_lhc_req``
-     - 1,297.44 to 1,453.92, ``clk_lhc`` at 1,404.00
+     - ``clk_lhc``
+     - 936.48
    * -
      -
      -
-     - ``coin_valid``, ``coin_data[31:0]``
-     - 1,710.24 to 1,861.92
+     - ``acc_bcr``, ``acc_bcid[11:0]``, ``stop_lane_req[3:0]``,
+       ``acc_strobe``, ``stop_lhc_req``
+     - 1,096.80 to 1,372.32
+   * -
+     -
+     -
+     - ``coin_data[31:0]``, ``coin_valid``
+     - 1,733.28 to 1,795.68
    * - west
      - Metal3
      - 143
      - ``s_axi_*`` (114 pins), ``scan_in[11:0]``, ``scan_out[11:0]``,
        ``scan_en``, ``scan_mode``, ``clk_scan``, ``clk_cfg_out``,
        ``rst_cfg_n``
-     - 1,131.06 to 1,250.34, ``clk_cfg_out`` at 1,241.10, ``clk_scan`` at
-       1,241.94
+     - 1,096.62 to 1,215.90, ``clk_cfg_out`` at 1,207.50, ``clk_scan`` at
+       1,208.34
    * - east
      - Metal3
      - 37
-     - ``ro_data[31:0]``, ``ro_ready``, ``ro_valid``, ``stop_ro_req``,
+     - ``ro_valid``, ``ro_ready``, ``ro_data[31:0]``, ``stop_ro_req``,
        ``rst_ro_n``, ``clk_ro``
-     - 1,159.62 to 1,231.86, ``clk_ro`` at 1,231.86
+     - 1,120.98 to 1,156.26, ``clk_ro`` at 1,156.26
    * - south
      - Metal4
      - 192
      - ``strip0[47:0]``
-     - 56.16 to 890.88
+     - 24.48 to 858.72
    * -
      -
      -
      - ``strip1[47:0]``
-     - 952.32 to 1,787.04
+     - 912.96 to 1,747.20
    * -
      -
      -
      - ``strip2[47:0]``
-     - 1,848.48 to 2,683.20
+     - 1,801.44 to 2,635.68
    * -
      -
      -
      - ``strip3[47:0]``
-     - 2,744.64 to 3,579.36
+     - 2,689.92 to 3,524.16
 
-The strip pins are at a 17.76 um pitch with bit 0 at the west end, each
-directly below the lane's own strip pin. The specification's sampling spread
-of 0.4 ns within a lane is counted from the block's strip pins, so skew
-between the strips of one layer outside the block adds to it.
+The readout pins lie on the 60 um of the east edge just above the lanes (y
+1,096.58 to 1,156.58 um), where they face the corridor between the lanes and
+the derandomizer SRAMs rather than the SRAMs themselves.
+
+The strip pins follow the lane's strip pitch, 17.76 um with two steps of
+17.28 um and one of 18.24 um in each lane, and each lies directly below the
+lane's own strip pin. Every strip pin passes a port buffer (``sg13g2_buf_1``)
+in the row under the lanes before it reaches the lane. The specification's
+sampling spread of 0.4 ns within a lane is counted from the block's strip
+pins, so skew between the strips of one layer outside the block adds to it.
+``make sampling-spread`` measured at most 0.212 ns at the slow corner and
+0.069 ns at the fast corner, both in lane 3 (run R023).
 
 Supplies and power grid
 -----------------------
@@ -123,9 +143,11 @@ Supplies and power grid
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` pins are joined to ``VDD`` and their ``VSS!`` pins to ``VSS``
 inside the block. The supply pins are the block's TopMetal2 straps, which run
-east to west across the whole block. TopMetal2 carries power only, since
-signals are routed on Metal2 to TopMetal1. The LEF obstructs Metal1 to
-TopMetal2 over the whole outline, so the chip routes nothing across the block.
+east to west across the block and end 4.80 um inside its west and east edges.
+TopMetal2 carries power only, since signals are routed on Metal2 to
+TopMetal1. ``make handoff`` writes the block's LEF with Metal1 to TopMetal2
+obstructed over the whole outline, so the chip routes nothing across the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +158,8 @@ TopMetal2 over the whole outline, so the chip routes nothing across the block.
      - Pitch
      - ``VDD`` to ``VSS`` spacing
    * - TopMetal2
-     - block supply pins, horizontal, 24 ``VDD`` and 25 ``VSS`` straps, and
-       one narrow strap of each net near the south edge (2.5 and 2.0 um)
+     - block supply pins, horizontal, 23 ``VDD`` and 23 ``VSS`` straps, and
+       one narrow ``VDD`` strap near the south edge (5.0 um)
      - 10.0 um
      - 60 um
      - 6.0 um
@@ -150,7 +172,7 @@ TopMetal2 over the whole outline, so the chip routes nothing across the block.
    * - Metal5
      - over the SRAMs' Metal4 supply pins, joined to TopMetal1
      - 2.0 um
-     - 16 um
+     - 16 um in the lanes, 48 um in the top
      - 2.0 um
    * - Metal1
      - standard-cell rails
@@ -160,19 +182,26 @@ TopMetal2 over the whole outline, so the chip routes nothing across the block.
 
 The lanes' TopMetal1 supply pins are joined by vias from the top's TopMetal2
 straps that cross them, so every lane draws its supply from the same straps
-that the chip grid connects to. The widths and counts of the TopMetal2
-straps are those of the block's LEF.
+that the chip grid connects to. The top's own TopMetal1 straps keep a halo
+of only 2 um around each lane, so that they reach past the lanes to the row
+of strip buffers under them. Over the top's three SRAMs the Metal5 straps are
+48 um apart, so that the top's signals can cross the derandomizers on Metal5
+between them. The widths, pitches and counts above are those of the final
+DEF of both levels in run R023, and they were not compared with the block's
+LEF, which run R024 writes.
 
 The PDK's rule TM2.bR requires 5 um between TopMetal2 shapes wider than 5 um
 that run side by side for more than 50 um, in straps and rings alike. The
 block's pairs are 6 um apart. ``make tm2-spacing`` found no TM2.bR fault in
-the block's final GDS in run R018. The only pair closer
-than 5 um is the two narrow straps at the south edge, 4.26 um apart, to which
-the rule does not apply. The chip grid must keep the same rule where it joins
-the block. The northernmost strap (``VSS``, 10 um wide) ends 1.64 um inside
-the north edge, so a chip TopMetal2 shape wider than 5 um that runs along
-that edge for more than 50 um must stay at least 3.36 um outside the block.
-The nearest wide strap to the south edge is 18.78 um inside it.
+the block's final GDS in run R023: of its 47 TopMetal2 shapes after merging,
+46 are wider than 5 um, and no two shapes closer than 5 um run side by side
+for more than 50 um. The narrow ``VDD`` strap, 5.0 um wide, lies 7.50 um
+inside the south edge and 6.28 um from the nearest ``VSS`` strap. The chip
+grid must keep the same rule where it joins the block. The northernmost strap
+(``VDD``, 10 um wide) ends 41.80 um inside the north edge, and the nearest
+wide strap to the south edge is 18.78 um inside it, so the rule asks no
+keep-out of a chip TopMetal2 shape that runs along either edge outside the
+block.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -192,18 +221,20 @@ to the block's TopMetal2 straps is not part of it.
      - Share
      - Run and layout
    * - lane
-     - 0.043% (0.52 mV)
-     - 0.043% (0.52 mV)
+     - 0.054% (0.64 mV)
+     - 0.036% (0.43 mV)
      - 1.5%
-     - R018
+     - R023
    * - top
-     - 0.050% (0.60 mV)
-     - 0.050% (0.60 mV)
+     - 0.043% (0.51 mV)
+     - 0.049% (0.58 mV)
      - 1.5%
-     - R018
+     - R023
 
-The sign-off command reports the worse rail of each level, given here for
-both.
+Each figure is the worst drop on that rail as the sign-off command reports
+it. The analysis takes ideal supplies at the level's supply pins, the lane's
+14 ``VDD`` and 15 ``VSS`` TopMetal1 straps and the block's 24 ``VDD`` and 23
+``VSS`` TopMetal2 straps.
 
 Clocks
 ------
@@ -241,7 +272,7 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` in run R018. The
+The figures were measured by ``make clock-check`` in run R023. The
 check times the top with the four lanes' netlists and extracted wires, from
 each clock pin to the clock pin of every register and SRAM. The wires are
 scaled by 1.11 at the slow corner (1.08 V, 125 C), 1.00 at the typical corner
@@ -262,33 +293,33 @@ implementation plan, section Timing budgets.
      - Limit
    * - ``clk_lhc``
      - func
-     - 2.800 ns, 0.265 ns
-     - 1.716 ns, 0.145 ns
-     - 1.092 ns, 0.073 ns
+     - 3.321 ns, 0.270 ns
+     - 2.057 ns, 0.191 ns
+     - 1.327 ns, 0.137 ns
      - 5.1 ns, 0.7 ns
    * - ``clk_ro``
      - func
-     - 0.945 ns, 0.027 ns
-     - 0.584 ns, 0.016 ns
-     - 0.377 ns, 0.013 ns
+     - 1.052 ns, 0.020 ns
+     - 0.648 ns, 0.009 ns
+     - 0.414 ns, 0.007 ns
      - 2.7 ns, 0.5 ns
    * - ``clk_cfg``, from the ``clk_lhc`` pin
      - func
-     - 2.491 ns, 0.030 ns
-     - 1.538 ns, 0.020 ns
-     - 0.997 ns, 0.013 ns
+     - 2.845 ns, 0.016 ns
+     - 1.748 ns, 0.009 ns
+     - 1.123 ns, 0.004 ns
      - none
    * - ``clk_cfg_out``, rising edge at the port after ``clk_lhc``'s at its pin
      - func
-     - 2.666 ns
-     - 1.645 ns
-     - 1.066 ns
+     - 3.035 ns
+     - 1.867 ns
+     - 1.201 ns
      - none
    * - ``clk_scan``
      - shift
-     - 4.019 ns, 1.861 ns
-     - 2.421 ns, 1.141 ns
-     - 1.503 ns, 0.723 ns
+     - 4.631 ns, 1.769 ns
+     - 2.805 ns, 1.109 ns
+     - 1.760 ns, 0.728 ns
      - none
 
 The arrival ranges by region are given below for balancing the chip's trees
@@ -304,62 +335,62 @@ against the block.
      - Fast
    * - ``clk_lhc``
      - top flops (2,284)
-     - 2.600 to 2.800 ns
-     - 1.596 to 1.716 ns
-     - 1.019 to 1.092 ns
+     - 3.087 to 3.321 ns
+     - 1.882 to 2.020 ns
+     - 1.191 to 1.274 ns
    * - ``clk_lhc``
      - lane flops (4 x 3,774)
-     - 2.535 to 2.688 ns
-     - 1.571 to 1.661 ns
-     - 1.019 to 1.071 ns
+     - 3.051 to 3.317 ns
+     - 1.865 to 2.057 ns
+     - 1.201 to 1.327 ns
    * - ``clk_lhc``
      - SRAM clock pins (19)
-     - 2.499 to 2.784 ns
-     - 1.522 to 1.702 ns
-     - 0.964 to 1.080 ns
+     - 3.032 to 3.320 ns
+     - 1.835 to 2.020 ns
+     - 1.154 to 1.296 ns
    * - ``clk_ro``
      - top flops (290)
-     - 0.918 to 0.945 ns
-     - 0.568 to 0.584 ns
-     - 0.364 to 0.377 ns
+     - 1.032 to 1.052 ns
+     - 0.639 to 0.648 ns
+     - 0.407 to 0.414 ns
    * - ``clk_ro``
      - SRAM clock pins (2)
-     - 0.763 to 0.764 ns
-     - 0.471 to 0.472 ns
-     - 0.300 ns
+     - 0.886 to 1.036 ns
+     - 0.542 to 0.639 ns
+     - 0.340 to 0.405 ns
    * - ``clk_cfg``
      - top flops (192)
-     - 2.462 to 2.491 ns
-     - 1.518 to 1.538 ns
-     - 0.984 to 0.997 ns
+     - 2.828 to 2.845 ns
+     - 1.738 to 1.748 ns
+     - 1.119 to 1.123 ns
    * - ``clk_scan``
      - top flops (2,767)
-     - 2.158 to 4.019 ns
-     - 1.280 to 2.421 ns
-     - 0.779 to 1.503 ns
+     - 2.862 to 4.631 ns
+     - 1.696 to 2.769 ns
+     - 1.031 to 1.728 ns
    * - ``clk_scan``
      - lane flops (4 x 3,774)
-     - 3.640 to 3.907 ns
-     - 2.188 to 2.366 ns
-     - 1.399 to 1.482 ns
+     - 4.129 to 4.627 ns
+     - 2.453 to 2.805 ns
+     - 1.550 to 1.760 ns
    * - ``clk_scan``
      - SRAM clock pins (21)
-     - 3.624 to 4.003 ns
-     - 2.161 to 2.407 ns
-     - 1.336 to 1.491 ns
+     - 4.342 to 4.629 ns
+     - 2.584 to 2.768 ns
+     - 1.586 to 1.728 ns
 
-The ``clk_cfg_out`` edge leaves the block 0.18 to 0.20 ns after the
-``clk_cfg`` edge at the slave's flops at the slow corner, 0.11 to 0.13 ns at
-the typical corner and 0.07 to 0.08 ns at the fast corner. The clock check
+The ``clk_cfg_out`` edge leaves the block 0.19 to 0.21 ns after the
+``clk_cfg`` edge at the slave's flops at the slow corner, 0.12 to 0.13 ns at
+the typical corner and 0.08 ns at the fast corner. The clock check
 reports ``clk_cfg_out`` in the func mode only, so no figure was measured for
 it in shift, where it carries ``clk_scan``.
 
 Each lane's own insertion, from its ``clk_lhc`` pin to its registers, is part
 of the figures above. The lane's Liberty views give it as the minimum and
-maximum clock tree path at the smallest input slew: 0.838 to 0.984 ns at the
-slow corner, 0.526 to 0.622 ns at the typical corner and 0.350 to 0.417 ns at
+maximum clock tree path at the smallest input slew: 0.818 to 1.037 ns at the
+slow corner, 0.515 to 0.670 ns at the typical corner and 0.342 to 0.456 ns at
 the fast corner. These views were written by ``make lane-views`` from the
-lane layout of commit 6545fc4.
+lane layout of run R023.
 
 Port budgets
 ------------
@@ -444,11 +475,13 @@ on every clock.
      -
 
 The hand-off SDC writes each mean as a reference register, the one whose
-arrival lies nearest the mean at every corner. In the views of an earlier layout (commit 6b6a559)
-these were ``u_accept.entry_coin[0][11]`` for ``clk_lhc``,
-``u_axi.bridge_wdata[20]`` for ``clk_cfg``, ``u_readout.entry_data[0][9]``
-for ``clk_ro`` and ``u_accept.lost_count[20]`` for ``clk_scan``. They can
-change with every layout.
+arrival lies nearest the mean at every corner. The views of release 1.1 are
+written in run R024, and their reference registers are not given here. In
+the views of an earlier layout (commit 6b6a559) they were
+``u_accept.entry_coin[0][11]`` for ``clk_lhc``, ``u_axi.bridge_wdata[20]``
+for ``clk_cfg``, ``u_readout.entry_data[0][9]`` for ``clk_ro`` and
+``u_accept.lost_count[20]`` for ``clk_scan``. They can change with every
+layout, so the chip must take them from the SDC of the views it uses.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -578,10 +611,10 @@ Scan and test
 The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``.
 Chains 0 to 3 are the top's, and chain 4 + 2i + k is chain k of lane i. Every
 flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The chain
-lengths are those of the chain lists written when the chains were stitched
-after placement, a stage that commit 6545fc4 did not redo. The shift cycles
-were measured by ``make scan-shift`` on the final netlists in run R018, in
-which every chain passed its pattern through.
+lengths are those of the chain lists that run R023 wrote when it stitched the
+chains after placement. The shift cycles were measured by ``make scan-shift``
+on the final netlists in run R023, in which every chain passed its pattern
+through.
 
 .. list-table::
    :header-rows: 1
@@ -754,12 +787,18 @@ Liberty view therefore does not see the forwarded clock, whose edge is given
 under Clocks, and shift is timed with the netlist, the SPEF and the shift
 SDC.
 
-The views of release 1.0 were written by ``make handoff`` from a clean
-checkout of the release commit, and every read-back line passed (run R021).
+The views of release 1.1 are written and read back by ``make handoff`` in run
+R024 at commit b0f91e7. Run R023 did not run ``make handoff``, so no figure
+in these notes is taken from a hand-off view. The views of release 1.0 were
+written from a clean checkout of its release commit, and every read-back line
+passed (run R021).
 
 Open items
 ----------
 
-Both levels are signed off in both modes (run R018) and the pending list is
-empty. The known limitations of the release are listed in Hit readout engine
-release 1.0, section Known limitations.
+Both levels are signed off in both modes, and every own check passed (run
+R023). The pending list is empty. In the clone of run R023 the sign-off's
+lock check found nothing to compare and was not applicable. Run R024 runs it
+at commit b0f91e7, with the hand-off views and the release runs of both
+levels. The known limitations of the release are listed in Hit readout engine
+releases, section Release 1.1.
