@@ -801,4 +801,4 @@ R023). The pending list is empty. In the clone of run R023 the sign-off's
 lock check found nothing to compare and was not applicable. Run R024 runs it
 at commit b0f91e7, with the hand-off views and the release runs of both
 levels. The known limitations of the release are listed in Hit readout engine
-releases, section Release 1.1.
+releases, section Known limitations of release 1.1.

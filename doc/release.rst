@@ -60,6 +60,46 @@ Release 1.0 stays buildable at its commit:
     git checkout a56cec0
     make signoff
 
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of 156b5aa passed both levels with
+every own check (run R023):
+
+::
+
+    SIGNOFF PASS hre_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hre_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The release commit is b0f91e7, which differs from 156b5aa only in documents,
+run records and a report script. Run R024 repeats ``make signoff`` there
+from a clean checkout, with the lock check, then ``make handoff`` and
+``signoff run signoff/NAME.toml --release`` for each level.
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below hold, except the two on cell counts and hold
+cells, which read for release 1.1:
+
+- The block has 90,058 cells after placement (4 x 19,050 + 13,858) and
+  96,278 after routing (4 x 20,142 + 15,710) at ``STRIPS`` = 48, against the
+  specification's estimate of about 73,000.
+- Most added cells are needed by a limit. Most of a lane's 1,380 slew
+  buffers are the trees of ``rst_lhc_n`` and ``scan_en``, with 3,774 loads
+  each under the kit's fanout limit of 8 (1,303 of 1,333 in the lane of
+  R022), and the hold cells sit at SRAM write inputs, which
+  ask 0.85 to 1.38 ns of hold at the slow corner. Routing adds 28 hold cells in
+  a lane and 111 in the top (47 at SRAM inputs, 15 on lane outputs, 37
+  elsewhere in func, 11 on scan paths), with 0.103 to 0.302 ns of hold slack
+  left through them on the extracted wires; the flow has no step that takes
+  them out. Clocking the SRAMs ahead of their tree was tried and did not
+  remove the SRAM input hold cells (R022).
+- The block's die area lies 8,554 um\ :sup:`2` under its goal of 5,000,000
+  um\ :sup:`2`. Its band height of 310 um rests on global routes of the
+  placed block: at 300 um the corridor under the derandomizers overflowed
+  (R022).
+
 Release 1.0
 -----------
 
