@@ -187,9 +187,12 @@ outside the 0.1 ns tolerance, for three rounds. A tree now moves only when it
 lies more than 0.6 of a delay step away (ede1194); row H then settled in two
 rounds.
 
-Result: block 3,516.48 x 1,414.14 um, 4,972,785 um\ :sup:`2` (-7.0%),
+Result: block 3,516.48 x 1,414.14 um, 4,972,795 um\ :sup:`2` (-7.0%),
 2.49:1. The lane is 1.4% smaller, and the rest comes from the band (340 to 310
-um) and the margins beside and below the lanes.
+um) and the margins beside and below the lanes. The sign-off then asked for
+the strip pins' port buffers that this floorplan had left out, and R023 gave
+them a row under the lanes, with narrower channels and a lane of 1,800 sites
+to keep the area: 3,548.64 x 1,406.58 um, 4,991,446 um\ :sup:`2`.
 
 Not tried: a taller corridor with a lower strap pitch, moving the
 derandomizers' data pins (fixed by the PDK macro), and grouping lanes' port
