@@ -44,3 +44,5 @@ R022,a60d531+,hre_top,final,48,15306,0.420,0.000,,,0.101,0,0,,3516.48x1414.14,ro
 R023,4917b9f,hre_top,signoff,48,15301,0.588,0.000,,,0.087,0,0,287287,3516.48x1414.14,SIGNOFF FAIL: electrical port_buffers on the 192 unbuffered strip ports; lane SIGNOFF PASS
 R023,156b5aa,hre_lane,signoff,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x1073.52,SIGNOFF PASS from a clean checkout; lock not applicable in that clone
 R023,156b5aa,hre_top,signoff,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,SIGNOFF PASS; every own check passes; 4991446 um2; 2.52:1
+R024,b0f91e7,hre_lane,release,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x1073.52,make signoff PASS with the lock check and --release PASS
+R024,b0f91e7,hre_top,release,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,make signoff PASS and --release PASS; make handoff 24 read-back lines pass
