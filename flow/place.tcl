@@ -104,6 +104,7 @@ foreach tie [$block getInsts] {
     odb::dbNet_destroy $net
   }
 }
+global_connect
 puts "tie cells: $tie_cells for $tied_pins constant pins of the SRAMs"
 
 # electrical repair and legal placement
