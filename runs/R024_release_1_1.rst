@@ -43,3 +43,20 @@ and the next commit holds the file.
 
 The lock check, not applicable in the clone of R023, passed here for both
 levels.
+
+CI
+--
+
+``.ci/run`` from a clean clone of 304795e, the commit that recorded these
+runs, with an empty ``HOME``, failed after 12 min 33 s in the checks of the
+placed lane:
+
+::
+
+    FAIL supply_pins: 164 open, such as _26457__0/VDD, _26457__0/VSS, _26457__1/VDD, _26457__1/VSS, _26457__2/VDD
+
+The 82 tie cells that placement makes for the SRAMs' constant pins (R022) got
+their supply pins only at the routing stage, which connects every cell again,
+so the final layouts and the sign-off were right, and the placed lane that CI
+checks was not. Commit e990e96 connects them where they are made. Because
+that changes a flow script, release 1.1 was made again at that commit (R025).
