@@ -18,9 +18,10 @@ Hit readout engine implementation plan.
 The figures below are from the layouts of release 1.1, built and signed off
 from a clean checkout of commit 156b5aa in run R023, unless another run is
 named. Release 1.1 is the design of release 1.0 in a smaller floorplan. The
-commits from 156b5aa to b0f91e7, at which run R024 writes the hand-off
-views, change only documents, run records and a report script that the build
-does not read.
+commits from 156b5aa to 9f093be, at which run R025 writes the hand-off
+views, change documents, run records, a report script that the build does
+not read, and the placement stage's supply connection of the tie cells
+(R024).
 
 Outline
 -------
@@ -47,7 +48,7 @@ Outline
 The outlines and pin counts are those of the final DEF of both levels in run
 R023. The lane's LEF view of that run, against which the top was built, has
 the same size and the same 191 signal pins. The block's LEF is written in run
-R024 and was not read for these figures. The lane's pins are reached only
+R025 and was not read for these figures. The lane's pins are reached only
 through the top and are listed here for reference.
 
 Pins
@@ -188,7 +189,7 @@ of strip buffers under them. Over the top's three SRAMs the Metal5 straps are
 48 um apart, so that the top's signals can cross the derandomizers on Metal5
 between them. The widths, pitches and counts above are those of the final
 DEF of both levels in run R023, and they were not compared with the block's
-LEF, which run R024 writes.
+LEF, which run R025 writes.
 
 The PDK's rule TM2.bR requires 5 um between TopMetal2 shapes wider than 5 um
 that run side by side for more than 50 um, in straps and rings alike. The
@@ -476,7 +477,7 @@ on every clock.
 
 The hand-off SDC writes each mean as a reference register, the one whose
 arrival lies nearest the mean at every corner. The views of release 1.1 are
-written in run R024, and their reference registers are not given here. In
+written in run R025, and their reference registers are not given here. In
 the views of an earlier layout (commit 6b6a559) they were
 ``u_accept.entry_coin[0][11]`` for ``clk_lhc``, ``u_axi.bridge_wdata[20]``
 for ``clk_cfg``, ``u_readout.entry_data[0][9]`` for ``clk_ro`` and
@@ -788,7 +789,7 @@ under Clocks, and shift is timed with the netlist, the SPEF and the shift
 SDC.
 
 The views of release 1.1 are written and read back by ``make handoff`` in run
-R024 at commit b0f91e7. Run R023 did not run ``make handoff``, so no figure
+R025 at commit 9f093be. Run R023 did not run ``make handoff``, so no figure
 in these notes is taken from a hand-off view. The views of release 1.0 were
 written from a clean checkout of its release commit, and every read-back line
 passed (run R021).
@@ -798,7 +799,7 @@ Open items
 
 Both levels are signed off in both modes, and every own check passed (run
 R023). The pending list is empty. In the clone of run R023 the sign-off's
-lock check found nothing to compare and was not applicable. Run R024 runs it
-at commit b0f91e7, with the hand-off views and the release runs of both
+lock check found nothing to compare and was not applicable. Run R025 runs it
+at commit 9f093be, with the hand-off views and the release runs of both
 levels. The known limitations of the release are listed in Hit readout engine
 releases, section Known limitations of release 1.1.

@@ -71,10 +71,14 @@ every own check (run R023):
     SIGNOFF PASS hre_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS hre_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-The release commit is b0f91e7, which differs from 156b5aa only in documents,
-run records and a report script. Run R024 repeats ``make signoff`` there
-from a clean checkout, with the lock check, then ``make handoff`` and
-``signoff run signoff/NAME.toml --release`` for each level.
+The release commit is 35c65f6. It differs from 156b5aa in documents, run
+records, a report script, one bad-input case of CI and one line of the
+placement script, which connects the supplies of the grouped tie cells where
+they are made; at b0f91e7 the release runs passed but CI found those supply
+pins open in the placed lane (R024). Run R025 repeats ``make signoff`` at
+9f093be, whose build and sign-off inputs are those of 35c65f6, from a clean
+checkout with the lock check, then ``make handoff`` and ``signoff run
+signoff/NAME.toml --release`` for each level.
 
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,7 +60,7 @@ Clean checkout
 ``make signoff THREADS=8 SIGNOFF_CORES=8`` from a clean clone of 156b5aa with
 an empty build folder ended with exit 0 after 31 min 24 s. The clone stood in
 a folder where the sign-off's lock check finds nothing to compare, so it was
-not applicable there; run R024 ran it.
+not applicable there; runs R024 and R025 ran it.
 
 ::
 
@@ -122,4 +122,5 @@ because the top's tree now reaches lane 3's clock pin under the
 derandomizers. The sampling spread grew by 0.056 ns with the strips' port
 buffers in one row.
 
-Not checked here: the hand-off views and the release bars, which R024 runs.
+Not checked here: the hand-off views and the release bars, which R024 and
+R025 run.

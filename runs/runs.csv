@@ -46,3 +46,5 @@ R023,156b5aa,hre_lane,signoff,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x107
 R023,156b5aa,hre_top,signoff,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,SIGNOFF PASS; every own check passes; 4991446 um2; 2.52:1
 R024,b0f91e7,hre_lane,release,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x1073.52,make signoff PASS with the lock check and --release PASS
 R024,b0f91e7,hre_top,release,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,make signoff PASS and --release PASS; make handoff 24 read-back lines pass
+R025,9f093be,hre_lane,release,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x1073.52,make signoff PASS with the lock check and --release PASS; final DEF equal to R023
+R025,9f093be,hre_top,release,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,make signoff PASS and --release PASS; make handoff 24 read-back lines pass; release 1.1 is 35c65f6

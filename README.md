@@ -17,15 +17,16 @@ are drawn. The routed lane is in `doc/images/hre_lane_final.png`.*
 
 ## Status
 
-Release 1.1 (commit b0f91e7) is **signed off**. It is release 1.0 in a
+Release 1.1 (commit 35c65f6) is **signed off**. It is release 1.0 in a
 smaller block: 3,548.64 x 1,406.58 um (4,991,446 um2, 2.52:1) against
 3,635.52 x 1,470.42 um (5,345,741 um2) in release 1.0, with the same RTL,
 testbench and constraints. `make signoff` from a clean checkout gives
 `SIGNOFF PASS` for `hre_lane` and for `hre_top` in both modes (`func`,
 `shift`) at the slow, typical and fast corners, and every own check passes:
-run R023 at commit 156b5aa, and again at the release commit in run R024, where
-`signoff run signoff/NAME.toml --release` also passes for both levels and
-`make handoff` reads every view back. The pending list (`signoff/pending`) is
+run R023 at commit 156b5aa, and again in run R025 at 9f093be, whose build
+and sign-off inputs are those of the release commit, where `signoff run
+signoff/NAME.toml --release` also passes for both levels and `make handoff`
+reads every view back. The pending list (`signoff/pending`) is
 empty. The release notes, with the gain of each change, are in
 `doc/release.rst`.
 
@@ -63,7 +64,8 @@ Every figure of release 1.1 is from the whole sign-off of both levels and the
 own checks in run R023 (commit 156b5aa, `make signoff` from a clean checkout,
 parasitics extracted by the sign-off command or, for the own checks, by the
 flow and scaled by corner); the release 1.0 figures are from run R018. The
-layouts of R024 are built from the same inputs.
+layouts of R025 are built from the same inputs but for the supply connection
+of the tie cells at the placement stage (R024).
 
 | Target | Specification | Release 1.1 (R023) | Release 1.0 (R018) |
 |---|---|---|---|
@@ -127,8 +129,9 @@ folder.
 | `make ci` | everything CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. From a clean checkout
-it took 16 minutes on 15 cores at commit a56cec0, with an empty `HOME`
-(R021); release 1.1's run is recorded in R024. It runs the
+it passed in 25 minutes at the release commit 35c65f6, with an empty `HOME`
+and 4 threads beside other runs (R025), and in 16 minutes on 15 cores at
+a56cec0 (R021). It runs the
 sign-off checks on the sources, testbench, coverage and mutants of both
 levels, the lane's flow through global placement with its own checks, the
 equivalence of that netlist with the RTL, the early sign-off of both levels,
