@@ -48,3 +48,5 @@ R024,b0f91e7,hre_lane,release,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x107
 R024,b0f91e7,hre_top,release,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,make signoff PASS and --release PASS; make handoff 24 read-back lines pass
 R025,9f093be,hre_lane,release,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x1073.52,make signoff PASS with the lock check and --release PASS; final DEF equal to R023
 R025,9f093be,hre_top,release,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,make signoff PASS and --release PASS; make handoff 24 read-back lines pass; release 1.1 is 35c65f6
+R026,35c65f6,hre_lane,power,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x1073.52,power check alone on the 1.1 layout: 35.40 mW (ring 9.43; flops 18.94; clock 6.27)
+R026,35c65f6,hre_top,power,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,power check alone on the 1.1 layout: 161.50 mW (lanes 141.61; top flops 12.57; clock 5.29)
