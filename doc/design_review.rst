@@ -9,7 +9,13 @@ over the corrected plan. DR15 to DR21 come from the review of the smaller
 floorplan of release 1.1 (Hit readout engine implementation plan, section
 Floorplan), in which the band contents, the routing demand across the band,
 the pins of each edge, the lane-to-top budget and the clock insertion to the
-far lane were worked through. Each row gives the failing case, its severity, the
+far lane were worked through. DR22 to DR25 come from the review of the ring
+access scheme and the clock gating plan of release 1.2 (Hit readout engine
+implementation plan, section Power), in which stale slots after skipped
+writes, counter resets and lane restarts, windows that start after their
+accept, reset release and stop-restart of gated banks, scan shift through
+every gate, clock-gating setup at the slow corner and the power budget were
+worked through. Each row gives the failing case, its severity, the
 fix now in the plan and in Hit readout engine interface, and the tests or
 runs that exercise it. Testbench runs are named by their ``+test`` argument
 and the project's own checks by their make target. The status gives the
@@ -267,3 +273,48 @@ the figures.
      - Figures corrected in the plan.
      - flat timing in both modes
      - passing (R023)
+   * - DR22
+     - The planned enables of three gated banks missed assignments of the
+       RTL. A window entry written pending stays pending, since no enable
+       holds in the cycle it opens, so no fragment is ever ready and every
+       event after 8 admits is lost. An accept queue entry never takes its
+       coincidence response, which comes four cycles after the admit, so no
+       event is built. The overflow counter misses crossings with dropped
+       hits.
+     - high
+     - Each enable is the OR of every condition under which the RTL assigns
+       a flop of the bank: pending, pass and ``acc_clear`` for window
+       entries, the coincidence response for queue entries and dropped hits
+       for the overflow counter. Each gated bank has an assertion that its
+       next state equals its state whenever its enable is low.
+     - every bench run (``+test=workload``, ``stops``, ``overflow``) with the
+       gating assertions; the mutant draws
+     - open
+   * - DR23
+     - With the test enable on ``scan_mode`` each gate is open in capture as
+       well as in shift, so no pattern sees its enable logic: a gate enable
+       stuck at 0 on strip 5 passes every pattern and loses every hit of that
+       strip in ``func``.
+     - medium
+     - The bank gates take ``scan_en`` as test enable. Capture timing stays
+       outside the sign-off, whose modes are ``func`` and ``shift``.
+     - ``make scan-shift`` through every gate; sign-off timing in ``shift``
+     - open
+   * - DR24
+     - The top's lever (-8.0 mW) exceeded what its banks could give: the
+       lanes' read data registers load on every cycle, and all the named
+       banks draw 7.76 mW. The ring's read duty on the bench is about 36%,
+       not 55%, and the scrub laps were left out of its writes.
+     - low
+     - Levers restated: ring -6.9 mW a lane, top -5.0 mW, top clock tree
+       -1.5 mW, block about 59 mW in all.
+     - the sign-off's power check of both levels
+     - open
+   * - DR25
+     - The plan named three record fields for the ring, but the five spare
+       bits hold two, and the head bit rejects nothing.
+     - low
+     - Two fields: the lap tag rejects a stale record, the head bit loads
+       the stream count.
+     - ``make ring-stale``; the ring's shadow comparison in every bench run
+     - open

@@ -221,10 +221,10 @@ defined at the block pins.
        Further hits are dropped and counted, and the third record carries the
        overflow flag.
    * - ``lane_ring``
-     - 2P 512x32 ring of 170 crossings of three slots, written every cycle at
-       slot (ring index x 3 + write phase). The ring index runs free and the
-       counter reset never moves it. An empty slot is written with valid at 0
-       and its crossing number.
+     - 2P 512x32 ring of 170 crossings of three slots. The slot count runs
+       free and the counter reset never moves it. A slot is written only with
+       a valid record, in a scrub lap or after a realignment, and read only
+       while a window needs the stream, as described under Ring access.
    * - ``lane_window``
      - Reads port B of the ring as a stream and matches each slot against
        every open window (up to 8), as described under Window selection.
@@ -773,6 +773,235 @@ ns at the slow corner. As for the block's ports, the budgets count
 from the mean clock arrival at the port registers. The top is timed against
 the lane's Liberty model, which holds the lane's real pin timing, so the split
 is a planning figure and the full paths are checked by ``make flat-timing``.
+
+Power
+-----
+
+Block power is taken from the sign-off's power check on the final layouts, at
+the typical corner in ``func``, with the activity of the bench's sustained
+workload (one accept every 120 cycles, 24 hits an event). Release 1.1 draws
+161.5 mW, of which each lane draws 35.40 mW and the top's own logic 19.89 mW
+(run R026, ``scripts/power_breakdown.py``). The block's goal is 120 mW.
+
+.. list-table:: Release 1.1 power by group, mW (R026)
+   :header-rows: 1
+
+   * - Group
+     - Lane
+     - Top
+     - Block
+   * - SRAMs
+     - 9.47 (ring 9.43)
+     - 1.26
+     - 39.14
+   * - flops
+     - 18.94
+     - 12.57
+     - 88.33
+   * - clock tree
+     - 6.21
+     - 5.21
+     - 30.05
+   * - combinational logic
+     - 0.77
+     - 0.83
+     - 3.91
+   * - leakage (included above)
+     - 0.005
+     - 0.004
+     - 0.024
+
+Two causes stand out. The ring is written and read on every cycle, at 42.3 pJ
+a write and 36.0 pJ a read in the PDK's typical Liberty, which is 9.4 mW a
+lane. Every flop is clocked on every cycle, at about 5 uW a flop with its data
+still, and 3,537 of the lane's 3,774 flops and 2,515 of the top's 2,767 change
+less than once in 20 cycles. The largest banks are the rate counters (768
+flops, 3.61 mW a lane), the rest of the per-strip state (1,056 flops, 5.47
+mW), the selector's hit map (720 flops, 3.73 mW), the window table, the lane
+and bridge registers, the coincidence valid bits (256 flops, 1.19 mW) and the
+accept queue (about 480 flops, 2.0 mW).
+
+.. list-table:: Power levers, estimated from R026
+   :header-rows: 1
+
+   * - Lever
+     - Lane, mW
+     - Top, mW
+     - Block, mW
+   * - ring written only with a record, in a scrub lap or after a
+       realignment (18% of cycles), and read only while a window needs the
+       stream (about 36% at the bench's offset of -8 and length of 8)
+     - -6.9
+     -
+     - -27.6
+   * - clock gates on the per-strip state, one gate a strip (enable duty
+       about 2.4%)
+     - -8.4
+     -
+     - -33.6
+   * - clock gates on the hit map (a gate for each group of eight strips),
+       lane registers and window table
+     - -5.8
+     -
+     - -23.2
+   * - clock gates on the coincidence valid bits, accept queue, bridge and
+       frame word registers (not the port registers of the lanes' read data,
+       which load every cycle)
+     -
+     - -5.0
+     - -5.0
+   * - clock tree below the gates
+     - -3.0
+     - -1.5
+     - -13.5
+   * - total
+     - -24.1
+     - -6.5
+     - -102.9
+
+The estimate takes a gated flop at no power and a gate (``sg13g2_slgcp_1``,
+30.8 um\ :sup:`2`, about 2 uW with its clock running) at the power of its
+enabled cycles, and it rests on the bench's activity. It leaves about 59 mW,
+and the block stays under 120 mW even at half of these gains.
+
+Ring access
+~~~~~~~~~~~
+
+Port A writes a slot only in one of three cases: the selector gives a valid
+record, the lap is a scrub lap, or the write count has just been realigned by
+a counter reset. Port B reads only while a window needs the stream, or for one
+lap after a realignment. The stream seen by the window selector is the same,
+slot for slot, as that of release 1.1, in which every slot was written.
+
+A slot that is not written keeps its older record, which may be from an
+earlier lap, from before a counter reset or from before a lane stop. Two
+fields of the record, which release 1.1 left at zero, serve the ring alone.
+The lap tag rejects such a record, and the head bit loads the stream count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - lap tag
+     - 4
+     - the write's lap count modulo 16
+   * - head
+     - 1
+     - written in phase 0 of the write count
+
+The lap count is a 4-bit count of the slot count's wraps, cleared only by
+``rst_lhc_n``. Every lap with count 0 is a scrub lap, in which every slot is
+written, so every slot is written at least once in any 16 consecutive laps. A
+read of a slot expects the tag of the lap in which that slot was last due, one
+lap before its next write. A stale record was written at least 2 and at most
+16 laps before its next write, so its tag differs from the expected one by 1
+to 15 modulo 16 and never equals it. The record is then taken as an empty slot
+(valid at 0). The argument counts laps of the lane's own slot count, which
+stops with the lane clock, so it holds across a lane stop of any length. After
+``rst_lhc_n``, whose first lap is a scrub lap, no read counts as fresh until
+the slot count has wrapped once, because the slots then hold records from
+before the reset.
+
+The window selector also needs the crossing number of an empty slot, to close
+a window once the stream has passed it. The ring keeps a stream count of
+crossing and phase that steps like the write count, one slot a cycle. A fresh
+record with the head bit loads it with the record's crossing and phase 0.
+Because a realignment forces the write of its first slot, which is a head
+slot, and opens the reads for 520 cycles, the stream count follows every
+realignment exactly one lap, 510 cycles, after the write count. A second
+realignment within that time starts the 520 cycles again, so the head slots of
+both are read. In
+simulation a full shadow ring, written on every cycle as in release 1.1, is
+compared with the stream on every slot that the window selector uses.
+
+The stream is needed from the cycle an accept reaches the lane's port
+register until the last window is closed. The read enable is therefore the OR
+of the accept pipeline's valid bits and every window that is pending or open,
+taken two cycles ahead of the stage that compares the stream. In simulation
+an assertion fails where a compared stage was not read. An accept whose window
+starts after the accept keeps the reads open until the stream has passed its
+range, as any open window does.
+
+The tags and the head bit never leave the lane. The record store takes the
+record with these fields at zero, so fragments and frames are unchanged.
+
+The coincidence pipeline is written once a crossing and read only on accepts,
+and the derandomizers and the record store are accessed only for words that
+are used, so their ports stay as they are.
+
+Clock gating
+~~~~~~~~~~~~
+
+A bank whose flops load only on an enable is clocked through a clock gate
+(``hre_clock_gate`` around ``sg13g2_slgcp_1``). The gate's enable is the OR of
+every condition under which the RTL assigns any flop of the bank, clears
+included, so the gated bank holds the same values as an ungated one on every
+cycle. Each gated bank has its next state in combinational logic, and in
+simulation an assertion fails on any cycle in which the enable is low and the
+next state differs from the state. The banks are grouped so that each gate
+serves at least about 16 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gates
+     - Enable
+   * - per-strip state and rate counter, 38 flops a strip
+     - one a strip
+     - a bin at the strip's line input, any bit of its line, edge, run or
+       dead-time state, or a rate clear
+   * - selector hit map, 15 flops a strip
+     - one for each group of eight strips
+     - in phase 0 a hit in the group or a hit still in its map, else a grant
+       in the group
+   * - lane configuration and readback registers
+     - one for each register group
+     - a register write or a readback load, and for the overflow counter a
+       crossing with dropped hits
+   * - window table
+     - one a window
+     - an accept written to the entry, the entry pending (it opens on the
+       next edge and may become late), a match, close or pass of the entry,
+       a take at the head, or ``acc_clear``
+   * - coincidence valid bits
+     - one for each group of 16 entries
+     - a write into the group or a clear
+   * - accept queue
+     - one an entry
+     - an accept written to the entry, the coincidence response for its tag,
+       a lane's release of it, or a clear
+   * - bridge and frame word registers
+     - one a bank
+     - the bank's load
+
+Never gated are the samplers' first and second stages, the reset and stop
+synchronizers, the release retiming flops, the derandomizer's pointer
+synchronizers and every flop that loads on every cycle (port registers, phase
+and crossing counts, the ring's address and data registers).
+
+Every bank gate's test enable is ``scan_en``. In ``shift`` each gate passes
+``clk_scan``, so every chain keeps its length and the stitching is unchanged.
+In capture (``scan_mode`` at 1, ``scan_en`` at 0) each gate follows its
+functional enable, so the enable logic and the gate are seen by the patterns.
+Capture timing is not part of the sign-off, whose modes are ``func`` and
+``shift``. The lane gates in ``top_clocks`` keep ``scan_mode``, as before.
+While ``rst_lhc_n`` is asserted the gated flops are cleared asynchronously,
+and they leave reset on the same edge as the rest of their region, because
+the recovery check is made at each gated clock pin. A bank gate whose clock is
+stopped low by the lane's own gate keeps its latch transparent, and its enable
+comes only from flops of the stopped lane, which do not change. The first
+pulse after the restart is therefore whole.
+
+Each gate is placed beside its bank, and the tree builder builds a short tree
+below it. The gate's clock then arrives only the depth of that short tree
+ahead of the bank's, and its enable has nearly the whole cycle. A gate at the
+root would see the clock up to 3.3 ns earlier than its bank and lose that time
+from its enable path at the slow corner. The tree is built with the gates in
+it, and the ``clk_lhc`` skew, insertion and the shift-mode balance are judged
+with them.
 
 Scan
 ----
