@@ -151,6 +151,7 @@ module hre_lane
 
   // latency ring
   record_t stream;
+  logic    stream_request;
 
   lane_ring u_ring (
     .clk             (clk_lhc),
@@ -159,6 +160,7 @@ module hre_lane
     .record          (record),
     .sample_crossing (sample_crossing),
     .sample_phase    (sample_phase),
+    .stream_request  (stream_request),
     .stream          (stream)
   );
 
@@ -182,6 +184,7 @@ module hre_lane
     .sample_crossing (sample_crossing),
     .sample_phase    (sample_phase),
     .stream          (stream),
+    .stream_request  (stream_request),
     .frag_take       (frag_take_q),
     .read_busy       (read_busy),
     .store_write     (store_write),
@@ -209,5 +212,25 @@ module hre_lane
     .frag_valid  (frag_valid),
     .frag_data   (frag_data)
   );
+
+`ifndef SYNTHESIS
+  // every stream slot that a window compares was read from the ring
+  logic stream_read;
+  logic stage_read;
+
+  always @(posedge clk_lhc or negedge rst_lhc_n) begin
+    if (!rst_lhc_n) begin
+      stream_read <= 1'b0;
+      stage_read  <= 1'b0;
+    end else begin
+      stream_read <= u_ring.data_read;
+      stage_read  <= stream_read;
+    end
+  end
+
+  assert property (@(posedge clk_lhc) disable iff (!rst_lhc_n)
+    u_window.stage_enable && |(u_window.stage_open | u_window.stage_pending) |-> stage_read)
+    else $error("the window selector compared a stream slot that was not read");
+`endif
 
 endmodule

@@ -7,12 +7,16 @@ module lane_ring
   input  record_t              record,
   input  logic [BCID_BITS-1:0] sample_crossing,
   input  logic [1:0]           sample_phase,
+  input  logic                 stream_request,
   output record_t              stream
 );
 
   localparam int SLOT_BITS = $clog2(RING_SLOTS);
   localparam int WRITE_DELAY = 7;
   localparam int WRITE_LAG = 3;
+  localparam int LAP_BITS = 4;
+  localparam int RESYNC_CYCLES = RING_SLOTS + 10;
+  localparam int RESYNC_BITS = $clog2(RING_SLOTS * 2);
 
   // write count
   // It runs three crossings (nine cycles) behind the sampling count, so a
@@ -46,43 +50,108 @@ module lane_ring
   // every slot is read exactly RING_READ_DELAY cycles after its write.
   logic [SLOT_BITS-1:0] slot;
   logic [SLOT_BITS-1:0] slot_next;
-  logic                 ring_enable;
-  logic [SLOT_BITS-1:0] write_addr;
-  logic [SLOT_BITS-1:0] read_addr;
-  record_t              write_data;
-  logic [31:0]          read_data;
+  logic                 slot_wrap;
+  logic [LAP_BITS-1:0]  lap;
+  logic                 primed;
 
-  assign slot_next = (slot == SLOT_BITS'(RING_SLOTS - 1)) ? '0 : slot + 1'b1;
+  assign slot_wrap = slot == SLOT_BITS'(RING_SLOTS - 1);
+  assign slot_next = slot_wrap ? '0 : slot + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot        <= '0;
-      ring_enable <= 1'b0;
-      write_addr  <= '0;
-      read_addr   <= '0;
-      write_data  <= '0;
+      slot   <= '0;
+      lap    <= '0;
+      primed <= 1'b0;
     end else begin
-      slot        <= slot_next;
-      ring_enable <= 1'b1;
-      write_addr  <= slot;
+      slot <= slot_next;
+      if (slot_wrap) begin
+        lap    <= lap + 1'b1;
+        primed <= 1'b1;
+      end
+    end
+  end
+
+  // realignment
+  // A counter reset that moves the write count forces a write of the first
+  // slot it stamps, a head slot, and keeps the reads on until the stream has
+  // passed that slot, so the stream count follows it one lap later.
+  logic                      realign;
+  logic                      jump;
+  logic                      force_write;
+  logic [RESYNC_BITS-1:0]    resync;
+
+  assign realign = bcr_delay[WRITE_DELAY-1];
+  assign jump    = realign && !(write_crossing == BCID_BITS'(BCID_LAST) && write_phase == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      force_write <= 1'b0;
+      resync      <= '1;
+    end else begin
+      force_write <= realign;
+      if (jump) begin
+        resync <= RESYNC_BITS'(RESYNC_CYCLES);
+      end else if (resync != '0) begin
+        resync <= resync - 1'b1;
+      end
+    end
+  end
+
+  // port A: records, scrub laps and realignments
+  // Every slot is written in the lap with count 0, so a record that was not
+  // rewritten is at most 16 laps old and its lap tag tells it apart.
+  logic                 write_enable;
+  logic [SLOT_BITS-1:0] write_addr;
+  record_t              write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+      write_addr   <= '0;
+      write_data   <= '0;
+    end else begin
+      write_enable <= record.valid || lap == '0 || force_write;
+      write_addr   <= slot;
+      write_data   <= '{valid:    record.valid,
+                        overflow: record.overflow,
+                        bcid:     write_crossing,
+                        strip:    record.strip,
+                        fine:     record.fine,
+                        width:    record.width,
+                        reserved: {write_phase == 2'd0, lap}};
+    end
+  end
+
+  // port B: only while the window selector needs the stream
+  // The slot read next is rewritten on the next edge, so it was last due one
+  // lap before, in this lap for slot 0.
+  logic                 read_enable;
+  logic [SLOT_BITS-1:0] read_addr;
+  logic [LAP_BITS-1:0]  read_lap;
+  logic                 read_primed;
+  logic [31:0]          read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+      read_addr   <= '0;
+      read_lap    <= '0;
+      read_primed <= 1'b0;
+    end else begin
+      read_enable <= stream_request || resync != '0;
       read_addr   <= slot_next;
-      write_data  <= '{valid:    record.valid,
-                       overflow: record.overflow,
-                       bcid:     write_crossing,
-                       strip:    record.strip,
-                       fine:     record.fine,
-                       width:    record.width,
-                       reserved: '0};
+      read_lap    <= slot_wrap ? lap : lap - 1'b1;
+      read_primed <= primed || slot_wrap;
     end
   end
 
   hre_sram_2p_512x32 u_ring (
     .write_clk    (clk),
-    .write_enable (ring_enable),
+    .write_enable (write_enable),
     .write_addr   (write_addr),
     .write_data   (write_data),
     .read_clk     (clk),
-    .read_enable  (ring_enable),
+    .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data)
   );
@@ -91,17 +160,70 @@ module lane_ring
   logic unused_record;
   assign unused_record = ^{record.bcid, record.reserved};
 
-  // read data straight into flops
+  // freshness of the slot read
+  logic                 data_read;
+  logic                 data_primed;
+  logic [LAP_BITS-1:0]  data_lap;
+  record_t              data;
+  logic                 fresh;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream <= '0;
+      data_read   <= 1'b0;
+      data_primed <= 1'b0;
+      data_lap    <= '0;
     end else begin
-      stream <= read_data;
+      data_read   <= read_enable;
+      data_primed <= read_primed;
+      data_lap    <= read_lap;
+    end
+  end
+
+  assign data  = read_data;
+  assign fresh = data_read && data_primed && data.reserved[LAP_BITS-1:0] == data_lap;
+
+  // stream count
+  // An empty or stale slot takes the crossing that its write would have
+  // stamped, and a fresh head slot sets the count.
+  logic [BCID_BITS-1:0] stream_crossing;
+  logic [1:0]           stream_phase;
+  logic [BCID_BITS-1:0] next_crossing;
+  logic [1:0]           next_phase;
+
+  always_comb begin
+    if (fresh && data.reserved[LAP_BITS]) begin
+      next_crossing = data.bcid;
+      next_phase    = 2'd0;
+    end else if (stream_phase == 2'd2) begin
+      next_crossing = (stream_crossing == BCID_BITS'(BCID_LAST)) ? '0 : stream_crossing + 1'b1;
+      next_phase    = 2'd0;
+    end else begin
+      next_crossing = stream_crossing;
+      next_phase    = stream_phase + 2'd1;
+    end
+  end
+
+  // read data straight into flops, lap tag and head bit cleared
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_crossing <= '0;
+      stream_phase    <= 2'd0;
+      stream          <= '0;
+    end else begin
+      stream_crossing <= next_crossing;
+      stream_phase    <= next_phase;
+      if (fresh) begin
+        stream          <= data;
+        stream.reserved <= '0;
+      end else begin
+        stream      <= '0;
+        stream.bcid <= next_crossing;
+      end
     end
   end
 
 `ifndef SYNTHESIS
-  // ring age and strip-to-write latency
+  // strip-to-write latency, and the age of every fresh slot
   // Each count carries an epoch that steps when the count is realigned, and
   // a write is checked only against a phase-0 edge of the same epoch.
   longint               cycle;
@@ -125,6 +247,44 @@ module lane_ring
     end
     return {(crossing == BCID_BITS'(BCID_LAST)) ? '0 : crossing + 1'b1, 2'd0};
   endfunction
+
+  // shadow ring written on every cycle
+  // The stream must equal, on every slot read, the stream of a ring that is
+  // written and read on every cycle.
+  record_t shadow [RING_SLOTS];
+  record_t shadow_read;
+  record_t shadow_stream;
+  record_t shadow_write;
+  logic    compare;
+  longint  read_cycle;
+  longint  data_written;
+
+  always_comb begin
+    shadow_write          = write_data;
+    shadow_write.reserved = '0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare <= 1'b0;
+    end else begin
+      shadow[write_addr] <= shadow_write;
+      shadow_read        <= shadow[read_addr];
+      shadow_stream      <= shadow_read;
+      compare            <= data_read && data_primed;
+      read_cycle         <= cycle;
+      data_written       <= written[read_addr];
+      if (compare) begin
+        assert (stream == shadow_stream)
+          else $error("ring stream %h differs from the stream of a ring written every cycle, %h",
+                      stream, shadow_stream);
+      end
+      if (fresh) begin
+        assert (read_cycle - data_written == longint'(RING_READ_DELAY))
+          else $error("ring slot read %0d cycles after its write", read_cycle - data_written);
+      end
+    end
+  end
 
   initial begin
     cycle            = 0;
@@ -153,12 +313,7 @@ module lane_ring
       for (int i = 0; i < RING_SLOTS; i++) written[i] <= -1;
     end else begin
       cycle <= cycle + 1;
-      if (ring_enable) begin
-        if (written[read_addr] >= 0) begin
-          assert (cycle - written[read_addr] <= longint'(RING_READ_DELAY))
-            else $error("ring slot %0d read %0d cycles after its write", read_addr,
-                        cycle - written[read_addr]);
-        end
+      if (write_enable) begin
         written[write_addr] <= cycle;
         if (write_data_phase == 2'd0 && phase_zero_edge[write_data.bcid] >= 0
             && phase_zero_epoch[write_data.bcid] == write_data_epoch) begin

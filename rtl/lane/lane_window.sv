@@ -12,6 +12,7 @@ module lane_window
   input  logic [BCID_BITS-1:0] sample_crossing,
   input  logic [1:0]           sample_phase,
   input  record_t              stream,
+  output logic                 stream_request,
   input  logic                 frag_take,
   input  logic                 read_busy,
   output logic                 store_write,
@@ -257,6 +258,19 @@ module lane_window
       passed[w] = stage_enable && (stage_fresh || !window_fresh[w]) && stage_pending[w] && (stage_in_range[w] || stage_past[w]);
     end
   end
+
+  // stream reads
+  // A window that is pending or open uses the stream two cycles after the
+  // read is asked for, and an accept becomes a pending window within three.
+  logic [WINDOWS-1:0] window_active;
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      window_active[w] = window_state[w] == PENDING || window_state[w] == OPEN;
+    end
+  end
+
+  assign stream_request = acc_valid || start_valid || age_valid || (|window_active);
 
   assign store_write = |match;
   assign store_addr  = write_pointer;
