@@ -193,10 +193,11 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
 .PHONY: own-checks flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check \
-  reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist scan-shift stop-restart-netlist sync-delay
+  reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
+  scan-shift stop-restart-netlist sync-delay
 
 own-checks: flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check latency \
-  scan-shift stop-restart stop-restart-netlist sync-delay
+  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
 	mkdir -p $@
@@ -300,6 +301,21 @@ latency-netlist: $(LANE_NETLIST) | $(RESULTS)
 	@$(call simulation_files,$(RESULTS)/latency.f,$(CELL_MODELS) $(SRAM_MODELS) $(LANE_NETLIST) \
 	  tests/latency/latency_tb.sv)
 	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/latency.f,latency_tb),$(RESULTS)/latency.log,LATENCY PASS,^LATENCY)
+
+# old ring records after 1,782 laps, a renumbering counter reset and a lane stop must never reach a fragment
+ring-stale: ring-stale-rtl ring-stale-netlist
+
+ring-stale-rtl: | $(RTL_RESULTS)
+	@echo "stale ring records on the RTL"
+	@$(call simulation_files,$(RTL_RESULTS)/ring_stale.f,$(RTL_hre_lane) $(SRAM_MODELS) $(RTL_MODELS) \
+	  tests/ring_stale/ring_stale_tb.sv)
+	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/ring_stale.f,ring_stale_tb),$(RTL_RESULTS)/ring_stale.log,RING STALE PASS,^RING STALE)
+
+ring-stale-netlist: $(LANE_NETLIST) | $(RESULTS)
+	@echo "stale ring records on the $(LAYOUT_STAGE) lane netlist"
+	@$(call simulation_files,$(RESULTS)/ring_stale.f,$(CELL_MODELS) $(SRAM_MODELS) rtl/hre_pkg.sv $(LANE_NETLIST) \
+	  tests/ring_stale/ring_stale_tb.sv)
+	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/ring_stale.f,ring_stale_tb),$(RESULTS)/ring_stale.log,RING STALE PASS,^RING STALE)
 
 # every chain of both levels, through the block's scan ports
 scan-shift: $(NETLISTS) $(LANE)/place.odb $(TOP)/place.odb | $(RESULTS)

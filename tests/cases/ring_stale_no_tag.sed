@@ -1,0 +1,1 @@
+s/^\( *assign fresh = data_read \&\& data_primed\) \&\& .*;/\1;/
