@@ -215,16 +215,13 @@ module hre_lane
 
 `ifndef SYNTHESIS
   // every stream slot that a window compares was read from the ring
-  logic stream_read;
   logic stage_read;
 
   always @(posedge clk_lhc or negedge rst_lhc_n) begin
     if (!rst_lhc_n) begin
-      stream_read <= 1'b0;
-      stage_read  <= 1'b0;
+      stage_read <= 1'b0;
     end else begin
-      stream_read <= u_ring.data_read;
-      stage_read  <= stream_read;
+      stage_read <= u_ring.data_read;
     end
   end
 

@@ -160,65 +160,79 @@ module lane_ring
   logic unused_record;
   assign unused_record = ^{record.bcid, record.reserved};
 
-  // freshness of the slot read
+  // read data straight into flops
+  logic                 access_read;
+  logic                 access_primed;
+  logic [LAP_BITS-1:0]  access_lap;
   logic                 data_read;
   logic                 data_primed;
   logic [LAP_BITS-1:0]  data_lap;
   record_t              data;
-  logic                 fresh;
+  logic                 data_fresh;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_read   <= 1'b0;
-      data_primed <= 1'b0;
-      data_lap    <= '0;
+      access_read   <= 1'b0;
+      access_primed <= 1'b0;
+      access_lap    <= '0;
+      data_read     <= 1'b0;
+      data_primed   <= 1'b0;
+      data_lap      <= '0;
+      data          <= '0;
     end else begin
-      data_read   <= read_enable;
-      data_primed <= read_primed;
-      data_lap    <= read_lap;
+      access_read   <= read_enable;
+      access_primed <= read_primed;
+      access_lap    <= read_lap;
+      data_read     <= access_read;
+      data_primed   <= access_primed;
+      data_lap      <= access_lap;
+      data          <= read_data;
     end
   end
 
-  assign data  = read_data;
-  assign fresh = data_read && data_primed && data.reserved[LAP_BITS-1:0] == data_lap;
+  assign data_fresh = data_read && data_primed && data.reserved[LAP_BITS-1:0] == data_lap;
 
   // stream count
   // An empty or stale slot takes the crossing that its write would have
   // stamped, and a fresh head slot sets the count.
+  logic [BCID_BITS-1:0] last_crossing;
+  logic [1:0]           last_phase;
   logic [BCID_BITS-1:0] stream_crossing;
   logic [1:0]           stream_phase;
-  logic [BCID_BITS-1:0] next_crossing;
-  logic [1:0]           next_phase;
 
   always_comb begin
-    if (fresh && data.reserved[LAP_BITS]) begin
-      next_crossing = data.bcid;
-      next_phase    = 2'd0;
-    end else if (stream_phase == 2'd2) begin
-      next_crossing = (stream_crossing == BCID_BITS'(BCID_LAST)) ? '0 : stream_crossing + 1'b1;
-      next_phase    = 2'd0;
+    if (data_fresh && data.reserved[LAP_BITS]) begin
+      stream_crossing = data.bcid;
+      stream_phase    = 2'd0;
+    end else if (last_phase == 2'd2) begin
+      stream_crossing = (last_crossing == BCID_BITS'(BCID_LAST)) ? '0 : last_crossing + 1'b1;
+      stream_phase    = 2'd0;
     end else begin
-      next_crossing = stream_crossing;
-      next_phase    = stream_phase + 2'd1;
+      stream_crossing = last_crossing;
+      stream_phase    = last_phase + 2'd1;
     end
   end
 
-  // read data straight into flops, lap tag and head bit cleared
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_crossing <= '0;
-      stream_phase    <= 2'd0;
-      stream          <= '0;
+      last_crossing <= '0;
+      last_phase    <= 2'd0;
     end else begin
-      stream_crossing <= next_crossing;
-      stream_phase    <= next_phase;
-      if (fresh) begin
-        stream          <= data;
-        stream.reserved <= '0;
-      end else begin
-        stream      <= '0;
-        stream.bcid <= next_crossing;
-      end
+      last_crossing <= stream_crossing;
+      last_phase    <= stream_phase;
+    end
+  end
+
+  // stream, with the lap tag and head bit cleared
+  // The choice follows the read flops rather than the macro, to keep the
+  // ring read a plain access into flops.
+  always_comb begin
+    if (data_fresh) begin
+      stream          = data;
+      stream.reserved = '0;
+    end else begin
+      stream      = '0;
+      stream.bcid = stream_crossing;
     end
   end
 
@@ -255,8 +269,9 @@ module lane_ring
   record_t shadow_read;
   record_t shadow_stream;
   record_t shadow_write;
-  logic    compare;
-  longint  read_cycle;
+  longint  access_cycle;
+  longint  access_written;
+  longint  data_cycle;
   longint  data_written;
 
   always_comb begin
@@ -264,24 +279,23 @@ module lane_ring
     shadow_write.reserved = '0;
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      compare <= 1'b0;
-    end else begin
+  always @(posedge clk) begin
+    if (rst_n) begin
       shadow[write_addr] <= shadow_write;
       shadow_read        <= shadow[read_addr];
       shadow_stream      <= shadow_read;
-      compare            <= data_read && data_primed;
-      read_cycle         <= cycle;
-      data_written       <= written[read_addr];
-      if (compare) begin
+      access_cycle       <= cycle;
+      access_written     <= written[read_addr];
+      data_cycle         <= access_cycle;
+      data_written       <= access_written;
+      if (data_read && data_primed) begin
         assert (stream == shadow_stream)
           else $error("ring stream %h differs from the stream of a ring written every cycle, %h",
                       stream, shadow_stream);
       end
-      if (fresh) begin
-        assert (read_cycle - data_written == longint'(RING_READ_DELAY))
-          else $error("ring slot read %0d cycles after its write", read_cycle - data_written);
+      if (data_fresh) begin
+        assert (data_cycle - data_written == longint'(RING_READ_DELAY))
+          else $error("ring slot read %0d cycles after its write", data_cycle - data_written);
       end
     end
   end
