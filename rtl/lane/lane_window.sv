@@ -63,6 +63,8 @@ module lane_window
   logic        renumber;
   logic [9:0]  mark_cycles;
   logic [10:0] mark_crossings;
+  logic [9:0]  previous_cycles;
+  logic        previous_fresh;
 
   assign renumber = acc_bcr && !(sample_crossing == '0 && sample_phase == 2'd1);
 
@@ -94,6 +96,24 @@ module lane_window
   end
 
   assign stream_fresh  = mark_cycles == 10'(STREAM_LAG);
+
+  // previous mark
+  // Windows opened under the mark that a renumbering counter reset replaces
+  // keep waiting for the stream to reach that older mark, which this count
+  // follows on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_cycles <= '0;
+    end else if (acc_clear || !aligned) begin
+      previous_cycles <= '0;
+    end else if (renumber) begin
+      previous_cycles <= stream_fresh ? mark_cycles : mark_cycles + 10'd1;
+    end else if (!previous_fresh) begin
+      previous_cycles <= previous_cycles + 10'd1;
+    end
+  end
+
+  assign previous_fresh = previous_cycles == 10'(STREAM_LAG);
   assign stream_enable = aligned;
 
   // accept pipeline
@@ -134,6 +154,8 @@ module lane_window
   logic                 start_fresh;
   logic                 start_aligned;
   logic                 age_fresh;
+  logic                 start_previous;
+  logic                 age_previous;
 
   // The count, mark and stream state are taken in the cycle that sees the
   // accept, before a counter reset of that same cycle renumbers them.
@@ -154,6 +176,8 @@ module lane_window
       start_fresh    <= 1'b0;
       start_aligned  <= 1'b0;
       age_fresh      <= 1'b0;
+      start_previous <= 1'b0;
+      age_previous   <= 1'b0;
     end else if (acc_clear) begin
       start_valid <= 1'b0;
       age_valid   <= 1'b0;
@@ -172,6 +196,8 @@ module lane_window
       age_mark       <= start_mark;
       aligned_at_age <= start_aligned;
       age_fresh      <= start_fresh;
+      start_previous <= renumber;
+      age_previous   <= start_previous || renumber;
     end
   end
 
@@ -188,6 +214,7 @@ module lane_window
   logic   [WINDOWS-1:0]                window_absent;
   logic   [WINDOWS-1:0]                window_late;
   logic   [WINDOWS-1:0]                window_fresh;
+  logic   [WINDOWS-1:0]                window_previous;
   logic   [WINDOWS-1:0]                window_overflow;
   logic   [INDEX_BITS-1:0]             head;
   logic   [INDEX_BITS-1:0]             tail;
@@ -209,6 +236,7 @@ module lane_window
   record_t            stage_record;
   logic               stage_enable;
   logic               stage_fresh;
+  logic               stage_previous_fresh;
   logic [WINDOWS-1:0] stage_in_range;
   logic [WINDOWS-1:0] stage_past;
   logic [WINDOWS-1:0] stage_open;
@@ -219,6 +247,7 @@ module lane_window
       stage_record   <= '0;
       stage_enable   <= 1'b0;
       stage_fresh    <= 1'b0;
+      stage_previous_fresh <= 1'b0;
       stage_in_range <= '0;
       stage_past     <= '0;
       stage_open     <= '0;
@@ -226,12 +255,14 @@ module lane_window
     end else if (acc_clear) begin
       stage_enable  <= 1'b0;
       stage_fresh   <= 1'b0;
+      stage_previous_fresh <= 1'b0;
       stage_open    <= '0;
       stage_pending <= '0;
     end else begin
       stage_record   <= stream;
       stage_enable   <= stream_enable;
       stage_fresh    <= stream_fresh;
+      stage_previous_fresh <= renumber ? stream_fresh : previous_fresh;
       stage_in_range <= in_range;
       stage_past     <= past;
       for (int w = 0; w < WINDOWS; w++) begin
@@ -249,13 +280,15 @@ module lane_window
   logic [WINDOWS-1:0] match;
   logic [WINDOWS-1:0] close;
   logic [WINDOWS-1:0] passed;
+  logic [WINDOWS-1:0] reached;
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      match[w]  = stage_enable && (stage_fresh || !window_fresh[w]) && stage_record.valid && stage_open[w] && stage_in_range[w]
+      reached[w] = !window_fresh[w] || (window_previous[w] ? stage_previous_fresh : stage_fresh);
+      match[w]  = stage_enable && reached[w] && stage_record.valid && stage_open[w] && stage_in_range[w]
                && window_state[w] == OPEN && window_count[w] != 5'(FRAGMENT_WORDS_MAX);
-      close[w]  = stage_enable && (stage_fresh || !window_fresh[w]) && stage_open[w] && stage_past[w] && window_state[w] == OPEN;
-      passed[w] = stage_enable && (stage_fresh || !window_fresh[w]) && stage_pending[w] && (stage_in_range[w] || stage_past[w]);
+      close[w]  = stage_enable && reached[w] && stage_open[w] && stage_past[w] && window_state[w] == OPEN;
+      passed[w] = stage_enable && reached[w] && stage_pending[w] && (stage_in_range[w] || stage_past[w]);
     end
   end
 
@@ -287,6 +320,7 @@ module lane_window
       window_absent   <= '0;
       window_late     <= '0;
       window_fresh    <= '0;
+      window_previous <= '0;
       window_overflow <= '0;
       head            <= '0;
       tail            <= '0;
@@ -298,6 +332,9 @@ module lane_window
       write_pointer <= '0;
     end else begin
       for (int w = 0; w < WINDOWS; w++) begin
+        if (renumber) begin
+          window_previous[w] <= 1'b1;
+        end
         if (match[w]) begin
           window_count[w] <= window_count[w] + 5'd1;
           if (window_count[w] == 5'd0) begin
@@ -327,6 +364,7 @@ module lane_window
         window_absent[tail]   <= check_absent;
         window_late[tail]     <= 1'b0;
         window_fresh[tail]    <= !age_fresh;
+        window_previous[tail] <= age_previous || renumber;
         window_overflow[tail] <= 1'b0;
         tail                  <= tail + 1'b1;
       end

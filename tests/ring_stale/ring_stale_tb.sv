@@ -322,10 +322,8 @@ module ring_stale_tb;
   // orbits and laps x 510 + shift cycles after the last one, then a window over the same crossing
   // numbers in the same slots. The control window over the old hits is read before the renumbering
   // or, with one lap, opened before it.
-  // The one-lap round keeps its old hits an orbit after the round's first counter reset. On the
-  // current RTL a window opened less than 519 cycles after one renumbering counter reset and read
-  // after the next one takes the renumbered crossings' records in place of its own, against the
-  // rule for windows opened before a counter reset, and that case is not what this bench covers.
+  // The round of one lap and one orbit keeps its old hits an orbit after the round's first counter
+  // reset, and the round of one lap alone (case 4) puts the second counter reset 510 cycles after it.
   task automatic renumber_round(int orbits, int laps, int shift, bit control_first);
     int old_start;
     int new_start;
@@ -397,6 +395,12 @@ module ring_stale_tb;
     renumber_round(0, 2, -1, 1'b1);
     renumber_round(1, 1, 0, 1'b0);
     case_end("case 2 counter reset, 1 and 2 laps, shifted by -1 to 1 cycles");
+
+    // case 4: a window opened less than 519 cycles after one renumbering counter reset and read
+    // after the next one, a lap later, must take the records written before that one
+    case_begin();
+    renumber_round(0, 1, 0, 1'b0);
+    case_end("case 4 two renumbering counter resets one lap apart");
 
     // case 3: lane stop and rejoin, with the rejoining counter reset a whole number of laps of
     // lane cycles after the last one
