@@ -312,8 +312,10 @@ first counter reset after that, to crossing 0. A counter reset that arrives
 while the mark is set, in a cycle where the count would not have wrapped to
 crossing 0 anyway, sets the mark anew at crossing 0. A window opened before
 such a counter reset still takes its records from the slots written before
-it. The records of a window whose crossings span the counter reset are not
-specified. Reads that reach before the mark are flagged and never sent as
+it, also when a second such counter reset follows within 519 cycles. The
+records of a window whose crossings span the counter reset are not specified,
+nor are those of a window opened before the first of three such counter resets
+within 519 cycles. Reads that reach before the mark are flagged and never sent as
 data. A frame is flagged unaligned while the top's mark is clear.
 
 After ``rst_lhc_n`` the lanes join at the first counter reset sampled at
