@@ -65,7 +65,7 @@ module hre_lane
 
   // chains are stitched after placement
   logic unused_scan;
-  assign unused_scan = ^{scan_en, scan_mode, scan_in};
+  assign unused_scan = ^{scan_mode, scan_in};
   assign scan_out    = '0;
 
   // sampling
@@ -111,7 +111,8 @@ module hre_lane
     .aligned           (stat_aligned),
     .overflow_crossing (overflow_crossing),
     .rate              (rate),
-    .rate_clear        (rate_clear)
+    .rate_clear        (rate_clear),
+    .scan_en           (scan_en)
   );
 
   // per-strip hit logic
@@ -128,6 +129,7 @@ module hre_lane
       .mask       (mask[s]),
       .dead_time  (dead_time),
       .rate_clear (rate_clear[s]),
+      .scan_en    (scan_en),
       .hit        (hit[s]),
       .hit_odd    (hit_odd[s]),
       .hit_width  (hit_width[s]),
@@ -141,6 +143,7 @@ module hre_lane
   lane_selector u_selector (
     .clk               (clk_lhc),
     .rst_n             (rst_lhc_n),
+    .scan_en           (scan_en),
     .phase             (sample_phase),
     .hit               (hit),
     .hit_odd           (hit_odd),
@@ -195,12 +198,14 @@ module hre_lane
     .frag_ready      (frag_ready),
     .frag_count      (frag_count),
     .frag_flags      (frag_flags),
-    .aligned         (stat_aligned)
+    .aligned         (stat_aligned),
+    .scan_en         (scan_en)
   );
 
   lane_buffer u_buffer (
     .clk         (clk_lhc),
     .rst_n       (rst_lhc_n),
+    .scan_en     (scan_en),
     .clear       (acc_clear_q),
     .store_write (store_write),
     .store_addr  (store_addr),

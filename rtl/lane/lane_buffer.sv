@@ -3,6 +3,7 @@ module lane_buffer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        store_write,
   input  logic [7:0]  store_addr,
@@ -81,11 +82,23 @@ module lane_buffer
   );
 
   // read data straight into the output flops
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [31:0] frag_data_next;
+  logic        frag_data_clk;
+
+  assign frag_data_next = read_issued ? read_data : frag_data;
+
+  hre_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (frag_data_clk)
+  );
+
+  always_ff @(posedge frag_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       frag_data <= '0;
-    end else if (read_issued) begin
-      frag_data <= read_data;
+    end else begin
+      frag_data <= frag_data_next;
     end
   end
 
@@ -104,6 +117,10 @@ module lane_buffer
   assert property (@(posedge clk) disable iff (!checking)
     write_enable && read_enable |-> 8'(write_addr - read_addr) > 8'(remaining))
     else $error("record store write at %0d hits a record still to be read", write_addr);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !read_issued |-> frag_data_next == frag_data)
+    else $error("fragment data changed with its clock gated");
 `endif
 
 endmodule

@@ -17,7 +17,8 @@ module lane_regs
   input  logic                    aligned,
   input  logic                    overflow_crossing,
   input  logic [STRIPS-1:0][15:0] rate,
-  output logic [STRIPS-1:0]       rate_clear
+  output logic [STRIPS-1:0]       rate_clear,
+  input  logic                    scan_en
 );
 
   localparam logic [7:0] DEAD_TIME_WORD = 8'd4;
@@ -65,40 +66,86 @@ module lane_regs
 
   // configuration
   logic [MASK_BITS-1:0] mask_words;
-  logic [15:0]          hit_overflow;
+  logic [MASK_BITS-1:0] mask_words_next;
+  logic [3:0]           dead_time_next;
+  logic [3:0]           window_offset_next;
+  logic [2:0]           window_last_next;
+  logic                 config_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    mask_words_next    = mask_words;
+    dead_time_next     = dead_time;
+    window_offset_next = window_offset;
+    window_last_next   = window_last;
+    if (write) begin
+      for (int k = 0; k < MASK_WORDS; k++) begin
+        if (cfg_addr == 8'(k)) begin
+          mask_words_next[32*k +: 32] = cfg_wdata & MASK_USED[32*k +: 32];
+        end
+      end
+      if (cfg_addr == DEAD_TIME_WORD) begin
+        dead_time_next = cfg_wdata[3:0];
+      end
+      if (cfg_addr == WINDOW_WORD) begin
+        window_offset_next = cfg_wdata[3:0];
+        window_last_next   = cfg_wdata[6:4];
+      end
+    end
+  end
+
+  hre_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_words    <= '0;
       dead_time     <= '0;
       window_offset <= '0;
       window_last   <= '0;
-    end else if (write) begin
-      for (int k = 0; k < MASK_WORDS; k++) begin
-        if (cfg_addr == 8'(k)) begin
-          mask_words[32*k +: 32] <= cfg_wdata & MASK_USED[32*k +: 32];
-        end
-      end
-      if (cfg_addr == DEAD_TIME_WORD) begin
-        dead_time <= cfg_wdata[3:0];
-      end
-      if (cfg_addr == WINDOW_WORD) begin
-        window_offset <= cfg_wdata[3:0];
-        window_last   <= cfg_wdata[6:4];
-      end
+    end else begin
+      mask_words    <= mask_words_next;
+      dead_time     <= dead_time_next;
+      window_offset <= window_offset_next;
+      window_last   <= window_last_next;
     end
   end
 
   assign mask = mask_words[STRIPS-1:0];
 
   // crossings with dropped hits
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [15:0] hit_overflow;
+  logic [15:0] hit_overflow_next;
+  logic        overflow_enable;
+  logic        overflow_clk;
+
+  always_comb begin
+    if (write && cfg_addr == OVERFLOW_WORD) begin
+      hit_overflow_next = {15'd0, overflow_crossing};
+    end else if (overflow_crossing && hit_overflow != 16'hFFFF) begin
+      hit_overflow_next = hit_overflow + 16'd1;
+    end else begin
+      hit_overflow_next = hit_overflow;
+    end
+  end
+
+  assign overflow_enable = (write && cfg_addr == OVERFLOW_WORD) || overflow_crossing;
+
+  hre_clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (overflow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_overflow <= '0;
-    end else if (write && cfg_addr == OVERFLOW_WORD) begin
-      hit_overflow <= {15'd0, overflow_crossing};
-    end else if (overflow_crossing && hit_overflow != 16'hFFFF) begin
-      hit_overflow <= hit_overflow + 16'd1;
+    end else begin
+      hit_overflow <= hit_overflow_next;
     end
   end
 
@@ -144,7 +191,6 @@ module lane_regs
       first_rate  <= 1'b0;
       first_group <= '0;
       first_data  <= '0;
-      rate_group  <= '0;
     end else begin
       first_valid <= cfg_req;
       first_write <= cfg_write;
@@ -152,11 +198,34 @@ module lane_regs
       first_rate  <= rate_hit;
       first_group <= GROUP_BITS'(rate_index[7:3]);
       first_data  <= small_data;
-      if (cfg_req) begin
-        for (int g = 0; g < GROUPS; g++) begin
-          rate_group[g] <= rate_padded[GROUP_SIZE*g + 32'(rate_index[2:0])];
-        end
+    end
+  end
+
+  // rate readback, one strip of each group
+  logic [GROUPS-1:0][15:0] rate_group_next;
+  logic                    rate_group_clk;
+
+  always_comb begin
+    rate_group_next = rate_group;
+    if (cfg_req) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        rate_group_next[g] = rate_padded[GROUP_SIZE*g + 32'(rate_index[2:0])];
       end
+    end
+  end
+
+  hre_clock_gate u_rate_group_gate (
+    .clk         (clk),
+    .enable      (cfg_req),
+    .test_enable (scan_en),
+    .gated_clk   (rate_group_clk)
+  );
+
+  always_ff @(posedge rate_group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_group <= '0;
+    end else begin
+      rate_group <= rate_group_next;
     end
   end
 
@@ -178,5 +247,21 @@ module lane_regs
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // gated banks
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !write |-> {mask_words_next, dead_time_next, window_offset_next, window_last_next}
+            == {mask_words, dead_time, window_offset, window_last})
+    else $error("configuration changed with its clock gated");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !overflow_enable |-> hit_overflow_next == hit_overflow)
+    else $error("overflow count changed with its clock gated");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !cfg_req |-> rate_group_next == rate_group)
+    else $error("rate readback changed with its clock gated");
+`endif
 
 endmodule

@@ -3,6 +3,7 @@ module lane_selector
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [1:0]             phase,
   input  logic [STRIPS-1:0][2:0] hit,
   input  logic [STRIPS-1:0][2:0] hit_odd,
@@ -120,6 +121,76 @@ module lane_selector
   assign found = |group_pending;
   assign more  = (|several) | (|group_several) | (|(group_pending & group_earlier));
 
+  // hit map next state
+  // The odd and width fields load only with their hit bit. Without it they
+  // are never read, so they hold.
+  logic [STRIPS-1:0][2:0] map_hit_next;
+  logic [STRIPS-1:0][2:0] map_odd_next;
+  logic [STRIPS-1:0][8:0] map_width_next;
+
+  always_comb begin
+    map_odd_next   = map_odd;
+    map_width_next = map_width;
+    for (int s = 0; s < STRIPS; s++) begin
+      if (phase == 2'd0) begin
+        map_hit_next[s] = hit[s];
+        for (int p = 0; p < 3; p++) begin
+          if (hit[s][p]) begin
+            map_odd_next[s][p]          = hit_odd[s][p];
+            map_width_next[s][3*p +: 3] = hit_width[s][3*p +: 3];
+          end
+        end
+      end else begin
+        map_hit_next[s] = map_hit[s] & ~({3{grant[s]}} & first[s]);
+      end
+    end
+  end
+
+  // hit map, a clock gate for each group
+  logic [GROUPS-1:0] map_enable;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_map
+    localparam int FIRST = GROUP * g;
+    localparam int LAST = (GROUP * (g + 1) < STRIPS ? GROUP * (g + 1) : STRIPS) - 1;
+
+    logic                   map_clk;
+    logic [LAST:FIRST][2:0] group_hit;
+    logic [LAST:FIRST][2:0] group_odd;
+    logic [LAST:FIRST][8:0] group_width;
+
+    assign map_enable[g] = (phase == 2'd0) ? ((|hit[LAST:FIRST]) | group_pending[g]) : group_grant[g];
+
+    hre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (map_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_hit   <= '0;
+        group_odd   <= '0;
+        group_width <= '0;
+      end else begin
+        group_hit   <= map_hit_next[LAST:FIRST];
+        group_odd   <= map_odd_next[LAST:FIRST];
+        group_width <= map_width_next[LAST:FIRST];
+      end
+    end
+
+    assign map_hit[LAST:FIRST]   = group_hit;
+    assign map_odd[LAST:FIRST]   = group_odd;
+    assign map_width[LAST:FIRST] = group_width;
+
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !map_enable[g] |-> {map_hit_next[LAST:FIRST], map_odd_next[LAST:FIRST], map_width_next[LAST:FIRST]}
+                      == {map_hit[LAST:FIRST], map_odd[LAST:FIRST], map_width[LAST:FIRST]})
+      else $error("hit map of group %0d changed with its clock gated", g);
+`endif
+  end
+
   // selected hit and record
   logic                  select_valid;
   logic                  select_overflow;
@@ -128,9 +199,6 @@ module lane_selector
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      map_hit           <= '0;
-      map_odd           <= '0;
-      map_width         <= '0;
       select_valid      <= 1'b0;
       select_overflow   <= 1'b0;
       select_strip      <= '0;
@@ -138,16 +206,6 @@ module lane_selector
       record            <= '0;
       overflow_crossing <= 1'b0;
     end else begin
-      if (phase == 2'd0) begin
-        map_hit   <= hit;
-        map_odd   <= hit_odd;
-        map_width <= hit_width;
-      end else begin
-        for (int s = 0; s < STRIPS; s++) begin
-          map_hit[s] <= map_hit[s] & ~({3{grant[s]}} & first[s]);
-        end
-      end
-
       // third pick in phase 0: a hit left behind it is dropped
       select_valid    <= found;
       select_overflow <= (phase == 2'd0) && found && more;

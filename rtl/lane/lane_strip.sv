@@ -6,6 +6,7 @@ module lane_strip (
   input  logic        mask,
   input  logic [3:0]  dead_time,
   input  logic        rate_clear,
+  input  logic        scan_en,
   output logic [2:0]  hit,
   output logic [2:0]  hit_odd,
   output logic [8:0]  hit_width,
@@ -69,7 +70,43 @@ module lane_strip (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // next state
+  logic [4:1]  pair_even_next;
+  logic [5:1]  pair_odd_next;
+  logic [5:3]  edge_seen_next;
+  logic [5:3]  edge_odd_next;
+  logic [15:0] rate_next;
+
+  always_comb begin
+    pair_even_next = {pair_even[3:1], bin_even};
+    pair_odd_next  = {pair_odd[4:1], bin_odd};
+    edge_seen_next = {edge_seen[4:3], edge_even_bin | edge_odd_bin};
+    edge_odd_next  = {edge_odd[4:3], edge_odd_bin};
+    if (rate_clear) begin
+      rate_next = {15'd0, edge_seen[3]};
+    end else if (edge_seen[3] && rate != 16'hFFFF) begin
+      rate_next = rate + 16'd1;
+    end else begin
+      rate_next = rate;
+    end
+  end
+
+  // strip clock gate
+  // With the state at zero and no bin the next state is zero as well.
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = bin_even | bin_odd | (|pair_even) | (|pair_odd) | (|edge_seen) | (|edge_odd)
+                      | (run != 3'd0) | (dead != 4'd0) | rate_clear;
+
+  hre_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_even <= '0;
       pair_odd  <= '0;
@@ -78,25 +115,30 @@ module lane_strip (
       run       <= 3'd0;
       dead      <= 4'd0;
     end else begin
-      pair_even <= {pair_even[3:1], bin_even};
-      pair_odd  <= {pair_odd[4:1], bin_odd};
-      edge_seen <= {edge_seen[4:3], edge_even_bin | edge_odd_bin};
-      edge_odd  <= {edge_odd[4:3], edge_odd_bin};
+      pair_even <= pair_even_next;
+      pair_odd  <= pair_odd_next;
+      edge_seen <= edge_seen_next;
+      edge_odd  <= edge_odd_next;
       run       <= run_odd;
       dead      <= dead_odd;
     end
   end
 
   // rate counter, counting the registered edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       rate <= '0;
-    end else if (rate_clear) begin
-      rate <= {15'd0, edge_seen[3]};
-    end else if (edge_seen[3] && rate != 16'hFFFF) begin
-      rate <= rate + 16'd1;
+    end else begin
+      rate <= rate_next;
     end
   end
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !state_enable |-> {pair_even_next, pair_odd_next, edge_seen_next, edge_odd_next, run_odd, dead_odd, rate_next}
+                   == {pair_even, pair_odd, edge_seen, edge_odd, run, dead, rate})
+    else $error("strip state changed with its clock gated");
+`endif
 
   // widths read ahead
   logic [9:0] following_bins;

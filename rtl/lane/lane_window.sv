@@ -23,7 +23,8 @@ module lane_window
   output logic                 frag_ready,
   output logic [4:0]           frag_count,
   output logic [2:0]           frag_flags,
-  output logic                 aligned
+  output logic                 aligned,
+  input  logic                 scan_en
 );
 
   localparam int ORBIT = BCID_LAST + 1;
@@ -276,66 +277,152 @@ module lane_window
   assign store_addr  = write_pointer;
   assign store_data  = stage_record;
 
-  // table update
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_state    <= {WINDOWS{FREE}};
-      window_crossing <= '0;
-      window_span     <= '0;
-      window_first    <= '0;
-      window_count    <= '0;
-      window_absent   <= '0;
-      window_late     <= '0;
-      window_fresh    <= '0;
-      window_overflow <= '0;
-      head            <= '0;
-      tail            <= '0;
-      write_pointer   <= '0;
-    end else if (acc_clear) begin
-      window_state  <= {WINDOWS{FREE}};
-      head          <= '0;
-      tail          <= '0;
-      write_pointer <= '0;
+  // table next state
+  state_t [WINDOWS-1:0]                window_state_next;
+  logic   [WINDOWS-1:0][BCID_BITS-1:0] window_crossing_next;
+  logic   [WINDOWS-1:0][2:0]           window_span_next;
+  logic   [WINDOWS-1:0][7:0]           window_first_next;
+  logic   [WINDOWS-1:0][4:0]           window_count_next;
+  logic   [WINDOWS-1:0]                window_absent_next;
+  logic   [WINDOWS-1:0]                window_late_next;
+  logic   [WINDOWS-1:0]                window_fresh_next;
+  logic   [WINDOWS-1:0]                window_overflow_next;
+
+  always_comb begin
+    window_state_next    = window_state;
+    window_crossing_next = window_crossing;
+    window_span_next     = window_span;
+    window_first_next    = window_first;
+    window_count_next    = window_count;
+    window_absent_next   = window_absent;
+    window_late_next     = window_late;
+    window_fresh_next    = window_fresh;
+    window_overflow_next = window_overflow;
+    if (acc_clear) begin
+      window_state_next = {WINDOWS{FREE}};
     end else begin
       for (int w = 0; w < WINDOWS; w++) begin
         if (match[w]) begin
-          window_count[w] <= window_count[w] + 5'd1;
+          window_count_next[w] = window_count[w] + 5'd1;
           if (window_count[w] == 5'd0) begin
-            window_first[w] <= write_pointer;
+            window_first_next[w] = write_pointer;
           end
           if (stage_record.overflow) begin
-            window_overflow[w] <= 1'b1;
+            window_overflow_next[w] = 1'b1;
           end
         end
         if (close[w]) begin
-          window_state[w] <= CLOSED;
+          window_state_next[w] = CLOSED;
         end
         if (passed[w]) begin
-          window_late[w] <= 1'b1;
+          window_late_next[w] = 1'b1;
         end
         if (window_state[w] == PENDING) begin
-          window_state[w] <= OPEN;
+          window_state_next[w] = OPEN;
         end
       end
 
       // an absent window closes at once with no records
       if (age_valid) begin
-        window_state[tail]    <= check_absent ? CLOSED : PENDING;
-        window_crossing[tail] <= age_crossing;
-        window_span[tail]     <= age_last;
-        window_count[tail]    <= 5'd0;
-        window_absent[tail]   <= check_absent;
-        window_late[tail]     <= 1'b0;
-        window_fresh[tail]    <= !age_fresh;
-        window_overflow[tail] <= 1'b0;
-        tail                  <= tail + 1'b1;
+        window_state_next[tail]    = check_absent ? CLOSED : PENDING;
+        window_crossing_next[tail] = age_crossing;
+        window_span_next[tail]     = age_last;
+        window_count_next[tail]    = 5'd0;
+        window_absent_next[tail]   = check_absent;
+        window_late_next[tail]     = 1'b0;
+        window_fresh_next[tail]    = !age_fresh;
+        window_overflow_next[tail] = 1'b0;
       end
 
       if (frag_take) begin
-        window_state[head] <= FREE;
-        head               <= head + 1'b1;
+        window_state_next[head] = FREE;
       end
+    end
+  end
 
+  // table entries, a clock gate for each
+  // A pending entry opens on the next edge, so its gate stays open for it.
+  logic [WINDOWS-1:0] window_enable;
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_entry
+    logic                 entry_clk;
+    state_t               state;
+    logic [BCID_BITS-1:0] crossing;
+    logic [2:0]           span;
+    logic [7:0]           first;
+    logic [4:0]           count;
+    logic                 absent;
+    logic                 late;
+    logic                 fresh;
+    logic                 overflow;
+
+    assign window_enable[w] = acc_clear
+                           || (age_valid && tail == INDEX_BITS'(w))
+                           || window_state[w] == PENDING
+                           || match[w]
+                           || close[w]
+                           || passed[w]
+                           || (frag_take && head == INDEX_BITS'(w));
+
+    hre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (window_enable[w]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state    <= FREE;
+        crossing <= '0;
+        span     <= '0;
+        first    <= '0;
+        count    <= '0;
+        absent   <= 1'b0;
+        late     <= 1'b0;
+        fresh    <= 1'b0;
+        overflow <= 1'b0;
+      end else begin
+        state    <= window_state_next[w];
+        crossing <= window_crossing_next[w];
+        span     <= window_span_next[w];
+        first    <= window_first_next[w];
+        count    <= window_count_next[w];
+        absent   <= window_absent_next[w];
+        late     <= window_late_next[w];
+        fresh    <= window_fresh_next[w];
+        overflow <= window_overflow_next[w];
+      end
+    end
+
+    assign window_state[w]    = state;
+    assign window_crossing[w] = crossing;
+    assign window_span[w]     = span;
+    assign window_first[w]    = first;
+    assign window_count[w]    = count;
+    assign window_absent[w]   = absent;
+    assign window_late[w]     = late;
+    assign window_fresh[w]    = fresh;
+    assign window_overflow[w] = overflow;
+  end
+
+  // table pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head          <= '0;
+      tail          <= '0;
+      write_pointer <= '0;
+    end else if (acc_clear) begin
+      head          <= '0;
+      tail          <= '0;
+      write_pointer <= '0;
+    end else begin
+      if (age_valid) begin
+        tail <= tail + 1'b1;
+      end
+      if (frag_take) begin
+        head <= head + 1'b1;
+      end
       if (store_write) begin
         write_pointer <= write_pointer + 8'd1;
       end
@@ -378,6 +465,16 @@ module lane_window
       |-> write_pointer != window_first[w])
       else $error("record store write at %0d overtakes the fragment of window %0d",
                   write_pointer, w);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !window_enable[w]
+      |-> {window_state_next[w], window_crossing_next[w], window_span_next[w], window_first_next[w],
+           window_count_next[w], window_absent_next[w], window_late_next[w], window_fresh_next[w],
+           window_overflow_next[w]}
+       == {window_state[w], window_crossing[w], window_span[w], window_first[w],
+           window_count[w], window_absent[w], window_late[w], window_fresh[w],
+           window_overflow[w]})
+      else $error("window %0d changed with its clock gated", w);
   end
 
   assert property (@(posedge clk) disable iff (!checking || acc_clear)
