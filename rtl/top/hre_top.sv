@@ -279,6 +279,7 @@ module hre_top
   top_accept u_accept (
     .clk                   (lhc_clk),
     .rst_n                 (lhc_rst_n),
+    .scan_en               (scan_en),
     .acc_strobe            (acc_strobe),
     .acc_bcid              (acc_bcid),
     .acc_bcr               (acc_bcr),
@@ -327,6 +328,7 @@ module hre_top
   top_coin u_coin (
     .clk              (lhc_clk),
     .rst_n            (lhc_rst_n),
+    .scan_en          (scan_en),
     .coin_valid       (coin_valid),
     .coin_data        (coin_data),
     .phase            (phase),
@@ -348,6 +350,7 @@ module hre_top
   top_axi u_axi (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -388,6 +391,7 @@ module hre_top
   top_builder u_builder (
     .clk                  (lhc_clk),
     .rst_n                (lhc_rst_n),
+    .scan_en              (scan_en),
     .stop_req             (stop_lhc),
     .event_valid          (event_valid),
     .event_bcid           (event_bcid),
@@ -452,6 +456,7 @@ module hre_top
   top_readout u_readout (
     .clk         (ro_clk),
     .rst_n       (ro_rst_n),
+    .scan_en     (scan_en),
     .stop_req    (stop_ro),
     .frame_avail (frame_avail),
     .rd_data     (read_data),

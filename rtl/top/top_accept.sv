@@ -3,6 +3,7 @@ module top_accept
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic                              acc_strobe,
   input  logic [BCID_BITS-1:0]              acc_bcid,
@@ -155,6 +156,11 @@ module top_accept
   logic [8:0]  lost_low_sum;
   logic [23:0] lost_upper_next;
   logic        lost_full;
+  logic [31:0] event_count_next;
+  logic [31:0] lost_count_next;
+  logic        lost_enable;
+  logic        event_clk;
+  logic        lost_clk;
 
   assign event_carry     = event_count[7:0] == 8'hff;
   assign lost_low_sum    = {1'b0, lost_count[7:0]} + {8'd0, lost_pulse} + {1'b0, dropped_q};
@@ -163,29 +169,67 @@ module top_accept
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_count      <= '0;
       event_upper_next <= 24'd1;
       lost_pulse       <= 1'b0;
       dropped_q        <= '0;
-      lost_count       <= '0;
     end else begin
       event_upper_next <= event_count[31:8] + 24'd1;
-      if (strobe_q) begin
-        event_count[7:0] <= event_count[7:0] + 8'd1;
-        if (event_carry) begin
-          event_count[31:8] <= event_upper_next;
-        end
-      end
-      lost_pulse <= strobe_q && !admit;
+      lost_pulse       <= strobe_q && !admit;
       // frames dropped by a readout reset are accepts not delivered too
-      dropped_q  <= derand_dropped_valid ? derand_dropped_count : 8'd0;
-      if (!lost_low_sum[8]) begin
-        lost_count[7:0] <= lost_low_sum[7:0];
-      end else if (lost_full) begin
-        lost_count <= '1;
-      end else begin
-        lost_count <= {lost_upper_next, lost_low_sum[7:0]};
+      dropped_q        <= derand_dropped_valid ? derand_dropped_count : 8'd0;
+    end
+  end
+
+  always_comb begin
+    event_count_next = event_count;
+    if (strobe_q) begin
+      event_count_next[7:0] = event_count[7:0] + 8'd1;
+      if (event_carry) begin
+        event_count_next[31:8] = event_upper_next;
       end
+    end
+  end
+
+  always_comb begin
+    lost_count_next = lost_count;
+    if (!lost_low_sum[8]) begin
+      lost_count_next[7:0] = lost_low_sum[7:0];
+    end else if (lost_full) begin
+      lost_count_next = '1;
+    end else begin
+      lost_count_next = {lost_upper_next, lost_low_sum[7:0]};
+    end
+  end
+
+  assign lost_enable = lost_pulse || dropped_q != 8'd0;
+
+  hre_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (strobe_q),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  hre_clock_gate u_lost_gate (
+    .clk         (clk),
+    .enable      (lost_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lost_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_count <= '0;
+    end else begin
+      event_count <= event_count_next;
+    end
+  end
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_count <= '0;
+    end else begin
+      lost_count <= lost_count_next;
     end
   end
 
@@ -211,7 +255,69 @@ module top_accept
       head        <= '0;
       tail        <= '0;
       queue_count <= '0;
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+    end else begin
+      if (admit) begin
+        tail <= tail + 3'd1;
+      end
+      if (event_pop) begin
+        head <= head + 3'd1;
+      end
+      queue_count <= queue_count + {3'd0, admit} - {3'd0, event_pop};
+    end
+  end
+
+  // queue entries, one gate an entry
+  logic [BCID_BITS-1:0] entry_bcid_next [QUEUE_DEPTH];
+  logic [11:0]          entry_number_next [QUEUE_DEPTH];
+  logic [LANES-1:0]     entry_lanes_next [QUEUE_DEPTH];
+  logic [31:0]          entry_coin_next [QUEUE_DEPTH];
+  logic                 entry_coin_invalid_next [QUEUE_DEPTH];
+  logic                 entry_unaligned_next [QUEUE_DEPTH];
+  logic                 entry_ready_next [QUEUE_DEPTH];
+  logic [LANES-1:0]     entry_clear [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_enable;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      entry_clear[entry]             = 3'(entry) == head ? clear_head : clear_rest;
+      entry_bcid_next[entry]         = entry_bcid[entry];
+      entry_number_next[entry]       = entry_number[entry];
+      entry_lanes_next[entry]        = entry_lanes[entry] & ~entry_clear[entry];
+      entry_coin_next[entry]         = entry_coin[entry];
+      entry_coin_invalid_next[entry] = entry_coin_invalid[entry];
+      entry_unaligned_next[entry]    = entry_unaligned[entry];
+      entry_ready_next[entry]        = entry_ready[entry];
+    end
+    if (admit) begin
+      entry_bcid_next[tail]      = bcid_q;
+      entry_number_next[tail]    = event_count[11:0];
+      entry_lanes_next[tail]     = admit_lanes;
+      entry_unaligned_next[tail] = !mark;
+      entry_ready_next[tail]     = 1'b0;
+    end
+    if (coin_response) begin
+      entry_coin_next[coin_response_tag]         = coin_response_invalid ? '0 : coin_response_data;
+      entry_coin_invalid_next[coin_response_tag] = coin_response_invalid;
+      entry_ready_next[coin_response_tag]        = 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    // the admit, the coincidence response four cycles later, or a lane's release
+    assign entry_enable[entry] = (admit && tail == 3'(entry))
+                                 || (coin_response && coin_response_tag == 3'(entry))
+                                 || (entry_lanes[entry] & entry_clear[entry]) != '0;
+
+    hre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
         entry_bcid[entry]         <= '0;
         entry_number[entry]       <= '0;
         entry_lanes[entry]        <= '0;
@@ -219,32 +325,15 @@ module top_accept
         entry_coin_invalid[entry] <= 1'b1;
         entry_unaligned[entry]    <= 1'b1;
         entry_ready[entry]        <= 1'b0;
+      end else begin
+        entry_bcid[entry]         <= entry_bcid_next[entry];
+        entry_number[entry]       <= entry_number_next[entry];
+        entry_lanes[entry]        <= entry_lanes_next[entry];
+        entry_coin[entry]         <= entry_coin_next[entry];
+        entry_coin_invalid[entry] <= entry_coin_invalid_next[entry];
+        entry_unaligned[entry]    <= entry_unaligned_next[entry];
+        entry_ready[entry]        <= entry_ready_next[entry];
       end
-    end else begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (3'(entry) == head) begin
-          entry_lanes[entry] <= entry_lanes[entry] & ~clear_head;
-        end else begin
-          entry_lanes[entry] <= entry_lanes[entry] & ~clear_rest;
-        end
-      end
-      if (admit) begin
-        entry_bcid[tail]      <= bcid_q;
-        entry_number[tail]    <= event_count[11:0];
-        entry_lanes[tail]     <= admit_lanes;
-        entry_unaligned[tail] <= !mark;
-        entry_ready[tail]     <= 1'b0;
-        tail                  <= tail + 3'd1;
-      end
-      if (coin_response) begin
-        entry_coin[coin_response_tag]         <= coin_response_invalid ? '0 : coin_response_data;
-        entry_coin_invalid[coin_response_tag] <= coin_response_invalid;
-        entry_ready[coin_response_tag]        <= 1'b1;
-      end
-      if (event_pop) begin
-        head <= head + 3'd1;
-      end
-      queue_count <= queue_count + {3'd0, admit} - {3'd0, event_pop};
     end
   end
 
@@ -294,6 +383,30 @@ module top_accept
   logic [LANES-1:0][3:0] open_age;
   logic [LANES-1:0][1:0] quiet_age;
   lane_state_t [LANES-1:0] lane_next;
+  logic [LANES-1:0][BCID_BITS-1:0] lane_acc_bcid_next;
+  logic                  acc_bcid_clk;
+
+  always_comb begin
+    lane_acc_bcid_next = lane_acc_bcid;
+    if (admit) begin
+      lane_acc_bcid_next = {LANES{bcid_q}};
+    end
+  end
+
+  hre_clock_gate u_acc_bcid_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .gated_clk   (acc_bcid_clk)
+  );
+
+  always_ff @(posedge acc_bcid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_acc_bcid <= '0;
+    end else begin
+      lane_acc_bcid <= lane_acc_bcid_next;
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_stop[lane]   = stop_lane[lane] || stop_lhc;
@@ -341,7 +454,6 @@ module top_accept
         quiet_age[lane]      <= '0;
         credit[lane]         <= 4'(CREDITS);
         lane_acc_valid[lane] <= 1'b0;
-        lane_acc_bcid[lane]  <= '0;
         lane_acc_bcr[lane]   <= 1'b0;
         lane_acc_clear[lane] <= 1'b1;
       end else begin
@@ -373,9 +485,6 @@ module top_accept
 
         // lane broadcast
         lane_acc_valid[lane] <= admit && admit_lanes[lane];
-        if (admit) begin
-          lane_acc_bcid[lane] <= bcid_q;
-        end
         lane_acc_bcr[lane]   <= bcr_q;
         lane_acc_clear[lane] <= (lane_next[lane] == LANE_WAIT) || (lane_next[lane] == LANE_OFF);
       end
@@ -407,6 +516,27 @@ module top_accept
     else $error("event pop without an event");
   assert property (@(posedge clk) disable iff (!rst_n) !(admit && queue_count == 4'(QUEUE_DEPTH)))
     else $error("accept queue overflow");
+
+  // gated banks hold whenever their gate is closed
+  assert property (@(posedge clk) disable iff (!rst_n) !strobe_q |-> event_count_next == event_count)
+    else $error("event count changed with its gate closed");
+  assert property (@(posedge clk) disable iff (!rst_n) !lost_enable |-> lost_count_next == lost_count)
+    else $error("lost count changed with its gate closed");
+  assert property (@(posedge clk) disable iff (!rst_n) !admit |-> lane_acc_bcid_next == lane_acc_bcid)
+    else $error("lane accept crossings changed with their gate closed");
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !entry_enable[entry]
+                     |-> entry_bcid_next[entry] == entry_bcid[entry]
+                         && entry_number_next[entry] == entry_number[entry]
+                         && entry_lanes_next[entry] == entry_lanes[entry]
+                         && entry_coin_next[entry] == entry_coin[entry]
+                         && entry_coin_invalid_next[entry] == entry_coin_invalid[entry]
+                         && entry_unaligned_next[entry] == entry_unaligned[entry]
+                         && entry_ready_next[entry] == entry_ready[entry])
+      else $error("accept queue entry %0d changed with its gate closed", entry);
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)

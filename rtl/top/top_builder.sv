@@ -1,6 +1,7 @@
 module top_builder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         stop_req,
 
   input  logic         event_valid,
@@ -271,29 +272,20 @@ module top_builder (
       offset     <= '0;
       missing    <= '0;
       partial    <= 1'b0;
-      crc        <= '0;
       crc_word   <= '0;
       crc_feed   <= 1'b0;
-      head_word  <= '0;
       pop_guard  <= '0;
       member     <= '0;
-      absent     <= '0;
-      late       <= '0;
-      overflow   <= '0;
       write_q    <= 1'b0;
       addr_q     <= '0;
       data_out_q <= '0;
       commit_q   <= 1'b0;
       words_q    <= '0;
       pop_q      <= 1'b0;
-      for (int i = 0; i < LANES; i++) begin
-        count[i] <= '0;
-      end
     end else begin
       write_q  <= write_now;
       crc_feed <= feed_now;
       crc_word <= seal ? head_now : word;
-      crc      <= crc_next;
       commit_q <= 1'b0;
       pop_q    <= 1'b0;
       if (write_now) begin
@@ -311,12 +303,6 @@ module top_builder (
             offset  <= 7'd1;
             member  <= lanes;
             missing <= need - 7'd5;
-            for (int i = 0; i < LANES; i++) begin
-              count[i]    <= lanes[i] ? count_q[i] : 5'd0;
-              absent[i]   <= !lanes[i] || flags_q[i][2];
-              late[i]     <= lanes[i] && flags_q[i][1];
-              overflow[i] <= lanes[i] && flags_q[i][0];
-            end
           end
         end
 
@@ -328,7 +314,6 @@ module top_builder (
             state   <= S_COUNTS;
             offset  <= 7'd2;
             partial <= 1'b0;
-            crc     <= CRC_INIT;
           end
         end
 
@@ -355,8 +340,7 @@ module top_builder (
         end
 
         S_SEAL: begin
-          state     <= S_TRAILER;
-          head_word <= head_now;
+          state <= S_TRAILER;
         end
 
         S_TRAILER: begin
@@ -387,6 +371,110 @@ module top_builder (
           state <= S_IDLE;
         end
       endcase
+    end
+  end
+
+  // lane counts and flags of the started event
+  logic [4:0]       count_next [LANES];
+  logic [LANES-1:0] absent_next;
+  logic [LANES-1:0] late_next;
+  logic [LANES-1:0] overflow_next;
+  logic             start_clk;
+
+  always_comb begin
+    absent_next   = absent;
+    late_next     = late;
+    overflow_next = overflow;
+    for (int i = 0; i < LANES; i++) begin
+      count_next[i] = count[i];
+      if (start) begin
+        count_next[i]    = lanes[i] ? count_q[i] : 5'd0;
+        absent_next[i]   = !lanes[i] || flags_q[i][2];
+        late_next[i]     = lanes[i] && flags_q[i][1];
+        overflow_next[i] = lanes[i] && flags_q[i][0];
+      end
+    end
+  end
+
+  hre_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absent   <= '0;
+      late     <= '0;
+      overflow <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        count[i] <= '0;
+      end
+    end else begin
+      absent   <= absent_next;
+      late     <= late_next;
+      overflow <= overflow_next;
+      for (int i = 0; i < LANES; i++) begin
+        count[i] <= count_next[i];
+      end
+    end
+  end
+
+  // running crc, cleared when the frame is confirmed
+  logic        crc_start;
+  logic        crc_enable;
+  logic [31:0] crc_update;
+  logic        crc_clk;
+
+  assign crc_start  = state == S_CONFIRM && confirm;
+  assign crc_enable = crc_feed || crc_start;
+
+  always_comb begin
+    crc_update = crc_next;
+    if (crc_start) begin
+      crc_update = CRC_INIT;
+    end
+  end
+
+  hre_clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (crc_enable),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= '0;
+    end else begin
+      crc <= crc_update;
+    end
+  end
+
+  // header word, taken in the sealing cycle
+  logic [31:0] head_word_next;
+  logic        head_clk;
+
+  always_comb begin
+    head_word_next = head_word;
+    if (seal) begin
+      head_word_next = head_now;
+    end
+  end
+
+  hre_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (seal),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_word <= '0;
+    end else begin
+      head_word <= head_word_next;
     end
   end
 
@@ -422,6 +510,27 @@ module top_builder (
 
   a_frame_size : assert property (@(posedge clk) disable iff (!rst_n)
     seal |-> offset + 7'd1 <= 7'(hre_pkg::FRAME_WORDS_MAX));
+
+`ifndef SYNTHESIS
+  // gated banks hold whenever their gate is closed
+  a_start_gate : assert property (@(posedge clk) disable iff (!rst_n)
+    !start |-> absent_next == absent && late_next == late && overflow_next == overflow)
+    else $error("lane flags changed with their gate closed");
+
+  for (genvar i = 0; i < LANES; i++) begin : g_count_check
+    a_count_gate : assert property (@(posedge clk) disable iff (!rst_n)
+      !start |-> count_next[i] == count[i])
+      else $error("lane %0d count changed with its gate closed", i);
+  end
+
+  a_crc_gate : assert property (@(posedge clk) disable iff (!rst_n)
+    !crc_enable |-> crc_update == crc)
+    else $error("crc changed with its gate closed");
+
+  a_head_gate : assert property (@(posedge clk) disable iff (!rst_n)
+    !seal |-> head_word_next == head_word)
+    else $error("header word changed with its gate closed");
+`endif
   // verilator lint_on SYNCASYNCNET
 
 endmodule

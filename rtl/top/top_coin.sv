@@ -3,6 +3,7 @@ module top_coin
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 coin_valid,
   input  logic [31:0]          coin_data,
@@ -52,18 +53,43 @@ module top_coin
   // result of the running crossing
   logic        hold_valid;
   logic [31:0] hold_data;
+  logic [31:0] hold_data_next;
+  logic        hold_enable;
+  logic        hold_clk;
   logic        store_valid;
   logic [31:0] store_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_data  <= '0;
     end else if (crossing_last) begin
       hold_valid <= 1'b0;
     end else if (coin_valid_q) begin
       hold_valid <= 1'b1;
-      hold_data  <= coin_data_q;
+    end
+  end
+
+  always_comb begin
+    hold_data_next = hold_data;
+    if (!crossing_last && coin_valid_q) begin
+      hold_data_next = coin_data_q;
+    end
+  end
+
+  assign hold_enable = coin_valid_q && !crossing_last;
+
+  hre_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_data <= '0;
+    end else begin
+      hold_data <= hold_data_next;
     end
   end
 
@@ -88,14 +114,37 @@ module top_coin
     end
   end
 
-  // result valid bits
-  logic [COIN_ENTRIES-1:0] entry_valid;
+  // result valid bits, one gate for 16 entries
+  localparam int VALID_GROUPS = COIN_ENTRIES / 16;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else if (write_cycle) begin
-      entry_valid[store_addr_q] <= store_valid;
+  logic [COIN_ENTRIES-1:0] entry_valid;
+  logic [COIN_ENTRIES-1:0] entry_valid_next;
+  logic [VALID_GROUPS-1:0] valid_enable;
+  logic [VALID_GROUPS-1:0] valid_clk;
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (write_cycle) begin
+      entry_valid_next[store_addr_q] = store_valid;
+    end
+  end
+
+  for (genvar group = 0; group < VALID_GROUPS; group++) begin : g_valid
+    assign valid_enable[group] = write_cycle && store_addr_q[7:4] == 4'(group);
+
+    hre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_enable[group]),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk[group])
+    );
+
+    always_ff @(posedge valid_clk[group] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid[16*group +: 16] <= '0;
+      end else begin
+        entry_valid[16*group +: 16] <= entry_valid_next[16*group +: 16];
+      end
     end
   end
 
@@ -114,10 +163,38 @@ module top_coin
   logic [7:0]           request_since_q;
   logic                 request_mark_q;
   logic                 request_ended_q;
+  logic [34:0]          request_fields;
+  logic [34:0]          request_fields_next;
+  logic                 request_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_q          <= 1'b0;
+      request_q <= 1'b0;
+    end else begin
+      request_q <= request;
+    end
+  end
+
+  assign request_fields = {request_tag_q, request_addr_q, request_distance_q, request_legal_q,
+                           request_since_q, request_mark_q, request_ended_q};
+
+  always_comb begin
+    request_fields_next = request_fields;
+    if (request) begin
+      request_fields_next = {request_tag, request_bcid[7:0], distance,
+                             request_bcid <= BCID_BITS'(BCID_LAST), since_mark, mark, crossing_last};
+    end
+  end
+
+  hre_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_tag_q      <= '0;
       request_addr_q     <= '0;
       request_distance_q <= '0;
@@ -126,16 +203,8 @@ module top_coin
       request_mark_q     <= 1'b0;
       request_ended_q    <= 1'b0;
     end else begin
-      request_q <= request;
-      if (request) begin
-        request_tag_q      <= request_tag;
-        request_addr_q     <= request_bcid[7:0];
-        request_distance_q <= distance;
-        request_legal_q    <= request_bcid <= BCID_BITS'(BCID_LAST);
-        request_since_q    <= since_mark;
-        request_mark_q     <= mark;
-        request_ended_q    <= crossing_last;
-      end
+      {request_tag_q, request_addr_q, request_distance_q, request_legal_q,
+       request_since_q, request_mark_q, request_ended_q} <= request_fields_next;
     end
   end
 
@@ -155,6 +224,9 @@ module top_coin
   logic [QUEUE_DEPTH-1:0] pending_ready;
   logic [2:0]             pending_tag [QUEUE_DEPTH];
   logic [7:0]             pending_addr [QUEUE_DEPTH];
+  logic [2:0]             pending_tag_next [QUEUE_DEPTH];
+  logic [7:0]             pending_addr_next [QUEUE_DEPTH];
+  logic                   pending_clk;
   logic [2:0]             pending_head;
   logic [2:0]             pending_tail;
   logic [3:0]             pending_count;
@@ -175,10 +247,6 @@ module top_coin
       pending_head  <= '0;
       pending_tail  <= '0;
       pending_count <= '0;
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        pending_tag[entry]  <= '0;
-        pending_addr[entry] <= '0;
-      end
     end else begin
       if (crossing_last) begin
         pending_ready <= '1;
@@ -186,14 +254,45 @@ module top_coin
       if (request_q) begin
         pending_read[pending_tail]  <= readable;
         pending_ready[pending_tail] <= request_ended_q || crossing_last;
-        pending_tag[pending_tail]   <= request_tag_q;
-        pending_addr[pending_tail]  <= request_addr_q;
         pending_tail                <= pending_tail + 3'd1;
       end
       if (issue) begin
         pending_head <= pending_head + 3'd1;
       end
       pending_count <= pending_count + {3'd0, request_q} - {3'd0, issue};
+    end
+  end
+
+  // tags and addresses of the pending reads
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      pending_tag_next[entry]  = pending_tag[entry];
+      pending_addr_next[entry] = pending_addr[entry];
+    end
+    if (request_q) begin
+      pending_tag_next[pending_tail]  = request_tag_q;
+      pending_addr_next[pending_tail] = request_addr_q;
+    end
+  end
+
+  hre_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (request_q),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        pending_tag[entry]  <= '0;
+        pending_addr[entry] <= '0;
+      end
+    end else begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        pending_tag[entry]  <= pending_tag_next[entry];
+        pending_addr[entry] <= pending_addr_next[entry];
+      end
     end
   end
 
@@ -262,6 +361,25 @@ module top_coin
     else $error("coincidence read queue overflow");
   assert property (@(posedge clk) disable iff (!rst_n) !(memory_write && issue_read))
     else $error("coincidence read and write in one cycle");
+
+  // gated banks hold whenever their gate is closed
+  assert property (@(posedge clk) disable iff (!rst_n) !hold_enable |-> hold_data_next == hold_data)
+    else $error("coincidence hold register changed with its gate closed");
+  assert property (@(posedge clk) disable iff (!rst_n) !request |-> request_fields_next == request_fields)
+    else $error("coincidence request registers changed with their gate closed");
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_pending_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !request_q |-> pending_tag_next[entry] == pending_tag[entry]
+                                    && pending_addr_next[entry] == pending_addr[entry])
+      else $error("pending read %0d changed with its gate closed", entry);
+  end
+
+  for (genvar group = 0; group < VALID_GROUPS; group++) begin : g_valid_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !valid_enable[group] |-> entry_valid_next[16*group +: 16] == entry_valid[16*group +: 16])
+      else $error("coincidence valid group %0d changed with its gate closed", group);
+  end
   // verilator lint_on SYNCASYNCNET
 `endif
 

@@ -1,6 +1,7 @@
 module top_readout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stop_req,
   input  logic        frame_avail,
   input  logic [31:0] rd_data,
@@ -111,6 +112,9 @@ module top_readout (
   logic [DEPTH-1:0] shifted_last;
   logic [31:0]      shifted_data [DEPTH];
   logic [DEPTH-1:0] load;
+  logic [31:0]      entry_data_next [DEPTH];
+  logic [DEPTH-1:0] entry_enable;
+  logic [DEPTH-1:0] entry_clk;
 
   assign pop = entry_valid[0] && ro_ready;
 
@@ -133,14 +137,34 @@ module top_readout (
     if (!rst_n) begin
       entry_valid <= '0;
       entry_last  <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_data[i] <= '0;
-      end
     end else begin
       entry_valid <= shifted_valid | load;
       for (int i = 0; i < DEPTH; i++) begin
-        entry_data[i] <= load[i] ? rd_data : shifted_data[i];
         entry_last[i] <= load[i] ? push_last : shifted_last[i];
+      end
+    end
+  end
+
+  // data places, one gate a place; the last place takes nothing from a shift
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_comb begin
+      entry_data_next[i] = load[i] ? rd_data : shifted_data[i];
+    end
+
+    assign entry_enable[i] = load[i] || (pop && i < DEPTH - 1);
+
+    hre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data[i] <= '0;
+      end else begin
+        entry_data[i] <= entry_data_next[i];
       end
     end
   end
@@ -160,6 +184,15 @@ module top_readout (
 
   a_header : assert property (@(posedge clk) disable iff (!rst_n)
     push && head_2 |-> rd_data[31:28] == 4'hA && rd_data[6:0] >= MIN_WORDS);
+
+`ifndef SYNTHESIS
+  // gated places hold whenever their gate is closed
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry_check
+    a_entry_gate : assert property (@(posedge clk) disable iff (!rst_n)
+      !entry_enable[i] |-> entry_data_next[i] == entry_data[i])
+      else $error("readout place %0d changed with its gate closed", i);
+  end
+`endif
   // verilator lint_on SYNCASYNCNET
 
 endmodule
