@@ -98,7 +98,7 @@ module lane_buffer
     if (!rst_n) begin
       frag_data <= '0;
     end else begin
-      frag_data <= frag_data_next;
+      frag_data <= read_data;
     end
   end
 

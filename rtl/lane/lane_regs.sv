@@ -102,16 +102,40 @@ module lane_regs
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mask_words    <= '0;
       dead_time     <= '0;
       window_offset <= '0;
       window_last   <= '0;
     end else begin
-      mask_words    <= mask_words_next;
       dead_time     <= dead_time_next;
       window_offset <= window_offset_next;
       window_last   <= window_last_next;
     end
+  end
+
+  // mask words, each on a gate that opens only for its own write
+  for (genvar k = 0; k < MASK_WORDS; k++) begin : g_mask
+    logic        mask_enable;
+    logic        mask_clk;
+    logic [31:0] word;
+
+    assign mask_enable = write && cfg_addr == 8'(k);
+
+    hre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (mask_enable),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= cfg_wdata & MASK_USED[32*k +: 32];
+      end
+    end
+
+    assign mask_words[32*k +: 32] = word;
   end
 
   assign mask = mask_words[STRIPS-1:0];
@@ -202,16 +226,15 @@ module lane_regs
   end
 
   // rate readback, one strip of each group
+  logic [GROUPS-1:0][15:0] rate_group_load;
   logic [GROUPS-1:0][15:0] rate_group_next;
   logic                    rate_group_clk;
 
   always_comb begin
-    rate_group_next = rate_group;
-    if (cfg_req) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        rate_group_next[g] = rate_padded[GROUP_SIZE*g + 32'(rate_index[2:0])];
-      end
+    for (int g = 0; g < GROUPS; g++) begin
+      rate_group_load[g] = rate_padded[GROUP_SIZE*g + 32'(rate_index[2:0])];
     end
+    rate_group_next = cfg_req ? rate_group_load : rate_group;
   end
 
   hre_clock_gate u_rate_group_gate (
@@ -225,7 +248,7 @@ module lane_regs
     if (!rst_n) begin
       rate_group <= '0;
     end else begin
-      rate_group <= rate_group_next;
+      rate_group <= rate_group_load;
     end
   end
 

@@ -122,24 +122,12 @@ module lane_selector
   assign more  = (|several) | (|group_several) | (|(group_pending & group_earlier));
 
   // hit map next state
-  // The odd and width fields load only with their hit bit. Without it they
-  // are never read, so they hold.
   logic [STRIPS-1:0][2:0] map_hit_next;
-  logic [STRIPS-1:0][2:0] map_odd_next;
-  logic [STRIPS-1:0][8:0] map_width_next;
 
   always_comb begin
-    map_odd_next   = map_odd;
-    map_width_next = map_width;
     for (int s = 0; s < STRIPS; s++) begin
       if (phase == 2'd0) begin
         map_hit_next[s] = hit[s];
-        for (int p = 0; p < 3; p++) begin
-          if (hit[s][p]) begin
-            map_odd_next[s][p]          = hit_odd[s][p];
-            map_width_next[s][3*p +: 3] = hit_width[s][3*p +: 3];
-          end
-        end
       end else begin
         map_hit_next[s] = map_hit[s] & ~({3{grant[s]}} & first[s]);
       end
@@ -154,6 +142,8 @@ module lane_selector
     localparam int LAST = (GROUP * (g + 1) < STRIPS ? GROUP * (g + 1) : STRIPS) - 1;
 
     logic                   map_clk;
+    logic                   field_enable;
+    logic                   field_clk;
     logic [LAST:FIRST][2:0] group_hit;
     logic [LAST:FIRST][2:0] group_odd;
     logic [LAST:FIRST][8:0] group_width;
@@ -169,13 +159,32 @@ module lane_selector
 
     always_ff @(posedge map_clk or negedge rst_n) begin
       if (!rst_n) begin
-        group_hit   <= '0;
+        group_hit <= '0;
+      end else begin
+        group_hit <= map_hit_next[LAST:FIRST];
+      end
+    end
+
+    // odd and width fields
+    // They load with the group's hits and are read only under their hit bit,
+    // so a gate of their own opens only for a crossing with a hit in the group
+    // and the flops load without a hold path.
+    assign field_enable = phase == 2'd0 && (|hit[LAST:FIRST]);
+
+    hre_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (field_enable),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk or negedge rst_n) begin
+      if (!rst_n) begin
         group_odd   <= '0;
         group_width <= '0;
       end else begin
-        group_hit   <= map_hit_next[LAST:FIRST];
-        group_odd   <= map_odd_next[LAST:FIRST];
-        group_width <= map_width_next[LAST:FIRST];
+        group_odd   <= hit_odd[LAST:FIRST];
+        group_width <= hit_width[LAST:FIRST];
       end
     end
 
@@ -185,8 +194,7 @@ module lane_selector
 
 `ifndef SYNTHESIS
     assert property (@(posedge clk) disable iff (!rst_n)
-      !map_enable[g] |-> {map_hit_next[LAST:FIRST], map_odd_next[LAST:FIRST], map_width_next[LAST:FIRST]}
-                      == {map_hit[LAST:FIRST], map_odd[LAST:FIRST], map_width[LAST:FIRST]})
+      !map_enable[g] |-> map_hit_next[LAST:FIRST] == map_hit[LAST:FIRST])
       else $error("hit map of group %0d changed with its clock gated", g);
 `endif
   end

@@ -75,21 +75,20 @@ module lane_strip (
   logic [5:1]  pair_odd_next;
   logic [5:3]  edge_seen_next;
   logic [5:3]  edge_odd_next;
+  logic [15:0] rate_load;
   logic [15:0] rate_next;
+  logic        rate_enable;
 
   always_comb begin
     pair_even_next = {pair_even[3:1], bin_even};
     pair_odd_next  = {pair_odd[4:1], bin_odd};
     edge_seen_next = {edge_seen[4:3], edge_even_bin | edge_odd_bin};
     edge_odd_next  = {edge_odd[4:3], edge_odd_bin};
-    if (rate_clear) begin
-      rate_next = {15'd0, edge_seen[3]};
-    end else if (edge_seen[3] && rate != 16'hFFFF) begin
-      rate_next = rate + 16'd1;
-    end else begin
-      rate_next = rate;
-    end
+    rate_load = rate_clear ? {15'd0, edge_seen[3]} : rate + 16'd1;
+    rate_next = rate_enable ? rate_load : rate;
   end
+
+  assign rate_enable = rate_clear || (edge_seen[3] && rate != 16'hFFFF);
 
   // strip clock gate
   // With the state at zero and no bin the next state is zero as well.
@@ -97,7 +96,7 @@ module lane_strip (
   logic state_clk;
 
   assign state_enable = bin_even | bin_odd | (|pair_even) | (|pair_odd) | (|edge_seen) | (|edge_odd)
-                      | (run != 3'd0) | (dead != 4'd0) | rate_clear;
+                      | (run != 3'd0) | (dead != 4'd0);
 
   hre_clock_gate u_gate (
     .clk         (clk),
@@ -125,18 +124,29 @@ module lane_strip (
   end
 
   // rate counter, counting the registered edge
-  always_ff @(posedge state_clk or negedge rst_n) begin
+  // Its own gate opens only on a count or a clear, so the flops load without
+  // a hold path.
+  logic rate_clk;
+
+  hre_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (rate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       rate <= '0;
     end else begin
-      rate <= rate_next;
+      rate <= rate_load;
     end
   end
 
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!rst_n)
-    !state_enable |-> {pair_even_next, pair_odd_next, edge_seen_next, edge_odd_next, run_odd, dead_odd, rate_next}
-                   == {pair_even, pair_odd, edge_seen, edge_odd, run, dead, rate})
+    !state_enable |-> {pair_even_next, pair_odd_next, edge_seen_next, edge_odd_next, run_odd, dead_odd}
+                   == {pair_even, pair_odd, edge_seen, edge_odd, run, dead})
     else $error("strip state changed with its clock gated");
 `endif
 

@@ -159,14 +159,26 @@ module lane_window
   logic                 age_previous;
 
   // The count, mark and stream state are taken in the cycle that sees the
-  // accept, before a counter reset of that same cycle renumbers them.
+  // accept, before a counter reset of that same cycle renumbers them. The
+  // data registers load on every cycle and count only with their valid bit.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_valid    <= 1'b0;
+      start_valid <= 1'b0;
+      age_valid   <= 1'b0;
+    end else if (acc_clear) begin
+      start_valid <= 1'b0;
+      age_valid   <= 1'b0;
+    end else begin
+      start_valid <= acc_valid;
+      age_valid   <= start_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_crossing <= '0;
       start_last     <= '0;
-      age_valid      <= 1'b0;
       age_crossing   <= '0;
       age_last       <= '0;
       age            <= '0;
@@ -179,18 +191,13 @@ module lane_window
       age_fresh      <= 1'b0;
       start_previous <= 1'b0;
       age_previous   <= 1'b0;
-    end else if (acc_clear) begin
-      start_valid <= 1'b0;
-      age_valid   <= 1'b0;
     end else begin
-      start_valid    <= acc_valid;
       start_crossing <= first_crossing;
       start_last     <= window_last;
       start_now      <= sample_crossing;
       start_mark     <= mark_crossings;
       start_fresh    <= stream_fresh;
       start_aligned  <= aligned;
-      age_valid      <= start_valid;
       age_crossing   <= start_crossing;
       age_last       <= start_last;
       age            <= distance(start_now, start_crossing);
@@ -245,31 +252,38 @@ module lane_window
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_record   <= '0;
-      stage_enable   <= 1'b0;
-      stage_fresh    <= 1'b0;
+      stage_enable         <= 1'b0;
+      stage_fresh          <= 1'b0;
       stage_previous_fresh <= 1'b0;
-      stage_in_range <= '0;
-      stage_past     <= '0;
-      stage_open     <= '0;
-      stage_pending  <= '0;
+      stage_open           <= '0;
+      stage_pending        <= '0;
     end else if (acc_clear) begin
-      stage_enable  <= 1'b0;
-      stage_fresh   <= 1'b0;
+      stage_enable         <= 1'b0;
+      stage_fresh          <= 1'b0;
       stage_previous_fresh <= 1'b0;
-      stage_open    <= '0;
-      stage_pending <= '0;
+      stage_open           <= '0;
+      stage_pending        <= '0;
     end else begin
-      stage_record   <= stream;
-      stage_enable   <= stream_enable;
-      stage_fresh    <= stream_fresh;
+      stage_enable         <= stream_enable;
+      stage_fresh          <= stream_fresh;
       stage_previous_fresh <= renumber ? stream_fresh : previous_fresh;
-      stage_in_range <= in_range;
-      stage_past     <= past;
       for (int w = 0; w < WINDOWS; w++) begin
         stage_open[w]    <= window_state[w] == OPEN;
         stage_pending[w] <= window_state[w] == PENDING;
       end
+    end
+  end
+
+  // the slot itself counts only with stage_enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_record   <= '0;
+      stage_in_range <= '0;
+      stage_past     <= '0;
+    end else begin
+      stage_record   <= stream;
+      stage_in_range <= in_range;
+      stage_past     <= past;
     end
   end
 
@@ -415,28 +429,78 @@ module lane_window
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         state    <= FREE;
-        crossing <= '0;
-        span     <= '0;
-        first    <= '0;
         count    <= '0;
-        absent   <= 1'b0;
         late     <= 1'b0;
-        fresh    <= 1'b0;
         previous <= 1'b0;
         overflow <= 1'b0;
       end else begin
         state    <= window_state_next[w];
-        crossing <= window_crossing_next[w];
-        span     <= window_span_next[w];
-        first    <= window_first_next[w];
         count    <= window_count_next[w];
-        absent   <= window_absent_next[w];
         late     <= window_late_next[w];
-        fresh    <= window_fresh_next[w];
         previous <= window_previous_next[w];
         overflow <= window_overflow_next[w];
       end
     end
+
+    // fields written once
+    // The window's range and flags load only when the accept writes the
+    // entry, and its first record's place only at its first match, each on a
+    // gate of its own so that the flops load without a hold path.
+    logic setup_enable;
+    logic setup_clk;
+    logic first_enable;
+    logic first_clk;
+
+    assign setup_enable = !acc_clear && age_valid && tail == INDEX_BITS'(w);
+    assign first_enable = !acc_clear && match[w] && window_count[w] == 5'd0;
+
+    hre_clock_gate u_setup_gate (
+      .clk         (clk),
+      .enable      (setup_enable),
+      .test_enable (scan_en),
+      .gated_clk   (setup_clk)
+    );
+
+    hre_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_enable),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge setup_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        crossing <= '0;
+        span     <= '0;
+        absent   <= 1'b0;
+        fresh    <= 1'b0;
+      end else begin
+        crossing <= age_crossing;
+        span     <= age_last;
+        absent   <= check_absent;
+        fresh    <= !age_fresh;
+      end
+    end
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first <= '0;
+      end else begin
+        first <= write_pointer;
+      end
+    end
+
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (!rst_n)
+      {window_crossing_next[w], window_span_next[w], window_absent_next[w], window_fresh_next[w]}
+      == (setup_enable ? {age_crossing, age_last, check_absent, !age_fresh}
+                       : {window_crossing[w], window_span[w], window_absent[w], window_fresh[w]}))
+      else $error("window %0d range loaded outside its accept", w);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      window_first_next[w] == (first_enable ? write_pointer : window_first[w]))
+      else $error("window %0d first record place loaded outside its first match", w);
+`endif
 
     assign window_state[w]    = state;
     assign window_crossing[w] = crossing;
@@ -512,11 +576,9 @@ module lane_window
 
     assert property (@(posedge clk) disable iff (!rst_n)
       !window_enable[w]
-      |-> {window_state_next[w], window_crossing_next[w], window_span_next[w], window_first_next[w],
-           window_count_next[w], window_absent_next[w], window_late_next[w], window_fresh_next[w],
+      |-> {window_state_next[w], window_count_next[w], window_late_next[w],
            window_previous_next[w], window_overflow_next[w]}
-       == {window_state[w], window_crossing[w], window_span[w], window_first[w],
-           window_count[w], window_absent[w], window_late[w], window_fresh[w],
+       == {window_state[w], window_count[w], window_late[w],
            window_previous[w], window_overflow[w]})
       else $error("window %0d changed with its clock gated", w);
   end
