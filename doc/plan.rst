@@ -943,39 +943,74 @@ simulation an assertion fails on any cycle in which the enable is low and the
 next state differs from the state. The banks are grouped so that each gate
 serves at least about 16 flops.
 
-.. list-table::
+A gate whose bank always loads whole when it opens takes the bank's new
+value without a hold path, which saves a multiplexer a flop. The rate
+counters, the hit map's odd and width fields, the window entries' range and
+first-record fields, the mask words, the readback and the fragment read data
+are built this way, so that the lane's cell area stays within its outline at
+56%.
+
+.. list-table:: Clock gates of release 1.2
    :header-rows: 1
 
-   * - Bank
+   * - Level
+     - Bank
      - Gates
      - Enable
-   * - per-strip state and rate counter, 38 flops a strip
-     - one a strip
-     - a bin at the strip's line input, any bit of its line, edge, run or
-       dead-time state, or a rate clear
-   * - selector hit map, 15 flops a strip
-     - one for each group of eight strips
+   * - lane
+     - per-strip line, edge, run and dead-time state, 22 flops a strip
+     - 48
+     - a bin at the strip's line input or any bit of that state
+   * - lane
+     - rate counter, 16 flops a strip
+     - 48
+     - a counted edge below saturation, or a rate clear
+   * - lane
+     - hit map bits, 24 a group of eight strips
+     - 6
      - in phase 0 a hit in the group or a hit still in its map, else a grant
        in the group
-   * - lane configuration and readback registers
-     - one for each register group
-     - a register write or a readback load, and for the overflow counter a
-       crossing with dropped hits
-   * - window table
-     - one a window
-     - an accept written to the entry, the entry pending (it opens on the
-       next edge and may become late), a match, close or pass of the entry,
-       a take at the head, or ``acc_clear``
-   * - coincidence valid bits
-     - one for each group of 16 entries
-     - a write into the group or a clear
-   * - accept queue
-     - one an entry
-     - an accept written to the entry, the coincidence response for its tag,
-       a lane's release of it, or a clear
-   * - bridge and frame word registers
-     - one a bank
-     - the bank's load
+   * - lane
+     - hit map odd and width fields, 96 a group
+     - 6
+     - phase 0 with a hit in the group (read only under their hit bit)
+   * - lane
+     - window entry state, count and flags
+     - 8
+     - the entry written, pending, matched, closed, passed or taken, a
+       renumbering counter reset, or ``acc_clear``
+   * - lane
+     - window entry range and flags written with the accept, first record
+       place
+     - 16
+     - the accept written to the entry; its first match
+   * - lane
+     - mask words, dead time and window registers, overflow count, rate
+       readback, fragment read data
+     - 6
+     - the register's write; a dropped hit; a register read; a store read
+   * - top
+     - coincidence valid bits, 16 entries a group; request and pending
+       registers; held coincidence word
+     - 19
+     - a write into the group; a request; a sampled result
+   * - top
+     - accept queue entry, 63 flops
+     - 8
+     - the admit, the coincidence response for its tag, or a lane's release
+   * - top
+     - event and lost counts, lanes' crossing numbers
+     - 3
+     - an accept; a loss; an admit
+   * - top
+     - bridge address, data, operation and answer banks; lane register banks
+       (one a lane)
+     - 10
+     - the bank's load on ``clk_cfg`` or ``clk_lhc``
+   * - top
+     - builder fragment flags, CRC, header word; readout places
+     - 7
+     - a fragment start, a CRC step, the seal; a readout load or shift
 
 Never gated are the samplers' first and second stages, the reset and stop
 synchronizers, the release retiming flops, the derandomizer's pointer
