@@ -350,7 +350,6 @@ module hre_top
   top_axi u_axi (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
-    .scan_en        (scan_en),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
