@@ -219,6 +219,14 @@ module hre_lane
   );
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_lhc) begin
+    if (!rst_lhc_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // every stream slot that a window compares was read from the ring
   logic stage_read;
 
@@ -230,7 +238,7 @@ module hre_lane
     end
   end
 
-  assert property (@(posedge clk_lhc) disable iff (!rst_lhc_n)
+  assert property (@(posedge clk_lhc) disable iff (!rst_lhc_n || !reset_seen)
     u_window.stage_enable && |(u_window.stage_open | u_window.stage_pending) |-> stage_read)
     else $error("the window selector compared a stream slot that was not read");
 `endif

@@ -103,6 +103,14 @@ module lane_buffer
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
   logic checking;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,11 +122,11 @@ module lane_buffer
   end
 
   // a write never lands on a record still to be read
-  assert property (@(posedge clk) disable iff (!checking)
+  assert property (@(posedge clk) disable iff (!reset_seen || !checking)
     write_enable && read_enable |-> 8'(write_addr - read_addr) > 8'(remaining))
     else $error("record store write at %0d hits a record still to be read", write_addr);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !read_issued |-> frag_data_next == frag_data)
     else $error("fragment data changed with its clock gated");
 `endif

@@ -272,17 +272,25 @@ module lane_regs
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // gated banks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !write |-> {mask_words_next, dead_time_next, window_offset_next, window_last_next}
             == {mask_words, dead_time, window_offset, window_last})
     else $error("configuration changed with its clock gated");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !overflow_enable |-> hit_overflow_next == hit_overflow)
     else $error("overflow count changed with its clock gated");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !cfg_req |-> rate_group_next == rate_group)
     else $error("rate readback changed with its clock gated");
 `endif

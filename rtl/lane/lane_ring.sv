@@ -237,6 +237,14 @@ module lane_ring
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // strip-to-write latency, and the age of every fresh slot
   // Each count carries an epoch that steps when the count is realigned, and
   // a write is checked only against a phase-0 edge of the same epoch.
@@ -280,7 +288,7 @@ module lane_ring
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       shadow[write_addr] <= shadow_write;
       shadow_read        <= shadow[read_addr];
       shadow_stream      <= shadow_read;

@@ -193,7 +193,15 @@ module lane_selector
     assign map_width[LAST:FIRST] = group_width;
 
 `ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n)
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !map_enable[g] |-> map_hit_next[LAST:FIRST] == map_hit[LAST:FIRST])
       else $error("hit map of group %0d changed with its clock gated", g);
 `endif

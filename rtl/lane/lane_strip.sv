@@ -144,7 +144,15 @@ module lane_strip (
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !state_enable |-> {pair_even_next, pair_odd_next, edge_seen_next, edge_odd_next, run_odd, dead_odd}
                    == {pair_even, pair_odd, edge_seen, edge_odd, run, dead})
     else $error("strip state changed with its clock gated");

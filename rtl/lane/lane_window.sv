@@ -490,17 +490,6 @@ module lane_window
       end
     end
 
-`ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n)
-      {window_crossing_next[w], window_span_next[w], window_absent_next[w], window_fresh_next[w]}
-      == (setup_enable ? {age_crossing, age_last, check_absent, !age_fresh}
-                       : {window_crossing[w], window_span[w], window_absent[w], window_fresh[w]}))
-      else $error("window %0d range loaded outside its accept", w);
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-      window_first_next[w] == (first_enable ? write_pointer : window_first[w]))
-      else $error("window %0d first record place loaded outside its first match", w);
-`endif
 
     assign window_state[w]    = state;
     assign window_crossing[w] = crossing;
@@ -556,6 +545,28 @@ module lane_window
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // fields written once
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_field_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      {window_crossing_next[w], window_span_next[w], window_absent_next[w], window_fresh_next[w]}
+      == (g_entry[w].setup_enable ? {age_crossing, age_last, check_absent, !age_fresh}
+                                  : {window_crossing[w], window_span[w], window_absent[w], window_fresh[w]}))
+      else $error("window %0d range loaded outside its accept", w);
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      window_first_next[w] == (g_entry[w].first_enable ? write_pointer : window_first[w]))
+      else $error("window %0d first record place loaded outside its first match", w);
+  end
+
   logic checking;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -568,13 +579,13 @@ module lane_window
 
   // store and table checks
   for (genvar w = 0; w < WINDOWS; w++) begin : g_check
-    assert property (@(posedge clk) disable iff (!checking || acc_clear)
+    assert property (@(posedge clk) disable iff (!reset_seen || !checking || acc_clear)
       store_write && window_state[w] != FREE && window_count[w] != 5'd0
       |-> write_pointer != window_first[w])
       else $error("record store write at %0d overtakes the fragment of window %0d",
                   write_pointer, w);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !window_enable[w]
       |-> {window_state_next[w], window_count_next[w], window_late_next[w],
            window_previous_next[w], window_overflow_next[w]}
@@ -583,11 +594,11 @@ module lane_window
       else $error("window %0d changed with its clock gated", w);
   end
 
-  assert property (@(posedge clk) disable iff (!checking || acc_clear)
+  assert property (@(posedge clk) disable iff (!reset_seen || !checking || acc_clear)
     age_valid |-> window_state[tail] == FREE)
     else $error("accept reached a full window table");
 
-  assert property (@(posedge clk) disable iff (!checking || acc_clear)
+  assert property (@(posedge clk) disable iff (!reset_seen || !checking || acc_clear)
     frag_take |-> window_state[head] == CLOSED)
     else $error("fragment taken before it was complete");
 `endif

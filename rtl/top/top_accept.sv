@@ -492,6 +492,14 @@ module top_accept
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // verilator lint_off SYNCASYNCNET
   logic [LANES-1:0]      aligned_q;
   logic [LANES-1:0][4:0] joined_age;
@@ -512,21 +520,21 @@ module top_accept
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(event_pop && !event_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(event_pop && !event_valid))
     else $error("event pop without an event");
-  assert property (@(posedge clk) disable iff (!rst_n) !(admit && queue_count == 4'(QUEUE_DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(admit && queue_count == 4'(QUEUE_DEPTH)))
     else $error("accept queue overflow");
 
   // gated banks hold whenever their gate is closed
-  assert property (@(posedge clk) disable iff (!rst_n) !strobe_q |-> event_count_next == event_count)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !strobe_q |-> event_count_next == event_count)
     else $error("event count changed with its gate closed");
-  assert property (@(posedge clk) disable iff (!rst_n) !lost_enable |-> lost_count_next == lost_count)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lost_enable |-> lost_count_next == lost_count)
     else $error("lost count changed with its gate closed");
-  assert property (@(posedge clk) disable iff (!rst_n) !admit |-> lane_acc_bcid_next == lane_acc_bcid)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !admit |-> lane_acc_bcid_next == lane_acc_bcid)
     else $error("lane accept crossings changed with their gate closed");
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                      !entry_enable[entry]
                      |-> entry_bcid_next[entry] == entry_bcid[entry]
                          && entry_number_next[entry] == entry_number[entry]
@@ -539,10 +547,10 @@ module top_accept
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                      !(lane_frag_take[lane] && !(event_valid && event_lanes[lane])))
       else $error("fragment take of lane %0d outside the head event", lane);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                      !(lane_joined[lane] && joined_age[lane] > 5'd8 && !aligned_q[lane]))
       else $error("lane %0d joined without its history mark", lane);
   end

@@ -502,32 +502,40 @@ module top_builder (
 
   // lane protocol checks
   // verilator lint_off SYNCASYNCNET
-  a_take_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  a_take_ready : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (take_now & ~ready_ok) == '0);
 
-  a_no_stray_record : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_stray_record : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (valid_q & ~record) == '0);
 
-  a_frame_size : assert property (@(posedge clk) disable iff (!rst_n)
+  a_frame_size : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     seal |-> offset + 7'd1 <= 7'(hre_pkg::FRAME_WORDS_MAX));
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // gated banks hold whenever their gate is closed
-  a_start_gate : assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_gate : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !start |-> absent_next == absent && late_next == late && overflow_next == overflow)
     else $error("lane flags changed with their gate closed");
 
   for (genvar i = 0; i < LANES; i++) begin : g_count_check
-    a_count_gate : assert property (@(posedge clk) disable iff (!rst_n)
+    a_count_gate : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !start |-> count_next[i] == count[i])
       else $error("lane %0d count changed with its gate closed", i);
   end
 
-  a_crc_gate : assert property (@(posedge clk) disable iff (!rst_n)
+  a_crc_gate : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !crc_enable |-> crc_update == crc)
     else $error("crc changed with its gate closed");
 
-  a_head_gate : assert property (@(posedge clk) disable iff (!rst_n)
+  a_head_gate : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !seal |-> head_word_next == head_word)
     else $error("header word changed with its gate closed");
 `endif

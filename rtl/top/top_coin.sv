@@ -355,28 +355,36 @@ module top_coin
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    !(request_q && !issue && pending_count == 4'(QUEUE_DEPTH)))
     else $error("coincidence read queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(memory_write && issue_read))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(memory_write && issue_read))
     else $error("coincidence read and write in one cycle");
 
   // gated banks hold whenever their gate is closed
-  assert property (@(posedge clk) disable iff (!rst_n) !hold_enable |-> hold_data_next == hold_data)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !hold_enable |-> hold_data_next == hold_data)
     else $error("coincidence hold register changed with its gate closed");
-  assert property (@(posedge clk) disable iff (!rst_n) !request |-> request_fields_next == request_fields)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !request |-> request_fields_next == request_fields)
     else $error("coincidence request registers changed with their gate closed");
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_pending_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                      !request_q |-> pending_tag_next[entry] == pending_tag[entry]
                                     && pending_addr_next[entry] == pending_addr[entry])
       else $error("pending read %0d changed with its gate closed", entry);
   end
 
   for (genvar group = 0; group < VALID_GROUPS; group++) begin : g_valid_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                      !valid_enable[group] |-> entry_valid_next[16*group +: 16] == entry_valid[16*group +: 16])
       else $error("coincidence valid group %0d changed with its gate closed", group);
   end

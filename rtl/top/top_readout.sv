@@ -176,19 +176,27 @@ module top_readout (
 
   // stream and framing checks
   // verilator lint_off SYNCASYNCNET
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     push |-> !shifted_valid[DEPTH-1]);
 
-  a_hold : assert property (@(posedge clk) disable iff (!rst_n)
+  a_hold : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ro_valid && !ro_ready |=> ro_valid && $stable(ro_data));
 
-  a_header : assert property (@(posedge clk) disable iff (!rst_n)
+  a_header : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     push && head_2 |-> rd_data[31:28] == 4'hA && rd_data[6:0] >= MIN_WORDS);
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // gated places hold whenever their gate is closed
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry_check
-    a_entry_gate : assert property (@(posedge clk) disable iff (!rst_n)
+    a_entry_gate : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !entry_enable[i] |-> entry_data_next[i] == entry_data[i])
       else $error("readout place %0d changed with its gate closed", i);
   end
