@@ -65,6 +65,16 @@ report_cts -out_file $report_dir/cts_tree.rpt
 # the tree makes the divider a leaf, which delays the divided clock by the divider's clock to output, its mux and
 # its own tree. The divider is moved up the master's tree by that much, in two passes, the second allowing for
 # the wire to the first tap.
+# a tap behind a clock gate stops with it: a lane's gate would stop the divided clock with the lane
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    foreach cell [get_fanout -from [get_pins [$inst getName]/GCLK] -flat -only_cells] {
+      dict set gated [get_full_name $cell] 1
+    }
+  }
+}
+
 foreach {clock master divider root} $dividers {
   set clock_pin [$divider findITerm CLK]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -73,7 +83,8 @@ foreach {clock master divider root} $dividers {
   foreach cell [get_fanout -from [get_pins [$root getName]/[[[$root getFirstOutput] getMTerm] getName]] -flat -only_cells] {
     set inst [sta::sta_to_db_inst $cell]
     lassign [$inst getLocation] x y
-    if {[string match clkbuf_* [$inst getName]] && hypot($x - $divider_x, $y - $divider_y) <= $divider_tap_reach * $dbu} {
+    if {[string match clkbuf_* [$inst getName]] && ![dict exists $gated [$inst getName]]
+        && hypot($x - $divider_x, $y - $divider_y) <= $divider_tap_reach * $dbu} {
       lappend taps $inst
     }
   }
