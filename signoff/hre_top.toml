@@ -41,8 +41,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the gate-level runs take the hardened lane as its final netlist, the lane's own run covers its RTL;
+# with the lane's RTL inside the top's netlist its gated banks took data of the same edge (run R029)
 [[macro]]
 name = "hre_lane"
+model = "build/hre_lane/final.v"
 lef = "build/hre_lane/hre_lane.lef"
 gds = "build/hre_lane/final.gds"
 lib = { slow = "build/hre_lane/hre_lane_slow.lib", typical = "build/hre_lane/hre_lane_typ.lib", fast = "build/hre_lane/hre_lane_fast.lib" }
