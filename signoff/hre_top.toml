@@ -32,6 +32,11 @@ value = "die_width_um / die_height_um"
 min = 2.4
 max = 2.6
 
+# release 1.2: block power at the bench's workload, at the power check's default corner and mode
+[[goal]]
+figure = "power_mw"
+max = 120
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
