@@ -50,3 +50,9 @@ R025,9f093be,hre_lane,release,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x107
 R025,9f093be,hre_top,release,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,make signoff PASS and --release PASS; make handoff 24 read-back lines pass; release 1.1 is 35c65f6
 R026,35c65f6,hre_lane,power,48,20142,0.689,0.000,,,0.102,0,0,389583,873.60x1073.52,power check alone on the 1.1 layout: 35.40 mW (ring 9.43; flops 18.94; clock 6.27)
 R026,35c65f6,hre_top,power,48,15710,1.003,0.000,,,0.100,0,0,288981,3548.64x1406.58,power check alone on the 1.1 layout: 161.50 mW (lanes 141.61; top flops 12.57; clock 5.29)
+R027,3bd258f,hre_lane,final,48,20381,0.283,0.000,,,0.083,0,,,873.60x1088.64,ring access alone: lane 26.97 mW (35.40); 286 rows at 56% put the block over its area goal
+R027,3bd258f,hre_top,final,48,15617,0.401,0.000,0.753,3.512,0.094,0,,,3548.64x1421.70,ring access alone: block 127.5 mW (161.5); die 5045120 um2
+R028,9d0bb61,hre_lane,final,48,19475,0.734,0.000,,,0.083,0,,,873.60x1073.52,ring access and clock gates: lane 8.54 mW; 282 rows again after gated banks lost their hold multiplexers
+R028,9d0bb61,hre_top,final,48,15660,0.466,0.000,,,0.111,0,,,3548.64x1406.58,ring access and clock gates: top's own 11.08 mW; block 45.2 mW
+R029,31c6080,hre_lane,signoff,48,19475,0.762,0.000,,,0.088,0,0,388750,873.60x1073.52,make signoff: gatesim fails (bridge gates) and record; 28 passed
+R029,31c6080,hre_top,signoff,48,15660,0.702,0.000,,,0.079,0,0,293270,3548.64x1406.58,make signoff: gatesim 0 of 24 (lane RTL in the netlist top) and levels and record; block 45.25 mW
