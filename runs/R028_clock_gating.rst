@@ -51,7 +51,7 @@ Result
      - 55.9% (286 rows)
      - 55.7% (282 rows)
    * - lane setup at placement / final (slow)
-     - / +0.689 ns
+     - final +0.689 ns
      - +0.690 / +0.283 ns
      - +0.536 / +0.734 ns
    * - lane hold, final (fast)
