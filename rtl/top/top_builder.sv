@@ -502,13 +502,13 @@ module top_builder (
 
   // lane protocol checks
   // verilator lint_off SYNCASYNCNET
-  a_take_ready : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_take_ready : assert property (@(posedge clk) disable iff (!rst_n)
     (take_now & ~ready_ok) == '0);
 
-  a_no_stray_record : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_no_stray_record : assert property (@(posedge clk) disable iff (!rst_n)
     (valid_q & ~record) == '0);
 
-  a_frame_size : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_frame_size : assert property (@(posedge clk) disable iff (!rst_n)
     seal |-> offset + 7'd1 <= 7'(hre_pkg::FRAME_WORDS_MAX));
 
 `ifndef SYNTHESIS

@@ -176,13 +176,13 @@ module top_readout (
 
   // stream and framing checks
   // verilator lint_off SYNCASYNCNET
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     push |-> !shifted_valid[DEPTH-1]);
 
-  a_hold : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_hold : assert property (@(posedge clk) disable iff (!rst_n)
     ro_valid && !ro_ready |=> ro_valid && $stable(ro_data));
 
-  a_header : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_header : assert property (@(posedge clk) disable iff (!rst_n)
     push && head_2 |-> rd_data[31:28] == 4'hA && rd_data[6:0] >= MIN_WORDS);
 
 `ifndef SYNTHESIS
