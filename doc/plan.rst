@@ -1003,14 +1003,14 @@ are built this way, so that the lane's cell area stays within its outline at
      - 3
      - an accept; a loss; an admit
    * - top
-     - bridge address, data, operation and answer banks; lane register banks
-       (one a lane)
-     - 10
-     - the bank's load on ``clk_cfg`` or ``clk_lhc``
-   * - top
      - builder fragment flags, CRC, header word; readout places
      - 7
      - a fragment start, a CRC step, the seal; a readout load or shift
+
+The register bridge is not gated. Its banks pass between ``clk_cfg`` and
+``clk_lhc``, and with gates in them the sign-off's gate-level runs from a
+random start read a register written in the same access (run R029), so the
+bridge stays as in release 1.1.
 
 Never gated are the samplers' first and second stages, the reset and stop
 synchronizers, the release retiming flops, the derandomizer's pointer

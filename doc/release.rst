@@ -1,6 +1,136 @@
 Hit readout engine releases
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 at a quarter of its power. Block power at the
+bench's sustained workload (one accept every 120 cycles, 24 hits an event),
+on the sign-off's power figure at the typical corner in ``func``, is 45.25 mW
+against 161.5 mW, and each lane draws 8.54 mW against 35.40 mW. The outline,
+floorplan, constraints, ``STRIPS`` = 48 and what is seen at the ports and
+registers (Hit readout engine interface) are those of release 1.1, and the
+block's configuration adds the goal of at most 120 mW.
+
+.. list-table:: Power by group, mW (R026 and the release runs)
+   :header-rows: 1
+
+   * - Figure
+     - Lane 1.1
+     - Lane 1.2
+     - Block 1.1
+     - Block 1.2
+   * - ``power_mw``
+     - 35.40
+     - 8.54
+     - 161.50
+     - 45.25
+   * - ``clock_power_mw``
+     - 6.27
+     - 3.05
+     - 5.29
+     - 3.28
+   * - ``sequential_power_mw``
+     - 18.94
+     - 4.38
+     - 12.57
+     - 7.04
+   * - ``combinational_power_mw``
+     - 0.72
+     - 0.37
+     - 0.78
+     - 0.75
+   * - ``macro_power_mw`` (the block's includes its four lanes)
+     - 9.47
+     - 0.75
+     - 142.87
+     - 35.43
+   * - ``leakage_power_mw``
+     - 0.005
+     - 0.005
+     - 0.004
+     - 0.004
+
+What changed, with the gain of each step on the block (runs R027 to R029):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Block power
+     - Reason
+   * - the ring is written only with a record, in a scrub lap or after a
+       realignment, and read only while a window needs the stream
+     - 161.5 to 127.5 mW
+     - the ring was written and read on every cycle, 9.43 of a lane's 35.40
+       mW; it now draws 0.72 mW
+   * - clock gates on every bank that loads on an enable, 138 in a lane and
+       37 in the top
+     - 127.5 to 45.2 mW
+     - 94% of the lane's flops and 91% of the top's changed less than once
+       in 20 cycles, and each took about 5 uW with its clock running
+   * - gated banks that load whole take their gate's clock without a hold
+       multiplexer
+     - no change
+     - the gates' cells grew the lane's outline at 56% by four rows, which
+       would have taken the block over its area goal; the lane now has 282
+       rows as before
+
+The RTL was reopened for this release with the power report as its reason,
+and it is frozen again. Every RTL change since 35c65f6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - c87d0f2, 95dbe82
+     - ring access: lap tag and head bit in the five spare record bits, scrub
+       lap, stream count, read request from the window selector; the read
+       data go straight into flops and freshness is judged after them
+     - ring 9.43 mW (R026); the first form missed the clock by 0.05 ns in
+       synthesis (R027)
+   * - 3bd258f
+     - the window selector keeps a second count for the mark that a
+       renumbering counter reset replaces
+     - ring-stale case 4 failed on this RTL and on release 1.1 (Hit readout
+       engine interface, section History marks)
+   * - fc3bde7, 767c433
+     - clock gates in the lane units and the top units
+     - flops 18.94 mW a lane and 12.57 mW in the top (R026)
+   * - 9d0bb61
+     - gated banks that load whole take no hold path; accept pipeline and
+       stream stage data registers load on every cycle
+     - lane outline at 56% (R028)
+   * - d2937c7
+     - the register bridge's gates taken out again
+     - gate-level runs of the lane (R029)
+   * - 55b514c
+     - simulation checks wait for a reset (no logic)
+     - gate-level runs of the top (R029)
+
+Other changes: the clock tree step never moves the divider of ``clk_cfg``
+behind a clock gate (in R028 it had been moved behind lane 1's gate, so a
+stop of lane 1 stopped ``clk_cfg``); the block's gate-level runs take the
+hardened lane as its final netlist; a lane bench for stale ring slots
+(``make ring-stale``) with its bad-input case; the review of the ring access
+scheme and the clock gating plan is DR22 to DR25 in Hit readout engine design
+review.
+
+Not changed: the interface, registers and frames; the bench and its results
+on the RTL; the lane's and the block's outlines and pins; every target of
+release 1.1 (the README gives each beside the release 1.1 figure).
+
+Release 1.1 and release 1.0 stay buildable at their commits:
+
+::
+
+    git checkout 35c65f6    # release 1.1
+    make signoff
+    git checkout a56cec0    # release 1.0
+    make signoff
+
 Release 1.1
 -----------
 
