@@ -138,8 +138,10 @@ stop-restart:
 # sign-off on the sources, bench, coverage and mutants of both levels
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+# without a layout the block simulates the lane from its RTL; the whole sign-off takes its final netlist
+CI_LANE_MODEL := -D lane_model=rtl/lane/hre_lane.sv
 ci-signoff:
-	signoff run signoff/hre_top.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
 # the whole sign-off: every level from its sources to GDS, the command at each level, then the own checks
@@ -160,7 +162,7 @@ signoff:
 
 ci-early: $(LANE)/place.def $(TOP)/synth.v
 	signoff run signoff/hre_lane.toml --early $(LANE)/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane_early
-	signoff run signoff/hre_top.toml --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
+	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
 ci: ci-signoff ci-flow
 	$(MAKE) ci-early

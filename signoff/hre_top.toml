@@ -1,6 +1,11 @@
 include = "signoff/hre_top.limits.toml"
 design = "designs/hre_top.json"
 
+# the hardened lane's model in simulation: its final netlist at sign-off; CI, which has no layout, takes
+# the lane's RTL (make ci-signoff)
+[vars]
+lane_model = "build/hre_lane/final.v"
+
 [files]
 synth = "build/hre_top/synth.v"
 def = "build/hre_top/final.def"
@@ -50,7 +55,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # with the lane's RTL inside the top's netlist its gated banks took data of the same edge (run R029)
 [[macro]]
 name = "hre_lane"
-model = "build/hre_lane/final.v"
+model = "$lane_model"
 lef = "build/hre_lane/hre_lane.lef"
 gds = "build/hre_lane/final.gds"
 lib = { slow = "build/hre_lane/hre_lane_slow.lib", typical = "build/hre_lane/hre_lane_typ.lib", fast = "build/hre_lane/hre_lane_fast.lib" }
