@@ -1,1 +1,1 @@
-s/^\( *assign fresh = data_read \&\& data_primed\) \&\& .*;/\1;/
+s/^\( *assign data_fresh = data_read \&\& data_primed\) \&\& .*;/\1;/
