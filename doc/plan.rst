@@ -862,7 +862,9 @@ accept queue (about 480 flops, 2.0 mW).
 The estimate takes a gated flop at no power and a gate (``sg13g2_slgcp_1``,
 30.8 um\ :sup:`2`, about 2 uW with its clock running) at the power of its
 enabled cycles, and it rests on the bench's activity. It leaves about 59 mW,
-and the block stays under 120 mW even at half of these gains.
+and the block stays under 120 mW even at half of these gains. The layouts of
+release 1.2 measure 8.54 mW a lane and 47.19 mW for the block (run R030),
+of which the ring takes 0.72 mW.
 
 Ring access
 ~~~~~~~~~~~
@@ -1190,10 +1192,14 @@ Open points
 RTL status
 ----------
 
-The RTL is frozen since the first whole sign-off runs of both levels. A later
+The RTL was frozen at the first whole sign-off runs of both levels. A later
 RTL change needs a reason from a report, a review or a failing test, written
 in its commit. Line and branch coverage run in the continuous integration
-from the freeze on. The die area limits of each level hold the outlines of
-release 1.0, and the block's sign-off configuration adds the goals of
-release 1.1: at most 5,000,000 um\ :sup:`2` and an outline between 2.4:1 and
-2.6:1. Release 1.1 changed no RTL.
+from the freeze on. Release 1.1 changed no RTL. Release 1.2 reopened the RTL
+with the power report as its reason (ring access and clock gates), and with
+one failing test of the window selector found on the way; each change is
+listed in Hit readout engine releases, and the RTL is frozen again at release
+1.2. The die area limits of each level hold the outlines of release 1.0, and
+the block's sign-off configuration adds the goals of release 1.1 (at most
+5,000,000 um\ :sup:`2` and an outline between 2.4:1 and 2.6:1) and of
+release 1.2 (at most 120 mW at the bench's workload).

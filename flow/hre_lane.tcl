@@ -62,7 +62,8 @@ set unbuffered_nets {}
 set repair_corners {slow fast}
 set clocks {clk_lhc}
 set cts_cluster_size 8
-set cts_max_skew 0.15
+# the gated branches widened the samplers' clock arrivals, which the sampling spread counts
+set cts_max_skew 0.10
 set scan_clock ""
 set divided_clocks {}
 set setup_margin 0.0
@@ -76,7 +77,8 @@ set antenna_margin 10
 
 # eco on the routed database
 set eco_setup_margin 0.05
-set eco_hold_margin 0.02
+# the SRAM write inputs set the flat hold, which the block reads again through the lane's view
+set eco_hold_margin 0.05
 
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

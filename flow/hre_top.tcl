@@ -103,7 +103,8 @@ set eco_rounds 3
 # half a delay cell
 set eco_shift_tolerance 0.1
 set eco_setup_margin 0.05
-set eco_hold_margin 0.02
+# flat timing reads the port registers' hold some 0.05 ns below the block's own view
+set eco_hold_margin 0.1
 
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
