@@ -289,7 +289,7 @@ the figures.
        next state equals its state whenever its enable is low.
      - every bench run (``+test=workload``, ``stops``, ``overflow``) with the
        gating assertions; the gate-level runs; the mutant draws
-     - passing (R030)
+     - passing (R032)
    * - DR23
      - With the test enable on ``scan_mode`` each gate is open in capture as
        well as in shift, so no pattern sees its enable logic: a gate enable
@@ -299,7 +299,7 @@ the figures.
      - The bank gates take ``scan_en`` as test enable. Capture timing stays
        outside the sign-off, whose modes are ``func`` and ``shift``.
      - ``make scan-shift`` through every gate; sign-off timing in ``shift``
-     - passing (R030)
+     - passing (R032)
    * - DR24
      - The top's lever (-8.0 mW) exceeded what its banks could give: the
        lanes' read data registers load on every cycle, and all the named
@@ -308,9 +308,9 @@ the figures.
      - low
      - Levers restated: ring -6.9 mW a lane, top -5.0 mW, top clock tree
        -1.5 mW, block about 59 mW in all.
-     - the sign-off's power check of both levels: lane 8.54 mW, block 47.19
+     - the sign-off's power check of both levels: lane 8.29 mW, block 46.11
        mW
-     - passing (R030)
+     - passing (R032)
    * - DR25
      - The plan named three record fields for the ring, but the five spare
        bits hold two, and the head bit rejects nothing.
@@ -318,4 +318,4 @@ the figures.
      - Two fields: the lap tag rejects a stale record, the head bit loads
        the stream count.
      - ``make ring-stale``; the ring's shadow comparison in every bench run
-     - passing (R030)
+     - passing (R032)

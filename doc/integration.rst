@@ -15,13 +15,14 @@ edge. Ports, registers and protocols are specified in Hit readout engine
 interface, and the floorplan, clocking, scan and power grid are derived in
 Hit readout engine implementation plan.
 
-The figures below are from the layouts of release 1.1, built and signed off
-from a clean checkout of commit 156b5aa in run R023, unless another run is
-named. Release 1.1 is the design of release 1.0 in a smaller floorplan. The
-commits from 156b5aa to 9f093be, at which run R025 writes the hand-off
-views, change documents, run records, a report script that the build does
-not read, and the placement stage's supply connection of the tie cells
-(R024).
+Release 1.2 is the design of release 1.1 with the ring accessed only when
+it is used and clock gates on the banks that hold, at 46.11 mW against
+161.5 mW. Its floorplan, pin placement, power grid and the scripts that make
+them are those of release 1.1, so the outline, pin, supply strap and
+TopMetal2 figures below, taken from the layouts of release 1.1 in run R023,
+hold for it. The figures on static IR drop, clocks and scan are from the
+layouts of release 1.2, built and signed off from a clean checkout of commit
+59fd3f7 in run R032, which also writes and reads back the hand-off views.
 
 Outline
 -------
@@ -135,8 +136,8 @@ lane's own strip pin. Every strip pin passes a port buffer (``sg13g2_buf_1``)
 in the row under the lanes before it reaches the lane. The specification's
 sampling spread of 0.4 ns within a lane is counted from the block's strip
 pins, so skew between the strips of one layer outside the block adds to it.
-``make sampling-spread`` measured at most 0.212 ns at the slow corner and
-0.069 ns at the fast corner, both in lane 3 (run R023).
+``make sampling-spread`` measured at most 0.201 ns at the slow corner and
+0.078 ns at the fast corner, in lanes 3 and 0 (run R032).
 
 Supplies and power grid
 -----------------------
@@ -222,15 +223,15 @@ to the block's TopMetal2 straps is not part of it.
      - Share
      - Run and layout
    * - lane
-     - 0.054% (0.64 mV)
      - 0.036% (0.43 mV)
-     - 1.5%
-     - R023
-   * - top
      - 0.043% (0.51 mV)
-     - 0.049% (0.58 mV)
      - 1.5%
-     - R023
+     - R032
+   * - top
+     - 0.040% (0.48 mV)
+     - 0.040% (0.48 mV)
+     - 1.5%
+     - R032
 
 Each figure is the worst drop on that rail as the sign-off command reports
 it. The analysis takes ideal supplies at the level's supply pins, the lane's
@@ -273,7 +274,7 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` in run R023. The
+The figures were measured by ``make clock-check`` in run R032. The
 check times the top with the four lanes' netlists and extracted wires, from
 each clock pin to the clock pin of every register and SRAM. The wires are
 scaled by 1.11 at the slow corner (1.08 V, 125 C), 1.00 at the typical corner
@@ -294,33 +295,33 @@ implementation plan, section Timing budgets.
      - Limit
    * - ``clk_lhc``
      - func
-     - 3.321 ns, 0.270 ns
-     - 2.057 ns, 0.191 ns
-     - 1.327 ns, 0.137 ns
+     - 3.103 ns, 0.489 ns
+     - 1.920 ns, 0.287 ns
+     - 1.239 ns, 0.181 ns
      - 5.1 ns, 0.7 ns
    * - ``clk_ro``
      - func
-     - 1.052 ns, 0.020 ns
-     - 0.648 ns, 0.009 ns
-     - 0.414 ns, 0.007 ns
+     - 1.345 ns, 0.035 ns
+     - 0.826 ns, 0.013 ns
+     - 0.533 ns, 0.016 ns
      - 2.7 ns, 0.5 ns
    * - ``clk_cfg``, from the ``clk_lhc`` pin
      - func
-     - 2.845 ns, 0.016 ns
-     - 1.748 ns, 0.009 ns
-     - 1.123 ns, 0.004 ns
+     - 2.907 ns, 0.018 ns
+     - 1.808 ns, 0.012 ns
+     - 1.180 ns, 0.008 ns
      - none
    * - ``clk_cfg_out``, rising edge at the port after ``clk_lhc``'s at its pin
      - func
-     - 3.035 ns
-     - 1.867 ns
-     - 1.201 ns
+     - 3.100 ns
+     - 1.926 ns
+     - 1.255 ns
      - none
    * - ``clk_scan``
      - shift
-     - 4.631 ns, 1.769 ns
-     - 2.805 ns, 1.109 ns
-     - 1.760 ns, 0.728 ns
+     - 4.485 ns, 1.769 ns
+     - 2.709 ns, 1.088 ns
+     - 1.698 ns, 0.696 ns
      - none
 
 The arrival ranges by region are given below for balancing the chip's trees
@@ -336,49 +337,49 @@ against the block.
      - Fast
    * - ``clk_lhc``
      - top flops (2,284)
-     - 3.087 to 3.321 ns
-     - 1.882 to 2.020 ns
-     - 1.191 to 1.274 ns
+     - 2.837 to 3.103 ns
+     - 1.760 to 1.920 ns
+     - 1.147 to 1.239 ns
    * - ``clk_lhc``
-     - lane flops (4 x 3,774)
-     - 3.051 to 3.317 ns
-     - 1.865 to 2.057 ns
-     - 1.201 to 1.327 ns
+     - lane flops (4 x 3,843)
+     - 2.615 to 2.823 ns
+     - 1.633 to 1.765 ns
+     - 1.058 to 1.148 ns
    * - ``clk_lhc``
      - SRAM clock pins (19)
-     - 3.032 to 3.320 ns
-     - 1.835 to 2.020 ns
-     - 1.154 to 1.296 ns
+     - 2.638 to 3.076 ns
+     - 1.642 to 1.901 ns
+     - 1.062 to 1.225 ns
    * - ``clk_ro``
      - top flops (290)
-     - 1.032 to 1.052 ns
-     - 0.639 to 0.648 ns
-     - 0.407 to 0.414 ns
+     - 1.310 to 1.345 ns
+     - 0.813 to 0.826 ns
+     - 0.517 to 0.533 ns
    * - ``clk_ro``
      - SRAM clock pins (2)
-     - 0.886 to 1.036 ns
-     - 0.542 to 0.639 ns
-     - 0.340 to 0.405 ns
+     - 1.169 to 1.332 ns
+     - 0.712 to 0.819 ns
+     - 0.448 to 0.523 ns
    * - ``clk_cfg``
      - top flops (192)
-     - 2.828 to 2.845 ns
-     - 1.738 to 1.748 ns
-     - 1.119 to 1.123 ns
+     - 2.889 to 2.907 ns
+     - 1.796 to 1.808 ns
+     - 1.171 to 1.180 ns
    * - ``clk_scan``
      - top flops (2,767)
-     - 2.862 to 4.631 ns
-     - 1.696 to 2.769 ns
-     - 1.031 to 1.728 ns
+     - 2.716 to 4.485 ns
+     - 1.622 to 2.709 ns
+     - 1.002 to 1.698 ns
    * - ``clk_scan``
-     - lane flops (4 x 3,774)
-     - 4.129 to 4.627 ns
-     - 2.453 to 2.805 ns
-     - 1.550 to 1.760 ns
+     - lane flops (4 x 3,843)
+     - 3.903 to 4.205 ns
+     - 2.353 to 2.555 ns
+     - 1.504 to 1.607 ns
    * - ``clk_scan``
      - SRAM clock pins (21)
-     - 4.342 to 4.629 ns
-     - 2.584 to 2.768 ns
-     - 1.586 to 1.728 ns
+     - 3.875 to 4.458 ns
+     - 2.303 to 2.691 ns
+     - 1.422 to 1.684 ns
 
 The ``clk_cfg_out`` edge leaves the block 0.19 to 0.21 ns after the
 ``clk_cfg`` edge at the slave's flops at the slow corner, 0.12 to 0.13 ns at
@@ -388,10 +389,11 @@ it in shift, where it carries ``clk_scan``.
 
 Each lane's own insertion, from its ``clk_lhc`` pin to its registers, is part
 of the figures above. The lane's Liberty views give it as the minimum and
-maximum clock tree path at the smallest input slew: 0.818 to 1.037 ns at the
-slow corner, 0.515 to 0.670 ns at the typical corner and 0.342 to 0.456 ns at
+maximum clock tree path at the smallest input slew: 1.105 to 1.386 ns at the
+slow corner, 0.690 to 0.867 ns at the typical corner and 0.450 to 0.565 ns at
 the fast corner. These views were written by ``make lane-views`` from the
-lane layout of run R023.
+lane layout of run R032. The lane's clock gates sit in its tree, so its
+insertion is about 0.35 ns longer than in release 1.1.
 
 Port budgets
 ------------
@@ -476,8 +478,8 @@ on every clock.
      -
 
 The hand-off SDC writes each mean as a reference register, the one whose
-arrival lies nearest the mean at every corner. The views of release 1.1 are
-written in run R025, and their reference registers are not given here. In
+arrival lies nearest the mean at every corner. The views of release 1.2 are
+written in run R032, and their reference registers are not given here. In
 the views of an earlier layout (commit 6b6a559) they were
 ``u_accept.entry_coin[0][11]`` for ``clk_lhc``, ``u_axi.bridge_wdata[20]``
 for ``clk_cfg``, ``u_readout.entry_data[0][9]`` for ``clk_ro`` and
@@ -612,10 +614,11 @@ Scan and test
 The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``.
 Chains 0 to 3 are the top's, and chain 4 + 2i + k is chain k of lane i. Every
 flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The chain
-lengths are those of the chain lists that run R023 wrote when it stitched the
+lengths are those of the chain lists that run R032 wrote when it stitched the
 chains after placement. The shift cycles were measured by ``make scan-shift``
-on the final netlists in run R023, in which every chain passed its pattern
-through.
+on the final netlists in run R032, in which every chain passed its pattern
+through. Every clock gate passes ``clk_scan`` while ``scan_en`` is 1, so the
+gates leave the chains as they are.
 
 .. list-table::
    :header-rows: 1
@@ -646,16 +649,16 @@ through.
      - 691
    * - 4, 6, 8, 10 (lane chain 0)
      - lane
-     - 1,887 each
+     - 1,922 each
      - 48 falling-edge flops
      -
-     - 1,886
+     - 1,921
    * - 5, 7, 9, 11 (lane chain 1)
      - lane
-     - 1,887 each
+     - 1,921 each
      - rising edge
      -
-     - 1,887
+     - 1,921
 
 The two lockup latches are ``sg13g2_dllrq_1`` with their reset tied
 inactive, placed in the top where a chain passes from one clock tree to
@@ -788,18 +791,16 @@ Liberty view therefore does not see the forwarded clock, whose edge is given
 under Clocks, and shift is timed with the netlist, the SPEF and the shift
 SDC.
 
-The views of release 1.1 are written and read back by ``make handoff`` in run
-R025 at commit 9f093be. Run R023 did not run ``make handoff``, so no figure
-in these notes is taken from a hand-off view. The views of release 1.0 were
-written from a clean checkout of its release commit, and every read-back line
-passed (run R021).
+The views of release 1.2 are written and read back by ``make handoff`` in run
+R032 at commit 59fd3f7, after its sign-off in the same clone. No figure in
+these notes is taken from a hand-off view. The views of releases 1.1 and 1.0
+were written and read back from their release commits (runs R025 and R021).
 
 Open items
 ----------
 
-Both levels are signed off in both modes, and every own check passed (run
-R023). The pending list is empty. In the clone of run R023 the sign-off's
-lock check found nothing to compare and was not applicable. Run R025 runs it
-at commit 9f093be, with the hand-off views and the release runs of both
-levels. The known limitations of the release are listed in Hit readout engine
-releases, section Known limitations of release 1.1.
+Both levels of release 1.2 are signed off in both modes, with the lock
+check, and every own check passed (run R032, commit 59fd3f7, with the
+hand-off views and the release runs of both levels). The pending list is
+empty. The known limitations of the release are listed in Hit readout engine
+releases, section Known limitations of release 1.2.

@@ -863,8 +863,8 @@ The estimate takes a gated flop at no power and a gate (``sg13g2_slgcp_1``,
 30.8 um\ :sup:`2`, about 2 uW with its clock running) at the power of its
 enabled cycles, and it rests on the bench's activity. It leaves about 59 mW,
 and the block stays under 120 mW even at half of these gains. The layouts of
-release 1.2 measure 8.54 mW a lane and 47.19 mW for the block (run R030),
-of which the ring takes 0.72 mW.
+release 1.2 measure 8.29 mW a lane and 46.11 mW for the block (run R032),
+of which the ring takes 0.71 mW.
 
 Ring access
 ~~~~~~~~~~~
@@ -1151,6 +1151,11 @@ The project's own checks cover what the sign-off command does not measure.
        every register of its region and no other.
    * - ``make latency``
      - Strip-to-write latency at most 12 cycles, on the RTL and the netlist.
+   * - ``make ring-stale``
+     - Lane bench on the RTL and the lane netlist: stale ring slots past the
+       crossing alias of 908,820 cycles, after renumbering counter resets
+       (two of them one lap apart among them) and after a lane stop and
+       rejoin never reach a fragment.
    * - ``make check-floorplan``
      - Utilization on both bases, halos, channel widths, pin sides, macro
        orientations, routing layers, scan chains. Runs in continuous
@@ -1163,6 +1168,12 @@ The project's own checks cover what the sign-off command does not measure.
 
 Clock-path slew at the clock pins is judged by the sign-off command's clock
 check, so the project has no check of its own for it.
+
+The block's sign-off simulates each lane as its final netlist (the model of
+the hardened lane), and the lane's own sign-off runs the same testbench on
+the lane's RTL and netlists with the top's RTL around them. In continuous
+integration, which builds no layout, the block's checks simulate the lanes
+from their RTL.
 
 Continuous integration (``make ci``) runs the sign-off command's lock,
 design, bench, coverage and mutants checks on both levels, the lane's

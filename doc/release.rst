@@ -6,13 +6,14 @@ Release 1.2
 
 Release 1.2 is release 1.1 at a quarter of its power. Block power at the
 bench's sustained workload (one accept every 120 cycles, 24 hits an event),
-on the sign-off's power figure at the typical corner in ``func``, is 45.25 mW
-against 161.5 mW, and each lane draws 8.54 mW against 35.40 mW. The outline,
+on the sign-off's power figure at the typical corner in ``func``, is 46.11 mW
+against 161.5 mW, and each lane draws 8.29 mW against 35.40 mW (run R032).
+The outline,
 floorplan, constraints, ``STRIPS`` = 48 and what is seen at the ports and
 registers (Hit readout engine interface) are those of release 1.1, and the
 block's configuration adds the goal of at most 120 mW.
 
-.. list-table:: Power by group, mW (R026 and the release runs)
+.. list-table:: Power by group, mW (R026 and R032)
    :header-rows: 1
 
    * - Figure
@@ -22,36 +23,36 @@ block's configuration adds the goal of at most 120 mW.
      - Block 1.2
    * - ``power_mw``
      - 35.40
-     - 8.54
+     - 8.29
      - 161.50
-     - 45.25
+     - 46.11
    * - ``clock_power_mw``
      - 6.27
-     - 3.05
+     - 2.79
      - 5.29
-     - 3.28
+     - 3.67
    * - ``sequential_power_mw``
      - 18.94
-     - 4.38
+     - 4.37
      - 12.57
-     - 7.04
+     - 7.25
    * - ``combinational_power_mw``
      - 0.72
-     - 0.37
+     - 0.38
      - 0.78
-     - 0.75
+     - 0.79
    * - ``macro_power_mw`` (the block's includes its four lanes)
      - 9.47
      - 0.75
      - 142.87
-     - 35.43
+     - 34.40
    * - ``leakage_power_mw``
      - 0.005
      - 0.005
      - 0.004
      - 0.004
 
-What changed, with the gain of each step on the block (runs R027 to R029):
+What changed, with the gain of each step on the block (runs R027 to R032):
 
 .. list-table::
    :header-rows: 1
@@ -61,20 +62,29 @@ What changed, with the gain of each step on the block (runs R027 to R029):
      - Reason
    * - the ring is written only with a record, in a scrub lap or after a
        realignment, and read only while a window needs the stream
-     - 161.5 to 127.5 mW
+     - 161.5 to 127.5 mW (R027)
      - the ring was written and read on every cycle, 9.43 of a lane's 35.40
-       mW; it now draws 0.72 mW
+       mW; it now draws 0.71 mW
    * - clock gates on every bank that loads on an enable, 138 in a lane and
-       37 in the top
-     - 127.5 to 45.2 mW
+       47 in the top
+     - 127.5 to 45.2 mW (R028)
      - 94% of the lane's flops and 91% of the top's changed less than once
        in 20 cycles, and each took about 5 uW with its clock running
    * - gated banks that load whole take their gate's clock without a hold
        multiplexer
      - no change
      - the gates' cells grew the lane's outline at 56% by four rows, which
-       would have taken the block over its area goal; the lane now has 282
-       rows as before
+       would have taken the block over its area goal; the lane keeps 282
+       rows
+   * - the register bridge's 10 gates taken out again
+     - about +1.5 mW
+     - its banks cross between ``clk_cfg`` and ``clk_lhc``, and the
+       gate-level runs of the lane failed with them (R029)
+   * - lane tree skew limit 0.10 ns, ECO hold margins 0.10 ns in the top and
+       0.05 ns in the lane
+     - 46.11 mW in all (R032)
+     - the sampling spread and flat hold had come out worse than in release
+       1.1 (R030, R031); 324 hold cells in the top
 
 The RTL was reopened for this release with the power report as its reason,
 and it is frozen again. Every RTL change since 35c65f6:
@@ -96,7 +106,7 @@ and it is frozen again. Every RTL change since 35c65f6:
        renumbering counter reset replaces
      - ring-stale case 4 failed on this RTL and on release 1.1 (Hit readout
        engine interface, section History marks)
-   * - fc3bde7, 767c433
+   * - fc3bde7, 767c433 (merging c099dfb and 295caca)
      - clock gates in the lane units and the top units
      - flops 18.94 mW a lane and 12.57 mW in the top (R026)
    * - 9d0bb61
@@ -106,17 +116,20 @@ and it is frozen again. Every RTL change since 35c65f6:
    * - d2937c7
      - the register bridge's gates taken out again
      - gate-level runs of the lane (R029)
-   * - 55b514c
-     - simulation checks wait for a reset (no logic)
-     - gate-level runs of the top (R029)
+   * - 55b514c, 77ae98b
+     - simulation checks wait for a reset; those outside the
+       simulation-only blocks keep their reset alone (no logic in either)
+     - gate-level runs of the top (R029); the block's mutant and rtl checks
+       (R030)
 
 Other changes: the clock tree step never moves the divider of ``clk_cfg``
 behind a clock gate (in R028 it had been moved behind lane 1's gate, so a
-stop of lane 1 stopped ``clk_cfg``); the block's gate-level runs take the
-hardened lane as its final netlist; a lane bench for stale ring slots
-(``make ring-stale``) with its bad-input case; the review of the ring access
-scheme and the clock gating plan is DR22 to DR25 in Hit readout engine design
-review.
+stop of lane 1 stopped ``clk_cfg``); the block's sign-off simulates the
+lanes as their final netlists, and CI, which has no layout, from their RTL;
+a lane bench for stale ring slots (``make ring-stale``) with its bad-input
+case; four bad-input cases brought up to date with the gated lane; the block's
+power goal of at most 120 mW. The review of the ring access scheme and the
+clock gating plan is DR22 to DR25 in Hit readout engine design review.
 
 Not changed: the interface, registers and frames; the bench and its results
 on the RTL; the lane's and the block's outlines and pins; every target of
@@ -130,6 +143,56 @@ Release 1.1 and release 1.0 stay buildable at their commits:
     make signoff
     git checkout a56cec0    # release 1.0
     make signoff
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of 59fd3f7 passed both levels with
+every own check (run R032), and ``make handoff`` and ``signoff run
+signoff/NAME.toml --release`` for each level followed in the same clone:
+
+::
+
+    SIGNOFF PASS hre_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hre_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    PASS  goals        8 of 8 items passed
+            power_mw: 46.105 (at most 120)
+
+The release commit carries the run records of R032 and the documents; its
+build and sign-off inputs are those of 59fd3f7. CI (``.ci/run`` with an empty
+``HOME``) passed on a clean clone of 59fd3f7 in 23 minutes.
+
+Known limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 below hold, with these figures and additions:
+
+- The block has 93,954 cells after routing (4 x 19,494 + 15,978), against
+  the specification's estimate of about 73,000. The top's ECO stage adds 324
+  hold cells at its margin of 0.10 ns.
+- The block's sign-off simulates each lane as its final netlist. With the
+  lane's RTL inside the top's netlist, the lanes' gated banks took data of
+  the same clock edge in the zero-delay gate-level runs, and every run failed
+  (R029); the cause in the simulator's ordering was not traced further. The
+  lane's own sign-off runs the bench on the lane's RTL and its netlists, and
+  CI runs the block's bench with the lanes' RTL.
+- The register bridge is not gated (about 1.5 mW), because its banks cross
+  between ``clk_cfg`` and ``clk_lhc`` and the gate-level runs failed with
+  gates in them (R029).
+- Capture timing (``scan_mode`` at 1, ``scan_en`` at 0), in which the clock
+  gates follow their functional enables, is not signed off; the sign-off's
+  modes are ``func`` and ``shift``.
+- The sign-off's power check cannot run on a placed layout ("extraction found
+  no routed net"), so every lever was measured on the final layouts only. On
+  the ring it reports 0.71 mW, below the 2.4 mW that the bench's access
+  counts and the Liberty energies give; the difference was not traced.
+- Slack is lower than in release 1.1 though positive everywhere: flat setup
+  +0.446 ns (+0.642 ns), the lane's recovery to its falling-edge first stages
+  +0.377 ns (+0.816 ns). The block's control mutant draw meets its bar of 70%
+  exactly (14 of 20).
+- Windows opened before the first of three renumbering counter resets within
+  519 cycles have unspecified records (Hit readout engine interface, section
+  History marks).
 
 Release 1.1
 -----------

@@ -56,3 +56,9 @@ R028,9d0bb61,hre_lane,final,48,19475,0.734,0.000,,,0.083,0,,,873.60x1073.52,ring
 R028,9d0bb61,hre_top,final,48,15660,0.466,0.000,,,0.111,0,,,3548.64x1406.58,ring access and clock gates: top's own 11.08 mW; block 45.2 mW
 R029,31c6080,hre_lane,signoff,48,19475,0.762,0.000,,,0.088,0,0,388750,873.60x1073.52,make signoff: gatesim fails (bridge gates) and record; 28 passed
 R029,31c6080,hre_top,signoff,48,15660,0.702,0.000,,,0.079,0,0,293270,3548.64x1406.58,make signoff: gatesim 0 of 24 (lane RTL in the netlist top) and levels and record; block 45.25 mW
+R030,b435b5b,hre_lane,signoff,48,19475,0.762,0.000,,,0.088,0,0,388750,873.60x1073.52,make signoff: 29 passed; record fails against the figures of 1.1
+R030,b435b5b,hre_top,signoff,48,15794,0.602,0.000,,,0.093,0,0,292182,3548.64x1406.58,make signoff: mutants and rtl could not read the RTL; gatesim 24 of 24; block 47.19 mW; own checks pass
+R031,59fd3f7,hre_lane,final,48,19494,0.377,0.000,,,0.096,0,,,873.60x1073.52,five tree and ECO settings; kept: lane skew 0.10 ns and ECO hold 0.05 ns; sampling spread 0.201 ns
+R031,59fd3f7,hre_top,final,48,15978,0.584,0.000,,,0.143,0,,,3548.64x1406.58,kept: top ECO hold 0.10 ns (324 hold cells); flat hold +0.093 ns
+R032,59fd3f7,hre_lane,release,48,19494,0.377,0.000,,,0.096,0,0,390129,873.60x1073.52,make signoff PASS from a clean clone with the lock check; lane 8.29 mW
+R032,59fd3f7,hre_top,release,48,15978,0.584,0.000,,,0.143,0,0,294606,3548.64x1406.58,make signoff PASS; make handoff 24 read-back lines pass; block 46.11 mW (goal 120)

@@ -2,33 +2,33 @@ name,figure,value
 hre_lane,bench_event_interval_cycles,120
 hre_lane,bench_events_lost,0
 hre_lane,bench_hits_per_event,24
-hre_lane,cell_area_um2,389583
+hre_lane,cell_area_um2,390129
 hre_lane,core_area_um2,920989
 hre_lane,die_area_um2,937827
 hre_lane,excepted_endpoints,576
 hre_lane,exceptions,9
-hre_lane,hold_slack_ns,0.101855
+hre_lane,hold_slack_ns,0.096261
 hre_lane,max_delays_ns,1.5
 hre_lane,period_ns,8.3167
-hre_lane,power_mw,35.4023
-hre_lane,setup_slack_ns,0.689384
-hre_lane,synth_cells,16937
-hre_lane,timed_endpoints,19322
-hre_lane,wire_length_um,991240
+hre_lane,power_mw,8.2855
+hre_lane,setup_slack_ns,0.377328
+hre_lane,synth_cells,16185
+hre_lane,timed_endpoints,19913
+hre_lane,wire_length_um,966744
 hre_top,bench_event_interval_cycles,120
 hre_top,bench_events_lost,0
 hre_top,bench_hits_per_event,24
-hre_top,cell_area_um2,288981
+hre_top,cell_area_um2,294606
 hre_top,core_area_um2,4.9497e+06
 hre_top,die_area_um2,4.99145e+06
 hre_top,die_aspect,2.52289
 hre_top,excepted_endpoints,1674
 hre_top,exceptions,20
-hre_top,hold_slack_ns,0.099686
+hre_top,hold_slack_ns,0.142906
 hre_top,max_delays_ns,14.5
 hre_top,period_ns,8.3167
-hre_top,power_mw,161.5
-hre_top,setup_slack_ns,1.0026
-hre_top,synth_cells,11402
-hre_top,timed_endpoints,9986
-hre_top,wire_length_um,1.31747e+06
+hre_top,power_mw,46.1052
+hre_top,setup_slack_ns,0.583744
+hre_top,synth_cells,11474
+hre_top,timed_endpoints,10060
+hre_top,wire_length_um,1.32904e+06
