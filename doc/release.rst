@@ -4,7 +4,7 @@ Hit readout engine releases
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 at a quarter of its power. Block power at the
+Release 1.2 is commit 4055ee4, release 1.1 at a quarter of its power. Block power at the
 bench's sustained workload (one accept every 120 cycles, 24 hits an event),
 on the sign-off's power figure at the typical corner in ``func``, is 46.11 mW
 against 161.5 mW, and each lane draws 8.29 mW against 35.40 mW (run R032).

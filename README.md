@@ -17,8 +17,8 @@ are drawn. The routed lane is in `doc/images/hre_lane_final.png`.*
 
 ## Status
 
-Release 1.2 is **signed off**; its build and sign-off inputs are those of
-commit 59fd3f7. It is release 1.1 at
+Release 1.2 (commit 4055ee4) is **signed off**; its build and sign-off
+inputs are those of commit 59fd3f7, at which the release runs were made. It is release 1.1 at
 a quarter of its power: at the bench's sustained workload the block draws
 46.11 mW against 161.5 mW (goal: at most 120 mW), and each lane 8.29 mW
 against 35.40 mW. The ring SRAM of each lane is written and read only when a
