@@ -125,8 +125,9 @@ The modes are ``func`` (``scan_mode`` and ``scan_en`` at 0) and ``shift``
 carries its gated ``clk_lhc`` in ``func`` and ``clk_scan`` in ``shift``.
 ``clk_cfg`` leaves the block on ``clk_cfg_out`` so that the AXI master runs on
 the same edges as the slave. ``clk_lhc`` and ``clk_cfg`` are timed together as
-related clocks, and ``clk_ro`` is asynchronous to both. Synthesis may add clock
-gates (``sg13g2_slgcp_1``) to register banks with enables.
+related clocks, and ``clk_ro`` is asynchronous to both. Register banks that load on
+an enable are clock gated in the RTL (``hre_clock_gate``, see Power), and
+synthesis adds no gates of its own.
 
 The PDK has no falling-edge flop. Every falling-edge stage is a rising-edge
 scan flop on the inverted clock, and the inverter is part of the clock tree.

@@ -54,8 +54,43 @@ the workload's activity. Its output is ``R026_power_1_1.txt``. The main lines:
       u_coin.entry_valid          1.189 mW  256 flops  0.0003
       u_accept.entry_coin         1.020 mW  256 flops  0.0005
 
-The ring's ports are enabled on every cycle, 42.3 pJ a write and 36.0 pJ a
-read in the PDK's typical Liberty, which is the 9.43 mW. The derandomizers
+.. list-table:: SRAMs: energy of an access in the PDK's typical Liberty, and power from the check
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Write, pJ
+     - Read, pJ
+     - Power, mW (release 1.1, R026)
+     - Power, mW (release 1.2, R032)
+   * - 2P 512x32
+     - ring of each lane
+     - 42.3
+     - 36.0
+     - 9.43
+     - 0.71
+   * - 2P 256x32
+     - record store of each lane
+     - 33.4
+     - 26.0
+     - 0.04
+     - 0.03
+   * - 1P 256x32
+     - coincidence pipeline
+     - 33.4
+     - 26.0
+     - 0.96
+     - 0.96
+   * - 2P 512x32
+     - derandomizer, two macros
+     - 42.3
+     - 36.0
+     - 0.17 and 0.12
+     - 0.17 and 0.12
+
+A clock edge with the macro's enables low takes no energy in these views.
+The ring's ports are enabled on every cycle in release 1.1, which is the
+9.43 mW. The derandomizers
 (0.29 mW) and record store (0.04 mW) are enabled only for words used, and the
 coincidence pipeline (0.96 mW) once a crossing.
 
