@@ -160,7 +160,9 @@ signoff/NAME.toml --release`` for each level followed in the same clone:
 
 The release commit carries the run records of R032 and the documents; its
 build and sign-off inputs are those of 59fd3f7. CI (``.ci/run`` with an empty
-``HOME``) passed on a clean clone of 59fd3f7 in 23 minutes.
+``HOME``) passed on a clean clone of 59fd3f7 in 23 minutes beside the release
+run, and on a clean clone of fe50952, which names the release, in 21 minutes
+alone.
 
 Known limitations of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -139,8 +139,8 @@ folder.
 | `make ci` | everything CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. From a clean checkout
-of 59fd3f7 it passed in 23 minutes with an empty `HOME`, beside the release
-run on the same machine (R032). It runs the sign-off checks on the sources,
+with an empty `HOME` it passed in 23 minutes at 59fd3f7, beside the release
+run on the same machine (R032), and in 21 minutes at fe50952 alone. It runs the sign-off checks on the sources,
 testbench, coverage and mutants of both levels (the block with its lanes
 simulated from their RTL, since CI builds no final layout), the lane's flow
 through global placement with its own checks, the equivalence of that
