@@ -259,15 +259,21 @@ crossings. It is late, with the late flag set and the records of crossings
 that the stream has already passed missing, when (a - S) mod 3564 is from 172
 to 1781. The outcome for 169 to 171 is either of these. With ``WINDOW.offset``
 at -8 this allows a trigger latency of 160 crossings (4.0 us). A window that
-starts after the accept, (S - a) mod 3564 from 1 to 1,607, is held open until
-the stream has read its last crossing, and is then complete. From 1,617 to
-1,782 the stream is taken to have passed it already, and the window is late
-with no records. The outcome for 1,608 to 1,616 is either of these.
-Fragments leave a lane in accept order, so the accepts after a window that is
-held open wait behind it. Within the ``WINDOW.offset`` range a window starts
-at most 7 crossings after its crossing B, so one that starts further ahead
-comes only from an accept whose ``acc_bcid`` lies in the future, and it can
-hold the lane's later fragments for up to about 1,780 crossings (44.5 us).
+starts after the accept, (S - a) mod 3564 from 1 to F = 7, is held open until
+the stream has read its last crossing, and is then complete. A window that
+starts F + 1 to 1,782 crossings after the accept is closed at once, late and
+with no records. There is no crossing at which either outcome can occur,
+because the lane compares S with the crossing of the accept itself.
+
+The bound F follows from the ``WINDOW.offset`` range. An accept for a past or
+current crossing has B at or before a, so its window starts at most
+``WINDOW.offset`` = +7 crossings after a. A window that starts further ahead
+can only come from an accept whose ``acc_bcid`` lies in the future, for
+example after the trigger and the chip have lost counter reset alignment.
+Fragments leave a lane in accept order, so the accepts after a held window
+wait behind it, for at most about 185 crossings from the held window's accept
+(the stream's delay of 170 crossings and a range that ends F + 7 crossings
+after the accept).
 
 A window's first crossing S must be at or after the lane's history mark, that
 is (a - S) mod 3564 must not exceed the crossings elapsed since the mark. When
@@ -311,10 +317,15 @@ a ``clk_lhc`` stop request, and, for a lane, by a lane stop. It is set at the
 first counter reset after that, to crossing 0. A counter reset that arrives
 while the mark is set, in a cycle where the count would not have wrapped to
 crossing 0 anyway, sets the mark anew at crossing 0. A window opened before
-such a counter reset still takes its records from the slots written before
-it, also when a second such counter reset follows within 519 cycles. The
-records of a window whose crossings span the counter reset are not specified,
-nor are those of a window opened before the first of three such counter resets
+such a counter reset takes its records only from the slots written before it,
+also when a second such counter reset follows within 519 cycles. Its
+crossings from the counter reset on have no records and set no flag. The
+window closes at the latest when the stream reaches the first slot written
+after the counter reset, about 170 crossings later, so a held window that the
+counter reset overtakes never waits for the new crossing numbers. Where a
+window spans a counter reset that a second one follows within 519 cycles, its
+records of the crossings between the two are not specified, and so are the
+records of a window opened before the first of three such counter resets
 within 519 cycles. Reads that reach before the mark are flagged and never sent as
 data. A frame is flagged unaligned while the top's mark is clear.
 

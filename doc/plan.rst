@@ -1187,6 +1187,106 @@ levels to GDS, runs the whole sign-off of the lane and then of the top, and
 then the own checks. Every check that the project writes must be seen to fail
 once on a bad input, which is kept under ``tests/cases/``.
 
+Windows ahead of their accept
+-----------------------------
+
+Release 1.2 held a window open until the stream reached its first crossing,
+however far ahead of the accept that crossing lay. An accept whose
+``acc_bcid`` lies in the future, as after a loss of counter reset alignment
+between the trigger and the chip, could then hold a lane's later fragments
+for up to about 1,780 crossings, and the top lost every accept beyond the 8
+credits meanwhile. Release 1.3 bounds the wait.
+
+The bound is F = 7 crossings. An accept for a past or current crossing has B
+at or before its own crossing a, and the largest ``WINDOW.offset`` is +7, so
+S lies at most 7 crossings after a. A window that starts 1 to 7 crossings
+after its accept is held as before. One that starts 8 to 1,782 crossings
+after it is closed when the accept enters the window table, with the late
+flag and no records, which is the outcome that release 1.2 already gave from
+1,617 to 1,782.
+
+The lane already computes the age (a - S) mod 3564 of each accept two cycles
+after it arrives, from the lane's crossing count in the cycle that carries
+the accept, for the absent check. The lane's count equals the top's count in
+the cycle that sampled the accept, because both the accept and the counter
+reset reach the lane through the same register stages. A window is far ahead
+when the age is from 1,782 to 3,556, a comparison of one 12-bit register with
+two constants, so no crossing exists at which either outcome can occur.
+
+A held window can still be overtaken by a renumbering counter reset. Its
+first crossing is then never written under its old number, and the stream
+reaches the new numbers about 170 crossings later, which could again be far
+behind the window. The lane therefore closes every window opened before such
+a counter reset at the first slot written after it. The slots written after
+the counter reset are marked by the same count that marks fresh history
+(Window selection), so the change costs a gate on each window's two stream
+match flags. The same rule keeps a window whose range spans the counter reset
+from taking a record of a new crossing number that falls inside its range.
+
+RTL change
+~~~~~~~~~~
+
+The change lies in the window selector alone, and is kept as a patch on a
+copy of the release 1.2 RTL (Hit readout engine releases, section Release
+1.3). Each part of it moves the next state of a few registers of each window
+table entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - registers whose next state changes
+     - new next state
+   * - far ahead
+     - entry state bit 1, entry late flag
+     - state bit 1 or (setup enable and far ahead and state bit 0); late or (setup enable and far ahead and not absent)
+   * - renumbering counter reset
+     - stage in-range and past flags of each entry
+     - in range and not cut; past or cut, with cut = next previous flag and stream fresh and not renumber
+
+The setup enable is the enable of the entry's setup clock gate, which loads
+the window range when the accept enters that entry. Under it the state's next
+value is CLOSED or PENDING, whose bit 0 is 1 in both, unless the entry's
+fragment is taken in the same cycle, which returns the entry to FREE (bit 0
+is 0). Bit 0 in the formula keeps that case. The late flag's next value under
+the setup enable is 0 in release 1.2. Both formulas therefore equal the
+patched RTL's next state in every state, reachable or not, and equivalence is
+proved register by register against the patched RTL synthesized afresh.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Synthesis computes no patch, so the edits are made by hand from the table
+above. The new logic is written as a small module of its own, synthesized
+with the lane's libraries and settings, and its cells are instantiated in the
+routed lane of release 1.2. Each of its inputs is found in the database by
+query, at the pins that carry the signal in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - pin that carries it
+   * - age, 12 bits
+     - Q of the age registers
+   * - absent check
+     - D of an entry's absent register, which loads the check whole
+   * - stream fresh, renumber
+     - D of the start stage registers that load them every cycle
+   * - setup enable of each entry
+     - GATE of the entry's setup clock gate
+   * - next state, late, previous flag of each entry
+     - D of those registers
+   * - in range and past of each entry
+     - D of the stage registers
+
+Each changed register's D pin is moved to the new logic's output, and the
+old net stays as the new logic's input. No register, clock gate or cell of
+release 1.2 is removed, resized or moved, and the clock tree is untouched.
+The new cells are placed at the nearest free sites to the pins they join,
+taking only filler cells' places. Only the nets whose pins changed are routed
+again, and hold on the new paths is repaired on them alone.
+
 Open points
 -----------
 
@@ -1195,11 +1295,6 @@ Open points
   and the strips after their own input path. The offset between the two moves
   every bin boundary at the strip pins. ``make sampling-spread`` reports this
   offset with the spread.
-- Accepts for future crossings. A window whose first crossing lies up to
-  about 1,600 crossings after its accept is held open until the stream
-  reaches it, up to about 1,780 crossings (44.5 us). Fragments leave a lane
-  in accept order, so every later accept waits behind it and those beyond
-  the 8 credits are lost.
 
 RTL status
 ----------
