@@ -5,10 +5,12 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STAMP := scripts/stamp.sh
 
 include tools/tools.mk
+include tools/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart signoff signoff-lane signoff-top equiv \
+  signoff-lane-eco signoff-top-eco signoff-1.2 \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
 
@@ -53,6 +55,7 @@ $(BUILD)/%/equiv/synth.pass: $(BUILD)/%/equiv/synth.yaml
 
 # layout stages
 -include flow/layout.mk
+-include flow/function_eco.mk
 
 # hand-off views and layout reports
 -include flow/handoff.mk
@@ -132,32 +135,47 @@ $(LANE) $(TOP):
 
 # stop and restart of each domain and lane, on the RTL
 STOP_SEEDS ?= 1 2 3 4 5
-stop-restart:
-	SEEDS="$(STOP_SEEDS)" BUILD=$(BUILD)/stop_restart tests/stop_restart/run.sh
+stop-restart: $(CHECK_SOURCES)
+	SEEDS="$(STOP_SEEDS)" BUILD=$(BUILD)/stop_restart SOURCES=$(or $(SOURCES),.) tests/stop_restart/run.sh
 
-# sign-off on the sources, bench, coverage and mutants of both levels
+# sign-off on the sources, bench, coverage and mutants of both levels, as they ship in release 1.3: the
+# patched copies of the RTL and testbench
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 # without a layout the block simulates the lane from its RTL; the whole sign-off takes its final netlist
-CI_LANE_MODEL := -D lane_model=rtl/lane/hre_lane.sv
-ci-signoff:
-	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
-	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+CI_LANE_MODEL := -D lane_model=$(ECO)/rtl/lane/hre_lane.sv
+ci-signoff: eco-sources
+	signoff run signoff/hre_top_eco.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/hre_lane_eco.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
-# the whole sign-off: every level from its sources to GDS, the command at each level, then the own checks
-# each whole run writes its figures to runs/signoff.csv
+# the whole sign-off: both levels of release 1.2 from their sources to GDS, the ECO of release 1.3 on them, the
+# command at each level of release 1.3, then the own checks on release 1.3; each whole run writes its figures
+# to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
-signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane
+signoff-lane-eco: $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(ECO_LANE)/synth.v eco-sources
+	signoff run signoff/hre_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane_eco
 
-signoff-top: $(TOP)/final.gds
-	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top
+signoff-top-eco: $(ECO_TOP)/final.gds eco-sources
+	signoff run signoff/hre_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top_eco
 
 signoff:
 	status=0; \
+	$(MAKE) signoff-lane-eco || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# release 1.2 as it was signed off, on its rebuilt databases
+signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
+	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_lane
+
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_top
+
+signoff-1.2:
+	status=0; \
 	$(MAKE) signoff-lane || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 ci-early: $(LANE)/place.def $(TOP)/synth.v
@@ -171,8 +189,25 @@ ci: ci-signoff ci-flow
 
 # own checks of the layout and the netlists; LAYOUT_STAGE names the stage, such as place before the routing
 LAYOUT_STAGE ?= final
-CHECKS := $(BUILD)/checks/$(LAYOUT_STAGE)
-RTL_CHECKS := $(BUILD)/checks/rtl
+# the design that ships: release 1.3, the ECO'd lane in the block of release 1.2, with the patched sources;
+# RELEASE=1.2 checks release 1.2
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.2)
+SHIP_LANE := $(LANE)
+SHIP_TOP := $(TOP)
+SOURCES :=
+else
+SHIP_LANE := $(ECO_LANE)
+SHIP_TOP := $(ECO_TOP)
+SOURCES := $(ECO)/
+endif
+CHECK_LANE := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_LANE),$(LANE))
+CHECK_TOP := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_TOP),$(TOP))
+CHECK_SOURCES := $(if $(SOURCES),$(ECO)/rtl/patched $(ECO)/tb/patched)
+CHECK_RTL_hre_lane := $(addprefix $(SOURCES),$(RTL_hre_lane))
+CHECK_RTL_hre_top := $(addprefix $(SOURCES),$(RTL_hre_top))
+CHECKS := $(BUILD)/checks/$(RELEASE)/$(LAYOUT_STAGE)
+RTL_CHECKS := $(BUILD)/checks/$(RELEASE)/rtl
 # sed scripts that put a fault into copies of the netlists, the parasitics or the RTL, for the tests, and
 # the runs with a fault keep their results apart
 LANE_EDIT ?=
@@ -182,8 +217,8 @@ RTL_EDIT ?=
 FAULT := $(if $(LANE_EDIT)$(TOP_EDIT)$(SPEF_EDIT)$(RTL_EDIT),/fault)
 RESULTS := $(CHECKS)$(FAULT)
 RTL_RESULTS := $(RTL_CHECKS)$(FAULT)
-LANE_NETLIST := $(if $(LANE_EDIT),$(RESULTS)/hre_lane.v,$(LANE)/$(LAYOUT_STAGE).v)
-TOP_NETLIST := $(if $(TOP_EDIT),$(RESULTS)/hre_top.v,$(TOP)/$(LAYOUT_STAGE).v)
+LANE_NETLIST := $(if $(LANE_EDIT),$(RESULTS)/hre_lane.v,$(CHECK_LANE)/$(LAYOUT_STAGE).v)
+TOP_NETLIST := $(if $(TOP_EDIT),$(RESULTS)/hre_top.v,$(CHECK_TOP)/$(LAYOUT_STAGE).v)
 NETLISTS := $(LANE_NETLIST) $(TOP_NETLIST)
 PARASITICS := $(if $(SPEF_EDIT),$(RESULTS),$(CHECKS))
 # a session or simulation that has not ended by then fails
@@ -205,16 +240,21 @@ $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
 	mkdir -p $@
 
 # parasitics of each level: extracted once it is routed, else estimated from the placement
-$(CHECKS)/%.spef: $(BUILD)/%/$(LAYOUT_STAGE).odb scripts/parasitics.tcl | $(CHECKS)
-	STAGE=$(LAYOUT_STAGE) SPEF=$@ timeout $(CHECK_TIMEOUT) env $(call layout,$*,scripts/parasitics.tcl) \
-	  > $(CHECKS)/parasitics_$*.log 2>&1 || { tail -20 $(CHECKS)/parasitics_$*.log; exit 1; }
+CHECK_DIR_hre_lane := $(CHECK_LANE)
+CHECK_DIR_hre_top := $(CHECK_TOP)
+$(CHECKS)/hre_lane.spef: $(CHECK_LANE)/$(LAYOUT_STAGE).odb
+$(CHECKS)/hre_top.spef: $(CHECK_TOP)/$(LAYOUT_STAGE).odb
+$(CHECKS)/%.spef: scripts/parasitics.tcl | $(CHECKS)
+	DATABASE=$(CHECK_DIR_$*)/$(LAYOUT_STAGE).odb STAGE=$(LAYOUT_STAGE) SPEF=$@ timeout $(CHECK_TIMEOUT) \
+	  env $(call layout,$*,scripts/parasitics.tcl) > $(CHECKS)/parasitics_$*.log 2>&1 \
+	  || { tail -20 $(CHECKS)/parasitics_$*.log; exit 1; }
 
 # copies with a fault
 edited_copy = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "FAIL $(1) changes nothing in $(2)"; exit 1; }
 ifneq ($(FAULT),)
-$(RESULTS)/hre_lane.v: $(LANE)/$(LAYOUT_STAGE).v FORCE | $(RESULTS)
+$(RESULTS)/hre_lane.v: $(CHECK_LANE)/$(LAYOUT_STAGE).v FORCE | $(RESULTS)
 	@$(call edited_copy,$(LANE_EDIT),$<,$@)
-$(RESULTS)/hre_top.v: $(TOP)/$(LAYOUT_STAGE).v FORCE | $(RESULTS)
+$(RESULTS)/hre_top.v: $(CHECK_TOP)/$(LAYOUT_STAGE).v FORCE | $(RESULTS)
 	@$(call edited_copy,$(TOP_EDIT),$<,$@)
 $(RESULTS)/%.spef: $(CHECKS)/%.spef FORCE | $(RESULTS)
 	@sed -f $(SPEF_EDIT) $< > $@
@@ -253,18 +293,18 @@ reset-release: $(FLAT_INPUTS)
 	$(call flat_sessions,scripts/reset_release.tcl,reset_release,func,slow fast)
 
 # lane utilization at placement, and the channels between the lanes in the top's layout
-check-channels: $(LANE)/place.odb $(TOP)/$(LAYOUT_STAGE).odb
-	python3 scripts/check_channels.py --top-def $(TOP)/$(LAYOUT_STAGE).def
+check-channels: $(LANE)/place.odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb
+	python3 scripts/check_channels.py --top-def $(CHECK_TOP)/$(LAYOUT_STAGE).def
 
 # the top's GDS once it is final, else its DEF
-TM2_LAYOUT := $(if $(filter final,$(LAYOUT_STAGE)),$(TOP)/final.gds,$(TOP)/$(LAYOUT_STAGE).def)
-tm2-spacing: $(TOP)/$(LAYOUT_STAGE).odb $(filter %.gds,$(TM2_LAYOUT))
+TM2_LAYOUT := $(if $(filter final,$(LAYOUT_STAGE)),$(CHECK_TOP)/final.gds,$(TOP)/$(LAYOUT_STAGE).def)
+tm2-spacing: $(CHECK_TOP)/$(LAYOUT_STAGE).odb $(filter %.gds,$(TM2_LAYOUT))
 	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(TM2_LAYOUT)
 
 # $(call simulation_files,LIST,FILES): the file list of a simulation, with the RTL edited where RTL_EDIT asks
 define simulation_files
-	{ $(if $(RTL_EDIT),scripts/edit_copies.sh $(RTL_EDIT) $(dir $(1))rtl $(filter rtl/%,$(2)),printf '%s\n' $(filter rtl/%,$(2))) \
-	  && printf '%s\n' $(filter-out rtl/%,$(2)); } > $(1)
+	{ $(if $(RTL_EDIT),scripts/edit_copies.sh $(RTL_EDIT) $(dir $(1))rtl $(filter $(SOURCES)rtl/%,$(2)),printf '%s\n' $(filter $(SOURCES)rtl/%,$(2))) \
+	  && printf '%s\n' $(filter-out $(SOURCES)rtl/%,$(2)); } > $(1)
 endef
 
 # $(call simulation_run,COMMAND,LOG,PASS_LINE,SHOWN): passes with exit 0 and the testbench's own pass line
@@ -278,9 +318,9 @@ RESET_SHOWN := ^UNKNOWN\|^RESET CHECK\|^resets released\|^ID \|^WINDOW\|^LANE_ST
 
 reset-check: reset-check-rtl reset-check-netlist
 
-reset-check-rtl: | $(RTL_RESULTS)
+reset-check-rtl: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	@echo "reset check on the RTL"
-	@$(call simulation_files,$(RTL_RESULTS)/reset_check.f,$(RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) \
+	@$(call simulation_files,$(RTL_RESULTS)/reset_check.f,$(CHECK_RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) \
 	  tests/reset_check/reset_check_tb.sv)
 	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/reset_check.f,reset_check_tb),$(RTL_RESULTS)/reset_check.log,RESET CHECK PASS,$(RESET_SHOWN))
 
@@ -292,9 +332,9 @@ reset-check-netlist: $(NETLISTS) | $(RESULTS)
 
 latency: latency-rtl latency-netlist
 
-latency-rtl: | $(RTL_RESULTS)
+latency-rtl: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	@echo "strip-to-write latency on the RTL"
-	@$(call simulation_files,$(RTL_RESULTS)/latency.f,$(RTL_hre_lane) $(SRAM_MODELS) $(RTL_MODELS) \
+	@$(call simulation_files,$(RTL_RESULTS)/latency.f,$(CHECK_RTL_hre_lane) $(SRAM_MODELS) $(RTL_MODELS) \
 	  tests/latency/latency_tb.sv)
 	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/latency.f,latency_tb),$(RTL_RESULTS)/latency.log,LATENCY PASS,^LATENCY)
 
@@ -307,15 +347,15 @@ latency-netlist: $(LANE_NETLIST) | $(RESULTS)
 # old ring records after 1,782 laps, a renumbering counter reset and a lane stop must never reach a fragment
 ring-stale: ring-stale-rtl ring-stale-netlist
 
-ring-stale-rtl: | $(RTL_RESULTS)
+ring-stale-rtl: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	@echo "stale ring records on the RTL"
-	@$(call simulation_files,$(RTL_RESULTS)/ring_stale.f,$(RTL_hre_lane) $(SRAM_MODELS) $(RTL_MODELS) \
+	@$(call simulation_files,$(RTL_RESULTS)/ring_stale.f,$(CHECK_RTL_hre_lane) $(SRAM_MODELS) $(RTL_MODELS) \
 	  tests/ring_stale/ring_stale_tb.sv)
 	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/ring_stale.f,ring_stale_tb),$(RTL_RESULTS)/ring_stale.log,RING STALE PASS,^RING STALE)
 
-ring-stale-netlist: $(LANE_NETLIST) | $(RESULTS)
+ring-stale-netlist: $(LANE_NETLIST) $(CHECK_SOURCES) | $(RESULTS)
 	@echo "stale ring records on the $(LAYOUT_STAGE) lane netlist"
-	@$(call simulation_files,$(RESULTS)/ring_stale.f,$(CELL_MODELS) $(SRAM_MODELS) rtl/hre_pkg.sv $(LANE_NETLIST) \
+	@$(call simulation_files,$(RESULTS)/ring_stale.f,$(CELL_MODELS) $(SRAM_MODELS) $(SOURCES)rtl/hre_pkg.sv $(LANE_NETLIST) \
 	  tests/ring_stale/ring_stale_tb.sv)
 	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/ring_stale.f,ring_stale_tb),$(RESULTS)/ring_stale.log,RING STALE PASS,^RING STALE)
 
@@ -331,10 +371,10 @@ scan-shift: $(NETLISTS) $(LANE)/place.odb $(TOP)/place.odb | $(RESULTS)
 	  || { echo "FAIL scan shift (simulation exit $$status), see $(RESULTS)/scan_shift.log"; exit 1; }
 
 # the stop-restart run of the testbench on the netlists, seed by seed
-stop-restart-netlist: $(NETLISTS) | $(RESULTS)
+stop-restart-netlist: $(NETLISTS) $(CHECK_SOURCES) | $(RESULTS)
 	@echo "stop and restart on the $(LAYOUT_STAGE) netlists"
-	@$(call simulation_files,$(RESULTS)/stop_restart.f,$(CELL_MODELS) $(SRAM_MODELS) $(NETLISTS) rtl/hre_pkg.sv \
-	  tb/hre_model.sv tb/hre_tb.sv)
+	@$(call simulation_files,$(RESULTS)/stop_restart.f,$(CELL_MODELS) $(SRAM_MODELS) $(NETLISTS) $(SOURCES)rtl/hre_pkg.sv \
+	  $(SOURCES)tb/hre_model.sv $(SOURCES)tb/hre_tb.sv)
 	@misses=0; \
 	for seed in $(STOP_SEEDS); do \
 	  log=$(RESULTS)/stop_restart_$$seed.log; \
@@ -356,10 +396,10 @@ stop-restart-netlist: $(NETLISTS) | $(RESULTS)
 SYNC_SEEDS ?= 1 2 3
 SYNC_EVENTS ?= 1000
 SYNC_MODEL ?= tests/sync_delay/hre_sync.sv
-sync-delay: | $(RTL_RESULTS)
+sync-delay: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	@echo "workload with late synchronizer bits on the RTL"
-	@$(call simulation_files,$(RTL_RESULTS)/sync_delay.f,$(filter-out rtl/common/hre_sync.sv,$(RTL_hre_top)) \
-	  $(SYNC_MODEL) $(SRAM_MODELS) $(RTL_MODELS) tb/hre_model.sv tb/hre_tb.sv)
+	@$(call simulation_files,$(RTL_RESULTS)/sync_delay.f,$(filter-out $(SOURCES)rtl/common/hre_sync.sv,$(CHECK_RTL_hre_top)) \
+	  $(SYNC_MODEL) $(SRAM_MODELS) $(RTL_MODELS) $(SOURCES)tb/hre_model.sv $(SOURCES)tb/hre_tb.sv)
 	@misses=0; \
 	for seed in $(SYNC_SEEDS); do \
 	  log=$(RTL_RESULTS)/sync_delay_$$seed.log; \

@@ -262,8 +262,12 @@ at -8 this allows a trigger latency of 160 crossings (4.0 us). A window that
 starts after the accept, (S - a) mod 3564 from 1 to F = 7, is held open until
 the stream has read its last crossing, and is then complete. A window that
 starts F + 1 to 1,782 crossings after the accept is closed at once, late and
-with no records. There is no crossing at which either outcome can occur,
-because the lane compares S with the crossing of the accept itself.
+with no records. The lane compares S with the crossing of the accept itself,
+so there is no crossing at which either outcome can occur, with one
+exception. When a renumbering counter reset is sampled in the accept's cycle
+or in the next cycle, a window that starts F + 1 crossings after the accept
+may also be held, and it then closes with no records when the stream reaches
+the slots written after the counter reset (History marks).
 
 The bound F follows from the ``WINDOW.offset`` range. An accept for a past or
 current crossing has B at or before a, so its window starts at most
@@ -271,13 +275,16 @@ current crossing has B at or before a, so its window starts at most
 can only come from an accept whose ``acc_bcid`` lies in the future, for
 example after the trigger and the chip have lost counter reset alignment.
 Fragments leave a lane in accept order, so the accepts after a held window
-wait behind it, for at most about 185 crossings from the held window's accept
-(the stream's delay of 170 crossings and a range that ends F + 7 crossings
-after the accept).
+wait behind it, for at most about 190 crossings from the held window's accept.
+The window closes when the stream reads the slot after its range, which ends
+F + 7 crossings after the accept, and the stream reads a slot 520 cycles (173
+crossings) after the start of its crossing.
 
-A window's first crossing S must be at or after the lane's history mark, that
-is (a - S) mod 3564 must not exceed the crossings elapsed since the mark. When
-it is not, the lane sends no records for the accept and sets its absent flag.
+A window that starts at or before its accept, (a - S) mod 3564 from 0 to
+1,781, must start at or after the lane's history mark, that is (a - S) mod
+3564 must not exceed the crossings elapsed since the mark. When it does not,
+the lane sends no records for the accept and sets its absent flag. A window
+that starts after its accept is never absent while the mark is set.
 
 Admission
 ~~~~~~~~~
@@ -317,16 +324,18 @@ a ``clk_lhc`` stop request, and, for a lane, by a lane stop. It is set at the
 first counter reset after that, to crossing 0. A counter reset that arrives
 while the mark is set, in a cycle where the count would not have wrapped to
 crossing 0 anyway, sets the mark anew at crossing 0. A window opened before
-such a counter reset takes its records only from the slots written before it,
-also when a second such counter reset follows within 519 cycles. Its
-crossings from the counter reset on have no records and set no flag. The
+such a counter reset takes its records only from the slots written before it.
+Its crossings from the counter reset on have no records and set no flag. The
 window closes at the latest when the stream reaches the first slot written
-after the counter reset, about 170 crossings later, so a held window that the
-counter reset overtakes never waits for the new crossing numbers. Where a
-window spans a counter reset that a second one follows within 519 cycles, its
-records of the crossings between the two are not specified, and so are the
-records of a window opened before the first of three such counter resets
-within 519 cycles. Reads that reach before the mark are flagged and never sent as
+after the counter reset, about 175 crossings later, so a held window that the
+counter reset overtakes never waits for the new crossing numbers. A window
+opened between two such counter resets less than 519 cycles apart follows the
+same rule with respect to the second. A window opened before the first of
+them closes when the stream reaches the first slot written after the second,
+and its records of the slots written between the two are not specified. A
+chain of such counter resets, each less than 519 cycles after the one before,
+holds such a window until the stream reaches the slots written after the
+last. Reads that reach before the mark are flagged and never sent as
 data. A frame is flagged unaligned while the top's mark is clear.
 
 After ``rst_lhc_n`` the lanes join at the first counter reset sampled at

@@ -1205,23 +1205,37 @@ after it is closed when the accept enters the window table, with the late
 flag and no records, which is the outcome that release 1.2 already gave from
 1,617 to 1,782.
 
-The lane already computes the age (a - S) mod 3564 of each accept two cycles
-after it arrives, from the lane's crossing count in the cycle that carries
-the accept, for the absent check. The lane's count equals the top's count in
-the cycle that sampled the accept, because both the accept and the counter
-reset reach the lane through the same register stages. A window is far ahead
-when the age is from 1,782 to 3,556, a comparison of one 12-bit register with
-two constants, so no crossing exists at which either outcome can occur.
+The lane already computes the age of each accept two cycles after it
+arrives, for the absent check, from the lane's crossing count in the cycle
+that carries the accept. The accept and the counter reset reach the lane
+through the same register stages, but the lane's count loads phase 2 of
+crossing 0 at a counter reset, so that records carry the crossing numbers
+defined at the pins. It reads the accept's crossing a only when the accept
+came in the count's phase 2, and a + 1 in phases 0 and 1. By the age stage
+the count has moved on two cycles, so phase 1 there marks an exact age. A
+window is far ahead when the age is from 1,782 to 3,556, one more at both
+ends when the count was a crossing on, so no crossing exists at which either
+outcome can occur. A renumbering counter reset in the accept's cycle or the
+next moves the count's phase. The age is then taken as exact, and a window 8
+crossings ahead of an accept that came in phase 0 or 1 is held instead, until
+the counter reset closes it (below). This is the one case where either outcome
+can occur.
 
 A held window can still be overtaken by a renumbering counter reset. Its
 first crossing is then never written under its old number, and the stream
-reaches the new numbers about 170 crossings later, which could again be far
+reaches the new numbers about 175 crossings later, which could again be far
 behind the window. The lane therefore closes every window opened before such
 a counter reset at the first slot written after it. The slots written after
 the counter reset are marked by the same count that marks fresh history
 (Window selection), so the change costs a gate on each window's two stream
 match flags. The same rule keeps a window whose range spans the counter reset
 from taking a record of a new crossing number that falls inside its range.
+The count marks only the latest counter reset, so a window opened before the
+first of two renumbering counter resets less than 519 cycles apart is closed
+only at the slots after the second, and may take records written between the
+two. A flag for each entry would close it at the first, at the cost of eight
+registers that the ECO would add to the clock tree and the scan chains, so the
+interface leaves those records unspecified instead.
 
 RTL change
 ~~~~~~~~~~
@@ -1239,7 +1253,7 @@ table entry.
      - new next state
    * - far ahead
      - entry state bit 1, entry late flag
-     - state bit 1 or (setup enable and far ahead and state bit 0); late or (setup enable and far ahead and not absent)
+     - state bit 1 or (setup enable and far ahead and state bit 0); late or (setup enable and far ahead and not absent), with far ahead from the age, the count's phase and the age stage's renumber flag
    * - renumbering counter reset
      - stage in-range and past flags of each entry
      - in range and not cut; past or cut, with cut = next previous flag and stream fresh and not renumber
@@ -1267,8 +1281,10 @@ query, at the pins that carry the signal in release 1.2:
 
    * - signal
      - pin that carries it
-   * - age, 12 bits
-     - Q of the age registers
+   * - age, 12 bits, and the age stage's renumber flag
+     - Q of those registers
+   * - the count's phase, 2 bits
+     - Q of the sampler's phase registers
    * - absent check
      - D of an entry's absent register, which loads the check whole
    * - stream fresh, renumber

@@ -4,7 +4,7 @@ set stage $::env(STAGE)
 set spef $::env(SPEF)
 
 read_views slow
-read_db $build_dir/$stage.odb
+read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/$stage.odb"}]
 
 # extraction once the level is routed, else the placement estimate
 set routed 0

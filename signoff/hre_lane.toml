@@ -62,4 +62,4 @@ reason = "scan flops and chains are inserted after the floorplan and after the f
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "the lane's test-mode input is part of its port list for the block's scan plan; the lane has no clock gate or test logic of its own that reads it"
+reason = "the lane's test-mode input is part of its port list for the block's scan plan; nothing in the lane reads it, since its 138 clock gates take scan_en as their test enable"
