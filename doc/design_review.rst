@@ -15,7 +15,16 @@ implementation plan, section Power), in which stale slots after skipped
 writes, counter resets and lane restarts, windows that start after their
 accept, reset release and stop-restart of gated banks, scan shift through
 every gate, clock-gating setup at the slow corner and the power budget were
-worked through. Each row gives the failing case, its severity, the
+worked through. DR26 to DR29 come from the review of the bound on windows
+ahead of their accept in release 1.3 (Hit readout engine implementation plan,
+section Windows ahead of their accept), in which the bound F and the lane's
+count at the accept, an accept and a counter reset in one cycle, a held
+window at renumbering counter resets, a lane stop with a future window
+queued, every credit taken behind a future window, every distance from 0 to
+3,563 against the interface, and the register-level change against the
+release 1.2 next-state logic were worked through. An accept and a counter
+reset in one cycle, the lane stop, the credits and the register-level change
+showed no fault. Each row gives the failing case, its severity, the
 fix now in the plan and in Hit readout engine interface, and the tests or
 runs that exercise it. Testbench runs are named by their ``+test`` argument
 and the project's own checks by their make target. The status gives the
@@ -319,3 +328,44 @@ the figures.
        the stream count.
      - ``make ring-stale``; the ring's shadow comparison in every bench run
      - passing (R032)
+   * - DR26
+     - An accept in phase 1 or 2 for a window 8 crossings ahead: the lane's
+       count reads a + 1 in the cycle that carries the accept, the age is
+       3,557, and the window is held for about 190 crossings without the
+       late flag, where the interface closes it at once.
+     - medium
+     - The far-ahead comparison adds one crossing at both ends unless the
+       count's phase at the age stage is 1. A renumbering counter reset in
+       the accept's cycle or the next leaves the age as exact, and the
+       interface states that one case.
+     - ``+test=future`` at distances 7 and 8 in each phase
+     - open
+   * - DR27
+     - A held window opened before a renumbering counter reset, with a second
+       one less than 519 cycles later: the cut waits for the slots after the
+       second, the window takes a record of the first's new crossing numbers,
+       and stays open about 346 crossings after its accept.
+     - medium
+     - The interface states the outcome: such a window closes at the slots
+       after the second counter reset, its records between the two are not
+       specified, and a chain of such counter resets holds it until the slots
+       after the last. A flag for each entry would add eight registers to the
+       ECO.
+     - ``+test=future`` across a renumbering counter reset
+     - open
+   * - DR28
+     - The absent rule of History marks also covered windows that start after
+       their accept, which the lane holds or closes late.
+     - low
+     - The absent rule is limited to windows that start at or before their
+       accept.
+     - ``+test=future`` and ``+test=marks``
+     - open
+   * - DR29
+     - The wait behind a held window is 189 to 190 crossings, and the cut
+       comes 174 to 175 crossings after the counter reset, against 185 and 170
+       in the text.
+     - low
+     - The interface gives about 190 and about 175 crossings.
+     - ``+test=future``, which measures the wait
+     - open
