@@ -189,18 +189,6 @@ ci: ci-signoff ci-flow
 
 # own checks of the layout and the netlists; LAYOUT_STAGE names the stage, such as place before the routing
 LAYOUT_STAGE ?= final
-# the design that ships: release 1.3, the ECO'd lane in the block of release 1.2, with the patched sources;
-# RELEASE=1.2 checks release 1.2
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.2)
-SHIP_LANE := $(LANE)
-SHIP_TOP := $(TOP)
-SOURCES :=
-else
-SHIP_LANE := $(ECO_LANE)
-SHIP_TOP := $(ECO_TOP)
-SOURCES := $(ECO)/
-endif
 CHECK_LANE := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_LANE),$(LANE))
 CHECK_TOP := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_TOP),$(TOP))
 CHECK_SOURCES := $(if $(SOURCES),$(ECO)/rtl/patched $(ECO)/tb/patched)
@@ -231,10 +219,10 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
 .PHONY: own-checks flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
-  scan-shift stop-restart-netlist sync-delay
+  scan-shift stop-restart-netlist sync-delay sram-power
 
 own-checks: flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check latency \
-  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay
+  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
 	mkdir -p $@
@@ -415,6 +403,14 @@ sync-delay: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	  fi; \
 	done; \
 	echo "$$misses of $(words $(SYNC_SEEDS)) seeds failed"; [ $$misses -eq 0 ]
+
+# SRAM power with each macro's enables in the joint states that their wiring allows, in place of the power
+# check's figure for them (signoff/pending), from the whole sign-off's output; a goal of 10 mW must fail it
+SRAM_POWER_ARGUMENTS = --lane $(BUILD)/signoff/hre_lane$(if $(SOURCES),_eco) --top $(BUILD)/signoff/hre_top$(if $(SOURCES),_eco) \
+  --liberty $(KIT)/sg13g2_sram/lib --rtl $(SOURCES)rtl
+sram-power: $(CHECK_SOURCES)
+	python3 scripts/sram_power.py $(SRAM_POWER_ARGUMENTS) --limit 120
+	sh tests/sram_power/low_limit.sh $(SRAM_POWER_ARGUMENTS) && echo "PASS sram power fails at a goal of 10 mW, as it should"
 
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -72,9 +72,10 @@ $(ECO_LANE_VIEWS) &: $(ECO_LANE)/views.stamp
 # the block: the top's own database of release 1.2, with the ECO'd lane's layout in its GDS
 $(ECO_TOP)/final.stamp: FORCE $(TOP)/final.odb $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS)
 	@$(STAMP) $@ flow/function_eco_top.tcl flow/merge_gds.py flow/common.tcl flow/corners.tcl flow/hre_top.tcl \
-	  $(TOP)/final.stamp $(ECO_LANE)/final.gds $(ECO_LANE)/hre_lane.lef "=$(TOOL_VERSIONS)"
+	  $(TOP)/final.stamp $(TOP)/final.spef $(ECO_LANE)/final.gds $(ECO_LANE)/hre_lane.lef "=$(TOOL_VERSIONS)"
 
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds &: $(ECO_TOP)/final.stamp
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef \
+  $(ECO_TOP)/final.gds &: $(ECO_TOP)/final.stamp
 	ECO_DIR=$(ECO_TOP) ECO_LANE_DIR=$(ECO_LANE) $(call layout,hre_top,flow/function_eco_top.tcl) \
 	  > $(ECO_TOP)/function_eco_top.log 2>&1 || { tail -30 $(ECO_TOP)/function_eco_top.log; exit 1; }
 
@@ -83,3 +84,19 @@ eco-lane: $(ECO_LANE)/final.gds
 eco-views: $(ECO_LANE_VIEWS)
 eco-top: $(ECO_TOP)/final.gds
 eco: eco-synth eco-views eco-top
+
+# the design that ships, which the own checks and the hand-off read: release 1.3, the ECO'd lane in the
+# block of release 1.2, with the patched sources; RELEASE=1.2 takes release 1.2
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.2)
+SHIP_LANE := $(LANE)
+SHIP_TOP := $(TOP)
+SOURCES :=
+else
+SHIP_LANE := $(ECO_LANE)
+SHIP_TOP := $(ECO_TOP)
+SOURCES := $(ECO)/
+endif
+SHIP_hre_lane := $(SHIP_LANE)
+SHIP_hre_top := $(SHIP_TOP)
+SHIP_LANE_VIEWS := $(patsubst $(LANE)/%,$(SHIP_LANE)/%,$(LANE_VIEWS))

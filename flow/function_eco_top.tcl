@@ -12,6 +12,7 @@ read_corners $repair_corners
 read_db $start_dir/final.odb
 save_stage final
 write_verilog $build_dir/final.v
+file copy -force $start_dir/final.spef $build_dir/final.spef
 
 set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds]
 set macro_lefs {}

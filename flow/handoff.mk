@@ -25,9 +25,18 @@ kit_views = $(PLATFORM_DIR)lef/sg13g2_tech.lef $(PLATFORM_DIR)lef/sg13g2_stdcell
   $(foreach master,$(call sram_masters,$(1)),$(KIT)/sg13g2_sram/lef/$(master).lef) \
   $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(cell_corner_$(2)).lib \
   $(foreach master,$(call sram_masters,$(1)),$(KIT)/sg13g2_sram/lib/$(master)_$(sram_corner_$(2)).lib) \
-  $(if $(filter hre_top,$(1)),$(LANE)/hre_lane.lef $(LANE)/hre_lane_$(2).lib)
+  $(if $(filter hre_top,$(1)),$(SHIP_LANE)/hre_lane.lef $(SHIP_LANE)/hre_lane_$(2).lib)
 
-handoff_session = HANDOFF=$(HANDOFF) $(call layout,$(1),$(2))
+handoff_session = HANDOFF=$(HANDOFF) LEVEL_DIR=$(SHIP_$(1)) $(call layout,$(1),$(2))
+
+# the scripts that write each level's final files
+FINAL_SCRIPT_hre_lane := $(if $(filter 1.2,$(RELEASE)),flow/finish.tcl,flow/function_eco.tcl)
+FINAL_SCRIPT_hre_top := $(if $(filter 1.2,$(RELEASE)),flow/finish.tcl,flow/function_eco_top.tcl)
+
+# the lane's hand-off views, which the top's views and constraints are written against
+HANDOFF_LANE_VIEWS := $(HANDOFF)/hre_lane/hre_lane.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_lane/hre_lane_%.lib)
+HANDOFF_PARTITION_VIEWS_hre_lane :=
+HANDOFF_PARTITION_VIEWS_hre_top := $(HANDOFF_LANE_VIEWS)
 
 # the factor on the extracted wires at one corner
 rc_factor = $(shell echo 'source flow/corners.tcl; puts $$rc_factor($(1))' | tclsh)
@@ -38,82 +47,84 @@ $(HANDOFF)/logs:
 # $(call handoff_level,LEVEL): copies of the final files, the parasitics of each corner, and the constraints
 # and supply netlist from a session a mode
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(SHIP_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
-FROM_$(1).gds := $(BUILD)/$(1)/final.gds
-HOW_$(1).gds := copy of the merged GDS with fill that flow/finish.tcl writes
+FROM_$(1).gds := $(SHIP_$(1))/final.gds
+HOW_$(1).gds := copy of the merged GDS with fill that $(FINAL_SCRIPT_$(1)) writes
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(SHIP_$(1))/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
-FROM_$(1).v := $(BUILD)/$(1)/final.v
-HOW_$(1).v := copy of the final netlist that flow/finish.tcl writes
+FROM_$(1).v := $(SHIP_$(1))/final.v
+HOW_$(1).v := copy of the final netlist that $(FINAL_SCRIPT_$(1)) writes
 
 # the rules hold one process corner (DensityRate 1, DensityModel 0), so every corner is the one extraction,
 # scaled by the corner's factor as the layout's own timing takes it
-$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.spef flow/corners.tcl flow/scale_spef.py $(RC_RULES) | $(HANDOFF)/logs
+$(HANDOFF)/$(1)/$(1)_%.spef: $(SHIP_$(1))/final.spef flow/corners.tcl flow/scale_spef.py $(RC_RULES) | $(HANDOFF)/logs
 	@models=$$$$(grep -c '^DensityModel' $(RC_RULES)); [ "$$$$models" -eq 1 ] \
 	  || { echo "FAIL $(RC_RULES) holds $$$$models process corners: extract each corner on its own"; exit 1; }
 	@mkdir -p $$(@D)
 	python3 flow/scale_spef.py $$< $$@ $$(call rc_factor,$$*) > $(HANDOFF)/logs/$(1)_$$*_spef.log
 
-$(addprefix $(HANDOFF)/$(1)/$(1),$(HANDOFF_MODES:%=_%.sdc) _pg.v) &: $(BUILD)/$(1)/final.odb \
+$(addprefix $(HANDOFF)/$(1)/$(1),$(HANDOFF_MODES:%=_%.sdc) _pg.v) &: $(SHIP_$(1))/final.odb \
   $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) flow/handoff.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl \
-  $(HANDOFF_MODES:%=constraints/$(1)_%.sdc) $(VIEWS_$(1)) | $(HANDOFF)/logs
+  $(HANDOFF_MODES:%=constraints/$(1)_%.sdc) $(HANDOFF_PARTITION_VIEWS_$(1)) | $(HANDOFF)/logs
 	for mode in $(HANDOFF_MODES); do \
 	  MODE=$$$$mode $(call handoff_session,$(1),flow/handoff.tcl) > $(HANDOFF)/logs/$(1)_$$$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/$(1)_$$$$mode.log; exit 1; }; \
 	done
-FROM_$(1)_pg.v := $(BUILD)/$(1)/final.odb flow/handoff.tcl flow/common.tcl flow/$(1).tcl $(call kit_views,$(1),slow)
+FROM_$(1)_pg.v := $(SHIP_$(1))/final.odb flow/handoff.tcl flow/common.tcl flow/$(1).tcl $(call kit_views,$(1),slow)
 HOW_$(1)_pg.v := MODE=func $(call handoff_session,$(1),flow/handoff.tcl)
 NOTE_$(1)_pg.v := write_verilog -include_pwr_gnd, every instance with its supply pins
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-  $(eval FROM_$(level)_$(mode).sdc := constraints/$(level)_$(mode).sdc $(SDC_HELPER) $(BUILD)/$(level)/final.odb \
+  $(eval FROM_$(level)_$(mode).sdc := constraints/$(level)_$(mode).sdc $(SDC_HELPER) $(SHIP_$(level))/final.odb \
     $(HANDOFF)/$(level)/$(level)_slow.spef $(HANDOFF)/$(level)/$(level)_fast.spef flow/handoff.tcl flow/common.tcl \
     flow/corners.tcl flow/$(level).tcl $(call kit_views,$(level),slow) $(call kit_views,$(level),fast)) \
   $(eval HOW_$(level)_$(mode).sdc := MODE=$(mode) $(call handoff_session,$(level),flow/handoff.tcl)) \
   $(eval NOTE_$(level)_$(mode).sdc := write_sdc with the tree built and the slow and fast views and parasitics \
     loaded, which picks each budget's reference register; the library names that the writer puts in are taken out)))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval FROM_$(level)_$(corner).spef := $(BUILD)/$(level)/final.spef flow/corners.tcl flow/scale_spef.py $(RC_RULES)) \
-  $(eval HOW_$(level)_$(corner).spef = python3 flow/scale_spef.py $(BUILD)/$(level)/final.spef \
+  $(eval FROM_$(level)_$(corner).spef := $(SHIP_$(level))/final.spef flow/corners.tcl flow/scale_spef.py $(RC_RULES)) \
+  $(eval HOW_$(level)_$(corner).spef = python3 flow/scale_spef.py $(SHIP_$(level))/final.spef \
     $(HANDOFF)/$(level)/$(level)_$(corner).spef $$(call rc_factor,$(corner))) \
   $(eval NOTE_$(level)_$(corner).spef = the rules carry one process corner, so slow, typ and fast share one \
-    extraction, which flow/finish.tcl makes from the final database; this file is it with every R and C scaled \
+    extraction, which $(FINAL_SCRIPT_$(level)) makes from the final database; this file is it with every R and C scaled \
     by $$(call rc_factor,$(corner)), the factor of flow/corners.tcl)))
 
 # the lane's own views, which the top's layout was built against
-$(HANDOFF)/hre_lane/hre_lane.lef: $(LANE)/hre_lane.lef
+$(HANDOFF)/hre_lane/hre_lane.lef: $(SHIP_LANE)/hre_lane.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/hre_lane/hre_lane_%.lib: $(LANE)/hre_lane_%.lib
+$(HANDOFF)/hre_lane/hre_lane_%.lib: $(SHIP_LANE)/hre_lane_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
-FROM_hre_lane.lef := $(LANE)/hre_lane.lef $(LANE)/final.odb flow/abstract.tcl
-HOW_hre_lane.lef := copy of the abstract that flow/abstract.tcl writes in its slow session (make lane-views)
+LANE_VIEW_SCRIPT := $(if $(filter 1.2,$(RELEASE)),flow/abstract.tcl,flow/function_eco_views.tcl)
+LANE_VIEW_TARGET := $(if $(filter 1.2,$(RELEASE)),lane-views,eco-views)
+FROM_hre_lane.lef := $(SHIP_LANE)/hre_lane.lef $(SHIP_LANE)/final.odb $(LANE_VIEW_SCRIPT)
+HOW_hre_lane.lef := copy of the abstract that $(LANE_VIEW_SCRIPT) writes in its slow session (make $(LANE_VIEW_TARGET))
 NOTE_hre_lane.lef := write_abstract_lef -bloat_occupied_layers
-$(foreach corner,$(HANDOFF_CORNERS),$(eval FROM_hre_lane_$(corner).lib := $(LANE)/hre_lane_$(corner).lib \
-  $(LANE)/final.odb $(LANE)/final.spef constraints/hre_lane_func.sdc $(SDC_HELPER) flow/abstract.tcl \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval FROM_hre_lane_$(corner).lib := $(SHIP_LANE)/hre_lane_$(corner).lib \
+  $(SHIP_LANE)/final.odb $(SHIP_LANE)/final.spef constraints/hre_lane_func.sdc $(SDC_HELPER) $(LANE_VIEW_SCRIPT) \
   flow/corners.tcl flow/scale_spef.py $(call kit_views,hre_lane,$(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval HOW_hre_lane_$(corner).lib := copy of the view that flow/abstract.tcl \
-  writes in its $(corner) session (make lane-views)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HOW_hre_lane_$(corner).lib := copy of the view that $(LANE_VIEW_SCRIPT) \
+  writes in its $(corner) session (make $(LANE_VIEW_TARGET))))
 
 # the top's views, one corner a session against the lane's views of that corner
-$(HANDOFF)/hre_top/hre_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_top/hre_top_%.lib) &: $(TOP)/final.odb \
+$(HANDOFF)/hre_top/hre_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_top/hre_top_%.lib) &: $(SHIP_TOP)/final.odb \
   $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_top/hre_top_%.spef) flow/handoff.tcl flow/common.tcl flow/corners.tcl \
-  flow/hre_top.tcl constraints/hre_top_func.sdc $(LANE_VIEWS) | $(HANDOFF)/logs
+  flow/hre_top.tcl constraints/hre_top_func.sdc $(HANDOFF_LANE_VIEWS) | $(HANDOFF)/logs
 	for corner in $(HANDOFF_CORNERS); do \
 	  CORNER=$$corner $(call handoff_session,hre_top,flow/handoff.tcl) > $(HANDOFF)/logs/hre_top_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/hre_top_$$corner.log; exit 1; }; \
 	done
-FROM_hre_top.lef := $(TOP)/final.odb flow/handoff.tcl flow/common.tcl flow/hre_top.tcl $(call kit_views,hre_top,slow)
+FROM_hre_top.lef := $(SHIP_TOP)/final.odb flow/handoff.tcl flow/common.tcl flow/hre_top.tcl $(call kit_views,hre_top,slow)
 HOW_hre_top.lef := CORNER=slow $(call handoff_session,hre_top,flow/handoff.tcl)
 NOTE_hre_top.lef := write_abstract_lef -bloat_occupied_layers
-$(foreach corner,$(HANDOFF_CORNERS),$(eval FROM_hre_top_$(corner).lib := $(TOP)/final.odb \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval FROM_hre_top_$(corner).lib := $(SHIP_TOP)/final.odb \
   $(HANDOFF)/hre_top/hre_top_$(corner).spef constraints/hre_top_func.sdc $(SDC_HELPER) flow/handoff.tcl \
   flow/common.tcl flow/corners.tcl flow/hre_top.tcl $(call kit_views,hre_top,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval HOW_hre_top_$(corner).lib := CORNER=$(corner) \
@@ -149,9 +160,10 @@ define handoff_readback
 	@mkdir -p $(HANDOFF)/logs
 	@rm -f $(HANDOFF)/READBACK.txt
 	@for level in $(HANDOFF_LEVELS); do \
+	  case $$level in hre_lane) dir=$(SHIP_LANE) ;; *) dir=$(SHIP_TOP) ;; esac; \
 	  for part in lef liberty netlist pg $(HANDOFF_CORNERS:%=spef:%) $(HANDOFF_MODES:%=sdc:%); do \
 	    log=$(HANDOFF)/logs/readback_$${level}_$$(echo $$part | tr : _).log; \
-	    PART=$${part%%:*} MODE=$${part#*:} CORNER=$${part#*:} HANDOFF=$(HANDOFF) timeout $(CHECK_TIMEOUT) \
+	    PART=$${part%%:*} MODE=$${part#*:} CORNER=$${part#*:} HANDOFF=$(HANDOFF) LEVEL_DIR=$$dir timeout $(CHECK_TIMEOUT) \
 	      env $(call layout,$$level,flow/handoff_readback.tcl) > $$log 2>&1; \
 	    status=$$?; \
 	    grep -h '^PASS\|^FAIL' $$log >> $(HANDOFF)/READBACK.txt; \
@@ -160,7 +172,7 @@ define handoff_readback
 	  done; \
 	  log=$(HANDOFF)/logs/readback_$${level}_gds.log; \
 	  timeout $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/handoff_gds.py $$level $(HANDOFF)/$$level/$$level.gds \
-	    $(BUILD)/$$level/final.def > $$log 2>&1; \
+	    $$dir/final.def > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h '^PASS\|^FAIL' $$log >> $(HANDOFF)/READBACK.txt; \
 	  [ $$status -eq 0 ] || grep -q '^FAIL' $$log \

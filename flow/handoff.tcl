@@ -3,10 +3,42 @@ source flow/common.tcl
 set handoff_dir $::env(HANDOFF)/$level
 file mkdir $handoff_dir
 
+# the database of the design that ships, and its partitions' views from the hand-off folder
+if {[info exists ::env(LEVEL_DIR)]} {
+  set build_dir $::env(LEVEL_DIR)
+}
+
+proc read_shipped_lefs {} {
+  global kit_dir tech_lef cell_lef macros partitions
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macros {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+  }
+  foreach block $partitions {
+    read_lef $::env(HANDOFF)/$block/$block.lef
+  }
+}
+
+proc shipped_libraries {corner} {
+  global kit_dir cell_corner sram_corner macros partitions
+  set libraries [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+  foreach master $macros {
+    lappend libraries $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  }
+  foreach block $partitions {
+    lappend libraries $::env(HANDOFF)/$block/${block}_$corner.lib
+  }
+  return $libraries
+}
+
 if {[info exists ::env(CORNER)]} {
   # timing views and abstract, one corner a session
   set corner $::env(CORNER)
-  read_views $corner
+  read_shipped_lefs
+  foreach library [shipped_libraries $corner] {
+    read_liberty $library
+  }
   read_db $build_dir/final.odb
 
   # the driving cell stays out of the views, or it is counted into every arc
@@ -26,7 +58,13 @@ if {[info exists ::env(CORNER)]} {
 # the parasitics go in first, so that each port budget is taken against the register nearest the mean
 # arrival of the routed tree at both repair corners
 set mode $::env(MODE)
-read_corners $repair_corners
+define_corners {*}$repair_corners
+read_shipped_lefs
+foreach corner $repair_corners {
+  foreach library [shipped_libraries $corner] {
+    read_liberty -corner $corner $library
+  }
+}
 read_db $build_dir/final.odb
 foreach corner $repair_corners {
   read_spef -corner $corner $handoff_dir/${level}_$corner.spef

@@ -1,5 +1,10 @@
 source flow/common.tcl
 
+# the database of the design that ships
+if {[info exists ::env(LEVEL_DIR)]} {
+  set build_dir $::env(LEVEL_DIR)
+}
+
 set part $::env(PART)
 set handoff_dir $::env(HANDOFF)/$level
 set failures 0
