@@ -324,8 +324,9 @@ a ``clk_lhc`` stop request, and, for a lane, by a lane stop. It is set at the
 first counter reset after that, to crossing 0. A counter reset that arrives
 while the mark is set, in a cycle where the count would not have wrapped to
 crossing 0 anyway, sets the mark anew at crossing 0. A window opened before
-such a counter reset takes its records only from the slots written before it.
-Its crossings from the counter reset on have no records and set no flag. The
+such a counter reset takes only the records of crossings that began before
+it, whose last slots are written up to 11 cycles after it. Its crossings from
+the counter reset on have no records and set no flag. The
 window closes at the latest when the stream reaches the first slot written
 after the counter reset, about 175 crossings later, so a held window that the
 counter reset overtakes never waits for the new crossing numbers. A window
