@@ -21,7 +21,7 @@ ECO_TOP := $(BUILD)/hre_top_eco
 ECO_RTL_hre_lane := $(addprefix $(ECO)/,$(RTL_hre_lane))
 ECO_LANE_VIEWS := $(ECO_LANE)/hre_lane.lef $(ECO_LANE)/hre_lane_slow.lib $(ECO_LANE)/hre_lane_typ.lib $(ECO_LANE)/hre_lane_fast.lib
 
-.PHONY: eco-synth eco-equiv-synth eco-lane eco-views eco-top eco
+.PHONY: eco-synth eco-lane eco-views eco-top eco eco-pictures
 
 # the patched RTL synthesized afresh, which the ECO's netlist must equal
 $(ECO_LANE)/synth.stamp: FORCE $(ECO)/rtl/patched
@@ -100,3 +100,18 @@ endif
 SHIP_hre_lane := $(SHIP_LANE)
 SHIP_hre_top := $(SHIP_TOP)
 SHIP_LANE_VIEWS := $(patsubst $(LANE)/%,$(SHIP_LANE)/%,$(LANE_VIEWS))
+
+# pictures of the shipped layouts, the ECO's cells picked out in the lane
+$(ECO_LANE)/final.png: $(ECO_LANE)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=hre_lane LEVEL_DIR=$(ECO_LANE) STAGE=final HIGHLIGHT='eco_window_*' \
+	  $(VIEWER) -no_init -exit flow/picture.tcl > $(ECO_LANE)/final_picture.log 2>&1 \
+	  || { tail -10 $(ECO_LANE)/final_picture.log; exit 1; }
+	test -s $@
+
+$(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=hre_top LEVEL_DIR=$(ECO_TOP) STAGE=final \
+	  $(VIEWER) -no_init -exit flow/picture.tcl > $(ECO_TOP)/final_picture.log 2>&1 \
+	  || { tail -10 $(ECO_TOP)/final_picture.log; exit 1; }
+	test -s $@
+
+eco-pictures: $(ECO_LANE)/final.png $(ECO_TOP)/final.png

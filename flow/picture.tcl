@@ -1,6 +1,10 @@
 source flow/common.tcl
 
 set stage $::env(STAGE)
+# a level of the design that ships
+if {[info exists ::env(LEVEL_DIR)]} {
+  set build_dir $::env(LEVEL_DIR)
+}
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macros {
@@ -24,6 +28,11 @@ set controls {
 if {$stage eq "final"} {
   lappend controls {gui::set_display_controls "Layers/*" visible true} \
     {gui::set_display_controls "Instances/Physical/*" visible false}
+}
+# cells that an ECO added, picked out over the cells without the wires that would hide them
+if {[info exists ::env(HIGHLIGHT)]} {
+  lappend controls {gui::set_display_controls "Layers/*" visible false} \
+    "select -type Inst -name $::env(HIGHLIGHT) -highlight 0"
 }
 set image [file normalize $build_dir/$stage.png]
 # the block's top cells need about 1400 pixels to be drawn at all; a smaller width suits a lane
