@@ -61,8 +61,7 @@
       "+test=buffers",
       "+test=fine,dead_times",
       "+test=registers,rate_clears",
-      "+test=marks",
-      "+test=future",
+      "+test=marks,future",
       "+test=stops",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -1108,6 +1108,14 @@ the RTL and on the netlists, once for each run below, and ``reset_all`` and
      - A counter reset and an accept in one cycle, accepts before the first
        counter reset, an accept in the first cycle after ``rst_lhc_n``, and a
        restart with a wrong count realigned 1,000 crossings later.
+   * - ``+test=future``
+     - Release 1.3: accepts for crossings 1, 7, 8, 1,607 to 1,617, 1,781 and
+       1,782 ahead between normal accepts, in each phase, with each window's
+       flags and records; the wait of the accept behind a far window; an
+       accept in each of the first cycles after a far window closes; every
+       credit taken behind a held window; a held window at a lane stop, at a
+       renumbering counter reset and at an accept with a counter reset in one
+       cycle. It runs after ``+test=marks`` in the same run.
    * - ``+test=stops``
      - Lane stop and rejoin with a counter reset soon after the gate opens and
        accepts for 200 crossings after it, a lane stop with events queued
@@ -1301,7 +1309,18 @@ old net stays as the new logic's input. No register, clock gate or cell of
 release 1.2 is removed, resized or moved, and the clock tree is untouched.
 The new cells are placed at the nearest free sites to the pins they join,
 taking only filler cells' places. Only the nets whose pins changed are routed
-again, and hold on the new paths is repaired on them alone.
+again, and setup, slew and hold on the new paths are repaired on them alone.
+The new gates end the stream match, which is the lane's longest path, so
+setup repair may size them and buffer their nets, with a margin of 0.35 ns
+that gives back the slack they take.
+
+The ECO's own targets follow from this change. The added logic maps to 67
+cells, and repair may buffer each of their outputs once, so at most 134 cells
+are added. No cell is removed, resized or moved. The nets whose pins change
+are the 67 outputs of the new cells, the 73 nets of release 1.2 that they read
+and the nets of the repair buffers, about 175 in all, and the router may move
+as many neighbours again, so at most 400 nets are routed again. The top's
+layout does not change.
 
 Open points
 -----------
@@ -1322,7 +1341,10 @@ from the freeze on. Release 1.1 changed no RTL. Release 1.2 reopened the RTL
 with the power report as its reason (ring access and clock gates), and with
 one failing test of the window selector found on the way; each change is
 listed in Hit readout engine releases, and the RTL is frozen again at release
-1.2. The die area limits of each level hold the outlines of release 1.0, and
+1.2. Release 1.3 keeps that RTL as it is, and its change of function is a
+patch on a copy (section Windows ahead of their accept), made in the layout by
+an ECO. The die area limits of each level hold the outlines of release 1.0, and
 the block's sign-off configuration adds the goals of release 1.1 (at most
 5,000,000 um\ :sup:`2` and an outline between 2.4:1 and 2.6:1) and of
-release 1.2 (at most 120 mW at the bench's workload).
+release 1.2 (at most 120 mW at the bench's workload). The ECO's
+configurations add its own targets.

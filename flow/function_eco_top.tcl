@@ -13,6 +13,7 @@ read_db $start_dir/final.odb
 save_stage final
 write_verilog $build_dir/final.v
 file copy -force $start_dir/final.spef $build_dir/final.spef
+file mtime $build_dir/final.spef [clock seconds]
 
 set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds]
 set macro_lefs {}

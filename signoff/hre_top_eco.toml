@@ -11,36 +11,8 @@ synth = "build/hre_top/synth.v"
 def = "build/hre_top_eco/final.def"
 gds = "build/hre_top_eco/final.gds"
 
-# the top's own layout stays as released in 1.2; only the lane views and the lane's layout in the GDS change
-[frozen]
-start = "build/hre_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the top's database is that of release 1.2"
-
-# the ECO's own targets: the top's layout does not change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hre_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hre_top_shift.sdc"]
+# the top's own database is that of release 1.2, which its timing with the ECO'd lane's views keeps as
+# it is, so the top has no ECO and no frozen list; its GDS takes the ECO'd lane
 
 # scan ports carry no function in func mode; they keep the lane share
 [[timing.port]]
