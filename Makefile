@@ -219,10 +219,10 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
 .PHONY: own-checks flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
-  scan-shift stop-restart-netlist sync-delay sram-power
+  scan-shift stop-restart-netlist sync-delay sram-power rate-saturation
 
 own-checks: flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check latency \
-  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power
+  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power $(if $(SOURCES),rate-saturation)
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
 	mkdir -p $@
@@ -403,6 +403,14 @@ sync-delay: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	  fi; \
 	done; \
 	echo "$$misses of $(words $(SYNC_SEEDS)) seeds failed"; [ $$misses -eq 0 ]
+
+# the rate counters' saturation at 65,535 edges on every strip, a bench entry of release 1.3 that the
+# sign-off's list of runs leaves out, since a mutant run of it would outlast the mutant check's time limit
+rate-saturation: $(CHECK_SOURCES) | $(RTL_RESULTS)
+	@echo "rate counter saturation on the RTL"
+	@$(call simulation_files,$(RTL_RESULTS)/rate_saturation.f,$(CHECK_RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) \
+	  $(SOURCES)tb/hre_model.sv $(SOURCES)tb/hre_tb.sv)
+	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/rate_saturation.f,hre_tb,+test=rate_saturation +seed=1 +period_ns=8.3167),$(RTL_RESULTS)/rate_saturation.log,BENCH PASS,^ERROR\|^BENCH)
 
 # SRAM power with each macro's enables in the joint states that their wiring allows, in place of the power
 # check's figure for them (signoff/pending), from the whole sign-off's output; a goal of 10 mW must fail it

@@ -1,3 +1,110 @@
+--- a/tb/hre_model.sv
++++ b/tb/hre_model.sv
+@@ -11,6 +11,7 @@
+   localparam int COMPLETE_REACH = 168;
+   localparam int LATE_FIRST = 172;
+   localparam int LATE_LAST = 1781;
++  localparam int AHEAD_HELD = 7;
+   localparam int COIN_REACH = 200;
+   localparam int WRITE_DELAY = 11;
+   localparam int STREAM_DELAY = RING_READ_DELAY;
+@@ -240,6 +241,7 @@
+     bit unaligned_either;
+     bit may_partial;
+     bit optional;
++    longint renumbered [$];
+     string faults [$];
+ 
+     function new();
+@@ -380,6 +382,7 @@
+       if (bcr) begin
+         // a counter reset that renumbers the crossings sets every set mark anew
+         renumbers = !numbered || number != BCID_LAST || phase != PHASES - 1;
++        if (renumbers) renumbered.push_back(cycle);
+         numbered = 1;
+         bcr_cycle = cycle;
+         if (top_mark_pending) begin
+@@ -413,20 +416,40 @@
+       return orbit_mod(accept.number - window_start(accept, lane));
+     endfunction
+ 
++    // crossings from the accept to the start of a window that lies ahead of it, else 0
++    function int window_ahead(accept_info accept, int lane);
++      int distance;
++      distance = window_distance(accept, lane);
++      return (distance > LATE_LAST) ? ORBIT - distance : 0;
++    endfunction
++
++    // the first renumbering counter reset from the accept's cycle on, -1 if none
++    // The accept of the counter reset's own cycle still sees the old numbering.
++    function longint renumbered_after(accept_info accept);
++      foreach (renumbered[k]) if (renumbered[k] >= accept.cycle) return renumbered[k];
++      return -1;
++    endfunction
++
+     // records of the window that the stream had not read when the window opened at edge cut
++    // Crossings that begin after a renumbering counter reset have no records. Where a second one follows within 519
++    // cycles, the records written between the two are not specified, and none are taken.
+     function lane_outcome fragment(accept_info accept, int lane, bit late, longint cut);
+       lane_outcome outcome;
+       int start;
+       int distance;
+       int first;
+       int place;
++      longint renumbering;
+       outcome = new();
+       start = window_start(accept, lane);
+       distance = window_distance(accept, lane);
++      if (distance > LATE_LAST) distance -= ORBIT;
+       first = accept.crossing - PHASES * distance;
++      renumbering = renumbered_after(accept);
+       outcome.late = late;
+       for (int j = 0; j < accept.window_length[lane]; j++) begin
+         place = first + PHASES * j;
++        if (renumbering >= 0 && place > renumbering) continue;
+         if (lanes[lane].crossings.exists(place)) begin
+           if (lanes[lane].crossings[place].number != orbit_mod(start + j))
+             faults.push_back($sformatf("window of event %0d lane %0d spans a renumbering", accept.event_index, lane));
+@@ -439,12 +462,20 @@
+     endfunction
+ 
+     // last stream read of the window, before which its fragment cannot be complete
++    // A window far ahead closes at once, and one that a renumbering counter reset overtakes when the stream has
++    // read the slots written before it.
+     function longint window_end(accept_info accept, int lane);
+       int distance;
++      longint last;
++      longint renumbering;
++      if (window_ahead(accept, lane) > AHEAD_HELD) return accept.cycle;
+       distance = window_distance(accept, lane);
+       if (distance > LATE_LAST) distance -= ORBIT;
+-      return accept.crossing - PHASES * distance + PHASES * (accept.window_length[lane] - 1)
++      last = accept.crossing - PHASES * distance + PHASES * (accept.window_length[lane] - 1)
+              + WRITE_DELAY + STREAM_DELAY + HITS_PER_CROSSING - 1;
++      renumbering = renumbered_after(accept);
++      if (renumbering >= 0 && renumbering + WRITE_DELAY + STREAM_DELAY < last) last = renumbering + WRITE_DELAY + STREAM_DELAY;
++      return last;
+     endfunction
+ 
+     // a lane holds up to WINDOWS admitted accepts until the top has read their fragments
+@@ -499,7 +530,16 @@
+             if (!known) out.push_back(outcome);
+           end
+         end
+-        if (distance > LATE_LAST) out.push_back(fragment(accept, lane, 0, 0));
++        if (distance > LATE_LAST && ORBIT - distance <= AHEAD_HELD) out.push_back(fragment(accept, lane, 0, 0));
++        if (distance > LATE_LAST && ORBIT - distance > AHEAD_HELD) begin
++          outcome = new();
++          outcome.late = 1;
++          out.push_back(outcome);
++        end
++        // one crossing past the bound, a renumbering counter reset in the accept's cycle or the next may hold it
++        if (distance == ORBIT - AHEAD_HELD - 1 && renumbered_after(accept) >= 0
++            && renumbered_after(accept) <= accept.cycle + 1)
++          out.push_back(fragment(accept, lane, 0, 0));
+       end
+       if (!present || accept.lane_either[lane]) begin
+         outcome = new();
 --- a/tb/hre_tb.sv
 +++ b/tb/hre_tb.sv
 @@ -2122,6 +2122,502 @@
@@ -503,7 +610,105 @@
    int core_stops = 0;
    int readout_stops = 0;
    int lane_stops [LANES] = '{default: 0};
-@@ -2948,6 +3444,7 @@
+@@ -2918,6 +3414,97 @@
+     end
+   endfunction
+ 
++  // rate counters
++  // Every strip has a leading edge in every cycle of a burst before any counter reset, so no record is numbered and
++  // each counter counts the burst's edges. A burst of 4,095 edges sets the twelve low bits of every counter. A burst
++  // of 65,599 edges takes every counter to its saturation at 0xFFFF and 64 edges past it, and its run takes about
++  // 20 s of processor time.
++  localparam int RATE_BITS_EDGES = 4095;
++  localparam int RATE_SATURATION_EDGES = COUNTER_MAX + 64;
++
++  task automatic burst_every_strip(int edges);
++    foreach (burst_levels[i]) burst_levels[i] = '1;
++    burst_first = 2 * (cycle + 4);
++    burst_last = burst_first + 2 * (edges - 1);
++    burst_on = 1'b1;
++    wait_until(burst_last / 2 + RATE_LAG + 4);
++    foreach (burst_levels[i]) burst_levels[i] = '0;
++  endtask
++
++  task automatic test_rate_bits();
++    bring_up();
++    burst_every_strip(RATE_BITS_EDGES);
++    for (int lane = 0; lane < LANES; lane++) check_rates(lane, 0, STRIPS);
++  endtask
++
++  task automatic test_rate_saturation();
++    bring_up();
++    burst_every_strip(RATE_SATURATION_EDGES);
++    for (int lane = 0; lane < LANES; lane++) check_rates(lane, 0, STRIPS);
++  endtask
++
++  // two renumbering counter resets 30 cycles apart
++  // Windows opened before the first take the records of the crossings that began before it, also when the second
++  // follows within 519 cycles (Hit readout engine interface, History marks). The stream reads the four windows below
++  // after the second counter reset and before the first slot written after the first one. Two rounds put such a
++  // window in each of the eight window entries.
++  localparam int SECOND_RESET_CYCLES = 30;
++
++  task automatic windows_across_resets();
++    longint base;
++    base = crossing_start(crossing_number(cycle) + 260) - 1;
++    /*verilator unroll_disable*/
++    for (int k = 0; k < 4; k++) plan_accept_at(base + 1 - PHASES * (22 - 5 * k), k % PHASES, 124 + 5 * k, 8, 3);
++    wait_until(base - 30);
++    anchor(base, 1'b1);
++    wait_until(base + 10);
++    anchor(base + SECOND_RESET_CYCLES, 1'b1);
++  endtask
++
++  task automatic test_counter_resets();
++    bring_up();
++    set_coin_latency(2);
++    configure_all(-8, 8, 0);
++    background_per_mille = 300;
++    coin_per_mille = 900;
++    width_min = 1;
++    width_max = 6;
++    start_numbering(20);
++    wait_cycles(PHASES * 300);
++    for (int round = 0; round < WINDOWS / 4; round++) begin
++      if (round > 0) wait_cycles(PHASES * 100);
++      windows_across_resets();
++    end
++    accepts_across_mark();
++    wait_until(crossing_start(600));
++    quiet_lanes();
++    drain(8000);
++    account_epoch(1'b1);
++  endtask
++
++  // a counter reset two cycles before the end of an orbit
++  // It renumbers the crossings (Hit readout engine interface, History marks). The windows after the new mark start
++  // on crossings without hits, at distances from 166 to 177 in every phase, so only the late flag tells where the
++  // stream was when each window opened (Accepts and windows).
++  task automatic test_early_reset();
++    longint base;
++    bring_up();
++    set_coin_latency(0);
++    configure_all(0, 1, 0);
++    background_per_mille = 0;
++    coin_per_mille = 0;
++    start_numbering(20);
++    base = grid_base + ORBIT_CYCLES - 2;
++    wait_until(base - 40);
++    anchor(base, 1'b1);
++    /*verilator unroll_disable*/
++    for (int k = 0; k < 36; k++) plan_accept_at(crossing_start(190 + 12 * k), k % PHASES, 166 + k / PHASES, 0, 0);
++    wait_until(crossing_start(190 + 12 * 36 + 10));
++    quiet_lanes();
++    drain(8000);
++    account_epoch(1'b1);
++  endtask
++
+   // settings that a test may leave behind, back to their first values for the next test of a run
+   task automatic clear_run_state();
+     loss_windows = 0;
+@@ -2948,6 +3535,7 @@
        "fine": fork test_fine(); join
        "registers": fork test_registers(); join
        "marks": fork test_marks(); join
@@ -511,110 +716,14 @@
        "stops": fork test_stops(); join
        "stop_restart": fork test_stop_restart(); join
        "random": fork test_random(); join
---- a/tb/hre_model.sv
-+++ b/tb/hre_model.sv
-@@ -11,6 +11,7 @@
-   localparam int COMPLETE_REACH = 168;
-   localparam int LATE_FIRST = 172;
-   localparam int LATE_LAST = 1781;
-+  localparam int AHEAD_HELD = 7;
-   localparam int COIN_REACH = 200;
-   localparam int WRITE_DELAY = 11;
-   localparam int STREAM_DELAY = RING_READ_DELAY;
-@@ -240,6 +241,7 @@
-     bit unaligned_either;
-     bit may_partial;
-     bit optional;
-+    longint renumbered [$];
-     string faults [$];
- 
-     function new();
-@@ -380,6 +382,7 @@
-       if (bcr) begin
-         // a counter reset that renumbers the crossings sets every set mark anew
-         renumbers = !numbered || number != BCID_LAST || phase != PHASES - 1;
-+        if (renumbers) renumbered.push_back(cycle);
-         numbered = 1;
-         bcr_cycle = cycle;
-         if (top_mark_pending) begin
-@@ -413,20 +416,40 @@
-       return orbit_mod(accept.number - window_start(accept, lane));
-     endfunction
- 
-+    // crossings from the accept to the start of a window that lies ahead of it, else 0
-+    function int window_ahead(accept_info accept, int lane);
-+      int distance;
-+      distance = window_distance(accept, lane);
-+      return (distance > LATE_LAST) ? ORBIT - distance : 0;
-+    endfunction
-+
-+    // the first renumbering counter reset from the accept's cycle on, -1 if none
-+    // The accept of the counter reset's own cycle still sees the old numbering.
-+    function longint renumbered_after(accept_info accept);
-+      foreach (renumbered[k]) if (renumbered[k] >= accept.cycle) return renumbered[k];
-+      return -1;
-+    endfunction
-+
-     // records of the window that the stream had not read when the window opened at edge cut
-+    // Crossings that begin after a renumbering counter reset have no records. Where a second one follows within 519
-+    // cycles, the records written between the two are not specified, and none are taken.
-     function lane_outcome fragment(accept_info accept, int lane, bit late, longint cut);
-       lane_outcome outcome;
-       int start;
-       int distance;
-       int first;
-       int place;
-+      longint renumbering;
-       outcome = new();
-       start = window_start(accept, lane);
-       distance = window_distance(accept, lane);
-+      if (distance > LATE_LAST) distance -= ORBIT;
-       first = accept.crossing - PHASES * distance;
-+      renumbering = renumbered_after(accept);
-       outcome.late = late;
-       for (int j = 0; j < accept.window_length[lane]; j++) begin
-         place = first + PHASES * j;
-+        if (renumbering >= 0 && place > renumbering) continue;
-         if (lanes[lane].crossings.exists(place)) begin
-           if (lanes[lane].crossings[place].number != orbit_mod(start + j))
-             faults.push_back($sformatf("window of event %0d lane %0d spans a renumbering", accept.event_index, lane));
-@@ -439,12 +462,20 @@
-     endfunction
- 
-     // last stream read of the window, before which its fragment cannot be complete
-+    // A window far ahead closes at once, and one that a renumbering counter reset overtakes when the stream has
-+    // read the slots written before it.
-     function longint window_end(accept_info accept, int lane);
-       int distance;
-+      longint last;
-+      longint renumbering;
-+      if (window_ahead(accept, lane) > AHEAD_HELD) return accept.cycle;
-       distance = window_distance(accept, lane);
-       if (distance > LATE_LAST) distance -= ORBIT;
--      return accept.crossing - PHASES * distance + PHASES * (accept.window_length[lane] - 1)
-+      last = accept.crossing - PHASES * distance + PHASES * (accept.window_length[lane] - 1)
-              + WRITE_DELAY + STREAM_DELAY + HITS_PER_CROSSING - 1;
-+      renumbering = renumbered_after(accept);
-+      if (renumbering >= 0 && renumbering + WRITE_DELAY + STREAM_DELAY < last) last = renumbering + WRITE_DELAY + STREAM_DELAY;
-+      return last;
-     endfunction
- 
-     // a lane holds up to WINDOWS admitted accepts until the top has read their fragments
-@@ -499,7 +530,16 @@
-             if (!known) out.push_back(outcome);
-           end
-         end
--        if (distance > LATE_LAST) out.push_back(fragment(accept, lane, 0, 0));
-+        if (distance > LATE_LAST && ORBIT - distance <= AHEAD_HELD) out.push_back(fragment(accept, lane, 0, 0));
-+        if (distance > LATE_LAST && ORBIT - distance > AHEAD_HELD) begin
-+          outcome = new();
-+          outcome.late = 1;
-+          out.push_back(outcome);
-+        end
-+        // one crossing past the bound, a renumbering counter reset in the accept's cycle or the next may hold it
-+        if (distance == ORBIT - AHEAD_HELD - 1 && renumbered_after(accept) >= 0
-+            && renumbered_after(accept) <= accept.cycle + 1)
-+          out.push_back(fragment(accept, lane, 0, 0));
-       end
-       if (!present || accept.lane_either[lane]) begin
-         outcome = new();
+@@ -2956,6 +3544,10 @@
+       "crowded": fork test_crowded(); join
+       "rate_clears": fork test_rate_clears(); join
+       "dead_times": fork test_dead_times(); join
++      "rate_bits": fork test_rate_bits(); join
++      "rate_saturation": fork test_rate_saturation(); join
++      "counter_resets": fork test_counter_resets(); join
++      "early_reset": fork test_early_reset(); join
+       default: fail($sformatf("unknown test %s", name));
+     endcase
+   endtask

@@ -1,0 +1,1 @@
+make -s rate-saturation RTL_EDIT=tests/cases/rate_saturation_wraps.sed 2>&1 | grep -q '^FAIL (simulation exit'
