@@ -14,6 +14,14 @@ gds = "build/hre_top_eco/final.gds"
 # the top's own database is that of release 1.2, which its timing with the ECO'd lane's views keeps as
 # it is, so the top has no ECO and no frozen list; its GDS takes the ECO'd lane
 
+[[mode]]
+name = "func"
+sdc = ["constraints/hre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hre_top_shift.sdc"]
+
 # scan ports carry no function in func mode; they keep the lane share
 [[timing.port]]
 name = ["scan_*"]
