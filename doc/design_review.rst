@@ -339,7 +339,7 @@ the figures.
        the accept's cycle or the next leaves the age as exact, and the
        interface states that one case.
      - ``+test=future`` at distances 7 and 8 in each phase
-     - open
+     - passing (R037)
    * - DR27
      - A held window opened before a renumbering counter reset, with a second
        one less than 519 cycles later: the cut waits for the slots after the
@@ -352,7 +352,7 @@ the figures.
        after the last. A flag for each entry would add eight registers to the
        ECO.
      - ``+test=future`` across a renumbering counter reset
-     - open
+     - passing (R037)
    * - DR28
      - The absent rule of History marks also covered windows that start after
        their accept, which the lane holds or closes late.
@@ -360,7 +360,7 @@ the figures.
      - The absent rule is limited to windows that start at or before their
        accept.
      - ``+test=future`` and ``+test=marks``
-     - open
+     - passing (R037)
    * - DR29
      - The wait behind a held window is 189 to 190 crossings, and the cut
        comes 174 to 175 crossings after the counter reset, against 185 and 170
@@ -368,4 +368,4 @@ the figures.
      - low
      - The interface gives about 190 and about 175 crossings.
      - ``+test=future``, which measures the wait
-     - open
+     - passing (R037)

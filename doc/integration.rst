@@ -24,6 +24,15 @@ hold for it. The figures on static IR drop, clocks and scan are from the
 layouts of release 1.2, built and signed off from a clean checkout of commit
 59fd3f7 in run R032, which also writes and reads back the hand-off views.
 
+Release 1.3 changes the window selector of each lane by an ECO on the routed
+lane of release 1.2 (Hit readout engine releases, section Release 1.3). Its
+ports, pins, pin order, outline, clock tree and placement are those of
+release 1.2, and the top's layout is unchanged, so every figure below holds
+for release 1.3 where it is not given anew from run R037. The lane's views
+differ from those of release 1.2 only in the delays inside the lane, and the
+hand-off views of release 1.3 are written from the ECO'd lane and from the
+block with it.
+
 Outline
 -------
 
@@ -136,8 +145,8 @@ lane's own strip pin. Every strip pin passes a port buffer (``sg13g2_buf_1``)
 in the row under the lanes before it reaches the lane. The specification's
 sampling spread of 0.4 ns within a lane is counted from the block's strip
 pins, so skew between the strips of one layer outside the block adds to it.
-``make sampling-spread`` measured at most 0.201 ns at the slow corner and
-0.078 ns at the fast corner, in lanes 3 and 0 (run R032).
+``make sampling-spread`` measured at most 0.202 ns at the slow corner and
+0.078 ns at the fast corner, in lanes 3 and 0 (run R037, release 1.3).
 
 Supplies and power grid
 -----------------------
@@ -274,7 +283,7 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` in run R032. The
+The figures were measured by ``make clock-check`` on release 1.3 in run R037. The
 check times the top with the four lanes' netlists and extracted wires, from
 each clock pin to the clock pin of every register and SRAM. The wires are
 scaled by 1.11 at the slow corner (1.08 V, 125 C), 1.00 at the typical corner
@@ -295,9 +304,9 @@ implementation plan, section Timing budgets.
      - Limit
    * - ``clk_lhc``
      - func
-     - 3.103 ns, 0.489 ns
-     - 1.920 ns, 0.287 ns
-     - 1.239 ns, 0.181 ns
+     - 3.103 ns, 0.487 ns
+     - 1.920 ns, 0.285 ns
+     - 1.239 ns, 0.180 ns
      - 5.1 ns, 0.7 ns
    * - ``clk_ro``
      - func

@@ -865,7 +865,11 @@ The estimate takes a gated flop at no power and a gate (``sg13g2_slgcp_1``,
 enabled cycles, and it rests on the bench's activity. It leaves about 59 mW,
 and the block stays under 120 mW even at half of these gains. The layouts of
 release 1.2 measure 8.29 mW a lane and 46.11 mW for the block (run R032),
-of which the ring takes 0.71 mW.
+of which the ring takes 0.71 mW. That ring figure is low: the sign-off's power
+check weighs each state of an SRAM's enables by the product of the pins'
+duties, as if pins on one net switched apart (run R035). With the enables in
+their joint states the ring draws 2.44 mW, as its accesses at the Liberty's energies give, the
+lane 10.30 mW and the block 56.3 mW (``make sram-power``).
 
 Ring access
 ~~~~~~~~~~~

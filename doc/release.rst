@@ -1,6 +1,194 @@
 Hit readout engine releases
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one change of function, made as an ECO on
+its routed lane. A window that starts more than F = 7 crossings after its
+accept is closed at once, late and with no records, where release 1.2 held it
+open until the lane's stream reached it. Such a window comes only from an
+accept whose ``acc_bcid`` lies in the future, and it held the lane's later
+fragments for up to about 1,780 crossings (44.5 us), so that the top lost
+every accept beyond the 8 credits of the block meanwhile. A window opened
+before a renumbering counter reset now closes, at the latest, at the first
+slot written after it, and takes no record of the new crossing numbers (Hit
+readout engine interface, sections Accepts and windows and History marks).
+The reference model follows the interface at every distance, where release
+1.2's model took windows 1,617 to 1,782 crossings ahead as complete.
+
+Every other outcome, and every port, register, flag and frame field, is that
+of release 1.2. The RTL, scripts and databases of release 1.2 are kept as
+they are, and ``make`` still rebuilds them. The change lies in the window
+selector alone and is a patch (``eco/rtl.patch``) that make applies to a copy
+of the RTL in ``build/eco/rtl``. The bench entry ``+test=future``, the
+model's change and the new mutant checks are a patch (``eco/tb.patch``) on a
+copy of the testbench.
+
+.. list-table:: Outcome by the distance d = (S - a) mod 3564 of a window's first crossing after its accept
+   :header-rows: 1
+
+   * - d
+     - Release 1.2
+     - Release 1.3
+   * - 0, and 1,783 to 3,563 (at or before the accept)
+     - as specified
+     - the same
+   * - 1 to 7
+     - held until the stream reads it, complete
+     - the same
+   * - 8 to 1,607
+     - held up to about 1,780 crossings, complete
+     - closed at once, late, no records
+   * - 1,608 to 1,616
+     - either
+     - closed at once, late, no records
+   * - 1,617 to 1,782
+     - late, no records
+     - closed at once, late, no records
+
+A renumbering counter reset sampled in the accept's cycle or the next leaves
+d = 8 with either outcome (Hit readout engine design review, DR26).
+
+The ECO
+~~~~~~~
+
+The edits were derived from the patched RTL register by register (Hit
+readout engine implementation plan, section Windows ahead of their accept).
+The added logic is mapped alone to 67 cells, which ``flow/function_eco.tcl``
+joins by query to the final lane database of release 1.2. It moves the D pins
+of 32 registers (the state bit 1 and late flag of each of the 8 window
+entries, and their stage in-range and past flags) to the new logic, and reads
+73 nets of release 1.2. The new cells take the places of filler cells next to
+the pins they join, no cell of release 1.2 moves, and only the nets whose
+pins changed are routed again. Setup repair sized and buffered the new cells
+only (30 buffers) and hold repair added 5 delay buffers (runs R036 and R037).
+
+.. list-table:: Frozen figures of the lane (sign-off, R037)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Result
+   * - ``cells_added``
+     - at most 134
+     - 102
+   * - ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - 0, 0, 0
+   * - ``nets_rerouted``
+     - at most 400
+     - 231
+
+The frozen check keeps ports, pins, pin order, outline, clock tree and
+placement against the final lane of release 1.2. The ECO's netlist is proved
+equal to the patched RTL synthesized afresh (equiv) and to the patched RTL
+(rtl). The block takes the ECO'd lane's views. The top's own database is that
+of release 1.2, since its timing with the new lane views met every target, so
+the top has no ECO of its own. Its GDS is merged again with the ECO'd lane.
+
+Findings settled in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Zero-delay gate-level race (R034). With the release 1.2 top the lanes' RTL
+  inside the top's final netlist passes every bench entry in both
+  simulators, so the R029 failure did not reproduce. The shortest failing
+  case found is the pure RTL started from a random state: the lane's reset
+  comes from a release flop that a random start can leave at 0, the bench's
+  reset then makes no falling edge, and a gated bank that gets no clock in
+  reset keeps its random start value. It is an artefact of two-state
+  simulation from a random start, not a same-edge path. The rule that the
+  gate-level runs follow: a partition is simulated in one abstraction, its
+  RTL never under a netlist clock tree, and RTL runs start from zeros or from
+  x. The lane's own gate-level runs keep the top as RTL from random starts,
+  and passed.
+- Mutants (R033). Every survivor of both draws is listed with its cause, and
+  each one that is not equivalent has a new test in the bench patch. The
+  control draws catch 19 of 20 in the lane and 16 of 20 in the block (80%
+  and 70% in release 1.2), and both draws over all modules 26 of 30 (R037).
+  The rate counter's wrap at 65,536 edges (one survivor of each draw) is
+  caught by ``+test=rate_saturation``, which is too long for the sign-off's
+  mutant runs and runs as ``make rate-saturation``. The others are
+  equivalent, or allowed by the specification, or not seen at the block's
+  pins (R033 gives each).
+- The waiver of ``scan_mode`` in the lane's configuration now gives its true
+  reason: nothing in the lane reads it, since its 138 clock gates take
+  ``scan_en`` as their test enable.
+- Ring power (R035). The sign-off's power check weighs each clock-pin state
+  of an SRAM by the product of its enable pins' duties, as if pins on one
+  net switched apart, so it puts every SRAM low (the ring 0.71 mW, against
+  2.44 mW from its 4,170 writes and 7,296 reads). This is a fault of the
+  command and stands open in ``signoff/pending`` as a 'tool:' row. ``make
+  sram-power`` stands in: with the enables in their joint states, the lane
+  draws 10.30 mW and the block 56.3 mW, within the goal of 120 mW.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The outline, floorplan, pins and pin order, the top's layout, the clock
+trees, the power grid, the constraints, the RTL of every other unit and what
+is seen at the ports and registers outside the windows above. The lane's
+cells grow from 19,494 to 19,596, and the slack of every level stays
+positive.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of 7882431 passed both ECO
+configurations with every own check (run R037), and ``make handoff``,
+``signoff run signoff/NAME.toml --release`` for each configuration and ``make
+signoff-1.2`` followed in the same clone:
+
+::
+
+    SIGNOFF PASS hre_lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hre_top_eco: 30 passed; not applicable: frozen, rebuilt, faults, record
+    PASS sram power: block 56.31 mW (check 46.16 mW) <= 120 mW
+
+The release runs of both configurations:
+
+::
+
+    SIGNOFF PASS hre_lane_eco: 31 passed; not applicable: rebuilt, levels, faults   (--release)
+    SIGNOFF PASS hre_top_eco: 31 passed; not applicable: frozen, rebuilt, faults    (--release)
+
+Release 1.2's own configurations, on its databases rebuilt in the same run:
+
+::
+
+    SIGNOFF PASS hre_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hre_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The pending list holds one row, the power check's SRAM figures, whose reason
+starts with 'tool:'. Setup slack is lane +0.404 ns, block +0.584 ns and flat
++0.446 ns, hold +0.096, +0.143 and +0.093 ns, sampling spread 0.202 ns,
+``clk_lhc`` insertion 3.103 ns with 0.487 ns of skew, and block power 46.16
+mW on the sign-off's figure. The README gives each beside release 1.2.
+
+Known limitations of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.2 below hold, but for the window ahead of its accept, the
+zero-delay race and the ring's power figure, which release 1.3 settles, and
+with these additions:
+
+- A renumbering counter reset in the accept's cycle or the next leaves a
+  window 8 crossings ahead with either outcome (DR26).
+- A window opened before the first of two renumbering counter resets less
+  than 519 cycles apart closes only at the slots after the second and may take
+  records written between the two, and a chain of such counter resets holds it
+  until the slots after the last (DR27).
+- The sign-off's power figures are low for every SRAM (R035); the corrected
+  figures of ``make sram-power`` rest on the same activity and on the
+  Liberty's energies, and are not sign-off figures.
+- The lane's own gate-level runs simulate the top's RTL from random starts,
+  against the rule of R034. They passed, and whether a top bank can keep its
+  start value there was not checked.
+- The top's netlist runs up to 32 ``clk_lhc`` cycles behind the top's RTL in
+  the bench from lane 2's release sweep in ``+test=registers`` on, with the
+  lane registers equal and both runs passing; the cause was not traced
+  (R034).
+
 Release 1.2
 -----------
 

@@ -3,7 +3,7 @@ R036: the functional ECO of release 1.3 on the routed lane
 
 The window change of release 1.3 (Hit readout engine implementation plan,
 section Windows ahead of their accept) was made as an ECO on the final lane
-database of release 1.2 (``make eco-lane``), and checked with the sign-off's
+database of release 1.2 (``make eco-lane``, at commit f58af7e), and checked with the sign-off's
 logic and layout checks on the result, without the bench, coverage, mutants,
 gate-level and power checks (``--only`` with its own ``--out``). Release 1.2's
 databases were those of commit d8d456e's build, whose stamps equal those of

@@ -62,3 +62,10 @@ R031,59fd3f7,hre_lane,final,48,19494,0.377,0.000,,,0.096,0,,,873.60x1073.52,five
 R031,59fd3f7,hre_top,final,48,15978,0.584,0.000,,,0.143,0,,,3548.64x1406.58,kept: top ECO hold 0.10 ns (324 hold cells); flat hold +0.093 ns
 R032,59fd3f7,hre_lane,release,48,19494,0.377,0.000,,,0.096,0,0,390129,873.60x1073.52,make signoff PASS from a clean clone with the lock check; lane 8.29 mW
 R032,59fd3f7,hre_top,release,48,15978,0.584,0.000,,,0.143,0,0,294606,3548.64x1406.58,make signoff PASS; make handoff 24 read-back lines pass; block 46.11 mW (goal 120)
+R033,5b2f317,hre_lane,mutants,48,,,,,,,,,,,survivors of 1.2 and of the patched draw traced; new tests: lane control draw 19 of 20 (was 16)
+R033,5b2f317,hre_top,mutants,48,,,,,,,,,,,block control draw 16 of 20 (was 14); rate_saturation kept out of the sign-off's runs
+R034,d8d456e,hre_top,gate-level,48,,,,,,,,,,,lane RTL in the top netlist passes; the R029 failure traced to random starts without a reset edge
+R035,59fd3f7,hre_lane,power,48,,,,,,,,,,,power check weighs SRAM enable states by the product of pin duties: ring 0.71 mW against 2.44 mW
+R036,f58af7e,hre_lane,eco,48,19596,0.404,0.000,,,0.096,0,0,391079,873.60x1073.52,functional ECO: 67 logic and 35 repair cells added; 231 nets rerouted; frozen equiv rtl pass
+R037,7882431,hre_lane_eco,release,48,19596,0.404,0.000,,,0.096,0,0,391079,873.60x1073.52,make signoff PASS from a clean clone; ECO 102 cells added 231 nets; --release PASS; lane 8.30 mW
+R037,7882431,hre_top_eco,release,48,15978,0.584,0.000,,,0.143,0,0,294606,3548.64x1406.58,make signoff PASS; own checks pass; handoff 24 of 24; --release PASS; block 46.16 mW (56.31 with the SRAMs' joint states)
