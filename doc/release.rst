@@ -4,8 +4,9 @@ Hit readout engine releases
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2 with one change of function, made as an ECO on
-its routed lane. A window that starts more than F = 7 crossings after its
+Release 1.3 is commit 8f76bfc, release 1.2 with one change of function, made
+as an ECO on its routed lane. Its build and sign-off inputs are those of
+7882431 (run R037). A window that starts more than F = 7 crossings after its
 accept is closed at once, late and with no records, where release 1.2 held it
 open until the lane's stream reached it. Such a window comes only from an
 accept whose ``acc_bcid`` lies in the future, and it held the lane's later

@@ -19,7 +19,7 @@ out in `doc/images/hre_lane_eco_final.png`.*
 
 ## Status
 
-Release 1.3 is **signed off**; its build and sign-off inputs are
+Release 1.3 (commit 8f76bfc) is **signed off**; its build and sign-off inputs are
 those of commit 7882431, at which the release runs were made (run R037). It is
 release 1.2 with one change of function, made as an ECO on the routed lane:
 a window that starts more than 7 crossings after its accept, which only an
