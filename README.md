@@ -180,5 +180,5 @@ that netlist with the RTL, the early sign-off of both levels, every bad-input
 case of the own checks, which build the final layouts they edit, the ECO
 among them, and the workload with late synchronizer bits. From a clean
 checkout with an empty `HOME` it passed in 26 minutes at 5b2f317 beside the
-release run on the same machine (R037), whose inputs differ from those of
-7882431 only in the block's sign-off modes, which CI does not read.
+release run on the same machine (R037), and in 26 minutes at 153abc7 alone,
+which names the release; later commits change documents only.
