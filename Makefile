@@ -5,12 +5,11 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STAMP := scripts/stamp.sh
 
 include tools/tools.mk
-include tools/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart signoff signoff-lane signoff-top equiv \
-  signoff-lane-eco signoff-top-eco signoff-1.2 \
+  release-1.3 \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
 
@@ -55,7 +54,6 @@ $(BUILD)/%/equiv/synth.pass: $(BUILD)/%/equiv/synth.yaml
 
 # layout stages
 -include flow/layout.mk
--include flow/function_eco.mk
 
 # hand-off views and layout reports
 -include flow/handoff.mk
@@ -138,44 +136,51 @@ STOP_SEEDS ?= 1 2 3 4 5
 stop-restart: $(CHECK_SOURCES)
 	SEEDS="$(STOP_SEEDS)" BUILD=$(BUILD)/stop_restart SOURCES=$(or $(SOURCES),.) tests/stop_restart/run.sh
 
-# sign-off on the sources, bench, coverage and mutants of both levels, as they ship in release 1.3: the
-# patched copies of the RTL and testbench
+# the design that ships, which the own checks and the hand-off read
+SHIP_LANE := $(LANE)
+SHIP_TOP := $(TOP)
+SHIP_hre_lane := $(SHIP_LANE)
+SHIP_hre_top := $(SHIP_TOP)
+SOURCES :=
+
+# sign-off on the sources, bench, coverage and mutants of both levels
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 # without a layout the block simulates the lane from its RTL; the whole sign-off takes its final netlist
-CI_LANE_MODEL := -D lane_model=$(ECO)/rtl/lane/hre_lane.sv
-ci-signoff: eco-sources
-	signoff run signoff/hre_top_eco.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
-	signoff run signoff/hre_lane_eco.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+CI_LANE_MODEL := -D lane_model=rtl/lane/hre_lane.sv
+ci-signoff:
+	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
-# the whole sign-off: both levels of release 1.2 from their sources to GDS, the ECO of release 1.3 on them, the
-# command at each level of release 1.3, then the own checks on release 1.3; each whole run writes its figures
-# to runs/signoff.csv
+# release 1.3 rebuilt from its commit, whose final layouts are the start of the frozen check of both levels
+RELEASE_1.3 := 8f76bfc
+RELEASE_1.3_DIR := $(BUILD)/release_1.3
+$(RELEASE_1.3_DIR)/commit:
+	rm -rf $(RELEASE_1.3_DIR)/src
+	mkdir -p $(RELEASE_1.3_DIR)/src
+	git archive $(RELEASE_1.3) | tar -x -C $(RELEASE_1.3_DIR)/src
+	git rev-parse $(RELEASE_1.3) > $@
+
+$(RELEASE_1.3_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.3_DIR)/src/build/hre_top_eco/final.def &: $(RELEASE_1.3_DIR)/commit
+	$(MAKE) -C $(RELEASE_1.3_DIR)/src THREADS=$(THREADS) eco-top eco-views > $(RELEASE_1.3_DIR)/build.log 2>&1 \
+	  || { tail -30 $(RELEASE_1.3_DIR)/build.log; exit 1; }
+
+release-1.3: $(RELEASE_1.3_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.3_DIR)/src/build/hre_top_eco/final.def
+
+# the whole sign-off: both levels from their sources to GDS, the command at each level, then the own checks;
+# each whole run writes its figures to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
-signoff-lane-eco: $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(ECO_LANE)/synth.v eco-sources
-	signoff run signoff/hre_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane_eco
+signoff-lane: $(LANE)/final.gds $(LANE_VIEWS) release-1.3
+	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane
 
-signoff-top-eco: $(ECO_TOP)/final.gds eco-sources
-	signoff run signoff/hre_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top_eco
+signoff-top: $(TOP)/final.gds release-1.3
+	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-lane-eco || status=1; \
-	$(MAKE) signoff-top-eco || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
-
-# release 1.2 as it was signed off, on its rebuilt databases
-signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_lane
-
-signoff-top: $(TOP)/final.gds
-	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_top
-
-signoff-1.2:
-	status=0; \
 	$(MAKE) signoff-lane || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 ci-early: $(LANE)/place.def $(TOP)/synth.v
@@ -191,11 +196,11 @@ ci: ci-signoff ci-flow
 LAYOUT_STAGE ?= final
 CHECK_LANE := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_LANE),$(LANE))
 CHECK_TOP := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_TOP),$(TOP))
-CHECK_SOURCES := $(if $(SOURCES),$(ECO)/rtl/patched $(ECO)/tb/patched)
+CHECK_SOURCES :=
 CHECK_RTL_hre_lane := $(addprefix $(SOURCES),$(RTL_hre_lane))
 CHECK_RTL_hre_top := $(addprefix $(SOURCES),$(RTL_hre_top))
-CHECKS := $(BUILD)/checks/$(RELEASE)/$(LAYOUT_STAGE)
-RTL_CHECKS := $(BUILD)/checks/$(RELEASE)/rtl
+CHECKS := $(BUILD)/checks/$(LAYOUT_STAGE)
+RTL_CHECKS := $(BUILD)/checks/rtl
 # sed scripts that put a fault into copies of the netlists, the parasitics or the RTL, for the tests, and
 # the runs with a fault keep their results apart
 LANE_EDIT ?=
@@ -222,7 +227,7 @@ RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
   scan-shift stop-restart-netlist sync-delay sram-power rate-saturation
 
 own-checks: flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check latency \
-  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power $(if $(SOURCES),rate-saturation)
+  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
 	mkdir -p $@
@@ -404,8 +409,8 @@ sync-delay: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	done; \
 	echo "$$misses of $(words $(SYNC_SEEDS)) seeds failed"; [ $$misses -eq 0 ]
 
-# the rate counters' saturation at 65,535 edges on every strip, a bench entry of release 1.3 that the
-# sign-off's list of runs leaves out, since a mutant run of it would outlast the mutant check's time limit
+# the rate counters' saturation at 65,535 edges on every strip, a bench entry that the sign-off's list of
+# runs leaves out, since a mutant run of it would outlast the mutant check's time limit
 rate-saturation: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	@echo "rate counter saturation on the RTL"
 	@$(call simulation_files,$(RTL_RESULTS)/rate_saturation.f,$(CHECK_RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) \
@@ -414,7 +419,7 @@ rate-saturation: $(CHECK_SOURCES) | $(RTL_RESULTS)
 
 # SRAM power with each macro's enables in the joint states that their wiring allows, in place of the power
 # check's figure for them (signoff/pending), from the whole sign-off's output; a goal of 10 mW must fail it
-SRAM_POWER_ARGUMENTS = --lane $(BUILD)/signoff/hre_lane$(if $(SOURCES),_eco) --top $(BUILD)/signoff/hre_top$(if $(SOURCES),_eco) \
+SRAM_POWER_ARGUMENTS = --lane $(BUILD)/signoff/hre_lane --top $(BUILD)/signoff/hre_top \
   --liberty $(KIT)/sg13g2_sram/lib --rtl $(SOURCES)rtl
 sram-power: $(CHECK_SOURCES)
 	python3 scripts/sram_power.py $(SRAM_POWER_ARGUMENTS) --limit 120

@@ -58,10 +58,10 @@
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
       "+test=overflow,crowded",
-      "+test=buffers",
+      "+test=buffers,rate_bits",
       "+test=fine,dead_times",
       "+test=registers,rate_clears",
-      "+test=marks",
+      "+test=marks,future,counter_resets,early_reset",
       "+test=stops",
       "+test=random +seed=1",
       "+test=random +seed=2"

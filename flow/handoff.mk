@@ -30,8 +30,8 @@ kit_views = $(PLATFORM_DIR)lef/sg13g2_tech.lef $(PLATFORM_DIR)lef/sg13g2_stdcell
 handoff_session = HANDOFF=$(HANDOFF) LEVEL_DIR=$(SHIP_$(1)) $(call layout,$(1),$(2))
 
 # the scripts that write each level's final files
-FINAL_SCRIPT_hre_lane := $(if $(filter 1.2,$(RELEASE)),flow/finish.tcl,flow/function_eco.tcl)
-FINAL_SCRIPT_hre_top := $(if $(filter 1.2,$(RELEASE)),flow/finish.tcl,flow/function_eco_top.tcl)
+FINAL_SCRIPT_hre_lane := flow/finish.tcl
+FINAL_SCRIPT_hre_top := flow/finish.tcl
 
 # the lane's hand-off views, which the top's views and constraints are written against
 HANDOFF_LANE_VIEWS := $(HANDOFF)/hre_lane/hre_lane.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_lane/hre_lane_%.lib)
@@ -102,8 +102,8 @@ $(HANDOFF)/hre_lane/hre_lane.lef: $(SHIP_LANE)/hre_lane.lef
 $(HANDOFF)/hre_lane/hre_lane_%.lib: $(SHIP_LANE)/hre_lane_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
-LANE_VIEW_SCRIPT := $(if $(filter 1.2,$(RELEASE)),flow/abstract.tcl,flow/function_eco_views.tcl)
-LANE_VIEW_TARGET := $(if $(filter 1.2,$(RELEASE)),lane-views,eco-views)
+LANE_VIEW_SCRIPT := flow/abstract.tcl
+LANE_VIEW_TARGET := lane-views
 FROM_hre_lane.lef := $(SHIP_LANE)/hre_lane.lef $(SHIP_LANE)/final.odb $(LANE_VIEW_SCRIPT)
 HOW_hre_lane.lef := copy of the abstract that $(LANE_VIEW_SCRIPT) writes in its slow session (make $(LANE_VIEW_TARGET))
 NOTE_hre_lane.lef := write_abstract_lef -bloat_occupied_layers

@@ -59,6 +59,7 @@ model = "$lane_model"
 lef = "build/hre_lane/hre_lane.lef"
 gds = "build/hre_lane/final.gds"
 lib = { slow = "build/hre_lane/hre_lane_slow.lib", typical = "build/hre_lane/hre_lane_typ.lib", fast = "build/hre_lane/hre_lane_fast.lib" }
+report = "build/signoff/hre_lane/report.json"
 
 [[crossing]]
 scheme = "other"

@@ -11,6 +11,7 @@ package hre_model;
   localparam int COMPLETE_REACH = 168;
   localparam int LATE_FIRST = 172;
   localparam int LATE_LAST = 1781;
+  localparam int AHEAD_HELD = 7;
   localparam int COIN_REACH = 200;
   localparam int WRITE_DELAY = 11;
   localparam int STREAM_DELAY = RING_READ_DELAY;
@@ -240,6 +241,7 @@ package hre_model;
     bit unaligned_either;
     bit may_partial;
     bit optional;
+    longint renumbered [$];
     string faults [$];
 
     function new();
@@ -380,6 +382,7 @@ package hre_model;
       if (bcr) begin
         // a counter reset that renumbers the crossings sets every set mark anew
         renumbers = !numbered || number != BCID_LAST || phase != PHASES - 1;
+        if (renumbers) renumbered.push_back(cycle);
         numbered = 1;
         bcr_cycle = cycle;
         if (top_mark_pending) begin
@@ -413,20 +416,40 @@ package hre_model;
       return orbit_mod(accept.number - window_start(accept, lane));
     endfunction
 
+    // crossings from the accept to the start of a window that lies ahead of it, else 0
+    function int window_ahead(accept_info accept, int lane);
+      int distance;
+      distance = window_distance(accept, lane);
+      return (distance > LATE_LAST) ? ORBIT - distance : 0;
+    endfunction
+
+    // the first renumbering counter reset from the accept's cycle on, -1 if none
+    // The accept of the counter reset's own cycle still sees the old numbering.
+    function longint renumbered_after(accept_info accept);
+      foreach (renumbered[k]) if (renumbered[k] >= accept.cycle) return renumbered[k];
+      return -1;
+    endfunction
+
     // records of the window that the stream had not read when the window opened at edge cut
+    // Crossings that begin after a renumbering counter reset have no records. Where a second one follows within 519
+    // cycles, the records written between the two are not specified, and none are taken.
     function lane_outcome fragment(accept_info accept, int lane, bit late, longint cut);
       lane_outcome outcome;
       int start;
       int distance;
       int first;
       int place;
+      longint renumbering;
       outcome = new();
       start = window_start(accept, lane);
       distance = window_distance(accept, lane);
+      if (distance > LATE_LAST) distance -= ORBIT;
       first = accept.crossing - PHASES * distance;
+      renumbering = renumbered_after(accept);
       outcome.late = late;
       for (int j = 0; j < accept.window_length[lane]; j++) begin
         place = first + PHASES * j;
+        if (renumbering >= 0 && place > renumbering) continue;
         if (lanes[lane].crossings.exists(place)) begin
           if (lanes[lane].crossings[place].number != orbit_mod(start + j))
             faults.push_back($sformatf("window of event %0d lane %0d spans a renumbering", accept.event_index, lane));
@@ -439,12 +462,20 @@ package hre_model;
     endfunction
 
     // last stream read of the window, before which its fragment cannot be complete
+    // A window far ahead closes at once, and one that a renumbering counter reset overtakes when the stream has
+    // read the slots written before it.
     function longint window_end(accept_info accept, int lane);
       int distance;
+      longint last;
+      longint renumbering;
+      if (window_ahead(accept, lane) > AHEAD_HELD) return accept.cycle;
       distance = window_distance(accept, lane);
       if (distance > LATE_LAST) distance -= ORBIT;
-      return accept.crossing - PHASES * distance + PHASES * (accept.window_length[lane] - 1)
+      last = accept.crossing - PHASES * distance + PHASES * (accept.window_length[lane] - 1)
              + WRITE_DELAY + STREAM_DELAY + HITS_PER_CROSSING - 1;
+      renumbering = renumbered_after(accept);
+      if (renumbering >= 0 && renumbering + WRITE_DELAY + STREAM_DELAY < last) last = renumbering + WRITE_DELAY + STREAM_DELAY;
+      return last;
     endfunction
 
     // a lane holds up to WINDOWS admitted accepts until the top has read their fragments
@@ -499,7 +530,16 @@ package hre_model;
             if (!known) out.push_back(outcome);
           end
         end
-        if (distance > LATE_LAST) out.push_back(fragment(accept, lane, 0, 0));
+        if (distance > LATE_LAST && ORBIT - distance <= AHEAD_HELD) out.push_back(fragment(accept, lane, 0, 0));
+        if (distance > LATE_LAST && ORBIT - distance > AHEAD_HELD) begin
+          outcome = new();
+          outcome.late = 1;
+          out.push_back(outcome);
+        end
+        // one crossing past the bound, a renumbering counter reset in the accept's cycle or the next may hold it
+        if (distance == ORBIT - AHEAD_HELD - 1 && renumbered_after(accept) >= 0
+            && renumbered_after(accept) <= accept.cycle + 1)
+          out.push_back(fragment(accept, lane, 0, 0));
       end
       if (!present || accept.lane_either[lane]) begin
         outcome = new();

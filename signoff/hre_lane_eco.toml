@@ -1,96 +1,0 @@
-include = "signoff/hre_lane.limits.toml"
-design = "designs/hre_lane_eco.json"
-
-# release 1.3: the function change made by an ECO on the routed lane of release 1.2; synth is the
-# patched RTL synthesized afresh, which the ECO's netlist must equal
-[files]
-synth = "build/hre_lane_eco/synth.v"
-def = "build/hre_lane_eco/final.def"
-gds = "build/hre_lane_eco/final.gds"
-
-[frozen]
-start = "build/hre_lane/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.3 adds logic at 32 register inputs of the window selector on the routed lane of release 1.2; no start cell is moved, resized or removed"
-
-# the ECO's own targets (Hit readout engine implementation plan, section Functional ECO): the new logic maps to
-# 67 cells, and repair may buffer each of their outputs once; the nets whose pins change are the new logic's
-# own, the 73 release 1.2 nets that it reads, and the 32 register inputs, and the router may move as many
-# neighbours again
-[[goal]]
-figure = "cells_added"
-max = 134
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 400
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hre_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hre_lane_shift.sdc"]
-
-# lane port budgets: every north-edge port is a flop on both sides; the top
-# side takes 40% of the period, the release of rst_lhc_n 20% (see the plan)
-[[timing.port]]
-name = ["rst_lhc_n"]
-modes = ["func"]
-input_ns = [0.0, 1.663]
-
-[[timing.port]]
-name = ["acc_*", "cfg_*", "frag_*", "stat_*", "scan_*"]
-modes = ["func"]
-input_ns = [0.0, 3.327]
-output_ns = [0.0, 3.327]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# the bench runs the lane where it stands in the block, beside the top's memory
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["strip"]
-reason = "strip levels from the receiver are asynchronous; each bit is sampled on both edges and retimed"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in", "scan_out"]
-stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan and after the first global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the lane's test-mode input is part of its port list for the block's scan plan; nothing in the lane reads it, since its 138 clock gates take scan_en as their test enable"

@@ -19,6 +19,14 @@ out in `doc/images/hre_lane_eco_final.png`.*
 
 ## Status
 
+Release 1.4 is in progress: the change of release 1.3 is now part of the RTL
+and the testbench (`rtl/`, `tb/`), and both levels are built from them again
+with spare cells, a new placement of the top and new hand-off views. Until
+its release run, every figure below is that of release 1.3, which is commit
+8f76bfc and rebuilds from it (`git checkout 8f76bfc && make signoff`, which
+needs the RTL of release 1.2 in the lock); `make release-1.3` rebuilds its
+final layouts in `build/release_1.3` from that commit.
+
 Release 1.3 (commit 8f76bfc) is **signed off**; its build and sign-off inputs are
 those of commit 7882431, at which the release runs were made (run R037). It is
 release 1.2 with one change of function, made as an ECO on the routed lane:
@@ -139,8 +147,7 @@ figures of each configuration are in `runs/signoff.csv`.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `hre_pkg`, wrappers (`common/`), lane units (`lane/`), top units (`top/`) |
-| `tb/` | self-checking testbench of `hre_top` and its reference model, as in release 1.2 |
-| `eco/` | release 1.3: the patches of the RTL and of the testbench, and the ECO's added logic |
+| `tb/` | self-checking testbench of `hre_top` and its reference model |
 | `tests/` | own test inputs (`cases/`), testbenches of the own checks, cell stand-ins, the stop-restart and late-synchronizer runs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage, per-level settings, corner factors, the functional ECO, hand-off views |
@@ -161,14 +168,13 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make lane-final`, `make top-final` | release 1.2: synthesis through routing, ECO, fill, GDS and (for the lane) the views the top reads |
-| `make eco-sources`, `make eco` | release 1.3: the patched copies of the RTL and testbench in `build/eco/`, the patched RTL synthesized afresh, the ECO of the lane, its views and the block's GDS |
-| `make own-checks` | the project's own checks on the final layouts of release 1.3 (`RELEASE=1.2` for those of release 1.2) |
+| `make lane-final`, `make top-final` | synthesis through routing, ECO, fill, GDS and (for the lane) the views the top reads |
+| `make release-1.3` | the final layouts of release 1.3, rebuilt from its commit in `build/release_1.3` |
+| `make own-checks` | the project's own checks on the final layouts |
 | `make stop-restart`, `make stop-restart-netlist` | the stop-restart simulation on the RTL and on the final netlists |
 | `make handoff` | the hand-off views of both levels, read back once |
 | `make cell-breakdown`, `make worst-paths` | cells added by each layout stage, and the worst paths of each level |
-| `make signoff` | rebuilds both levels of release 1.2, applies the ECO, runs the whole sign-off of `hre_lane_eco`, then of `hre_top_eco`, then the own checks |
-| `make signoff-1.2` | the whole sign-off of release 1.2's configurations on its rebuilt databases |
+| `make signoff` | rebuilds both levels and release 1.3's final layouts, runs the whole sign-off of `hre_lane`, then of `hre_top`, then the own checks |
 | `make ci` | everything CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. It checks the design
