@@ -58,6 +58,22 @@ set supply_pin_layers {TopMetal1}
 set place_density 0.66
 set unbuffered_nets {}
 
+# spare cells (plan, section Spare cells): a lattice of 280 um holds every logic cell within 140 um of an
+# island; the mix follows the cells of release 1.3's ECO, and the sampler's rows stay clear, since the
+# sampling spread is made there
+set spare_prefix spare_
+set spare_pitch 280.0
+set spare_logic {
+  sg13g2_buf_2 2 sg13g2_nand2b_1 2 sg13g2_nand3_1 1 sg13g2_nand2_1 1 sg13g2_and2_1 1 sg13g2_a21o_1 1 sg13g2_inv_2 1
+}
+set spare_flops {sg13g2_sdfrbpq_1 1}
+set spare_tie_fanout 8
+set spare_keepouts {u_sampler.g_strip* 10.0}
+set spare_macro_clearance $macro_halo
+# the side channels beside the macros carry the lane's vertical traffic, and islands keep 60 um off their ends
+set spare_macro_channels 1
+set spare_channel_margin 60.0
+
 # clock tree and repair
 set repair_corners {slow fast}
 set clocks {clk_lhc}

@@ -74,6 +74,21 @@ set supply_pin_layers {TopMetal2}
 set place_density 0.60
 set unbuffered_nets {}
 
+# spare cells (plan, section Spare cells): a lattice of 450 um holds every logic cell of the band within
+# 225 um of an island, with the lane's mix; the row of strip buffers under the lanes and the first 30 um
+# above them, where the lanes' north pins leave, stay clear
+set spare_prefix spare_
+set spare_pitch 450.0
+set spare_logic {
+  sg13g2_buf_2 2 sg13g2_nand2b_1 2 sg13g2_nand3_1 1 sg13g2_nand2_1 1 sg13g2_and2_1 1 sg13g2_a21o_1 1 sg13g2_inv_2 1
+}
+set spare_flops {sg13g2_sdfrbpq_1 1}
+set spare_tie_fanout 8
+set spare_keepouts {u_lane* 30.0}
+set spare_macro_clearance $macro_halo
+set spare_macro_channels 0
+set spare_channel_margin 0.0
+
 # clock tree and repair
 set repair_corners {slow fast}
 set clocks {clk_lhc clk_cfg clk_ro}

@@ -32,7 +32,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
 	$(call layout_stage,$(1),pdn)
 
 $(BUILD)/$(1)/place.stamp: FORCE $(BUILD)/$(1)/pdn.odb
-	@$(STAMP) $$@ flow/place.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl flow/scan_stitch.tcl \
+	@$(STAMP) $$@ flow/place.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl flow/scan_stitch.tcl flow/spares.tcl \
 	  constraints/$(1)_func.sdc $(PLATFORM_RC) $(BUILD)/$(1)/pdn.stamp "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp

@@ -107,6 +107,11 @@ foreach tie [$block getInsts] {
 global_connect
 puts "tie cells: $tie_cells for $tied_pins constant pins of the SRAMs"
 
+# spare islands among the globally placed cells, which legalization then places around them
+if {[info exists spare_pitch]} {
+  source flow/spares.tcl
+}
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 if {$unbuffered_nets ne {}} {

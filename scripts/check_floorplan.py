@@ -70,7 +70,8 @@ def setting(settings, name):
     return settings[name]
 
 
-def read_figures(path):
+def read_figures(path, required=("cell_area_um2", "core_area_um2", "macro_area_um2", "free_area_um2",
+                                  "utilization_free", "utilization_core", "flops", "cells")):
     figures = {}
     try:
         with open(path) as handle:
@@ -81,8 +82,7 @@ def read_figures(path):
                 figures[words[0]] = float(words[1])
     except OSError as error:
         raise Unreadable(f"{path}: {error}")
-    for key in ("cell_area_um2", "core_area_um2", "macro_area_um2", "free_area_um2",
-                "utilization_free", "utilization_core", "flops", "cells"):
+    for key in required:
         if key not in figures:
             raise Unreadable(f"{path}: no figure {key}")
     return figures
@@ -199,7 +199,7 @@ def union_area(boxes):
     return area
 
 
-def check_utilization(report, figures, layout, sizes, settings):
+def check_utilization(report, figures, layout, sizes, settings, spare_figures):
     print("utilization after global placement of the scan netlist")
     for key in ("cells", "flops", "flop_share_cells", "cell_area_um2", "core_area_um2", "macro_area_um2",
                 "free_area_um2", "utilization_free", "utilization_core"):
@@ -248,6 +248,17 @@ def check_utilization(report, figures, layout, sizes, settings):
     report.expect(abs(utilization_core - equivalent_core) <= UTILIZATION_TOLERANCE,
                   f"utilization with macros {utilization_core:.3f} within {equivalent_core:.3f}"
                   f" +-{UTILIZATION_TOLERANCE}")
+
+    # the spare islands come after global placement and are left out of the figures above
+    prefix = setting(settings, "spare_prefix")[0]
+    spares = sum(1 for name in layout["components"] if name.startswith(prefix))
+    report.figure("spare cells", spares)
+    report.expect(spares == spare_figures["spare_cells"],
+                  f"the layout holds the {spare_figures['spare_cells']:.0f} spare cells of the spare report")
+    with_spares = (figures["cell_area_um2"] + spare_figures["spare_area_um2"]) / free_area
+    report.figure("utilization with spares, free area", f"{with_spares:.4f}")
+    report.expect(abs(with_spares - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"utilization with spares {with_spares:.3f} within {TARGET_UTILIZATION} +-{UTILIZATION_TOLERANCE}")
 
 
 def check_macros(report, layout, sizes, settings):
@@ -448,8 +459,13 @@ def check_scan(report, layout, settings, chain_file):
         else:
             report.expect(False, f"the chain from {port} ends at {end or 'no scan_out'} after {len(members)} flops")
     report.expect(chains == SCAN_CHAINS, f"{chains} chains from scan_in to scan_out, {SCAN_CHAINS} in the floorplan")
-    off = sorted(flops - set(on_chain))
-    report.expect(not off, f"every flop on a chain ({len(off)} not, such as {' '.join(off[:3])})")
+    # spare flops are held in reset with their clock tied, and a chain through one would be cut by it
+    prefix = setting(settings, "spare_prefix")[0]
+    spares = {name for name in flops if name.startswith(prefix)}
+    report.figure("spare flops", len(spares))
+    report.expect(not spares & set(on_chain), f"no spare flop on a chain ({len(spares & set(on_chain))} are)")
+    off = sorted(flops - set(on_chain) - spares)
+    report.expect(not off, f"every flop but the spares on a chain ({len(off)} not, such as {' '.join(off[:3])})")
 
     try:
         with open(chain_file) as handle:
@@ -486,6 +502,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/hre_lane/place.def")
     parser.add_argument("--utilization", default="build/hre_lane/reports/place_utilization.txt")
     parser.add_argument("--chains", default="build/hre_lane/scan_chains.txt")
+    parser.add_argument("--spares", default="build/hre_lane/reports/spare_figures.txt")
     sram_lef = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     parser.add_argument("--lef", nargs="+", help="LEF files of the macros",
                         default=[os.path.join(sram_lef, master + ".lef") for master in ORIENTATIONS])
@@ -496,12 +513,13 @@ def main():
         settings = read_settings(arguments.settings)
         sizes = read_sizes(arguments.lef, settings)
         figures = read_figures(arguments.utilization)
+        spare_figures = read_figures(arguments.spares, ("spare_cells", "spare_area_um2"))
         layout = read_def(arguments.def_file)
     except Unreadable as error:
         print(f"FAIL  cannot run: {error}")
         return 2
 
-    check_utilization(report, figures, layout, sizes, settings)
+    check_utilization(report, figures, layout, sizes, settings, spare_figures)
     check_macros(report, layout, sizes, settings)
     check_pins(report, layout, settings)
     check_sampler(report, layout)

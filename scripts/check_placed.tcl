@@ -76,10 +76,37 @@ outcome sdc_names [expr {!$read}] [expr {$read ? $message : "every name in $sdc 
 # unconstrained endpoints
 # check_setup also lists ends that only a set_max_delay bounds, so an end with a finite slack is taken as
 # bounded, and a forwarded clock's port is a clock and no end
+# a spare flop has its clock pin tied low by a tie cell, so it is an unclocked register by design
+proc tied_spare_clock {pin_name} {
+  if {![string match $::spare_prefix* $pin_name]} {
+    return 0
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc setup_gaps {report} {
   set count 0
+  set section {}
   foreach line [split $report "\n"] {
-    if {[regexp {^Warning: There (?:is|are) ([0-9]+) } $line -> number]} { incr count $number }
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) (.*)$} $line -> number section]} {
+      incr count $number
+    } elseif {[string match {*unclocked register/latch pins*} $section] && [tied_spare_clock [string trim $line]]} {
+      incr count -1
+    }
   }
   return $count
 }

@@ -6,6 +6,13 @@ synth = "build/hre_lane/synth.v"
 def = "build/hre_lane/final.def"
 gds = "build/hre_lane/final.gds"
 
+# the chip's floorplan keeps the lane's outline, pins and pin order of release 1.3, whose final layout make
+# rebuilds from its commit (make release-1.3)
+[frozen]
+start = "build/release_1.3/src/build/hre_lane_eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 is a respin of release 1.3 inside the same outline, with the same pins in the same order"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hre_lane_func.sdc"]

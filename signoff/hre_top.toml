@@ -11,6 +11,13 @@ synth = "build/hre_top/synth.v"
 def = "build/hre_top/final.def"
 gds = "build/hre_top/final.gds"
 
+# the chip's floorplan keeps the block's outline, pins and pin order of release 1.3, whose final layout make
+# rebuilds from its commit (make release-1.3)
+[frozen]
+start = "build/release_1.3/src/build/hre_top_eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 is a respin of release 1.3 inside the same outline, with the same pins in the same order"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hre_top_func.sdc"]
