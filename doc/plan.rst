@@ -1066,6 +1066,108 @@ The placement stage lists every chain with its flops in
 ``build/LEVEL/scan_chains.txt``, and ``make scan-shift`` flushes every chain
 in simulation.
 
+Spare cells
+-----------
+
+Release 1.4 gives both levels spare cells, so that a later change of
+function can be made in the metal layers alone. They stand in islands on a
+lattice over each level's placed logic. The lattice's pitch p is the same in x
+and in y, its rows stand p/2 apart, and every other row is offset by p/2. No
+point is then more than p/2 from a node, counted as the Manhattan distance
+that a route runs.
+
+The pitch follows from the wire that a metal-only change may add without
+repair. Such a change moves a net to a spare gate and back, so it adds two
+wires of up to the distance to the nearest island each, driven by spare
+gates of drive 1. At the slow corner a gate of drive 1 takes about 4.4 ps per
+fF of load (``sg13g2_nand2_1``, ``sg13g2_a21o_1``), and a signal wire holds
+0.173 fF/um, which gives 0.75 ps/um at the driver. The wire also slows the
+input ramp of the next gate by 1.07 ps/um, of which about 0.4 reaches its
+output, so each micron costs about 1.18 ps. The added delay is held to what
+leaves at least 50 ps of the level's worst setup slack of release 1.3 (R037):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst setup slack of release 1.3
+     - added wire
+     - delay at 1.18 ps/um
+     - greatest distance to an island
+     - pitch
+   * - lane
+     - +0.404 ns
+     - 280 um
+     - 0.33 ns
+     - 140 um
+     - 280 um
+   * - top
+     - +0.584 ns
+     - 450 um
+     - 0.53 ns
+     - 225 um
+     - 450 um
+
+Slew and capacitance do not bind at these lengths: 280 um and a few pins
+load a gate of drive 1 with about 60 fF, against its limit of 300 fF.
+
+A lattice node gets an island where logic lies within p/2 of it and a free
+row segment lies within p/4. The macros break the lattice, so an island is
+added beside the logic cell farthest from every island until every logic cell
+is within p/2. Three kinds of region stay clear of islands:
+
+- the macros with their halos. In the lane the keep-out spans the whole width
+  beside each macro and 60 um beyond it, since the side channels carry every
+  wire between the south band and the north edge, and islands at their ends
+  overflowed the global route by one track (R043);
+- the lane's sampler rows and 10 um around them, where the sampling spread is
+  made;
+- in the top, the row of strip buffers under the lanes and the first 30 um
+  above the lanes, where the lanes' north pins leave.
+
+The logic cells inside these regions are served from islands at their edges,
+and their greatest distance is reported apart.
+
+Each island holds the cells that the functional ECO of release 1.3 used most
+(section Functional ECO), in about their shares. Of its 102 cells, 29 were
+buffers, 18 ``nand2b``, 10 ``nand3``, 9 ``nand2``, 9 ``and2``, 8 ``a21o`` and
+7 inverters, and the remaining 12 were of seven kinds used once to three
+times. An island therefore holds two ``sg13g2_buf_2``, two
+``sg13g2_nand2b_1``, one each of ``sg13g2_nand3_1``, ``sg13g2_nand2_1``,
+``sg13g2_and2_1``, ``sg13g2_a21o_1`` and ``sg13g2_inv_2``, and one
+``sg13g2_sdfrbpq_1``, the one flop kind of both levels (scan, with
+asynchronous reset). The rarer kinds are made from these by De Morgan's
+rules. Every input is tied low by the island's own ``sg13g2_tielo`` cells,
+at most eight pins each, since the library's fanout limit is 8; this takes
+three. One ``sg13g2_tiehi`` is left with its output open for a change that
+needs a 1. An island is 14 cells in one row, 46.08 um long.
+
+The spare flop's reset pin is tied low, so it is held in reset and its output
+is 0 in every simulation, and its clock pin is tied low, so it is no sink of
+a clock tree. It sits in no scan chain, and the chain lengths are those of
+release 1.3. The islands are made by the placement stage after global
+placement and before legalization, from a script that finds the logic,
+macros and keep-outs by query. Their cells are named ``spare_II_CC`` (island
+and cell), take their row's orientation, and are marked firm and don't-touch,
+as are their tie nets, so that no later stage (repair, clock tree, hold
+repair, the ECO stage, decap and fill) sizes, moves, buffers or removes them.
+Spare outputs carry no net, so they hold no wire and no antenna. The
+project's floorplan check counts the islands and reports the lane's
+utilization with and without them.
+
+In the layouts of R043 the lane has 24 islands (336 cells, 1.7% of its
+cells), and the top 19 (266 cells, 1.7%). Every logic cell outside the
+keep-outs lies within 140 um of an island in the lane and 225 um in the top.
+The lane's utilization after global placement is 55.8% without the spares and
+56.4% with them, within the floorplan's 56% +-2%.
+
+What the spares can carry: the 24 lane islands hold 240 gates and 48
+buffers. A change of release 1.3's size, 67 gates and 35 buffers in the
+window selector, finds three islands within 140 um of the registers it
+changes, 30 gates and 6 buffers, so about a third of it fits without wires
+longer than the budget. A change of that size spread over the lane, or a
+third of it in one place, fits whole.
+
 Verification
 ------------
 

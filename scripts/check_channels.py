@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--settings", nargs="+", default=["flow/hre_lane.tcl"])
     parser.add_argument("--lane-def", default="build/hre_lane/place.def")
     parser.add_argument("--utilization", default="build/hre_lane/reports/place_utilization.txt")
+    parser.add_argument("--spares", default="build/hre_lane/reports/spare_figures.txt")
     parser.add_argument("--top-def", required=True)
     sram_lef = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     parser.add_argument("--lef", nargs="+", default=[os.path.join(sram_lef, master + ".lef")
@@ -54,6 +55,7 @@ def main():
         settings = check_floorplan.read_settings(arguments.settings)
         sizes = check_floorplan.read_sizes(arguments.lef, settings)
         figures = check_floorplan.read_figures(arguments.utilization)
+        spare_figures = check_floorplan.read_figures(arguments.spares, ("spare_cells", "spare_area_um2"))
         lane = check_floorplan.read_def(arguments.lane_def)
         top = check_floorplan.read_def(arguments.top_def)
         size = lane_size(lane)
@@ -61,7 +63,7 @@ def main():
         print(f"FAIL  cannot run: {error}")
         return 2
 
-    check_floorplan.check_utilization(report, figures, lane, sizes, settings)
+    check_floorplan.check_utilization(report, figures, lane, sizes, settings, spare_figures)
     check_channels(report, top, size)
 
     if report.misses:

@@ -34,12 +34,20 @@ if {$missing ne {}} {
 if {$mode eq "shift"} {
   set enables [get_pins -hierarchical */SCE]
   set loose {}
+  set spares 0
   foreach pin $enables {
+    # a spare flop's enable is tied low with the rest of its inputs; it is on no chain and its clock is tied
+    set cell [get_cells -of_objects $pin]
+    if {[string match spare_* [get_property $cell name]] && [sta::pin_sim_logic_value $pin] eq "0"} {
+      incr spares
+      continue
+    }
     if {[sta::pin_sim_logic_value $pin] ne "1"} {
       lappend loose [get_full_name $pin]
     }
   }
-  say [format "%-34s %d of %d" "scan enables not held high" [llength $loose] [llength $enables]]
+  say [format "%-34s %d of %d, %d spare flops tied low" "scan enables not held high" [llength $loose] \
+    [expr {[llength $enables] - $spares}] $spares]
   if {$loose ne {} || $enables eq {}} {
     say "FAIL [llength $loose] scan enables are not held high in shift, such as [join [lrange $loose 0 4] {, }]"
     incr failures
