@@ -52,6 +52,13 @@ $(BUILD)/%/equiv/synth.pass: $(BUILD)/%/equiv/synth.yaml
 	  || { tail -5 $(BUILD)/$*/equiv/synth.log; exit 1; }
 	grep -h '$(EQUIV_VERDICT)' $(BUILD)/$*/equiv/synth.log | tee $@
 
+# the design that ships, which the own checks and the hand-off read
+SHIP_LANE := $(LANE)
+SHIP_TOP := $(TOP)
+SHIP_hre_lane := $(SHIP_LANE)
+SHIP_hre_top := $(SHIP_TOP)
+SOURCES :=
+
 # layout stages
 -include flow/layout.mk
 
@@ -135,13 +142,6 @@ $(LANE) $(TOP):
 STOP_SEEDS ?= 1 2 3 4 5
 stop-restart: $(CHECK_SOURCES)
 	SEEDS="$(STOP_SEEDS)" BUILD=$(BUILD)/stop_restart SOURCES=$(or $(SOURCES),.) tests/stop_restart/run.sh
-
-# the design that ships, which the own checks and the hand-off read
-SHIP_LANE := $(LANE)
-SHIP_TOP := $(TOP)
-SHIP_hre_lane := $(SHIP_LANE)
-SHIP_hre_top := $(SHIP_TOP)
-SOURCES :=
 
 # sign-off on the sources, bench, coverage and mutants of both levels
 SIGNOFF_CORES ?= 8

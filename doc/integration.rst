@@ -15,23 +15,14 @@ edge. Ports, registers and protocols are specified in Hit readout engine
 interface, and the floorplan, clocking, scan and power grid are derived in
 Hit readout engine implementation plan.
 
-Release 1.2 is the design of release 1.1 with the ring accessed only when
-it is used and clock gates on the banks that hold, at 46.11 mW against
-161.5 mW. Its floorplan, pin placement, power grid and the scripts that make
-them are those of release 1.1, so the outline, pin, supply strap and
-TopMetal2 figures below, taken from the layouts of release 1.1 in run R023,
-hold for it. The figures on static IR drop, clocks and scan are from the
-layouts of release 1.2, built and signed off from a clean checkout of commit
-59fd3f7 in run R032, which also writes and reads back the hand-off views.
-
-Release 1.3 changes the window selector of each lane by an ECO on the routed
-lane of release 1.2 (Hit readout engine releases, section Release 1.3). Its
-ports, pins, pin order, outline, clock tree and placement are those of
-release 1.2, and the top's layout is unchanged, so every figure below holds
-for release 1.3 where it is not given anew from run R037. The lane's views
-differ from those of release 1.2 only in the delays inside the lane, and the
-hand-off views of release 1.3 are written from the ECO'd lane and from the
-block with it.
+Release 1.4 is the design of release 1.3, whose window selector change is
+now part of the RTL, built again from its sources with spare cells and the
+top placed along its data flow. Its outline, pins and pin order are those of
+release 1.3, as the read-back of its LEF view confirms (run R041). The
+figures on clocks and the hand-off views below are from the layouts of
+release 1.4 built at commit f4661bb in run R041, which is not a release run.
+Every other figure is from the run named beside it, on the layouts of an
+earlier release, and has not been measured on the layout of release 1.4.
 
 Outline
 -------
@@ -283,15 +274,15 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` on release 1.3 in run R037. The
-check times the top with the four lanes' netlists and extracted wires, from
-each clock pin to the clock pin of every register and SRAM. The wires are
-scaled by 1.11 at the slow corner (1.08 V, 125 C), 1.00 at the typical corner
-(1.20 V, 25 C) and 0.89 at the fast corner (1.32 V, -40 C). Insertion is the
-latest arrival at any register or SRAM. Skew is the spread across the flops
-of the top and all four lanes, without the SRAMs, which may be clocked early
-or late on purpose. The limits are those of Hit readout engine
-implementation plan, section Timing budgets.
+The figures were measured by ``make clock-check`` in run R041. The check times
+the top with the four lanes' netlists and extracted wires, from each clock pin
+to the clock pin of every register and SRAM. The wires are scaled by 1.11 at
+the slow corner (1.08 V, 125 C), 1.00 at the typical corner (1.20 V, 25 C) and
+0.89 at the fast corner (1.32 V, -40 C). Insertion is the latest arrival at
+any register or SRAM. Skew is the spread across the flops of the top and all
+four lanes, without the SRAMs, which may be clocked early or late on purpose.
+The limits are those of Hit readout engine implementation plan, section
+Timing budgets.
 
 .. list-table::
    :header-rows: 1
@@ -304,33 +295,27 @@ implementation plan, section Timing budgets.
      - Limit
    * - ``clk_lhc``
      - func
-     - 3.103 ns, 0.487 ns
-     - 1.920 ns, 0.285 ns
-     - 1.239 ns, 0.180 ns
+     - 2.948 ns, 0.368 ns
+     - 1.810 ns, 0.213 ns
+     - 1.171 ns, 0.146 ns
      - 5.1 ns, 0.7 ns
    * - ``clk_ro``
      - func
-     - 1.345 ns, 0.035 ns
-     - 0.826 ns, 0.013 ns
-     - 0.533 ns, 0.016 ns
+     - 1.209 ns, 0.063 ns
+     - 0.735 ns, 0.023 ns
+     - 0.466 ns, 0.008 ns
      - 2.7 ns, 0.5 ns
    * - ``clk_cfg``, from the ``clk_lhc`` pin
      - func
-     - 2.907 ns, 0.018 ns
-     - 1.808 ns, 0.012 ns
-     - 1.180 ns, 0.008 ns
-     - none
-   * - ``clk_cfg_out``, rising edge at the port after ``clk_lhc``'s at its pin
-     - func
-     - 3.100 ns
-     - 1.926 ns
-     - 1.255 ns
+     - 3.299 ns, 0.014 ns
+     - 2.039 ns, 0.006 ns
+     - 1.332 ns, 0.005 ns
      - none
    * - ``clk_scan``
      - shift
-     - 4.485 ns, 1.769 ns
-     - 2.709 ns, 1.088 ns
-     - 1.698 ns, 0.696 ns
+     - 4.189 ns, 0.979 ns
+     - 2.531 ns, 0.601 ns
+     - 1.607 ns, 0.392 ns
      - none
 
 The arrival ranges by region are given below for balancing the chip's trees
@@ -346,63 +331,86 @@ against the block.
      - Fast
    * - ``clk_lhc``
      - top flops (2,284)
-     - 2.837 to 3.103 ns
-     - 1.760 to 1.920 ns
-     - 1.147 to 1.239 ns
+     - 2.743 to 2.948 ns
+     - 1.690 to 1.810 ns
+     - 1.100 to 1.171 ns
    * - ``clk_lhc``
      - lane flops (4 x 3,843)
-     - 2.615 to 2.823 ns
-     - 1.633 to 1.765 ns
-     - 1.058 to 1.148 ns
+     - 2.580 to 2.809 ns
+     - 1.597 to 1.753 ns
+     - 1.025 to 1.140 ns
    * - ``clk_lhc``
      - SRAM clock pins (19)
-     - 2.638 to 3.076 ns
-     - 1.642 to 1.901 ns
-     - 1.062 to 1.225 ns
+     - 2.609 to 2.892 ns
+     - 1.607 to 1.778 ns
+     - 1.046 to 1.149 ns
    * - ``clk_ro``
      - top flops (290)
-     - 1.310 to 1.345 ns
-     - 0.813 to 0.826 ns
-     - 0.517 to 0.533 ns
+     - 1.146 to 1.209 ns
+     - 0.712 to 0.735 ns
+     - 0.458 to 0.466 ns
    * - ``clk_ro``
      - SRAM clock pins (2)
-     - 1.169 to 1.332 ns
-     - 0.712 to 0.819 ns
-     - 0.448 to 0.523 ns
+     - 1.017 to 1.193 ns
+     - 0.623 to 0.723 ns
+     - 0.394 to 0.452 ns
    * - ``clk_cfg``
      - top flops (192)
-     - 2.889 to 2.907 ns
-     - 1.796 to 1.808 ns
-     - 1.171 to 1.180 ns
+     - 3.286 to 3.299 ns
+     - 2.032 to 2.039 ns
+     - 1.326 to 1.332 ns
    * - ``clk_scan``
      - top flops (2,767)
-     - 2.716 to 4.485 ns
-     - 1.622 to 2.709 ns
-     - 1.002 to 1.698 ns
+     - 3.210 to 4.189 ns
+     - 1.930 to 2.531 ns
+     - 1.215 to 1.607 ns
    * - ``clk_scan``
      - lane flops (4 x 3,843)
-     - 3.903 to 4.205 ns
-     - 2.353 to 2.555 ns
-     - 1.504 to 1.607 ns
+     - 3.754 to 4.050 ns
+     - 2.275 to 2.474 ns
+     - 1.458 to 1.572 ns
    * - ``clk_scan``
      - SRAM clock pins (21)
-     - 3.875 to 4.458 ns
-     - 2.303 to 2.691 ns
-     - 1.422 to 1.684 ns
+     - 3.850 to 4.133 ns
+     - 2.322 to 2.499 ns
+     - 1.439 to 1.581 ns
 
-The ``clk_cfg_out`` edge leaves the block 0.19 to 0.21 ns after the
-``clk_cfg`` edge at the slave's flops at the slow corner, 0.12 to 0.13 ns at
-the typical corner and 0.08 ns at the fast corner. The clock check
-reports ``clk_cfg_out`` in the func mode only, so no figure was measured for
-it in shift, where it carries ``clk_scan``.
+The forwarded clock's rising edge leaves on ``clk_cfg_out`` after the edge of
+its source at the block's pin by the delays below, early and late, as the
+flat timing check (``make flat-timing``, and the read-back of ``make
+handoff`` at the typical corner) reports them in run R041. The flat check
+reads the block's constraints, so the figures include the 5% derates, the
+slew of ``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Source
+     - Slow
+     - Typical
+     - Fast
+   * - func
+     - ``clk_lhc``
+     - 3.093 to 3.501 ns
+     - 1.905 to 2.166 ns
+     - 1.238 to 1.414 ns
+   * - shift
+     - ``clk_scan``
+     - 3.802 to 4.268 ns
+     - 2.316 to 2.608 ns
+     - 1.495 to 1.689 ns
+
+At the slow corner the late edge leaves 0.20 ns after the ``clk_cfg`` edge at
+the slave's flops, 0.13 ns at the typical corner and 0.08 ns at the fast
+corner.
 
 Each lane's own insertion, from its ``clk_lhc`` pin to its registers, is part
 of the figures above. The lane's Liberty views give it as the minimum and
-maximum clock tree path at the smallest input slew: 1.105 to 1.386 ns at the
-slow corner, 0.690 to 0.867 ns at the typical corner and 0.450 to 0.565 ns at
-the fast corner. These views were written by ``make lane-views`` from the
-lane layout of run R032. The lane's clock gates sit in its tree, so its
-insertion is about 0.35 ns longer than in release 1.1.
+maximum clock tree path at the smallest input slew: 1.267 to 1.503 ns at the
+slow corner, 0.788 to 0.948 ns at the typical corner and 0.513 to 0.627 ns at
+the fast corner, in both modes. These views were written by ``make
+lane-views`` and ``make handoff`` in run R041.
 
 Port budgets
 ------------
@@ -487,12 +495,10 @@ on every clock.
      -
 
 The hand-off SDC writes each mean as a reference register, the one whose
-arrival lies nearest the mean at every corner. The views of release 1.2 are
-written in run R032, and their reference registers are not given here. In
-the views of an earlier layout (commit 6b6a559) they were
-``u_accept.entry_coin[0][11]`` for ``clk_lhc``, ``u_axi.bridge_wdata[20]``
-for ``clk_cfg``, ``u_readout.entry_data[0][9]`` for ``clk_ro`` and
-``u_accept.lost_count[20]`` for ``clk_scan``. They can change with every
+arrival lies nearest the mean at every corner. In the views of run R041 they
+are ``u_builder.data_q[0][14]`` for ``clk_lhc``, ``u_axi.bridge_wdata[17]``
+for ``clk_cfg``, ``u_readout.entry_data[3][31]`` for ``clk_ro`` and
+``u_builder.crc_word[28]`` for ``clk_scan``. They can change with every
 layout, so the chip must take them from the SDC of the views it uses.
 
 Lane port budgets
@@ -746,45 +752,62 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from the final databases and
 committed files, lists each view with the checksums of its sources, and reads
-every view back once.
+every view back once. Each level has 15 views.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Built from
      - Read back
      - Not checked
    * - GDS
+     - ``LEVEL.gds``
      - the final GDS with fill, the block's with the four lanes and the SRAMs
        merged in
      - top cell, outline and every instance of the final DEF, each master
        with a layout
      - DRC, LVS and the shapes themselves
    * - LEF
+     - ``LEVEL.lef``
      - an abstract of the final database with every used layer obstructed
        (the lane's is the one that the top was built against)
      - one macro of the die's size, signal pins on the floorplan's edges and
        layers, supply pins, obstructions
      - antenna values, pin shapes against the GDS
-   * - Liberty, slow, typical and fast
+   * - Liberty, func
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - a timing model of the func mode, one session for each corner with its
-       parasitics, without the input driver
-     - cell and pins, voltage and temperature, clock insertion arcs, arc sets
-     - the delay values against a timing run
+       parasitics, without the input driver (the lane's are the views that
+       the top was built against)
+     - cell and pins, voltage and temperature, clock insertion arcs, the
+       arcs of every pin, the arc of ``clk_cfg_out``
+     - the delays other than those of ``clk_cfg_out``
+   * - Liberty, shift
+     - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_typ.lib``,
+       ``LEVEL_shift_fast.lib``
+     - a timing model of the shift mode with ``scan_en`` free, one session
+       for each corner, the top's against the lane's shift views
+     - as for func, and the arcs of the scan ports
+     - as for func
    * - netlist
+     - ``LEVEL.v``
      - the final netlist
      - linked at the typical corner, every instance with a timing model
      - function and timing
    * - netlist with supplies
+     - ``LEVEL_pg.v``
      - the final database, every instance with its supply pins
      - every supply pin on ``VDD`` or ``VSS``
      - LVS against the GDS
    * - SPEF, slow, typical and fast
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - the final extraction with every R and C scaled by 1.11, 1.00 and 0.89
      - every driven net annotated, the total capacitance scaled by the factor
      - the extraction against another extractor
    * - SDC, func and shift
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the committed constraints, written with the clock tree, the slow and
        fast views and the parasitics loaded, which fixes the reference
        registers
@@ -792,24 +815,142 @@ every view back once.
      - slack, and the ports without a delay (clocks, resets, strips, stops)
 
 The SPEF corners share one extraction because the PDK's extraction rules
-hold one process corner. The Liberty views model the func mode alone. They
-give no arc to ``clk_cfg_out``, ``clk_scan``, ``scan_en``, ``scan_mode``,
-``scan_in`` or ``scan_out``, nor to ``s_axi_araddr[1:0]`` and
-``s_axi_awaddr[1:0]``, which the slave ignores. Chip timing through the
-Liberty view therefore does not see the forwarded clock, whose edge is given
-under Clocks, and shift is timed with the netlist, the SPEF and the shift
-SDC.
+hold one process corner. The read-back lists the arcs of each Liberty view
+in its log folder, by pin, and fails a view in which a pin other than those
+below has no arc, or a required arc is missing.
 
-The views of release 1.2 are written and read back by ``make handoff`` in run
-R032 at commit 59fd3f7, after its sign-off in the same clone. No figure in
-these notes is taken from a hand-off view. The views of releases 1.1 and 1.0
-were written and read back from their release commits (runs R025 and R021).
+.. list-table::
+   :header-rows: 1
+
+   * - Block view
+     - Required arcs
+     - Pins without arcs
+   * - func
+     - ``clk_cfg_out``, clock to output from the rising edge of ``clk_lhc``
+     - ``clk_scan``, ``scan_en``, ``scan_mode``, ``scan_in``, and
+       ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``, which the slave
+       ignores
+   * - shift
+     - ``scan_in`` and ``scan_en``, setup and hold to ``clk_scan``;
+       ``scan_out``, clock to output from ``clk_scan``; ``clk_cfg_out``,
+       combinational from ``clk_scan``
+     - ``clk_lhc``, ``clk_ro``, ``scan_mode``, the resets and stop requests,
+       and the functional inputs, which reach only the scan flops' functional
+       data pins
+
+In run R041 the func views of the block have 117 hold, 510 setup and 174
+clock-to-output arc sets, and its shift views 15 hold, 399 setup, 172
+clock-to-output and 4 combinational arc sets. The lanes' shift views give
+``scan_in``, ``scan_en`` and ``scan_out`` their arcs to the lane's clock pin,
+which carries ``clk_scan`` in this mode. Four ``scan_in`` pins of the block
+have their checks on the falling edge of ``clk_scan``, since lane chain 0 is
+headed by falling-edge flops.
+
+The timing model gives no arc to a port on which a clock leaves. The arcs of
+``clk_cfg_out`` are therefore taken from a second model, written in the same
+session without the clock on that port: in func also without ``clk_cfg``, so
+that the divider's output is data launched by ``clk_lhc``, and in shift
+without ``clk_scan``, so that the clock reaches the port through the mux as
+data. The func arc thus holds the block's ``clk_lhc`` insertion to the
+divider, the divider and the ``clk_cfg`` tree up to the port.
+
+Like every arc of the views, it is written without derates. The chip's own
+derates then apply to it as to any cell delay.
+
+The views of release 1.4 were written and read back in run R041 at commit
+f4661bb, with 36 lines passed. The views of release 1.3 were written from its
+release commit in run R037, and those of releases 1.2, 1.1 and 1.0 in runs
+R032, R025 and R021.
+
+Timing the block in the chip
+----------------------------
+
+A chip's timing across modes links a set of libraries for each scenario, so
+the block has one Liberty view for each mode and corner. The two modes give
+the same pins different clocks. In func every tree hangs from ``clk_lhc`` or
+``clk_ro`` and the scan data takes no part, and in shift ``clk_scan`` clocks
+every register through the same muxes. A single cell with the arcs of both
+would put the checks of ``clk_lhc`` into the chip's shift scenario and those
+of ``clk_scan`` into func, and a case on ``scan_mode`` in the chip cannot
+remove an arc inside a cell. The chip's func scenario links
+``hre_top_CORNER.lib`` with ``scan_mode`` and ``scan_en`` tied to 0, and its
+shift scenario links ``hre_top_shift_CORNER.lib`` with ``scan_mode`` at 1.
+
+The chip defines the forwarded clock on the instance's ``clk_cfg_out`` pin
+and propagates it. Its source latency then comes through the view's arc, so
+the chip must not add the block's latency again. In func::
+
+    create_generated_clock -name clk_cfg_out -source [get_ports clk_lhc] \
+      -divide_by 2 [get_pins u_hre/clk_cfg_out]
+
+and in shift the same with ``-source [get_ports clk_scan] -divide_by 1``.
+
+The AXI4-Lite master runs on this clock. The view refers the checks and
+clock-to-output arcs of the slave's ``clk_cfg`` registers to ``clk_lhc``,
+the pin of their clock's master, while ``clk_cfg`` runs at half that rate. A
+transfer between master and slave therefore has two ``clk_lhc`` cycles, and
+the chip gives the interface two multicycle pairs::
+
+    set axi [get_pins u_hre/s_axi_*]
+    set_multicycle_path 2 -setup -end -from [get_clocks clk_cfg_out] -to [get_clocks clk_lhc] -through $axi
+    set_multicycle_path 1 -hold -end -from [get_clocks clk_cfg_out] -to [get_clocks clk_lhc] -through $axi
+    set_multicycle_path 2 -setup -start -from [get_clocks clk_lhc] -to [get_clocks clk_cfg_out] -through $axi
+    set_multicycle_path 1 -hold -start -from [get_clocks clk_lhc] -to [get_clocks clk_cfg_out] -through $axi
+
+In shift, ``scan_in`` and ``scan_en`` are checked against ``clk_scan`` at the
+block's pin, and ``scan_out`` is launched by it. Their budgets count from the
+mean arrival at the top's flops (see Port budgets), so the tester side of the
+chip must be clocked about one block insertion later than the block's
+``clk_scan`` pin. A chip register on a bare ``clk_scan`` net misses hold at
+``scan_in[0]`` by 2.278 ns at the slow corner and 0.878 ns at the fast corner
+(run R041).
+
+The read-back checks this use in a small chip at each corner and mode. It
+instantiates the block from its view beside one register on the forwarded
+clock (the AXI master, between ``s_axi_rdata[0]`` and ``s_axi_wdata[0]``),
+and in shift beside tester registers on ``scan_in[0]``, ``scan_en`` and
+``scan_out[0]``. Its constraints are the lines above, with the block's 5%
+derates, ``sg13g2_buf_4`` driving the clock pin and 20 fF on the forwarded
+clock, as in the block's own constraints. The latency of the forwarded clock
+at the register must lie within 1% of the flat timing figure of the same
+mode and corner, or 0.02 ns where that is more, both early and late. The
+view is written against the lanes' views, so the top's tree sees the lanes'
+pin loads and not their netlists and wires, and the chip's timer
+interpolates the arc between the points of its tables on the clock's slew
+and the load. Every interface end must be timed, and its slack is reported
+but not judged, since this chip has no tree of its own.
+
+.. list-table:: Latency of the forwarded clock at the chip's register, run R041
+   :header-rows: 1
+
+   * - Mode
+     - Slow, chip and flat
+     - Typical
+     - Fast
+   * - func
+     - 3.097 to 3.513 ns, 3.093 to 3.501 ns
+     - 1.909 to 2.175 ns, 1.905 to 2.166 ns
+     - 1.240 to 1.420 ns, 1.238 to 1.414 ns
+   * - shift
+     - 3.812 to 4.285 ns, 3.802 to 4.268 ns
+     - 2.322 to 2.620 ns, 2.316 to 2.608 ns
+     - 1.499 to 1.697 ns, 1.495 to 1.689 ns
 
 Open items
 ----------
 
-Both levels of release 1.2 are signed off in both modes, with the lock
-check, and every own check passed (run R032, commit 59fd3f7, with the
-hand-off views and the release runs of both levels). The pending list is
-empty. The known limitations of the release are listed in Hit readout engine
-releases, section Known limitations of release 1.2.
+Release 1.4 is not signed off. One item stands on the pending list, a fault
+of the sign-off command and not of the design: its power check weighs each
+clock-pin state of an SRAM by the product of its enable pins' duties, which
+puts every SRAM low (the ring at 0.71 mW against 2.44 mW from its accesses,
+run R035). ``make sram-power`` stands in for those figures.
+
+The hand-off views have these known limits.
+
+- The arcs of ``clk_cfg_out`` are put into each view from a second model by
+  a text merge in the hand-off script. The read-back reads the merged file
+  and times it in the chip sessions, each at one load (20 fF) and one clock
+  slew (that of ``sg13g2_buf_4``).
+- The read-back compares only the forwarded clock's delays with flat timing.
+  The other arcs are not compared with a timing run.
+- The capture cycle is not modelled, as it is not timed in any run.

@@ -9,7 +9,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 .PHONY: handoff handoff-readback
 
 # views of each level
-handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v _pg.v \
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_shift_%.lib) .v _pg.v \
   $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 
@@ -34,7 +34,8 @@ FINAL_SCRIPT_hre_lane := flow/finish.tcl
 FINAL_SCRIPT_hre_top := flow/finish.tcl
 
 # the lane's hand-off views, which the top's views and constraints are written against
-HANDOFF_LANE_VIEWS := $(HANDOFF)/hre_lane/hre_lane.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_lane/hre_lane_%.lib)
+HANDOFF_LANE_VIEWS := $(HANDOFF)/hre_lane/hre_lane.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_lane/hre_lane_%.lib) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_lane/hre_lane_shift_%.lib)
 HANDOFF_PARTITION_VIEWS_hre_lane :=
 HANDOFF_PARTITION_VIEWS_hre_top := $(HANDOFF_LANE_VIEWS)
 
@@ -113,26 +114,57 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval FROM_hre_lane_$(corner).lib := $(SHIP
 $(foreach corner,$(HANDOFF_CORNERS),$(eval HOW_hre_lane_$(corner).lib := copy of the view that $(LANE_VIEW_SCRIPT) \
   writes in its $(corner) session (make $(LANE_VIEW_TARGET))))
 
-# the top's views, one corner a session against the lane's views of that corner
-$(HANDOFF)/hre_top/hre_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_top/hre_top_%.lib) &: $(SHIP_TOP)/final.odb \
-  $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_top/hre_top_%.spef) flow/handoff.tcl flow/common.tcl flow/corners.tcl \
-  flow/hre_top.tcl constraints/hre_top_func.sdc $(HANDOFF_LANE_VIEWS) | $(HANDOFF)/logs
+# the lane's shift views, one corner a session, which the top's shift views are written against
+$(HANDOFF_CORNERS:%=$(HANDOFF)/hre_lane/hre_lane_shift_%.lib) &: $(SHIP_LANE)/final.odb \
+  $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_lane/hre_lane_%.spef) flow/handoff.tcl flow/common.tcl flow/corners.tcl \
+  flow/hre_lane.tcl constraints/hre_lane_view_shift.sdc constraints/hre_lane_shift.sdc | $(HANDOFF)/logs
 	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner $(call handoff_session,hre_top,flow/handoff.tcl) > $(HANDOFF)/logs/hre_top_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/logs/hre_top_$$corner.log; exit 1; }; \
+	  MODE=shift CORNER=$$corner $(call handoff_session,hre_lane,flow/handoff.tcl) \
+	    > $(HANDOFF)/logs/hre_lane_shift_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/logs/hre_lane_shift_$$corner.log; exit 1; }; \
 	done
+$(foreach corner,$(HANDOFF_CORNERS),$(eval FROM_hre_lane_shift_$(corner).lib := $(SHIP_LANE)/final.odb \
+  $(HANDOFF)/hre_lane/hre_lane_$(corner).spef constraints/hre_lane_view_shift.sdc constraints/hre_lane_shift.sdc \
+  $(SDC_HELPER) flow/handoff.tcl flow/common.tcl flow/corners.tcl flow/hre_lane.tcl $(call kit_views,hre_lane,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HOW_hre_lane_shift_$(corner).lib := MODE=shift CORNER=$(corner) \
+  $(call handoff_session,hre_lane,flow/handoff.tcl)))
+
+# the top's views, one mode and corner a session against the lane's views of that mode and corner
+HANDOFF_TOP_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_top/hre_top_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_top/hre_top_shift_%.lib)
+$(HANDOFF)/hre_top/hre_top.lef $(HANDOFF_TOP_LIBS) &: $(SHIP_TOP)/final.odb \
+  $(HANDOFF_CORNERS:%=$(HANDOFF)/hre_top/hre_top_%.spef) flow/handoff.tcl flow/common.tcl flow/corners.tcl \
+  flow/hre_top.tcl constraints/hre_top_func.sdc constraints/hre_top_view_shift.sdc constraints/hre_top_shift.sdc \
+  $(HANDOFF_LANE_VIEWS) | $(HANDOFF)/logs
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF)/logs/hre_top_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner $(call handoff_session,hre_top,flow/handoff.tcl) > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	done; done
 FROM_hre_top.lef := $(SHIP_TOP)/final.odb flow/handoff.tcl flow/common.tcl flow/hre_top.tcl $(call kit_views,hre_top,slow)
-HOW_hre_top.lef := CORNER=slow $(call handoff_session,hre_top,flow/handoff.tcl)
+HOW_hre_top.lef := MODE=func CORNER=slow $(call handoff_session,hre_top,flow/handoff.tcl)
 NOTE_hre_top.lef := write_abstract_lef -bloat_occupied_layers
 $(foreach corner,$(HANDOFF_CORNERS),$(eval FROM_hre_top_$(corner).lib := $(SHIP_TOP)/final.odb \
   $(HANDOFF)/hre_top/hre_top_$(corner).spef constraints/hre_top_func.sdc $(SDC_HELPER) flow/handoff.tcl \
   flow/common.tcl flow/corners.tcl flow/hre_top.tcl $(call kit_views,hre_top,$(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval HOW_hre_top_$(corner).lib := CORNER=$(corner) \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HOW_hre_top_$(corner).lib := MODE=func CORNER=$(corner) \
+  $(call handoff_session,hre_top,flow/handoff.tcl)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval FROM_hre_top_shift_$(corner).lib := $(SHIP_TOP)/final.odb \
+  $(HANDOFF)/hre_top/hre_top_$(corner).spef constraints/hre_top_view_shift.sdc constraints/hre_top_shift.sdc \
+  $(SDC_HELPER) flow/handoff.tcl flow/common.tcl flow/corners.tcl flow/hre_top.tcl \
+  $(HANDOFF)/hre_lane/hre_lane_shift_$(corner).lib $(filter-out %/hre_lane_$(corner).lib,$(call kit_views,hre_top,$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HOW_hre_top_shift_$(corner).lib := MODE=shift CORNER=$(corner) \
   $(call handoff_session,hre_top,flow/handoff.tcl)))
 
-# both levels' timing views
-$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval NOTE_$(level)_$(corner).lib := \
-  write_timing_model of the func mode alone, without the driving cell, in a session of this corner)))
+# both levels' timing views; the model gives a clock that leaves on a port no arc, so the top's arcs to
+# clk_cfg_out come from a second model of the same session in which that clock is data
+NOTE_views_func := write_timing_model of the func mode, without the driving cell, in a session of this corner
+NOTE_views_shift := write_timing_model of the shift mode with scan_en free, without the driving cell, in a session \
+  of this corner
+NOTE_views_forwarded := ; clk_cfg_out's arcs from a second model without the clock on that port
+$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval NOTE_hre_lane_$(corner).lib := $(NOTE_views_func)) \
+  $(eval NOTE_hre_lane_shift_$(corner).lib := $(NOTE_views_shift)) \
+  $(eval NOTE_hre_top_$(corner).lib := $(NOTE_views_func)$(NOTE_views_forwarded) and the divided clock, launched by clk_lhc) \
+  $(eval NOTE_hre_top_shift_$(corner).lib := $(NOTE_views_shift)$(NOTE_views_forwarded) and clk_scan, a plain input))
 
 # list of the views and what each was built from
 HANDOFF_SOURCES = $(sort $(foreach view,$(HANDOFF_VIEWS),$(FROM_$(notdir $(view)))))
@@ -155,16 +187,36 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff.mk | $(HANDOFF)/logs
 	} > $@
 	@echo "wrote $@"
 
+# the flat timing check at every corner of the views, whose clk_cfg_out figures the chip sessions of the
+# read-back compare with; a session that gives no figure fails there
+HANDOFF_FLAT := $(HANDOFF)/flat
+HANDOFF_CHIP_PARTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=chip:$(mode):%))
+define handoff_flat
+	@mkdir -p $(HANDOFF_FLAT)
+	@$(MAKE) --no-print-directory $(PARASITICS)/hre_lane.spef $(PARASITICS)/hre_top.spef
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  run=$(HANDOFF_FLAT)/flat_timing_$${mode}_$$corner; \
+	  rm -f $$run.txt; \
+	  STAGE=final MODE=$$mode CORNER=$$corner PARASITICS=$(PARASITICS) SUMMARY=$$run.txt REPORT=$$run.rpt \
+	    LANE_NETLIST=$(SHIP_LANE)/final.v TOP_NETLIST=$(SHIP_TOP)/final.v \
+	    timeout $(CHECK_TIMEOUT) env $(call layout,hre_top,scripts/flat_timing.tcl) > $$run.log 2>&1; \
+	  grep -h '^clk_cfg_out\|^PASS\|^FAIL' $$run.txt /dev/null | sed "s/^/flat $$mode $$corner: /"; \
+	done; done
+endef
+
 # each view read back once and judged; a view that no line names was not read
 define handoff_readback
 	@mkdir -p $(HANDOFF)/logs
 	@rm -f $(HANDOFF)/READBACK.txt
 	@for level in $(HANDOFF_LEVELS); do \
 	  case $$level in hre_lane) dir=$(SHIP_LANE) ;; *) dir=$(SHIP_TOP) ;; esac; \
-	  for part in lef liberty netlist pg $(HANDOFF_CORNERS:%=spef:%) $(HANDOFF_MODES:%=sdc:%); do \
+	  parts="lef $(HANDOFF_MODES:%=liberty:%) netlist pg $(HANDOFF_CORNERS:%=spef:%) $(HANDOFF_MODES:%=sdc:%)"; \
+	  if [ $$level = hre_top ]; then parts="$$parts $(HANDOFF_CHIP_PARTS)"; fi; \
+	  for part in $$parts; do \
 	    log=$(HANDOFF)/logs/readback_$${level}_$$(echo $$part | tr : _).log; \
-	    PART=$${part%%:*} MODE=$${part#*:} CORNER=$${part#*:} HANDOFF=$(HANDOFF) LEVEL_DIR=$$dir timeout $(CHECK_TIMEOUT) \
-	      env $(call layout,$$level,flow/handoff_readback.tcl) > $$log 2>&1; \
+	    rest=$${part#*:}; \
+	    PART=$${part%%:*} MODE=$${rest%%:*} CORNER=$${rest##*:} FLAT=$(HANDOFF_FLAT) HANDOFF=$(HANDOFF) LEVEL_DIR=$$dir \
+	      timeout $(CHECK_TIMEOUT) env $(call layout,$$level,flow/handoff_readback.tcl) > $$log 2>&1; \
 	    status=$$?; \
 	    grep -h '^PASS\|^FAIL' $$log >> $(HANDOFF)/READBACK.txt; \
 	    [ $$status -eq 0 ] || grep -q '^FAIL' $$log \
@@ -188,8 +240,10 @@ define handoff_readback
 endef
 
 handoff: $(HANDOFF)/MANIFEST.txt
+	$(handoff_flat)
 	$(handoff_readback)
 
 # the read-back alone, of the views as they stand
 handoff-readback:
+	$(handoff_flat)
 	$(handoff_readback)

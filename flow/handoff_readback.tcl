@@ -326,10 +326,12 @@ supply pins %s on %s, obstructions on %d layers (%s); not checked: antenna value
   }
 
   liberty {
-    # all three corners in one session, so that their delays can be compared
+    # all three corners of one mode in one session, so that their delays can be compared
+    set mode $::env(MODE)
     set insertion {}
     foreach corner {slow typ fast} {
-      set view ${level}_$corner.lib
+      set library ${level}_[expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+      set view $library.lib
       set file $handoff_dir/$view
       if {[catch {read_liberty $file} message]} {
         outcome $view 0 "read_liberty refused it: $message"
@@ -337,7 +339,7 @@ supply pins %s on %s, obstructions on %d layers (%s); not checked: antenna value
       }
       set faults {}
       unset -nocomplain nom_voltage nom_temperature
-      set cells [get_lib_cells -quiet ${level}_$corner/*]
+      set cells [get_lib_cells -quiet $library/*]
       if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne $level} {
         outcome $view 0 "[llength $cells] cells ([some [lmap cell $cells {get_name $cell}]]), not one $level"
         continue
@@ -360,7 +362,7 @@ supply pins %s on %s, obstructions on %d layers (%s); not checked: antenna value
       }
 
       set pins {}
-      foreach pin [get_lib_pins -quiet ${level}_$corner/$level/*] {
+      foreach pin [get_lib_pins -quiet $library/$level/*] {
         lappend pins [get_name $pin]
       }
       set pins [lsort $pins]
@@ -376,10 +378,11 @@ supply pins %s on %s, obstructions on %d layers (%s); not checked: antenna value
         lappend faults "pins differ from the final database's ports: missing [some $missing], extra [some $extra]"
       }
 
-      # arcs by role and pin
+      # arcs by role and pin, listed in full beside the logs
       set timed {}
       set roles {}
       set tree {}
+      set arcs {}
       foreach arc_set [$cell timing_arc_sets] {
         set role [$arc_set role]
         set from [[$arc_set from] name]
@@ -387,14 +390,24 @@ supply pins %s on %s, obstructions on %d layers (%s); not checked: antenna value
         dict incr roles $role
         dict set timed $from 1
         dict set timed $to 1
+        dict set arcs $to "$role from $from" 1
         if {$role in {"min clock tree path" "max clock tree path"}} {
           dict set tree $to [lindex $role 0] 1
         }
       }
+      set listing {}
+      dict for {pin found} $arcs {
+        dict lappend listing [join [lsort [dict keys $found]] ", "] $pin
+      }
+      set channel [open $::env(HANDOFF)/logs/arcs_$library.txt w]
+      dict for {found names} $listing {
+        puts $channel "[base_name [lindex $names 0]] ([llength $names] pins): $found"
+      }
+      close $channel
 
       # each input clock needs both insertion delays; the numbers come from the file, at the first slew
       set clock_pins {}
-      foreach pin [get_lib_pins -quiet ${level}_$corner/$level/*] {
+      foreach pin [get_lib_pins -quiet $library/$level/*] {
         if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
           lappend clock_pins [get_name $pin]
         }
@@ -426,22 +439,77 @@ supply pins %s on %s, obstructions on %d layers (%s); not checked: antenna value
         lappend faults "no input clock pin"
       }
 
-      # the func mode holds the scan controls, leaves out the scan data and times no scan clock, and the
-      # forwarded clock is a clock source, which the model gives no arc; the AXI slave takes word addresses,
-      # so the two low address bits of each channel reach nothing
-      set untimed_in_func {scan_en scan_mode scan_in clk_scan clk_cfg_out
-        s_axi_araddr[0] s_axi_araddr[1] s_axi_awaddr[0] s_axi_awaddr[1]}
+      # The func mode holds the scan controls, leaves out the scan data and times no scan clock; the AXI slave
+      # takes word addresses, so the two low address bits of each channel reach nothing. In shift the clock
+      # muxes take clk_scan, the internal resets are held inactive, and the functional inputs reach only the
+      # scan flops' functional data pins, whose checks the mode leaves out.
+      set clock [expr {$level eq "hre_top" && $mode eq "shift" ? "clk_scan" : "clk_lhc"}]
+      set addresses {s_axi_araddr[0] s_axi_araddr[1] s_axi_awaddr[0] s_axi_awaddr[1]}
+      if {$mode eq "func"} {
+        set may_be_untimed [concat {scan_en scan_mode scan_in clk_scan} $addresses]
+      } elseif {$level eq "hre_top"} {
+        set may_be_untimed {clk_lhc clk_ro scan_mode rst_* stop_* coin_* acc_* s_axi_*}
+      } else {
+        set may_be_untimed {scan_mode}
+      }
       set untimed {}
       set unexpected {}
       foreach pin $pins {
         if {[dict exists $timed $pin]} continue
         lappend untimed $pin
-        if {[base_name $pin] ni $untimed_in_func && $pin ni $untimed_in_func} {
+        set direction [get_property [get_lib_pins $library/$level/$pin] direction]
+        set allowed 0
+        foreach pattern $may_be_untimed {
+          if {[string match $pattern [base_name $pin]] || $pin eq $pattern} {
+            set allowed 1
+          }
+        }
+        if {!$allowed || $direction eq "output"} {
           lappend unexpected $pin
         }
       }
       if {$unexpected ne {}} {
         lappend faults "[llength $unexpected] pins without any arc, such as [some $unexpected]"
+      }
+
+      # the arcs that the chip times the forwarded clock and scan with
+      set required {}
+      if {$level eq "hre_top"} {
+        lappend required clk_cfg_out [expr {$mode eq "func" ? {{Reg Clk to Q} clk_lhc} : {combinational clk_scan}}]
+      }
+      if {$mode eq "shift"} {
+        foreach pin $pins {
+          switch [base_name $pin] {
+            scan_in - scan_en {
+              lappend required $pin [list setup $clock] $pin [list hold $clock]
+            }
+            scan_out {
+              lappend required $pin [list {Reg Clk to Q} $clock]
+            }
+          }
+        }
+      }
+      set missing {}
+      foreach {pin arc} $required {
+        if {![dict exists $arcs $pin "[lindex $arc 0] from [lindex $arc 1]"]} {
+          lappend missing "$pin ([lindex $arc 0] from [lindex $arc 1])"
+        }
+      }
+      if {$missing ne {}} {
+        lappend faults "[llength $missing] arcs missing: [some $missing]"
+      }
+      set shown {}
+      foreach name {clk_cfg_out scan_in scan_en scan_out} {
+        set members [lsearch -all -inline -regexp $pins "^$name\\M"]
+        set found {}
+        foreach pin $members {
+          if {[dict exists $arcs $pin]} {
+            lappend found {*}[dict keys [dict get $arcs $pin]]
+          }
+        }
+        if {$found ne {}} {
+          lappend shown "$name ([llength $members] pins): [join [lsort -unique $found] {, }]"
+        }
       }
 
       # a corner's view must not carry the delays of a slower one
@@ -459,11 +527,139 @@ supply pins %s on %s, obstructions on %d layers (%s); not checked: antenna value
 
       set counted [join [lmap {role count} $roles {format "%d %s" $count $role}] ", "]
       outcome $view [expr {$faults eq {}}] [expr {$faults eq {} \
-        ? "cell $level, [llength $pins] pins, ${nom_voltage} V ${nom_temperature} C, insertion (min-max clock tree path at\
-the first slew) [join $delays {, }][expr {$slower eq "" ? "" : ", below the $slower view's"}]; arc sets: $counted;\
-without arcs in the func mode: [some $untimed 9]; not checked: the delay values against a timing run" \
+        ? "cell $level of the $mode mode, [llength $pins] pins, ${nom_voltage} V ${nom_temperature} C, insertion (min-max\
+clock tree path at the first slew) [join $delays {, }][expr {$slower eq "" ? "" : ", below the $slower view's"}]; arc sets:\
+$counted;[join [lmap item $shown {string cat " " $item ";"}] ""] without arcs: [llength $untimed] pins ([some $untimed 6]); all arcs in\
+logs/arcs_$library.txt; not checked here: the delay values, which the chip sessions compare for clk_cfg_out" \
         : [some $faults 6]}]
     }
+  }
+
+  chip {
+    # the view as a cell of a small chip, one corner a session, timed as the chip's own timing would time it
+    set mode $::env(MODE)
+    set corner $::env(CORNER)
+    set library ${level}_[expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    set view "$library.lib in a chip"
+    set clock [expr {$mode eq "func" ? "clk_lhc" : "clk_scan"}]
+
+    # the flat timing figure of the same mode and corner
+    set summary $::env(FLAT)/flat_timing_${mode}_$corner.txt
+    set flat {}
+    if {[file exists $summary]} {
+      set channel [open $summary r]
+      regexp -line "^clk_cfg_out rise after $clock, early and late, ns +(\\S+) (\\S+)$" [read $channel] -> flat_early flat_late
+      close $channel
+    }
+    if {![info exists flat_late]} {
+      outcome $view 0 "no clk_cfg_out figure in $summary"
+      exit 1
+    }
+
+    # a register on the forwarded clock, at the master's side of the AXI4-Lite interface, and in shift the
+    # tester's registers on the scan ports
+    set netlist $::env(HANDOFF)/logs/chip_$mode.v
+    set channel [open $netlist w]
+    if {$mode eq "func"} {
+      puts $channel "module chip (clk_lhc, rst_n);
+  input clk_lhc;
+  input rst_n;
+  wire clk_cfg;
+  wire wdata;
+  wire \[31:0\] rdata;
+  $level u_block (.clk_lhc(clk_lhc), .clk_cfg_out(clk_cfg), .s_axi_wdata({31'b0, wdata}), .s_axi_rdata(rdata));
+  sg13g2_dfrbp_1 u_master (.CLK(clk_cfg), .D(rdata\[0\]), .RESET_B(rst_n), .Q(wdata));
+endmodule"
+    } else {
+      puts $channel "module chip (clk_scan, rst_n);
+  input clk_scan;
+  input rst_n;
+  wire clk_cfg;
+  wire scan_data;
+  wire scan_enable;
+  wire \[11:0\] scan_out;
+  wire \[31:0\] rdata;
+  $level u_block (.clk_scan(clk_scan), .clk_cfg_out(clk_cfg), .scan_mode(1'b1), .scan_en(scan_enable),
+    .scan_in({11'b0, scan_data}), .scan_out(scan_out), .s_axi_rdata(rdata));
+  sg13g2_dfrbp_1 u_master (.CLK(clk_cfg), .D(rdata\[0\]), .RESET_B(rst_n));
+  sg13g2_dfrbp_1 u_tester_data (.CLK(clk_scan), .D(scan_out\[0\]), .RESET_B(rst_n), .Q(scan_data));
+  sg13g2_dfrbp_1 u_tester_enable (.CLK(clk_scan), .D(rst_n), .RESET_B(rst_n), .Q(scan_enable));
+endmodule"
+    }
+    close $channel
+
+    if {[catch {
+      read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+      read_liberty $handoff_dir/$library.lib
+      read_verilog $netlist
+      link_design chip
+    } message]} {
+      outcome $view 0 "the chip did not link: $message"
+      exit 1
+    }
+
+    # clocks, derates, the clock's driver and the forwarded clock's load as in the block's constraints
+    if {$mode eq "func"} {
+      create_clock -name clk_lhc -period 8.3167 [get_ports clk_lhc]
+      create_generated_clock -name clk_cfg_out -source [get_ports clk_lhc] -divide_by 2 [get_pins u_block/clk_cfg_out]
+    } else {
+      create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+      create_generated_clock -name clk_cfg_out -source [get_ports clk_scan] -divide_by 1 [get_pins u_block/clk_cfg_out]
+    }
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports $clock]
+    set_load [expr {0.020 - [get_property [get_lib_pins */sg13g2_dfrbp_1/CLK] capacitance]}] [get_nets clk_cfg]
+
+    # The view refers the slave's clk_cfg registers to clk_lhc, their clock's master, and clk_cfg runs at
+    # half its rate: a transfer between the master and the slave has two clk_lhc cycles.
+    if {$mode eq "func"} {
+      set interface [get_pins u_block/s_axi_*]
+      set_multicycle_path 2 -setup -end -from [get_clocks clk_cfg_out] -to [get_clocks clk_lhc] -through $interface
+      set_multicycle_path 1 -hold -end -from [get_clocks clk_cfg_out] -to [get_clocks clk_lhc] -through $interface
+      set_multicycle_path 2 -setup -start -from [get_clocks clk_lhc] -to [get_clocks clk_cfg_out] -through $interface
+      set_multicycle_path 1 -hold -start -from [get_clocks clk_lhc] -to [get_clocks clk_cfg_out] -through $interface
+    }
+
+    # the forwarded clock's latency at the register against the flat figure
+    set faults {}
+    set pin [get_pins u_master/CLK]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      outcome $view 0 "no arrival of clk_cfg_out at u_master/CLK"
+      exit 1
+    }
+    set tolerance [expr {max(0.02, 0.01 * $flat_late)}]
+    foreach side {early late} {
+      if {abs([set $side] - [set flat_$side]) > $tolerance} {
+        lappend faults [format "%s latency %.3f ns against the flat %.3f ns, off by more than %.3f ns" \
+          $side [set $side] [set flat_$side] $tolerance]
+      }
+    }
+
+    # each interface path is timed; its slack depends on the chip's tree, which this chip does not have
+    set ends [expr {$mode eq "func" \
+      ? {u_block/s_axi_wdata[0] u_master/D} : {u_block/scan_in[0] u_block/scan_en u_tester_data/D u_master/D}}]
+    set slacks {}
+    foreach end $ends {
+      set setup [get_property [get_pins $end] slack_max]
+      set hold [get_property [get_pins $end] slack_min]
+      if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
+        lappend faults "$end is not timed"
+        continue
+      }
+      lappend slacks [format "%s %.3f/%.3f" $end $setup $hold]
+    }
+    outcome $view [expr {$faults eq {}}] [expr {$faults eq {} \
+      ? [format "clk_cfg_out latency at a chip register %.3f-%.3f ns from the chip's %s, the flat timing's %.3f-%.3f ns\
+within %.3f ns (generated clock on the instance pin, %s's driver and 20 fF as in the block's constraints); timed,\
+with setup/hold slack in ns: %s; not judged: slack, which needs the chip's own tree and wires" $early $late $clock $flat_early $flat_late $tolerance $clock \
+        [join $slacks ", "]] \
+      : [some $faults 6]}]
   }
 
   netlist {

@@ -98,6 +98,18 @@ foreach clock [all_clocks] {
   }
 }
 
+# the forwarded clock's edge at its port, against which the hand-off views' clk_cfg_out arc is read back
+set source [expr {$mode eq "shift" ? "clk_scan" : "clk_lhc"}]
+set port [get_ports clk_cfg_out]
+set early [get_property $port arrival_min_rise]
+set late [get_property $port arrival_max_rise]
+if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+  say "FAIL no arrival of the rising edge at clk_cfg_out"
+  incr failures
+} else {
+  say [format "%-34s %.3f %.3f" "clk_cfg_out rise after $source, early and late, ns" $early $late]
+}
+
 report_checks -path_delay max -group_path_count 5 -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 
