@@ -1,7 +1,7 @@
 R037: release 1.3 from a clean checkout
 =======================================
 
-A clean clone of commit 7882431 in ``/work/rel13``, with an empty build
+A clean clone of commit 7882431, with an empty build
 folder, ran ``make signoff``: both levels of release 1.2 rebuilt from their
 sources to GDS, the ECO of the lane with its views, the block's GDS with the
 ECO'd lane, the whole sign-off of ``hre_lane_eco`` and then of
