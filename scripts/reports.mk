@@ -3,7 +3,7 @@ REPORT_LEVELS := hre_lane hre_top
 # the eco stage is there where the flow has one
 BREAKDOWN_STAGES := pdn place cts route $(if $(wildcard flow/eco.tcl),eco) final
 
-.PHONY: cell-breakdown worst-paths
+.PHONY: cell-breakdown worst-paths top-figures
 
 $(REPORTS):
 	mkdir -p $@
@@ -37,3 +37,11 @@ worst-paths: | $(REPORTS)
 	         misses=$$((misses + 1)); }; \
 	done; done; done; \
 	[ $$misses -eq 0 ]
+
+# lengths between the lanes and the top, the corridor's congestion, the units' places and the top's power
+# estimate of a routed block; TOP_DIR and LANE_DIR name another build, such as a released one
+top-figures: | $(REPORTS)
+	@log=$(REPORTS)/top_figures.log; \
+	FIGURES=$(REPORTS)/top_figures.txt $(call layout,hre_top,scripts/top_figures.tcl) > $$log 2>&1 \
+	  || { tail -20 $$log; echo "FAIL top figures, see $$log"; exit 1; }; \
+	cat $(REPORTS)/top_figures.txt
