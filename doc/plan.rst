@@ -648,6 +648,187 @@ lanes.
      - 192 strips, 48 under each lane
      - the lanes' strip pitch
 
+Top placement
+~~~~~~~~~~~~~
+
+The top's units stand along the band in the order of the data. The lanes'
+ports enter the band over each lane, and the accept and coincidence inputs
+on the north edge over lanes 0 to 2. The matcher, the merge of the fragments, the frame
+builder with its CRC, the derandomizers at the north-east corner and the
+readout port on the east edge follow from west to east. The register bridge
+stands apart at the west edge, under its ``s_axi_*`` pins. The outline, the
+pins and the macros are those of the floorplan above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Unit
+     - Inputs from
+     - Outputs to
+     - Centre, x (um)
+   * - 1
+     - ``top_accept``
+     - ``acc_*`` on the north edge over 0.20 to 0.40 of the width (14),
+       coincidence responses (37)
+     - the lanes' accept port registers, events to the builder (64)
+     - 1,231
+   * - 2
+     - ``top_coin``, with the matcher
+     - ``coin_*`` over 0.42 to 0.58 (33), requests (16), the SRAM's read data
+     - the SRAM's write port, responses (37)
+     - 964
+   * - 3
+     - ``top_builder``: merge, frame and CRC
+     - the lanes' fragment port registers (4 x 42), events (64)
+     - ``frag_take`` (4), the derandomizers' write port (51)
+     - 1,720
+   * - 4
+     - ``top_derand``
+     - write port, the SRAMs' read data (2 x 32)
+     - read data and frame counts to the readout (37)
+     - 2,255
+   * - 5
+     - ``top_readout``
+     - read data
+     - ``ro_*`` on the east edge, facing the corridor (34)
+     - 3,073
+   * - apart
+     - ``top_axi``
+     - ``s_axi_*`` on the west edge (114), the lanes' read port registers
+     - the lanes' configuration port registers, top registers
+     - 1,014
+
+The widths count the nets of each bus at the unit's boundary. The centres
+are those of a routed block of run R042 (trial H). ``top_coin`` stands west
+of ``top_accept``. ``top_axi`` reaches from the west edge (x 39 um, the 10th
+percentile of its cells) to its port registers over lane 3 (x 2,814 um, the
+90th), which puts its centre between the bridge and the lanes.
+
+Lane port registers
+^^^^^^^^^^^^^^^^^^^
+
+Every lane port except the clock and reset is registered on the top side
+(section Lane port budgets). These registers are placed over the lane that
+they serve, in the band's first rows above the lanes' halo. The nets at the
+lanes' north pins then stay short within the top share of the period, and the
+long haul along the band to the shared units runs from register to register
+with a full cycle. Each lane has 130 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Pins of each lane
+     - Registers
+   * - top to lane
+     - ``acc_valid``, ``acc_bcid`` (12), ``acc_bcr``
+     - 14, in ``top_accept``
+   * - top to lane
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr`` (8), ``cfg_wdata`` (32)
+     - 42, in ``top_axi``
+   * - lane to top
+     - ``cfg_rdata`` (32)
+     - 32, in ``top_axi``
+   * - lane to top
+     - ``frag_ready``, ``frag_valid``, ``frag_count`` (5), ``frag_flags``
+       (3), ``frag_data`` (32)
+     - 42, in ``top_builder``
+
+The registers are found in the netlist, not by name. A register drives a lane
+input when its Q net, followed through buffers and delay cells, reaches the
+pins of exactly one lane and otherwise only its own hold multiplexer (a chain
+of single loads back to its D). A register captures a lane output when the
+pin's net, followed the same way, has its D as the only load. A register that
+reached several lanes would be left to the placer. The netlist has none.
+
+``cfg_ack`` and ``cfg_error`` are captured by registers that stay with the
+bridge, because the read multiplexer selects on them. Standing over lane 3
+they made the block's worst setup path, from ``lane_error_q[3]`` into the
+select and on to ``bridge_rdata``, with 0.145 ns of slack in place of 0.604
+(run R042). Four more lane pins have no port register of this kind and are
+left to the placer. ``frag_take`` comes from a builder register whose Q also drives six
+gates of the builder and of ``top_accept``, so the register stays with them
+and its net remains the longest at the lanes. ``acc_clear`` and ``rst_lhc_n``
+are driven by gates, and ``stat_aligned`` has no load in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Rows
+     - 3, from the first row above the lanes' halo
+     - Lanes 2 and 3 lie under the corridor, which has 14 rows. Packed at
+       their pins over 4 to 16 rows, the registers left 16 to 55 congested
+       gcell edges at placement, and the route stage overflowed on 1 to 4
+       tracks at lane 3's west end, x 2,895 to 2,916 um.
+   * - Span
+     - the lane's pins widened by 150 um on each side, within the lane
+     - 132 registers over 3 rows fill about 40% of the rows, which leaves
+       room for the hold multiplexers and for other logic.
+   * - Order
+     - the order of the pins, column by column
+     - Of the 304 registers that the same query still finds in the routed
+       block, the mean distance along x from register to pin is 67 um and the
+       largest 158 um.
+
+The registers are held in place through global placement and freed for
+legalization, repair and the rest of the flow.
+
+Units
+^^^^^
+
+The units have no box. With the port registers over the lanes, the placer
+puts the units in the order of the table, with ``top_coin`` west of
+``top_accept``, and the builder's merge lies between lanes 1 and 2, at the
+median of the four lanes' fragment registers. Boxes for every unit filled the
+band's neck under the coincidence SRAM (x 1,551 to 1,998 um, 157 um of rows)
+with the units' own wiring and left 210 to 1,195 congested gcell edges at
+placement (run R042, trials A to C). Boxes were not tried with the port
+registers.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run R042)
+     - Release 1.3
+     - Placer only
+     - Port registers over the lanes
+   * - Lane to top, routed total (mm)
+     - 228.5
+     - 232.6
+     - 78.3
+   * - per lane 0 / 1 / 2 / 3 (mm)
+     - 27.9 / 20.3 / 41.4 / 138.9
+     - 32.8 / 21.5 / 42.5 / 135.9
+     - 16.8 / 16.3 / 21.1 / 24.2
+   * - Longest (um)
+     - 2,357, lane 3 ``frag_take``
+     - 2,450, lane 3 ``frag_take``
+     - 2,228, lane 3 ``cfg_error``
+   * - Corridor, horizontal usage over capacity
+     - 0.788
+     - 0.790
+     - 0.824
+   * - Block setup, slow, the flow's figure (ns)
+     - +0.446
+     - +0.604
+     - +0.593
+   * - Cells after routing
+     - 15,978
+     - 16,155
+     - 16,982
+
+The wire at the lanes' pins falls by two thirds. The haul to the shared units
+moves onto the port registers' own nets, and the hold repair of the short
+capture nets adds about 800 delay cells. The corridor is fuller, because lanes
+2 and 3's hauls now leave from its lowest rows.
+
 Power grid
 ----------
 

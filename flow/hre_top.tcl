@@ -73,6 +73,12 @@ set supply_pin_layers {TopMetal2}
 # placement
 set place_density 0.60
 set unbuffered_nets {}
+# lane port registers in the band's first rows over their lane's pins, held there through global placement
+set port_register_rows 3
+set port_register_margin 150.0
+# the bridge's read multiplexer selects on the lanes' acknowledge and error, so their capture registers stay
+# with the bridge (run R042: standing over lane 3 they made the block's worst setup path)
+set port_register_free_pins {cfg_ack cfg_error}
 
 # spare cells (plan, section Spare cells): a lattice of 450 um holds every logic cell of the band within
 # 225 um of an island, with the lane's mix; the row of strip buffers under the lanes and the first 30 um

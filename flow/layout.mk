@@ -5,6 +5,8 @@ VIEWS_hre_lane :=
 VIEWS_hre_top := $(LANE_VIEWS)
 GDS_PARTS_hre_lane :=
 GDS_PARTS_hre_top := $(LANE)/final.gds
+PLACE_SCRIPTS_hre_lane :=
+PLACE_SCRIPTS_hre_top := flow/top_placement.tcl
 
 .PHONY: lane-floorplan lane-pdn lane-place lane-abstract lane-picture \
   top-floorplan top-pdn top-place top-picture check-floorplan \
@@ -32,7 +34,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
 	$(call layout_stage,$(1),pdn)
 
 $(BUILD)/$(1)/place.stamp: FORCE $(BUILD)/$(1)/pdn.odb
-	@$(STAMP) $$@ flow/place.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl flow/scan_stitch.tcl flow/spares.tcl \
+	@$(STAMP) $$@ flow/place.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl flow/scan_stitch.tcl flow/spares.tcl $(PLACE_SCRIPTS_$(1)) \
 	  constraints/$(1)_func.sdc $(PLATFORM_RC) $(BUILD)/$(1)/pdn.stamp "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp

@@ -8,8 +8,15 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+if {[info exists port_register_rows]} {
+  source flow/top_placement.tcl
+}
+
 # global placement; the netlist is left as it is, so that its area is that of the scan netlist
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+if {[info exists port_register_rows]} {
+  free_port_registers
+}
 
 # utilization of the scan netlist after global placement
 set cells 0
