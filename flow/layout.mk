@@ -5,6 +5,9 @@ VIEWS_hre_lane :=
 VIEWS_hre_top := $(LANE_VIEWS)
 GDS_PARTS_hre_lane :=
 GDS_PARTS_hre_top := $(LANE)/final.gds
+# the lane's picture picks out its spare islands
+PICTURE_HIGHLIGHT_hre_lane := spare_*
+PICTURE_HIGHLIGHT_hre_top :=
 PLACE_SCRIPTS_hre_lane :=
 PLACE_SCRIPTS_hre_top := flow/top_placement.tcl
 
@@ -91,7 +94,8 @@ $(BUILD)/$(1)/final_picture.stamp: FORCE $(BUILD)/$(1)/final.def
 	@$(STAMP) $$@ flow/picture.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl $(BUILD)/$(1)/final.stamp
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final_picture.stamp
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=final $(VIEWER) -no_init -exit flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=final $(if $(PICTURE_HIGHLIGHT_$(1)),HIGHLIGHT='$(PICTURE_HIGHLIGHT_$(1))') \
+	  $(VIEWER) -no_init -exit flow/picture.tcl \
 	  > $(BUILD)/$(1)/final_picture.log 2>&1 || { tail -10 $(BUILD)/$(1)/final_picture.log; exit 1; }
 	test -s $$@
 endef

@@ -29,7 +29,7 @@ if {$stage eq "final"} {
   lappend controls {gui::set_display_controls "Layers/*" visible true} \
     {gui::set_display_controls "Instances/Physical/*" visible false}
 }
-# cells that an ECO added, picked out over the cells without the wires that would hide them
+# cells picked out over the others, such as spare islands, without the wires that would hide them
 if {[info exists ::env(HIGHLIGHT)]} {
   lappend controls {gui::set_display_controls "Layers/*" visible false} \
     "select -type Inst -name $::env(HIGHLIGHT) -highlight 0"
