@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart signoff signoff-lane signoff-top equiv \
+.PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
   release-1.3 \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
@@ -137,6 +137,23 @@ ci-cases: | $(LANE)
 
 $(LANE) $(TOP):
 	mkdir -p $@
+
+# decap cells in a small routed layout, put in before detailed routing, after it on the same sites, or by the
+# filler after it; each with the lowest routing layer of the flow and with Metal1, under the kit's Metal1 rules
+DECAP_CASE := $(BUILD)/decap_case
+decap-case:
+	@mkdir -p $(DECAP_CASE)
+	@for layer in Metal2 Metal1; do \
+	  for stage in before after filler; do \
+	    dir=$(DECAP_CASE)/$${layer}_$$stage; \
+	    DECAP_STAGE=$$stage DECAP_BOTTOM_LAYER=$$layer DECAP_CASE_DIR=$$dir \
+	      $(call layout,decap_case,tests/decap/case.tcl) > $$dir.log 2>&1 || { tail -20 $$dir.log; exit 1; }; \
+	    bash tests/decap/drc.sh $$dir > $$dir/markers.txt 2>&1 || { tail -20 $$dir/markers.txt; exit 1; }; \
+	    echo "$$layer $$stage: $$(grep -h '^decap cells' $$dir.log), router check $$(grep -c '^violation type' $$dir/check_drc.rpt)" \
+	      "violations ($$(grep -h -A1 '^violation type' $$dir/check_drc.rpt | grep -o 'net:[^ ]*' | sort -u | tr '\n' ' '))," \
+	      "Metal1 $$(tail -1 $$dir/markers.txt)"; \
+	  done; \
+	done
 
 # stop and restart of each domain and lane, on the RTL
 STOP_SEEDS ?= 1 2 3 4 5

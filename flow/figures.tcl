@@ -176,11 +176,12 @@ proc electrical_figures {} {
   list electrical_violations $count
 }
 
+# decap and fill cells are left out, so that the count is that of the logic, its buffers and its spares
 proc cell_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]]} {
+    if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
       incr count
     }
   }

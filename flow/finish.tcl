@@ -8,7 +8,7 @@ read_modes $repair_corners
 source $platform_dir/setRC.tcl
 
 # fill
-# decap cells are left out, because they break the kit's M1.b rule
+# the decap cells went in before detailed routing
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -39,5 +39,6 @@ set antenna_violations [check_antennas -report_file $report_dir/final_antenna.rp
 read_extracted final
 write_figures $report_dir/final_checks.txt [list drc_violations [violations $report_dir/final_drc.rpt] \
   antenna_violations $antenna_violations \
-  fill_cells [llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill_*" *]]]
+  fill_cells [llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill_*" *]] \
+  decap_cells [llength [get_cells -quiet -filter "ref_name =~ sg13g2_decap_*" *]]]
 stage_figures final $repair_corners $clocks

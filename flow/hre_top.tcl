@@ -118,6 +118,10 @@ set hold_margin 0.1
 set route_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
+# decap cells, largest first, with their capacitance in pF at the typical corner (scripts/decap_capacitance.py)
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+# half the free row area, so that the other half stays free for the ECO stage and later changes
+set decap_share 0.5
 
 # eco on the routed database
 set eco_rounds 3

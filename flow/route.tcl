@@ -95,6 +95,27 @@ if {$edges > 0} {
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_placement -verbose
 
+# decap cells
+# they go in ahead of detailed routing, so that the router keeps its Metal1 clear of theirs; placed after it,
+# a decap cell can land on a routed Metal1 wire. The target fills decap_share of the free row area with the
+# largest cell, and the rest of the free sites is left to fill and to later changes.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set site [$row getSite]
+  set row_area [expr {$row_area + [$row getSiteCount] * double([$site getWidth]) * [$site getHeight] / $dbu / $dbu}]
+}
+lassign $decap_cells largest_decap largest_capacitance
+set decap_master [[ord::get_db] findMaster $largest_decap]
+set largest_area [expr {[$decap_master getWidth] * double([$decap_master getHeight]) / $dbu / $dbu}]
+set decap_target [expr {$decap_share * ($row_area - [cell_area]) * $largest_capacitance / $largest_area}]
+analyze_power_grid -net VDD -corner [lindex $repair_corners 0]
+insert_decap -target_cap $decap_target -cells $decap_cells
+global_connect
+check_placement -verbose
+set decap_count [llength [get_cells -quiet -filter "ref_name =~ sg13g2_decap_*" *]]
+puts [format "decap cells: %d, %.1f pF aimed at" $decap_count $decap_target]
+
 # detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
@@ -108,5 +129,6 @@ write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
 write_figures $report_dir/route_checks.txt [list router_violations [violations $report_dir/route_drc.rpt] \
   antenna_violations $antenna_violations \
-  diodes [llength [get_cells -quiet -hierarchical -filter "ref_name == $diode_cell"]]]
+  diodes [llength [get_cells -quiet -hierarchical -filter "ref_name == $diode_cell"]] \
+  decap_cells $decap_count]
 stage_figures route $repair_corners $clocks

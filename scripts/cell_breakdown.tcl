@@ -27,7 +27,7 @@ proc area_of {inst} {
 set cells [dict create]
 set listing [open $reports/${level}_${stage}_cells.txt w]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* [master_of $inst]]} {
+  if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* [master_of $inst]] || [string match sg13g2_decap_* [master_of $inst]]} {
     continue
   }
   dict set cells [$inst getName] $inst
