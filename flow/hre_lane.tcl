@@ -73,6 +73,7 @@ set spare_macro_clearance $macro_halo
 # the side channels beside the macros carry the lane's vertical traffic, and islands keep 60 um off their ends
 set spare_macro_channels 1
 set spare_channel_margin 60.0
+set spare_column_keepouts {}
 
 # clock tree and repair
 set repair_corners {slow fast}

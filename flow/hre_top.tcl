@@ -73,18 +73,20 @@ set supply_pin_layers {TopMetal2}
 # placement
 set place_density 0.60
 set unbuffered_nets {}
-# lane port registers in the band's first rows over their lane's pins, held there through global placement
+# lane port registers in the band's first rows over their lane's pins, held there through global placement;
+# spread over the pins' span and 300 um either side, so that lanes 2 and 3's wires leave them at more places
+# along the corridor (at 150 um the route stage overflowed by a track at lane 3's west end, run R042)
 set port_register_rows 3
-set port_register_margin 150.0
+set port_register_margin 300.0
 # the bridge's read multiplexer selects on the lanes' acknowledge and error, so their capture registers stay
 # with the bridge (run R042: standing over lane 3 they made the block's worst setup path)
 set port_register_free_pins {cfg_ack cfg_error}
 
-# spare cells (plan, section Spare cells): a lattice of 450 um holds every logic cell of the band within
-# 225 um of an island, with the lane's mix; the row of strip buffers under the lanes and the first 30 um
-# above them, where the lanes' north pins leave, stay clear
+# spare cells (plan, section Spare cells): the lane's lattice of 280 um and its mix; the row of strip buffers
+# under the lanes, the first 30 um above them, where the lanes' north pins leave, and the corridor under the
+# derandomizers stay clear
 set spare_prefix spare_
-set spare_pitch 450.0
+set spare_pitch 280.0
 set spare_logic {
   sg13g2_buf_2 2 sg13g2_nand2b_1 2 sg13g2_nand3_1 1 sg13g2_nand2_1 1 sg13g2_and2_1 1 sg13g2_a21o_1 1 sg13g2_inv_2 1
 }
@@ -94,6 +96,8 @@ set spare_keepouts {u_lane* 30.0}
 set spare_macro_clearance $macro_halo
 set spare_macro_channels 0
 set spare_channel_margin 0.0
+# the corridor under the derandomizers carries lanes 2 and 3's wires to the band's west part
+set spare_column_keepouts {RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 # clock tree and repair
 set repair_corners {slow fast}

@@ -49,6 +49,14 @@ foreach inst [$block getInsts] {
     if {$spare_macro_channels} {
       lappend channel_keepouts $keep
     }
+    # a corridor under a macro carries the level's long wires, and the keep-out reaches down to the core's edge
+    foreach pattern $spare_column_keepouts {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set column [list [expr {[$box xMin] - $halo}] [$core yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        lappend keepouts $column
+        lappend channel_keepouts $column
+      }
+    }
   }
 }
 

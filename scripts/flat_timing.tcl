@@ -36,9 +36,12 @@ if {$mode eq "shift"} {
   set loose {}
   set spares 0
   foreach pin $enables {
-    # a spare flop's enable is tied low with the rest of its inputs; it is on no chain and its clock is tied
+    # an unused spare flop has its enable and its clock tied low; it is on no chain. A spare that a change has
+    # clocked must take its scan data like any other flop.
     set cell [get_cells -of_objects $pin]
-    if {[string match spare_* [get_property $cell name]] && [sta::pin_sim_logic_value $pin] eq "0"} {
+    set clock [get_pins -of_objects $cell -filter "name == CLK"]
+    if {[string match spare_* [get_property $cell name]] && [sta::pin_sim_logic_value $pin] eq "0"
+        && [sta::pin_sim_logic_value $clock] eq "0"} {
       incr spares
       continue
     }

@@ -3,7 +3,7 @@ REPORT_LEVELS := hre_lane hre_top
 # the eco stage is there where the flow has one
 BREAKDOWN_STAGES := pdn place cts route $(if $(wildcard flow/eco.tcl),eco) final
 
-.PHONY: cell-breakdown worst-paths top-figures
+.PHONY: cell-breakdown worst-paths top-figures spare-probe
 
 $(REPORTS):
 	mkdir -p $@
@@ -45,3 +45,10 @@ top-figures: | $(REPORTS)
 	FIGURES=$(REPORTS)/top_figures.txt $(call layout,hre_top,scripts/top_figures.tcl) > $$log 2>&1 \
 	  || { tail -20 $$log; echo "FAIL top figures, see $$log"; exit 1; }; \
 	cat $(REPORTS)/top_figures.txt
+
+# metal-only changes through the lane's spare cells, timed at the slow corner on the final layout in memory
+spare-probe: | $(REPORTS)
+	@log=$(REPORTS)/hre_lane_spare_probe.log; \
+	REPORTS=$(REPORTS) $(call layout,hre_lane,flow/spare_probe.tcl) > $$log 2>&1 \
+	  || { tail -20 $$log; echo "FAIL spare probe, see $$log"; exit 1; }; \
+	cat $(REPORTS)/hre_lane_spare_probe.txt
