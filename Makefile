@@ -163,9 +163,10 @@ stop-restart: $(CHECK_SOURCES)
 # sign-off on the sources, bench, coverage and mutants of both levels
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-# without a layout the block simulates the lane from its RTL; the whole sign-off takes its final netlist
+# without a layout the block simulates the lane from its RTL; the whole sign-off takes its final netlist.
+# The lane's bench runs inside the top's synthesized netlist (R039).
 CI_LANE_MODEL := -D lane_model=rtl/lane/hre_lane.sv
-ci-signoff:
+ci-signoff: $(TOP)/synth.v
 	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
@@ -187,7 +188,8 @@ release-1.3: $(RELEASE_1.3_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.3_D
 # the whole sign-off: both levels from their sources to GDS, the command at each level, then the own checks;
 # each whole run writes its figures to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
-signoff-lane: $(LANE)/final.gds $(LANE_VIEWS) release-1.3
+# the lane's bench runs inside the top's synthesized netlist, and its sign-off reads the top's hand-off views
+signoff-lane: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/synth.v $(HANDOFF)/hre_top/hre_top.lef release-1.3
 	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane
 
 signoff-top: $(TOP)/final.gds release-1.3

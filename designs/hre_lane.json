@@ -36,14 +36,6 @@
   "bench": {
     "top": "hre_tb",
     "files": [
-      "rtl/top/hre_top.sv",
-      "rtl/top/top_accept.sv",
-      "rtl/top/top_axi.sv",
-      "rtl/top/top_builder.sv",
-      "rtl/top/top_clocks.sv",
-      "rtl/top/top_coin.sv",
-      "rtl/top/top_derand.sv",
-      "rtl/top/top_readout.sv",
       "tb/hre_model.sv",
       "tb/hre_tb.sv"
     ],
@@ -72,7 +64,8 @@
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "hre_top"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -24,7 +24,17 @@ queued, every credit taken behind a future window, every distance from 0 to
 3,563 against the interface, and the register-level change against the
 release 1.2 next-state logic were worked through. An accept and a counter
 reset in one cycle, the lane stop, the credits and the register-level change
-showed no fault. Each row gives the failing case, its severity, the
+showed no fault. DR30 to DR37 come from the review of the spare cells
+and the top's placement of release 1.4 (Hit readout engine implementation
+plan, sections Spare cells and Top placement), held before the first full
+run, in which a spare flop against scan, reset, the clock tree and the reset
+release check, tie cells shared in an island, open outputs and antennas,
+islands in a routing corridor, a macro halo and the sampler rows, repair,
+hold repair and fill around a spare, equivalence with the spares, the top's
+placement against the frozen lane pins and the shift clock's balance, and the
+plan's derivations were worked through. Tie fanout, open outputs, the spare
+flop's clock and reset, the stages after placement, equivalence, the frozen
+lane pins and the shift clock's balance showed no fault. Each row gives the failing case, its severity, the
 fix now in the plan and in Hit readout engine interface, and the tests or
 runs that exercise it. Testbench runs are named by their ``+test`` argument
 and the project's own checks by their make target. The status gives the
@@ -369,3 +379,81 @@ the figures.
      - The interface gives about 190 and about 175 crossings.
      - ``+test=future``, which measures the wait
      - passing (R037)
+   * - DR30
+     - The wire budget was taken from release 1.3's worst setup slack of the
+       lane (+0.404 ns), but the lane that holds the spares ends at +0.293 ns
+       in the flow's figure, so a change at the plan's 0.33 ns would leave
+       its worst path at -0.037 ns.
+     - high
+     - The pitch now follows from the antenna rule at a spare's input, which
+       a metal-only change cannot repair, and the timing cost is measured and
+       stated per endpoint: a change through a spare at the greatest
+       distance needs about 0.55 ns of slack.
+     - ``make spare-probe`` (R044), the lane's setup slack of the release run
+     - passing (R044)
+   * - DR31
+     - The 1.18 ps/um figure left out the spare gate's own delay and took the
+       rise arcs; with the fall arcs and the gate, one spare 140 um away
+       adds 0.41 to 0.61 ns, not 0.33.
+     - high
+     - The plan gives the measured cost, 0.45 to 0.49 ns at 138 um and 0.22
+       to 0.27 ns at 69 um, mostly gate delay, and the share of endpoints
+       that can take it (3,961 of 3,969).
+     - ``make spare-probe`` (R044)
+     - passing (R044)
+   * - DR32
+     - The keep-outs hold the likeliest place for a change: 1,687 of the
+       lane's logic cells, mostly in the east side channel, are more than
+       140 um from an island, and 17 of the 32 registers that release 1.3
+       changed lie 130 to 322 um away.
+     - high
+     - The plan states the reach of the keep-out cells and that a change of
+       release 1.3's size in the window selector does not fit in the spares
+       (one spare at 268 um leaves -0.203 ns there), and corrects what the
+       spares can carry.
+     - ``make spare-probe`` (R044, window cases); the spare report's
+       keep-out figures
+     - passing (R044)
+   * - DR33
+     - Six of the top's islands stood in the corridor under the
+       derandomizers, the band's most crowded place, where a change through
+       them would need up to 450 um of new wire across full gcells.
+     - medium
+     - The corridor under the derandomizers is a keep-out, and the top takes
+       the lane's 280 um lattice.
+     - the top's spare report and global route of the release run
+     - passing (R045)
+   * - DR34
+     - A spare flop that a later change clocks leaves full scan unnoticed:
+       the checks skipped a spare flop whose clock or scan enable was tied.
+     - medium
+     - The checks leave out a spare flop only while its clock and its scan
+       enable are both tied, and the plan states that a used spare flop is
+       joined to its reset tree and a chain in the same change.
+     - ``tests/cases/spare_flop_clocked.sh`` (flat timing in ``shift`` fails
+       on a clocked spare)
+     - passing (R045)
+   * - DR35
+     - The capacity counted buffers and the flop among the gates: the lane's
+       islands hold 168 gates, 48 buffers and 24 flops, not 240 gates.
+     - low
+     - Corrected in the plan.
+     - none needed
+     - closed
+   * - DR36
+     - A metal-only change cannot add antenna diodes, and a spare input
+       allows about 240 um of wire, less than the 280 um budget.
+     - low
+     - The antenna rule now sets the pitch: legs of at most 140 um route to
+       about 180 um.
+     - ``make spare-probe`` (routed legs, R044)
+     - passing (R044)
+   * - DR37
+     - The port registers fill 80 to 95% of three rows over each lane, not
+       40%, so their hold multiplexers and delay cells land in the rows
+       above.
+     - low
+     - The plan gives the fill; the registers take four rows (section Top
+       placement).
+     - the top's placement in the release run
+     - passing (R045)

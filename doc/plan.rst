@@ -759,15 +759,19 @@ are driven by gates, and ``stat_aligned`` has no load in the top.
      - Value
      - Reason
    * - Rows
-     - 3, from the first row above the lanes' halo
+     - 4, from the first row above the lanes' halo
      - Lanes 2 and 3 lie under the corridor, which has 14 rows. Packed at
        their pins over 4 to 16 rows, the registers left 16 to 55 congested
-       gcell edges at placement, and the route stage overflowed on 1 to 4
-       tracks at lane 3's west end, x 2,895 to 2,916 um.
+       gcell edges at placement. Over three rows they fill 80 to 95% of the
+       rows over each lane, and the route stage overflowed by one or two
+       tracks at lane 3's west end, x 2,700 to 2,920 um, whenever the
+       lane's views changed (run R042). Over four rows they left one
+       congested edge at placement and a clean route.
    * - Span
-     - the lane's pins widened by 150 um on each side, within the lane
-     - 132 registers over 3 rows fill about 40% of the rows, which leaves
-       room for the hold multiplexers and for other logic.
+     - the lane's pins widened by 300 um on each side, within the block
+     - so that lanes 2 and 3's wires leave the registers at more places
+       along the corridor. The hold multiplexers and delay cells of the
+       short capture nets go into the rows above.
    * - Order
      - the order of the pins, column by column
      - Of the 304 registers that the same query still finds in the routed
@@ -1259,38 +1263,45 @@ that a route runs.
 
 The pitch follows from the wire that a metal-only change may add without
 repair. Such a change moves a net to a spare gate and back, so it adds two
-wires of up to the distance to the nearest island each, driven by spare
-gates of drive 1. At the slow corner a gate of drive 1 takes about 4.4 ps per
-fF of load (``sg13g2_nand2_1``, ``sg13g2_a21o_1``), and a signal wire holds
-0.173 fF/um, which gives 0.75 ps/um at the driver. The wire also slows the
-input ramp of the next gate by 1.07 ps/um, of which about 0.4 reaches its
-output, so each micron costs about 1.18 ps. The added delay is held to what
-leaves at least 50 ps of the level's worst setup slack of release 1.3 (R037):
+legs of wire, each up to the distance to the nearest island. No diode can be
+added in the metal layers, so the leg into a spare's input must meet the
+antenna rule on its own. The smallest spare input, that of
+``sg13g2_nand2_1``, has 0.2418 um\ :sup:`2` of gate, and the kit's limit of
+200 for the ratio of metal to gate area without a diode allows about 240 um
+of minimum-width wire on it. Routed legs run about 1.3 times their Manhattan
+length (R044: 346 to 353 um for two legs of 259 to 282 um), so a leg of 140 um
+routes to about 180 um, and keeps a margin of a quarter. The greatest
+distance from a logic cell to an island is therefore 140 um, and the pitch
+280 um, at both levels. Slew and capacitance do not bind: 180 um and a few
+pins load a gate of drive 1 with about 40 fF, against its limit of 300 fF.
+
+The timing cost was measured on the final lane with ``make spare-probe``
+(R044), which puts one spare into a register's D net on a copy of the layout
+and times the new nets on their global routes at the slow corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - worst setup slack of release 1.3
-     - added wire
-     - delay at 1.18 ps/um
-     - greatest distance to an island
-     - pitch
-   * - lane
-     - +0.404 ns
-     - 280 um
-     - 0.33 ns
-     - 140 um
-     - 280 um
-   * - top
-     - +0.584 ns
-     - 450 um
-     - 0.53 ns
-     - 225 um
-     - 450 um
+   * - distance to the island
+     - added wire, both legs
+     - added delay, ``buf_2`` / ``nand2_1`` spare
+   * - 69 um
+     - 130 to 166 um
+     - 0.27 / 0.22 ns
+   * - 138 um
+     - 346 to 353 um
+     - 0.45 / 0.49 ns
+   * - 268 to 322 um (window selector)
+     - 504 to 706 um
+     - 0.43 to 0.54 / 0.56 to 0.65 ns
 
-Slew and capacitance do not bind at these lengths: 280 um and a few pins
-load a gate of drive 1 with about 60 fF, against its limit of 300 fF.
+Most of the cost is the spare's own delay and the old driver's at their new
+loads, not the wire. A change through one spare at the greatest distance
+therefore needs an endpoint with about 0.55 ns of setup slack. In the final
+lane 3,961 of its 3,969 setup endpoints have at least 0.6 ns. The 8 others
+are registers of the window selector (0.44 to 0.59 ns), which cannot take a
+change through a spare without repair (section What the spares can carry
+below).
 
 A lattice node gets an island where logic lies within p/2 of it and a free
 row segment lies within p/4. The macros break the lattice, so an island is
@@ -1303,11 +1314,17 @@ is within p/2. Three kinds of region stay clear of islands:
   overflowed the global route by one track (R043);
 - the lane's sampler rows and 10 um around them, where the sampling spread is
   made;
-- in the top, the row of strip buffers under the lanes and the first 30 um
-  above the lanes, where the lanes' north pins leave.
+- in the top, the row of strip buffers under the lanes, the first 30 um above
+  the lanes, where the lanes' north pins leave and their port registers
+  stand, and the corridor under the derandomizers, which carries lanes 2 and
+  3's wires west and is the band's most crowded place (section Top
+  placement).
 
 The logic cells inside these regions are served from islands at their edges,
-and their greatest distance is reported apart.
+and their greatest distance is reported apart. In the lane they are the side
+channels' cells (about 1,200 beside the record store) and the sampler rows',
+up to about 350 um from an island. A change there adds longer legs than the
+budget, or takes an all-layer change.
 
 Each island holds the cells that the functional ECO of release 1.3 used most
 (section Functional ECO), in about their shares. Of its 102 cells, 29 were
@@ -1336,18 +1353,34 @@ Spare outputs carry no net, so they hold no wire and no antenna. The
 project's floorplan check counts the islands and reports the lane's
 utilization with and without them.
 
-In the layouts of R043 the lane has 24 islands (336 cells, 1.7% of its
-cells), and the top 19 (266 cells, 1.7%). Every logic cell outside the
-keep-outs lies within 140 um of an island in the lane and 225 um in the top.
-The lane's utilization after global placement is 55.8% without the spares and
-56.4% with them, within the floorplan's 56% +-2%.
+A spare flop that a later change uses must be joined to its region's
+reset release tree and to a scan chain in the same change: its scan enable to
+the scan enable net, and its scan input and output spliced between two
+neighbours on the same clock tree, with the new chain length recorded. The
+project's checks leave out a spare flop only while its clock and its scan
+enable are both tied, so a clocked spare that is not stitched fails flat
+timing in ``shift``.
 
-What the spares can carry: the 24 lane islands hold 240 gates and 48
-buffers. A change of release 1.3's size, 67 gates and 35 buffers in the
-window selector, finds three islands within 140 um of the registers it
-changes, 30 gates and 6 buffers, so about a third of it fits without wires
-longer than the budget. A change of that size spread over the lane, or a
-third of it in one place, fits whole.
+The figures of the release's layouts are in Hit readout engine releases,
+section Release 1.4. The lane's utilization after global placement is 55.8%
+without the spares and 56.4% with them (R043), within the floorplan's 56%
++-2%.
+
+What the spares can carry
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An island holds 7 gates, 2 buffers and 1 flop, so the lane's 24 islands hold
+168 gates, 48 buffers and 24 flops. The change of release 1.3 took 67 gates
+and 35 buffers at 32 registers of the window selector. Three islands lie
+within 140 um of some of those registers, with 21 gates and 6 buffers, and
+17 of the registers lie 130 to 322 um from the nearest island, in the east
+side channel. Their paths end the stream match, with 0.44 to 0.93 ns of slack
+(R044), and one spare at 268 um leaves the tightest at +0.016 ns with a
+``buf_2`` and -0.203 ns with a ``nand2_1``. A change of release 1.3's size in
+the window selector therefore does not fit in the spares, and would be an
+all-layer change again. A change of that size in the open south band, where
+the endpoints hold 0.6 ns and more, fits when it is spread over ten islands
+or more, and about a third of it fits in any three neighbouring islands.
 
 Verification
 ------------

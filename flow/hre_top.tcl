@@ -74,9 +74,10 @@ set supply_pin_layers {TopMetal2}
 set place_density 0.60
 set unbuffered_nets {}
 # lane port registers in the band's first rows over their lane's pins, held there through global placement;
-# spread over the pins' span and 300 um either side, so that lanes 2 and 3's wires leave them at more places
-# along the corridor (at 150 um the route stage overflowed by a track at lane 3's west end, run R042)
-set port_register_rows 3
+# four rows and the pins' span widened by 300 um either side, so that lanes 2 and 3's wires leave them at more
+# places along the corridor (three rows and 150 um overflowed the route stage by a track at lane 3's west
+# end, run R042)
+set port_register_rows 4
 set port_register_margin 300.0
 # the bridge's read multiplexer selects on the lanes' acknowledge and error, so their capture registers stay
 # with the bridge (run R042: standing over lane 3 they made the block's worst setup path)

@@ -1,6 +1,12 @@
 include = "signoff/hre_lane.limits.toml"
 design = "designs/hre_lane.json"
 
+# the block around the lane in every run of the bench is the top's synthesized netlist, which has no clock tree,
+# so that the gate-level runs start no RTL at random (run R039); CI has the netlist but no views of the top
+[vars]
+top_model = "build/hre_top/synth.v"
+top_views = "build/handoff/hre_top"
+
 [files]
 synth = "build/hre_lane/synth.v"
 def = "build/hre_lane/final.def"
@@ -54,6 +60,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # the bench runs the lane where it stands in the block, beside the top's memory
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "hre_top"
+model = "$top_model"
+lef = "$top_views/hre_top.lef"
+lib = { slow = "$top_views/hre_top_slow.lib", typical = "$top_views/hre_top_typ.lib", fast = "$top_views/hre_top_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
