@@ -1568,9 +1568,9 @@ interface leaves those records unspecified instead.
 RTL change
 ~~~~~~~~~~
 
-The change lies in the window selector alone, and is kept as a patch on a
-copy of the release 1.2 RTL (Hit readout engine releases, section Release
-1.3). Each part of it moves the next state of a few registers of each window
+The change lies in the window selector alone. Release 1.3 made it as a patch
+on a copy of the release 1.2 RTL and an ECO on the routed lane (Hit readout
+engine releases, section Release 1.3), and release 1.4 carries it in the RTL. Each part of it moves the next state of a few registers of each window
 table entry.
 
 .. list-table::
@@ -1598,7 +1598,8 @@ proved register by register against the patched RTL synthesized afresh.
 Functional ECO
 ~~~~~~~~~~~~~~
 
-Synthesis computes no patch, so the edits are made by hand from the table
+This is how release 1.3 made the change, and the spare cells of release 1.4
+are drawn from it (section Spare cells). Synthesis computes no patch, so the edits are made by hand from the table
 above. The new logic is written as a small module of its own, synthesized
 with the lane's libraries and settings, and its cells are instantiated in the
 routed lane of release 1.2. Each of its inputs is found in the database by
@@ -1661,10 +1662,12 @@ from the freeze on. Release 1.1 changed no RTL. Release 1.2 reopened the RTL
 with the power report as its reason (ring access and clock gates), and with
 one failing test of the window selector found on the way; each change is
 listed in Hit readout engine releases, and the RTL is frozen again at release
-1.2. Release 1.3 keeps that RTL as it is, and its change of function is a
+1.2. Release 1.3 kept that RTL as it was, and its change of function was a
 patch on a copy (section Windows ahead of their accept), made in the layout by
-an ECO. The die area limits of each level hold the outlines of release 1.0, and
+an ECO. Release 1.4 folds the patch into the RTL and the testbench, whose
+function is that of release 1.3, and builds both levels from them again. The die area limits of each level hold the outlines of release 1.0, and
 the block's sign-off configuration adds the goals of release 1.1 (at most
 5,000,000 um\ :sup:`2` and an outline between 2.4:1 and 2.6:1) and of
-release 1.2 (at most 120 mW at the bench's workload). The ECO's
-configurations add its own targets.
+release 1.2 (at most 120 mW at the bench's workload). Release 1.4's
+configurations add the frozen check of release 1.3's outline, pins and pin
+order.
