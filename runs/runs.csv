@@ -69,3 +69,10 @@ R035,59fd3f7,hre_lane,power,48,,,,,,,,,,,power check weighs SRAM enable states b
 R036,f58af7e,hre_lane,eco,48,19596,0.404,0.000,,,0.096,0,0,391079,873.60x1073.52,functional ECO: 67 logic and 35 repair cells added; 231 nets rerouted; frozen equiv rtl pass
 R037,7882431,hre_lane_eco,release,48,19596,0.404,0.000,,,0.096,0,0,391079,873.60x1073.52,make signoff PASS from a clean clone; ECO 102 cells added 231 nets; --release PASS; lane 8.30 mW
 R037,7882431,hre_top_eco,release,48,15978,0.584,0.000,,,0.143,0,0,294606,3548.64x1406.58,make signoff PASS; own checks pass; handoff 24 of 24; --release PASS; block 46.16 mW (56.31 with the SRAMs' joint states)
+R038,f4661bb,hre_top,gate-level,48,,,,,,,,,,,netlist lag behind RTL traced to the simulator's order in a time step; every port matches; no lag in Verilator
+R039,f4661bb,hre_lane,gate-level,48,,,,,,,,,,,lane bench and gatesim inside the top's synthesized netlist: bench 15/15 gatesim 24/24 coverage 99.7/99.6 mutants 26/30 19/20
+R040,f4661bb,hre_lane,decap,48,19690,0.386,0.000,,,0.105,0,0,,873.60x1073.52,decaps before detailed routing; lane 351.6 pF block 1900.9 pF; drc and lvs pass at both levels
+R041,f4661bb,hre_top,handoff,48,,,,,,,,,,3548.64x1406.58,views of both modes at three corners; clk_cfg_out arc within 17 ps of flat timing; 36 read-back lines pass
+R042,2d619f0,hre_top,final,48,16982,0.593,0.000,,,0.129,0,,,3548.64x1406.58,lane port registers over their lanes: lane-to-top wire 232.6 to 78.3 mm; own checks pass
+R043,39e7e12,hre_lane,final,48,20152,0.293,0.000,,,0.093,0,,,873.60x1073.52,24 spare islands 336 cells; equiv rtl frozen structure pass; farthest logic 140 um
+R044,58229c0,hre_lane,spare-probe,48,20150,0.293,0.000,,,,,,,873.60x1073.52,one spare at 138 um adds 0.45 to 0.49 ns at the slow corner; 3961 of 3969 setup ends hold 0.6 ns
