@@ -9,7 +9,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
-  release-1.3 \
+  release-1.3 top-pins \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
 
@@ -184,6 +184,10 @@ $(RELEASE_1.3_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.3_DIR)/src/build
 	  || { tail -30 $(RELEASE_1.3_DIR)/build.log; exit 1; }
 
 release-1.3: $(RELEASE_1.3_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.3_DIR)/src/build/hre_top_eco/final.def
+
+# the top's pin file, from release 1.3's final layout; the strips follow their lanes' pins
+top-pins: $(RELEASE_1.3_DIR)/src/build/hre_top_eco/final.def
+	python3 scripts/pins_from_def.py $< $(PIN_FILE_hre_top) --exclude 'strip*'
 
 # the whole sign-off: both levels from their sources to GDS, the command at each level, then the own checks;
 # each whole run writes its figures to runs/signoff.csv

@@ -231,30 +231,9 @@ switch $level {
       }
     }
 
-    foreach region $pin_regions {
-      lassign $region edge from to names
-      if {$from eq "band"} {
-        set from [expr {$die_height - $band_height}]
-        set to [expr {$die_height - $core_margin_y}]
-      } elseif {$from eq "corridor"} {
-        set from [expr {$die_height - $band_height}]
-        set to [expr {$from + $corridor_pin_span}]
-      } elseif {$edge in {top bottom}} {
-        set from [expr {$from * $die_width}]
-        set to [expr {$to * $die_width}]
-      }
-      set bits {}
-      foreach name $names {
-        set group [port_bits $name]
-        lappend bits {*}$group
-        if {[llength $group] > 1} {
-          set_io_pin_constraint -pin_names $group -group -order
-        }
-      }
-      set_io_pin_constraint -pin_names $bits -region [format "%s:%.2f-%.2f" $edge $from $to]
-    }
-    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer \
-      -min_distance $pin_min_distance -corner_avoidance $pin_corner_avoidance
+    # the other pins stand where release 1.3 put them, which the chip's floorplan keeps; the regions of the
+    # settings are those that release 1.3's pin placer filled, and the hand-off read-back checks them
+    source $pin_file
   }
 }
 

@@ -26,10 +26,10 @@ set derand_gap 20.0
 set macro_halo 15.0
 
 # floorplan: pins
+# the pins of release 1.3's final layout, written by make top-pins (scripts/pins_from_def.py)
+set pin_file flow/hre_top_pins.tcl
 set pin_layer Metal4
 set pin_layer_horizontal Metal3
-set pin_min_distance 0.84
-set pin_corner_avoidance 20
 # the readout pins face the corridor under the derandomizers, not the macros, which block Metal1 to Metal4
 set corridor_pin_span 60.0
 set pin_regions {

@@ -5,6 +5,9 @@ VIEWS_hre_lane :=
 VIEWS_hre_top := $(LANE_VIEWS)
 GDS_PARTS_hre_lane :=
 GDS_PARTS_hre_top := $(LANE)/final.gds
+# the top's pins as release 1.3 placed them, and the command that writes them from its final layout
+PIN_FILE_hre_lane :=
+PIN_FILE_hre_top := flow/hre_top_pins.tcl
 # the lane's picture picks out its spare islands
 PICTURE_HIGHLIGHT_hre_lane := spare_*
 PICTURE_HIGHLIGHT_hre_top :=
@@ -23,7 +26,7 @@ layout_stage = $(call layout,$(1),flow/$(2).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 \
 # stages of one level; each stamp holds the content of the stage's inputs
 define layout_level
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(VIEWS_$(1))
-	@$(STAMP) $$@ flow/floorplan.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl flow/scan_swap.tcl \
+	@$(STAMP) $$@ flow/floorplan.tcl flow/common.tcl flow/corners.tcl flow/$(1).tcl flow/scan_swap.tcl $(PIN_FILE_$(1)) \
 	  $(BUILD)/$(1)/synth.v $(VIEWS_$(1)) "=$(TOOL_VERSIONS)"
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
