@@ -45,6 +45,9 @@ set pin_regions {
 # floorplan: routing
 set signal_layers Metal2-TopMetal1
 set scan_chains 4
+# the chain that holds the readout's clk_ro flops ends on one of its output registers, whose path to scan_out
+# the sign-off configuration lists; a tail chosen by place alone moved to a reset synchronizer's stage
+set scan_tail_cells {u_readout.entry_data*}
 
 # power grid
 set rail_width 0.44

@@ -173,14 +173,30 @@ foreach members $chains {
   }
 }
 
-# tails: move the last safe flop of the rising part to the end
+# tails: move the last safe flop of the rising part to the end, one named in scan_tail_cells where the chain
+# holds one
 set safe_chains {}
 foreach members $chains {
   set last [llength $members]
-  for {set at [expr {$last - 1}]} {$at >= 0} {incr at -1} {
-    lassign [lindex $members $at] inst x y root falling
-    if {$falling} break
-    if {[scan_tail_safe $inst $root $roots]} break
+  set at -1
+  if {[info exists scan_tail_cells]} {
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+      lassign [lindex $members $index] inst x y root falling
+      if {$falling} break
+      foreach pattern $scan_tail_cells {
+        if {$at < 0 && [string match $pattern [$inst getName]] && [scan_tail_safe $inst $root $roots]} {
+          set at $index
+        }
+      }
+      if {$at >= 0} break
+    }
+  }
+  if {$at < 0} {
+    for {set at [expr {$last - 1}]} {$at >= 0} {incr at -1} {
+      lassign [lindex $members $at] inst x y root falling
+      if {$falling} break
+      if {[scan_tail_safe $inst $root $roots]} break
+    }
   }
   if {$at < 0 || [lindex $members $at 4]} {
     error "scan stitch: a chain has no flop that may end it"
