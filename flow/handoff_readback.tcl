@@ -141,11 +141,31 @@ proc each_matched {query words} {
 
 # the timer's own warnings are kept as notes; any other line that is neither a count nor a listed name
 # counts as a gap, so that a report that cannot be read never passes
+# a spare flop's clock pin is tied low by a tie cell, so it is an unclocked register by design
+proc tied_spare_clock {name} {
+  if {![regexp {(^|/)spare_[^/]*/CLK$} $name]} {
+    return 0
+  }
+  set pin [lenient_get_pins -quiet $name]
+  if {$pin eq {}} {
+    return 0
+  }
+  foreach driver [lenient_get_pins -quiet -of_objects [lenient_get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [lenient_get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc warning_count {report} {
   set count 0
+  set section {}
   foreach line [split $report "\n"] {
-    if {[regexp {^Warning: There (?:is|are) ([0-9]+) } $line -> number]} {
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) (.*)$} $line -> number section]} {
       incr count $number
+    } elseif {[string match {*unclocked register/latch pins*} $section] && [tied_spare_clock [string trim $line]]} {
+      incr count -1
     } elseif {[regexp {^\[WARNING [^]]+\] (.*)$} $line -> text]} {
       lappend ::notes $text
     } elseif {[string trim $line] ne "" && ![string match " *" $line]} {
