@@ -18,11 +18,9 @@ Hit readout engine implementation plan.
 Release 1.4 is the design of release 1.3, whose window selector change is
 now part of the RTL, built again from its sources with spare cells and the
 top placed along its data flow. Its outline, pins and pin order are those of
-release 1.3, as the read-back of its LEF view confirms (run R041). The
-figures on clocks and the hand-off views below are from the layouts of
-release 1.4 built at commit f4661bb in run R041, which is not a release run.
-Every other figure is from the run named beside it, on the layouts of an
-earlier release, and has not been measured on the layout of release 1.4.
+release 1.3. Every figure below is from the layouts of release 1.4, which its
+release run R045 builds from a clean clone of commit f1d6a28, unless another
+run is named beside it.
 
 Outline
 -------
@@ -47,20 +45,23 @@ Outline
      - ``VDD``, ``VSS`` on TopMetal2
 
 The outlines and pin counts are those of the final DEF of both levels in run
-R023. The lane's LEF view of that run, against which the top was built, has
-the same size and the same 191 signal pins. The block's LEF is written in run
-R025 and was not read for these figures. The lane's pins are reached only
-through the top and are listed here for reference.
+R045. The hand-off LEF views of both levels, the lane's being the one that
+the top was built against, have the same size and the same signal pins, each
+on the same layer and at the same centre as in the DEF. The lane's pins are
+reached only through the top and are listed here for reference.
 
 Pins
 ----
 
-The counts and positions below were taken from the PINS section of the
-block's final DEF in run R023. The sign-off's LVS of that run compared 428
-ports, the 426 signal pins and the two supplies. Positions are pin centres in
-um from the block's south-west corner, along the edge (x on the north and
-south edges, y on the west and east edges). Bit 0 of every bus lies at its
-west or south end.
+The counts and positions below were taken from the PINS section of the block's
+final DEF in run R045. The floorplan puts every pin but the strips where
+release 1.3's final layout has it, and the strip pins below the lanes' own, so
+all 428 pins, the two supplies included, equal those of release 1.3's final
+DEF in layer, shape and position. The sign-off of run R045 finds no change of
+ports, pins, pin order or outline against release 1.3 at either level, and its
+LVS of the block compared 428 ports. Positions are pin centres in um from the
+block's south-west corner, along the edge (x on the north and south edges, y
+on the west and east edges). Bit 0 of every bus lies at its west or south end.
 
 .. list-table::
    :header-rows: 1
@@ -78,33 +79,64 @@ west or south end.
    * -
      -
      -
-     - ``clk_lhc``
-     - 936.48
+     - ``acc_bcr``, ``stop_lhc_req``, ``stop_lane_req[3:0]``,
+       ``acc_bcid[11:0]``, ``acc_strobe``
+     - 1,086.24 to 1,144.80
    * -
      -
      -
-     - ``acc_bcr``, ``acc_bcid[11:0]``, ``stop_lane_req[3:0]``,
-       ``acc_strobe``, ``stop_lhc_req``
-     - 1,096.80 to 1,372.32
+     - ``clk_lhc``
+     - 1,316.64
    * -
      -
      -
      - ``coin_data[31:0]``, ``coin_valid``
-     - 1,733.28 to 1,795.68
+     - 1,758.24 to 1,840.80
    * - west
      - Metal3
      - 143
-     - ``s_axi_*`` (114 pins), ``scan_in[11:0]``, ``scan_out[11:0]``,
-       ``scan_en``, ``scan_mode``, ``clk_scan``, ``clk_cfg_out``,
-       ``rst_cfg_n``
-     - 1,096.62 to 1,215.90, ``clk_cfg_out`` at 1,207.50, ``clk_scan`` at
-       1,208.34
+     - ``scan_in[11:0]``, ``scan_mode``
+     - 1,096.62 to 1,106.70
+   * -
+     -
+     -
+     - ``s_axi_wvalid``, ``s_axi_wready``, ``rst_cfg_n``, ``s_axi_awvalid``,
+       ``s_axi_awready``, ``s_axi_wstrb[3:0]``, ``s_axi_wdata[31:0]``,
+       ``s_axi_awaddr[15:0]``
+     - 1,107.54 to 1,154.58
+   * -
+     -
+     -
+     - ``scan_out[11:0]``
+     - 1,155.42 to 1,164.66
+   * -
+     -
+     -
+     - ``s_axi_araddr[15:0]``, ``s_axi_rdata[31:0]``, ``s_axi_bresp[1:0]``,
+       ``s_axi_rresp[1:0]``
+     - 1,165.50 to 1,208.34
+   * -
+     -
+     -
+     - ``clk_cfg_out``, ``clk_scan``
+     - 1,209.18, 1,210.02
+   * -
+     -
+     -
+     - ``s_axi_arready``, ``s_axi_arvalid``, ``s_axi_rready``,
+       ``s_axi_rvalid``, ``s_axi_bready``, ``s_axi_bvalid``
+     - 1,210.86 to 1,215.06
+   * -
+     -
+     -
+     - ``scan_en``
+     - 1,228.50
    * - east
      - Metal3
      - 37
-     - ``ro_valid``, ``ro_ready``, ``ro_data[31:0]``, ``stop_ro_req``,
-       ``rst_ro_n``, ``clk_ro``
-     - 1,120.98 to 1,156.26, ``clk_ro`` at 1,156.26
+     - ``rst_ro_n``, ``ro_valid``, ``ro_ready``, ``ro_data[31:0]``,
+       ``stop_ro_req``, ``clk_ro``
+     - 1,120.14 to 1,156.26, ``clk_ro`` at 1,156.26
    * - south
      - Metal4
      - 192
@@ -136,8 +168,10 @@ lane's own strip pin. Every strip pin passes a port buffer (``sg13g2_buf_1``)
 in the row under the lanes before it reaches the lane. The specification's
 sampling spread of 0.4 ns within a lane is counted from the block's strip
 pins, so skew between the strips of one layer outside the block adds to it.
-``make sampling-spread`` measured at most 0.202 ns at the slow corner and
-0.078 ns at the fast corner, in lanes 3 and 0 (run R037, release 1.3).
+``make sampling-spread`` measured at most 0.332 ns at the slow corner and
+0.104 ns at the fast corner, both in lane 1 (run R045), which leaves 0.068 ns
+at the slow corner for the skew between the strips of one layer outside the
+block.
 
 Supplies and power grid
 -----------------------
@@ -189,20 +223,21 @@ of only 2 um around each lane, so that they reach past the lanes to the row
 of strip buffers under them. Over the top's three SRAMs the Metal5 straps are
 48 um apart, so that the top's signals can cross the derandomizers on Metal5
 between them. The widths, pitches and counts above are those of the final
-DEF of both levels in run R023, and they were not compared with the block's
-LEF, which run R025 writes.
+DEF of both levels in run R045. The supply pins of both hand-off LEF views
+are the same straps, 14 ``VDD`` and 15 ``VSS`` on TopMetal1 in the lane and
+24 ``VDD`` and 23 ``VSS`` on TopMetal2 in the block.
 
 The PDK's rule TM2.bR requires 5 um between TopMetal2 shapes wider than 5 um
 that run side by side for more than 50 um, in straps and rings alike. The
-block's pairs are 6 um apart. ``make tm2-spacing`` found no TM2.bR fault in
-the block's final GDS in run R023: of its 47 TopMetal2 shapes after merging,
-46 are wider than 5 um, and no two shapes closer than 5 um run side by side
-for more than 50 um. The narrow ``VDD`` strap, 5.0 um wide, lies 7.50 um
-inside the south edge and 6.28 um from the nearest ``VSS`` strap. The chip
-grid must keep the same rule where it joins the block. The northernmost strap
-(``VDD``, 10 um wide) ends 41.80 um inside the north edge, and the nearest
-wide strap to the south edge is 18.78 um inside it, so the rule asks no
-keep-out of a chip TopMetal2 shape that runs along either edge outside the
+block's pairs are 6 um apart. The check of ``make tm2-spacing`` found no
+TM2.bR fault in the block's final GDS of run R045. Of its 47 TopMetal2 shapes
+after merging, 46 are wider than 5 um, and no two shapes closer than 5 um run
+side by side for more than 50 um. The narrow ``VDD`` strap, 5.0 um wide, lies
+7.50 um inside the south edge and 6.28 um from the nearest ``VSS`` strap. The
+chip grid must keep the same rule where it joins the block. The northernmost
+strap (``VDD``, 10 um wide) ends 41.80 um inside the north edge, and the
+nearest wide strap to the south edge is 18.78 um inside it, so the rule asks
+no keep-out of a chip TopMetal2 shape that runs along either edge outside the
 block.
 
 Static IR drop
@@ -223,15 +258,15 @@ to the block's TopMetal2 straps is not part of it.
      - Share
      - Run and layout
    * - lane
-     - 0.036% (0.43 mV)
-     - 0.043% (0.51 mV)
+     - 0.065% (0.77 mV)
+     - 0.046% (0.55 mV)
      - 1.5%
-     - R032
+     - R045
    * - top
-     - 0.040% (0.48 mV)
-     - 0.040% (0.48 mV)
+     - 0.060% (0.72 mV)
+     - 0.047% (0.56 mV)
      - 1.5%
-     - R032
+     - R045
 
 Each figure is the worst drop on that rail as the sign-off command reports
 it. The analysis takes ideal supplies at the level's supply pins, the lane's
@@ -274,7 +309,7 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` in run R041. The check times
+The figures were measured by ``make clock-check`` in run R045. The check times
 the top with the four lanes' netlists and extracted wires, from each clock pin
 to the clock pin of every register and SRAM. The wires are scaled by 1.11 at
 the slow corner (1.08 V, 125 C), 1.00 at the typical corner (1.20 V, 25 C) and
@@ -295,27 +330,27 @@ Timing budgets.
      - Limit
    * - ``clk_lhc``
      - func
-     - 2.948 ns, 0.368 ns
-     - 1.810 ns, 0.213 ns
-     - 1.171 ns, 0.146 ns
+     - 2.847 ns, 0.452 ns
+     - 1.751 ns, 0.259 ns
+     - 1.113 ns, 0.145 ns
      - 5.1 ns, 0.7 ns
    * - ``clk_ro``
      - func
-     - 1.209 ns, 0.063 ns
-     - 0.735 ns, 0.023 ns
-     - 0.466 ns, 0.008 ns
+     - 1.176 ns, 0.035 ns
+     - 0.721 ns, 0.014 ns
+     - 0.462 ns, 0.009 ns
      - 2.7 ns, 0.5 ns
    * - ``clk_cfg``, from the ``clk_lhc`` pin
      - func
-     - 3.299 ns, 0.014 ns
-     - 2.039 ns, 0.006 ns
-     - 1.332 ns, 0.005 ns
+     - 2.649 ns, 0.012 ns
+     - 1.640 ns, 0.007 ns
+     - 1.068 ns, 0.006 ns
      - none
    * - ``clk_scan``
      - shift
-     - 4.189 ns, 0.979 ns
-     - 2.531 ns, 0.601 ns
-     - 1.607 ns, 0.392 ns
+     - 3.645 ns, 1.504 ns
+     - 2.228 ns, 0.927 ns
+     - 1.409 ns, 0.586 ns
      - none
 
 The arrival ranges by region are given below for balancing the chip's trees
@@ -331,54 +366,54 @@ against the block.
      - Fast
    * - ``clk_lhc``
      - top flops (2,284)
-     - 2.743 to 2.948 ns
-     - 1.690 to 1.810 ns
-     - 1.100 to 1.171 ns
+     - 2.568 to 2.847 ns
+     - 1.578 to 1.751 ns
+     - 1.017 to 1.113 ns
    * - ``clk_lhc``
      - lane flops (4 x 3,843)
-     - 2.580 to 2.809 ns
-     - 1.597 to 1.753 ns
-     - 1.025 to 1.140 ns
+     - 2.395 to 2.623 ns
+     - 1.493 to 1.647 ns
+     - 0.968 to 1.073 ns
    * - ``clk_lhc``
      - SRAM clock pins (19)
-     - 2.609 to 2.892 ns
-     - 1.607 to 1.778 ns
-     - 1.046 to 1.149 ns
+     - 2.463 to 2.816 ns
+     - 1.529 to 1.738 ns
+     - 0.980 to 1.104 ns
    * - ``clk_ro``
      - top flops (290)
-     - 1.146 to 1.209 ns
-     - 0.712 to 0.735 ns
-     - 0.458 to 0.466 ns
+     - 1.141 to 1.176 ns
+     - 0.707 to 0.721 ns
+     - 0.453 to 0.462 ns
    * - ``clk_ro``
      - SRAM clock pins (2)
-     - 1.017 to 1.193 ns
-     - 0.623 to 0.723 ns
-     - 0.394 to 0.452 ns
+     - 0.982 to 1.174 ns
+     - 0.602 to 0.721 ns
+     - 0.382 to 0.460 ns
    * - ``clk_cfg``
      - top flops (192)
-     - 3.286 to 3.299 ns
-     - 2.032 to 2.039 ns
-     - 1.326 to 1.332 ns
+     - 2.637 to 2.649 ns
+     - 1.633 to 1.640 ns
+     - 1.062 to 1.068 ns
    * - ``clk_scan``
      - top flops (2,767)
-     - 3.210 to 4.189 ns
-     - 1.930 to 2.531 ns
-     - 1.215 to 1.607 ns
+     - 2.141 to 3.645 ns
+     - 1.302 to 2.228 ns
+     - 0.822 to 1.409 ns
    * - ``clk_scan``
      - lane flops (4 x 3,843)
-     - 3.754 to 4.050 ns
-     - 2.275 to 2.474 ns
-     - 1.458 to 1.572 ns
+     - 3.128 to 3.420 ns
+     - 1.934 to 2.124 ns
+     - 1.254 to 1.369 ns
    * - ``clk_scan``
      - SRAM clock pins (21)
-     - 3.850 to 4.133 ns
-     - 2.322 to 2.499 ns
-     - 1.439 to 1.581 ns
+     - 3.164 to 3.613 ns
+     - 1.901 to 2.216 ns
+     - 1.190 to 1.400 ns
 
 The forwarded clock's rising edge leaves on ``clk_cfg_out`` after the edge of
 its source at the block's pin by the delays below, early and late, as the
 flat timing check (``make flat-timing``, and the read-back of ``make
-handoff`` at the typical corner) reports them in run R041. The flat check
+handoff`` at the typical corner) reports them in run R045. The flat check
 reads the block's constraints, so the figures include the 5% derates, the
 slew of ``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
 
@@ -392,25 +427,25 @@ slew of ``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
      - Fast
    * - func
      - ``clk_lhc``
-     - 3.093 to 3.501 ns
-     - 1.905 to 2.166 ns
-     - 1.238 to 1.414 ns
+     - 2.497 to 2.834 ns
+     - 1.540 to 1.757 ns
+     - 0.997 to 1.144 ns
    * - shift
      - ``clk_scan``
-     - 3.802 to 4.268 ns
-     - 2.316 to 2.608 ns
-     - 1.495 to 1.689 ns
+     - 3.148 to 3.540 ns
+     - 1.932 to 2.179 ns
+     - 1.260 to 1.428 ns
 
-At the slow corner the late edge leaves 0.20 ns after the ``clk_cfg`` edge at
-the slave's flops, 0.13 ns at the typical corner and 0.08 ns at the fast
-corner.
+At the slow corner the late edge leaves 0.185 ns after the latest ``clk_cfg``
+edge at the slave's flops, 0.117 ns at the typical corner and 0.076 ns at the
+fast corner.
 
 Each lane's own insertion, from its ``clk_lhc`` pin to its registers, is part
 of the figures above. The lane's Liberty views give it as the minimum and
-maximum clock tree path at the smallest input slew: 1.267 to 1.503 ns at the
-slow corner, 0.788 to 0.948 ns at the typical corner and 0.513 to 0.627 ns at
+maximum clock tree path at the smallest input slew: 1.151 to 1.392 ns at the
+slow corner, 0.725 to 0.880 ns at the typical corner and 0.481 to 0.583 ns at
 the fast corner, in both modes. These views were written by ``make
-lane-views`` and ``make handoff`` in run R041.
+lane-views`` and ``make handoff`` in run R045.
 
 Port budgets
 ------------
@@ -495,10 +530,10 @@ on every clock.
      -
 
 The hand-off SDC writes each mean as a reference register, the one whose
-arrival lies nearest the mean at every corner. In the views of run R041 they
-are ``u_builder.data_q[0][14]`` for ``clk_lhc``, ``u_axi.bridge_wdata[17]``
-for ``clk_cfg``, ``u_readout.entry_data[3][31]`` for ``clk_ro`` and
-``u_builder.crc_word[28]`` for ``clk_scan``. They can change with every
+arrival lies nearest the mean at every corner. In the views of run R045 they
+are ``u_accept.entry_bcid[6][4]`` for ``clk_lhc``, ``u_axi.write_data[4]``
+for ``clk_cfg``, ``u_readout.entry_data[0][15]`` for ``clk_ro`` and
+``u_accept.entry_coin[1][7]`` for ``clk_scan``. They can change with every
 layout, so the chip must take them from the SDC of the views it uses.
 
 Lane port budgets
@@ -628,12 +663,13 @@ Scan and test
 
 The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``.
 Chains 0 to 3 are the top's, and chain 4 + 2i + k is chain k of lane i. Every
-flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The chain
-lengths are those of the chain lists that run R032 wrote when it stitched the
-chains after placement. The shift cycles were measured by ``make scan-shift``
-on the final netlists in run R032, in which every chain passed its pattern
-through. Every clock gate passes ``clk_scan`` while ``scan_en`` is 1, so the
-gates leave the chains as they are.
+flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The spare
+flops, 24 in each lane and 23 in the top, are in no chain. The chain lengths
+are those of the chain lists that run R045 wrote when it stitched the chains
+after placement. The shift cycles were measured by ``make scan-shift`` on the
+final netlists in run R045, in which every chain passed its pattern through.
+Every clock gate passes ``clk_scan`` while ``scan_en`` is 1, so the gates
+leave the chains as they are.
 
 .. list-table::
    :header-rows: 1
@@ -838,12 +874,13 @@ below has no arc, or a required arc is missing.
        and the functional inputs, which reach only the scan flops' functional
        data pins
 
-In run R041 the func views of the block have 117 hold, 510 setup and 174
+In run R045 the func views of the block have 117 hold, 510 setup and 174
 clock-to-output arc sets, and its shift views 15 hold, 399 setup, 172
 clock-to-output and 4 combinational arc sets. The lanes' shift views give
 ``scan_in``, ``scan_en`` and ``scan_out`` their arcs to the lane's clock pin,
 which carries ``clk_scan`` in this mode. Four ``scan_in`` pins of the block
-have their checks on the falling edge of ``clk_scan``, since lane chain 0 is
+have their checks on the falling edge of ``clk_scan`` (``scan_in[4]``,
+``scan_in[6]``, ``scan_in[8]`` and ``scan_in[10]``), since lane chain 0 is
 headed by falling-edge flops.
 
 The timing model gives no arc to a port on which a clock leaves. The arcs of
@@ -857,10 +894,16 @@ divider, the divider and the ``clk_cfg`` tree up to the port.
 Like every arc of the views, it is written without derates. The chip's own
 derates then apply to it as to any cell delay.
 
-The views of release 1.4 were written and read back in run R041 at commit
-f4661bb, with 36 lines passed. The views of release 1.3 were written from its
-release commit in run R037, and those of releases 1.2, 1.1 and 1.0 in runs
-R032, R025 and R021.
+The views of release 1.4 were written in run R045 at commit f1d6a28 and read
+back there and again at commit 7e192ed, on the same views. At f1d6a28, 32 of
+the 36 read-back lines passed: the SDC views of both levels in both modes
+failed, because the timer's constraint check (``check_setup``) lists the
+spare flops' clock pins as unclocked (24 in the lane and 23 in the top). The
+spare flops' clocks are tied low by a tie cell by design. From 7e192ed on
+the read-back leaves out such a pin, as the placed check does, and every one
+of the 36 lines passes. The views of
+release 1.3 were written from its release commit in run R037, and those of
+releases 1.2, 1.1 and 1.0 in runs R032, R025 and R021.
 
 Timing the block in the chip
 ----------------------------
@@ -902,8 +945,8 @@ block's pin, and ``scan_out`` is launched by it. Their budgets count from the
 mean arrival at the top's flops (see Port budgets), so the tester side of the
 chip must be clocked about one block insertion later than the block's
 ``clk_scan`` pin. A chip register on a bare ``clk_scan`` net misses hold at
-``scan_in[0]`` by 2.278 ns at the slow corner and 0.878 ns at the fast corner
-(run R041).
+``scan_in[0]`` by 1.782 ns at the slow corner and 0.714 ns at the fast
+corner, and at ``scan_en`` by 2.160 ns and 0.897 ns (run R045).
 
 The read-back checks this use in a small chip at each corner and mode. It
 instantiates the block from its view beside one register on the forwarded
@@ -920,7 +963,7 @@ interpolates the arc between the points of its tables on the clock's slew
 and the load. Every interface end must be timed, and its slack is reported
 but not judged, since this chip has no tree of its own.
 
-.. list-table:: Latency of the forwarded clock at the chip's register, run R041
+.. list-table:: Latency of the forwarded clock at the chip's register, run R045
    :header-rows: 1
 
    * - Mode
@@ -928,22 +971,23 @@ but not judged, since this chip has no tree of its own.
      - Typical
      - Fast
    * - func
-     - 3.097 to 3.513 ns, 3.093 to 3.501 ns
-     - 1.909 to 2.175 ns, 1.905 to 2.166 ns
-     - 1.240 to 1.420 ns, 1.238 to 1.414 ns
+     - 2.501 to 2.843 ns, 2.497 to 2.834 ns
+     - 1.544 to 1.764 ns, 1.540 to 1.757 ns
+     - 1.000 to 1.149 ns, 0.997 to 1.144 ns
    * - shift
-     - 3.812 to 4.285 ns, 3.802 to 4.268 ns
-     - 2.322 to 2.620 ns, 2.316 to 2.608 ns
-     - 1.499 to 1.697 ns, 1.495 to 1.689 ns
+     - 3.155 to 3.555 ns, 3.148 to 3.540 ns
+     - 1.937 to 2.189 ns, 1.932 to 2.179 ns
+     - 1.263 to 1.434 ns, 1.260 to 1.428 ns
 
 Open items
 ----------
 
-Release 1.4 is not signed off. One item stands on the pending list, a fault
-of the sign-off command and not of the design: its power check weighs each
-clock-pin state of an SRAM by the product of its enable pins' duties, which
-puts every SRAM low (the ring at 0.71 mW against 2.44 mW from its accesses,
-run R035). ``make sram-power`` stands in for those figures.
+The sign-off command passes both levels in run R045 (30 checks at the lane and
+31 at the block), and every hand-off view reads back. One item stands on the
+pending list, a fault of the sign-off command and not of the design: its power
+check weighs each clock-pin state of an SRAM by the product of its enable
+pins' duties, which puts every SRAM low (the ring at 0.715 mW against 2.439 mW
+from its accesses, run R045). ``make sram-power`` stands in for those figures.
 
 The hand-off views have these known limits.
 

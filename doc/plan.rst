@@ -1323,8 +1323,11 @@ is within p/2. Three kinds of region stay clear of islands:
 The logic cells inside these regions are served from islands at their edges,
 and their greatest distance is reported apart. In the lane they are the side
 channels' cells (about 1,200 beside the record store) and the sampler rows',
-up to about 350 um from an island. A change there adds longer legs than the
-budget, or takes an all-layer change.
+up to about 350 um from an island. In the top they are the strip buffers,
+the lanes' port registers and the corridor's cells, about 1,500 under the
+derandomizers, among them the readout and the port registers of lanes 2 and
+3, up to 1.47 mm from an island (R045). A change there adds longer legs than
+the budget, or takes an all-layer change.
 
 Each island holds the cells that the functional ECO of release 1.3 used most
 (section Functional ECO), in about their shares. Of its 102 cells, 29 were

@@ -9,51 +9,40 @@ lane (`hre_lane`) under a block top (`hre_top`) with 11 SRAMs.
 
 ![hre_top after routing](doc/images/hre_top_final.png)
 
-*The routed block of release 1.3 (run R037), whose top is that of release
-1.2: the four lanes, as hardened blocks, along the south edge above one row
-of strip buffers; the top band along the north edge with the coincidence SRAM
-at the centre and the derandomizer pair flush with the north-east corner.
-Only the top's own wires are drawn. The routed lane of release 1.2 is in
-`doc/images/hre_lane_final.png`, and the ECO'd lane with its new cells picked
-out in `doc/images/hre_lane_eco_final.png`.*
+*The routed block of release 1.4 (run R045): the four lanes, as hardened
+blocks, along the south edge above one row of strip buffers; the top band
+along the north edge with the coincidence SRAM at the centre and the
+derandomizer pair flush with the north-east corner, and the lanes' port
+registers in the band's first rows, whose wires run along the corridor under
+the derandomizers. Only the top's own wires are drawn. The routed lane with
+its 24 spare islands picked out is in `doc/images/hre_lane_final.png`.*
 
 ## Status
 
-Release 1.4 is in progress: the change of release 1.3 is now part of the RTL
-and the testbench (`rtl/`, `tb/`), and both levels are built from them again
-with spare cells, a new placement of the top and new hand-off views. Until
-its release run, every figure below is that of release 1.3, which is commit
-8f76bfc and rebuilds from it (`git checkout 8f76bfc && make signoff`, which
-needs the RTL of release 1.2 in the lock); `make release-1.3` rebuilds its
-final layouts in `build/release_1.3` from that commit.
-
-Release 1.3 (commit 8f76bfc) is **signed off**; its build and sign-off inputs are
-those of commit 7882431, at which the release runs were made (run R037). It is
-release 1.2 with one change of function, made as an ECO on the routed lane:
-a window that starts more than 7 crossings after its accept, which only an
-accept for a future crossing can open, is closed at once, late and with no
-records, instead of holding the lane's later fragments for up to about 1,780
-crossings, and a window opened before a renumbering counter reset closes at
-the first slot written after it (`doc/interface.rst`, sections Accepts and
-windows and History marks). The RTL, testbench, scripts and databases of
-release 1.2 are kept as they are; the change is a patch in `eco/` on copies
-of the RTL and the testbench, and `flow/function_eco.tcl` adds its 67 cells
-to the final lane of release 1.2 by query, with 35 repair buffers on the new
-nets, no start cell moved, and 231 nets routed again. `make signoff` from a
-clean checkout rebuilds both levels of release 1.2, applies the ECO, and
-gives `SIGNOFF PASS` for `hre_lane_eco` (30 passed) and `hre_top_eco`
-(30 passed) in both modes at the slow, typical and fast corners, with
-every own check passing; `make handoff` writes every view from the ECO'd
-databases and reads each one back, and `signoff run signoff/NAME.toml
---release` passes for both configurations. The release notes are in
-`doc/release.rst`.
+Release 1.4 is **signed off**. Its build and sign-off inputs are those of
+commit f1d6a28, at which the release run was made (run R045); commit 7e192ed
+then corrected the hand-off read-back of the SDC views, which changes no
+layout, and the read-back was made again on the same layouts. Release 1.4 is
+a respin of release 1.3 with the same function, outline, pins and pin order:
+the change of release 1.3 is now part of the RTL and the testbench, both
+levels are built again from their sources, and the layout gains spare cells
+for a later metal-only change, a placement of the top along its data flow,
+decap cells and hand-off Liberty views of both modes with an arc to
+`clk_cfg_out`. `make signoff` from a clean checkout rebuilds both levels and
+release 1.3's final layouts, and gives `SIGNOFF PASS` for `hre_lane` (30
+passed) and `hre_top` (31 passed) in both modes at the slow, typical and fast
+corners, with the frozen check of release 1.3's outline, pins and pin order
+and every own check passing; `make handoff` writes every view and reads each
+one back, and `signoff run signoff/NAME.toml --release` passes for both
+configurations. The release notes are in `doc/release.rst`.
 
 One item stands open in `signoff/pending`, a fault of the sign-off command
-and not of the design: its power check weighs each clock-pin state of an SRAM
-by the product of its enable pins' duties, which puts every SRAM low (the
-ring at 0.71 mW against 2.44 mW from its accesses, run R035). `make
-sram-power` stands in for those figures and gives the block 56.3 mW with the
-SRAMs' enables in their joint states, within the goal of 120 mW.
+and not of the design, tried again in R045: its power check weighs each
+clock-pin state of an SRAM by the product of its enable pins' duties, which
+puts every SRAM low (the ring at 0.715 mW against 2.439 mW from its
+accesses). `make sram-power` stands in for those figures and gives the block
+59.25 mW with the SRAMs' enables in their joint states, within the goal of
+120 mW.
 
 Every power figure below is the sign-off's power check at the typical corner
 (1.20 V, 25 C, the kit's typical Liberty for cells and SRAMs, extracted
@@ -68,31 +57,31 @@ Earlier releases rebuild from their commits:
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 1.2 | 4055ee4 | `make signoff-1.2` here (its databases, configurations and sign-off), or `git checkout 4055ee4 && make signoff` |
+| 1.3 | 8f76bfc | `make release-1.3` here (its final layouts, in `build/release_1.3`), or `git checkout 8f76bfc && make signoff` |
+| 1.2 | 4055ee4 | `git checkout 4055ee4 && make signoff` |
 | 1.1 | 35c65f6 | `git checkout 35c65f6 && make signoff` |
 | 1.0 | a56cec0 | `git checkout a56cec0 && make signoff` |
 
-A rebuild of release 1.1 or 1.0 beside the present lock fails only the lock
-check, since the RTL of release 1.2 is now locked.
+A rebuild of an earlier release beside the present lock fails only the lock
+check, since the RTL and testbench of release 1.3 (without its patches) are
+now locked.
 
 Closed:
 
-- Specification (`doc/plan.rst`, with the bound on windows ahead of their
-  accept and the derivation of the ECO), interface (`doc/interface.rst`),
-  review table (`doc/design_review.rst`, DR26 to DR29 from the review of the
-  window bound) and integration notes (`doc/integration.rst`).
-- RTL of every unit at full size with `STRIPS` = 48, frozen at release 1.2;
-  the change of release 1.3 is `eco/rtl.patch` on a copy.
-- Reference model and self-checking testbench of `hre_top` with the patch
-  `eco/tb.patch` (the bench entry `+test=future` and the tests of the mutant
-  survivors): 12 sign-off runs, all passing on the patched RTL and on the
-  synthesized and final netlists of both levels; coverage 99.7% of lines and
-  99.2% of branches in the lane, 99.0% and 98.4% in the block; mutant draws
-  of 26 of 30 and 19 of 20 in control logic at the lane and 26 of 30 and 16 of 20 at the block.
-- Synthesis, scan, floorplan, power grid, placement, clock trees with the
-  clock gates in them, routing, an ECO stage on the routed database, fill,
-  GDS and lane views of release 1.2; the functional ECO of release 1.3 with
-  its views and the block's GDS; hand-off views of both levels, driven by
+- Specification (`doc/plan.rst`, with the spare cells and the top's
+  placement), interface (`doc/interface.rst`), review table
+  (`doc/design_review.rst`, DR30 to DR37 from the review of the spare cells
+  and the top's placement) and integration notes (`doc/integration.rst`).
+- RTL of every unit at full size with `STRIPS` = 48, with the change of
+  release 1.3 in it; no RTL change in release 1.4.
+- Reference model and self-checking testbench of `hre_top`: 12 sign-off runs
+  at each level, all passing on the RTL and on the synthesized and final
+  netlists of both levels; the lane's runs take the top's synthesized
+  netlist around the lane (R039).
+- Synthesis, scan, floorplan with release 1.3's pins, power grid, placement
+  with the top's lane port registers and the spare islands, clock trees,
+  routing with decap cells, an ECO stage on the routed database, fill, GDS,
+  lane views and hand-off views of both levels and both modes, driven by
   make.
 - The project's own checks on the design that ships: flat timing in both
   modes, clock insertion and skew, sampling spread, reset release, channels
@@ -102,42 +91,46 @@ Closed:
   counters' saturation and the SRAM power.
 
 Open: the sign-off command's SRAM power figures (above); nothing is open
-against a target.
-
-Known limitations are listed in `doc/release.rst`.
+against a target. Known limitations are listed in `doc/release.rst`, among
+them the sampling spread's margin (0.332 of 0.4 ns) and the parts of each
+level that its spare islands do not reach.
 
 ## Targets and measured results
 
-Every figure of release 1.3 is from the whole sign-off of both ECO
-configurations and the own checks in run R037 (commit 7882431, `make signoff`
-from a clean checkout, parasitics extracted by the sign-off command or, for
-the own checks, by the flow and scaled by corner); the release 1.2 figures
-are from run R032.
+Every figure of release 1.4 is from the whole sign-off of both levels and the
+own checks in run R045 (commit f1d6a28, `make signoff` from a clean
+checkout, parasitics extracted by the sign-off command or, for the own
+checks, by the flow and scaled by corner); the release 1.3 figures are from
+run R037.
 
-| Target | Specification | Release 1.3 (R037) | Release 1.2 (R032) |
+| Target | Specification | Release 1.4 (R045) | Release 1.3 (R037) |
 |---|---|---|---|
-| Block power, bench activity, typical corner | at most 120 mW (release 1.2 goal) | 46.16 mW; lane 8.30 mW (with the SRAMs in their joint states, `make sram-power`: 56.31 and 10.32 mW) | 46.11 mW; lane 8.29 mW |
-| Windows ahead of their accept | held at most 7 crossings ahead (release 1.3) | `+test=future` passes; 415 errors on release 1.2 | held up to about 1,780 crossings |
-| ECO of the lane | at most 134 cells added, none removed, resized or moved, at most 400 nets routed again | 102 added, 0, 0, 0; 231 nets | |
+| Block power, bench activity, typical corner | at most 120 mW (release 1.2 goal) | 49.10 mW; lane 8.99 mW; top's own 13.14 mW (with the SRAMs in their joint states, `make sram-power`: 59.25, 11.01 and 15.22 mW) | 46.16 mW; lane 8.30 mW; top's own 12.96 mW (56.31 and 10.32 mW) |
+| Outline, pins and pin order | those of release 1.3 (release 1.4) | frozen check passes at both levels; 426 signal pins equal | |
 | Die area and outline | about 2.5:1; block at most 5,000,000 um2 and 2.4:1 to 2.6:1 | 3,548.64 x 1,406.58 um, 4,991,446 um2, 2.52:1; lane 873.60 x 1,073.52 um | the same |
 | Sustained accept rate | one accept per 120 core cycles, 24 hits per event | 120 cycles, 24 hits, 0 events lost | the same |
 | Stop and restart, 5 times each domain and lane, 50,000 core cycles | 0 events lost or corrupted beyond those flagged | 0 on the RTL and on the final netlists, 5 seeds each | the same |
 | Strip to pipeline write | at most 12 core cycles (99.8 ns) | 95.534 ns (11.49 cycles), RTL and final lane netlist | 95.534 ns |
-| Setup, slow corner, 5% OCV, both modes | slack >= 0 | lane +0.404 ns, block +0.584 ns, flat +0.446 ns | +0.377, +0.584, +0.446 ns |
-| Hold, slow and fast corners, both modes | slack >= 0 | lane +0.096 ns, block +0.143 ns, flat +0.093 ns; flat shift output hold +0.299 ns | +0.096, +0.143, +0.093 ns; +0.307 ns |
-| Recovery and removal, flat, slow and fast corners | slack >= 0 | +0.676 / +0.970 ns (slow), +2.594 / +0.327 ns (fast) | +0.646 / +0.970 ns, +2.582 / +0.327 ns |
+| Setup, slow corner, 5% OCV, both modes | slack >= 0 | lane +0.281 ns, block +0.634 ns, flat +0.440 ns | +0.404, +0.584, +0.446 ns |
+| Hold, slow and fast corners, both modes | slack >= 0 | lane +0.093 ns, block +0.129 ns, flat +0.093 ns; flat shift output hold +0.269 ns | +0.096, +0.143, +0.093 ns; +0.299 ns |
+| Recovery and removal, flat, slow and fast corners | slack >= 0 | +0.664 / +0.924 ns (slow), +2.593 / +0.314 ns (fast) | +0.676 / +0.970 ns, +2.594 / +0.327 ns |
 | Reset release on one edge in every region | each domain's release reaches all its flops in one cycle | every release flop reaches only its own region and all its registers; `make reset-release` | the same |
-| `clk_lhc` insertion and skew, lanes and top | at most 5.1 ns and 0.7 ns | 3.103 and 0.487 ns (slow), 1.239 and 0.180 ns (fast) | 3.103 and 0.489 ns (slow), 1.239 and 0.181 ns (fast) |
-| `clk_ro` insertion and skew | at most 2.7 ns and 0.5 ns | 1.345 and 0.035 ns (slow) | 1.345 and 0.035 ns (slow) |
-| Sampling spread within a lane | at most 0.4 ns | lanes 0 to 3: 0.199, 0.197, 0.196, 0.202 ns (slow); 0.078, 0.076, 0.077, 0.070 ns (fast) | 0.199, 0.197, 0.196, 0.201 ns (slow) |
-| Static IR drop | 1.5% per level (3% in all) | lane 0.043%, block 0.040% | lane 0.043%, block 0.040% |
-| Lane utilization | 56% of the core less macros and halos | 55.7% (the placement of release 1.2) | 55.7% |
+| `clk_lhc` insertion and skew, lanes and top | at most 5.1 ns and 0.7 ns | 2.847 and 0.452 ns (slow), 1.113 and 0.145 ns (fast) | 3.103 and 0.487 ns (slow), 1.239 and 0.180 ns (fast) |
+| `clk_ro` insertion and skew | at most 2.7 ns and 0.5 ns | 1.176 and 0.035 ns (slow) | 1.345 and 0.035 ns (slow) |
+| Sampling spread within a lane | at most 0.4 ns | lanes 0 to 3: 0.304, 0.332, 0.306, 0.301 ns (slow); 0.101, 0.104, 0.100, 0.101 ns (fast) | 0.199, 0.197, 0.196, 0.202 ns (slow) |
+| Static IR drop | 1.5% per level (3% in all) | lane 0.065%, block 0.060% | lane 0.043%, block 0.040% |
+| Lane utilization | 56% of the core less macros and halos | 55.8% without the spares, 56.4% with them | 55.7% |
 | Channels between lanes | at most 30 um | 14.88 um | 14.88 um |
 | TopMetal2 spacing (TM2.bR) | 5 um | no fault | no fault |
 | DRC and LVS | clean | clean at both levels | clean |
-| Coverage | 90% of lines and branches | lane 99.7% and 99.6%, block 99.0% and 98.5% | lane 99.7% and 99.2%, block 99.0% and 98.4% |
-| Mutants | 85% of 30, 70% of 20 in control logic | lane 86.7% and 95%, block 86.7% and 80% | lane 86.7% and 80%, block 86.7% and 70% |
-| Cells after routing | about 73,000 placed (the specification's estimate) | 94,362 (4 x 19,596 + 15,978) at `STRIPS` = 48 | 93,954 (4 x 19,494 + 15,978) |
+| Coverage | 90% of lines and branches | lane 99.7% and 99.6%, block 99.0% and 98.5% | lane 99.7% and 99.6%, block 99.0% and 98.5% |
+| Mutants | 85% of 30, 70% of 20 in control logic | lane 86.7% and 95%, block 86.7% and 80% | the same |
+| Spare cells | about 2% of each level's cells (release 1.4) | lane 24 islands, 336 cells (1.7%); top 23 islands, 322 cells (1.9%); every logic cell outside the keep-outs within 140 um of an island | none |
+| Routed wire between the lanes and the top | shorter for lanes 2 and 3 (release 1.4) | 95.9 mm in all, lane 3 29.5 mm, longest 2,298 um | 228.5 mm, lane 3 138.9 mm, longest 2,357 um |
+| Cells after routing | about 73,000 placed (the specification's estimate) | 97,122 (4 x 20,150 + 16,522) with 1,666 spares, at `STRIPS` = 48 | 94,362 (4 x 19,596 + 15,978) |
+
+Decap and fill cells are left out of the cell counts. The decap cells hold
+343.3 pF in each lane and 489.2 pF in the top, 1,862.2 pF in the block.
 
 The runs are recorded in `runs/` with the commit of each; the sign-off
 figures of each configuration are in `runs/signoff.csv`.
@@ -150,7 +143,7 @@ figures of each configuration are in `runs/signoff.csv`.
 | `tb/` | self-checking testbench of `hre_top` and its reference model |
 | `tests/` | own test inputs (`cases/`), testbenches of the own checks, cell stand-ins, the stop-restart and late-synchronizer runs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts, one per stage, per-level settings, corner factors, the functional ECO, hand-off views |
+| `flow/` | layout scripts, one per stage, per-level settings, corner factors, the top's pin file, spare islands, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and layout reports |
 | `signoff/` | sign-off configurations, locked limits, the pending list |
@@ -169,22 +162,26 @@ folder.
 | Command | What it does |
 |---|---|
 | `make lane-final`, `make top-final` | synthesis through routing, ECO, fill, GDS and (for the lane) the views the top reads |
-| `make release-1.3` | the final layouts of release 1.3, rebuilt from its commit in `build/release_1.3` |
+| `make release-1.3` | the final layouts of release 1.3, rebuilt from its commit in `build/release_1.3` (the frozen check's start) |
+| `make top-pins` | the top's pin file, written from release 1.3's final layout |
 | `make own-checks` | the project's own checks on the final layouts |
 | `make stop-restart`, `make stop-restart-netlist` | the stop-restart simulation on the RTL and on the final netlists |
 | `make handoff` | the hand-off views of both levels, read back once |
-| `make cell-breakdown`, `make worst-paths` | cells added by each layout stage, and the worst paths of each level |
+| `make cell-breakdown`, `make worst-paths`, `make top-figures`, `make spare-probe` | cells added by each layout stage, the worst paths of each level, the wire between the lanes and the top, and metal-only changes through the lane's spares timed on a copy of its layout |
+| `make decap-case` | the smallest layout that shows where decap cells break the kit's M1.b rule |
 | `make signoff` | rebuilds both levels and release 1.3's final layouts, runs the whole sign-off of `hre_lane`, then of `hre_top`, then the own checks |
 | `make ci` | everything CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. It checks the design
-that ships: the sign-off checks on the patched sources, testbench, coverage
-and mutants of both ECO configurations (the block with its lanes simulated
-from their patched RTL, since CI builds no final layout), the lane's flow of
-release 1.2 through global placement with its own checks, the equivalence of
-that netlist with the RTL, the early sign-off of both levels, every bad-input
-case of the own checks, which build the final layouts they edit, the ECO
-among them, and the workload with late synchronizer bits. From a clean
-checkout with an empty `HOME` it passed in 26 minutes at 5b2f317 beside the
-release run on the same machine (R037), and in 26 minutes at 153abc7 alone,
-which names the release; later commits change documents only.
+that ships: the sign-off checks on the sources, testbench, coverage and
+mutants of both levels (the block with its lanes simulated from their RTL,
+since CI builds no final layout, and the lane inside the top's synthesized
+netlist), the lane's flow through global placement with its own checks, the
+equivalence of that netlist with the RTL, the early sign-off of both levels,
+every bad-input case of the own checks, which build the final layouts they
+edit, and the workload with late synchronizer bits. From a clean checkout
+with an empty `HOME` it passed in 32 minutes at f0a77af, beside the release
+run on the same machine, whose layouts and scripts the later commits up to
+the release change only in the top's pins, the scan chain's tail and the
+hand-off read-back; the run at the release's last commit is recorded in
+R045.
