@@ -431,8 +431,8 @@ the figures.
        enable are both tied, and the plan states that a used spare flop is
        joined to its reset tree and a chain in the same change.
      - ``tests/cases/spare_flop_clocked.sh`` (flat timing in ``shift`` fails
-       on a clocked spare)
-     - passing (R045)
+       on a clocked spare), run by ``make ci-cases``
+     - passing (the CI run of R045)
    * - DR35
      - The capacity counted buffers and the flop among the gates: the lane's
        islands hold 168 gates, 48 buffers and 24 flops, not 240 gates.

@@ -1,6 +1,243 @@
 Hit readout engine releases
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is a respin of release 1.3 for its next mask set, with the same
+function. Its build and sign-off inputs are those of commit f1d6a28 (run
+R045), and commit 7e192ed corrected the hand-off read-back of the SDC views
+on the same layouts. The change that release 1.3 made as a patch and an ECO
+is now part of the RTL and the testbench, and both levels are built again
+from their sources. The respin adds spare cells to both levels for a later
+metal-only change, places the top along its data flow, puts decap cells into
+both levels, and writes hand-off Liberty views of both modes with an arc to
+``clk_cfg_out``. The outline, pins and pin order of both levels are those of
+release 1.3, so the chip's floorplan does not change. The sign-off's frozen
+check compares them with release 1.3's final layouts, which ``make signoff``
+rebuilds from release 1.3's commit (``make release-1.3``).
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (R037)
+     - 1.4 (R045)
+   * - lane cells after routing, spares included
+     - 19,596
+     - 20,150 (336 spares)
+   * - top cells after routing, spares included
+     - 15,978
+     - 16,522 (322 spares)
+   * - cells after synthesis, lane and top
+     - 16,185 and 11,474 (release 1.2's netlists)
+     - 16,276 and 11,460
+   * - decap cells, lane and top
+     - none
+     - 10,480 (343.3 pF) and 14,488 (489.2 pF)
+   * - setup slack, lane, block and flat (ns)
+     - +0.404, +0.584, +0.446
+     - +0.281, +0.634, +0.440
+   * - hold slack, lane, block and flat (ns)
+     - +0.096, +0.143, +0.093
+     - +0.093, +0.129, +0.093
+   * - sampling spread, slow (ns)
+     - 0.202
+     - 0.332
+   * - ``clk_lhc`` insertion and skew, slow (ns)
+     - 3.103, 0.487
+     - 2.847, 0.452
+   * - block and lane power, sign-off figure (mW)
+     - 46.16, 8.30
+     - 49.10, 8.99
+
+The lane is synthesized, placed and routed afresh, since its RTL holds the
+window change. Its worst setup path is the window selector's stream match
+again, 0.12 ns tighter than after the ECO of release 1.3, which had buffered
+that path's new gates with a margin of its own. The lane's power rose by 0.69
+mW, 0.60 of it in its clock tree. The sampling spread rose by 0.13 ns, in about
+equal parts from the strip wires of the new lane placement and from the
+clock's arrival at the first stages, whose rise and fall edges now lie
+further apart, in part with the top's tree at the lane's clock pin (R042).
+Both figures stay within their limits.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels have spare islands on a staggered lattice of 280 um, every logic
+cell outside the keep-outs within 140 um of one (Hit readout engine
+implementation plan, section Spare cells). An island holds two
+``sg13g2_buf_2``, two ``sg13g2_nand2b_1``, one each of ``sg13g2_nand3_1``,
+``sg13g2_nand2_1``, ``sg13g2_and2_1``, ``sg13g2_a21o_1`` and
+``sg13g2_inv_2``, one ``sg13g2_sdfrbpq_1``, and its own tie cells, after the
+cells that release 1.3's ECO used. Their inputs are tied, their outputs
+open, the flops held in reset with the clock tied low and in no chain, and
+every spare is firm and don't-touch from the placement stage on.
+
+.. list-table:: Spare cells (R045)
+   :header-rows: 1
+
+   * - Level
+     - Islands (on the lattice, added)
+     - Spare cells
+     - Share of the level's cells
+     - Farthest logic cell, outside and inside the keep-outs
+   * - lane
+     - 24 (19, 5)
+     - 336
+     - 1.7%
+     - 140 um, 347 um
+   * - top
+     - 23 (16, 7)
+     - 322
+     - 1.9%
+     - 140 um, 1,466 um
+
+The lane's utilization after global placement is 55.8% without the spares
+and 56.4% with them. The sign-off's equiv and rtl checks pass with the spares
+in the netlists, and no configuration needs an entry for them. The spares
+can carry a change through one spare gate on a path with about 0.55 ns of
+setup slack at the greatest distance (R044), which 3,961 of the lane's 3,969
+setup endpoints have. A change of release 1.3's size in the window selector
+does not fit: 17 of its 32 registers lie 130 to 322 um from an island, in
+the east side channel, and their paths have too little slack. A change of
+that size in the open south band fits when spread over ten islands or more.
+
+The top placed along its data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every top-side register of a lane port that serves one lane stands over that
+lane, in the band's first four rows, so that the long haul to the shared
+units runs from register to register (Hit readout engine implementation
+plan, section Top placement). The units follow without boxes, in the order of
+the data.
+
+.. list-table:: The top's placement (R042 and R045)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (R042 on R037's layout)
+     - 1.4 (R045)
+   * - routed wire between the lanes and the top (mm)
+     - 228.5
+     - 95.9
+   * - by lane, 0 / 1 / 2 / 3 (mm)
+     - 27.9 / 20.3 / 41.4 / 138.9
+     - 20.5 / 20.3 / 25.6 / 29.5
+   * - longest of those nets (um)
+     - 2,357, lane 3 ``frag_take``
+     - 2,298, lane 3 ``frag_take``
+   * - corridor, horizontal usage over capacity (full gcells)
+     - 0.788 (94)
+     - 0.812 (115)
+   * - the top's own power, block less four lanes (mW)
+     - 12.96
+     - 13.14
+   * - block setup and hold slack (ns)
+     - +0.584, +0.143
+     - +0.634, +0.129
+
+The placement took 133 mm of wire off the lanes' pins and lane 3's nets
+from 138.9 to 29.5 mm. It cost a fuller corridor, where lanes 2 and 3's
+hauls now leave from its lowest rows, hold delay cells on the short capture
+nets, 0.18 mW of the top's power and 0.03 ns of flat shift output hold.
+With three rows of port registers the route stage overflowed by one or two
+tracks at lane 3's west end whenever the lane's views changed, and four rows
+were taken (R042).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Each level has Liberty views for ``func`` and for ``shift`` at each corner,
+one library a mode and corner, as a chip's timing loads a set of libraries
+for each scenario (Hit readout engine integration notes, section Hand-off
+views). ``clk_cfg_out`` has a clock-to-output arc from ``clk_lhc`` in the
+``func`` views, and the scan ports have their arcs to ``clk_scan`` in the
+``shift`` views. The read-back lists each view's arcs, and times a chip with
+each of the block's Liberty views: the ``clk_cfg_out`` latency there is within
+0.035 ns of the flat timing figure of the same corner and mode, against a
+tolerance of 1% or 0.02 ns, whichever is larger. ``make handoff`` writes 30
+views and reads back 36 of 36 lines.
+
+Findings settled in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top netlist's lag behind its RTL (R038) is an artefact of the
+  simulator's order within a time step. A bench read forked on an edge of
+  ``clk_cfg_out`` catches that edge in the RTL, where the divider updates
+  late in the step, and misses it behind 15 zero-delay cells in the netlist,
+  16 times in lane 2's release sweep. Every output port and AXI handshake
+  matches in value and order, and Verilator shows no lag. No fault is listed.
+  That the sweep's timing depends on the order within a time step is a
+  weakness of the bench, listed below.
+- The lane's own gate-level runs follow the rule of R034 (R039). The
+  sign-off takes a model of the top only when no bench file defines it, and
+  then in every run, so the lane's configuration now takes the top's
+  synthesized netlist, which has no clock tree, in its RTL and gate-level
+  runs alike. No RTL runs from a random start. The top's RTL keeps its own
+  runs in the block's configuration.
+- Decap cells (R040). In the project's flow, decap cells placed after routing
+  came out clean on both full layouts. The M1.b fault comes from a filler that
+  does not read the routed wires, on a layout routed from Metal1: ``make
+  decap-case`` shows it on four cells in one row (4 markers at 0.04 um),
+  clean with decaps placed before detailed routing. The flow now inserts
+  decap cells before detailed routing in half the free row area, and fills
+  the rest with filler cells.
+- The run records name the commit and the run, not a machine's folders
+  (R037 corrected).
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The function: every port, functional register, flag and frame field, and
+every outcome in Hit readout engine interface. The outline, pins and pin
+order of both levels, the floorplan's macros, the power grid, the clock
+structure, ``STRIPS`` = 48, the constraints of both modes and the scan ports
+and chain count. The chain lengths are those of release 1.3.
+
+Sign-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of f1d6a28 passed both levels with
+every own check (run R045), and ``make handoff`` and ``signoff run
+signoff/NAME.toml --release`` for each level followed in the same clone:
+
+::
+
+    SIGNOFF PASS hre_lane: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hre_top: 31 passed; not applicable: rebuilt, faults, record
+    PASS sram power: block 59.25 mW (check 49.10 mW) <= 120 mW
+
+The pending list holds one row, the power check's SRAM figures, whose reason
+starts with 'tool:'; tried again in R045, the check still puts the ring at
+0.715 mW against 2.439 mW from its accesses.
+
+Known limitations of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.3 below hold, but for the lane's gate-level runs and the
+top netlist's lag, which release 1.4 settles, and with these additions:
+
+- The sampling spread is 0.332 ns against its limit of 0.4 ns (0.202 in
+  release 1.3).
+- The spares do not reach the keep-outs within the budget: the lane's side
+  channels and sampler rows (up to 347 um from an island) and the top's
+  corridor under the derandomizers, which holds the readout and the port
+  registers of lanes 2 and 3 (up to 1.47 mm). A change there takes longer
+  legs or an all-layer change.
+- A change through a spare costs about 0.45 to 0.49 ns at 140 um at the slow
+  corner, mostly gate delay (R044), and the window selector's registers
+  cannot take one.
+- The bench's register sweep starts its reads at a point that depends on
+  the simulator's order within a time step (R038). Both orders pass.
+- The lane's runs simulate the top from its synthesized netlist, so the
+  top's RTL is covered by the block's configuration alone (R039).
+- ``clk_scan`` has 1.50 ns of skew at the slow corner, for which there is no
+  limit; shift hold passes with 0.269 ns at the flat level.
+
 Release 1.3
 -----------
 
