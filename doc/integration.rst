@@ -895,11 +895,11 @@ Like every arc of the views, it is written without derates. The chip's own
 derates then apply to it as to any cell delay.
 
 The views of release 1.4 were written in run R045 at commit f1d6a28 and read
-back there and again at commit 7e192ed, on the same views. At f1d6a28, 32 of
+back there and again at commit 7793590, on the same views. At f1d6a28, 32 of
 the 36 read-back lines passed: the SDC views of both levels in both modes
 failed, because the timer's constraint check (``check_setup``) lists the
 spare flops' clock pins as unclocked (24 in the lane and 23 in the top). The
-spare flops' clocks are tied low by a tie cell by design. From 7e192ed on
+spare flops' clocks are tied low by a tie cell by design. From commit 7e192ed on
 the read-back leaves out such a pin, as the placed check does, and every one
 of the 36 lines passes. The views of
 release 1.3 were written from its release commit in run R037, and those of

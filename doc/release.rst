@@ -211,6 +211,14 @@ signoff/NAME.toml --release`` for each level followed in the same clone:
     SIGNOFF PASS hre_top: 31 passed; not applicable: rebuilt, faults, record
     PASS sram power: block 59.25 mW (check 49.10 mW) <= 120 mW
 
+The release runs of both levels, and the hand-off read-back made again at
+commit 7793590 on the same views (36 of 36 lines):
+
+::
+
+    SIGNOFF PASS hre_lane: 31 passed; not applicable: rebuilt, levels, faults   (--release)
+    SIGNOFF PASS hre_top: 32 passed; not applicable: rebuilt, faults            (--release)
+
 The pending list holds one row, the power check's SRAM figures, whose reason
 starts with 'tool:'; tried again in R045, the check still puts the ring at
 0.715 mW against 2.439 mW from its accesses.

@@ -129,9 +129,18 @@ the SDC views of both levels in both modes:
 
 The spare flops' clocks are tied low by design, which the placed check
 already took into account and the read-back did not. Commit 7e192ed leaves
-out a spare flop's clock pin driven by a tie cell there too, and the
-read-back made again in the same clone at that commit, on the same views,
-passed 36 of 36 lines.
+out a spare flop's clock pin driven by a tie cell there too. ``make
+handoff`` made again in the same clone at commit 7793590, which carries that
+change and changes no other script, rewrote no view and passed 36 of 36
+read-back lines.
+
+Release runs
+------------
+
+::
+
+    SIGNOFF PASS hre_lane: 31 passed; not applicable: rebuilt, levels, faults   (--release)
+    SIGNOFF PASS hre_top: 32 passed; not applicable: rebuilt, faults            (--release)
 
 Not run
 -------

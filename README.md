@@ -22,7 +22,7 @@ its 24 spare islands picked out is in `doc/images/hre_lane_final.png`.*
 Release 1.4 is **signed off**. Its build and sign-off inputs are those of
 commit f1d6a28, at which the release run was made (run R045); commit 7e192ed
 then corrected the hand-off read-back of the SDC views, which changes no
-layout, and the read-back was made again on the same layouts. Release 1.4 is
+layout, and the read-back was made again on the same views at 7793590. Release 1.4 is
 a respin of release 1.3 with the same function, outline, pins and pin order:
 the change of release 1.3 is now part of the RTL and the testbench, both
 levels are built again from their sources, and the layout gains spare cells
