@@ -180,8 +180,6 @@ netlist), the lane's flow through global placement with its own checks, the
 equivalence of that netlist with the RTL, the early sign-off of both levels,
 every bad-input case of the own checks, which build the final layouts they
 edit, and the workload with late synchronizer bits. From a clean checkout
-with an empty `HOME` it passed in 32 minutes at f0a77af, beside the release
-run on the same machine, whose layouts and scripts the later commits up to
-the release change only in the top's pins, the scan chain's tail and the
-hand-off read-back; the run at the release's last commit is recorded in
-R045.
+with an empty `HOME` it passed in 27 minutes at 7793590, the release's last
+commit of scripts and records, with 23 bad-input cases failing as they
+should; later commits change documents only.
