@@ -41,6 +41,21 @@ and the project's own checks by their make target. The status gives the
 result of those tests on the design as it stands, and the run records give
 the figures.
 
+DR38 to DR45 come from the review of the change of release 1.5 (Hit readout
+engine implementation plan, section Chained counter resets), held before the
+patch was written, in which a third renumbering counter reset and a chain of
+them, a counter reset in the accept's cycle or the next, an entry freed and
+reused while its cleared fresh flag stands, ``acc_clear``, a lane reset and
+a lane restart that rejoins at the next counter reset while ``chain`` or
+``lost`` is set, each used spare flop against the clock tree, the reset
+release check and scan, hold on the new short paths, the antenna rule on
+every new leg, and equivalence of the patched RTL with the ECO's netlist were
+worked through. An entry freed and reused, ``acc_clear``, the lane reset and
+the lane restart showed no fault: the entry's setup loads its fresh flag
+anew, a window that is not fresh opens only once the stream has reached the
+latest mark, which ends the older cut, and ``acc_clear`` and the loss of
+alignment that a lane stop brings clear both new registers.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 32 18 6
@@ -457,3 +472,96 @@ the figures.
        placement).
      - the top's placement in the release run
      - passing (R045)
+   * - DR38
+     - A third renumbering counter reset less than 520 cycles after the one
+       two before it: the previous mark's count then follows the middle one,
+       and no count is left for the first, so a window opened before the
+       middle one would be cut at the middle one's slots and take the records
+       written between the two.
+     - medium
+     - The ``lost`` register records that case at the third counter reset,
+       and every window opened before the middle one is cut at once. The
+       interface states the outcome, with the records that are then missing
+       and no flag.
+     - ``+test=chains`` (three within 520 cycles); the mutant case
+       ``tests/cases/chain_lost_never.sh``
+     - open
+   * - DR39
+     - Two renumbering counter resets inside the accept's pipeline (in the
+       accept's cycle and the next, or one of them and the cycle that loads
+       the entry): the entry is loaded with its previous flag set but, as
+       written first, with its fresh flag as for one, so a fresh window would
+       take the slots between the two.
+     - low
+     - The entry's setup value of the fresh flag also counts two counter
+       resets in the pipeline, with ``age_twice`` for the accept's first two
+       cycles.
+     - equivalence of the patched RTL with the ECO's netlist; the plan's
+       register table
+     - open
+   * - DR40
+     - A window opened less than 520 cycles after a renumbering counter reset,
+       that sees two more less than 520 cycles apart: its fresh flag stays
+       set, and when the previous mark's count is reloaded at the second its
+       stream match stops until the first one's slots, where it is cut, so
+       records it had not yet taken would be lost.
+     - medium
+     - The second counter reset clears the fresh flag of every entry whose
+       previous flag is already set, so such a window keeps taking records
+       until the first one's slots and is cut there.
+     - ``+test=chains`` (a window opened before the stream reached an earlier
+       counter reset's slots); the mutant case
+       ``tests/cases/chain_fresh_kept.sh``
+     - open
+   * - DR41
+     - The entry's fresh flag was loaded on the setup clock gate, which does
+       not tick at a counter reset, so it could not be cleared there.
+     - medium
+     - The fresh flag moves to the entry's own clock gate, which every
+       renumbering counter reset and the entry's setup enable. In the ECO its
+       clock pin moves from one leaf net of the gated tree to the other in
+       the metal layers. The bench's assertion that an entry changes nothing
+       with its gate closed now covers the fresh flag.
+     - the bench's gate assertion in every run; equivalence
+     - open
+   * - DR42
+     - The three new registers are spare flops placed where their islands
+       stand, far from ``age_previous``, whose clock leaf, reset net and chain
+       they join: a long clock leg adds insertion, and the scan input from
+       ``age_previous`` is a short shift path.
+     - medium
+     - The clock leg is timed with the rest of the tree in the flat timing
+       and the clock check, the reset release check covers the new
+       registers, and hold in ``shift`` is checked by the sign-off and flat
+       timing; spare buffers alone may fix a hold miss.
+     - ``make clock-check``, ``make reset-release``, ``make flat-timing``,
+       ``make scan-shift`` on the ECO's netlist
+     - open
+   * - DR43
+     - New short paths, such as ``age_twice`` from ``start_previous`` and
+       renumber, may miss hold at the fast corner, and no delay cell can be
+       added in the metal layers.
+     - low
+     - Legs from the window selector to the islands are long; a miss is
+       fixed with spare buffers only.
+     - the sign-off's hold at the fast corner on the ECO's layout
+     - open
+   * - DR44
+     - No antenna diode can be added, and the window selector lies 130 to
+       322 um from the nearest island, beyond the 140 um that a leg into a
+       spare's input may run.
+     - high
+     - Every leg is reported against the budget; a leg beyond it takes a
+       spare buffer as repeater, or the change is carried by cells beside the
+       window selector (section Chained counter resets).
+     - the ECO's leg report; the sign-off's antenna check and the stricter
+       antenna deck on the ECO's lane
+     - open
+   * - DR45
+     - The new registers are spare flops with spare names, while equivalence
+       matches registers by name.
+     - low
+     - The ECO gives the used spare flops the names that synthesis of the
+       patched RTL gives those registers; instance names are on no mask.
+     - ``equiv`` and ``rtl`` of the lane's ECO configuration
+     - open

@@ -323,21 +323,64 @@ The top and each lane keep a history mark. It is cleared by ``rst_lhc_n``, by
 a ``clk_lhc`` stop request, and, for a lane, by a lane stop. It is set at the
 first counter reset after that, to crossing 0. A counter reset that arrives
 while the mark is set, in a cycle where the count would not have wrapped to
-crossing 0 anyway, sets the mark anew at crossing 0. A window opened before
-such a counter reset takes only the records of crossings that began before
-it, whose last slots are written up to 11 cycles after it. Its crossings from
-the counter reset on have no records and set no flag. The
-window closes at the latest when the stream reaches the first slot written
-after the counter reset, about 175 crossings later, so a held window that the
-counter reset overtakes never waits for the new crossing numbers. A window
-opened between two such counter resets less than 519 cycles apart follows the
-same rule with respect to the second. A window opened before the first of
-them closes when the stream reaches the first slot written after the second,
-and its records of the slots written between the two are not specified. A
-chain of such counter resets, each less than 519 cycles after the one before,
-holds such a window until the stream reaches the slots written after the
-last. Reads that reach before the mark are flagged and never sent as
-data. A frame is flagged unaligned while the top's mark is clear.
+crossing 0 anyway, renumbers the crossings and sets the mark anew at crossing
+0. Reads that reach before the mark are flagged and never sent as data. A
+frame is flagged unaligned while the top's mark is clear.
+
+A window belongs to the numbering in force in its accept's cycle, so a
+renumbering counter reset sampled in that cycle or later comes after it. The
+first renumbering counter reset after the accept ends the window's records.
+The window takes only the records of crossings that began before that counter
+reset, whose last slots are written up to 11 cycles after it. Its crossings
+from the counter reset on have no records and set no flag. The window closes
+at the latest when the stream reaches the first slot written after the
+counter reset, 520 cycles after it is sampled (about 173 crossings), so a held
+window that the counter reset overtakes never waits for the new crossing
+numbers, and it takes no record written after the counter reset, whatever
+counter resets follow.
+
+The lane follows the stream back across two renumbering counter resets. The
+outcome by case, with the distances counted in ``clk_lhc`` cycles between the
+cycles in which the lane samples the counter resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter resets
+     - window opened
+     - outcome
+   * - one
+     - before it
+     - records of the crossings before it, closed at the slots after it
+   * - two, less than 520 cycles apart
+     - before the first
+     - records of the crossings before the first, closed at the slots after
+       the first
+   * - two, less than 520 cycles apart
+     - between the two
+     - records of the crossings from the first to the second, closed at the
+       slots after the second
+   * - a chain, each less than 520 cycles after the one before and at least
+       520 after the one two before
+     - between any two of them, or before the first
+     - as for two, with respect to the first counter reset after the accept
+   * - a third less than 520 cycles after the one two before it
+     - before the middle one
+     - closed within 3 cycles after the third is sampled, with the records
+       of the slots that the stream has read by then and no others, and no
+       flag
+   * - a third less than 520 cycles after the one two before it
+     - between the middle one and the third
+     - as for two, with respect to the third
+
+In the last two rows the lane no longer knows where the stream reaches the
+slots after the oldest of the three, so it closes the windows that could
+still need that place. Their records of crossings that began before the first
+counter reset after their accept and whose slots the stream has not read are
+missing, and no flag marks this. Such a chain needs three counter resets within
+173 crossings, where the orbit has 3,564.
+For a slot that the stream reads 1 or 2 cycles after the third counter reset
+is sampled, either outcome can occur.
 
 After ``rst_lhc_n`` the lanes join at the first counter reset sampled at
 least 8 cycles after the reset is released, and frames before that show

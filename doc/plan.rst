@@ -1561,12 +1561,11 @@ the counter reset are marked by the same count that marks fresh history
 (Window selection), so the change costs a gate on each window's two stream
 match flags. The same rule keeps a window whose range spans the counter reset
 from taking a record of a new crossing number that falls inside its range.
-The count marks only the latest counter reset, so a window opened before the
-first of two renumbering counter resets less than 519 cycles apart is closed
-only at the slots after the second, and may take records written between the
-two. A flag for each entry would close it at the first, at the cost of eight
-registers that the ECO would add to the clock tree and the scan chains, so the
-interface leaves those records unspecified instead.
+In release 1.4 the count marked only the latest counter reset, so a window
+opened before the first of two renumbering counter resets less than 520
+cycles apart was closed only at the slots after the second, and could take
+records written between the two (design review, DR27). Release 1.5 follows
+the stream back across two counter resets (section Chained counter resets).
 
 RTL change
 ~~~~~~~~~~
@@ -1645,6 +1644,93 @@ are the 67 outputs of the new cells, the 73 nets of release 1.2 that they read
 and the nets of the repair buffers, about 175 in all, and the router may move
 as many neighbours again, so at most 400 nets are routed again. The top's
 layout does not change.
+
+Chained counter resets
+----------------------
+
+Release 1.5 closes every window at the slots written after the first
+renumbering counter reset that follows its accept, whatever counter resets
+come after it (Hit readout engine interface, section History marks). The lane
+already counts two marks back: the mark count follows the latest counter
+reset, and the previous mark's count takes over the one before when a new
+one comes, so that windows opened between them find the older slots. Both
+counts reach 519 exactly when the stream reaches the first slot written after
+their counter reset.
+
+A window can see two renumbering counter resets before the stream reaches the
+slots after the first only when they are less than 520 cycles apart. At the
+second, the window's own end is the first one's slots, which the previous
+mark's count now follows. Each entry therefore needs to know whether it has
+passed its second counter reset. Its fresh flag carries this: a window that
+has passed two counter resets has already passed its own start (the stream
+reached the slots of the mark before the first, or the window was not fresh),
+so its fresh flag is cleared then, and a window that is not fresh and sees
+the previous mark's count reach its end is cut. A third counter reset less
+than 520 cycles after the first leaves no count for the first, so the windows
+opened before the middle one are cut at once. Two registers record which case
+stands, and a third one records two counter resets in the accept's own
+pipeline, where the entry is loaded.
+
+Register change
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.4
+     - release 1.5
+   * - ``chain`` (new)
+     - none
+     - at a renumbering counter reset, set when the stream has not reached
+       the slots after the one before; cleared by ``acc_clear`` and while the
+       lane is not aligned; held otherwise
+   * - ``lost`` (new)
+     - none
+     - at a renumbering counter reset, set when the stream has not reached
+       the slots after the one before the one before; cleared and held as
+       ``chain``
+   * - ``age_twice`` (new)
+     - none
+     - renumbering counter resets in both of the accept's first two cycles,
+       loaded every cycle beside ``age_previous``
+   * - entry ``fresh``
+     - loaded with not ``age_fresh`` when the accept enters the entry, on
+       the entry's setup clock gate
+     - on the entry's own clock gate: at the entry's setup, not
+       ``age_fresh`` and not (``age_twice`` or ``age_previous`` and
+       renumber); cleared by a renumbering counter reset while the entry's
+       previous flag is set; held otherwise
+   * - ``stage_in_range``, ``stage_past`` of each entry
+     - cut = next previous flag and stream fresh and not renumber
+     - cut also when the entry is not fresh and the older cut holds: ``chain``
+       and not stream fresh and (previous mark's count at its end or
+       ``lost``)
+
+The entry's clock gate is enabled by every renumbering counter reset and by
+the entry's setup, so the fresh flag can move to it. Every register of
+release 1.4 keeps its next state except these, so the RTL change is the
+patch of the window selector alone, and equivalence is proved register by
+register against the patched RTL synthesized afresh.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The change is made on release 1.4's routed lane with cells of its spare
+islands (section Spare cells). Its logic maps to the islands' kinds: for each
+entry, a gate pair that forms the patched "not cut" term and four gates that
+form the fresh flag's next state, and for the lane, the three registers and
+the few gates of the older cut and the setup value. The patched term joins
+the entry's existing "not cut" net, which leaves registers and reaches the
+stream match as its early input, so the stream's late path through the slot's
+crossing number is not lengthened. Every new input is a register output or
+the setup enable of an entry, so none of the new paths ends the lane's worst
+paths. The three registers take the ``clk_lhc`` leaf, the reset net and the
+scan enable of ``age_previous``, and are spliced into its chain right after
+it, which makes that chain three flops longer.
+
+The figures of the ECO (spares used, legs, nets routed again, layers changed,
+timing) are given in Hit readout engine releases, section Release 1.5.
 
 Open points
 -----------
