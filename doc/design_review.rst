@@ -54,7 +54,8 @@ worked through. An entry freed and reused, ``acc_clear``, the lane reset and
 the lane restart showed no fault: the entry's setup loads its fresh flag
 anew, a window that is not fresh opens only once the stream has reached the
 latest mark, which ends the older cut, and ``acc_clear`` and the loss of
-alignment that a lane stop brings clear both new registers.
+alignment that a lane stop brings clear both new registers. DR46 was found
+later by the bench written for the change.
 
 .. list-table::
    :header-rows: 1
@@ -564,4 +565,18 @@ alignment that a lane stop brings clear both new registers.
      - The ECO gives the used spare flops the names that synthesis of the
        patched RTL gives those registers; instance names are on no mask.
      - ``equiv`` and ``rtl`` of the lane's ECO configuration
+     - open
+   * - DR46
+     - Found by the bench's chains test with its guard taken away, and
+       present in release 1.4 as well: hits in the two crossings before a
+       counter reset that ends a crossing before its phase 2 can come out
+       with the next crossing's number or another fine time, and the
+       crossing's overflow flag can be lost (a counter reset in phase 0 of
+       crossing 324, with four hits in crossing 322).
+     - low
+     - Not changed in release 1.5, whose change is made in the metal layers
+       and is limited to the window selector. The interface states that
+       such records are not specified, and the bench keeps hits away from
+       those crossings.
+     - none; listed among the known limitations
      - open

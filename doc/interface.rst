@@ -334,14 +334,17 @@ The window takes only the records of crossings that began before that counter
 reset, whose last slots are written up to 11 cycles after it. Its crossings
 from the counter reset on have no records and set no flag. The window closes
 at the latest when the stream reaches the first slot written after the
-counter reset, 520 cycles after it is sampled (about 173 crossings), so a held
+counter reset, 521 cycles after the edge at which the block pins sample it
+(about 173 crossings), so a held
 window that the counter reset overtakes never waits for the new crossing
 numbers, and it takes no record written after the counter reset, whatever
 counter resets follow.
 
-The lane follows the stream back across two renumbering counter resets. The
-outcome by case, with the distances counted in ``clk_lhc`` cycles between the
-cycles in which the lane samples the counter resets:
+The lane follows the stream back across two renumbering counter resets.
+``acc_bcr`` high in two consecutive cycles gives two counter resets, and the
+counter reset at which a lane joins counts as one of them. The outcome by
+case, with the distances counted in ``clk_lhc`` cycles between the edges at
+which the block pins sample the counter resets:
 
 .. list-table::
    :header-rows: 1
@@ -365,10 +368,10 @@ cycles in which the lane samples the counter resets:
      - between any two of them, or before the first
      - as for two, with respect to the first counter reset after the accept
    * - a third less than 520 cycles after the one two before it
-     - before the middle one
-     - closed within 3 cycles after the third is sampled, with the records
-       of the slots that the stream has read by then and no others, and no
-       flag
+     - before the middle one (and so before the first)
+     - closed within 3 cycles after the edge at which the third is sampled,
+       with the records of the slots that the stream reads up to that edge
+       and no others, and no flag
    * - a third less than 520 cycles after the one two before it
      - between the middle one and the third
      - as for two, with respect to the third
@@ -379,8 +382,13 @@ still need that place. Their records of crossings that began before the first
 counter reset after their accept and whose slots the stream has not read are
 missing, and no flag marks this. Such a chain needs three counter resets within
 173 crossings, where the orbit has 3,564.
-For a slot that the stream reads 1 or 2 cycles after the third counter reset
-is sampled, either outcome can occur.
+For a slot that the stream reads 1 or 2 cycles after that edge, either
+outcome can occur.
+
+The records of hits in the two crossings before a counter reset that ends a
+crossing before its phase 2 are not specified: a hit there can come out with
+the next crossing's number or another fine time, and a crossing's overflow
+flag can be missing.
 
 After ``rst_lhc_n`` the lanes join at the first counter reset sampled at
 least 8 cycles after the reset is released, and frames before that show

@@ -1,0 +1,1 @@
+s/^\( *lost *<= *\)!previous_fresh;/\11'b0;/
