@@ -78,3 +78,4 @@ R043,39e7e12,hre_lane,final,48,20152,0.293,0.000,,,0.093,0,,,873.60x1073.52,24 s
 R044,58229c0,hre_lane,spare-probe,48,20150,0.293,0.000,,,,,,,873.60x1073.52,one spare at 138 um adds 0.45 to 0.49 ns at the slow corner; 3961 of 3969 setup ends hold 0.6 ns
 R045,f1d6a28,hre_lane,release,48,20150,0.281,0.000,,,0.093,0,0,397767,873.60x1073.52,make signoff PASS (30) from a clean clone; frozen outline pins pin order of 1.3 pass; 336 spares; lane 8.99 mW
 R045,f1d6a28,hre_top,release,48,16522,0.634,0.000,,,0.129,0,0,300428,3548.64x1406.58,make signoff PASS (31); own checks pass; lane-to-top wire 95.9 mm; block 49.10 mW (59.25 with the SRAMs' joint states)
+R046,fdc9954,hre_top,bench,48,,,,,,,,,,,chains test: release 1.4 RTL and final netlists fail (222 errors); patched RTL passes (312 windows); two mutants caught
