@@ -267,7 +267,7 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
 .PHONY: own-checks flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
-  scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist chains-1.4
+  scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist chains-1.4 antenna-strict
 
 own-checks: flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check latency \
   ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains
@@ -422,6 +422,13 @@ chains-1.4: $(ECO)/tb/patched | $(RTL_RESULTS) $(RESULTS)
 	  timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(RESULTS)/chains_1.4.f,hre_tb,+test=chains) > $(RESULTS)/chains_1.4.log 2>&1; \
 	  grep -h '^chains:\|^BENCH' $(RESULTS)/chains_1.4.log; \
 	fi
+
+# the kit's antenna deck made stricter, so that a diode counts only where it joins on the same layer, on the
+# lane's GDS that ships; no diode can be added to a change in the metal layers
+antenna-strict: $(CHECK_LANE)/final.gds | $(RESULTS)
+	@echo "stricter antenna deck on $<"
+	@$(KLAYOUT_PYTHON) scripts/antenna_strict.py $< hre_lane $(RESULTS)/antenna_strict_hre_lane.lyrdb \
+	  --work $(BUILD)/antenna/hre_lane --threads $(THREADS)
 
 # every chain of both levels, through the block's scan ports
 # the chain lists of the layouts that ship; the top's chains are those of its own layout

@@ -529,7 +529,9 @@ later by the bench written for the change.
      - The three new registers are spare flops placed where their islands
        stand, far from ``age_previous``, whose clock leaf, reset net and chain
        they join: a long clock leg adds insertion, and the scan input from
-       ``age_previous`` is a short shift path.
+       ``age_previous`` is a short shift path. (As new cells, they stand
+       beside ``age_previous`` and take the nearest leaf and reset net with
+       room under the fanout limit of 8.)
      - medium
      - The clock leg is timed with the rest of the tree in the flat timing
        and the clock check, the reset release check covers the new
@@ -554,16 +556,19 @@ later by the bench written for the change.
      - high
      - Every leg is reported against the budget; a leg beyond it takes a
        spare buffer as repeater, or the change is carried by cells beside the
-       window selector (section Chained counter resets).
-     - the ECO's leg report; the sign-off's antenna check and the stricter
-       antenna deck on the ECO's lane
+       window selector (section Chained counter resets). Three mappings to
+       the spares left 98 to 132 legs beyond the budget and missed setup, so
+       the change is carried by new cells.
+     - ``make eco-trials`` (R047); the sign-off's antenna check and the
+       stricter antenna deck (``make antenna-strict``) on the ECO's lane
      - open
    * - DR45
      - The new registers are spare flops with spare names, while equivalence
        matches registers by name.
      - low
-     - The ECO gives the used spare flops the names that synthesis of the
-       patched RTL gives those registers; instance names are on no mask.
+     - The ECO gives the used spare flops, or the new ones, the names that
+       synthesis of the patched RTL gives those registers; instance names
+       are on no mask.
      - ``equiv`` and ``rtl`` of the lane's ECO configuration
      - open
    * - DR46

@@ -1713,24 +1713,46 @@ release 1.4 keeps its next state except these, so the RTL change is the
 patch of the window selector alone, and equivalence is proved register by
 register against the patched RTL synthesized afresh.
 
-Metal-only ECO
-~~~~~~~~~~~~~~
+ECO of release 1.5
+~~~~~~~~~~~~~~~~~~
 
-The change is made on release 1.4's routed lane with cells of its spare
-islands (section Spare cells). Its logic maps to the islands' kinds: for each
-entry, a gate pair that forms the patched "not cut" term and four gates that
-form the fresh flag's next state, and for the lane, the three registers and
-the few gates of the older cut and the setup value. The patched term joins
-the entry's existing "not cut" net, which leaves registers and reaches the
-stream match as its early input, so the stream's late path through the slot's
-crossing number is not lengthened. Every new input is a register output or
-the setup enable of an entry, so none of the new paths ends the lane's worst
-paths. The three registers take the ``clk_lhc`` leaf, the reset net and the
-scan enable of ``age_previous``, and are spliced into its chain right after
-it, which makes that chain three flops longer.
+The change is made on release 1.4's routed lane by a scripted stage
+(``flow/spare_eco.tcl``). The stage finds every join by query in the lane's
+netlist and proves each by its function: renumber on D of
+``start_previous``, stream fresh on D of ``start_fresh``, the previous
+mark's count from the Q pins of ``previous_cycles``, and in each entry the
+setup enable (the GATE pin of its setup clock gate), the previous and fresh
+flags, and the entry's "not cut" term. That term leaves registers and joins
+the stream match as its early input, so the patched term does not lengthen
+the stream's late path through the slot's crossing number. Five of the eight
+entries carry it in the other polarity, which the ECO's wrapper of the new
+logic takes. The fresh flag's D pin takes the new next state, its clock pin
+moves from the setup gate's leaf net to the entry gate's, and the three
+registers take a ``clk_lhc`` leaf net, a reset net and the scan enable near
+``age_previous`` and are spliced into its chain right after it, which makes
+that chain three flops longer (1,925).
 
-The figures of the ECO (spares used, legs, nets routed again, layers changed,
-timing) are given in Hit readout engine releases, section Release 1.5.
+The new logic maps to 83 cells of the spare islands' kinds, seven for each
+entry and 27 shared, three of them registers. Renumber's net already drives
+8 inputs, the library's fanout limit, so one inverter more reads it from its
+source. The change was meant for the metal layers alone, with every cell
+taken from the spares. The window selector lies along the lane's north band,
+where five islands stand with 35 gates, and its inputs lie about 500 um
+apart, so most cells would come from islands 500 um south across the macros'
+keep-out. Three mappings to the spares missed setup by 1.8 to 2.8 ns at the
+slow corner, and none kept its legs within the antenna budget of 140 um
+(R047). The change is therefore carried by 84 new cells beside the window
+selector, placed at the nearest free sites to their pins, which take only
+fill's places. No start cell is moved, resized or removed, and every layer
+above the cells may change.
+
+The ECO's goals follow from this. 84 cells are added and none removed,
+resized or moved. The nets whose pins change are the 84 new cells' outputs
+and the release 1.4 nets that they read or drive, about 70 (five for each
+entry, with its two clock leaf nets, and the shared inputs, the register
+bits of the previous mark's count, the clock, reset and scan nets), about
+155 in all, and the router may move as many neighbours again, so at most 320
+nets are routed again.
 
 Open points
 -----------
