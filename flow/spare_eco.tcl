@@ -612,7 +612,7 @@ set new_nets {}
 proc delta_net {name} {
   global net_of new_nets block
   if {![dict exists $net_of $name]} {
-    set net [odb::dbNet_create $block "eco_window_[string map {[ _ ] _ . _ $ _} $name]"]
+    set net [odb::dbNet_create $block "eco_window_[string map {\\ {} [ _ ] _ . _ $ _} $name]"]
     dict set net_of $name $net
     lappend new_nets $net
   }
@@ -778,6 +778,21 @@ foreach cell $delta_cells {
       $iterm connect [fanout_net $net [lane_net_for $net [dict get $cell_at $name]] [dict get $cell_at $name]]
     } else {
       $iterm connect [delta_net $net]
+    }
+  }
+  # a new register stands among the other sinks of its clock leaf, or the leaf's slew would pass its limit
+  if {$eco_mode eq "cells" && $kind eq "sg13g2_sdfrbpq_1"} {
+    set xs {}
+    set ys {}
+    foreach sink [[pin_net [$inst findITerm CLK]] getITerms] {
+      if {[$sink getInst] ne $inst && [$sink isInputSignal]} {
+        lassign [pin_point $sink] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$xs ne {}} {
+      dict set cell_at $name [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
     }
   }
 }

@@ -148,6 +148,7 @@ def main():
 
         if os.path.exists(args.report):
             os.remove(args.report)
+        os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
         log = os.path.join(folder, "antenna_strict.log")
         command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}",
                    "-rd", f"topcell={args.top}", "-rd", f"report={os.path.abspath(args.report)}",
