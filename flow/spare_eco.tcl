@@ -151,12 +151,14 @@ proc buffer_copies {net} {
   return $copies
 }
 
-# the leaf nets of the clock tree that drives NET: nets of the same tree that load only clock pins
+# the leaf nets of the clock tree that drives NET: nets of the same tree that load only the clock pins of scan
+# flops; a net into clock gates lies earlier in the tree, and a register there would be clocked early
 proc clock_leaves {net} {
   set leaves {}
   foreach copy [buffer_copies $net] {
     set sinks [lmap iterm [$copy getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set clock_pins [lmap iterm $sinks {expr {[[$iterm getMTerm] getName] eq "CLK" ? 1 : [continue]}}]
+    set clock_pins [lmap iterm $sinks {expr {[[$iterm getMTerm] getName] eq "CLK"
+      && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]
     if {$sinks ne {} && [llength $clock_pins] == [llength $sinks]} {
       lappend leaves $copy
     }
