@@ -167,13 +167,13 @@ $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval NOTE_hre_top_shift_$(corner).lib := $(NOTE_views_shift)$(NOTE_views_forwarded) and clk_scan, a plain input))
 
 # the mask change list of each level against release 1.4, for the chip's mask order: only metal and via
-# layers may differ in a metal-only release
+# layers may differ in a metal-only release, and a release on every layer lists the others' changes too
 ifneq ($(SHIP_LANE),$(LANE))
 START_hre_lane := $(LANE)
 START_hre_top := $(TOP)
 define handoff_masks
 $(HANDOFF)/$(1)/$(1)_mask_changes.txt: $(START_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds scripts/mask_changes.py | $(HANDOFF)/logs
-	$(KLAYOUT_PYTHON) scripts/mask_changes.py $(START_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds --out $$@ \
+	$(KLAYOUT_PYTHON) scripts/mask_changes.py $(START_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds $(MASK_CHANGE_OPTIONS) --out $$@ \
 	  > $(HANDOFF)/logs/$(1)_mask_changes.log 2>&1 || { cat $(HANDOFF)/logs/$(1)_mask_changes.log; rm -f $$@; exit 1; }
 	grep -h '^PASS' $$@
 FROM_$(1)_mask_changes.txt := $(START_$(1))/final.gds $(SHIP_$(1))/final.gds scripts/mask_changes.py
@@ -250,7 +250,7 @@ define handoff_readback
 	  if [ -f $$list ]; then \
 	    start=$$(case $$level in hre_lane) echo $(LANE) ;; *) echo $(TOP) ;; esac); \
 	    again=$(HANDOFF)/logs/readback_$${level}_mask_changes.txt; \
-	    $(KLAYOUT_PYTHON) scripts/mask_changes.py $$start/final.gds $(HANDOFF)/$$level/$$level.gds --out $$again \
+	    $(KLAYOUT_PYTHON) scripts/mask_changes.py $$start/final.gds $(HANDOFF)/$$level/$$level.gds $(MASK_CHANGE_OPTIONS) --out $$again \
 	      > $(HANDOFF)/logs/readback_$${level}_mask_changes.log 2>&1; \
 	    grep -v '^PASS\|^FAIL' $$list > $$again.handed; grep -v '^PASS\|^FAIL' $$again > $$again.made; \
 	    if cmp -s $$again.handed $$again.made && grep -q '^PASS mask changes' $$list; then \

@@ -78,8 +78,9 @@ $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef $(1)/final.gds $(1)/s
 endef
 
 # the release: new cells beside the window selector, since no mapping to the spares met setup and the legs'
-# antenna budget (run R047)
+# antenna budget (run R047); the mask change list then takes every layer
 $(eval $(call lane_eco_stage,$(ECO_LANE),cells,))
+MASK_CHANGE_OPTIONS := --all-layers
 
 # the metal-only designs that were tried (R047): A takes the nearest spares, B weighs slack more and the leg
 # budget less, C adds spare buffers as repeaters on long legs; A and C also with every other wire held

@@ -153,6 +153,8 @@ def main():
     parser.add_argument("--out", required=True, help="plain-text change list")
     parser.add_argument("--csv", help="the same list as CSV")
     parser.add_argument("--jobs", type=int, default=4, help="layers compared at once, one process each")
+    parser.add_argument("--all-layers", action="store_true",
+                        help="a release that may change every layer: list the other layers' changes and pass")
     args = parser.parse_args()
 
     start = time.time()
@@ -169,7 +171,12 @@ def main():
     changed = [row for row in rows if row["changed"]]
     front = [row for row in changed if row["class"] != "metal/via"]
     listed = ", ".join(f"{row['name']} ({row['layer']}) {row['changed']}" for row in (front or changed))
-    if front:
+    if front and args.all_layers:
+        metal = ", ".join(f"{row['name']} ({row['layer']}) {row['changed']}" for row in changed
+                          if row["class"] == "metal/via")
+        summary = (f"PASS mask changes of a release on every layer: changed shapes on layers other than metal and "
+                   f"via: {listed}; on metal and via: {metal or 'none'}")
+    elif front:
         summary = f"FAIL mask changes: changed shapes on layers other than metal and via: {listed}"
     elif changed:
         summary = f"PASS mask changes: changed shapes on metal and via layers only: {listed}"
@@ -188,7 +195,7 @@ def main():
             writer.writeheader()
             writer.writerows(rows)
     print(summary)
-    return 1 if front else 0
+    return 1 if front and not args.all_layers else 0
 
 
 if __name__ == "__main__":
