@@ -557,7 +557,7 @@ later by the bench written for the change.
      - Every leg is reported against the budget; a leg beyond it takes a
        spare buffer as repeater, or the change is carried by cells beside the
        window selector (section Chained counter resets). Three mappings to
-       the spares left 98 to 132 legs beyond the budget and missed setup, so
+       the spares left 100 to 134 legs beyond the budget and missed setup, so
        the change is carried by new cells.
      - ``make eco-trials`` (R047); the sign-off's antenna check and the
        stricter antenna deck (``make antenna-strict``) on the ECO's lane

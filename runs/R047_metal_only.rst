@@ -1,7 +1,9 @@
 R047: the change in the metal layers alone, three designs, and the fallback
 ===========================================================================
 
-Commit 185e9cd, on release 1.4's routed lane as make builds it (the final
+Commit f152e25 (the stage as first run at 185e9cd gave figures within 0.14 ns of
+these; 6550fc8 and 3e05607 then corrected the new nets' names and the new
+registers' clock leaves), on release 1.4's routed lane as make builds it (the final
 layout of run R045, 20,150 cells, setup +0.293 ns at the slow corner and hold
 +0.093 ns at the fast corner in the finish stage's own figures). The ECO
 stage finds its joins in the lane by query and proves each by function
@@ -43,42 +45,42 @@ spliced back).
      - legs over 140 um, largest (um)
      - nets routed again
    * - A
-     - -2.747
-     - -26.07
+     - -2.676
+     - -23.76
      - +0.093
      - 84, 18
-     - 105 of 219, 1,308
-     - 212, 64 others moved
+     - 107 of 219, 1,308
+     - 211, 62 others moved
    * - A, wires held
-     - -5.050
-     - -57.27
-     - +0.092
+     - -5.575
+     - -57.16
+     - +0.090
      - 84, 18
      - as A
-     - 212, none moved
+     - 211, none moved
    * - B
-     - -2.765
-     - -15.72
+     - -2.625
+     - -15.54
      - +0.093
      - 84, 18
-     - 98 of 218, 1,413
+     - 100 of 218, 1,413
      - 210
    * - C
-     - -1.776
-     - -5.71
+     - -1.812
+     - -5.98
      - +0.093
      - 112, 19
-     - 132 of 247, 1,308
-     - 243
+     - 134 of 247, 1,308
+     - 242, 77 others moved
    * - C, wires held
-     - -4.005
-     - -29.85
+     - -3.621
+     - -30.70
      - +0.088
      - 112, 19
      - as C
-     - 243, none moved
+     - 242, none moved
    * - new cells (release)
-     - +0.280
+     - +0.287
      - 0
      - +0.093
      - 84 added
@@ -97,15 +99,15 @@ The worst path of C, the best design:
 
 ::
 
-  acc_bcr_q$_DFF_PN0_/CLK                                       1.474
-  _13276_/Y (sg13g2_inv_1)            fanout 8  0.129 pF        3.953
-  spare_11_10/X (sg13g2_a21o_1)                 0.192 pF        5.207
-  spare_10_05/Y (sg13g2_nand2b_1)     fanout 8  0.247 pF        6.715
-  spare_12_03/X (sg13g2_buf_2)                                  7.359
-  spare_05_07/Y (sg13g2_nand3_1)                0.164 pF        9.171
-  spare_08_09/X (sg13g2_and2_1)                                10.243
-  u_window.g_entry[2].fresh$_DFF_PN0_/D                        10.802
-  slack (VIOLATED)                                             -1.776
+  acc_bcr_q$_DFF_PN0_/CLK                                       1.475
+  _13276_/Y (sg13g2_inv_1)            fanout 8  0.124 pF        3.933
+  spare_11_10/X (sg13g2_a21o_1)                 0.189 pF        5.166
+  spare_10_05/Y (sg13g2_nand2b_1)     fanout 8  0.270 pF        6.773
+  spare_12_03/X (sg13g2_buf_2)                                  7.449
+  spare_05_07/Y (sg13g2_nand3_1)                0.154 pF        9.168
+  spare_08_09/X (sg13g2_and2_1)                                10.261
+  u_window.g_entry[2].fresh$_DFF_PN0_/D                        10.836
+  slack (VIOLATED)                                             -1.812
 
 The window selector lies along the lane's north band (x 83 to 833 um, y 771
 to 1,055 um), where five islands stand with 35 gates among them. The new
@@ -113,12 +115,12 @@ logic needs about 80 cells, seven for each entry and the shared part, so
 most of them come from the next row of islands about 500 um south, across
 the macros' keep-out, and the paths run north and south through spares of
 drive 1 at 1.2 to 3 ns a stage. The "not cut" terms also miss (stage_past[5]
--2.13 ns in A, -0.60 ns in C). The legs cannot keep to the budget in any
+-2.13 ns in A, -0.60 ns in C (at 185e9cd)). The legs cannot keep to the budget in any
 mapping: the new logic's inputs themselves lie about 500 um apart
 (``previous_cycles`` at x 135 um, stream fresh at x 404 um, the entries at x
 650 to 830 um), and the registers' reset and scan legs reach 1.1 to 1.3 mm.
 Holding every other wire lengthened the changed nets by 10 to 15% and cost
-about 2.3 ns more. Repeaters gained about 1 ns and added legs. This is the
+1.8 to 2.9 ns more. Repeaters gained about 1 ns and added legs. This is the
 case that the plan foresaw (section What the spares can carry: a change of
 release 1.3's size in the window selector does not fit in the spares).
 
@@ -130,6 +132,7 @@ figures. Release 1.5 carries the change as 84 new cells beside the window
 selector on release 1.4's routed lane, with no start cell moved, resized or
 removed, and is signed off on all layers; it is not a metal-only change. Its
 frozen, equiv, rtl and structure checks passed on that layout
-(``cells_added`` 84, ``nets_rerouted`` 200 in the sign-off's own count).
+(``cells_added`` 84, ``nets_rerouted`` 200 in the sign-off's own count at
+185e9cd).
 Not run on the trials: the sign-off command, the own checks and the stricter
 antenna deck.
