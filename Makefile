@@ -499,7 +499,7 @@ rate-saturation: $(CHECK_SOURCES) | $(RTL_RESULTS)
 
 # SRAM power with each macro's enables in the joint states that their wiring allows, in place of the power
 # check's figure for them (signoff/pending), from the whole sign-off's output; a goal of 10 mW must fail it
-SRAM_POWER_ARGUMENTS = --lane $(BUILD)/signoff/hre_lane --top $(BUILD)/signoff/hre_top \
+SRAM_POWER_ARGUMENTS = --lane $(BUILD)/signoff/$(SHIP_CONFIG_hre_lane) --top $(BUILD)/signoff/$(SHIP_CONFIG_hre_top) \
   --liberty $(KIT)/sg13g2_sram/lib --rtl $(SOURCES)rtl
 sram-power: $(CHECK_SOURCES)
 	python3 scripts/sram_power.py $(SRAM_POWER_ARGUMENTS) --limit 120

@@ -41,10 +41,14 @@ ifeq ($(RELEASE),1.4)
 SHIP_LANE := $(LANE)
 SHIP_TOP := $(TOP)
 SOURCES :=
+SHIP_CONFIG_hre_lane := hre_lane
+SHIP_CONFIG_hre_top := hre_top
 else
 SHIP_LANE := $(ECO_LANE)
 SHIP_TOP := $(ECO_TOP)
 SOURCES := $(ECO)/
+SHIP_CONFIG_hre_lane := hre_lane_eco
+SHIP_CONFIG_hre_top := hre_top_eco
 endif
 SHIP_hre_lane := $(SHIP_LANE)
 SHIP_hre_top := $(SHIP_TOP)
