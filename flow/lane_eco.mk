@@ -154,9 +154,9 @@ eco-views: $(ECO_LANE_VIEWS)
 eco-top: $(ECO_TOP)/final.gds
 eco: eco-synth eco-views eco-top
 
-# the picture of the ECO's lane, its spare islands picked out
+# the picture of the ECO's lane, its new cells picked out
 $(ECO_LANE)/final.png: $(ECO_LANE)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=hre_lane LEVEL_DIR=$(ECO_LANE) STAGE=final HIGHLIGHT='spare_*' \
+	QT_QPA_PLATFORM=offscreen LEVEL=hre_lane LEVEL_DIR=$(ECO_LANE) STAGE=final HIGHLIGHT='eco_window_*' \
 	  $(VIEWER) -no_init -exit flow/picture.tcl > $(ECO_LANE)/final_picture.log 2>&1 \
 	  || { tail -10 $(ECO_LANE)/final_picture.log; exit 1; }
 	test -s $@
