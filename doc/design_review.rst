@@ -377,8 +377,9 @@ later by the bench written for the change.
        specified, and a chain of such counter resets holds it until the slots
        after the last. A flag for each entry would add eight registers to the
        ECO.
-     - ``+test=future`` across a renumbering counter reset
-     - passing (R037)
+     - ``+test=future`` across a renumbering counter reset; release 1.5's
+       ``+test=chains``
+     - closed by release 1.5 (R046, R048)
    * - DR28
      - The absent rule of History marks also covered windows that start after
        their accept, which the lane holds or closes late.
@@ -486,7 +487,7 @@ later by the bench written for the change.
        and no flag.
      - ``+test=chains`` (three within 520 cycles); the mutant case
        ``tests/cases/chain_lost_never.sh``
-     - open
+     - passing (R048)
    * - DR39
      - Two renumbering counter resets inside the accept's pipeline (in the
        accept's cycle and the next, or one of them and the cycle that loads
@@ -499,7 +500,7 @@ later by the bench written for the change.
        cycles.
      - equivalence of the patched RTL with the ECO's netlist; the plan's
        register table
-     - open
+     - passing (R048)
    * - DR40
      - A window opened less than 520 cycles after a renumbering counter reset,
        that sees two more less than 520 cycles apart: its fresh flag stays
@@ -513,7 +514,7 @@ later by the bench written for the change.
      - ``+test=chains`` (a window opened before the stream reached an earlier
        counter reset's slots); the mutant case
        ``tests/cases/chain_fresh_kept.sh``
-     - open
+     - passing (R048)
    * - DR41
      - The entry's fresh flag was loaded on the setup clock gate, which does
        not tick at a counter reset, so it could not be cleared there.
@@ -524,7 +525,7 @@ later by the bench written for the change.
        the metal layers. The bench's assertion that an entry changes nothing
        with its gate closed now covers the fresh flag.
      - the bench's gate assertion in every run; equivalence
-     - open
+     - passing (R048)
    * - DR42
      - The three new registers are spare flops placed where their islands
        stand, far from ``age_previous``, whose clock leaf, reset net and chain
@@ -539,7 +540,7 @@ later by the bench written for the change.
        timing; spare buffers alone may fix a hold miss.
      - ``make clock-check``, ``make reset-release``, ``make flat-timing``,
        ``make scan-shift`` on the ECO's netlist
-     - open
+     - passing (R048)
    * - DR43
      - New short paths, such as ``age_twice`` from ``start_previous`` and
        renumber, may miss hold at the fast corner, and no delay cell can be
@@ -548,7 +549,7 @@ later by the bench written for the change.
      - Legs from the window selector to the islands are long; a miss is
        fixed with spare buffers only.
      - the sign-off's hold at the fast corner on the ECO's layout
-     - open
+     - passing (R048)
    * - DR44
      - No antenna diode can be added, and the window selector lies 130 to
        322 um from the nearest island, beyond the 140 um that a leg into a
@@ -561,7 +562,8 @@ later by the bench written for the change.
        the change is carried by new cells.
      - ``make eco-trials`` (R047); the sign-off's antenna check and the
        stricter antenna deck (``make antenna-strict``) on the ECO's lane
-     - open
+     - missed in the metal layers (R047, ``metal_only`` in the pending
+       list); the new cells pass the antenna checks (R048)
    * - DR45
      - The new registers are spare flops with spare names, while equivalence
        matches registers by name.
@@ -570,7 +572,7 @@ later by the bench written for the change.
        synthesis of the patched RTL gives those registers; instance names
        are on no mask.
      - ``equiv`` and ``rtl`` of the lane's ECO configuration
-     - open
+     - passing (R048)
    * - DR46
      - Found by the bench's chains test with its guard taken away, and
        present in release 1.4 as well: hits in the two crossings before a

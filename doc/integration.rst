@@ -15,12 +15,21 @@ edge. Ports, registers and protocols are specified in Hit readout engine
 interface, and the floorplan, clocking, scan and power grid are derived in
 Hit readout engine implementation plan.
 
-Release 1.4 is the design of release 1.3, whose window selector change is
-now part of the RTL, built again from its sources with spare cells and the
-top placed along its data flow. Its outline, pins and pin order are those of
-release 1.3. Every figure below is from the layouts of release 1.4, which its
-release run R045 builds from a clean clone of commit f1d6a28, unless another
-run is named beside it.
+Release 1.5 is release 1.4 with one change of function in the lane's window
+selector, made by an ECO on release 1.4's routed lane that adds 84 cells
+beside it and moves no other cell. The top's own layout, the outline, pins,
+pin order, floorplan, power grid and constraints of both levels are those of
+release 1.4. It is not a metal-only change: the lane's front-end layers
+change too (section Mask change list). The figures below are from the layouts
+of release 1.4, which its release run R045 built from a clean clone of commit
+f1d6a28, unless run R048 (release 1.5, from a clean clone of commit f152e25)
+or another run is named beside them. R048 measured again every figure that
+the change moves: lane setup slack +0.274 ns and block +0.611 ns at the slow
+corner, flat setup +0.410 ns, flat hold +0.093 ns, recovery and removal
++0.659 and +0.924 ns (slow) and +2.591 and +0.314 ns (fast), ``clk_lhc``
+insertion 2.847 ns and skew 0.451 ns at the slow corner, the sampling spread
+0.333 ns at most, the lane's power 9.02 mW and the block's 49.24 mW, and 84
+more cells in each lane (20,234).
 
 Outline
 -------
@@ -666,8 +675,11 @@ Chains 0 to 3 are the top's, and chain 4 + 2i + k is chain k of lane i. Every
 flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The spare
 flops, 24 in each lane and 23 in the top, are in no chain. The chain lengths
 are those of the chain lists that run R045 wrote when it stitched the chains
-after placement. The shift cycles were measured by ``make scan-shift`` on the
-final netlists in run R045, in which every chain passed its pattern through.
+after placement, with the three registers of release 1.5's ECO spliced into
+lane chain 0 after ``u_window.age_previous`` (the ECO's chain list, which
+``flow/eco_chains.py`` follows through its netlist). The shift cycles were
+measured by ``make scan-shift`` on the final netlists in run R048, in which
+every chain passed its pattern through.
 Every clock gate passes ``clk_scan`` while ``scan_en`` is 1, so the gates
 leave the chains as they are.
 
@@ -700,10 +712,10 @@ leave the chains as they are.
      - 691
    * - 4, 6, 8, 10 (lane chain 0)
      - lane
-     - 1,922 each
+     - 1,925 each
      - 48 falling-edge flops
      -
-     - 1,921
+     - 1,924
    * - 5, 7, 9, 11 (lane chain 1)
      - lane
      - 1,921 each
@@ -788,7 +800,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from the final databases and
 committed files, lists each view with the checksums of its sources, and reads
-every view back once. Each level has 15 views.
+every view back once. Each level has 15 views, and from release 1.5 on a
+mask change list against the release before (section Mask change list).
 
 .. list-table::
    :header-rows: 1
@@ -849,6 +862,21 @@ every view back once. Each level has 15 views.
        registers
      - every name matches, no end without a constraint
      - slack, and the ports without a delay (clocks, resets, strips, stops)
+
+Mask change list
+~~~~~~~~~~~~~~~~
+
+``LEVEL_mask_changes.txt`` compares the level's GDS with release 1.4's, layer
+by layer, for the chip's mask order: for every layer of the kit's layer
+table, its shapes in each release and the shapes that differ, compared
+flattened by exact geometry. It is made by ``scripts/mask_changes.py`` and
+read back by making the comparison again and matching the table. A
+metal-only release may change only metal and via layers, and the list fails
+otherwise. Release 1.5 changes every layer of the lane, so its lists name the
+front-end layers' changes beside the others' and pass (run R048: in the lane, 824 Activ shapes and 2,704 Metal3
+shapes among the rest, with TopVia1, TopMetal1 and TopMetal2 unchanged). The
+block's list holds the lanes' changes, since the top's own layout is release
+1.4's.
 
 The SPEF corners share one extraction because the PDK's extraction rules
 hold one process corner. The read-back lists the arcs of each Liberty view

@@ -1732,8 +1732,8 @@ registers take a ``clk_lhc`` leaf net, a reset net and the scan enable near
 ``age_previous`` and are spliced into its chain right after it, which makes
 that chain three flops longer (1,925).
 
-The new logic maps to 83 cells of the spare islands' kinds, seven for each
-entry and 27 shared, three of them registers. Renumber's net already drives
+The new logic maps to 83 cells of the spare islands' kinds, about seven for
+each entry and the rest shared, three of them registers. Renumber's net already drives
 8 inputs, the library's fanout limit, so one inverter more reads it from its
 source. The change was meant for the metal layers alone, with every cell
 taken from the spares. The window selector lies along the lane's north band,

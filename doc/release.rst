@@ -1,6 +1,251 @@
 Hit readout engine releases
 ===========================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with one change of function in the lane's window
+selector: a window opened before a renumbering counter reset now closes at
+the slots written after that counter reset, whatever counter resets follow
+it (design review, DR27). The change is a patch on a copy of release 1.4's
+RTL and testbench (``eco/``) and an ECO on release 1.4's routed lane, which
+``make signoff`` builds from the unchanged sources. Its build and sign-off
+inputs are those of commit f152e25 (run R048). The change was meant for
+the metal layers alone, with every cell taken from the lane's spare islands.
+Three mappings to the spares missed setup and the legs' antenna budget
+(R047), so the change adds 84 new cells beside the window selector and is
+**not a metal-only change**: the lane's front-end layers change too, and the
+metal-only miss stands in ``signoff/pending``. No cell of release 1.4 moves,
+the top's own layout is release 1.4's, and the block takes the new lane.
+Release 1.4 is commit 6139fae.
+
+The fault and its outcome
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A renumbering counter reset is one that arrives in a cycle where the count
+would not have wrapped to crossing 0 anyway. The outcome of a window by case
+(Hit readout engine interface, section History marks), with the distances
+between the edges at which the block pins sample the counter resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.4
+     - release 1.5
+   * - one counter reset, window opened before it
+     - closes at the slots after it
+     - the same
+   * - two less than 520 cycles apart, window opened before the first
+     - closes at the slots after the second, and takes the records written
+       between the two, whose crossing numbers mean other crossings
+     - closes at the slots after the first, with the records of the
+       crossings before it
+   * - two, window opened between them
+     - closes at the slots after the second
+     - the same
+   * - a window opened less than 520 cycles after a counter reset, then two
+       more less than 520 cycles apart
+     - stops taking records at the second of them and loses those it had
+       not yet taken (DR40)
+     - keeps taking records until the slots after the first of them
+   * - a chain, each less than 520 cycles after the one before and at least
+       520 after the one two before
+     - held until the slots after the last, records between them not
+       specified
+     - as for two, with respect to the first counter reset after the accept
+   * - a third less than 520 cycles after the one two before it, window
+       opened before the middle one
+     - held until the slots after the last
+     - closed within 3 cycles after the third, without the records that the
+       stream had not read, and without a flag
+   * - the same, window opened between the middle one and the third
+     - as for two
+     - as for two, with respect to the third
+
+The bench's ``chains`` test covers these cases in 14 sequences and 312 lane
+windows. On release 1.4's RTL and final netlists it finds 222 errors, among
+them a window held 201 cycles past the table's close, one that took 22
+records where the interface gives 13, and one that kept 1 of its 3 (R046).
+Release 1.5 passes it on the patched RTL and on its final netlists.
+
+The change
+~~~~~~~~~~
+
+The lane already follows two marks: the latest counter reset's, and the one
+before it, which windows opened between them wait for. Three registers are
+added, and each window table entry's fresh flag moves to the entry's own
+clock gate (Hit readout engine implementation plan, section Chained counter
+resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next state
+   * - ``chain``
+     - at a renumbering counter reset, set when the stream has not reached
+       the slots after the one before
+   * - ``lost``
+     - at a renumbering counter reset, set when the stream has not reached
+       the slots after the one before that
+   * - ``age_twice``
+     - two renumbering counter resets in the accept's first two cycles
+   * - each entry's ``fresh``
+     - cleared by a second renumbering counter reset, and loaded at the
+       entry's setup also from two counter resets in the accept's pipeline
+   * - each entry's stream match
+     - also cut, when the entry is not fresh, at the older mark's slots, or
+       at once when ``lost`` is set
+
+The ECO
+~~~~~~~
+
+The ECO stage finds every join in release 1.4's routed lane by query and
+proves it by function, maps the new logic to the spare islands' kinds of
+cell, and then either takes each cell from a spare island, in the metal
+layers alone, or puts it in as a new cell at the nearest free sites to its
+pins, which takes only fill's places. The release takes the new cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added, removed, resized, moved
+     - 84 (83 of the new logic and an inverter where renumber's net is at the
+       fanout limit), 0, 0, 0
+   * - spares used
+     - none; the three metal-only designs took 84 to 112 spares from 18 to
+       19 islands (R047)
+   * - nets routed again (sign-off's count)
+     - 205, against the plan's 320
+   * - scan chain lengths
+     - lane chain 0: 1,925 (1,922); lane chain 1: 1,921
+   * - lane layers changed
+     - front-end: Activ 824 shapes, GatPoly 433, Cont 2,201, pSD 474, NWell
+       224; Metal1 1,157, Via1 304, Metal2 2,555, Via2 919, Metal3 2,704,
+       Via3 563, Metal4 1,742, Via4 501, Metal5 1,007; TopVia1, TopMetal1 and
+       TopMetal2 unchanged
+   * - block layers changed
+     - the four lanes' changes (Activ 3,296 shapes, Metal3 10,816 and so
+       on); none of the top's own shapes
+
+What the spares showed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The window selector lies along the lane's north band, beside the record
+store, where five islands stand with 35 gates. The change needs about 80
+cells, seven for each entry and the shared part, and its inputs lie about
+500 um apart, so most spares came from islands 500 um south across the
+macros' keep-out. The best of the three designs left -1.812 ns of setup at
+the slow corner, and 134 of its 247 legs into spare inputs ran beyond the 140
+um budget, the longest 1,308 um. Holding every other wire cost 1.8 to 2.9 ns
+more. A later respin that wants a metal-only change here needs islands inside
+the band: in the side channels beside the record store and along the window
+selector's rows (DR32), which the keep-outs of release 1.4 left empty, with
+about 80 gates within 140 um of the window table.
+
+Timing cost
+~~~~~~~~~~~
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (R045)
+     - 1.5 (R048)
+   * - lane setup slack, slow corner (ns)
+     - +0.281
+     - +0.274
+   * - block and flat setup slack, slow corner (ns)
+     - +0.634, +0.440
+     - +0.611, +0.410
+   * - worst setup path through the new cells, slow corner (ns)
+     - none
+     - +1.25 (the ECO stage's own figure)
+   * - hold slack, lane, block and flat, fast corner (ns)
+     - +0.093, +0.129, +0.093
+     - +0.093, +0.129, +0.093
+   * - ``clk_lhc`` insertion and skew, slow (ns)
+     - 2.847, 0.452
+     - 2.847, 0.451
+   * - lane clock spread, slow (ns)
+     - 0.194
+     - 0.229
+   * - sampling spread, slow (ns)
+     - 0.332
+     - 0.333
+   * - lane and block power, sign-off figure (mW)
+     - 8.99, 49.10
+     - 9.02, 49.24
+
+The new cells end no worst path: the new logic's worst setup path keeps 1.25
+ns at the slow corner. The lane's worst setup-type check in the sign-off is
+the recovery of ``rst_lhc_n`` at a falling-edge sampler flop, with 0.274 ns. The three new registers add load to two
+clock leaves and delay their other sinks by up to 0.07 ns, which widens the
+lane's clock spread by 0.035 ns; the skew across lanes and top does not move.
+The block's setup slack follows the lane's views. Power rose by 0.03 mW a
+lane.
+
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+Every other outcome of Hit readout engine interface, the DR26 band included.
+The place of every cell of release 1.4, the top's whole layout, the outline,
+pins and pin order of both levels, the floorplan, the power grid, the clock
+trees but for the new registers' loads, the constraints of both modes and
+the scan ports and chain count.
+
+Sign-off of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of f152e25 (run R048) rebuilt release
+1.4's layouts and release 1.3's, made the ECO, and passed both levels of
+release 1.5 and release 1.4's configurations again on the rebuilt databases:
+
+::
+
+    SIGNOFF PASS hre_lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hre_top_eco: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS hre_lane: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS hre_top: 32 passed; not applicable: rebuilt, faults
+    PASS sram power: block 59.39 mW (check 49.24 mW) <= 120 mW
+
+Every own check passed but the SRAM power check, which looked for release
+1.4's sign-off folder and could not run; it passed after its path was
+corrected (commit 6dd5252), on the same sign-off output. ``make handoff``
+wrote every view and the two mask change lists and read back 38 of 38 lines,
+and the release runs followed in the same clone:
+
+::
+
+    SIGNOFF PASS hre_lane_eco: 31 passed; not applicable: rebuilt, levels, faults   (--release)
+    SIGNOFF PASS hre_top_eco: 31 passed; not applicable: frozen, rebuilt, faults     (--release)
+
+The pending list holds two rows: ``metal_only``, the change that could not be
+made in the metal layers alone (R047), and the power check's SRAM figures,
+whose reason starts with 'tool:'; tried again in R048, the check still puts
+the ring at 0.715 mW against 2.439 mW from its accesses.
+
+Known limitations of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.4 below hold, with these additions:
+
+- Release 1.5 is not a metal-only change (R047); the chip needs new masks
+  of the lane's front-end layers as well.
+- A third renumbering counter reset less than 520 cycles after the one two
+  before it closes the windows opened before the middle one at once, without
+  the records that the stream had not read and without a flag (DR38).
+- Records of hits in the two crossings before a counter reset that ends a
+  crossing before its phase 2 are not specified; a hit there can take the
+  next crossing's number or another fine time, and the crossing's overflow
+  flag can be lost (DR46, found by the chains test, shared with release 1.4).
+- The counter reset at which a lane joins counts as one of a chain, which no
+  test covers.
+
 Release 1.4
 -----------
 

@@ -80,3 +80,5 @@ R045,f1d6a28,hre_lane,release,48,20150,0.281,0.000,,,0.093,0,0,397767,873.60x107
 R045,f1d6a28,hre_top,release,48,16522,0.634,0.000,,,0.129,0,0,300428,3548.64x1406.58,make signoff PASS (31); own checks pass; lane-to-top wire 95.9 mm; block 49.10 mW (59.25 with the SRAMs' joint states)
 R046,fdc9954,hre_top,bench,48,,,,,,,,,,,chains test: release 1.4 RTL and final netlists fail (222 errors); patched RTL passes (312 windows); two mutants caught
 R047,f152e25,hre_lane,eco,48,20150,-1.812,-5.978,,,0.093,,0,,873.60x1073.52,metal-only change in spares: three designs miss setup (best C) and the leg budget (134 legs over 140 um); fallback 84 new cells +0.287 ns
+R048,f152e25,hre_lane_eco,release,48,20234,0.274,0.000,,,0.093,0,0,398682,873.60x1073.52,make signoff PASS (30) from a clean clone; frozen against 1.4 lane and ECO goals pass (84 cells added 205 nets rerouted); not metal-only; lane 9.02 mW
+R048,f152e25,hre_top_eco,release,48,16522,0.611,0.000,,,0.129,0,0,300428,3548.64x1406.58,make signoff PASS (30); --release PASS both (31); handoff 38 of 38 with mask change lists; block 49.24 mW (59.39 joint states)
