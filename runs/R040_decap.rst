@@ -237,7 +237,8 @@ Not run
 
 This run did not include the whole sign-off or its timing, electrical,
 antenna, power or density checks, and it did not run the own checks. It also
-did not run the stricter antenna deck or the kit's full deck on the small case
+did not run the kit's antenna deck made stricter (a diode counting only where
+it joins on the same layer) or the kit's full deck on the small case
 beyond its Metal1 table. The top was not built with the spare stage. The flow's
 ``cells`` figure and ``scripts/cell_breakdown.tcl`` leave fill cells out but
 count decap cells, so the lane's figure went from 19,690 to 30,429. Figures

@@ -147,4 +147,7 @@ Not run
 
 The mutant draws inside the spare cells (they have no function to
 mutate), a metal-only change that uses a spare beyond the probe of R044, and
-the stricter antenna deck of the closing notes on the top's GDS.
+the kit's antenna deck made stricter, so that a diode counts only where it
+joins on the same layer (IHP SG13G2's antenna rules Ant.a to Ant.i), on the
+top's GDS. That deck ran later on release 1.4's lane (no marker in 31 rules,
+``scripts/antenna_strict.py``) and on release 1.5's (R048).

@@ -85,10 +85,13 @@ each), flat timing in both modes at both corners (setup +0.410 ns, hold
 insertion 2.847 ns and skew 0.451 ns at the slow corner) and the sampling
 spread (0.333 ns at most, slow).
 
-The stricter antenna deck (the kit's antenna deck made stricter, so that a
-diode counts only where it joins on the same layer) ran on the ECO's lane GDS
+IHP SG13G2's antenna deck made stricter, so that a diode counts only where it
+joins on the same layer (rules Ant.a to Ant.i), ran on the ECO's lane GDS
 with ``make antenna-strict`` in the working tree at the same layout (the
 GDS's checksum equal to the clone's): no marker in 31 rules, 6.9 minutes.
+A metal-only change could have added no antenna diode, so this deck was the
+one to judge its legs by; the new cells of the release pass it as well. It
+did not run on the block's GDS.
 
 Hand-off and release runs
 -------------------------
