@@ -19,6 +19,13 @@ package hre_model;
   localparam int JOIN_SURE = 24;
   localparam int JOIN_NEVER = 8;
   localparam int COUNTER_MAX = 16'hFFFF;
+  // Chained renumbering counter resets: the stream reaches the first slot written after a counter reset 520 cycles
+  // after it is sampled at the pins. A third one less than 520 cycles after the one two before it closes the windows
+  // opened before the middle one within 3 cycles after it is sampled, with the records that the stream has read by
+  // then; those read 1 or 2 cycles after it may be taken or not.
+  localparam int CHAIN_REACH = WRITE_DELAY + STREAM_DELAY;
+  localparam int CHAIN_EITHER = 2;
+  localparam int CHAIN_CLOSE = 3;
 
   function automatic int orbit_mod(int value);
     int result;
@@ -74,8 +81,10 @@ package hre_model;
       this.number = number;
     endfunction
 
-    // up to three hits in strip order, overflow on the third; the stream reads record k at first_read + k
-    function void records(ref logic [31:0] out[$], input longint first_read = 0, input longint cut = 0);
+    // up to three hits in strip order, overflow on the third; the stream reads record k at first_read + k, and only
+    // the records read from cut on and before stop are taken
+    function void records(ref logic [31:0] out[$], input longint first_read = 0, input longint cut = 0,
+                          input longint stop = 64'h7FFF_FFFF_FFFF_FFFF);
       int order[$];
       int position;
       for (int i = 0; i < strip.size(); i++) begin
@@ -84,7 +93,7 @@ package hre_model;
         order.insert(position, i);
       end
       for (int k = 0; k < order.size() && k < HITS_PER_CROSSING; k++) begin
-        if (first_read + k < cut) continue;
+        if (first_read + k < cut || first_read + k >= stop) continue;
         out.push_back(hit_record(k == HITS_PER_CROSSING - 1 && order.size() > HITS_PER_CROSSING,
                                  number, strip[order[k]], fine[order[k]], width[order[k]]));
       end
@@ -242,6 +251,8 @@ package hre_model;
     bit may_partial;
     bit optional;
     longint renumbered [$];
+    longint chain_third [$];
+    longint chain_middle [$];
     string faults [$];
 
     function new();
@@ -382,6 +393,11 @@ package hre_model;
       if (bcr) begin
         // a counter reset that renumbers the crossings sets every set mark anew
         renumbers = !numbered || number != BCID_LAST || phase != PHASES - 1;
+        // a third less than 520 cycles after the one two before it cuts the windows opened before the middle one
+        if (renumbers && renumbered.size() >= 2 && cycle - renumbered[renumbered.size() - 2] < CHAIN_REACH) begin
+          chain_third.push_back(cycle);
+          chain_middle.push_back(renumbered[renumbered.size() - 1]);
+        end
         if (renumbers) renumbered.push_back(cycle);
         numbered = 1;
         bcr_cycle = cycle;
@@ -430,10 +446,18 @@ package hre_model;
       return -1;
     endfunction
 
-    // records of the window that the stream had not read when the window opened at edge cut
-    // Crossings that begin after a renumbering counter reset have no records. Where a second one follows within 519
-    // cycles, the records written between the two are not specified, and none are taken.
-    function lane_outcome fragment(accept_info accept, int lane, bit late, longint cut);
+    // the third of a chain that closes the window, the first whose middle one is sampled in the accept's cycle or
+    // later, -1 if none
+    function longint chain_cut_after(accept_info accept);
+      foreach (chain_third[k]) if (chain_middle[k] >= accept.cycle) return chain_third[k];
+      return -1;
+    endfunction
+
+    // records of the window that the stream had not read when the window opened at edge cut, and read before stop
+    // Crossings that begin after the first renumbering counter reset from the accept's cycle on have no records,
+    // whatever counter resets follow (release 1.5).
+    function lane_outcome fragment(accept_info accept, int lane, bit late, longint cut,
+                                   longint stop = 64'h7FFF_FFFF_FFFF_FFFF);
       lane_outcome outcome;
       int start;
       int distance;
@@ -453,7 +477,8 @@ package hre_model;
         if (lanes[lane].crossings.exists(place)) begin
           if (lanes[lane].crossings[place].number != orbit_mod(start + j))
             faults.push_back($sformatf("window of event %0d lane %0d spans a renumbering", accept.event_index, lane));
-          lanes[lane].crossings[place].records(outcome.records, place + WRITE_DELAY + STREAM_DELAY, late ? cut : 0);
+          lanes[lane].crossings[place].records(outcome.records, place + WRITE_DELAY + STREAM_DELAY, late ? cut : 0,
+                                               stop);
         end
       end
       outcome.overflow = 0;
@@ -462,12 +487,13 @@ package hre_model;
     endfunction
 
     // last stream read of the window, before which its fragment cannot be complete
-    // A window far ahead closes at once, and one that a renumbering counter reset overtakes when the stream has
-    // read the slots written before it.
+    // A window far ahead closes at once, one that a renumbering counter reset overtakes when the stream has read the
+    // slots written before it, and one that the third of a chain cuts when that third is sampled.
     function longint window_end(accept_info accept, int lane);
       int distance;
       longint last;
       longint renumbering;
+      longint third;
       if (window_ahead(accept, lane) > AHEAD_HELD) return accept.cycle;
       distance = window_distance(accept, lane);
       if (distance > LATE_LAST) distance -= ORBIT;
@@ -475,6 +501,8 @@ package hre_model;
              + WRITE_DELAY + STREAM_DELAY + HITS_PER_CROSSING - 1;
       renumbering = renumbered_after(accept);
       if (renumbering >= 0 && renumbering + WRITE_DELAY + STREAM_DELAY < last) last = renumbering + WRITE_DELAY + STREAM_DELAY;
+      third = chain_cut_after(accept);
+      if (third >= 0 && third < last) last = third;
       return last;
     endfunction
 
@@ -512,34 +540,48 @@ package hre_model;
       return accept.crossing - PHASES * distance >= accept.lane_mark[lane];
     endfunction
 
+    // an outcome once, however many choices give it
+    function void add_outcome(ref lane_outcome out[$], input lane_outcome outcome);
+      foreach (out[k])
+        if (out[k].absent == outcome.absent && out[k].late == outcome.late
+            && same_records(out[k].records, outcome.records))
+          return;
+      out.push_back(outcome);
+    endfunction
+
     // every outcome the specification allows for one lane
+    // The third of a chain closes a window opened before the middle one with the records that the stream has read by
+    // the cycle in which it is sampled, and those read 1 or 2 cycles later either way.
     function void lane_outcomes(accept_info accept, int lane, ref lane_outcome out[$]);
       lane_outcome outcome;
       bit present;
-      bit known;
       int distance;
+      longint third;
+      longint stops [$];
       present = lane_present(accept, lane);
       distance = accept.numbered ? window_distance(accept, lane) : 0;
+      third = chain_cut_after(accept);
+      if (third < 0) stops.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      else for (int e = 0; e <= CHAIN_EITHER; e++) stops.push_back(third + 1 + e);
       if (present) begin
-        if (distance <= LATE_LAST && distance < LATE_FIRST) out.push_back(fragment(accept, lane, 0, 0));
-        if (distance <= LATE_LAST && distance > COMPLETE_REACH) begin
-          for (int delay = 1; delay <= OPEN_DELAY_MAX; delay++) begin
-            outcome = fragment(accept, lane, 1, accept.cycle + delay);
-            known = 0;
-            foreach (out[k]) if (out[k].late == outcome.late && same_records(out[k].records, outcome.records)) known = 1;
-            if (!known) out.push_back(outcome);
-          end
-        end
-        if (distance > LATE_LAST && ORBIT - distance <= AHEAD_HELD) out.push_back(fragment(accept, lane, 0, 0));
         if (distance > LATE_LAST && ORBIT - distance > AHEAD_HELD) begin
           outcome = new();
           outcome.late = 1;
           out.push_back(outcome);
         end
-        // one crossing past the bound, a renumbering counter reset in the accept's cycle or the next may hold it
-        if (distance == ORBIT - AHEAD_HELD - 1 && renumbered_after(accept) >= 0
-            && renumbered_after(accept) <= accept.cycle + 1)
-          out.push_back(fragment(accept, lane, 0, 0));
+        foreach (stops[s]) begin
+          if (distance <= LATE_LAST && distance < LATE_FIRST) add_outcome(out, fragment(accept, lane, 0, 0, stops[s]));
+          if (distance <= LATE_LAST && distance > COMPLETE_REACH) begin
+            for (int delay = 1; delay <= OPEN_DELAY_MAX; delay++)
+              add_outcome(out, fragment(accept, lane, 1, accept.cycle + delay, stops[s]));
+          end
+          if (distance > LATE_LAST && ORBIT - distance <= AHEAD_HELD)
+            add_outcome(out, fragment(accept, lane, 0, 0, stops[s]));
+          // one crossing past the bound, a renumbering counter reset in the accept's cycle or the next may hold it
+          if (distance == ORBIT - AHEAD_HELD - 1 && renumbered_after(accept) >= 0
+              && renumbered_after(accept) <= accept.cycle + 1)
+            add_outcome(out, fragment(accept, lane, 0, 0, stops[s]));
+        end
       end
       if (!present || accept.lane_either[lane]) begin
         outcome = new();
