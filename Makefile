@@ -5,13 +5,11 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STAMP := scripts/stamp.sh
 
 include tools/tools.mk
-include tools/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
-  signoff-lane-eco signoff-top-eco signoff-1.4 \
-  release-1.3 top-pins \
+  top-pins \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
 
@@ -60,10 +58,10 @@ SHIP_TOP := $(TOP)
 SHIP_hre_lane := $(SHIP_LANE)
 SHIP_hre_top := $(SHIP_TOP)
 SOURCES :=
+RELEASE := 1.6
 
 # layout stages
 -include flow/layout.mk
--include flow/lane_eco.mk
 
 # hand-off views and layout reports
 -include flow/handoff.mk
@@ -163,67 +161,60 @@ STOP_SEEDS ?= 1 2 3 4 5
 stop-restart: $(CHECK_SOURCES)
 	SEEDS="$(STOP_SEEDS)" BUILD=$(BUILD)/stop_restart SOURCES=$(or $(SOURCES),.) tests/stop_restart/run.sh
 
-# sign-off on the sources, bench, coverage and mutants of both levels as they ship in release 1.5: the patched
-# copies of the RTL and testbench
+# sign-off on the sources, bench, coverage and mutants of both levels
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 # without a layout the block simulates the lane from its RTL; the whole sign-off takes its final netlist.
 # The lane's bench runs inside the top's synthesized netlist (R039).
-CI_LANE_MODEL := -D lane_model=$(ECO)/rtl/lane/hre_lane.sv
-ci-signoff: $(TOP)/synth.v eco-sources
-	signoff run signoff/hre_top_eco.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
-	signoff run signoff/hre_lane_eco.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+CI_LANE_MODEL := -D lane_model=rtl/lane/hre_lane.sv
+ci-signoff: $(TOP)/synth.v
+	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
-# release 1.3 rebuilt from its commit, whose final layouts are the start of the frozen check of both levels
-RELEASE_1.3 := 8f76bfc
-RELEASE_1.3_DIR := $(BUILD)/release_1.3
-$(RELEASE_1.3_DIR)/commit:
-	rm -rf $(RELEASE_1.3_DIR)/src
-	mkdir -p $(RELEASE_1.3_DIR)/src
-	git archive $(RELEASE_1.3) | tar -x -C $(RELEASE_1.3_DIR)/src
-	git rev-parse $(RELEASE_1.3) > $@
+# the start of the frozen check of both levels: the outline and pins of release 1.5's final layouts, written by
+# scripts/outline_def.py into signoff/start/ (generated files, committed with their generator)
+RELEASE_1.5 := e6fca81
+RELEASE_1.5_DIR := $(BUILD)/release_1.5
+START_hre_lane := signoff/start/hre_lane.def
+START_hre_top := signoff/start/hre_top.def
 
-$(RELEASE_1.3_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.3_DIR)/src/build/hre_top_eco/final.def &: $(RELEASE_1.3_DIR)/commit
-	$(MAKE) -C $(RELEASE_1.3_DIR)/src THREADS=$(THREADS) eco-top eco-views > $(RELEASE_1.3_DIR)/build.log 2>&1 \
-	  || { tail -30 $(RELEASE_1.3_DIR)/build.log; exit 1; }
+$(RELEASE_1.5_DIR)/commit:
+	rm -rf $(RELEASE_1.5_DIR)/src
+	mkdir -p $(RELEASE_1.5_DIR)/src
+	git archive $(RELEASE_1.5) | tar -x -C $(RELEASE_1.5_DIR)/src
+	git rev-parse $(RELEASE_1.5) > $@
 
-release-1.3: $(RELEASE_1.3_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.3_DIR)/src/build/hre_top_eco/final.def
+$(RELEASE_1.5_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.5_DIR)/src/build/hre_top_eco/final.def &: $(RELEASE_1.5_DIR)/commit
+	$(MAKE) -C $(RELEASE_1.5_DIR)/src THREADS=$(THREADS) eco-top > $(RELEASE_1.5_DIR)/build.log 2>&1 \
+	  || { tail -30 $(RELEASE_1.5_DIR)/build.log; exit 1; }
 
-# the top's pin file, from release 1.3's final layout; the strips follow their lanes' pins
-top-pins: $(RELEASE_1.3_DIR)/src/build/hre_top_eco/final.def
+# written again only on demand, from release 1.5 rebuilt from its commit
+.PHONY: frozen-start
+frozen-start: $(RELEASE_1.5_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.5_DIR)/src/build/hre_top_eco/final.def
+	python3 scripts/outline_def.py $(word 1,$^) $(START_hre_lane) --release "release 1.5 (commit $(RELEASE_1.5))"
+	python3 scripts/outline_def.py $(word 2,$^) $(START_hre_top) --release "release 1.5 (commit $(RELEASE_1.5))"
+
+# the top's pin file, from the start of the frozen check; the strips follow their lanes' pins
+top-pins: $(START_hre_top)
 	python3 scripts/pins_from_def.py $< $(PIN_FILE_hre_top) --exclude 'strip*'
 
-# the whole sign-off: both levels of release 1.4 from their sources to GDS, the ECO of release 1.5 on them, the
-# command at each level of release 1.5, the own checks on release 1.5, then release 1.4's configurations on
-# their rebuilt databases; the runs of release 1.5 write their figures to runs/signoff.csv
+# the whole sign-off: both levels from their sources to GDS, the command at each level, then the own checks;
+# the runs write their figures to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
+SHIP_CONFIG_hre_lane := hre_lane
+SHIP_CONFIG_hre_top := hre_top
 # the lane's bench runs inside the top's synthesized netlist, and its sign-off reads the top's hand-off views
-signoff-lane-eco: $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(ECO_LANE)/synth.v $(TOP)/synth.v \
-  $(HANDOFF)/hre_top/hre_top.lef eco-sources
-	signoff run signoff/hre_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane_eco
+signoff-lane: $(LANE)/final.gds $(LANE_VIEWS) $(LANE)/synth.v $(TOP)/synth.v $(HANDOFF)/hre_top/hre_top.lef
+	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane
 
-signoff-top-eco: $(ECO_TOP)/final.gds eco-sources
-	signoff run signoff/hre_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top_eco
-
-# release 1.4 as it was signed off, with the frozen check of release 1.3's outline and pins
-signoff-lane: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/synth.v $(HANDOFF)/hre_top/hre_top.lef release-1.3
-	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_lane
-
-signoff-top: $(TOP)/final.gds release-1.3
-	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_top
-
-signoff-1.4:
-	status=0; \
-	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	exit $$status
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-lane-eco || status=1; \
-	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) signoff-1.4 || status=1; \
 	exit $$status
 
 ci-early: $(LANE)/place.def $(TOP)/synth.v
@@ -239,7 +230,7 @@ ci: ci-signoff ci-flow
 LAYOUT_STAGE ?= final
 CHECK_LANE := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_LANE),$(LANE))
 CHECK_TOP := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_TOP),$(TOP))
-CHECK_SOURCES := $(if $(SOURCES),$(ECO)/rtl/patched $(ECO)/tb/patched)
+CHECK_SOURCES :=
 CHECK_RTL_hre_lane := $(addprefix $(SOURCES),$(RTL_hre_lane))
 CHECK_RTL_hre_top := $(addprefix $(SOURCES),$(RTL_hre_top))
 CHECKS := $(BUILD)/checks/$(RELEASE)/$(LAYOUT_STAGE)
@@ -267,7 +258,7 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
 .PHONY: own-checks flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
-  scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist chains-1.4 antenna-strict
+  scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist antenna-strict
 
 own-checks: flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check latency \
   ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains
@@ -409,19 +400,6 @@ chains-netlist: $(NETLISTS) $(CHECK_SOURCES) | $(RESULTS)
 	@$(call simulation_files,$(RESULTS)/chains.f,$(CELL_MODELS) $(SRAM_MODELS) $(NETLISTS) $(SOURCES)rtl/hre_pkg.sv \
 	  $(SOURCES)tb/hre_model.sv $(SOURCES)tb/hre_tb.sv)
 	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/chains.f,hre_tb,+test=chains),$(RESULTS)/chains.log,BENCH PASS,^chains:\|^BENCH)
-
-# the same test on release 1.4's RTL and final netlists, which it must fail
-chains-1.4: $(ECO)/tb/patched | $(RTL_RESULTS) $(RESULTS)
-	@echo "chained counter resets on release 1.4's RTL and final netlists"
-	@printf '%s\n' $(RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) $(ECO)/tb/hre_model.sv $(ECO)/tb/hre_tb.sv > $(RTL_RESULTS)/chains_1.4.f
-	@-timeout $(CHECK_TIMEOUT) $(call simulate,$(RTL_RESULTS)/chains_1.4.f,hre_tb,+test=chains) > $(RTL_RESULTS)/chains_1.4.log 2>&1; \
-	  grep -h '^chains:\|^BENCH' $(RTL_RESULTS)/chains_1.4.log
-	@if [ -f $(LANE)/final.v ] && [ -f $(TOP)/final.v ]; then \
-	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(LANE)/final.v $(TOP)/final.v rtl/hre_pkg.sv \
-	    $(ECO)/tb/hre_model.sv $(ECO)/tb/hre_tb.sv > $(RESULTS)/chains_1.4.f; \
-	  timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(RESULTS)/chains_1.4.f,hre_tb,+test=chains) > $(RESULTS)/chains_1.4.log 2>&1; \
-	  grep -h '^chains:\|^BENCH' $(RESULTS)/chains_1.4.log; \
-	fi
 
 # the kit's antenna deck made stricter, so that a diode counts only where it joins on the same layer, on the
 # lane's GDS that ships; no diode can be added to a change in the metal layers

@@ -53,7 +53,7 @@
       "+test=buffers,rate_bits",
       "+test=fine,dead_times",
       "+test=registers,rate_clears",
-      "+test=marks,future,counter_resets,early_reset",
+      "+test=marks,future,counter_resets,early_reset,chains",
       "+test=stops",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -11,12 +11,12 @@ synth = "build/hre_top/synth.v"
 def = "build/hre_top/final.def"
 gds = "build/hre_top/final.gds"
 
-# the chip's floorplan keeps the block's outline, pins and pin order of release 1.3, whose final layout make
-# rebuilds from its commit (make release-1.3)
+# the chip's floorplan keeps the block's outline, pins and pin order of release 1.5; the start is a DEF of
+# release 1.5's outline, rows and pins, written from its final layout by scripts/outline_def.py
 [frozen]
-start = "build/release_1.3/src/build/hre_top_eco/final.def"
+start = "signoff/start/hre_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is a respin of release 1.3 inside the same outline, with the same pins in the same order"
+reason = "release 1.6 is a respin of release 1.5 for a full mask set, inside the same outline, with the same pins in the same order"
 
 [[mode]]
 name = "func"

@@ -1,1 +1,0 @@
-make -s chains-1.4 2>&1 | grep -q '^BENCH FAIL'
