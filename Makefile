@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
+.PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-signoff-top ci-signoff-lane ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
   top-pins \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
@@ -167,9 +167,13 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 # without a layout the block simulates the lane from its RTL; the whole sign-off takes its final netlist.
 # The lane's bench runs inside the top's synthesized netlist (R039).
 CI_LANE_MODEL := -D lane_model=rtl/lane/hre_lane.sv
-ci-signoff: $(TOP)/synth.v
+ci-signoff-top: $(TOP)/synth.v
 	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+
+ci-signoff-lane:
 	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+
+ci-signoff: ci-signoff-top ci-signoff-lane
 
 # the start of the frozen check of both levels: the outline and pins of release 1.5's final layouts, written by
 # scripts/outline_def.py into signoff/start/ (generated files, committed with their generator)
@@ -221,7 +225,11 @@ ci-early: $(LANE)/place.def $(TOP)/synth.v
 	signoff run signoff/hre_lane.toml --early $(LANE)/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane_early
 	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
-ci: ci-signoff ci-flow
+# both levels' sign-off runs and the lane's flow side by side, each on its own share of the cores
+CI_SIGNOFF_CORES ?= 5
+CI_THREADS ?= 4
+ci:
+	$(MAKE) -j3 ci-signoff-top ci-signoff-lane ci-flow SIGNOFF_CORES=$(CI_SIGNOFF_CORES) THREADS=$(CI_THREADS)
 	$(MAKE) ci-early
 	$(MAKE) ci-cases
 	$(MAKE) sync-delay
