@@ -264,11 +264,11 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
   RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
-.PHONY: own-checks flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check \
+.PHONY: own-checks flat-timing clock-check sampling-spread reset-release check-channels supply-pins tm2-spacing reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
   scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist antenna-strict
 
-own-checks: flat-timing clock-check sampling-spread reset-release check-channels tm2-spacing reset-check latency \
+own-checks: flat-timing clock-check sampling-spread reset-release check-channels supply-pins tm2-spacing reset-check latency \
   ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
@@ -330,6 +330,11 @@ reset-release: $(FLAT_INPUTS)
 # lane utilization at placement, and the channels between the lanes in the top's layout
 check-channels: $(LANE)/place.odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb
 	python3 scripts/check_channels.py --top-def $(CHECK_TOP)/$(LAYOUT_STAGE).def
+
+# the supply pins of both levels against the frozen start, which the sign-off's frozen check leaves out
+supply-pins: $(CHECK_LANE)/$(LAYOUT_STAGE).def $(CHECK_TOP)/$(LAYOUT_STAGE).def
+	python3 scripts/supply_pins.py $(START_hre_lane) $(CHECK_LANE)/$(LAYOUT_STAGE).def
+	python3 scripts/supply_pins.py $(START_hre_top) $(CHECK_TOP)/$(LAYOUT_STAGE).def
 
 # the top's GDS once it is final, else its DEF
 TM2_LAYOUT := $(if $(filter final,$(LAYOUT_STAGE)),$(CHECK_TOP)/final.gds,$(TOP)/$(LAYOUT_STAGE).def)
