@@ -57,6 +57,33 @@ latest mark, which ends the older cut, and ``acc_clear`` and the loss of
 alignment that a lane stop brings clear both new registers. DR46 was found
 later by the bench written for the change.
 
+DR47 to DR49 come from the review of the changes of release 1.6 (Hit readout
+engine implementation plan, section Crossings ended early and incomplete
+windows) and of its frozen start, made before its RTL was committed. The
+review read the specification, Hit readout engine interface and the plan, and
+for the frozen start the start DEFs and what the sign-off command's frozen
+check compares. It did not read the RTL or the testbench. The bin grouping was
+worked cycle by cycle for a counter reset in each phase, in two consecutive
+cycles and in closer series, with more hits than slots, with hits across the
+crossing boundary, and with a lane that joins, stops or is held by
+``acc_clear`` at the counter reset or is reset by ``rst_lhc_n``. The ring
+writes and reads of short crossings, the lap tag, the stream count, the
+window match and the latency of a short crossing's first hit were worked
+through, as were chains of three, four and five renumbering counter resets at
+several spacings with windows opened before, between and after each, accepts
+in a counter reset's cycle and the next, windows far ahead, absent and late,
+and closing slots read at E3 + 1 and E3 + 2. The grouping, the ring, the
+latency, the chains and the plan's figures (26 new registers, 2L bins, the
+load of crossing 0 at E0 + 7, 521 cycles, 173 crossings) showed no fault. A
+window can be flagged incomplete with nothing lost (a held window that the
+first counter reset overtook, crossings without hits, a closing slot read at
+E3 + 2), which the interface allows. The late bit that an incomplete lane does
+not send tells a receiver nothing that it can use, because the lane's records
+may then be missing at either end of the window and each record carries its
+crossing number. The frozen check compares the signal pins with their layers,
+the pin order, the ports and the outline. It leaves out the macros'
+placement, which the chip does not see, and the supply pins (DR48).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 32 18 6
@@ -586,4 +613,68 @@ later by the bench written for the change.
        such records are not specified, and the bench keeps hits away from
        those crossings.
      - none; listed among the known limitations
+     - open
+   * - DR47
+     - A third renumbering counter reset less than 520 cycles after the
+       first (counter resets at 0, 90 and 180 cycles). For up to 520 cycles
+       after the third, ``stage_lost`` holds in every entry whose fresh flag
+       is clear, and the register table limits it neither to open entries
+       nor to the stream's close. An entry freed from an ordinary window has
+       its fresh flag clear. An accept 120 cycles after the third, for a
+       crossing 160 before it, is absent and is set up in such an entry, so
+       in its setup cycle the entry both closes and has ``stage_lost`` set.
+       The table gives ``incomplete`` both "cleared at the entry's setup"
+       and "set when the entry closes with ``stage_lost``" with no order
+       between them. If the set wins, the lane sends code 11 and the frame
+       shows the lane incomplete with no records instead of absent. A window
+       far ahead, which closes late at its setup, is shown incomplete in the
+       same way.
+     - low
+     - ``incomplete`` is set only when a pending or open entry closes through
+       the stream stage, never under the setup enable, and the setup's clear
+       takes precedence. The plan's register table states both.
+     - ``+test=chains`` with accepts every 120 cycles through the 520 cycles
+       after a third counter reset, absent and far-ahead ones among them, in
+       entries freed by earlier windows, with each frame's absent, late and
+       incomplete bits checked against the model; a bad-input case in
+       ``tests/cases/`` in which the set wins at setup
+     - open
+   * - DR48
+     - The frozen check keeps the ports, pins, pin order and outline of
+       release 1.5, but its pin comparison covers signal pins only and
+       leaves out every power and ground pin. The block's supply pins are its
+       24 ``VDD`` and 23 ``VSS`` TopMetal2 straps, which the chip's grid
+       meets. Release 1.5's mask change list, which showed TopVia1, TopMetal1
+       and TopMetal2 unchanged, left the tree with release 1.6. A release 1.6
+       grid with its TopMetal2 straps moved by half a pitch (30 um) therefore
+       passes ``make signoff`` with no change reported, while the chip's
+       straps, laid out against release 1.5, no longer meet the block's. The
+       start DEFs hold the supply pins, so nothing is missing but the
+       comparison. (The lane's TopMetal1 supply pins are met only by the
+       top, which is built again with them.)
+     - medium
+     - A short own check compares the layer and every shape of the ``VDD``
+       and ``VSS`` pins of each level's final layout with those of its start
+       DEF and fails on any difference.
+     - ``make own-checks`` on the release run; a bad-input case with one
+       TopMetal2 strap of the block's start moved by 1 um
+     - open
+   * - DR49
+     - The interface's table of counter reset chains gives the row of a third
+       counter reset less than 520 cycles after the one two before it to
+       windows opened "before the middle one (and so before the first)". A
+       window opened between the first and the middle one is not before the
+       first, so read as written it falls under the row of two counter resets
+       less than 520 cycles apart, which gives it the records of the
+       crossings from the first to the second and no flag. With counter
+       resets at 0, 100 and 200 cycles and an accept at 60 cycles for the
+       current crossing, with ``WINDOW.offset`` 0 and length 1, the plan cuts
+       the window within 3 cycles after the third and flags it incomplete
+       with no records, while a bench written from the table expects the
+       crossing's records and no flag.
+     - low
+     - The row covers every window opened before the middle one, before or
+       after the first, and the text below it names both cases.
+     - ``+test=chains`` with a window opened between the first and the
+       middle counter reset
      - open
