@@ -203,7 +203,8 @@ A crossing's hits are the leading edges in its six bins, and with a short
 crossing are recorded, in increasing strip order, and the hits of one strip in
 the order of their bins. When a crossing has more than three, the others are
 dropped, the crossing's third record carries the overflow flag, and the lane's
-``HIT_OVERFLOW`` counter increments by one.
+``HIT_OVERFLOW`` counter increments by one. A crossing that a counter reset
+ends early keeps fewer (Crossings ended early).
 
 Hit record
 ~~~~~~~~~~
@@ -245,6 +246,76 @@ second and third at the next two edges. A strip that rises just after the
 falling edge of phase 2 of crossing *n*-1 is sampled in bin 0 of crossing *n*,
 so its record is written 11.5 cycles (95.6 ns) after the transition. The
 specification's bound is 12 cycles (99.8 ns).
+
+Crossings ended early
+~~~~~~~~~~~~~~~~~~~~~
+
+A counter reset sampled at E0 in phase 0 or 1 of crossing X ends X after L = 1
+or 2 phases, and crossing 0 begins at E0 + 1. Crossing X then has 2L bins
+(bins 0 and 1, or 0 to 3) and L slots in the ring. The lane groups bins into
+crossings by the phases at the block pins, not by its own count, which it
+realigns 2 cycles after E0. Every record of these crossings therefore carries
+the crossing number and fine time of its hit as defined at the block pins.
+Crossing X keeps up to L hits, chosen as in any crossing. When it has more,
+the others are dropped, its last record carries the overflow flag and
+``HIT_OVERFLOW`` increments by one. Every other crossing is recorded as in
+normal operation, and the first record of X is written 11 cycles after
+E(X,0) like that of any crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter reset sampled in
+     - crossings up to X-1
+     - crossing X
+     - crossings from 0
+   * - phase 0 of X
+     - up to three records each, true number and fine time
+     - bins 0 and 1, one record at most, its overflow flag set when X has
+       more hits
+     - up to three records each
+   * - phase 1 of X
+     - up to three records each
+     - bins 0 to 3, two records at most, the second with the overflow flag
+       when X has more hits
+     - up to three records each
+   * - phase 2 of X
+     - up to three records each
+     - up to three records, X is not ended early
+     - up to three records each
+
+``acc_bcr`` high in two consecutive cycles ends crossing 0 of the first
+counter reset after its phase 0, as in the first row. Each counter reset of a
+closer series applies the table in turn, so a crossing is never shorter than
+one phase.
+
+The table holds in every lane whose clock runs through the counter reset,
+whatever its state:
+
+- A lane that joins at the counter reset has its history mark set at it, so
+  its slots of X and the crossings before X lie before the mark and are never
+  sent. A window that reaches them is absent. Its records from crossing 0 on
+  follow the table, also when its own count was at another phase before the
+  counter reset.
+- A lane whose stop request is seen at or near the counter reset keeps
+  running until the oldest queued accept has read its fragment, and that
+  fragment follows the table. The lane is absent from every later frame, and
+  a lane whose clock gate has closed before the counter reset reaches it
+  never sees it.
+- While ``acc_clear`` is high at the counter reset (a lane stopped or
+  rejoining that this counter reset does not join), the lane realigns its
+  count and its grouping of bins, but its mark stays clear and frames show it
+  absent. ``acc_clear`` falling with the counter reset is the join above.
+- A counter reset sampled while ``rst_lhc_n`` is asserted reaches no lane. One
+  sampled less than 8 cycles after the release joins no lane, whether or not
+  it reaches them, so their records of those crossings are never sent. The
+  lanes join at the first counter reset sampled at least 8 cycles after the
+  release, and from its crossing 0 on their records follow the table.
+
+Release 1.5 did not specify these records. It could give a hit of X-2 a record
+numbered X-1, drop the hits of phase 0 of X-1 or record a hit of phase 2 of
+X-1 twice, shift the fine time of hits in X-1 and X, and set or lose the
+overflow flag of X-2 and X-1.
 
 Accepts and windows
 -------------------
@@ -359,7 +430,8 @@ which the block pins sample the counter resets:
      - before the first
      - records of the crossings before the first, closed at the slots after
        the first
-   * - two, less than 520 cycles apart
+   * - two, less than 520 cycles apart, and no third less than 520 cycles
+       after the first
      - between the two
      - records of the crossings from the first to the second, closed at the
        slots after the second
@@ -368,27 +440,36 @@ which the block pins sample the counter resets:
      - between any two of them, or before the first
      - as for two, with respect to the first counter reset after the accept
    * - a third less than 520 cycles after the one two before it
-     - before the middle one (and so before the first)
-     - closed within 3 cycles after the edge at which the third is sampled,
-       with the records of the slots that the stream reads up to that edge
-       and no others, and no flag
+     - before the middle one, whether before or after the first
+     - records of the slots that the stream reads up to 1 cycle after the
+       edge at which the third is sampled, and no others. Closed within 3
+       cycles after that edge, with the incomplete flag if still open then
    * - a third less than 520 cycles after the one two before it
      - between the middle one and the third
      - as for two, with respect to the third
 
 In the last two rows the lane no longer knows where the stream reaches the
 slots after the oldest of the three, so it closes the windows that could
-still need that place. Their records of crossings that began before the first
-counter reset after their accept and whose slots the stream has not read are
-missing, and no flag marks this. Such a chain needs three counter resets within
-173 crossings, where the orbit has 3,564.
-For a slot that the stream reads 1 or 2 cycles after that edge, either
-outcome can occur.
+still need that place. Let E3 be the edge at which the block pins sample the
+third counter reset. A window of the next to last row takes the records of
+the slots that the stream reads at E3 + 1 or earlier and none that it reads
+at E3 + 2 or later. The slot at which the window would otherwise close is the
+first slot written after its last crossing or after the first renumbering
+counter reset after its accept, whichever is written first. When the stream
+reads that slot at E3 + 1 or earlier, the window has closed with all its
+records and no flag. When it reads it at E3 + 2 or later, the lane closes the
+window and sets its incomplete flag, because the records of crossings whose
+slots the stream had not yet read are missing. The flag is also set when
+those crossings had no hits, or when the stream reads that slot at exactly
+E3 + 2 and no record is missing. A window opened between the first and the
+middle counter reset waits for the slots after the first, so it takes no
+record and is always flagged. Such a chain needs three
+counter resets within 173 crossings, where the orbit has 3,564. Release 1.5
+closed these windows in the same way, with no flag, and allowed the slots
+read at E3 + 1 and E3 + 2 to be taken or not.
 
-The records of hits in the two crossings before a counter reset that ends a
-crossing before its phase 2 are not specified: a hit there can come out with
-the next crossing's number or another fine time, and a crossing's overflow
-flag can be missing.
+Hits close before a counter reset that ends a crossing early are recorded
+with their own crossing numbers and fine times (Crossings ended early).
 
 After ``rst_lhc_n`` the lanes join at the first counter reset sampled at
 least 8 cycles after the reset is released, and frames before that show
@@ -447,8 +528,12 @@ boundaries from the word count in the first word.
      - 6
      - unaligned: the top's history mark was clear
    * -
-     - 5:0
+     - 5:4
      - zero
+   * -
+     - 3:0
+     - lane incomplete: the lane closed its window before the stream had
+       read its range, so records may be missing (History marks)
    * - 2
      - 31:20
      - zero
@@ -466,7 +551,9 @@ boundaries from the word count in the first word.
      - CRC-32
 
 A frame holds 5 words and up to 24 records per lane, so N is at most 101. A
-lane that is absent sends no records and its count is 0.
+lane that is absent sends no records and its count is 0. A lane that is
+incomplete sends the records it took, and its late bit is clear even when
+the window was also late. Release 1.5 sent bits 3:0 of word 1 as zero.
 
 The CRC uses the polynomial 0x04C11DB7, starts from 0xFFFFFFFF, shifts each
 word in from bit 31 down to bit 0, and is sent without reflection or final
@@ -750,7 +837,8 @@ clock and reset. Signals from the top to a lane are driven by flops on
    * - ``frag_flags``
      - out
      - 3
-     - its absent, late and overflow flags (bits 2, 1, 0), with ``frag_ready``
+     - its flags, with ``frag_ready``: bit 0 overflow, and bits 2:1 at 01
+       late, 10 absent, 11 incomplete
    * - ``frag_take``
      - in
      - 1
@@ -775,6 +863,10 @@ clock and reset. Signals from the top to a lane are driven by flops on
      - in, out
      - 2 each
      - the lane's scan chains
+
+An absent window never has the late or overflow flag, and an incomplete one
+is never absent, so the lane sends the incomplete flag as code 11 of bits 2:1
+without a port of its own, and its late flag is then not sent.
 
 After ``frag_take`` the lane sends the fragment's records with ``frag_valid``
 on consecutive cycles, starting 2 to 4 cycles after it registers the take.

@@ -1754,6 +1754,190 @@ bits of the previous mark's count, the clock, reset and scan nets), about
 155 in all, and the router may move as many neighbours again, so at most 320
 nets are routed again.
 
+Crossings ended early and incomplete windows
+--------------------------------------------
+
+Release 1.6 makes two changes to the lane and one to the builder, so that no
+record is lost or corrupted without a flag (Hit readout engine interface,
+sections Crossings ended early and History marks). Both lane changes are made
+in the RTL, and the lane and the block are built again from it.
+
+Bin grouping
+~~~~~~~~~~~~
+
+The hit map of release 1.5 loads at the end of every cycle in which the
+lane's phase count reads 0. It then holds the bin pairs that the strip line
+sampled 6, 5 and 4 cycles earlier (line stages 5 to 3) as phases 0, 1 and 2,
+the selector picks one hit a cycle until the next load, and the pick in the
+load cycle carries the overflow flag. The ring's write count follows the block
+pins nine cycles late, because the counter reset reaches it through seven
+delay stages, so the k-th pick after a load (k = 0, 1, 2) is stamped with the
+crossing of the cycle 6 - k cycles before the load. Map, picks and stamps
+agree while the count runs in step with the pins. The lane realigns its count
+2 cycles after E0, so the two cycles E0 + 1 and E0 + 2 keep the old phases.
+When the counter reset lands in phase 2 of crossing X these are the same. When
+it lands in phase 0 or 1, the count's phase-0 cycles around it are 4 or 2
+cycles apart, and release 1.5 gives these records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter reset in
+     - load at
+     - bins loaded as phases 0, 1, 2
+     - picks and stamps
+     - records that go wrong
+   * - phase 0 of X
+     - E0
+     - X-2 phases 0, 1, 2
+     - 4, stamped X-2, X-2, X-2, X-1
+     - a fourth hit of X-2 comes out numbered X-1 with the fine time of its
+       own crossing, the third record has no overflow flag, and a fifth hit
+       sets it on the fourth
+   * - phase 0 of X
+     - E0 + 4
+     - X-1 phases 1, 2, X phase 0
+     - 3, stamped X-1, X-1, X
+     - fine times of X-1 phases 1 and 2 read 2 bins early and those of X 4
+       bins late, a hit of X numbered X-1 when it is picked first or second
+       and one of X-1 numbered X when picked third
+   * - phase 0 of X
+     - none
+     - X-1 phase 0
+     -
+     - hits in bins 0 and 1 of X-1 are lost with no flag
+   * - phase 1 of X
+     - E0 + 2
+     - X-1 phases 0, 1, 2
+     - 2, stamped X-1, X-1
+     - a third hit of X-1 is dropped and the second record carries the
+       overflow flag, which ``HIT_OVERFLOW`` counts
+   * - phase 1 of X
+     - E0 + 4
+     - X-1 phase 2, X phases 0, 1
+     - 3, stamped X-1, X, X
+     - hits of X-1 phase 2 come out a second time with fine time 0 or 1,
+       those of X 2 bins late, and the numbers follow the pick order
+
+Crossing 0 of the new numbering loads at E0 + 7 in both cases and is right.
+The width of a hit is taken from the strip line at the load, so it is right
+in every case.
+
+Release 1.6 groups the line by the phases at the pins. A six-stage shift
+register in the sampler (``line_delay[2:0]`` then ``line_start[5:3]``) holds,
+for each of the last six cycles, whether that cycle began a crossing at the
+pins, bit k for the cycle k + 1 cycles back. Its first stage loads the
+count's phase 0. The lane sees the counter reset in the cycle that begins at
+E0 + 2, and it then knows that E0 + 1 began crossing 0 and that E0 + 2 did
+not, so it sets the second stage and clears the first. The hit map loads
+when ``line_start[5]`` is set, that is when line stage 5 holds the first bin
+pair of a crossing, and masks the bins of line stage 4 when ``line_start[4]``
+is set and those of line stage 3 when ``line_start[4]`` or ``line_start[3]``
+is set, since a later crossing began there. The selector marks the overflow
+at the pick in its next load cycle. A crossing of L phases therefore gets
+exactly L picks, made in L cycles and written to its own L slots, each
+stamped with its own crossing and carrying its own fine time. The line and
+its widths, the write count, the ring and the latency are those of release
+1.5. The count's phase still serves the window selector, whose accept and
+mark logic are unchanged.
+
+Incomplete windows
+~~~~~~~~~~~~~~~~~~
+
+A third renumbering counter reset less than 520 cycles after the one two
+before it still closes the windows opened before the middle one at once,
+because the lane keeps no count for the oldest mark and a further count would
+only move the limit to four counter resets. Each window table entry instead
+records that it was closed this way, and the fragment carries the flag to the
+frame. The older cut of release 1.5 is the OR of two cases. With the previous
+mark's count at its end it is the window's own end, and with ``lost`` it is
+the early close. Only the second sets the flag. The stage register
+``stage_lost`` takes that case for each entry beside ``stage_past``, and the
+entry's ``incomplete`` flag is set when the entry closes with it, so a window
+that passes its range at the same slot is flagged too.
+
+A window opened between the first and the middle counter reset waits for the
+previous mark with its fresh flag set. The third counter reset clears that
+flag, and in release 1.5 the cut reached the window's stage one cycle later.
+The slot classified in the counter reset's own cycle, which belongs to the
+older numbering, was then matched against the window as if it had been
+reached, so the window could take a record of another crossing or close on
+it without a cut (the bench's chains test saw such windows close with no
+records one cycle early). Release 1.6 cuts these windows in the counter
+reset's own cycle (``lost_start``: a renumbering counter reset while the
+previous mark's count has not reached its end, which is the condition that
+sets ``lost``), and flags them like the others.
+
+The lane's ``frag_flags`` has three bits and its pins are frozen. An absent
+window never has the late or overflow flag, so the code 11 in bits 2:1, which
+release 1.5 never sent, carries the incomplete flag, and the late flag of an
+incomplete window is not sent. The builder decodes the code into the lane
+incomplete bits of word 1.
+
+Register change
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.5
+     - release 1.6
+   * - ``line_delay[2:0]``, ``line_start[5:3]`` in ``lane_sampler`` (new)
+     - none
+     - stage 0 loads phase 0 and no counter reset, stage 1 loads stage 0 or
+       the counter reset, the others shift. Reset by ``rst_lhc_n`` alone
+   * - hit map bits of each group
+     - load the hits when the phase reads 0, else clear the granted hit
+     - load the hits when ``line_start[5]`` is set, phase 1 only without
+       ``line_start[4]`` and phase 2 only without ``line_start[4]`` or
+       ``line_start[3]``, else clear the granted hit
+   * - map and field clock gates of each group
+     - enabled for a load when the phase reads 0
+     - enabled for a load when ``line_start[5]`` is set
+   * - ``select_overflow``
+     - phase 0 and a hit found and more left
+     - ``line_start[5]`` and a hit found and more left
+   * - ``stage_lost`` of each entry (new)
+     - none
+     - the entry's lost cut, loaded every cycle beside ``stage_past`` and
+       cleared with it. The lost cut is ``chain`` and not stream fresh and
+       ``lost`` for an entry that is not fresh, and ``lost_start`` and the
+       previous flag for one that is fresh
+   * - ``stage_in_range``, ``stage_past`` of each entry
+     - cut = next previous flag and stream renumbered, or not fresh and the
+       older cut
+     - cut also on the entry's lost cut
+   * - entry ``incomplete`` (new)
+     - none
+     - on the entry's own clock gate: cleared at the entry's setup, set when
+       a pending or open entry closes through the stream stage with
+       ``stage_lost``, held otherwise; in a cycle that does both, the setup's
+       clear wins, so an absent window or one far ahead set up in a freed
+       entry is never flagged incomplete (DR47)
+   * - ``frag_flags``
+     - absent, late and overflow of the head entry
+     - absent or incomplete, late or incomplete, and overflow
+   * - builder ``absent``, ``late`` of each lane
+     - absent when the lane is not in the accept or bit 2 is set, late when
+       in the accept and bit 1 is set
+     - absent when the lane is not in the accept or bits 2:1 read 10, late
+       when in the accept and bits 2:1 read 01
+   * - builder ``incomplete`` of each lane (new)
+     - none
+     - in the accept and bits 2:1 read 11, on the start clock gate with the
+       other flags
+
+The new registers are 6 in the sampler, 16 in the window selector and 4 in
+the builder, each a scan flop on the reset of its neighbours. In the window
+selector ``stage_lost`` reads the terms that the older cut already computes,
+the entry's fresh and previous flags and renumber, and the cut takes it as
+one more early input, and ``incomplete`` reads the entry's close, which
+its state already uses, so no path through the stream's compare gets longer.
+In the selector the load select comes from a flop instead of a compare of the
+phase, and the mask adds a gate on the hits from the strip line, whose paths
+are short. The find-and-clear path does not change.
+
 Open points
 -----------
 

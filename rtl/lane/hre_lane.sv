@@ -73,16 +73,18 @@ module hre_lane
   logic [STRIPS-1:0]    bin_odd;
   logic [BCID_BITS-1:0] sample_crossing;
   logic [1:0]           sample_phase;
+  logic [5:3]           line_start;
 
   lane_sampler u_sampler (
-    .clk      (clk_lhc),
-    .rst_n    (rst_lhc_n),
-    .strip    (strip),
-    .bcr      (acc_bcr_q),
-    .bin_even (bin_even),
-    .bin_odd  (bin_odd),
-    .crossing (sample_crossing),
-    .phase    (sample_phase)
+    .clk        (clk_lhc),
+    .rst_n      (rst_lhc_n),
+    .strip      (strip),
+    .bcr        (acc_bcr_q),
+    .bin_even   (bin_even),
+    .bin_odd    (bin_odd),
+    .crossing   (sample_crossing),
+    .phase      (sample_phase),
+    .line_start (line_start)
   );
 
   // registers
@@ -144,7 +146,7 @@ module hre_lane
     .clk               (clk_lhc),
     .rst_n             (rst_lhc_n),
     .scan_en           (scan_en),
-    .phase             (sample_phase),
+    .line_start        (line_start),
     .hit               (hit),
     .hit_odd           (hit_odd),
     .hit_width         (hit_width),

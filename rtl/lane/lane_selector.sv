@@ -4,7 +4,7 @@ module lane_selector
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic [1:0]             phase,
+  input  logic [5:3]             line_start,
   input  logic [STRIPS-1:0][2:0] hit,
   input  logic [STRIPS-1:0][2:0] hit_odd,
   input  logic [STRIPS-1:0][8:0] hit_width,
@@ -12,7 +12,13 @@ module lane_selector
   output logic                   overflow_crossing
 );
 
-  // hit map of one crossing, loaded at the end of sampling phase 0
+  // hit map of one crossing
+  // It loads when line stage 5 holds the first bin pair of a crossing at the
+  // pins. Stages 4 and 3 are masked once a later crossing has begun in them,
+  // which only a counter reset that ends a crossing early can do, and the
+  // picks run until the next load, one for each phase of the crossing.
+  logic                   load;
+  logic [2:0]             keep;
   logic [STRIPS-1:0][2:0] map_hit;
   logic [STRIPS-1:0][2:0] map_odd;
   logic [STRIPS-1:0][8:0] map_width;
@@ -124,10 +130,13 @@ module lane_selector
   // hit map next state
   logic [STRIPS-1:0][2:0] map_hit_next;
 
+  assign load = line_start[5];
+  assign keep = {!line_start[4] && !line_start[3], !line_start[4], 1'b1};
+
   always_comb begin
     for (int s = 0; s < STRIPS; s++) begin
-      if (phase == 2'd0) begin
-        map_hit_next[s] = hit[s];
+      if (load) begin
+        map_hit_next[s] = hit[s] & keep;
       end else begin
         map_hit_next[s] = map_hit[s] & ~({3{grant[s]}} & first[s]);
       end
@@ -148,7 +157,7 @@ module lane_selector
     logic [LAST:FIRST][2:0] group_odd;
     logic [LAST:FIRST][8:0] group_width;
 
-    assign map_enable[g] = (phase == 2'd0) ? ((|hit[LAST:FIRST]) | group_pending[g]) : group_grant[g];
+    assign map_enable[g] = load ? ((|hit[LAST:FIRST]) | group_pending[g]) : group_grant[g];
 
     hre_clock_gate u_gate (
       .clk         (clk),
@@ -169,7 +178,7 @@ module lane_selector
     // They load with the group's hits and are read only under their hit bit,
     // so a gate of their own opens only for a crossing with a hit in the group
     // and the flops load without a hold path.
-    assign field_enable = phase == 2'd0 && (|hit[LAST:FIRST]);
+    assign field_enable = load && (|hit[LAST:FIRST]);
 
     hre_clock_gate u_field_gate (
       .clk         (clk),
@@ -222,9 +231,9 @@ module lane_selector
       record            <= '0;
       overflow_crossing <= 1'b0;
     end else begin
-      // third pick in phase 0: a hit left behind it is dropped
+      // last pick of a crossing, in the next load cycle: a hit left behind it is dropped
       select_valid    <= found;
-      select_overflow <= (phase == 2'd0) && found && more;
+      select_overflow <= load && found && more;
       select_strip    <= index;
       select_data     <= data;
 

@@ -14,8 +14,8 @@ module lane_strip (
 );
 
   // Leading edges are found as a bin pair moves from line stage 2 to 3, and
-  // the widths are read ahead from the line in sampling phase 0, when stages
-  // 5 to 3 hold one crossing and stages 2 to 0 the next. Stage 0 is the
+  // the widths are read ahead from the line in the cycle that loads the hit
+  // map, when stage 5 holds the first pair of a crossing. Stage 0 is the
   // synchronizer output.
   logic [4:1] pair_even;
   logic [5:1] pair_odd;

@@ -127,6 +127,8 @@ module lane_window
   logic chain;
   logic lost;
   logic older_cut;
+  logic lost_cut;
+  logic lost_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,6 +144,11 @@ module lane_window
   end
 
   assign older_cut = chain && !stream_fresh && (previous_fresh || lost);
+
+  // With lost the cut comes before the windows' own end, so the windows that
+  // it closes are flagged incomplete.
+  assign lost_cut   = chain && !stream_fresh && lost;
+  assign lost_start = renumber && !previous_fresh;
 
   // accept pipeline
   // The offset is added with the orbit wrap chosen ahead from the crossing
@@ -270,6 +277,7 @@ module lane_window
   logic   [WINDOWS-1:0]                window_fresh;
   logic   [WINDOWS-1:0]                window_previous;
   logic   [WINDOWS-1:0]                window_overflow;
+  logic   [WINDOWS-1:0]                window_incomplete;
   logic   [INDEX_BITS-1:0]             head;
   logic   [INDEX_BITS-1:0]             tail;
   logic   [7:0]                        write_pointer;
@@ -293,6 +301,7 @@ module lane_window
   logic               stage_previous_fresh;
   logic [WINDOWS-1:0] stage_in_range;
   logic [WINDOWS-1:0] stage_past;
+  logic [WINDOWS-1:0] stage_lost;
   logic [WINDOWS-1:0] stage_open;
   logic [WINDOWS-1:0] stage_pending;
 
@@ -326,6 +335,7 @@ module lane_window
   // that reset takes none of them and closes at the first, since every slot
   // it can use has gone by. The reset's own cycle still streams older slots.
   logic               stream_renumbered;
+  logic [WINDOWS-1:0] lost_now;
   logic [WINDOWS-1:0] cut;
 
   assign stream_renumbered = stream_fresh && !renumber;
@@ -336,10 +346,12 @@ module lane_window
       stage_record   <= '0;
       stage_in_range <= '0;
       stage_past     <= '0;
+      stage_lost     <= '0;
     end else begin
       stage_record   <= stream;
       stage_in_range <= in_range & ~cut;
       stage_past     <= past | cut;
+      stage_lost     <= lost_now;
     end
   end
 
@@ -391,6 +403,7 @@ module lane_window
   logic   [WINDOWS-1:0]                window_fresh_next;
   logic   [WINDOWS-1:0]                window_previous_next;
   logic   [WINDOWS-1:0]                window_overflow_next;
+  logic   [WINDOWS-1:0]                window_incomplete_next;
 
   always_comb begin
     window_state_next    = window_state;
@@ -403,6 +416,7 @@ module lane_window
     window_fresh_next    = window_fresh;
     window_previous_next = window_previous;
     window_overflow_next = window_overflow;
+    window_incomplete_next = window_incomplete;
     // past its second counter reset a window ends at the older mark
     for (int w = 0; w < WINDOWS; w++) begin
       if (renumber && window_previous[w]) begin
@@ -428,6 +442,9 @@ module lane_window
         if (close[w]) begin
           window_state_next[w] = CLOSED;
         end
+        if (close[w] && stage_lost[w]) begin
+          window_incomplete_next[w] = 1'b1;
+        end
         if (passed[w]) begin
           window_late_next[w] = 1'b1;
         end
@@ -448,6 +465,7 @@ module lane_window
         window_fresh_next[tail]    = !age_fresh && !(age_twice || (age_previous && renumber));
         window_previous_next[tail] = age_previous || renumber;
         window_overflow_next[tail] = 1'b0;
+        window_incomplete_next[tail] = 1'b0;
       end
 
       if (frag_take) begin
@@ -458,7 +476,13 @@ module lane_window
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      cut[w] = (window_previous_next[w] && stream_renumbered) || (!window_fresh[w] && older_cut);
+      // The third counter reset clears the fresh flag of a window still
+      // waiting for the previous mark one cycle before the cut reaches the
+      // stage, which would then take or close on a slot of an older
+      // numbering. The cut takes such a window in the counter reset's cycle.
+      lost_now[w] = window_fresh[w] ? lost_start && window_previous[w] : lost_cut;
+      cut[w]      = (window_previous_next[w] && stream_renumbered) || (!window_fresh[w] && older_cut)
+                 || lost_now[w];
     end
   end
 
@@ -478,6 +502,7 @@ module lane_window
     logic                 fresh;
     logic                 previous;
     logic                 overflow;
+    logic                 incomplete;
 
     assign window_enable[w] = acc_clear
                            || (age_valid && tail == INDEX_BITS'(w))
@@ -497,19 +522,21 @@ module lane_window
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        state    <= FREE;
-        count    <= '0;
-        late     <= 1'b0;
-        fresh    <= 1'b0;
-        previous <= 1'b0;
-        overflow <= 1'b0;
+        state      <= FREE;
+        count      <= '0;
+        late       <= 1'b0;
+        fresh      <= 1'b0;
+        previous   <= 1'b0;
+        overflow   <= 1'b0;
+        incomplete <= 1'b0;
       end else begin
-        state    <= window_state_next[w];
-        count    <= window_count_next[w];
-        late     <= window_late_next[w];
-        fresh    <= window_fresh_next[w];
-        previous <= window_previous_next[w];
-        overflow <= window_overflow_next[w];
+        state      <= window_state_next[w];
+        count      <= window_count_next[w];
+        late       <= window_late_next[w];
+        fresh      <= window_fresh_next[w];
+        previous   <= window_previous_next[w];
+        overflow   <= window_overflow_next[w];
+        incomplete <= window_incomplete_next[w];
       end
     end
 
@@ -570,6 +597,7 @@ module lane_window
     assign window_fresh[w]    = fresh;
     assign window_previous[w] = previous;
     assign window_overflow[w] = overflow;
+    assign window_incomplete[w] = incomplete;
   end
 
   // table pointers
@@ -609,7 +637,10 @@ module lane_window
     end else begin
       frag_ready <= !frag_take && window_state[head] == CLOSED && !read_busy;
       frag_count <= window_count[head];
-      frag_flags <= {window_absent[head], window_late[head], window_overflow[head]};
+      // an absent window has no other flag, so 11 in the upper bits is free for an incomplete one
+      frag_flags <= {window_absent[head] || window_incomplete[head],
+                     window_late[head] || window_incomplete[head],
+                     window_overflow[head]};
     end
   end
 
@@ -657,9 +688,9 @@ module lane_window
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !window_enable[w]
       |-> {window_state_next[w], window_count_next[w], window_late_next[w], window_fresh_next[w],
-           window_previous_next[w], window_overflow_next[w]}
+           window_previous_next[w], window_overflow_next[w], window_incomplete_next[w]}
        == {window_state[w], window_count[w], window_late[w], window_fresh[w],
-           window_previous[w], window_overflow[w]})
+           window_previous[w], window_overflow[w], window_incomplete[w]})
       else $error("window %0d changed with its clock gated", w);
   end
 

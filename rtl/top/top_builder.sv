@@ -110,6 +110,7 @@ module top_builder (
   logic [LANES-1:0] absent;
   logic [LANES-1:0] late;
   logic [LANES-1:0] overflow;
+  logic [LANES-1:0] incomplete;
   logic [4:0]       remaining [LANES];
   logic [2:0]       blind [LANES];
 
@@ -237,7 +238,7 @@ module top_builder (
     unique case (state)
       S_CONFIRM: begin
         write_now = confirm;
-        word = {event_number, absent, late, overflow, event_coin_invalid, event_unaligned, 6'd0};
+        word = {event_number, absent, late, overflow, event_coin_invalid, event_unaligned, 2'd0, incomplete};
       end
       S_COUNTS: begin
         write_now = 1'b1;
@@ -379,19 +380,23 @@ module top_builder (
   logic [LANES-1:0] absent_next;
   logic [LANES-1:0] late_next;
   logic [LANES-1:0] overflow_next;
+  logic [LANES-1:0] incomplete_next;
   logic             start_clk;
 
+  // flag code in bits 2:1: 01 late, 10 absent, 11 incomplete
   always_comb begin
-    absent_next   = absent;
-    late_next     = late;
-    overflow_next = overflow;
+    absent_next     = absent;
+    late_next       = late;
+    overflow_next   = overflow;
+    incomplete_next = incomplete;
     for (int i = 0; i < LANES; i++) begin
       count_next[i] = count[i];
       if (start) begin
-        count_next[i]    = lanes[i] ? count_q[i] : 5'd0;
-        absent_next[i]   = !lanes[i] || flags_q[i][2];
-        late_next[i]     = lanes[i] && flags_q[i][1];
-        overflow_next[i] = lanes[i] && flags_q[i][0];
+        count_next[i]      = lanes[i] ? count_q[i] : 5'd0;
+        absent_next[i]     = !lanes[i] || (flags_q[i][2] && !flags_q[i][1]);
+        late_next[i]       = lanes[i] && flags_q[i][1] && !flags_q[i][2];
+        overflow_next[i]   = lanes[i] && flags_q[i][0];
+        incomplete_next[i] = lanes[i] && flags_q[i][2] && flags_q[i][1];
       end
     end
   end
@@ -405,16 +410,18 @@ module top_builder (
 
   always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      absent   <= '0;
-      late     <= '0;
-      overflow <= '0;
+      absent     <= '0;
+      late       <= '0;
+      overflow   <= '0;
+      incomplete <= '0;
       for (int i = 0; i < LANES; i++) begin
         count[i] <= '0;
       end
     end else begin
-      absent   <= absent_next;
-      late     <= late_next;
-      overflow <= overflow_next;
+      absent     <= absent_next;
+      late       <= late_next;
+      overflow   <= overflow_next;
+      incomplete <= incomplete_next;
       for (int i = 0; i < LANES; i++) begin
         count[i] <= count_next[i];
       end
@@ -522,7 +529,8 @@ module top_builder (
   end
   // gated banks hold whenever their gate is closed
   a_start_gate : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !start |-> absent_next == absent && late_next == late && overflow_next == overflow)
+    !start |-> absent_next == absent && late_next == late && overflow_next == overflow
+               && incomplete_next == incomplete)
     else $error("lane flags changed with their gate closed");
 
   for (genvar i = 0; i < LANES; i++) begin : g_count_check
