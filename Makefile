@@ -264,11 +264,12 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
   RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
-.PHONY: own-checks flat-timing clock-check sampling-spread reset-release check-channels supply-pins tm2-spacing reset-check \
+.PHONY: own-checks flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins tm2-spacing reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
   scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist antenna-strict
 
-own-checks: flat-timing clock-check sampling-spread reset-release check-channels supply-pins tm2-spacing reset-check latency \
+own-checks: flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins tm2-spacing \
+  reset-check latency \
   ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
@@ -322,6 +323,14 @@ clock-check: $(FLAT_INPUTS)
 
 sampling-spread: $(FLAT_INPUTS)
 	$(call flat_sessions,scripts/sampling_spread.tcl,sampling_spread,func,slow fast)
+
+# the sampling spread's parts in each lane: strip delay, clock arrival and the offset between the edges
+sampling-parts: $(FLAT_INPUTS)
+	$(call flat_sessions,scripts/sampling_parts.tcl,sampling_parts,func,slow fast)
+
+# setup slack of the window selector's registers by group, which must keep the cost of one spare stage
+window-slack: $(FLAT_INPUTS)
+	$(call flat_sessions,scripts/window_slack.tcl,window_slack,func,slow)
 
 # recovery and removal from each region's reset release flop, which must reach all its registers and no others
 reset-release: $(FLAT_INPUTS)

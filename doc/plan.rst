@@ -132,6 +132,17 @@ synthesis adds no gates of its own.
 The PDK has no falling-edge flop. Every falling-edge stage is a rising-edge
 scan flop on the inverted clock, and the inverter is part of the clock tree.
 
+The samplers' first stages have a branch of their own, built after the tree.
+For each group of four strips one leaf buffer clocks the four rising-edge
+stages, and an inverter and an equal leaf buffer, on the same branch net,
+clock the four falling-edge stages. The falling edge runs ahead of the rising
+one through the tree's buffers, and the inverter's delay makes up for it: of
+two leaf buffer and three inverter sizes the flow keeps the pair whose edges
+meet best at the slow corner. The branch's root is tapped on the tree where
+the stages arrive with the latest of the other registers, which leaves the
+lane's clock spread as it is and gives the falling-edge stages the most time
+for their recovery from the reset. No clock gate lies on the branch.
+
 Resets and stop requests
 ------------------------
 
@@ -518,7 +529,9 @@ data flow.
    * - south edge
      - ``strip[*]`` pins in strip order across the lane width
    * - sampler row
-     - first and second sampling stages beside their strip pins
+     - each strip's four sampling stages in a column over its pin, in the
+       four lowest rows: the rising-edge and the falling-edge first stage,
+       then their second stages
    * - per-strip logic
      - ``lane_strip`` in strip order
    * - centre
@@ -535,6 +548,19 @@ data flow.
 
 Both macros are almost as wide as the lane, so all vertical traffic between
 the south band and the north edge runs in the side channels beside them.
+From release 1.6 the channels beside the macros hold no cells. With the
+window selector's logic placed in the east channel, the route of release
+1.6's netlist overflowed there by 1 to 20 tracks (run R050). The blockage
+takes about 55,500 um\ :sup:`2` of rows, so the other rows hold the scan
+netlist at about 61% in place of 56%. The floorplan check's utilization
+does not count the blockage.
+
+A strip's column of sampling stages is 35 sites wide, on the pitch of 37 sites
+between the strip pins. Every strip then has the same wire from its pin to
+its two first stages, and each second stage stands next to its first. The
+falling-edge first stages take the reset through a net of their own, a buffer
+from the pin's net and one buffer for each group of eight strips, because they
+check recovery half a cycle after its release.
 
 - Width. The record store, 702.83 um, is the widest macro. With a 10 um halo
   on each side it takes 722.83 um. The lane is 1,800 sites wide (864.00 um of
@@ -906,6 +932,13 @@ load.
    * - sampling spread within a lane
      - 0.4 ns
      - strip pin to sampler, with the clock's arrival on both edges
+   * - window selector's registers
+     - setup slack at least 0.5 ns at the slow corner
+     - one spare stage at 140 um costs about 0.5 ns (section Spare cells)
+
+The layout flow repairs the window selector's registers against a setup
+uncertainty 0.5 ns larger than the constraints' 0.25 ns, and takes it off
+again before any figure is read. The signed-off constraints are unchanged.
 
 Every SRAM read goes straight into a flop at the macro pins. The ring read is
 the tightest path. Its margin comes from placement and from clocking the macro
@@ -1321,13 +1354,13 @@ is within p/2. Three kinds of region stay clear of islands:
   placement).
 
 The logic cells inside these regions are served from islands at their edges,
-and their greatest distance is reported apart. In the lane they are the side
-channels' cells (about 1,200 beside the record store) and the sampler rows',
-up to about 350 um from an island. In the top they are the strip buffers,
-the lanes' port registers and the corridor's cells, about 1,500 under the
-derandomizers, among them the readout and the port registers of lanes 2 and
-3, up to 1.47 mm from an island (R045). A change there adds longer legs than
-the budget, or takes an all-layer change.
+and their greatest distance is reported apart. In the lane they are the
+sampler rows' cells and, up to release 1.5, the side channels' cells (about
+1,200 beside the record store), up to about 350 um from an island. In the
+top they are the strip buffers, the lanes' port registers and the corridor's
+cells, about 1,500 under the derandomizers, among them the readout and the
+port registers of lanes 2 and 3, up to 1.47 mm from an island (R045). A
+change there adds longer legs than the budget, or takes an all-layer change.
 
 Each island holds the cells that the functional ECO of release 1.3 used most
 (section Functional ECO), in about their shares. Of its 102 cells, 29 were
@@ -1478,6 +1511,14 @@ The project's own checks cover what the sign-off command does not measure.
        insertion and skew, both modes, slow, typical and fast corners.
    * - ``make sampling-spread``
      - Strip pin to sampler spread within each lane.
+   * - ``make sampling-parts``
+     - The sampling spread's parts in each lane: spread of the strip delay,
+       spread of the clock's arrival, and the offset between the stages of
+       the two edges, with the top's share of it at the lane's clock pin.
+   * - ``make window-slack``
+     - Setup slack of the window selector's registers by group (window
+       entries, stream match, marks and ages, descriptors), at least 0.5 ns at
+       the slow corner. A register whose D is tied is counted apart.
    * - ``make reset-release``
      - Recovery and removal from each region's release flop, which must reach
        every register of its region and no other.

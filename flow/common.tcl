@@ -95,6 +95,24 @@ proc repair_design_scan_free {} {
   set_mode func
 }
 
+# setup repair over-constrains some registers by a larger clock uncertainty at their clock pins, which is taken
+# off again before any figure is read; the sign-off constraints are those of constraints/
+proc set_repair_margins {} {
+  if {[info exists ::repair_setup_uncertainty]} {
+    foreach {pattern uncertainty} $::repair_setup_uncertainty {
+      set_clock_uncertainty -setup $uncertainty [get_pins $pattern/CLK]
+    }
+  }
+}
+
+proc unset_repair_margins {} {
+  if {[info exists ::repair_setup_uncertainty]} {
+    foreach {pattern uncertainty} $::repair_setup_uncertainty {
+      unset_clock_uncertainty -setup [get_pins $pattern/CLK]
+    }
+  }
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -202,4 +220,46 @@ proc read_extracted {name} {
     read_spef -corner $corner $build_dir/${name}_$corner.spef
     read_spef -corner shift_$corner $build_dir/${name}_$corner.spef
   }
+}
+
+# the two first sampling stages of every strip pin, found through the pin's buffers: {pin x rising falling};
+# the falling-edge stage is the one whose clock comes from an inverter
+proc sampler_first_stages {port} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^${port}\\\[\[0-9\]+\\\]\$" [$bterm getName]]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] located x y
+    set rising {}
+    set falling {}
+    set todo [list [$bterm getNet]]
+    while {$todo ne {}} {
+      set todo [lassign $todo net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && [$iterm isInputSignal]} {
+          lappend todo [[$inst getFirstOutput] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+          set clock [[$inst findITerm CLK] getNet]
+          set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+          if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+            lappend falling $inst
+          } else {
+            lappend rising $inst
+          }
+        }
+      }
+    }
+    if {[llength $rising] != 1 || [llength $falling] != 1} {
+      error "[$bterm getName]: [llength $rising] rising-edge and [llength $falling] falling-edge first stages, one each expected"
+    }
+    lappend found [list [$bterm getName] $x $rising $falling]
+  }
+  if {$found eq {}} {
+    error "no pin $port\[*\] reaches a sampling stage"
+  }
+  lsort -integer -index 1 $found
 }

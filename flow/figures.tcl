@@ -135,6 +135,8 @@ proc sampling_spread {corner} {
   set paths [find_timing_paths -from [get_ports strip*] -path_delay max -scene $corner \
     -group_path_count 1000000 -endpoint_path_count 1]
   set offsets {}
+  set strips {}
+  set clocks [dict create ^ {} v {}]
   foreach path $paths {
     # diodes on the strip nets end paths too, with no clock
     if {[$path target_clk] eq "NULL"} {
@@ -151,18 +153,27 @@ proc sampling_spread {corner} {
       set found [pin_arrival [get_full_name $clock_pin] $name $corner $mark]
       if {$found ne ""} {
         set arrival [expr {$found - $edge}]
+        set active $mark
       }
     }
     if {$arrival eq ""} {
       error "no clock arrival at [get_full_name $clock_pin]"
     }
-    lappend offsets [expr {[sta::time_sta_ui [$path data_arrival_time]] - $arrival}]
+    set data [sta::time_sta_ui [$path data_arrival_time]]
+    lappend offsets [expr {$data - $arrival}]
+    lappend strips $data
+    dict lappend clocks $active $arrival
   }
   if {[llength $offsets] == 0} {
     error "no path from the strips"
   }
+  # its parts: the strips' delay, the clock's arrival and the offset between the stages of the two edges
+  set all_clocks [concat [dict get $clocks ^] [dict get $clocks v]]
   list sampling_stages [llength $offsets] \
-    sampling_spread_${corner}_ns [format %.3f [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]]
+    sampling_spread_${corner}_ns [format %.3f [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]] \
+    sampling_strip_spread_${corner}_ns [format %.3f [expr {[tcl::mathfunc::max {*}$strips] - [tcl::mathfunc::min {*}$strips]}]] \
+    sampling_clock_spread_${corner}_ns [format %.3f [expr {[tcl::mathfunc::max {*}$all_clocks] - [tcl::mathfunc::min {*}$all_clocks]}]] \
+    sampling_edge_offset_${corner}_ns [format %.3f [expr {[mean [dict get $clocks ^]] - [mean [dict get $clocks v]]}]]
 }
 
 proc electrical_figures {} {

@@ -57,6 +57,17 @@ set supply_pin_layers {TopMetal1}
 # placement
 set place_density 0.66
 set unbuffered_nets {}
+# the side channels beside the ring and the record store carry wires only
+set clear_side_channels 1
+# each strip's sampling stages in a column over its pin, in these rows from the south edge; the falling-edge
+# first stages take the reset through a buffer for each group of eight strips
+set sampler_columns {rising_first falling_first rising_second falling_second}
+set sampler_reset_buffer sg13g2_buf_8
+set sampler_reset_group 8
+# repair times the window selector's registers against 0.5 ns more setup uncertainty than the constraints'
+# 0.25 ns, so that they keep the 0.5 ns that a spare stage at 140 um costs; the figures and the sign-off read
+# the constraints alone
+set repair_setup_uncertainty {u_window.* 0.75}
 
 # spare cells (plan, section Spare cells): a lattice of 280 um holds every logic cell within 140 um of an
 # island; the mix follows the cells of release 1.3's ECO, and the sampler's rows stay clear, since the
@@ -81,6 +92,13 @@ set clocks {clk_lhc}
 set cts_cluster_size 8
 # the gated branches widened the samplers' clock arrivals, which the sampling spread counts
 set cts_max_skew 0.10
+# the first sampling stages on a branch of their own: a leaf for each edge and group of four strips, the leaf
+# buffer and the falling side's inverter chosen from these so that the edges meet, tapped within 400 um
+set sampler_clock_group 4
+set sampler_clock_cells {root sg13g2_buf_8 branch sg13g2_buf_8}
+set sampler_leaves {sg13g2_buf_2 sg13g2_buf_4}
+set sampler_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4}
+set sampler_tap_reach 400
 set scan_clock ""
 set divided_clocks {}
 set setup_margin 0.0

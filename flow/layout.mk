@@ -11,7 +11,7 @@ PIN_FILE_hre_top := flow/hre_top_pins.tcl
 # the lane's picture picks out its spare islands
 PICTURE_HIGHLIGHT_hre_lane := spare_*
 PICTURE_HIGHLIGHT_hre_top :=
-PLACE_SCRIPTS_hre_lane :=
+PLACE_SCRIPTS_hre_lane := flow/sampler_placement.tcl
 PLACE_SCRIPTS_hre_top := flow/top_placement.tcl
 
 .PHONY: lane-floorplan lane-pdn lane-place lane-abstract lane-picture \

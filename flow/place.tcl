@@ -11,6 +11,29 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 if {[info exists port_register_rows]} {
   source flow/top_placement.tcl
 }
+if {[info exists sampler_columns]} {
+  source flow/sampler_placement.tcl
+}
+
+# side channels
+# every wire between the south band and the north edge runs beside the ring and the record store. With the
+# window selector's logic placed there too, the route overflowed by 1 to 20 tracks in the east channel (run
+# R050), so the channels beside the macros take no cells.
+if {[info exists clear_side_channels]} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set bottom [tcl::mathfunc::min {*}[lmap box $macros {$box yMin}]]
+  set top [tcl::mathfunc::max {*}[lmap box $macros {$box yMax}]]
+  set west [tcl::mathfunc::min {*}[lmap box $macros {$box xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap box $macros {$box xMax}]]
+  set core [$block getCoreArea]
+  odb::dbBlockage_create $block [$core xMin] $bottom $west $top
+  odb::dbBlockage_create $block $east $bottom [$core xMax] $top
+}
 
 # global placement; the netlist is left as it is, so that its area is that of the scan netlist
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
@@ -129,7 +152,9 @@ buffer_ports
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_repair_margins
 repair_timing -setup
+unset_repair_margins
 detailed_placement
 optimize_mirroring
 improve_placement
