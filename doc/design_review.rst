@@ -84,6 +84,42 @@ crossing number. The frozen check compares the signal pins with their layers,
 the pin order, the ports and the outline. It leaves out the macros'
 placement, which the chip does not see, and the supply pins (DR48).
 
+DR50 to DR56 come from the review of release 1.6's layout plan (Hit readout
+engine implementation plan, sections Spare cells, Floorplan, Clocks and
+modes, Scan and Timing budgets, with the sampler's and the window selector's
+parts), made before the spare islands and the sampler changes were built
+together. The review read the specification, those sections of the plan, the
+draft run records R049 and R050, the flow settings of both levels, the flow
+scripts that carry the changes (the placement stage's blockage and sampler
+columns, the island script, the clock tree stage's sampler branch and repair
+margins, the route stage's decap target and the shift clock balance), the
+lane's functional constraints, the floorplan check's utilization, and the
+PDK's cell sizes and gate areas. It did not read the RTL beyond the sampler's
+synchronizer, the testbench, the spare report and spare probe scripts or the
+other checks, and nothing was run. Utilization with and without spares and
+with the blockage, the channels between the lanes, the routing of the side
+channels and the corridor, the islands and tie cells on the rails, the decap
+share, hold at the spare flops, tie nets and sampler branch, the antenna rule
+on a later change's legs, the sampling spread on both edges at both corners
+with the top's tree at the lane's clock pin, the first stages' reset net with
+its recovery and removal, scan shift through the columns, the branch's skew
+against the lane's other registers and its macros, the window selector's
+over-constraint, and the frozen pins and outline were worked through.
+
+The channels between the lanes hold no rows and so no islands, the island
+widths (68.64, 64.32 and 12.96 um), tie counts and capacities are right, and
+a small island fits between two strip guards (14.88 um against 12.96). The
+branch reaches the first stages with the latest of the other registers, so
+the paths to the second stages keep their hold, and the falling-edge first
+stages' removal has half a cycle. The over-constraint is a setup uncertainty
+on the clock pins of the window selector's registers and gates. It is taken
+off before hold repair and before every figure, and it is absent from the
+route and ECO stages and the written views, so sign-off and the window slack
+check see the constraints alone. No change moves a pin, the outline or a
+supply shape that the frozen checks keep. The islands in the top's corridor
+reverse the keep-out of DR33. The route stage was clean with them, but the
+wiring of a change through them was not judged.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 32 18 6
@@ -677,4 +713,149 @@ placement, which the chip does not see, and the supply pins (DR48).
        after the first, and the text below it names both cases.
      - ``+test=chains`` with a window opened between the first and the
        middle counter reset
+     - open
+   * - DR50
+     - The pitch rests on the input of ``sg13g2_nand2_1`` (0.2418
+       um\ :sup:`2`, about 240 um of 0.20 um wire at the kit's ratio of
+       200), which is not the smallest spare input. ``A_N`` of
+       ``sg13g2_nand2b_1`` has 0.1807 um\ :sup:`2` and the inputs of
+       ``sg13g2_and2_1`` have 0.1924 um\ :sup:`2`, which allow about 181 and
+       192 um. At the plan's routed factor of 1.3 a leg of 140 um into
+       ``A_N`` is already 182 um. The reach is also counted to the island's
+       centre, while a full island's ``nand2b_1`` cells stand 14 to 19 um and
+       its ``and2_1`` cells 4 to 12 um from it. A leg 140 um from the centre that ends on the outer
+       ``nand2b_1`` is 159 um long, about 206 um routed, a ratio of 228 on
+       ``A_N``. One that ends on the outer ``and2_1`` is 152 um long, about
+       197 um routed, a ratio of 205. No diode can be added in the metal
+       layers. The two kinds are 246 of the lane's 600 spare gates and took
+       41 of release 1.5's 84 cells.
+     - high
+     - The reach is derived from the smallest input that a change may use,
+       and measured to the spare cell that a leg ends on rather than to the
+       island's centre. Either the lattice is laid for ``A_N`` (181 um of
+       wire, about 105 um of reach at the factor of 1.3 with a margin of a
+       quarter), or each island holds its ``nand2b_1`` and ``and2_1`` cells
+       at its centre and a change takes ``A_N`` and the ``and2_1`` inputs
+       only on legs that meet their own gate area. The derivation in section
+       Spare cells and the fix of DR36 are corrected with it.
+     - ``make spare-report`` with each kind's reach measured to the cell and
+       judged against its own gate area; the stricter antenna deck (``make
+       antenna-strict``) on a spare probe whose legs are routed in detail
+     - open
+   * - DR51
+     - The island script takes the macros with their halos, the keep-outs and
+       the guards as obstacles, but not the placement blockage that release
+       1.6 lays over the lane's side channels. The lane's settings still let
+       small islands stand beside the macros and full islands for the window
+       table stand there, and with the same script and settings R049 placed
+       7 islands in the channels (2 full and 5 small, 59 gates and 2 flops).
+       In release 1.6 such islands stand in rows that section Floorplan keeps
+       free of cells, the legs of a change through them join the channels'
+       vertical traffic, and the window table's full islands go to the east
+       channel for stage registers that the blockage has moved out. Section
+       Spare cells (the region table and The window table) still puts
+       islands and the stage registers in the channels.
+     - medium
+     - The island script reads the level's placement blockages as keep-outs,
+       the lane's settings allow no island beside the macros, and section
+       Spare cells gives the side channels no islands and places the window
+       table's islands beside its registers where they now stand.
+     - the lane's spare report, failing on a spare cell inside a placement
+       blockage, with a bad-input case in ``tests/cases/`` that puts one
+       there; ``check_placement`` of the placement stage
+     - open
+   * - DR52
+     - The two halves of release 1.6's lane layout were never built together.
+       R049's islands were built on commit 5e7a089 without the side-channel
+       blockage, the sampler columns and branch and the over-constraint, and
+       R050's changes on the same commit with release 1.4's island settings
+       (25 islands). The plan's figures of release 1.6 (48 islands, the
+       farthest cell at 135.6 um, 57.3% with spares, the window table's
+       kinds, the probe's +0.243 ns) and R050's (spread 0.087 to 0.105 ns,
+       window selector at 1.133 ns, 37 of its registers beyond 140 um)
+       therefore describe two different layouts. R049 also places the lane
+       at draw 4 (``place_seed``), because the default draw left a track
+       over in the east channel, but no such setting is in the flow
+       settings, the placement stage or the Makefile. The tree therefore
+       places the lane at the draw that R049 saw fail.
+     - medium
+     - Both levels are built once from the tree that holds both changes, and
+       the plan and the records take their figures from that build. The
+       lane's draw is either set in its flow settings and passed to global
+       placement, or the default draw is shown to route with the blockage,
+       and the plan says which.
+     - a build of both levels to GDS from that tree, with the route stage's
+       global route, ``make spare-report``, ``make sampling-spread``, ``make
+       window-slack`` and ``make check-floorplan`` on it
+     - open
+   * - DR53
+     - The floorplan check takes the lane's free area as the core less the
+       macros and their halos. It leaves out the 55,453 um\ :sup:`2` of rows
+       under the side channels' blockage and passes release 1.6's lane at
+       55.9%, and at 57.3% with spares, within its tolerance of 2 points. On
+       the rows that can take cells the scan netlist starts at 360,948 /
+       589,995 = 61.2%, and at 62.6% with the spares' 8,666 um\ :sup:`2`,
+       both outside that tolerance and above the specification's 56%. The
+       outline is frozen, and the netlist alone needs 644,550 of the 645,448
+       um\ :sup:`2` of free rows at 56%, which leaves 898 um\ :sup:`2` for a
+       blockage and none for the spares.
+     - medium
+     - The check subtracts placement blockages from the free area as it does
+       halos, with and without spares. Within the frozen outline 56% leaves
+       no room for the blockage, so either the window selector's cells are
+       kept out of the channels by a region of their own, which takes no
+       rows from the other cells, or the start utilization is listed among
+       the pending misses with its figure, and the plan says which.
+     - ``make check-floorplan`` on the lane's placement, with a bad-input
+       case in which a blockage takes rows from the free area
+     - open
+   * - DR54
+     - The route stage aims its decap cells at half of the free row area
+       counted over every row of the lane, so the rows under the side
+       channels' blockage count too. Their 55,453 um\ :sup:`2` add 27,727
+       um\ :sup:`2` of ``sg13g2_decap_8`` to the target, about 2,180 cells
+       and 77.5 pF, for rows that no cell may use. Either the decap cells
+       stand in the channels, against section Floorplan, or the open rows
+       take them. With a free area F in the open rows the decap then takes
+       (F + 55,453) / 2F of it, two thirds where 170,000 um\ :sup:`2` is
+       free, and less than half is left for the ECO stage and later changes.
+     - low
+     - The target is taken over the rows outside placement blockages, so that
+       it stays half of the free area that cells can use.
+     - the route stage's decap figures, with the spare report or the
+       floorplan check failing on a decap cell inside a placement blockage
+     - open
+   * - DR55
+     - Section Spare cells says that a change through one spare at the
+       greatest distance needs about 0.55 ns of setup slack, while the
+       timing budget, the repair's over-constraint and ``make window-slack``
+       keep 0.5 ns. The cost was measured for ``buf_2`` and ``nand2_1``
+       spares only (0.45 and 0.49 ns at 138 um), not for ``and2_1``,
+       ``a21o_1`` and ``nand2b_1``, which carried 52 of release 1.5's 84
+       cells. A stream match register at +0.52 ns passes the check and is
+       then 0.03 ns short of the plan's own figure.
+     - low
+     - The cost is measured at the reach for every logic kind of the
+       islands, and the largest, with its margin, is the one figure used by
+       the budget table, the over-constraint and the check.
+     - ``make spare-probe`` with one spare of each kind at the reach; ``make
+       window-slack``
+     - open
+   * - DR56
+     - The top keeps a smaller island mix because one build with the lane's
+       mix stopped in the clock tree stage, with the ``clk_ro`` tree 0.269 ns
+       late in shift and no delay cell in front of its mux to take out. One
+       build was made with each mix, so the mix changed the placement's draw
+       and not the cause. The shift balance adds delay cells in front of an
+       early tree and takes its own out of a late one, but never delays the
+       largest tree. Any top placement that leaves a smaller tree more than
+       about 0.11 ns late with no delay cell of its own stops the block's
+       build, the build of DR52 included.
+     - medium
+     - The balance delays the largest tree when a late tree has no delay
+       cell left, and the top takes the island mix that its changes need,
+       with the reason in the plan.
+     - the top's clock tree stage on three placement draws with the lane's
+       island mix; a bad-input case in which the ``clk_ro`` tree is late
+       with no delay cell in front of its mux
      - open
