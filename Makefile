@@ -125,16 +125,26 @@ equiv: lane-equiv-synth lane-equiv top-equiv-synth
 # continuous integration: the lane through placement with its checks, then the faults that they must find
 ci-flow: lane-equiv-synth lane-checks lane-equiv
 
+# the cases that write the lane's own check files run one at a time, then the others side by side, each with
+# its faulted copies in a folder of its own (CASE), once the layouts that they share are built
+CASE_JOBS ?= 8
+SERIAL_CASES := $(shell grep -l 'lane-checks\|lane-equiv\|check_floorplan' tests/cases/*.sh)
 ci-cases: | $(LANE)
-	@passed=0; failed=0; \
-	for case in tests/cases/*.sh; do \
-	  if sh $$case > $(LANE)/case_$$(basename $$case .sh).log 2>&1; then \
-	    echo "PASS $$case fails as it should"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$case"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	$(MAKE) $(LANE)/final.v $(TOP)/final.v $(TOP)/final.def $(LANE)/place.v $(TOP)/place.odb \
+	  $(CHECKS)/hre_lane.spef $(CHECKS)/hre_top.spef
+	@rm -f $(LANE)/cases.txt
+	@for case in $(SERIAL_CASES); do \
+	  name=$$(basename $$case .sh); \
+	  if CASE=$$name sh $$case > $(LANE)/case_$$name.log 2>&1; then echo "PASS $$case fails as it should"; \
+	  else echo "FAIL $$case"; fi; \
+	done >> $(LANE)/cases.txt
+	@for case in $(filter-out $(SERIAL_CASES),$(wildcard tests/cases/*.sh)); do echo $$case; done \
+	  | xargs -P $(CASE_JOBS) -I CASEFILE sh -c 'name=$$(basename CASEFILE .sh); \
+	    if CASE=$$name sh CASEFILE > $(LANE)/case_$$name.log 2>&1; then echo "PASS CASEFILE fails as it should"; \
+	    else echo "FAIL CASEFILE"; fi' >> $(LANE)/cases.txt
+	@sort -k2 $(LANE)/cases.txt
+	@passed=$$(grep -c '^PASS' $(LANE)/cases.txt); failed=$$(grep -vc '^PASS' $(LANE)/cases.txt); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq $(words $(wildcard tests/cases/*.sh)) ]
 
 $(LANE) $(TOP):
 	mkdir -p $@
@@ -249,7 +259,7 @@ LANE_EDIT ?=
 TOP_EDIT ?=
 SPEF_EDIT ?=
 RTL_EDIT ?=
-FAULT := $(if $(LANE_EDIT)$(TOP_EDIT)$(SPEF_EDIT)$(RTL_EDIT),/fault)
+FAULT := $(if $(LANE_EDIT)$(TOP_EDIT)$(SPEF_EDIT)$(RTL_EDIT),/fault$(if $(CASE),/$(CASE)))
 RESULTS := $(CHECKS)$(FAULT)
 RTL_RESULTS := $(RTL_CHECKS)$(FAULT)
 LANE_NETLIST := $(if $(LANE_EDIT),$(RESULTS)/hre_lane.v,$(CHECK_LANE)/$(LAYOUT_STAGE).v)
@@ -264,11 +274,13 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_b
   RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
-.PHONY: own-checks flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins tm2-spacing reset-check \
+.PHONY: own-checks flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins spare-report tm2-spacing \
+  reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
   scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist antenna-strict
 
-own-checks: flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins tm2-spacing \
+own-checks: flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins \
+  spare-report tm2-spacing \
   reset-check latency \
   ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains
 
@@ -339,6 +351,15 @@ reset-release: $(FLAT_INPUTS)
 # lane utilization at placement, and the channels between the lanes in the top's layout
 check-channels: $(LANE)/place.odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb
 	python3 scripts/check_channels.py --top-def $(CHECK_TOP)/$(LAYOUT_STAGE).def
+
+# spare islands of both levels: capacity by kind, reach by region, and the window table's neighbourhood in the lane
+spare-report: $(CHECK_LANE)/$(LAYOUT_STAGE).odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb
+	@status=0; \
+	python3 scripts/spare_report.py --level hre_lane --def $(CHECK_LANE)/$(LAYOUT_STAGE).def \
+	  --utilization $(LANE)/reports/place_utilization.txt --spares $(LANE)/reports/spare_figures.txt || status=1; \
+	python3 scripts/spare_report.py --level hre_top --def $(CHECK_TOP)/$(LAYOUT_STAGE).def \
+	  --lane-lef $(LANE)/hre_lane.lef || status=1; \
+	exit $$status
 
 # the supply pins of both levels against the frozen start, which the sign-off's frozen check leaves out
 supply-pins: $(CHECK_LANE)/$(LAYOUT_STAGE).def $(CHECK_TOP)/$(LAYOUT_STAGE).def

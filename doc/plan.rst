@@ -1287,12 +1287,12 @@ in simulation.
 Spare cells
 -----------
 
-Release 1.4 gives both levels spare cells, so that a later change of
-function can be made in the metal layers alone. They stand in islands on a
-lattice over each level's placed logic. The lattice's pitch p is the same in x
-and in y, its rows stand p/2 apart, and every other row is offset by p/2. No
-point is then more than p/2 from a node, counted as the Manhattan distance
-that a route runs.
+Both levels have spare cells, so that a later change of function can be
+made in the metal layers alone. They stand in islands on a lattice over each
+level's placed logic. The lattice's pitch p is the same in x and in y, its
+rows stand p/2 apart, and every other row is offset by p/2. No point is then
+more than p/2 from a node, counted as the Manhattan distance that a route
+runs.
 
 The pitch follows from the wire that a metal-only change may add without
 repair. Such a change moves a net to a spare gate and back, so it adds two
@@ -1308,9 +1308,9 @@ distance from a logic cell to an island is therefore 140 um, and the pitch
 280 um, at both levels. Slew and capacitance do not bind: 180 um and a few
 pins load a gate of drive 1 with about 40 fF, against its limit of 300 fF.
 
-The timing cost was measured on the final lane with ``make spare-probe``
-(R044), which puts one spare into a register's D net on a copy of the layout
-and times the new nets on their global routes at the slow corner:
+The timing cost of one spare was measured on release 1.4's final lane
+(R044), with one spare put into a register's D net on a copy of the layout
+and the new nets timed on their global routes at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -1330,93 +1330,173 @@ and times the new nets on their global routes at the slow corner:
 
 Most of the cost is the spare's own delay and the old driver's at their new
 loads, not the wire. A change through one spare at the greatest distance
-therefore needs an endpoint with about 0.55 ns of setup slack. In the final
-lane 3,961 of its 3,969 setup endpoints have at least 0.6 ns. The 8 others
-are registers of the window selector (0.44 to 0.59 ns), which cannot take a
-change through a spare without repair (section What the spares can carry
-below).
+therefore needs an endpoint with about 0.55 ns of setup slack. In release
+1.4's final lane 3,961 of its 3,969 setup endpoints had at least 0.6 ns, and
+the 8 others were registers of the window selector (0.44 to 0.59 ns).
 
-A lattice node gets an island where logic lies within p/2 of it and a free
-row segment lies within p/4. The macros break the lattice, so an island is
-added beside the logic cell farthest from every island until every logic cell
-is within p/2. Three kinds of region stay clear of islands:
+Placement of the islands
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-- the macros with their halos. In the lane the keep-out spans the whole width
-  beside each macro and 60 um beyond it, since the side channels carry every
-  wire between the south band and the north edge, and islands at their ends
-  overflowed the global route by one track (R043);
-- the lane's sampler rows and 10 um around them, where the sampling spread is
-  made;
-- in the top, the row of strip buffers under the lanes, the first 30 um above
-  the lanes, where the lanes' north pins leave and their port registers
-  stand, and the corridor under the derandomizers, which carries lanes 2 and
-  3's wires west and is the band's most crowded place (section Top
-  placement).
+Every logic cell of both levels lies within 140 um of an island. The islands
+are placed for 135 um, because legalization still moves cells after them, so
+the lattice is laid at 270 um. A lattice node gets an island where logic lies
+within reach of it and a free row segment lies within a quarter pitch. Where
+macros, keep-outs and guards break the lattice, an island is added beside
+the point farthest from every island until every point is within reach. The
+points are the globally placed logic cells and the signal ports, whose
+buffers come after the islands. A cell that global placement left over a
+macro counts at the nearest edge of the macro's keep-out, where legalization
+puts it. The islands are made by the placement stage after global placement
+and before legalization, from a script that finds the logic, macros, guards
+and registers by query, and legalization places the cells around them.
 
-The logic cells inside these regions are served from islands at their edges,
-and their greatest distance is reported apart. In the lane they are the
-sampler rows' cells and, up to release 1.5, the side channels' cells (about
-1,200 beside the record store), up to about 350 um from an island. In the
-top they are the strip buffers, the lanes' port registers and the corridor's
-cells, about 1,500 under the derandomizers, among them the readout and the
-port registers of lanes 2 and 3, up to 1.47 mm from an island (R045). A
-change there adds longer legs than the budget, or takes an all-layer change.
+.. list-table::
+   :header-rows: 1
 
-Each island holds the cells that the functional ECO of release 1.3 used most
-(section Functional ECO), in about their shares. Of its 102 cells, 29 were
-buffers, 18 ``nand2b``, 10 ``nand3``, 9 ``nand2``, 9 ``and2``, 8 ``a21o`` and
-7 inverters, and the remaining 12 were of seven kinds used once to three
-times. An island therefore holds two ``sg13g2_buf_2``, two
-``sg13g2_nand2b_1``, one each of ``sg13g2_nand3_1``, ``sg13g2_nand2_1``,
-``sg13g2_and2_1``, ``sg13g2_a21o_1`` and ``sg13g2_inv_2``, and one
-``sg13g2_sdfrbpq_1``, the one flop kind of both levels (scan, with
-asynchronous reset). The rarer kinds are made from these by De Morgan's
-rules. Every input is tied low by the island's own ``sg13g2_tielo`` cells,
-at most eight pins each, since the library's fanout limit is 8; this takes
-three. One ``sg13g2_tiehi`` is left with its output open for a change that
-needs a 1. An island is 14 cells in one row, 46.08 um long.
+   * - Region
+     - Islands
+     - Reason
+   * - macros and their halos
+     - none
+     - no rows
+   * - lane side channels
+     - small ones, and full ones for the window table
+     - a full island takes 69 of the channels' 70.6 um, and the east
+       channel beside the record store carries the lane's busiest vertical
+       traffic
+   * - lane sampler rows
+     - any, at least 2 um clear of each first sampling stage
+     - the first stages' strip wires make the sampling spread; the second
+       stages may move
+   * - top, first 30 um above the lanes
+     - none
+     - the lanes' north pins leave there, and their port registers stand
+       there
+   * - top, row of strip buffers
+     - small ones, between two strip pins and 1.44 um clear of each
+     - no strip buffer leaves its pin
+   * - top, corridor under the derandomizers
+     - any
+     - the block's route stage stays clean with them (R049)
 
+A full island holds gates and a flop, a small one five gates. An island is
+full where one fits and its region allows it, else small, and an island added
+where fewer than 50 cells were left out of reach is small.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Lane
+     - Top
+   * - full
+     - two ``sg13g2_buf_2``, three ``sg13g2_nand2b_1``, four
+       ``sg13g2_and2_1``, three ``sg13g2_nand2_1``, two ``sg13g2_a21o_1``,
+       two ``sg13g2_inv_2``, one ``sg13g2_nand3_1``, one
+       ``sg13g2_sdfrbpq_1``, five ``sg13g2_tielo`` and one ``sg13g2_tiehi``:
+       24 cells, 68.64 um
+     - as the lane with three ``sg13g2_and2_1`` and two ``sg13g2_nand2_1``:
+       22 cells, 64.32 um
+   * - small
+     - one each of ``sg13g2_buf_2``, ``sg13g2_nand2b_1``, ``sg13g2_and2_1``,
+       ``sg13g2_nand2_1``, ``sg13g2_inv_2`` and ``sg13g2_tielo``: 6 cells,
+       12.96 um
+     - as the lane
+
+The gates follow what the changes of releases 1.3 and 1.5 mapped to. Of
+release 1.3's 102 cells (section Functional ECO), 29 were buffers, 18
+``nand2b``, 10 ``nand3``, 9 ``nand2``, 9 ``and2``, 8 ``a21o`` and 7
+inverters, and the remaining 12 were of seven kinds used once to three
+times. Release 1.5's change mapped to 83 cells, 23 ``and2``, 18 ``nand2b``,
+16 ``nand2``, 11 inverters, 11 ``a21o``, one ``nand3`` and three flops, and
+one inverter more read renumber beside them (section ECO of release 1.5).
+Most of release 1.3's buffers were its repair's, so the island weighs
+``and2``, ``nand2b`` and ``nand2`` most. The rarer kinds are made from these
+by De Morgan's rules. The top keeps fewer ``and2`` and ``nand2``, because
+with the lane's mix the clock tree stage's shift clock balance ended with
+the ``clk_ro`` tree 0.27 ns late (R049).
+
+Every input is tied low by the island's own ``sg13g2_tielo`` cells, at most
+eight pins each, since the library's fanout limit is 8. A full island's
+``sg13g2_tiehi`` is left with its output open for a change that needs a 1.
 The spare flop's reset pin is tied low, so it is held in reset and its output
 is 0 in every simulation, and its clock pin is tied low, so it is no sink of
-a clock tree. It sits in no scan chain, and the chain lengths are those of
-release 1.3. The islands are made by the placement stage after global
-placement and before legalization, from a script that finds the logic,
-macros and keep-outs by query. Their cells are named ``spare_II_CC`` (island
-and cell), take their row's orientation, and are marked firm and don't-touch,
-as are their tie nets, so that no later stage (repair, clock tree, hold
-repair, the ECO stage, decap and fill) sizes, moves, buffers or removes them.
-Spare outputs carry no net, so they hold no wire and no antenna. The
-project's floorplan check counts the islands and reports the lane's
-utilization with and without them.
+a clock tree. It sits in no scan chain. The cells are named ``spare_II_CC``
+(island and cell), take their row's orientation, and are marked firm and
+don't-touch, as are their tie nets, so that no later stage (repair, clock
+tree, hold repair, the ECO stage, decap and fill) sizes, moves, buffers or
+removes them. Spare outputs carry no net, so they hold no wire and no
+antenna.
 
-A spare flop that a later change uses must be joined to its region's
-reset release tree and to a scan chain in the same change: its scan enable to
-the scan enable net, and its scan input and output spliced between two
+The window table
+~~~~~~~~~~~~~~~~
+
+The islands within 140 um of the window table's registers that the changes
+of releases 1.3 and 1.5 moved hold at least the 84 cells of release 1.5's
+change by kind. These registers are each entry's state, late, fresh and
+previous registers and the stage in-range and past registers, 56 in all.
+Islands are added beside the register with the fewest island cells within
+140 um until every kind is there. They may stand in the side channels, where
+the stage registers and the entries' setup clock gates stand.
+
+Checks
+~~~~~~
+
+``make spare-report`` reads both levels' layouts at the stage that
+``LAYOUT_STAGE`` names and lists the islands' capacity by kind and the
+islands and the reach of the logic cells by region: in the lane the sampler
+rows, the side channels, the window selector's band and the rest, in the top
+the corridor, the row of strip buffers and the rest. The window selector's
+band spans the rows of its cells outside the side channels, from the tenth
+percentile of their height up. The report fails when a logic cell lies more
+than 140 um from an island's centre, or when the window table's
+neighbourhood holds fewer cells of a kind than release 1.5's change. The
+floorplan check reports the lane's utilization with and without the spares.
+
+A spare flop that a later change uses must be joined to its region's reset
+release tree and to a scan chain in the same change: its scan enable to the
+scan enable net, and its scan input and output spliced between two
 neighbours on the same clock tree, with the new chain length recorded. The
 project's checks leave out a spare flop only while its clock and its scan
 enable are both tied, so a clocked spare that is not stitched fails flat
 timing in ``shift``.
 
-The figures of the release's layouts are in Hit readout engine releases,
-section Release 1.4. The lane's utilization after global placement is 55.8%
-without the spares and 56.4% with them (R043), within the floorplan's 56%
-+-2%.
+Release 1.6's layouts have these islands (R049):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - islands: on the lattice, added, for the window table
+     - 48: 24, 21, 3 (18 small)
+     - 55: 46, 9, 0 (22 small)
+   * - spare cells, area
+     - 828, 8,666 um\ :sup:`2`
+     - 858, 9,101 um\ :sup:`2`
+   * - utilization of the free area after global placement, without and
+       with spares
+     - 55.9%, 57.3%
+     -
+   * - farthest logic cell from an island, final layout
+     - 135.6 um
+     - 133.8 um
 
 What the spares can carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An island holds 7 gates, 2 buffers and 1 flop, so the lane's 24 islands hold
-168 gates, 48 buffers and 24 flops. The change of release 1.3 took 67 gates
-and 35 buffers at 32 registers of the window selector. Three islands lie
-within 140 um of some of those registers, with 21 gates and 6 buffers, and
-17 of the registers lie 130 to 322 um from the nearest island, in the east
-side channel. Their paths end the stream match, with 0.44 to 0.93 ns of slack
-(R044), and one spare at 268 um leaves the tightest at +0.016 ns with a
-``buf_2`` and -0.203 ns with a ``nand2_1``. A change of release 1.3's size in
-the window selector therefore does not fit in the spares, and would be an
-all-layer change again. A change of that size in the open south band, where
-the endpoints hold 0.6 ns and more, fits when it is spread over ten islands
-or more, and about a third of it fits in any three neighbouring islands.
+The lane's 30 full and 18 small islands hold 138 ``and2``, 108 ``nand2b``,
+108 ``nand2``, 78 buffers, 78 inverters, 60 ``a21o``, 30 ``nand3`` and 30
+flops. A change of release 1.5's size, mapped onto the islands beside the
+window selector by ``make spare-probe`` on the final lane, met setup at the
+slow corner with +0.243 ns and left hold at the fast corner at +0.092 ns,
+but 64 of its 198 legs ran beyond 140 um, the longest 373 um (R049). The
+change's joins stand in two groups about 200 um apart, the entries' flags
+in the north band and the stage registers and setup clock gates in the east
+channel, and repeaters ran out of free buffers between them. Such a change
+therefore still needs legs beyond the antenna budget, or more buffers in
+the east channel than its congestion allows.
 
 Verification
 ------------

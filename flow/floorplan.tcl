@@ -61,6 +61,10 @@ switch $level {
                      + ($store_width + 2 * $macro_halo) * ($store_height + 2 * $macro_halo)
                      - min($ring_width, $store_width) * max(0.0, 2 * $macro_halo - $ring_store_gap)}]
     set rows [expr {int(ceil(($scan_cell_area / $target_utilization + $blocked) / $core_width / $row_height))}]
+    if {[info exists core_rows]} {
+      puts "rows: $rows for the target utilization, $core_rows kept"
+      set rows $core_rows
+    }
     set core_height [expr {$rows * $row_height}]
     set die_width [expr {$core_width + 2 * $core_margin_x}]
     set die_height [expr {$core_height + 2 * $core_margin_y}]

@@ -10,6 +10,8 @@ set row_height 3.78
 # sized for the synthesis at 48 strips (360,948 um2 of scan cells at 56% beside 275,541 um2 of macros and
 # halos); the height follows the netlist
 set core_sites 1800
+# the outline of release 1.5 is kept for the chip's floorplan, so the rows are fixed and the utilization is read
+set core_rows 282
 set core_margin_x 4.8
 set core_margin_y 3.78
 
@@ -69,22 +71,41 @@ set sampler_reset_group 8
 # the constraints alone
 set repair_setup_uncertainty {u_window.* 0.75}
 
-# spare cells (plan, section Spare cells): a lattice of 280 um holds every logic cell within 140 um of an
-# island; the mix follows the cells of release 1.3's ECO, and the sampler's rows stay clear, since the
-# sampling spread is made there
+# spare cells (plan, section Spare cells)
 set spare_prefix spare_
 set spare_pitch 280.0
+set spare_reach_margin 5.0
+# each island has an antenna diode for a later leg beyond the budget of its smallest input (about 180 um to
+# nand2b_1 A_N), since a change in the metal layers cannot add one
 set spare_logic {
-  sg13g2_buf_2 2 sg13g2_nand2b_1 2 sg13g2_nand3_1 1 sg13g2_nand2_1 1 sg13g2_and2_1 1 sg13g2_a21o_1 1 sg13g2_inv_2 1
+  sg13g2_buf_2 2 sg13g2_nand2b_1 3 sg13g2_and2_1 4 sg13g2_nand2_1 3 sg13g2_a21o_1 2 sg13g2_inv_2 2 sg13g2_nand3_1 1
+  sg13g2_antennanp 1
 }
 set spare_flops {sg13g2_sdfrbpq_1 1}
+set spare_small_logic {sg13g2_buf_2 1 sg13g2_nand2b_1 1 sg13g2_and2_1 1 sg13g2_nand2_1 1 sg13g2_inv_2 1 sg13g2_antennanp 1}
+# islands added where fewer cells than this were left out of reach
+set spare_small_cluster 50
 set spare_tie_fanout 8
-set spare_keepouts {u_sampler.g_strip* 10.0}
 set spare_macro_clearance $macro_halo
-# the side channels beside the macros carry the lane's vertical traffic, and islands keep 60 um off their ends
-set spare_macro_channels 1
-set spare_channel_margin 60.0
-set spare_column_keepouts {}
+# a full island takes 70.4 of the side channels' 70.6 um
+set spare_beside_macros {small}
+set spare_keepouts {}
+# the sampling stages stand in columns over the strip pins, held in place
+set spare_guard_cells {u_sampler.g_strip*.u_sync.rise_* u_sampler.g_strip*.u_sync.fall_*}
+set spare_guard_ports {}
+set spare_guard_margin 2.0
+# the window table's registers that the changes of releases 1.3 and 1.5 moved, and release 1.5's cells;
+# the stage registers stand in the east channel, and full islands may go there for them
+set spare_need_cells {
+  u_window.g_entry*.state* u_window.g_entry*.late* u_window.g_entry*.fresh* u_window.g_entry*.previous*
+  u_window.stage_in_range* u_window.stage_past*
+}
+set spare_need_beside_macros 1
+set spare_need_masters sg13g2_sdf*
+set spare_need {
+  sg13g2_and2_1 23 sg13g2_nand2b_1 18 sg13g2_nand2_1 16 sg13g2_inv_2 12 sg13g2_a21o_1 11 sg13g2_nand3_1 1
+  sg13g2_sdfrbpq_1 3
+}
 
 # clock tree and repair
 set repair_corners {slow fast}

@@ -86,22 +86,36 @@ set port_register_margin 300.0
 # with the bridge (run R042: standing over lane 3 they made the block's worst setup path)
 set port_register_free_pins {cfg_ack cfg_error}
 
-# spare cells (plan, section Spare cells): the lane's lattice of 280 um and its mix; the row of strip buffers
-# under the lanes, the first 30 um above them, where the lanes' north pins leave, and the corridor under the
-# derandomizers stay clear
+# spare cells (plan, section Spare cells)
+# with the lane's mix the clock tree stage's shift clock balance ended with the clk_ro tree 0.27 ns late, so
+# the top keeps a smaller one (run R049)
 set spare_prefix spare_
 set spare_pitch 280.0
+set spare_reach_margin 5.0
+# each island has an antenna diode for a later leg beyond the budget of its smallest input (about 180 um to
+# nand2b_1 A_N), since a change in the metal layers cannot add one
 set spare_logic {
-  sg13g2_buf_2 2 sg13g2_nand2b_1 2 sg13g2_nand3_1 1 sg13g2_nand2_1 1 sg13g2_and2_1 1 sg13g2_a21o_1 1 sg13g2_inv_2 1
+  sg13g2_buf_2 2 sg13g2_nand2b_1 3 sg13g2_and2_1 3 sg13g2_nand2_1 2 sg13g2_a21o_1 2 sg13g2_inv_2 2 sg13g2_nand3_1 1
+  sg13g2_antennanp 1
 }
 set spare_flops {sg13g2_sdfrbpq_1 1}
+# the small islands stand between the strip pins, where a diode leaves no room
+set spare_small_logic {sg13g2_buf_2 1 sg13g2_nand2b_1 1 sg13g2_and2_1 1 sg13g2_nand2_1 1 sg13g2_inv_2 1}
+# islands added where fewer cells than this were left out of reach
+set spare_small_cluster 50
 set spare_tie_fanout 8
-set spare_keepouts {u_lane* 30.0}
 set spare_macro_clearance $macro_halo
-set spare_macro_channels 0
-set spare_channel_margin 0.0
-# the corridor under the derandomizers carries lanes 2 and 3's wires to the band's west part
-set spare_column_keepouts {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set spare_beside_macros {full small}
+# the lanes' north pins leave and their port registers stand in the first 30 um above them
+set spare_keepouts {u_lane* {0.0 0.0 0.0 30.0}}
+set spare_guard_cells {}
+# small islands stand between two strip pins, so that no strip buffer leaves its pin; half a buffer and a site
+set spare_guard_ports {strip*}
+set spare_guard_margin 1.44
+set spare_need_cells {}
+set spare_need_masters sg13g2_sdf*
+set spare_need {}
+set spare_need_beside_macros 0
 
 # clock tree and repair
 set repair_corners {slow fast}
@@ -123,7 +137,9 @@ set setup_margin 0.0
 set hold_margin 0.1
 
 # routing
-set route_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# the corridor under the derandomizers carries lanes 2 and 3's wires west beside its islands, one track short
+# of them at 0.15 on Metal5, the layer that its through wires take and no pin needs
+set route_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.05 TopMetal1 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 # decap cells, largest first, with their capacitance in pF at the typical corner (scripts/decap_capacitance.py)

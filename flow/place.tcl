@@ -31,8 +31,9 @@ if {[info exists clear_side_channels]} {
   set west [tcl::mathfunc::min {*}[lmap box $macros {$box xMin}]]
   set east [tcl::mathfunc::max {*}[lmap box $macros {$box xMax}]]
   set core [$block getCoreArea]
-  odb::dbBlockage_create $block [$core xMin] $bottom $west $top
-  odb::dbBlockage_create $block $east $bottom [$core xMax] $top
+  set channel_blockages [list \
+    [odb::dbBlockage_create $block [$core xMin] $bottom $west $top] \
+    [odb::dbBlockage_create $block $east $bottom [$core xMax] $top]]
 }
 
 # global placement; the netlist is left as it is, so that its area is that of the scan netlist
@@ -140,6 +141,45 @@ puts "tie cells: $tie_cells for $tied_pins constant pins of the SRAMs"
 # spare islands among the globally placed cells, which legalization then places around them
 if {[info exists spare_pitch]} {
   source flow/spares.tcl
+}
+
+# the channels' blockages are cut round the islands that stand in them, so that the islands are legal and every
+# other site of the channels stays closed to cells
+if {[info exists channel_blockages]} {
+  foreach blockage $channel_blockages {
+    set box [$blockage getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set islands {}
+    foreach inst [$block getInsts] {
+      if {![string match ${spare_prefix}* [$inst getName]]} continue
+      set cell [$inst getBBox]
+      if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMax] <= $y1} {
+        dict lappend islands [$cell yMin] [list [$cell xMin] [$cell xMax] [$cell yMax]]
+      }
+    }
+    odb::dbBlockage_destroy $blockage
+    set bottom $y0
+    foreach row [lsort -integer [dict keys $islands]] {
+      set cells [dict get $islands $row]
+      set left [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 0}]]
+      set right [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 1}]]
+      set top [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 2}]]
+      if {$row > $bottom} {
+        odb::dbBlockage_create $block $x0 $bottom $x1 $row
+      }
+      if {$left > $x0} {
+        odb::dbBlockage_create $block $x0 $row $left $top
+      }
+      if {$right < $x1} {
+        odb::dbBlockage_create $block $right $row $x1 $top
+      }
+      set bottom $top
+    }
+    if {$bottom < $y1} {
+      odb::dbBlockage_create $block $x0 $bottom $x1 $y1
+    }
+    puts "channel blockage cut round [dict size $islands] island rows"
+  }
 }
 
 # electrical repair and legal placement

@@ -2,20 +2,23 @@ source flow/common.tcl
 
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/reports"}]
 file mkdir $reports
-set parasitics $build_dir/final_slow.spef
-foreach file [list $build_dir/final.odb $parasitics constraints/${level}_func.sdc] {
+foreach file [list $build_dir/final.odb $build_dir/final_slow.spef $build_dir/final_fast.spef constraints/${level}_func.sdc] {
   if {![file exists $file]} {
     error "no $file"
   }
 }
 
-# the final layout at the slow corner in func, nothing written back
-read_corners slow
+# the final layout at the slow and fast corners in func, nothing written back
+read_corners {slow fast}
 read_db $build_dir/final.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
 set ::clock_tree_built 1
-read_spef -corner slow $parasitics
 read_sdc constraints/${level}_func.sdc
-read_spef -corner slow $parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
 source $platform_dir/setRC.tcl
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -23,11 +26,16 @@ foreach {layer adjustment} $route_adjustments {
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set budget [expr {$spare_pitch / 2}]
 
 set summary [open $reports/${level}_spare_probe.txt w]
 proc say {text} {
   puts $text
   puts $::summary $text
+}
+
+proc plain {name} {
+  string map {\\ {}} $name
 }
 
 proc um {value} {
@@ -39,376 +47,520 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# islands and their centres
-set islands [dict create]
+# instances by their names without escapes or register suffix
+array set by_name {}
 foreach inst [$block getInsts] {
-  if {[regexp "^(${spare_prefix}\\d+)_\\d+\$" [$inst getName] -> island]} {
-    dict lappend islands $island $inst
+  set name [plain [$inst getName]]
+  set by_name($name) $inst
+  if {[regexp {^(.*)\$_[A-Z0-9_]+_$} $name -> stem]} {
+    set by_name($stem) $inst
   }
 }
-if {[dict size $islands] == 0} {
-  error "no spare island in $build_dir/final.odb"
-}
-set island_centres [dict create]
-dict for {island cells} $islands {
-  set xs [lmap inst $cells {lindex [centre $inst] 0}]
-  set ys [lmap inst $cells {lindex [centre $inst] 1}]
-  dict set island_centres $island [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+proc instance {name} {
+  if {![info exists ::by_name($name)]} {
+    error "no instance $name in the lane"
+  }
+  return $::by_name($name)
 }
 
-proc nearest_island {point} {
+proc pin_net {name pin} {
+  set iterm [[instance $name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "$name/$pin has no net"
+  }
+  $iterm getNet
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no port $name"
+  }
+  $bterm getNet
+}
+
+proc source_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# joins of release 1.5's change (plan, section ECO of release 1.5)
+set joins [dict create \
+  renumber [pin_net u_window.start_previous D] \
+  stream_fresh [pin_net u_window.start_fresh D] \
+  previous_fresh [pin_net {u_window.previous_cycles[9]} Q] \
+  age_previous [pin_net u_window.age_previous Q] \
+  age_fresh [pin_net u_window.age_fresh Q] \
+  start_previous [pin_net u_window.start_previous Q] \
+  aligned [pin_net u_window.aligned Q] \
+  acc_clear [port_net acc_clear] \
+  clock [pin_net u_window.chain CLK] \
+  reset [pin_net u_window.chain RESET_B]]
+set endpoints [dict create]
+for {set entry 0} {$entry < 8} {incr entry} {
+  dict set joins setup_enable_$entry [pin_net "u_window.g_entry\[$entry\].u_setup_gate.u_cell" GATE]
+  dict set joins previous_$entry [pin_net "u_window.g_entry\[$entry\].previous" Q]
+  dict set joins fresh_$entry [pin_net "u_window.g_entry\[$entry\].fresh" Q]
+  dict set joins fresh_next_$entry [pin_net "u_window.g_entry\[$entry\].fresh" D]
+  dict set joins in_range_next_$entry [pin_net "u_window.stage_in_range\[$entry\]" D]
+  dict set endpoints fresh_d_$entry [list [instance "u_window.g_entry\[$entry\].fresh"] D]
+  dict set endpoints in_range_d_$entry [list [instance "u_window.stage_in_range\[$entry\]"] D]
+}
+
+# the change; a signal named in joins is the lane's own net, an endpoint a register pin that the cell's output
+# takes over, any other a new net
+set cells {}
+proc cell {name master pins} {
+  lappend ::cells [list $name $master $pins]
+}
+cell buf_a sg13g2_buf_2 {A renumber X ren_a}
+cell buf_b sg13g2_buf_2 {A renumber X ren_b}
+cell clear_n sg13g2_inv_2 {A acc_clear Y clear_n}
+cell hold sg13g2_and2_1 {A aligned B clear_n X hold}
+foreach {register input} {chain stream_fresh lost previous_fresh} {
+  cell ${register}_set sg13g2_nand2b_1 [list A_N $input B ren_b Y ${register}_set]
+  cell ${register}_keep sg13g2_nand2b_1 [list A_N ren_b B ${register}_q Y ${register}_keep]
+  cell ${register}_load sg13g2_nand2_1 [list A ${register}_set B ${register}_keep Y ${register}_load]
+  cell ${register}_next sg13g2_and2_1 [list A ${register}_load B hold X ${register}_d]
+  cell ${register}_flop sg13g2_sdfrbpq_1 [list D ${register}_d CLK clock RESET_B reset Q ${register}_q]
+}
+cell twice_next sg13g2_and2_1 {A start_previous B ren_b X twice_d}
+cell twice_flop sg13g2_sdfrbpq_1 {D twice_d CLK clock RESET_B reset Q twice_q}
+cell previous_n sg13g2_inv_2 {A previous_fresh Y previous_n}
+cell lost_n sg13g2_inv_2 {A lost_q Y lost_n}
+cell older_or sg13g2_nand2_1 {A previous_n B lost_n Y older_or}
+cell chained_n sg13g2_nand2b_1 {A_N stream_fresh B chain_q Y chained_n}
+cell chained sg13g2_inv_2 {A chained_n Y chained}
+cell older_cut sg13g2_and2_1 {A chained B older_or X older_cut}
+cell renumbered_n sg13g2_nand2_1 {A age_previous B ren_a Y renumbered_n}
+cell twice_or sg13g2_nand2b_1 {A_N twice_q B renumbered_n Y twice_or}
+cell age_fresh_n sg13g2_inv_2 {A age_fresh Y age_fresh_n}
+cell twice_or_n sg13g2_inv_2 {A twice_or Y twice_or_n}
+cell setup_fresh sg13g2_and2_1 {A age_fresh_n B twice_or_n X setup_fresh}
+# half the entries through an a21o, half through nands, near the kinds of release 1.5's mapping
+for {set entry 0} {$entry < 8} {incr entry} {
+  set ren [expr {$entry < 4 ? "ren_a" : "ren_b"}]
+  cell kept_$entry sg13g2_nand2_1 [list A $ren B previous_$entry Y kept_$entry]
+  cell held_$entry sg13g2_and2_1 [list A fresh_next_$entry B kept_$entry X held_$entry]
+  if {$entry % 2 == 0} {
+    cell setup_n_$entry sg13g2_inv_2 [list A setup_enable_$entry Y setup_n_$entry]
+    cell unset_$entry sg13g2_and2_1 [list A held_$entry B setup_n_$entry X unset_$entry]
+    cell next_fresh_$entry sg13g2_a21o_1 [list A1 setup_enable_$entry A2 setup_fresh B1 unset_$entry X fresh_d_$entry]
+  } else {
+    cell set_$entry sg13g2_nand2_1 [list A setup_enable_$entry B setup_fresh Y set_$entry]
+    cell unset_$entry sg13g2_nand2b_1 [list A_N setup_enable_$entry B held_$entry Y unset_$entry]
+    cell next_fresh_$entry sg13g2_nand2_1 [list A set_$entry B unset_$entry Y fresh_d_$entry]
+  }
+  cell not_cut_$entry sg13g2_nand2b_1 [list A_N fresh_$entry B older_cut Y not_cut_$entry]
+  cell next_in_range_$entry sg13g2_and2_1 [list A in_range_next_$entry B not_cut_$entry X in_range_d_$entry]
+}
+set outputs {X Y Q}
+set kinds [dict create]
+foreach entry $cells {
+  dict incr kinds [lindex $entry 1]
+}
+
+# stand-ins, their other pins left on the low tie
+set stand_ins {
+  sg13g2_and2_1 {sg13g2_a21o_1 {A A1 B A2 X X}}
+  sg13g2_inv_2 {sg13g2_nand2b_1 {A B Y Y}}
+}
+
+# free spares and open high ties
+set free [dict create]
+set island_of [dict create]
+set high [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp "^(${spare_prefix}\\d+)_\\d+\$" [$inst getName] -> island]} continue
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_tiehi"} {
+    dict set high $island $inst
+  } elseif {$master ne "sg13g2_tielo"} {
+    dict lappend free $master $inst
+    dict set island_of $inst $island
+  }
+}
+if {[dict size $free] == 0} {
+  error "no spare island in $build_dir/final.odb"
+}
+
+set placed [dict create]
+proc join_points {entry} {
+  lassign $entry name master pins
+  set points {}
+  foreach {pin signal} $pins {
+    if {[dict exists $::joins $signal]} {
+      lappend points [source_point [dict get $::joins $signal]]
+    } elseif {[dict exists $::endpoints $signal]} {
+      lappend points [centre [lindex [dict get $::endpoints $signal] 0]]
+    }
+    foreach other $::cells {
+      if {[lindex $other 0] eq $name || ![dict exists $::placed [lindex $other 0]]} continue
+      if {$signal in [dict values [lindex $other 2]]} {
+        lappend points [centre [lindex [dict get $::placed [lindex $other 0]] 0]]
+      }
+    }
+  }
+  return $points
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc longest_leg {place points} {
+  tcl::mathfunc::max {*}[lmap point $points {
+    expr {abs([lindex $place 0] - [lindex $point 0]) + abs([lindex $place 1] - [lindex $point 1])}
+  }]
+}
+
+proc nearest_spare {master point} {
   lassign $point x y
   set best {}
   set best_distance 0
-  dict for {island place} $::island_centres {
-    lassign $place ix iy
-    set distance [expr {abs($x - $ix) + abs($y - $iy)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $island
-      set best_distance $distance
+  set choices [list $master {}]
+  if {[dict exists $::stand_ins $master]} {
+    lappend choices {*}[dict get $::stand_ins $master]
+  }
+  foreach {kind map} $choices {
+    if {![dict exists $::free $kind]} continue
+    foreach inst [dict get $::free $kind] {
+      lassign [centre $inst] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best [list $inst $map]
+        set best_distance $distance
+      }
     }
   }
-  list $best $best_distance
+  return $best
 }
 
-proc island_cell {island master} {
-  foreach inst [dict get $::islands $island] {
-    if {[[$inst getMaster] getName] eq $master} {
-      return $inst
+proc take {name master choice} {
+  lassign $choice inst map
+  set kind [[$inst getMaster] getName]
+  dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $inst]
+  dict set ::placed $name $choice
+}
+
+proc give_back {name} {
+  lassign [dict get $::placed $name] inst
+  dict lappend ::free [[$inst getMaster] getName] $inst
+  dict unset ::placed $name
+}
+
+# mapping: cells with the most joins first, at the median of their joins, then rounds that shorten each
+# cell's longest leg
+set order [lsort -integer -decreasing -index 0 [lmap entry $cells {list [llength [join_points $entry]] $entry}]]
+for {set round 0} {$round < 2} {incr round} {
+  foreach item $order {
+    set entry [lindex $item 1]
+    lassign $entry name master
+    if {[dict exists $placed $name]} continue
+    set points [join_points $entry]
+    if {$points eq {}} {
+      if {$round == 0} continue
+      set points [list [centre [lindex [dict get $endpoints fresh_d_0] 0]]]
+    }
+    set point [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
+    set choice [nearest_spare $master $point]
+    if {$choice eq {}} {
+      error "no free spare for $name ($master)"
+    }
+    take $name $master $choice
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach entry $cells {
+    lassign $entry name master
+    set points [join_points $entry]
+    set point [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
+    set now [longest_leg [centre [lindex [dict get $placed $name] 0]] $points]
+    set choice [nearest_spare $master $point]
+    if {$choice eq {}} continue
+    if {[longest_leg [centre [lindex $choice 0]] $points] + $dbu < $now} {
+      give_back $name
+      take $name $master $choice
     }
   }
-  error "island $island holds no $master"
 }
 
-# the open south band: below the keep-out of the lowest macro, outside the sampler rows and their margin
-set macro_bottom {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set bottom [[$inst getBBox] yMin]
-    if {$macro_bottom eq {} || $bottom < $macro_bottom} {
-      set macro_bottom $bottom
-    }
+# timing before the change
+proc worst {check corner} {
+  set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if {$paths eq {}} {
+    error "no $check path at the $corner corner"
   }
+  expr {[tcl::mathfunc::min {*}[lmap path $paths {$path slack}]] * 1e9}
 }
-set band_top [expr {$macro_bottom - round(($spare_macro_clearance + $spare_channel_margin) * $dbu)}]
-set sampler_box {}
-foreach inst [$block getInsts] {
-  if {![string match u_sampler.g_strip* [$inst getName]]} continue
-  set box [$inst getBBox]
-  if {$sampler_box eq {}} {
-    set sampler_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  } else {
-    lassign $sampler_box x0 y0 x1 y1
-    set sampler_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-  }
-}
-set margin [expr {round([lindex $spare_keepouts 1] * $dbu)}]
-lassign $sampler_box x0 y0 x1 y1
-set sampler_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-
-proc in_open_band {point} {
-  lassign $point x y
-  lassign $::sampler_box x0 y0 x1 y1
-  expr {$y < $::band_top && !($x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1)}
-}
-
-proc plain {name} {
-  string map {\\ {}} $name
-}
-
-# setup slack of every end point on the final wires, by kind of check
-set endpoint_slacks [dict create]
-set kinds [dict create]
-set diodes 0
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  set pin [$path pin]
-  if {![$pin is_top_level_port] &&
-      [string match sg13g2_antenna* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
-    incr diodes
-    continue
-  }
-  set slack [expr {[$path slack] * 1e9}]
-  dict set endpoint_slacks [plain [get_full_name $pin]] $slack
-  set kind [expr {[$path is_path_delay] ? "max delay" : [$path check_role]}]
-  dict lappend kinds $kind $slack
-  dict lappend kinds all $slack
-}
-say "$level final, func mode, slow corner, wires $parasitics"
-say ""
-say "setup end points by check ($diodes at antenna diodes left out), slack in ns"
-say [format "%-14s %6s %7s %6s %6s %6s %6s %6s" check points worst <0.2 <0.4 <0.6 <0.8 <1.0]
-foreach kind [concat [lsort [dict keys [dict remove $kinds all]]] all] {
-  set slacks [lsort -real [dict get $kinds $kind]]
-  set counts [lmap limit {0.2 0.4 0.6 0.8 1.0} {llength [lmap slack $slacks {expr {$slack < $limit ? 1 : [continue]}}]}]
-  say [format "%-14s %6d %7.3f %6d %6d %6d %6d %6d" $kind [llength $slacks] [lindex $slacks 0] {*}$counts]
-}
-
-# registers with a D net, each with its nearest island
-set registers {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} continue
-  set d [$inst findITerm D]
-  if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
-  set point [centre $inst]
-  lappend registers [list $inst $point {*}[nearest_island $point]]
-}
-
-proc farthest {entries} {
-  lindex [lsort -real -decreasing -index 3 $entries] 0
-}
-
-# of the registers whose reach lies within 5 um below the target, the one with the least slack
-proc tightest_at {entries target} {
-  set near {}
-  foreach entry $entries {
-    set reach [expr {[lindex $entry 3] / double($::dbu)}]
-    set pin [plain [[lindex $entry 0] getName]/D]
-    if {$reach > $target || $reach < $target - 5 || ![dict exists $::endpoint_slacks $pin]} continue
-    lappend near [list [dict get $::endpoint_slacks $pin] $entry]
-  }
-  if {$near eq {}} {
-    error "no timed register within 5 um below $target um of an island"
-  }
-  lindex [lsort -real -index 0 $near] 0 1
-}
-
-set window [lmap entry $registers {
-  expr {[regexp {^u_window\.stage_(past|in_range)} [[lindex $entry 0] getName]] ? $entry : [continue]}
-}]
-set samplers [lmap entry $registers {
-  expr {[string match u_sampler.g_strip*.u_sync.rise_meta* [[lindex $entry 0] getName]] ? $entry : [continue]}
-}]
-set open_band [lmap entry $registers {expr {[in_open_band [lindex $entry 1]] ? $entry : [continue]}}]
-foreach {name list} [list window $window samplers $samplers "open south band" $open_band] {
-  if {$list eq {}} {
-    error "no register found for the $name"
-  }
-}
-set window_tight [lindex [lsort -real -index 0 [lmap entry $window {
-  list [dict get $endpoint_slacks [plain [[lindex $entry 0] getName]/D]] $entry
-}]] 0 1]
-set cases [list \
-  window [farthest $window] \
-  window_tight $window_tight \
-  band_140 [tightest_at $open_band 140] \
-  band_70 [tightest_at $open_band 70] \
-  sampler [farthest $samplers]]
-
-# timing at one pin: slack, arrival and the arrivals along its worst path
-proc pin_timing {pin} {
-  set path [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  if {$path eq {}} {
-    error "no setup path to $pin"
-  }
-  set arrivals [dict create]
-  foreach point [$path points] {
-    dict set arrivals [plain [get_full_name [$point pin]]] [$point arrival]
-  }
-  list [$path slack] [$path data_arrival_time] $arrivals
-}
-
-proc route_length {nets} {
-  set file $::reports/${::level}_spare_probe_lengths.txt
-  file delete $file
-  report_wire_length -net $nets -global_route -file $file
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  file delete $file
-  set lengths [dict create]
-  foreach line [split $text \n] {
-    if {[regexp {^grt:\s+(\S+)\s+(\S+)} $line -> name length]} {
-      dict set lengths [string map {\\ {}} $name] $length
-    }
-  }
+proc negative {check corner} {
   set total 0.0
-  foreach net $nets {
-    set name [string map {\\ {}} $net]
-    if {![dict exists $lengths $name]} {
-      error "no global route length of $net in:\n$text"
+  set count 0
+  foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [$path slack] * 1e9}]
+    incr count
+  }
+  list $count $total
+}
+proc pin_slack {pin check corner} {
+  set paths [find_timing_paths -to [get_pins $pin] -path_delay $check -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if {$paths eq {}} {
+    return -
+  }
+  format %.3f [expr {[tcl::mathfunc::min {*}[lmap path $paths {$path slack}]] * 1e9}]
+}
+set endpoint_pins {}
+dict for {label endpoint} $endpoints {
+  lappend endpoint_pins $label "[[lindex $endpoint 0] getName]/[lindex $endpoint 1]"
+}
+set before [dict create setup [worst max slow] hold [worst min fast] \
+  setup_negative [negative max slow] hold_negative [negative min fast]]
+foreach {label pin} $endpoint_pins {
+  dict set before $label [list [pin_slack $pin max slow] [pin_slack $pin min fast]]
+}
+
+# repeaters on legs beyond the budget, as far as free spares reach; an and2 or a21o repeats with an input on
+# its island's high tie. The clock leg of a spare flop gets none.
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc signal_source {signal} {
+  if {[dict exists $::joins $signal]} {
+    return [source_point [dict get $::joins $signal]]
+  }
+  foreach entry $::cells {
+    lassign $entry name master pins
+    foreach {pin net} $pins {
+      if {$net eq $signal && $pin in $::outputs} {
+        return [centre [lindex [dict get $::placed $name] 0]]
+      }
     }
-    set total [expr {$total + [dict get $lengths $name]}]
   }
-  return $total
+  error "no source of $signal"
+}
+set budget_dbu [expr {round($budget * $dbu)}]
+set repeaters 0
+proc repeat {signal to} {
+  set point [signal_source $signal]
+  set current $signal
+  while {[distance $point $to] > $::budget_dbu} {
+    set best {}
+    foreach master {sg13g2_buf_2 sg13g2_and2_1 sg13g2_a21o_1} {
+      foreach inst [dict get $::free $master] {
+        set place [centre $inst]
+        if {[distance $point $place] > $::budget_dbu || [distance $place $to] + 10 * $::dbu > [distance $point $to]} continue
+        if {$master ne "sg13g2_buf_2" && ![dict exists $::high [dict get $::island_of $inst]]} continue
+        if {$best eq {} || [distance $place $to] < [distance [centre $best] $to]} {
+          set best $inst
+        }
+      }
+    }
+    if {$best eq {}} break
+    set name repeater_$::repeaters
+    incr ::repeaters
+    set master [[$best getMaster] getName]
+    set pins [dict get {
+      sg13g2_buf_2 {A IN X OUT} sg13g2_and2_1 {A IN B HIGH X OUT} sg13g2_a21o_1 {A1 IN A2 HIGH X OUT}
+    } $master]
+    lappend ::cells [list $name $master [string map [list IN $current OUT $name HIGH high_[dict get $::island_of $best]] $pins]]
+    take $name $master [list $best {}]
+    set current $name
+    set point [centre $best]
+  }
+  return $current
+}
+set count [llength $cells]
+for {set index 0} {$index < $count} {incr index} {
+  lassign [lindex $cells $index] name master pins
+  set load [centre [lindex [dict get $placed $name] 0]]
+  set rewired {}
+  foreach {pin signal} $pins {
+    if {$pin ni $outputs && $signal ne "clock"} {
+      set signal [repeat $signal $load]
+    }
+    lappend rewired $pin $signal
+  }
+  lset cells $index 2 $rewired
+}
+foreach label [dict keys $endpoints] {
+  set endpoint [dict get $endpoints $label]
+  set last [repeat $label [centre [lindex $endpoint 0]]]
+  if {$last ne $label} {
+    dict unset endpoints $label
+    dict set endpoints $last $endpoint
+  }
 }
 
-# the final SPEF less the named nets, which keep their estimates; the spares' tie nets have a name there
-# and no parasitics
-set channel [open $parasitics]
-set spef_text [read $channel]
-close $channel
-set spef_index [dict create]
-foreach {-> index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} [string range $spef_text 0 [string first *PORTS $spef_text]]] {
-  dict set spef_index [string map {\\ {}} $name] $index
-}
-proc time_with_estimates {nets} {
-  set text $::spef_text
-  foreach net $nets {
-    set name [string map {\\ {}} $net]
-    if {![dict exists $::spef_index $name]} continue
-    set start [string first "\n*D_NET *[dict get $::spef_index $name] " $text]
-    if {$start < 0} continue
-    set end [string first "\n*END\n" $text $start]
-    set text [string replace $text $start [expr {$end + 5}]]
+# the change in the metal layers
+global_route -allow_congestion
+global_route -start_incremental
+set nets [dict create]
+set changed {}
+proc signal_net {signal} {
+  if {[dict exists $::joins $signal]} {
+    return [dict get $::joins $signal]
   }
-  set file $::reports/${::level}_spare_probe_rest.spef
-  set channel [open $file w]
-  puts -nonewline $channel $text
-  close $channel
+  if {[regexp {^high_(.*)$} $signal -> island] && ![dict exists $::nets $signal]} {
+    set tie [dict get $::high $island]
+    $tie setDoNotTouch 0
+    set net [odb::dbNet_create $::block spare_probe_$signal]
+    [$tie getFirstOutput] connect $net
+    dict set ::nets $signal $net
+  }
+  if {![dict exists $::nets $signal]} {
+    dict set ::nets $signal [odb::dbNet_create $::block spare_probe_$signal]
+  }
+  dict get $::nets $signal
+}
+foreach entry $cells {
+  lassign $entry name master pins
+  lassign [dict get $placed $name] inst map
+  $inst setDoNotTouch 0
+  foreach {pin signal} $pins {
+    set spare_pin [expr {$map eq {} ? $pin : [dict get $map $pin]}]
+    set iterm [$inst findITerm $spare_pin]
+    if {[$iterm getNet] ne "NULL"} {
+      set tie [$iterm getNet]
+      $tie setDoNotTouch 0
+      lappend changed $tie
+      $iterm disconnect
+    }
+    if {[dict exists $endpoints $signal]} {
+      lassign [dict get $endpoints $signal] register register_pin
+      set d [$register findITerm $register_pin]
+      lappend changed [$d getNet]
+      $d disconnect
+      $d connect [signal_net $signal]
+    }
+    set net [signal_net $signal]
+    $iterm connect $net
+    lappend changed $net
+  }
+}
+global_route -end_incremental
+set changed [lsort -unique $changed]
+
+# legs, x plus y between cell centres
+set legs {}
+foreach net [lsort -unique [concat [dict values $nets] [lmap signal [dict keys $joins] {
+  expr {[lsearch -exact $changed [dict get $joins $signal]] >= 0 ? [dict get $joins $signal] : [continue]}
+}]]] {
+  lassign [source_point $net] sx sy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set spare [string match ${spare_prefix}* [$inst getName]]
+    set driven_by_spare 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match ${spare_prefix}* [[$other getInst] getName]]} {
+        set driven_by_spare 1
+      }
+    }
+    if {!$spare && !$driven_by_spare} continue
+    lassign [centre $inst] lx ly
+    lappend legs [list [expr {(abs($lx - $sx) + abs($ly - $sy)) / double($dbu)}] [plain [$net getName]] \
+      [plain [$inst getName]/[[$iterm getMTerm] getName]]]
+  }
+}
+
+# the final SPEF less the changed nets, which take their global-route estimates
+proc read_with_estimates {nets} {
   estimate_parasitics -global_routing
-  read_spef -corner slow $file
-  file delete $file
+  foreach corner {slow fast} {
+    set channel [open $::build_dir/final_$corner.spef]
+    set text [read $channel]
+    close $channel
+    set index [dict create]
+    foreach {-> number name} [regexp -all -inline -line {^\*(\d+) (\S+)$} [string range $text 0 [string first *PORTS $text]]] {
+      dict set index [plain $name] $number
+    }
+    set cuts {}
+    foreach net $nets {
+      set name [plain [$net getName]]
+      if {![dict exists $index $name]} continue
+      set start [string first "\n*D_NET *[dict get $index $name] " $text]
+      if {$start < 0} continue
+      lappend cuts [list $start [expr {[string first "\n*END\n" $text $start] + 5}]]
+    }
+    set kept {}
+    set from 0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut start end
+      lappend kept [string range $text $from [expr {$start - 1}]]
+      set from [expr {$end + 1}]
+    }
+    lappend kept [string range $text $from end]
+    set file $::reports/${::level}_spare_probe_$corner.spef
+    set channel [open $file w]
+    puts -nonewline $channel [join $kept {}]
+    close $channel
+    read_spef -corner $corner $file
+    file delete $file
+  }
+}
+read_with_estimates $changed
+
+set after [dict create setup [worst max slow] hold [worst min fast] \
+  setup_negative [negative max slow] hold_negative [negative min fast]]
+foreach {label pin} $endpoint_pins {
+  dict set after $label [list [pin_slack $pin max slow] [pin_slack $pin min fast]]
 }
 
-proc ns {seconds} {
-  format %.3f [expr {$seconds * 1e9}]
-}
-
-# before any change: slack on the final wires, then with the D net estimated as it will be after
-set before [dict create]
-foreach {label entry} $cases {
-  set register [lindex $entry 0]
-  set pin [$register getName]/D
-  set old [[[$register findITerm D] getNet] getName]
-  read_spef -corner slow $parasitics
-  lassign [pin_timing $pin] final_slack
-  time_with_estimates [list $old]
-  dict set before $label [list $final_slack {*}[pin_timing $pin] [route_length [list $old]]]
-}
-
-# one metal-only change: the old D net drives the spare's input, and the spare's output drives D
-# buf_2 keeps the function; nand2_1 with its second input on the island's high tie inverts it, which only the
-# timing here may ignore
-proc probe {label entry kind} {
-  global block
-  lassign $entry register point island distance
-  lassign [dict get $::before $label] final_slack slack_before arrival_before arrivals_before length_before
-  set pin [$register getName]/D
-  set d [$register findITerm D]
-  set old_net [$d getNet]
-  set old [$old_net getName]
-  set driver [lindex [lmap iterm [$old_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set driver_pin [plain [expr {$driver eq {} ? $old : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]]
-
-  set master [expr {$kind eq "buf" ? "sg13g2_buf_2" : "sg13g2_nand2_1"}]
-  set spare [island_cell $island $master]
-  if {$driver ne {}} {
-    set source [centre [$driver getInst]]
-  } else {
-    set box [[lindex [$old_net getBTerms] 0] getBBox]
-    set source [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  lassign [centre $spare] sx sy
-  set legs [expr {abs([lindex $source 0] - $sx) + abs([lindex $source 1] - $sy) + abs([lindex $point 0] - $sx) + abs([lindex $point 1] - $sy)}]
-  set input [$spare findITerm A]
-  set output [$spare getFirstOutput]
-  set tie [$input getNet]
-  set touched [list $spare $tie]
-  set changed [list $old [$tie getName]]
-  if {$kind eq "nand"} {
-    set high [island_cell $island sg13g2_tiehi]
-    set second [$spare findITerm B]
-    set second_tie [$second getNet]
-    lappend touched $high $second_tie
-    lappend changed [$second_tie getName]
-  }
-  foreach object $touched {
-    $object setDoNotTouch 0
-  }
-
-  global_route -start_incremental
-  $input disconnect
-  $input connect $old_net
-  $d disconnect
-  set new_net [odb::dbNet_create $block spare_probe_$label]
-  $output connect $new_net
-  $d connect $new_net
-  lappend changed [$new_net getName]
-  if {$kind eq "nand"} {
-    set high_net [odb::dbNet_create $block spare_probe_high]
-    [$high getFirstOutput] connect $high_net
-    $second disconnect
-    $second connect $high_net
-    lappend changed [$high_net getName]
-  }
-  global_route -end_incremental
-
-  time_with_estimates $changed
-  lassign [pin_timing $pin] slack_after arrival_after arrivals_after
-  set length_after [route_length [list $old [$new_net getName]]]
-  set spare_in [plain [$spare getName]/A]
-  set spare_out [plain [$spare getName]/[[$output getMTerm] getName]]
-  set driver_gain -
-  if {[dict exists $arrivals_before $driver_pin] && [dict exists $arrivals_after $driver_pin]} {
-    set driver_gain [format %.0f [expr {([dict get $arrivals_after $driver_pin] - [dict get $arrivals_before $driver_pin]) * 1e12}]]
-  }
-  set spare_delay [expr {([dict get $arrivals_after $spare_out] - [dict get $arrivals_after $spare_in]) * 1e12}]
-  with_output_to_variable net_report {report_net -corner slow -digits 4 [$new_net getName]}
-  if {![regexp {Total capacitance:\s+[0-9.]+-?([0-9.]*)} $net_report -> load]} {
-    error "no capacitance of [$new_net getName] in:\n$net_report"
-  }
-
-  # back to the final netlist
-  global_route -start_incremental
-  if {$kind eq "nand"} {
-    $second disconnect
-    $second connect $second_tie
-    odb::dbNet_destroy $high_net
-  }
-  $d disconnect
-  $output disconnect
-  odb::dbNet_destroy $new_net
-  $input disconnect
-  $input connect $tie
-  $d connect $old_net
-  global_route -end_incremental
-  foreach object $touched {
-    $object setDoNotTouch 1
-  }
-  read_spef -corner slow $::parasitics
-
-  set added [expr {$length_after - $length_before}]
-  set delay [expr {($arrival_after - $arrival_before) * 1e12}]
-  say [format "%-12s %-11s %6s %6s %7.1f %7.1f %7s %7s %7s %7.0f %6s %6.0f %6.1f %5.2f" \
-    $label [$spare getName] [um $distance] [um $legs] $length_before $added [ns $final_slack] [ns $slack_before] [ns $slack_after] \
-    $delay $driver_gain $spare_delay [expr {$load * 1000}] [expr {$added > 0 ? $delay / $added : 0}]]
-}
-
+# report
+set islands_used [lsort -unique [lmap name [dict keys $placed] {dict get $island_of [lindex [dict get $placed $name] 0]}]]
+set stood_in [llength [lmap name [dict keys $placed] {expr {[lindex [dict get $placed $name] 1] eq {} ? [continue] : 1}}]]
+set over [lmap leg $legs {expr {[lindex $leg 0] > $budget ? $leg : [continue]}}]
+set longest [lindex [lsort -real -decreasing -index 0 $legs] 0]
+say "$level final, func mode, setup at the slow corner and hold at the fast one; the final SPEF of each corner for"
+say "the nets that the change leaves alone, the global-route estimate for the [llength $changed] nets that it changes"
 say ""
-say "metal-only changes at register D pins, one at a time, each taken back before the next"
-foreach {label entry} $cases {
-  lassign $entry register point island distance
-  set old_net [[$register findITerm D] getNet]
-  set driver [lindex [lmap iterm [$old_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set from [expr {$driver eq {} ? "port" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) at [join [lmap value [centre [$driver getInst]] {um $value}] ,]"}]
-  lassign [dict get $island_centres $island] ix iy
-  say "  $label: [plain [$register getName]] at [join [lmap value $point {um $value}] ,], island $island at [um $ix],[um $iy], D net [$old_net getName] from $from"
-}
-say [format "%-12s %-11s %6s %6s %7s %7s %7s %7s %7s %7s %6s %6s %6s %5s" \
-  case spare reach legs wire_0 added final before after delay driver cell load ps/um]
-foreach {label entry} $cases {
-  foreach kind {buf nand} {
-    probe $label $entry $kind
-  }
-}
-say "reach: register to island centre, x plus y; legs: driver to spare and spare to register, x plus y;"
-say "wire_0: global route of the old D net; added: global routes after less before (um). final: slack at D"
-say "on the final wires; before and after: slack with the changed nets estimated from their global routes"
-say "(ns). delay: arrival at D after less before; driver: the old driver's extra delay; cell: the spare's"
-say "own delay (ps). load: the spare's output net (fF)"
-
+say "change: [expr {[llength $cells] - $repeaters}] cells ([join [lmap {kind count} $kinds {format "%s %d" [string range $kind 7 end] $count}] {, }]),"
+say "  mapped to [dict size $placed] spares in [llength $islands_used] islands ([join $islands_used { }]), $stood_in by a stand-in kind,"
+say "  with $repeaters repeaters on legs beyond $budget um (buf_2, or an and2 or a21o on the island's high tie)"
+say "legs: [llength $legs], [llength $over] beyond $budget um, the longest [format %.1f [lindex $longest 0]] um ([lindex $longest 1] to [lindex $longest 2])"
+say "aims: setup met [expr {[dict get $after setup] >= 0 ? "yes" : "no"}], no leg beyond $budget um [expr {$over eq {} ? "yes" : "no"}]"
 say ""
-say "window selector registers: reach to the nearest island, slack at D on the final wires"
-foreach entry [lsort -real -decreasing -index 3 $window] {
-  lassign $entry register point island distance
-  set pin [plain [$register getName]/D]
-  set slack untimed
-  if {[dict exists $endpoint_slacks $pin]} {
-    set slack [format %.3f [dict get $endpoint_slacks $pin]]
-  }
-  say [format "  %-44s %13s %-9s %6s um %7s ns" [plain [$register getName]] [join [lmap value $point {um $value}] ,] \
-    $island [um $distance] $slack]
+say [format "%-28s %10s %10s" figure before after]
+foreach {key text} {setup "setup, worst (ns)" hold "hold, worst (ns)"} {
+  say [format "%-28s %10.3f %10.3f" $text [dict get $before $key] [dict get $after $key]]
+}
+foreach {key text} {setup_negative "setup, end points below 0" hold_negative "hold, end points below 0"} {
+  lassign [dict get $before $key] count_before total_before
+  lassign [dict get $after $key] count_after total_after
+  say [format "%-28s %10s %10s" $text "$count_before [format %.3f $total_before]" "$count_after [format %.3f $total_after]"]
+}
+say ""
+say "end points that the change takes over, slack in ns (setup slow, hold fast)"
+say [format "%-16s %-48s %9s %9s %9s %9s" end pin setup_0 setup hold_0 hold]
+foreach {label pin} $endpoint_pins {
+  lassign [dict get $before $label] setup_0 hold_0
+  lassign [dict get $after $label] setup hold
+  say [format "%-16s %-48s %9s %9s %9s %9s" $label [plain $pin] $setup_0 $setup $hold_0 $hold]
+}
+set spare_flops {}
+foreach name {chain_flop lost_flop twice_flop} {
+  set pin "[[lindex [dict get $placed $name] 0] getName]/D"
+  say [format "%-16s %-48s %9s %9s %9s %9s" $name [plain $pin] - [pin_slack $pin max slow] - [pin_slack $pin min fast]]
+}
+say ""
+say "cells and their spares"
+foreach entry $cells {
+  lassign $entry name master
+  lassign [dict get $placed $name] inst map
+  lassign [centre $inst] x y
+  say [format "  %-16s %-18s %-14s %-18s %7s %7s" $name [string range $master 7 end] [plain [$inst getName]] \
+    [string range [[$inst getMaster] getName] 7 end] [um $x] [um $y]]
+}
+say ""
+say "every leg, x plus y from the net's source to the load (um)"
+foreach leg [lsort -real -decreasing -index 0 $legs] {
+  lassign $leg length net load
+  say [format "  %7.1f %s %-40s %s" $length [expr {$length > $budget ? "*" : " "}] $net $load]
 }
 close $summary

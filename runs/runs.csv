@@ -82,5 +82,8 @@ R046,fdc9954,hre_top,bench,48,,,,,,,,,,,chains test: release 1.4 RTL and final n
 R047,f152e25,hre_lane,eco,48,20150,-1.812,-5.978,,,0.093,,0,,873.60x1073.52,metal-only change in spares: three designs miss setup (best C) and the leg budget (134 legs over 140 um); fallback 84 new cells +0.287 ns
 R048,f152e25,hre_lane_eco,release,48,20234,0.274,0.000,,,0.093,0,0,398682,873.60x1073.52,make signoff PASS (30) from a clean clone; frozen against 1.4 lane and ECO goals pass (84 cells added 205 nets rerouted); not metal-only; lane 9.02 mW
 R048,f152e25,hre_top_eco,release,48,16522,0.611,0.000,,,0.129,0,0,300428,3548.64x1406.58,make signoff PASS (30); --release PASS both (31); handoff 38 of 38 with mask change lists; block 49.24 mW (59.39 joint states)
+R049,5e7a089,hre_lane,final,48,20578,0.491,0.000,,,0.092,0,0,,873.60x1073.52,48 spare islands (828 cells) and every logic cell within 140 um of one; placed at draw 4; changes not committed
+R049,5e7a089,hre_top,final,48,17261,0.558,0.000,1.345,3.488,0.118,0,0,,3548.64x1406.58,55 spare islands (858 cells) and every logic cell within 140 um of one; changes not committed
+R049,5e7a089,hre_lane,spare probe,48,,0.243,0.000,,,0.092,,,,873.60x1073.52,change of 83 cells on the spares beside the window selector: setup met; 64 of 198 legs over 140 um (longest 373 um)
 R050,5e7a089,hre_lane,final,48,20154,0.425,0.000,,,0.090,0,0,,873.60x1073.52,uncommitted working tree; sampler columns and branch; side channels clear; sign-off timing group +0.471/+0.096; sampling spread 0.087 to 0.105 ns slow; window selector 1.133 ns
 R050,5e7a089,hre_top,final,48,16724,0.520,0.000,1.492,3.475,0.136,0,0,,3548.64x1406.58,uncommitted working tree; top flow unchanged; sign-off timing group +0.459/+0.120; flat +0.520/+0.065; clk_lhc 3.323/0.554 ns

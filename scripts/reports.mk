@@ -46,7 +46,8 @@ top-figures: | $(REPORTS)
 	  || { tail -20 $$log; echo "FAIL top figures, see $$log"; exit 1; }; \
 	cat $(REPORTS)/top_figures.txt
 
-# metal-only changes through the lane's spare cells, timed at the slow corner on the final layout in memory
+# a metal-only change of release 1.5's size through the spares beside the window selector, timed at the slow and
+# fast corners on the final lane in memory
 spare-probe: | $(REPORTS)
 	@log=$(REPORTS)/hre_lane_spare_probe.log; \
 	REPORTS=$(REPORTS) $(call layout,hre_lane,flow/spare_probe.tcl) > $$log 2>&1 \
