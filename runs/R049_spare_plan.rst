@@ -37,9 +37,12 @@ and an earlier arrangement of the islands left 9, 0, 2, 0 and 1 at draws 1
 to 5. With the islands, route adjustments of 0.35 on Metal2, a placement
 density of 0.62, a routability target of 0.7 to 0.9, 200 congestion rounds
 and a route without timing weights did not clear the default draw either.
-The lane is therefore placed at draw 4 (``place_seed``), where both the
-baseline and the islands route clean. This is a choice of draw, not a fix,
-and a later change of the lane's placement draws anew.
+The trial layout was therefore placed at draw 4, where both the baseline and
+the islands route clean. That was a choice of draw, not a fix, and it did not
+stay in the flow: the cause, the window selector's logic in the east channel,
+is removed in run R050 by keeping the side channels free of logic cells, and
+the integrated layout (islands and R050's changes, commit 8078be8) routes
+clean at the default draw.
 
 Results
 -------
