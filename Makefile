@@ -277,7 +277,8 @@ RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
 .PHONY: own-checks flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins spare-report tm2-spacing \
   reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
-  scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist antenna-strict
+  scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist antenna-strict \
+  release-1.5-tests
 
 own-checks: flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins \
   spare-report tm2-spacing \
@@ -432,17 +433,60 @@ ring-stale-netlist: $(LANE_NETLIST) $(CHECK_SOURCES) | $(RESULTS)
 # windows across chained renumbering counter resets, the bench's chains test on the block
 chains: chains-rtl chains-netlist
 
+# chained counter resets, incomplete windows, a lane joining in a chain and crossings ended early
+CHAINS_TESTS ?= chains,incomplete,chain_join,early_crossings
+CHAINS_SHOWN := ^chains:\|^incomplete:\|^chain join:\|^early crossings:\|^BENCH
+
 chains-rtl: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	@echo "chained counter resets on the RTL"
 	@$(call simulation_files,$(RTL_RESULTS)/chains.f,$(CHECK_RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) \
 	  $(SOURCES)tb/hre_model.sv $(SOURCES)tb/hre_tb.sv)
-	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/chains.f,hre_tb,+test=chains),$(RTL_RESULTS)/chains.log,BENCH PASS,^chains:\|^BENCH)
+	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/chains.f,hre_tb,+test=$(CHAINS_TESTS)),$(RTL_RESULTS)/chains.log,BENCH PASS,$(CHAINS_SHOWN))
 
 chains-netlist: $(NETLISTS) $(CHECK_SOURCES) | $(RESULTS)
 	@echo "chained counter resets on the $(LAYOUT_STAGE) netlists"
 	@$(call simulation_files,$(RESULTS)/chains.f,$(CELL_MODELS) $(SRAM_MODELS) $(NETLISTS) $(SOURCES)rtl/hre_pkg.sv \
 	  $(SOURCES)tb/hre_model.sv $(SOURCES)tb/hre_tb.sv)
-	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/chains.f,hre_tb,+test=chains),$(RESULTS)/chains.log,BENCH PASS,^chains:\|^BENCH)
+	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/chains.f,hre_tb,+test=$(CHAINS_TESTS)),$(RESULTS)/chains.log,BENCH PASS,$(CHAINS_SHOWN))
+
+# release 1.6's new tests on release 1.5's RTL, taken from its commit, and on its final netlists when both are
+# given: every run must end in BENCH FAIL, and its error lines are printed
+RELEASE_1.5_COMMIT := 7e810a6
+RELEASE_1.5_RTL := $(BUILD)/release_1.5_rtl
+RELEASE_1.5_RESULTS := $(BUILD)/checks/release_1.5
+RELEASE_1.5_LANE_NETLIST ?= build/hre_lane_eco/final.v
+RELEASE_1.5_TOP_NETLIST ?= build/hre_top_eco/final.v
+RELEASE_1.5_VIEWS := rtl $(if $(and $(RELEASE_1.5_LANE_NETLIST),$(RELEASE_1.5_TOP_NETLIST)),netlist)
+RELEASE_1.6_TESTS := early_crossings incomplete chain_join
+
+release-1.5-tests:
+	rm -rf $(RELEASE_1.5_RTL) $(RELEASE_1.5_RESULTS)
+	mkdir -p $(RELEASE_1.5_RTL) $(RELEASE_1.5_RESULTS)
+	git archive $(RELEASE_1.5_COMMIT) rtl | tar -x -C $(RELEASE_1.5_RTL)
+	printf '%s\n' $(addprefix $(RELEASE_1.5_RTL)/rtl/,hre_pkg.sv common/*.sv lane/*.sv top/*.sv) > $(RELEASE_1.5_RESULTS)/rtl.f
+	printf '%s\n' $(SRAM_MODELS) $(RTL_MODELS) tb/hre_model.sv tb/hre_tb.sv >> $(RELEASE_1.5_RESULTS)/rtl.f
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RELEASE_1.5_LANE_NETLIST) $(RELEASE_1.5_TOP_NETLIST) \
+	  $(RELEASE_1.5_RTL)/rtl/hre_pkg.sv tb/hre_model.sv tb/hre_tb.sv > $(RELEASE_1.5_RESULTS)/netlist.f
+	@status=0; \
+	for view in $(RELEASE_1.5_VIEWS); do \
+	  for test in $(RELEASE_1.6_TESTS); do \
+	    log=$(RELEASE_1.5_RESULTS)/$$view-$$test.log; \
+	    if [ $$view = rtl ]; then \
+	      timeout $(CHECK_TIMEOUT) $(call simulate,$(RELEASE_1.5_RESULTS)/rtl.f,hre_tb,+test=$$test) > $$log 2>&1; \
+	    else \
+	      timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(RELEASE_1.5_RESULTS)/netlist.f,hre_tb,+test=$$test) > $$log 2>&1; \
+	    fi; \
+	    echo "release 1.5 $$view, +test=$$test:"; \
+	    grep -h '$(CHAINS_SHOWN)' $$log; \
+	    grep '^ERROR' $$log | head -6; \
+	    if grep -q '^BENCH FAIL' $$log && grep -q '^ERROR' $$log; then \
+	      echo "caught"; \
+	    else \
+	      echo "FAIL not caught (no BENCH FAIL with error lines), see $$log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 # the kit's antenna deck made stricter, so that a diode counts only where it joins on the same layer, on the
 # lane's GDS that ships; no diode can be added to a change in the metal layers

@@ -49,9 +49,9 @@
       "+test=resets,lhc_reset",
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
-      "+test=overflow,crowded",
-      "+test=buffers,rate_bits",
-      "+test=fine,dead_times",
+      "+test=overflow,crowded,early_crossings",
+      "+test=buffers,rate_bits,chain_join",
+      "+test=fine,dead_times,incomplete",
       "+test=registers,rate_clears",
       "+test=marks,future,counter_resets,early_reset,chains",
       "+test=stops",

@@ -19,12 +19,12 @@ package hre_model;
   localparam int JOIN_SURE = 24;
   localparam int JOIN_NEVER = 8;
   localparam int COUNTER_MAX = 16'hFFFF;
-  // Chained renumbering counter resets: the stream reaches the first slot written after a counter reset 520 cycles
-  // after it is sampled at the pins. A third one less than 520 cycles after the one two before it closes the windows
-  // opened before the middle one within 3 cycles after it is sampled, with the records that the stream has read by
-  // then; those read 1 or 2 cycles after it may be taken or not.
+  // Chained renumbering counter resets: the stream reads the first slot of a crossing 520 cycles after the crossing
+  // begins. A third one less than 520 cycles after the one two before it cuts the windows opened before the middle
+  // one that would close at a slot read 2 or more cycles after it is sampled. A cut window keeps the records read up
+  // to 1 cycle after that edge, is flagged incomplete and is closed within 3 cycles.
   localparam int CHAIN_REACH = WRITE_DELAY + STREAM_DELAY;
-  localparam int CHAIN_EITHER = 2;
+  localparam int CHAIN_TAKEN = 1;
   localparam int CHAIN_CLOSE = 3;
 
   function automatic int orbit_mod(int value);
@@ -73,15 +73,17 @@ package hre_model;
 
   class crossing_hits;
     int number;
+    int phases;
     int strip[$];
     int fine[$];
     int width[$];
 
-    function new(int number);
+    function new(int number, int phases);
       this.number = number;
+      this.phases = phases;
     endfunction
 
-    // up to three hits in strip order, overflow on the third; the stream reads record k at first_read + k, and only
+    // one hit a phase in strip order, overflow on the last; the stream reads record k at first_read + k, and only
     // the records read from cut on and before stop are taken
     function void records(ref logic [31:0] out[$], input longint first_read = 0, input longint cut = 0,
                           input longint stop = 64'h7FFF_FFFF_FFFF_FFFF);
@@ -92,9 +94,9 @@ package hre_model;
         while (position > 0 && strip[order[position - 1]] > strip[i]) position--;
         order.insert(position, i);
       end
-      for (int k = 0; k < order.size() && k < HITS_PER_CROSSING; k++) begin
+      for (int k = 0; k < order.size() && k < phases; k++) begin
         if (first_read + k < cut || first_read + k >= stop) continue;
-        out.push_back(hit_record(k == HITS_PER_CROSSING - 1 && order.size() > HITS_PER_CROSSING,
+        out.push_back(hit_record(k == phases - 1 && order.size() > phases,
                                  number, strip[order[k]], fine[order[k]], width[order[k]]));
       end
     endfunction
@@ -116,6 +118,7 @@ package hre_model;
     int window_offset;
     int window_length;
     crossing_hits crossings [int];
+    int short_phases [int];
 
     function new();
       clear_state();
@@ -143,6 +146,16 @@ package hre_model;
       dead_time = 0;
       window_offset = 0;
       window_length = 1;
+    endfunction
+
+    // a counter reset in phase 0 or 1 ends the crossing after that phase
+    function void shorten(int crossing, int phases);
+      crossing_hits hits;
+      short_phases[crossing] = phases;
+      if (!crossings.exists(crossing)) return;
+      hits = crossings[crossing];
+      if (hits.strip.size() > phases && hits.strip.size() <= hits.phases && hit_overflow < COUNTER_MAX) hit_overflow++;
+      hits.phases = phases;
     endfunction
 
     function void close_hit(int s, longint bin);
@@ -176,13 +189,14 @@ package hre_model;
             if (rate[s] < COUNTER_MAX) rate[s]++;
             open_crossing[s] = crossing;
             if (crossing >= 0) begin
-              if (!crossings.exists(crossing)) crossings[crossing] = new(number);
+              if (!crossings.exists(crossing))
+                crossings[crossing] = new(number, short_phases.exists(crossing) ? short_phases[crossing] : PHASES);
               hits = crossings[crossing];
               open_index[s] = hits.strip.size();
               hits.strip.push_back(s);
               hits.fine.push_back(fine);
               hits.width.push_back(0);
-              if (hits.strip.size() == HITS_PER_CROSSING + 1 && hit_overflow < COUNTER_MAX) hit_overflow++;
+              if (hits.strip.size() == hits.phases + 1 && hit_overflow < COUNTER_MAX) hit_overflow++;
             end
           end
         end
@@ -194,6 +208,7 @@ package hre_model;
   class lane_outcome;
     bit absent;
     bit late;
+    bit incomplete;
     bit overflow;
     logic [31:0] records[$];
   endclass
@@ -399,6 +414,7 @@ package hre_model;
           chain_middle.push_back(renumbered[renumbered.size() - 1]);
         end
         if (renumbers) renumbered.push_back(cycle);
+        if (numbered && phase < PHASES - 1) for (int i = 0; i < LANES; i++) lanes[i].shorten(crossing, phase + 1);
         numbered = 1;
         bcr_cycle = cycle;
         if (top_mark_pending) begin
@@ -453,9 +469,34 @@ package hre_model;
       return -1;
     endfunction
 
+    // stream read of the slot at which the window closes: the first slot written after its last crossing, or after
+    // the first renumbering counter reset from the accept's cycle on, whichever is written first
+    function longint window_closing(accept_info accept, int lane);
+      int distance;
+      longint last;
+      longint next;
+      longint renumbering;
+      distance = window_distance(accept, lane);
+      if (distance > LATE_LAST) distance -= ORBIT;
+      last = accept.crossing - PHASES * distance + PHASES * (accept.window_length[lane] - 1);
+      next = last + PHASES;
+      foreach (renumbered[k]) if (renumbered[k] >= last && renumbered[k] < last + PHASES) next = renumbered[k] + 1;
+      renumbering = renumbered_after(accept);
+      if (renumbering >= 0 && renumbering + 1 < next) next = renumbering + 1;
+      return next + CHAIN_REACH;
+    endfunction
+
+    // the third of a chain that cuts the window, -1 when the window closes on its own by 1 cycle after it
+    function longint window_cut(accept_info accept, int lane);
+      longint third;
+      third = chain_cut_after(accept);
+      if (third >= 0 && window_closing(accept, lane) <= third + CHAIN_TAKEN) return -1;
+      return third;
+    endfunction
+
     // records of the window that the stream had not read when the window opened at edge cut, and read before stop
     // Crossings that begin after the first renumbering counter reset from the accept's cycle on have no records,
-    // whatever counter resets follow (release 1.5).
+    // whatever counter resets follow.
     function lane_outcome fragment(accept_info accept, int lane, bit late, longint cut,
                                    longint stop = 64'h7FFF_FFFF_FFFF_FFFF);
       lane_outcome outcome;
@@ -501,7 +542,7 @@ package hre_model;
              + WRITE_DELAY + STREAM_DELAY + HITS_PER_CROSSING - 1;
       renumbering = renumbered_after(accept);
       if (renumbering >= 0 && renumbering + WRITE_DELAY + STREAM_DELAY < last) last = renumbering + WRITE_DELAY + STREAM_DELAY;
-      third = chain_cut_after(accept);
+      third = window_cut(accept, lane);
       if (third >= 0 && third < last) last = third;
       return last;
     endfunction
@@ -543,56 +584,53 @@ package hre_model;
     // an outcome once, however many choices give it
     function void add_outcome(ref lane_outcome out[$], input lane_outcome outcome);
       foreach (out[k])
-        if (out[k].absent == outcome.absent && out[k].late == outcome.late
+        if (out[k].absent == outcome.absent && out[k].late == outcome.late && out[k].incomplete == outcome.incomplete
             && same_records(out[k].records, outcome.records))
           return;
       out.push_back(outcome);
     endfunction
 
     // every outcome the specification allows for one lane
-    // The third of a chain closes a window opened before the middle one with the records that the stream has read by
-    // the cycle in which it is sampled, and those read 1 or 2 cycles later either way.
     function void lane_outcomes(accept_info accept, int lane, ref lane_outcome out[$]);
       lane_outcome outcome;
       bit present;
       int distance;
       longint third;
-      longint stops [$];
+      longint stop;
+      int held_from;
       present = lane_present(accept, lane);
       distance = accept.numbered ? window_distance(accept, lane) : 0;
-      third = chain_cut_after(accept);
-      if (third < 0) stops.push_back(64'h7FFF_FFFF_FFFF_FFFF);
-      else for (int e = 0; e <= CHAIN_EITHER; e++) stops.push_back(third + 1 + e);
+      third = present ? window_cut(accept, lane) : -1;
+      stop = (third < 0) ? 64'h7FFF_FFFF_FFFF_FFFF : third + CHAIN_TAKEN + 1;
       if (present) begin
         if (distance > LATE_LAST && ORBIT - distance > AHEAD_HELD) begin
           outcome = new();
           outcome.late = 1;
           out.push_back(outcome);
         end
-        foreach (stops[s]) begin
-          if (distance <= LATE_LAST && distance < LATE_FIRST) add_outcome(out, fragment(accept, lane, 0, 0, stops[s]));
-          if (distance <= LATE_LAST && distance > COMPLETE_REACH) begin
-            for (int delay = 1; delay <= OPEN_DELAY_MAX; delay++)
-              add_outcome(out, fragment(accept, lane, 1, accept.cycle + delay, stops[s]));
-          end
-          if (distance > LATE_LAST && ORBIT - distance <= AHEAD_HELD)
-            add_outcome(out, fragment(accept, lane, 0, 0, stops[s]));
-          // one crossing past the bound, a renumbering counter reset in the accept's cycle or the next may hold it
-          if (distance == ORBIT - AHEAD_HELD - 1 && renumbered_after(accept) >= 0
-              && renumbered_after(accept) <= accept.cycle + 1)
-            add_outcome(out, fragment(accept, lane, 0, 0, stops[s]));
+        held_from = out.size();
+        if (distance <= LATE_LAST && distance < LATE_FIRST) add_outcome(out, fragment(accept, lane, 0, 0, stop));
+        if (distance <= LATE_LAST && distance > COMPLETE_REACH) begin
+          for (int delay = 1; delay <= OPEN_DELAY_MAX; delay++)
+            add_outcome(out, fragment(accept, lane, 1, accept.cycle + delay, stop));
+        end
+        if (distance > LATE_LAST && ORBIT - distance <= AHEAD_HELD) add_outcome(out, fragment(accept, lane, 0, 0, stop));
+        // one crossing past the bound, a renumbering counter reset in the accept's cycle or the next may hold it
+        if (distance == ORBIT - AHEAD_HELD - 1 && renumbered_after(accept) >= 0
+            && renumbered_after(accept) <= accept.cycle + 1)
+          add_outcome(out, fragment(accept, lane, 0, 0, stop));
+      end
+      // a window closed at once is never cut; a cut one is flagged incomplete, and then not late
+      if (present && third >= 0) begin
+        for (int k = held_from; k < out.size(); k++) begin
+          out[k].incomplete = 1;
+          out[k].late = 0;
         end
       end
       if (!present || accept.lane_either[lane]) begin
         outcome = new();
         outcome.absent = 1;
         out.push_back(outcome);
-        if (distance > COMPLETE_REACH && distance <= LATE_LAST) begin
-          outcome = new();
-          outcome.absent = 1;
-          outcome.late = 1;
-          out.push_back(outcome);
-        end
       end
     endfunction
 
@@ -631,6 +669,7 @@ package hre_model;
         words[1][16 + i] = outcome[i].absent;
         words[1][12 + i] = outcome[i].late;
         words[1][8 + i] = outcome[i].overflow;
+        words[1][i] = outcome[i].incomplete;
       end
       words[1][7] = invalid;
       words[1][6] = unaligned_flag;

@@ -829,8 +829,8 @@ module hre_tb;
   logic [31:0] kept_frames [int][$];
 
   function automatic string lane_text(lane_outcome outcome);
-    return $sformatf("absent %0d late %0d overflow %0d count %0d", outcome.absent, outcome.late, outcome.overflow,
-                     outcome.records.size());
+    return $sformatf("absent %0d late %0d incomplete %0d overflow %0d count %0d", outcome.absent, outcome.late,
+                     outcome.incomplete, outcome.overflow, outcome.records.size());
   endfunction
 
   task automatic check_frame(logic [31:0] words[$], realtime presented);
@@ -933,13 +933,14 @@ module hre_tb;
       if (flags_known && counts_known) begin
         foreach (options[k]) begin
           if (matched < 0 && options[k].absent == words[1][16 + lane] && options[k].late == words[1][12 + lane]
-              && options[k].overflow == words[1][8 + lane] && options[k].records.size() == words[2][5 * lane +: 5])
+              && options[k].incomplete == words[1][lane] && options[k].overflow == words[1][8 + lane]
+              && options[k].records.size() == words[2][5 * lane +: 5])
             matched = k;
         end
         if (matched < 0) begin
-          fail($sformatf("event %0d lane %0d (crossing %0d, window distance %0d): seen absent %0d late %0d overflow %0d count %0d, expected %s%s",
+          fail($sformatf("event %0d lane %0d (crossing %0d, window distance %0d): seen absent %0d late %0d incomplete %0d overflow %0d count %0d, expected %s%s",
                          index, lane, accept.number, accept.numbered ? model.window_distance(accept, lane) : -1,
-                         words[1][16 + lane], words[1][12 + lane], words[1][8 + lane],
+                         words[1][16 + lane], words[1][12 + lane], words[1][lane], words[1][8 + lane],
                          words[2][5 * lane +: 5], lane_text(options[0]),
                          (options.size() > 1) ? $sformatf(" or %0d more", options.size() - 1) : ""));
           if (verbose) foreach (options[k]) $display("  allowed: %s", lane_text(options[k]));
@@ -2072,11 +2073,9 @@ module hre_tb;
     wait_until(crossing_start(230));
 
     // a counter reset mid-orbit together with an accept while the marks are set
-    quiet_lanes();
     base = cycle + 30;
     accept_plan[base] = orbit_mod(crossing_number(base) - 60);
     anchor(base, 1'b1);
-    resume_lanes();
     accept_plan[crossing_start(30) + 1] = 25;
     accept_plan[crossing_start(60)] = 50;
     accept_plan[crossing_start(150) + 2] = 142;
@@ -2193,7 +2192,8 @@ module hre_tb;
       place = accept.crossing + PHASES * (ahead + j);
       if (place > renumbering || !model.lanes[lane].crossings.exists(place)) continue;
       hits = model.lanes[lane].crossings[place].strip.size();
-      count += (hits < HITS_PER_CROSSING) ? hits : HITS_PER_CROSSING;
+      if (hits > model.lanes[lane].crossings[place].phases) hits = model.lanes[lane].crossings[place].phases;
+      count += hits;
     end
     return count;
   endfunction
@@ -2215,10 +2215,11 @@ module hre_tb;
     return frame_delay(index) - empty_build - int'(record_build * frame_records(index));
   endfunction
 
+  // In a run of several tests, board_next counts the previous test's frames until this test's first frame is in.
   task automatic wait_frames(int limit);
     int waited;
     waited = 0;
-    while (board_next < model.accepts.size() && waited < limit) begin
+    while ((board_epoch != model.epoch || board_next < model.accepts.size()) && waited < limit) begin
       wait_cycles(10);
       waited += 10;
     end
@@ -2855,10 +2856,10 @@ module hre_tb;
   endtask
 
   // counter reset after a clk_lhc restart, which also joins any armed lane
+  // The strips keep their traffic through it, so crossing 0 and the crossing that it ends early carry hits.
   task automatic realign(int lead, int first_accept = 20);
     longint base;
     hold_restarts = 1'b1;
-    quiet_lanes();
     base = cycle + lead;
     for (int lane = 0; lane < LANES; lane++)
       if (model.lane_mark_pending[lane] && base < model.lane_armed[lane] + JOIN_SURE + 4) base = model.lane_armed[lane] + JOIN_SURE + 4;
@@ -3074,6 +3075,17 @@ module hre_tb;
       fail("fewer than five stops of a domain or lane");
   endtask
 
+  // renumbering counter resets in random phases, at least 900 cycles apart, with the traffic running through them
+  bit random_resets = 1'b0;
+
+  task automatic random_counter_resets();
+    repeat (3) begin
+      wait_cycles(900 + $urandom_range(600));
+      if (!random_resets) break;
+      anchor(cycle + HIT_LEAD + $urandom_range(PHASES - 1), 1'b1);
+    end
+  endtask
+
   // random settings and traffic
   task automatic test_random();
     bring_up();
@@ -3102,7 +3114,12 @@ module hre_tb;
     start_numbering(20);
     next_accept = crossing_start(220);
     accepts_on = 1'b1;
+    random_resets = 1'b1;
+    fork
+      random_counter_resets();
+    join_none
     wait (accepts_planned == accepts_limit);
+    random_resets = 1'b0;
     wait_cycles(ACCEPT_LEAD + 600);
     quiet_lanes();
     drain(20000);
@@ -3505,10 +3522,10 @@ module hre_tb;
     account_epoch(1'b1);
   endtask
 
-  // chained renumbering counter resets (Hit readout engine interface, History marks, release 1.5)
+  // chained renumbering counter resets (Hit readout engine interface, History marks)
   // Every window reaches past its accept: lanes 0, 1 and 2 start 1, 3 and 7 (the bound F) crossings after the
   // accepted crossing and are held, lane 3 starts 2 crossings before it. Each accept asks for its own crossing or one
-  // or two before it. Every crossing of a case has hits, up to four a lane, except those near a counter reset that
+  // or two before it. Every crossing of a case has hits, up to four a lane, also those around a counter reset that
   // ends a crossing before its phase 2. Each case plans its counter resets and accepts around a base cycle, phase 2 of
   // a crossing, and runs until its frames are in. Each lane's window is held against the table of outcomes by case,
   // from the test's own list of counter resets and the hits that the model saw, and against the model. Each frame's
@@ -3536,6 +3553,7 @@ module hre_tb;
                                           "absent"};
   int chain_row_windows [CHAIN_ROWS] = '{default: 0};
   longint chain_resets [$];
+  longint chain_joined_from [LANES] = '{default: -1};
   bit chain_crossings [longint];
   int chain_cases = 0;
   int chain_windows = 0;
@@ -3573,17 +3591,6 @@ module hre_tb;
     return start + PHASES;
   endfunction
 
-  // a crossing that a counter reset ends before its phase 2, or one of the three crossings before or two after it
-  // The interface does not say how the lane records hits close before such a counter reset, and the lane was seen to
-  // give the fourth hit of the crossing two before it a record numbered one crossing later.
-  function automatic bit chain_near_early(longint start);
-    foreach (chain_resets[k])
-      if (chain_resets[k] >= start - 2 * PHASES && chain_resets[k] <= start + 4 * PHASES
-          && (chain_resets[k] - chain_reset_before(chain_resets[k]) - 1) % PHASES != PHASES - 1)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   // hits in every crossing that starts from first to last: none, one, two, three or four (an overflow) a lane
   function automatic void chain_hits(longint first, longint last);
     longint start;
@@ -3592,12 +3599,10 @@ module hre_tb;
     start = chain_start(first);
     /*verilator unroll_disable*/
     while (start <= last) begin
-      if (!chain_near_early(start)) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          pick = $urandom_range(99);
-          count = (pick < 15) ? 0 : (pick < 35) ? 1 : (pick < 60) ? 2 : (pick < 92) ? 3 : 4;
-          for (int k = 0; k < count; k++) void'(place_hit(lane, start));
-        end
+      for (int lane = 0; lane < LANES; lane++) begin
+        pick = $urandom_range(99);
+        count = (pick < 15) ? 0 : (pick < 35) ? 1 : (pick < 60) ? 2 : (pick < 92) ? 3 : 4;
+        for (int k = 0; k < count; k++) void'(place_hit(lane, start));
       end
       start = chain_next_start(start);
     end
@@ -3636,7 +3641,7 @@ module hre_tb;
       place = first + PHASES * j;
       if ((renumbering >= 0 && place > renumbering) || !model.lanes[lane].crossings.exists(int'(place))) continue;
       hits = model.lanes[lane].crossings[int'(place)].strip.size();
-      if (hits > HITS_PER_CROSSING) hits = HITS_PER_CROSSING;
+      if (hits > model.lanes[lane].crossings[int'(place)].phases) hits = model.lanes[lane].crossings[int'(place)].phases;
       if (n < hits) return place + CHAIN_REACH + n;
       n -= hits;
     end
@@ -3665,15 +3670,15 @@ module hre_tb;
     end
   endtask
 
-  // one lane's window by the interface's table: its row, whether it is absent, the records it may hold, from low to
-  // high, and the cycle by which it is closed
+  // one lane's window by the interface's table: its row, whether it is absent or incomplete, the records it may hold,
+  // from low to high, and the cycle by which it is closed
   // The window belongs to the numbering of its accept's cycle. The first renumbering counter reset from that cycle on
-  // ends its records, and the stream reaches the first slot written after it 520 cycles after it is sampled at the
-  // pins. A third counter reset less than 520 cycles after the one two before it closes a window opened before the
-  // middle one, if it is still open, within 3 cycles after it is sampled, with the records that the stream has read by
-  // then; those read 1 or 2 cycles after it may be there or not.
-  function automatic int chain_rule(accept_info accept, int lane, output bit absent, output int low, output int high,
-                                    output longint closed_by);
+  // ends its records, and the stream reaches the first slot written after it 521 cycles after it is sampled at the
+  // pins. A third counter reset less than 520 cycles after the one two before it cuts a window opened before the
+  // middle one when the slot at which the window closes is read 2 or more cycles after the third is sampled. The cut
+  // window holds the records read up to 1 cycle after that edge, is flagged incomplete and closes within 3 cycles.
+  function automatic int chain_rule(accept_info accept, int lane, output bit absent, output bit far,
+                                    output bit incomplete, output int low, output int high, output longint closed_by);
     int ahead;
     int hits;
     int at;
@@ -3683,35 +3688,43 @@ module hre_tb;
     longint third;
     longint place;
     longint read;
+    longint closing;
     bit near_before;
     bit near_after;
     ahead = crossings_ahead(accept, lane);
     if (ahead > ORBIT / 2) ahead -= ORBIT;
     first = accept.crossing + PHASES * ahead;
     last_read = first + PHASES * (accept.window_length[lane] - 1) + CHAIN_REACH + HITS_PER_CROSSING - 1;
-    // a window that starts at or before its accept must start at or after the lane's mark
-    absent = ahead <= 0 && first <= chain_reset_before(accept.cycle);
+    // a window that starts at or before its accept must start at or after the lane's mark, and a lane that joins
+    // at a counter reset is absent from the accepts up to its cycle
+    absent = (ahead <= 0 && first <= chain_reset_before(accept.cycle)) || accept.cycle <= chain_joined_from[lane];
+    // a window that starts more than F crossings ahead closes at once, late and empty
+    far = !absent && ahead > AHEAD_HELD;
     low = 0;
     high = 0;
+    incomplete = 1'b0;
     closed_by = accept.cycle;
     if (absent) return ROW_ABSENT;
+    if (far) return ROW_NONE;
     renumbering = chain_reset_from(accept.cycle);
     closed_by = last_read;
     if (renumbering >= 0 && renumbering + CHAIN_REACH < closed_by) closed_by = renumbering + CHAIN_REACH;
+    closing = chain_next_start(first + PHASES * (accept.window_length[lane] - 1));
+    if (renumbering >= 0 && renumbering + 1 < closing) closing = renumbering + 1;
+    closing += CHAIN_REACH;
     third = chain_third(accept.cycle);
-    if (third >= 0 && third >= closed_by) third = -1;
+    if (third >= 0 && closing <= third + CHAIN_TAKEN) third = -1;
+    incomplete = third >= 0;
     if (third >= 0) closed_by = third + CHAIN_CLOSE;
     for (int j = 0; j < accept.window_length[lane]; j++) begin
       place = first + PHASES * j;
       if ((renumbering >= 0 && place > renumbering) || !model.lanes[lane].crossings.exists(int'(place))) continue;
       hits = model.lanes[lane].crossings[int'(place)].strip.size();
-      if (hits > HITS_PER_CROSSING) hits = HITS_PER_CROSSING;
+      if (hits > model.lanes[lane].crossings[int'(place)].phases) hits = model.lanes[lane].crossings[int'(place)].phases;
       for (int k = 0; k < hits; k++) begin
         read = place + CHAIN_REACH + k;
-        if (third < 0 || read <= third) begin
+        if (third < 0 || read <= third + CHAIN_TAKEN) begin
           low++;
-          high++;
-        end else if (read <= third + CHAIN_EITHER) begin
           high++;
         end
       end
@@ -3744,7 +3757,10 @@ module hre_tb;
     int count;
     int build;
     bit absent;
+    bit far;
     bit seen_absent;
+    bit incomplete;
+    bit seen_incomplete;
     bit late;
     bit overflow;
     bit agrees;
@@ -3771,9 +3787,10 @@ module hre_tb;
     words = kept_frames[index];
     frame_closed_by = accept.cycle;
     for (int lane = 0; lane < LANES; lane++) begin
-      row = chain_rule(accept, lane, absent, low, high, closed_by);
+      row = chain_rule(accept, lane, absent, far, incomplete, low, high, closed_by);
       if (closed_by > frame_closed_by) frame_closed_by = closed_by;
       seen_absent = words[1][16 + lane];
+      seen_incomplete = words[1][lane];
       late = words[1][12 + lane];
       overflow = words[1][8 + lane];
       count = words[2][5 * lane +: 5];
@@ -3781,8 +3798,8 @@ module hre_tb;
       model.lane_outcomes(accept, lane, options);
       agrees = 1'b0;
       foreach (options[k]) begin
-        if (options[k].absent == seen_absent && options[k].late == late && options[k].overflow == overflow
-            && options[k].records.size() == count)
+        if (options[k].absent == seen_absent && options[k].late == late && options[k].incomplete == seen_incomplete
+            && options[k].overflow == overflow && options[k].records.size() == count)
           agrees = 1'b1;
       end
       if (!agrees) chain_model_wrong++;
@@ -3790,11 +3807,13 @@ module hre_tb;
       chain_row_windows[row]++;
       chain_records += count;
       if (absent) rule = "absent";
+      else if (far) rule = "late, closed at once";
       else if (low == high) rule = $sformatf("%0d records, closed by cycle %0d", low, closed_by);
       else rule = $sformatf("%0d to %0d records, closed by cycle %0d", low, high, closed_by);
-      $display("chain %s: event %0d lane %0d (%s), accept at cycle %0d phase %0d: absent %0d late %0d count %0d; interface: %s; model %s",
+      if (incomplete) rule = {rule, ", incomplete"};
+      $display("chain %s: event %0d lane %0d (%s), accept at cycle %0d phase %0d: absent %0d late %0d incomplete %0d count %0d; interface: %s; model %s",
                label, index, lane, chain_row_names[row], accept.cycle, accept.cycle - accept.crossing, seen_absent,
-               late, count, rule, agrees ? "agrees" : "differs");
+               late, seen_incomplete, count, rule, agrees ? "agrees" : "differs");
       // where the stream was when a chain closed the window: its last record taken and the first one left
       if (row == ROW_THIRD_BEFORE) begin
         third = chain_third(accept.cycle);
@@ -3804,10 +3823,13 @@ module hre_tb;
         $display("chain %s: event %0d lane %0d closed by the counter reset at cycle %0d: last record taken read %s, first left %s",
                  label, index, lane, third, taken, left);
       end
-      if (seen_absent != absent || late || count < low || count > high || !agrees) chain_show_hits(accept, lane);
-      if (seen_absent != absent || late || count < low || count > high) begin
-        fail($sformatf("chains %s: event %0d lane %0d (%s), accept at cycle %0d: seen absent %0d late %0d count %0d, the interface gives %s",
-                       label, index, lane, chain_row_names[row], accept.cycle, seen_absent, late, count, rule));
+      if (seen_absent != absent || seen_incomplete != incomplete || late != far || count < low || count > high
+          || !agrees)
+        chain_show_hits(accept, lane);
+      if (seen_absent != absent || seen_incomplete != incomplete || late != far || count < low || count > high) begin
+        fail($sformatf("chains %s: event %0d lane %0d (%s), accept at cycle %0d: seen absent %0d late %0d incomplete %0d count %0d, the interface gives %s",
+                       label, index, lane, chain_row_names[row], accept.cycle, seen_absent, late, seen_incomplete, count,
+                       rule));
         chain_wrong++;
       end
     end
@@ -3833,7 +3855,8 @@ module hre_tb;
 
   // one case: counter resets and accepts at offsets from base, with the crossing that each accept asks back from its
   // own, and hits over all of their crossings
-  task automatic chain_case(string label, longint base, int resets[$], int accepts[$], int backs[$]);
+  task automatic chain_case(string label, longint base, int resets[$], int accepts[$], int backs[$],
+                            int joining = -1);
     longint first;
     longint last;
     longint last_reset;
@@ -3860,6 +3883,14 @@ module hre_tb;
     chain_hits(first - PHASES * 3, last + PHASES * CHAIN_HITS_AFTER);
     $display("chain case %s: counter resets at cycles%s, %0d accepts from cycle %0d", label, text, accepts.size(),
              first);
+    if (joining >= 0) begin
+      wait_until(base + resets[0] - JOIN_SURE - 16);
+      stop_lane_req[joining] = 1'b0;
+      model.lane_arm(joining, cycle);
+      close_stop(lane_record[joining]);
+      chain_joined_from[joining] = base + resets[0];
+      $display("chain case %s: lane %0d released at cycle %0d, joins at the first counter reset", label, joining, cycle);
+    end
     wait_until(last + CHAIN_REACH + CHAIN_TAIL);
     wait_frames(3000);
     foreach (accepts[k]) chain_check_accept(label, event_at(base + accepts[k]));
@@ -3870,10 +3901,13 @@ module hre_tb;
     return crossing_start(crossing_number(cycle) + lead) + PHASES - 1;
   endfunction
 
-  task automatic test_chains();
+  // bench set-up of the chain tests, and the build of a frame from the end of its last window, with and without
+  // records
+  longint chain_first_cycle;
+  int chain_errors_before;
+
+  task automatic chain_begin();
     longint base;
-    longint first_cycle;
-    int errors_before;
     longint calibration [CHAIN_CALIBRATION];
     longint end_read;
     int index;
@@ -3881,11 +3915,8 @@ module hre_tb;
     int empty_sum;
     int record_sum;
     int records;
-    int resets [$];
-    int accepts [$];
-    int backs [$];
-    first_cycle = cycle;
-    errors_before = errors;
+    chain_first_cycle = cycle;
+    chain_errors_before = errors;
     bring_up();
     set_coin_latency(2);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -3913,10 +3944,10 @@ module hre_tb;
     fork
       watch_headers();
     join_none
+    chain_joined_from = '{default: -1};
     start_numbering(20);
     chain_resets.push_back(grid_base);
 
-    // the build of a frame from the end of its last window, with and without records
     base = chain_base(60);
     /*verilator unroll_disable*/
     for (int k = 0; k < CHAIN_CALIBRATION; k++) begin
@@ -3951,6 +3982,26 @@ module hre_tb;
     if (records > 0) record_build = real'(record_sum - empty_sum) / real'(records);
     $display("chain calibration: %0d cycles from a window's end to an empty frame's header, %0.2f more a record",
              empty_build, record_build);
+  endtask
+
+  task automatic chain_end(string name);
+    quiet_lanes();
+    drain(8000);
+    account_epoch(1'b1);
+    $display("%s: %0d cases, %0d windows: %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d; %0d records; %0d against the interface, %0d against the model, %0d frames later than the table; errors %0d; in %0d cycles",
+             name, chain_cases, chain_windows, chain_row_names[0], chain_row_windows[0], chain_row_names[1],
+             chain_row_windows[1], chain_row_names[2], chain_row_windows[2], chain_row_names[3], chain_row_windows[3],
+             chain_row_names[4], chain_row_windows[4], chain_row_names[5], chain_row_windows[5], chain_row_names[6],
+             chain_row_windows[6], chain_row_names[7], chain_row_windows[7], chain_records, chain_wrong,
+             chain_model_wrong, chain_late, errors - chain_errors_before, cycle - chain_first_cycle);
+  endtask
+
+  task automatic test_chains();
+    longint base;
+    int resets [$];
+    int accepts [$];
+    int backs [$];
+    chain_begin();
 
     // two less than 520 cycles apart; windows before the first, in its cycle, in the next, between and after
     resets = '{0, 303};
@@ -4023,16 +4074,349 @@ module hre_tb;
     accepts = '{-23, -10, -5, 0, 1, 270};
     backs = '{0, 0, 0, 0, 0, 1};
     chain_case("orbit end", base, resets, accepts, backs);
+    // at a wrap of the count from 3563 to 0 with no counter reset, where lane 3 (offset -2) asked for crossings 0
+    // and 1 starts at crossings 3562 and 3563 of the orbit before, and lane 2 asked for crossing 3557 at crossing 0
+    base = crossing_start(BCID_LAST) + PHASES - 1;
+    resets = '{400};
+    accepts = '{-20, 1, 5, 8, 60};
+    backs = '{0, 0, 0, 2, 1};
+    chain_case("count wrap", base, resets, accepts, backs);
+    chain_end("chains");
+  endtask
 
+  // third counter resets that cut windows (Hit readout engine interface, History marks)
+  // The first three cases put the third 400, 399 and 398 cycles after the first, so that the window of lane 0 for
+  // the accept 134 cycles before the first closes at a slot read 1, 2 and 3 cycles after the third: complete, then
+  // incomplete with every record, then incomplete with its last record missing. Its neighbours 3 cycles earlier and
+  // later, and the other lanes, close on each side of that boundary. Windows opened between the first and the
+  // middle one have only records that the stream had not read, and those opened in the middle one's cycle count as
+  // before it. A late window opened before the middle one is cut and shows incomplete and not late. In a chain of
+  // four, each counter reset from the third on cuts the windows opened before the one before it.
+  task automatic test_incomplete();
+    int resets [$];
+    int accepts [$];
+    int backs [$];
+    chain_begin();
+    accepts = '{-150, -137, -134, -131, 146, 150, 151, 300};
+    backs = '{1, 0, 0, 0, 1, 0, 0, 1};
+    resets = '{0, 150, 400};
+    chain_case("closed 1 cycle after the third", chain_base(CHAIN_LEAD), resets, accepts, backs);
+    resets = '{0, 150, 399};
+    chain_case("closed 2 cycles after the third", chain_base(CHAIN_LEAD), resets, accepts, backs);
+    resets = '{0, 150, 398};
+    chain_case("closed 3 cycles after the third", chain_base(CHAIN_LEAD), resets, accepts, backs);
+    // lane 3 asks 172 crossings back, lanes 0 to 2 from 169 to 163
+    resets = '{0, 518, 519};
+    accepts = '{-20, 300, 517, 519, 530};
+    backs = '{0, 0, 170, 0, 0};
+    chain_case("late window cut", chain_base(CHAIN_LEAD), resets, accepts, backs);
+    resets = '{0, 200, 201};
+    accepts = '{-30, 150, 200, 201, 230};
+    backs = '{0, 1, 0, 0, 2};
+    chain_case("accept in the middle one's cycle", chain_base(CHAIN_LEAD), resets, accepts, backs);
+    resets = '{0, 100, 200, 300};
+    accepts = '{-20, 50, 100, 150, 200, 250, 310};
+    backs = '{0, 0, 1, 0, 0, 2, 0};
+    chain_case("chain of four", chain_base(CHAIN_LEAD), resets, accepts, backs);
+    // accepts about every 120 cycles through the 520 cycles after the third, absent ones (160 crossings back) and
+    // far-ahead ones (5 crossings ahead, so lanes 1 and 2 start more than F ahead) among them, each set up in an entry
+    // that an earlier window freed; none of these may show incomplete
+    resets = '{0, 90, 180};
+    accepts = '{-30, 60, 200, 320, 440, 560, 680};
+    backs = '{0, 0, 160, -5, 160, -5, 0};
+    chain_case("setups after the third", chain_base(CHAIN_LEAD), resets, accepts, backs);
+    chain_end("incomplete");
+  endtask
+
+  // a lane that joins at the first counter reset of a chain counts it as one of the chain
+  // Lane 3, then lane 1, is stopped and released so that it joins at the first counter reset, and then every lane
+  // joins at it after rst_lhc_n. The windows opened before the middle one are cut by the third like those of lanes
+  // that renumber there; a lane that did not count the join would keep them open until the slots after the middle
+  // one.
+  task automatic test_chain_join();
+    longint base;
+    int resets [$];
+    int accepts [$];
+    int backs [$];
+    chain_begin();
+    stop_lane(3);
+    wait_cycles(PHASES * 200);
+    resets = '{0, 150, 330};
+    accepts = '{-20, 1, 60, 150, 151, 300, 340};
+    backs = '{0, 0, 1, 0, 0, 2, 0};
+    chain_case("lane 3 joins at the first", chain_base(CHAIN_LEAD), resets, accepts, backs, 3);
+    stop_lane(1);
+    wait_cycles(PHASES * 200);
+    resets = '{0, 60, 120};
+    accepts = '{-10, 1, 30, 60, 61, 100, 125};
+    backs = '{0, 1, 0, 0, 0, 1, 0};
+    chain_case("lane 1 joins at the first", chain_base(CHAIN_LEAD), resets, accepts, backs, 1);
+
+    // after rst_lhc_n every lane joins at the first counter reset of the chain; frames of the new epoch are kept
+    // under their own event numbers
+    wait_frames(3000);
+    pulse_resets(1'b1, 1'b0, 1'b0, 1'b0);
+    kept_frames.delete();
+    header_cycle.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_window(lane, chain_offsets[lane], chain_lengths[lane]);
+      set_dead_time(lane, 0);
+    end
+    base = chain_base(CHAIN_LEAD);
+    chain_joined_from = '{default: base};
+    resets = '{0, 150, 330};
+    accepts = '{0, 1, 60, 150, 151, 300, 340};
+    backs = '{0, 0, 1, 0, 0, 2, 0};
+    chain_case("every lane joins at the first after rst_lhc_n", base, resets, accepts, backs);
+    chain_end("chain join");
+  endtask
+
+  // crossings ended early (Hit readout engine interface, Crossings ended early)
+  // Each case puts a counter reset, or two close ones, in one phase of crossing X, with hits in X-2, X-1, X and the
+  // first crossings after it, more than a crossing keeps in some lanes. An accept in X-1 reads X-3 to X, one in the
+  // first short crossing 0 reads it, and one after the counter resets reads crossings 0 to 7. Besides the frame
+  // check, every record is matched to the pulse that made it, by lane, strip, numbering, crossing number and fine
+  // time. A lane that is not joined when X ends gets one hit in X and none in the crossings before it, because its
+  // grouping of bins before the join, and so its HIT_OVERFLOW count, is not specified. The cases are 660 cycles
+  // apart, so no three renumbering counter resets come within 520 cycles.
+  localparam int EARLY_LEAD = 40;
+  localparam int EARLY_SPACING = PHASES * 220;
+  localparam int EARLY_HITS_MAX = 5;
+
+  string early_pulses [string];
+  int early_cases = 0;
+  int early_records = 0;
+  int early_overflows = 0;
+  int early_wrong = 0;
+
+  function automatic string early_key(longint numbering, int lane, int strip, int number, int fine);
+    return $sformatf("%0d/%0d/%0d/%0d/%0d", numbering, lane, strip, number, fine);
+  endfunction
+
+  // count hits in the crossing that starts at start, phases long, each on a free strip at a random bin
+  function automatic void early_hits(int lane, longint start, int phases, longint numbering, int number, int count);
+    int strip;
+    int fine;
+    for (int k = 0; k < count; k++) begin
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        strip = $urandom_range(STRIPS - 1);
+        fine = $urandom_range(2 * phases - 1);
+        if (strip_free(lane, strip, 2 * start + fine)) begin
+          schedule_pulse(lane, strip, 2 * start + fine, $urandom_range(8, 1), 1'b0, 1'b0);
+          early_pulses[early_key(numbering, lane, strip, number, fine)] = "";
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // every record of an accept's frame against the pulses planned in the accept's numbering
+  task automatic early_check(string label, longint at, longint numbering, bit [LANES-1:0] present);
+    int index;
+    int position;
+    int count;
+    logic [31:0] words [$];
+    logic [31:0] record;
+    index = event_at(at);
+    if (index < 0 || !kept_frames.exists(index)) begin
+      fail($sformatf("early %s: the accept at cycle %0d has no frame", label, at));
+      early_wrong++;
+      return;
+    end
+    words = kept_frames[index];
+    position = FRAME_FIXED_WORDS - 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count = words[2][5 * lane +: 5];
+      if (present[lane] && words[1][16 + lane]) begin
+        fail($sformatf("early %s: lane %0d absent from the accept at cycle %0d, which keeps it", label, lane, at));
+        early_wrong++;
+      end
+      for (int k = 0; k < count && position < words.size() - 1; k++) begin
+        record = words[position];
+        position++;
+        early_records++;
+        if (record[30]) early_overflows++;
+        if (!early_pulses.exists(early_key(numbering, lane, record[17:11], record[29:18], record[10:8]))) begin
+          fail($sformatf("early %s: lane %0d record %h (crossing %0d strip %0d fine %0d) of the accept at cycle %0d matches no hit",
+                         label, lane, record, record[29:18], record[17:11], record[10:8], at));
+          early_wrong++;
+        end
+      end
+    end
+  endtask
+
+  // lanes: stopping at the counter reset, joining at it, released 2 cycles before it (acc_clear high there)
+  task automatic early_case(string label, int phase, int second, bit [LANES-1:0] stopping = '0,
+                            bit [LANES-1:0] joining = '0, bit [LANES-1:0] clearing = '0);
+    int number;
+    int ends;
+    int count;
+    longint start;
+    longint reset;
+    longint last;
+    longint previous;
+    longint earlier;
+    longint middle;
+    longint later;
+    longint starts [$];
+    int lengths [$];
+    longint numberings [$];
+    int numbers [$];
+    early_cases++;
+    number = crossing_number(cycle) + EARLY_LEAD;
+    start = crossing_start(number);
+    previous = grid_base;
+    reset = start + phase;
+    last = reset + second;
+    ends = (phase < PHASES - 1) ? phase + 1 : PHASES;
+    bcr_plan[reset] = 1'b1;
+    if (second > 0) bcr_plan[last] = 1'b1;
+
+    // crossings after the counter resets
+    starts = '{reset + 1};
+    lengths = '{(second > 0) ? second : PHASES};
+    numberings = '{reset};
+    numbers = '{0};
+    if (second > 0) begin
+      starts.push_back(last + 1);
+      lengths.push_back(PHASES);
+      numberings.push_back(last);
+      numbers.push_back(0);
+    end
+    starts.push_back(last + 1 + PHASES);
+    lengths.push_back(PHASES);
+    numberings.push_back(last);
+    numbers.push_back(1);
+
+    // hits: more than X keeps in lane 0, as many in lane 1
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (joining[lane] || clearing[lane]) begin
+        early_hits(lane, start, ends, previous, number, 1);
+      end else begin
+        early_hits(lane, start - 2 * PHASES, PHASES, previous, number - 2, $urandom_range(EARLY_HITS_MAX));
+        early_hits(lane, start - PHASES, PHASES, previous, number - 1, $urandom_range(EARLY_HITS_MAX));
+        count = (lane == 0) ? ends + 1 + $urandom_range(1) : (lane == 1) ? ends : $urandom_range(EARLY_HITS_MAX);
+        early_hits(lane, start, ends, previous, number, count);
+      end
+      if (stopping[lane] || clearing[lane]) continue;
+      foreach (starts[k])
+        early_hits(lane, starts[k], lengths[k], numberings[k], numbers[k], $urandom_range(EARLY_HITS_MAX, 1));
+    end
+
+    // accepts: X-3 to X, the first crossing 0 when there are two counter resets, then crossings 0 to 7
+    earlier = start - PHASES + 1;
+    accept_plan[earlier] = orbit_mod(number - 1);
+    middle = reset + 1;
+    if (second > 0) accept_plan[middle] = 2;
+    later = last + 1 + PHASES * 3 + 1;
+    accept_plan[later] = 2;
+    $display("early %s: counter reset at cycle %0d, phase %0d of crossing %0d%s", label, reset, phase, number,
+             (second > 0) ? $sformatf(", another at cycle %0d", last) : "");
+
+    // lane requests around the counter reset
+    wait_until(reset - JOIN_SURE - 16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!joining[lane] || !stop_lane_req[lane]) continue;
+      stop_lane_req[lane] = 1'b0;
+      model.lane_arm(lane, cycle);
+      close_stop(lane_record[lane]);
+    end
+    wait_until(reset - 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!clearing[lane]) continue;
+      stop_lane_req[lane] = 1'b0;
+      model.lane_arm(lane, cycle);
+      close_stop(lane_record[lane]);
+    end
+    for (int lane = 0; lane < LANES; lane++) if (stopping[lane]) stop_lane(lane, 1'b0);
+
+    wait_until(later + CHAIN_REACH + PHASES * 12);
+    wait_frames(3000);
+    early_check(label, earlier, previous, stopping);
+    if (second > 0) early_check(label, middle, reset, '0);
+    early_check(label, later, last, '0);
+  endtask
+
+  task automatic test_early_crossings();
+    int errors_before;
+    longint first_cycle;
+    longint released;
+    longint first;
+    longint reset;
+    longint starts [2];
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    set_coin_latency(2);
+    configure_all(-2, 8, 0);
+    background_per_mille = 0;
+    coin_per_mille = 500;
+    orbit_on = 1'b0;
+    keep_frames = 1'b1;
+    kept_frames.delete();
+    early_pulses.delete();
+    start_numbering(20);
+    wait_cycles(PHASES * 20);
+
+    early_case("phase 0", 0, 0);
+    wait_cycles(EARLY_SPACING);
+    early_case("phase 1", 1, 0);
+    wait_cycles(EARLY_SPACING);
+    early_case("phase 2", 2, 0);
+    wait_cycles(EARLY_SPACING);
+    early_case("phase 0, then 1 cycle later", 0, 1);
+    wait_cycles(EARLY_SPACING);
+    early_case("phase 1, then 2 cycles later", 1, 2);
+    wait_cycles(EARLY_SPACING);
+    early_case("phase 2, then 1 cycle later", 2, 1);
+    wait_cycles(EARLY_SPACING);
+    early_case("phase 1, lanes 2 and 3 stop", 1, 0, 4'b1100);
+    wait_cycles(EARLY_SPACING);
+    early_case("phase 0, lane 2 joins, lane 3 released 2 cycles before", 0, 0, '0, 4'b0100, 4'b1000);
+    wait_cycles(EARLY_SPACING);
+    early_case("phase 1, lane 3 joins", 1, 0, '0, 4'b1000);
+    wait_cycles(EARLY_SPACING);
     quiet_lanes();
+    wait_frames(3000);
+    wait_cycles(200);
+    check_overflow_counts();
+
+    // rst_lhc_n: a counter reset while it is asserted, one 3 cycles after the release, which joins no lane, and one
+    // in phase 0 of crossing 20 of that numbering, which the lanes join; the windows are at their reset values
+    fork
+      pulse_resets(1'b1, 1'b0, 1'b0, 1'b0);
+      begin
+        wait_cycles(LHC_RESET_CYCLES / 2);
+        bcr_plan[cycle + 2] = 1'b1;
+      end
+    join
+    released = cycle;
+    for (int lane = 0; lane < LANES; lane++) model.lane_arm(lane, released);
+    model.unaligned_either = 1'b1;
+    first = released + 3;
+    bcr_plan[first] = 1'b1;
+    reset = first + 1 + PHASES * 20;
+    bcr_plan[reset] = 1'b1;
+    starts = '{reset + 1, reset + 1 + PHASES};
+    for (int lane = 0; lane < LANES; lane++) begin
+      early_hits(lane, reset, 1, first, 20, 1);
+      for (int k = 0; k < 2; k++) early_hits(lane, starts[k], PHASES, reset, k, $urandom_range(EARLY_HITS_MAX, 2));
+    end
+    accept_plan[first + 1 + PHASES * 10] = 8;
+    accept_plan[reset + 1 + PHASES * 2 + 1] = 0;
+    accept_plan[reset + 1 + PHASES * 3 + 2] = 1;
+    $display("early rst_lhc_n: released at cycle %0d, counter resets at cycles %0d and %0d", released, first, reset);
+    wait_until(reset + 1);
+    model.unaligned_either = 1'b0;
+    wait_until(reset + CHAIN_REACH + PHASES * 20);
+    wait_frames(3000);
+    early_check("rst_lhc_n", reset + 1 + PHASES * 2 + 1, reset, '0);
+    early_check("rst_lhc_n", reset + 1 + PHASES * 3 + 2, reset, '0);
     drain(8000);
     account_epoch(1'b1);
-    $display("chains: %0d cases, %0d windows: %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d; %0d records; %0d against the interface, %0d against the model, %0d frames later than the table; errors %0d; in %0d cycles",
-             chain_cases, chain_windows, chain_row_names[0], chain_row_windows[0], chain_row_names[1],
-             chain_row_windows[1], chain_row_names[2], chain_row_windows[2], chain_row_names[3], chain_row_windows[3],
-             chain_row_names[4], chain_row_windows[4], chain_row_names[5], chain_row_windows[5], chain_row_names[6],
-             chain_row_windows[6], chain_row_names[7], chain_row_windows[7], chain_records, chain_wrong,
-             chain_model_wrong, chain_late, errors - errors_before, cycle - first_cycle);
+    check_overflow_counts();
+    $display("early crossings: %0d cases, %0d records matched to their hits, %0d with the overflow flag, %0d wrong; errors %0d; in %0d cycles",
+             early_cases + 1, early_records, early_overflows, early_wrong, errors - errors_before, cycle - first_cycle);
   endtask
 
   // settings that a test may leave behind, back to their first values for the next test of a run
@@ -4079,6 +4463,9 @@ module hre_tb;
       "counter_resets": fork test_counter_resets(); join
       "early_reset": fork test_early_reset(); join
       "chains": fork test_chains(); join
+      "incomplete": fork test_incomplete(); join
+      "chain_join": fork test_chain_join(); join
+      "early_crossings": fork test_early_crossings(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1,0 +1,1 @@
+s/^\( *map_hit_next\[s\] = hit\[s\]\) & keep;/\1;/

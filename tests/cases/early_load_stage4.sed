@@ -1,0 +1,1 @@
+s/^\( *assign load = line_start\)\[5\];/\1[4];/

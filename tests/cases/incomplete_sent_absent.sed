@@ -1,0 +1,1 @@
+s/^\( *window_late\[head\]\) || window_incomplete\[head\],/\1,/

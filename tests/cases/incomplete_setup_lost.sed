@@ -1,0 +1,1 @@
+s/^\( *window_incomplete_next\[tail\] = \)1'b0;/\1stage_lost[tail];/

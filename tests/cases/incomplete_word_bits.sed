@@ -1,0 +1,1 @@
+s/event_unaligned, 2'd0, incomplete}/event_unaligned, incomplete, 2'd0}/
