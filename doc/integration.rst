@@ -15,21 +15,23 @@ edge. Ports, registers and protocols are specified in Hit readout engine
 interface, and the floorplan, clocking, scan and power grid are derived in
 Hit readout engine implementation plan.
 
-Release 1.5 is release 1.4 with one change of function in the lane's window
-selector, made by an ECO on release 1.4's routed lane that adds 84 cells
-beside it and moves no other cell. The top's own layout, the outline, pins,
-pin order, floorplan, power grid and constraints of both levels are those of
-release 1.4. It is not a metal-only change: the lane's front-end layers
-change too (section Mask change list). The figures below are from the layouts
-of release 1.4, which its release run R045 built from a clean clone of commit
-f1d6a28, unless run R048 (release 1.5, from a clean clone of commit f152e25)
-or another run is named beside them. R048 measured again every figure that
-the change moves: lane setup slack +0.274 ns and block +0.611 ns at the slow
-corner, flat setup +0.410 ns, flat hold +0.093 ns, recovery and removal
-+0.659 and +0.924 ns (slow) and +2.591 and +0.314 ns (fast), ``clk_lhc``
-insertion 2.847 ns and skew 0.451 ns at the slow corner, the sampling spread
-0.333 ns at most, the lane's power 9.02 mW and the block's 49.24 mW, and 84
-more cells in each lane (20,234).
+Release 1.6 has the function of release 1.5 with two faults mended (Hit
+readout engine design review, DR38 and DR46). A crossing that a counter reset
+ends early keeps the true crossing numbers and fine times of its records, and
+a window that a third chained counter reset closes early is flagged
+incomplete in the frame (section Event frames). Release 1.6 is a full mask
+set. Both levels are built again from the RTL, inside release 1.5's outline
+and with its pins in the same order, so the chip's floorplan takes it in
+release 1.5's place. The sign-off of each level checks its ports, pins, pin
+order and outline against a start DEF that holds release 1.5's outline, rows,
+macros and pins, and ``make supply-pins`` checks its supply pins against the
+same start.
+
+The outline, pins and supply straps below are those of the final layouts of
+release 1.4 in its release run R045, which releases 1.5 and 1.6 keep. Other
+figures named with run R045 were measured on release 1.4's layouts and are
+given as a guide. Release 1.6's layouts are new, and its release run measures
+their timing, clock, power and scan figures again (see run R052).
 
 Outline
 -------
@@ -54,8 +56,9 @@ Outline
      - ``VDD``, ``VSS`` on TopMetal2
 
 The outlines and pin counts are those of the final DEF of both levels in run
-R045. The hand-off LEF views of both levels, the lane's being the one that
-the top was built against, have the same size and the same signal pins, each
+R045, and release 1.6's frozen check holds both levels to them. The hand-off
+LEF views of both levels, the lane's being the one that the top was built
+against, have the same size and the same signal pins, each
 on the same layer and at the same centre as in the DEF. The lane's pins are
 reached only through the top and are listed here for reference.
 
@@ -68,7 +71,9 @@ release 1.3's final layout has it, and the strip pins below the lanes' own, so
 all 428 pins, the two supplies included, equal those of release 1.3's final
 DEF in layer, shape and position. The sign-off of run R045 finds no change of
 ports, pins, pin order or outline against release 1.3 at either level, and its
-LVS of the block compared 428 ports. Positions are pin centres in um from the
+LVS of the block compared 428 ports. Release 1.5 kept these pins, and the
+frozen check of release 1.6 compares its ports, pins and pin order with
+those of release 1.5 at both levels. Positions are pin centres in um from the
 block's south-west corner, along the edge (x on the north and south edges, y
 on the west and east edges). Bit 0 of every bus lies at its west or south end.
 
@@ -177,10 +182,13 @@ lane's own strip pin. Every strip pin passes a port buffer (``sg13g2_buf_1``)
 in the row under the lanes before it reaches the lane. The specification's
 sampling spread of 0.4 ns within a lane is counted from the block's strip
 pins, so skew between the strips of one layer outside the block adds to it.
-``make sampling-spread`` measured at most 0.332 ns at the slow corner and
-0.104 ns at the fast corner, both in lane 1 (run R045), which leaves 0.068 ns
-at the slow corner for the skew between the strips of one layer outside the
-block.
+In release 1.4's layouts ``make sampling-spread`` measured at most 0.332 ns at
+the slow corner and 0.104 ns at the fast corner, both in lane 1 (run R045).
+Release 1.6 stands each strip's first sampling stages in a column over its
+pin and clocks them from a branch of their own (Hit readout engine
+implementation plan, section Clocks and modes). Its spread, and so the margin
+left for the skew between the strips of one layer outside the block, comes
+from the release run (see run R052).
 
 Supplies and power grid
 -----------------------
@@ -232,9 +240,11 @@ of only 2 um around each lane, so that they reach past the lanes to the row
 of strip buffers under them. Over the top's three SRAMs the Metal5 straps are
 48 um apart, so that the top's signals can cross the derandomizers on Metal5
 between them. The widths, pitches and counts above are those of the final
-DEF of both levels in run R045. The supply pins of both hand-off LEF views
-are the same straps, 14 ``VDD`` and 15 ``VSS`` on TopMetal1 in the lane and
-24 ``VDD`` and 23 ``VSS`` on TopMetal2 in the block.
+DEF of both levels in run R045. ``make supply-pins`` holds release 1.6's
+supply pins to those of release 1.5, which are the same straps. The supply
+pins of both hand-off LEF views are the same straps too, 14 ``VDD`` and 15
+``VSS`` on TopMetal1 in the lane and 24 ``VDD`` and 23 ``VSS`` on TopMetal2
+in the block.
 
 The PDK's rule TM2.bR requires 5 um between TopMetal2 shapes wider than 5 um
 that run side by side for more than 50 um, in straps and rings alike. The
@@ -318,15 +328,16 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` in run R045. The check times
-the top with the four lanes' netlists and extracted wires, from each clock pin
-to the clock pin of every register and SRAM. The wires are scaled by 1.11 at
-the slow corner (1.08 V, 125 C), 1.00 at the typical corner (1.20 V, 25 C) and
-0.89 at the fast corner (1.32 V, -40 C). Insertion is the latest arrival at
-any register or SRAM. Skew is the spread across the flops of the top and all
-four lanes, without the SRAMs, which may be clocked early or late on purpose.
-The limits are those of Hit readout engine implementation plan, section
-Timing budgets.
+The figures were measured by ``make clock-check`` on release 1.4's layouts in
+run R045, and release 1.6's come from its release run (see run R052). The
+check times the top with the four lanes' netlists and extracted wires, from
+each clock pin to the clock pin of every register and SRAM. The wires are
+scaled by 1.11 at the slow corner (1.08 V, 125 C), 1.00 at the typical corner
+(1.20 V, 25 C) and 0.89 at the fast corner (1.32 V, -40 C). Insertion is the
+latest arrival at any register or SRAM. Skew is the spread across the flops of
+the top and all four lanes, without the SRAMs, which may be clocked early or
+late on purpose. The limits are those of Hit readout engine implementation
+plan, section Timing budgets.
 
 .. list-table::
    :header-rows: 1
@@ -667,61 +678,126 @@ readout engine interface, section Stop and restart.
        fragments and record store are cleared, and the lane joins at the
        first counter reset sampled at least 8 cycles after the gate opened.
 
+Event frames
+------------
+
+The block sends one frame for each admitted accept on ``ro_*``, one word a
+``clk_ro`` cycle while ``ro_ready`` is high. Word 0 holds the word count, and
+the frame ends with a CRC-32 over its words. The format is specified in Hit
+readout engine interface, section Event frame. Release 1.6 keeps the words and
+their order, and gives a meaning to bits 3:0 of word 1, which release 1.5 sent
+as zero. Records of a crossing that a counter reset ends early carry their own
+crossing number and fine time, and the crossing keeps up to one record for
+each of its phases, the last with the overflow flag when hits were dropped
+(Hit readout engine interface, section Crossings ended early).
+
+Lane incomplete bits
+~~~~~~~~~~~~~~~~~~~~
+
+A window is closed early only when a third renumbering counter reset follows
+the one two before it by less than 520 ``clk_lhc`` cycles, that is three
+counter resets within 173 crossings, where the orbit has 3,564. The lane then
+closes the windows opened before the middle one that are still open, and the
+frames of their events flag the lane incomplete. The outcome of each chain of
+counter resets is given in Hit readout engine interface, section History
+marks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word 1 bits
+     - Field
+     - Meaning to a receiver
+   * - 19:16
+     - lane absent
+     - the lane sends no records, because it took no part in the accept or
+       its window starts before its history mark
+   * - 15:12
+     - lane late
+     - the accept came after the stream had passed the window's first
+       crossings, whose records are missing
+   * - 11:8
+     - lane overflow
+     - some record of the lane carries the overflow flag
+   * - 3:0
+     - lane incomplete
+     - the lane closed its window before the stream had read its range, so
+       records may be missing. The lane sends the records it took, and its
+       late bit is clear even when the window was also late.
+
+A lane may be flagged incomplete with no record missing, for example when the
+crossings it had not read held no hits. A receiver written for release 1.5,
+which sent these bits as zero, must now read them.
+
+Inside the block each lane reports a fragment's flags to the builder on its
+three ``frag_flags`` pins, which stay as they were, so the incomplete flag
+takes a code of its own and no pin (Hit readout engine interface, section
+Lane ports). The builder decodes the code into word 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frag_flags`` bits 2:1
+     - Fragment
+     - Word 1
+   * - 00
+     - normal
+     - no bit
+   * - 01
+     - late
+     - lane late
+   * - 10
+     - absent
+     - lane absent
+   * - 11
+     - incomplete
+     - lane incomplete
+
+Bit 0 of ``frag_flags`` is the overflow flag in every code. An absent
+window never has the late or overflow flag, and an incomplete one is never
+absent, so the code 11 was free.
+
 Scan and test
 -------------
 
 The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``.
 Chains 0 to 3 are the top's, and chain 4 + 2i + k is chain k of lane i. Every
-flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The spare
-flops, 24 in each lane and 23 in the top, are in no chain. The chain lengths
-are those of the chain lists that run R045 wrote when it stitched the chains
-after placement, with the three registers of release 1.5's ECO spliced into
-lane chain 0 after ``u_window.age_previous`` (the ECO's chain list, which
-``flow/eco_chains.py`` follows through its netlist). The shift cycles were
-measured by ``make scan-shift`` on the final netlists in run R048, in which
-every chain passed its pattern through.
-Every clock gate passes ``clk_scan`` while ``scan_en`` is 1, so the gates
-leave the chains as they are.
+flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The flow
+stitches each level's chains by location after its first global placement
+and lists every chain with its flops. Release 1.6's new registers are
+stitched with the others, and the spare flops of the islands are in no chain.
+The flop count and shift cycles of each chain are those of the release run's
+scan-shift check, which passes a pattern through every chain on the final
+netlists (see run R052). Every clock gate passes ``clk_scan`` while
+``scan_en`` is 1, so the gates leave the chains as they are.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Level
-     - Flops
      - Head
      - Lockup latch
-     - Shift cycles
    * - 0
      - top
-     - 692
      - rising edge
      - ``scan_lockup_0`` between the ``clk_cfg`` and ``clk_lhc`` trees
-     - 692
    * - 1, 2
      - top
-     - 692 each
      - rising edge
      -
-     - 692
    * - 3
      - top
-     - 691
      - rising edge
      - ``scan_lockup_1`` between the ``clk_lhc`` and ``clk_ro`` trees
-     - 691
    * - 4, 6, 8, 10 (lane chain 0)
      - lane
-     - 1,925 each
      - 48 falling-edge flops
      -
-     - 1,924
    * - 5, 7, 9, 11 (lane chain 1)
      - lane
-     - 1,921 each
      - rising edge
      -
-     - 1,921
 
 The two lockup latches are ``sg13g2_dllrq_1`` with their reset tied
 inactive, placed in the top where a chain passes from one clock tree to
@@ -800,8 +876,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from the final databases and
 committed files, lists each view with the checksums of its sources, and reads
-every view back once. Each level has 15 views, and from release 1.5 on a
-mask change list against the release before (section Mask change list).
+every view back once. Each level has 15 views.
 
 .. list-table::
    :header-rows: 1
@@ -863,21 +938,6 @@ mask change list against the release before (section Mask change list).
      - every name matches, no end without a constraint
      - slack, and the ports without a delay (clocks, resets, strips, stops)
 
-Mask change list
-~~~~~~~~~~~~~~~~
-
-``LEVEL_mask_changes.txt`` compares the level's GDS with release 1.4's, layer
-by layer, for the chip's mask order: for every layer of the kit's layer
-table, its shapes in each release and the shapes that differ, compared
-flattened by exact geometry. It is made by ``scripts/mask_changes.py`` and
-read back by making the comparison again and matching the table. A
-metal-only release may change only metal and via layers, and the list fails
-otherwise. Release 1.5 changes every layer of the lane, so its lists name the
-front-end layers' changes beside the others' and pass (run R048: in the lane, 824 Activ shapes and 2,704 Metal3
-shapes among the rest, with TopVia1, TopMetal1 and TopMetal2 unchanged). The
-block's list holds the lanes' changes, since the top's own layout is release
-1.4's.
-
 The SPEF corners share one extraction because the PDK's extraction rules
 hold one process corner. The read-back lists the arcs of each Liberty view
 in its log folder, by pin, and fails a view in which a pin other than those
@@ -931,7 +991,8 @@ spare flops' clocks are tied low by a tie cell by design. From commit 7e192ed on
 the read-back leaves out such a pin, as the placed check does, and every one
 of the 36 lines passes. The views of
 release 1.3 were written from its release commit in run R037, and those of
-releases 1.2, 1.1 and 1.0 in runs R032, R025 and R021.
+releases 1.2, 1.1 and 1.0 in runs R032, R025 and R021. Release 1.6's views
+are written and read back by its release run (see run R052).
 
 Timing the block in the chip
 ----------------------------
@@ -1010,12 +1071,14 @@ but not judged, since this chip has no tree of its own.
 Open items
 ----------
 
-The sign-off command passes both levels in run R045 (30 checks at the lane and
-31 at the block), and every hand-off view reads back. One item stands on the
-pending list, a fault of the sign-off command and not of the design: its power
-check weighs each clock-pin state of an SRAM by the product of its enable
-pins' duties, which puts every SRAM low (the ring at 0.715 mW against 2.439 mW
-from its accesses, run R045). ``make sram-power`` stands in for those figures.
+Release 1.6's sign-off of both levels and the read-back of its views are made
+by its release run (see run R052). Release 1.4's sign-off passed both levels
+in run R045 (30 checks at the lane and 31 at the block). One item stands on
+the pending list, a fault of the sign-off command and not of the design: its
+power check weighs each clock-pin state of an SRAM by the product of its
+enable pins' duties, which puts every SRAM low (the ring at 0.715 mW against
+2.439 mW from its accesses, run R045). ``make sram-power`` stands in for those
+figures.
 
 The hand-off views have these known limits.
 

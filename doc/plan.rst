@@ -547,12 +547,13 @@ data flow.
        ``frag_*``, ``stat_*`` and ``scan_*`` grouped by interface
 
 Both macros are almost as wide as the lane, so all vertical traffic between
-the south band and the north edge runs in the side channels beside them.
-From release 1.6 the channels beside the macros hold no cells. With the
-window selector's logic placed in the east channel, the route of release
-1.6's netlist overflowed there by 1 to 20 tracks (run R050). The blockage
-takes about 55,500 um\ :sup:`2` of rows, so the other rows hold the scan
-netlist at about 61% in place of 56%. The floorplan check's utilization
+the south band and the north edge runs in the side channels beside them. From
+release 1.6 the channels beside the macros hold no logic cells, and their
+blockage is cut round the spare islands that stand there (section Spare
+cells). With the window selector's logic placed in the east channel, the route
+of release 1.6's netlist overflowed there by 1 to 20 tracks (run R050). The
+blockage takes about 55,500 um\ :sup:`2` of rows, so the other rows hold the
+scan netlist at about 61% in place of 56%. The floorplan check's utilization
 does not count the blockage.
 
 A strip's column of sampling stages is 35 sites wide, on the pitch of 37 sites
@@ -575,7 +576,11 @@ check recovery half a cycle after its release.
 - Height. The core height is the number of whole rows that holds the scan
   netlist's cell area at 56% beside the macros and their halos. At 360,948
   um\ :sup:`2` of cells and 275,541 um\ :sup:`2` of macros and halos this is
-  282 rows, 1,065.96 um of core and 1,073.52 um of die.
+  282 rows, 1,065.96 um of core and 1,073.52 um of die. The chip's
+  floorplan keeps this outline, so from release 1.6 the lane's rows are
+  fixed at 282 (``core_rows``) and the floorplan reads the utilization that
+  follows from them. Sized from its own cell area, release 1.6's netlist
+  would have taken 283 rows (run R051).
 - Area. The outline is 937,827 um\ :sup:`2`, against 953,023 um\ :sup:`2` in
   release 1.0. The cell area fell by 7,816 um\ :sup:`2` (2.1%) because
   synthesis now maps at its higher effort, which gives 16,937 cells in place of
@@ -1405,28 +1410,28 @@ where fewer than 50 cells were left out of reach is small.
 
 The gates follow what the changes of releases 1.3 and 1.5 mapped to. Of
 release 1.3's 102 cells (section Functional ECO), 29 were buffers, 18
-``nand2b``, 10 ``nand3``, 9 ``nand2``, 9 ``and2``, 8 ``a21o`` and 7
-inverters, and the remaining 12 were of seven kinds used once to three
-times. Release 1.5's change mapped to 83 cells, 23 ``and2``, 18 ``nand2b``,
-16 ``nand2``, 11 inverters, 11 ``a21o``, one ``nand3`` and three flops, and
-one inverter more read renumber beside them (section ECO of release 1.5).
-Most of release 1.3's buffers were its repair's, so the island weighs
-``and2``, ``nand2b`` and ``nand2`` most. The rarer kinds are made from these
-by De Morgan's rules. The top keeps fewer ``and2`` and ``nand2``, because
-with the lane's mix the clock tree stage's shift clock balance ended with
-the ``clk_ro`` tree 0.27 ns late (R049).
+``nand2b``, 10 ``nand3``, 9 ``nand2``, 9 ``and2``, 8 ``a21o`` and 7 inverters,
+and the remaining 12 were of seven kinds used once to three times. Release
+1.5's change (section Chained counter resets) mapped to 83 cells, 23 ``and2``,
+18 ``nand2b``, 16 ``nand2``, 11 inverters, 11 ``a21o``, one ``nand3`` and
+three flops, and one inverter more read renumber beside them (Hit readout
+engine releases, section Release 1.5). Most of release 1.3's buffers were its
+repair's, so the island weighs ``and2``, ``nand2b`` and ``nand2`` most. The
+rarer kinds are made from these by De Morgan's rules. The top keeps fewer
+``and2`` and ``nand2``, because with the lane's mix the clock tree stage's
+shift clock balance ended with the ``clk_ro`` tree 0.27 ns late (R049).
 
 Every input is tied low by the island's own ``sg13g2_tielo`` cells, at most
 eight pins each, since the library's fanout limit is 8. A full island's
-``sg13g2_tiehi`` is left with its output open for a change that needs a 1.
-The spare flop's reset pin is tied low, so it is held in reset and its output
-is 0 in every simulation, and its clock pin is tied low, so it is no sink of
-a clock tree. It sits in no scan chain. The cells are named ``spare_II_CC``
+``sg13g2_tiehi`` is left with its output open for a change that needs a 1. The
+spare flop's reset pin is tied low, so it is held in reset and its output is 0
+in every simulation, and its clock pin is tied low, so it is no sink of a
+clock tree. It sits in no scan chain. The cells are named ``spare_II_CC``
 (island and cell), take their row's orientation, and are marked firm and
 don't-touch, as are their tie nets, so that no later stage (repair, clock
-tree, hold repair, the ECO stage, decap and fill) sizes, moves, buffers or
-removes them. Spare outputs carry no net, so they hold no wire and no
-antenna.
+tree, hold repair, the repair on the routed wires, decap and fill) sizes,
+moves, buffers or removes them. Spare outputs carry no net, so they hold no
+wire and no antenna.
 
 The window table
 ~~~~~~~~~~~~~~~~
@@ -1599,6 +1604,18 @@ The project's own checks cover what the sign-off command does not measure.
      - Setup slack of the window selector's registers by group (window
        entries, stream match, marks and ages, descriptors), at least 0.5 ns at
        the slow corner. A register whose D is tied is counted apart.
+   * - ``make supply-pins``
+     - The layer and every shape of each level's ``VDD`` and ``VSS`` pins
+       against the start of the frozen check (section RTL status), which
+       the sign-off's frozen check leaves out.
+   * - ``make spare-report``
+     - Reach of the logic cells to the spare islands by region, and the
+       window table's neighbourhood by kind (section Spare cells).
+   * - ``make chains``
+     - The bench's runs ``chains``, ``incomplete``, ``chain_join`` and
+       ``early_crossings`` (chained counter resets, incomplete windows, a
+       lane joining in a chain and crossings ended early) on the RTL and the
+       netlists.
    * - ``make reset-release``
      - Recovery and removal from each region's release flop, which must reach
        every register of its region and no other.
@@ -1635,8 +1652,9 @@ its checks and ``make check-floorplan``, the equivalence check of the placed
 netlist against the RTL, the sign-off command's early checks on the lane's
 placement and the top's synthesized netlist, every bad-input case
 (``make ci-cases``) and ``make sync-delay``. ``make signoff`` builds both
-levels to GDS, runs the whole sign-off of the lane and then of the top, and
-then the own checks. Every check that the project writes must be seen to fail
+levels to GDS from the RTL, runs the whole sign-off of the lane and then of
+the top, each with the frozen check of section RTL status, and then the own
+checks. Every check that the project writes must be seen to fail
 once on a bad input, which is kept under ``tests/cases/``.
 
 Windows ahead of their accept
@@ -1685,15 +1703,17 @@ from taking a record of a new crossing number that falls inside its range.
 In release 1.4 the count marked only the latest counter reset, so a window
 opened before the first of two renumbering counter resets less than 520
 cycles apart was closed only at the slots after the second, and could take
-records written between the two (design review, DR27). Release 1.5 follows
-the stream back across two counter resets (section Chained counter resets).
+records written between the two (design review, DR27). From release 1.5 the
+lane follows the stream back across two counter resets (section Chained
+counter resets).
 
 RTL change
 ~~~~~~~~~~
 
 The change lies in the window selector alone. Release 1.3 made it as a patch
 on a copy of the release 1.2 RTL and an ECO on the routed lane (Hit readout
-engine releases, section Release 1.3), and release 1.4 carries it in the RTL. Each part of it moves the next state of a few registers of each window
+engine releases, section Release 1.3), and from release 1.4 it stands in the
+RTL. Each part of it moves the next state of a few registers of each window
 table entry.
 
 .. list-table::
@@ -1714,65 +1734,27 @@ the window range when the accept enters that entry. Under it the state's next
 value is CLOSED or PENDING, whose bit 0 is 1 in both, unless the entry's
 fragment is taken in the same cycle, which returns the entry to FREE (bit 0
 is 0). Bit 0 in the formula keeps that case. The late flag's next value under
-the setup enable is 0 in release 1.2. Both formulas therefore equal the
-patched RTL's next state in every state, reachable or not, and equivalence is
-proved register by register against the patched RTL synthesized afresh.
+the setup enable is 0 in release 1.2. Both formulas therefore equal the RTL's
+next state in every state, reachable or not.
 
 Functional ECO
 ~~~~~~~~~~~~~~
 
-This is how release 1.3 made the change, and the spare cells of release 1.4
-are drawn from it (section Spare cells). Synthesis computes no patch, so the edits are made by hand from the table
-above. The new logic is written as a small module of its own, synthesized
-with the lane's libraries and settings, and its cells are instantiated in the
-routed lane of release 1.2. Each of its inputs is found in the database by
-query, at the pins that carry the signal in release 1.2:
-
-.. list-table::
-   :header-rows: 1
-
-   * - signal
-     - pin that carries it
-   * - age, 12 bits, and the age stage's renumber flag
-     - Q of those registers
-   * - the count's phase, 2 bits
-     - Q of the sampler's phase registers
-   * - absent check
-     - D of an entry's absent register, which loads the check whole
-   * - stream fresh, renumber
-     - D of the start stage registers that load them every cycle
-   * - setup enable of each entry
-     - GATE of the entry's setup clock gate
-   * - next state, late, previous flag of each entry
-     - D of those registers
-   * - in range and past of each entry
-     - D of the stage registers
-
-Each changed register's D pin is moved to the new logic's output, and the
-old net stays as the new logic's input. No register, clock gate or cell of
-release 1.2 is removed, resized or moved, and the clock tree is untouched.
-The new cells are placed at the nearest free sites to the pins they join,
-taking only filler cells' places. Only the nets whose pins changed are routed
-again, and setup, slew and hold on the new paths are repaired on them alone.
-The new gates end the stream match, which is the lane's longest path, so
-setup repair may size them and buffer their nets, with a margin of 0.35 ns
-that gives back the slack they take.
-
-The ECO's own targets follow from this change. The added logic maps to 67
-cells, and repair may buffer each of their outputs once, so at most 134 cells
-are added. No cell is removed, resized or moved. The nets whose pins change
-are the 67 outputs of the new cells, the 73 nets of release 1.2 that they read
-and the nets of the repair buffers, about 175 in all, and the router may move
-as many neighbours again, so at most 400 nets are routed again. The top's
-layout does not change.
+Release 1.3 made this change on its routed lane by a functional ECO, and the
+spare islands' mix of gates draws on it (section Spare cells). The new logic
+was synthesized as a small module with the lane's libraries and settings and
+mapped to 67 cells. With the buffers and delay cells of its setup and hold
+repair, release 1.3 added 102 cells to the lane and removed, resized or moved
+none (Hit readout engine releases, section Release 1.3). The flow stage that
+made it stands in release 1.3's commit (8f76bfc).
 
 Chained counter resets
 ----------------------
 
-Release 1.5 closes every window at the slots written after the first
+The lane closes every window at the slots written after the first
 renumbering counter reset that follows its accept, whatever counter resets
-come after it (Hit readout engine interface, section History marks). The lane
-already counts two marks back: the mark count follows the latest counter
+come after it (Hit readout engine interface, section History marks). It
+counts two marks back: the mark count follows the latest counter
 reset, and the previous mark's count takes over the one before when a new
 one comes, so that windows opened between them find the older slots. Both
 counts reach 519 exactly when the stream reaches the first slot written after
@@ -1830,50 +1812,10 @@ Register change
 
 The entry's clock gate is enabled by every renumbering counter reset and by
 the entry's setup, so the fresh flag can move to it. Every register of
-release 1.4 keeps its next state except these, so the RTL change is the
-patch of the window selector alone, and equivalence is proved register by
-register against the patched RTL synthesized afresh.
-
-ECO of release 1.5
-~~~~~~~~~~~~~~~~~~
-
-The change is made on release 1.4's routed lane by a scripted stage
-(``flow/spare_eco.tcl``). The stage finds every join by query in the lane's
-netlist and proves each by its function: renumber on D of
-``start_previous``, stream fresh on D of ``start_fresh``, the previous
-mark's count from the Q pins of ``previous_cycles``, and in each entry the
-setup enable (the GATE pin of its setup clock gate), the previous and fresh
-flags, and the entry's "not cut" term. That term leaves registers and joins
-the stream match as its early input, so the patched term does not lengthen
-the stream's late path through the slot's crossing number. Five of the eight
-entries carry it in the other polarity, which the ECO's wrapper of the new
-logic takes. The fresh flag's D pin takes the new next state, its clock pin
-moves from the setup gate's leaf net to the entry gate's, and the three
-registers take a ``clk_lhc`` leaf net, a reset net and the scan enable near
-``age_previous`` and are spliced into its chain right after it, which makes
-that chain three flops longer (1,925).
-
-The new logic maps to 83 cells of the spare islands' kinds, about seven for
-each entry and the rest shared, three of them registers. Renumber's net already drives
-8 inputs, the library's fanout limit, so one inverter more reads it from its
-source. The change was meant for the metal layers alone, with every cell
-taken from the spares. The window selector lies along the lane's north band,
-where five islands stand with 35 gates, and its inputs lie about 500 um
-apart, so most cells would come from islands 500 um south across the macros'
-keep-out. Three mappings to the spares missed setup by 1.8 to 2.8 ns at the
-slow corner, and none kept its legs within the antenna budget of 140 um
-(R047). The change is therefore carried by 84 new cells beside the window
-selector, placed at the nearest free sites to their pins, which take only
-fill's places. No start cell is moved, resized or removed, and every layer
-above the cells may change.
-
-The ECO's goals follow from this. 84 cells are added and none removed,
-resized or moved. The nets whose pins change are the 84 new cells' outputs
-and the release 1.4 nets that they read or drive, about 70 (five for each
-entry, with its two clock leaf nets, and the shared inputs, the register
-bits of the previous mark's count, the clock, reset and scan nets), about
-155 in all, and the router may move as many neighbours again, so at most 320
-nets are routed again.
+release 1.4 keeps its next state except these, so the change lies in the
+window selector alone. Release 1.5 made it by an ECO on release 1.4's routed
+lane (Hit readout engine releases, section Release 1.5). From release 1.6
+it stands in the RTL, and both levels are synthesized and laid out with it.
 
 Crossings ended early and incomplete windows
 --------------------------------------------
@@ -2080,10 +2022,23 @@ one failing test of the window selector found on the way; each change is
 listed in Hit readout engine releases, and the RTL is frozen again at release
 1.2. Release 1.3 kept that RTL as it was, and its change of function was a
 patch on a copy (section Windows ahead of their accept), made in the layout by
-an ECO. Release 1.4 folds the patch into the RTL and the testbench, whose
-function is that of release 1.3, and builds both levels from them again. The die area limits of each level hold the outlines of release 1.0, and
-the block's sign-off configuration adds the goals of release 1.1 (at most
-5,000,000 um\ :sup:`2` and an outline between 2.4:1 and 2.6:1) and of
-release 1.2 (at most 120 mW at the bench's workload). Release 1.4's
-configurations add the frozen check of release 1.3's outline, pins and pin
-order.
+an ECO. Release 1.4 folded the patch into the RTL and the testbench and built
+both levels from them again. Release 1.5 made its change (section Chained
+counter resets) in the same way, as a patch and an ECO on release 1.4's
+routed lane. Release 1.6 folds that patch into the RTL and the testbench and
+reopens the RTL for two faults, DR46 and DR38 of Hit readout engine design
+review, whose changes are those of section Crossings ended early and
+incomplete windows. Both levels are built from the RTL alone for a full mask
+set, and no change is made on the routed layout of an earlier release.
+
+The die area limits of each level hold the outlines of release 1.0, and the
+block's sign-off configuration adds the goals of release 1.1 (at most
+5,000,000 um\ :sup:`2` and an outline between 2.4:1 and 2.6:1) and of release
+1.2 (at most 120 mW at the bench's workload). The configurations of release
+1.6 keep the ports, pins, pin order and outline of release 1.5 at both
+levels. The frozen check starts from a DEF of each level that holds release
+1.5's outline, rows, macros and pins, written by ``scripts/outline_def.py``
+and kept in the tree, so that no earlier release is rebuilt for it. ``make
+frozen-start`` writes both DEFs again from release 1.5 rebuilt from its
+commit (e6fca81). The frozen check compares signal pins only, so ``make
+supply-pins`` compares each level's supply pins with the same start.
