@@ -544,13 +544,16 @@ wiring of a change through them was not judged.
        middle one would be cut at the middle one's slots and take the records
        written between the two.
      - medium
-     - The ``lost`` register records that case at the third counter reset,
-       and every window opened before the middle one is cut at once. The
-       interface states the outcome, with the records that are then missing
-       and no flag.
-     - ``+test=chains`` (three within 520 cycles); the mutant case
-       ``tests/cases/chain_lost_never.sh``
-     - passing (R048)
+     - Release 1.5: the lost register records that case at the third counter
+       reset, and every window opened before the middle one is cut at once.
+       Release 1.6 keeps the cut and flags each such window incomplete in
+       frame word 1 bits 3:0 unless it closed with all its records by the
+       cycle after the third (Hit readout engine interface, section History
+       marks).
+     - +test=chains and +test=incomplete on the RTL and the final netlists;
+       make release-1.5-tests (217 errors on release 1.5); the mutant cases
+       tests/cases/chain_lost_never.sh and incomplete_*.sh
+     - passing (R052)
    * - DR39
      - Two renumbering counter resets inside the accept's pipeline (in the
        accept's cycle and the next, or one of them and the cycle that loads
@@ -644,12 +647,19 @@ wiring of a change through them was not judged.
        crossing's overflow flag can be lost (a counter reset in phase 0 of
        crossing 324, with four hits in crossing 322).
      - low
-     - Not changed in release 1.5, whose change is made in the metal layers
-       and is limited to the window selector. The interface states that
-       such records are not specified, and the bench keeps hits away from
-       those crossings.
-     - none; listed among the known limitations
-     - open
+     - Release 1.6: the hit map loads at the start of each crossing as seen
+       at the pins (a six-stage record of crossing starts in the sampler,
+       rewritten at a counter reset), so every record keeps its true crossing
+       number and fine time, and a crossing ended after L phases keeps up to
+       L hits with the overflow flag on the L-th (Hit readout engine
+       interface, section Crossings ended early). The bench's guard is taken
+       out.
+     - +test=early_crossings (a counter reset in each phase, pairs one and
+       two cycles apart, more hits than slots, a lane stopping and joining,
+       acc_clear and rst_lhc_n) on the RTL and the final netlists; make
+       release-1.5-tests (135 errors on release 1.5); the mutant cases
+       tests/cases/early_*.sh
+     - passing (R052)
    * - DR47
      - A third renumbering counter reset less than 520 cycles after the
        first (counter resets at 0, 90 and 180 cycles). For up to 520 cycles
@@ -674,7 +684,7 @@ wiring of a change through them was not judged.
        entries freed by earlier windows, with each frame's absent, late and
        incomplete bits checked against the model; a bad-input case in
        ``tests/cases/`` in which the set wins at setup
-     - open
+     - passing (R052)
    * - DR48
      - The frozen check keeps the ports, pins, pin order and outline of
        release 1.5, but its pin comparison covers signal pins only and
@@ -689,12 +699,11 @@ wiring of a change through them was not judged.
        comparison. (The lane's TopMetal1 supply pins are met only by the
        top, which is built again with them.)
      - medium
-     - A short own check compares the layer and every shape of the ``VDD``
-       and ``VSS`` pins of each level's final layout with those of its start
-       DEF and fails on any difference.
-     - ``make own-checks`` on the release run; a bad-input case with one
-       TopMetal2 strap of the block's start moved by 1 um
-     - open
+     - make supply-pins compares the supply pins of both levels with the
+       frozen start and is one of the own checks.
+     - make supply-pins in make signoff; the bad-input case
+       tests/cases/supply_pins_moved.sh (one VDD strap moved by 30 um)
+     - passing (R052)
    * - DR49
      - The interface's table of counter reset chains gives the row of a third
        counter reset less than 520 cycles after the one two before it to
@@ -713,7 +722,7 @@ wiring of a change through them was not judged.
        after the first, and the text below it names both cases.
      - ``+test=chains`` with a window opened between the first and the
        middle counter reset
-     - open
+     - passing (R052)
    * - DR50
      - The pitch rests on the input of ``sg13g2_nand2_1`` (0.2418
        um\ :sup:`2`, about 240 um of 0.20 um wire at the kit's ratio of
@@ -730,18 +739,15 @@ wiring of a change through them was not judged.
        layers. The two kinds are 246 of the lane's 600 spare gates and took
        41 of release 1.5's 84 cells.
      - high
-     - The reach is derived from the smallest input that a change may use,
-       and measured to the spare cell that a leg ends on rather than to the
-       island's centre. Either the lattice is laid for ``A_N`` (181 um of
-       wire, about 105 um of reach at the factor of 1.3 with a margin of a
-       quarter), or each island holds its ``nand2b_1`` and ``and2_1`` cells
-       at its centre and a change takes ``A_N`` and the ``and2_1`` inputs
-       only on legs that meet their own gate area. The derivation in section
-       Spare cells and the fix of DR36 are corrected with it.
+     - Each island holds an antenna diode (sg13g2_antennanp) that a change
+       can join to a long leg in the metal layers (the top's small islands
+       between the strip pins have no room for one). The reach is still
+       counted to the island's centre and not judged kind by kind.
      - ``make spare-report`` with each kind's reach measured to the cell and
        judged against its own gate area; the stricter antenna deck (``make
        antenna-strict``) on a spare probe whose legs are routed in detail
-     - open
+     - open in part: the diodes are in (R052); the reach by kind is not, and
+       the probe's legs stand in the pending list
    * - DR51
      - The island script takes the macros with their halos, the keep-outs and
        the guards as obstacles, but not the placement blockage that release
@@ -756,14 +762,12 @@ wiring of a change through them was not judged.
        Spare cells (the region table and The window table) still puts
        islands and the stage registers in the channels.
      - medium
-     - The island script reads the level's placement blockages as keep-outs,
-       the lane's settings allow no island beside the macros, and section
-       Spare cells gives the side channels no islands and places the window
-       table's islands beside its registers where they now stand.
-     - the lane's spare report, failing on a spare cell inside a placement
-       blockage, with a bad-input case in ``tests/cases/`` that puts one
-       there; ``check_placement`` of the placement stage
-     - open
+     - The side channels' blockage is cut round the islands that stand in it,
+       so that they are legal and no other cell enters the channels (run
+       R051).
+     - check_placement of the placement stage, which failed on the islands
+       under the whole blockage (R051); make spare-report
+     - passing (R052)
    * - DR52
      - The two halves of release 1.6's lane layout were never built together.
        R049's islands were built on commit 5e7a089 without the side-channel
@@ -779,15 +783,13 @@ wiring of a change through them was not judged.
        settings, the placement stage or the Makefile. The tree therefore
        places the lane at the draw that R049 saw fail.
      - medium
-     - Both levels are built once from the tree that holds both changes, and
-       the plan and the records take their figures from that build. The
-       lane's draw is either set in its flow settings and passed to global
-       placement, or the default draw is shown to route with the blockage,
-       and the plan says which.
+     - Both levels were built together from the tree that holds both changes
+       (R051), and the release run R052 takes its figures from one build. The
+       lane is placed at the default draw, which routes with the blockage.
      - a build of both levels to GDS from that tree, with the route stage's
        global route, ``make spare-report``, ``make sampling-spread``, ``make
        window-slack`` and ``make check-floorplan`` on it
-     - open
+     - passing (R051, R052)
    * - DR53
      - The floorplan check takes the lane's free area as the core less the
        macros and their halos. It leaves out the 55,453 um\ :sup:`2` of rows
@@ -808,7 +810,8 @@ wiring of a change through them was not judged.
        the pending misses with its figure, and the plan says which.
      - ``make check-floorplan`` on the lane's placement, with a bad-input
        case in which a blockage takes rows from the free area
-     - open
+     - open: 56.3% of the core less macros and halos, 61.6% of the rows open
+       to cells (R052); listed among the known limitations
    * - DR54
      - The route stage aims its decap cells at half of the free row area
        counted over every row of the lane, so the rows under the side
@@ -824,7 +827,7 @@ wiring of a change through them was not judged.
        it stays half of the free area that cells can use.
      - the route stage's decap figures, with the spare report or the
        floorplan check failing on a decap cell inside a placement blockage
-     - open
+     - open: listed among the known limitations
    * - DR55
      - Section Spare cells says that a change through one spare at the
        greatest distance needs about 0.55 ns of setup slack, while the
@@ -840,7 +843,7 @@ wiring of a change through them was not judged.
        the budget table, the over-constraint and the check.
      - ``make spare-probe`` with one spare of each kind at the reach; ``make
        window-slack``
-     - open
+     - open: listed among the known limitations
    * - DR56
      - The top keeps a smaller island mix because one build with the lane's
        mix stopped in the clock tree stage, with the ``clk_ro`` tree 0.269 ns
@@ -858,4 +861,5 @@ wiring of a change through them was not judged.
      - the top's clock tree stage on three placement draws with the lane's
        island mix; a bad-input case in which the ``clk_ro`` tree is late
        with no delay cell in front of its mux
-     - open
+     - open: the release build's clock tree stage passed with the top's mix
+       (R052); listed among the known limitations

@@ -1365,10 +1365,10 @@ and registers by query, and legalization places the cells around them.
      - none
      - no rows
    * - lane side channels
-     - small ones, and full ones for the window table
-     - a full island takes 69 of the channels' 70.6 um, and the east
-       channel beside the record store carries the lane's busiest vertical
-       traffic
+     - small ones, and full ones for the window table, in gaps cut in the
+       channels' blockage
+     - the channels hold no logic cells and carry the lane's vertical
+       traffic; a full island takes 70.08 of their 70.6 um
    * - lane sampler rows
      - any, at least 2 um clear of each first sampling stage
      - the first stages' strip wires make the sampling spread; the second
@@ -1398,15 +1398,16 @@ where fewer than 50 cells were left out of reach is small.
      - two ``sg13g2_buf_2``, three ``sg13g2_nand2b_1``, four
        ``sg13g2_and2_1``, three ``sg13g2_nand2_1``, two ``sg13g2_a21o_1``,
        two ``sg13g2_inv_2``, one ``sg13g2_nand3_1``, one
-       ``sg13g2_sdfrbpq_1``, five ``sg13g2_tielo`` and one ``sg13g2_tiehi``:
-       24 cells, 68.64 um
+       ``sg13g2_sdfrbpq_1``, one ``sg13g2_antennanp``, five ``sg13g2_tielo``
+       and one ``sg13g2_tiehi``: 25 cells, 70.08 um
      - as the lane with three ``sg13g2_and2_1`` and two ``sg13g2_nand2_1``:
-       22 cells, 64.32 um
+       23 cells, 65.76 um
    * - small
      - one each of ``sg13g2_buf_2``, ``sg13g2_nand2b_1``, ``sg13g2_and2_1``,
-       ``sg13g2_nand2_1``, ``sg13g2_inv_2`` and ``sg13g2_tielo``: 6 cells,
-       12.96 um
-     - as the lane
+       ``sg13g2_nand2_1``, ``sg13g2_inv_2``, ``sg13g2_antennanp`` and
+       ``sg13g2_tielo``: 7 cells, 14.40 um
+     - as the lane without the diode, which leaves no room between two strip
+       pins: 6 cells, 12.96 um
 
 The gates follow what the changes of releases 1.3 and 1.5 mapped to. Of
 release 1.3's 102 cells (section Functional ECO), 29 were buffers, 18
@@ -1420,6 +1421,13 @@ repair's, so the island weighs ``and2``, ``nand2b`` and ``nand2`` most. The
 rarer kinds are made from these by De Morgan's rules. The top keeps fewer
 ``and2`` and ``nand2``, because with the lane's mix the clock tree stage's
 shift clock balance ended with the ``clk_ro`` tree 0.27 ns late (R049).
+
+The antenna diode serves a later leg that runs beyond the budget of the input
+that it ends on. The reach is derived from ``sg13g2_nand2_1``'s input (about
+240 um of wire at the kit's ratio of 200), while ``A_N`` of
+``sg13g2_nand2b_1`` allows about 181 um and the inputs of ``sg13g2_and2_1``
+about 192 um, and it is counted to the island's centre (DR50). A change in
+the metal layers joins the island's diode to such a leg.
 
 Every input is tied low by the island's own ``sg13g2_tielo`` cells, at most
 eight pins each, since the library's fanout limit is 8. A full island's
@@ -1441,8 +1449,10 @@ of releases 1.3 and 1.5 moved hold at least the 84 cells of release 1.5's
 change by kind. These registers are each entry's state, late, fresh and
 previous registers and the stage in-range and past registers, 56 in all.
 Islands are added beside the register with the fewest island cells within
-140 um until every kind is there. They may stand in the side channels, where
-the stage registers and the entries' setup clock gates stand.
+140 um until every kind is there. In release 1.6 the entries' registers stand
+along the north band above the record store and the stage registers south of
+the ring, and the islands on the lattice and those added for reach already
+hold every kind, so none is added for the table (R052).
 
 Checks
 ~~~~~~
@@ -1466,7 +1476,7 @@ project's checks leave out a spare flop only while its clock and its scan
 enable are both tied, so a clocked spare that is not stitched fails flat
 timing in ``shift``.
 
-Release 1.6's layouts have these islands (R049):
+Release 1.6's layouts have these islands (R052):
 
 .. list-table::
    :header-rows: 1
@@ -1475,33 +1485,32 @@ Release 1.6's layouts have these islands (R049):
      - Lane
      - Top
    * - islands: on the lattice, added, for the window table
-     - 48: 24, 21, 3 (18 small)
-     - 55: 46, 9, 0 (22 small)
+     - 42: 23, 19, 0 (15 small)
+     - 56: 47, 9, 0 (21 small)
    * - spare cells, area
-     - 828, 8,666 um\ :sup:`2`
-     - 858, 9,101 um\ :sup:`2`
+     - 795, 8,078 um\ :sup:`2`
+     - 931, 9,729 um\ :sup:`2`
    * - utilization of the free area after global placement, without and
        with spares
-     - 55.9%, 57.3%
+     - 56.3%, 57.5%
      -
    * - farthest logic cell from an island, final layout
-     - 135.6 um
-     - 133.8 um
+     - 135.3 um
+     - 135.7 um
 
 What the spares can carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane's 30 full and 18 small islands hold 138 ``and2``, 108 ``nand2b``,
-108 ``nand2``, 78 buffers, 78 inverters, 60 ``a21o``, 30 ``nand3`` and 30
-flops. A change of release 1.5's size, mapped onto the islands beside the
-window selector by ``make spare-probe`` on the final lane, met setup at the
-slow corner with +0.243 ns and left hold at the fast corner at +0.092 ns,
-but 64 of its 198 legs ran beyond 140 um, the longest 373 um (R049). The
-change's joins stand in two groups about 200 um apart, the entries' flags
-in the north band and the stage registers and setup clock gates in the east
-channel, and repeaters ran out of free buffers between them. Such a change
-therefore still needs legs beyond the antenna budget, or more buffers in
-the east channel than its congestion allows.
+``make spare-report`` gives the capacity of each level by kind. A change of
+release 1.5's size, mapped onto the islands beside the window selector by
+``make spare-probe`` on the final lane, meets setup at the slow corner
+(+0.485 -> +0.483 ns) and keeps hold at the fast corner at +0.072 ns, but 71
+of its 198 legs run beyond 140 um, the longest 586 um (R051, and the same on
+the release's layout in R052). The change joins the entries' flags along the north band
+above the record store to the stage registers south of the ring, about 430
+um apart across the macros, and repeaters run out of free buffers between
+them. Such a change therefore still needs legs beyond the budget, each with
+an island's diode, or new cells.
 
 Verification
 ------------

@@ -1,6 +1,337 @@
 Hit readout engine releases
 ===========================
 
+Release 1.6
+-----------
+
+Release 1.6 is a respin of release 1.5 for the chip's next full mask set.
+Release 1.5's change of the window selector is now part of the RTL and the
+testbench, and the ECO stage, the patches and the sign-off configurations of
+release 1.5 have left the tree; release 1.5 rebuilds from its commit,
+e6fca81. Two outcomes that broke the rule that no event is lost or corrupted
+beyond those flagged are fixed (DR38, DR46), both levels are built afresh
+from their sources with a new spare plan and a new sampler layout, and the
+outline, pins and pin order of both levels are those of release 1.5, which
+the frozen check of each level shows.
+
+Changes of function
+~~~~~~~~~~~~~~~~~~~
+
+A counter reset sampled in phase 0 or 1 of crossing X ends X early, after
+one or two phases (Hit readout engine interface, section Crossings ended
+early). The lane loaded its hit map whenever its phase count read 0, and the
+count follows the pins two cycles late, so around such a counter reset the
+loads came 4 or 2 cycles apart in place of 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter reset in
+     - release 1.5
+     - release 1.6
+   * - phase 0 of X
+     - crossing X-2 takes four picks: its fourth hit comes out numbered X-1
+       with an X-2 fine time and its third record has no overflow flag; hits
+       in phase 0 of X-1 are lost without a flag; fine times of X-1 come out
+       2 bins early and those of X 4 bins late
+     - every record carries its true crossing number and fine time; X, one
+       phase long, keeps one hit, and a second sets the overflow flag on the
+       first and counts in ``HIT_OVERFLOW``
+   * - phase 1 of X
+     - X-1 takes only two picks, so a third hit is dropped with the overflow
+       flag on the second; hits in phase 2 of X-1 come out twice; hits of X
+       come out 2 bins late and numbered X-1
+     - as above, X being two phases long and keeping two hits
+   * - phase 2 of X
+     - correct
+     - the same
+
+A third renumbering counter reset less than 520 cycles after the one two
+before it (Hit readout engine interface, section History marks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window opened
+     - release 1.5
+     - release 1.6
+   * - before the first counter reset of the three
+     - closed within 3 cycles after the third, without the records that the
+       stream had not read, and no flag
+     - the same records, and the lane's incomplete bit set in frame word 1
+       (bits 3:0, one a lane) unless the window had closed with all its
+       records by the cycle after the third
+   * - between the first and the middle one
+     - could take, or close at, a slot of the older numbering, with no flag
+     - cut at the third's own cycle and flagged incomplete
+   * - between the middle one and the third
+     - as for two counter resets
+     - the same
+   * - accepted after the third, absent or far ahead
+     - absent or late
+     - the same, never incomplete (DR47)
+
+A lane's ``frag_flags`` carry the new outcome as code 11 of bits 2:1, which
+release 1.5 never sent, and the late bit of an incomplete lane is not sent.
+The counter reset at which a lane joins counts as one of a chain, as release
+1.5's interface already stated, and a test now covers it.
+
+Spare plan
+~~~~~~~~~~
+
+Release 1.5's change found five islands and 35 gates beside the window
+selector, whose inputs lie about 500 um apart (R047). Release 1.6 lays its
+islands for a reach of 135 um on a 270 um lattice, since legalization still
+moves cells after them, counts the ports as points to reach, and adds an
+island beside the farthest point until every logic cell of the level is
+within 140 um of one (Hit readout engine implementation plan, section Spare
+cells). Full islands hold the kinds that the changes of releases 1.3 and 1.5
+mapped to, with an antenna diode for a later leg beyond the budget of the
+smallest spare input (DR50); small islands, of one cell of each of five
+kinds, go where a full one does not fit, in the lane's side channels and
+between the top's strip pins. Islands stand in the window selector's band,
+in the sampler rows clear of every sampling stage, in the side channels,
+whose blockage is cut round them (DR51), and in the top's corridor under the
+derandomizers. Extra full islands beside the window table bring each needed
+kind up to the count of release 1.5's change. ``make spare-report`` gives
+capacity by kind and reach by region, and fails on a cell beyond 140 um or a
+kind short beside the window table.
+
+.. list-table:: Spare islands, release 1.6 against the islands of release 1.4, which release 1.5 kept (R052, R049)
+   :header-rows: 1
+
+   * - Figure
+     - lane 1.4 and 1.5
+     - lane 1.6
+     - top 1.4 and 1.5
+     - top 1.6
+   * - islands, spare cells
+     - 24, 336
+     - 42, 795
+     - 23, 322
+     - 56, 931
+   * - logic cells beyond 140 um of an island
+     - 1,687
+     - 0
+     - 2,489
+     - 0
+   * - farthest logic cell (um)
+     - 354.7
+     - 135.3
+     - 2,553.6
+     - 135.7
+   * - utilization of the free area, without and with spares
+     - 0.558, 0.564
+     - 0.563, 0.575
+     -
+     -
+
+Beside the window table (within 140 um of its 56 registers) the lane's
+islands hold 26 ``and2``, 20 ``nand2b``, 20 ``nand2``, 14 inverters, 12
+``a21o``, 6 ``nand3`` and 6 flops, where release 1.5's change mapped to 23,
+18, 16, 12, 11, 1 and 3. The lane's islands stand 5 in the sampler rows, 1 in
+the side channels, 17 in the window selector's band and 19 elsewhere; the
+top's 11 in the corridor, 14 in the strip buffer row and 31 elsewhere. A
+probe maps a change of release 1.5's size onto the islands beside the window
+selector in the metal layers alone (``make spare-probe``, R051): setup
++0.485 -> +0.483 ns and hold +0.093 -> +0.072 ns, but 71 of its 198 legs run
+beyond 140 um, the longest 586 um, because the window table's entry flags
+stand north of the record store and its stage registers south of the ring,
+about 430 um apart. That aim is missed and listed in ``signoff/pending``.
+
+Sampling spread
+~~~~~~~~~~~~~~~
+
+Run R042 traced release 1.4's rise from 0.202 to 0.332 ns to two causes,
+and release 1.6 fixes each (R050). The placer had drawn the falling-edge
+first stages together at their shared clock inverter, up to 600 um from their
+pins, so the strip wires differed; each strip's four stages now stand in a
+column over its pin in the four lowest rows, placed by script and held. The
+rising-edge stages hung on 18 leaves of different depths among other
+registers and the falling-edge ones on six copies of an inverter; the first
+stages now take a clock branch of their own, with a leaf buffer for the
+rising-edge stages of four strips and an inverter and a matched leaf for the
+falling-edge ones, tapped where the lane's other registers arrive. The
+falling-edge first stages also take a reset net of their own, since the
+columns put them at the end of the lane's reset tree. ``make sampling-parts``
+splits the spread into the strip delay, the clock arrival and the offset
+between the edges.
+
+.. list-table:: Sampling spread at the slow corner, worst lane (R052 against R042 and R048)
+   :header-rows: 1
+
+   * - Part
+     - release 1.4/1.5
+     - release 1.6
+   * - strip delay from the block pin
+     - 0.249 ns
+     - 0.062 ns
+   * - clock arrival over the first stages
+     - 0.106 ns
+     - 0.061 ns
+   * - rising-edge stages after falling-edge ones
+     - 0.03 to 0.10 ns
+     - 0.047 to 0.052 ns, of which 0.049 to 0.054 ns at the lane's clock pin
+   * - sampling spread, lanes 0 to 3
+     - 0.304, 0.333, 0.306, 0.301 ns
+     - 0.114, 0.118, 0.117, 0.120 ns
+
+What remains of the offset between the edges is made by the top's tree at the
+lane's clock pin, which release 1.6 does not change.
+
+Window selector slack
+~~~~~~~~~~~~~~~~~~~~~
+
+The window selector's registers keep at least 0.5 ns of setup slack at the
+slow corner, about the cost of one spare stage at 140 um (R044), so that a
+later change in the metal layers there can take one. Setup repair times those
+registers with 0.5 ns more uncertainty, which it takes off again before any
+figure is read; the signed-off constraints are unchanged. The side channels
+beside the ring and the record store hold no logic, which had taken the
+window selector's cells into the east channel and overflowed the route there
+(R050). ``make window-slack`` gives the figure by register group and fails
+below 0.5 ns.
+
+.. list-table:: Window selector's setup slack at the slow corner, by register group (R052)
+   :header-rows: 1
+
+   * - Group
+     - registers
+     - release 1.6
+   * - window table entries
+     - 288
+     - 2.016 ns
+   * - stream match
+     - 75 (5 with a tied input, no path)
+     - 0.616 ns
+   * - marks and ages
+     - 117
+     - 1.365 ns
+   * - descriptors
+     - 25
+     - 2.996 ns
+
+Release 1.4's layout had 0.440 ns on the stream match (R050).
+
+Timing and power against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.6 against release 1.5
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 (R048)
+     - 1.6 (R052)
+   * - lane, block and flat setup slack, slow corner (ns)
+     - +0.274, +0.611, +0.410
+     - +0.515, +0.453, +0.241
+   * - lane, block and flat hold slack, fast corner (ns)
+     - +0.093, +0.129, +0.093
+     - +0.094, +0.121, +0.093
+   * - flat recovery and removal, slow and fast (ns)
+     - +0.659 / +0.924, +2.591 / +0.314
+     - +0.709 / +0.947, +2.673 / +0.328
+   * - ``clk_lhc`` insertion and skew, slow (ns)
+     - 2.847, 0.451
+     - 3.044, 0.290
+   * - ``clk_ro`` insertion and skew, slow (ns)
+     - 1.176, 0.035
+     - 1.338, 0.047
+   * - sampling spread, slow, worst lane (ns)
+     - 0.333
+     - 0.120
+   * - lane and block power, sign-off figure (mW)
+     - 9.02, 49.24
+     - 8.67, 47.98
+   * - the same with the SRAMs' joint states (mW)
+     - 11.04, 59.39
+     - 10.69, 58.13
+   * - static IR drop, lane and block
+     - 0.065%, 0.060%
+     - 0.041%, 0.120%
+   * - cells after routing, lane and top
+     - 20,234, 16,522
+     - 20,698, 17,524
+   * - spare cells, lane and top
+     - 336, 322
+     - 795, 931
+
+The lane's setup rises to +0.515 ns with the window selector's margin and
+the clear side channels (R050). The block's own setup and the flat setup
+fall, to +0.453 and +0.241 ns; the flat figure is the flow's extraction
+scaled by corner, and the worst flat path was not traced for this release.
+The clock skew across lanes and top falls to 0.290 ns, and the insertion
+rises by 0.20 ns; R050 saw a buffer before the top's clock mux and one more
+level before the lane gates, which R052 did not trace. Power falls by 1.26
+mW, 0.35 mW in each lane. The block's IR drop doubles, to 0.12% against the
+1.5% share; its cause was not traced.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+Every other outcome of Hit readout engine interface. The outline, pins, pin
+order and supply pins of both levels, the macros' places, the lane's 282
+rows, the power grid, the constraints of both modes, the scan ports and the
+number of chains.
+
+Sign-off of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_CORES=8`` from a clean clone of commit
+36e10ec (run R052) built both levels from their sources and passed both,
+with every own check, in 3,528 s:
+
+::
+
+    SIGNOFF PASS hre_lane: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hre_top: 31 passed; not applicable: rebuilt, faults, record
+    PASS sram power: block 58.13 mW (check 47.98 mW) <= 120 mW
+
+``make handoff`` wrote every view of both levels and both modes and read back
+36 of 36; a full mask set needs no mask change list. The release runs
+followed in the same clone:
+
+RELEASE_BLOCK
+
+The pending list holds two rows: ``spare_probe_legs``, the probe's legs
+beyond the antenna budget, and the power check's SRAM figures, whose reason
+starts with 'tool:'; tried again in R052, the check still puts the ring at
+0.715 mW against 2.439 mW from its accesses.
+
+Known limitations of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.5 below hold, but for DR38, DR46, the untested joining
+counter reset, the metal-only miss and the sampling spread's margin, which
+release 1.6 settles, and with these additions:
+
+- A window that a third chained counter reset cuts is flagged incomplete
+  even where no record was lost (its remaining crossings had no hits, or its
+  closing slot was read exactly two cycles after the third), and the late
+  flag of an incomplete lane is not sent.
+- A crossing ended early keeps only as many hits as it has phases; the others
+  are dropped with the overflow flag.
+- The spare probe's legs run beyond the 140 um budget (``spare_probe_legs``),
+  and the islands' reach is counted to the island's centre, while the
+  smallest spare input (``A_N`` of ``nand2b_1``) allows about 181 um of wire
+  (DR50); each island holds a diode for such a leg, but the reach is not
+  judged kind by kind.
+- The lane's utilization is 56.3% of the core less macros and halos, the
+  specification's figure, and 61.6% of the rows that may take cells, since
+  the side channels beside the ring and the record store hold no logic
+  (DR53). The decap target still counts those rows (DR54).
+- The change through one spare is costed at about 0.5 ns from ``buf_2`` and
+  ``nand2_1`` alone (DR55).
+- The top keeps a smaller island mix than the lane, because one build with
+  the lane's mix stopped in the shift clock balance, which cannot delay the
+  largest tree (DR56).
+- Lane mutants 28 (an entry's absent flag not reset) and 31 (a selector map
+  group not reset) survive, judged not visible at the pins but not proved;
+  18 and 104 (a synchronizer's first stage not reset) and 19 (the rate
+  counter's wrap, which ``make rate-saturation`` covers) survive too.
+- The block's IR drop rose to 0.12% and its flat setup fell to +0.241 ns,
+  neither traced.
+
 Release 1.5
 -----------
 
@@ -17,7 +348,9 @@ Three mappings to the spares missed setup and the legs' antenna budget
 **not a metal-only change**: the lane's front-end layers change too, and the
 metal-only miss stands in ``signoff/pending``. No cell of release 1.4 moves,
 the top's own layout is release 1.4's, and the block takes the new lane.
-Release 1.4 is commit 6139fae.
+Release 1.4 is commit 6139fae. Release 1.5 is commit e6fca81, where its ECO
+stage, patches and configurations stand; the commands named below are those
+of that commit.
 
 The fault and its outcome
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -87,3 +87,7 @@ R049,5e7a089,hre_top,final,48,17261,0.558,0.000,1.345,3.488,0.118,0,0,,3548.64x1
 R049,5e7a089,hre_lane,spare probe,48,,0.243,0.000,,,0.092,,,,873.60x1073.52,change of 83 cells on the spares beside the window selector: setup met; 64 of 198 legs over 140 um (longest 373 um)
 R050,5e7a089,hre_lane,final,48,20154,0.425,0.000,,,0.090,0,0,,873.60x1073.52,uncommitted working tree; sampler columns and branch; side channels clear; sign-off timing group +0.471/+0.096; sampling spread 0.087 to 0.105 ns slow; window selector 1.133 ns
 R050,5e7a089,hre_top,final,48,16724,0.520,0.000,1.492,3.475,0.136,0,0,,3548.64x1406.58,uncommitted working tree; top flow unchanged; sign-off timing group +0.459/+0.120; flat +0.520/+0.065; clk_lhc 3.323/0.554 ns
+R051,8078be8,hre_lane,final,48,20698,0.485,0.000,,,0.093,0,0,,873.60x1073.52,integrated layout (RTL and R049 and R050 changes) after five faults fixed at their causes
+R051,8078be8,hre_top,final,48,17524,0.241,0.000,,,0.118,0,0,,3548.64x1406.58,integrated layout; corridor one track short fixed with Metal5 at 0.05; lane kept at 282 rows
+R052,36e10ec,hre_lane,release,48,20698,0.515,0.000,,,0.094,0,0,401334,873.60x1073.52,make signoff PASS (30) from a clean clone; frozen against release 1.5 passes; 42 islands 0 cells beyond 140 um; lane 8.67 mW
+R052,36e10ec,hre_top,release,48,17524,0.453,0.000,,,0.121,0,0,309272,3548.64x1406.58,make signoff PASS (31); own checks pass; block 47.98 mW (58.13 joint states); sampling spread 0.120 ns; window selector 0.616 ns
