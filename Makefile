@@ -180,7 +180,8 @@ CI_LANE_MODEL := -D lane_model=rtl/lane/hre_lane.sv
 ci-signoff-top: $(TOP)/synth.v
 	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 
-ci-signoff-lane:
+# the lane's bench runs inside the top's synthesized netlist
+ci-signoff-lane: $(TOP)/synth.v
 	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
 ci-signoff: ci-signoff-top ci-signoff-lane
