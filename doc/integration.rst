@@ -182,13 +182,13 @@ lane's own strip pin. Every strip pin passes a port buffer (``sg13g2_buf_1``)
 in the row under the lanes before it reaches the lane. The specification's
 sampling spread of 0.4 ns within a lane is counted from the block's strip
 pins, so skew between the strips of one layer outside the block adds to it.
-In release 1.4's layouts ``make sampling-spread`` measured at most 0.332 ns at
-the slow corner and 0.104 ns at the fast corner, both in lane 1 (run R045).
 Release 1.6 stands each strip's first sampling stages in a column over its
 pin and clocks them from a branch of their own (Hit readout engine
-implementation plan, section Clocks and modes). Its spread, and so the margin
-left for the skew between the strips of one layer outside the block, comes
-from the release run (see run R052).
+implementation plan, section Clocks and modes). In its layouts ``make
+sampling-spread`` measured at most 0.120 ns at the slow corner (lane 3) and
+0.024 ns at the fast corner (lane 0), run R052, which leaves 0.280 ns of the
+specification's 0.4 ns for the skew between the strips of one layer outside
+the block. Release 1.4's layouts had 0.332 ns (run R045).
 
 Supplies and power grid
 -----------------------
@@ -328,8 +328,8 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` on release 1.4's layouts in
-run R045, and release 1.6's come from its release run (see run R052). The
+The figures were measured by ``make clock-check`` on release 1.6's layouts in
+its release run R052. The
 check times the top with the four lanes' netlists and extracted wires, from
 each clock pin to the clock pin of every register and SRAM. The wires are
 scaled by 1.11 at the slow corner (1.08 V, 125 C), 1.00 at the typical corner
@@ -350,27 +350,27 @@ plan, section Timing budgets.
      - Limit
    * - ``clk_lhc``
      - func
-     - 2.847 ns, 0.452 ns
-     - 1.751 ns, 0.259 ns
-     - 1.113 ns, 0.145 ns
+     - 3.044 ns, 0.290 ns
+     - 1.850 ns, 0.167 ns
+     - 1.174 ns, 0.107 ns
      - 5.1 ns, 0.7 ns
    * - ``clk_ro``
      - func
-     - 1.176 ns, 0.035 ns
-     - 0.721 ns, 0.014 ns
-     - 0.462 ns, 0.009 ns
+     - 1.338 ns, 0.047 ns
+     - 0.816 ns, 0.024 ns
+     - 0.514 ns, 0.012 ns
      - 2.7 ns, 0.5 ns
-   * - ``clk_cfg``, from the ``clk_lhc`` pin
+   * - ``clk_cfg``, from the ``clk_lhc`` pin``
      - func
-     - 2.649 ns, 0.012 ns
-     - 1.640 ns, 0.007 ns
-     - 1.068 ns, 0.006 ns
+     - 2.286 ns, 0.016 ns
+     - 1.405 ns, 0.010 ns
+     - 0.905 ns, 0.008 ns
      - none
    * - ``clk_scan``
      - shift
-     - 3.645 ns, 1.504 ns
-     - 2.228 ns, 0.927 ns
-     - 1.409 ns, 0.586 ns
+     - 4.338 ns, 2.110 ns
+     - 2.605 ns, 1.290 ns
+     - 1.625 ns, 0.828 ns
      - none
 
 The arrival ranges by region are given below for balancing the chip's trees
@@ -385,55 +385,55 @@ against the block.
      - Typical
      - Fast
    * - ``clk_lhc``
-     - top flops (2,284)
-     - 2.568 to 2.847 ns
-     - 1.578 to 1.751 ns
-     - 1.017 to 1.113 ns
+     - top flops (2,288)
+     - 2.778 to 3.044 ns
+     - 1.698 to 1.850 ns
+     - 1.086 to 1.169 ns
    * - ``clk_lhc``
-     - lane flops (4 x 3,843)
-     - 2.395 to 2.623 ns
-     - 1.493 to 1.647 ns
-     - 0.968 to 1.073 ns
+     - lane flops (4 x 3,868)
+     - 2.754 to 2.953 ns
+     - 1.683 to 1.821 ns
+     - 1.067 to 1.174 ns
    * - ``clk_lhc``
      - SRAM clock pins (19)
-     - 2.463 to 2.816 ns
-     - 1.529 to 1.738 ns
-     - 0.980 to 1.104 ns
+     - 2.776 to 2.905 ns
+     - 1.684 to 1.795 ns
+     - 1.060 to 1.148 ns
    * - ``clk_ro``
      - top flops (290)
-     - 1.141 to 1.176 ns
-     - 0.707 to 0.721 ns
-     - 0.453 to 0.462 ns
+     - 1.291 to 1.338 ns
+     - 0.792 to 0.816 ns
+     - 0.503 to 0.514 ns
    * - ``clk_ro``
      - SRAM clock pins (2)
-     - 0.982 to 1.174 ns
-     - 0.602 to 0.721 ns
-     - 0.382 to 0.460 ns
+     - 1.137 to 1.316 ns
+     - 0.690 to 0.803 ns
+     - 0.429 to 0.505 ns
    * - ``clk_cfg``
      - top flops (192)
-     - 2.637 to 2.649 ns
-     - 1.633 to 1.640 ns
-     - 1.062 to 1.068 ns
+     - 2.269 to 2.286 ns
+     - 1.395 to 1.405 ns
+     - 0.897 to 0.905 ns
    * - ``clk_scan``
-     - top flops (2,767)
-     - 2.141 to 3.645 ns
-     - 1.302 to 2.228 ns
-     - 0.822 to 1.409 ns
+     - top flops (2,771)
+     - 2.228 to 4.338 ns
+     - 1.315 to 2.605 ns
+     - 0.797 to 1.620 ns
    * - ``clk_scan``
-     - lane flops (4 x 3,843)
-     - 3.128 to 3.420 ns
-     - 1.934 to 2.124 ns
-     - 1.254 to 1.369 ns
+     - lane flops (4 x 3,868)
+     - 3.977 to 4.247 ns
+     - 2.375 to 2.575 ns
+     - 1.515 to 1.625 ns
    * - ``clk_scan``
      - SRAM clock pins (21)
-     - 3.164 to 3.613 ns
-     - 1.901 to 2.216 ns
-     - 1.190 to 1.400 ns
+     - 3.999 to 4.200 ns
+     - 2.371 to 2.550 ns
+     - 1.449 to 1.599 ns
 
 The forwarded clock's rising edge leaves on ``clk_cfg_out`` after the edge of
 its source at the block's pin by the delays below, early and late, as the
 flat timing check (``make flat-timing``, and the read-back of ``make
-handoff`` at the typical corner) reports them in run R045. The flat check
+handoff`` at the typical corner) reports them in run R052. The flat check
 reads the block's constraints, so the figures include the 5% derates, the
 slew of ``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
 
@@ -447,25 +447,25 @@ slew of ``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
      - Fast
    * - func
      - ``clk_lhc``
-     - 2.497 to 2.834 ns
-     - 1.540 to 1.757 ns
-     - 0.997 to 1.144 ns
+     - 2.177 to 2.471 ns
+     - 1.335 to 1.522 ns
+     - 0.854 to 0.980 ns
    * - shift
      - ``clk_scan``
-     - 3.148 to 3.540 ns
-     - 1.932 to 2.179 ns
-     - 1.260 to 1.428 ns
+     - 3.806 to 4.273 ns
+     - 2.322 to 2.614 ns
+     - 1.499 to 1.695 ns
 
 At the slow corner the late edge leaves 0.185 ns after the latest ``clk_cfg``
-edge at the slave's flops, 0.117 ns at the typical corner and 0.076 ns at the
+edge at the slave's flops, 0.117 ns at the typical corner and 0.075 ns at the
 fast corner.
 
 Each lane's own insertion, from its ``clk_lhc`` pin to its registers, is part
 of the figures above. The lane's Liberty views give it as the minimum and
-maximum clock tree path at the smallest input slew: 1.151 to 1.392 ns at the
-slow corner, 0.725 to 0.880 ns at the typical corner and 0.481 to 0.583 ns at
-the fast corner, in both modes. These views were written by ``make
-lane-views`` and ``make handoff`` in run R045.
+maximum clock tree path at the smallest input slew: 1.126 to 1.327 ns at the
+slow corner, 0.702 to 0.832 ns at the typical corner and 0.457 to 0.555 ns at
+the fast corner. These views were written by ``make lane-views`` and ``make
+handoff`` in run R052.
 
 Port budgets
 ------------
@@ -766,9 +766,10 @@ flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The flow
 stitches each level's chains by location after its first global placement
 and lists every chain with its flops. Release 1.6's new registers are
 stitched with the others, and the spare flops of the islands are in no chain.
-The flop count and shift cycles of each chain are those of the release run's
-scan-shift check, which passes a pattern through every chain on the final
-netlists (see run R052). Every clock gate passes ``clk_scan`` while
+In the release run's scan-shift check, which passes a pattern through every
+chain on the final netlists, the top's chains 0 to 3 shift in 692 to 693
+cycles and each lane's two chains in 1,933 and 1,934, and the check ends after
+2,190 cycles (run R052). Every clock gate passes ``clk_scan`` while
 ``scan_en`` is 1, so the gates leave the chains as they are.
 
 .. list-table::
@@ -992,7 +993,7 @@ the read-back leaves out such a pin, as the placed check does, and every one
 of the 36 lines passes. The views of
 release 1.3 were written from its release commit in run R037, and those of
 releases 1.2, 1.1 and 1.0 in runs R032, R025 and R021. Release 1.6's views
-are written and read back by its release run (see run R052).
+were written and read back in its release run R052 (36 of 36).
 
 Timing the block in the chip
 ----------------------------
@@ -1071,13 +1072,15 @@ but not judged, since this chip has no tree of its own.
 Open items
 ----------
 
-Release 1.6's sign-off of both levels and the read-back of its views are made
-by its release run (see run R052). Release 1.4's sign-off passed both levels
-in run R045 (30 checks at the lane and 31 at the block). One item stands on
-the pending list, a fault of the sign-off command and not of the design: its
+Release 1.6's sign-off passed both levels in run R052 (30 checks at the lane
+and 31 at the block, 31 and 32 with ``--release``), and its 36 views were read
+back. Two items stand on the pending list. The probe of a change in the
+metal layers alone leaves legs beyond the antenna budget (Hit readout engine
+releases, section Release 1.6). The other is a fault of the sign-off command
+and not of the design: its
 power check weighs each clock-pin state of an SRAM by the product of its
 enable pins' duties, which puts every SRAM low (the ring at 0.715 mW against
-2.439 mW from its accesses, run R045). ``make sram-power`` stands in for those
+2.439 mW from its accesses, run R052). ``make sram-power`` stands in for those
 figures.
 
 The hand-off views have these known limits.

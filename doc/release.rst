@@ -291,7 +291,10 @@ with every own check, in 3,528 s:
 36 of 36; a full mask set needs no mask change list. The release runs
 followed in the same clone:
 
-RELEASE_BLOCK
+::
+
+    SIGNOFF PASS hre_lane: 31 passed; not applicable: rebuilt, levels, faults   (--release)
+    SIGNOFF PASS hre_top: 32 passed; not applicable: rebuilt, faults            (--release)
 
 The pending list holds two rows: ``spare_probe_legs``, the probe's legs
 beyond the antenna budget, and the power check's SRAM figures, whose reason
