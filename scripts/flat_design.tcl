@@ -31,18 +31,20 @@ foreach netlist [list $::env(LANE_NETLIST) $::env(TOP_NETLIST)] {
 link_design -hier hre_top
 
 # parasitics at the corner's factor, read before and after the constraints, so that the loads and the mean
-# clock arrival see them
+# clock arrival see them; the scaled copies go beside the session's summary, since sessions that share the
+# extracted files may run at once
+set scaled [expr {[info exists ::env(SUMMARY)] ? [file dirname $::env(SUMMARY)] : $parasitics}]
 foreach level {hre_top hre_lane} {
   if {![file exists $parasitics/$level.spef]} {
     error "no parasitics $parasitics/$level.spef"
   }
-  exec python3 flow/scale_spef.py $parasitics/$level.spef $parasitics/${level}_$corner.spef $rc_factor($corner)
+  exec python3 flow/scale_spef.py $parasitics/$level.spef $scaled/${level}_$corner.spef $rc_factor($corner)
 }
 proc read_parasitics {} {
-  global parasitics lanes corner
-  read_spef $parasitics/hre_top_$corner.spef
+  global scaled lanes corner
+  read_spef $scaled/hre_top_$corner.spef
   foreach lane $lanes {
-    read_spef -path $lane $parasitics/hre_lane_$corner.spef
+    read_spef -path $lane $scaled/hre_lane_$corner.spef
   }
 }
 read_parasitics
