@@ -87,6 +87,27 @@ The chains tests on the final netlists:
     chain join: 3 cases, 84 windows ... errors 0
     early crossings: 10 cases, 380 records matched to their hits, 70 with the overflow flag, 0 wrong; errors 0
 
+The new tests on release 1.5
+----------------------------
+
+``make release-1.5-tests`` on the working tree at 36e10ec ran the three new
+tests on release 1.5's RTL (commit 7e810a6) and on its final netlists. Every
+run ended in BENCH FAIL, with 135, 217 and 83 errors, the same on the RTL and
+the netlists. The first error lines of each:
+
+::
+
+    early_crossings: event 0 lane 0 (crossing 51, window distance 2): seen absent 0 late 0 incomplete 0
+      overflow 0 count 6, expected absent 0 late 0 incomplete 0 overflow 1 count 4
+    incomplete: event 7 lane 1 (crossing 636, window distance 3561): seen absent 0 late 0 incomplete 0
+      overflow 0 count 4, expected absent 0 late 0 incomplete 1 overflow 0 count 4
+    chain_join: event 6 lane 0 (crossing 907, window distance 3563): seen absent 0 late 0 incomplete 0
+      overflow 0 count 0, expected absent 0 late 0 incomplete 1 overflow 0 count 0
+
+In the first, release 1.5 gives a short crossing's lane six records and no
+overflow flag where the interface allows four with the flag; in the others
+it closes a window early with no flag.
+
 Hand-off and release runs
 -------------------------
 
@@ -114,11 +135,9 @@ two bad-input cases running side by side in CI read a copy that another
 session was writing (STA-1670). ``make flat-timing sampling-spread
 reset-release`` with that script on the same layouts gave the same figures.
 
-Not run in this clone: ``make release-1.5-tests``, run on the working tree
-at 36e10ec with release 1.5's final netlists from its own build, where every
-new test failed on release 1.5's RTL and final netlists (135, 217 and 83
-errors, the same on both), and ``make ci``, which ran on a clean clone of its
-own: on a clean clone of d6bd3f5 with an empty ``HOME`` it passed in 1,502 s
+Not run in this clone: ``make release-1.5-tests`` (above, on the working
+tree with release 1.5's final netlists from this machine's build of its
+inputs), and ``make ci``, which ran on a clean clone of its own: on a clean clone of d6bd3f5 with an empty ``HOME`` it passed in 1,502 s
 with 43 bad-input cases failing as they should. An earlier clone of 5a69d60
 stopped after 9 s, since the lane's sign-off run started before the top's
 netlist that its bench runs in (fixed in 21496df), and one of 21496df failed
