@@ -46,10 +46,30 @@ top-figures: | $(REPORTS)
 	  || { tail -20 $$log; echo "FAIL top figures, see $$log"; exit 1; }; \
 	cat $(REPORTS)/top_figures.txt
 
-# a metal-only change of release 1.5's size through the spares beside the window selector, timed at the slow and
-# fast corners on the final lane in memory
+# a metal-only change of release 1.5's size through the spares beside the window selector, mapped by each design
+# that PROBE_DESIGN names (flow/spare_probe_DESIGN.tcl), routed in detail, checked against the antenna rule and
+# timed at the slow and fast corners on the final lane in memory; PROBE_SEED is the detailed router's seed. The
+# default is the design that meets both (run R054); nearest and diodes are the two that missed
+PROBE_DESIGN ?= north
+PROBE_SEED ?= 0
 spare-probe: | $(REPORTS)
-	@log=$(REPORTS)/hre_lane_spare_probe.log; \
-	REPORTS=$(REPORTS) $(call layout,hre_lane,flow/spare_probe.tcl) > $$log 2>&1 \
-	  || { tail -20 $$log; echo "FAIL spare probe, see $$log"; exit 1; }; \
-	cat $(REPORTS)/hre_lane_spare_probe.txt
+	@misses=0; \
+	for design in $(PROBE_DESIGN); do \
+	  run=$(REPORTS)/hre_lane_spare_probe_$$design; \
+	  rm -f $$run.txt; \
+	  PROBE_DESIGN=$$design PROBE_SEED=$(PROBE_SEED) REPORTS=$(REPORTS) $(call layout,hre_lane,flow/spare_probe.tcl) \
+	    > $$run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ]; then \
+	    tail -20 $$run.log; echo "FAIL spare probe $$design: exit $$status, see $$run.log"; misses=$$((misses + 1)); \
+	  elif ! grep -q '^pass ' $$run.txt; then \
+	    cat $$run.txt; misses=$$((misses + 1)); \
+	  else \
+	    cat $$run.txt; \
+	  fi; \
+	done; \
+	for design in $(PROBE_DESIGN); do \
+	  grep -h '^summary \|^pass \|^FAIL ' $(REPORTS)/hre_lane_spare_probe_$$design.txt 2>/dev/null \
+	    || echo "FAIL spare probe $$design: no summary"; \
+	done; \
+	[ $$misses -eq 0 ]
