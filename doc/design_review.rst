@@ -120,6 +120,28 @@ supply shape that the frozen checks keep. The islands in the top's corridor
 reverse the keep-out of DR33. The route stage was clean with them, but the
 wiring of a change through them was not judged.
 
+DR57 to DR65 come from the review of release 1.7's change and its spare
+mapping (Hit readout engine interface, sections History marks and Registers,
+and Hit readout engine implementation plan, section Release 1.7), held on the
+specification, the RTL patch, the mapping plan and the ECO stage's first
+layouts before the patch was committed. The review worked through the
+closing slot at E3 + 1, E3 + 2 and E3 + 3 in every phase of the stream for
+both ways of reaching it, back-to-back counter resets (the third and a
+fourth, the first and the middle), a window opened between the first and
+the middle counter reset, the status bit's set and clear in one cycle, a
+write during a lane stop, ``acc_clear``, a lane join and ``rst_lhc_n`` in
+mid-traffic and a read after each reset, and the mapping against setup,
+hold in both modes, the antenna rule, reset release, scan, the channels and
+the frozen tables of both levels. It ran the testbench on the patched RTL and
+on release 1.6's, with two tests of its own (``pending_cut`` and
+``reset_pairs`` in the bench), and timed two of the stage's layouts in the
+router's timer. It did not run the sign-off command, the equivalence check,
+the stricter antenna deck or the project's own layout checks. The timing of
+the cut against E3, the closing slot in both ways and every phase, the
+back-to-back counter resets, the status bit's cases, the new logic against
+the RTL, the registers' reset, the scan stitching, the router's antenna
+check and the lane's outline, obstruction and pins showed no fault.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 32 18 6
@@ -863,3 +885,99 @@ wiring of a change through them was not judged.
        with no delay cell in front of its mux
      - open: the release build's clock tree stage passed with the top's mix
        (R052); listed among the known limitations
+   * - DR57
+     - A window opened between the first and the middle counter reset whose
+       accept comes 3 cycles before the third, with the middle 1 to 3 cycles
+       before it, enters the table pending in the cycle of the third. The
+       third's own cut (``lost_start``) sets its ``stage_lost``, and then
+       clears its fresh flag, so in the first cycle of the cut the window
+       looked like one opened before the first: ``stage_keep`` (or, with the
+       third 519 cycles after the first, ``older_due``) took its flag away,
+       and the frame showed the lane late instead of incomplete, with bit 1
+       of ``LANE_STATUS`` not set (48 of 108 windows of the review's test).
+     - high
+     - A window whose ``stage_lost`` is already set in the first cycle of
+       the cut keeps its flag: ``stage_keep`` is NOT (``start_previous`` and
+       (past or ``older_due``) and not fresh and not ``stage_lost``), and the
+       lost cut no longer reads ``older_due``.
+     - the bench's ``pending_cut`` (thirds 300, 400 and 519 cycles after the
+       first, the middle 1 to 3 before it, and a fourth back to back) and
+       ``reset_pairs``; a bad-input case without the ``stage_lost`` term
+     - closed: ``pending_cut`` passes on the patched RTL (R055)
+   * - DR58
+     - The keep registers did not meet setup together with the clock rules
+       in the first layouts: one met setup only with new sinks whose clock
+       slew (459 ps) and skew (0.70 ns) broke the sign-off's bars, with a
+       register stitched beside an earlier leaf (hold in ``shift``
+       -0.425 ns) and ``start_previous`` at fanout 11.
+     - high
+     - Late registers take the latest leaf within 60 um and stay on the side
+       of the macros of their late inputs, the others the nearest leaf; a
+       new register joins a chain on its own leaf where one is near;
+       ``start_previous`` and ``older_due`` reach their new loads through
+       spare buffers; inverters and buffers of the new logic take their own
+       kind, and legs that a gate of drive 1 drives weigh twice.
+     - the sign-off's slack, clocks and electrical checks in both modes on
+       the ECO's lane
+     - see R055 and the release run
+   * - DR59
+     - The top's frozen table starts from the DEF of the outline, rows,
+       macros and pins and checks outline, pins and the lanes' and SRAMs'
+       places, but its reason claimed that the top's own layout is release
+       1.6's, which it does not check.
+     - medium
+     - The reason states what the table holds. The hand-off's mask change
+       list of the block compares its GDS with release 1.6's layer by layer
+       and names the layers that differ, which holds the top's own shapes.
+     - ``make handoff`` (mask change list of ``hre_top``)
+     - closed with the release run
+   * - DR60
+     - The lane's frozen ``layers`` left out Metal1, which the change does
+       not touch.
+     - low
+     - Metal1 is listed with the top metals and vias that the change leaves
+       as they are.
+     - the sign-off's frozen check of ``hre_lane_eco``
+     - closed
+   * - DR61
+     - In one layout a new register took a leaf of the sampler's rising-edge
+       branch, which moved the sampling spread from 0.017 to 0.050 ns at the
+       fast corner (within 0.4 ns).
+     - low
+     - The sampler's leaves are left out of the new registers' clock choice.
+     - ``make sampling-spread`` on the ECO's lane
+     - closed with the release run
+   * - DR62
+     - A write to ``LANE_STATUS`` that ``rst_cfg_n`` cuts after it has been
+       passed to the ``clk_lhc`` side takes effect (section Resets), while
+       the paragraph on bit 1 said that ``rst_cfg_n`` leaves the bit.
+     - low
+     - The paragraph states that such a write clears the bit.
+     - the bench's ``incomplete_status``
+     - closed in the interface
+   * - DR63
+     - A lane that is stopping can still close the windows of accepts that
+       no longer take it, with the incomplete flag, so bit 1 reads 1 while no
+       frame shows the lane incomplete.
+     - low
+     - The interface states that such a close sets the bit.
+     - by reading; not tested
+     - closed in the interface
+   * - DR64
+     - "A read in the first cycle after the reset" cannot be placed at the
+       pins, since the slave accepts no request during the reset or its
+       release.
+     - low
+     - The interface names the first read that the slave accepts after the
+       release.
+     - the bench's ``incomplete_status``
+     - closed in the interface
+   * - DR65
+     - The integration notes gave release 1.6's chain lengths (1,933 and
+       1,934 in the lane) and flop counts, while the ECO's lane has ten more
+       flops in its chains.
+     - low
+     - The integration notes take the chain lengths and flop counts of the
+       ECO's lane.
+     - ``make scan-shift`` on the netlists that ship
+     - closed with the release run

@@ -457,16 +457,47 @@ at E3 + 2 or later. The slot at which the window would otherwise close is the
 first slot written after its last crossing or after the first renumbering
 counter reset after its accept, whichever is written first. When the stream
 reads that slot at E3 + 1 or earlier, the window has closed with all its
-records and no flag. When it reads it at E3 + 2 or later, the lane closes the
-window and sets its incomplete flag, because the records of crossings whose
-slots the stream had not yet read are missing. The flag is also set when
-those crossings had no hits, or when the stream reads that slot at exactly
-E3 + 2 and no record is missing. A window opened between the first and the
-middle counter reset waits for the slots after the first, so it takes no
-record and is always flagged. Such a chain needs three
-counter resets within 173 crossings, where the orbit has 3,564. Release 1.5
-closed these windows in the same way, with no flag, and allowed the slots
-read at E3 + 1 and E3 + 2 to be taken or not.
+records and no flag. When it reads it at exactly E3 + 2, the window has also
+taken every record, since the slots before its closing slot were read by
+E3 + 1, and it closes at E3 + 2 with no flag. When it reads it at E3 + 3 or
+later, the lane closes the window and sets its incomplete flag, because the
+records of crossings whose slots the stream had not yet read may be missing.
+The flag is also set when those crossings had no hits. A window opened
+between the first and the middle counter reset waits for the slots after the
+first, so it takes no record and is always flagged. Such a chain needs three
+counter resets within 173 crossings, where the orbit has 3,564.
+
+The closing slot is read at E3 + 2 in two ways: the first slot after the
+window's last crossing is read then, or the window was opened before the
+first counter reset and the third is sampled 519 cycles after the first, so
+that the first slot written after the first is read then. Only the flag
+differs between releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - closing slot read at
+     - release 1.5
+     - release 1.6
+     - release 1.7
+   * - E3 + 1 or earlier
+     - no flag
+     - no flag
+     - no flag
+   * - E3 + 2
+     - no flag, that slot's records taken or not
+     - incomplete
+     - no flag
+   * - E3 + 3 or later
+     - no flag, records missing
+     - incomplete
+     - incomplete
+   * - opened between the first and the middle counter reset
+     - no flag, no records
+     - incomplete
+     - incomplete
+
+Each lane records such a close in ``LANE_STATUS`` bit 1 (Registers).
 
 Hits close before a counter reset that ends a crossing early are recorded
 with their own crossing numbers and fine times (Crossings ended early).
@@ -638,9 +669,10 @@ gets OKAY. Reserved bits read 0.
      - 3:0 offset in crossings, two's complement; 6:4 length minus one
    * - 0x1018 + 0x400 i
      - ``LANE_STATUS``
-     - RO
-     -
-     - 0 lane history mark set
+     - RO, write clears bit 1
+     - 0
+     - 0 lane history mark set; 1 incomplete seen: the lane has closed a
+       window with the incomplete flag since the bit was last cleared
    * - 0x101C + 0x400 i
      - ``HIT_OVERFLOW``
      - RO, write clears
@@ -652,6 +684,23 @@ gets OKAY. Reserved bits read 0.
      - 0
      - 15:0 leading edges on strip s, saturating at 0xFFFF
 
+Bit 1 of ``LANE_STATUS`` is set on the edge at which the lane closes a
+window with the incomplete flag, which comes before the top can read that
+window's fragment. A read that follows the frame whose word 1 shows the
+lane incomplete therefore returns 1, unless a write cleared the bit after
+the close. A lane that is stopping closes the windows of accepts that no
+longer take it, and such a close sets the bit too, although no frame shows
+the lane incomplete. Every write to ``LANE_STATUS`` that gets OKAY clears the
+bit, whatever its data, and leaves bit 0 as it is, and so does a write that
+``rst_cfg_n`` cuts after it has been passed to the ``clk_lhc`` side (Resets).
+``rst_lhc_n`` clears the bit, and the first read that the slave accepts after
+the reset returns 0. ``rst_cfg_n`` and ``rst_ro_n`` leave it as it is
+otherwise. A lane stop, ``acc_clear`` and a lane join leave it as it is too:
+the windows that ``acc_clear`` removes are dropped, not closed, so they never
+set it, and a window is not closed in a cycle in which ``acc_clear`` is high.
+While a lane is stopped its bit holds, and a write to it gets SLVERR and does
+not clear it.
+
 Access order
 ~~~~~~~~~~~~
 
@@ -661,7 +710,9 @@ Access order
 - A rate counter increment and a read of that counter in one cycle: the read
   returns the value before the increment.
 - A rate counter increment and a clear in one cycle: the counter holds 1 after
-  the cycle. ``HIT_OVERFLOW`` behaves the same. Seen from the block's pins,
+  the cycle. ``HIT_OVERFLOW`` behaves the same, and so does bit 1 of
+  ``LANE_STATUS``: a window closed with the incomplete flag in the cycle of
+  the clear leaves the bit set. Seen from the block's pins,
   the clear takes effect in a ``clk_lhc`` cycle between the acceptance of the
   write on ``s_axi_*`` and its response, so the edges of those cycles may or
   may not be counted.

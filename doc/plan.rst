@@ -2010,6 +2010,140 @@ In the selector the load select comes from a flop instead of a compare of the
 phase, and the mask adds a gate on the hits from the strip line, whose paths
 are short. The find-and-clear path does not change.
 
+Release 1.7
+-----------
+
+Release 1.7 changes two things in the lane, and makes both in the metal and
+via layers of release 1.6's routed lane, every new gate and register a spare
+cell of its islands (Hit readout engine interface, sections History marks and
+Registers).
+
+Closing slot at E3 + 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The third counter reset of a chain cuts the windows opened before the middle
+one from the first slot that the stream classifies after it, the slot read
+at E3 + 2. A window that this slot closes on its own has every record, in two
+ways. The slot lies past the window's range, or it is the first slot after
+the oldest counter reset, which happens when the third comes exactly 519
+cycles after the first. The lane keeps each case apart:
+
+- ``older_due`` is loaded every cycle with a renumbering counter reset and the
+  previous mark's count at 518, one short of its end. In the next cycle the
+  count would have reached the oldest mark's slots, so the lost cut is held
+  off for every entry that is not fresh and whose ``stage_lost`` is clear.
+  The older cut still closes those windows at that slot.
+- ``stage_keep`` of each entry is loaded every cycle beside ``stage_lost``
+  with NOT (``start_previous`` and the slot past the entry's range and the
+  entry not fresh and its ``stage_lost`` clear). ``start_previous`` marks the
+  first cycle after a renumbering counter reset, the first cycle of the cut.
+  The entry's ``incomplete`` flag is set by a close with ``stage_lost`` and
+  ``stage_keep``.
+
+A window still fresh in that cycle was opened after the first counter reset
+and keeps its flag. So does one whose ``stage_lost`` is already set: the
+third's own cut took it in its cycle (``lost_start``) while it was pending,
+and cleared its fresh flag after (DR57). ``stage_keep`` takes the entry's
+past term before the cut, so the flag is decided from the stage registers in
+the cycle of the close, as in release 1.6.
+
+Incomplete seen
+~~~~~~~~~~~~~~~
+
+``incomplete_seen`` in the lane's registers is set in the cycle in which a
+window closes with the incomplete flag (a close with ``stage_lost`` and
+``stage_keep``, not in a cycle of ``acc_clear``) and cleared by a write to
+the status word, which the lane already acknowledges. A set wins over a
+clear in the same cycle, as for ``HIT_OVERFLOW``. The top's register block
+passes every access in a lane's range to the lane, so it does not change.
+
+Register change
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.6
+     - release 1.7
+   * - ``older_due`` (new)
+     - none
+     - each cycle: a renumbering counter reset and ``previous_cycles`` at 518
+   * - ``stage_lost`` of each entry
+     - the entry's lost cut
+     - the same, with the lost cut of an entry that is not fresh held off
+       while ``older_due`` is set and ``stage_lost`` is clear
+   * - ``stage_keep`` of each entry (new)
+     - none
+     - each cycle: NOT (``start_previous`` and the slot past the range and
+       not fresh and ``stage_lost`` clear)
+   * - entry ``incomplete``
+     - set at a close with ``stage_lost``
+     - set at a close with ``stage_lost`` and ``stage_keep``
+   * - ``incomplete_seen`` (new)
+     - none
+     - set at a close that sets an entry's ``incomplete``, else cleared by an
+       accepted write of the status word; reset by ``rst_lhc_n``
+
+Metal-only mapping
+~~~~~~~~~~~~~~~~~~
+
+The RTL and testbench of release 1.6 stay as they are. The change is a patch
+(``eco/``) that make applies to copies, and the patched RTL is synthesized
+afresh as the reference of the sign-off's equivalence. The ECO stage
+(``flow/spare_eco.tcl``) works on release 1.6's final lane as make builds it:
+
+1. The joins are found by query in the lane's netlist and each is proved by
+   a random simulation of the netlist against its definition in the RTL
+   (``flow/eco_joins.py``): the pin of each entry's ``stage_lost`` driver
+   that carries the lost cut, where the hold-off joins, the one logic pin
+   that each entry's ``stage_lost`` feeds, which is its incomplete flag's set
+   gate,
+   each entry's past term at the cell that drives ``stage_past``, the set
+   terms of the entries' incomplete flags, and the status word's select and
+   write strobe in the register decode. One pin of the cell that drives
+   ``stage_past`` carries NOT cut, and with it high the cell gives NOT (a OR
+   b) of its other two pins. Where another pin reads the cut's registers too
+   (entry 6), the cone is copied with the registers that make the cut 0 at
+   those values.
+2. The new logic (``eco/lane_delta.sv``) is synthesized alone onto the
+   islands' kinds of cell. Each entry's gates stand as cells in it, so that
+   the late past term passes two gates to its register and the islands'
+   scarce ``a21o_1`` is taken once an entry.
+3. Each cell takes a free spare of its kind, or of a kind that stands in for
+   it, so that the weighted length of its legs is least. A leg on a path
+   from a late lane signal (under 2 ns of setup slack through its join) into
+   a new register weighs 8 times more, and half as much again for each gate
+   on the way. Registers with such an input choose first, since the islands
+   hold one flop each, and two cells of one kind swap their spares where
+   that shortens their legs. Each ``stage_keep`` register then stands beside
+   its entry's match stage south of the ring, on the same side of the macros
+   as its late inputs, and its output, which has the next cycle, takes the
+   long leg north to the entry's flags.
+4. A new register whose data come from a late signal takes the leaf of the
+   ``clk_lhc`` tree with the latest arrival within 115 um, since its output
+   has the whole next cycle; the others take the nearest leaf, and no new
+   register takes a leaf of the sampler. The reach is short because a new
+   sink's clock slew grows with its leg, against the sign-off's bar of 150
+   ps on a clock pin (130 um went over it, R055). Its reset is a net of the
+   lane's reset tree, so that the lane's reset release reaches it on the same
+   edge, and it joins a scan chain between two rising-edge flops where it
+   adds least wire, on its own leaf where one is near, so that the scan
+   path's hold in ``shift`` sees no skew (section Spare cells). A lane net
+   that cannot take all the new loads within the fanout limit of 8
+   (``start_previous``) reads them through a spare ``buf_2``.
+5. The changed nets are routed again, and a changed net that the router's
+   antenna check fails takes the free island diode nearest to its gate
+   inputs and is routed again.
+
+The sign-off's frozen check of the lane starts from release 1.6's final lane
+and keeps ports, pins, pin order, outline, placement and base layers. Its
+goals are no cell added, removed, resized or moved. The nets whose pins
+change are the new logic's own (one per cell), the lane nets that it reads or
+drives, and the ties that the used spares leave, about 200; the router moves
+a few neighbours again, and the goal allows 300. The top's layout is release
+1.6's, and only the block's GDS takes the new lane.
+
 Open points
 -----------
 
