@@ -5,10 +5,12 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STAMP := scripts/stamp.sh
 
 include tools/tools.mk
+include tools/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all clean ci ci-flow ci-cases ci-signoff ci-signoff-top ci-signoff-lane ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
+.PHONY: FORCE all clean ci ci-flow ci-layouts ci-cases ci-signoff ci-signoff-top ci-signoff-lane ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
+  signoff-lane-eco signoff-top-eco signoff-1.6 \
   top-pins \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
@@ -52,16 +54,9 @@ $(BUILD)/%/equiv/synth.pass: $(BUILD)/%/equiv/synth.yaml
 	  || { tail -5 $(BUILD)/$*/equiv/synth.log; exit 1; }
 	grep -h '$(EQUIV_VERDICT)' $(BUILD)/$*/equiv/synth.log | tee $@
 
-# the design that ships, which the own checks and the hand-off read
-SHIP_LANE := $(LANE)
-SHIP_TOP := $(TOP)
-SHIP_hre_lane := $(SHIP_LANE)
-SHIP_hre_top := $(SHIP_TOP)
-SOURCES :=
-RELEASE := 1.6
-
-# layout stages
+# layout stages, and release 1.7's ECO on them, which sets the design that ships (SHIP_*, SOURCES, RELEASE)
 -include flow/layout.mk
+-include flow/lane_eco.mk
 
 # hand-off views and layout reports
 -include flow/handoff.mk
@@ -129,9 +124,12 @@ ci-flow: lane-equiv-synth lane-checks lane-equiv
 # its faulted copies in a folder of its own (CASE), once the layouts that they share are built
 CASE_JOBS ?= 8
 SERIAL_CASES := $(shell grep -l 'lane-checks\|lane-equiv\|check_floorplan' tests/cases/*.sh)
+CI_LAYOUTS = $(LANE)/final.v $(TOP)/final.v $(TOP)/final.def $(LANE)/place.v $(TOP)/place.odb \
+  $(ECO_LANE)/final.v $(ECO_LANE)/scan_chains.txt $(ECO_TOP)/final.v $(ECO_TOP)/final.def
+ci-layouts: $(CI_LAYOUTS)
+
 ci-cases: | $(LANE)
-	$(MAKE) $(LANE)/final.v $(TOP)/final.v $(TOP)/final.def $(LANE)/place.v $(TOP)/place.odb \
-	  $(CHECKS)/hre_lane.spef $(CHECKS)/hre_top.spef
+	$(MAKE) $(CI_LAYOUTS) $(CHECKS)/hre_lane.spef $(CHECKS)/hre_top.spef
 	@rm -f $(LANE)/cases.txt
 	@for case in $(SERIAL_CASES); do \
 	  name=$$(basename $$case .sh); \
@@ -176,13 +174,15 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 # without a layout the block simulates the lane from its RTL; the whole sign-off takes its final netlist.
 # The lane's bench runs inside the top's synthesized netlist (R039).
-CI_LANE_MODEL := -D lane_model=rtl/lane/hre_lane.sv
-ci-signoff-top: $(TOP)/synth.v
-	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+# CI runs the configurations that ship, release 1.7's, on the patched copies; release 1.6's sources are locked
+# and its configurations run in make signoff
+CI_LANE_MODEL := -D lane_model=$(ECO)/rtl/lane/hre_lane.sv
+ci-signoff-top: $(TOP)/synth.v eco-sources
+	signoff run signoff/hre_top_eco.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 
 # the lane's bench runs inside the top's synthesized netlist
-ci-signoff-lane: $(TOP)/synth.v
-	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+ci-signoff-lane: $(TOP)/synth.v eco-sources
+	signoff run signoff/hre_lane_eco.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
 ci-signoff: ci-signoff-top ci-signoff-lane
 
@@ -213,34 +213,49 @@ frozen-start: $(RELEASE_1.5_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.5_
 top-pins: $(START_hre_top)
 	python3 scripts/pins_from_def.py $< $(PIN_FILE_hre_top) --exclude 'strip*'
 
-# the whole sign-off: both levels from their sources to GDS, the command at each level, then the own checks;
-# the runs write their figures to runs/signoff.csv
+# the whole sign-off: both levels of release 1.6 from their sources to GDS, the ECO of release 1.7 on them, the
+# command at each level of release 1.7, the own checks on release 1.7, then release 1.6's configurations on
+# their rebuilt databases; the runs of release 1.7 write their figures to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
-SHIP_CONFIG_hre_lane := hre_lane
-SHIP_CONFIG_hre_top := hre_top
 # the lane's bench runs inside the top's synthesized netlist, and its sign-off reads the top's hand-off views
+signoff-lane-eco: $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(ECO_LANE)/synth.v $(TOP)/synth.v \
+  $(HANDOFF)/hre_top/hre_top.lef eco-sources
+	signoff run signoff/hre_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane_eco
+
+signoff-top-eco: $(ECO_TOP)/final.gds eco-sources
+	signoff run signoff/hre_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top_eco
+
+# release 1.6 as it was signed off
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS) $(LANE)/synth.v $(TOP)/synth.v $(HANDOFF)/hre_top/hre_top.lef
-	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane
+	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_lane
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top
+	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_top
 
-signoff:
+signoff-1.6:
 	status=0; \
 	$(MAKE) signoff-lane || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-lane-eco || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-1.6 || status=1; \
 	exit $$status
 
 ci-early: $(LANE)/place.def $(TOP)/synth.v
 	signoff run signoff/hre_lane.toml --early $(LANE)/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane_early
 	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
-# both levels' sign-off runs and the lane's flow side by side, each on its own share of the cores
+# both levels' sign-off runs, the lane's flow and the layouts that the cases read side by side, each on its own
+# share of the cores
 CI_SIGNOFF_CORES ?= 5
 CI_THREADS ?= 4
 ci:
-	$(MAKE) -j3 ci-signoff-top ci-signoff-lane ci-flow SIGNOFF_CORES=$(CI_SIGNOFF_CORES) THREADS=$(CI_THREADS)
+	$(MAKE) -j4 ci-signoff-top ci-signoff-lane ci-flow ci-layouts SIGNOFF_CORES=$(CI_SIGNOFF_CORES) THREADS=$(CI_THREADS)
 	$(MAKE) ci-early
 	$(MAKE) ci-cases
 	$(MAKE) sync-delay
@@ -249,7 +264,7 @@ ci:
 LAYOUT_STAGE ?= final
 CHECK_LANE := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_LANE),$(LANE))
 CHECK_TOP := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_TOP),$(TOP))
-CHECK_SOURCES :=
+CHECK_SOURCES := $(if $(SOURCES),$(ECO)/rtl/patched $(ECO)/tb/patched)
 CHECK_RTL_hre_lane := $(addprefix $(SOURCES),$(RTL_hre_lane))
 CHECK_RTL_hre_top := $(addprefix $(SOURCES),$(RTL_hre_top))
 CHECKS := $(BUILD)/checks/$(RELEASE)/$(LAYOUT_STAGE)
@@ -279,7 +294,7 @@ RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
   reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
   scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist antenna-strict \
-  release-1.5-tests
+  release-1.6-tests
 
 own-checks: flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins \
   spare-report tm2-spacing \
@@ -354,11 +369,14 @@ reset-release: $(FLAT_INPUTS)
 check-channels: $(LANE)/place.odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb
 	python3 scripts/check_channels.py --top-def $(CHECK_TOP)/$(LAYOUT_STAGE).def
 
-# spare islands of both levels: capacity by kind, reach by region, and the window table's neighbourhood in the lane
-spare-report: $(CHECK_LANE)/$(LAYOUT_STAGE).odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb
+# spare islands of both levels: capacity by kind, reach by region, and the window table's neighbourhood in the lane;
+# on the ECO's lane also the spares in use and the legs of its new connections against release 1.6's lane
+SPARE_START := $(if $(filter $(ECO_LANE),$(CHECK_LANE)),$(LANE)/final.def)
+spare-report: $(CHECK_LANE)/$(LAYOUT_STAGE).odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb $(SPARE_START)
 	@status=0; \
 	python3 scripts/spare_report.py --level hre_lane --def $(CHECK_LANE)/$(LAYOUT_STAGE).def \
-	  --utilization $(LANE)/reports/place_utilization.txt --spares $(LANE)/reports/spare_figures.txt || status=1; \
+	  --utilization $(LANE)/reports/place_utilization.txt --spares $(LANE)/reports/spare_figures.txt \
+	  $(if $(SPARE_START),--start $(SPARE_START)) || status=1; \
 	python3 scripts/spare_report.py --level hre_top --def $(CHECK_TOP)/$(LAYOUT_STAGE).def \
 	  --lane-lef $(LANE)/hre_lane.lef || status=1; \
 	exit $$status
@@ -435,8 +453,8 @@ ring-stale-netlist: $(LANE_NETLIST) $(CHECK_SOURCES) | $(RESULTS)
 chains: chains-rtl chains-netlist
 
 # chained counter resets, incomplete windows, a lane joining in a chain and crossings ended early
-CHAINS_TESTS ?= chains,incomplete,chain_join,early_crossings
-CHAINS_SHOWN := ^chains:\|^incomplete:\|^chain join:\|^early crossings:\|^BENCH
+CHAINS_TESTS ?= chains,incomplete,chain_join,early_crossings,closing_slot,incomplete_status,pending_cut,reset_pairs
+CHAINS_SHOWN := ^chains:\|^incomplete:\|^chain join:\|^early crossings:\|^closing slot:\|^incomplete status:\|^pending cut:\|^reset pairs:\|^BENCH
 
 chains-rtl: $(CHECK_SOURCES) | $(RTL_RESULTS)
 	@echo "chained counter resets on the RTL"
@@ -450,34 +468,28 @@ chains-netlist: $(NETLISTS) $(CHECK_SOURCES) | $(RESULTS)
 	  $(SOURCES)tb/hre_model.sv $(SOURCES)tb/hre_tb.sv)
 	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/chains.f,hre_tb,+test=$(CHAINS_TESTS)),$(RESULTS)/chains.log,BENCH PASS,$(CHAINS_SHOWN))
 
-# release 1.6's new tests on release 1.5's RTL, taken from its commit, and on its final netlists when both are
-# given: every run must end in BENCH FAIL, and its error lines are printed
-RELEASE_1.5_COMMIT := 7e810a6
-RELEASE_1.5_RTL := $(BUILD)/release_1.5_rtl
-RELEASE_1.5_RESULTS := $(BUILD)/checks/release_1.5
-RELEASE_1.5_LANE_NETLIST ?= build/hre_lane_eco/final.v
-RELEASE_1.5_TOP_NETLIST ?= build/hre_top_eco/final.v
-RELEASE_1.5_VIEWS := rtl $(if $(and $(RELEASE_1.5_LANE_NETLIST),$(RELEASE_1.5_TOP_NETLIST)),netlist)
-RELEASE_1.6_TESTS := early_crossings incomplete chain_join
+# release 1.7's new tests on release 1.6's RTL, from this tree, and on its final netlists, as make builds them:
+# every run must end in BENCH FAIL, and its error lines are printed
+RELEASE_1.6_RESULTS := $(BUILD)/checks/release_1.6
+RELEASE_1.6_VIEWS := rtl netlist
+RELEASE_1.7_TESTS ?= closing_slot incomplete_status reset_pairs
 
-release-1.5-tests:
-	rm -rf $(RELEASE_1.5_RTL) $(RELEASE_1.5_RESULTS)
-	mkdir -p $(RELEASE_1.5_RTL) $(RELEASE_1.5_RESULTS)
-	git archive $(RELEASE_1.5_COMMIT) rtl | tar -x -C $(RELEASE_1.5_RTL)
-	printf '%s\n' $(addprefix $(RELEASE_1.5_RTL)/rtl/,hre_pkg.sv common/*.sv lane/*.sv top/*.sv) > $(RELEASE_1.5_RESULTS)/rtl.f
-	printf '%s\n' $(SRAM_MODELS) $(RTL_MODELS) tb/hre_model.sv tb/hre_tb.sv >> $(RELEASE_1.5_RESULTS)/rtl.f
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RELEASE_1.5_LANE_NETLIST) $(RELEASE_1.5_TOP_NETLIST) \
-	  $(RELEASE_1.5_RTL)/rtl/hre_pkg.sv tb/hre_model.sv tb/hre_tb.sv > $(RELEASE_1.5_RESULTS)/netlist.f
+release-1.6-tests: $(ECO)/tb/patched $(LANE)/final.v $(TOP)/final.v
+	rm -rf $(RELEASE_1.6_RESULTS)
+	mkdir -p $(RELEASE_1.6_RESULTS)
+	printf '%s\n' $(RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) $(ECO)/tb/hre_model.sv $(ECO)/tb/hre_tb.sv > $(RELEASE_1.6_RESULTS)/rtl.f
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(LANE)/final.v $(TOP)/final.v rtl/hre_pkg.sv \
+	  $(ECO)/tb/hre_model.sv $(ECO)/tb/hre_tb.sv > $(RELEASE_1.6_RESULTS)/netlist.f
 	@status=0; \
-	for view in $(RELEASE_1.5_VIEWS); do \
-	  for test in $(RELEASE_1.6_TESTS); do \
-	    log=$(RELEASE_1.5_RESULTS)/$$view-$$test.log; \
+	for view in $(RELEASE_1.6_VIEWS); do \
+	  for test in $(RELEASE_1.7_TESTS); do \
+	    log=$(RELEASE_1.6_RESULTS)/$$view-$$test.log; \
 	    if [ $$view = rtl ]; then \
-	      timeout $(CHECK_TIMEOUT) $(call simulate,$(RELEASE_1.5_RESULTS)/rtl.f,hre_tb,+test=$$test) > $$log 2>&1; \
+	      timeout $(CHECK_TIMEOUT) $(call simulate,$(RELEASE_1.6_RESULTS)/rtl.f,hre_tb,+test=$$test) > $$log 2>&1; \
 	    else \
-	      timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(RELEASE_1.5_RESULTS)/netlist.f,hre_tb,+test=$$test) > $$log 2>&1; \
+	      timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(RELEASE_1.6_RESULTS)/netlist.f,hre_tb,+test=$$test) > $$log 2>&1; \
 	    fi; \
-	    echo "release 1.5 $$view, +test=$$test:"; \
+	    echo "release 1.6 $$view, +test=$$test:"; \
 	    grep -h '$(CHAINS_SHOWN)' $$log; \
 	    grep '^ERROR' $$log | head -6; \
 	    if grep -q '^BENCH FAIL' $$log && grep -q '^ERROR' $$log; then \

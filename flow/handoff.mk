@@ -166,6 +166,23 @@ $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval NOTE_hre_top_$(corner).lib := $(NOTE_views_func)$(NOTE_views_forwarded) and the divided clock, launched by clk_lhc) \
   $(eval NOTE_hre_top_shift_$(corner).lib := $(NOTE_views_shift)$(NOTE_views_forwarded) and clk_scan, a plain input))
 
+# the mask change list of each level against release 1.6, for the chip's mask order: only metal and via
+# layers may differ in a metal-only release, and a release on every layer lists the others' changes too
+ifneq ($(SHIP_LANE),$(LANE))
+MASK_START_hre_lane := $(LANE)
+MASK_START_hre_top := $(TOP)
+define handoff_masks
+$(HANDOFF)/$(1)/$(1)_mask_changes.txt: $(MASK_START_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds scripts/mask_changes.py | $(HANDOFF)/logs
+	$$(KLAYOUT_PYTHON) scripts/mask_changes.py $(MASK_START_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds $(MASK_CHANGE_OPTIONS) --out $$@ \
+	  > $(HANDOFF)/logs/$(1)_mask_changes.log 2>&1 || { cat $(HANDOFF)/logs/$(1)_mask_changes.log; rm -f $$@; exit 1; }
+	grep -h '^PASS' $$@
+FROM_$(1)_mask_changes.txt := $(MASK_START_$(1))/final.gds $(SHIP_$(1))/final.gds scripts/mask_changes.py
+HOW_$(1)_mask_changes.txt = $$(KLAYOUT_PYTHON) scripts/mask_changes.py on release 1.6's GDS and this release's
+HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1)_mask_changes.txt
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_masks,$(level))))
+endif
+
 # list of the views and what each was built from
 HANDOFF_SOURCES = $(sort $(foreach view,$(HANDOFF_VIEWS),$(FROM_$(notdir $(view)))))
 
@@ -229,6 +246,19 @@ define handoff_readback
 	  grep -h '^PASS\|^FAIL' $$log >> $(HANDOFF)/READBACK.txt; \
 	  [ $$status -eq 0 ] || grep -q '^FAIL' $$log \
 	    || echo "FAIL $$level gds: the read-back ended with exit $$status, see $$log" >> $(HANDOFF)/READBACK.txt; \
+	  list=$(HANDOFF)/$$level/$${level}_mask_changes.txt; \
+	  if [ -f $$list ]; then \
+	    start=$$(case $$level in hre_lane) echo $(LANE) ;; *) echo $(TOP) ;; esac); \
+	    again=$(HANDOFF)/logs/readback_$${level}_mask_changes.txt; \
+	    $(KLAYOUT_PYTHON) scripts/mask_changes.py $$start/final.gds $(HANDOFF)/$$level/$$level.gds $(MASK_CHANGE_OPTIONS) --out $$again \
+	      > $(HANDOFF)/logs/readback_$${level}_mask_changes.log 2>&1; \
+	    grep -v '^PASS\|^FAIL' $$list > $$again.handed; grep -v '^PASS\|^FAIL' $$again > $$again.made; \
+	    if cmp -s $$again.handed $$again.made && grep -q '^PASS mask changes' $$list; then \
+	      echo "PASS $$level/$${level}_mask_changes.txt: $$(grep -h '^PASS' $$list)" >> $(HANDOFF)/READBACK.txt; \
+	    else \
+	      echo "FAIL $$level/$${level}_mask_changes.txt: the list differs from a comparison made again, or does not pass" >> $(HANDOFF)/READBACK.txt; \
+	    fi; \
+	  fi; \
 	done; \
 	for view in $(HANDOFF_VIEWS:$(HANDOFF)/%=%); do \
 	  grep -q "^[A-Z]* $$view:" $(HANDOFF)/READBACK.txt \

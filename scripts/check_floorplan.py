@@ -145,15 +145,17 @@ def read_def(path):
         layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
         use = re.search(r"\+ USE (\S+)", item)
+        direction = re.search(r"\+ DIRECTION (\S+)", item)
+        direction = direction.group(1) if direction else None
         if not layers or not place:
-            layout["pins"][name] = {"use": use.group(1) if use else "SIGNAL", "shapes": []}
+            layout["pins"][name] = {"use": use.group(1) if use else "SIGNAL", "direction": direction, "shapes": []}
             continue
         x, y = int(place.group(1)), int(place.group(2))
         if place.group(3) != "N":
             raise Unreadable(f"{path}: pin {name} has orientation {place.group(3)}, which this check does not turn")
         shapes = [(layer, (x + int(x0)) / scale, (y + int(y0)) / scale, (x + int(x1)) / scale, (y + int(y1)) / scale)
                   for layer, x0, y0, x1, y1 in layers]
-        layout["pins"][name] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+        layout["pins"][name] = {"use": use.group(1) if use else "SIGNAL", "direction": direction, "shapes": shapes}
 
     for item in statements(parts["NETS"]):
         name = item.split()[1]

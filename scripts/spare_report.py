@@ -29,6 +29,10 @@ SAMPLER_REGION = "sampler"
 DERANDOMIZER = "u_derand.*"
 LANE_MASTER = "hre_lane"
 SRAMS = ("RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist")
+# cell pins that drive their net
+DRIVERS = ("OUTPUT", "INOUT")
+LONGEST = 10
+RECT = r"RECT (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) ;"
 
 
 def read_lef_sizes(paths):
@@ -44,6 +48,42 @@ def read_lef_sizes(paths):
             if size:
                 sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+def read_lef_pins(paths):
+    macros = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            raise Unreadable(f"{path}: {error}")
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            body = macro.group(2)
+            size = re.search(r"SIZE (\S+) BY (\S+) ;", body)
+            origin = re.search(r"ORIGIN (\S+) (\S+) ;", body)
+            shift = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+            pins = {}
+            # a pin stands at the centre of its largest rectangle
+            for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION (\S+) ;", pin.group(2))
+                rects = [tuple(float(value) for value in rect) for rect in re.findall(RECT, pin.group(2))]
+                largest = max(rects, key=lambda rect: (rect[2] - rect[0]) * (rect[3] - rect[1]), default=None)
+                pins[pin.group(1)] = {
+                    "direction": direction.group(1) if direction else None,
+                    "point": None if largest is None else ((largest[0] + largest[2]) / 2 + shift[0],
+                                                           (largest[1] + largest[3]) / 2 + shift[1]),
+                }
+            macros[macro.group(1)] = {"size": (float(size.group(1)), float(size.group(2))) if size else None,
+                                      "pins": pins}
+    return macros
+
+
+def turn(point, size, orientation):
+    x, y = point
+    width, height = size
+    return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orientation]
 
 
 def footprint(component, sizes):
@@ -125,6 +165,8 @@ def main():
                         default=[os.path.join(platform, "sg13g2_stdcell.lef")]
                         + [os.path.join(sram_lef, master + ".lef") for master in SRAMS])
     parser.add_argument("--lane-lef", default="build/hre_lane/hre_lane.lef", help="the lane's LEF, for the top")
+    parser.add_argument("--start", help="the layout that a metal-only change started from, whose pins that joined "
+                        "another net are measured as legs")
     arguments = parser.parse_args()
 
     report = check_floorplan.Report()
@@ -133,6 +175,7 @@ def main():
         prefix = check_floorplan.setting(settings, "spare_prefix")[0]
         sizes = read_lef_sizes(arguments.lef + ([arguments.lane_lef] if arguments.level == "hre_top" else []))
         layout = check_floorplan.read_def(arguments.def_file)
+        start = check_floorplan.read_def(arguments.start) if arguments.start else None
         boxes = {name: footprint(item, sizes) for name, item in layout["components"].items()
                  if item["location"] is not None}
         unplaced = [name for name, item in layout["components"].items() if item["location"] is None]
@@ -249,11 +292,161 @@ def main():
         report.figure("without spares", f"{figures['cell_area_um2'] / free:.4f}")
         report.figure("with spares", f"{(figures['cell_area_um2'] + spare_figures['spare_area_um2']) / free:.4f}")
 
+    spares_in_use(report, arguments, layout, start, islands, kinds, masters, total)
+
     if report.misses:
         print(f"spare report: {report.misses} misses")
         return 1
     print("spare report: pass")
     return 0
+
+
+def spares_in_use(report, arguments, layout, start, islands, kinds, masters, total):
+    components = layout["components"]
+    members = {net: [(owner, pin) for owner, pin in connections if owner != "WIRES"]
+               for net, connections in layout["nets"].items()}
+    net_of = {member: net for net, connections in members.items() for member in connections}
+    pins_of = {}
+    for owner, pin in net_of:
+        pins_of.setdefault(owner, []).append(pin)
+
+    # a spare is in use once a pin is on a net other than its island's tie nets
+    used = {}
+    for island, names in islands.items():
+        ties = {net_of[(name, pin)] for name in names if components[name]["master"] in TIES
+                for pin in pins_of.get(name, [])}
+        for name in names:
+            if components[name]["master"] in TIES:
+                continue
+            if any(net_of[(name, pin)] not in ties for pin in pins_of.get(name, [])):
+                used.setdefault(island, []).append(name)
+
+    joined = []
+    if start is not None:
+        spares = {name for names in islands.values() for name in names}
+        start_net_of = {(owner, pin): net for net, connections in start["nets"].items()
+                        for owner, pin in connections if owner != "WIRES"}
+        joined = sorted(member for member, net in net_of.items() if member[0] != "PIN"
+                        and member[0] not in spares and start_net_of.get(member) != net)
+    if not used and not joined:
+        return
+
+    lef = read_lef_pins(arguments.lef + ([arguments.lane_lef] if arguments.level == "hre_top" else []))
+    unread = []
+    alone = []
+    points = {}
+
+    def name_of(member):
+        return f"port {member[1]}" if member[0] == "PIN" else f"{member[0]}/{member[1]}"
+
+    def pin_data(member):
+        owner, pin = member
+        if owner == "PIN":
+            port = layout["pins"].get(pin)
+            if port is None or not port["shapes"] or port["direction"] is None:
+                return None
+            _, left, bottom, right, top = port["shapes"][0]
+            return {"direction": port["direction"], "point": ((left + right) / 2, (bottom + top) / 2)}
+        component = components.get(owner)
+        macro = lef.get(component["master"]) if component else None
+        data = macro["pins"].get(pin) if macro else None
+        if data is None or data["point"] is None or data["direction"] is None or macro["size"] is None:
+            return None
+        x, y = turn(data["point"], macro["size"], component["orientation"])
+        return {"direction": data["direction"], "point": (component["location"][0] + x, component["location"][1] + y)}
+
+    def read_pin(member):
+        if member not in points:
+            points[member] = pin_data(member)
+            if points[member] is None:
+                unread.append(member)
+        return points[member]
+
+    def drives(member):
+        data = read_pin(member)
+        if data is None:
+            return False
+        if member[0] == "PIN":
+            return data["direction"] in ("INPUT", "INOUT")
+        return data["direction"] in DRIVERS
+
+    def legs(pins):
+        found = []
+        for member in pins:
+            here = read_pin(member)
+            others = [(other, read_pin(other)) for other in members[net_of[member]] if other != member]
+            if here is None or any(data is None for _, data in others):
+                continue
+            if not others:
+                alone.append(member)
+                continue
+            distance, nearest = min((abs(data["point"][0] - here["point"][0])
+                                     + abs(data["point"][1] - here["point"][1]), other) for other, data in others)
+            found.append((distance, net_of[member], member, nearest))
+        return sorted(found, key=lambda leg: (-leg[0], leg[2]))
+
+    def show_legs(title, found):
+        print(title)
+        report.figure("legs", len(found))
+        report.figure(f"beyond {REACH:.0f} um", sum(1 for leg in found if leg[0] > REACH))
+        report.figure("longest", f"{found[0][0]:.1f} um" if found else "-")
+        print(f"  the {min(LONGEST, len(found))} longest")
+        for distance, net, member, nearest in found[:LONGEST]:
+            print(f"  {distance:8.1f}  {net}  {name_of(member)} to {name_of(nearest)}")
+
+    if used:
+        in_use = {}
+        for names in used.values():
+            for name in names:
+                in_use[components[name]["master"]] = in_use.get(components[name]["master"], 0) + 1
+        count = sum(in_use.values())
+        print("spares in use by kind")
+        print(f"  {'kind':24s} {'cells':>6s} {'used':>6s} {'left':>6s}")
+        for master in masters:
+            taken = in_use.get(master, 0)
+            print(f"  {master:24s} {total[master]:6d} {taken:6d} {total[master] - taken:6d}")
+        print(f"  {'all kinds':24s} {sum(total.values()):6d} {count:6d} {sum(total.values()) - count:6d}")
+        print(f"spares in use by island ({len(used)} of {len(islands)} islands)")
+        print(f"  {'island':6s} {'used':>5s} {'left':>5s}  cells")
+        for island in sorted(used, key=int):
+            by_kind = {}
+            for name in sorted(used[island]):
+                by_kind.setdefault(components[name]["master"], []).append(name.rsplit("_", 1)[1])
+            cells = ", ".join(f"{master} {' '.join(indexes)}" for master, indexes in sorted(by_kind.items()))
+            left = sum(kinds[island].values()) - len(used[island])
+            print(f"  {island:6s} {len(used[island]):5d} {left:5d}  {cells}")
+
+        # every input of a spare in use needs a driver on its net
+        inputs = []
+        undriven = []
+        for names in used.values():
+            for name in sorted(names):
+                macro = lef.get(components[name]["master"])
+                if macro is None:
+                    unread.append((name, "*"))
+                    continue
+                for pin, data in sorted(macro["pins"].items()):
+                    if data["direction"] != "INPUT":
+                        continue
+                    member = (name, pin)
+                    net = net_of.get(member)
+                    if net is None or not any(drives(other) for other in members[net] if other != member):
+                        undriven.append(member)
+                    else:
+                        inputs.append(member)
+        report.expect(not undriven, f"every input of a used spare is connected ({len(undriven)} left open"
+                      + (f", such as {name_of(undriven[0])})" if undriven else ")"))
+        # long legs are reported and not judged, because the antenna check judges a metal-only change's wires
+        show_legs(f"legs of the used spares' inputs, x plus y to the nearest other pin of the net "
+                  f"(pins at the centre of their largest LEF rectangle)", legs(inputs))
+
+    if joined:
+        show_legs(f"legs of the lane cells' pins that are on another net than in {arguments.start}", legs(joined))
+        report.expect(not alone, f"every such pin shares its net with another pin ({len(alone)} alone"
+                      + (f", such as {name_of(alone[0])})" if alone else ")"))
+
+    report.expect(not unread, f"every pin of the measured nets read from the layout and the LEF ({len(unread)} not"
+                  + (f", such as {name_of(unread[0])})" if unread else ")"))
 
 
 if __name__ == "__main__":

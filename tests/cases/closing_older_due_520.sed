@@ -1,0 +1,1 @@
+s/^\( *older_due <= renumber && previous_cycles == 10'(STREAM_LAG\) - 1);/\1);/

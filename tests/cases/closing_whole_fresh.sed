@@ -1,0 +1,1 @@
+s/^\( *whole\[w\] = start_previous && past\[w\]\) && !window_fresh\[w\]/\1/

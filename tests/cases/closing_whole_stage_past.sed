@@ -1,0 +1,1 @@
+s/^\( *whole\[w\] = start_previous && \)past\[w\]/\1stage_past[w]/

@@ -1,0 +1,1 @@
+s/^\( *end else if (\)write\( && cfg_addr == STATUS_WORD) begin\)/\1cfg_req\2/

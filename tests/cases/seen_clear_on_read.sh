@@ -1,0 +1,1 @@
+make -s chains-rtl RTL_EDIT=tests/cases/seen_clear_on_read.sed CHAINS_TESTS=incomplete_status 2>&1 | grep -q '^BENCH FAIL'

@@ -1,0 +1,1 @@
+make -s chains-rtl RTL_EDIT=tests/cases/seen_read_swapped.sed CHAINS_TESTS=incomplete_status 2>&1 | grep -q '^BENCH FAIL'
