@@ -932,13 +932,15 @@ check and the lane's outline, obstruction and pins showed no fault.
      - ``make handoff`` (mask change list of ``hre_top``)
      - closed with the release run
    * - DR60
-     - The lane's frozen ``layers`` left out Metal1, which the change does
-       not touch.
+     - The lane's frozen ``layers`` left out Metal1, which the change's own
+       wires do not use.
      - low
-     - Metal1 is listed with the top metals and vias that the change leaves
-       as they are.
+     - None: with Metal1 listed the frozen check failed on 204 changes, each
+       the landing on Metal1 of a new Via1 at a spare's or a lane cell's pin
+       (run R056), so Metal1 is a mask of the change. ``layers`` lists the
+       top metals and their vias, which the change leaves as they are.
      - the sign-off's frozen check of ``hre_lane_eco``
-     - closed
+     - closed with no change
    * - DR61
      - In one layout a new register took a leaf of the sampler's rising-edge
        branch, which moved the sampling spread from 0.017 to 0.050 ns at the

@@ -1,6 +1,60 @@
 Hit readout engine releases
 ===========================
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with two changes in the lane, made in the metal
+and via layers alone for the chip's next metal mask order. Every new gate and
+register of the change is a spare cell of release 1.6's islands; no cell is
+added, removed, moved or resized, and no layer below Metal1 changes.
+Release 1.6's RTL, testbench and flow scripts stay as they are, so make
+rebuilds release 1.6's databases; the change is a patch (``eco/``) that make
+applies to copies of the RTL and testbench, and an ECO stage on release
+1.6's routed lane (Hit readout engine implementation plan, section Release
+1.7). Release 1.6 is commit d92cbce.
+
+Changes of function
+~~~~~~~~~~~~~~~~~~~
+
+A window that a third chained counter reset cuts, opened before the middle
+counter reset, whose closing slot the stream reads at exactly E3 + 2 has
+taken every record. It now closes with no incomplete flag, as one read at
+E3 + 1 does (Hit readout engine interface, section History marks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - closing slot read at
+     - release 1.6
+     - release 1.7
+   * - E3 + 1 or earlier
+     - no flag
+     - no flag
+   * - E3 + 2, past the window's last crossing
+     - incomplete
+     - no flag
+   * - E3 + 2, the first slot after the first counter reset (the third 519
+       cycles after the first)
+     - incomplete
+     - no flag
+   * - E3 + 3 or later
+     - incomplete
+     - incomplete
+   * - opened between the first and the middle counter reset
+     - incomplete
+     - incomplete
+
+``LANE_STATUS`` bit 1 (incomplete seen) is new. It is set when the lane
+closes a window with the incomplete flag, before the frame that shows it can
+leave the block, and cleared by every accepted write to ``LANE_STATUS``; a
+close in the cycle of the clear leaves it set, as for ``HIT_OVERFLOW``.
+``rst_lhc_n`` clears it; ``rst_cfg_n`` and ``rst_ro_n``, a lane stop,
+``acc_clear`` and a lane join leave it, and a write to a stopped lane gets
+SLVERR as before (section Registers). Bit 0 and every other register keep
+their outcome, and the top does not change: its register block already
+passes every access in a lane's range to the lane.
+
 Release 1.6
 -----------
 

@@ -21,7 +21,7 @@ gds = "build/hre_lane_eco/final.gds"
 [frozen]
 start = "build/hre_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.7 is a metal-only change of release 1.6: every new gate and register is a spare cell of its islands, no cell is added, removed, moved or resized, and only the metal and via layers of the new wiring change"
 
 # the ECO's own targets (Hit readout engine implementation plan, section Release 1.7): no cell added, removed,
