@@ -730,7 +730,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
 +  task automatic test_reset_pairs();
 +    chain_begin();
 +    for (int lane = 0; lane < LANES; lane++) set_window(lane, closing_offsets[lane], closing_lengths[lane]);
-+    closing_seen = '{default: 0};
++    foreach (closing_seen[way, phase, class_index]) closing_seen[way][phase][class_index] = 0;
 +    for (int mode = 0; mode < 2; mode++) begin
 +      for (int read_at = 1; read_at <= 3; read_at++)
 +        for (int phase = 0; phase < PHASES; phase++)
