@@ -86,7 +86,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
    // later, and the other lanes, close on each side of that boundary. Windows opened between the first and the
    // middle one have only records that the stream had not read, and those opened in the middle one's cycle count as
    // before it. A late window opened before the middle one is cut and shows incomplete and not late. In a chain of
-@@ -4171,6 +4183,660 @@
+@@ -4171,6 +4183,665 @@
      chain_end("chain join");
    endtask
  
@@ -426,17 +426,19 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
 +  endtask
 +
 +  // the offset from which a sweep shows after, every offset before it showing the other outcome
-+  task automatic sweep_turn(string name, bit outcomes[int], bit after, output int turn, inout bit turned);
++  // The offsets are walked in order, since simulators differ in the order in which they walk the negative keys
++  // of an associative array.
++  task automatic sweep_turn(string name, bit outcomes[int], int first, int last, bit after, output int turn,
++                            inout bit turned);
 +    bit found;
 +    bit wrong;
-+    int first;
 +    string text;
 +    found = 1'b0;
 +    wrong = 1'b0;
 +    turn = 0;
 +    text = "";
-+    void'(outcomes.first(first));
-+    foreach (outcomes[offset]) begin
++    for (int offset = first; offset <= last; offset++) begin
++      if (!outcomes.exists(offset)) fail($sformatf("incomplete status: the %s sweep has no outcome at %0d", name, offset));
 +      text = {text, $sformatf("%0d", outcomes[offset])};
 +      if (outcomes[offset] == after && !found) begin
 +        found = 1'b1;
@@ -476,8 +478,9 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
 +        status_point(write, offset, outcome);
 +        outcomes[offset] = outcome;
 +      end
-+      if (write) sweep_turn("LANE_STATUS write", outcomes, 1'b1, status_write, turned);
-+      else sweep_turn("LANE_STATUS read", outcomes, 1'b0, status_read, turned);
++      if (write) sweep_turn("LANE_STATUS write", outcomes, STATUS_SWEEP_FIRST, STATUS_SWEEP_LAST, 1'b1, status_write,
++                            turned);
++      else sweep_turn("LANE_STATUS read", outcomes, STATUS_SWEEP_FIRST, STATUS_SWEEP_LAST, 1'b0, status_read, turned);
 +    end
 +    for (int write = 0; write < 2; write++) begin
 +      outcomes.delete();
@@ -485,8 +488,10 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
 +        overflow_point(write, offset, outcome);
 +        outcomes[offset] = outcome;
 +      end
-+      if (write) sweep_turn("HIT_OVERFLOW write", outcomes, 1'b1, overflow_write, turned);
-+      else sweep_turn("HIT_OVERFLOW read", outcomes, 1'b0, overflow_read, turned);
++      if (write) sweep_turn("HIT_OVERFLOW write", outcomes, OVERFLOW_SWEEP_FIRST, OVERFLOW_SWEEP_LAST, 1'b1,
++                            overflow_write, turned);
++      else sweep_turn("HIT_OVERFLOW read", outcomes, OVERFLOW_SWEEP_FIRST, OVERFLOW_SWEEP_LAST, 1'b0, overflow_read,
++                      turned);
 +    end
 +    if (turned)
 +      $display("incomplete status: the write sweep turns %0d cycles after the read sweep on LANE_STATUS, %0d on HIT_OVERFLOW; close and clear fall in one cycle at offset %0d",
@@ -747,7 +752,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
    // crossings ended early (Hit readout engine interface, Crossings ended early)
    // Each case puts a counter reset, or two close ones, in one phase of crossing X, with hits in X-2, X-1, X and the
    // first crossings after it, more than a crossing keeps in some lanes. An accept in X-1 reads X-3 to X, one in the
-@@ -4466,6 +5132,10 @@
+@@ -4466,6 +5137,10 @@
        "incomplete": fork test_incomplete(); join
        "chain_join": fork test_chain_join(); join
        "early_crossings": fork test_early_crossings(); join
