@@ -61,6 +61,8 @@ $(BUILD)/%/equiv/synth.pass: $(BUILD)/%/equiv/synth.yaml
 # hand-off views and layout reports
 -include flow/handoff.mk
 -include scripts/reports.mk
+# proofs that three of the lane's surviving mutants cannot be seen from reset (outside CI, about 17 minutes)
+-include tests/proofs.mk
 
 # the top is synthesized against the lane's slow view once the layout makes one, else with a black box
 LANE_VIEW := $(filter %_slow.lib,$(LANE_VIEWS))

@@ -27,8 +27,20 @@ order and outline against a start DEF that holds release 1.5's outline, rows,
 macros and pins, and ``make supply-pins`` checks its supply pins against the
 same start.
 
+Release 1.7 changes two outcomes in the lane, in the metal and via layers of
+release 1.6's layout alone, for a metal mask order: a window whose closing
+slot the stream reads exactly two cycles after the third chained counter
+reset is no longer flagged incomplete, and ``LANE_STATUS`` bit 1 records a
+window closed with the incomplete flag until software writes the register
+(Hit readout engine interface, sections History marks and Registers). The
+new gates and registers are spare cells of release 1.6's islands, so no
+cell moves and the masks below Metal1 and above Metal5 stay as they are;
+``make handoff`` writes a mask change list of each level against release
+1.6's GDS. The top's own layout is release 1.6's. The lane's timing views,
+its netlist with ten more flops in its chains, and its parasitics are new.
+
 The outline, pins and supply straps below are those of the final layouts of
-release 1.4 in its release run R045, which releases 1.5 and 1.6 keep. Other
+release 1.4 in its release run R045, which releases 1.5 to 1.7 keep. Other
 figures named with run R045 were measured on release 1.4's layouts and are
 given as a guide. Release 1.6's layouts are new, and its release run measures
 their timing, clock, power and scan figures again (see run R052).
@@ -765,11 +777,12 @@ Chains 0 to 3 are the top's, and chain 4 + 2i + k is chain k of lane i. Every
 flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The flow
 stitches each level's chains by location after its first global placement
 and lists every chain with its flops. Release 1.6's new registers are
-stitched with the others, and the spare flops of the islands are in no chain.
-In the release run's scan-shift check, which passes a pattern through every
-chain on the final netlists, the top's chains 0 to 3 shift in 692 to 693
-cycles and each lane's two chains in 1,933 and 1,934, and the check ends after
-2,190 cycles (run R052). Every clock gate passes ``clk_scan`` while
+stitched with the others, and the spare flops of the islands are in no chain
+until a change uses them. Release 1.7's ten spare registers are stitched into
+the lane's chains by its ECO, eight into chain 0 and two into chain 1, so
+each lane's chains hold 1,942 and 1,936 flops (1,934 each in release 1.6)
+and the lane has 3,878 flops in all. The scan-shift check passes a pattern
+through every chain on the final netlists (run R056). Every clock gate passes ``clk_scan`` while
 ``scan_en`` is 1, so the gates leave the chains as they are.
 
 .. list-table::

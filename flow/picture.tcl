@@ -34,6 +34,15 @@ if {[info exists ::env(HIGHLIGHT)]} {
   lappend controls {gui::set_display_controls "Layers/*" visible false} \
     "select -type Inst -name $::env(HIGHLIGHT) -highlight 0"
 }
+# or the cells named in a file, one a line, such as the spares that a change took
+if {[info exists ::env(HIGHLIGHT_FILE)]} {
+  lappend controls {gui::set_display_controls "Layers/*" visible false}
+  set channel [open $::env(HIGHLIGHT_FILE)]
+  foreach name [split [string trim [read $channel]] \n] {
+    lappend controls "select -type Inst -name [string map {\[ \\\[ \] \\\]} $name] -highlight 0"
+  }
+  close $channel
+}
 set image [file normalize $build_dir/$stage.png]
 # the block's top cells need about 1400 pixels to be drawn at all; a smaller width suits a lane
 set width 1400
