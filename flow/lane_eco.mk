@@ -89,6 +89,20 @@ $(eval $(call lane_eco_stage,$(ECO_LANE),spares,$(ECO_RELEASE_OPTIONS)))
 # the mappings that were tried (R055): a weighs every leg alike
 ECO_TRIALS := $(BUILD)/eco_trials
 $(eval $(call lane_eco_stage,$(ECO_TRIALS)/a,spares,ECO_CRITICAL_WEIGHT=1))
+# n taps the lane's late nets through a spare buf_2 beside their drivers
+$(eval $(call lane_eco_stage,$(ECO_TRIALS)/n,spares,$(ECO_RELEASE_OPTIONS) ECO_TAP_SLACK=1.0))
+# p taps only where the slack left after the leg, at 2 ps per um behind a gate of drive 1, falls under 0.5 ns
+$(eval $(call lane_eco_stage,$(ECO_TRIALS)/p,spares,$(ECO_RELEASE_OPTIONS) ECO_TAP_SLACK=0.5 ECO_TAP_COST=0.002))
+
+# the window selector's stage registers and the spare registers in use, in the flow's timer, for the release and
+# the tap trials (run R058)
+.PHONY: eco-stage-slack
+eco-stage-slack: $(ECO_LANE)/final.odb $(ECO_TRIALS)/n/final.odb $(ECO_TRIALS)/p/final.odb
+	@for trial in $(ECO_LANE) $(ECO_TRIALS)/n $(ECO_TRIALS)/p; do \
+	  ECO_DIR=$$trial $(call layout,hre_lane,flow/eco_stage_slack.tcl) > $$trial/stage_slack.log 2>&1 \
+	    || { tail -5 $$trial/stage_slack.log; exit 1; }; \
+	  echo "$$trial: $$(tail -1 $$trial/stage_slack.log)"; \
+	done
 
 .PHONY: eco-trials
 eco-trials: $(ECO_TRIALS)/a/final.def $(ECO_LANE)/final.def

@@ -793,6 +793,92 @@ foreach cell $delta_cells {
   }
 }
 
+# the free spare of a kind nearest to a point, or none
+proc nearest_free {kind point} {
+  global slots taken
+  set best {}
+  foreach inst [dict get $slots $kind] {
+    if {[dict exists $taken [$inst getName]]} {
+      continue
+    }
+    if {$best eq {} || [distance $point [inst_point $inst]] < [distance $point [inst_point $best]]} {
+      set best $inst
+    }
+  }
+  return $best
+}
+
+# taps: a lane net on a late path of the lane's own (setup slack through its driver under ECO_TAP_SLACK ns)
+# whose new loads stand more than ECO_TAP_LENGTH um from its driver gives them a free spare beside the driver
+# (within ECO_TAP_REACH um) that passes its input, so that the new leg's wire does not slow the lane's own path
+# behind a driver of drive 1 (run R058: the window selector's stage registers lost up to 0.48 ns to such
+# legs). A threshold of 1 ns is the window selector's 0.5 ns margin and the 0.47 ns that a 240 um leg added
+# behind a nor3_1; 0 turns the taps off
+set tap_slack [expr {[info exists ::env(ECO_TAP_SLACK)] ? $::env(ECO_TAP_SLACK) : 0.0}]
+set tap_length [expr {[info exists ::env(ECO_TAP_LENGTH)] ? $::env(ECO_TAP_LENGTH) : 60.0}]
+set tap_reach [expr {[info exists ::env(ECO_TAP_REACH)] ? $::env(ECO_TAP_REACH) : 60.0}]
+set tap_cost [expr {[info exists ::env(ECO_TAP_COST)] ? $::env(ECO_TAP_COST) : 0.0}]
+set tapped [dict create]
+set tap_spares [dict create]
+if {$tap_slack > 0 && $eco_mode eq "spares"} {
+  dict for {port slack} $input_slack {
+    if {($tap_cost == 0 && $slack >= $tap_slack) || ![dict exists $delta_nets $port]} {
+      continue
+    }
+    set far 0
+    set longest 0
+    foreach member [dict get $delta_nets $port] {
+      lassign $member cell pin
+      if {$pin in {X Y Q} || ![dict exists $cell_at $cell]} {
+        continue
+      }
+      set place [dict get $cell_at $cell]
+      set driver [net_driver [lane_net_for $port $place]]
+      if {$driver ne {}} {
+        set longest [expr {max($longest, [distance [pin_point $driver] $place])}]
+      }
+    }
+    puts [format "tap candidate %s: slack %.3f ns, load %s um from the driver" $port $slack [um $longest]]
+    # with ECO_TAP_COST (ns per um of the load's distance) the slack left after the leg decides instead
+    if {$tap_cost > 0 ? $slack - $tap_cost * $longest / double($dbu) < $tap_slack : $longest > $tap_length * $dbu} {
+      dict set tapped $port $slack
+    }
+  }
+  puts "taps wanted ([dict size $tapped]): [dict keys $tapped]"
+  # the latest nets choose first: a free buf_2 within reach of the driver, else an and2_1 with B high or an
+  # a21o_1, whichever is nearer, each with its AND inputs on the net, which it then passes
+  set tap_spares [dict create]
+  foreach {port slack} [lsort -stride 2 -index 1 -real $tapped] {
+    set member [lindex [lmap m [dict get $delta_nets $port] {expr {[lindex $m 1] ni {X Y Q} ? $m : [continue]}}] 0]
+    set net [lane_net_for $port [dict get $cell_at [lindex $member 0]]]
+    set point [pin_point [net_driver $net]]
+    set best {}
+    foreach {kinds} {sg13g2_buf_2 {sg13g2_and2_1 sg13g2_a21o_1}} {
+      foreach kind $kinds {
+        if {![dict exists $slots $kind]} {
+          continue
+        }
+        set inst [nearest_free $kind $point]
+        if {$inst ne {} && [distance [inst_point $inst] $point] <= $tap_reach * $dbu
+            && ($best eq {} || [distance [inst_point $inst] $point] < [distance [inst_point [lindex $best 0]] $point])} {
+          set best [list $inst $kind]
+        }
+      }
+      if {$best ne {}} {
+        break
+      }
+    }
+    if {$best eq {}} {
+      puts [format "tap: %s on %s (%.3f ns) has no free buf_2, and2_1 or a21o_1 within %s um of its driver" \
+        $port [$net getName] $slack $tap_reach]
+      dict unset tapped $port
+      continue
+    }
+    dict set taken [[lindex $best 0] getName] "tap_$port"
+    dict set tap_spares $port $best
+  }
+}
+
 # the edit
 # outputs take their lane pins first, so that a keep net keeps only the delta's own input as load
 set net_of [dict create]
@@ -822,20 +908,26 @@ proc input_fanout {net} {
   llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]
 }
 proc fanout_net {port net place} {
-  global max_fanout eco_mode fanout_buffers block new_insts cell_at lane_inputs port_demand
+  global max_fanout eco_mode fanout_buffers block new_insts cell_at lane_inputs port_demand tap_spares island_of \
+    used_spares
   # a clock leaf takes its new sinks directly; a net that cannot take all the new logic's loads gives them a
-  # buffer of their own from the first
+  # buffer of their own from the first, and so does a tapped net, through the spare reserved beside its driver
   if {$port eq "clk" || $port eq "rst_n"} {
     return $net
   }
-  if {![dict exists $fanout_buffers $port] && [input_fanout $net] + [dict get $port_demand $port] <= $max_fanout} {
+  set tap [expr {![dict exists $fanout_buffers $port] && [dict exists $tap_spares $port]
+    && [input_fanout $net] < $max_fanout}]
+  if {!$tap && ![dict exists $fanout_buffers $port] && [input_fanout $net] + [dict get $port_demand $port] <= $max_fanout} {
     return $net
   }
   if {![dict exists $fanout_buffers $port]} {
     set kind sg13g2_buf_2
     set source {}
+    if {$tap} {
+      set source $net
+    }
     foreach copy [dict get $lane_inputs $port] {
-      if {[input_fanout $copy] < $max_fanout} {
+      if {!$tap && [input_fanout $copy] < $max_fanout} {
         set source $copy
       }
     }
@@ -862,13 +954,30 @@ proc fanout_net {port net place} {
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $kind] "eco_$name"]
       lappend new_insts [list $inst $name]
       dict set cell_at $name $place
+      [$inst findITerm A] connect $source
+    } elseif {$tap} {
+      # the reserved spare with every AND input on the net (an a21o_1 keeps B1 on its low tie), so that it
+      # passes the net with no high tie, whose cell would join the netlist anew
+      lassign [dict get $tap_spares $port] inst spare_kind
+      $inst setDoNotTouch 0
+      set in_pins [dict get {sg13g2_buf_2 A sg13g2_and2_1 {A B} sg13g2_a21o_1 {A1 A2}} $spare_kind]
+      foreach pin $in_pins {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+          $iterm disconnect
+        }
+        $iterm connect $source
+      }
+      lappend used_spares [list $inst $name $kind $spare_kind {} [dict get $island_of [$inst getName]] [$inst getName]]
+      set kind $spare_kind
     } else {
       set inst [free_spare $kind $source_point $name]
+      [$inst findITerm A] connect $source
     }
-    [$inst findITerm A] connect $source
     set out [odb::dbNet_create $block "eco_${name}_out"]
     [$inst getFirstOutput] connect $out
-    puts "fanout: $port read through [$inst getName] ([string map {sg13g2_ {}} $kind]) from [$source getName]"
+    puts "[expr {$tap ? {tap} : {fanout}}]: $port read through [$inst getName] ([string map {sg13g2_ {}} $kind]) from [$source getName]"
     dict set fanout_buffers $port $out
   }
   dict get $fanout_buffers $port
@@ -877,15 +986,7 @@ proc fanout_net {port net place} {
 # the free spare of a kind nearest to a point, taken for the delta cell NAME with its input off its tie
 proc free_spare {kind point name} {
   global slots taken used_spares island_of
-  set best {}
-  foreach inst [dict get $slots $kind] {
-    if {[dict exists $taken [$inst getName]]} {
-      continue
-    }
-    if {$best eq {} || [distance $point [inst_point $inst]] < [distance $point [inst_point $best]]} {
-      set best $inst
-    }
-  }
+  set best [nearest_free $kind $point]
   if {$best eq {}} {
     error "no free spare $kind left for $name"
   }
