@@ -142,6 +142,9 @@ back-to-back counter resets, the status bit's cases, the new logic against
 the RTL, the registers' reset, the scan stitching, the router's antenna
 check and the lane's outline, obstruction and pins showed no fault.
 
+DR66 comes from the own checks of the release run of release 1.7 (run R056),
+traced in run R058.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 32 18 6
@@ -919,7 +922,8 @@ check and the lane's outline, obstruction and pins showed no fault.
        kind, and legs that a gate of drive 1 drives weigh twice.
      - the sign-off's slack, clocks and electrical checks in both modes on
        the ECO's lane
-     - see R055 and the release run
+     - closed: the release run's sign-off passes them (setup +0.492 ns, hold
+       +0.093 ns, R056); the flow's timer keeps +0.075 ns at a keep register
    * - DR59
      - The top's frozen table starts from the DEF of the outline, rows,
        macros and pins and checks outline, pins and the lanes' and SRAMs'
@@ -983,3 +987,21 @@ check and the lane's outline, obstruction and pins showed no fault.
        ECO's lane.
      - ``make scan-shift`` on the netlists that ship
      - closed with the release run
+   * - DR66
+     - The new logic reads the entries' past and in-range terms at the
+       gates that compute them, most of drive 1, with legs of up to 280 um
+       to the islands, so seven of the window selector's stage registers
+       fall under the 0.5 ns margin that release 1.6 kept for a spare stage
+       (worst 0.211 ns, ``stage_in_range[4]``), and the eight new keep
+       registers, which the check's groups do not name, hold 0.075 to
+       0.645 ns.
+     - medium
+     - Found by ``make window-slack`` on the release run's layouts. Taps
+       through spares beside the drivers (the ECO stage's ``ECO_TAP_*``)
+       lifted the worst to 0.470 ns but routed 302 to 304 nets again
+       against the goal of 300 and left a keep register negative in the
+       flow's timer, so the release keeps its mapping. A further metal
+       change needs free buffers within a few tens of um of the match
+       stage's gates; a respin gives those terms drivers of drive 2.
+     - ``make window-slack``, ``make eco-stage-slack`` (R058)
+     - open: ``window_slack`` in the pending list

@@ -340,9 +340,9 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` on release 1.6's layouts in
-its release run R052. The
-check times the top with the four lanes' netlists and extracted wires, from
+The figures were measured by ``make clock-check`` on release 1.7's layouts in
+its release run R056 (release 1.6's, run R052, differ only in the lanes'
+``clk_lhc`` and ``clk_scan`` figures, as noted below). The check times the top with the four lanes' netlists and extracted wires, from
 each clock pin to the clock pin of every register and SRAM. The wires are
 scaled by 1.11 at the slow corner (1.08 V, 125 C), 1.00 at the typical corner
 (1.20 V, 25 C) and 0.89 at the fast corner (1.32 V, -40 C). Insertion is the
@@ -362,9 +362,9 @@ plan, section Timing budgets.
      - Limit
    * - ``clk_lhc``
      - func
-     - 3.044 ns, 0.290 ns
-     - 1.850 ns, 0.167 ns
-     - 1.174 ns, 0.107 ns
+     - 3.044 ns, 0.283 ns
+     - 1.864 ns, 0.177 ns
+     - 1.185 ns, 0.116 ns
      - 5.1 ns, 0.7 ns
    * - ``clk_ro``
      - func
@@ -381,12 +381,16 @@ plan, section Timing budgets.
    * - ``clk_scan``
      - shift
      - 4.338 ns, 2.110 ns
-     - 2.605 ns, 1.290 ns
-     - 1.625 ns, 0.828 ns
+     - 2.619 ns, 1.304 ns
+     - 1.636 ns, 0.839 ns
      - none
 
 The arrival ranges by region are given below for balancing the chip's trees
-against the block.
+against the block. Release 1.7's ten new registers in each lane joined
+existing leaves of the lane's ``clk_lhc`` tree, the eight keep registers the
+latest leaf within 115 um; the lanes' latest arrival rose from 2.953 to
+3.043 ns at the slow corner (release 1.6: lane flops 4 x 3,868, 2.754 to
+2.953 ns slow, 1.067 to 1.174 ns fast).
 
 .. list-table::
    :header-rows: 1
@@ -402,15 +406,15 @@ against the block.
      - 1.698 to 1.850 ns
      - 1.086 to 1.169 ns
    * - ``clk_lhc``
-     - lane flops (4 x 3,868)
-     - 2.754 to 2.953 ns
-     - 1.683 to 1.821 ns
-     - 1.067 to 1.174 ns
+     - lane flops (4 x 3,878)
+     - 2.761 to 3.043 ns
+     - 1.687 to 1.864 ns
+     - 1.069 to 1.185 ns
    * - ``clk_lhc``
      - SRAM clock pins (19)
-     - 2.776 to 2.905 ns
-     - 1.684 to 1.795 ns
-     - 1.060 to 1.148 ns
+     - 2.776 to 2.923 ns
+     - 1.684 to 1.806 ns
+     - 1.060 to 1.155 ns
    * - ``clk_ro``
      - top flops (290)
      - 1.291 to 1.338 ns
@@ -432,20 +436,21 @@ against the block.
      - 1.315 to 2.605 ns
      - 0.797 to 1.620 ns
    * - ``clk_scan``
-     - lane flops (4 x 3,868)
-     - 3.977 to 4.247 ns
-     - 2.375 to 2.575 ns
-     - 1.515 to 1.625 ns
+     - lane flops (4 x 3,878)
+     - 3.984 to 4.338 ns
+     - 2.379 to 2.619 ns
+     - 1.517 to 1.636 ns
    * - ``clk_scan``
      - SRAM clock pins (21)
-     - 3.999 to 4.200 ns
-     - 2.371 to 2.550 ns
-     - 1.449 to 1.599 ns
+     - 3.999 to 4.217 ns
+     - 2.371 to 2.561 ns
+     - 1.449 to 1.606 ns
 
 The forwarded clock's rising edge leaves on ``clk_cfg_out`` after the edge of
 its source at the block's pin by the delays below, early and late, as the
 flat timing check (``make flat-timing``, and the read-back of ``make
-handoff`` at the typical corner) reports them in run R052. The flat check
+handoff`` at the typical corner) reports them in runs R052 and R056, which
+give the same figures. The flat check
 reads the block's constraints, so the figures include the 5% derates, the
 slew of ``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
 
@@ -474,10 +479,11 @@ fast corner.
 
 Each lane's own insertion, from its ``clk_lhc`` pin to its registers, is part
 of the figures above. The lane's Liberty views give it as the minimum and
-maximum clock tree path at the smallest input slew: 1.126 to 1.327 ns at the
-slow corner, 0.702 to 0.832 ns at the typical corner and 0.457 to 0.555 ns at
-the fast corner. These views were written by ``make lane-views`` and ``make
-handoff`` in run R052.
+maximum clock tree path at the smallest input slew: 1.134 to 1.408 ns at the
+slow corner, 0.706 to 0.873 ns at the typical corner and 0.460 to 0.566 ns at
+the fast corner for release 1.7's lane (release 1.6's, as R056 built them: 1.126 to 1.322, 0.702
+to 0.832 and 0.457 to 0.555 ns). These views were written by the ECO stage's
+views and ``make handoff`` in run R056.
 
 Port budgets
 ------------
@@ -1085,16 +1091,17 @@ but not judged, since this chip has no tree of its own.
 Open items
 ----------
 
-Release 1.6's sign-off passed both levels in run R052 (30 checks at the lane
-and 31 at the block, 31 and 32 with ``--release``), and its 36 views were read
-back. Two items stand on the pending list. The probe of a change in the
-metal layers alone leaves legs beyond the antenna budget (Hit readout engine
-releases, section Release 1.6). The other is a fault of the sign-off command
-and not of the design: its
-power check weighs each clock-pin state of an SRAM by the product of its
-enable pins' duties, which puts every SRAM low (the ring at 0.715 mW against
-2.439 mW from its accesses, run R052). ``make sram-power`` stands in for those
-figures.
+Release 1.7's sign-off passed both levels in run R056 (30 checks at the lane
+and 31 at the block, 31 and 32 with ``--release``), and its
+views and two mask change lists were read back (38 of 38). Two items stand on the pending list. Release
+1.7's change spends the window selector's setup margin: seven registers of
+its stream match stage have 0.211 to 0.5 ns at the slow corner (run R058),
+which leaves about 0.2 ns for a further metal change there; the block's
+timing does not depend on that margin. The other is a fault of the sign-off
+command and not of the design: its power check weighs each clock-pin state
+of an SRAM by the product of its enable pins' duties, which puts every SRAM
+low (the ring at 0.715 mW against 2.439 mW from its accesses, runs R052 and
+R056). ``make sram-power`` stands in for those figures.
 
 The hand-off views have these known limits.
 

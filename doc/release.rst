@@ -55,6 +55,213 @@ SLVERR as before (section Registers). Bit 0 and every other register keep
 their outcome, and the top does not change: its register block already
 passes every access in a lane's range to the lane.
 
+Mapping
+~~~~~~~
+
+The ECO stage (``flow/spare_eco.tcl``, run R055) finds its joins in release
+1.6's final lane by query and proves each by simulation, maps the new logic
+(``eco/lane_delta.sv``, 106 gates and 10 registers) onto 117 spares of 22 of
+the lane's 42 islands, one of them a buffer through which ``start_previous``
+reaches its new loads, wires them with the changed nets and routes those
+again. Its figures (make, run R056):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+   * - spares used, by kind
+     - 46 nand2b_1, 25 inv_2, 17 a21o_1, 16 and2_1, 10 sdfrbpq_1, 2 buf_2,
+       1 nand3_1
+   * - spares left
+     - 486 of 603 (50 nand2b_1, 44 inv_2, 37 a21o_1, 107 and2_1, 17
+       sdfrbpq_1, 67 buf_2, 26 nand3_1, 96 nand2_1, 42 diodes)
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets routed again (the stage's count)
+     - 276
+   * - legs into the spares' inputs: all, beyond 140 um, longest
+     - 255, 90, 998 um
+   * - island diodes wired
+     - none: the router's antenna check and the stricter antenna deck find
+       no marker without them
+   * - registers: reset, clock, scan
+     - the lane's reset tree; the latest leaf of the ``clk_lhc`` tree within
+       115 um for the eight keep registers, the nearest for the other two;
+       each stitched into a chain, so lane chain 0 holds 1,942 flops and
+       chain 1 holds 1,936 (1,934 each in release 1.6)
+   * - layers changed
+     - Metal1 (the landings of new Via1), Metal2 to Metal5, Via1 to Via4;
+       TopMetal1, TopMetal2 and their vias, and every layer below Metal1, as
+       in release 1.6
+
+The long legs are the keep registers' outputs, which cross the ring to the
+entries' flags with a whole cycle, the entries' rising terms, and the
+buffered ``start_previous`` and ``older_due`` nets. The mask change lists of
+``make handoff`` name the changed layers of each level against release
+1.6's GDS.
+
+Three findings of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R053 traced three figures that moved between releases 1.5 and 1.6. All
+three lie in the top's own layout, which release 1.7 keeps, so none is
+mended in this change; each is listed for the next respin:
+
+- The flat setup slack (+0.410 to +0.241 ns) is now set by a path within the
+  top's configuration bridge, ``u_axi.bridge_write`` to
+  ``u_axi.bridge_rdata[17]``: the write flag's net also reaches lane 3's
+  write enable, and the read decoder's inverter hangs behind a ``buf_1``
+  that drives 936 um of wire (1.26 ns). Moving that inverter's input to the
+  neighbouring net, 2.4 um away, gave +2.07 ns on the path in a timing
+  session (flat +0.341 ns); the respin keeps a setup margin on the bridge's
+  read data through the top's clock tree and ECO stages.
+- The block's static IR drop (0.060% to 0.120%, VDD above lane 2) follows
+  the ``clk_lhc`` trunk's buffers, which the top's clock tree moved there;
+  the limit is 1.5%, and the map is to be read again at the respin.
+- The ``clk_lhc`` insertion (+0.197 ns) is the top's first stage: the clock
+  mux stands 428 um from the pin and the divider's clock buffer hangs on its
+  output across 425 um. The respin keeps the mux beside the divider.
+
+Timing and power against release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.7 against release 1.6
+   :header-rows: 1
+
+   * - Figure
+     - 1.6 (R052)
+     - 1.7 (R056)
+   * - lane, block and flat setup slack, slow corner (ns)
+     - +0.515, +0.453, +0.241
+     - +0.492, +0.453, +0.075
+   * - lane, block and flat hold slack, fast corner (ns)
+     - +0.094, +0.121, +0.093
+     - +0.093, +0.121, +0.092
+   * - flat recovery and removal, slow and fast (ns)
+     - +0.709 / +0.947, +2.673 / +0.328
+     - +0.715 / +0.947, +2.675 / +0.328
+   * - window selector, worst register group at the slow corner (ns)
+     - 0.616 (stream match)
+     - 0.211 (stream match)
+   * - ``clk_lhc`` insertion and skew, slow (ns)
+     - 3.044, 0.290
+     - 3.044, 0.283
+   * - ``clk_ro`` insertion and skew, slow (ns)
+     - 1.338, 0.047
+     - 1.338, 0.047
+   * - sampling spread, slow, worst lane (ns)
+     - 0.120
+     - 0.121
+   * - lane and block power, sign-off figure (mW)
+     - 8.67, 47.98
+     - 8.76, 48.35
+   * - the same with the SRAMs' joint states (mW)
+     - 10.69, 58.13
+     - 10.78, 58.50
+   * - static IR drop, lane and block
+     - 0.041%, 0.120%
+     - 0.041%, 0.120%
+   * - cells after routing, lane and top
+     - 20,698, 17,524
+     - 20,698, 17,524 (117 of the lane's spares in use)
+
+The lane's sign-off setup falls by 0.023 ns to +0.492 ns, at the ring's read
+data into ``u_ring.data[0]`` (release 1.6: into ``data[3]``, +0.515 ns); the
+cause of the 0.023 ns was not traced. The block's is the top's own, as in
+release 1.6. The flat figure, the flow's timer with the flow's
+extraction scaled by corner, falls to +0.075 ns at a new keep register, the
+figure that the lane's timing views carry (R055). The window selector's
+stream match group falls to 0.211 ns (R058). The power rises by 0.09 mW a
+lane, the new logic's and the longer wires' share. The figures of the top's
+own layout do not move.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+Every other outcome of Hit readout engine interface. Release 1.6's RTL,
+testbench and flow scripts; the top's own layout, its GDS but for the lanes
+in it; the outline, pins, pin order and supply pins of both levels; the
+lane's cells, their places and the fill, and every layer below Metal1 and
+above Metal5 and their vias; the power grid; the constraints of both modes;
+the scan ports and the number of chains.
+
+Sign-off of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_CORES=8`` from a clean clone of commit
+243f8aa (run R056) built release 1.6's two levels from their sources, applied
+the ECO stage, signed off both levels of release 1.7, ran the own checks on
+them and signed off release 1.6's configurations again, in 7,635 s:
+
+::
+
+    SIGNOFF PASS hre_lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hre_top_eco: 31 passed; not applicable: rebuilt, faults, record
+    FAIL window selector setup slack at the slow corner: 4 groups under 0.5 ns or unread
+    PASS sram power: block 58.50 mW (check 48.35 mW) <= 120 mW
+    SIGNOFF PASS hre_lane: 31 passed; not applicable: rebuilt, levels, faults   (release 1.6)
+    SIGNOFF PASS hre_top: 32 passed; not applicable: rebuilt, faults            (release 1.6)
+
+Every own check but ``make window-slack`` passed, so ``make signoff`` ended
+with exit 2. ``make handoff`` wrote every view of both levels and both modes
+and the mask change list of each level against release 1.6's GDS, and read
+each one back: 38 of 38. Both lists name Metal1 to Metal5 and Via1 to Via4
+alone (the lane 301 shapes on Metal1 and on Via1, 3,316 on Metal2), and each
+count of the block's is four times the lane's. The release runs followed in
+the same clone, and ``make antenna-strict`` found no marker on the lane's
+GDS:
+
+::
+
+    SIGNOFF PASS hre_lane_eco: 31 passed; not applicable: rebuilt, levels, faults   (--release)
+    SIGNOFF PASS hre_top_eco: 32 passed; not applicable: rebuilt, faults            (--release)
+
+The pending list holds two rows: ``window_slack``, release 1.7's miss, and
+the power check's SRAM figures, whose reason starts with 'tool:'; tried
+again in R056, the check still puts the ring at 0.715 mW against 2.439 mW
+from its accesses.
+
+Known limitations of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.6 below hold, but for the incomplete flag where no record
+is missing at E3 + 2 and the spare probe's legs, which release 1.7 settles,
+and with these additions:
+
+- The change spends the window selector's margin: the stream match group's
+  worst register has 0.211 ns of setup at the slow corner in the
+  flat session, against the 0.5 ns that release 1.6 kept for a spare stage
+  (0.616 ns in R052), with seven stage registers under 0.5 ns in every lane
+  and the eight new keep registers, which the check's groups do not name, at
+  0.075 to 0.645 ns. The new logic's legs load gates of drive 1 on the match
+  stage's paths; taps through spares beside those gates reached 0.470 ns but
+  broke the goal of 300 nets routed again and the flow's timing (R058, DR66).
+  ``make window-slack`` therefore fails, and ``window_slack`` stands in
+  ``signoff/pending`` with the figure.
+- The flow's timer reads the new paths 0.35 to 0.45 ns later than the
+  sign-off's, since it reads the kit's cell library where the sign-off reads
+  the flow platform's; the lane's timing views come from the flow's timer,
+  so the keep registers keep +0.075 ns in it (R055).
+- A window is still flagged incomplete when the crossings whose slots the
+  stream had not read had no hits, and a stopping lane can set
+  ``LANE_STATUS`` bit 1 with a close that no frame shows (DR63).
+- 90 legs into the spares' inputs run beyond 140 um, the longest 998 um; the
+  router's antenna check and the stricter deck pass them without a diode,
+  so the 140 um reach is no longer the judge (R054).
+- The three figures traced in R053 stay as they are until the next respin;
+  the sign-off's IR check counts the lanes at 0 W inside the block, so the
+  block's figure is the top's own drop (R053).
+- Two of the lane configuration's mutants survive (run R056): 19, the
+  synchronizer's rising stage of strip 38 left unreset (release 1.6's 18),
+  which a strip moving in the reset's last cycle shows only within the
+  interface's allowance of one edge, and 20, the rate counter's saturation
+  compare stuck at 1 (release 1.6's 19), which ``make rate-saturation``
+  reads but no sign-off bench run does. Mutants 31 and 104 (release 1.6's
+  28 and 104) also survive and are proved not to be seen at the block's pins
+  from a reset of the specification's length (R057, with what those proofs
+  leave out); release 1.6's 31 is not among this configuration's draw.
+
 Release 1.6
 -----------
 

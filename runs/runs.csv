@@ -91,3 +91,10 @@ R051,8078be8,hre_lane,final,48,20698,0.485,0.000,,,0.093,0,0,,873.60x1073.52,int
 R051,8078be8,hre_top,final,48,17524,0.241,0.000,,,0.118,0,0,,3548.64x1406.58,integrated layout; corridor one track short fixed with Metal5 at 0.05; lane kept at 282 rows
 R052,36e10ec,hre_lane,release,48,20698,0.515,0.000,,,0.094,0,0,401334,873.60x1073.52,make signoff PASS (30) from a clean clone; frozen against release 1.5 passes; 42 islands 0 cells beyond 140 um; lane 8.67 mW
 R052,36e10ec,hre_top,release,48,17524,0.453,0.000,,,0.121,0,0,309272,3548.64x1406.58,make signoff PASS (31); own checks pass; block 47.98 mW (58.13 joint states); sampling spread 0.120 ns; window selector 0.616 ns
+R053,4a41af4,hre_top,final,48,17524,0.241,0.000,,,0.093,0,0,,3548.64x1406.58,release 1.6's flat setup (bridge read decoder behind a buf_1 on 936 um); block IR drop (clk_lhc trunk buffers above lane 2); clk_lhc insertion (mux 428 um from the pin) traced to the top's own layout
+R054,1428e96,hre_lane,spare probe,48,20698,0.485,0.000,,,0.093,,0,,873.60x1073.52,probe routed in detail: north mapping meets the router's antenna check (four island diodes) and timing; nearest and diodes miss at two and one gate inputs; spare_probe_legs closed
+R055,4a41af4,hre_lane_eco,eco,48,20698,0.075,0.000,,,0.093,,0,,873.60x1073.52,metal-only mappings A to M of release 1.7's change; M (release): 117 spares in 22 islands; 276 nets routed again; flow +0.075 ns; sign-off slack +0.492/+0.093
+R056,243f8aa,hre_lane_eco,release,48,20698,0.492,0.000,,,0.093,0,0,401334,873.60x1073.52,make signoff PASS (30) from a clean clone; frozen against release 1.6's final lane with placement and base layers; 0 cells added/removed/resized/moved; 290 nets rerouted; lane 8.76 mW; mutants 90/95
+R056,243f8aa,hre_top_eco,release,48,17524,0.453,0.000,,,0.121,0,0,309272,3548.64x1406.58,make signoff PASS (31); own checks pass but window-slack (stream match 0.211 ns against 0.5); flat +0.075/+0.092 (flow); block 48.35 mW (58.50 joint states)
+R057,df31479,hre_lane,proof,48,,,,,,,,,,,lane mutants 28 31 104 of release 1.6 proved unseen at the block's pins from a 16-edge reset (abc pdr and smtbmc z3); every control fails; mutant 18 seen within the interface's allowance
+R058,ff7593a,hre_lane_eco,eco trial,48,20698,-0.023,,,,,,0,,873.60x1073.52,window selector margin traced to new legs on drive-1 gates (worst 0.211 ns); taps n and p: worst 0.470 and 0.430 ns but 304 and 302 nets rerouted (goal 300) and a keep register at -0.023 and -0.017 ns (flow)

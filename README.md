@@ -9,62 +9,66 @@ lane (`hre_lane`) under a block top (`hre_top`) with 11 SRAMs.
 
 ![hre_top after routing](doc/images/hre_top_final.png)
 
-*The routed block of release 1.6 (run R052): the four lanes, as hardened
+*The routed block of release 1.6 (run R052), which release 1.7 keeps: the four lanes, as hardened
 blocks, along the south edge above one row of strip buffers; the top band
 along the north edge with the coincidence SRAM at the centre and the
 derandomizer pair flush with the north-east corner, and the lanes' port
 registers in the band's first rows, whose wires run along the corridor under
 the derandomizers. Only the top's own wires are drawn. The routed lane with
-its spare islands picked out is in `doc/images/hre_lane_final.png`.*
+its spare islands picked out is in `doc/images/hre_lane_final.png`, and release 1.7's lane with
+the spares in use picked out in `doc/images/hre_lane_eco_final.png`.*
 
 ## Status
 
-Release 1.6 is **signed off**. It is a respin of release 1.5 for a full mask
-set: release 1.5's change of the window selector stands in the RTL, two
-outcomes that lost or misnumbered records without a flag are fixed (design
-review DR38 and DR46), and both levels are built afresh with a new spare
-plan and a new sampler layout, inside release 1.5's outline and with its
-pins in the same order. Its build and sign-off inputs are those of commit
-36e10ec, at which the release run was made (run R052); later commits change a
-CI dependency, the flat checks' scratch folder (the same figures again on the
-same layouts) and documents.
+Release 1.7 is signed off by the sign-off command at both levels, with one
+target of the project missed: the change spends the window selector's 0.5 ns
+setup margin (0.211 ns, see Open). It is release 1.6 with two changes in the
+lane, made in the metal and via layers alone for a metal mask order: a window
+that a third chained counter reset cuts is no longer flagged incomplete when
+its closing slot is read exactly two cycles after the third (every record is
+there), and `LANE_STATUS` bit 1 records a window closed with the incomplete
+flag until software writes the register. Every new gate and register is a
+spare cell of release 1.6's islands: no cell is added, removed, moved or
+resized, and no layer below Metal1 or above Metal5 changes. Release 1.6's RTL,
+testbench and flow scripts are as they were; the change is a patch in `eco/`
+that make applies to copies of the RTL and testbench, and a scripted ECO stage
+on release 1.6's routed lane (`flow/spare_eco.tcl`), which finds its joins in
+the lane's netlist by query and proves each by simulation. Its build and
+sign-off inputs are those of commit 243f8aa, at which the release run was made
+(run R056). Later commits add the mutant proofs and the ECO lane's picture
+(df31479), the ECO stage's taps, off in the release, whose mapping with them
+rebuilds byte-identical (ff7593a, run R058), and documents and records.
 
-`make signoff` from a clean checkout builds both levels from their sources
-to GDS and gives `SIGNOFF PASS` for `hre_lane` (30 passed) and `hre_top` (31
-passed) in both modes at the slow, typical and fast corners, with the frozen
-check of each level (ports, pins, pin order, outline) against release 1.5;
-every own check passes. It took 3,528 s (release 1.5's took 6,046 s and
-built three releases). The frozen check starts from `signoff/start/`, a DEF
-of release 1.5's outline, rows, macros and pins written by
-`scripts/outline_def.py` from release 1.5's final layouts as this machine
-had built them (`make frozen-start` writes it again from release 1.5 rebuilt
-from its commit; it was not run for this release, and the script on release
-1.6's own final lane gives the same file but for its header).
-That start was chosen over release 1.5's rebuilt layouts because it holds
-all that the check keeps and spares `make signoff` the rebuild of release
-1.5, which itself rebuilt releases 1.4 and 1.3. The check needs at least one
-cell in its start, so the macros stand in it, and it compares signal pins
-only, so `make supply-pins` compares the supply pins with the same start
-(DR48). `make handoff` writes every view of both levels and both modes and
-reads each one back (36 of 36), and `signoff run signoff/NAME.toml
---release` passes for both levels (31 and 32 passed). The
-release notes are in `doc/release.rst`.
+`make signoff` from a clean checkout builds release 1.6 from its sources,
+applies the ECO stage and gives SIGNOFF PASS (30 passed) for `hre_lane_eco`
+and SIGNOFF PASS (31 passed) for `hre_top_eco` in both modes at the slow,
+typical and fast corners, then signs off release 1.6's own configurations
+again (SIGNOFF PASS, 31 checks for `hre_lane` and 32 for `hre_top`, each with
+its record). The lane's frozen check starts from release 1.6's final lane and
+keeps its ports, pins, pin order, outline, placement and base layers, with 0
+cells added, removed, resized and moved; its `layers` list the top metals and
+their vias, which the change leaves as they are (Metal1 carries the landings
+of the new Via1, DR60). The top's own layout is release 1.6's and only its GDS
+takes the new lane; the command refuses a frozen table whose start is release
+1.6's final top ("frozen.start is the final layout itself"), so the top's
+table starts from the DEF of the outline, rows, macros and pins and keeps
+ports, pins, pin order, outline and placement, and the block's mask change
+list compares its GDS with release 1.6's layer by layer. The whole run took
+7,635 s and ended with exit 2, because `make window-slack` fails (see Open);
+both sign-offs and every other own check pass. `make handoff` writes every
+view of both levels and both modes, with the mask change list of each level,
+and reads each one back (38 of 38 in R056; both lists name Metal1 to Metal5
+and Via1 to Via4 alone, and every count of the block's is four times the
+lane's, so the top's own shapes do not change); `signoff run signoff/NAME.toml
+--release` gives SIGNOFF PASS for `hre_lane_eco` (31 passed, 2,207 s) and
+`hre_top_eco` (32 passed, 2,135 s). The release notes are in
+`doc/release.rst`.
 
-Two items stand open in `signoff/pending`:
-
-- `spare_probe_legs`: the probe that maps a change of release 1.5's size
-  onto the islands beside the window selector, in the metal layers alone,
-  meets setup (+0.483 ns) and hold (+0.072 ns) but leaves 71 of its 198 legs
-  beyond the 140 um antenna budget, the longest 586 um, since the change
-  joins the window table's entry flags north of the record store to the
-  stage registers south of the ring, about 430 um apart (R051). Each island
-  now holds an antenna diode for such a leg (DR50).
-- `sram_power`, a fault of the sign-off command and not of the design, tried
-  again in R052: its power check weighs each clock-pin state of an SRAM by
-  the product of its enable pins' duties, which puts every SRAM low (the ring
-  at 0.715 mW against 2.439 mW from its accesses). `make sram-power` stands
-  in for those figures and gives the block 58.13 mW with the SRAMs' enables
-  in their joint states, within the goal of 120 mW.
+`signoff/pending` holds two rows. `sram_power` stays a `tool:` row: the
+sign-off's power check weighs an SRAM's clock-pin states as if pins on one
+net switched apart; tried again in R056, it reads the lane's ring at 0.715
+mW where its accesses give 2.439 mW, and `make sram-power` stands in with
+the joint states. `window_slack` is release 1.7's own miss (R058).
 
 Every power figure below is the sign-off's power check at the typical corner
 (1.20 V, 25 C, the kit's typical Liberty for cells and SRAMs, extracted
@@ -78,7 +82,8 @@ Releases rebuild from their commits:
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 1.6 | this one | `make signoff` |
+| 1.7 | this one | `make signoff` (release 1.6's layouts, the ECO and the block) |
+| 1.6 | d92cbce | `git checkout d92cbce && make signoff`; here `make signoff-1.6` signs off the same layouts |
 | 1.5 | e6fca81 | `git checkout e6fca81 && make signoff` (release 1.4's layouts, the ECO and the block; `make frozen-start` here builds its final layouts alone) |
 | 1.4 | 6139fae | `git checkout 6139fae && make signoff` |
 | 1.3 | 8f76bfc | `git checkout 8f76bfc && make signoff` |
@@ -86,81 +91,115 @@ Releases rebuild from their commits:
 | 1.1 | 35c65f6 | `git checkout 35c65f6 && make signoff` |
 | 1.0 | a56cec0 | `git checkout a56cec0 && make signoff` |
 
-A rebuild of release 1.5 or earlier beside the present lock may fail the
+A rebuild of release 1.6 or earlier beside the present lock may fail the
 lock check only where the lock has changed since.
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`, with
-  crossings ended early by a counter reset and the lane incomplete bits),
-  review table (`doc/design_review.rst`, DR47 to DR56 from the reviews of
-  release 1.6's change and layout plan) and integration notes
-  (`doc/integration.rst`).
-- RTL of every unit at full size with `STRIPS` = 48, with release 1.5's
-  change and release 1.6's two fixes.
-- Reference model and self-checking testbench of `hre_top`: 12 sign-off runs
-  at each level, all passing on the RTL and on the synthesized and final
-  netlists of both levels; the new tests `early_crossings`, `incomplete` and
-  `chain_join` fail on release 1.5's RTL and final netlists (`make
-  release-1.5-tests`: 135, 217 and 83 errors), and 13 hand-made mutants of
+- Specification (`doc/plan.rst`, section Release 1.7 with the registers and
+  the metal-only mapping), interface (`doc/interface.rst`, the closing slot at
+  E3 + 2 and `LANE_STATUS` bit 1), review table (`doc/design_review.rst`, DR57
+  to DR65 from the review of the change and its mapping, DR66 from the release
+  run) and integration notes (`doc/integration.rst`).
+- RTL of every unit at full size with `STRIPS` = 48 (release 1.6), and release
+  1.7's change as `eco/rtl.patch`.
+- Reference model and self-checking testbench of `hre_top`, with release 1.7's
+  tests as `eco/tb.patch`: 12 sign-off runs at each level, all passing on the
+  patched RTL and on the synthesized and final netlists; the new tests
+  `closing_slot`, `incomplete_status` and `reset_pairs` fail on release 1.6's
+  RTL and final netlists (`make release-1.6-tests`: 159, 48 and 84 errors on
+  the RTL and the same on the final netlists, run on the working tree at
+  243f8aa), and `pending_cut` holds the case of DR57; 14 hand-made mutants of
   the new logic fail the bench.
-- Synthesis, scan, floorplan, power grid, placement with the sampler columns,
-  the top's lane port registers and the spare islands, clock trees with the
-  samplers' own branch, routing with decap cells, an ECO stage on the routed
-  database, fill, GDS, lane views and hand-off views of both levels and both
-  modes, driven by make.
-- The project's own checks on the design that ships: flat timing in both
-  modes, clock insertion and skew, sampling spread and its parts, the window
-  selector's slack, reset release, channels and utilization, supply pins
-  against the frozen start, the spare report, TopMetal2 spacing, four-state
-  reset, scan shift, strip-to-write latency, stale ring slots, stop-restart
-  on the RTL and the final netlists, the workload with late synchronizer
-  bits, the rate counters' saturation, the SRAM power and the chains tests on
-  the RTL and the final netlists; the kit's antenna deck made stricter on the
-  lane's GDS (`make antenna-strict`).
+- The metal-only ECO: joins by query (`flow/eco_joins.py`), the new logic on
+  the islands' kinds (`eco/lane_delta.sv`), the spare mapping with its
+  registers clocked, reset and stitched (`flow/spare_eco.tcl`), the chains
+  after it (`flow/eco_chains.py`), the layers it changed
+  (`flow/eco_layers.py`) and the mask change lists
+  (`scripts/mask_changes.py`).
+- The project's own checks on the design that ships, every one passing but
+  `make window-slack` (see Open), among them the spare report with the spares
+  used, left and their legs, and the kit's antenna deck made stricter on the
+  ECO's lane (no marker).
+- The lane's surviving mutants of release 1.6: 28, 31 and 104 proved not to be
+  seen at the block's pins from a reset of the specification's length, each
+  proof with a control that fails (`make mutant-proofs`, R057).
+- The spare probe's legs (R054): of three mappings of a change of release
+  1.5's size, the one that keeps the entries' logic north of the macros meets
+  the kit's antenna rule with four island diodes and timing on routed wires,
+  so `spare_probe_legs` is closed.
+- The three moved figures of release 1.6 traced (R053): flat setup, block IR
+  drop and `clk_lhc` insertion all come from the top's own layout, which this
+  change keeps, and are listed for the next respin.
 
-Open: the probe's legs and the sign-off command's SRAM power figures
-(above); nothing is open against a target. Known limitations are listed in
-`doc/release.rst`, among them the lane's utilization over the rows that may
-take cells (61.6%, since the side channels hold no logic; DR53), the spare
-reach counted to the island's centre (DR50) and the two lane mutants that
-survive without a proof that they cannot be seen.
+Open:
+
+- The window selector's margin (`window_slack` in `signoff/pending`, DR66):
+  the new logic's loads on the match stage's gates of drive 1 leave the
+  stream match group at 0.211 ns against 0.5 ns, seven registers under it in
+  every lane, and the eight new keep registers, which the check does not
+  name, at 0.075 to 0.645 ns. Taps through spares beside the drivers reached
+  0.470 ns but broke the goal of 300 nets routed again and the flow's timing
+  (R058); a further metal change of the window selector has about 0.2 ns.
+- The flow's timer reads the new paths 0.35 to 0.45 ns later than the
+  sign-off's (the kit's cell library against the flow platform's), and the
+  lane's timing views come from it: flat setup +0.075 ns in the flow against
+  +0.492 ns in the lane's sign-off (R055).
+- Mutants: lane 19 and 20 of the ECO configuration (release 1.6's 18 and 19)
+  survive, the first seen only within the interface's allowance, the second
+  read by `make rate-saturation` but by no sign-off bench run; the proofs of
+  R057 rest on the assumptions listed there.
+- The three figures traced in R053 (flat setup in the configuration bridge,
+  block IR drop above lane 2, `clk_lhc` insertion at the clock mux) lie in
+  the top's own layout and wait for the next respin.
+- The top's frozen table cannot start from release 1.6's final top, which
+  the command refuses; the block's mask change list stands in for the top's
+  own shapes (DR59). The sign-off's IR check counts the lanes at 0 W inside
+  the block, so the block's figure is the top's own drop.
+- From release 1.6: DR50 (reach counted to the island's centre), DR53 to DR56
+  (lane utilization of the rows open to cells, the decap target, the spare
+  stage's cost measured for two kinds, the top's island mix); 90 legs into
+  the spares run beyond 140 um (the longest 998 um) and pass the router's
+  antenna check and the stricter deck without a diode.
+- `sram_power` (`tool:`, above).
 
 ## Targets and measured results
 
-Every figure of release 1.6 is from the whole sign-off of both levels and the
-own checks in run R052 (commit 36e10ec, `make signoff` from a clean
-checkout, parasitics extracted by the sign-off command or, for the own
-checks, by the flow and scaled by corner); the release 1.5 figures are from
-run R048.
+Every figure of release 1.7 is from run R056 (a clean clone of commit
+243f8aa, `make signoff`: the whole sign-off of `hre_lane_eco` and
+`hre_top_eco` and the own checks on release 1.7's layouts, parasitics
+extracted by the sign-off command or, for the own checks, by the flow and
+scaled by corner); those of release 1.6 are from run R052 (commit 36e10ec).
 
-| Target | Specification | Release 1.6 (R052) | Release 1.5 (R048) |
+| Target | Specification | Release 1.7 (R056) | Release 1.6 (R052) |
 |---|---|---|---|
-| Function | no record lost or misnumbered without a flag (release 1.6) | `early_crossings` (380 records, 70 with the overflow flag), `incomplete` (192 windows), `chain_join` (84) and `chains` (332) pass on the RTL and the final netlists | the first three fail: 135, 217 and 83 errors |
-| Block power, bench activity, typical corner | at most 120 mW (release 1.2 goal) | 47.98 mW; lane 8.67 mW; top's own 13.31 mW (with the SRAMs in their joint states, `make sram-power`: 58.13, 10.69 and 15.39 mW) | 49.24 mW; lane 9.02 mW; top's own 13.14 mW (59.39, 11.04 and 15.22 mW) |
-| Outline, pins and pin order | those of release 1.5 (release 1.6) | the frozen check against release 1.5 passes at both levels; supply pins equal (`make supply-pins`) | frozen against release 1.4 (lane) |
+| Function | no incomplete flag where no record is missing; `LANE_STATUS` bit 1 (release 1.7) | `closing_slot` (720 windows), `incomplete_status` (164 windows and the status word), `reset_pairs` (288) and `pending_cut` (108) pass on the patched RTL and the final netlists, with every test of release 1.6 | the first three fail: 159, 48 and 84 errors on the RTL |
+| Metal-only change | every new gate and register a spare; no cell added, removed, resized or moved; no layer below Metal1 | 0, 0, 0, 0 (frozen check with base layers); Metal1 to Metal5 and Via1 to Via4 changed; 290 nets routed again (goal 300) | a full mask set |
+| Spare cells | every new gate from the islands (release 1.7) | 117 used in 22 of the lane's 42 islands (46 nand2b, 25 inv_2, 17 a21o, 16 and2, 10 flops, 2 buf_2, 1 nand3); 486 logic spares and 42 diodes left; 255 legs, 90 beyond 140 um, the longest 998 um, no diode wired; top's 56 islands untouched | lane 42 islands, 795 cells; top 56, 931; 0 logic cells beyond 140 um |
+| Window selector's registers, setup at the slow corner | at least 0.5 ns (release 1.6) | **missed**: 0.211 ns (stream match, seven registers under 0.5 ns; entries 1.876, marks and ages 1.349, descriptors 2.148 ns), every lane; the eight new keep registers 0.075 to 0.645 ns (R058) | 0.616 ns (stream match) |
+| Block power, bench activity, typical corner | at most 120 mW (release 1.2 goal) | 48.35 mW; lane 8.76 mW; top's own 13.31 mW (joint states, `make sram-power`: 58.50, 10.78 and 15.39 mW) | 47.98 mW; lane 8.67 mW; top's own 13.31 mW (58.13, 10.69, 15.39 mW) |
+| Outline, pins and pin order | those of release 1.6 (release 1.7) | the frozen check against release 1.6's final lane passes (with placement and base layers); the top against the DEF of release 1.5's outline, rows, macros and pins; supply pins equal | frozen against release 1.5 |
 | Die area and outline | about 2.5:1; block at most 5,000,000 um2 and 2.4:1 to 2.6:1 | 3,548.64 x 1,406.58 um, 4,991,446 um2, 2.52:1; lane 873.60 x 1,073.52 um | the same |
 | Sustained accept rate | one accept per 120 core cycles, 24 hits per event | 120 cycles, 24 hits, 0 events lost | the same |
-| Stop and restart, 5 times each domain and lane, 50,000 core cycles | 0 events lost or corrupted beyond those flagged | 0 on the RTL and on the final netlists, 5 seeds each | the same |
+| Stop and restart, 5 times each domain and lane, 50,000 core cycles | 0 events lost or corrupted beyond those flagged | 0 on the patched RTL and on the final netlists, 5 seeds each | the same |
 | Strip to pipeline write | at most 12 core cycles (99.8 ns) | 95.534 ns (11.49 cycles), RTL and final lane netlist | 95.534 ns |
-| Setup, slow corner, 5% OCV, both modes | slack >= 0 | lane +0.515 ns, block +0.453 ns, flat +0.241 ns | +0.274, +0.611, +0.410 ns |
-| Window selector's registers, setup at the slow corner | at least 0.5 ns (release 1.6) | 0.616 ns (stream match; entries 2.016, marks and ages 1.365, descriptors 2.996 ns), every lane | 0.440 ns (stream match, release 1.4's layout, R050) |
-| Hold, slow and fast corners, both modes | slack >= 0 | lane +0.094 ns, block +0.121 ns, flat +0.093 ns; flat shift output hold +0.236 ns | +0.093, +0.129, +0.093 ns; +0.269 ns |
-| Recovery and removal, flat, slow and fast corners | slack >= 0 | +0.709 / +0.947 ns (slow), +2.673 / +0.328 ns (fast) | +0.659 / +0.924 ns, +2.591 / +0.314 ns |
-| Reset release on one edge in every region | each domain's release reaches all its flops in one cycle | every release flop reaches only its own region and all its registers; `make reset-release` | the same |
-| `clk_lhc` insertion and skew, lanes and top | at most 5.1 ns and 0.7 ns | 3.044 and 0.290 ns (slow), 1.174 and 0.107 ns (fast) | 2.847 and 0.451 ns (slow), 1.113 and 0.145 ns (fast) |
-| `clk_ro` insertion and skew | at most 2.7 ns and 0.5 ns | 1.338 and 0.047 ns (slow) | 1.176 and 0.035 ns |
-| Sampling spread within a lane | at most 0.4 ns; 0.25 ns at the slow corner (release 1.6) | lanes 0 to 3: 0.114, 0.118, 0.117, 0.120 ns (slow); 0.024, 0.023, 0.023, 0.023 ns (fast) | 0.304, 0.333, 0.306, 0.301 ns (slow) |
-| Static IR drop | 1.5% per level (3% in all) | lane 0.041%, block 0.120% | lane 0.065%, block 0.060% |
-| Lane utilization | 56% of the core less macros and halos | 56.3% without the spares, 57.5% with them; 61.6% of the rows open to cells (DR53) | 55.8%, 56.4% |
+| Setup, slow corner, 5% OCV, both modes | slack >= 0 | lane +0.492 ns, block +0.453 ns, flat +0.075 ns (the flow's timer at a new keep register) | +0.515, +0.453, +0.241 ns |
+| Hold, slow and fast corners, both modes | slack >= 0 | lane +0.093 ns, block +0.121 ns, flat +0.092 ns; flat shift output hold +0.241 ns | +0.094, +0.121, +0.093 ns; +0.236 ns |
+| Recovery and removal, flat, slow and fast corners | slack >= 0 | +0.715 / +0.947 ns (slow), +2.675 / +0.328 ns (fast) | +0.709 / +0.947 ns, +2.673 / +0.328 ns |
+| Reset release on one edge in every region | each domain's release reaches all its flops in one cycle | every release flop reaches only its own region and all its registers, 3,878 ends a lane with the ten new spare registers; `make reset-release` | 3,868 ends a lane |
+| `clk_lhc` insertion and skew, lanes and top | at most 5.1 ns and 0.7 ns | 3.044 and 0.283 ns (slow), 1.185 and 0.116 ns (fast) | 3.044 and 0.290 ns, 1.174 and 0.107 ns |
+| `clk_ro` insertion and skew | at most 2.7 ns and 0.5 ns | 1.338 and 0.047 ns (slow) | the same |
+| Sampling spread within a lane | at most 0.4 ns; 0.25 ns at the slow corner (release 1.6) | lanes 0 to 3: 0.115, 0.119, 0.118, 0.121 ns (slow); 0.024, 0.023, 0.023, 0.023 ns (fast) | 0.114, 0.118, 0.117, 0.120 ns (slow) |
+| Static IR drop | 1.5% per level (3% in all) | lane 0.041%, block 0.120% | the same |
+| Scan | every flop on a chain | the ten new registers stitched: lane chains of 1,942 and 1,936 flops; 12 chains shift their pattern through (`make scan-shift`) | 1,934 and 1,934 |
+| Lane utilization | 56% of the core less macros and halos | 56.3% without the spares, 57.5% with them (placement unchanged) | the same |
 | Channels between lanes | at most 30 um | 14.88 um | 14.88 um |
 | TopMetal2 spacing (TM2.bR) | 5 um | no fault | no fault |
 | DRC and LVS | clean | clean at both levels | clean |
-| Antenna, the kit's deck made stricter | no marker on the lane | no marker on the lane's GDS (`make antenna-strict`) | no marker |
+| Antenna, the kit's deck made stricter | no marker on the lane | no marker on the ECO's lane (`make antenna-strict`) | no marker |
 | Coverage | 90% of lines and branches | lane 100% and 100%, block 99.1% and 98.7% | the same |
-| Mutants | 85% of 30, 70% of 20 in control logic | lane 86.7% and 95%, block 86.7% and 80% | the same |
-| Spare cells | every logic cell within 140 um of an island; beside the window table, at least release 1.5's change in each kind (release 1.6) | lane 42 islands, 795 cells, 0 logic cells beyond 140 um; top 56 islands, 931 cells, 0 beyond; beside the window table 26 and2, 20 nand2b, 20 nand2, 14 inv, 12 a21o, 6 nand3, 6 flops (needed 23, 18, 16, 12, 11, 1, 3) | lane 24 islands, 336 cells, 1,687 cells beyond; top 23 islands, 322 cells, 2,489 beyond |
-| Cells after routing | about 73,000 placed (the specification's estimate) | 100,316 (4 x 20,698 + 17,524) with 4,111 spares, at `STRIPS` = 48 | 97,458 (4 x 20,234 + 16,522) |
+| Mutants | 85% of 30, 70% of 20 in control logic | lane 90% and 95%, block 86.7% and 80% | lane 86.7% and 95%, block 86.7% and 80% |
+| Cells after routing | about 73,000 placed (the specification's estimate) | 100,316, as release 1.6 (117 of the lane's spares now in use) | 100,316 (4 x 20,698 + 17,524) with 4,111 spares |
 
 The runs are recorded in `runs/` with the commit of each; the sign-off
 figures of each configuration are in `runs/signoff.csv`.
@@ -171,7 +210,8 @@ figures of each configuration are in `runs/signoff.csv`.
 |---|---|
 | `rtl/` | SystemVerilog RTL: `hre_pkg`, wrappers (`common/`), lane units (`lane/`), top units (`top/`) |
 | `tb/` | self-checking testbench of `hre_top` and its reference model |
-| `tests/` | own test inputs (`cases/`), testbenches of the own checks, cell stand-ins, the stop-restart and late-synchronizer runs |
+| `eco/` | release 1.7's change: the patches of the RTL and testbench, and the new logic as the ECO stage maps it onto the spares |
+| `tests/` | own test inputs (`cases/`), testbenches of the own checks, cell stand-ins, the stop-restart and late-synchronizer runs, the proofs of the surviving mutants (`proofs/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage, per-level settings, corner factors, the top's pin file, sampler columns, spare islands, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -191,36 +231,36 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make lane-final`, `make top-final` | both levels: synthesis through routing, ECO, fill, GDS and (for the lane) the views the top reads |
-| `make own-checks` | the project's own checks on the final layouts |
+| `make lane-final`, `make top-final` | release 1.6's two levels: synthesis through routing, ECO, fill, GDS and (for the lane) the views the top reads |
+| `make eco` | release 1.7: the patched RTL synthesized, the ECO stage on release 1.6's routed lane, its views, and the block's GDS with the new lane |
+| `make eco-pictures` | the picture of the ECO's lane with the spares in use picked out |
+| `make own-checks` | the project's own checks on the design that ships (`RELEASE=1.6` takes release 1.6) |
 | `make stop-restart`, `make stop-restart-netlist` | the stop-restart simulation on the RTL and on the final netlists |
-| `make chains` | the chains, incomplete, chain join and early crossings tests on the RTL and the final netlists |
-| `make release-1.5-tests` | the new tests on release 1.5's RTL and final netlists, where each must fail |
-| `make spare-report`, `make spare-probe` | capacity and reach of the spare islands, and a change of release 1.5's size mapped onto them in the metal layers alone |
+| `make chains` | the chains, incomplete, chain join, early crossings, closing slot, incomplete status, pending cut and reset pairs tests on the RTL and the final netlists |
+| `make release-1.6-tests` | release 1.7's new tests on release 1.6's RTL and final netlists, where each must fail |
+| `make mutant-proofs`, `make mutant-proof-controls` | the proofs that the lane's surviving mutants cannot be seen at the block's pins, and their controls, each of which must fail |
+| `make spare-report`, `make spare-probe` | capacity and reach of the spare islands with the spares used and left and their legs, and the probe's mappings of a change of release 1.5's size (`PROBE_DESIGN`) |
 | `make sampling-parts`, `make window-slack` | the sampling spread's parts, and the window selector's slack by register group |
 | `make antenna-strict` | the kit's antenna deck made stricter, on the lane's GDS |
 | `make frozen-start`, `make top-pins` | the frozen check's start from release 1.5 rebuilt from its commit, and the top's pin file from that start |
-| `make handoff` | the hand-off views of both levels, read back once |
+| `make handoff` | the hand-off views of both levels with the mask change lists, read back once |
 | `make cell-breakdown`, `make worst-paths`, `make top-figures` | cells added by each layout stage, the worst paths of each level, the wire between the lanes and the top |
 | `make decap-case` | the smallest layout that shows where decap cells break the kit's M1.b rule |
-| `make signoff` | builds both levels, runs the whole sign-off of `hre_lane`, then of `hre_top`, then the own checks |
+| `make signoff` | builds release 1.6 and the ECO, runs the whole sign-off of `hre_lane_eco`, then of `hre_top_eco`, then the own checks, then the sign-off of release 1.6's configurations |
 | `make ci` | everything CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-checks on the sources, testbench, coverage and mutants of both levels (the
-block with its lanes simulated from their RTL, and the lane inside the top's
-synthesized netlist) side by side with the lane's flow through global
-placement with its own checks and the equivalence of that netlist with the
-RTL; then the early sign-off of both levels, every bad-input case of the own
-checks, which build the final layouts they edit (the cases that write the
-lane's own check files one at a time, the others side by side), and the
-workload with late synchronizer bits. From a clean checkout with an empty
-`HOME` it passed in 25 minutes (1,502 s) at d6bd3f5, with 43 bad-input cases
-failing as they should; later commits change documents only. The two
-sign-off runs' mutant checks take 14 of those minutes, so the aim of 20
-minutes is missed by about 5.
-
-Nothing moved out of CI for release 1.6: the time was won by running the two
-sign-off runs and the flow side by side, and the bad-input cases side by side
-(CI took 32 minutes at release 1.5 with all of them one after another, and 30
-bad-input cases in place of 43).
+checks on the sources, testbench, coverage and mutants of release 1.7's
+configurations at both levels (`hre_top_eco` with its lanes simulated from
+the patched RTL, and `hre_lane_eco` inside the top's synthesized netlist)
+side by side with the lane's flow through global placement with its own
+checks and the equivalence of that netlist with the RTL, and with the
+layouts that the cases read (release 1.6's two levels, the ECO stage and the
+block's release 1.7 netlist); then the early sign-off of both levels, the 60
+bad-input cases of the own checks (the cases that write the lane's own check
+files one at a time, the others side by side), and the workload with late
+synchronizer bits. From a clean checkout with an empty `HOME` it passed at
+df31479 in 2,095 s with the 60 cases failing as they should, while the
+release run R056 shared the machine; release 1.6's CI took 1,502 s. The whole sign-off, the own checks on the
+final layouts, the hand-off, the release runs and the mutant proofs are not
+in CI; they run in the release run (R056) and `make mutant-proofs` (R057).
