@@ -2144,6 +2144,16 @@ drives, and the ties that the used spares leave, about 200; the router moves
 a few neighbours again, and the goal allows 300. The top's layout is release
 1.6's, and only the block's GDS takes the new lane.
 
+The new logic reads the entries' past and in-range terms at the match
+stage's own gates, most of drive 1, so its legs load the window selector's
+stream match paths: in the release's mapping seven of those registers fall
+under the 0.5 ns margin of section Spare cells (worst 0.211 ns, run R058),
+which this release states and does not meet. The ECO stage can read such a
+net through a free spare beside its driver (``ECO_TAP_SLACK``,
+``ECO_TAP_COST``, ``ECO_TAP_REACH``), off in the release: the trials of R058
+reached 0.470 ns but routed 302 to 304 nets again and left a keep register
+negative in the flow's timer.
+
 Open points
 -----------
 

@@ -78,8 +78,9 @@ again. Its figures (make, run R056):
        sdfrbpq_1, 67 buf_2, 26 nand3_1, 96 nand2_1, 42 diodes)
    * - cells added, removed, resized, moved
      - 0, 0, 0, 0
-   * - nets routed again (the stage's count)
-     - 276
+   * - nets routed again
+     - 276 by the stage's count, 290 by the sign-off's frozen check (goal
+       at most 300)
    * - legs into the spares' inputs: all, beyond 140 um, longest
      - 255, 90, 998 um
    * - island diodes wired
