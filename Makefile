@@ -179,12 +179,14 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 # CI runs the configurations that ship, release 1.7's, on the patched copies; release 1.6's sources are locked
 # and its configurations run in make signoff
 CI_LANE_MODEL := -D lane_model=$(ECO)/rtl/lane/hre_lane.sv
+TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+LANE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 ci-signoff-top: $(TOP)/synth.v eco-sources
-	signoff run signoff/hre_top_eco.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/hre_top_eco.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(TOP_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 
 # the lane's bench runs inside the top's synthesized netlist
 ci-signoff-lane: $(TOP)/synth.v eco-sources
-	signoff run signoff/hre_lane_eco.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/hre_lane_eco.toml --only $(SIGNOFF_ONLY) -j $(LANE_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
 ci-signoff: ci-signoff-top ci-signoff-lane
 
@@ -253,11 +255,14 @@ ci-early: $(LANE)/place.def $(TOP)/synth.v
 	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
 # both levels' sign-off runs, the lane's flow and the layouts that the cases read side by side, each on its own
-# share of the cores
-CI_SIGNOFF_CORES ?= 5
-CI_THREADS ?= 4
+# share of the 15 cores; the top's mutants, the longest part (1,116 s on 5 cores at release 1.7), take the
+# largest share
+CI_TOP_SIGNOFF_CORES ?= 7
+CI_LANE_SIGNOFF_CORES ?= 5
+CI_THREADS ?= 3
 ci:
-	$(MAKE) -j4 ci-signoff-top ci-signoff-lane ci-flow ci-layouts SIGNOFF_CORES=$(CI_SIGNOFF_CORES) THREADS=$(CI_THREADS)
+	$(MAKE) -j4 ci-signoff-top ci-signoff-lane ci-flow ci-layouts TOP_SIGNOFF_CORES=$(CI_TOP_SIGNOFF_CORES) \
+	  LANE_SIGNOFF_CORES=$(CI_LANE_SIGNOFF_CORES) THREADS=$(CI_THREADS)
 	$(MAKE) ci-early
 	$(MAKE) ci-cases
 	$(MAKE) sync-delay
