@@ -9,7 +9,7 @@ include tools/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all clean ci ci-flow ci-layouts ci-cases ci-signoff ci-signoff-top ci-signoff-lane ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
+.PHONY: FORCE all clean ci ci-checks ci-flow ci-layouts ci-cases ci-signoff ci-signoff-top ci-signoff-lane ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
   signoff-lane-eco signoff-top-eco signoff-1.6 \
   top-pins \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
@@ -254,17 +254,23 @@ ci-early: $(LANE)/place.def $(TOP)/synth.v
 	signoff run signoff/hre_lane.toml --early $(LANE)/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane_early
 	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
-# both levels' sign-off runs, the lane's flow and the layouts that the cases read side by side, each on its own
-# share of the 15 cores; the top's mutants, the longest part (1,116 s on 5 cores at release 1.7), take the
-# largest share
+# both levels' sign-off runs side by side with the rest, which runs on the cores that they leave: the top's
+# mutants are CI's longest part (1,116 s on 5 cores at release 1.7), and with the early sign-off, the cases and
+# the late synchronizer bits after the sign-off runs five to ten of the 15 cores stood idle for 13 minutes
 CI_TOP_SIGNOFF_CORES ?= 7
 CI_LANE_SIGNOFF_CORES ?= 5
 CI_THREADS ?= 3
+CI_CASE_JOBS ?= 3
 ci:
-	$(MAKE) -j4 ci-signoff-top ci-signoff-lane ci-flow ci-layouts TOP_SIGNOFF_CORES=$(CI_TOP_SIGNOFF_CORES) \
-	  LANE_SIGNOFF_CORES=$(CI_LANE_SIGNOFF_CORES) THREADS=$(CI_THREADS)
-	$(MAKE) ci-early
-	$(MAKE) ci-cases
+	$(MAKE) -j3 ci-signoff-top ci-signoff-lane ci-checks TOP_SIGNOFF_CORES=$(CI_TOP_SIGNOFF_CORES) \
+	  LANE_SIGNOFF_CORES=$(CI_LANE_SIGNOFF_CORES)
+
+# everything in CI but the two sign-off runs, one step after another, once the inputs that it shares with them
+# are built
+ci-checks: $(TOP)/synth.v eco-sources
+	$(MAKE) -j2 ci-flow ci-layouts THREADS=$(CI_THREADS)
+	$(MAKE) ci-early SIGNOFF_CORES=$(CI_THREADS)
+	$(MAKE) ci-cases CASE_JOBS=$(CI_CASE_JOBS) THREADS=1
 	$(MAKE) sync-delay
 
 # own checks of the layout and the netlists; LAYOUT_STAGE names the stage, such as place before the routing
