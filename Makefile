@@ -257,6 +257,7 @@ ci-early: $(LANE)/place.def $(TOP)/synth.v
 # both levels' sign-off runs side by side with the rest, which runs on the cores that they leave: the top's
 # mutants are CI's longest part (1,116 s on 5 cores at release 1.7), and with the early sign-off, the cases and
 # the late synchronizer bits after the sign-off runs five to ten of the 15 cores stood idle for 13 minutes
+# (rehearsal at 85f4489)
 CI_TOP_SIGNOFF_CORES ?= 7
 CI_LANE_SIGNOFF_CORES ?= 5
 CI_THREADS ?= 3
@@ -266,12 +267,13 @@ ci:
 	  LANE_SIGNOFF_CORES=$(CI_LANE_SIGNOFF_CORES)
 
 # everything in CI but the two sign-off runs, one step after another, once the inputs that it shares with them
-# are built
+# are built, at a lower priority: the sign-off runs' bench builds then take the cores first (they took 383 s
+# alone and 698 s beside the flow, rehearsal at a561a11), and these steps take the cores that they leave
 ci-checks: $(TOP)/synth.v eco-sources
-	$(MAKE) -j2 ci-flow ci-layouts THREADS=$(CI_THREADS)
-	$(MAKE) ci-early SIGNOFF_CORES=$(CI_THREADS)
-	$(MAKE) ci-cases CASE_JOBS=$(CI_CASE_JOBS) THREADS=1
-	$(MAKE) sync-delay
+	nice -n 10 $(MAKE) -j2 ci-flow ci-layouts THREADS=$(CI_THREADS)
+	nice -n 10 $(MAKE) ci-early SIGNOFF_CORES=$(CI_THREADS)
+	nice -n 10 $(MAKE) ci-cases CASE_JOBS=$(CI_CASE_JOBS) THREADS=1
+	nice -n 10 $(MAKE) sync-delay
 
 # own checks of the layout and the netlists; LAYOUT_STAGE names the stage, such as place before the routing
 LAYOUT_STAGE ?= final
