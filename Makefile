@@ -181,8 +181,7 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_LANE_MODEL := -D lane_model=$(ECO)/rtl/lane/hre_lane.sv
 TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 LANE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
-# the top's checks in CI read its RTL alone, so its run starts without waiting for the top's synthesis
-ci-signoff-top: eco-sources
+ci-signoff-top: $(TOP)/synth.v eco-sources
 	signoff run signoff/hre_top_eco.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(TOP_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 
 # the lane's bench runs inside the top's synthesized netlist
@@ -260,7 +259,7 @@ ci-early: $(LANE)/place.def $(TOP)/synth.v
 # the late synchronizer bits after the sign-off runs five to ten of the 15 cores stood idle for 13 minutes
 # (rehearsal at 85f4489)
 CI_TOP_SIGNOFF_CORES ?= 7
-CI_LANE_SIGNOFF_CORES ?= 6
+CI_LANE_SIGNOFF_CORES ?= 5
 CI_THREADS ?= 3
 CI_CASE_JOBS ?= 3
 ci:
