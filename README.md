@@ -37,7 +37,8 @@ the lane's netlist by query and proves each by simulation. Its build and
 sign-off inputs are those of commit 243f8aa, at which the release run was made
 (run R056). Later commits add the mutant proofs and the ECO lane's picture
 (df31479), the ECO stage's taps, off in the release, whose mapping with them
-rebuilds byte-identical (ff7593a, run R058), and documents and records.
+rebuilds byte-identical (ff7593a, run R058), the arrangement of CI's steps
+on the cores (85f4489 to 12056f1), and documents and records.
 
 `make signoff` from a clean checkout builds release 1.6 from its sources,
 applies the ECO stage and gives SIGNOFF PASS (30 passed) for `hre_lane_eco`
@@ -252,15 +253,26 @@ folder.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks on the sources, testbench, coverage and mutants of release 1.7's
 configurations at both levels (`hre_top_eco` with its lanes simulated from
-the patched RTL, and `hre_lane_eco` inside the top's synthesized netlist)
-side by side with the lane's flow through global placement with its own
-checks and the equivalence of that netlist with the RTL, and with the
-layouts that the cases read (release 1.6's two levels, the ECO stage and the
-block's release 1.7 netlist); then the early sign-off of both levels, the 60
-bad-input cases of the own checks (the cases that write the lane's own check
-files one at a time, the others side by side), and the workload with late
-synchronizer bits. From a clean checkout with an empty `HOME` it passed at
-df31479 in 2,095 s with the 60 cases failing as they should, while the
-release run R056 shared the machine; release 1.6's CI took 1,502 s. The whole sign-off, the own checks on the
-final layouts, the hand-off, the release runs and the mutant proofs are not
-in CI; they run in the release run (R056) and `make mutant-proofs` (R057).
+the patched RTL on 7 cores, and `hre_lane_eco` inside the top's synthesized
+netlist on 5), and beside them at a lower priority, one step after another on
+the cores that they leave: the lane's flow through global placement with its own checks and the
+equivalence of that netlist with the RTL, side by side with the layouts that
+the cases read (release 1.6's two levels, the ECO stage and the block's
+release 1.7 netlist); the early sign-off of both levels; the 60 bad-input
+cases of the own checks (those that write the lane's own check files one at
+a time, the others three at a time); and the workload with late synchronizer
+bits. From a clean checkout with an empty `HOME` it
+passed in 1,551 s at 12056f1, whose `Makefile` HEAD has again, with the 60
+cases failing as they should. That misses release 1.6's 1,502 s, the
+issue's bound for this release, by 49 s: the patched bench's new tests make
+each mutant's run longer, and the two sign-off runs' bench builds and mutants
+take about 24 of the 26 minutes. Nothing was moved out of CI to win time.
+The rehearsals of release 1.7 on clean clones took 2,095 s at df31479 (beside
+the release run), 1,765 s at 9496b25 (release 1.6's arrangement), 1,810 s at
+85f4489 (more cores for the top's run), 1,589 s at a561a11 (the steps beside
+the sign-off runs), 1,551 s at 12056f1 (those steps at a lower priority) and
+1,845 s at 63eb418 (the top's run started before the top's synthesis, kept
+out again); the same arrangement gave figures up to 300 s apart on this
+machine. The whole sign-off, the own checks on the final layouts,
+the hand-off, the release runs and the mutant proofs are not in CI; they run
+in the release run (R056) and `make mutant-proofs` (R057).
