@@ -163,6 +163,8 @@ Open:
   the spares run beyond 140 um (the longest 998 um) and pass the router's
   antenna check and the stricter deck without a diode.
 - `sram_power` (`tool:`, above).
+- CI time: 1,551 s at best against release 1.6's 1,502 s (section Building
+  and testing).
 
 ## Targets and measured results
 
@@ -264,7 +266,7 @@ a time, the others three at a time); and the workload with late synchronizer
 bits. From a clean checkout with an empty `HOME` it
 passed in 1,551 s at 12056f1, whose `Makefile` HEAD has again, with the 60
 cases failing as they should. That misses release 1.6's 1,502 s, the
-issue's bound for this release, by 49 s: the patched bench's new tests make
+bound that this release keeps, by 49 s: the patched bench's new tests make
 each mutant's run longer, and the two sign-off runs' bench builds and mutants
 take about 24 of the 26 minutes. Nothing was moved out of CI to win time.
 The rehearsals of release 1.7 on clean clones took 2,095 s at df31479 (beside
@@ -272,7 +274,7 @@ the release run), 1,765 s at 9496b25 (release 1.6's arrangement), 1,810 s at
 85f4489 (more cores for the top's run), 1,589 s at a561a11 (the steps beside
 the sign-off runs), 1,551 s at 12056f1 (those steps at a lower priority) and
 1,845 s at 63eb418 (the top's run started before the top's synthesis, kept
-out again); the same arrangement gave figures up to 300 s apart on this
-machine. The whole sign-off, the own checks on the final layouts,
+out again); the bench builds alone moved by up to 550 s between rehearsals
+on this machine. The whole sign-off, the own checks on the final layouts,
 the hand-off, the release runs and the mutant proofs are not in CI; they run
 in the release run (R056) and `make mutant-proofs` (R057).
