@@ -163,8 +163,8 @@ Open:
   the spares run beyond 140 um (the longest 998 um) and pass the router's
   antenna check and the stricter deck without a diode.
 - `sram_power` (`tool:`, above).
-- CI time: 1,551 s at best against release 1.6's 1,502 s (section Building
-  and testing).
+- CI time: 1,551 to 1,964 s with the same arrangement, against release 1.6's
+  1,502 s (section Building and testing).
 
 ## Targets and measured results
 
@@ -254,27 +254,28 @@ folder.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks on the sources, testbench, coverage and mutants of release 1.7's
-configurations at both levels (`hre_top_eco` with its lanes simulated from
-the patched RTL on 7 cores, and `hre_lane_eco` inside the top's synthesized
+configurations at both levels (`hre_top_eco` with its lanes simulated from the
+patched RTL on 7 cores, and `hre_lane_eco` inside the top's synthesized
 netlist on 5), and beside them at a lower priority, one step after another on
-the cores that they leave: the lane's flow through global placement with its own checks and the
-equivalence of that netlist with the RTL, side by side with the layouts that
-the cases read (release 1.6's two levels, the ECO stage and the block's
-release 1.7 netlist); the early sign-off of both levels; the 60 bad-input
-cases of the own checks (those that write the lane's own check files one at
-a time, the others three at a time); and the workload with late synchronizer
-bits. From a clean checkout with an empty `HOME` it
-passed in 1,551 s at 12056f1, whose `Makefile` HEAD has again, with the 60
-cases failing as they should. That misses release 1.6's 1,502 s, the
-bound that this release keeps, by 49 s: the patched bench's new tests make
-each mutant's run longer, and the two sign-off runs' bench builds and mutants
-take about 24 of the 26 minutes. Nothing was moved out of CI to win time.
-The rehearsals of release 1.7 on clean clones took 2,095 s at df31479 (beside
-the release run), 1,765 s at 9496b25 (release 1.6's arrangement), 1,810 s at
-85f4489 (more cores for the top's run), 1,589 s at a561a11 (the steps beside
-the sign-off runs), 1,551 s at 12056f1 (those steps at a lower priority) and
-1,845 s at 63eb418 (the top's run started before the top's synthesis, kept
-out again); the bench builds alone moved by up to 550 s between rehearsals
-on this machine. The whole sign-off, the own checks on the final layouts,
-the hand-off, the release runs and the mutant proofs are not in CI; they run
-in the release run (R056) and `make mutant-proofs` (R057).
+the cores that they leave: the lane's flow through global placement with its
+own checks and the equivalence of that netlist with the RTL, side by side with
+the layouts that the cases read (release 1.6's two levels, the ECO stage and
+the block's release 1.7 netlist); the early sign-off of both levels; the 60
+bad-input cases of the own checks (those that write the lane's own check files
+one at a time, the others three at a time); and the workload with late
+synchronizer bits. From a clean checkout with an empty `HOME` it passed at
+every rehearsal with the 60 cases failing as they should, in 1,551 s at
+12056f1 and in 1,964 s at 74c5208, whose `Makefile` is the same as 12056f1's
+and HEAD's. Both miss release 1.6's 1,502 s, the bound set for this release:
+the patched bench's new tests make each mutant's run longer, and the two
+sign-off runs' bench builds and mutants take nearly all of the time. Nothing
+was moved out of CI to win time. The rehearsals of release 1.7 on clean clones
+took 2,095 s at df31479 (beside the release run), 1,765 s at 9496b25 (release
+1.6's arrangement), 1,810 s at 85f4489 (more cores for the top's run), 1,589 s
+at a561a11 (the steps beside the sign-off runs), 1,551 s at 12056f1 (those
+steps at a lower priority), 1,845 s at 63eb418 (the top's run started before
+the top's synthesis, taken back) and 1,964 s at 74c5208; the top's bench build
+alone took from 383 to 934 s between them on this machine. The whole sign-off,
+the own checks on the final layouts, the hand-off, the release runs and the
+mutant proofs are not in CI; they run in the release run (R056) and `make
+mutant-proofs` (R057).
