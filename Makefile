@@ -5,13 +5,11 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STAMP := scripts/stamp.sh
 
 include tools/tools.mk
-include tools/eco.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all clean ci ci-checks ci-flow ci-layouts ci-cases ci-signoff ci-signoff-top ci-signoff-lane ci-early stop-restart signoff signoff-lane signoff-top equiv decap-case \
-  signoff-lane-eco signoff-top-eco signoff-1.6 \
-  top-pins \
+  top-pins top-equiv-final \
   lane-synth lane-equiv-synth lane-checks lane-equiv \
   top-synth top-equiv-synth top-checks top-equiv
 
@@ -54,9 +52,18 @@ $(BUILD)/%/equiv/synth.pass: $(BUILD)/%/equiv/synth.yaml
 	  || { tail -5 $(BUILD)/$*/equiv/synth.log; exit 1; }
 	grep -h '$(EQUIV_VERDICT)' $(BUILD)/$*/equiv/synth.log | tee $@
 
-# layout stages, and release 1.7's ECO on them, which sets the design that ships (SHIP_*, SOURCES, RELEASE)
+# the design that ships, which the own checks and the hand-off read
+SHIP_LANE := $(LANE)
+SHIP_TOP := $(TOP)
+SHIP_hre_lane := $(SHIP_LANE)
+SHIP_hre_top := $(SHIP_TOP)
+SHIP_CONFIG_hre_lane := hre_lane
+SHIP_CONFIG_hre_top := hre_top
+SOURCES :=
+RELEASE := 1.8
+
+# layout stages
 -include flow/layout.mk
--include flow/lane_eco.mk
 
 # hand-off views and layout reports
 -include flow/handoff.mk
@@ -86,20 +93,20 @@ define placed_checks
 	done
 endef
 
-# equivalence of a placed level with the RTL
+# equivalence of a placed or final level with the RTL: $(call placed_equivalence,LEVEL[,STAGE])
 # the chains drive scan_out, which the RTL ties low, so the port is taken off both sides. EQUIV_EDIT is a sed
 # script that puts in a fault for the tests.
 EQUIV_EDIT ?=
 define placed_equivalence
-	rm -rf $(BUILD)/$(1)/equiv_place
-	mkdir -p $(BUILD)/$(1)/equiv_place/in
-	python3 scripts/drop_port.py $(BUILD)/$(1)/place.v $(BUILD)/$(1)/equiv_place/in/place.v scan_out
-	$(if $(EQUIV_EDIT),sed -i -f $(EQUIV_EDIT) $(BUILD)/$(1)/equiv_place/in/place.v)
-	$(call reference,$(1),$(RTL_$(1)),$(BUILD)/$(1)/equiv_place/in/ref.v,scan_out) \
-	  > $(BUILD)/$(1)/equiv_place/ref.log 2>&1 || { tail -5 $(BUILD)/$(1)/equiv_place/ref.log; exit 1; }
-	$(call equivalence_job,$(1),place.v,$(BUILD)/$(1)/equiv_place/place.yaml)
-	( $(call equivalence,$(BUILD)/$(1)/equiv_place/place.yaml) ) > $(BUILD)/$(1)/equiv_place/place.log 2>&1; \
-	  status=$$?; grep -h '$(EQUIV_VERDICT)' $(BUILD)/$(1)/equiv_place/place.log || tail -5 $(BUILD)/$(1)/equiv_place/place.log; \
+	rm -rf $(BUILD)/$(1)/equiv_$(or $(2),place)
+	mkdir -p $(BUILD)/$(1)/equiv_$(or $(2),place)/in
+	python3 scripts/drop_port.py $(BUILD)/$(1)/$(or $(2),place).v $(BUILD)/$(1)/equiv_$(or $(2),place)/in/$(or $(2),place).v scan_out
+	$(if $(EQUIV_EDIT),sed -i -f $(EQUIV_EDIT) $(BUILD)/$(1)/equiv_$(or $(2),place)/in/$(or $(2),place).v)
+	$(call reference,$(1),$(RTL_$(1)),$(BUILD)/$(1)/equiv_$(or $(2),place)/in/ref.v,scan_out) \
+	  > $(BUILD)/$(1)/equiv_$(or $(2),place)/ref.log 2>&1 || { tail -5 $(BUILD)/$(1)/equiv_$(or $(2),place)/ref.log; exit 1; }
+	$(call equivalence_job,$(1),$(or $(2),place).v,$(BUILD)/$(1)/equiv_$(or $(2),place)/$(or $(2),place).yaml)
+	( $(call equivalence,$(BUILD)/$(1)/equiv_$(or $(2),place)/$(or $(2),place).yaml) ) > $(BUILD)/$(1)/equiv_$(or $(2),place)/$(or $(2),place).log 2>&1; \
+	  status=$$?; grep -h '$(EQUIV_VERDICT)' $(BUILD)/$(1)/equiv_$(or $(2),place)/$(or $(2),place).log || tail -5 $(BUILD)/$(1)/equiv_$(or $(2),place)/$(or $(2),place).log; \
 	  [ $$status -eq 0 ] || { echo "FAIL equiv: exit $$status"; exit 1; }
 endef
 
@@ -126,8 +133,7 @@ ci-flow: lane-equiv-synth lane-checks lane-equiv
 # its faulted copies in a folder of its own (CASE), once the layouts that they share are built
 CASE_JOBS ?= 8
 SERIAL_CASES := $(shell grep -l 'lane-checks\|lane-equiv\|check_floorplan' tests/cases/*.sh)
-CI_LAYOUTS = $(LANE)/final.v $(TOP)/final.v $(TOP)/final.def $(LANE)/place.v $(TOP)/place.odb \
-  $(ECO_LANE)/final.v $(ECO_LANE)/scan_chains.txt $(ECO_TOP)/final.v $(ECO_TOP)/final.def
+CI_LAYOUTS = $(LANE)/final.v $(TOP)/final.v $(TOP)/final.def $(LANE)/place.v $(TOP)/place.odb
 ci-layouts: $(CI_LAYOUTS)
 
 ci-cases: | $(LANE)
@@ -176,17 +182,15 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 # without a layout the block simulates the lane from its RTL; the whole sign-off takes its final netlist.
 # The lane's bench runs inside the top's synthesized netlist (R039).
-# CI runs the configurations that ship, release 1.7's, on the patched copies; release 1.6's sources are locked
-# and its configurations run in make signoff
-CI_LANE_MODEL := -D lane_model=$(ECO)/rtl/lane/hre_lane.sv
+CI_LANE_MODEL := -D lane_model=rtl/lane/hre_lane.sv
 TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 LANE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
-ci-signoff-top: $(TOP)/synth.v eco-sources
-	signoff run signoff/hre_top_eco.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(TOP_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+ci-signoff-top: $(TOP)/synth.v
+	signoff run signoff/hre_top.toml $(CI_LANE_MODEL) --only $(SIGNOFF_ONLY) -j $(TOP_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 
 # the lane's bench runs inside the top's synthesized netlist
-ci-signoff-lane: $(TOP)/synth.v eco-sources
-	signoff run signoff/hre_lane_eco.toml --only $(SIGNOFF_ONLY) -j $(LANE_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+ci-signoff-lane: $(TOP)/synth.v
+	signoff run signoff/hre_lane.toml --only $(SIGNOFF_ONLY) -j $(LANE_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
 
 ci-signoff: ci-signoff-top ci-signoff-lane
 
@@ -217,37 +221,29 @@ frozen-start: $(RELEASE_1.5_DIR)/src/build/hre_lane_eco/final.def $(RELEASE_1.5_
 top-pins: $(START_hre_top)
 	python3 scripts/pins_from_def.py $< $(PIN_FILE_hre_top) --exclude 'strip*'
 
-# the whole sign-off: both levels of release 1.6 from their sources to GDS, the ECO of release 1.7 on them, the
-# command at each level of release 1.7, the own checks on release 1.7, then release 1.6's configurations on
-# their rebuilt databases; the runs of release 1.7 write their figures to runs/signoff.csv
+# the whole sign-off: both levels from their sources to GDS, the command at each level, the own checks, then the
+# sequential equivalence of the top's netlists with its RTL; the runs write their figures to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
 # the lane's bench runs inside the top's synthesized netlist, and its sign-off reads the top's hand-off views
-signoff-lane-eco: $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(ECO_LANE)/synth.v $(TOP)/synth.v \
-  $(HANDOFF)/hre_top/hre_top.lef eco-sources
-	signoff run signoff/hre_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane_eco
-
-signoff-top-eco: $(ECO_TOP)/final.gds eco-sources
-	signoff run signoff/hre_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top_eco
-
-# release 1.6 as it was signed off
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS) $(LANE)/synth.v $(TOP)/synth.v $(HANDOFF)/hre_top/hre_top.lef
-	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_lane
+	signoff run signoff/hre_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_lane
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hre_top
+	signoff run signoff/hre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/hre_top
 
-signoff-1.6:
-	status=0; \
-	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	exit $$status
+# the top's synthesized and final netlists against its RTL, with the registers free (not paired one to one);
+# the sign-off's register comparison leaves out the registers that its configuration lists under [[retimed]],
+# and this proof covers them
+top-equiv-final: $(TOP)/final.v
+	$(call placed_equivalence,hre_top,final)
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-lane-eco || status=1; \
-	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) signoff-1.6 || status=1; \
+	$(MAKE) top-equiv-synth || status=1; \
+	$(MAKE) top-equiv-final || status=1; \
 	exit $$status
 
 ci-early: $(LANE)/place.def $(TOP)/synth.v
@@ -269,7 +265,7 @@ ci:
 # everything in CI but the two sign-off runs, one step after another, once the inputs that it shares with them
 # are built, at a lower priority: the sign-off runs' bench builds then take the cores first (they took 383 s
 # alone and 698 s beside the flow, rehearsal at a561a11), and these steps take the cores that they leave
-ci-checks: $(TOP)/synth.v eco-sources
+ci-checks: $(TOP)/synth.v
 	nice -n 10 $(MAKE) -j2 ci-flow ci-layouts THREADS=$(CI_THREADS)
 	nice -n 10 $(MAKE) ci-early SIGNOFF_CORES=$(CI_THREADS)
 	nice -n 10 $(MAKE) ci-cases CASE_JOBS=$(CI_CASE_JOBS) THREADS=1
@@ -279,7 +275,7 @@ ci-checks: $(TOP)/synth.v eco-sources
 LAYOUT_STAGE ?= final
 CHECK_LANE := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_LANE),$(LANE))
 CHECK_TOP := $(if $(filter final,$(LAYOUT_STAGE)),$(SHIP_TOP),$(TOP))
-CHECK_SOURCES := $(if $(SOURCES),$(ECO)/rtl/patched $(ECO)/tb/patched)
+CHECK_SOURCES :=
 CHECK_RTL_hre_lane := $(addprefix $(SOURCES),$(RTL_hre_lane))
 CHECK_RTL_hre_top := $(addprefix $(SOURCES),$(RTL_hre_top))
 CHECKS := $(BUILD)/checks/$(RELEASE)/$(LAYOUT_STAGE)
@@ -309,12 +305,12 @@ RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
   reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
   scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist antenna-strict \
-  release-1.6-tests
+  regressions regressions-rtl regressions-netlist release-1.7-tests
 
 own-checks: flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins \
   spare-report tm2-spacing \
   reset-check latency \
-  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains
+  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains regressions
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
 	mkdir -p $@
@@ -384,14 +380,11 @@ reset-release: $(FLAT_INPUTS)
 check-channels: $(LANE)/place.odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb
 	python3 scripts/check_channels.py --top-def $(CHECK_TOP)/$(LAYOUT_STAGE).def
 
-# spare islands of both levels: capacity by kind, reach by region, and the window table's neighbourhood in the lane;
-# on the ECO's lane also the spares in use and the legs of its new connections against release 1.6's lane
-SPARE_START := $(if $(filter $(ECO_LANE),$(CHECK_LANE)),$(LANE)/final.def)
-spare-report: $(CHECK_LANE)/$(LAYOUT_STAGE).odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb $(SPARE_START)
+# spare islands of both levels: capacity by kind, reach by region, and the window table's neighbourhood in the lane
+spare-report: $(CHECK_LANE)/$(LAYOUT_STAGE).odb $(CHECK_TOP)/$(LAYOUT_STAGE).odb
 	@status=0; \
 	python3 scripts/spare_report.py --level hre_lane --def $(CHECK_LANE)/$(LAYOUT_STAGE).def \
-	  --utilization $(LANE)/reports/place_utilization.txt --spares $(LANE)/reports/spare_figures.txt \
-	  $(if $(SPARE_START),--start $(SPARE_START)) || status=1; \
+	  --utilization $(LANE)/reports/place_utilization.txt --spares $(LANE)/reports/spare_figures.txt || status=1; \
 	python3 scripts/spare_report.py --level hre_top --def $(CHECK_TOP)/$(LAYOUT_STAGE).def \
 	  --lane-lef $(LANE)/hre_lane.lef || status=1; \
 	exit $$status
@@ -483,36 +476,49 @@ chains-netlist: $(NETLISTS) $(CHECK_SOURCES) | $(RESULTS)
 	  $(SOURCES)tb/hre_model.sv $(SOURCES)tb/hre_tb.sv)
 	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/chains.f,hre_tb,+test=$(CHAINS_TESTS)),$(RESULTS)/chains.log,BENCH PASS,$(CHAINS_SHOWN))
 
-# release 1.7's new tests on release 1.6's RTL, from this tree, and on its final netlists, as make builds them:
-# every run must end in BENCH FAIL, and its error lines are printed
-RELEASE_1.6_RESULTS := $(BUILD)/checks/release_1.6
-RELEASE_1.6_VIEWS := rtl netlist
-RELEASE_1.7_TESTS ?= closing_slot incomplete_status reset_pairs
+# the tests of the faults mended in release 1.8, on the RTL and the final netlists
+REGRESSION_TESTS ?= coin_latency,absent_bound,ro_reset_lost,axi_lhc_reset,divider_reset,derand_write,ring_latency
+REGRESSION_SHOWN := ^coin latency:\|^absent bound:\|^ro reset lost:\|^axi lhc reset:\|^divider reset:\|^derand write:\|^ring latency:\|^BENCH
 
-release-1.6-tests: $(ECO)/tb/patched $(LANE)/final.v $(TOP)/final.v
-	rm -rf $(RELEASE_1.6_RESULTS)
-	mkdir -p $(RELEASE_1.6_RESULTS)
-	printf '%s\n' $(RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) $(ECO)/tb/hre_model.sv $(ECO)/tb/hre_tb.sv > $(RELEASE_1.6_RESULTS)/rtl.f
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(LANE)/final.v $(TOP)/final.v rtl/hre_pkg.sv \
-	  $(ECO)/tb/hre_model.sv $(ECO)/tb/hre_tb.sv > $(RELEASE_1.6_RESULTS)/netlist.f
+regressions: regressions-rtl regressions-netlist
+
+regressions-rtl: | $(RTL_RESULTS)
+	@echo "release 1.8's regression tests on the RTL"
+	@$(call simulation_files,$(RTL_RESULTS)/regressions.f,$(CHECK_RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) \
+	  tb/hre_model.sv tb/hre_tb.sv)
+	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/regressions.f,hre_tb,+test=$(REGRESSION_TESTS)),$(RTL_RESULTS)/regressions.log,BENCH PASS,$(REGRESSION_SHOWN))
+
+regressions-netlist: $(NETLISTS) | $(RESULTS)
+	@echo "release 1.8's regression tests on the $(LAYOUT_STAGE) netlists"
+	@$(call simulation_files,$(RESULTS)/regressions.f,$(CELL_MODELS) $(SRAM_MODELS) $(NETLISTS) rtl/hre_pkg.sv \
+	  tb/hre_model.sv tb/hre_tb.sv)
+	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/regressions.f,hre_tb,+test=$(REGRESSION_TESTS)),$(RESULTS)/regressions.log,BENCH PASS,$(REGRESSION_SHOWN))
+
+# the same tests on release 1.7's RTL, taken from its commit with its patch applied: every test must end in
+# BENCH FAIL with error lines, which are printed
+RELEASE_1.7_COMMIT := 18b27b2
+RELEASE_1.7_DIR := $(BUILD)/release_1.7
+RELEASE_1.7_RESULTS := $(BUILD)/checks/release_1.7
+
+release-1.7-tests:
+	rm -rf $(RELEASE_1.7_DIR) $(RELEASE_1.7_RESULTS)
+	mkdir -p $(RELEASE_1.7_DIR) $(RELEASE_1.7_RESULTS)
+	git archive $(RELEASE_1.7_COMMIT) rtl eco/rtl.patch | tar -x -C $(RELEASE_1.7_DIR)
+	cd $(RELEASE_1.7_DIR) && patch -p1 --no-backup-if-mismatch < eco/rtl.patch
+	printf '%s\n' $(addprefix $(RELEASE_1.7_DIR)/,$(RTL_hre_top)) $(SRAM_MODELS) $(RTL_MODELS) tb/hre_model.sv tb/hre_tb.sv \
+	  > $(RELEASE_1.7_RESULTS)/rtl.f
 	@status=0; \
-	for view in $(RELEASE_1.6_VIEWS); do \
-	  for test in $(RELEASE_1.7_TESTS); do \
-	    log=$(RELEASE_1.6_RESULTS)/$$view-$$test.log; \
-	    if [ $$view = rtl ]; then \
-	      timeout $(CHECK_TIMEOUT) $(call simulate,$(RELEASE_1.6_RESULTS)/rtl.f,hre_tb,+test=$$test) > $$log 2>&1; \
-	    else \
-	      timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(RELEASE_1.6_RESULTS)/netlist.f,hre_tb,+test=$$test) > $$log 2>&1; \
-	    fi; \
-	    echo "release 1.6 $$view, +test=$$test:"; \
-	    grep -h '$(CHAINS_SHOWN)' $$log; \
-	    grep '^ERROR' $$log | head -6; \
-	    if grep -q '^BENCH FAIL' $$log && grep -q '^ERROR' $$log; then \
-	      echo "caught"; \
-	    else \
-	      echo "FAIL not caught (no BENCH FAIL with error lines), see $$log"; status=1; \
-	    fi; \
-	  done; \
+	for test in $(subst $(comma), ,$(REGRESSION_TESTS)); do \
+	  log=$(RELEASE_1.7_RESULTS)/rtl-$$test.log; \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,$(RELEASE_1.7_RESULTS)/rtl.f,hre_tb,+test=$$test) > $$log 2>&1; \
+	  echo "release 1.7 rtl, +test=$$test:"; \
+	  grep -h '$(REGRESSION_SHOWN)' $$log; \
+	  grep '^ERROR' $$log | head -4; \
+	  if grep -q '^BENCH FAIL' $$log && grep -q '^ERROR' $$log; then \
+	    echo "caught"; \
+	  else \
+	    echo "FAIL not caught (no BENCH FAIL with error lines), see $$log"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

@@ -16,7 +16,7 @@ gds = "build/hre_top/final.gds"
 [frozen]
 start = "signoff/start/hre_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.6 is a respin of release 1.5 for a full mask set, inside the same outline, with the same pins in the same order"
+reason = "the layout is a respin for a full mask set inside the chip floorplan's outline of release 1.5, with the same pins in the same order"
 
 [[mode]]
 name = "func"

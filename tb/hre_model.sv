@@ -21,10 +21,12 @@ package hre_model;
   localparam int COUNTER_MAX = 16'hFFFF;
   // Chained renumbering counter resets: the stream reads the first slot of a crossing 520 cycles after the crossing
   // begins. A third one less than 520 cycles after the one two before it cuts the windows opened before the middle
-  // one that would close at a slot read 2 or more cycles after it is sampled. A cut window keeps the records read up
-  // to 1 cycle after that edge, is flagged incomplete and is closed within 3 cycles.
+  // one that would close at a slot read 3 or more cycles after it is sampled. A cut window keeps the records read up
+  // to 1 cycle after that edge, is flagged incomplete and is closed within 3 cycles. A window that closes at the slot
+  // read 2 cycles after that edge has read all its records by then and is not cut.
   localparam int CHAIN_REACH = WRITE_DELAY + STREAM_DELAY;
   localparam int CHAIN_TAKEN = 1;
+  localparam int CHAIN_WHOLE = 2;
   localparam int CHAIN_CLOSE = 3;
 
   function automatic int orbit_mod(int value);
@@ -486,11 +488,11 @@ package hre_model;
       return next + CHAIN_REACH;
     endfunction
 
-    // the third of a chain that cuts the window, -1 when the window closes on its own by 1 cycle after it
+    // the third of a chain that cuts the window, -1 when the window closes on its own by 2 cycles after it
     function longint window_cut(accept_info accept, int lane);
       longint third;
       third = chain_cut_after(accept);
-      if (third >= 0 && window_closing(accept, lane) <= third + CHAIN_TAKEN) return -1;
+      if (third >= 0 && window_closing(accept, lane) <= third + CHAIN_WHOLE) return -1;
       return third;
     endfunction
 

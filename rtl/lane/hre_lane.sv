@@ -93,6 +93,7 @@ module hre_lane
   logic [3:0]              window_offset;
   logic [2:0]              window_last;
   logic                    overflow_crossing;
+  logic                    incomplete_closed;
   logic [STRIPS-1:0][15:0] rate;
   logic [STRIPS-1:0]       rate_clear;
 
@@ -112,6 +113,7 @@ module hre_lane
     .window_last       (window_last),
     .aligned           (stat_aligned),
     .overflow_crossing (overflow_crossing),
+    .incomplete_closed (incomplete_closed),
     .rate              (rate),
     .rate_clear        (rate_clear),
     .scan_en           (scan_en)
@@ -200,8 +202,9 @@ module hre_lane
     .frag_ready      (frag_ready),
     .frag_count      (frag_count),
     .frag_flags      (frag_flags),
-    .aligned         (stat_aligned),
-    .scan_en         (scan_en)
+    .aligned           (stat_aligned),
+    .incomplete_closed (incomplete_closed),
+    .scan_en           (scan_en)
   );
 
   lane_buffer u_buffer (

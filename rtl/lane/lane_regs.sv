@@ -16,6 +16,7 @@ module lane_regs
   output logic [2:0]              window_last,
   input  logic                    aligned,
   input  logic                    overflow_crossing,
+  input  logic                    incomplete_closed,
   input  logic [STRIPS-1:0][15:0] rate,
   output logic [STRIPS-1:0]       rate_clear,
   input  logic                    scan_en
@@ -177,6 +178,20 @@ module lane_regs
   logic [GROUPS*GROUP_SIZE-1:0][15:0] rate_padded;
   logic [GROUPS-1:0][15:0]            rate_group;
   logic [31:0]                        small_data;
+  // incomplete seen, cleared by a write to the status word; a close in the
+  // cycle of the write leaves it set, as for the overflow count
+  logic incomplete_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      incomplete_seen <= 1'b0;
+    end else if (incomplete_closed) begin
+      incomplete_seen <= 1'b1;
+    end else if (write && cfg_addr == STATUS_WORD) begin
+      incomplete_seen <= 1'b0;
+    end
+  end
+
   logic                               first_valid;
   logic                               first_write;
   logic                               first_error;
@@ -201,7 +216,7 @@ module lane_regs
     case (cfg_addr)
       DEAD_TIME_WORD: small_data = {28'd0, dead_time};
       WINDOW_WORD:    small_data = {25'd0, window_last, window_offset};
-      STATUS_WORD:    small_data = {31'd0, aligned};
+      STATUS_WORD:    small_data = {30'd0, incomplete_seen, aligned};
       OVERFLOW_WORD:  small_data = {16'd0, hit_overflow};
       default:        ;
     endcase
