@@ -106,11 +106,50 @@ module top_coin
   assign belong_raw = {1'b0, crossing} - {7'd0, coin_latency};
   assign belong     = belong_raw[12] ? belong_raw + 13'(BCID_LAST + 1) : belong_raw;
 
+  // entry cleared in this crossing
+  // Only results are written, so an entry keeps its result until it is
+  // cleared. Each crossing clears the entry of the crossing SWEEP_AHEAD on,
+  // which no result belongs to yet and no accept can read any more: entries
+  // of one number lie at least 236 crossings apart across the orbit's end,
+  // and an entry is read at most 200 crossings after its crossing, with the
+  // read queue a few crossings behind.
+  localparam int SWEEP_AHEAD = 16;
+
+  logic [12:0] sweep_raw;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [12:0] sweep;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [7:0]  sweep_addr_q;
+
+  assign sweep_raw = {1'b0, crossing} + 13'(SWEEP_AHEAD);
+  assign sweep     = sweep_raw > 13'(BCID_LAST) ? sweep_raw - 13'(BCID_LAST + 1) : sweep_raw;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_addr_q <= '0;
+      sweep_addr_q <= '0;
     end else begin
       store_addr_q <= belong[7:0];
+      sweep_addr_q <= sweep[7:0];
+    end
+  end
+
+  // numbering
+  // A counter reset that renumbers the crossings, or sets the mark, starts a
+  // numbering. Each entry keeps the parity of the numbering it was written in,
+  // and a read takes only an entry of its accept's numbering. The entries of
+  // the numbering before stay for the reads still queued from it, and those of
+  // the one before that are cleared.
+  logic numbering_start;
+  logic numbering;
+
+  assign numbering_start = counter_reset && !(mark && phase == 2'd2 && crossing == BCID_BITS'(BCID_LAST));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      numbering <= 1'b0;
+    end else if (numbering_start) begin
+      numbering <= !numbering;
     end
   end
 
@@ -119,18 +158,32 @@ module top_coin
 
   logic [COIN_ENTRIES-1:0] entry_valid;
   logic [COIN_ENTRIES-1:0] entry_valid_next;
+  logic [COIN_ENTRIES-1:0] entry_numbering;
+  logic [COIN_ENTRIES-1:0] entry_numbering_next;
   logic [VALID_GROUPS-1:0] valid_enable;
   logic [VALID_GROUPS-1:0] valid_clk;
 
   always_comb begin
-    entry_valid_next = entry_valid;
+    entry_valid_next     = entry_valid;
+    entry_numbering_next = entry_numbering;
     if (write_cycle) begin
-      entry_valid_next[store_addr_q] = store_valid;
+      if (entry_numbering[sweep_addr_q] == numbering) begin
+        entry_valid_next[sweep_addr_q] = 1'b0;
+      end
+      if (store_valid) begin
+        entry_valid_next[store_addr_q]     = 1'b1;
+        entry_numbering_next[store_addr_q] = numbering;
+      end
+    end
+    if (numbering_start) begin
+      entry_valid_next = entry_valid_next & ~(entry_numbering_next ^ {COIN_ENTRIES{numbering}});
     end
   end
 
   for (genvar group = 0; group < VALID_GROUPS; group++) begin : g_valid
-    assign valid_enable[group] = write_cycle && store_addr_q[7:4] == 4'(group);
+    assign valid_enable[group] = numbering_start
+                                 || (write_cycle && sweep_addr_q[7:4] == 4'(group))
+                                 || (write_cycle && store_valid && store_addr_q[7:4] == 4'(group));
 
     hre_clock_gate u_gate (
       .clk         (clk),
@@ -141,9 +194,11 @@ module top_coin
 
     always_ff @(posedge valid_clk[group] or negedge rst_n) begin
       if (!rst_n) begin
-        entry_valid[16*group +: 16] <= '0;
+        entry_valid[16*group +: 16]     <= '0;
+        entry_numbering[16*group +: 16] <= '0;
       end else begin
-        entry_valid[16*group +: 16] <= entry_valid_next[16*group +: 16];
+        entry_valid[16*group +: 16]     <= entry_valid_next[16*group +: 16];
+        entry_numbering[16*group +: 16] <= entry_numbering_next[16*group +: 16];
       end
     end
   end
@@ -163,8 +218,9 @@ module top_coin
   logic [7:0]           request_since_q;
   logic                 request_mark_q;
   logic                 request_ended_q;
-  logic [34:0]          request_fields;
-  logic [34:0]          request_fields_next;
+  logic                 request_numbering_q;
+  logic [35:0]          request_fields;
+  logic [35:0]          request_fields_next;
   logic                 request_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,13 +232,13 @@ module top_coin
   end
 
   assign request_fields = {request_tag_q, request_addr_q, request_distance_q, request_legal_q,
-                           request_since_q, request_mark_q, request_ended_q};
+                           request_since_q, request_mark_q, request_ended_q, request_numbering_q};
 
   always_comb begin
     request_fields_next = request_fields;
     if (request) begin
       request_fields_next = {request_tag, request_bcid[7:0], distance,
-                             request_bcid <= BCID_BITS'(BCID_LAST), since_mark, mark, crossing_last};
+                             request_bcid <= BCID_BITS'(BCID_LAST), since_mark, mark, crossing_last, numbering};
     end
   end
 
@@ -202,9 +258,10 @@ module top_coin
       request_since_q    <= '0;
       request_mark_q     <= 1'b0;
       request_ended_q    <= 1'b0;
+      request_numbering_q <= 1'b0;
     end else begin
       {request_tag_q, request_addr_q, request_distance_q, request_legal_q,
-       request_since_q, request_mark_q, request_ended_q} <= request_fields_next;
+       request_since_q, request_mark_q, request_ended_q, request_numbering_q} <= request_fields_next;
     end
   end
 
@@ -223,9 +280,10 @@ module top_coin
   logic [QUEUE_DEPTH-1:0] pending_read;
   logic [QUEUE_DEPTH-1:0] pending_ready;
   logic [2:0]             pending_tag [QUEUE_DEPTH];
-  logic [7:0]             pending_addr [QUEUE_DEPTH];
+  // entry, with the numbering of its accept above it
+  logic [8:0]             pending_addr [QUEUE_DEPTH];
   logic [2:0]             pending_tag_next [QUEUE_DEPTH];
-  logic [7:0]             pending_addr_next [QUEUE_DEPTH];
+  logic [8:0]             pending_addr_next [QUEUE_DEPTH];
   logic                   pending_clk;
   logic [2:0]             pending_head;
   logic [2:0]             pending_tail;
@@ -271,7 +329,7 @@ module top_coin
     end
     if (request_q) begin
       pending_tag_next[pending_tail]  = request_tag_q;
-      pending_addr_next[pending_tail] = request_addr_q;
+      pending_addr_next[pending_tail] = {request_numbering_q, request_addr_q};
     end
   end
 
@@ -304,7 +362,7 @@ module top_coin
 
   assign memory_write  = write_cycle && store_valid;
   assign memory_enable = memory_write || issue_read;
-  assign memory_addr   = write_cycle ? store_addr_q : pending_addr[pending_head];
+  assign memory_addr   = write_cycle ? store_addr_q : pending_addr[pending_head][7:0];
 
   hre_sram_1p_256x32 u_pipeline (
     .clk        (clk),
@@ -319,7 +377,7 @@ module top_coin
   logic       read_q;
   logic       read_memory_q;
   logic [2:0] read_tag_q;
-  logic [7:0] read_addr_q;
+  logic [8:0] read_addr_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,7 +407,8 @@ module top_coin
       response_data <= memory_read_data;
       if (read_q) begin
         response_tag     <= read_tag_q;
-        response_invalid <= !(read_memory_q && entry_valid[read_addr_q]);
+        response_invalid <= !(read_memory_q && entry_valid[read_addr_q[7:0]]
+                              && entry_numbering[read_addr_q[7:0]] == read_addr_q[8]);
       end
     end
   end
@@ -385,7 +444,8 @@ module top_coin
 
   for (genvar group = 0; group < VALID_GROUPS; group++) begin : g_valid_check
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                     !valid_enable[group] |-> entry_valid_next[16*group +: 16] == entry_valid[16*group +: 16])
+                     !valid_enable[group] |-> entry_valid_next[16*group +: 16] == entry_valid[16*group +: 16]
+                                              && entry_numbering_next[16*group +: 16] == entry_numbering[16*group +: 16])
       else $error("coincidence valid group %0d changed with its gate closed", group);
   end
   // verilator lint_on SYNCASYNCNET
