@@ -246,26 +246,31 @@ module lane_window
     end
   end
 
+  // count ahead of the accept
+  // The lane's count reads the accept's own crossing only when the accept
+  // came in the count's phase 2, which is phase 1 by the age stage; otherwise
+  // it reads one crossing on. A renumbering counter reset in those two cycles
+  // moves the phase, and the age is then taken as exact. The mark's age is
+  // read from the same count, so only the fixed bounds move with it.
+  logic count_ahead;
+
+  assign count_ahead = !age_previous && sample_phase != 2'd1;
+
   // a start that lies before the mark, within half an orbit back, is absent
   assign check_absent = !aligned_at_age
-                     || (age < BCID_BITS'(HALF_ORBIT) && age > {1'b0, age_mark});
+                     || (age < BCID_BITS'(HALF_ORBIT) + BCID_BITS'(count_ahead) && age > {1'b0, age_mark});
 
   // far ahead
   // Within the offset range a window starts at most AHEAD_MAX crossings after
   // its accept. One further ahead comes from an accept for a future crossing
   // and closes at once, late and empty, so that it never holds the fragments
-  // behind it. The lane's count reads the accept's own crossing only when the
-  // accept came in the count's phase 2, which is phase 1 by the age stage;
-  // otherwise it reads one crossing on. A renumbering counter reset in those
-  // two cycles moves the phase, and the age is then taken as exact.
+  // behind it.
   localparam int AHEAD_MAX = 7;
 
-  logic count_ahead;
   logic far_ahead;
 
-  assign count_ahead = !age_previous && sample_phase != 2'd1;
-  assign far_ahead   = age >= BCID_BITS'(HALF_ORBIT) + BCID_BITS'(count_ahead)
-                    && age < BCID_BITS'(ORBIT - AHEAD_MAX) + BCID_BITS'(count_ahead);
+  assign far_ahead = age >= BCID_BITS'(HALF_ORBIT) + BCID_BITS'(count_ahead)
+                  && age < BCID_BITS'(ORBIT - AHEAD_MAX) + BCID_BITS'(count_ahead);
 
   // window table
   state_t [WINDOWS-1:0]                window_state;
