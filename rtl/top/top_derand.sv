@@ -113,6 +113,7 @@ module top_derand (
   logic [PTR_BITS-1:0]   wr_ptr_q;
   logic [FRAME_BITS-1:0] commit_count;
   logic [FRAME_BITS-1:0] done_held;
+  logic [FRAME_BITS-1:0] flush_commits;
   logic [FRAME_BITS-1:0] flush_lost;
   logic [2:0]            wr_settle;
   logic                  frame_open;
@@ -143,6 +144,7 @@ module top_derand (
   assign wr_ptr_next = live_commit ? wr_ptr_q + PTR_BITS'(commit_words) : wr_ptr_q;
   assign commit_count_next = commit_count + FRAME_BITS'(live_commit);
   assign used_next = wr_ptr_next - rd_ptr_seen;
+  assign flush_lost = flush_commits - done_held;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -152,7 +154,7 @@ module top_derand (
       commit_count  <= '0;
       commit_gray   <= '0;
       done_held     <= '0;
-      flush_lost    <= '0;
+      flush_commits <= '0;
       wr_settle     <= '0;
       frame_open    <= 1'b0;
       free_q        <= '0;
@@ -186,23 +188,29 @@ module top_derand (
         end
 
         W_LIVE: begin
-          if (rd_armed_sync) begin
-            done_held <= done_seen;
-          end else begin
-            // the read side was reset; its counts are unusable from now on
-            wr_state   <= W_FLUSH;
-            wr_req     <= 1'b0;
-            flush_lost <= commit_count_next - done_held;
+          if (!rd_armed_sync) begin
+            // the read side was reset
+            wr_state      <= W_FLUSH;
+            wr_req        <= 1'b0;
+            wr_settle     <= '0;
+            flush_commits <= commit_count_next;
           end
         end
 
         W_FLUSH: begin
-          if (commit && flush_lost != '1) begin
-            flush_lost <= flush_lost + FRAME_BITS'(1);
+          // The read side keeps its count of finished frames through its
+          // reset, until it sees this side leave, so the count of frames
+          // sent whole is taken once the count's longer crossing has settled.
+          done_held <= done_seen;
+          if (wr_settle != 3'(SETTLE)) begin
+            wr_settle <= wr_settle + 3'd1;
+          end
+          if (commit) begin
+            flush_commits <= flush_commits + FRAME_BITS'(1);
           end
 
           // a start granted in the last live cycle shows its first write now
-          if (!frame_open && !wr_enable && !commit) begin
+          if (wr_settle == 3'(SETTLE) && !frame_open && !wr_enable && !commit) begin
             wr_state      <= W_WAIT;
             wr_settle     <= '0;
             wr_ptr_q      <= '0;
@@ -260,16 +268,12 @@ module top_derand (
       rd_ptr      <= '0;
       rd_ptr_gray <= '0;
       started     <= '0;
-      done        <= '0;
-      done_gray   <= '0;
       rd_settle   <= '0;
       avail_q     <= 1'b0;
     end else begin
       rd_ptr <= rd_ptr_next;
       rd_ptr_gray <= to_gray(rd_ptr_next);
       started <= started_next;
-      done <= done_next;
-      done_gray <= done_next ^ (done_next >> 1);
       avail_q <= rd_running && wr_req_sync && commit_seen != started_next;
 
       unique case ({rd_armed, rd_live})
@@ -304,11 +308,30 @@ module top_derand (
             rd_ptr      <= '0;
             rd_ptr_gray <= '0;
             started     <= '0;
-            done        <= '0;
-            done_gray   <= '0;
           end
         end
       endcase
+    end
+  end
+
+  // count of finished frames
+  // rst_ro_n leaves it as it is, so that the write side reads every frame
+  // sent whole before the reset. It is cleared once the write side has left
+  // (a drain that ends, or the wait before arming), before the read side
+  // arms again.
+  logic done_clear;
+
+  assign done_clear = ({rd_armed, rd_live} == 2'b01 && !in_frame && !frame_start)
+                      || ({rd_armed, rd_live} == 2'b00 && rd_settle == 3'(SETTLE - 1)
+                          && !wr_req_sync && commit_gray_sync == '0);
+
+  always_ff @(posedge rd_clk) begin
+    if (done_clear) begin
+      done      <= '0;
+      done_gray <= '0;
+    end else begin
+      done      <= done_next;
+      done_gray <= done_next ^ (done_next >> 1);
     end
   end
 
