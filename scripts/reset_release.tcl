@@ -2,7 +2,8 @@ source scripts/flat_design.tcl
 set_propagated_clock [all_clocks]
 set failures 0
 
-# release flops: one for each region of clk_lhc, one for each other domain
+# release flops: one for each region of clk_lhc, one for each other domain, and the synchronizer that clears
+# the AXI slave's view of the lhc side
 set releases {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
@@ -12,8 +13,8 @@ foreach cell [get_cells *] {
     lappend releases $name clk_lhc u_lane$lane
   } elseif {[regexp {^u_clocks\.u_(cfg|ro)_reset\.stage\[1\]\$} $name -> domain]} {
     lappend releases $name clk_$domain top
-  } elseif {[regexp {^u_clocks\.u_divider_reset\.stage\[1\]\$} $name]} {
-    lappend releases $name clk_lhc top
+  } elseif {[regexp {^u_clocks\.u_axi_reset\.stage\[1\]\$} $name]} {
+    lappend releases $name clk_cfg top
   }
 }
 if {[llength $releases] != 3 * 8} {

@@ -92,14 +92,14 @@ reason = "derandomizer pointer crossing: Gray counts that step by one bit per so
 [[crossing]]
 scheme = "reset"
 from = ["rst_lhc_n"]
-to = ["u_clocks.u_lhc_reset.stage", "u_clocks.u_divider_reset.stage", "u_clocks.top_release_q", "u_clocks.lane_release_q"]
-reason = "rst_lhc_n is asserted at once and released through its synchronizer and one retiming flop for each region"
+to = ["u_clocks.u_lhc_reset.stage", "u_clocks.u_divider_reset.stage", "u_clocks.u_axi_reset.stage", "u_clocks.top_release_q", "u_clocks.lane_release_q"]
+reason = "rst_lhc_n is asserted at once and released through its synchronizer and one retiming flop for each region, and through the synchronizer that clears the AXI slave's view of the lhc side"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_clocks.u_cfg_reset.stage", "u_clocks.u_divider_reset.stage"]
-reason = "rst_cfg_n is asserted at once and released through its synchronizer; the divider is held only with rst_lhc_n as well"
+to = ["u_clocks.u_cfg_reset.stage", "u_clocks.u_divider_reset.stage", "u_clocks.u_axi_reset.stage"]
+reason = "rst_cfg_n is asserted at once and released through its synchronizers; the divider stops only with rst_lhc_n as well"
 
 [[crossing]]
 scheme = "reset"

@@ -61,6 +61,7 @@ module hre_top
   logic             lhc_rst_n;
   logic [LANES-1:0] lane_rst_n;
   logic             cfg_rst_n;
+  logic             cfg_lhc_rst_n;
   logic             ro_rst_n;
   logic             stop_lhc;
   logic [LANES-1:0] stop_lane;
@@ -86,6 +87,7 @@ module hre_top
     .lhc_rst_n     (lhc_rst_n),
     .lane_rst_n    (lane_rst_n),
     .cfg_rst_n     (cfg_rst_n),
+    .cfg_lhc_rst_n (cfg_lhc_rst_n),
     .ro_rst_n      (ro_rst_n),
     .stop_lhc      (stop_lhc),
     .stop_lane     (stop_lane),
@@ -350,6 +352,7 @@ module hre_top
   top_axi u_axi (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .cfg_lhc_rst_n  (cfg_lhc_rst_n),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),

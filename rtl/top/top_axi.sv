@@ -3,6 +3,7 @@ module top_axi
 (
   input  logic                        cfg_clk,
   input  logic                        cfg_rst_n,
+  input  logic                        cfg_lhc_rst_n,
   input  logic                        s_axi_awvalid,
   output logic                        s_axi_awready,
   // verilator lint_off UNUSEDSIGNAL
@@ -80,6 +81,8 @@ module top_axi
   );
 
   // lhc side out of reset, seen on clk_cfg
+  // rst_lhc_n clears the view at once, so that no request is taken from the
+  // reset's assertion until the lhc side has left it.
   logic lhc_alive;
   logic lhc_up;
 
@@ -93,7 +96,7 @@ module top_axi
 
   hre_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_lhc_up (
     .clk   (cfg_clk),
-    .rst_n (cfg_rst_n),
+    .rst_n (cfg_lhc_rst_n),
     .d     (lhc_alive),
     .q     (lhc_up)
   );

@@ -20,6 +20,7 @@ module top_clocks
   output logic             lhc_rst_n,
   output logic [LANES-1:0] lane_rst_n,
   output logic             cfg_rst_n,
+  output logic             cfg_lhc_rst_n,
   output logic             ro_rst_n,
   output logic             stop_lhc,
   output logic [LANES-1:0] stop_lane,
@@ -53,11 +54,12 @@ module top_clocks
   assign divider_reset_in_n = rst_lhc_n | rst_cfg_n | scan_mode;
 
   // cfg divider
-  // The divider is cleared only while both resets are low, and its release is
-  // retimed to clk_lhc so that a reset alone never cuts a clk_cfg pulse.
-  logic divider_rst_n;
-  logic divider_release_n;
-  logic divider_q;
+  // The divider stops only while both resets are low, and both its stop and its
+  // restart are retimed to clk_lhc, so that no reset cuts a clk_cfg pulse.
+  logic       divider_rst_n;
+  logic       divider_release_n;
+  logic [1:0] divider_run;
+  logic       divider_q;
 
   hre_reset_sync #(.STAGES(2)) u_divider_reset (
     .clk        (lhc_clk),
@@ -68,12 +70,12 @@ module top_clocks
   // the synchronizer's own flops shift in test mode, so its output is held off there too
   assign divider_release_n = divider_rst_n | scan_mode;
 
-  always_ff @(posedge lhc_clk or negedge divider_release_n) begin
-    if (!divider_release_n) begin
-      divider_q <= 1'b0;
-    end else begin
-      divider_q <= ~divider_q;
-    end
+  // The synchronizer's output falls at once when the resets are asserted, so
+  // two more stages give the stop a cycle to settle before the divider sees it.
+  // The divider then ends its high phase on an edge and stays low.
+  always_ff @(posedge lhc_clk) begin
+    divider_run <= {divider_run[0], divider_release_n};
+    divider_q   <= ~divider_q & divider_run[1];
   end
 
   hre_clock_mux u_cfg_mux (
@@ -124,6 +126,20 @@ module top_clocks
   );
 
   assign cfg_rst_n = cfg_sync_n | scan_mode;
+
+  // cfg side's view of the lhc side, cleared at once by either reset
+  logic cfg_lhc_reset_in_n;
+  logic cfg_lhc_sync_n;
+
+  assign cfg_lhc_reset_in_n = lhc_reset_in_n & cfg_reset_in_n;
+
+  hre_reset_sync #(.STAGES(2)) u_axi_reset (
+    .clk        (cfg_clk),
+    .rst_n      (cfg_lhc_reset_in_n),
+    .rst_sync_n (cfg_lhc_sync_n)
+  );
+
+  assign cfg_lhc_rst_n = cfg_lhc_sync_n | scan_mode;
   assign ro_rst_n  = ro_sync_n | scan_mode;
 
   // lane clock gates, open while the lane is in reset
