@@ -277,22 +277,14 @@ module top_builder (
       crc_feed   <= 1'b0;
       pop_guard  <= '0;
       member     <= '0;
-      write_q    <= 1'b0;
-      addr_q     <= '0;
-      data_out_q <= '0;
       commit_q   <= 1'b0;
       words_q    <= '0;
       pop_q      <= 1'b0;
     end else begin
-      write_q  <= write_now;
       crc_feed <= feed_now;
       crc_word <= seal ? head_now : word;
       commit_q <= 1'b0;
       pop_q    <= 1'b0;
-      if (write_now) begin
-        addr_q <= derand_wr_ptr + 10'(state == S_HEAD ? 7'd0 : offset);
-        data_out_q <= word;
-      end
       if (pop_guard != '0) begin
         pop_guard <= pop_guard - 2'd1;
       end
@@ -500,6 +492,26 @@ module top_builder (
   end
 
   assign lane_frag_take = take_q;
+  // derandomizer write port
+  // The macros' write controls change only on clock edges, also when rst_lhc_n
+  // is asserted: the clock runs through the reset, and the read side may still
+  // be sending a committed frame from the same macros.
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q    <= 1'b0;
+      addr_q     <= '0;
+      data_out_q <= '0;
+    end else begin
+      write_q <= write_now;
+      if (write_now) begin
+        addr_q     <= derand_wr_ptr + 10'(state == S_HEAD ? 7'd0 : offset);
+        data_out_q <= word;
+      end
+    end
+  end
+  // verilator lint_on SYNCASYNCNET
+
   assign derand_wr_enable = write_q;
   assign derand_wr_addr = addr_q;
   assign derand_wr_data = data_out_q;
