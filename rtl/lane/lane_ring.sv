@@ -246,29 +246,26 @@ module lane_ring
     end
   end
   // strip-to-write latency, and the age of every fresh slot
-  // Each count carries an epoch that steps when the count is realigned, and
-  // a write is checked only against a phase-0 edge of the same epoch.
+  // The sampling count's value is kept for each of the last cycles. A first
+  // slot of crossing N must be written 10 cycles after the cycle in which that
+  // count read phase 0 of N, in the same numbering. A counter reset loads the
+  // count at phase 2 of crossing 0, so the two cycles before the load are
+  // entered as phases 0 and 1 of crossing 0. Checks start at the first load
+  // after a reset, since the count has no numbering before it.
+  // the index is the cycle's low four bits
+  localparam int HISTORY = 16;
+  localparam int FIRST_SLOT_LAG = 10;
+
   longint               cycle;
   longint               written [RING_SLOTS];
-  longint               phase_zero_edge [BCID_LAST+1];
-  int                   phase_zero_epoch [BCID_LAST+1];
-  int                   sample_epoch;
-  int                   write_epoch;
-  int                   write_data_epoch;
+  logic [BCID_BITS+1:0] count_history [HISTORY];
+  longint               count_cycle [HISTORY];
+  longint               numbered_from;
+  logic [BCID_BITS+1:0] count_previous;
   logic [1:0]           write_data_phase;
-  logic                 counting;
-  logic [BCID_BITS+1:0] sample_expected;
-  logic [BCID_BITS+1:0] write_expected;
-  int                   sample_epoch_now;
-  int                   write_epoch_now;
-
-  function automatic logic [BCID_BITS+1:0] successor(input logic [BCID_BITS-1:0] crossing,
-                                                     input logic [1:0] phase);
-    if (phase != 2'd2) begin
-      return {crossing, phase + 2'd1};
-    end
-    return {(crossing == BCID_BITS'(BCID_LAST)) ? '0 : crossing + 1'b1, 2'd0};
-  endfunction
+  logic [BCID_BITS+1:0] expected_count;
+  longint               expected_cycle;
+  logic                 load;
 
   // shadow ring written on every cycle
   // The stream must equal, on every slot read, the stream of a ring that is
@@ -309,52 +306,47 @@ module lane_ring
   end
 
   initial begin
-    cycle            = 0;
-    sample_epoch     = 0;
-    write_epoch      = 0;
-    write_data_epoch = 0;
+    cycle          = 0;
+    numbered_from  = -1;
+    count_previous = '0;
     write_data_phase = 2'd0;
-    counting         = 1'b0;
-    sample_expected  = '0;
-    write_expected   = '0;
     for (int i = 0; i < RING_SLOTS; i++) written[i] = -1;
-    for (int i = 0; i <= BCID_LAST; i++) phase_zero_edge[i] = -1;
-    for (int i = 0; i <= BCID_LAST; i++) phase_zero_epoch[i] = 0;
+    for (int i = 0; i < HISTORY; i++) count_cycle[i] = -1;
   end
 
-  assign sample_epoch_now = sample_epoch
-    + int'(counting && {sample_crossing, sample_phase} != sample_expected);
-  assign write_epoch_now = write_epoch
-    + int'(counting && {write_crossing, write_phase} != write_expected);
+  assign load = {sample_crossing, sample_phase} == {BCID_BITS'(0), 2'd2}
+                && count_previous != {BCID_BITS'(0), 2'd1};
+  assign expected_cycle = cycle - longint'(FIRST_SLOT_LAG);
+  assign expected_count = count_history[4'(expected_cycle)];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counting     <= 1'b0;
-      sample_epoch <= sample_epoch + 1;
-      write_epoch  <= write_epoch + 1;
+      numbered_from <= -1;
       for (int i = 0; i < RING_SLOTS; i++) written[i] <= -1;
     end else begin
       cycle <= cycle + 1;
       if (write_enable) begin
         written[write_addr] <= cycle;
-        if (write_data_phase == 2'd0 && phase_zero_edge[write_data.bcid] >= 0
-            && phase_zero_epoch[write_data.bcid] == write_data_epoch) begin
-          assert (cycle - phase_zero_edge[write_data.bcid] == 64'd11)
-            else $error("crossing %0d first slot written %0d cycles after its phase-0 edge",
-                        write_data.bcid, cycle - phase_zero_edge[write_data.bcid]);
+        if (write_data_phase == 2'd0 && numbered_from >= 0 && expected_cycle >= numbered_from
+            && count_cycle[4'(expected_cycle)] == expected_cycle) begin
+          assert (expected_count == {write_data.bcid, 2'd0})
+            else $error("crossing %0d first slot written where the sampling count read crossing %0d phase %0d %0d cycles before",
+                        write_data.bcid, expected_count[BCID_BITS+1:2], expected_count[1:0], FIRST_SLOT_LAG);
         end
       end
-      if (sample_phase == 2'd0) begin
-        phase_zero_edge[sample_crossing]  <= cycle - 1;
-        phase_zero_epoch[sample_crossing] <= sample_epoch_now;
+      count_history[4'(cycle)] <= {sample_crossing, sample_phase};
+      count_cycle[4'(cycle)]   <= cycle;
+      if (load && cycle >= 2) begin
+        count_history[4'(cycle - 64'd2)] <= {BCID_BITS'(0), 2'd0};
+        count_history[4'(cycle - 64'd1)] <= {BCID_BITS'(0), 2'd1};
+        count_cycle[4'(cycle - 64'd2)]   <= cycle - 2;
+        count_cycle[4'(cycle - 64'd1)]   <= cycle - 1;
+        if (numbered_from < 0) begin
+          numbered_from <= cycle - 2;
+        end
       end
-      counting        <= 1'b1;
-      sample_epoch    <= sample_epoch_now;
-      write_epoch     <= write_epoch_now;
-      sample_expected <= successor(sample_crossing, sample_phase);
-      write_expected  <= successor(write_crossing, write_phase);
+      count_previous   <= {sample_crossing, sample_phase};
       write_data_phase <= write_phase;
-      write_data_epoch <= write_epoch_now;
     end
   end
 `endif
