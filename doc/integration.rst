@@ -643,9 +643,10 @@ Hit readout engine interface, section Resets.
        write side discards every committed frame not sent whole, counts them
        in the next frame header, and starts again at a frame boundary.
 
-The clock divider is held only while ``rst_lhc_n`` and ``rst_cfg_n`` are
-both asserted, and it restarts 2 ``clk_lhc`` cycles after the first of the
-two is released. Because ``clk_cfg`` does not run while both are asserted,
+The clock divider stops only while ``rst_lhc_n`` and ``rst_cfg_n`` are both
+asserted, after ending its high phase on a ``clk_lhc`` edge, and
+``clk_cfg_out`` rises first at the fifth or sixth rising edge of ``clk_lhc``
+after the release of the first of the two. Because ``clk_cfg`` does not run while both are asserted,
 the 8 cycles of ``rst_cfg_n`` can only be counted once ``rst_lhc_n`` has been
 released. A reset of the whole block is therefore done in this order.
 
@@ -656,9 +657,10 @@ released. A reset of the whole block is therefore done in this order.
 #. Release ``rst_cfg_n`` after at least 8 rising edges of ``clk_cfg_out``
    that follow the release of ``rst_lhc_n``. The testbench's ``reset_all``
    run counts them on ``clk_cfg_out`` in the same way.
-#. Send a counter reset on ``acc_bcr`` at least 8 ``clk_lhc`` cycles after
-   ``rst_lhc_n`` is released. The lanes join at that counter reset, and
-   frames before it show every lane absent.
+#. Send a counter reset on ``acc_bcr`` at least 12 ``clk_lhc`` cycles after
+   ``rst_lhc_n`` is released. A counter reset sampled less than 11 cycles
+   after the release joins no lane. The lanes join at the first one sampled
+   at least 12 cycles after it, and frames before it show every lane absent.
 
 Stop and restart
 ----------------
@@ -679,8 +681,10 @@ readout engine interface, section Stop and restart.
      - at least 4 ``clk_lhc`` cycles
      - The frame in progress is closed with the partial flag and committed.
        No accept is admitted until the request falls, and frames are flagged
-       unaligned until the next counter reset. The lanes rejoin at the first
-       counter reset sampled at least 8 cycles after the request falls.
+       unaligned until the first counter reset sampled at least 3 cycles
+       after the request falls. A counter reset sampled less than 11
+       ``clk_lhc`` cycles after the fall joins no lane, and the lanes rejoin
+       at the first one sampled at least 12 cycles after it.
        ``clk_cfg_out`` stops with ``clk_lhc``.
    * - ``stop_ro_req``
      - at least 16 ``clk_ro`` cycles
@@ -695,6 +699,8 @@ readout engine interface, section Stop and restart.
        progress. When the request falls the gate opens, the lane's windows,
        fragments and record store are cleared, and the lane joins at the
        first counter reset sampled at least 8 cycles after the gate opened.
+       A request that falls before the gate has closed still closes it once
+       that fragment has been read, and the gate then opens again at once.
 
 Event frames
 ------------

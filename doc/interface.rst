@@ -185,7 +185,7 @@ For each strip *s* of lane *i* the bins are scanned in time order.
 - The width of a hit is the number of consecutive level-1 bins from its
   leading edge, saturating at 6 (one crossing). Widths 1 to 6 are reported.
 - The strip is dead from the leading edge to the first level-0 bin after it,
-  or to the bin in which the width saturates if that comes first, and then
+  that bin included, or to the bin in which the width saturates if that comes first, and then
   for ``DEAD_TIME`` further bins. A leading edge in a dead bin is ignored and
   not counted.
 - Every leading edge that is not ignored increments the strip's rate counter.
@@ -306,11 +306,12 @@ whatever its state:
   rejoining that this counter reset does not join), the lane realigns its
   count and its grouping of bins, but its mark stays clear and frames show it
   absent. ``acc_clear`` falling with the counter reset is the join above.
-- A counter reset sampled while ``rst_lhc_n`` is asserted reaches no lane. One
-  sampled less than 8 cycles after the release joins no lane, whether or not
-  it reaches them, so their records of those crossings are never sent. The
-  lanes join at the first counter reset sampled at least 8 cycles after the
-  release, and from its crossing 0 on their records follow the table.
+- A counter reset sampled while ``rst_lhc_n`` is asserted reaches no lane. A
+  counter reset sampled less than 11 ``clk_lhc`` cycles after the release
+  joins no lane, whether or not it reaches them, so their records of those
+  crossings are never sent, and the lanes join at the first one sampled at
+  least 12 cycles after it. From its crossing 0 on their records follow the
+  table.
 
 Release 1.5 did not specify these records. It could give a hit of X-2 a record
 numbered X-1, drop the hits of phase 0 of X-1 or record a hit of phase 2 of
@@ -326,9 +327,9 @@ S+L-1, with S = (B + ``WINDOW.offset``) mod 3564 and L = ``WINDOW.length``.
 
 The lane reads its ring as a stream, one slot per cycle, 509 cycles after the
 slot was written. A window is complete when (a - S) mod 3564 is at most 168
-crossings. It is late, with the late flag set and the records of crossings
-that the stream has already passed missing, when (a - S) mod 3564 is from 172
-to 1781. The outcome for 169 to 171 is either of these. With ``WINDOW.offset``
+crossings. It is late, with the late flag set and the records in the slots
+that the stream read before the lane opened the window missing, when
+(a - S) mod 3564 is from 172 to 1781. The outcome for 169 to 171 is either of these. With ``WINDOW.offset``
 at -8 this allows a trigger latency of 160 crossings (4.0 us). A window that
 starts after the accept, (S - a) mod 3564 from 1 to F = 7, is held open until
 the stream has read its last crossing, and is then complete. A window that
@@ -360,7 +361,9 @@ that starts after its accept is never absent while the mark is set.
 Admission
 ~~~~~~~~~
 
-The top admits an accept only when every joined lane can take it. A lane holds
+The top admits an accept only when every joined lane can take it. The top
+holds up to 8 admitted accepts whose frames it has not built, and an accept
+that finds 8 is not admitted. A lane holds
 up to 8 admitted accepts whose fragments have not yet been read by the top.
 Each has a window, a descriptor and 24 words of the lane's 256-word record
 store reserved. An accept that is not admitted is counted in ``LOST_COUNT``
@@ -386,6 +389,9 @@ crossing m+1. An accept sampled in crossing *a* for crossing B reads it when
 d = (a - B) mod 3564 lies from ``COIN_LATENCY`` to 200, B is at or after the
 top's history mark, and a result for B was sampled. Otherwise the frame's
 coincidence word is 0 and its coincidence-invalid flag is set.
+``COIN_LATENCY`` may be written at any time. When a change of it gives
+crossing B two results, the accept reads the one sampled last up to the end of
+its own crossing.
 
 History marks
 ~~~~~~~~~~~~~
@@ -502,14 +508,18 @@ Each lane records such a close in ``LANE_STATUS`` bit 1 (Registers).
 Hits close before a counter reset that ends a crossing early are recorded
 with their own crossing numbers and fine times (Crossings ended early).
 
-After ``rst_lhc_n`` the lanes join at the first counter reset sampled at
-least 8 cycles after the reset is released, and frames before that show
-every lane absent. A ``clk_lhc`` stop request stops every lane as a lane stop
-request does, and the lanes rejoin at the first counter reset sampled at
-least 8 cycles after the request falls. A coincidence result sampled in a
-crossing that a counter reset ends before its phase 2 is not stored. The
-unaligned flag and the coincidence validity of a frame are decided when its
-accept is admitted.
+After ``rst_lhc_n`` a counter reset sampled less than 11 ``clk_lhc`` cycles
+after the release joins no lane, and the lanes join at the first one sampled
+at least 12 cycles after it. Frames before that show every lane absent. A
+``clk_lhc`` stop request stops every lane as a lane stop request does. A
+counter reset sampled less than 11 ``clk_lhc`` cycles after the fall of
+``stop_lhc_req`` joins no lane, and the lanes rejoin at the first one sampled
+at least 12 cycles after it. The cycles are ``clk_lhc`` periods from the
+release or fall at the pin. A coincidence result sampled in a crossing that a
+counter reset ends before its phase 2 is not stored. The unaligned flag of a
+frame is decided when its accept is admitted. Its coincidence word is read at
+the end of the accept's crossing, so a result sampled later in that crossing
+counts.
 
 Event frame
 -----------
@@ -599,7 +609,9 @@ read and dropped, so the next frame stays aligned.
 
 The lost-event count of a frame holds the accepts lost and the frames
 discarded up to the cycle in which its word 0 is formed, two cycles before
-word 0 is written.
+word 0 is written. The lost-event counts that frames discarded by
+``rst_ro_n`` carried are not counted again; each discarded frame counts as one
+lost event in the next header, and ``LOST_COUNT`` holds every loss.
 
 Registers
 ---------
@@ -656,7 +668,8 @@ gets OKAY. Reserved bits read 0.
      - ``MASK[k]`` of lane i
      - RW
      - 0
-     - strip 32k+j is masked when bit j is 1; k below ``MASK_WORDS``
+     - strip 32k+j is masked when bit j is 1; k below ``MASK_WORDS`` =
+       ceil(``STRIPS`` / 32); bits that name no strip are reserved
    * - 0x1010 + 0x400 i
      - ``DEAD_TIME``
      - RW
@@ -706,7 +719,8 @@ Access order
 
 - A write and a read accepted in the same cycle: the read is performed first
   and returns the value before the write. Each transaction gets its own
-  response.
+  response. Accesses accepted in different cycles take effect in the order of
+  their acceptance.
 - A rate counter increment and a read of that counter in one cycle: the read
   returns the value before the increment.
 - A rate counter increment and a clear in one cycle: the counter holds 1 after
@@ -716,6 +730,10 @@ Access order
   the clear takes effect in a ``clk_lhc`` cycle between the acceptance of the
   write on ``s_axi_*`` and its response, so the edges of those cycles may or
   may not be counted.
+- A write to ``MASK``, ``DEAD_TIME`` or ``WINDOW`` takes effect in a
+  ``clk_lhc`` cycle between its acceptance on ``s_axi_*`` and its response.
+  Bins and accepts sampled in that span, or up to 11 cycles before it, may see
+  either value.
 - A counter reset and an accept in one cycle: both are taken, see Admission.
 - The ring write and the stream read of one slot never fall in one cycle,
   because the stream reads the slot 509 cycles after it was written and the
@@ -750,8 +768,9 @@ below while its reset is asserted.
      - Clears the lanes, the accept queue, the coincidence pipeline marks,
        the builder, the write side of the derandomizer and every register.
        The lane clock gates are open during the reset. The frame in progress
-       on ``ro_*`` is sent to its end, and the other committed frames are
-       discarded. The write side starts again once the read side has cleared
+       on ``ro_*`` is sent to its end. A committed frame whose first word is
+       shown on ``ro_*`` up to 8 ``clk_ro`` cycles after the assertion counts
+       as in progress too. The other committed frames are discarded. The write side starts again once the read side has cleared
        its pointers. ``s_axi_*`` accepts no request while
        the reset or its release is in progress.
    * - ``rst_cfg_n``
@@ -759,10 +778,11 @@ below while its reset is asserted.
      - Clears the AXI slave. An access whose response has not been given is
        dropped without a response, but a write that has already been passed
        to the ``clk_lhc`` side takes effect. The registers keep their values.
-       The clock divider is held only while ``rst_lhc_n`` is asserted too,
-       and ``clk_cfg_out`` is then low. The divider restarts 2 ``clk_lhc``
-       cycles after the first of the two resets is released, so the
-       synchronizer of ``rst_cfg_n`` releases on its edges.
+       The clock divider stops only while ``rst_lhc_n`` is asserted too:
+       ``clk_cfg_out`` ends its high phase on a ``clk_lhc`` edge and then
+       stays low. ``clk_cfg_out`` rises first at the fifth or sixth rising
+       edge of ``clk_lhc`` after the release of the first of the two resets,
+       so the synchronizer of ``rst_cfg_n`` releases on its edges.
    * - ``rst_ro_n``
      - 16 ``clk_ro`` cycles
      - Clears the read side of the derandomizer and ``ro_*`` at once
@@ -770,6 +790,9 @@ below while its reset is asserted.
        write side discards every committed frame not sent whole, the cut one
        included, counts them in the next frame header, and starts again at a
        frame boundary once the read side is out of reset.
+
+An accept, counter reset or coincidence result sampled less than 5
+``clk_lhc`` cycles after the release of ``rst_lhc_n`` may be ignored.
 
 Stop and restart
 ----------------
@@ -789,13 +812,16 @@ lowers it after the clock runs again.
      - at least 4 ``clk_lhc`` cycles
      - The frame in progress is closed with the partial flag, its trailer and
        its word count, and committed. No accept is admitted until the request
-       falls. Frames are flagged unaligned until the next counter reset.
+       falls. Frames are flagged unaligned until the first counter reset
+       sampled at least 3 cycles after the request falls.
    * - ``stop_ro_req``
      - at least 16 ``clk_ro`` cycles
      - at least 4 ``clk_ro`` cycles
      - The read side starts no new frame, and the frame in progress goes on
-       while ``ro_ready`` allows. Frames and fragments are held and new accepts are
-       admitted while room remains.
+       while ``ro_ready`` allows. A frame whose first word is shown on
+       ``ro_*`` up to 7 ``clk_ro`` cycles after the request rises may still
+       start. Frames and fragments are held and new accepts are admitted while
+       room remains.
    * - ``stop_lane_req[i]``
      - none, because the block gates the lane clock itself. A request or
        release lasts at least 4 ``clk_lhc`` cycles.
@@ -805,7 +831,9 @@ lowers it after the clock runs again.
        progress. The lane is absent from every frame after that. When the
        request falls the gate opens, the lane's windows, fragments and record
        store are cleared, and the lane joins at the first counter reset
-       sampled at least 8 cycles after the gate opened.
+       sampled at least 8 cycles after the gate opened. A request that falls
+       before the gate has closed still closes it once that fragment has been
+       read, and the gate then opens again at once.
 
 Lane ports
 ----------
