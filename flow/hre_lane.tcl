@@ -127,7 +127,9 @@ set setup_margin 0.0
 set hold_margin 0.1
 
 # routing
-set route_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# Metal3 keeps 0.35 of its tracks back: at 0.4 the window selector and the record store's write data left one
+# horizontal track over capacity at the store's north edge once release 1.7's logic was synthesized with the rest
+set route_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 # decap cells, largest first, with their capacitance in pF at the typical corner (scripts/decap_capacitance.py)

@@ -9,7 +9,7 @@ set failures 0
 set groups {
   entries {g_entry*}
   stream_match {stage_*}
-  marks_ages {mark_* previous_* age* start_* aligned*}
+  marks_ages {mark_* previous_* older_* age* start_* aligned*}
   descriptors {write_pointer* head* tail* frag_* chain* lost*}
 }
 
