@@ -124,5 +124,5 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "bits 1:0 of a register address are ignored, as the interface specification states"
 
 [[retimed]]
-registers = ["u_accept.entry_coin_invalid", "u_accept.entry_ready", "u_accept.entry_unaligned", "u_builder.crc"]
-reason = "the register-by-register comparison reports next-state differences on these queue flags and leaves the CRC's XOR network undecided, while the sequential proof from reset (make top-equiv-synth) finds the synthesized netlist equal to the RTL, which points to states not reached from reset"
+registers = ["u_accept.entry_coin_invalid", "u_accept.entry_ready", "u_accept.entry_unaligned"]
+reason = "not retimed, since synthesis keeps every register: the rtl check's register-by-register comparison from matching start states reports next-state differences at these accept queue flags, while the equivalence checker's proof with the registers unpaired finds the synthesized and the final netlist equal to the RTL at every output, with the RTL in whatever start state serves and scan held off (make top-equiv-synth and make top-equiv-final, which make signoff runs and fails on); the CRC registers, which the comparison leaves undecided, rest on its random runs and need no entry"
