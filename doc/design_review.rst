@@ -145,6 +145,12 @@ check and the lane's outline, obstruction and pins showed no fault.
 DR66 comes from the own checks of the release run of release 1.7 (run R056),
 traced in run R058.
 
+DR67 to DR73 are faults of release 1.7 that cases at the block's pins showed
+(DR72 was found by reading the RTL), each of which fails the same way on
+release 1.6's RTL. Release 1.8 mends them in the RTL and lays both levels out
+again, and each has a test of the testbench that fails on release 1.7's RTL
+(``make release-1.7-tests``, run R059).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 32 18 6
@@ -1005,3 +1011,90 @@ traced in run R058.
        stage's gates; a respin gives those terms drivers of drive 2.
      - ``make window-slack``, ``make eco-stage-slack`` (R058)
      - open: ``window_slack`` in the pending list
+   * - DR67
+     - The coincidence pipeline wrote entry ((m - ``COIN_LATENCY``) mod 3564)
+       mod 256 in every crossing, a result or none, and kept no record of an
+       entry's crossing or numbering. A smaller ``COIN_LATENCY`` skipped
+       entries, which kept results 256 or more crossings old, also of an older
+       numbering (``COIN_LATENCY`` 61, results in 540 to 599, counter resets at
+       589 and 300 cycles later, ``COIN_LATENCY`` 22, an accept in 350 for 243
+       read 0xA0000230 as valid); a larger one wrote "no result" over entries
+       still readable (results in 16 to 55 at 0, 50 from crossing 62, an
+       accept in 76 for 16 came out invalid).
+     - high
+     - Only results are written; each crossing clears the entry 16 crossings
+       ahead of the count; each entry keeps its numbering's parity, and a read
+       takes only an entry of its accept's numbering. The interface states
+       that the later of two results is read.
+     - the bench's ``coin_latency``
+     - closed
+   * - DR68
+     - A window 1,781 crossings behind its accept, after the lane's mark,
+       was flagged late instead of absent when the accept came in phase 1 or
+       2 (WINDOW offset 0, length 1, an accept in crossing 374 for 2157): the
+       absent test took the age from the lane's count, which reads a crossing
+       on, without the correction that the far-ahead test applies.
+     - medium
+     - The absent test's half-orbit bound adds the same correction.
+     - the bench's ``absent_bound``
+     - closed
+   * - DR69
+     - ``rst_ro_n`` asserted 0 to 2 ``clk_ro`` cycles after the last word of a
+       frame counted that frame as discarded: the reset cleared the read
+       side's finished-frame count at once, and the write side held the count
+       last seen while the read side was armed, whose crossing is shorter
+       than the count's; at k = 0 no write-side edge saw the count step.
+     - medium
+     - The finished-frame count keeps its value through ``rst_ro_n`` until
+       the read side sees the write side leave, and the write side takes it
+       after five cycles of its flush.
+     - the bench's ``ro_reset_lost``
+     - closed
+   * - DR70
+     - ``rst_lhc_n`` alone, asserted between ``clk_cfg`` edges while
+       ``s_axi_awvalid`` and ``s_axi_wvalid`` (or ``s_axi_arvalid``) were high,
+       left the readies high for two edges, and the request was taken and
+       answered SLVERR: the slave's view of the ``clk_lhc`` side passed a
+       synchronizer that only ``rst_cfg_n`` cleared.
+     - high
+     - A synchronizer on ``clk_cfg`` asserted at once by either reset
+       (``u_axi_reset``) clears that view.
+     - the bench's ``axi_lhc_reset``
+     - closed
+   * - DR71
+     - ``rst_lhc_n`` and ``rst_cfg_n`` asserted together 7.0 ns into a high
+       phase of ``clk_cfg_out`` ended it at once (7.0 ns against 8.3167), and
+       earlier in the phase down to zero width: the divider was cleared at
+       once and only its release was retimed.
+     - high
+     - The divider has no reset; it stops two ``clk_lhc`` stages after its
+       synchronizer, on an edge, so no high phase is cut. The restart moves
+       two edges later, which the interface states.
+     - the bench's ``divider_reset``
+     - closed
+   * - DR72
+     - ``rst_lhc_n`` cleared the builder's write enable, address and data to
+       the derandomizer at once while ``clk_lhc`` ran, so an assertion inside
+       the setup and hold window of a write edge could write a word of the
+       committed frame that the read side was still sending.
+     - medium
+     - The three registers clear on the first ``clk_lhc`` edge after the
+       assertion. The ring, record store and coincidence pipeline keep the
+       asynchronous clear, since every word that they hold is dead after the
+       reset.
+     - the bench's ``derand_write`` (the macros' write pins change only on
+       their clock's rising edges)
+     - closed
+   * - DR73
+     - The ring's latency assertion stopped simulations on legal input (the
+       first counter reset after a reset from some start states, a second
+       reset, a rejoin after a lane stop, a stop request held through
+       ``rst_lhc_n``, counter resets in and just after the reset), because it
+       compared writes with phase-0 edges of another numbering.
+     - medium
+     - The assertion compares each first slot with the sampling count 10
+       cycles before the write, entering the two phases that a counter
+       reset's load skips, from the first load after each reset.
+     - the bench's ``ring_latency``; the case ``ring_latency_late`` must
+       fail it
+     - closed

@@ -155,10 +155,17 @@ cleared at once by the raw reset, and the one for lane *i* drives that lane's
 region is timed in one cycle, so every ``clk_lhc`` flop leaves reset on the
 same edge.
 
-The clock divider is reset only while both ``rst_lhc_n`` and ``rst_cfg_n``
-are asserted, so that neither reset alone can cut a ``clk_cfg`` pulse. The
-configuration registers are in the ``clk_lhc`` domain, so ``rst_cfg_n`` alone
-clears only the bus interface. The lane clock gates are forced open while
+The clock divider stops only while both ``rst_lhc_n`` and ``rst_cfg_n`` are
+asserted, so that neither reset alone can cut a ``clk_cfg`` pulse. It has no
+reset of its own. The output of its synchronizer, which falls at once when
+both resets are asserted, passes two more ``clk_lhc`` stages, and the divider
+runs only while the last is high, so it ends a high phase on an edge and then
+stays low. The configuration registers are in the ``clk_lhc`` domain, so
+``rst_cfg_n`` alone clears only the bus interface. The AXI slave sees the
+``clk_lhc`` side's state through a synchronizer whose reset is asserted at
+once by either reset and released on ``clk_cfg`` (``u_axi_reset``), so it
+takes no request from the assertion of ``rst_lhc_n`` until the ``clk_lhc``
+side has left its reset. The lane clock gates are forced open while
 ``rst_lhc_n`` is asserted, so that the lanes are clocked through their reset.
 In ``scan_mode`` every internal reset is held inactive, so that shift is never
 disturbed. The outcome of each reset at the ports is given in Hit readout
@@ -372,12 +379,20 @@ reserved words of the record store (8 x 24 = 192 of 256), so a lane never
 refuses an admitted accept and every lane keeps the same events.
 
 The coincidence result sampled in crossing *m* is written in phase 0 of
-crossing *m*\ +1 at entry ((m - ``COIN_LATENCY``) mod 3564) mod 256. An entry
-is written in every crossing, with its valid bit set only when a result was
-sampled, so that it never shows an older crossing's result. Entries are reused
-after 256 crossings, and after 236 at the orbit wrap (3,564 - 13 x 256). A
-read that reaches back at most 200 crossings therefore always finds its own
-crossing.
+crossing *m*\ +1 at entry ((m - ``COIN_LATENCY``) mod 3564) mod 256, with its
+valid bit set. A crossing without a result writes nothing, so a change of
+``COIN_LATENCY`` neither skips nor overwrites an entry that an accept can
+still read. In each crossing *m* the entry of crossing *m*\ +16 is cleared: no
+result belongs to it yet, since a result belongs to a crossing at or before
+its own, and no accept reads it any more, since entries of one number lie
+256 crossings apart, and 236 at the orbit wrap (3,564 - 13 x 256), while a
+read reaches back at most 200 crossings and waits at most a few crossings in
+the read queue. Each entry keeps the parity of the numbering that it was
+written in. A counter reset that renumbers the crossings or sets the mark
+toggles the parity, and clears the entries of the numbering before the last.
+An accept reads an entry only of its own numbering, so an accept in the cycle
+of such a counter reset still reads the results before it, and no accept
+reads a result of an older numbering.
 
 Derandomizer crossing
 ---------------------
@@ -416,7 +431,10 @@ word 0 first to learn the frame's length.
 Every crossed value is a Gray code that changes by one bit per step, and an
 assertion in the source domain holds it to that. The only exception is the
 return to zero during the reset handshake, while the receiving side ignores
-the value. The word pointer is never
+the value. The finished-frame count has no reset: ``rst_ro_n`` leaves it as
+it is, and the read side clears it only once the write side has left (at the
+end of a drain, or in the wait before it arms again), so that the write side
+reads every frame finished before the reset. The word pointer is never
 crossed from the write side, because a commit moves it by a whole frame and a
 multi-bit Gray change can be caught half old and half new. Each crossed count
 passes three flops, one more than the reset synchronizers, so that the other
@@ -432,10 +450,16 @@ counts while it sees the other side in reset.
   which is committed and whole in the SRAM, then clears its pointers and
   discards the rest. The write side waits for this before it starts again, so
   the link keeps its framing.
-- After ``rst_ro_n`` alone the read side clears at once. The write side
-  finishes the frame it is building, discards it with every unsent committed
-  frame, counts them for the next header, and starts again at a frame
+- After ``rst_ro_n`` alone the read side clears at once, but for its
+  finished-frame count. The write side finishes the frame it is building,
+  takes the finished-frame count after five cycles, when its longer crossing
+  has settled, discards the frame it built with every committed frame not
+  finished, counts them for the next header, and starts again at a frame
   boundary once the read side is out of reset.
+- The builder's write enable, address and data to the macros clear on the
+  first ``clk_lhc`` edge after ``rst_lhc_n`` is asserted, not at once, since
+  the clock runs through the reset and the read side may still be sending a
+  committed frame from the same macros.
 
 On the synchronized ``stop_lhc_req`` the builder stops reading lanes, writes
 the trailer over the words written so far, writes word 0 with the partial flag
@@ -2013,10 +2037,10 @@ are short. The find-and-clear path does not change.
 Release 1.7
 -----------
 
-Release 1.7 changes two things in the lane, and makes both in the metal and
-via layers of release 1.6's routed lane, every new gate and register a spare
-cell of its islands (Hit readout engine interface, sections History marks and
-Registers).
+Release 1.7 changes two things in the lane (Hit readout engine interface,
+sections History marks and Registers). It made both in the metal and via
+layers of release 1.6's routed lane (section Metal-only mapping). Release 1.8
+folds them into the RTL and lays both levels out from it.
 
 Closing slot at E3 + 2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2088,71 +2112,48 @@ Register change
 Metal-only mapping
 ~~~~~~~~~~~~~~~~~~
 
-The RTL and testbench of release 1.6 stay as they are. The change is a patch
-(``eco/``) that make applies to copies, and the patched RTL is synthesized
-afresh as the reference of the sign-off's equivalence. The ECO stage
-(``flow/spare_eco.tcl``) works on release 1.6's final lane as make builds it:
+Release 1.7 mapped its change onto 117 spare cells of release 1.6's routed
+lane, with no cell added, removed, resized or moved, and changed Metal1 to
+Metal5 and Via1 to Via4 alone. The patches (``eco/``), the ECO stage
+(``flow/spare_eco.tcl``, ``flow/lane_eco.mk``) and their scripts stay in the
+tree and run at commit 18b27b2; the build no longer includes them. The
+mapping loaded drive-1 gates of the window selector's match stage and left
+its stream match at 0.211 ns against the 0.5 ns of section Spare cells (run
+R058). The synthesized change of release 1.8 is timed as any other logic.
 
-1. The joins are found by query in the lane's netlist and each is proved by
-   a random simulation of the netlist against its definition in the RTL
-   (``flow/eco_joins.py``): the pin of each entry's ``stage_lost`` driver
-   that carries the lost cut, where the hold-off joins, the one logic pin
-   that each entry's ``stage_lost`` feeds, which is its incomplete flag's set
-   gate,
-   each entry's past term at the cell that drives ``stage_past``, the set
-   terms of the entries' incomplete flags, and the status word's select and
-   write strobe in the register decode. One pin of the cell that drives
-   ``stage_past`` carries NOT cut, and with it high the cell gives NOT (a OR
-   b) of its other two pins. Where another pin reads the cut's registers too
-   (entry 6), the cone is copied with the registers that make the cut 0 at
-   those values.
-2. The new logic (``eco/lane_delta.sv``) is synthesized alone onto the
-   islands' kinds of cell. Each entry's gates stand as cells in it, so that
-   the late past term passes two gates to its register and the islands'
-   scarce ``a21o_1`` is taken once an entry.
-3. Each cell takes a free spare of its kind, or of a kind that stands in for
-   it, so that the weighted length of its legs is least. A leg on a path
-   from a late lane signal (under 2 ns of setup slack through its join) into
-   a new register weighs 8 times more, and half as much again for each gate
-   on the way. Registers with such an input choose first, since the islands
-   hold one flop each, and two cells of one kind swap their spares where
-   that shortens their legs. Each ``stage_keep`` register then stands beside
-   its entry's match stage south of the ring, on the same side of the macros
-   as its late inputs, and its output, which has the next cycle, takes the
-   long leg north to the entry's flags.
-4. A new register whose data come from a late signal takes the leaf of the
-   ``clk_lhc`` tree with the latest arrival within 115 um, since its output
-   has the whole next cycle; the others take the nearest leaf, and no new
-   register takes a leaf of the sampler. The reach is short because a new
-   sink's clock slew grows with its leg, against the sign-off's bar of 150
-   ps on a clock pin (130 um went over it, R055). Its reset is a net of the
-   lane's reset tree, so that the lane's reset release reaches it on the same
-   edge, and it joins a scan chain between two rising-edge flops where it
-   adds least wire, on its own leaf where one is near, so that the scan
-   path's hold in ``shift`` sees no skew (section Spare cells). A lane net
-   that cannot take all the new loads within the fanout limit of 8
-   (``start_previous``) reads them through a spare ``buf_2``.
-5. The changed nets are routed again, and a changed net that the router's
-   antenna check fails takes the free island diode nearest to its gate
-   inputs and is routed again.
+Release 1.8
+-----------
 
-The sign-off's frozen check of the lane starts from release 1.6's final lane
-and keeps ports, pins, pin order, outline, placement and base layers. Its
-goals are no cell added, removed, resized or moved. The nets whose pins
-change are the new logic's own (one per cell), the lane nets that it reads or
-drives, and the ties that the used spares leave, about 200; the router moves
-a few neighbours again, and the goal allows 300. The top's layout is release
-1.6's, and only the block's GDS takes the new lane.
+Release 1.8 mends seven faults of release 1.7 (Hit readout engine design
+review, DR67 to DR73), and lays both levels out again from the RTL for a full
+mask set. The interface keeps every port and register. Each fault has a test
+of the testbench (section Verification) that fails on release 1.7's RTL.
 
-The new logic reads the entries' past and in-range terms at the match
-stage's own gates, most of drive 1, so its legs load the window selector's
-stream match paths: in the release's mapping seven of those registers fall
-under the 0.5 ns margin of section Spare cells (worst 0.211 ns, run R058),
-which this release states and does not meet. The ECO stage can read such a
-net through a free spare beside its driver (``ECO_TAP_SLACK``,
-``ECO_TAP_COST``, ``ECO_TAP_REACH``), off in the release: the trials of R058
-reached 0.470 ns but routed 302 to 304 nets again and left a keep register
-negative in the flow's timer.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``top_coin``
+     - Entries are written only with a result, cleared 16 crossings ahead of
+       the count, and tagged with the parity of their numbering (section Top
+       pipeline).
+   * - ``lane_window``
+     - The absent test's half-orbit bound takes the count's lead into
+       account, as the far-ahead test does, so a window 1,781 crossings
+       behind its accept is absent in every phase.
+   * - ``top_derand``
+     - The finished-frame count outlives ``rst_ro_n`` until the write side
+       has read it (section Derandomizer crossing).
+   * - ``top_axi``, ``top_clocks``
+     - The slave's view of the ``clk_lhc`` side is cleared at once by
+       ``rst_lhc_n``; the divider stops on a ``clk_lhc`` edge (section Resets
+       and stop requests).
+   * - ``top_builder``
+     - The derandomizer's write controls clear on a ``clk_lhc`` edge.
+   * - ``lane_ring``
+     - The latency assertion of the testbench compares each first slot with
+       the sampling count of its own numbering.
 
 Open points
 -----------
@@ -2178,18 +2179,20 @@ patch on a copy (section Windows ahead of their accept), made in the layout by
 an ECO. Release 1.4 folded the patch into the RTL and the testbench and built
 both levels from them again. Release 1.5 made its change (section Chained
 counter resets) in the same way, as a patch and an ECO on release 1.4's
-routed lane. Release 1.6 folds that patch into the RTL and the testbench and
-reopens the RTL for two faults, DR46 and DR38 of Hit readout engine design
+routed lane. Release 1.6 folded that patch into the RTL and the testbench and
+reopened the RTL for two faults, DR46 and DR38 of Hit readout engine design
 review, whose changes are those of section Crossings ended early and
-incomplete windows. Both levels are built from the RTL alone for a full mask
-set, and no change is made on the routed layout of an earlier release.
+incomplete windows. Release 1.7 made its change as a patch and a metal-only
+ECO on release 1.6's routed lane. Release 1.8 folds that patch into the RTL
+and the testbench and reopens the RTL for the seven faults of section
+Release 1.8. Both levels are built from the RTL alone for a full mask set,
+and no change is made on the routed layout of an earlier release.
 
 The die area limits of each level hold the outlines of release 1.0, and the
 block's sign-off configuration adds the goals of release 1.1 (at most
 5,000,000 um\ :sup:`2` and an outline between 2.4:1 and 2.6:1) and of release
-1.2 (at most 120 mW at the bench's workload). The configurations of release
-1.6 keep the ports, pins, pin order and outline of release 1.5 at both
-levels. The frozen check starts from a DEF of each level that holds release
+1.2 (at most 120 mW at the bench's workload). The configurations keep the
+ports, pins, pin order and outline of release 1.5 at both levels. The frozen check starts from a DEF of each level that holds release
 1.5's outline, rows, macros and pins, written by ``scripts/outline_def.py``
 and kept in the tree, so that no earlier release is rebuilt for it. ``make
 frozen-start`` writes both DEFs again from release 1.5 rebuilt from its
