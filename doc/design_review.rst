@@ -1067,9 +1067,9 @@ again, and each has a test of the testbench that fails on release 1.7's RTL
        earlier in the phase down to zero width: the divider was cleared at
        once and only its release was retimed.
      - high
-     - The divider has no reset; it stops two ``clk_lhc`` stages after its
+     - The divider has no reset; it stops one ``clk_lhc`` stage after its
        synchronizer, on an edge, so no high phase is cut. The restart moves
-       two edges later, which the interface states.
+       one edge later, which the interface states.
      - the bench's ``divider_reset``
      - closed
    * - DR72

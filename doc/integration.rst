@@ -644,8 +644,10 @@ Hit readout engine interface, section Resets.
        in the next frame header, and starts again at a frame boundary.
 
 The clock divider stops only while ``rst_lhc_n`` and ``rst_cfg_n`` are both
-asserted, after ending its high phase on a ``clk_lhc`` edge, and
-``clk_cfg_out`` rises first at the fifth or sixth rising edge of ``clk_lhc``
+asserted, after whole pulses alone (a high phase in progress ends on its
+``clk_lhc`` edge, and an assertion in a low phase may be followed by one more
+whole pulse), and
+``clk_cfg_out`` rises first at the fourth or fifth rising edge of ``clk_lhc``
 after the release of the first of the two. Because ``clk_cfg`` does not run while both are asserted,
 the 8 cycles of ``rst_cfg_n`` can only be counted once ``rst_lhc_n`` has been
 released. A reset of the whole block is therefore done in this order.

@@ -778,9 +778,10 @@ below while its reset is asserted.
      - Clears the AXI slave. An access whose response has not been given is
        dropped without a response, but a write that has already been passed
        to the ``clk_lhc`` side takes effect. The registers keep their values.
-       The clock divider stops only while ``rst_lhc_n`` is asserted too:
-       ``clk_cfg_out`` ends its high phase on a ``clk_lhc`` edge and then
-       stays low. ``clk_cfg_out`` rises first at the fifth or sixth rising
+       The clock divider stops only while ``rst_lhc_n`` is asserted too, and
+       ``clk_cfg_out`` then stays low after whole pulses alone: a high phase
+       in progress ends on its ``clk_lhc`` edge, and an assertion in a low
+       phase may be followed by one more whole pulse. ``clk_cfg_out`` rises first at the fourth or fifth rising
        edge of ``clk_lhc`` after the release of the first of the two resets,
        so the synchronizer of ``rst_cfg_n`` releases on its edges.
    * - ``rst_ro_n``

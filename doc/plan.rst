@@ -158,10 +158,11 @@ same edge.
 The clock divider stops only while both ``rst_lhc_n`` and ``rst_cfg_n`` are
 asserted, so that neither reset alone can cut a ``clk_cfg`` pulse. It has no
 reset of its own. The output of its synchronizer, which falls at once when
-both resets are asserted, passes two more ``clk_lhc`` stages, and the divider
-runs only while the last is high, so it ends a high phase on an edge and then
-stays low. The configuration registers are in the ``clk_lhc`` domain, so
-``rst_cfg_n`` alone clears only the bus interface. The AXI slave sees the
+both resets are asserted, passes one more ``clk_lhc`` stage, which has a whole
+cycle to settle, and the divider runs only while that stage is high, so it
+ends a high phase on an edge and then stays low. The configuration registers
+are in the ``clk_lhc`` domain, so ``rst_cfg_n`` alone clears only the bus
+interface. The AXI slave sees the
 ``clk_lhc`` side's state through a synchronizer whose reset is asserted at
 once by either reset and released on ``clk_cfg`` (``u_axi_reset``), so it
 takes no request from the assertion of ``rst_lhc_n`` until the ``clk_lhc``

@@ -56,10 +56,10 @@ module top_clocks
   // cfg divider
   // The divider stops only while both resets are low, and both its stop and its
   // restart are retimed to clk_lhc, so that no reset cuts a clk_cfg pulse.
-  logic       divider_rst_n;
-  logic       divider_release_n;
-  logic [1:0] divider_run;
-  logic       divider_q;
+  logic divider_rst_n;
+  logic divider_release_n;
+  logic divider_run;
+  logic divider_q;
 
   hre_reset_sync #(.STAGES(2)) u_divider_reset (
     .clk        (lhc_clk),
@@ -71,11 +71,11 @@ module top_clocks
   assign divider_release_n = divider_rst_n | scan_mode;
 
   // The synchronizer's output falls at once when the resets are asserted, so
-  // two more stages give the stop a cycle to settle before the divider sees it.
-  // The divider then ends its high phase on an edge and stays low.
+  // one more stage gives the stop a whole cycle to settle before the divider
+  // sees it. A high phase then ends on its edge and the divider stays low.
   always_ff @(posedge lhc_clk) begin
-    divider_run <= {divider_run[0], divider_release_n};
-    divider_q   <= ~divider_q & divider_run[1];
+    divider_run <= divider_release_n;
+    divider_q   <= ~divider_q & divider_run;
   end
 
   hre_clock_mux u_cfg_mux (
