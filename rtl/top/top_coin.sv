@@ -136,20 +136,21 @@ module top_coin
 
   // numbering
   // A counter reset that renumbers the crossings, or sets the mark, starts a
-  // numbering. Each entry keeps the parity of the numbering it was written in,
-  // and a read takes only an entry of its accept's numbering. The entries of
-  // the numbering before stay for the reads still queued from it, and those of
-  // the one before that are cleared.
-  logic numbering_start;
-  logic numbering;
+  // numbering. Each entry keeps the numbering it was written in, modulo 4, and
+  // a read takes only an entry of its accept's numbering. The entries of the
+  // two numberings before stay for the reads still queued from them, also
+  // across two counter resets in consecutive cycles, and those of the one
+  // before that are cleared.
+  logic       numbering_start;
+  logic [1:0] numbering;
 
   assign numbering_start = counter_reset && !(mark && phase == 2'd2 && crossing == BCID_BITS'(BCID_LAST));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      numbering <= 1'b0;
+      numbering <= '0;
     end else if (numbering_start) begin
-      numbering <= !numbering;
+      numbering <= numbering + 2'd1;
     end
   end
 
@@ -158,8 +159,8 @@ module top_coin
 
   logic [COIN_ENTRIES-1:0] entry_valid;
   logic [COIN_ENTRIES-1:0] entry_valid_next;
-  logic [COIN_ENTRIES-1:0] entry_numbering;
-  logic [COIN_ENTRIES-1:0] entry_numbering_next;
+  logic [COIN_ENTRIES-1:0][1:0] entry_numbering;
+  logic [COIN_ENTRIES-1:0][1:0] entry_numbering_next;
   logic [VALID_GROUPS-1:0] valid_enable;
   logic [VALID_GROUPS-1:0] valid_clk;
 
@@ -176,7 +177,11 @@ module top_coin
       end
     end
     if (numbering_start) begin
-      entry_valid_next = entry_valid_next & ~(entry_numbering_next ^ {COIN_ENTRIES{numbering}});
+      for (int entry = 0; entry < COIN_ENTRIES; entry++) begin
+        if (entry_numbering_next[entry] == numbering + 2'd2) begin
+          entry_valid_next[entry] = 1'b0;
+        end
+      end
     end
   end
 
@@ -218,9 +223,9 @@ module top_coin
   logic [7:0]           request_since_q;
   logic                 request_mark_q;
   logic                 request_ended_q;
-  logic                 request_numbering_q;
-  logic [35:0]          request_fields;
-  logic [35:0]          request_fields_next;
+  logic [1:0]           request_numbering_q;
+  logic [36:0]          request_fields;
+  logic [36:0]          request_fields_next;
   logic                 request_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -258,7 +263,7 @@ module top_coin
       request_since_q    <= '0;
       request_mark_q     <= 1'b0;
       request_ended_q    <= 1'b0;
-      request_numbering_q <= 1'b0;
+      request_numbering_q <= '0;
     end else begin
       {request_tag_q, request_addr_q, request_distance_q, request_legal_q,
        request_since_q, request_mark_q, request_ended_q, request_numbering_q} <= request_fields_next;
@@ -281,9 +286,9 @@ module top_coin
   logic [QUEUE_DEPTH-1:0] pending_ready;
   logic [2:0]             pending_tag [QUEUE_DEPTH];
   // entry, with the numbering of its accept above it
-  logic [8:0]             pending_addr [QUEUE_DEPTH];
+  logic [9:0]             pending_addr [QUEUE_DEPTH];
   logic [2:0]             pending_tag_next [QUEUE_DEPTH];
-  logic [8:0]             pending_addr_next [QUEUE_DEPTH];
+  logic [9:0]             pending_addr_next [QUEUE_DEPTH];
   logic                   pending_clk;
   logic [2:0]             pending_head;
   logic [2:0]             pending_tail;
@@ -377,7 +382,7 @@ module top_coin
   logic       read_q;
   logic       read_memory_q;
   logic [2:0] read_tag_q;
-  logic [8:0] read_addr_q;
+  logic [9:0] read_addr_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -408,7 +413,7 @@ module top_coin
       if (read_q) begin
         response_tag     <= read_tag_q;
         response_invalid <= !(read_memory_q && entry_valid[read_addr_q[7:0]]
-                              && entry_numbering[read_addr_q[7:0]] == read_addr_q[8]);
+                              && entry_numbering[read_addr_q[7:0]] == read_addr_q[9:8]);
       end
     end
   end
