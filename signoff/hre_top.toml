@@ -86,7 +86,7 @@ reason = "scan flops and chains are inserted after the floorplan and after the f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_derand.commit_gray", "u_derand.done_gray", "u_derand.rd_ptr_gray", "u_derand.rd_armed", "u_derand.rd_live", "u_derand.wr_req"]
+from = ["u_derand.commit_gray", "u_derand.done_gray", "u_derand.rd_ptr_gray", "u_derand.rd_armed", "u_derand.rd_live", "u_derand.wr_req", "u_derand.wr_flush"]
 reason = "derandomizer pointer crossing: Gray counts that step by one bit per source cycle, and the reset handshake levels"
 
 [[crossing]]

@@ -28,6 +28,9 @@ module top_derand (
   localparam int FRAME_BITS = $clog2(hre_pkg::DERAND_WORDS / 2) + 1;
   // a synchronizer shows its reset value for up to four cycles after a reset
   localparam int SETTLE = 5;
+  // the finished-frame count's step, its crossing and decode after a read-side
+  // reset, with a cycle to spare
+  localparam int FLUSH_SETTLE = 7;
 
   function automatic logic [PTR_BITS-1:0] to_gray(logic [PTR_BITS-1:0] value);
     return value ^ (value >> 1);
@@ -44,6 +47,7 @@ module top_derand (
 
   // crossing sources, all flops
   logic                  wr_req;
+  logic                  wr_flush;
   logic [FRAME_BITS-1:0] commit_gray;
   logic                  rd_armed;
   logic                  rd_live;
@@ -93,6 +97,16 @@ module top_derand (
     .rst_n (rd_rst_n),
     .d     (wr_req),
     .q     (wr_req_sync)
+  );
+
+  // the write side counting the frames that a read-side reset discarded
+  logic wr_flush_sync;
+
+  hre_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_sync_wr_flush (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_flush),
+    .q     (wr_flush_sync)
   );
 
   hre_gray_sync #(.WIDTH(FRAME_BITS), .STAGES(3)) u_sync_commit (
@@ -150,6 +164,7 @@ module top_derand (
     if (!wr_rst_n) begin
       wr_state      <= W_WAIT;
       wr_req        <= 1'b0;
+      wr_flush      <= 1'b0;
       wr_ptr_q      <= '0;
       commit_count  <= '0;
       commit_gray   <= '0;
@@ -192,6 +207,7 @@ module top_derand (
             // the read side was reset
             wr_state      <= W_FLUSH;
             wr_req        <= 1'b0;
+            wr_flush      <= 1'b1;
             wr_settle     <= '0;
             flush_commits <= commit_count_next;
           end
@@ -199,10 +215,10 @@ module top_derand (
 
         W_FLUSH: begin
           // The read side keeps its count of finished frames through its
-          // reset, until it sees this side leave, so the count of frames
-          // sent whole is taken once the count's longer crossing has settled.
+          // reset, until it sees this side leave (wr_flush low), so the count
+          // of frames sent whole is taken once its crossing has settled.
           done_held <= done_seen;
-          if (wr_settle != 3'(SETTLE)) begin
+          if (wr_settle != 3'(FLUSH_SETTLE)) begin
             wr_settle <= wr_settle + 3'd1;
           end
           if (commit) begin
@@ -210,8 +226,9 @@ module top_derand (
           end
 
           // a start granted in the last live cycle shows its first write now
-          if (wr_settle == 3'(SETTLE) && !frame_open && !wr_enable && !commit) begin
+          if (wr_settle == 3'(FLUSH_SETTLE) && !frame_open && !wr_enable && !commit) begin
             wr_state      <= W_WAIT;
+            wr_flush      <= 1'b0;
             wr_settle     <= '0;
             wr_ptr_q      <= '0;
             commit_count  <= '0;
@@ -225,6 +242,7 @@ module top_derand (
         default: begin
           wr_state <= W_WAIT;
           wr_req   <= 1'b0;
+          wr_flush <= 1'b0;
         end
       endcase
     end
@@ -258,7 +276,6 @@ module top_derand (
   assign rd_fetch = rd_enable && rd_live;
   assign rd_ptr_next = rd_ptr + PTR_BITS'(rd_fetch);
   assign started_next = started + FRAME_BITS'(frame_start && rd_live);
-  assign done_next = done + FRAME_BITS'(frame_done && rd_live);
 
   // {rd_armed, rd_live}: 00 wait, 10 idle, 11 live, 01 drain; one bit moves per step
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -278,8 +295,9 @@ module top_derand (
 
       unique case ({rd_armed, rd_live})
         2'b00: begin
-          // the write side has dropped its request and cleared its count
-          if (wr_req_sync || commit_gray_sync != '0) begin
+          // the write side has dropped its request, cleared its count and
+          // taken the count of discarded frames
+          if (wr_req_sync || wr_flush_sync || commit_gray_sync != '0) begin
             rd_settle <= '0;
           end else if (rd_settle != 3'(SETTLE)) begin
             rd_settle <= rd_settle + 3'd1;
@@ -318,14 +336,19 @@ module top_derand (
   // rst_ro_n leaves it as it is, so that the write side reads every frame
   // sent whole before the reset. It is cleared once the write side has left
   // (a drain that ends, or the wait before arming), before the read side
-  // arms again.
+  // arms again. It steps from a flop of its own, since a reset that lands on
+  // the edge of a frame's last word may catch that step half taken, and one
+  // bit settles where a carry through the count would not.
   logic done_clear;
+  logic done_step;
 
   assign done_clear = ({rd_armed, rd_live} == 2'b01 && !in_frame && !frame_start)
                       || ({rd_armed, rd_live} == 2'b00 && rd_settle == 3'(SETTLE - 1)
-                          && !wr_req_sync && commit_gray_sync == '0);
+                          && !wr_req_sync && !wr_flush_sync && commit_gray_sync == '0);
+  assign done_next  = done + FRAME_BITS'(done_step);
 
   always_ff @(posedge rd_clk) begin
+    done_step <= frame_done && rd_live && !done_clear;
     if (done_clear) begin
       done      <= '0;
       done_gray <= '0;
