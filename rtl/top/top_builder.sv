@@ -493,24 +493,25 @@ module top_builder (
 
   assign lane_frag_take = take_q;
   // derandomizer write port
-  // The macros' write controls change only on clock edges, also when rst_lhc_n
-  // is asserted: the clock runs through the reset, and the read side may still
-  // be sending a committed frame from the same macros.
-  // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) begin
+  // rst_lhc_n clears the write enable at once but leaves the address and data
+  // as they are, since the clock runs through the reset and the read side may
+  // still be sending a committed frame from the same macros. An edge that the
+  // assertion meets then sees the builder's own address and data, and writes
+  // that word of the uncommitted frame or nothing.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q    <= 1'b0;
-      addr_q     <= '0;
-      data_out_q <= '0;
+      write_q <= 1'b0;
     end else begin
       write_q <= write_now;
-      if (write_now) begin
-        addr_q     <= derand_wr_ptr + 10'(state == S_HEAD ? 7'd0 : offset);
-        data_out_q <= word;
-      end
     end
   end
-  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      addr_q     <= derand_wr_ptr + 10'(state == S_HEAD ? 7'd0 : offset);
+      data_out_q <= word;
+    end
+  end
 
   assign derand_wr_enable = write_q;
   assign derand_wr_addr = addr_q;
