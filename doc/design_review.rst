@@ -151,6 +151,21 @@ release 1.6's RTL. Release 1.8 mends them in the RTL and lays both levels out
 again, and each has a test of the testbench that fails on release 1.7's RTL
 (``make release-1.7-tests``, run R059).
 
+DR74 to DR80 come from the review of release 1.8's mends, held on the RTL of
+the mends (commits ddcd0db to cfb7488) with the interface and the plan before
+the layout was released. It worked through the coincidence pipeline across
+``COIN_LATENCY`` changes, renumbering counter resets alone, in consecutive
+cycles and in the cycle of an accept, the orbit's wrap, a ``clk_lhc`` stop and
+``rst_lhc_n``; the derandomizer's handshake under each reset alone and
+together at their minimum length and in each cycle of a pointer transfer,
+with a wrapped committed-frame count, and the four-state power-up; the
+divider's stop and restart; the AXI slave between the assertion and the end
+of the release; and the builder's write port at the assertion. It ran the
+testbench with three probes of its own, in four-state simulation, and did
+not run static timing, gate-level simulation, equivalence or the sign-off
+command. The sweep's distances, the absent bound, the derandomizer's other
+reset cases and the latency assertion's mutant showed no fault.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 32 18 6
@@ -1023,9 +1038,9 @@ again, and each has a test of the testbench that fails on release 1.7's RTL
        accept in 76 for 16 came out invalid).
      - high
      - Only results are written; each crossing clears the entry 16 crossings
-       ahead of the count; each entry keeps its numbering's parity, and a read
-       takes only an entry of its accept's numbering. The interface states
-       that the later of two results is read.
+       ahead of the count; each entry keeps its numbering modulo 4, and a
+       read takes only an entry of its accept's numbering (DR74). The
+       interface states that the later of two results is read.
      - the bench's ``coin_latency``
      - closed
    * - DR68
@@ -1046,8 +1061,9 @@ again, and each has a test of the testbench that fails on release 1.7's RTL
        than the count's; at k = 0 no write-side edge saw the count step.
      - medium
      - The finished-frame count keeps its value through ``rst_ro_n`` until
-       the read side sees the write side leave, and the write side takes it
-       after five cycles of its flush.
+       the read side sees the write side's flush level low (DR75), steps from
+       a flop of its own (DR78), and the write side takes it after seven
+       cycles of its flush.
      - the bench's ``ro_reset_lost``
      - closed
    * - DR70
@@ -1078,12 +1094,14 @@ again, and each has a test of the testbench that fails on release 1.7's RTL
        the setup and hold window of a write edge could write a word of the
        committed frame that the read side was still sending.
      - medium
-     - The three registers clear on the first ``clk_lhc`` edge after the
-       assertion. The ring, record store and coincidence pipeline keep the
+     - The enable keeps its asynchronous clear, and the address and data have
+       no reset and load only with a write, so an edge that the assertion
+       meets writes the builder's own uncommitted word or nothing (DR76). The
+       ring, record store and coincidence pipeline keep their controls'
        asynchronous clear, since every word that they hold is dead after the
        reset.
-     - the bench's ``derand_write`` (the macros' write pins change only on
-       their clock's rising edges)
+     - the bench's ``derand_write`` (the macros' address and data pins change
+       only on their clock's rising edges, and the enable rises only there)
      - closed
    * - DR73
      - The ring's latency assertion stopped simulations on legal input (the
@@ -1098,3 +1116,84 @@ again, and each has a test of the testbench that fails on release 1.7's RTL
      - the bench's ``ring_latency``; the case ``ring_latency_late`` must
        fail it
      - closed
+   * - DR74
+     - Two renumbering counter resets in consecutive cycles, the first in the
+       cycle of an accept for a crossing with a stored result (COIN_LATENCY
+       5, a result in crossing 105, an accept in crossing 160 for 100): the
+       second cleared the entries of the accept's numbering, one bit of
+       parity back, before its queued read issued, so the frame came out
+       invalid where release 1.7 was right.
+     - high
+     - The numbering is kept modulo 4 in each entry and each queued read,
+       and a counter reset clears only the entries of the numbering three
+       back.
+     - the review's probe; the bench's ``coin_latency``
+     - closed
+   * - DR75
+     - The read side took the committed-frame count at zero as the write
+       side's leaving its flush, but the 10-bit count is zero after every
+       1,024 commits: with 4 frames held past the wrap and a frame open,
+       ``rst_ro_n`` raised ``LOST_COUNT`` by 1 where 5 frames were discarded.
+     - medium
+     - The write side holds a flush level until it has counted, crossed by a
+       synchronizer that resets to 1, and the read side clears its count and
+       arms only once it sees the level low.
+     - the review's probe
+     - closed
+   * - DR76
+     - Clearing the builder's write enable, address and data on the edge
+       after ``rst_lhc_n`` left their D inputs, which the reset clears at
+       once, to an edge inside the assertion's window, where each flop could
+       keep its old or take its cleared value: enable 1 with an address of
+       mixed bits, inside the frame being sent.
+     - medium
+     - The enable clears at once; the address and data hold and load only
+       with a write.
+     - the bench's ``derand_write``
+     - closed
+   * - DR77
+     - With two stages between the divider's synchronizer and the divider,
+       an assertion of both resets in a high phase of ``clk_cfg_out`` let one
+       more whole pulse through after it (a rise 8.4 to 16.5 ns after the
+       assertion), where the interface asks that it then stays low.
+     - medium
+     - One stage, which has a whole cycle to settle. An assertion in a low
+       phase can still be followed by one whole pulse, and the interface says
+       so.
+     - the bench's ``divider_reset``
+     - closed
+   * - DR78
+     - The finished-frame count, without reset, stepped by a term that
+       ``rst_ro_n`` clears at once, so an assertion on the edge of a frame's
+       last word could catch a carry through the count half taken, and up to
+       255 frames would be counted wrong.
+     - low
+     - The step passes a one-bit flop without reset, and the count steps from
+       it.
+     - by reasoning; the bench's ``ro_reset_lost`` for the count's function
+     - closed
+   * - DR79
+     - The AXI readies fall at the assertion of ``rst_lhc_n``, between
+       ``clk_cfg`` edges. An assertion inside the setup window of an edge can
+       let the master see a handshake that the slave does not take, and the
+       master then waits for a response until ``rst_cfg_n``.
+     - low
+     - None in this release: every asynchronous reset's assertion at a port
+       has this window, ``rst_cfg_n``'s own included, and the interface
+       promises that no request is taken from the assertion. A slave that
+       drops its readies on a ``clk_cfg`` edge would take requests after the
+       assertion.
+     - by reasoning
+     - open, accepted
+   * - DR80
+     - A read queued from the numbering before a counter reset can find its
+       SRAM word written by a result of the new numbering when it issues
+       after the first write cycle of crossing 0 (more than two reads
+       queued), and its frame then shows the coincidence-invalid flag, since
+       the entry's numbering no longer matches.
+     - low
+     - None in this release: a frame is flagged, never given another
+       crossing's word, and it takes three or more reads queued at a
+       renumbering counter reset.
+     - by reasoning
+     - open

@@ -388,9 +388,10 @@ result belongs to it yet, since a result belongs to a crossing at or before
 its own, and no accept reads it any more, since entries of one number lie
 256 crossings apart, and 236 at the orbit wrap (3,564 - 13 x 256), while a
 read reaches back at most 200 crossings and waits at most a few crossings in
-the read queue. Each entry keeps the parity of the numbering that it was
-written in. A counter reset that renumbers the crossings or sets the mark
-toggles the parity, and clears the entries of the numbering before the last.
+the read queue. Each entry keeps the numbering that it was written in,
+modulo 4. A counter reset that renumbers the crossings or sets the mark steps
+the numbering, and clears the entries of the numbering three back, so the
+reads still queued from the two before find theirs.
 An accept reads an entry only of its own numbering, so an accept in the cycle
 of such a counter reset still reads the results before it, and no accept
 reads a result of an older numbering.
@@ -457,10 +458,14 @@ counts while it sees the other side in reset.
   has settled, discards the frame it built with every committed frame not
   finished, counts them for the next header, and starts again at a frame
   boundary once the read side is out of reset.
-- The builder's write enable, address and data to the macros clear on the
-  first ``clk_lhc`` edge after ``rst_lhc_n`` is asserted, not at once, since
-  the clock runs through the reset and the read side may still be sending a
-  committed frame from the same macros.
+- ``rst_lhc_n`` clears the builder's write enable to the macros at once, but
+  not the address and data, which change only with a write, since the clock
+  runs through the reset and the read side may still be sending a committed
+  frame from the same macros. An edge that the assertion meets writes the
+  builder's own word of its uncommitted frame or nothing.
+- The write side holds a level from a read-side reset until it has counted
+  the discarded frames, and the read side clears its finished-frame count and
+  arms again only once it sees that level low.
 
 On the synchronized ``stop_lhc_req`` the builder stops reading lanes, writes
 the trailer over the words written so far, writes word 0 with the partial flag
@@ -2137,7 +2142,7 @@ of the testbench (section Verification) that fails on release 1.7's RTL.
      - Change
    * - ``top_coin``
      - Entries are written only with a result, cleared 16 crossings ahead of
-       the count, and tagged with the parity of their numbering (section Top
+       the count, and tagged with their numbering modulo 4 (section Top
        pipeline).
    * - ``lane_window``
      - The absent test's half-orbit bound takes the count's lead into
@@ -2151,7 +2156,8 @@ of the testbench (section Verification) that fails on release 1.7's RTL.
        ``rst_lhc_n``; the divider stops on a ``clk_lhc`` edge (section Resets
        and stop requests).
    * - ``top_builder``
-     - The derandomizer's write controls clear on a ``clk_lhc`` edge.
+     - The derandomizer's write enable clears at once and its address and
+       data hold, so no edge sees an address that the builder did not set.
    * - ``lane_ring``
      - The latency assertion of the testbench compares each first slot with
        the sampling count of its own numbering.
