@@ -75,7 +75,7 @@ if {$scan_clock ne ""} {
     set before [net_pins]
     set kept [cell_names]
     global_route -start_incremental
-    lassign [shift_step $muxes $scan_clock shift_slow $shift_delay_cell $shift_delay_step $eco_shift_tolerance] \
+    lassign [shift_step $muxes $scan_clock shift_slow $shift_delay_cell $eco_shift_delay_step $eco_shift_tolerance] \
       means added removed
     if {$added + $removed == 0} {
       global_route -end_incremental

@@ -149,7 +149,11 @@ set decap_share 0.5
 
 # eco on the routed database
 set eco_rounds 3
-# half a delay cell
+# a delay cell in front of a mux with its legs routed: one moved the ro mux's tree by 0.276 ns and two the cfg
+# mux's by 0.428, so with the 0.19 ns of the clock tree stage the ro tree swung between 0.155 ns early and
+# 0.121 ns late without end
+set eco_shift_delay_step 0.25
+# the balance aimed at; a tree off by less than 0.6 of a step is left as it is
 set eco_shift_tolerance 0.1
 set eco_setup_margin 0.05
 # flat timing reads the port registers' hold some 0.05 ns below the block's own view
