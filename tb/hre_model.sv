@@ -257,8 +257,10 @@ package hre_model;
     bit lane_joined [LANES];
     bit lane_either [LANES];
     int coin_latency;
-    logic [31:0] coin_word [int];
-    int coin_sampled_in [int];
+    // every result stored for a crossing, by the crossing's first cycle, with the crossing in which it was sampled
+    logic [31:0] coin_word [int][$];
+    int coin_sampled_in [int][$];
+    int coin_last_target;
     int epoch;
     accept_info accepts [$];
     accept_info previous [$];
@@ -401,8 +403,9 @@ package hre_model;
 
       if (coin_valid && numbered) begin
         target = crossing - PHASES * coin_latency;
-        coin_word[target] = coin_data;
-        coin_sampled_in[target] = crossing;
+        coin_word[target].push_back(coin_data);
+        coin_sampled_in[target].push_back(crossing);
+        coin_last_target = target;
       end
 
       for (int i = 0; i < LANES; i++) lanes[i].sample(2 * cycle, level[i], crossing, number, 2 * phase);
@@ -416,7 +419,15 @@ package hre_model;
           chain_middle.push_back(renumbered[renumbered.size() - 1]);
         end
         if (renumbers) renumbered.push_back(cycle);
-        if (numbered && phase < PHASES - 1) for (int i = 0; i < LANES; i++) lanes[i].shorten(crossing, phase + 1);
+        if (numbered && phase < PHASES - 1) begin
+          for (int i = 0; i < LANES; i++) lanes[i].shorten(crossing, phase + 1);
+          // a crossing ended before its phase 2 stores no result
+          if (coin_sampled_in.exists(coin_last_target) && coin_sampled_in[coin_last_target].size() > 0
+              && coin_sampled_in[coin_last_target][$] == crossing) begin
+            void'(coin_word[coin_last_target].pop_back());
+            void'(coin_sampled_in[coin_last_target].pop_back());
+          end
+        end
         numbered = 1;
         bcr_cycle = cycle;
         if (top_mark_pending) begin
@@ -645,9 +656,15 @@ package hre_model;
       target = accept.crossing - PHASES * distance;
       if (distance < accept.coin_latency || distance > COIN_REACH) return 1;
       if (target < accept.top_mark) return 1;
-      if (!coin_word.exists(target) || coin_sampled_in[target] > accept.crossing) return 1;
-      word = coin_word[target];
-      return 0;
+      if (!coin_word.exists(target)) return 1;
+      // the result sampled last up to the end of the accept's crossing
+      for (int k = coin_word[target].size() - 1; k >= 0; k--) begin
+        if (coin_sampled_in[target][k] <= accept.crossing) begin
+          word = coin_word[target][k];
+          return 0;
+        end
+      end
+      return 1;
     endfunction
 
     function bit unaligned(accept_info accept);

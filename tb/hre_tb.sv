@@ -13,6 +13,7 @@ module hre_tb;
   localparam int RO_STOP_LEAD = 16;
   localparam int RO_STOP_TRAIL = 4;
   localparam int SYNC_MARGIN = 8;
+  localparam int RO_START_AFTER_RESET = 8;
   localparam int AXI_TIMEOUT = 500;
   localparam int HIT_LEAD = 60;
   localparam int ACCEPT_LEAD = HIT_LEAD + PHASES * 320;
@@ -1067,7 +1068,8 @@ module hre_tb;
     model_on = 1'b0;
     model.reset();
     model.new_epoch();
-    old_epoch_until = $realtime + 60.0;
+    // a committed frame that starts on ro_* up to 8 clk_ro cycles after the assertion is still sent
+    old_epoch_until = $realtime + (RO_START_AFTER_RESET + 1) * ro_period_ns;
     planner_on = 1'b0;
     grid_valid = 1'b0;
     accepts_on = 1'b0;
@@ -5090,6 +5092,925 @@ module hre_tb;
              early_cases + 1, early_records, early_overflows, early_wrong, errors - errors_before, cycle - first_cycle);
   endtask
 
+  // coincidence results across changes of COIN_LATENCY (Hit readout engine interface, Coincidence results)
+  // Every case starts from a counter reset of its own, with no hits and only the results that it plans. A change of
+  // COIN_LATENCY takes effect somewhere between the write's acceptance and its response, so no result or accept is
+  // planned within 20 crossings after the write starts. Each accept is checked against the value that the case
+  // gives for it, and its whole frame against the model as in every test.
+  localparam int COIN_WRITE_CROSSINGS = 20;
+
+  int coin_cases = 0;
+  int coin_wrong = 0;
+  longint coin_checks [$];
+  string coin_labels [$];
+  bit coin_invalid_expected [$];
+  logic [31:0] coin_word_expected [$];
+
+  function automatic longint after_reset(longint reset, int crossing, int phase);
+    return reset + 1 + PHASES * crossing + phase;
+  endfunction
+
+  function automatic void coin_accept(string label, longint at, int bcid, bit invalid, logic [31:0] word);
+    accept_plan[at] = bcid;
+    coin_checks.push_back(at);
+    coin_labels.push_back(label);
+    coin_invalid_expected.push_back(invalid);
+    coin_word_expected.push_back(invalid ? 32'd0 : word);
+  endfunction
+
+  // the next case's counter reset, in phase 2 of a crossing well after every plan so far
+  function automatic longint coin_base();
+    longint base;
+    base = cycle + HIT_LEAD + PHASES * 20;
+    foreach (accept_plan[c]) if (c + PHASES * 20 > base) base = c + PHASES * 20;
+    return base;
+  endfunction
+
+  task automatic coin_latency_from(longint at, int latency);
+    wait_until(at);
+    set_coin_latency(latency);
+    if (cycle > at + PHASES * COIN_WRITE_CROSSINGS)
+      fail($sformatf("coin latency: the write of COIN_LATENCY = %0d took until cycle %0d, planned from %0d", latency,
+                     cycle, at));
+  endtask
+
+  task automatic coin_verify(string label);
+    int index;
+    logic [31:0] words [$];
+    longint last;
+    last = cycle;
+    foreach (coin_checks[k]) if (coin_checks[k] > last) last = coin_checks[k];
+    wait_until(last + CHAIN_REACH + CHAIN_TAIL);
+    wait_frames(4000);
+    foreach (coin_checks[k]) begin
+      index = event_at(coin_checks[k]);
+      if (index < 0 || !kept_frames.exists(index)) begin
+        fail($sformatf("coin latency %s, %s: the accept at cycle %0d has no frame", label, coin_labels[k],
+                       coin_checks[k]));
+        coin_wrong++;
+        continue;
+      end
+      words = kept_frames[index];
+      $display("coin latency %s, %s: word %h invalid %0d, expected %h invalid %0d", label, coin_labels[k], words[3],
+               words[1][7], coin_word_expected[k], coin_invalid_expected[k]);
+      if (words[1][7] !== coin_invalid_expected[k] || words[3] !== coin_word_expected[k]) begin
+        fail($sformatf("coin latency %s, %s: coincidence word %h invalid %0d, expected %h invalid %0d", label,
+                       coin_labels[k], words[3], words[1][7], coin_word_expected[k], coin_invalid_expected[k]));
+        coin_wrong++;
+      end
+    end
+    coin_checks = {};
+    coin_labels = {};
+    coin_invalid_expected = {};
+    coin_word_expected = {};
+    coin_cases++;
+  endtask
+
+  // a: stale entries of an older numbering
+  // With COIN_LATENCY at 61 the results sampled in crossings 540 on belong to crossings 479 on, so entry 243 holds
+  // the result of crossing 499, sampled in crossing 560. Two renumbering counter resets follow, and in the newest
+  // numbering the results of crossings 320 to 359 belong to 298 to 337 at COIN_LATENCY 22. Crossing 243 and its
+  // neighbours have no result in that numbering.
+  task automatic coin_case_renumbered(longint first);
+    longint second;
+    longint third;
+    second = after_reset(first, 589, 1);
+    third = second + 300;
+    for (int m = 540; m < 589; m++) coin_plan[after_reset(first, m, 2)] = 32'hA000_0000 + m;
+    for (int m = 0; m < 11; m++) coin_plan[after_reset(second, m, 2)] = 32'hA000_0000 + 589 + m;
+    for (int m = 320; m < 360; m++) coin_plan[after_reset(third, m, 2)] = 32'hB000_0000 + m;
+    bcr_plan[second] = 1'b1;
+    bcr_plan[third] = 1'b1;
+    coin_accept("first numbering, crossing 580 for 499", after_reset(first, 580, 1), 499, 1'b0, 32'hA000_0000 + 560);
+    coin_accept("second numbering, crossing 90 for 3504, before the mark", after_reset(second, 90, 0), 3504, 1'b1, 0);
+    coin_accept("crossing 350 phase 1 for 243", after_reset(third, 350, 1), 243, 1'b1, 0);
+    coin_accept("crossing 351 phase 0 for 243", after_reset(third, 351, 0), 243, 1'b1, 0);
+    coin_accept("crossing 352 phase 2 for 244", after_reset(third, 352, 2), 244, 1'b1, 0);
+    coin_accept("crossing 353 phase 1 for 242", after_reset(third, 353, 1), 242, 1'b1, 0);
+    coin_accept("crossing 354 phase 0 for 179", after_reset(third, 354, 0), 179, 1'b1, 0);
+    coin_accept("crossing 356 phase 1 for 330", after_reset(third, 356, 1), 330, 1'b0, 32'hB000_0000 + 352);
+    coin_accept("crossing 358 phase 0 for 336, result later in the crossing", after_reset(third, 358, 0), 336, 1'b0,
+                32'hB000_0000 + 358);
+    coin_latency_from(first - PHASES * 20, 61);
+    coin_latency_from(after_reset(third, 290, 0), 22);
+    coin_verify("a");
+  endtask
+
+  // b: a raise of COIN_LATENCY after the results were stored
+  task automatic coin_case_raised(longint reset);
+    for (int m = 16; m < 56; m++) coin_plan[after_reset(reset, m, m % PHASES)] = 32'hC000_0000 + m;
+    coin_accept("crossing 40 for 30 at COIN_LATENCY 0", after_reset(reset, 40, 1), 30, 1'b0, 32'hC000_0000 + 30);
+    coin_accept("crossing 44 phase 0 for 44, result in phase 2", after_reset(reset, 44, 0), 44, 1'b0, 32'hC000_0000 + 44);
+    coin_accept("crossing 76 for 16", after_reset(reset, 76, 1), 16, 1'b0, 32'hC000_0000 + 16);
+    coin_accept("crossing 80 for 30, at the latency", after_reset(reset, 80, 0), 30, 1'b0, 32'hC000_0000 + 30);
+    coin_accept("crossing 85 for 36, one short of the latency", after_reset(reset, 85, 2), 36, 1'b1, 0);
+    coin_accept("crossing 90 for 20", after_reset(reset, 90, 2), 20, 1'b0, 32'hC000_0000 + 20);
+    coin_accept("crossing 100 for 55, below the latency", after_reset(reset, 100, 1), 55, 1'b1, 0);
+    coin_accept("crossing 216 for 16, at 200", after_reset(reset, 216, 0), 16, 1'b0, 32'hC000_0000 + 16);
+    coin_accept("crossing 218 for 17, at 201", after_reset(reset, 218, 0), 17, 1'b1, 0);
+    coin_latency_from(reset - PHASES * 20, 0);
+    coin_latency_from(after_reset(reset, 56, 0), 50);
+    coin_verify("b");
+  endtask
+
+  // c: two results for one crossing
+  // Crossing 40 has a result sampled in crossing 42 at COIN_LATENCY 2 and another in crossing 80 at 40. Accepts whose
+  // crossings end before the second read the first, later ones the second, also one in crossing 80 itself.
+  task automatic coin_case_twice(longint reset);
+    coin_plan[after_reset(reset, 42, 1)] = 32'hD100_0028;
+    coin_plan[after_reset(reset, 80, 2)] = 32'hD200_0028;
+    coin_plan[after_reset(reset, 43, 2)] = 32'hD100_0029;
+    coin_plan[after_reset(reset, 83, 0)] = 32'hD200_002B;
+    coin_accept("crossing 44 for 40", after_reset(reset, 44, 2), 40, 1'b0, 32'hD100_0028);
+    coin_accept("crossing 47 for 41", after_reset(reset, 47, 1), 41, 1'b0, 32'hD100_0029);
+    coin_accept("crossing 50 for 40", after_reset(reset, 50, 0), 40, 1'b0, 32'hD100_0028);
+    coin_accept("crossing 79 for 40, below the latency", after_reset(reset, 79, 1), 40, 1'b1, 0);
+    coin_accept("crossing 80 phase 0 for 40, second result in phase 2", after_reset(reset, 80, 0), 40, 1'b0,
+                32'hD200_0028);
+    coin_accept("crossing 82 for 41, one result", after_reset(reset, 82, 1), 41, 1'b0, 32'hD100_0029);
+    coin_accept("crossing 85 for 40", after_reset(reset, 85, 2), 40, 1'b0, 32'hD200_0028);
+    coin_accept("crossing 86 for 43", after_reset(reset, 86, 0), 43, 1'b0, 32'hD200_002B);
+    coin_latency_from(reset - PHASES * 20, 2);
+    coin_latency_from(after_reset(reset, 53, 0), 40);
+    coin_verify("c");
+  endtask
+
+  // d: a result kept over an orbit with no counter reset
+  // Crossing 100 has a result at COIN_LATENCY 60. The crossings that share its entry recur every 256 crossings, and
+  // 30 crossings after each COIN_LATENCY drops to 0 for 70 crossings, so no result ever belongs to any of them and
+  // the entry is never written again. An accept for crossing 100 of the next orbit must find no result.
+  task automatic coin_case_orbit(longint reset);
+    longint recur;
+    coin_plan[after_reset(reset, 160, 2)] = 32'hE000_0064;
+    coin_plan[after_reset(reset, 3100, 2)] = 32'hE000_0C1C;
+    coin_plan[after_reset(reset, 3520, 2)] = 32'hE000_0DC0;
+    coin_accept("crossing 170 for 100", after_reset(reset, 170, 1), 100, 1'b0, 32'hE000_0064);
+    coin_accept("crossing 3150 for 3040", after_reset(reset, 3150, 0), 3040, 1'b0, 32'hE000_0C1C);
+    coin_accept("next orbit, crossing 60 for 3520, its entry passed again at COIN_LATENCY 60", after_reset(reset, ORBIT + 60, 2),
+                3520, 1'b0, 32'hE000_0DC0);
+    coin_accept("next orbit, crossing 170 for 100", after_reset(reset, ORBIT + 170, 1), 100, 1'b1, 0);
+    coin_latency_from(reset - PHASES * 20, 60);
+    /*verilator unroll_disable*/
+    for (int lap = 1; 100 + 256 * lap < ORBIT + 256; lap++) begin
+      recur = 100 + 256 * lap;
+      if (recur > BCID_LAST) recur = ORBIT + 100;
+      coin_latency_from(after_reset(reset, int'(recur) + 30, 0), 0);
+      if (recur < ORBIT) coin_latency_from(after_reset(reset, int'(recur) + 100, 0), 60);
+    end
+    coin_verify("d, an orbit");
+  endtask
+
+  // d: results 256 crossings apart in one numbering
+  // Crossings 1000 and 1256 share an entry, and so do 1100 and 1356. Crossing 1356 gets a result of its own; for
+  // 1256 COIN_LATENCY drops from 40 to 0 in crossing 1280, so no result belongs to it.
+  task automatic coin_case_apart(longint reset);
+    coin_plan[after_reset(reset, 1040, 2)] = 32'hF000_03E8;
+    coin_plan[after_reset(reset, 1140, 2)] = 32'hF000_044C;
+    coin_plan[after_reset(reset, 1356, 1)] = 32'hF000_054C;
+    coin_accept("crossing 1050 for 1000", after_reset(reset, 1050, 1), 1000, 1'b0, 32'hF000_03E8);
+    coin_accept("crossing 1305 for 1256, entry of 1000", after_reset(reset, 1305, 1), 1256, 1'b1, 0);
+    coin_accept("crossing 1370 for 1356, entry of 1100", after_reset(reset, 1370, 2), 1356, 1'b0, 32'hF000_054C);
+    coin_accept("crossing 1380 for 1256", after_reset(reset, 1380, 0), 1256, 1'b1, 0);
+    coin_latency_from(reset - PHASES * 20, 40);
+    coin_latency_from(after_reset(reset, 1280, 0), 0);
+    coin_verify("d, 256 apart");
+  endtask
+
+  task automatic test_coin_latency();
+    int errors_before;
+    longint first_cycle;
+    longint reset;
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    background_per_mille = 0;
+    coin_per_mille = 0;
+    orbit_on = 1'b0;
+    keep_frames = 1'b1;
+    kept_frames.delete();
+    coin_cases = 0;
+    coin_wrong = 0;
+    start_numbering(PHASES * 30);
+    coin_case_renumbered(grid_base);
+
+    reset = coin_base();
+    bcr_plan[reset] = 1'b1;
+    coin_case_raised(reset);
+    reset = coin_base();
+    bcr_plan[reset] = 1'b1;
+    coin_case_twice(reset);
+    reset = coin_base();
+    bcr_plan[reset] = 1'b1;
+    coin_case_orbit(reset);
+    reset = coin_base();
+    bcr_plan[reset] = 1'b1;
+    coin_case_apart(reset);
+
+    drain(8000);
+    account_epoch(1'b1);
+    $display("coin latency: %0d cases, %0d accepts wrong; errors %0d; in %0d cycles", coin_cases, coin_wrong,
+             errors - errors_before, cycle - first_cycle);
+  endtask
+
+  // windows half an orbit back (Hit readout engine interface, Accepts and windows)
+  // A window that starts 0 to 1,781 crossings before its accept is absent when it starts before the lane's mark,
+  // and one that starts 1,782 crossings after it is late and closed at once. Every lane has WINDOW offset 0 and
+  // length 1. Each case has a counter reset of its own, a renumbering one or the join after rst_lhc_n, and one
+  // accept in the given crossing of that numbering, so the mark lies that many crossings back.
+  int absent_cases = 0;
+  int absent_wrong = 0;
+
+  task automatic absent_case(string label, longint reset, int crossing, int phase, int distance);
+    longint at;
+    int index;
+    bit absent;
+    logic [31:0] words [$];
+    logic [3:0] expected_absent;
+    logic [3:0] expected_late;
+    at = after_reset(reset, crossing, phase);
+    accept_plan[at] = orbit_mod(crossing - distance);
+    absent = distance <= LATE_LAST && distance > crossing;
+    expected_absent = absent ? 4'hF : 4'h0;
+    expected_late = absent ? 4'h0 : 4'hF;
+    wait_until(at + PHASES * 30);
+    wait_frames(3000);
+    absent_cases++;
+    index = event_at(at);
+    if (index < 0 || !kept_frames.exists(index)) begin
+      fail($sformatf("absent bound %s: the accept at cycle %0d has no frame", label, at));
+      absent_wrong++;
+      return;
+    end
+    words = kept_frames[index];
+    $display("absent bound %s: crossing %0d phase %0d for %0d, %0d back: absent %h late %h counts %h",
+             label, crossing, phase, orbit_mod(crossing - distance), distance, words[1][19:16], words[1][15:12],
+             words[2][19:0]);
+    if (words[1][19:16] !== expected_absent || words[1][15:12] !== expected_late || words[2][19:0] !== '0) begin
+      fail($sformatf("absent bound %s: crossing %0d phase %0d for %0d, %0d back with the mark %0d back: absent %h late %h counts %h, expected absent %h late %h and no records",
+                     label, crossing, phase, orbit_mod(crossing - distance), distance, crossing, words[1][19:16],
+                     words[1][15:12], words[2][19:0], expected_absent, expected_late));
+      absent_wrong++;
+    end
+  endtask
+
+  // a renumbering counter reset in phase 2 of a crossing, clear of the last accept
+  function automatic longint absent_reset();
+    longint reset;
+    reset = cycle + PHASES * 20 + 2;
+    bcr_plan[reset] = 1'b1;
+    return reset;
+  endfunction
+
+  task automatic test_absent_bound();
+    int errors_before;
+    longint first_cycle;
+    longint reset;
+    int distances [3] = '{LATE_LAST, LATE_LAST - 1, LATE_LAST + 1};
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) set_window(lane, 0, 1);
+    keep_frames = 1'b1;
+    kept_frames.delete();
+    absent_cases = 0;
+    absent_wrong = 0;
+
+    // the mark 374 crossings back
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3 * PHASES; k++)
+      absent_case("mark 374 back", absent_reset(), 374, k % PHASES, distances[k / PHASES]);
+
+    // the mark 1,780 and 1,781 crossings back, where it lies one crossing after the window's start or at it
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < PHASES; phase++) begin
+      absent_case("mark 1780 back", absent_reset(), LATE_LAST - 1, phase, LATE_LAST);
+      absent_case("mark 1781 back", absent_reset(), LATE_LAST, phase, LATE_LAST);
+      absent_case("mark 10 back", absent_reset(), 10, phase, LATE_LAST);
+    end
+
+    // lanes joined after rst_lhc_n
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3 * PHASES; k++) begin
+      pulse_resets(1'b1, 1'b0, 1'b0, 1'b0);
+      settle_after_lhc_reset();
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) set_window(lane, 0, 1);
+      reset = cycle + 100;
+      bcr_plan[reset] = 1'b1;
+      absent_case("joined after rst_lhc_n", reset, 374, k % PHASES, distances[k / PHASES]);
+    end
+
+    drain(8000);
+    account_epoch(1'b1);
+    $display("absent bound: %0d cases, %0d wrong; errors %0d; in %0d cycles", absent_cases, absent_wrong,
+             errors - errors_before, cycle - first_cycle);
+  endtask
+
+  // rst_ro_n after a frame sent whole (Hit readout engine interface, Resets and Event frame)
+  // Each case has one accept, 150 crossings back with hits in its window, and nothing else queued. Its frame is sent
+  // with ro_ready high, and rst_ro_n is asserted a number of clk_ro cycles and a fraction of one after the handshake
+  // of the last word. Such a frame was sent whole, so LOST_COUNT must not change and the next header, that of the
+  // next case, must count no lost event. In the cut cases ro_ready is held low from a given word of the frame on, and
+  // the reset must count that frame as one lost event, in LOST_COUNT and in the next header.
+  localparam int RO_LOST_DELAYS = 9;
+  localparam int RO_LOST_WAIT = 3000;
+
+  real ro_lost_offsets [5] = '{0.3, 2.5, 5.0, 7.5, 9.7};
+  int ro_lost_cases = 0;
+  int ro_lost_wrong = 0;
+  int ro_lost_count = 0;
+  int ro_lost_header = 0;
+  string ro_lost_before = "the start";
+
+  // an accept about 560 cycles ahead, so that the hits of its window can still be planned
+  function automatic longint ro_lost_plan(int phase);
+    longint start;
+    start = grid_base + 1 + PHASES * ((cycle + 560 - grid_base - 1) / PHASES);
+    plan_accept_at(start, phase, 150, 6, 3);
+    return start + phase;
+  endfunction
+
+  // the frame's header against the previous case, and LOST_COUNT after the reset
+  task automatic ro_lost_check(string label, longint at, bit cut);
+    int index;
+    logic [31:0] value;
+    index = event_at(at);
+    if (!cut) begin
+      if (index < 0 || !kept_frames.exists(index)) begin
+        fail($sformatf("ro reset lost %s: the accept at cycle %0d has no frame", label, at));
+        ro_lost_wrong++;
+      end else if (kept_frames[index][0][15:8] != ro_lost_header) begin
+        fail($sformatf("ro reset lost %s: header %h counts %0d lost events after %s, expected %0d", label,
+                       kept_frames[index][0], kept_frames[index][0][15:8], ro_lost_before, ro_lost_header));
+        ro_lost_wrong++;
+      end
+    end
+    wait_cycles(50);
+    read_value(LOST_COUNT_ADDRESS, value);
+    if (cut) ro_lost_count++;
+    if (value != ro_lost_count) begin
+      fail($sformatf("ro reset lost %s: LOST_COUNT %0d after the reset, expected %0d", label, value, ro_lost_count));
+      ro_lost_wrong++;
+      ro_lost_count = int'(value);
+    end
+    ro_lost_header = cut ? 1 : 0;
+    ro_lost_before = label;
+    ro_lost_cases++;
+  endtask
+
+  // the reset delay clk_ro cycles and offset ns after the handshake of the frame's last word
+  task automatic ro_lost_whole(int delay, real offset);
+    longint at;
+    int frames_before;
+    longint limit;
+    string label;
+    label = $sformatf("%0d cycles and %0.1f ns after the last word", delay, offset);
+    at = ro_lost_plan(ro_lost_cases % PHASES);
+    frames_before = frames_total;
+    limit = at + RO_LOST_WAIT;
+    wait (frames_total != frames_before || cycle > limit);
+    if (frames_total == frames_before) begin
+      fail($sformatf("ro reset lost %s: no frame by cycle %0d", label, cycle));
+      ro_lost_wrong++;
+    end
+    #(ro_period_ns * delay + offset);
+    pulse_resets(1'b0, 1'b1, 1'b0, 1'b0);
+    ro_lost_check(label, at, 1'b0);
+  endtask
+
+  // the reset offset ns after a clk_ro edge while word taken of the frame waits for ro_ready
+  task automatic ro_lost_cut(int taken, real offset);
+    longint at;
+    string label;
+    int waited;
+    label = $sformatf("frame cut with %0d words taken", taken);
+    at = ro_lost_plan(ro_lost_cases % PHASES);
+    if (taken == 0) ready_low = 1'b1;
+    waited = 0;
+    while (waited < RO_LOST_WAIT) begin
+      @(posedge clk_ro);
+      #(0.5);
+      waited++;
+      if (taken == 0 && ro_valid === 1'b1) break;
+      if (taken > 0 && frame_words.size() == taken) begin
+        ready_low = 1'b1;
+        break;
+      end
+    end
+    repeat (3) @(posedge clk_ro);
+    if (ro_valid !== 1'b1 || frame_words.size() != taken) begin
+      fail($sformatf("ro reset lost %s: ro_valid %b with %0d words taken before the reset", label, ro_valid,
+                     frame_words.size()));
+      ro_lost_wrong++;
+    end
+    #(offset);
+    pulse_resets(1'b0, 1'b1, 1'b0, 1'b0);
+    ready_low = 1'b0;
+    ro_lost_check(label, at, 1'b1);
+  endtask
+
+  task automatic test_ro_reset_lost();
+    int errors_before;
+    longint first_cycle;
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    set_coin_latency(2);
+    configure_all(-8, 2, 0);
+    background_per_mille = 300;
+    coin_per_mille = 900;
+    guard_bins = 2;
+    ready_per_mille = 1000;
+    keep_frames = 1'b1;
+    kept_frames.delete();
+    ro_lost_cases = 0;
+    ro_lost_wrong = 0;
+    ro_lost_count = 0;
+    ro_lost_header = 0;
+    start_numbering(20);
+    wait_cycles(PHASES * 10);
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < $size(ro_lost_offsets) * RO_LOST_DELAYS; k++)
+      ro_lost_whole(k % RO_LOST_DELAYS, ro_lost_offsets[k / RO_LOST_DELAYS]);
+    ro_lost_cut(0, 2.0);
+    ro_lost_whole(0, 0.3);
+    ro_lost_cut(1, 5.0);
+    ro_lost_whole(1, 5.0);
+    ro_lost_cut(3, 8.0);
+    ro_lost_whole(2, 9.7);
+    ro_lost_cut(4, 1.0);
+    ro_lost_whole(0, 2.5);
+
+    quiet_lanes();
+    drain(8000);
+    account_epoch(1'b1);
+    $display("ro reset lost: %0d cases, %0d wrong, LOST_COUNT %0d; errors %0d; in %0d cycles", ro_lost_cases,
+             ro_lost_wrong, ro_lost_count, errors - errors_before, cycle - first_cycle);
+  endtask
+
+  // rst_lhc_n alone against a waiting AXI request (Hit readout engine interface, Resets)
+  // rst_cfg_n stays high, so clk_cfg runs through the reset. The request is presented 1 ns after a clk_cfg edge, or
+  // some clk_cfg cycles after it, and rst_lhc_n is asserted at an offset from that edge. Every ready must be low at
+  // each clk_cfg edge while rst_lhc_n is asserted. The request must then be taken after the release and answered
+  // OKAY, and a write to COIN_LATENCY must read back.
+  real axi_reset_offsets [8] = '{0.5, 1.5, 4.0, 8.0, 8.5, 12.0, 16.0, 16.5};
+  int axi_reset_later [4] = '{0, 2, 8, 9};
+  bit axi_reset_watch = 1'b0;
+  int axi_reset_cases = 0;
+  int axi_reset_wrong = 0;
+  int axi_reset_taken = 0;
+
+  always @(posedge clk_cfg_out) begin
+    if (axi_reset_watch && !rst_lhc_n
+        && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+      fail($sformatf("axi lhc reset: awready %b wready %b arready %b while rst_lhc_n is asserted (awvalid %b wvalid %b arvalid %b)",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_awvalid, s_axi_wvalid, s_axi_arvalid));
+      axi_reset_taken++;
+    end
+  end
+
+  task automatic axi_reset_case(bit write, real offset, int later);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    logic [31:0] back;
+    int taken_before;
+    int errors_before;
+    string label;
+    label = $sformatf("%s presented %0d clk_cfg cycles after the edge, rst_lhc_n %0.1f ns after it",
+                      write ? "write" : "read", later, offset);
+    value = 1 + axi_reset_cases % 63;
+    taken_before = axi_reset_taken;
+    errors_before = errors;
+    @(posedge clk_cfg_out);
+    axi_reset_watch = 1'b1;
+    fork
+      begin
+        repeat (later) @(posedge clk_cfg_out);
+        #(1.0);
+        axi_access(write, COIN_LATENCY_ADDRESS, value, 4'hF, !write, ID_ADDRESS, 1'b1, write_response, read_data,
+                   read_response);
+      end
+      begin
+        #(offset);
+        pulse_resets(1'b1, 1'b0, 1'b0, 1'b0);
+      end
+    join
+    axi_reset_watch = 1'b0;
+    axi_reset_cases++;
+
+    if (axi_taken_lhc <= lhc_release_cycle)
+      fail($sformatf("axi lhc reset %s: taken at clk_lhc cycle %0d, rst_lhc_n released in cycle %0d", label,
+                     axi_taken_lhc, lhc_release_cycle));
+    if (write) begin
+      read_value(COIN_LATENCY_ADDRESS, back);
+      if (write_response !== OKAY || back !== value)
+        fail($sformatf("axi lhc reset %s: response %b, COIN_LATENCY %h after it, expected OKAY and %h", label,
+                       write_response, back, value));
+      model.coin_latency = int'(back);
+    end else if (read_response !== OKAY || read_data !== ID_VALUE) begin
+      fail($sformatf("axi lhc reset %s: response %b data %h, expected OKAY and %h", label, read_response, read_data,
+                     ID_VALUE));
+    end
+    if (errors != errors_before || axi_reset_taken != taken_before) axi_reset_wrong++;
+    settle_after_lhc_reset();
+  endtask
+
+  task automatic test_axi_lhc_reset();
+    int errors_before;
+    longint first_cycle;
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    axi_reset_cases = 0;
+    axi_reset_wrong = 0;
+    axi_reset_taken = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2 * $size(axi_reset_offsets); k++)
+      axi_reset_case(k < $size(axi_reset_offsets), axi_reset_offsets[k % $size(axi_reset_offsets)], 0);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2 * $size(axi_reset_later); k++)
+      axi_reset_case(k < $size(axi_reset_later), 4.0 + 3.0 * (k % $size(axi_reset_later)),
+                     axi_reset_later[k % $size(axi_reset_later)]);
+    account_epoch(1'b1);
+    $display("axi lhc reset: %0d cases, %0d wrong, %0d edges with a ready high during the reset; errors %0d; in %0d cycles",
+             axi_reset_cases, axi_reset_wrong, axi_reset_taken, errors - errors_before, cycle - first_cycle);
+  endtask
+
+  // clk_cfg_out across the divider's reset (Hit readout engine interface, Resets)
+  // rst_lhc_n and rst_cfg_n become asserted together at an offset from a rising edge of clk_cfg_out, inside its
+  // high phase or its low phase, alone or with one of them asserted a few clk_cfg cycles before. Every phase of
+  // clk_cfg_out is measured for the whole test: a high phase must last one clk_lhc period and end on a rising edge
+  // of clk_lhc, and a low phase must last at least one period. While both resets are asserted clk_cfg_out must not
+  // rise after an assertion in a high phase, and may rise once after one in a low phase. Its first rise after the
+  // release of rst_lhc_n, the first of the two released, comes at the fourth or fifth rising edge of clk_lhc.
+  localparam real DIVIDER_TOLERANCE = 0.01;
+  localparam int DIVIDER_RESTART = 6;
+  localparam int DIVIDER_FIRST_EDGE = 4;
+
+  real divider_offsets [8] = '{0.1, 2.0, 4.2, 7.0, 8.2, 8.5, 12.0, 16.5};
+  bit divider_watch = 1'b0;
+  realtime divider_rise = -1.0;
+  realtime divider_fall = -1.0;
+  realtime divider_held = -1.0;
+  int divider_pulses_left = 0;
+  int divider_phases = 0;
+  int divider_wrong = 0;
+  int divider_cases = 0;
+
+  always @(clk_cfg_out) begin
+    if (divider_watch && clk_cfg_out === 1'b1) begin
+      if (divider_fall >= 0 && $realtime - divider_fall < period_ns - DIVIDER_TOLERANCE) begin
+        fail($sformatf("divider reset: clk_cfg_out low for %0.3f ns", $realtime - divider_fall));
+        divider_wrong++;
+      end
+      if (!rst_lhc_n && !rst_cfg_n && divider_pulses_left == 0) begin
+        fail($sformatf("divider reset: clk_cfg_out rose %0.3f ns after rst_lhc_n and rst_cfg_n were both asserted",
+                       $realtime - divider_held));
+        divider_wrong++;
+      end
+      if (!rst_lhc_n && !rst_cfg_n) divider_pulses_left--;
+      divider_rise = $realtime;
+      divider_phases++;
+    end else if (divider_watch && clk_cfg_out === 1'b0 && divider_rise >= 0) begin
+      if ($realtime - divider_rise < period_ns - DIVIDER_TOLERANCE
+          || $realtime - divider_rise > period_ns + DIVIDER_TOLERANCE || $realtime != last_lhc_rise) begin
+        fail($sformatf("divider reset: clk_cfg_out high for %0.3f ns, falling %0.3f ns after a clk_lhc rising edge",
+                       $realtime - divider_rise, $realtime - last_lhc_rise));
+        divider_wrong++;
+      end
+      divider_fall = $realtime;
+      divider_phases++;
+    end else if (divider_watch && clk_cfg_out !== 1'b0 && clk_cfg_out !== 1'b1) begin
+      fail($sformatf("divider reset: clk_cfg_out %b", clk_cfg_out));
+      divider_wrong++;
+    end
+  end
+
+  task automatic divider_wait_cfg(string label, int edges);
+    longint target;
+    longint limit;
+    target = cfg_cycle + edges;
+    limit = cycle + 2 * edges + DIVIDER_RESTART;
+    wait (cfg_cycle >= target || cycle > limit);
+    if (cfg_cycle < target) begin
+      fail($sformatf("divider reset %s: %0d of %0d rising edges of clk_cfg_out by cycle %0d", label,
+                     cfg_cycle + edges - target, edges, cycle));
+      divider_wrong++;
+    end
+  endtask
+
+  // first: 0 for both at the offset, 1 for rst_lhc_n and 2 for rst_cfg_n asserted 5 clk_cfg cycles before
+  task automatic divider_case(real offset, int first);
+    longint rises;
+    int restart;
+    string label;
+    label = $sformatf("%0.1f ns after a rising edge%s", offset,
+                      (first == 1) ? ", rst_lhc_n before" : (first == 2) ? ", rst_cfg_n before" : "");
+    @(posedge clk_cfg_out);
+    #(3.0);
+    if (first == 1) begin
+      rst_lhc_n = 1'b0;
+      lhc_reset_begin();
+    end else if (first == 2) begin
+      rst_cfg_n = 1'b0;
+      cfg_guard = 1'b1;
+    end
+    if (first != 0) repeat (5) @(posedge clk_cfg_out);
+
+    @(posedge clk_cfg_out);
+    #(offset);
+    divider_settle = 1'b1;
+    if (rst_lhc_n) begin
+      rst_lhc_n = 1'b0;
+      lhc_reset_begin();
+    end
+    rst_cfg_n = 1'b0;
+    cfg_guard = 1'b1;
+    divider_held = $realtime;
+    divider_pulses_left = (clk_cfg_out === 1'b1) ? 0 : 1;
+    if (verbose) $display("divider reset %s: both resets asserted at %0.3f ns", label, $realtime);
+
+    repeat (LHC_RESET_CYCLES) @(posedge clk_lhc);
+    #(1.5);
+    rst_lhc_n = 1'b1;
+    lhc_release_cycle = cycle;
+    model_on = 1'b1;
+    rises = cfg_cycle;
+    wait (cfg_cycle > rises || cycle > lhc_release_cycle + DIVIDER_RESTART);
+    restart = int'(cycle - lhc_release_cycle);
+    if (cfg_cycle == rises || restart < DIVIDER_FIRST_EDGE || restart > DIVIDER_FIRST_EDGE + 1) begin
+      fail($sformatf("divider reset %s: clk_cfg_out %s at the clk_lhc rising edge %0d after the release of rst_lhc_n",
+                     label, (cfg_cycle == rises) ? "not yet risen" : "rose first", restart));
+      divider_wrong++;
+    end
+    divider_wait_cfg(label, CFG_RESET_CYCLES - 1);
+    #(1.5);
+    rst_cfg_n = 1'b1;
+    wait_cycles(20);
+    read_expect(ID_ADDRESS, ID_VALUE, '1);
+    divider_cases++;
+  endtask
+
+  task automatic test_divider_reset();
+    int errors_before;
+    longint first_cycle;
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    divider_cases = 0;
+    divider_wrong = 0;
+    divider_phases = 0;
+    divider_rise = -1.0;
+    divider_fall = -1.0;
+    @(posedge clk_cfg_out);
+    divider_watch = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3 * $size(divider_offsets); k++)
+      divider_case(divider_offsets[k % $size(divider_offsets)], k / $size(divider_offsets));
+    settle_after_lhc_reset();
+    account_epoch(1'b1);
+    divider_watch = 1'b0;
+    $display("divider reset: %0d cases, %0d phases of clk_cfg_out measured, %0d wrong; errors %0d; in %0d cycles",
+             divider_cases, divider_phases, divider_wrong, errors - errors_before, cycle - first_cycle);
+  endtask
+
+  // the derandomizer's write port against rst_lhc_n (Hit readout engine interface, Resets)
+  // The port's address and data may change only on rising edges of its write clock, and its enables may rise only
+  // there, because the macro samples them there. An enable may fall at the assertion, since an edge that meets the
+  // fall then writes the builder's own word at an address that it meant, or nothing. A zero-delay simulation shows
+  // a change between edges only inside the block, so hre_write_port_watch (tb/hre_write_port_watch.sv, compiled for
+  // this test alone, since the sign-off's runs of the bench keep to the block's pins) is bound to every two-port
+  // 512x32 macro and acts on those whose path names the derandomizer. rst_lhc_n is asserted at offsets across the
+  // clk_lhc cycle in traffic, half of the time in a cycle in which a frame word is written. The frame in progress
+  // on ro_* must end whole, and every frame is checked, its CRC included, as in every test.
+  real derand_offsets [10] = '{0.2, 1.0, 2.0, 3.0, 4.0, 4.3, 5.5, 6.5, 7.5, 8.2};
+  bit write_port_watch = 1'b0;
+  int write_port_macros = 0;
+  int write_port_changes = 0;
+  int write_port_clears = 0;
+  realtime write_port_busy = -1.0;
+  int derand_cases = 0;
+  int derand_aimed = 0;
+
+  task automatic write_port_error(string path, realtime changed, realtime rise);
+    fail($sformatf("derand write: %s at %0.3f ns, the last rising edge of the write clock at %0.3f ns", path, changed,
+                   rise));
+    write_port_changes++;
+  endtask
+
+  task automatic derand_case(real offset, bit aim);
+    logic [31:0] in_flight;
+    int frames_before;
+    int bad_before;
+    longint limit;
+    bit found;
+    build_backlog($urandom_range(500, 200));
+    found = 1'b0;
+    limit = cycle + 3000;
+    while (!found && cycle < limit) begin
+      @(posedge clk_lhc);
+      #(0.01);
+      found = !aim || write_port_busy == last_lhc_rise;
+    end
+    if (!found) fail($sformatf("derand write: no frame word written in 3000 cycles before the reset at %0.1f ns",
+                               offset));
+    #(offset - 0.01);
+    in_flight = (frame_words.size() > 0) ? frame_words[0] : '0;
+    frames_before = frames_total;
+    bad_before = frames_bad;
+    if (verbose)
+      $display("derand write: rst_lhc_n %0.1f ns after a rising edge%s, %0d words of a frame received", offset,
+               (write_port_busy == last_lhc_rise) ? " in a cycle with a frame word written" : "", frame_words.size());
+    if (write_port_busy == last_lhc_rise) derand_aimed++;
+    pulse_resets(1'b1, 1'b0, 1'b0, 1'b0);
+    if (in_flight !== '0) expect_frame_end(in_flight, frames_before, bad_before);
+    settle_after_lhc_reset();
+    restart_traffic();
+    wait_cycles(1200);
+    derand_cases++;
+  endtask
+
+  task automatic test_derand_write();
+    int errors_before;
+    longint first_cycle;
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    if (write_port_macros != 2)
+      fail($sformatf("derand write: %0d derandomizer macros found to watch, expected 2", write_port_macros));
+    restart_traffic();
+    wait_cycles(1500);
+    write_port_changes = 0;
+    write_port_clears = 0;
+    derand_cases = 0;
+    derand_aimed = 0;
+    write_port_watch = 1'b1;
+    /*verilator unroll_disable*/
+    foreach (derand_offsets[k]) begin
+      derand_case(derand_offsets[k], 1'b1);
+      derand_case(derand_offsets[k], 1'b0);
+    end
+    write_port_watch = 1'b0;
+    accepts_on = 1'b0;
+    cancel_accepts_after(cycle);
+    wait_cycles(700);
+    quiet_lanes();
+    drain(20000);
+    account_epoch(1'b0);
+    $display("derand write: %0d resets, %0d in a cycle with a frame word written, %0d changes between edges, %0d enables cleared between edges; errors %0d; in %0d cycles",
+             derand_cases, derand_aimed, write_port_changes, write_port_clears, errors - errors_before,
+             cycle - first_cycle);
+  endtask
+
+  // the first crossings after a join (Hit readout engine interface, Strip-to-write latency and History marks)
+  // Each case ends with a counter reset that joins lanes after rst_lhc_n, after a lane stop, or after a lane stop
+  // request held through rst_lhc_n. Every lane has WINDOW offset 0 and length 8, crossings 0 to 23 after that
+  // counter reset carry two hits a lane, and three accepts read them, so every record of those crossings is checked
+  // against the model with its crossing number and fine time. The lane's ring holds an assertion on the write of a
+  // crossing's first slot, which must stay silent. Runs with random start states need the simulator's options for a
+  // two-state part of hre_top with a random seed, which a test cannot set itself. Every case follows a reset of its
+  // own after the bench's first one, because in such a run the first reset can leave clock-gated banks at their
+  // start values, which the chip's level-sensitive reset would clear.
+  localparam int RING_CROSSINGS = 24;
+  localparam int RING_HITS = 2;
+
+  localparam int RING_EARLY = 11;
+
+  int ring_joins [10] = '{19, 20, 21, 24, 40, 200, 517, 1200, 1201, 1202};
+  int ring_during [3] = '{-6, -1, 0};
+  int ring_cases = 0;
+  int ring_accepts = 0;
+  int ring_wrong = 0;
+
+  // hits in the two crossings before the counter reset at edge base and in crossings 0 to 23 after it, and accepts
+  // for crossings 0, 8 and 16
+  function automatic void ring_plan(longint base);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < (RING_CROSSINGS + 2) * LANES * RING_HITS; k++)
+      void'(place_hit(k % LANES, base + 1 + PHASES * (k / (LANES * RING_HITS) - 2)));
+    for (int j = 0; j < 3; j++) accept_plan[ring_accept_at(base, j)] = 8 * j;
+  endfunction
+
+  function automatic longint ring_accept_at(longint base, int j);
+    return base + 1 + PHASES * (60 + 4 * j) + j;
+  endfunction
+
+  task automatic ring_check(string label, longint base);
+    int index;
+    ring_cases++;
+    wait_until(ring_accept_at(base, 2) + CHAIN_REACH + CHAIN_TAIL);
+    wait_frames(3000);
+    for (int j = 0; j < 3; j++) begin
+      index = event_at(ring_accept_at(base, j));
+      ring_accepts++;
+      if (index < 0 || !model.accepts[index].received || model.accepts[index].seen_wrong) begin
+        fail($sformatf("ring latency %s: the accept for crossing %0d after the counter reset at cycle %0d has %s", label,
+                       8 * j, base, (index < 0 || !model.accepts[index].received) ? "no frame" : "a wrong frame"));
+        ring_wrong++;
+      end
+    end
+    $display("ring latency %s: counter reset at cycle %0d, 3 accepts checked", label, base);
+  endtask
+
+  task automatic ring_windows();
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) if (!stop_lane_req[lane]) set_window(lane, 0, 8);
+  endtask
+
+  // rst_lhc_n with a counter reset while it is asserted and, unless early is 0, another sampled at the edge early
+  // cycles after the release edge, then the counter reset at joining cycles after that edge; the stop request of lane
+  // stopped is high through the reset
+  task automatic ring_reset(string label, int joining, int early = 0, int stopped = -1, int during = -6);
+    longint asserted;
+    longint released;
+    @(posedge clk_lhc);
+    #(real'($urandom_range(7000)) / 1000.0 + 0.5);
+    asserted = cycle;
+    fork
+      pulse_resets(1'b1, 1'b0, 1'b0, 1'b0);
+      begin
+        wait_cycles(LHC_RESET_CYCLES / 2);
+        bcr_plan[asserted + LHC_RESET_CYCLES + during] = 1'b1;
+        if (early > 0) bcr_plan[asserted + LHC_RESET_CYCLES + early] = 1'b1;
+      end
+    join
+    released = lhc_release_cycle;
+    if (released != asserted + LHC_RESET_CYCLES)
+      fail($sformatf("ring latency %s: rst_lhc_n released in cycle %0d, planned for %0d", label, released,
+                     asserted + LHC_RESET_CYCLES));
+    if (stopped >= 0) model.lane_stop(stopped);
+    // The interface joins no lane at a counter reset less than 8 cycles after the release, and the model follows
+    // it once the lanes are armed. A later early one may join them or not, so no accept comes before the joining
+    // counter reset, after which both give the same marks.
+    if (early > 0 && early < JOIN_NEVER)
+      for (int lane = 0; lane < LANES; lane++) if (lane != stopped) model.lane_arm(lane, released);
+    bcr_plan[released + joining] = 1'b1;
+    ring_plan(released + joining);
+    ring_windows();
+    ring_check(label, released + joining);
+  endtask
+
+  task automatic test_ring_latency();
+    int errors_before;
+    longint first_cycle;
+    longint base;
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    orbit_on = 1'b0;
+    guard_bins = 1;
+    ring_cases = 0;
+    ring_accepts = 0;
+    ring_wrong = 0;
+
+    // the first counter reset after rst_lhc_n
+    /*verilator unroll_disable*/
+    foreach (ring_joins[k]) ring_reset($sformatf("%0d cycles after the release", ring_joins[k]), ring_joins[k]);
+
+    // a second reset soon after the first
+    ring_reset("before a second reset", 30);
+    ring_reset("after a second reset", 19);
+    ring_reset("after a second reset", 1200);
+
+    // a counter reset while rst_lhc_n is asserted, 6, 1 or 0 edges before its release, and another 1 to 11 edges
+    // after the release
+    /*verilator unroll_disable*/
+    for (int k = 0; k < $size(ring_during) * RING_EARLY; k++)
+      ring_reset($sformatf("after counter resets %0d and %0d edges after the release edge", ring_during[k / RING_EARLY],
+                           k % RING_EARLY + 1), 600, k % RING_EARLY + 1, -1, ring_during[k / RING_EARLY]);
+
+    // lane 2 stopped and joined again, the other lanes renumbered
+    stop_lane(2, 1'b0);
+    wait_cycles(200);
+    restart_lane(2);
+    base = cycle + JOIN_SURE + 10;
+    bcr_plan[base] = 1'b1;
+    ring_plan(base);
+    ring_check("lane 2 rejoined", base);
+
+    // a stop request of lane 3 held through rst_lhc_n, the lane joining at a later counter reset
+    stop_lane(3, 1'b0);
+    wait_cycles(50);
+    ring_reset("lane 3 stopped through the reset", 40, 0, 3);
+    restart_lane(3);
+    wait_cycles(40);
+    set_window(3, 0, 8);
+    base = cycle + JOIN_SURE + 19;
+    bcr_plan[base] = 1'b1;
+    ring_plan(base);
+    ring_check("lane 3 joined after the reset", base);
+
+    quiet_lanes();
+    drain(8000);
+    account_epoch(1'b1);
+    $display("ring latency: %0d cases, %0d accepts checked, %0d wrong; errors %0d; in %0d cycles", ring_cases,
+             ring_accepts, ring_wrong, errors - errors_before, cycle - first_cycle);
+  endtask
+
   // settings that a test may leave behind, back to their first values for the next test of a run
   task automatic clear_run_state();
     loss_windows = 0;
@@ -5141,6 +6062,13 @@ module hre_tb;
       "pending_cut": fork test_pending_cut(); join
       "reset_pairs": fork test_reset_pairs(); join
       "incomplete_status": fork test_incomplete_status(); join
+      "coin_latency": fork test_coin_latency(); join
+      "absent_bound": fork test_absent_bound(); join
+      "ro_reset_lost": fork test_ro_reset_lost(); join
+      "axi_lhc_reset": fork test_axi_lhc_reset(); join
+      "divider_reset": fork test_divider_reset(); join
+      "derand_write": fork test_derand_write(); join
+      "ring_latency": fork test_ring_latency(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
