@@ -310,7 +310,8 @@ RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
 own-checks: flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins \
   spare-report tm2-spacing \
   reset-check latency \
-  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains regressions
+  ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains regressions \
+  release-1.7-tests
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
 	mkdir -p $@
@@ -478,21 +479,39 @@ chains-netlist: $(NETLISTS) $(CHECK_SOURCES) | $(RESULTS)
 
 # the tests of the faults mended in release 1.8, on the RTL and the final netlists
 REGRESSION_TESTS ?= coin_latency,absent_bound,ro_reset_lost,axi_lhc_reset,divider_reset,derand_write,ring_latency
+# the derandomizer's write port watch reaches inside the block, so it stays out of the sign-off's bench
+REGRESSION_BENCH := tb/hre_model.sv tb/hre_tb.sv tb/hre_write_port_watch.sv
 REGRESSION_SHOWN := ^coin latency:\|^absent bound:\|^ro reset lost:\|^axi lhc reset:\|^divider reset:\|^derand write:\|^ring latency:\|^BENCH
 
 regressions: regressions-rtl regressions-netlist
 
+# $(call regression_runs,VIEW,FILE_LIST,SIMULATE,RESULTS): each test in a run of its own, up to REGRESSION_JOBS side
+# by side, each passing with exit 0 and the testbench's own pass line
+REGRESSION_JOBS ?= 4
+define regression_runs
+	@echo "release 1.8's regression tests on the $(1)"
+	@for test in $(subst $(comma), ,$(REGRESSION_TESTS)); do echo $$test; done | xargs -P $(REGRESSION_JOBS) -I TEST sh -c \
+	  'timeout $(CHECK_TIMEOUT) $(call $(3),$(2),hre_tb,+test=TEST) > $(4)/regression_TEST.log 2>&1; \
+	   echo $$? > $(4)/regression_TEST.status'
+	@misses=0; \
+	for test in $(subst $(comma), ,$(REGRESSION_TESTS)); do \
+	  log=$(4)/regression_$$test.log; \
+	  grep -h '$(REGRESSION_SHOWN)' $$log | grep -v '^BENCH'; \
+	  if [ "$$(cat $(4)/regression_$$test.status)" = 0 ] && grep -q '^BENCH PASS$$' $$log; then :; \
+	  else echo "FAIL $$test (simulation exit $$(cat $(4)/regression_$$test.status)), see $$log"; misses=$$((misses + 1)); fi; \
+	done; \
+	echo "$$misses of $(words $(subst $(comma), ,$(REGRESSION_TESTS))) regression tests failed on the $(1)"; [ $$misses -eq 0 ]
+endef
+
 regressions-rtl: | $(RTL_RESULTS)
-	@echo "release 1.8's regression tests on the RTL"
 	@$(call simulation_files,$(RTL_RESULTS)/regressions.f,$(CHECK_RTL_hre_top) $(SRAM_MODELS) $(RTL_MODELS) \
-	  tb/hre_model.sv tb/hre_tb.sv)
-	@$(call simulation_run,$(call simulate,$(RTL_RESULTS)/regressions.f,hre_tb,+test=$(REGRESSION_TESTS)),$(RTL_RESULTS)/regressions.log,BENCH PASS,$(REGRESSION_SHOWN))
+	  $(REGRESSION_BENCH))
+	$(call regression_runs,RTL,$(RTL_RESULTS)/regressions.f,simulate,$(RTL_RESULTS))
 
 regressions-netlist: $(NETLISTS) | $(RESULTS)
-	@echo "release 1.8's regression tests on the $(LAYOUT_STAGE) netlists"
 	@$(call simulation_files,$(RESULTS)/regressions.f,$(CELL_MODELS) $(SRAM_MODELS) $(NETLISTS) rtl/hre_pkg.sv \
-	  tb/hre_model.sv tb/hre_tb.sv)
-	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/regressions.f,hre_tb,+test=$(REGRESSION_TESTS)),$(RESULTS)/regressions.log,BENCH PASS,$(REGRESSION_SHOWN))
+	  $(REGRESSION_BENCH))
+	$(call regression_runs,$(LAYOUT_STAGE) netlists,$(RESULTS)/regressions.f,simulate_netlist,$(RESULTS))
 
 # the same tests on release 1.7's RTL, taken from its commit with its patch applied: every test must end in
 # BENCH FAIL with error lines, which are printed
@@ -505,7 +524,7 @@ release-1.7-tests:
 	mkdir -p $(RELEASE_1.7_DIR) $(RELEASE_1.7_RESULTS)
 	git archive $(RELEASE_1.7_COMMIT) rtl eco/rtl.patch | tar -x -C $(RELEASE_1.7_DIR)
 	cd $(RELEASE_1.7_DIR) && patch -p1 --no-backup-if-mismatch < eco/rtl.patch
-	printf '%s\n' $(addprefix $(RELEASE_1.7_DIR)/,$(RTL_hre_top)) $(SRAM_MODELS) $(RTL_MODELS) tb/hre_model.sv tb/hre_tb.sv \
+	printf '%s\n' $(addprefix $(RELEASE_1.7_DIR)/,$(RTL_hre_top)) $(SRAM_MODELS) $(RTL_MODELS) $(REGRESSION_BENCH) \
 	  > $(RELEASE_1.7_RESULTS)/rtl.f
 	@status=0; \
 	for test in $(subst $(comma), ,$(REGRESSION_TESTS)); do \

@@ -1,0 +1,1 @@
+s/^\( *localparam int WRITE_DELAY = \)7;/\18;/
