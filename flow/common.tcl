@@ -82,13 +82,13 @@ proc read_modes {corners} {
 }
 
 # each mode holds the scan controls constant, and repair would leave a held net unbuffered however long it is
-proc repair_design_scan_free {} {
+proc repair_design_scan_free {args} {
   foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en scan_mode}]
   }
   set_mode func
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   set_mode shift
   set_case_analysis 1 [get_ports {scan_en scan_mode}]

@@ -100,6 +100,9 @@ read_extracted eco
 set before [net_pins]
 set kept [cell_names]
 global_route -start_incremental
+if {$eco_slew_margin > 0} {
+  repair_design_scan_free -slew_margin $eco_slew_margin
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 set added [expr {[dict size [cell_names]] - [dict size $kept]}]

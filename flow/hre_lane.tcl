@@ -139,6 +139,8 @@ set decap_share 0.5
 
 # eco on the routed database
 set eco_setup_margin 0.05
+# no slew repair on the routed wires, which the lane's sign-off passes without
+set eco_slew_margin 0
 # the SRAM write inputs set the flat hold, which the block reads again through the lane's view
 set eco_hold_margin 0.05
 

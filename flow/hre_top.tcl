@@ -156,6 +156,9 @@ set eco_shift_delay_step 0.25
 # the balance aimed at; a tree off by less than 0.6 of a step is left as it is
 set eco_shift_tolerance 0.1
 set eco_setup_margin 0.05
+# slew on the routed wires with a margin in percent: the sign-off read 2.565 ns at lane 3's clock gate's test
+# enable, on the scan_mode net from the west edge, against the kit's 2.507 ns, where the flow read it under
+set eco_slew_margin 20
 # flat timing reads the port registers' hold some 0.05 ns below the block's own view
 set eco_hold_margin 0.1
 
