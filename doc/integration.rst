@@ -15,35 +15,25 @@ edge. Ports, registers and protocols are specified in Hit readout engine
 interface, and the floorplan, clocking, scan and power grid are derived in
 Hit readout engine implementation plan.
 
-Release 1.6 has the function of release 1.5 with two faults mended (Hit
-readout engine design review, DR38 and DR46). A crossing that a counter reset
-ends early keeps the true crossing numbers and fine times of its records, and
-a window that a third chained counter reset closes early is flagged
-incomplete in the frame (section Event frames). Release 1.6 is a full mask
-set. Both levels are built again from the RTL, inside release 1.5's outline
-and with its pins in the same order, so the chip's floorplan takes it in
-release 1.5's place. The sign-off of each level checks its ports, pins, pin
-order and outline against a start DEF that holds release 1.5's outline, rows,
-macros and pins, and ``make supply-pins`` checks its supply pins against the
-same start.
-
-Release 1.7 changes two outcomes in the lane, in the metal and via layers of
-release 1.6's layout alone, for a metal mask order: a window whose closing
-slot the stream reads exactly two cycles after the third chained counter
-reset is no longer flagged incomplete, and ``LANE_STATUS`` bit 1 records a
-window closed with the incomplete flag until software writes the register
-(Hit readout engine interface, sections History marks and Registers). The
-new gates and registers are spare cells of release 1.6's islands, so no
-cell moves and the masks below Metal1 and above Metal5 stay as they are;
-``make handoff`` writes a mask change list of each level against release
-1.6's GDS. The top's own layout is release 1.6's. The lane's timing views,
-its netlist with ten more flops in its chains, and its parasitics are new.
+Release 1.8 is a full mask set. It has the function of release 1.7 with
+seven faults mended (Hit readout engine design review, DR67 to DR73): the
+coincidence word across changes of ``COIN_LATENCY``, a window 1,781 crossings
+behind its accept, the count of frames discarded by ``rst_ro_n``, the AXI
+slave during ``rst_lhc_n``, the stop of ``clk_cfg_out`` when both of its
+resets are asserted, and the derandomizer's write port at ``rst_lhc_n``.
+``clk_cfg_out`` restarts one ``clk_lhc`` edge later than in release 1.7
+(section Resets). Both levels are built from the RTL inside release 1.5's
+outline and with its pins in the same order, so the chip's floorplan takes
+it in release 1.7's place. The sign-off of each level checks its ports, pins,
+pin order and outline against a start DEF that holds release 1.5's outline,
+rows, macros and pins, and ``make supply-pins`` checks its supply pins
+against the same start.
 
 The outline, pins and supply straps below are those of the final layouts of
-release 1.4 in its release run R045, which releases 1.5 to 1.7 keep. Other
+release 1.4 in its release run R045, which releases 1.5 to 1.8 keep. Other
 figures named with run R045 were measured on release 1.4's layouts and are
-given as a guide. Release 1.6's layouts are new, and its release run measures
-their timing, clock, power and scan figures again (see run R052).
+given as a guide. Release 1.8's layouts are new, and its release run measures
+their timing, clock, power and scan figures again (run R061).
 
 Outline
 -------
@@ -196,11 +186,11 @@ sampling spread of 0.4 ns within a lane is counted from the block's strip
 pins, so skew between the strips of one layer outside the block adds to it.
 Release 1.6 stands each strip's first sampling stages in a column over its
 pin and clocks them from a branch of their own (Hit readout engine
-implementation plan, section Clocks and modes). In its layouts ``make
-sampling-spread`` measured at most 0.120 ns at the slow corner (lane 3) and
-0.024 ns at the fast corner (lane 0), run R052, which leaves 0.280 ns of the
-specification's 0.4 ns for the skew between the strips of one layer outside
-the block. Release 1.4's layouts had 0.332 ns (run R045).
+implementation plan, section Clocks and modes). In release 1.8's layouts
+``make sampling-spread`` measured at most 0.114 ns at the slow corner (lane 2)
+and 0.038 ns at the fast corner (lane 3), run R061, which leaves 0.286 ns of
+the specification's 0.4 ns for the skew between the strips of one layer
+outside the block. Release 1.4's layouts had 0.332 ns (run R045).
 
 Supplies and power grid
 -----------------------
@@ -340,16 +330,15 @@ which leaves the block from the same mux as the slave's clock ``clk_cfg``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` on release 1.7's layouts in
-its release run R056 (release 1.6's, run R052, differ only in the lanes'
-``clk_lhc`` and ``clk_scan`` figures, as noted below). The check times the top with the four lanes' netlists and extracted wires, from
-each clock pin to the clock pin of every register and SRAM. The wires are
-scaled by 1.11 at the slow corner (1.08 V, 125 C), 1.00 at the typical corner
-(1.20 V, 25 C) and 0.89 at the fast corner (1.32 V, -40 C). Insertion is the
-latest arrival at any register or SRAM. Skew is the spread across the flops of
-the top and all four lanes, without the SRAMs, which may be clocked early or
-late on purpose. The limits are those of Hit readout engine implementation
-plan, section Timing budgets.
+The figures were measured by ``make clock-check`` on release 1.8's layouts in
+its release run R061. The check times the top with the four lanes' netlists
+and extracted wires, from each clock pin to the clock pin of every register
+and SRAM. The wires are scaled by 1.11 at the slow corner (1.08 V, 125 C),
+1.00 at the typical corner (1.20 V, 25 C) and 0.89 at the fast corner (1.32
+V, -40 C). Insertion is the latest arrival at any register or SRAM. Skew is
+the spread across the flops of the top and all four lanes, without the SRAMs,
+which may be clocked early or late on purpose. The limits are those of Hit
+readout engine implementation plan, section Timing budgets.
 
 .. list-table::
    :header-rows: 1
@@ -362,35 +351,31 @@ plan, section Timing budgets.
      - Limit
    * - ``clk_lhc``
      - func
-     - 3.044 ns, 0.283 ns
-     - 1.864 ns, 0.177 ns
-     - 1.185 ns, 0.116 ns
+     - 2.816 ns, 0.365 ns
+     - 1.728 ns, 0.221 ns
+     - 1.114 ns, 0.150 ns
      - 5.1 ns, 0.7 ns
    * - ``clk_ro``
      - func
-     - 1.338 ns, 0.047 ns
-     - 0.816 ns, 0.024 ns
-     - 0.514 ns, 0.012 ns
+     - 1.074 ns, 0.041 ns
+     - 0.663 ns, 0.019 ns
+     - 0.427 ns, 0.007 ns
      - 2.7 ns, 0.5 ns
-   * - ``clk_cfg``, from the ``clk_lhc`` pin``
+   * - ``clk_cfg``, from the ``clk_lhc`` pin
      - func
-     - 2.286 ns, 0.016 ns
-     - 1.405 ns, 0.010 ns
-     - 0.905 ns, 0.008 ns
+     - 3.294 ns, 0.018 ns
+     - 2.028 ns, 0.015 ns
+     - 1.313 ns, 0.013 ns
      - none
    * - ``clk_scan``
      - shift
-     - 4.338 ns, 2.110 ns
-     - 2.619 ns, 1.304 ns
-     - 1.636 ns, 0.839 ns
+     - 3.797 ns, 0.850 ns
+     - 2.305 ns, 0.523 ns
+     - 1.469 ns, 0.341 ns
      - none
 
 The arrival ranges by region are given below for balancing the chip's trees
-against the block. Release 1.7's ten new registers in each lane joined
-existing leaves of the lane's ``clk_lhc`` tree, the eight keep registers the
-latest leaf within 115 um; the lanes' latest arrival rose from 2.953 to
-3.043 ns at the slow corner (release 1.6: lane flops 4 x 3,868, 2.754 to
-2.953 ns slow, 1.067 to 1.174 ns fast).
+against the block.
 
 .. list-table::
    :header-rows: 1
@@ -401,58 +386,57 @@ latest leaf within 115 um; the lanes' latest arrival rose from 2.953 to
      - Typical
      - Fast
    * - ``clk_lhc``
-     - top flops (2,288)
-     - 2.778 to 3.044 ns
-     - 1.698 to 1.850 ns
-     - 1.086 to 1.169 ns
+     - top flops (2,832)
+     - 2.580 to 2.816 ns
+     - 1.590 to 1.728 ns
+     - 1.029 to 1.114 ns
    * - ``clk_lhc``
      - lane flops (4 x 3,878)
-     - 2.761 to 3.043 ns
-     - 1.687 to 1.864 ns
-     - 1.069 to 1.185 ns
+     - 2.452 to 2.672 ns
+     - 1.507 to 1.657 ns
+     - 0.965 to 1.067 ns
    * - ``clk_lhc``
      - SRAM clock pins (19)
-     - 2.776 to 2.923 ns
-     - 1.684 to 1.806 ns
-     - 1.060 to 1.155 ns
+     - 2.489 to 2.738 ns
+     - 1.532 to 1.675 ns
+     - 0.981 to 1.078 ns
    * - ``clk_ro``
-     - top flops (290)
-     - 1.291 to 1.338 ns
-     - 0.792 to 0.816 ns
-     - 0.503 to 0.514 ns
+     - top flops (293)
+     - 1.033 to 1.074 ns
+     - 0.644 to 0.663 ns
+     - 0.420 to 0.427 ns
    * - ``clk_ro``
      - SRAM clock pins (2)
-     - 1.137 to 1.316 ns
-     - 0.690 to 0.803 ns
-     - 0.429 to 0.505 ns
+     - 0.922 to 0.923 ns
+     - 0.570 to 0.571 ns
+     - 0.366 to 0.367 ns
    * - ``clk_cfg``
-     - top flops (192)
-     - 2.269 to 2.286 ns
-     - 1.395 to 1.405 ns
-     - 0.897 to 0.905 ns
+     - top flops (194)
+     - 3.276 to 3.294 ns
+     - 2.014 to 2.028 ns
+     - 1.300 to 1.313 ns
    * - ``clk_scan``
-     - top flops (2,771)
-     - 2.228 to 4.338 ns
-     - 1.315 to 2.605 ns
-     - 0.797 to 1.620 ns
+     - top flops (3,320)
+     - 2.947 to 3.797 ns
+     - 1.781 to 2.305 ns
+     - 1.128 to 1.469 ns
    * - ``clk_scan``
      - lane flops (4 x 3,878)
-     - 3.984 to 4.338 ns
-     - 2.379 to 2.619 ns
-     - 1.517 to 1.636 ns
+     - 3.384 to 3.652 ns
+     - 2.053 to 2.233 ns
+     - 1.319 to 1.421 ns
    * - ``clk_scan``
      - SRAM clock pins (21)
-     - 3.999 to 4.217 ns
-     - 2.371 to 2.561 ns
-     - 1.449 to 1.606 ns
+     - 3.469 to 3.718 ns
+     - 2.109 to 2.251 ns
+     - 1.326 to 1.432 ns
 
 The forwarded clock's rising edge leaves on ``clk_cfg_out`` after the edge of
 its source at the block's pin by the delays below, early and late, as the
-flat timing check (``make flat-timing``, and the read-back of ``make
-handoff`` at the typical corner) reports them in runs R052 and R056, which
-give the same figures. The flat check
-reads the block's constraints, so the figures include the 5% derates, the
-slew of ``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
+flat timing check (``make flat-timing``) reports them in run R061, with the
+late edge at the typical corner from the clock check. The flat check reads
+the block's constraints, so the figures include the 5% derates, the slew of
+``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
 
 .. list-table::
    :header-rows: 1
@@ -464,26 +448,27 @@ slew of ``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
      - Fast
    * - func
      - ``clk_lhc``
-     - 2.177 to 2.471 ns
-     - 1.335 to 1.522 ns
-     - 0.854 to 0.980 ns
+     - 3.081 to 3.486 ns
+     - 2.151 ns, late
+     - 1.217 to 1.392 ns
    * - shift
      - ``clk_scan``
-     - 3.806 to 4.273 ns
-     - 2.322 to 2.614 ns
-     - 1.499 to 1.695 ns
+     - 3.277 to 3.682 ns
+     - not measured
+     - 1.290 to 1.460 ns
 
-At the slow corner the late edge leaves 0.185 ns after the latest ``clk_cfg``
-edge at the slave's flops, 0.117 ns at the typical corner and 0.075 ns at the
+At the slow corner the late edge leaves 0.192 ns after the latest ``clk_cfg``
+edge at the slave's flops, 0.123 ns at the typical corner and 0.079 ns at the
 fast corner.
 
 Each lane's own insertion, from its ``clk_lhc`` pin to its registers, is part
 of the figures above. The lane's Liberty views give it as the minimum and
-maximum clock tree path at the smallest input slew: 1.134 to 1.408 ns at the
-slow corner, 0.706 to 0.873 ns at the typical corner and 0.460 to 0.566 ns at
-the fast corner for release 1.7's lane (release 1.6's, as R056 built them: 1.126 to 1.322, 0.702
-to 0.832 and 0.457 to 0.555 ns). These views were written by the ECO stage's
-views and ``make handoff`` in run R056.
+maximum clock tree path at the smallest input slew. For release 1.7's lane
+they were 1.134 to 1.408 ns at the slow corner, 0.706 to 0.873 ns at the
+typical corner and 0.460 to 0.566 ns at the fast corner (run R056); release
+1.8's lane has its own views (``flow/abstract.tcl``), whose figures were not
+read out for these notes, and its tree reaches its flops at 2.452 to 2.672 ns
+from the block's pin at the slow corner (above).
 
 Port budgets
 ------------
@@ -792,11 +777,10 @@ flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The flow
 stitches each level's chains by location after its first global placement
 and lists every chain with its flops. Release 1.6's new registers are
 stitched with the others, and the spare flops of the islands are in no chain
-until a change uses them. Release 1.7's ten spare registers are stitched into
-the lane's chains by its ECO, eight into chain 0 and two into chain 1, so
-each lane's chains hold 1,942 and 1,936 flops (1,934 each in release 1.6)
-and the lane has 3,878 flops in all. The scan-shift check passes a pattern
-through every chain on the final netlists (run R056). Every clock gate passes ``clk_scan`` while
+until a change uses them. Each lane's two chains hold 1,939 flops (3,878 in
+all, release 1.7's change included), and the top's four chains 830 each. The
+scan-shift check passes a pattern through every chain on the final netlists
+(run R061). Every clock gate passes ``clk_scan`` while
 ``scan_en`` is 1, so the gates leave the chains as they are.
 
 .. list-table::
@@ -1099,17 +1083,14 @@ but not judged, since this chip has no tree of its own.
 Open items
 ----------
 
-Release 1.7's sign-off passed both levels in run R056 (30 checks at the lane
-and 31 at the block, 31 and 32 with ``--release``), and its
-views and two mask change lists were read back (38 of 38). Two items stand on the pending list. Release
-1.7's change spends the window selector's setup margin: seven registers of
-its stream match stage have 0.211 to 0.5 ns at the slow corner (run R058),
-which leaves about 0.2 ns for a further metal change there; the block's
-timing does not depend on that margin. The other is a fault of the sign-off
-command and not of the design: its power check weighs each clock-pin state
-of an SRAM by the product of its enable pins' duties, which puts every SRAM
-low (the ring at 0.715 mW against 2.439 mW from its accesses, runs R052 and
-R056). ``make sram-power`` stands in for those figures.
+Release 1.8's sign-off passed both levels in run R061 (30 checks at the lane
+and 31 at the block). Two items stand on the pending list. One is a fault of
+the sign-off command and not of the design: its power check weighs each
+clock-pin state of an SRAM by the product of its enable pins' duties, which
+puts every SRAM low (the ring at 0.715 mW against 2.439 mW from its accesses,
+runs R052 and R056). ``make sram-power`` stands in for those figures. The
+other is a test of the testbench, ``ring_latency``, which does not fail on
+release 1.7's RTL (run R059); the block's function does not depend on it.
 
 The hand-off views have these known limits.
 
