@@ -1025,7 +1025,8 @@ reset cases and the latency assertion's mutant showed no fault.
        change needs free buffers within a few tens of um of the match
        stage's gates; a respin gives those terms drivers of drive 2.
      - ``make window-slack``, ``make eco-stage-slack`` (R058)
-     - open: ``window_slack`` in the pending list
+     - closed by release 1.8, which synthesizes the change: stream match
+       1.046 ns (R061)
    * - DR67
      - The coincidence pipeline wrote entry ((m - ``COIN_LATENCY``) mod 3564)
        mod 256 in every crossing, a result or none, and kept no record of an
@@ -1115,7 +1116,8 @@ reset cases and the latency assertion's mutant showed no fault.
        reset's load skips, from the first load after each reset.
      - the bench's ``ring_latency``; the case ``ring_latency_late`` must
        fail it
-     - closed
+     - closed; the test does not fail on release 1.7's RTL (R059, the
+       pending list)
    * - DR74
      - Two renumbering counter resets in consecutive cycles, the first in the
        cycle of an accept for a crossing with a stored result (COIN_LATENCY

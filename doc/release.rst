@@ -1,18 +1,167 @@
 Hit readout engine releases
 ===========================
 
+Release 1.8
+-----------
+
+Release 1.8 is a full mask set with the function of release 1.7 and seven
+faults mended. Release 1.7's change, which that release made in the metal
+layers of release 1.6's lane, is now part of the RTL and the testbench, and
+both levels are laid out again from the RTL inside release 1.5's outline,
+with its pins in the same order. Release 1.7 is commit 18b27b2; its patches
+and ECO scripts stay in the tree and run there.
+
+Faults mended
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case at the block's pins
+     - Release 1.7
+     - Release 1.8
+   * - ``COIN_LATENCY`` 61 to 22 across two renumbering counter resets; an
+       accept in crossing 350 for 243, for which no result was sampled in
+       the numbering (DR67)
+     - word 0xA0000230 (crossing 499 of the first numbering), valid
+     - word 0, coincidence-invalid flag set
+   * - ``COIN_LATENCY`` 0 to 50 in crossing 62; an accept in crossing 76 for
+       16 (DR67)
+     - word 0, invalid
+     - the result of crossing 16, valid
+   * - ``COIN_LATENCY`` raised so that a crossing gets two results
+     - the entry written last, or "no result" over a stored one
+     - the result sampled last up to the end of the accept's crossing
+       (Hit readout engine interface, Coincidence results)
+   * - a window 1,781 crossings behind its accept, after the mark, in phase
+       1 or 2 (DR68)
+     - late
+     - absent
+   * - ``rst_ro_n`` 0 to 2 ``clk_ro`` cycles after the last word of a frame
+       sent whole (DR69)
+     - ``LOST_COUNT`` +1 and one lost event in the next header
+     - no change
+   * - ``rst_lhc_n`` alone between ``clk_cfg`` edges with a write or read
+       presented (DR70)
+     - readies high for two edges, the request answered SLVERR
+     - no request taken until the release is complete
+   * - ``rst_lhc_n`` and ``rst_cfg_n`` asserted 7.0 ns into a high phase of
+       ``clk_cfg_out`` (DR71)
+     - high phase cut to 7.0 ns, down to zero width earlier in the phase
+     - the phase ends on its ``clk_lhc`` edge, then low; an assertion in a
+       low phase may be followed by one whole pulse; the restart is at the
+       fourth or fifth ``clk_lhc`` edge after the release, one later
+   * - ``rst_lhc_n`` in the setup and hold window of an edge at which the
+       builder writes a frame word (DR72, found by reading the RTL)
+     - the derandomizer's address and data cleared between edges, a word of
+       the frame being sent may be written
+     - the write enable falls, the address and data hold: the builder's own
+       word or nothing is written
+   * - the ring's latency assertion at legal inputs (DR73)
+     - reported to stop simulations
+     - compares each first slot with the sampling count of its own
+       numbering
+
+Each has a test of the testbench (``make regressions``), which fails on
+release 1.7's RTL but for ``ring_latency`` (run R059, and the pending list).
+The review of the mends found four faults in them before the layout (DR74 to
+DR77), mended, and three by reasoning (DR78 mended, DR79 and DR80 open with
+their reasons). The top gained 512 flops of coincidence numbering tags and
+their logic.
+
+The top's ``[[retimed]]`` entry of the sign-off configuration lists the three
+accept queue flags whose next states the sign-off's register comparison finds
+different, with a reason that says what it is; the equivalence checker's
+proofs of the top's synthesized and final netlists against the RTL, with the
+registers unpaired, run in ``make signoff`` and fail it when they fail.
+
+Sign-off of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_CORES=8`` from a clean clone of commit
+55b794f (run R061) built both levels from their sources, signed off each,
+ran the own checks and the top's two equivalence proofs, in 9,183 s:
+
+::
+
+    SIGNOFF PASS hre_lane: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hre_top: 31 passed; not applicable: rebuilt, faults, record
+    PASS window selector setup slack at the slow corner: every group at 0.5 ns or more
+    PASS sram power: block 59.16 mW (check 48.97 mW) <= 120 mW
+    0 of 7 regression tests failed on the RTL
+    0 of 7 regression tests failed on the final netlists
+    release 1.7 rtl, +test=ring_latency: FAIL not caught (no BENCH FAIL with error lines)
+    top-equiv-synth, top-equiv-final: Verdict: EQUIVALENT (exit 0)
+
+Every own check but ``make release-1.7-tests`` passed, so ``make signoff``
+ended with exit 2. ``make handoff`` wrote every view of both levels and both
+modes and read each one back: 36 of 36. The ``--release`` runs of the
+sign-off command were not run for this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8 (R061)
+     - Release 1.7 (R056)
+   * - setup slack, lane, block, flat (ns)
+     - +0.452, +0.698, +0.587
+     - +0.492, +0.453, +0.075 (flow's timer)
+   * - hold slack, lane, block, flat (ns)
+     - +0.095, +0.129, +0.095
+     - +0.093, +0.121, +0.092
+   * - window selector, stream match (ns)
+     - 1.046
+     - 0.211
+   * - block power, check and joint states (mW)
+     - 48.97, 59.16
+     - 48.35, 58.50
+   * - cells, lane and top
+     - 20,894, 21,953
+     - 20,698, 17,524
+   * - ``clk_lhc`` insertion and skew, slow (ns)
+     - 2.816, 0.365
+     - 3.044, 0.283
+   * - block IR drop
+     - 0.047%
+     - 0.120%
+
+Known limitations of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.7 below hold, but for the window selector's margin, the
+flow's timer on the ECO's paths, the spare legs and the incomplete flag's
+cases that the ECO's mapping brought, and with these additions:
+
+- ``ring_latency`` does not fail on release 1.7's RTL: the inputs at which
+  release 1.7's latency assertion was reported to fire did not make it fire in
+  the runs of R059, so the fault's test does not show the fault, and ``make
+  release-1.7-tests`` fails on it (``release_1_7_ring_latency`` in the
+  pending list).
+- The top's mutants 98 and 100, in the derandomizer's new flush logic,
+  survive: no run of the sign-off's bench resets the read side while the
+  write side flushes with a wrapped committed-frame count (DR75), and the
+  control group stands at the bar of 70%.
+- The AXI readies fall between ``clk_cfg`` edges at the assertion of
+  ``rst_lhc_n`` (DR79), and a fourth read queued across a renumbering counter
+  reset is flagged coincidence-invalid when its SRAM word was written over
+  (DR80).
+- ``clk_cfg_out`` may give one more whole pulse after both of its resets are
+  asserted in a low phase, and restarts one ``clk_lhc`` edge later than in
+  release 1.7.
+
 Release 1.7
 -----------
 
-Release 1.7 is release 1.6 with two changes in the lane, made in the metal
-and via layers alone for the chip's next metal mask order. Every new gate and
-register of the change is a spare cell of release 1.6's islands; no cell is
-added, removed, moved or resized, and no layer below Metal1 changes.
-Release 1.6's RTL, testbench and flow scripts stay as they are, so make
-rebuilds release 1.6's databases; the change is a patch (``eco/``) that make
-applies to copies of the RTL and testbench, and an ECO stage on release
-1.6's routed lane (Hit readout engine implementation plan, section Release
-1.7). Release 1.6 is commit d92cbce.
+Release 1.7 (commit 18b27b2) is release 1.6 with two changes in the lane,
+made in the metal and via layers alone for the chip's next metal mask order.
+Every new gate and register of the change is a spare cell of release 1.6's
+islands; no cell is added, removed, moved or resized, and no layer below
+Metal1 changes. Release 1.6's RTL, testbench and flow scripts stayed as they
+were, so make rebuilt release 1.6's databases; the change was a patch
+(``eco/``) that make applied to copies of the RTL and testbench, and an
+ECO stage on release 1.6's routed lane (Hit readout engine implementation
+plan, section Release 1.7). Release 1.6 is commit d92cbce.
 
 Changes of function
 ~~~~~~~~~~~~~~~~~~~

@@ -98,3 +98,8 @@ R056,243f8aa,hre_lane_eco,release,48,20698,0.492,0.000,,,0.093,0,0,401334,873.60
 R056,243f8aa,hre_top_eco,release,48,17524,0.453,0.000,,,0.121,0,0,309272,3548.64x1406.58,make signoff PASS (31); own checks pass but window-slack (stream match 0.211 ns against 0.5); flat +0.075/+0.092 (flow); block 48.35 mW (58.50 joint states)
 R057,df31479,hre_lane,proof,48,,,,,,,,,,,lane mutants 28 31 104 of release 1.6 proved unseen at the block's pins from a 16-edge reset (abc pdr and smtbmc z3); every control fails; mutant 18 seen within the interface's allowance
 R058,ff7593a,hre_lane_eco,eco trial,48,20698,-0.023,,,,,,0,,873.60x1073.52,window selector margin traced to new legs on drive-1 gates (worst 0.211 ns); taps n and p: worst 0.470 and 0.430 ns but 304 and 302 nets rerouted (goal 300) and a keep register at -0.023 and -0.017 ns (flow)
+R059,557c038,hre_top,simulation,48,,,,,,,,,,,regression tests of the seven faults: six fail on release 1.7's RTL (ring_latency passes there); all seven pass on the mended RTL
+R060,95df9ba,hre_lane,final,48,20894,0.361,0.000,,,0.095,0,0,,873.60x1073.52,trial layouts; Metal3 adjustment 0.35 cleared one-track overflow; window selector 1.046 ns (stream match); sign-off slack +0.452/+0.095
+R060,95df9ba,hre_top,final,48,21953,0.597,0.000,,,0.132,0,0,,3548.64x1406.58,trial layouts; ECO scan clock step 0.25 ns; slew repair with 20% margin mended lane 3 gate SCE slew; sign-off slack +0.698/+0.129; rtl check needs the three accept queue flags under [[retimed]]
+R061,55b794f,hre_lane,release,48,20894,0.452,0.000,,,0.095,0,0,405041,873.60x1073.52,make signoff PASS (30) from a clean clone; frozen against release 1.5 passes; lane 8.71 mW; mutants 90/95
+R061,55b794f,hre_top,release,48,21953,0.698,0.000,,,0.129,0,0,383185,3548.64x1406.58,make signoff PASS (31); own checks pass but release-1.7-tests (ring_latency not caught on release 1.7); both equivalence proofs EQUIVALENT; block 48.97 mW (59.16 joint); handoff 36 of 36

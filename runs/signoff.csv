@@ -2,19 +2,19 @@ name,figure,value
 hre_lane,bench_event_interval_cycles,120
 hre_lane,bench_events_lost,0
 hre_lane,bench_hits_per_event,24
-hre_lane,cell_area_um2,401334
+hre_lane,cell_area_um2,405041
 hre_lane,core_area_um2,920989
 hre_lane,die_area_um2,937827
 hre_lane,excepted_endpoints,576
 hre_lane,exceptions,9
-hre_lane,hold_slack_ns,0.094221
+hre_lane,hold_slack_ns,0.095207
 hre_lane,max_delays_ns,1.5
 hre_lane,period_ns,8.3167
-hre_lane,power_mw,8.66773
-hre_lane,setup_slack_ns,0.5146
-hre_lane,synth_cells,16446
-hre_lane,timed_endpoints,20038
-hre_lane,wire_length_um,988049
+hre_lane,power_mw,8.71296
+hre_lane,setup_slack_ns,0.452366
+hre_lane,synth_cells,16432
+hre_lane,timed_endpoints,20088
+hre_lane,wire_length_um,1.03047e+06
 hre_lane_eco,bench_event_interval_cycles,120
 hre_lane_eco,bench_events_lost,0
 hre_lane_eco,bench_hits_per_event,24
@@ -34,20 +34,20 @@ hre_lane_eco,wire_length_um,1.03719e+06
 hre_top,bench_event_interval_cycles,120
 hre_top,bench_events_lost,0
 hre_top,bench_hits_per_event,24
-hre_top,cell_area_um2,309272
+hre_top,cell_area_um2,383185
 hre_top,core_area_um2,4.9497e+06
 hre_top,die_area_um2,4.99145e+06
 hre_top,die_aspect,2.52289
-hre_top,excepted_endpoints,1674
+hre_top,excepted_endpoints,1680
 hre_top,exceptions,20
-hre_top,hold_slack_ns,0.121407
+hre_top,hold_slack_ns,0.12853
 hre_top,max_delays_ns,14.5
 hre_top,period_ns,8.3167
-hre_top,power_mw,47.983
-hre_top,setup_slack_ns,0.453248
-hre_top,synth_cells,11493
-hre_top,timed_endpoints,10072
-hre_top,wire_length_um,1.455e+06
+hre_top,power_mw,48.9698
+hre_top,setup_slack_ns,0.697762
+hre_top,synth_cells,15435
+hre_top,timed_endpoints,11653
+hre_top,wire_length_um,1.67289e+06
 hre_top_eco,bench_event_interval_cycles,120
 hre_top_eco,bench_events_lost,0
 hre_top_eco,bench_hits_per_event,24
