@@ -1674,6 +1674,14 @@ The project's own checks cover what the sign-off command does not measure.
        top's layout.
    * - ``make tm2-spacing``
      - TopMetal2 spacing (TM2.bR) on the final layout.
+   * - ``make regressions``
+     - The bench's runs ``coin_latency``, ``absent_bound``, ``ro_reset_lost``,
+       ``axi_lhc_reset``, ``divider_reset``, ``derand_write`` and
+       ``ring_latency`` (release 1.8's faults) on the RTL and the netlists,
+       one test a run. ``derand_write`` watches the derandomizer macros'
+       write pins through a bind that only these runs compile.
+   * - ``make release-1.7-tests``
+     - The same runs on release 1.7's RTL, each of which must fail.
 
 Clock-path slew at the clock pins is judged by the sign-off command's clock
 check, so the project has no check of its own for it.

@@ -45,7 +45,10 @@ other own check and both proofs passed (EQUIVALENT). `make handoff` then
 wrote every view of both levels and both modes and read each one back (36 of
 36). The `--release` runs of the sign-off command were not run for release
 1.8: they were started after the hand-off and stopped before they ended, for
-want of time in the session.
+want of time. The build and sign-off inputs are those of commit 55b794f;
+later commits add run records, documents and the pictures, and move one case
+of release 1.7's ECO out of CI's list of bad-input cases (5539c85), which the
+rehearsal below needed.
 
 `signoff/pending` holds two rows. `sram_power` stays a `tool:` row: the
 sign-off's power check weighs an SRAM's clock-pin states as if pins on one net
