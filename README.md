@@ -144,8 +144,8 @@ Open:
   in R053 (flat setup in the configuration bridge, block IR drop above lane
   2, `clk_lhc` insertion at the clock mux) were not judged again against
   release 1.6's layout.
-- CI time: @@CITIME@@ against release 1.7's 2,072 s (section Building and
-  testing).
+- CI time: 2,510 s in the clean-clone rehearsal of 5539c85, against release
+  1.7's 2,072 s and the aim of 20 minutes (section Building and testing).
 
 ## Targets and measured results
 
@@ -245,5 +245,12 @@ synchronizer bits. The own checks on the final layouts, the regression tests,
 the whole sign-off, the hand-off and the mutant proofs are not in CI; they run
 in `make signoff` (R061) and `make mutant-proofs` (R057).
 
-@@CIRUNS@@
+From a clean checkout with an empty `HOME`, CI passed at 5539c85 in 2,510 s,
+with its 57 bad-input cases failing as they should, both sign-off runs
+passing (lane: mutants 90% and 95%; block 86.7% and 70%) and the late
+synchronizer seeds passing. That is over release 1.7's 2,072 s and the aim of
+20 minutes; nothing was moved out of CI to win time. The rehearsal before it,
+at 3ebfb91, ran beside the release run and took 2,858 s, and failed on one
+case of release 1.7's ECO (`spare_report_open_input`), which 5539c85 moved
+to `tests/cases/eco/`.
 
