@@ -324,8 +324,9 @@ Clocks
 Every clock root in the block passes a clock mux that selects ``clk_scan``
 when ``scan_mode`` is 1. The AXI4-Lite master must run on ``clk_cfg_out``,
 which leaves the block from the same mux as the slave's clock ``clk_cfg``.
-``clk_cfg_out`` stops with ``clk_lhc``, and it is held low while
-``rst_lhc_n`` and ``rst_cfg_n`` are both asserted.
+``clk_cfg_out`` stops with ``clk_lhc``, and it stops low, after whole
+pulses, while ``rst_lhc_n`` and ``rst_cfg_n`` are both asserted (section
+Resets).
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -667,9 +668,10 @@ readout engine interface, section Stop and restart.
      - at least 64 ``clk_lhc`` cycles
      - at least 4 ``clk_lhc`` cycles
      - The frame in progress is closed with the partial flag and committed.
-       No accept is admitted until the request falls, and frames are flagged
-       unaligned until the first counter reset sampled at least 3 cycles
-       after the request falls. A counter reset sampled less than 11
+       No accept is admitted until the request falls. A counter reset
+       sampled while the request is high, or less than 1 cycle after it
+       falls, leaves frames flagged unaligned, and the first one sampled at
+       least 2 cycles after the fall ends the flag. A counter reset sampled less than 11
        ``clk_lhc`` cycles after the fall joins no lane, and the lanes rejoin
        at the first one sampled at least 12 cycles after it.
        ``clk_cfg_out`` stops with ``clk_lhc``.

@@ -813,8 +813,9 @@ lowers it after the clock runs again.
      - at least 4 ``clk_lhc`` cycles
      - The frame in progress is closed with the partial flag, its trailer and
        its word count, and committed. No accept is admitted until the request
-       falls. Frames are flagged unaligned until the first counter reset
-       sampled at least 3 cycles after the request falls.
+       falls. A counter reset sampled while the request is high, or less
+       than 1 cycle after it falls, leaves frames flagged unaligned, and the
+       first one sampled at least 2 cycles after the fall ends the flag.
    * - ``stop_ro_req``
      - at least 16 ``clk_ro`` cycles
      - at least 4 ``clk_ro`` cycles
