@@ -166,6 +166,11 @@ not run static timing, gate-level simulation, equivalence or the sign-off
 command. The sweep's distances, the absent bound, the derandomizer's other
 reset cases and the latency assertion's mutant showed no fault.
 
+DR81 is a fault of release 1.8 that a case at the block's pins showed, and
+its cause also gave DR80. Release 1.9 mends both in the RTL and lays the top
+out again, and the test fails on release 1.8's RTL (``make
+release-1.8-tests``).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 32 18 6
@@ -1194,8 +1199,29 @@ reset cases and the latency assertion's mutant showed no fault.
        queued), and its frame then shows the coincidence-invalid flag, since
        the entry's numbering no longer matches.
      - low
-     - None in this release: a frame is flagged, never given another
-       crossing's word, and it takes three or more reads queued at a
-       renumbering counter reset.
-     - by reasoning
-     - open
+     - Mended with DR81 in release 1.9: entries follow a crossing count that
+       counter resets do not reset, so no result of the new numbering lands
+       on the entry of a crossing before it that a queued read takes.
+     - by reasoning; the bench's ``coin_queue``
+     - closed
+   * - DR81
+     - Six accepts in consecutive cycles (phases 0 to 2 of crossings 294 and
+       295, ``COIN_LATENCY`` 0), the sixth for crossing 256, and a
+       renumbering counter reset in phase 0 of crossing 296: the sixth read
+       issued after the write of crossing 0 of the new numbering to entry 0,
+       and its frame came out with word 0 and the invalid flag where the
+       result of crossing 256 was due. Any write between the end of an
+       accept's crossing and the issue of its queued read had the same
+       effect, also a second result for the crossing after a raised
+       ``COIN_LATENCY``, and three renumbering counter resets cleared the
+       entries of a read still queued.
+     - high
+     - Entries follow a crossing count that counter resets do not reset, and
+       the entry 16 ahead is cleared at the end of every crossing. In the
+       cycle before each write cycle, the entry about to be written is read
+       once for every queued read of an ended crossing that takes it, and
+       those reads are answered from a copy kept in the queue.
+     - the bench's ``coin_queue``, which fails on release 1.8's RTL
+       (``make release-1.8-tests``); simulation assertions that no entry is
+       written or cleared under a queued read without a copy
+     - closed

@@ -383,15 +383,17 @@ Coincidence results
 ~~~~~~~~~~~~~~~~~~~
 
 A coincidence result sampled with ``coin_valid`` in crossing *m* belongs to
-crossing (m - ``COIN_LATENCY``) mod 3564. It is stored in the 256-entry
-coincidence pipeline at that crossing's number modulo 256, in phase 0 of
-crossing m+1. An accept sampled in crossing *a* for crossing B reads it when
-d = (a - B) mod 3564 lies from ``COIN_LATENCY`` to 200, B is at or after the
-top's history mark, and a result for B was sampled. Otherwise the frame's
-coincidence word is 0 and its coincidence-invalid flag is set.
-``COIN_LATENCY`` may be written at any time. When a change of it gives
-crossing B two results, the accept reads the one sampled last up to the end of
-its own crossing.
+crossing (m - ``COIN_LATENCY``) mod 3564. It is stored in phase 0 of crossing
+m+1 in the 256-entry coincidence pipeline, which holds the last 256 crossings
+counted across counter resets. An accept sampled in crossing *a* for crossing
+B reads it when d = (a - B) mod 3564 lies from ``COIN_LATENCY`` to 200, B is
+at or after the top's history mark, and a result for B was sampled. Otherwise
+the frame's coincidence word is 0 and its coincidence-invalid flag is set.
+
+The accept reads the pipeline as it stood at the end of its own crossing,
+whatever is written later. ``COIN_LATENCY`` may be written at any time. When a
+change of it gives crossing B two results, the accept reads the one sampled
+last up to the end of its own crossing.
 
 History marks
 ~~~~~~~~~~~~~

@@ -380,21 +380,29 @@ reserved words of the record store (8 x 24 = 192 of 256), so a lane never
 refuses an admitted accept and every lane keeps the same events.
 
 The coincidence result sampled in crossing *m* is written in phase 0 of
-crossing *m*\ +1 at entry ((m - ``COIN_LATENCY``) mod 3564) mod 256, with its
-valid bit set. A crossing without a result writes nothing, so a change of
-``COIN_LATENCY`` neither skips nor overwrites an entry that an accept can
-still read. In each crossing *m* the entry of crossing *m*\ +16 is cleared: no
-result belongs to it yet, since a result belongs to a crossing at or before
-its own, and no accept reads it any more, since entries of one number lie
-256 crossings apart, and 236 at the orbit wrap (3,564 - 13 x 256), while a
-read reaches back at most 200 crossings and waits at most a few crossings in
-the read queue. Each entry keeps the numbering that it was written in,
-modulo 4. A counter reset that renumbers the crossings or sets the mark steps
-the numbering, and clears the entries of the numbering three back, so the
-reads still queued from the two before find theirs.
-An accept reads an entry only of its own numbering, so an accept in the cycle
-of such a counter reset still reads the results before it, and no accept
-reads a result of an older numbering.
+crossing *m*\ +1, with its valid bit set, at the entry of crossing *m* -
+``COIN_LATENCY``. Entries follow a count of crossings that counter resets do
+not reset, modulo 256, and an accept finds its entry from its distance *d*
+back from its own crossing. The history mark keeps every readable crossing in
+the accept's own numbering, so a renumbering puts no new crossing on the entry
+of a crossing that a queued read still takes. A crossing without a result
+writes nothing. At the end of each crossing *m*, cut short or not, the entry
+of crossing *m*\ +16 is cleared: no result belongs to it yet, since a result
+belongs to a crossing at or before its own, and no accept reads it any more,
+since it is 240 crossings behind, a read reaches back at most 200 crossings
+and a read waits at most a few crossings in the read queue.
+
+A read waits until its accept's crossing has ended, and the reads take the
+SRAM one per cycle in order, never in the write cycle, so a burst of accepts
+leaves reads queued for a few crossings. A write in that time can still reach
+the entry of a queued read when ``COIN_LATENCY`` is raised after its accept,
+since the crossing then gets a second result. In the cycle before each write cycle, the entry about
+to be written is therefore read once for every queued read that takes it and
+whose crossing has ended. Its word and valid bit are kept beside each such
+read, which is answered from the copy. The copies and their read stage take
+about 360 flops, and the numbering tags that they replace took 512. Every read thus returns what its entry held at the end of its
+accept's crossing, and simulation assertions check that no entry is written
+or cleared under a queued read without a copy.
 
 Derandomizer crossing
 ---------------------
