@@ -60,7 +60,7 @@ SHIP_hre_top := $(SHIP_TOP)
 SHIP_CONFIG_hre_lane := hre_lane
 SHIP_CONFIG_hre_top := hre_top
 SOURCES :=
-RELEASE := 1.8
+RELEASE := 1.9
 
 # layout stages
 -include flow/layout.mk
@@ -305,13 +305,13 @@ RTL_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v
   reset-check \
   reset-check-rtl reset-check-netlist latency latency-rtl latency-netlist ring-stale ring-stale-rtl ring-stale-netlist \
   scan-shift stop-restart-netlist sync-delay sram-power rate-saturation chains chains-rtl chains-netlist antenna-strict \
-  regressions regressions-rtl regressions-netlist release-1.7-tests
+  regressions regressions-rtl regressions-netlist release-1.7-tests release-1.8-tests
 
 own-checks: flat-timing clock-check sampling-spread sampling-parts window-slack reset-release check-channels supply-pins \
   spare-report tm2-spacing \
   reset-check latency \
   ring-stale scan-shift stop-restart stop-restart-netlist sync-delay sram-power rate-saturation chains regressions \
-  release-1.7-tests
+  release-1.7-tests release-1.8-tests
 
 $(sort $(CHECKS) $(RESULTS) $(RTL_RESULTS)):
 	mkdir -p $@
@@ -477,11 +477,13 @@ chains-netlist: $(NETLISTS) $(CHECK_SOURCES) | $(RESULTS)
 	  $(SOURCES)tb/hre_model.sv $(SOURCES)tb/hre_tb.sv)
 	@$(call simulation_run,$(call simulate_netlist,$(RESULTS)/chains.f,hre_tb,+test=$(CHAINS_TESTS)),$(RESULTS)/chains.log,BENCH PASS,$(CHAINS_SHOWN))
 
-# the tests of the faults mended in release 1.8, on the RTL and the final netlists
-REGRESSION_TESTS ?= coin_latency,absent_bound,ro_reset_lost,axi_lhc_reset,divider_reset,derand_write,ring_latency
+# the tests of the faults mended in releases 1.8 and 1.9, on the RTL and the final netlists
+RELEASE_1.7_TESTS := coin_latency,absent_bound,ro_reset_lost,axi_lhc_reset,divider_reset,derand_write,ring_latency
+RELEASE_1.8_TESTS := coin_queue
+REGRESSION_TESTS ?= $(RELEASE_1.7_TESTS),$(RELEASE_1.8_TESTS)
 # the derandomizer's write port watch reaches inside the block, so it stays out of the sign-off's bench
 REGRESSION_BENCH := tb/hre_model.sv tb/hre_tb.sv tb/hre_write_port_watch.sv
-REGRESSION_SHOWN := ^coin latency:\|^absent bound:\|^ro reset lost:\|^axi lhc reset:\|^divider reset:\|^derand write:\|^ring latency:\|^BENCH
+REGRESSION_SHOWN := ^coin latency:\|^coin queue:\|^coin queue d:\|^absent bound:\|^ro reset lost:\|^axi lhc reset:\|^divider reset:\|^derand write:\|^ring latency:\|^BENCH
 
 regressions: regressions-rtl regressions-netlist
 
@@ -489,7 +491,7 @@ regressions: regressions-rtl regressions-netlist
 # by side, each passing with exit 0 and the testbench's own pass line
 REGRESSION_JOBS ?= 4
 define regression_runs
-	@echo "release 1.8's regression tests on the $(1)"
+	@echo "regression tests on the $(1)"
 	@for test in $(subst $(comma), ,$(REGRESSION_TESTS)); do echo $$test; done | xargs -P $(REGRESSION_JOBS) -I TEST sh -c \
 	  'timeout $(CHECK_TIMEOUT) $(call $(3),$(2),hre_tb,+test=TEST) > $(4)/regression_TEST.log 2>&1; \
 	   echo $$? > $(4)/regression_TEST.status'
@@ -513,33 +515,41 @@ regressions-netlist: $(NETLISTS) | $(RESULTS)
 	  $(REGRESSION_BENCH))
 	$(call regression_runs,$(LAYOUT_STAGE) netlists,$(RESULTS)/regressions.f,simulate_netlist,$(RESULTS))
 
-# the same tests on release 1.7's RTL, taken from its commit with its patch applied: every test must end in
-# BENCH FAIL with error lines, which are printed
-RELEASE_1.7_COMMIT := 18b27b2
-RELEASE_1.7_DIR := $(BUILD)/release_1.7
-RELEASE_1.7_RESULTS := $(BUILD)/checks/release_1.7
-
-release-1.7-tests:
-	rm -rf $(RELEASE_1.7_DIR) $(RELEASE_1.7_RESULTS)
-	mkdir -p $(RELEASE_1.7_DIR) $(RELEASE_1.7_RESULTS)
-	git archive $(RELEASE_1.7_COMMIT) rtl eco/rtl.patch | tar -x -C $(RELEASE_1.7_DIR)
-	cd $(RELEASE_1.7_DIR) && patch -p1 --no-backup-if-mismatch < eco/rtl.patch
-	printf '%s\n' $(addprefix $(RELEASE_1.7_DIR)/,$(RTL_hre_top)) $(SRAM_MODELS) $(RTL_MODELS) $(REGRESSION_BENCH) \
-	  > $(RELEASE_1.7_RESULTS)/rtl.f
+# the tests of a release's faults on the RTL of that release, taken from its commit with its patch applied where
+# it has one: every test must end in BENCH FAIL, or in a failed assertion with a nonzero exit, with error lines,
+# which are printed
+# $(call earlier_release_tests,RELEASE,COMMIT,PATCH,TESTS)
+define earlier_release_tests
+	rm -rf $(BUILD)/release_$(1) $(BUILD)/checks/release_$(1)
+	mkdir -p $(BUILD)/release_$(1) $(BUILD)/checks/release_$(1)
+	git archive $(2) rtl $(3) | tar -x -C $(BUILD)/release_$(1)
+	$(if $(3),cd $(BUILD)/release_$(1) && patch -p1 --no-backup-if-mismatch < $(3))
+	printf '%s\n' $(addprefix $(BUILD)/release_$(1)/,$(RTL_hre_top)) $(SRAM_MODELS) $(RTL_MODELS) $(REGRESSION_BENCH) \
+	  > $(BUILD)/checks/release_$(1)/rtl.f
 	@status=0; \
-	for test in $(subst $(comma), ,$(REGRESSION_TESTS)); do \
-	  log=$(RELEASE_1.7_RESULTS)/rtl-$$test.log; \
-	  timeout $(CHECK_TIMEOUT) $(call simulate,$(RELEASE_1.7_RESULTS)/rtl.f,hre_tb,+test=$$test) > $$log 2>&1; \
-	  echo "release 1.7 rtl, +test=$$test:"; \
+	for test in $(subst $(comma), ,$(4)); do \
+	  log=$(BUILD)/checks/release_$(1)/rtl-$$test.log; \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,$(BUILD)/checks/release_$(1)/rtl.f,hre_tb,+test=$$test) > $$log 2>&1; \
+	  exit_status=$$?; \
+	  echo "release $(1) rtl, +test=$$test:"; \
 	  grep -h '$(REGRESSION_SHOWN)' $$log; \
 	  grep '^ERROR' $$log | head -4; \
-	  if grep -q '^BENCH FAIL' $$log && grep -q '^ERROR' $$log; then \
-	    echo "caught"; \
+	  if grep -q '^ERROR' $$log && { grep -q '^BENCH FAIL' $$log \
+	       || { [ $$exit_status -ne 0 ] && grep -q '^BENCH PASS$$' $$log; }; }; then \
+	    echo "caught (simulation exit $$exit_status)"; \
 	  else \
-	    echo "FAIL not caught (no BENCH FAIL with error lines), see $$log"; status=1; \
+	    echo "FAIL not caught (no BENCH FAIL or failed assertion with error lines, simulation exit $$exit_status), see $$log"; \
+	    status=1; \
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+release-1.7-tests:
+	$(call earlier_release_tests,1.7,18b27b2,eco/rtl.patch,$(RELEASE_1.7_TESTS))
+
+release-1.8-tests:
+	$(call earlier_release_tests,1.8,55b794f,,$(RELEASE_1.8_TESTS))
 
 # the kit's antenna deck made stricter, so that a diode counts only where it joins on the same layer, on the
 # lane's GDS that ships; no diode can be added to a change in the metal layers

@@ -1121,8 +1121,8 @@ release-1.8-tests``).
        reset's load skips, from the first load after each reset.
      - the bench's ``ring_latency``; the case ``ring_latency_late`` must
        fail it
-     - closed; the test does not fail on release 1.7's RTL (R059, the
-       pending list)
+     - closed; the test fails on release 1.7's RTL with lane 2 stopped
+       through a ``rst_lhc_n`` and joined after it (R062)
    * - DR74
      - Two renumbering counter resets in consecutive cycles, the first in the
        cycle of an accept for a crossing with a stored result (COIN_LATENCY

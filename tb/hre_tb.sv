@@ -829,6 +829,22 @@ module hre_tb;
   logic [31:0] last_header;
   logic [31:0] kept_frames [int][$];
 
+  // accepts, by cycle, that a write of COIN_LATENCY in flight may reach with any of these values
+  int coin_latency_either [longint][$];
+
+  // The cycle at which a write of COIN_LATENCY takes effect is left open, so the accept takes the value of those
+  // allowed that gives the word seen, and keeps the model's own when none does.
+  function automatic void coin_latency_pick(accept_info accept, logic [31:0] words[$]);
+    int own;
+    logic [31:0] word;
+    own = accept.coin_latency;
+    for (int k = 0; k < coin_latency_either[accept.cycle].size(); k++) begin
+      accept.coin_latency = coin_latency_either[accept.cycle][k];
+      if (model.coin_invalid(accept, word) === words[1][7] && word === words[3]) return;
+    end
+    accept.coin_latency = own;
+  endfunction
+
   function automatic string lane_text(lane_outcome outcome);
     return $sformatf("absent %0d late %0d incomplete %0d overflow %0d count %0d", outcome.absent, outcome.late,
                      outcome.incomplete, outcome.overflow, outcome.records.size());
@@ -951,6 +967,7 @@ module hre_tb;
       chosen[lane] = options[(matched < 0) ? 0 : matched];
     end
 
+    if (counts_known && coin_latency_either.exists(accept.cycle)) coin_latency_pick(accept, words);
     unaligned_flag = model.unaligned(accept);
     if (accept.unaligned_either && flags_known) unaligned_flag = words[1][6];
     model.frame(accept, lost, unaligned_flag, chosen, expected);
@@ -5134,7 +5151,7 @@ module hre_tb;
                      cycle, at));
   endtask
 
-  task automatic coin_verify(string label);
+  task automatic coin_verify(string label, string test = "coin latency");
     int index;
     logic [31:0] words [$];
     longint last;
@@ -5145,16 +5162,16 @@ module hre_tb;
     foreach (coin_checks[k]) begin
       index = event_at(coin_checks[k]);
       if (index < 0 || !kept_frames.exists(index)) begin
-        fail($sformatf("coin latency %s, %s: the accept at cycle %0d has no frame", label, coin_labels[k],
+        fail($sformatf("%s %s, %s: the accept at cycle %0d has no frame", test, label, coin_labels[k],
                        coin_checks[k]));
         coin_wrong++;
         continue;
       end
       words = kept_frames[index];
-      $display("coin latency %s, %s: word %h invalid %0d, expected %h invalid %0d", label, coin_labels[k], words[3],
+      $display("%s %s, %s: word %h invalid %0d, expected %h invalid %0d", test, label, coin_labels[k], words[3],
                words[1][7], coin_word_expected[k], coin_invalid_expected[k]);
       if (words[1][7] !== coin_invalid_expected[k] || words[3] !== coin_word_expected[k]) begin
-        fail($sformatf("coin latency %s, %s: coincidence word %h invalid %0d, expected %h invalid %0d", label,
+        fail($sformatf("%s %s, %s: coincidence word %h invalid %0d, expected %h invalid %0d", test, label,
                        coin_labels[k], words[3], words[1][7], coin_word_expected[k], coin_invalid_expected[k]));
         coin_wrong++;
       end
@@ -5309,6 +5326,212 @@ module hre_tb;
     drain(8000);
     account_epoch(1'b1);
     $display("coin latency: %0d cases, %0d accepts wrong; errors %0d; in %0d cycles", coin_cases, coin_wrong,
+             errors - errors_before, cycle - first_cycle);
+  endtask
+
+  // coincidence reads of accepts in consecutive cycles (Hit readout engine interface, Coincidence results)
+  // These accepts come closer than the one per crossing that the interface allows (Block ports), so that their reads
+  // stay queued after their crossings have ended. Every lane is stopped, so the frames carry no windows.
+  localparam int QUEUE_LAST = 295;
+
+  // the k-th of count accepts in consecutive cycles, the last in phase 2 of crossing QUEUE_LAST
+  function automatic longint queue_accept_at(longint reset, int count, int k);
+    return after_reset(reset, QUEUE_LAST, 2) - (count - 1 - k);
+  endfunction
+
+  function automatic string queue_label(longint reset, longint at, int bcid);
+    return $sformatf("crossing %0d phase %0d for %0d", (at - reset - 1) / PHASES, (at - reset - 1) % PHASES, bcid);
+  endfunction
+
+  // a: count accepts, the last for crossing 256 and the others for 250, then a renumbering counter reset in phase 0
+  // of crossing 296 and a result for crossing 0 of the new numbering, whose number is that of 256 modulo 256
+  task automatic queue_case_burst(longint reset, int count);
+    longint renumbering;
+    longint at;
+    int bcid;
+    renumbering = after_reset(reset, QUEUE_LAST + 1, 0);
+    for (int m = 45; m <= QUEUE_LAST; m++) coin_plan[after_reset(reset, m, 0)] = 32'hD000_0000 + m;
+    bcr_plan[renumbering] = 1'b1;
+    coin_plan[after_reset(renumbering, 0, 0)] = 32'hE000_0000;
+    for (int k = 0; k < count; k++) begin
+      at = queue_accept_at(reset, count, k);
+      bcid = (k == count - 1) ? 256 : 250;
+      coin_accept(queue_label(reset, at, bcid), at, bcid, 1'b0, 32'hD000_0000 + bcid);
+    end
+    coin_latency_from(reset - PHASES * 20, 0);
+    coin_verify($sformatf("a, %0d accepts", count), "coin queue");
+  endtask
+
+  // b: COIN_LATENCY raised from 0 to 40 by a write accepted after the last of eight accepts has ended its crossing.
+  // Crossings 256 and 257 then get results sampled in crossings 296 and 297. Crossing 257 had none before, so its
+  // accepts find no result, and those for 256 read its first one. The write may take effect in any cycle after its
+  // acceptance without changing these outcomes.
+  task automatic queue_case_raised(longint reset);
+    longint ended;
+    longint at;
+    int bcid;
+    ended = after_reset(reset, QUEUE_LAST + 1, 0);
+    for (int m = 45; m <= QUEUE_LAST; m++) if (m != 257) coin_plan[after_reset(reset, m, 0)] = 32'hC100_0000 + m;
+    for (int m = QUEUE_LAST + 1; m < QUEUE_LAST + 10; m++) coin_plan[after_reset(reset, m, 0)] = 32'hC200_0000 + m;
+    for (int k = 0; k < 8; k++) begin
+      at = queue_accept_at(reset, 8, k);
+      bcid = 256 + k % 2;
+      coin_accept(queue_label(reset, at, bcid), at, bcid, bcid == 257, 32'hC100_0000 + bcid);
+    end
+    coin_latency_from(reset - PHASES * 20, 0);
+    coin_latency_from(ended, 40);
+    if (axi_write_lhc < ended)
+      fail($sformatf("coin queue b: the write of COIN_LATENCY was accepted in cycle %0d, before the end of crossing %0d",
+                     axi_write_lhc, QUEUE_LAST));
+    $display("coin queue b: COIN_LATENCY = 40 accepted in crossing %0d phase %0d, answered in crossing %0d phase %0d",
+             (axi_write_lhc - reset - 1) / PHASES, (axi_write_lhc - reset - 1) % PHASES, (cycle - reset - 1) / PHASES,
+             (cycle - reset - 1) % PHASES);
+    coin_verify("b", "coin queue");
+  endtask
+
+  // c: eight accepts for crossings 250 to 253 and 256 to 259, renumbering counter resets in resets consecutive
+  // cycles from phase 0 of crossing 296, and results for crossings 0 to 3 of the last numbering, whose numbers are
+  // those of 256 to 259 modulo 256
+  task automatic queue_case_chain(longint reset, int resets);
+    longint last;
+    longint at;
+    int bcid;
+    last = after_reset(reset, QUEUE_LAST + 1, 0) + resets - 1;
+    for (int m = 45; m <= QUEUE_LAST; m++) coin_plan[after_reset(reset, m, 0)] = 32'hD100_0000 + m;
+    for (int r = 0; r < resets; r++) bcr_plan[last - r] = 1'b1;
+    for (int n = 0; n < 4; n++) coin_plan[after_reset(last, n, 0)] = 32'hE100_0000 + n;
+    for (int k = 0; k < 8; k++) begin
+      at = queue_accept_at(reset, 8, k);
+      bcid = (k < 4) ? 250 + k : 252 + k;
+      coin_accept(queue_label(reset, at, bcid), at, bcid, 1'b0, 32'hD100_0000 + bcid);
+    end
+    coin_latency_from(reset - PHASES * 20, 0);
+    coin_verify($sformatf("c, %0d counter resets", resets), "coin queue");
+  endtask
+
+  // d: COIN_LATENCY raised from 0 to QUEUE_RAISED by a write started lead cycles before the last of eight accepts
+  // for crossings 256 to 258. Under the new latency the result sampled in crossing 296 is a second one for 256, and
+  // it is written while the reads of the last two accepts, both for 256, are still queued. The write takes effect
+  // in a cycle that the interface leaves open, so each accept reads either the result sampled in its crossing B
+  // or, with the new latency already in force, none, but never one sampled after its own crossing.
+  localparam int QUEUE_RAISED = 40;
+
+  int queue_first = 0;
+  int queue_invalid = 0;
+
+  task automatic queue_case_late_write(longint reset, int lead);
+    longint accepts [$];
+    int bcids [$];
+    longint last;
+    logic [31:0] words [$];
+    logic [31:0] word;
+    int index;
+    int first;
+    int invalid;
+    string label;
+    longint taken;
+    last = queue_accept_at(reset, 8, 7);
+    for (int m = 45; m <= QUEUE_LAST + 10; m++)
+      coin_plan[after_reset(reset, m, 0)] = (m <= QUEUE_LAST ? 32'hC100_0000 : 32'hC200_0000) + m;
+    for (int k = 0; k < 8; k++) begin
+      accepts.push_back(queue_accept_at(reset, 8, k));
+      bcids.push_back(QUEUE_LAST + 1 - QUEUE_RAISED + ((k == 1 || k == 4) ? 1 : (k == 3) ? 2 : 0));
+      accept_plan[accepts[k]] = bcids[k];
+      coin_latency_either[accepts[k]] = {0, QUEUE_RAISED};
+    end
+    coin_latency_from(reset - PHASES * 20, 0);
+    coin_latency_from(last - lead, QUEUE_RAISED);
+    taken = last - axi_write_lhc;
+
+    wait_until(last + CHAIN_REACH + CHAIN_TAIL);
+    wait_frames(4000);
+    first = 0;
+    invalid = 0;
+    foreach (accepts[k]) begin
+      label = $sformatf("coin queue d, write from %0d, taken %0d cycles before the last accept, %s", lead, taken,
+                        queue_label(reset, accepts[k], bcids[k]));
+      index = event_at(accepts[k]);
+      coin_latency_either.delete(accepts[k]);
+      if (index < 0 || !kept_frames.exists(index)) begin
+        fail($sformatf("%s: no frame", label));
+        coin_wrong++;
+        continue;
+      end
+      words = kept_frames[index];
+      word = 32'hC100_0000 + bcids[k];
+      $display("%s: word %h invalid %0d", label, words[3], words[1][7]);
+      if (words[1][7] === 1'b0 && words[3] === word) begin
+        first++;
+        // every accept after one that the new latency reached is reached too
+        if (invalid > 0) begin
+          fail($sformatf("%s: first result read after an accept that found none", label));
+          coin_wrong++;
+        end
+      end else if (words[1][7] === 1'b1 && words[3] === 32'd0) begin
+        invalid++;
+      end else begin
+        fail($sformatf("%s: coincidence word %h invalid %0d, expected %h or none%s", label, words[3], words[1][7], word,
+                       (words[3][31:24] === 8'hC2) ? ", a result sampled after the accept's crossing" : ""));
+        coin_wrong++;
+      end
+    end
+    $display("coin queue d, write from %0d, taken %0d cycles before the last accept: %0d first, %0d none", lead, taken,
+             first, invalid);
+    queue_first += first;
+    queue_invalid += invalid;
+    coin_cases++;
+  endtask
+
+  task automatic test_coin_queue();
+    int errors_before;
+    longint first_cycle;
+    longint reset;
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    background_per_mille = 0;
+    coin_per_mille = 0;
+    orbit_on = 1'b0;
+    keep_frames = 1'b1;
+    kept_frames.delete();
+    coin_cases = 0;
+    coin_wrong = 0;
+    for (int lane = 0; lane < LANES; lane++) stop_lane(lane, 1'b0);
+    start_numbering(PHASES * 30);
+    queue_case_burst(grid_base, 6);
+    for (int count = 7; count <= 8; count++) begin
+      reset = coin_base();
+      bcr_plan[reset] = 1'b1;
+      queue_case_burst(reset, count);
+    end
+
+    reset = coin_base();
+    bcr_plan[reset] = 1'b1;
+    queue_case_raised(reset);
+
+    for (int resets = 3; resets <= 4; resets++) begin
+      reset = coin_base();
+      bcr_plan[reset] = 1'b1;
+      queue_case_chain(reset, resets);
+    end
+
+    queue_first = 0;
+    queue_invalid = 0;
+    // A write is taken only on a clk_cfg edge, every other cycle, so each lead runs with the counter reset on
+    // either parity to move the write one cycle at a time.
+    for (int lead = 4; lead <= 9; lead++) begin
+      for (int shift = 0; shift < 2; shift++) begin
+        reset = coin_base() + shift;
+        bcr_plan[reset] = 1'b1;
+        queue_case_late_write(reset, lead);
+      end
+    end
+    $display("coin queue d: %0d accepts read the first result, %0d found none", queue_first, queue_invalid);
+    if (queue_first == 0) fail("coin queue d: no accept read a result");
+
+    drain(8000);
+    account_epoch(1'b1);
+    $display("coin queue: %0d cases, %0d accepts wrong; errors %0d; in %0d cycles", coin_cases, coin_wrong,
              errors - errors_before, cycle - first_cycle);
   endtask
 
@@ -5954,6 +6177,57 @@ module hre_tb;
     ring_check(label, released + joining);
   endtask
 
+  // a whole reset with a counter reset 22 cycles after the release of rst_lhc_n, lane 2's stop request 2 cycles
+  // after it, rst_lhc_n again 38 cycles later for 34 cycles, a counter reset 24 cycles after that release that joins
+  // lanes 0, 1 and 3, then lane 2's request falling 368 cycles after that counter reset and a counter reset 26 cycles
+  // after the fall that joins lane 2
+  task automatic ring_stop_through_resets();
+    longint first;
+    longint stopped;
+    longint second;
+    longint fall;
+    longint base;
+    @(posedge clk_lhc);
+    #(1.5);
+    fork
+      pulse_resets(1'b1, 1'b1, 1'b1, 1'b0);
+      begin
+        @(posedge rst_lhc_n);
+        first = lhc_release_cycle + 22;
+        bcr_plan[first] = 1'b1;
+      end
+    join
+    wait_until(first + 2);
+    #(1.0);
+    stopped = cycle;
+    stop_lane(2, 1'b0);
+
+    wait_until(stopped + 38);
+    #(1.5);
+    rst_lhc_n = 1'b0;
+    lhc_reset_begin();
+    repeat (34) @(posedge clk_lhc);
+    #(1.5);
+    rst_lhc_n = 1'b1;
+    lhc_release_cycle = cycle;
+    model_on = 1'b1;
+    model.lane_stop(2);
+    second = lhc_release_cycle + 24;
+    bcr_plan[second] = 1'b1;
+    ring_windows();
+
+    wait_until(second + 368);
+    #(1.0);
+    fall = cycle;
+    stop_lane_req[2] = 1'b0;
+    model.lane_arm(2, fall);
+    close_stop(lane_record[2]);
+    base = fall + 26;
+    bcr_plan[base] = 1'b1;
+    ring_plan(base);
+    ring_check("lane 2 stopped through a reset and joined after it", base);
+  endtask
+
   task automatic test_ring_latency();
     int errors_before;
     longint first_cycle;
@@ -6003,6 +6277,9 @@ module hre_tb;
     bcr_plan[base] = 1'b1;
     ring_plan(base);
     ring_check("lane 3 joined after the reset", base);
+
+    // lane 2 stopped between two resets and joined after the second
+    ring_stop_through_resets();
 
     quiet_lanes();
     drain(8000);
@@ -6063,6 +6340,7 @@ module hre_tb;
       "reset_pairs": fork test_reset_pairs(); join
       "incomplete_status": fork test_incomplete_status(); join
       "coin_latency": fork test_coin_latency(); join
+      "coin_queue": fork test_coin_queue(); join
       "absent_bound": fork test_absent_bound(); join
       "ro_reset_lost": fork test_ro_reset_lost(); join
       "axi_lhc_reset": fork test_axi_lhc_reset(); join
