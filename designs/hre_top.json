@@ -82,7 +82,7 @@
       "+test=buffers,rate_bits,chain_join",
       "+test=fine,dead_times,incomplete",
       "+test=registers,rate_clears",
-      "+test=marks,future,counter_resets,early_reset,chains",
+      "+test=marks,future,counter_resets,early_reset,chains,coin_queue",
       "+test=stops",
       "+test=random +seed=1",
       "+test=random +seed=2"
