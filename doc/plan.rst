@@ -1685,11 +1685,14 @@ The project's own checks cover what the sign-off command does not measure.
    * - ``make regressions``
      - The bench's runs ``coin_latency``, ``absent_bound``, ``ro_reset_lost``,
        ``axi_lhc_reset``, ``divider_reset``, ``derand_write`` and
-       ``ring_latency`` (release 1.8's faults) on the RTL and the netlists,
-       one test a run. ``derand_write`` watches the derandomizer macros'
-       write pins through a bind that only these runs compile.
-   * - ``make release-1.7-tests``
-     - The same runs on release 1.7's RTL, each of which must fail.
+       ``ring_latency`` (release 1.8's faults) and ``coin_queue`` (release
+       1.9's) on the RTL and the netlists, one test a run. ``derand_write``
+       watches the derandomizer macros' write pins through a bind that only
+       these runs compile.
+   * - ``make release-1.7-tests``, ``make release-1.8-tests``
+     - Each release's runs on the RTL of the release before, each of which
+       must end in a failure of the testbench, or of an assertion with a
+       nonzero exit, with error lines.
 
 Clock-path slew at the clock pins is judged by the sign-off command's clock
 check, so the project has no check of its own for it.
@@ -2178,6 +2181,18 @@ of the testbench (section Verification) that fails on release 1.7's RTL.
      - The latency assertion of the testbench compares each first slot with
        the sampling count of its own numbering.
 
+Release 1.9
+-----------
+
+Release 1.9 mends one fault of release 1.8 in ``top_coin`` (Hit readout
+engine design review, DR81, which also closes DR80): a read queued behind a
+burst of accepts could find its entry written after its accept's crossing had
+ended. Entries follow a crossing count that counter resets do not reset, and
+a queued read whose entry is about to be written takes a copy first (section
+Top pipeline). The interface keeps every port and register, and the lane's
+RTL is that of release 1.8. Both levels are built from the RTL again, and
+the test ``coin_queue`` fails on release 1.8's RTL.
+
 Open points
 -----------
 
@@ -2208,7 +2223,7 @@ review, whose changes are those of section Crossings ended early and
 incomplete windows. Release 1.7 made its change as a patch and a metal-only
 ECO on release 1.6's routed lane. Release 1.8 folds that patch into the RTL
 and the testbench and reopens the RTL for the seven faults of section
-Release 1.8. Both levels are built from the RTL alone for a full mask set,
+Release 1.8. Release 1.9 reopens it for the fault of section Release 1.9. Both levels are built from the RTL alone for a full mask set,
 and no change is made on the routed layout of an earlier release.
 
 The die area limits of each level hold the outlines of release 1.0, and the
