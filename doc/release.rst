@@ -1,6 +1,36 @@
 Hit readout engine releases
 ===========================
 
+Release 1.9
+-----------
+
+Release 1.9 is release 1.8 with one fault of the coincidence pipeline mended
+(DR81, which also closes DR80), laid out again from the RTL. Release 1.8 is
+commit 55b794f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case at the block's pins
+     - Release 1.8
+     - Release 1.9
+   * - six accepts in consecutive cycles up to phase 2 of crossing 295, the
+       last for 256, and a renumbering counter reset in phase 0 of 296
+     - the last reads 0 with the coincidence-invalid flag
+     - the result of crossing 256, valid
+   * - ``COIN_LATENCY`` raised while reads are queued
+     - a read can take a result sampled after its accept's crossing
+     - the entry as it stood at the end of the accept's crossing
+
+Both cases need accepts closer than the one per crossing that the interface
+allows for ``acc_strobe``. The test ``coin_queue`` fails on release 1.8's RTL
+(run R062). In the release run R063 both levels sign off (SIGNOFF PASS, also
+with ``--release``); top setup slack +0.315 ns, hold +0.124 ns, block power
+49.19 mW (59.38 mW with the joint states). The known limitations of release
+1.8 hold, but for DR80 and ``ring_latency`` on release 1.7, which now fails
+there, and with one addition: ``make spare-report`` finds two repair buffers
+of the top beyond the spare islands' reach (pending list).
+
 Release 1.8
 -----------
 

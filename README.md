@@ -21,40 +21,35 @@ top-final-picture`).*
 
 ## Status
 
-Release 1.8 is signed off by the sign-off command at both levels in both
-modes: SIGNOFF PASS for `hre_lane` (30 checks passed) and `hre_top` (31) in
-the release run R061, a clean clone of commit 55b794f running `make signoff`.
-It is a full mask set with the function of release 1.7 and seven of its
-faults mended (see Closed): the coincidence word across changes of
-`COIN_LATENCY`, the absent flag of a window 1,781 crossings behind its accept,
-the count of frames discarded by `rst_ro_n`, the AXI slave during `rst_lhc_n`,
-the stop of `clk_cfg_out` when both of its resets are asserted, the
-derandomizer's write port at `rst_lhc_n`, and the ring's latency assertion.
-Release 1.7's change, which release 1.7 made in the metal layers of release
-1.6's lane, is now part of the RTL and the testbench, and both levels are laid
-out again from the RTL inside release 1.5's outline with its pins in the same
-order (the frozen check of each level passes). The design's description, the
-interface and the integration notes state release 1.8; the release notes are
-in `doc/release.rst`.
+Release 1.9 is signed off by the sign-off command at both levels in both
+modes: SIGNOFF PASS for `hre_lane` (30 checks) and `hre_top` (31), and with
+`--release` (31 and 32), in the release run R063, a clean clone of commit
+5a7cff8 running `make signoff`. It is release 1.8 with one fault of the
+coincidence pipeline mended (DR81, which closes DR80): a read queued behind a
+burst of accepts could find its entry written after its accept's crossing
+had ended. Entries now follow a crossing count that counter resets do not
+reset, and a queued read whose entry is about to be written takes a copy
+first. The test `coin_queue` fails on release 1.8's RTL (`make
+release-1.8-tests`, run R062) and passes on the RTL and final netlists of
+R063. Note that its accepts come closer than the one per crossing that the
+interface allows for `acc_strobe` (Block ports). Release notes:
+`doc/release.rst`. Figures below that name R061 are release 1.8's, and
+the pictures are R061's; R063's figures are in `runs/R063_release_1_9.rst`.
 
-`make signoff` builds both levels from their sources, runs the whole sign-off
-of each level, the project's own checks and the top's two equivalence proofs.
-In R061 it took 9,183 s and ended with exit 2, because `make
-release-1.7-tests` fails on `ring_latency` (see Open); both sign-offs, every
-other own check and both proofs passed (EQUIVALENT). `make handoff` then
-wrote every view of both levels and both modes and read each one back (36 of
-36). The `--release` runs of the sign-off command were not run for release
-1.8: they were started after the hand-off and stopped before they ended, for
-want of time. The build and sign-off inputs are those of commit 55b794f;
-later commits add run records, documents and the pictures, and move one case
-of release 1.7's ECO out of CI's list of bad-input cases (5539c85), which the
-rehearsal below needed.
+`make signoff` took 6,793 s in R063 and ended with exit 2, only because
+`make spare-report` finds two slew repair buffers of the new top layout
+beyond the 140 um reach of a spare island (278.3 um at most;
+`spare_reach_top` in `signoff/pending`). Every other own check, both
+equivalence proofs (EQUIVALENT) and `make handoff` passed. The build and
+sign-off inputs are those of commit 5a7cff8; later commits add run records
+and documents. CI rehearsal of 5a7cff8 (clean clone, empty HOME, beside the
+release run): exit 0 in 2,786 s.
 
-`signoff/pending` holds two rows. `sram_power` stays a `tool:` row: the
-sign-off's power check weighs an SRAM's clock-pin states as if pins on one net
-switched apart, and `make sram-power` stands in with the joint states.
-`release_1_7_ring_latency` states that one of the seven new tests,
-`ring_latency`, does not fail on release 1.7's RTL (run R059).
+`signoff/pending` holds two rows: `sram_power` stays a `tool:` row (the
+sign-off's power check weighs an SRAM's clock-pin states as if pins on one
+net switched apart; seen again in R063), and `make sram-power` stands in with
+the joint states; `spare_reach_top` above. The row for `ring_latency` on
+release 1.7 is gone: a new case makes release 1.7's assertion fire (R062).
 
 Every power figure below is the sign-off's power check at the typical corner
 (1.20 V, 25 C, the kit's typical Liberty for cells and SRAMs, extracted
@@ -68,7 +63,8 @@ Releases rebuild from their commits:
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 1.8 | this one | `make signoff` |
+| 1.9 | this one | `make signoff` |
+| 1.8 | 55b794f | `git checkout 55b794f && make signoff` |
 | 1.7 | 18b27b2 | `git checkout 18b27b2 && make signoff` (release 1.6's layouts, the metal-only ECO and the block) |
 | 1.6 | d92cbce | `git checkout d92cbce && make signoff` |
 | 1.5 | e6fca81 | `git checkout e6fca81 && make signoff` (release 1.4's layouts, the ECO and the block; `make frozen-start` here builds its final layouts alone) |
@@ -113,17 +109,17 @@ Closed:
   either proof fails (EQUIVALENT for both in R061).
 - The window selector's margin (release 1.7's `window_slack`): with the change
   synthesized, the stream match group keeps 1.046 ns against 0.5 ns.
-- The project's own checks on the design that ships, every one passing but
-  `make release-1.7-tests` on `ring_latency` (see Open).
+- The project's own checks on the design that ships (R063), every one
+  passing but `make spare-report` (see Open).
+- DR81 and DR80 (coincidence reads queued behind a burst of accepts), with
+  `coin_queue` failing on release 1.8's RTL (R062) and passing on R063's RTL
+  and final netlists.
 
 Open:
 
-- `ring_latency` does not fail on release 1.7's RTL: the inputs at which
-  release 1.7's latency assertion was reported to fire did not make it fire
-  here in four-state runs and 32 random starts (R059), so this fault's test
-  does not show the fault, and `make release-1.7-tests` fails on it
-  (`release_1_7_ring_latency` in `signoff/pending`).
-- Mutants of the top configuration 98 and 100 survive in the new flush logic
+- `spare_reach_top`: two slew repair buffers of the top lie beyond the 140 um
+  reach of a spare island (278.3 um at most, R063); no fix was tried.
+- Mutants of the top configuration 99 and 101 (98 and 100 in R061) survive in the new flush logic
   of the derandomizer: the case that needs it, a committed-frame count that
   has wrapped at 1,024 (DR75), has no run of the sign-off's bench, and
   `ro_reset_lost` is not in the sign-off's list of runs. The top's control
@@ -132,9 +128,10 @@ Open:
   (R057), 19 only within the interface's allowance, 20 is read by `make
   rate-saturation` alone.
 - DR79 (the AXI readies fall between `clk_cfg` edges at the assertion of
-  `rst_lhc_n`, accepted with its reason) and DR80 (a fourth read queued across
-  a renumbering counter reset can find its SRAM word overwritten, and its
-  frame is flagged coincidence-invalid).
+  `rst_lhc_n`, accepted with its reason).
+- `make antenna-strict` and `make mutant-proofs` were not run for release
+  1.9, and the pictures and the integration notes' figures are release
+  1.8's (R061).
 - The flow's timer and the sign-off's differ on some paths and pins: the
   sign-off read a slew at a clock gate's test enable over the kit's limit
   where the flow read it under, which the ECO stage's slew margin now covers
