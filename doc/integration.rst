@@ -15,25 +15,30 @@ edge. Ports, registers and protocols are specified in Hit readout engine
 interface, and the floorplan, clocking, scan and power grid are derived in
 Hit readout engine implementation plan.
 
-Release 1.8 is a full mask set. It has the function of release 1.7 with
-seven faults mended (Hit readout engine design review, DR67 to DR73): the
-coincidence word across changes of ``COIN_LATENCY``, a window 1,781 crossings
-behind its accept, the count of frames discarded by ``rst_ro_n``, the AXI
-slave during ``rst_lhc_n``, the stop of ``clk_cfg_out`` when both of its
-resets are asserted, and the derandomizer's write port at ``rst_lhc_n``.
+Release 1.9 is a full mask set. For every input that the interface
+allows, it has the function of release 1.8 at the block's pins. Its
+coincidence pipeline also returns each accept's result when accepts come
+closer than the one per crossing that the interface allows for
+``acc_strobe`` (Hit readout engine design review, DR81); the interface still
+does not allow them, and release 1.8 meets the interface there. Against
+release 1.7, release 1.8 mended seven faults (DR67 to DR73): the coincidence
+word across changes of ``COIN_LATENCY``, a window 1,781 crossings behind its
+accept, the count of frames discarded by ``rst_ro_n``, the AXI slave during
+``rst_lhc_n``, the stop of ``clk_cfg_out`` when both of its resets are
+asserted, and the derandomizer's write port at ``rst_lhc_n``; and
 ``clk_cfg_out`` restarts one ``clk_lhc`` edge later than in release 1.7
 (section Resets). Both levels are built from the RTL inside release 1.5's
 outline and with its pins in the same order, so the chip's floorplan takes
-it in release 1.7's place. The sign-off of each level checks its ports, pins,
-pin order and outline against a start DEF that holds release 1.5's outline,
-rows, macros and pins, and ``make supply-pins`` checks its supply pins
-against the same start.
+release 1.9 in release 1.8's place. The sign-off of each level checks its
+ports, pins, pin order and outline against a start DEF that holds release
+1.5's outline, rows, macros and pins, and ``make supply-pins`` checks its
+supply pins against the same start.
 
-The outline, pins and supply straps below are those of the final layouts of
-release 1.4 in its release run R045, which releases 1.5 to 1.8 keep. Other
-figures named with run R045 were measured on release 1.4's layouts and are
-given as a guide. Release 1.8's layouts are new, and its release run measures
-their timing, clock, power and scan figures again (run R061).
+Release 1.9's lane is release 1.8's: the same RTL and flow build a lane whose
+final DEF and GDS equal release 1.8's byte for byte, so the lane's own figures
+below are also those of release 1.8's lane. The top's layout is new. Every figure below was measured on release 1.9's
+layouts in its release run R063, a clean clone of commit 5a7cff8, unless it
+names another run.
 
 Outline
 -------
@@ -57,8 +62,8 @@ Outline
      - 426, on Metal3 and Metal4
      - ``VDD``, ``VSS`` on TopMetal2
 
-The outlines and pin counts are those of the final DEF of both levels in run
-R045, and release 1.6's frozen check holds both levels to them. The hand-off
+The outlines and pin counts are those of the final DEF of both levels, and
+the frozen check holds both levels to those of release 1.5's start. The hand-off
 LEF views of both levels, the lane's being the one that the top was built
 against, have the same size and the same signal pins, each
 on the same layer and at the same centre as in the DEF. The lane's pins are
@@ -67,15 +72,14 @@ reached only through the top and are listed here for reference.
 Pins
 ----
 
-The counts and positions below were taken from the PINS section of the block's
-final DEF in run R045. The floorplan puts every pin but the strips where
-release 1.3's final layout has it, and the strip pins below the lanes' own, so
-all 428 pins, the two supplies included, equal those of release 1.3's final
-DEF in layer, shape and position. The sign-off of run R045 finds no change of
-ports, pins, pin order or outline against release 1.3 at either level, and its
-LVS of the block compared 428 ports. Release 1.5 kept these pins, and the
-frozen check of release 1.6 compares its ports, pins and pin order with
-those of release 1.5 at both levels. Positions are pin centres in um from the
+The counts and positions below are those of the PINS section of the block's
+final DEF. The floorplan puts the strip pins below the lanes' own and every
+other pin where release 1.5's start DEF has it, so all 428 pins of the block
+and all 193 of the lane, the supplies included, are those of the start in
+layer, shape and position: every entry of the final DEF's PINS
+section equals the start's, and the sign-off's frozen check finds no change
+of ports, pins, pin order or outline at either level. Releases 1.3 to 1.8 had
+the same pins. Positions are pin centres in um from the
 block's south-west corner, along the edge (x on the north and south edges, y
 on the west and east edges). Bit 0 of every bus lies at its west or south end.
 
@@ -184,13 +188,12 @@ lane's own strip pin. Every strip pin passes a port buffer (``sg13g2_buf_1``)
 in the row under the lanes before it reaches the lane. The specification's
 sampling spread of 0.4 ns within a lane is counted from the block's strip
 pins, so skew between the strips of one layer outside the block adds to it.
-Release 1.6 stands each strip's first sampling stages in a column over its
-pin and clocks them from a branch of their own (Hit readout engine
-implementation plan, section Clocks and modes). In release 1.8's layouts
-``make sampling-spread`` measured at most 0.114 ns at the slow corner (lane 2)
-and 0.038 ns at the fast corner (lane 3), run R061, which leaves 0.286 ns of
-the specification's 0.4 ns for the skew between the strips of one layer
-outside the block. Release 1.4's layouts had 0.332 ns (run R045).
+The lane stands each strip's first sampling stages in a column over its pin
+and clocks them from a branch of their own (Hit readout engine
+implementation plan, section Clocks and modes). ``make sampling-spread``
+measured at most 0.128 ns at the slow corner (lane 1) and 0.033 ns at the
+fast corner (lane 3), which leaves 0.272 ns of the specification's 0.4 ns for
+the skew between the strips of one layer outside the block.
 
 Supplies and power grid
 -----------------------
@@ -242,8 +245,8 @@ of only 2 um around each lane, so that they reach past the lanes to the row
 of strip buffers under them. Over the top's three SRAMs the Metal5 straps are
 48 um apart, so that the top's signals can cross the derandomizers on Metal5
 between them. The widths, pitches and counts above are those of the final
-DEF of both levels in run R045. ``make supply-pins`` holds release 1.6's
-supply pins to those of release 1.5, which are the same straps. The supply
+DEF of both levels. ``make supply-pins`` holds the supply pins of both levels
+to those of release 1.5's start, which are the same straps. The supply
 pins of both hand-off LEF views are the same straps too, 14 ``VDD`` and 15
 ``VSS`` on TopMetal1 in the lane and 24 ``VDD`` and 23 ``VSS`` on TopMetal2
 in the block.
@@ -251,7 +254,7 @@ in the block.
 The PDK's rule TM2.bR requires 5 um between TopMetal2 shapes wider than 5 um
 that run side by side for more than 50 um, in straps and rings alike. The
 block's pairs are 6 um apart. The check of ``make tm2-spacing`` found no
-TM2.bR fault in the block's final GDS of run R045. Of its 47 TopMetal2 shapes
+TM2.bR fault in the block's final GDS. Of its 47 TopMetal2 shapes
 after merging, 46 are wider than 5 um, and no two shapes closer than 5 um run
 side by side for more than 50 um. The narrow ``VDD`` strap, 5.0 um wide, lies
 7.50 um inside the south edge and 6.28 um from the nearest ``VSS`` strap. The
@@ -279,15 +282,15 @@ to the block's TopMetal2 straps is not part of it.
      - Share
      - Run and layout
    * - lane
-     - 0.065% (0.77 mV)
-     - 0.046% (0.55 mV)
+     - 0.035% (0.41 mV)
+     - 0.040% (0.48 mV)
      - 1.5%
-     - R045
+     - R063
    * - top
-     - 0.060% (0.72 mV)
-     - 0.047% (0.56 mV)
+     - 0.116% (1.39 mV)
+     - 0.041% (0.49 mV)
      - 1.5%
-     - R045
+     - R063
 
 Each figure is the worst drop on that rail as the sign-off command reports
 it. The analysis takes ideal supplies at the level's supply pins, the lane's
@@ -331,8 +334,7 @@ Resets).
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures were measured by ``make clock-check`` on release 1.8's layouts in
-its release run R061. The check times the top with the four lanes' netlists
+The figures were measured by ``make clock-check``. The check times the top with the four lanes' netlists
 and extracted wires, from each clock pin to the clock pin of every register
 and SRAM. The wires are scaled by 1.11 at the slow corner (1.08 V, 125 C),
 1.00 at the typical corner (1.20 V, 25 C) and 0.89 at the fast corner (1.32
@@ -352,27 +354,27 @@ readout engine implementation plan, section Timing budgets.
      - Limit
    * - ``clk_lhc``
      - func
-     - 2.816 ns, 0.365 ns
-     - 1.728 ns, 0.221 ns
-     - 1.114 ns, 0.150 ns
+     - 3.236 ns, 0.472 ns
+     - 1.981 ns, 0.292 ns
+     - 1.263 ns, 0.188 ns
      - 5.1 ns, 0.7 ns
    * - ``clk_ro``
      - func
-     - 1.074 ns, 0.041 ns
-     - 0.663 ns, 0.019 ns
-     - 0.427 ns, 0.007 ns
+     - 1.182 ns, 0.097 ns
+     - 0.723 ns, 0.048 ns
+     - 0.456 ns, 0.020 ns
      - 2.7 ns, 0.5 ns
    * - ``clk_cfg``, from the ``clk_lhc`` pin
      - func
-     - 3.294 ns, 0.018 ns
-     - 2.028 ns, 0.015 ns
-     - 1.313 ns, 0.013 ns
+     - 2.635 ns, 0.030 ns
+     - 1.618 ns, 0.019 ns
+     - 1.035 ns, 0.012 ns
      - none
    * - ``clk_scan``
      - shift
-     - 3.797 ns, 0.850 ns
-     - 2.305 ns, 0.523 ns
-     - 1.469 ns, 0.341 ns
+     - 5.863 ns, 2.290 ns
+     - 3.494 ns, 1.412 ns
+     - 2.157 ns, 0.927 ns
      - none
 
 The arrival ranges by region are given below for balancing the chip's trees
@@ -387,55 +389,56 @@ against the block.
      - Typical
      - Fast
    * - ``clk_lhc``
-     - top flops (2,832)
-     - 2.580 to 2.816 ns
-     - 1.590 to 1.728 ns
-     - 1.029 to 1.114 ns
+     - top flops (2,662)
+     - 3.005 to 3.236 ns
+     - 1.844 to 1.981 ns
+     - 1.182 to 1.263 ns
    * - ``clk_lhc``
      - lane flops (4 x 3,878)
-     - 2.452 to 2.672 ns
-     - 1.507 to 1.657 ns
-     - 0.965 to 1.067 ns
+     - 2.764 to 2.982 ns
+     - 1.689 to 1.839 ns
+     - 1.075 to 1.178 ns
    * - ``clk_lhc``
      - SRAM clock pins (19)
-     - 2.489 to 2.738 ns
-     - 1.532 to 1.675 ns
-     - 0.981 to 1.078 ns
+     - 2.802 to 3.176 ns
+     - 1.714 to 1.934 ns
+     - 1.091 to 1.227 ns
    * - ``clk_ro``
      - top flops (293)
-     - 1.033 to 1.074 ns
-     - 0.644 to 0.663 ns
-     - 0.420 to 0.427 ns
+     - 1.085 to 1.182 ns
+     - 0.675 to 0.723 ns
+     - 0.436 to 0.456 ns
    * - ``clk_ro``
      - SRAM clock pins (2)
-     - 0.922 to 0.923 ns
-     - 0.570 to 0.571 ns
-     - 0.366 to 0.367 ns
+     - 0.961 to 1.122 ns
+     - 0.593 to 0.686 ns
+     - 0.379 to 0.433 ns
    * - ``clk_cfg``
      - top flops (194)
-     - 3.276 to 3.294 ns
-     - 2.014 to 2.028 ns
-     - 1.300 to 1.313 ns
+     - 2.606 to 2.635 ns
+     - 1.599 to 1.618 ns
+     - 1.023 to 1.035 ns
    * - ``clk_scan``
-     - top flops (3,320)
-     - 2.947 to 3.797 ns
-     - 1.781 to 2.305 ns
-     - 1.128 to 1.469 ns
+     - top flops (3,150)
+     - 3.574 to 5.863 ns
+     - 2.082 to 3.494 ns
+     - 1.230 to 2.157 ns
    * - ``clk_scan``
      - lane flops (4 x 3,878)
-     - 3.384 to 3.652 ns
-     - 2.053 to 2.233 ns
-     - 1.319 to 1.421 ns
+     - 5.136 to 5.608 ns
+     - 3.003 to 3.352 ns
+     - 1.882 to 2.055 ns
    * - ``clk_scan``
      - SRAM clock pins (21)
-     - 3.469 to 3.718 ns
-     - 2.109 to 2.251 ns
-     - 1.326 to 1.432 ns
+     - 5.265 to 5.803 ns
+     - 3.134 to 3.447 ns
+     - 1.933 to 2.103 ns
 
 The forwarded clock's rising edge leaves on ``clk_cfg_out`` after the edge of
 its source at the block's pin by the delays below, early and late, as the
-flat timing check (``make flat-timing``) reports them in run R061, with the
-late edge at the typical corner from the clock check. The flat check reads
+flat timing check of ``make handoff`` reports them at each corner (``make
+flat-timing`` gives the same figures at the slow and fast corners). The flat
+check reads
 the block's constraints, so the figures include the 5% derates, the slew of
 ``sg13g2_buf_4`` at the clock pin and a load of 20 fF on the port.
 
@@ -449,27 +452,24 @@ the block's constraints, so the figures include the 5% derates, the slew of
      - Fast
    * - func
      - ``clk_lhc``
-     - 3.081 to 3.486 ns
-     - 2.151 ns, late
-     - 1.217 to 1.392 ns
+     - 2.507 to 2.820 ns
+     - 1.532 to 1.730 ns
+     - 0.975 to 1.106 ns
    * - shift
      - ``clk_scan``
-     - 3.277 to 3.682 ns
-     - not measured
-     - 1.290 to 1.460 ns
+     - 5.156 to 5.754 ns
+     - 3.121 to 3.491 ns
+     - 1.987 to 2.228 ns
 
-At the slow corner the late edge leaves 0.192 ns after the latest ``clk_cfg``
-edge at the slave's flops, 0.123 ns at the typical corner and 0.079 ns at the
+At the slow corner the late edge leaves 0.185 ns after the latest ``clk_cfg``
+edge at the slave's flops, 0.112 ns at the typical corner and 0.071 ns at the
 fast corner.
 
 Each lane's own insertion, from its ``clk_lhc`` pin to its registers, is part
 of the figures above. The lane's Liberty views give it as the minimum and
-maximum clock tree path at the smallest input slew. For release 1.7's lane
-they were 1.134 to 1.408 ns at the slow corner, 0.706 to 0.873 ns at the
-typical corner and 0.460 to 0.566 ns at the fast corner (run R056); release
-1.8's lane has its own views (``flow/abstract.tcl``), whose figures were not
-read out for these notes, and its tree reaches its flops at 2.452 to 2.672 ns
-from the block's pin at the slow corner (above).
+maximum clock tree path at the smallest input slew: 1.147 to 1.350 ns at the
+slow corner, 0.711 to 0.844 ns at the typical corner and 0.464 to 0.550 ns at
+the fast corner, as the read-back of ``make handoff`` lists them.
 
 Port budgets
 ------------
@@ -554,10 +554,10 @@ on every clock.
      -
 
 The hand-off SDC writes each mean as a reference register, the one whose
-arrival lies nearest the mean at every corner. In the views of run R045 they
-are ``u_accept.entry_bcid[6][4]`` for ``clk_lhc``, ``u_axi.write_data[4]``
-for ``clk_cfg``, ``u_readout.entry_data[0][15]`` for ``clk_ro`` and
-``u_accept.entry_coin[1][7]`` for ``clk_scan``. They can change with every
+arrival lies nearest the mean at every corner. In release 1.9's views they
+are ``u_accept.entry_coin[4][30]`` for ``clk_lhc``, ``u_axi.write_data[30]``
+for ``clk_cfg``, ``u_readout.entry_data[2][13]`` for ``clk_ro`` and
+``u_coin.entry_valid[75]`` for ``clk_scan``. They can change with every
 layout, so the chip must take them from the SDC of the views it uses.
 
 Lane port budgets
@@ -777,12 +777,12 @@ The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``.
 Chains 0 to 3 are the top's, and chain 4 + 2i + k is chain k of lane i. Every
 flop is a mux-D scan flop, and shift runs on ``clk_scan`` at 25 MHz. The flow
 stitches each level's chains by location after its first global placement
-and lists every chain with its flops. Release 1.6's new registers are
-stitched with the others, and the spare flops of the islands are in no chain
-until a change uses them. Each lane's two chains hold 1,939 flops (3,878 in
-all, release 1.7's change included), and the top's four chains 830 each. The
-scan-shift check passes a pattern through every chain on the final netlists
-(run R061). Every clock gate passes ``clk_scan`` while
+and lists every chain with its flops. The spare flops of the islands are in
+no chain until a change uses them. Each lane's two chains hold 1,939 flops
+(3,878 in all), and the top's four chains 788, 788, 787 and 787 flops (3,150
+in all), with a lockup latch in chains 0 and 3. The scan-shift check passes a
+pattern through every chain on the final netlists. Every clock gate passes
+``clk_scan`` while
 ``scan_en`` is 1, so the gates leave the chains as they are.
 
 .. list-table::
@@ -976,7 +976,7 @@ below has no arc, or a required arc is missing.
        and the functional inputs, which reach only the scan flops' functional
        data pins
 
-In run R045 the func views of the block have 117 hold, 510 setup and 174
+The func views of the block have 117 hold, 510 setup and 174
 clock-to-output arc sets, and its shift views 15 hold, 399 setup, 172
 clock-to-output and 4 combinational arc sets. The lanes' shift views give
 ``scan_in``, ``scan_en`` and ``scan_out`` their arcs to the lane's clock pin,
@@ -996,17 +996,11 @@ divider, the divider and the ``clk_cfg`` tree up to the port.
 Like every arc of the views, it is written without derates. The chip's own
 derates then apply to it as to any cell delay.
 
-The views of release 1.4 were written in run R045 at commit f1d6a28 and read
-back there and again at commit 7793590, on the same views. At f1d6a28, 32 of
-the 36 read-back lines passed: the SDC views of both levels in both modes
-failed, because the timer's constraint check (``check_setup``) lists the
-spare flops' clock pins as unclocked (24 in the lane and 23 in the top). The
-spare flops' clocks are tied low by a tie cell by design. From commit 7e192ed on
-the read-back leaves out such a pin, as the placed check does, and every one
-of the 36 lines passes. The views of
-release 1.3 were written from its release commit in run R037, and those of
-releases 1.2, 1.1 and 1.0 in runs R032, R025 and R021. Release 1.6's views
-were written and read back in its release run R052 (36 of 36).
+Release 1.9's views were written by ``make handoff`` and read back there:
+all 36 read-back lines pass. The read-back leaves out the clock pins of the
+spare flops, which are tied low by a tie cell by design, as the placed check
+does; the timer's constraint check (``check_setup``) would list them as
+unclocked.
 
 Timing the block in the chip
 ----------------------------
@@ -1048,8 +1042,9 @@ block's pin, and ``scan_out`` is launched by it. Their budgets count from the
 mean arrival at the top's flops (see Port budgets), so the tester side of the
 chip must be clocked about one block insertion later than the block's
 ``clk_scan`` pin. A chip register on a bare ``clk_scan`` net misses hold at
-``scan_in[0]`` by 1.782 ns at the slow corner and 0.714 ns at the fast
-corner, and at ``scan_en`` by 2.160 ns and 0.897 ns (run R045).
+``scan_in[0]`` by 3.534 ns at the slow corner and 1.319 ns at the fast
+corner, and at ``scan_en`` by 4.609 ns and 1.782 ns, in the read-back's chip
+sessions below.
 
 The read-back checks this use in a small chip at each corner and mode. It
 instantiates the block from its view beside one register on the forwarded
@@ -1066,7 +1061,7 @@ interpolates the arc between the points of its tables on the clock's slew
 and the load. Every interface end must be timed, and its slack is reported
 but not judged, since this chip has no tree of its own.
 
-.. list-table:: Latency of the forwarded clock at the chip's register, run R045
+.. list-table:: Latency of the forwarded clock at the chip's register
    :header-rows: 1
 
    * - Mode
@@ -1074,25 +1069,30 @@ but not judged, since this chip has no tree of its own.
      - Typical
      - Fast
    * - func
-     - 2.501 to 2.843 ns, 2.497 to 2.834 ns
-     - 1.544 to 1.764 ns, 1.540 to 1.757 ns
-     - 1.000 to 1.149 ns, 0.997 to 1.144 ns
+     - 2.520 to 2.840 ns, 2.507 to 2.820 ns
+     - 1.543 to 1.747 ns, 1.532 to 1.730 ns
+     - 0.984 to 1.117 ns, 0.975 to 1.106 ns
    * - shift
-     - 3.155 to 3.555 ns, 3.148 to 3.540 ns
-     - 1.937 to 2.189 ns, 1.932 to 2.179 ns
-     - 1.263 to 1.434 ns, 1.260 to 1.428 ns
+     - 5.161 to 5.772 ns, 5.156 to 5.754 ns
+     - 3.124 to 3.500 ns, 3.121 to 3.491 ns
+     - 1.988 to 2.234 ns, 1.987 to 2.228 ns
 
 Open items
 ----------
 
-Release 1.8's sign-off passed both levels in run R061 (30 checks at the lane
-and 31 at the block). Two items stand on the pending list. One is a fault of
-the sign-off command and not of the design: its power check weighs each
-clock-pin state of an SRAM by the product of its enable pins' duties, which
-puts every SRAM low (the ring at 0.715 mW against 2.439 mW from its accesses,
-runs R052 and R056). ``make sram-power`` stands in for those figures. The
-other is a test of the testbench, ``ring_latency``, which does not fail on
-release 1.7's RTL (run R059); the block's function does not depend on it.
+Release 1.9's sign-off passed both levels (30 checks at the lane and 31 at
+the block, 31 and 32 with ``--release``). Two items stand on the pending
+list. One is a fault of the sign-off command and not of the design: its power
+check weighs each clock-pin state of an SRAM by the product of its enable
+pins' duties, which puts every SRAM low (the ring at 0.722 mW against
+2.456 mW from its 4,239 writes and 7,297 reads). ``make sram-power`` stands
+in for those figures. The other is the top's spare reach: two slew repair
+buffers (``sg13g2_buf_16``) on the net of ``rst_lhc_n``, along the north edge
+near the west corner, lie beyond the 140 um that a metal-only change may add
+from a spare island (``load_slew19709`` at 278.3 um and ``load_slew23457`` at
+177.3 um). A metal-only change that moves that net through a spare gate near
+them needs legs longer than the budget, each with an island's diode, or new
+cells; every other logic cell of both levels lies within reach.
 
 The hand-off views have these known limits.
 
