@@ -9,14 +9,15 @@ lane (`hre_lane`) under a block top (`hre_top`) with 11 SRAMs.
 
 ![hre_top after routing](doc/images/hre_top_final.png)
 
-*The routed block of release 1.8 (run R061): the four lanes, as hardened
+*The routed block of release 1.9 (run R063): the four lanes, as hardened
 blocks, along the south edge above one row of strip buffers; the top band
 along the north edge with the coincidence SRAM at the centre and the
 derandomizer pair flush with the north-east corner, and the lanes' port
 registers in the band's first rows, whose wires run along the corridor under
 the derandomizers. Only the top's own wires are drawn. The routed lane with
-its spare islands picked out is in `doc/images/hre_lane_final.png`. Both
-pictures are written by `flow/picture.tcl` (`make lane-final-picture
+its spare islands picked out is in `doc/images/hre_lane_final.png` (the same
+picture for release 1.8's lane and release 1.9's, whose layouts are equal).
+Both pictures are written by `flow/picture.tcl` (`make lane-final-picture
 top-final-picture`).*
 
 ## Status
@@ -24,32 +25,34 @@ top-final-picture`).*
 Release 1.9 is signed off by the sign-off command at both levels in both
 modes: SIGNOFF PASS for `hre_lane` (30 checks) and `hre_top` (31), and with
 `--release` (31 and 32), in the release run R063, a clean clone of commit
-5a7cff8 running `make signoff`. It is release 1.8 with one fault of the
-coincidence pipeline mended (DR81, which closes DR80): a read queued behind a
-burst of accepts could find its entry written after its accept's crossing
-had ended. Entries now follow a crossing count that counter resets do not
-reset, and a queued read whose entry is about to be written takes a copy
-first. The test `coin_queue` fails on release 1.8's RTL (`make
-release-1.8-tests`, run R062) and passes on the RTL and final netlists of
-R063. Note that its accepts come closer than the one per crossing that the
-interface allows for `acc_strobe` (Block ports). Release notes:
-`doc/release.rst`. Figures below that name R061 are release 1.8's, and
-the pictures are R061's; R063's figures are in `runs/R063_release_1_9.rst`.
+5a7cff8 running `make signoff`. The figures below, the pictures and the
+figures of the integration notes are those of R063. The build and sign-off
+inputs are those of commit 5a7cff8; later commits add run records and
+documents.
 
-`make signoff` took 6,793 s in R063 and ended with exit 2, only because
-`make spare-report` finds two slew repair buffers of the new top layout
-beyond the 140 um reach of a spare island (278.3 um at most;
+For every input that the interface allows, release 1.9 has release 1.8's
+function at the block's pins, and release 1.8 meets the interface. Release
+1.9's coincidence pipeline also takes accepts closer than the one per
+crossing that the interface allows for `acc_strobe` (Block ports), which the
+interface still forbids (DR81, which closes DR80): its entries follow a
+crossing count that counter resets do not reset, and a queued read whose
+entry is about to be written takes a copy first. The test `coin_queue`,
+whose accepts come that close, fails on release 1.8's RTL (`make
+release-1.8-tests`, run R062) and passes on release 1.9's RTL and final
+netlists. The lane is release 1.8's: its final DEF and GDS are equal byte
+for byte. Release notes: `doc/release.rst`.
+
+`make signoff` took 6,793 s and ended with exit 2, only because `make
+spare-report` finds two slew repair buffers of the top on the net of
+`rst_lhc_n` beyond the 140 um reach of a spare island (278.3 and 177.3 um;
 `spare_reach_top` in `signoff/pending`). Every other own check, both
-equivalence proofs (EQUIVALENT) and `make handoff` passed. The build and
-sign-off inputs are those of commit 5a7cff8; later commits add run records
-and documents. CI rehearsal of 5a7cff8 (clean clone, empty HOME, beside the
-release run): exit 0 in 2,786 s.
+equivalence proofs (EQUIVALENT) and `make handoff` (36 of 36 read-back lines)
+passed.
 
-`signoff/pending` holds two rows: `sram_power` stays a `tool:` row (the
+`signoff/pending` holds two rows: `sram_power` is a `tool:` row (the
 sign-off's power check weighs an SRAM's clock-pin states as if pins on one
-net switched apart; seen again in R063), and `make sram-power` stands in with
-the joint states; `spare_reach_top` above. The row for `ring_latency` on
-release 1.7 is gone: a new case makes release 1.7's assertion fire (R062).
+net switched apart), and `make sram-power` stands in with the joint states;
+`spare_reach_top` above.
 
 Every power figure below is the sign-off's power check at the typical corner
 (1.20 V, 25 C, the kit's typical Liberty for cells and SRAMs, extracted
@@ -82,44 +85,47 @@ in the tree outside the build and CI, and run at commit 18b27b2.
 
 Closed:
 
-- Specification (`doc/plan.rst`, section Release 1.8 and the units it
-  changes), interface (`doc/interface.rst`: the joining distance after a reset
+- Specification (`doc/plan.rst`, sections Release 1.8 and Release 1.9 and
+  the units that they change), interface (`doc/interface.rst`: the joining distance after a reset
   or a `clk_lhc` stop, fifteen outcomes that it had left open, two results for
   one crossing, the divider's stop and restart), review table
   (`doc/design_review.rst`, DR67 to DR73 for the faults, DR74 to DR80 from the
-  review of their mends) and integration notes (`doc/integration.rst`).
+  review of their mends, DR81) and integration notes (`doc/integration.rst`,
+  with release 1.9's figures).
 - RTL of every unit at full size with `STRIPS` = 48, release 1.7's change
-  included, and the seven mends (DR67 to DR73): coincidence entries written
-  only with a result, cleared 16 crossings ahead and tagged with their
-  numbering; the absent bound; the finished-frame count through `rst_ro_n`
+  included, and the mends of DR67 to DR73 and DR81: coincidence entries
+  written only with a result, addressed by a crossing count that counter
+  resets do not reset, cleared 16 crossings ahead, and copied for a queued
+  read before they are written; the absent bound; the finished-frame count through `rst_ro_n`
   with the write side's flush level; the AXI slave's view of the `clk_lhc`
   side cleared by either reset; the divider stopped on a `clk_lhc` edge; the
   derandomizer's write enable cleared at once with address and data held;
   the ring's latency assertion against the sampling count of its own
   numbering.
 - Reference model and self-checking testbench of `hre_top`, with a test of
-  each fault (`make regressions`, `make release-1.7-tests`): on the RTL and
-  the final netlists of R061 all seven pass, and on release 1.7's RTL six of
-  them fail (R059, R061). A bad-input case makes the new latency assertion
-  fire (`tests/cases/ring_latency_late`).
+  each fault (`make regressions`): on the RTL and the final netlists all
+  eight pass; the seven of DR67 to DR73 fail on release 1.7's RTL (`make
+  release-1.7-tests`) and `coin_queue` on release 1.8's (`make
+  release-1.8-tests`). Bad-input cases make the ring's latency assertion and
+  the coincidence pipeline's assertions fire (`tests/cases/ring_latency_late`,
+  `tests/cases/coin_keep_off`).
 - The top's equivalence: the sign-off's register comparison lists three accept
   queue flags under `[[retimed]]`, whose reason says that nothing is retimed
   and which proof covers them; `make signoff` proves the top's synthesized and
   final netlists equal to the RTL with the registers unpaired, and fails when
-  either proof fails (EQUIVALENT for both in R061).
+  either proof fails (EQUIVALENT for both).
 - The window selector's margin (release 1.7's `window_slack`): with the change
   synthesized, the stream match group keeps 1.046 ns against 0.5 ns.
-- The project's own checks on the design that ships (R063), every one
-  passing but `make spare-report` (see Open).
-- DR81 and DR80 (coincidence reads queued behind a burst of accepts), with
-  `coin_queue` failing on release 1.8's RTL (R062) and passing on R063's RTL
-  and final netlists.
+- The project's own checks on the design that ships, every one passing but
+  `make spare-report` (see Open).
 
 Open:
 
-- `spare_reach_top`: two slew repair buffers of the top lie beyond the 140 um
-  reach of a spare island (278.3 um at most, R063); no fix was tried.
-- Mutants of the top configuration 99 and 101 (98 and 100 in R061) survive in the new flush logic
+- `spare_reach_top`: two slew repair buffers of the top on the net of
+  `rst_lhc_n`, along the north edge near the west corner, lie beyond the
+  140 um reach of a spare island (`load_slew19709` at 278.3 um and
+  `load_slew23457` at 177.3 um); no fix was tried.
+- Mutants of the top configuration 99 and 101 survive in the flush logic
   of the derandomizer: the case that needs it, a committed-frame count that
   has wrapped at 1,024 (DR75), has no run of the sign-off's bench, and
   `ro_reset_lost` is not in the sign-off's list of runs. The top's control
@@ -130,8 +136,7 @@ Open:
 - DR79 (the AXI readies fall between `clk_cfg` edges at the assertion of
   `rst_lhc_n`, accepted with its reason).
 - `make antenna-strict` and `make mutant-proofs` were not run for release
-  1.9, and the pictures and the integration notes' figures are release
-  1.8's (R061).
+  1.9.
 - The flow's timer and the sign-off's differ on some paths and pins: the
   sign-off read a slew at a clock gate's test enable over the kit's limit
   where the flow read it under, which the ECO stage's slew margin now covers
@@ -141,44 +146,44 @@ Open:
   in R053 (flat setup in the configuration bridge, block IR drop above lane
   2, `clk_lhc` insertion at the clock mux) were not judged again against
   release 1.6's layout.
-- CI time: 2,510 s in the clean-clone rehearsal of 5539c85, against release
-  1.7's 2,072 s and the aim of 20 minutes (section Building and testing).
+- CI time: over the aim of 20 minutes (section Building and testing).
 
 ## Targets and measured results
 
-Every figure of release 1.8 is from run R061 (a clean clone of commit
-55b794f, `make signoff THREADS=8 SIGNOFF_CORES=8`: the whole sign-off of
-`hre_lane` and `hre_top` and the own checks on release 1.8's layouts,
+Every figure of release 1.9 is from run R063 (a clean clone of commit
+5a7cff8, `make signoff THREADS=8 SIGNOFF_CORES=8`: the whole sign-off of
+`hre_lane` and `hre_top` and the own checks on release 1.9's layouts,
 parasitics extracted by the sign-off command or, for the own checks, by the
-flow and scaled by corner); those of release 1.7 are from run R056 (commit
-243f8aa).
+flow and scaled by corner); those of release 1.8 are from run R061 (commit
+55b794f) unless named otherwise.
 
-| Target | Specification | Release 1.8 (R061) | Release 1.7 (R056) |
+| Target | Specification | Release 1.9 (R063) | Release 1.8 (R061) |
 |---|---|---|---|
-| Function | the interface's outcomes in the seven cases of DR67 to DR73 | `make regressions`: the seven tests pass on the RTL and the final netlists (R061) | six of the tests fail on release 1.7's RTL; `ring_latency` passes there (R059) |
-| Window selector's registers, setup at the slow corner | at least 0.5 ns (release 1.6) | stream match 1.046 ns, entries 2.662, marks and ages 1.818, descriptors 2.098 ns, every lane | missed: 0.211 ns (stream match) |
-| Block power, bench activity, typical corner | at most 120 mW (release 1.2 goal) | 48.97 mW; lane 8.71 mW; top's own 14.12 mW (joint states, `make sram-power`: 59.16, 10.74 and 16.19 mW) | 48.35 mW; lane 8.76 mW; top's own 13.31 mW |
-| Outline, pins and pin order | those of release 1.5 | the frozen check of each level against the DEF of release 1.5's outline, rows, macros and pins passes; supply pins equal (`make supply-pins`) | lane frozen against release 1.6's final lane |
+| Function | the interface's outcomes, in the cases of DR67 to DR73 and DR80 | `make regressions`: the eight tests pass on the RTL and the final netlists | the seven tests of DR67 to DR73 pass; `coin_queue` fails (R062), in cases that the interface does not allow |
+| Window selector's registers, setup at the slow corner | at least 0.5 ns (release 1.6) | stream match 1.046 ns, entries 2.662, marks and ages 1.818, descriptors 2.098 ns, every lane | the same |
+| Block power, bench activity, typical corner | at most 120 mW (release 1.2 goal) | 49.19 mW; lane 8.71 mW; top's own 14.34 mW (joint states, `make sram-power`: 59.38, 10.74 and 16.42 mW) | 48.97 mW; lane 8.71 mW; top's own 14.12 mW (59.16, 10.74 and 16.19 mW) |
+| Outline, pins and pin order | those of release 1.5 | the frozen check of each level against the DEF of release 1.5's outline, rows, macros and pins passes; supply pins equal (`make supply-pins`) | the same |
 | Die area and outline | about 2.5:1; block at most 5,000,000 um2 and 2.4:1 to 2.6:1 | 3,548.64 x 1,406.58 um, 4,991,446 um2, 2.52:1; lane 873.60 x 1,073.52 um | the same |
 | Sustained accept rate | one accept per 120 core cycles, 24 hits per event | 120 cycles, 24 hits, 0 events lost | the same |
-| Stop and restart, 5 times each domain and lane, 50,000 core cycles | 0 events lost or corrupted beyond those flagged | 0 on the RTL and on the final netlists, 5 seeds each | 0 on the patched RTL and on the final netlists, 5 seeds each |
-| Strip to pipeline write | at most 12 core cycles (99.8 ns) | 95.534 ns (11.49 cycles), RTL and final lane netlist | 95.534 ns (11.49 cycles) |
-| Setup, slow corner, 5% OCV, both modes | slack >= 0 | lane +0.452 ns, block +0.698 ns, flat +0.587 ns | +0.492, +0.453, +0.075 ns (flat, the flow's timer) |
-| Hold, slow and fast corners, both modes | slack >= 0 | lane +0.095 ns, block +0.129 ns, flat +0.095 ns; flat shift output hold +0.275 ns | +0.093, +0.121, +0.092 ns; +0.241 ns |
-| Recovery and removal, flat, slow and fast corners | slack >= 0 | +0.703 / +0.691 ns (slow), +2.602 / +0.234 ns (fast) | +0.715 / +0.947 ns, +2.675 / +0.328 ns |
-| Reset release on one edge in every region | each domain's release reaches all its flops in one cycle | every release flop reaches only its own region and all its registers: 3,878 ends a lane, 2,780 at the top; `make reset-release` | 3,878 ends a lane |
-| `clk_lhc` insertion and skew, lanes and top | at most 5.1 ns and 0.7 ns | 2.816 and 0.365 ns (slow), 1.114 and 0.150 ns (fast) | 3.044 and 0.283 ns, 1.185 and 0.116 ns |
-| `clk_ro` insertion and skew | at most 2.7 ns and 0.5 ns | 1.074 and 0.041 ns (slow) | 1.338 and 0.047 ns |
-| Sampling spread within a lane | at most 0.4 ns; 0.25 ns at the slow corner (release 1.6) | lanes 0 to 3: 0.110, 0.110, 0.114, 0.111 ns (slow); 0.037, 0.036, 0.035, 0.038 ns (fast) | 0.115, 0.119, 0.118, 0.121 ns (slow) |
-| Static IR drop | 1.5% per level (3% in all) | lane 0.040%, block 0.047% (the lanes count 0 W inside the block) | 0.041%, 0.120% |
-| Scan | every flop on a chain | lane chains of 1,939 and 1,939 flops, top chains of 830; 12 chains shift their pattern through (`make scan-shift`) | 1,942 and 1,936 in the lane |
-| Lane utilization | 56% of the core less macros and halos | 56.4% without the spares, 57.7% with them | 56.3%, 57.5% |
+| Stop and restart, 5 times each domain and lane, 50,000 core cycles | 0 events lost or corrupted beyond those flagged | 0 on the RTL and on the final netlists, 5 seeds each | the same |
+| Strip to pipeline write | at most 12 core cycles (99.8 ns) | 95.534 ns (11.49 cycles), RTL and final lane netlist | the same |
+| Setup, slow corner, 5% OCV, both modes | slack >= 0 | lane +0.452 ns, block +0.315 ns, flat +0.259 ns | +0.452, +0.698, +0.587 ns |
+| Hold, slow and fast corners, both modes | slack >= 0 | lane +0.095 ns, block +0.124 ns, flat +0.068 ns; flat shift output hold +0.294 ns | +0.095, +0.129, +0.095 ns; +0.275 ns |
+| Recovery and removal, flat, slow and fast corners | slack >= 0 | +0.417 / +0.639 ns (slow), +2.578 / +0.217 ns (fast) | +0.703 / +0.691 ns, +2.602 / +0.234 ns |
+| Reset release on one edge in every region | each domain's release reaches all its flops in one cycle | every release flop reaches only its own region and all its registers: 3,878 ends a lane, 2,610 at the top; `make reset-release` | 3,878 ends a lane, 2,780 at the top |
+| `clk_lhc` insertion and skew, lanes and top | at most 5.1 ns and 0.7 ns | 3.236 and 0.472 ns (slow), 1.263 and 0.188 ns (fast) | 2.816 and 0.365 ns, 1.114 and 0.150 ns |
+| `clk_ro` insertion and skew | at most 2.7 ns and 0.5 ns | 1.182 and 0.097 ns (slow) | 1.074 and 0.041 ns |
+| Sampling spread within a lane | at most 0.4 ns; 0.25 ns at the slow corner (release 1.6) | lanes 0 to 3: 0.126, 0.128, 0.127, 0.124 ns (slow); 0.031, 0.029, 0.030, 0.033 ns (fast) | 0.110, 0.110, 0.114, 0.111 ns (slow) |
+| Static IR drop | 1.5% per level (3% in all) | lane 0.040%, block 0.116% (the lanes count 0 W inside the block) | 0.040%, 0.047% |
+| Scan | every flop on a chain | lane chains of 1,939 and 1,939 flops, top chains of 788, 788, 787 and 787; 12 chains shift their pattern through (`make scan-shift`) | top chains of 830 |
+| Lane utilization | 56% of the core less macros and halos | 56.4% without the spares, 57.7% with them | the same |
+| Spare reach | every logic cell within 140 um of a spare island (implementation plan) | lane 134.9 um; top: two buffers beyond, at 278.3 and 177.3 um (`spare_reach_top`) | within 140 um at both levels |
 | Channels between lanes | at most 30 um | 14.88 um | 14.88 um |
 | TopMetal2 spacing (TM2.bR) | 5 um | no fault | no fault |
 | DRC and LVS | clean | clean at both levels | clean |
-| Coverage | 90% of lines and branches | lane 100% and 100%, block 99.0% and 98.6% | lane 100% and 100%, block 99.1% and 98.7% |
-| Mutants | 85% of 30, 70% of 20 in control logic | lane 90% and 95%, block 86.7% and 70% | lane 90% and 95%, block 86.7% and 80% |
-| Cells after routing | about 73,000 placed (the specification's estimate) | 105,529 (4 x 20,894 + 21,953) | 100,316 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, block 99.0% and 98.6% | the same |
+| Mutants | 85% of 30, 70% of 20 in control logic | lane 90% and 95%, block 86.7% and 70% | the same |
+| Cells after routing | about 73,000 placed (the specification's estimate) | 102,805 (4 x 20,894 + 19,229) | 105,529 (4 x 20,894 + 21,953) |
 
 The runs are recorded in `runs/` with the commit of each; the sign-off
 figures of each configuration are in `runs/signoff.csv`.
@@ -212,7 +217,7 @@ folder.
 |---|---|
 | `make lane-final`, `make top-final` | both levels: synthesis through routing, ECO stage, fill, GDS and (for the lane) the views the top reads |
 | `make own-checks` | the project's own checks on the final layouts and netlists |
-| `make regressions`, `make release-1.7-tests` | the tests of release 1.8's seven faults on the RTL and the final netlists, and on release 1.7's RTL, where each must fail |
+| `make regressions`, `make release-1.7-tests`, `make release-1.8-tests` | the tests of the faults mended in releases 1.8 and 1.9 on the RTL and the final netlists; on release 1.7's RTL and on release 1.8's, where each must fail |
 | `make top-equiv-synth`, `make top-equiv-final` | the top's synthesized and final netlists proved equal to its RTL, with the registers unpaired |
 | `make stop-restart`, `make stop-restart-netlist` | the stop-restart simulation on the RTL and on the final netlists |
 | `make chains` | the chains, incomplete, chain join, early crossings, closing slot, incomplete status, pending cut and reset pairs tests on the RTL and the final netlists |
@@ -235,19 +240,13 @@ inside the top's synthesized netlist on 5), and beside them at a lower
 priority, one step after another on the cores that they leave: the lane's flow
 through global placement with its own checks and the equivalence of that
 netlist with the RTL, side by side with the layouts that the cases read (both
-levels to their final netlists); the early sign-off of both levels; the 57
+levels to their final netlists); the early sign-off of both levels; the 58
 bad-input cases of the own checks (those that write the lane's own check files
 one at a time, the others three at a time); and the workload with late
 synchronizer bits. The own checks on the final layouts, the regression tests,
 the whole sign-off, the hand-off and the mutant proofs are not in CI; they run
-in `make signoff` (R061) and `make mutant-proofs` (R057).
+in `make signoff` (R063) and `make mutant-proofs` (R057).
 
-From a clean checkout with an empty `HOME`, CI passed at 5539c85 in 2,510 s,
-with its 57 bad-input cases failing as they should, both sign-off runs
-passing (lane: mutants 90% and 95%; block 86.7% and 70%) and the late
-synchronizer seeds passing. That is over release 1.7's 2,072 s and the aim of
-20 minutes; nothing was moved out of CI to win time. The rehearsal before it,
-at 3ebfb91, ran beside the release run and took 2,858 s, and failed on one
-case of release 1.7's ECO (`spare_report_open_input`), which 5539c85 moved
-to `tests/cases/eco/`.
-
+CI passed at commit 5bb7168 in 2,179 s, from a clean checkout with an empty
+`HOME`. That is over the aim of 20 minutes; nothing was moved out of CI to
+win time.
