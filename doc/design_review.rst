@@ -1214,7 +1214,10 @@ release-1.8-tests``).
        accept's crossing and the issue of its queued read had the same
        effect, also a second result for the crossing after a raised
        ``COIN_LATENCY``, and three renumbering counter resets cleared the
-       entries of a read still queued.
+       entries of a read still queued. Each case needs accepts closer than
+       the one per crossing that the interface allows for ``acc_strobe``
+       (Block ports); with accepts as the interface allows, release 1.8
+       gives the interface's outcome.
      - high
      - Entries follow a crossing count that counter resets do not reset, and
        the entry 16 ahead is cleared at the end of every crossing. In the

@@ -1380,8 +1380,10 @@ the 8 others were registers of the window selector (0.44 to 0.59 ns).
 Placement of the islands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every logic cell of both levels lies within 140 um of an island. The islands
-are placed for 135 um, because legalization still moves cells after them, so
+Every logic cell of both levels lies within 140 um of an island, but for two
+slew repair buffers of release 1.9's top, on the net of ``rst_lhc_n`` along
+the north edge near the west corner, at 278.3 um and 177.3 um (run R063).
+The islands are placed for 135 um, because legalization still moves cells after them, so
 the lattice is laid at 270 um. A lattice node gets an island where logic lies
 within reach of it and a free row segment lies within a quarter pitch. Where
 macros, keep-outs and guards break the lattice, an island is added beside
@@ -1514,7 +1516,7 @@ project's checks leave out a spare flop only while its clock and its scan
 enable are both tied, so a clocked spare that is not stitched fails flat
 timing in ``shift``.
 
-Release 1.6's layouts have these islands (R052):
+Release 1.9's layouts have these islands (R063):
 
 .. list-table::
    :header-rows: 1
@@ -1524,17 +1526,18 @@ Release 1.6's layouts have these islands (R052):
      - Top
    * - islands: on the lattice, added, for the window table
      - 42: 23, 19, 0 (15 small)
-     - 56: 47, 9, 0 (21 small)
+     - 57: 47, 10, 0 (23 small)
    * - spare cells, area
      - 795, 8,078 um\ :sup:`2`
-     - 931, 9,729 um\ :sup:`2`
+     - 920, 9,578 um\ :sup:`2`
    * - utilization of the free area after global placement, without and
        with spares
-     - 56.3%, 57.5%
+     - 56.4%, 57.7%
      -
    * - farthest logic cell from an island, final layout
-     - 135.3 um
-     - 135.7 um
+     - 134.9 um
+     - 278.3 um and 177.3 um (two repair buffers), 133.6 um for every other
+       cell
 
 What the spares can carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2184,10 +2187,12 @@ of the testbench (section Verification) that fails on release 1.7's RTL.
 Release 1.9
 -----------
 
-Release 1.9 mends one fault of release 1.8 in ``top_coin`` (Hit readout
-engine design review, DR81, which also closes DR80): a read queued behind a
-burst of accepts could find its entry written after its accept's crossing had
-ended. Entries follow a crossing count that counter resets do not reset, and
+Release 1.9 changes ``top_coin`` so that accepts closer than the one per
+crossing that the interface allows for ``acc_strobe`` also get their
+crossing's result (Hit readout engine design review, DR81, which also closes
+DR80); the interface still forbids them, and release 1.8 meets the interface.
+In release 1.8 a read queued behind such a burst of accepts could find its
+entry written after its accept's crossing had ended. Entries follow a crossing count that counter resets do not reset, and
 a queued read whose entry is about to be written takes a copy first (section
 Top pipeline). The interface keeps every port and register, and the lane's
 RTL is that of release 1.8. Both levels are built from the RTL again, and

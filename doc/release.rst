@@ -4,14 +4,21 @@ Hit readout engine releases
 Release 1.9
 -----------
 
-Release 1.9 is release 1.8 with one fault of the coincidence pipeline mended
-(DR81, which also closes DR80), laid out again from the RTL. Release 1.8 is
-commit 55b794f.
+Release 1.9 is a full mask set, laid out again from the RTL; its build and
+sign-off inputs are those of commit 5a7cff8. For every input that the
+interface allows, its function at the block's pins is that of release 1.8
+(commit 55b794f), and release 1.8 meets the interface. Release 1.9's
+coincidence pipeline also takes accepts closer than the one per crossing that
+the interface allows for ``acc_strobe`` (Hit readout engine interface, Block
+ports), which the interface still forbids (Hit readout engine design review,
+DR81, which closes DR80). Its entries follow a crossing count that counter
+resets do not reset, and a queued read whose entry is about to be written
+takes a copy of it first.
 
 .. list-table::
    :header-rows: 1
 
-   * - Case at the block's pins
+   * - Case at the block's pins, with accepts closer than the interface allows
      - Release 1.8
      - Release 1.9
    * - six accepts in consecutive cycles up to phase 2 of crossing 295, the
@@ -22,14 +29,54 @@ commit 55b794f.
      - a read can take a result sampled after its accept's crossing
      - the entry as it stood at the end of the accept's crossing
 
-Both cases need accepts closer than the one per crossing that the interface
-allows for ``acc_strobe``. The test ``coin_queue`` fails on release 1.8's RTL
-(run R062). In the release run R063 both levels sign off (SIGNOFF PASS, also
-with ``--release``); top setup slack +0.315 ns, hold +0.124 ns, block power
-49.19 mW (59.38 mW with the joint states). The known limitations of release
-1.8 hold, but for DR80 and ``ring_latency`` on release 1.7, which now fails
-there, and with one addition: ``make spare-report`` finds two repair buffers
-of the top beyond the spare islands' reach (pending list).
+Neither case is one that the interface allows, so release 1.8 meets the
+interface in both, and the limitation listed for release 1.8 under DR80
+concerns such inputs alone. The test ``coin_queue`` has both cases and fails
+on release 1.8's RTL (run R062); it passes on release 1.9's RTL and final
+netlists.
+
+In the release run R063 both levels sign off (SIGNOFF PASS, also with
+``--release``). The lane's final DEF and GDS equal release 1.8's byte for
+byte, so its figures are release 1.8's. The top's layout is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.9 (R063)
+     - Release 1.8 (R061)
+   * - setup slack, lane, block, flat ``clk_lhc`` (ns)
+     - +0.452, +0.315, +0.259
+     - +0.452, +0.698, +0.587
+   * - hold slack, lane, block, flat ``clk_lhc`` (ns)
+     - +0.095, +0.124, +0.068
+     - +0.095, +0.129, +0.095
+   * - block power, check and joint states (mW)
+     - 49.19, 59.38
+     - 48.97, 59.16
+   * - top cells placed, logic cells, flops
+     - 19,229, 12,274, 3,150
+     - 21,953, 14,320, 3,320
+   * - ``clk_lhc`` insertion and skew, slow (ns)
+     - 3.236, 0.472
+     - 2.816, 0.365
+   * - ``clk_cfg_out`` after ``clk_lhc``, slow, early and late (ns)
+     - 2.507, 2.820
+     - 3.081, 3.486
+   * - block IR drop, worse rail
+     - 0.116%
+     - 0.047%
+
+Known limitations of release 1.9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.8 below hold, but for DR80, which is closed, and for
+``ring_latency``, which fails on release 1.7's RTL (run R062). One is added:
+two slew repair buffers of the top on the net of ``rst_lhc_n``, along the
+north edge near the west corner, lie beyond the 140 um that a metal-only
+change may add from a spare island (278.3 um and 177.3 um;
+``spare_reach_top`` in the pending list). A metal-only change of that net
+near them would need longer legs, each with an island's diode, or new cells.
 
 Release 1.8
 -----------
