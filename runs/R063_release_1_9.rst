@@ -66,6 +66,24 @@ saturation, chains, regressions and both earlier releases' tests.
 The top's surviving mutants are 16, 17, 19, 25, 93, 95, 99, 101, 106 and
 109, none in ``top_coin``; the lane's are 19, 20, 31 and 104. The lane's
 ring SRAM reads 0.72 mW in the sign-off's power check, as in R035, so the
-``sram_power`` row stays. The pictures were not drawn again from this run.
+``sram_power`` row stays.
+
+Read from this run's layouts afterwards:
+
+- The pictures (``flow/picture.tcl``, as ``make lane-final-picture
+  top-final-picture`` runs it) were drawn from the final DEFs. The lane's
+  picture equals R061's byte for byte, as do the lane's final DEF and GDS.
+- The two cells that ``make spare-report`` finds beyond reach are repair
+  buffers (``sg13g2_buf_16``) on the net of ``rst_lhc_n``, from its input
+  buffer west along the north edge: ``load_slew19709`` at (295.2, 1,398.6)
+  um, 278.3 um from an island, and ``load_slew23457`` at (160.8, 1,398.6)
+  um, 177.3 um. The next farthest top cell lies 133.6 um from an island.
+- Clock arrivals by region (``make clock-check``), the forwarded clock's
+  delays at each corner and the chip sessions' figures (``make handoff``),
+  the chain lengths (``scan_chains.txt``: 788, 788, 787 and 787 flops in
+  the top's chains, with lockup latches in chains 0 and 3) and the reference
+  registers of the hand-off SDC went into the integration notes.
+- Every entry of the PINS section of both final DEFs equals that of the
+  frozen check's start DEF.
 
 Not run here: ``make antenna-strict`` and ``make mutant-proofs``.
