@@ -34,20 +34,20 @@ hre_lane_eco,wire_length_um,1.03719e+06
 hre_top,bench_event_interval_cycles,120
 hre_top,bench_events_lost,0
 hre_top,bench_hits_per_event,24
-hre_top,cell_area_um2,383185
+hre_top,cell_area_um2,348131
 hre_top,core_area_um2,4.9497e+06
 hre_top,die_area_um2,4.99145e+06
 hre_top,die_aspect,2.52289
 hre_top,excepted_endpoints,1680
 hre_top,exceptions,20
-hre_top,hold_slack_ns,0.12853
+hre_top,hold_slack_ns,0.123889
 hre_top,max_delays_ns,14.5
 hre_top,period_ns,8.3167
-hre_top,power_mw,48.9698
-hre_top,setup_slack_ns,0.697762
-hre_top,synth_cells,15435
-hre_top,timed_endpoints,11653
-hre_top,wire_length_um,1.67289e+06
+hre_top,power_mw,49.1942
+hre_top,setup_slack_ns,0.315228
+hre_top,synth_cells,13106
+hre_top,timed_endpoints,11145
+hre_top,wire_length_um,1.57964e+06
 hre_top_eco,bench_event_interval_cycles,120
 hre_top_eco,bench_events_lost,0
 hre_top_eco,bench_hits_per_event,24

@@ -28,7 +28,8 @@ modes: SIGNOFF PASS for `hre_lane` (30 checks) and `hre_top` (31), and with
 5a7cff8 running `make signoff`. The figures below, the pictures and the
 figures of the integration notes are those of R063. The build and sign-off
 inputs are those of commit 5a7cff8; later commits add run records and
-documents.
+documents, name the pending list's items more exactly and put R063's
+recorded figures into `runs/signoff.csv`.
 
 For every input that the interface allows, release 1.9 has release 1.8's
 function at the block's pins, and release 1.8 meets the interface. Release
