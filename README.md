@@ -52,7 +52,8 @@ passed.
 
 `signoff/pending` holds two rows: `sram_power` is a `tool:` row (the
 sign-off's power check weighs an SRAM's clock-pin states as if pins on one
-net switched apart), and `make sram-power` stands in with the joint states;
+net switched apart; tried again in R064, with the same result), and `make
+sram-power` stands in with the joint states;
 `spare_reach_top` above.
 
 Every power figure below is the sign-off's power check at the typical corner
