@@ -137,8 +137,9 @@ Open:
   rate-saturation` alone.
 - DR79 (the AXI readies fall between `clk_cfg` edges at the assertion of
   `rst_lhc_n`, accepted with its reason).
-- `make antenna-strict` and `make mutant-proofs` were not run for release
-  1.9.
+- `make mutant-proofs` was not run for release 1.9. `make antenna-strict`
+  found no marker on release 1.9's lane GDS (R065); the top's GDS is not
+  checked by it.
 - The flow's timer and the sign-off's differ on some paths and pins: the
   sign-off read a slew at a clock gate's test enable over the kit's limit
   where the flow read it under, which the ECO stage's slew margin now covers
@@ -249,6 +250,6 @@ synchronizer bits. The own checks on the final layouts, the regression tests,
 the whole sign-off, the hand-off and the mutant proofs are not in CI; they run
 in `make signoff` (R063) and `make mutant-proofs` (R057).
 
-CI passed at commit 5bb7168 in 2,179 s, from a clean checkout with an empty
-`HOME`. That is over the aim of 20 minutes; nothing was moved out of CI to
+CI passed in 2,165 s in a rehearsal of commit 81393f8 from a clean checkout
+with an empty `HOME`, its 58 bad-input cases failing as they should. That is over the aim of 20 minutes; nothing was moved out of CI to
 win time.
