@@ -75,7 +75,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=resets,lhc_reset",
+      "+test=resets,lhc_reset,join_bounds",
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
       "+test=overflow,crowded,early_crossings",

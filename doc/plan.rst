@@ -1576,6 +1576,14 @@ the RTL and on the netlists, once for each run below, and ``reset_all`` and
      - Each reset alone at its minimum length in mid-traffic, an access in the
        first cycle after it, ``rst_lhc_n`` alone with ``ro_*`` mid-frame, and
        each reset in each cycle of a pointer transfer.
+   * - ``+test=join_bounds``
+     - A counter reset sampled at the last edge less than 11 periods after
+       the release of ``rst_lhc_n``, and one after the fall of
+       ``stop_lhc_req``, which join no lane, and one at the first edge at
+       least 12 periods after each, which joins every lane. ``STATUS`` and
+       three accepts with hits in every lane show the lanes joined or absent.
+       It runs after ``+test=resets`` and ``+test=lhc_reset`` in the same
+       run.
    * - ``+test=reset_all``
      - All resets together at their minimum lengths from a random state.
    * - ``+test=overflow``

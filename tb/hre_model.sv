@@ -18,6 +18,11 @@ package hre_model;
   localparam int OPEN_DELAY_MAX = 14;
   localparam int JOIN_SURE = 24;
   localparam int JOIN_NEVER = 8;
+  // After the release of rst_lhc_n or the fall of stop_lhc_req inside the cycle after edge c, a counter reset sampled
+  // at c + 11 or earlier comes less than 11 periods after it and joins no lane, one at c + 13 or later comes at least
+  // 12 periods after it and joins, and one at c + 12 may do either.
+  localparam int RELEASE_JOIN_NEVER = 12;
+  localparam int RELEASE_JOIN_SURE = 13;
   localparam int COUNTER_MAX = 16'hFFFF;
   // Chained renumbering counter resets: the stream reads the first slot of a crossing 520 cycles after the crossing
   // begins. A third one less than 520 cycles after the one two before it cuts the windows opened before the middle
@@ -254,6 +259,8 @@ package hre_model;
     int lane_mark [LANES];
     bit lane_mark_pending [LANES];
     longint lane_armed [LANES];
+    int lane_join_never [LANES];
+    int lane_join_sure [LANES];
     bit lane_joined [LANES];
     bit lane_either [LANES];
     int coin_latency;
@@ -296,6 +303,8 @@ package hre_model;
         lane_mark[i] = -1;
         lane_mark_pending[i] = 1;
         lane_armed[i] = -1000;
+        lane_join_never[i] = JOIN_NEVER;
+        lane_join_sure[i] = JOIN_SURE;
         lane_joined[i] = 1;
         lane_either[i] = 0;
       end
@@ -330,10 +339,13 @@ package hre_model;
       lane_mark_pending[lane] = 0;
     endfunction
 
-    // the first counter reset at least 8 cycles after the gate opens joins the lane
-    function void lane_arm(int lane, longint cycle);
+    // the first counter reset at least 8 cycles after the gate opens joins the lane; the default bounds are those of a
+    // lane's stop request falling in the cycle after edge cycle
+    function void lane_arm(int lane, longint cycle, int never = JOIN_NEVER, int sure = JOIN_SURE);
       lane_mark_pending[lane] = 1;
       lane_armed[lane] = cycle;
+      lane_join_never[lane] = never;
+      lane_join_sure[lane] = sure;
     endfunction
 
     // an accept sampled while the release was still in progress did not count
@@ -438,11 +450,11 @@ package hre_model;
         end
         for (int i = 0; i < LANES; i++) begin
           if (renumbers && !lane_mark_pending[i] && lane_mark[i] >= 0) lane_mark[i] = int'(cycle + 1);
-          if (lane_mark_pending[i] && cycle >= lane_armed[i] + JOIN_SURE) begin
+          if (lane_mark_pending[i] && cycle >= lane_armed[i] + lane_join_sure[i]) begin
             lane_mark[i] = int'(cycle + 1);
             lane_mark_pending[i] = 0;
             lane_joined[i] = 1;
-          end else if (lane_mark_pending[i] && cycle >= lane_armed[i] + JOIN_NEVER) begin
+          end else if (lane_mark_pending[i] && cycle >= lane_armed[i] + lane_join_never[i]) begin
             faults.push_back($sformatf("counter reset at cycle %0d too close to the restart of lane %0d", cycle, i));
           end
         end

@@ -1081,6 +1081,14 @@ module hre_tb;
     end
   endfunction
 
+  // After the release of rst_lhc_n or the fall of stop_lhc_req, every lane whose mark is pending joins at the first
+  // counter reset sampled at least 12 periods after it and at none less than 11 after it (Hit readout engine
+  // interface, History marks).
+  function automatic void arm_after_release(longint edge_cycle);
+    for (int lane = 0; lane < LANES; lane++)
+      if (model.lane_mark_pending[lane]) model.lane_arm(lane, edge_cycle, RELEASE_JOIN_NEVER, RELEASE_JOIN_SURE);
+  endfunction
+
   task automatic lhc_reset_begin();
     model_on = 1'b0;
     model.reset();
@@ -1128,6 +1136,7 @@ module hre_tb;
           rst_lhc_n = 1'b1;
           lhc_release_cycle = cycle;
           model_on = 1'b1;
+          arm_after_release(cycle);
           if (access) begin
             acc_strobe = 1'b1;
             acc_bcid = BCID_BITS'($urandom_range(BCID_LAST));
@@ -2828,8 +2837,11 @@ module hre_tb;
     foreach (keys[k]) accept_plan.delete(keys[k]);
   endfunction
 
-  // accepts are kept away from both edges of the request, where admission is not defined
-  task automatic stop_core(real stopped_ns, longint at = 0);
+  // accepts are kept away from both edges of the request, where admission is not defined; a counter reset is sampled
+  // bcr_after edges after the fall unless bcr_after is 0
+  longint lhc_fall_cycle = -100;
+
+  task automatic stop_core(real stopped_ns, longint at = 0, int bcr_after = 0);
     longint boundary;
     int record;
     boundary = (at > cycle + 6) ? at : cycle + 6;
@@ -2861,6 +2873,9 @@ module hre_tb;
     wait_until(boundary);
     #(real'($urandom_range(7000)) / 1000.0 + 0.5);
     stop_lhc_req = 1'b0;
+    lhc_fall_cycle = cycle;
+    arm_after_release(cycle);
+    if (bcr_after > 0) bcr_plan[cycle + bcr_after] = 1'b1;
     model.admission = 2;
     wait_cycles(SYNC_MARGIN);
     model.admission = 0;
@@ -2881,7 +2896,8 @@ module hre_tb;
     hold_restarts = 1'b1;
     base = cycle + lead;
     for (int lane = 0; lane < LANES; lane++)
-      if (model.lane_mark_pending[lane] && base < model.lane_armed[lane] + JOIN_SURE + 4) base = model.lane_armed[lane] + JOIN_SURE + 4;
+      if (model.lane_mark_pending[lane] && base < model.lane_armed[lane] + model.lane_join_sure[lane] + 4)
+        base = model.lane_armed[lane] + model.lane_join_sure[lane] + 4;
     orbit_on = 1'b1;
     anchor(base, 1'b1);
     if (verbose) $display("counter reset planned for cycle %0d", base);
@@ -5081,7 +5097,6 @@ module hre_tb;
       end
     join
     released = cycle;
-    for (int lane = 0; lane < LANES; lane++) model.lane_arm(lane, released);
     model.unaligned_either = 1'b1;
     first = released + 3;
     bcr_plan[first] = 1'b1;
@@ -5962,6 +5977,7 @@ module hre_tb;
     rst_lhc_n = 1'b1;
     lhc_release_cycle = cycle;
     model_on = 1'b1;
+    arm_after_release(cycle);
     rises = cfg_cycle;
     wait (cfg_cycle > rises || cycle > lhc_release_cycle + DIVIDER_RESTART);
     restart = int'(cycle - lhc_release_cycle);
@@ -6165,12 +6181,8 @@ module hre_tb;
     if (released != asserted + LHC_RESET_CYCLES)
       fail($sformatf("ring latency %s: rst_lhc_n released in cycle %0d, planned for %0d", label, released,
                      asserted + LHC_RESET_CYCLES));
+    // the early counter reset comes less than 11 periods after the release and joins no lane
     if (stopped >= 0) model.lane_stop(stopped);
-    // The interface joins no lane at a counter reset less than 8 cycles after the release, and the model follows
-    // it once the lanes are armed. A later early one may join them or not, so no accept comes before the joining
-    // counter reset, after which both give the same marks.
-    if (early > 0 && early < JOIN_NEVER)
-      for (int lane = 0; lane < LANES; lane++) if (lane != stopped) model.lane_arm(lane, released);
     bcr_plan[released + joining] = 1'b1;
     ring_plan(released + joining);
     ring_windows();
@@ -6211,6 +6223,7 @@ module hre_tb;
     rst_lhc_n = 1'b1;
     lhc_release_cycle = cycle;
     model_on = 1'b1;
+    arm_after_release(cycle);
     model.lane_stop(2);
     second = lhc_release_cycle + 24;
     bcr_plan[second] = 1'b1;
@@ -6288,6 +6301,75 @@ module hre_tb;
              ring_accepts, ring_wrong, errors - errors_before, cycle - first_cycle);
   endtask
 
+  // the first counter reset after rst_lhc_n and after stop_lhc_req (Hit readout engine interface, History marks)
+  // Each case samples a counter reset at the last edge less than 11 periods after the release of rst_lhc_n or the
+  // fall of stop_lhc_req, which joins no lane, or at the first edge at least 12 periods after it, which joins every
+  // lane. STATUS must show the lanes joined or not, and accepts for crossings 0, 8 and 16 after the counter reset,
+  // with two hits a lane in each of crossings 0 to 23, must carry every lane's records or show every lane absent.
+  int join_cases = 0;
+
+  function automatic void join_plan(longint base);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < RING_CROSSINGS * LANES * RING_HITS; k++)
+      void'(place_hit(k % LANES, base + 1 + PHASES * (k / (LANES * RING_HITS))));
+    for (int j = 0; j < 3; j++) accept_plan[ring_accept_at(base, j)] = 8 * j;
+  endfunction
+
+  task automatic join_check(string label, longint base, bit joins);
+    int index;
+    join_plan(base);
+    ring_windows();
+    wait_until(base + 40);
+    read_expect(STATUS_ADDRESS, joins ? 32'h0000_000F : 32'h0000_0000, 32'h0000_000F);
+    wait_until(ring_accept_at(base, 2) + CHAIN_REACH + CHAIN_TAIL);
+    wait_frames(3000);
+    join_cases++;
+    for (int j = 0; j < 3; j++) begin
+      index = event_at(ring_accept_at(base, j));
+      if (index < 0 || !model.accepts[index].received || model.accepts[index].seen_wrong)
+        fail($sformatf("join bounds %s: the accept for crossing %0d after the counter reset at cycle %0d has %s", label,
+                       8 * j, base, (index < 0 || !model.accepts[index].received) ? "no frame" : "a wrong frame"));
+      else if (model.lane_mark_pending[0] == joins)
+        fail($sformatf("join bounds %s: the model has the lanes %s", label, joins ? "absent" : "joined"));
+    end
+    $display("join bounds %s: counter reset at cycle %0d, lanes %s, 3 accepts checked", label, base,
+             joins ? "joined" : "absent");
+  endtask
+
+  task automatic join_after_reset(string label, int distance, bit joins);
+    longint base;
+    @(posedge clk_lhc);
+    #(real'($urandom_range(7000)) / 1000.0 + 0.5);
+    pulse_resets(1'b1, 1'b0, 1'b0, 1'b0);
+    base = lhc_release_cycle + distance;
+    bcr_plan[base] = 1'b1;
+    join_check(label, base, joins);
+  endtask
+
+  task automatic join_after_stop(string label, int distance, bit joins);
+    stop_core(period_ns * 80, 0, distance);
+    join_check(label, lhc_fall_cycle + distance, joins);
+  endtask
+
+  task automatic test_join_bounds();
+    int errors_before;
+    longint first_cycle;
+    errors_before = errors;
+    first_cycle = cycle;
+    bring_up();
+    orbit_on = 1'b0;
+    guard_bins = 1;
+    join_after_reset("11 edges after the release of rst_lhc_n", RELEASE_JOIN_NEVER - 1, 1'b0);
+    join_after_reset("13 edges after the release of rst_lhc_n", RELEASE_JOIN_SURE, 1'b1);
+    join_after_stop("11 edges after the fall of stop_lhc_req", RELEASE_JOIN_NEVER - 1, 1'b0);
+    join_after_stop("13 edges after the fall of stop_lhc_req", RELEASE_JOIN_SURE, 1'b1);
+    quiet_lanes();
+    drain(8000);
+    account_epoch(1'b1);
+    $display("join bounds: %0d cases; errors %0d; in %0d cycles", join_cases, errors - errors_before,
+             cycle - first_cycle);
+  endtask
+
   // settings that a test may leave behind, back to their first values for the next test of a run
   task automatic clear_run_state();
     loss_windows = 0;
@@ -6347,6 +6429,7 @@ module hre_tb;
       "divider_reset": fork test_divider_reset(); join
       "derand_write": fork test_derand_write(); join
       "ring_latency": fork test_ring_latency(); join
+      "join_bounds": fork test_join_bounds(); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

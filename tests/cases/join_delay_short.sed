@@ -1,0 +1,1 @@
+s/^\( *localparam int JOIN_DELAY = \)9;/\18;/

@@ -26,10 +26,12 @@ Release 1.9 is signed off by the sign-off command at both levels in both
 modes: SIGNOFF PASS for `hre_lane` (30 checks) and `hre_top` (31), and with
 `--release` (31 and 32), in the release run R063, a clean clone of commit
 5a7cff8 running `make signoff`. The figures below, the pictures and the
-figures of the integration notes are those of R063. The build and sign-off
-inputs are those of commit 5a7cff8; later commits add run records and
-documents, name the pending list's items more exactly and put R063's
-recorded figures into `runs/signoff.csv`.
+figures of the integration notes are those of R063. The build inputs are
+those of commit 5a7cff8; later commits add run records and documents, name
+the pending list's items more exactly, put R063's recorded figures into
+`runs/signoff.csv` and add the bench run `join_bounds` (below). The sign-off
+has not been run again with that run in its bench; the RTL, constraints and
+flow are unchanged.
 
 For every input that the interface allows, release 1.9 has release 1.8's
 function at the block's pins, and release 1.8 meets the interface. Release
@@ -111,6 +113,15 @@ Closed:
   release-1.8-tests`). Bad-input cases make the ring's latency assertion and
   the coincidence pipeline's assertions fire (`tests/cases/ring_latency_late`,
   `tests/cases/coin_keep_off`).
+- The joining distance after a reset or a `clk_lhc` stop is held at the pins
+  on both sides of the interface's bound: the bench's `join_bounds` (in the
+  sign-off's run with `resets` and `lhc_reset`) samples a counter reset at the
+  last edge less than 11 periods after the release of `rst_lhc_n` or the fall
+  of `stop_lhc_req`, which must join no lane, and at the first edge at least
+  12 periods after it, which must join every lane. With the lanes' wait before
+  joining one cycle shorter in the RTL, it fails on both
+  (`tests/cases/join_delay_short`). It was added after R063, so R063's bench,
+  coverage and mutant figures below are of the bench without it.
 - The top's equivalence: the sign-off's register comparison lists three accept
   queue flags under `[[retimed]]`, whose reason says that nothing is retimed
   and which proof covers them; `make signoff` proves the top's synthesized and
