@@ -107,3 +107,4 @@ R063,5a7cff8,hre_lane,release,48,20894,0.452,0.000,,,0.095,0,0,405041,873.60x107
 R063,5a7cff8,hre_top,release,48,19229,0.315,0.000,,,0.124,0,0,348130,3548.64x1406.58,make signoff PASS (31) and --release PASS (32); own checks pass but spare-report (2 cells beyond 140 um); both equivalence proofs EQUIVALENT; block 49.19 mW (59.38 joint)
 R064,5a7cff8,hre_lane,power,48,,,,,,,,,,,sign-off power check tried again at 1.6d: ring 0.722 mW against 2.456 mW from its accesses; sram_power row stays
 R065,5a7cff8,hre_lane,antenna,48,,,,,,,,0,,873.60x1073.52,stricter antenna deck on the lane GDS of R063 (equal to release 1.8's): no marker
+R066,c802ddc,hre_top,bench,48,,,,,,,,,,,bench run join_bounds: counter reset 11 edges after a release or fall joins no lane (JOIN_DELAY 8 now fails it); all bench runs pass on the RTL

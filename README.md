@@ -261,6 +261,6 @@ synchronizer bits. The own checks on the final layouts, the regression tests,
 the whole sign-off, the hand-off and the mutant proofs are not in CI; they run
 in `make signoff` (R063) and `make mutant-proofs` (R057).
 
-CI passed in 2,165 s in a rehearsal of commit 81393f8 from a clean checkout
-with an empty `HOME`, its 58 bad-input cases failing as they should. That is over the aim of 20 minutes; nothing was moved out of CI to
+CI passed in 1,285 s in a rehearsal of commit c802ddc from a clean checkout
+with an empty `HOME`, its 59 bad-input cases failing as they should (R066). That is over the aim of 20 minutes; nothing was moved out of CI to
 win time.
